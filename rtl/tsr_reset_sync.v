@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, synchronous release.
+module tsr_reset_sync (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire test_mode,
+    output wire rst_n_sync
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // Scan shift and capture take the reset straight from the pin.
+    assign rst_n_sync = test_mode ? rst_n : stage2;
+
+endmodule
