@@ -1,0 +1,476 @@
+Speke-TSR interface
+===================
+
+Speke-TSR takes eight serial MPEG-2 transport streams, looks up every packet by
+input port and PID, and sends the forwarded packets on two 8-bit parallel
+outputs. PAT and PMT sections are rebuilt for each output, the PCR of every
+forwarded packet is corrected by its residence time, and idle time is filled
+with null packets. Everything that the chip does is set by configuration
+packets that arrive on any input. This note gives what is seen at the pins,
+complete enough to verify the chip from.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - clock
+     - function
+   * - ``in0_clk`` .. ``in7_clk``
+     - in
+     - own
+     - input bit clock, 1 to 80 MHz, may stop
+   * - ``in{k}_data``
+     - in
+     - ``in{k}_clk``
+     - one bit per cycle with ``in{k}_valid``, MSB of each byte first
+   * - ``in{k}_valid``
+     - in
+     - ``in{k}_clk``
+     - qualifies ``in{k}_data`` and ``in{k}_sync``
+   * - ``in{k}_sync``
+     - in
+     - ``in{k}_clk``
+     - high with the first bit of a packet
+   * - ``outa_clk``, ``outb_clk``
+     - out
+     - core
+     - forwarded byte clock, ``core_clk`` / 2
+   * - ``outa_data[7:0]``, ``outb_data[7:0]``
+     - out
+     - byte clock
+     - one byte per byte clock period
+   * - ``outa_valid``, ``outb_valid``
+     - out
+     - byte clock
+     - high on every byte of every packet
+   * - ``outa_sync``, ``outb_sync``
+     - out
+     - byte clock
+     - high on the first byte (0x47) of every packet
+   * - ``status_lock``
+     - out
+     - ``outa_clk``
+     - every input named in ``LOCK_MASK`` is aligned
+   * - ``status_alarm``
+     - out
+     - ``outa_clk``
+     - an output's rate bound is exceeded, or a rebuilt section did not fit
+   * - ``status_cfg``
+     - out
+     - ``outa_clk``
+     - a configuration command has failed since the last ``CLEAR``
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 117.5 MHz (8.51 ns)
+   * - ``ref_clk``
+     - in
+     -
+     - 27 MHz studio reference (37.037 ns)
+   * - ``rst_n``
+     - in
+     - none
+     - chip reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in operation
+   * - ``test_mode``
+     - in
+     -
+     - 1 for scan, 0 in operation
+
+All four clock sources are mutually asynchronous. The pad list with package
+pins is in the pad list document (Pads and package).
+
+Input streams
+-------------
+
+Each input is sampled on the rising edge of ``in{k}_clk``. A bit is taken only
+in a cycle with ``in{k}_valid`` high. A packet is 188 bytes (1,504 bits), sent
+MSB first.
+
+- A bit taken with ``in{k}_sync`` high starts a new packet. A packet still in
+  progress at that moment is abandoned (short packet).
+- If the first byte of a packet is not 0x47, the packet is discarded and the
+  input waits for the next ``in{k}_sync`` (sync loss).
+- A packet is complete after its 1,504th bit. Bits taken after that without
+  ``in{k}_sync`` are ignored.
+- An input is aligned after a complete packet, and no longer aligned after a
+  sync loss, a short packet or a reset.
+- A packet is accepted only if its first bit arrives while the input is ready
+  (see Resets). A packet that starts while the input is not ready is ignored
+  whole.
+- Rates from 1 to 80 Mbit/s are supported. Gaps (``in{k}_valid`` low) may occur
+  anywhere.
+
+Packet handling
+---------------
+
+Every accepted packet is handled by its PID (bytes 1 and 2) as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PID or flow
+     - handling
+   * - 0x1FFF
+     - null packet, dropped
+   * - 0x1FFE
+     - configuration packet, executed, not forwarded
+   * - 0x0000
+     - PAT, reassembled for the PSI rebuild, not forwarded
+   * - flow of kind PMT
+     - PMT, reassembled for the PSI rebuild, not forwarded
+   * - flow of kind data
+     - forwarded to the flow's output and queue
+   * - flow of kind drop, or no flow
+     - dropped
+
+A forwarded packet leaves with the flow's new PID and the flow's own continuity
+counter. The counter is set to 15 when the flow is written. A packet whose
+``adaptation_field_control`` has its payload bit set (01 or 11) increments it
+and carries the new value. Any other packet carries the current value. All
+other header bits and the payload leave unchanged, apart from the PCR.
+
+A forwarded packet is dropped when its output already holds its quota of
+buffer slots (``QUOTA_A``, ``QUOTA_B``), or when none of the 85 slots is free.
+Packets that are not dropped are never lost.
+
+Flows
+-----
+
+The flow table holds 1,024 flows, as two ways of 512 sets. A flow is keyed by
+its input port (0 to 7) and its PID. Its set is
+
+``set[8:6] = PID[8:6] ^ port[2:0]``, ``set[5:2] = PID[5:2] ^ PID[12:9]``,
+``set[1:0] = PID[1:0]``.
+
+Both ways of the set are searched at once. A set holds at most two flows.
+
+.. list-table:: Flow entry (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - valid
+     -
+   * - 62:60
+     - port
+     - input port
+   * - 59:47
+     - pid
+     - input PID
+   * - 46:34
+     - new_pid
+     - output PID
+   * - 33
+     - output
+     - 0 = A, 1 = B
+   * - 32:27
+     - queue
+     - data: queue of the output (below ``QUEUES``); PMT: bits 29:27 give the section region (1 to 7)
+   * - 26:25
+     - kind
+     - 0 data, 1 PMT, 2 and 3 drop
+   * - 24
+     - pcr
+     - correct the PCR of this flow's packets
+   * - 23:20
+     - cc
+     - continuity counter
+   * - 19:4
+     - rate_or_program
+     - data: rate in units of 8 packets per second; PMT: new program number
+   * - 3:0
+     -
+     - zero
+
+Configuration
+-------------
+
+A configuration packet has PID 0x1FFE on any input and
+``adaptation_field_control`` = 01. Other configuration packets are ignored.
+Its payload (bytes 4 to 187) holds 23 commands of 8 bytes. The first byte sent
+is bit 63 of the command word C.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - opcode C[63:56]
+     - command
+     - fields
+   * - 0x00
+     - NOP
+     - ends the packet's command list
+   * - 0x01
+     - FLOW_WRITE
+     - C[55:53] port, C[52:40] pid, C[39:27] new_pid, C[26] output, C[25:20] queue, C[19:18] kind, C[17] pcr, C[16:1] rate_or_program
+   * - 0x02
+     - FLOW_DELETE
+     - C[55:53] port, C[52:40] pid
+   * - 0x03
+     - REG_WRITE
+     - C[55:48] address, C[31:0] data
+   * - 0x04
+     - SOFT_RESET
+     - C[7:0] input mask (bit k resets input k)
+
+- FLOW_WRITE replaces the flow of the same port and PID if there is one, else
+  it takes the lower-numbered free way of the set. The written flow's counter
+  is 15. It fails if both ways of the set hold other flows, if a data flow's
+  queue is ``QUEUES`` or above, or if a PMT flow's region is 0.
+- FLOW_DELETE removes the flow of that port and PID. It has no effect if there
+  is none.
+- Any other opcode, and a REG_WRITE to an address not listed below, fails.
+  Failed commands have no effect, set ``status_cfg``, and the parse goes on
+  with the next command.
+- Each input keeps its own parse position, so configuration packets on several
+  inputs at once are all executed whole. A command takes effect when its
+  eighth byte has been received. Commands from different inputs take effect in
+  the order in which their last bytes reach the core, and when two inputs
+  write the same flow, the order is free.
+- A configuration packet that is cut short (short packet, sync loss, soft
+  reset) keeps the commands completed before the cut.
+- A packet whose lookup starts after a FLOW_WRITE or FLOW_DELETE has taken
+  effect sees the new flow. Lookups and configuration writes to the flow table
+  are served one at a time, so a packet never sees half of a write.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - function
+   * - 0x00
+     - QUOTA_A
+     - 6:0
+     - 42
+     - slots that output A may hold
+   * - 0x01
+     - QUOTA_B
+     - 6:0
+     - 43
+     - slots that output B may hold
+   * - 0x02
+     - PSI_INTERVAL_A
+     - 15:0
+     - 0
+     - microseconds between PSI packets on output A; 0 turns PSI off
+   * - 0x03
+     - PSI_INTERVAL_B
+     - 15:0
+     - 0
+     - the same for output B
+   * - 0x04
+     - TSID_A
+     - 15:0
+     - 0
+     - transport_stream_id of output A's PAT
+   * - 0x05
+     - TSID_B
+     - 15:0
+     - 0
+     - the same for output B
+   * - 0x06
+     - LOCK_MASK
+     - 7:0
+     - 0xFF
+     - inputs that ``status_lock`` requires
+   * - 0x07
+     - CLEAR
+     - none
+     -
+     - clears ``status_cfg`` and the section flag of ``status_alarm``
+   * - 0x80 + q
+     - BUDGET_A[q]
+     - 15:0
+     - 1000
+     - delay budget of output A's queue q, in units of 16 ticks of 27 MHz
+   * - 0xC0 + q
+     - BUDGET_B[q]
+     - 15:0
+     - 1000
+     - the same for output B
+
+Addresses 0x80 + q and 0xC0 + q exist for q below ``QUEUES``. ``QUEUES`` is
+the number of queues of each output (see the specification, Scheduler).
+
+Outputs
+-------
+
+Each output sends one 188-byte packet every 376 core cycles, back to back,
+from the first packet after reset on. A packet is a forwarded data packet, a
+PSI packet or a null packet (0x47 0x1F 0xFF 0x10, then 184 bytes of 0xFF).
+
+The byte clock ``outa_clk`` is ``core_clk`` divided by two. Its rising edge
+comes on a falling edge of ``core_clk``. Data, valid, sync and status change
+only on the ``core_clk`` rising edge half a core cycle after a rising edge of
+the byte clock, and the receiver takes them on the next rising edge of the
+byte clock. At the pins this gives the receiver data from 1.05 ns after one
+rising edge of the byte clock to 5.41 ns after it (the window is derived in the
+specification, Output timing). In reset the byte clocks are low, and data,
+valid, sync and status are 0. In scan (``test_mode`` = 1) the byte clocks are
+held low.
+
+Scheduling
+----------
+
+Each output has ``QUEUES`` queues. A forwarded packet joins its flow's queue
+once its last byte is in the buffer. Its deadline is its arrival time plus
+16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24). Deadline a comes before b when
+(a - b) modulo 2^24 is 2^23 or more.
+
+At every packet boundary the output sends, in this order of priority:
+
+1. a PSI packet, if one is due and a section is ready;
+2. the head packet with the earliest deadline among its queues, the lower queue
+   number on equal deadlines;
+3. a null packet.
+
+Packets of one queue leave in their order of arrival. Every packet that joined
+its queue at least 64 core cycles before a packet boundary takes part in that
+boundary's choice. A packet that joined later may wait for the next boundary.
+A packet past its deadline is still sent.
+
+Rate bound
+----------
+
+An output carries at most 312,500 packets a second. Its configured load is
+8 x the sum of ``rate_or_program`` over its data flows, plus 10^6 /
+``PSI_INTERVAL`` when PSI is on. ``status_alarm`` is high while either
+output's load exceeds 312,500. The chip forwards packets whatever the load,
+and the alarm only reports the configuration.
+
+PCR correction
+--------------
+
+A forwarded packet of a flow with ``pcr`` = 1 is corrected when its
+adaptation field is present (``adaptation_field_control`` 10 or 11), its
+``adaptation_field_length`` is 7 or more and its ``PCR_flag`` is set. With
+``PCR = base x 300 + extension`` (bytes 6 to 11), the packet leaves with
+
+``PCR' = (PCR + R) mod (2^33 x 300)``
+
+split again into base and extension. The reserved bits of byte 10 are kept.
+R is the residence time in ticks of 27 MHz, from the ``in{k}_clk`` rising edge
+that takes the last bit of byte 10 to the byte clock rising edge at which the
+receiver takes byte 10.
+
+The error of R is at most 2 ticks (74 ns), whatever the input rate from 1 to
+80 Mbit/s. The chip takes the arrival time in the core from a flag that the
+input toggles with that last bit, and the departure time from the same core
+copy of the 27 MHz count, so the error is one count step at each end plus the
+flag's synchronizer, and no term depends on the input clock.
+
+PSI rebuild
+-----------
+
+Reassembly. Each input reassembles the sections that arrive on PID 0 and on
+its PMT flows' PIDs, one section at a time, up to 512 bytes.
+
+- A section starts in a packet with ``payload_unit_start_indicator`` set, at
+  the byte after the pointer field plus ``pointer_field`` bytes. It continues
+  in the following packets of the same PID. Only the first section that starts
+  in a packet is taken, and bytes after its end are ignored.
+- PSI packets whose ``adaptation_field_control`` is not 01 are ignored.
+- A section fails if it is longer than 512 bytes, if its CRC-32 is wrong, if
+  it is not table_id 0x00 on PID 0 or 0x02 on a PMT PID, if its
+  section_syntax_indicator, current_next_indicator, section_number or
+  last_section_number is not 1, 1, 0 and 0, if another start on its PID
+  arrives before it is complete, or if it is incomplete 2^21 core cycles
+  (17.8 ms) after its start.
+- The buffer is held by one PID from the section's start until the section
+  fails or has been rebuilt. A start on another PID in that time is refused,
+  and the first refused PID is kept as the next one. After the buffer is free,
+  only a start on that next PID is taken, until it is taken or 2^21 core
+  cycles pass. So interleaved PMTs and PATs of one input are all rebuilt in
+  turn.
+
+Output sections. Each output has eight regions of 128 bytes: region 0 holds
+its PAT and regions 1 to 7 hold PMTs. A PMT flow names its region.
+
+- PMT on input k, PID P, flow (k, P) with output o, region r, new_pid N and
+  program number M: the section is rebuilt into region r of output o with
+  program_number M. The PCR_PID becomes the new_pid of the data flow (k,
+  PCR_PID) on output o, or 0x1FFF if there is none. Each elementary stream
+  entry is kept, with the new_pid of its data flow, if (k, elementary_PID) is
+  a data flow on output o, and is dropped with its descriptors otherwise.
+  program_info descriptors are copied. section_length and CRC_32 are
+  recomputed. Other fields are kept.
+- PAT on input k: each entry with program_number other than 0 whose PID is a
+  PMT flow (k, PID) gives that flow's output o and region r the entry
+  (program M, PID N). Entries of input k in other regions are removed. Each
+  output's PAT lists, in region order, the entries of its regions, with
+  ``TSID`` as transport_stream_id.
+- The version_number of each region starts at 0 with its first section after
+  reset. A rebuilt section whose content, apart from version_number and
+  CRC_32, differs from the region's last section gets the last version plus 1
+  (modulo 32). The chip compares contents by their CRC-32 with the version
+  field set to 0, so two contents with the same CRC-32 count as equal.
+- A rebuilt section longer than 128 bytes is not stored. The region keeps its
+  last section, and ``status_alarm`` is set until ``CLEAR``.
+
+PSI insertion. With ``PSI_INTERVAL`` = T microseconds, a PSI packet becomes due
+every T x 27 ticks of 27 MHz. At most one is due at a time. At the next packet
+boundary the output sends the next ready region after the last one sent, in
+the order 0 to 7 and round again. The packet has
+``payload_unit_start_indicator`` = 1, PID 0 for region 0 or the PMT's new_pid,
+``adaptation_field_control`` = 01, a continuity counter of its own for each
+region (0 for the first packet), pointer_field 0, the section, and 0xFF bytes
+to the end.
+
+- Every section fits in one packet, so a section is always sent whole.
+- A region is not written while an output is sending it. A rebuilt section for
+  that region waits in its input's buffer until the packet has been read.
+- A region that is being written is not ready, and is skipped by insertion
+  until its CRC has been written.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - clears
+   * - ``rst_n`` low
+     - 4 cycles of ``core_clk`` (34 ns)
+     - the whole chip, and the flow table after release
+   * - SOFT_RESET of input k
+     - none (the chip times it)
+     - input k's receiver, its FIFO, its part of ingest and its section buffer
+
+``rst_n`` asserts asynchronously everywhere. Each clock domain leaves reset on
+its own clock, two cycles after ``rst_n`` rises, so a domain whose clock is
+stopped stays in reset and its input is taken as absent.
+
+- After ``rst_n`` rises, the core erases every flow (valid = 0 in all 512 sets
+  of both ways), which takes 512 core cycles, and resets every register to its
+  reset value. No input is ready before the erase is done, so packets that
+  start in that time are ignored.
+- The outputs send their first packet (a null packet) at most 1,000 core
+  cycles after ``rst_n`` rises.
+- A SOFT_RESET of input k resets input k's receiver (in its own clock domain),
+  its FIFO, the packet it was writing (whose buffer slot is returned at once)
+  and its section buffer. Packets of input k that already wait in a queue are
+  sent as usual. Flows, registers and the other inputs are not touched.
+- A soft reset is done when its input has acknowledged it in its own clock
+  domain and the slot has been returned. The input is ready again from then
+  on. An input whose clock is stopped stays in soft reset until its clock
+  runs.
+- A soft reset that arrives while the input's packet is being granted to an
+  output does not touch that packet: only packets not yet in a queue belong to
+  the input.

@@ -1,0 +1,655 @@
+Speke-TSR specification
+=======================
+
+Speke-TSR is an eight-input MPEG-2 transport stream remultiplexer on one IHP
+SG13G2 die. It replaces the FPGA of a headend line card in the same 88-pin QFN.
+Eight serial inputs are aligned, timestamped and buffered. Every packet is
+looked up by input port and PID, rewritten, and sent on one of two 8-bit
+parallel outputs by an earliest-deadline scheduler. PAT and PMT sections are
+rebuilt with new PIDs and programme numbers, and the PCR of every forwarded
+packet is corrected by its residence time. What is seen at the pins is given in
+the interface note (Speke-TSR interface). This note gives the structure, the
+clocks, the budgets and the floorplan.
+
+The chip is one flat level, ``speke_tsr``, with the pad ring and the core in one
+layout. At about 31,000 cells the whole chip places and routes in minutes, and
+a partition would only add boundary budgets and abstract views.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``core_clk``
+     - south pad
+     - 8.51 ns
+     - every core unit and the ten SRAMs
+   * - ``ref_clk``
+     - south pad
+     - 37.037 ns
+     - the 27 MHz tick counter
+   * - ``in0_clk`` .. ``in7_clk``
+     - west and north pads
+     - 12.5 ns
+     - one input receiver each
+   * - ``outa_div``, ``outb_div``
+     - falling-edge divider of ``core_clk``
+     - 17.02 ns
+     - byte clock inside the core
+   * - ``outa_clk``, ``outb_clk``
+     - output ports
+     - 17.02 ns
+     - forwarded byte clocks
+
+The four sources are mutually asynchronous. Setup uncertainty is 3% of each
+period (0.2553, 0.375, 1.1112, 0.5106 and, in shift, 1.2 ns) and hold
+uncertainty 50 ps, with 5% OCV derates at the slow corner (slow_1p08V_125C,
+maximum RC) and at the fast corner (fast_1p32V_m40C, minimum RC).
+
+There are two modes.
+
+- ``func``: ``test_mode`` = 0 and ``scan_en`` = 0.
+- ``shift``: scan shift at 25 MHz (40 ns), ``test_mode`` = 1. The tester drives
+  all ten clock pins with one waveform, timed as one clock ``scan_clk``, so
+  every hop between trees is checked for hold. The byte clock ports are held
+  low by ``test_mode``.
+
+Byte clocks
+~~~~~~~~~~~
+
+Each byte clock is a divide-by-two register (``byte_clock_div``) on the falling
+edge of ``core_clk``, passed through the clock mask cell (``u_byte_clock``),
+which holds it low while ``test_mode`` is 1. The constraints define
+``outa_div`` on the mask cell's output with ``-edges {2 4 6}`` of ``core_clk``
+(waveform 4.255 / 12.765 ns) and ``outa_clk`` on the port from it. A plain
+``-divide_by 2`` would be timed from the rising edges and show a false hold miss
+of about 2.6 ns on every output.
+
+Output timing
+~~~~~~~~~~~~~
+
+The receiver needs data from 11.1 ns before to 1.0 ns after a rising edge of
+the byte clock (17.02 ns). With the 0.5106 ns setup uncertainty and 50 ps of
+hold uncertainty, data may change at the pad only between 1.05 ns and
+17.02 - 11.1 - 0.51 = 5.41 ns after that edge.
+
+Launching data and clock on the same core edge gives 0 ns and fails hold, and a
+whole core cycle gives 8.51 ns and fails setup. So the byte clock rises on a
+falling edge of ``core_clk``, and every output pad register (data, valid, sync
+and status) loads on the rising edge half a core cycle later, in alternate
+cycles (the byte phase). Data then changes 4.255 ns after the forwarded edge,
+which leaves 3.2 ns for hold and 1.15 ns for setup, before skew and the OCV of
+two 4.2 ns output pads (about 0.4 ns). The ``core_clk`` input pad passes a
+falling edge about 0.6 ns later than a rising one at the slow corner, which
+moves the change point toward the middle of the window, so the constraints set
+the input transition of the clock pins.
+
+The timer sees ``core_clk`` launch every 8.51 ns, so the output paths take a
+multicycle of 2 for setup and 1 for hold from ``core_clk`` to the byte clock.
+Its written reason is the testbench assertion at the pins that data, valid,
+sync and status change only in the byte phase.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (instance)
+     - clock
+     - job
+   * - ``tsr_in_port`` (``u_in0`` .. ``u_in7``)
+     - ``in{k}_clk``, core
+     - serial receiver, 0x47 alignment, byte 10 flag, 32-bit words, Gray-pointer FIFO into the core
+   * - ``tsr_timebase`` (``u_timebase``)
+     - ``ref_clk``, core
+     - 24-bit 27 MHz tick counter, Gray-coded into the core
+   * - ``tsr_ingest`` (``u_ingest``)
+     - core
+     - round robin over the FIFOs, arrival stamps, header rewrite, slot allocation with quota, buffer writes, drops, slot return on every abort
+   * - ``tsr_flow`` (``u_flow``)
+     - core
+     - two-way flow table, lookup with continuity counter update, configuration writes, erase after reset
+   * - ``tsr_cfg`` (``u_cfg``)
+     - core
+     - command parser per input, registers, soft resets, rate bound, status
+   * - ``tsr_psi_rx`` (``u_psi_rx``)
+     - core
+     - section reassembly per input, PID rotation, CRC check
+   * - ``tsr_psi_build`` (``u_psi_build``)
+     - core
+     - PMT and PAT rebuild, version rule, CRC-32 at 32 bits a cycle, output sections
+   * - ``tsr_sched`` (``u_sched``)
+     - core
+     - ``QUEUES`` queues per output, earliest deadline first, PSI insertion, null fill
+   * - ``tsr_pbuf`` (``u_pbuf``)
+     - core
+     - four packet buffer banks and their access frame
+   * - ``tsr_out`` (``u_outa``, ``u_outb``)
+     - core
+     - grant to pad in 8 cycles, PSI and null packets, PCR correction, byte phase pad registers, byte clock
+
+``tsr_core`` (``u_core``) joins them and holds the reset synchronizers of
+``core_clk`` (``u_core_reset``) and ``ref_clk``. The chip top ``speke_tsr``
+holds the pads and ``u_core``. Kit cells appear only inside wrappers:
+``tsr_sram_512x64``, ``tsr_sram_512x32``, ``tsr_sram_256x32`` (macro and read
+register), ``tsr_clock_gate``, ``tsr_clock_mask``, ``tsr_sync``,
+``tsr_reset_sync`` and the pad wrappers.
+
+Bandwidth
+~~~~~~~~~
+
+With all eight inputs at 80 Mbit/s the core receives 0.68 bytes a cycle, 17% of
+a 32-bit word path. Ingest writes one 32-bit half word to the packet buffer
+about every six cycles, against two write phases in every four cycles. Each
+output sends 188 bytes at one byte in two cycles, one packet in 376 cycles, and
+reads one 64-bit word in 16 cycles from one read phase in four. An output
+carries 117.5 MHz / 376 = 312,500 packets a second. The workload splits the
+inputs four and four, so each output carries 4 x 53,191 = 212,766 packets a
+second of data.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM (count)
+     - kit macro
+     - instances
+     - contents
+   * - flow table (2)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``u_flow/u_way0``, ``u_way1``
+     - one way each, entry as in the interface note
+   * - packet buffer (4)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``u_pbuf/u_bank0`` .. ``u_bank3``
+     - 85 slots of 192 bytes
+   * - descriptors (1)
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``u_sched/u_desc``
+     - one word per slot
+   * - section reassembly (2)
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``u_psi_rx/u_ram0``, ``u_ram1``
+     - 128 words per input, inputs 0 to 3 in ``u_ram0``
+   * - output sections (1)
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``u_psi_build/u_ram``
+     - 2 outputs x 8 regions x 32 words
+
+Packet buffer layout. Byte b of a packet in slot s lies in 64-bit word
+i = b / 8, which is in bank i mod 4 at address 6 s + i / 4. Byte 8 i is bits
+63:56 of the word. Slot s therefore takes words 6 s to 6 s + 5 of every bank,
+and 85 slots take 510 of the 512 words. Ingest writes 32-bit halves with the bit
+mask: FIFO word j (bytes 4 j to 4 j + 3) is the upper half of 64-bit word j / 2
+when j is even and the lower half when j is odd.
+
+Descriptor word (address = slot): bits 31:25 next slot of the queue, bit 24 PCR
+correction, bits 23:0 arrival stamp.
+
+Output section address: output o, region r, word w is at 256 o + 32 r + w.
+Section byte n is in word n / 4, byte n mod 4 = 0 in bits 31:24.
+
+Reassembly address: input k, byte n of its section is in RAM k / 4, word
+128 (k mod 4) + n / 4, with byte 0 in bits 31:24.
+
+Every SRAM output goes straight into its read register in the wrapper, with no
+logic between, because the read takes 6.42 to 6.56 ns at the slow corner (5.13
+ns for 256x32) against the 8.51 ns period. The inputs of each macro come from
+registers that have no asynchronous reset: their enables are cleared by the
+synchronized reset on a clock edge, so a reset in mid-traffic never changes a
+macro input between edges. ``A_DLY`` is tied to 1 and the BIST pins to 0.
+
+Packet buffer frame
+~~~~~~~~~~~~~~~~~~~
+
+``u_pbuf`` runs a free-running four-cycle frame, ``phase`` 0 to 3, on all four
+banks at once. In phase 0 output A may read one bank, in phase 1 output B may
+read one bank, and in phases 2 and 3 ingest may write one half word. Reads are
+never stalled, which keeps the grant-to-pad latency fixed. A read issued with
+the address in phase p returns its 64-bit word in the output's read data
+register three cycles later. Output section reads use the same phases on
+``u_psi_build/u_ram`` (0 for A, 1 for B, 2 and 3 for the builder).
+
+Units
+-----
+
+Every core unit has ``clk`` (``core_clk``) and ``rst_n`` (the synchronized core
+reset). A ``*_valid``/``*_ready`` pair transfers in every cycle in which both
+are high. A ``*_req``/``*_done`` pair holds the request until ``*_done`` pulses
+for one cycle with the result.
+
+tsr_in_port
+~~~~~~~~~~~
+
+::
+
+    input         in_clk, in_data, in_valid, in_sync
+    input         chip_rst_n          // rst_n pin, asynchronous
+    input         test_mode
+    input         clk, rst_n          // core side
+    input         soft_reset          // core domain level
+    input         core_ready          // core domain level
+    output        soft_reset_ack      // core domain: input side is in reset
+    input         fifo_pop
+    output        fifo_valid
+    output [33:0] fifo_word           // [33:32] type, [31:0] bytes 4j..4j+3
+    output        byte10_seen         // core domain, one-cycle pulse
+    output        locked              // core domain
+
+FIFO word type: 0 middle word, 1 first word (header), 2 last word (word 46),
+3 abort (data unused). The FIFO holds 16 words, with Gray pointers through
+``tsr_sync``. ``core_ready`` and ``soft_reset`` are synchronized into the input
+domain. A packet is written only if it starts while the synchronized ready is
+high and no soft reset is active. An abort word is written for a packet that
+has written at least its first word and is abandoned. The input domain resets
+from ``tsr_reset_sync`` and clears synchronously on the soft reset.
+``soft_reset_ack`` rises once the input side has been held in soft reset and
+the FIFO read side has been cleared. The byte 10 flag toggles on the edge that
+takes the last bit of byte 10, and a ``tsr_sync`` and an edge detector turn it
+into ``byte10_seen``.
+
+tsr_timebase
+~~~~~~~~~~~~
+
+::
+
+    input         ref_clk, chip_rst_n, test_mode
+    input         clk, rst_n
+    output [23:0] now                 // ticks of 27 MHz, core copy
+
+A 24-bit binary counter in the ``ref_clk`` domain, its Gray code in a register,
+a ``tsr_sync`` of 24 bits into the core and a registered Gray-to-binary
+conversion. Since ``core_clk`` is more than four times faster than
+``ref_clk``, every sample sees at most one changed bit.
+
+tsr_ingest
+~~~~~~~~~~
+
+::
+
+    input  [7:0]   fifo_valid
+    input  [271:0] fifo_word          // 34 bits per input, input k at [34k+33:34k]
+    output [7:0]   fifo_pop
+    input  [7:0]   byte10_seen
+    input  [23:0]  now
+    input  [7:0]   input_reset        // soft reset level per input, from tsr_cfg
+    output [7:0]   input_reset_done   // ingest context cleared, slot returned
+    output         lookup_req         // flow lookup
+    output [2:0]   lookup_port
+    output [12:0]  lookup_pid
+    output         lookup_payload     // adaptation_field_control bit 0
+    input          lookup_done, lookup_hit
+    input  [63:0]  lookup_entry       // cc field already advanced
+    output         cfg_valid          // configuration payload
+    output [2:0]   cfg_port
+    output [31:0]  cfg_word
+    output         cfg_first          // payload word 1
+    output         cfg_abort          // this port's packet was cut
+    input          cfg_ready
+    output         psi_valid          // PSI packet words
+    output [2:0]   psi_port
+    output [12:0]  psi_pid
+    output [31:0]  psi_word
+    output         psi_first          // header word
+    output         psi_last           // word 46
+    output         psi_abort          // this port's packet was cut
+    input          psi_ready
+    output         wr_valid           // packet buffer half word
+    output [1:0]   wr_bank
+    output [8:0]   wr_addr
+    output         wr_lower           // 1 = bits 31:0
+    output [31:0]  wr_data
+    input          wr_ready
+    output         enq_valid          // packet complete
+    output [6:0]   enq_slot
+    output         enq_output
+    output [5:0]   enq_queue
+    output [23:0]  enq_stamp
+    output         enq_pcr
+    input          enq_ready
+    input          free_a_valid       // slot returned by output A
+    input  [6:0]   free_a_slot
+    input          free_b_valid
+    input  [6:0]   free_b_slot
+    input  [6:0]   quota_a, quota_b
+
+Ingest takes one word a cycle from the FIFOs in round robin. An input whose
+word cannot be taken (lookup pending, a stream not ready) is skipped, and the
+others go on. The arrival stamp of each input is ``now`` in the cycle after
+its ``byte10_seen``, and a packet takes the stamp held when its last word is
+taken. Slots are allocated from an 85-bit free map, lowest free slot first,
+after the lookup of a data flow. A slot is returned when an output frees it,
+or at once when its packet is abandoned (abort word, soft reset). The header
+word is written with the new PID and the counter from ``lookup_entry``.
+
+tsr_flow
+~~~~~~~~
+
+::
+
+    output         clear_done         // erase after reset finished
+    input          ing_req            // lookup from ingest, with counter update
+    input  [2:0]   ing_port
+    input  [12:0]  ing_pid
+    input          ing_payload
+    output         ing_done, ing_hit
+    output [63:0]  ing_entry
+    input          psi_req            // lookup from the builder, no update
+    input  [2:0]   psi_port
+    input  [12:0]  psi_pid
+    output         psi_done, psi_hit
+    output [63:0]  psi_entry
+    input          cfg_req            // configuration write or delete
+    input          cfg_delete
+    input  [63:0]  cfg_entry          // new entry, valid bit set, cc ignored
+    output         cfg_done, cfg_ok
+    output         cfg_old_valid      // an entry was replaced or deleted
+    output [63:0]  cfg_old_entry
+
+One request is served at a time, configuration first, then ingest, then the
+builder. A lookup reads both ways of the set, compares, and for an ingest hit
+on a data flow with ``ing_payload`` = 1 writes back the counter plus one. The
+returned entry carries the counter that the packet leaves with. After reset the
+unit writes zero to every set of both ways before ``clear_done`` rises, and
+takes no request before.
+
+tsr_cfg
+~~~~~~~
+
+::
+
+    input          cfg_valid, cfg_first, cfg_abort
+    input  [2:0]   cfg_port
+    input  [31:0]  cfg_word
+    output         cfg_ready
+    output         flow_req, flow_delete
+    output [63:0]  flow_entry
+    input          flow_done, flow_ok, flow_old_valid
+    input  [63:0]  flow_old_entry
+    output [6:0]   quota_a, quota_b
+    output [15:0]  psi_interval_a, psi_interval_b
+    output [15:0]  tsid_a, tsid_b
+    output         budget_we          // one queue budget write
+    output         budget_output
+    output [5:0]   budget_queue
+    output [15:0]  budget_value
+    output [7:0]   input_reset        // soft reset level per input
+    input  [7:0]   input_reset_done   // all units of that input done
+    input          section_overflow   // pulse from the builder
+    input  [7:0]   locked
+    output         status_lock, status_alarm, status_cfg
+
+The parser keeps a position and the upper command word for each input, so
+commands of different inputs interleave whole. A soft reset holds
+``input_reset[k]`` until ``input_reset_done[k]``. The rate sums per output
+change with every FLOW_WRITE and FLOW_DELETE of a data flow (the old entry is
+taken from ``flow_old_entry``), and the load check is evaluated after every
+change of a sum or of ``PSI_INTERVAL``.
+
+tsr_psi_rx
+~~~~~~~~~~
+
+::
+
+    input          psi_valid, psi_first, psi_last, psi_abort
+    input  [2:0]   psi_port
+    input  [12:0]  psi_pid
+    input  [31:0]  psi_word
+    output         psi_ready
+    input  [7:0]   input_reset
+    output [7:0]   input_reset_done
+    output         sec_valid          // a checked section waits
+    output [2:0]   sec_port
+    output [12:0]  sec_pid
+    output [9:0]   sec_length         // bytes, CRC included
+    input          sec_taken          // the builder has finished with it
+    input          rd_req             // builder read of the waiting section
+    input  [6:0]   rd_addr
+    output         rd_valid
+    output [31:0]  rd_data
+
+Section bytes are written at their byte position with the bit mask, so a word
+from the FIFO may take two RAM writes. Once a section is complete the unit
+reads it back four bytes a cycle and checks the CRC-32 (polynomial 0x04C11DB7,
+initial value 0xFFFFFFFF, no reflection; the CRC over the whole section with
+its CRC_32 is 0). Sections wait for the builder in input order, round robin.
+
+tsr_psi_build
+~~~~~~~~~~~~~
+
+::
+
+    input          sec_valid
+    input  [2:0]   sec_port
+    input  [12:0]  sec_pid
+    input  [9:0]   sec_length
+    output         sec_taken
+    output         rd_req
+    output [6:0]   rd_addr
+    input          rd_valid
+    input  [31:0]  rd_data
+    output         flow_req
+    output [2:0]   flow_port
+    output [12:0]  flow_pid
+    input          flow_done, flow_hit
+    input  [63:0]  flow_entry
+    input  [15:0]  tsid_a, tsid_b
+    input  [1:0]   phase              // from u_pbuf
+    output         section_overflow
+    output [15:0]  region_ready       // bit 8 o + r
+    output [207:0] region_pid         // 13 bits per region, region 8 o + r at [13(8o+r)+12:13(8o+r)]
+    input          a_rd               // output A section read, phase 0
+    input  [7:0]   a_rd_addr          // 32 r + w
+    output [31:0]  a_rd_data          // three cycles later
+    input          b_rd               // output B, phase 1
+    input  [7:0]   b_rd_addr
+    output [31:0]  b_rd_data
+    input  [3:0]   a_busy             // {valid, region} being sent by A
+    input  [3:0]   b_busy
+
+The builder parses the input section a byte at a time, asks ``u_flow`` for each
+PID it remaps, and writes the output section a word at a time. It then reads
+the region back four bytes a cycle to compute the content CRC for the version
+rule, writes the version, and reads it once more to compute and write the
+CRC_32. It keeps for each region its ready bit, version, content CRC and PID,
+and for each output a PAT table of seven entries (input, programme, PID). A
+region named by ``a_busy`` or ``b_busy`` is never written.
+
+tsr_sched
+~~~~~~~~~
+
+::
+
+    input          enq_valid
+    input  [6:0]   enq_slot
+    input          enq_output
+    input  [5:0]   enq_queue
+    input  [23:0]  enq_stamp
+    input          enq_pcr
+    output         enq_ready
+    input          budget_we, budget_output
+    input  [5:0]   budget_queue
+    input  [15:0]  budget_value
+    input  [15:0]  psi_interval_a, psi_interval_b
+    input  [23:0]  now
+    input  [15:0]  region_ready
+    input          a_grant            // output A takes its choice
+    output [1:0]   a_kind             // 0 null, 1 data, 2 PSI
+    output [6:0]   a_slot
+    output [23:0]  a_stamp
+    output         a_pcr
+    output [2:0]   a_region
+    input          b_grant
+    output [1:0]   b_kind
+    output [6:0]   b_slot
+    output [23:0]  b_stamp
+    output         b_pcr
+    output [2:0]   b_region
+
+``QUEUES`` (parameter, 16 to 48) queues per output. Each queue keeps head,
+tail, count and the head's stamp and PCR bit in registers, and its budget.
+Each output has its own search, one queue a cycle, which keeps the earliest
+deadline. The choice outputs are always valid and are taken at ``a_grant``.
+A grant dequeues the chosen head: the descriptor of the old head gives the next
+slot, and the descriptor of that slot gives the new head's stamp. Enqueue
+writes the new descriptor and links it behind the tail. One descriptor access
+is made at a time, and the queue that is being changed is left out of the
+searches until it is settled.
+
+tsr_pbuf
+~~~~~~~~
+
+::
+
+    output [1:0]   phase
+    input          wr_valid
+    input  [1:0]   wr_bank
+    input  [8:0]   wr_addr
+    input          wr_lower
+    input  [31:0]  wr_data
+    output         wr_ready           // high in phases 2 and 3
+    input          a_rd               // phase 0 only
+    input  [1:0]   a_rd_bank
+    input  [8:0]   a_rd_addr
+    output [63:0]  a_rd_data          // three cycles after a_rd
+    input          b_rd               // phase 1 only
+    input  [1:0]   b_rd_bank
+    input  [8:0]   b_rd_addr
+    output [63:0]  b_rd_data
+
+tsr_out
+~~~~~~~
+
+::
+
+    parameter      OUTPUT = 0         // 0 = A, 1 = B
+    input          test_mode
+    input  [1:0]   phase
+    output         grant
+    input  [1:0]   kind
+    input  [6:0]   slot
+    input  [23:0]  stamp
+    input          pcr
+    input  [2:0]   region
+    input  [23:0]  now
+    input  [103:0] region_pid         // its own eight regions
+    output         rd                 // packet buffer read
+    output [1:0]   rd_bank
+    output [8:0]   rd_addr
+    input  [63:0]  rd_data
+    output         sec_rd             // section read
+    output [7:0]   sec_rd_addr
+    input  [31:0]  sec_rd_data
+    output [3:0]   busy               // {valid, region}
+    output         free_valid         // slot returned
+    output [6:0]   free_slot
+    input  [2:0]   status_in          // u_outa only: lock, alarm, cfg
+    output         byte_clock         // to the pad
+    output [7:0]   pad_data_out
+    output         pad_valid_out, pad_sync_out
+    output [2:0]   pad_status_out
+
+Each output runs its own frame of 376 cycles. Frame cycle 0 of output A falls
+in packet buffer phase 0, and of output B in phase 1, so each output's reads
+fall in its own phase. The first frame starts within 1,000 cycles after reset.
+
+.. list-table:: Grant to pad (cycles after the grant edge G)
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - G
+     - grant: kind, slot, stamp and region are taken, ``now`` is sampled as the departure count
+   * - G to G + 4
+     - reads of words 0 and 1 (bytes 0 to 15), one in each of the output's phases
+   * - G + 8
+     - byte 0 (0x47) and sync are loaded into the pad registers (frame cycle 0)
+   * - G + 8 + 2 n
+     - byte n is loaded
+   * - G + 28
+     - byte 10 is loaded; the corrected PCR has been ready since G + 20 (byte 6)
+   * - G + 368
+     - next grant
+
+Further words are read one per 16 cycles ahead of their bytes. The slot is
+returned after its last word has been read. The residence count is
+``R = (departure count - stamp + DEPART_OFFSET) mod 2^24``. DEPART_OFFSET
+(7 ticks) is the time from the grant edge to the receiver's byte clock edge for
+byte 10 (G + 29.5 cycles), plus the 2.5 cycles between the input edge and the
+arrival stamp, in ticks: 32 x 8.51 ns x 27 MHz = 7.35. The PCR is corrected as
+``ext' = ext + R``, ``base' = base + ext' / 300``, ``ext' = ext' mod 300``,
+with the division by 300 pipelined over the cycles before byte 6.
+
+Resets
+------
+
+``rst_n`` is synchronized in each of the ten domains by ``tsr_reset_sync``,
+which the test mode bypasses from the pin. Each reset's minimum length and what
+it clears are given in the interface note (Resets). The soft reset of input k
+is a core level from ``tsr_cfg``. It reaches the input domain through a
+``tsr_sync``, and its acknowledgement comes back the same way. Ingest returns
+the open slot and ``tsr_psi_rx`` frees the input's buffer, and only when the
+input, ingest and reassembly report done does ``tsr_cfg`` release it.
+
+Test
+----
+
+Scan is inserted after synthesis: every flop becomes a scan flop, up to seven
+chains in ``core_clk``, one in ``ref_clk`` and one per input clock, 16 at most.
+Input-domain chains start at ``in{k}_data``, and core and ref chains at
+``in{k}_valid``. Every chain ends on an output data pad register, so no mux
+sits in the output data path. A hop into another domain's pad register passes a
+lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low). The
+two falling-edge dividers stand at the head of a chain. No chain ends on a
+synchronizer's first stage. Register banks with a common enable are gated
+through ``tsr_clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The die is about 2,720 um square, and the core about 2,000 um square, 360 um
+inside the die edge (seal ring, bond pads, 180 um I/O cells and the core ring).
+Standard cells after scan insertion (about 0.86 mm2) and macros (1.19 mm2)
+fill 52% of that core. The outline is recomputed from the first synthesis, and
+the measured figures are kept in the run records.
+
+::
+
+     north pads: in4..in7                                  (y up)
+    +----------------------------------------------------------+
+    | input front-ends 4-7                                      |
+    |     [ FT0 pins down ]  [ FT1 pins down ]                  |
+    | in  ingest, flow lookup, configuration, section rebuild   |
+    | 0-3 [PR0 pins up][PR1 pins up][PO pins down]              | status
+    |     scheduler queues and EDF              [DS pins down]  |
+    |     [ PB2 pins down ][ PB3 pins down ]      output A      | out A
+    |       read registers, write path, read muxes (channel)    |
+    |     [ PB0 pins up   ][ PB1 pins up   ]                    |
+    |  ref, reset, test      clock root     output B            |
+    +----------------------------------------------------------+
+     south pads: out B, core_clk, ref_clk, rst_n, scan_en, test_mode
+
+- Input front-ends sit beside their own pads, each with a local clock tree.
+- The packet buffer is a 2 x 2 block whose pins face a shared channel of about
+  180 um with the read registers, write path and read muxes. Its central gap
+  lines up with the ``core_clk`` pad and carries the clock trunk north.
+- Flow table, section memories and descriptors sit on the path from ingest to
+  the scheduler. Output A runs along the lower east edge and output B along the
+  east half of the south edge.
+- Halos are 40 um. Rows under 14 um beside a macro are blocked.
+- Power: core ring and stripes on TopMetal1 (vertical) and TopMetal2
+  (horizontal), Metal1 rails, and Metal5 straps over every SRAM to its Metal4
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!``. Signals route on Metal2 to Metal5.
+- The ``core_clk`` tree runs from the south pad with at most 3.5 ns of
+  insertion to every flop and SRAM clock pin and 0.6 ns of skew across both.
+  SRAM clock pins are clocked about 0.3 ns ahead of the mean flop arrival,
+  which helps the read path and the SRAM input hold (1.05 to 1.38 ns at the
+  slow corner). Each input domain keeps its skew under 0.5 ns.
