@@ -1,0 +1,63 @@
+lassign $argv out_dir sdc_file
+set rtl_files [lrange $argv 2 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+
+# LIBRARIES
+# The standard cells come first because the first library sets the units.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# Without the technology LEF the wire load model of the library is used,
+# which more than doubles the logic of a large IHP block.
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# CELLS
+# Pads would otherwise serve as buffers. The clock gates stay only where
+# the RTL instantiates them.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# REGISTERS
+# Registers keep their RTL names and polarity, and constant or equal ones
+# stay, so that the sign-off register match and the equivalence check pair
+# them one to one.
+set_flatten_separator /
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# DESIGN
+read_rtl -top speke_tsr $rtl_files
+read_sdc -read_dir [file dirname $sdc_file] $sdc_file
+
+# Synthesis times ideal clocks, so a forwarded byte clock would lose the
+# delay of its own 16 mA output pad into 10 pF (4.3 ns at the slow corner),
+# which its data keep. The latency stands for that pad here only.
+set forwarded [get_clocks -quiet {outa_clk outb_clk}]
+if {[llength $forwarded]} {
+    set_clock_latency 4.3 $forwarded
+}
+
+# An always-enabled clock gate would be dissolved without this.
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+synthesize -stages $out_dir/stages
+
+# REPORTS
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.txt
+report_design_area > $out_dir/area.txt
+write_netlist $out_dir/speke_tsr.v

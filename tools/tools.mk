@@ -1,0 +1,78 @@
+# TOOLS
+GATESYN      ?= gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+SIMULATOR    ?= poppy
+EQCHECK      ?= eqcheck
+export OPENROAD_EXE
+
+TOP          ?= speke_tsr
+BUILD        ?= build
+THREADS      ?= 4
+
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# The RTL list and its order come from the design description.
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_PORTS  := core_clk ref_clk $(foreach k,0 1 2 3 4 5 6 7,in$(k)_clk)
+
+.PHONY: synth eqcheck
+
+# SYNTHESIS
+SYNTH_DIR    := $(BUILD)/synth
+SYNTH_SDC    := constraints/func.sdc
+SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NET)
+
+$(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	    2> $(SYNTH_DIR)/synth.log
+	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/results.txt
+
+# EQUIVALENCE
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real folder under build with its inputs copied one
+# level down. EQ_NETLIST may name a later netlist. EQ_SCAN=1 holds scan_en low
+# for one that carries the scan chains.
+EQ_NETLIST   ?= $(SYNTH_NET)
+EQ_STAGES    ?= $(SYNTH_DIR)/stages
+EQ_SCAN      ?= 0
+EQ_WALL_S    ?= 3600
+EQ_DIR       := $(BUILD)/eqcheck
+comma        := ,
+space        := $(empty) $(empty)
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) 2> $(EQ_DIR)/reference.log
+	{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCK_PORTS))]"; \
+	  echo "control_rule: off"; \
+	  if [ "$(EQ_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
