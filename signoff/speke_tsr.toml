@@ -1,0 +1,109 @@
+include = "signoff/speke_tsr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/speke_tsr.v"
+def = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.gds"
+
+# CORNERS
+# The pads' timing views go beside the kit's standard cells at each corner.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PLATFORM
+# The kit's lists with the pad cells and bond pads added.
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+    "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
+]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_out*/u_cell/pad", "u_pad_status_*/u_cell/pad"]
+reason = "the 16 mA output pads drive the 10 pF board load, beyond their Liberty limits of 2.1 pF and 1.2 ns but inside their delay tables"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow after synthesis; functional mode holds scan_en and test_mode low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_in*/wr_gray*"]
+to = ["u_core/u_in*/u_wr_sync/stage1*"]
+reason = "Gray-coded FIFO write pointer of each input, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_in*/rd_gray*"]
+reason = "Gray-coded FIFO read pointer, synchronized back into each input clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_in*/fifo*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which shows them after they are written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_in*/mark_toggle"]
+reason = "byte 10 arrival flag, a toggle synchronized into core_clk and edge-detected there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_timebase/count_gray*"]
+reason = "Gray-coded 27 MHz count, synchronized into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the rst_n pin asserts asynchronously and is released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and rst_n is held inactive by the tester while the chains shift"
