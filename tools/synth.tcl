@@ -61,3 +61,45 @@ report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.txt
 report_design_area > $out_dir/area.txt
 write_netlist $out_dir/speke_tsr.v
+
+# CELL COUNT
+# Logic cells leave out macros, pads, buffers and tie cells, as the sign-off
+# size check counts them.
+array set count {logic 0 flops 0 latches 0 clock_gates 0 buffers 0 ties 0 macros 0 pads 0}
+array set area {all 0.0 flops 0.0 macros 0.0 pads 0.0}
+set usage [open $out_dir/cells.txt]
+foreach line [split [read $usage] \n] {
+    if {![regexp {^\s*(\d+)\s+([\d.]+)\s+(\S+)$} $line -> number cell_area cell]} continue
+    if {$cell eq "cells"} {
+        set area(all) $cell_area
+        continue
+    }
+    switch -regexp -- $cell {
+        {^RM_IHPSG13}             { set kind macros }
+        {^sg13g2_IOPad}           { set kind pads }
+        {^sg13g2_s?df}            { set kind flops }
+        {^sg13g2_dl}              { set kind latches }
+        {^sg13g2_s?lgcp}          { set kind clock_gates }
+        {^sg13g2_(buf|dlygate)}   { set kind buffers }
+        {^sg13g2_tie}             { set kind ties }
+        default                   { set kind logic }
+    }
+    incr count($kind) $number
+    if {$kind in {flops latches clock_gates}} {
+        incr count(logic) $number
+    }
+    if {[info exists area($kind)]} {
+        set area($kind) [expr {$area($kind) + $cell_area}]
+    }
+}
+close $usage
+set summary [open $out_dir/summary.txt w]
+puts $summary [format "%-22s %8d" "logic cells" [expr {$count(logic)}]]
+foreach kind {flops latches clock_gates buffers ties macros pads} {
+    puts $summary [format "%-22s %8d" [string map {_ " "} $kind] $count($kind)]
+}
+puts $summary [format "%-22s %12.1f um2" "standard cell area" \
+    [expr {$area(all) - $area(macros) - $area(pads)}]]
+puts $summary [format "%-22s %12.1f um2" "flop area" $area(flops)]
+puts $summary [format "%-22s %12.1f um2" "macro area" $area(macros)]
+close $summary

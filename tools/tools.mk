@@ -34,7 +34,7 @@ $(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
 	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 	    2> $(SYNTH_DIR)/synth.log
 	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/results.txt
+	@cat $(SYNTH_DIR)/summary.txt
 
 # EQUIVALENCE
 # eqcheck refuses paths through a symbolic link and inputs in its working
