@@ -1,0 +1,347 @@
+// Configuration command parser, registers, soft resets, rate bound and status.
+module tsr_cfg #(
+    parameter QUEUES = 32
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        cfg_valid,
+    input  wire        cfg_first,
+    input  wire        cfg_abort,
+    input  wire [2:0]  cfg_port,
+    input  wire [31:0] cfg_word,
+    output wire        cfg_ready,
+    output reg         flow_req,
+    output reg         flow_delete,
+    output reg  [63:0] flow_entry,
+    input  wire        flow_done,
+    input  wire        flow_ok,
+    input  wire        flow_old_valid,
+    input  wire [63:0] flow_old_entry,
+    output reg  [6:0]  quota_a,
+    output reg  [6:0]  quota_b,
+    output reg  [15:0] psi_interval_a,
+    output reg  [15:0] psi_interval_b,
+    output reg  [15:0] tsid_a,
+    output reg  [15:0] tsid_b,
+    output reg         budget_we,
+    output reg         budget_output,
+    output reg  [5:0]  budget_queue,
+    output reg  [15:0] budget_value,
+    output reg  [7:0]  input_reset,
+    input  wire [7:0]  input_reset_done,
+    input  wire        section_overflow,
+    input  wire [7:0]  locked,
+    output reg         status_lock,
+    output reg         status_alarm,
+    output reg         status_cfg
+);
+
+    localparam IDLE     = 3'd0;
+    localparam EXECUTE  = 3'd1;
+    localparam FLOW     = 3'd2;
+    localparam SUBTRACT = 3'd3;
+    localparam ADD      = 3'd4;
+
+    localparam OP_NOP         = 8'h00;
+    localparam OP_FLOW_WRITE  = 8'h01;
+    localparam OP_FLOW_DELETE = 8'h02;
+    localparam OP_REG_WRITE   = 8'h03;
+    localparam OP_SOFT_RESET  = 8'h04;
+
+    reg [25:0] rate_sum_a;
+    reg [25:0] rate_sum_b;
+    reg        load_dirty;
+
+    // LOAD CHECK
+    // Load exceeds 312,500 when 8 x sum + 10^6 / T > 312,500. With
+    // d = 312,500 - 8 x sum >= 0 and T > 0 that is d x T < 10^6, which a
+    // shift-and-add over the bits of T evaluates without a divider. A sum
+    // above 39,062 is over the bound whatever T is.
+    localparam [21:0] LOAD_CAP = 22'd1048576;
+
+    reg         load_busy;
+    reg         load_side;             // 0 = A, 1 = B
+    reg  [4:0]  load_step;
+    reg  [18:0] load_margin;           // d while it is not negative
+    reg         load_negative;
+    reg  [15:0] load_interval;
+    reg         load_psi_on;
+    reg  [21:0] load_product;
+    reg         over_a;
+    reg         over_b;
+
+    wire        load_start    = load_dirty & ~load_busy;
+    wire [15:0] side_interval = load_side ? psi_interval_b : psi_interval_a;
+    wire [25:0] side_sum      = load_side ? rate_sum_b : rate_sum_a;
+    wire        side_negative = (side_sum > 26'd39062);
+    wire [18:0] side_margin   = 19'd312500 - {side_sum[15:0], 3'd0};
+    wire [21:0] product_next  = {load_product[20:0], 1'b0} +
+                                (load_interval[15] ? {3'd0, load_margin} : 22'd0);
+    wire [21:0] product_cap   = (product_next > LOAD_CAP) ? LOAD_CAP : product_next;
+    wire        side_over     = load_negative |
+                                (load_psi_on & (load_product < 22'd1000000));
+
+    // PARSE POSITION PER INPUT
+    reg [31:0] upper [0:7];
+    reg [7:0]  upper_held;
+    reg [7:0]  listening;              // packet open, no NOP yet
+
+    reg [2:0]  state;
+    reg [63:0] command;
+    reg [2:0]  command_port;
+    reg [7:0]  lock_mask;
+    reg        section_flag;
+    reg        fail;
+
+    wire       take          = cfg_valid & cfg_ready;
+    wire       command_end   = take & ~cfg_abort & ~cfg_first & listening[cfg_port] & upper_held[cfg_port];
+    integer    k;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upper_held <= 8'd0;
+            listening  <= 8'd0;
+            for (k = 0; k < 8; k = k + 1)
+                upper[k] <= 32'd0;
+        end else begin
+            if (take) begin
+                if (cfg_abort) begin
+                    listening[cfg_port]  <= 1'b0;
+                    upper_held[cfg_port] <= 1'b0;
+                end else if (cfg_first) begin
+                    listening[cfg_port]  <= 1'b1;
+                    upper_held[cfg_port] <= 1'b1;
+                    upper[cfg_port]      <= cfg_word;
+                end else if (listening[cfg_port]) begin
+                    upper_held[cfg_port] <= ~upper_held[cfg_port];
+                    if (!upper_held[cfg_port])
+                        upper[cfg_port] <= cfg_word;
+                end
+            end
+            if ((state == EXECUTE) && (command[63:56] == OP_NOP))
+                listening[command_port] <= 1'b0;
+        end
+    end
+
+    // COMMAND DECODE
+    wire [7:0]  opcode      = command[63:56];
+    wire [7:0]  address     = command[55:48];
+    wire [1:0]  new_kind    = command[19:18];
+    wire        queue_bad   = (new_kind == 2'd0) & ({1'b0, command[25:20]} >= QUEUES);
+    wire        region_bad  = (new_kind == 2'd1) & (command[22:20] == 3'd0);
+    wire        budget_addr = address[7] & ({1'b0, address[5:0]} < QUEUES);
+    wire        plain_addr  = (address[7:3] == 5'd0);
+    wire [63:0] new_entry   = {1'b1, command[55:27], command[26], command[25:20], command[19:18],
+                               command[17], 4'd0, command[16:1], 4'd0};
+
+    // RATE CHANGES OF A FINISHED FLOW COMMAND
+    reg         old_data;
+    reg         old_output;
+    reg  [15:0] old_rate;
+    reg         new_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= IDLE;
+            command        <= 64'd0;
+            command_port   <= 3'd0;
+            flow_req       <= 1'b0;
+            flow_delete    <= 1'b0;
+            flow_entry     <= 64'd0;
+            quota_a        <= 7'd42;
+            quota_b        <= 7'd43;
+            psi_interval_a <= 16'd0;
+            psi_interval_b <= 16'd0;
+            tsid_a         <= 16'd0;
+            tsid_b         <= 16'd0;
+            lock_mask      <= 8'hFF;
+            budget_we      <= 1'b0;
+            budget_output  <= 1'b0;
+            budget_queue   <= 6'd0;
+            budget_value   <= 16'd0;
+            input_reset    <= 8'd0;
+            section_flag   <= 1'b0;
+            status_cfg     <= 1'b0;
+            fail           <= 1'b0;
+            rate_sum_a     <= 26'd0;
+            rate_sum_b     <= 26'd0;
+            load_dirty     <= 1'b0;
+            old_data       <= 1'b0;
+            old_output     <= 1'b0;
+            old_rate       <= 16'd0;
+            new_data       <= 1'b0;
+        end else begin
+            budget_we <= 1'b0;
+            fail      <= 1'b0;
+
+            if (fail)
+                status_cfg <= 1'b1;
+
+            if (section_overflow)
+                section_flag <= 1'b1;
+
+            input_reset <= input_reset & ~input_reset_done;
+
+            if (load_start)
+                load_dirty <= 1'b0;
+
+            case (state)
+                IDLE: begin
+                    if (command_end) begin
+                        command      <= {upper[cfg_port], cfg_word};
+                        command_port <= cfg_port;
+                        state        <= EXECUTE;
+                    end
+                end
+
+                EXECUTE: begin
+                    state <= IDLE;
+                    case (opcode)
+                        OP_NOP: ;
+                        OP_FLOW_WRITE: begin
+                            if (queue_bad | region_bad) begin
+                                fail <= 1'b1;
+                            end else begin
+                                flow_req    <= 1'b1;
+                                flow_delete <= 1'b0;
+                                flow_entry  <= new_entry;
+                                state       <= FLOW;
+                            end
+                        end
+                        OP_FLOW_DELETE: begin
+                            flow_req    <= 1'b1;
+                            flow_delete <= 1'b1;
+                            flow_entry  <= {1'b0, command[55:40], 47'd0};
+                            state       <= FLOW;
+                        end
+                        OP_REG_WRITE: begin
+                            if (budget_addr) begin
+                                budget_we     <= 1'b1;
+                                budget_output <= address[6];
+                                budget_queue  <= address[5:0];
+                                budget_value  <= command[15:0];
+                            end else if (plain_addr) begin
+                                case (address[2:0])
+                                    3'd0: quota_a <= command[6:0];
+                                    3'd1: quota_b <= command[6:0];
+                                    3'd2: begin
+                                        psi_interval_a <= command[15:0];
+                                        load_dirty     <= 1'b1;
+                                    end
+                                    3'd3: begin
+                                        psi_interval_b <= command[15:0];
+                                        load_dirty     <= 1'b1;
+                                    end
+                                    3'd4: tsid_a <= command[15:0];
+                                    3'd5: tsid_b <= command[15:0];
+                                    3'd6: lock_mask <= command[7:0];
+                                    default: begin
+                                        status_cfg   <= 1'b0;
+                                        section_flag <= section_overflow;
+                                    end
+                                endcase
+                            end else begin
+                                fail <= 1'b1;
+                            end
+                        end
+                        OP_SOFT_RESET: begin
+                            input_reset <= (input_reset & ~input_reset_done) | command[7:0];
+                        end
+                        default: begin
+                            fail <= 1'b1;
+                        end
+                    endcase
+                end
+
+                FLOW: begin
+                    if (flow_done) begin
+                        flow_req   <= 1'b0;
+                        old_data   <= flow_old_valid & (flow_old_entry[26:25] == 2'd0);
+                        old_output <= flow_old_entry[33];
+                        old_rate   <= flow_old_entry[19:4];
+                        new_data   <= ~flow_delete & flow_ok & (flow_entry[26:25] == 2'd0);
+                        if (!flow_ok)
+                            fail <= 1'b1;
+                        state <= SUBTRACT;
+                    end
+                end
+
+                SUBTRACT: begin
+                    if (old_data) begin
+                        if (old_output)
+                            rate_sum_b <= rate_sum_b - {10'd0, old_rate};
+                        else
+                            rate_sum_a <= rate_sum_a - {10'd0, old_rate};
+                        load_dirty <= 1'b1;
+                    end
+                    state <= ADD;
+                end
+
+                default: begin
+                    if (new_data) begin
+                        if (flow_entry[33])
+                            rate_sum_b <= rate_sum_b + {10'd0, flow_entry[19:4]};
+                        else
+                            rate_sum_a <= rate_sum_a + {10'd0, flow_entry[19:4]};
+                        load_dirty <= 1'b1;
+                    end
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_busy     <= 1'b0;
+            load_side     <= 1'b0;
+            load_step     <= 5'd0;
+            load_margin   <= 19'd0;
+            load_negative <= 1'b0;
+            load_interval <= 16'd0;
+            load_psi_on   <= 1'b0;
+            load_product  <= 22'd0;
+            over_a        <= 1'b0;
+            over_b        <= 1'b0;
+        end else if (load_start) begin
+            load_busy <= 1'b1;
+            load_side <= 1'b0;
+            load_step <= 5'd0;
+        end else if (load_busy) begin
+            load_step <= load_step + 5'd1;
+            if (load_step == 5'd0) begin
+                load_margin   <= side_margin;
+                load_negative <= side_negative;
+                load_interval <= side_interval;
+                load_psi_on   <= (side_interval != 16'd0);
+                load_product  <= 22'd0;
+            end else if (load_step != 5'd17) begin
+                load_product  <= product_cap;
+                load_interval <= {load_interval[14:0], 1'b0};
+            end else begin
+                load_step <= 5'd0;
+                load_side <= 1'b1;
+                if (load_side) begin
+                    over_b    <= side_over;
+                    load_busy <= 1'b0;
+                end else begin
+                    over_a    <= side_over;
+                end
+            end
+        end
+    end
+
+    // STATUS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_lock  <= 1'b0;
+            status_alarm <= 1'b0;
+        end else begin
+            status_lock  <= &(locked | ~lock_mask);
+            status_alarm <= over_a | over_b | section_flag;
+        end
+    end
+
+    assign cfg_ready = (state == IDLE);
+
+endmodule

@@ -1,0 +1,482 @@
+// Packet ingest: FIFO round robin, header handling, slot allocation and buffer writes.
+module tsr_ingest (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [7:0]   fifo_valid,
+    input  wire [271:0] fifo_word,
+    output wire [7:0]   fifo_pop,
+    input  wire [7:0]   byte10_seen,
+    input  wire [23:0]  now,
+    input  wire [7:0]   input_reset,
+    output wire [7:0]   input_reset_done,
+    output reg          lookup_req,
+    output reg  [2:0]   lookup_port,
+    output reg  [12:0]  lookup_pid,
+    output reg          lookup_payload,
+    input  wire         lookup_done,
+    input  wire         lookup_hit,
+    input  wire [63:0]  lookup_entry,
+    output reg          cfg_valid,
+    output reg  [2:0]   cfg_port,
+    output reg  [31:0]  cfg_word,
+    output reg          cfg_first,
+    output reg          cfg_abort,
+    input  wire         cfg_ready,
+    output reg          psi_valid,
+    output reg  [2:0]   psi_port,
+    output reg  [12:0]  psi_pid,
+    output reg  [31:0]  psi_word,
+    output reg          psi_first,
+    output reg          psi_last,
+    output reg          psi_abort,
+    input  wire         psi_ready,
+    output reg          wr_valid,
+    output reg  [1:0]   wr_bank,
+    output reg  [8:0]   wr_addr,
+    output reg          wr_lower,
+    output reg  [31:0]  wr_data,
+    input  wire         wr_ready,
+    output reg          enq_valid,
+    output reg  [6:0]   enq_slot,
+    output reg          enq_output,
+    output reg  [5:0]   enq_queue,
+    output reg  [23:0]  enq_stamp,
+    output reg          enq_pcr,
+    input  wire         enq_ready,
+    input  wire         free_a_valid,
+    input  wire [6:0]   free_a_slot,
+    input  wire         free_b_valid,
+    input  wire [6:0]   free_b_slot,
+    input  wire [6:0]   quota_a,
+    input  wire [6:0]   quota_b
+);
+
+    // Context states. The last four act without taking a FIFO word.
+    localparam IDLE      = 3'd0;      // wait for a header, drop the rest
+    localparam CONFIG    = 3'd1;
+    localparam PSI       = 3'd2;
+    localparam DATA      = 3'd3;
+    localparam PSI_HEAD  = 3'd4;
+    localparam LOOKUP    = 3'd5;
+    localparam WAIT      = 3'd6;
+    localparam DATA_HEAD = 3'd7;
+
+    localparam SLOTS = 85;
+
+    // CONTEXT PER INPUT
+    reg [2:0]  state   [0:7];
+    reg [5:0]  index   [0:7];          // next FIFO word of the packet
+    reg [31:0] header  [0:7];
+    reg [6:0]  slot    [0:7];
+    reg        output_b[0:7];
+    reg [5:0]  queue   [0:7];
+    reg        pcr     [0:7];
+    reg [23:0] stamp   [0:7];
+    reg [7:0]  stamp_due;
+    reg [7:0]  cleared;                // soft reset work finished
+
+    // ARBITER
+    reg        s1_valid;
+    reg        s1_pop;
+    reg [2:0]  s1_port;
+    reg [33:0] s1_word;
+    reg [2:0]  last_port;
+    reg        enq_hold;               // waits for the last half word
+    reg        wr_last;
+    reg        result_valid;
+
+    wire       lookup_busy = lookup_req | result_valid;
+    wire       enq_busy    = enq_hold | enq_valid;
+
+    reg  [7:0] eligible;
+    reg  [7:0] takes_word;
+    integer    k;
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            case (state[k])
+                IDLE:      eligible[k] = fifo_valid[k];
+                CONFIG:    eligible[k] = fifo_valid[k] & ~cfg_valid;
+                PSI:       eligible[k] = fifo_valid[k] & ~psi_valid;
+                DATA:      eligible[k] = fifo_valid[k] & ~wr_valid & ~enq_busy;
+                PSI_HEAD:  eligible[k] = ~psi_valid;
+                LOOKUP:    eligible[k] = ~lookup_busy;
+                DATA_HEAD: eligible[k] = ~wr_valid;
+                default:   eligible[k] = 1'b0;
+            endcase
+            eligible[k]   = eligible[k] & ~input_reset[k] & ~s1_valid;
+            takes_word[k] = ~state[k][2];
+        end
+    end
+
+    // Round robin from the input after the last one served
+    wire [7:0] above_last = ~((8'd2 << last_port) - 8'd1);
+    wire [7:0] masked     = eligible & above_last;
+    wire [7:0] grant      = (masked != 8'd0) ? (masked & (~masked + 8'd1)) : (eligible & (~eligible + 8'd1));
+    wire [2:0] grant_port = {grant[7] | grant[6] | grant[5] | grant[4],
+                             grant[7] | grant[6] | grant[3] | grant[2],
+                             grant[7] | grant[5] | grant[3] | grant[1]};
+
+    reg [33:0] grant_word;
+
+    always @(*) begin
+        grant_word = 34'd0;
+        for (k = 0; k < 8; k = k + 1)
+            grant_word = grant_word | ({34{grant[k]}} & fifo_word[34 * k +: 34]);
+    end
+
+    assign fifo_pop = grant & takes_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid  <= 1'b0;
+            s1_pop    <= 1'b0;
+            s1_port   <= 3'd0;
+            s1_word   <= 34'd0;
+            last_port <= 3'd7;
+        end else begin
+            s1_valid <= (grant != 8'd0);
+            if (grant != 8'd0) begin
+                s1_pop    <= takes_word[grant_port];
+                s1_port   <= grant_port;
+                s1_word   <= grant_word;
+                last_port <= grant_port;
+            end
+        end
+    end
+
+    // SLOT MAP
+    reg [SLOTS-1:0] free_map;
+    reg [6:0]       held_a;
+    reg [6:0]       held_b;
+
+    // Lowest free slot in groups of eight
+    wire [87:0] free_padded = {3'd0, free_map};
+    reg  [10:0] group_any;
+    reg  [3:0]  first_group;
+    reg  [7:0]  group_bits;
+    reg  [2:0]  first_bit;
+    integer     g;
+
+    always @(*) begin
+        for (g = 0; g < 11; g = g + 1)
+            group_any[g] = |free_padded[8 * g +: 8];
+        first_group = 4'd0;
+        for (g = 10; g >= 0; g = g - 1)
+            if (group_any[g])
+                first_group = g[3:0];
+        group_bits = free_padded[8 * first_group +: 8];
+        first_bit = 3'd0;
+        for (g = 7; g >= 0; g = g - 1)
+            if (group_bits[g])
+                first_bit = g[2:0];
+    end
+
+    wire [6:0] lowest_free = {first_group, first_bit};
+    wire       any_free    = |group_any;
+
+    // LOOKUP RESULT
+    reg        result_hit;
+    reg [1:0]  result_kind;
+    reg        result_output;
+    reg [5:0]  result_queue;
+    reg        result_pcr;
+    reg [12:0] result_pid;
+    reg [3:0]  result_cc;
+
+    wire       under_quota = result_output ? (held_b < quota_b) : (held_a < quota_a);
+    wire       result_data = result_valid & result_hit & (result_kind == 2'd0);
+    wire       allocate    = result_data & any_free & under_quota;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_valid  <= 1'b0;
+            result_hit    <= 1'b0;
+            result_kind   <= 2'd0;
+            result_output <= 1'b0;
+            result_queue  <= 6'd0;
+            result_pcr    <= 1'b0;
+            result_pid    <= 13'd0;
+            result_cc     <= 4'd0;
+        end else begin
+            result_valid <= lookup_done;
+            if (lookup_done) begin
+                result_hit    <= lookup_hit;
+                result_kind   <= lookup_entry[26:25];
+                result_output <= lookup_entry[33];
+                result_queue  <= lookup_entry[32:27];
+                result_pcr    <= lookup_entry[24];
+                result_pid    <= lookup_entry[46:34];
+                result_cc     <= lookup_entry[23:20];
+            end
+        end
+    end
+
+    // SOFT RESET OF AN INPUT
+    reg [7:0] reset_ready;
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1)
+            reset_ready[k] = input_reset[k] & ~cleared[k] & (state[k] != WAIT) &
+                             ~(psi_valid & (psi_port == k[2:0])) &
+                             ~(cfg_valid & (cfg_port == k[2:0]));
+    end
+
+    wire [7:0] reset_grant = s1_valid ? 8'd0 : (reset_ready & (~reset_ready + 8'd1));
+    wire [2:0] reset_port  = {reset_grant[7] | reset_grant[6] | reset_grant[5] | reset_grant[4],
+                              reset_grant[7] | reset_grant[6] | reset_grant[3] | reset_grant[2],
+                              reset_grant[7] | reset_grant[5] | reset_grant[3] | reset_grant[1]};
+    wire       reset_any   = (reset_grant != 8'd0);
+    wire       reset_slot  = reset_any & ((state[reset_port] == DATA) | (state[reset_port] == DATA_HEAD));
+
+    assign input_reset_done = input_reset & cleared;
+
+    // FIRST STAGE DECODE
+    wire [2:0]  s1_state = state[s1_port];
+    wire [1:0]  s1_type  = s1_word[33:32];
+    wire [31:0] s1_data  = s1_word[31:0];
+    wire [12:0] s1_pid   = s1_data[20:8];
+    wire [5:0]  s1_index = index[s1_port];
+    wire [6:0]  s1_slot  = slot[s1_port];
+    wire [8:0]  s1_base  = {s1_slot, 2'b00} + {1'b0, s1_slot, 1'b0};
+    wire        s1_abort = s1_valid & s1_pop & (s1_state == DATA) & (s1_type == 2'd3);
+
+    // Slot returns: abort word or soft reset, never both in one cycle
+    wire        return_any    = s1_abort | reset_slot;
+    wire [6:0]  return_slot   = s1_abort ? s1_slot : slot[reset_port];
+    wire        return_output = s1_abort ? output_b[s1_port] : output_b[reset_port];
+
+    wire [6:0]  held_a_next = held_a + {6'd0, allocate & ~result_output}
+                                     - {6'd0, free_a_valid}
+                                     - {6'd0, return_any & ~return_output};
+    wire [6:0]  held_b_next = held_b + {6'd0, allocate & result_output}
+                                     - {6'd0, free_b_valid}
+                                     - {6'd0, return_any & return_output};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_map <= {SLOTS{1'b1}};
+            held_a   <= 7'd0;
+            held_b   <= 7'd0;
+        end else begin
+            held_a <= held_a_next;
+            held_b <= held_b_next;
+            for (k = 0; k < SLOTS; k = k + 1) begin
+                if (allocate && (lowest_free == k[6:0]))
+                    free_map[k] <= 1'b0;
+                if ((free_a_valid && (free_a_slot == k[6:0])) ||
+                    (free_b_valid && (free_b_slot == k[6:0])) ||
+                    (return_any && (return_slot == k[6:0])))
+                    free_map[k] <= 1'b1;
+            end
+        end
+    end
+
+    // CONTEXT UPDATE
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                state[k]    <= IDLE;
+                index[k]    <= 6'd0;
+                header[k]   <= 32'd0;
+                slot[k]     <= 7'd0;
+                output_b[k] <= 1'b0;
+                queue[k]    <= 6'd0;
+                pcr[k]      <= 1'b0;
+            end
+            cleared <= 8'd0;
+        end else begin
+            cleared <= cleared & input_reset;
+
+            if (s1_valid) begin
+                case (s1_state)
+                    IDLE: begin
+                        if (s1_type == 2'd1) begin
+                            header[s1_port] <= s1_data;
+                            index[s1_port]  <= 6'd1;
+                            if (s1_pid == 13'h1FFF)
+                                state[s1_port] <= IDLE;
+                            else if (s1_pid == 13'h1FFE)
+                                state[s1_port] <= (s1_data[5:4] == 2'b01) ? CONFIG : IDLE;
+                            else if (s1_pid == 13'h0000)
+                                state[s1_port] <= PSI_HEAD;
+                            else
+                                state[s1_port] <= LOOKUP;
+                        end
+                    end
+                    CONFIG, PSI: begin
+                        index[s1_port] <= s1_index + 6'd1;
+                        if (s1_type[1])
+                            state[s1_port] <= IDLE;
+                    end
+                    DATA: begin
+                        index[s1_port] <= s1_index + 6'd1;
+                        if (s1_index == 6'd1)
+                            pcr[s1_port] <= pcr[s1_port] & header[s1_port][5] &
+                                            (s1_data[31:24] >= 8'd7) & s1_data[20];
+                        if (s1_type[1])
+                            state[s1_port] <= IDLE;
+                    end
+                    PSI_HEAD: state[s1_port] <= PSI;
+                    LOOKUP:   state[s1_port] <= WAIT;
+                    DATA_HEAD: state[s1_port] <= DATA;
+                    default: ;
+                endcase
+            end
+
+            if (result_valid) begin
+                if (allocate) begin
+                    state[lookup_port]    <= DATA_HEAD;
+                    slot[lookup_port]     <= lowest_free;
+                    output_b[lookup_port] <= result_output;
+                    queue[lookup_port]    <= result_queue;
+                    pcr[lookup_port]      <= result_pcr;
+                    header[lookup_port]   <= {header[lookup_port][31:21], result_pid,
+                                              header[lookup_port][7:4], result_cc};
+                end else if (result_hit && (result_kind == 2'd1)) begin
+                    state[lookup_port] <= PSI_HEAD;
+                end else begin
+                    state[lookup_port] <= IDLE;
+                end
+            end
+
+            if (reset_any) begin
+                state[reset_port]   <= IDLE;
+                cleared[reset_port] <= 1'b1;
+            end
+        end
+    end
+
+    // ARRIVAL STAMPS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stamp_due <= 8'd0;
+            for (k = 0; k < 8; k = k + 1)
+                stamp[k] <= 24'd0;
+        end else begin
+            stamp_due <= byte10_seen;
+            for (k = 0; k < 8; k = k + 1)
+                if (stamp_due[k])
+                    stamp[k] <= now;
+        end
+    end
+
+    // FLOW LOOKUP
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_req     <= 1'b0;
+            lookup_port    <= 3'd0;
+            lookup_pid     <= 13'd0;
+            lookup_payload <= 1'b0;
+        end else if (s1_valid && (s1_state == LOOKUP)) begin
+            lookup_req     <= 1'b1;
+            lookup_port    <= s1_port;
+            lookup_pid     <= header[s1_port][20:8];
+            lookup_payload <= header[s1_port][4];
+        end else if (lookup_done) begin
+            lookup_req <= 1'b0;
+        end
+    end
+
+    // CONFIGURATION WORDS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_valid <= 1'b0;
+            cfg_port  <= 3'd0;
+            cfg_word  <= 32'd0;
+            cfg_first <= 1'b0;
+            cfg_abort <= 1'b0;
+        end else if (s1_valid && s1_pop && (s1_state == CONFIG)) begin
+            cfg_valid <= 1'b1;
+            cfg_port  <= s1_port;
+            cfg_word  <= s1_data;
+            cfg_first <= (s1_index == 6'd1);
+            cfg_abort <= (s1_type == 2'd3);
+        end else if (cfg_ready) begin
+            cfg_valid <= 1'b0;
+        end
+    end
+
+    // PSI WORDS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            psi_valid <= 1'b0;
+            psi_port  <= 3'd0;
+            psi_pid   <= 13'd0;
+            psi_word  <= 32'd0;
+            psi_first <= 1'b0;
+            psi_last  <= 1'b0;
+            psi_abort <= 1'b0;
+        end else if (s1_valid && (s1_state == PSI_HEAD)) begin
+            psi_valid <= 1'b1;
+            psi_port  <= s1_port;
+            psi_pid   <= header[s1_port][20:8];
+            psi_word  <= header[s1_port];
+            psi_first <= 1'b1;
+            psi_last  <= 1'b0;
+            psi_abort <= 1'b0;
+        end else if (s1_valid && s1_pop && (s1_state == PSI)) begin
+            psi_valid <= 1'b1;
+            psi_port  <= s1_port;
+            psi_pid   <= header[s1_port][20:8];
+            psi_word  <= s1_data;
+            psi_first <= 1'b0;
+            psi_last  <= (s1_type == 2'd2);
+            psi_abort <= (s1_type == 2'd3);
+        end else if (psi_ready) begin
+            psi_valid <= 1'b0;
+        end
+    end
+
+    // PACKET BUFFER WRITES
+    wire s1_head  = s1_valid & (s1_state == DATA_HEAD);
+    wire s1_write = (s1_valid & s1_pop & (s1_state == DATA) & ~s1_type[0]) | s1_head;
+    wire s1_end   = s1_valid & s1_pop & (s1_state == DATA) & (s1_type == 2'd2);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+            wr_bank  <= 2'd0;
+            wr_addr  <= 9'd0;
+            wr_lower <= 1'b0;
+            wr_data  <= 32'd0;
+            wr_last  <= 1'b0;
+        end else if (s1_write) begin
+            wr_valid <= 1'b1;
+            wr_bank  <= s1_head ? 2'd0 : s1_index[2:1];
+            wr_addr  <= s1_base + (s1_head ? 9'd0 : {6'd0, s1_index[5:3]});
+            wr_lower <= ~s1_head & s1_index[0];
+            wr_data  <= s1_head ? header[s1_port] : s1_data;
+            wr_last  <= s1_end;
+        end else if (wr_ready) begin
+            wr_valid <= 1'b0;
+        end
+    end
+
+    // ENQUEUE
+    // The descriptor goes out only after the packet's last half word has been taken.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enq_valid  <= 1'b0;
+            enq_hold   <= 1'b0;
+            enq_slot   <= 7'd0;
+            enq_output <= 1'b0;
+            enq_queue  <= 6'd0;
+            enq_stamp  <= 24'd0;
+            enq_pcr    <= 1'b0;
+        end else if (s1_end) begin
+            enq_hold   <= 1'b1;
+            enq_slot   <= s1_slot;
+            enq_output <= output_b[s1_port];
+            enq_queue  <= queue[s1_port];
+            enq_stamp  <= stamp[s1_port];
+            enq_pcr    <= pcr[s1_port];
+        end else if (enq_hold && wr_valid && wr_ready && wr_last) begin
+            enq_hold  <= 1'b0;
+            enq_valid <= 1'b1;
+        end else if (enq_ready) begin
+            enq_valid <= 1'b0;
+        end
+    end
+
+endmodule
