@@ -47,10 +47,11 @@ if {[llength $forwarded]} {
     set_clock_latency 4.3 $forwarded
 }
 
-# An always-enabled clock gate would be dissolved without this.
-set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-if {[llength $clock_gates]} {
-    set_dont_touch $clock_gates
+# An always-enabled clock gate would be dissolved without this, and so
+# would a pad whose core side nothing reads yet (scan_en before scan insertion).
+set kept_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_IOPad*"]
+if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
 }
 
 synthesize -stages $out_dir/stages

@@ -54,7 +54,7 @@ eqcheck: $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top $(TOP) --all-boxes $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) 2> $(EQ_DIR)/reference.log
 	{ \
 	  echo "input_paths:"; \
