@@ -72,24 +72,28 @@ reason = "scan flops and chains are inserted in the layout flow after synthesis;
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_in*/wr_gray*"]
-to = ["u_core/u_in*/u_wr_sync/stage1*"]
+from = ["u_core/u_in*/write_gray*"]
 reason = "Gray-coded FIFO write pointer of each input, synchronized into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_in*/rd_gray*"]
+from = ["u_core/u_in*/read_gray*"]
 reason = "Gray-coded FIFO read pointer, synchronized back into each input clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core/u_in*/fifo*"]
-reason = "FIFO words are read only behind the synchronized write pointer, which shows them after they are written"
+from = ["u_core/u_in*/storage*"]
+reason = "FIFO words are read only behind the synchronized write pointer, which shows a word after it is written"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_in*/mark_toggle"]
-reason = "byte 10 arrival flag, a toggle synchronized into core_clk and edge-detected there"
+from = ["u_core/u_in*/byte10_toggle", "u_core/u_in*/locked_in", "u_core/u_in*/ack_in"]
+reason = "byte 10 arrival toggle, lock level and soft reset acknowledgement of each input, each one bit into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_in*/reset_request", "u_core/u_cfg/input_reset*", "u_core/u_flow/clear_done"]
+reason = "soft reset request and core ready levels, each one bit into the input clock"
 
 [[crossing]]
 scheme = "synchroniser"
