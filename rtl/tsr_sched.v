@@ -1,0 +1,535 @@
+// Scheduler: per-output queues, earliest deadline search, PSI insertion and null fill.
+module tsr_sched #(
+    parameter QUEUES = 32
+) (
+    input  wire        clk,
+    // The descriptor input registers clear on rst_n synchronously, as SRAM inputs must.
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire        rst_n,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire        enq_valid,
+    input  wire [6:0]  enq_slot,
+    input  wire        enq_output,
+    input  wire [5:0]  enq_queue,
+    input  wire [23:0] enq_stamp,
+    input  wire        enq_pcr,
+    output wire        enq_ready,
+    input  wire        budget_we,
+    input  wire        budget_output,
+    input  wire [5:0]  budget_queue,
+    input  wire [15:0] budget_value,
+    input  wire [15:0] psi_interval_a,
+    input  wire [15:0] psi_interval_b,
+    // Only bit 0 of now is used, since each tick of the count toggles it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [23:0] now,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [15:0] region_ready,
+    input  wire        a_grant,
+    output wire [1:0]  a_kind,
+    output wire [6:0]  a_slot,
+    output wire [23:0] a_stamp,
+    output wire        a_pcr,
+    output wire [2:0]  a_region,
+    input  wire        b_grant,
+    output wire [1:0]  b_kind,
+    output wire [6:0]  b_slot,
+    output wire [23:0] b_stamp,
+    output wire        b_pcr,
+    output wire [2:0]  b_region
+);
+
+    // Queue i of output o is entry o * QUEUES + i.
+    localparam       ENTRIES      = 2 * QUEUES;
+    localparam [6:0] QUEUES_INDEX = QUEUES[6:0];
+    localparam [6:0] LAST_INDEX   = QUEUES_INDEX - 7'd1;
+    localparam [5:0] LAST_QUEUE   = LAST_INDEX[5:0];
+    localparam       SPARE        = 128 - ENTRIES;
+
+    localparam [1:0] KIND_NULL = 2'd0;
+    localparam [1:0] KIND_DATA = 2'd1;
+    localparam [1:0] KIND_PSI  = 2'd2;
+
+    localparam [2:0] OP_IDLE  = 3'd0;
+    localparam [2:0] OP_LINK  = 3'd1;
+    localparam [2:0] OP_HEAD  = 3'd2;
+    localparam [2:0] OP_NEXT  = 3'd3;
+    localparam [2:0] OP_STAMP = 3'd4;
+
+    wire [1:0] grant;
+    wire [5:0] best_queue_a;          // chosen queue of each output
+    wire [5:0] best_queue_b;
+
+    assign grant = {b_grant, a_grant};
+
+    // QUEUE STATE
+    reg  [7*ENTRIES-1:0]  head_all;
+    reg  [7*ENTRIES-1:0]  tail_all;
+    reg  [7*ENTRIES-1:0]  count_all;
+    reg  [25*ENTRIES-1:0] stamp_all;         // head PCR bit and stamp, as in the descriptor
+    reg  [16*ENTRIES-1:0] budget_all;
+
+    // Reads by a 7-bit entry number see zero above the last entry.
+    wire [7*128-1:0]  head_read;
+    wire [7*128-1:0]  tail_read;
+    wire [7*128-1:0]  count_read;
+    wire [25*128-1:0] stamp_read;
+    wire [16*128-1:0] budget_read;
+
+    assign head_read   = {{(7 * SPARE){1'b0}}, head_all};
+    assign tail_read   = {{(7 * SPARE){1'b0}}, tail_all};
+    assign count_read  = {{(7 * SPARE){1'b0}}, count_all};
+    assign stamp_read  = {{(25 * SPARE){1'b0}}, stamp_all};
+    assign budget_read = {{(16 * SPARE){1'b0}}, budget_all};
+
+    // Queue update bus, driven by the descriptor operation below.
+    reg         update_valid;
+    reg         update_head;          // head, its stamp and PCR bit
+    reg         update_tail;
+    reg  [6:0]  update_count;
+    reg  [6:0]  update_slot;
+    reg  [23:0] update_stamp;
+    reg         update_pcr;
+    reg  [6:0]  op_index;
+    reg  [6:0]  op_slot;
+    reg  [6:0]  op_next;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : queues
+            localparam       ENTRY_OUTPUT = (entry >= QUEUES);
+            localparam [6:0] ENTRY_INDEX  = entry[6:0];
+            localparam [6:0] ENTRY_OFFSET = (entry >= QUEUES) ? QUEUES_INDEX : 7'd0;
+            localparam [6:0] ENTRY_NUMBER = ENTRY_INDEX - ENTRY_OFFSET;
+            localparam [5:0] ENTRY_QUEUE  = ENTRY_NUMBER[5:0];
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    head_all[7 * entry +: 7]    <= 7'd0;
+                    tail_all[7 * entry +: 7]    <= 7'd0;
+                    count_all[7 * entry +: 7]   <= 7'd0;
+                    stamp_all[25 * entry +: 25] <= 25'd0;
+                end else if (update_valid && op_index == ENTRY_INDEX) begin
+                    count_all[7 * entry +: 7] <= update_count;
+                    if (update_head) begin
+                        head_all[7 * entry +: 7]    <= update_slot;
+                        stamp_all[25 * entry +: 25] <= {update_pcr, update_stamp};
+                    end
+                    if (update_tail)
+                        tail_all[7 * entry +: 7] <= op_slot;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    budget_all[16 * entry +: 16] <= 16'd1000;
+                else if (budget_we && budget_output == ENTRY_OUTPUT &&
+                         budget_queue == ENTRY_QUEUE)
+                    budget_all[16 * entry +: 16] <= budget_value;
+            end
+        end
+    endgenerate
+
+    // DESCRIPTOR MEMORY
+    reg         desc_en;
+    reg         desc_we;
+    reg  [6:0]  desc_addr;
+    reg         desc_link;            // write bits 31:25 (next slot)
+    reg         desc_entry;           // write bits 24:0 (PCR bit and stamp)
+    reg  [23:0] op_stamp;
+    reg         op_pcr;
+    wire [31:0] desc_rdata;
+
+    tsr_sram_256x32 u_desc (
+        .clk   (clk),
+        .en    (desc_en),
+        .we    (desc_we),
+        .addr  ({1'b0, desc_addr}),
+        .wdata ({op_slot, op_pcr, op_stamp}),
+        .wmask ({{7{desc_link}}, {25{desc_entry}}}),
+        .rdata (desc_rdata)
+    );
+
+    // DESCRIPTOR OPERATIONS
+    // One operation at a time. A dequeue reads the head's descriptor for the
+    // next slot and then the next slot's descriptor for its stamp. An
+    // enqueue writes the new descriptor and, behind a tail, links it.
+    reg  [2:0]  op_state;
+    reg  [1:0]  op_wait;
+    reg  [1:0]  dequeue_pending;
+    reg  [5:0]  dequeue_queue_a;
+    reg  [5:0]  dequeue_queue_b;
+    wire [6:0]  op_count;
+    wire [6:0]  op_head;
+    wire [6:0]  op_tail;
+    wire        op_idle;
+
+    assign op_count  = count_read[7 * op_index +: 7];
+    assign op_head   = head_read[7 * op_index +: 7];
+    assign op_tail   = tail_read[7 * op_index +: 7];
+    assign op_idle   = (op_state == OP_IDLE);
+    assign enq_ready = op_idle & (dequeue_pending == 2'b00);
+
+    always @(*) begin
+        update_valid = 1'b0;
+        update_head  = 1'b0;
+        update_tail  = 1'b0;
+        update_count = op_count;
+        update_slot  = op_slot;
+        update_stamp = op_stamp;
+        update_pcr   = op_pcr;
+        case (op_state)
+            OP_LINK: begin
+                update_valid = 1'b1;
+                update_tail  = 1'b1;
+                update_head  = (op_count == 7'd0);
+                update_count = op_count + 7'd1;
+            end
+            OP_HEAD: begin
+                update_valid = (op_count <= 7'd1);
+                update_count = 7'd0;
+            end
+            OP_STAMP: begin
+                update_valid = (op_wait == 2'd2);
+                update_head  = 1'b1;
+                update_count = op_count - 7'd1;
+                update_slot  = op_next;
+                update_stamp = desc_rdata[23:0];
+                update_pcr   = desc_rdata[24];
+            end
+            default: begin
+                update_valid = 1'b0;
+            end
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op_state        <= OP_IDLE;
+            op_wait         <= 2'd0;
+            op_index        <= 7'd0;
+            op_next         <= 7'd0;
+            dequeue_pending <= 2'b00;
+            dequeue_queue_a <= 6'd0;
+            dequeue_queue_b <= 6'd0;
+        end else begin
+            if (a_grant && a_kind == KIND_DATA) begin
+                dequeue_pending[0] <= 1'b1;
+                dequeue_queue_a    <= best_queue_a;
+            end
+            if (b_grant && b_kind == KIND_DATA) begin
+                dequeue_pending[1] <= 1'b1;
+                dequeue_queue_b    <= best_queue_b;
+            end
+            case (op_state)
+                OP_IDLE: begin
+                    op_wait <= 2'd0;
+                    if (dequeue_pending[0]) begin
+                        dequeue_pending[0] <= 1'b0;
+                        op_index <= {1'b0, dequeue_queue_a};
+                        op_state <= OP_HEAD;
+                    end else if (dequeue_pending[1]) begin
+                        dequeue_pending[1] <= 1'b0;
+                        op_index <= {1'b0, dequeue_queue_b} + QUEUES_INDEX;
+                        op_state <= OP_HEAD;
+                    end else if (enq_valid) begin
+                        op_index <= {1'b0, enq_queue} + (enq_output ? QUEUES_INDEX : 7'd0);
+                        op_state <= OP_LINK;
+                    end
+                end
+                OP_LINK: begin
+                    op_state <= OP_IDLE;
+                end
+                OP_HEAD: begin
+                    op_state <= (op_count <= 7'd1) ? OP_IDLE : OP_NEXT;
+                end
+                OP_NEXT: begin
+                    op_wait <= op_wait + 2'd1;
+                    if (op_wait == 2'd2) begin
+                        op_wait  <= 2'd0;
+                        op_next  <= desc_rdata[31:25];
+                        op_state <= OP_STAMP;
+                    end
+                end
+                default: begin
+                    op_wait <= op_wait + 2'd1;
+                    if (op_wait == 2'd2)
+                        op_state <= OP_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // The descriptor is read two cycles after its address is loaded, so each
+    // read waits in OP_NEXT and OP_STAMP until op_wait reaches 2.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            desc_en    <= 1'b0;
+            desc_we    <= 1'b0;
+            desc_addr  <= 7'd0;
+            desc_link  <= 1'b0;
+            desc_entry <= 1'b0;
+            op_slot    <= 7'd0;
+            op_stamp   <= 24'd0;
+            op_pcr     <= 1'b0;
+        end else begin
+            desc_en <= 1'b0;
+            if (op_idle && dequeue_pending == 2'b00 && enq_valid) begin
+                desc_en    <= 1'b1;
+                desc_we    <= 1'b1;
+                desc_addr  <= enq_slot;
+                desc_link  <= 1'b0;
+                desc_entry <= 1'b1;
+                op_slot    <= enq_slot;
+                op_stamp   <= enq_stamp;
+                op_pcr     <= enq_pcr;
+            end else if (op_state == OP_LINK && op_count != 7'd0) begin
+                desc_en    <= 1'b1;
+                desc_we    <= 1'b1;
+                desc_addr  <= op_tail;
+                desc_link  <= 1'b1;
+                desc_entry <= 1'b0;
+            end else if (op_state == OP_HEAD && op_count > 7'd1) begin
+                desc_en   <= 1'b1;
+                desc_we   <= 1'b0;
+                desc_addr <= op_head;
+            end else if (op_state == OP_NEXT && op_wait == 2'd2) begin
+                desc_en   <= 1'b1;
+                desc_we   <= 1'b0;
+                desc_addr <= desc_rdata[31:25];
+            end
+        end
+    end
+
+    // PSI TIMERS
+    // One microsecond is 27 ticks of now. A due PSI packet waits for a ready
+    // region; a second expiry in that time is not counted.
+    reg         tick_previous;
+    reg  [4:0]  tick_count;
+    reg  [15:0] psi_count_a;
+    reg  [15:0] psi_count_b;
+    reg  [1:0]  psi_due;
+    wire        tick;
+    wire        microsecond;
+
+    assign tick        = now[0] ^ tick_previous;
+    assign microsecond = tick & (tick_count == 5'd26);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tick_previous <= 1'b0;
+            tick_count    <= 5'd0;
+            psi_count_a   <= 16'd0;
+            psi_count_b   <= 16'd0;
+            psi_due       <= 2'b00;
+        end else begin
+            tick_previous <= now[0];
+            if (tick)
+                tick_count <= microsecond ? 5'd0 : tick_count + 5'd1;
+
+            if (a_grant && a_kind == KIND_PSI)
+                psi_due[0] <= 1'b0;
+            if (psi_interval_a == 16'd0) begin
+                psi_count_a <= 16'd0;
+                psi_due[0]  <= 1'b0;
+            end else if (microsecond) begin
+                if (psi_count_a + 16'd1 >= psi_interval_a) begin
+                    psi_count_a <= 16'd0;
+                    psi_due[0]  <= 1'b1;
+                end else begin
+                    psi_count_a <= psi_count_a + 16'd1;
+                end
+            end
+
+            if (b_grant && b_kind == KIND_PSI)
+                psi_due[1] <= 1'b0;
+            if (psi_interval_b == 16'd0) begin
+                psi_count_b <= 16'd0;
+                psi_due[1]  <= 1'b0;
+            end else if (microsecond) begin
+                if (psi_count_b + 16'd1 >= psi_interval_b) begin
+                    psi_count_b <= 16'd0;
+                    psi_due[1]  <= 1'b1;
+                end else begin
+                    psi_count_b <= psi_count_b + 16'd1;
+                end
+            end
+        end
+    end
+
+    // EDF SEARCH AND CHOICE
+    wire [11:0] best_queue_all;
+    wire [13:0] best_head_all;
+    wire [47:0] best_stamp_all;
+    wire [1:0]  best_pcr_all;
+    wire [1:0]  best_valid;
+    wire [1:0]  psi_valid;
+    wire [5:0]  psi_region_all;
+
+    assign best_queue_a = best_queue_all[5:0];
+    assign best_queue_b = best_queue_all[11:6];
+
+    genvar port;
+    generate
+        for (port = 0; port < 2; port = port + 1) begin : outputs
+            // Scan pipeline: sample a queue, add its budget, compare.
+            reg  [5:0]  scan;
+            reg  [6:0]  scan_index;           // entry of the scanned queue
+            reg         sample_valid;
+            reg  [5:0]  sample_queue;
+            reg  [6:0]  sample_head;
+            reg  [23:0] sample_stamp;
+            reg         sample_pcr;
+            reg  [15:0] sample_budget;
+            reg         deadline_valid;
+            reg  [5:0]  deadline_queue;
+            reg  [6:0]  deadline_head;
+            reg  [23:0] deadline_stamp;
+            reg         deadline_pcr;
+            reg  [23:0] deadline;
+            reg         best;
+            reg  [5:0]  best_queue;
+            reg  [6:0]  best_head;
+            reg  [23:0] best_stamp;
+            reg         best_pcr;
+            reg  [23:0] best_deadline;
+            reg         psi_choice;
+            reg  [2:0]  psi_region;
+            reg  [2:0]  last_region;
+            wire [6:0]  scan_base;
+            wire        scan_changing;
+            wire [5:0]  pending_queue;
+            wire        data_grant;
+            wire        earlier;
+            wire        take;
+            wire [7:0]  ready;
+            wire [15:0] ready_twice;
+            wire [7:0]  ready_rotated;
+            wire [2:0]  first_region;
+            reg  [2:0]  ready_offset;
+
+            assign scan_base     = (port == 0) ? 7'd0 : QUEUES_INDEX;
+            assign pending_queue = (port == 0) ? dequeue_queue_a : dequeue_queue_b;
+            assign scan_changing = (!op_idle && op_index == scan_index) ||
+                                   (dequeue_pending[port] && pending_queue == scan);
+            assign data_grant    = grant[port] & best & ~psi_choice;
+
+            // Bit 23 of deadline - best_deadline, the wrap-aware "before".
+            assign earlier = (deadline[23] ^ best_deadline[23] ^
+                              (deadline[22:0] < best_deadline[22:0])) ||
+                             (deadline == best_deadline && deadline_queue < best_queue);
+            assign take    = deadline_valid &&
+                             (!best || deadline_queue == best_queue || earlier);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    scan           <= 6'd0;
+                    scan_index     <= scan_base;
+                    sample_valid   <= 1'b0;
+                    sample_queue   <= 6'd0;
+                    sample_head    <= 7'd0;
+                    sample_stamp   <= 24'd0;
+                    sample_pcr     <= 1'b0;
+                    sample_budget  <= 16'd0;
+                    deadline_valid <= 1'b0;
+                    deadline_queue <= 6'd0;
+                    deadline_head  <= 7'd0;
+                    deadline_stamp <= 24'd0;
+                    deadline_pcr   <= 1'b0;
+                    deadline       <= 24'd0;
+                    best           <= 1'b0;
+                    best_queue     <= 6'd0;
+                    best_head      <= 7'd0;
+                    best_stamp     <= 24'd0;
+                    best_pcr       <= 1'b0;
+                    best_deadline  <= 24'd0;
+                end else begin
+                    if (scan == LAST_QUEUE) begin
+                        scan       <= 6'd0;
+                        scan_index <= scan_base;
+                    end else begin
+                        scan       <= scan + 6'd1;
+                        scan_index <= scan_index + 7'd1;
+                    end
+
+                    sample_valid  <= ~data_grant & ~scan_changing &
+                                     (count_read[7 * scan_index +: 7] != 7'd0);
+                    sample_queue  <= scan;
+                    sample_head   <= head_read[7 * scan_index +: 7];
+                    {sample_pcr, sample_stamp} <= stamp_read[25 * scan_index +: 25];
+                    sample_budget <= budget_read[16 * scan_index +: 16];
+
+                    deadline_valid <= sample_valid & ~data_grant;
+                    deadline_queue <= sample_queue;
+                    deadline_head  <= sample_head;
+                    deadline_stamp <= sample_stamp;
+                    deadline_pcr   <= sample_pcr;
+                    deadline       <= sample_stamp + {4'd0, sample_budget, 4'd0};
+
+                    if (data_grant) begin
+                        best <= 1'b0;
+                    end else if (take) begin
+                        best          <= 1'b1;
+                        best_queue    <= deadline_queue;
+                        best_head     <= deadline_head;
+                        best_stamp    <= deadline_stamp;
+                        best_pcr      <= deadline_pcr;
+                        best_deadline <= deadline;
+                    end
+                end
+            end
+
+            // PSI region after the last one sent, in the order 0 to 7.
+            assign ready         = region_ready[8 * port +: 8];
+            assign ready_twice   = {ready, ready};
+            assign first_region  = last_region + 3'd1;
+            assign ready_rotated = ready_twice[{1'b0, first_region} +: 8];
+
+            always @(*) begin
+                casez (ready_rotated)
+                    8'b???????1: ready_offset = 3'd0;
+                    8'b??????10: ready_offset = 3'd1;
+                    8'b?????100: ready_offset = 3'd2;
+                    8'b????1000: ready_offset = 3'd3;
+                    8'b???10000: ready_offset = 3'd4;
+                    8'b??100000: ready_offset = 3'd5;
+                    8'b?1000000: ready_offset = 3'd6;
+                    default:     ready_offset = 3'd7;
+                endcase
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    psi_choice  <= 1'b0;
+                    psi_region  <= 3'd0;
+                    last_region <= 3'd7;
+                end else begin
+                    psi_choice <= psi_due[port] & (ready != 8'd0) & ~(grant[port] & psi_choice);
+                    psi_region <= first_region + ready_offset;
+                    if (grant[port] && psi_choice)
+                        last_region <= psi_region;
+                end
+            end
+
+            assign best_queue_all[6 * port +: 6]  = best_queue;
+            assign best_head_all[7 * port +: 7]   = best_head;
+            assign best_stamp_all[24 * port +: 24] = best_stamp;
+            assign best_pcr_all[port]             = best_pcr;
+            assign best_valid[port]               = best;
+            assign psi_valid[port]                = psi_choice;
+            assign psi_region_all[3 * port +: 3]  = psi_region;
+        end
+    endgenerate
+
+    assign a_kind   = psi_valid[0] ? KIND_PSI : (best_valid[0] ? KIND_DATA : KIND_NULL);
+    assign a_slot   = best_head_all[6:0];
+    assign a_stamp  = best_stamp_all[23:0];
+    assign a_pcr    = best_pcr_all[0];
+    assign a_region = psi_region_all[2:0];
+    assign b_kind   = psi_valid[1] ? KIND_PSI : (best_valid[1] ? KIND_DATA : KIND_NULL);
+    assign b_slot   = best_head_all[13:7];
+    assign b_stamp  = best_stamp_all[47:24];
+    assign b_pcr    = best_pcr_all[1];
+    assign b_region = psi_region_all[5:3];
+
+endmodule
