@@ -400,25 +400,18 @@ module tsr_out #(
         end
     end
 
-    generate
-        if (OUTPUT == 0) begin : status_registers
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    pad_status <= 3'd0;
-                else if (byte_phase)
-                    pad_status <= status_in;
-            end
-        end else begin : status_unused
-            always @(*) begin
-                pad_status = 3'd0;
-            end
-        end
-    endgenerate
+    // Only output A drives status pins.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pad_status <= 3'd0;
+        else if (byte_phase)
+            pad_status <= status_in;
+    end
 
     assign pad_data_out   = pad_data;
     assign pad_valid_out  = pad_valid;
     assign pad_sync_out   = pad_sync;
-    assign pad_status_out = pad_status;
+    assign pad_status_out = (OUTPUT == 0) ? pad_status : 3'd0;
 
     // BYTE CLOCK
     // The divider copies byte_phase on the falling edge, so the byte clock
