@@ -10,7 +10,7 @@ set core_height [expr { [$core dy] / double($dbu) }]
 proc find_macro { block path } {
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getType] == "BLOCK"
-         && [string map {. /} [$inst getName]] == $path } {
+         && [string map {\\ {} . /} [$inst getName]] == $path } {
       return $inst
     }
   }

@@ -31,7 +31,7 @@ proc pad_instance { block name } {
     }
   }
   foreach inst [$block getInsts] {
-    if { [string map {. /} [$inst getName]] == $name } {
+    if { [string map {\\ {} . /} [$inst getName]] == $name } {
       return $inst
     }
   }

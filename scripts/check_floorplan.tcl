@@ -140,7 +140,7 @@ proc pad_instance { block name } {
     }
   }
   foreach inst [$block getInsts] {
-    if { [string map {. /} [$inst getName]] == $name } {
+    if { [string map {\\ {} . /} [$inst getName]] == $name } {
       return $inst
     }
   }
@@ -279,7 +279,7 @@ array set facing {
 }
 set orientation_faults 0
 foreach inst $macros {
-  set path [string map {. /} [$inst getName]]
+  set path [string map {\\ {} . /} [$inst getName]]
   if { ![info exists facing($path)] } {
     fail orientation "macro $path is not in the plan"
     incr orientation_faults

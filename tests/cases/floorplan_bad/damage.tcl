@@ -24,7 +24,7 @@ $data_pad setLocation {*}$clock_location
 # MACRO
 # One packet buffer bank turns its pins away from the channel.
 foreach inst [$block getInsts] {
-  if { [string match *u_pbuf?u_bank0?u_macro [$inst getName]] } {
+  if { [string match *u_pbuf*u_bank0*u_macro [$inst getName]] } {
     set bank $inst
   }
 }
@@ -37,7 +37,7 @@ $bank setLocation {*}$corner
 # HALO
 # A standard cell moves to 10 um below the flow table's first way.
 foreach inst [$block getInsts] {
-  if { [string match *u_flow?u_way0?u_macro [$inst getName]] } {
+  if { [string match *u_flow*u_way0*u_macro [$inst getName]] } {
     set way $inst
   }
 }
