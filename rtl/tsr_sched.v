@@ -7,6 +7,7 @@ module tsr_sched #(
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_n,
     /* verilator lint_on SYNCASYNCNET */
+    input  wire        scan_en,
     input  wire        enq_valid,
     input  wire [6:0]  enq_slot,
     input  wire        enq_output,
@@ -63,11 +64,11 @@ module tsr_sched #(
     assign grant = {b_grant, a_grant};
 
     // QUEUE STATE
-    reg  [7*ENTRIES-1:0]  head_all;
-    reg  [7*ENTRIES-1:0]  tail_all;
-    reg  [7*ENTRIES-1:0]  count_all;
-    reg  [25*ENTRIES-1:0] stamp_all;         // head PCR bit and stamp, as in the descriptor
-    reg  [16*ENTRIES-1:0] budget_all;
+    wire [7*ENTRIES-1:0]  head_all;
+    wire [7*ENTRIES-1:0]  tail_all;
+    wire [7*ENTRIES-1:0]  count_all;
+    wire [25*ENTRIES-1:0] stamp_all;         // head PCR bit and stamp, as in the descriptor
+    wire [16*ENTRIES-1:0] budget_all;
 
     // Reads by a 7-bit entry number see zero above the last entry.
     wire [7*128-1:0]  head_read;
@@ -103,30 +104,88 @@ module tsr_sched #(
             localparam [6:0] ENTRY_NUMBER = ENTRY_INDEX - ENTRY_OFFSET;
             localparam [5:0] ENTRY_QUEUE  = ENTRY_NUMBER[5:0];
 
-            always @(posedge clk or negedge rst_n) begin
+            reg  [6:0]  head;
+            reg  [6:0]  tail;
+            reg  [6:0]  count;
+            reg  [24:0] stamp;
+            reg  [15:0] budget;
+            wire        entry_update;
+            wire        budget_write;
+            wire        count_clock;
+            wire        head_clock;
+            wire        tail_clock;
+            wire        budget_clock;
+
+            assign entry_update = update_valid & (op_index == ENTRY_INDEX);
+            assign budget_write = budget_we & (budget_output == ENTRY_OUTPUT) &
+                                  (budget_queue == ENTRY_QUEUE);
+
+            // Each field group has its own clock gate, so the registers take
+            // the update bus without a hold multiplexer.
+            tsr_clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (entry_update),
+                .test_enable (scan_en),
+                .gated_clk   (count_clock)
+            );
+
+            tsr_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (entry_update & update_head),
+                .test_enable (scan_en),
+                .gated_clk   (head_clock)
+            );
+
+            tsr_clock_gate u_tail_gate (
+                .clk         (clk),
+                .enable      (entry_update & update_tail),
+                .test_enable (scan_en),
+                .gated_clk   (tail_clock)
+            );
+
+            tsr_clock_gate u_budget_gate (
+                .clk         (clk),
+                .enable      (budget_write),
+                .test_enable (scan_en),
+                .gated_clk   (budget_clock)
+            );
+
+            always @(posedge count_clock or negedge rst_n) begin
+                if (!rst_n)
+                    count <= 7'd0;
+                else
+                    count <= update_count;
+            end
+
+            always @(posedge head_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    head_all[7 * entry +: 7]    <= 7'd0;
-                    tail_all[7 * entry +: 7]    <= 7'd0;
-                    count_all[7 * entry +: 7]   <= 7'd0;
-                    stamp_all[25 * entry +: 25] <= 25'd0;
-                end else if (update_valid && op_index == ENTRY_INDEX) begin
-                    count_all[7 * entry +: 7] <= update_count;
-                    if (update_head) begin
-                        head_all[7 * entry +: 7]    <= update_slot;
-                        stamp_all[25 * entry +: 25] <= {update_pcr, update_stamp};
-                    end
-                    if (update_tail)
-                        tail_all[7 * entry +: 7] <= op_slot;
+                    head  <= 7'd0;
+                    stamp <= 25'd0;
+                end else begin
+                    head  <= update_slot;
+                    stamp <= {update_pcr, update_stamp};
                 end
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge tail_clock or negedge rst_n) begin
                 if (!rst_n)
-                    budget_all[16 * entry +: 16] <= 16'd1000;
-                else if (budget_we && budget_output == ENTRY_OUTPUT &&
-                         budget_queue == ENTRY_QUEUE)
-                    budget_all[16 * entry +: 16] <= budget_value;
+                    tail <= 7'd0;
+                else
+                    tail <= op_slot;
             end
+
+            always @(posedge budget_clock or negedge rst_n) begin
+                if (!rst_n)
+                    budget <= 16'd1000;
+                else
+                    budget <= budget_value;
+            end
+
+            assign head_all[7 * entry +: 7]     = head;
+            assign tail_all[7 * entry +: 7]     = tail;
+            assign count_all[7 * entry +: 7]    = count;
+            assign stamp_all[25 * entry +: 25]  = stamp;
+            assign budget_all[16 * entry +: 16] = budget;
         end
     endgenerate
 
