@@ -39,8 +39,10 @@ module tsr_cfg #(
     localparam IDLE     = 3'd0;
     localparam EXECUTE  = 3'd1;
     localparam FLOW     = 3'd2;
-    localparam SUBTRACT = 3'd3;
-    localparam ADD      = 3'd4;
+    localparam SUB_LOW  = 3'd3;
+    localparam SUB_HIGH = 3'd4;
+    localparam ADD_LOW  = 3'd5;
+    localparam ADD_HIGH = 3'd6;
 
     localparam OP_NOP         = 8'h00;
     localparam OP_FLOW_WRITE  = 8'h01;
@@ -56,17 +58,21 @@ module tsr_cfg #(
     // Load exceeds 312,500 when 8 x sum + 10^6 / T > 312,500. With
     // d = 312,500 - 8 x sum >= 0 and T > 0 that is d x T < 10^6, which a
     // shift-and-add over the bits of T evaluates without a divider. A sum
-    // above 39,062 is over the bound whatever T is.
-    localparam [21:0] LOAD_CAP = 22'd1048576;
+    // above 39,062 is over the bound whatever T is. The partial product only
+    // grows, so once it reaches 10^6 a sticky flag keeps the answer and the
+    // product may run on unchecked.
 
     reg         load_busy;
     reg         load_side;             // 0 = A, 1 = B
-    reg  [4:0]  load_step;
+    reg  [5:0]  load_step;             // 0 set-up, odd low half, even high half, 33 result
     reg  [18:0] load_margin;           // d while it is not negative
     reg         load_negative;
     reg  [15:0] load_interval;
     reg         load_psi_on;
     reg  [21:0] load_product;
+    reg         load_reached;
+    reg  [10:0] load_low;
+    reg         load_carry;
     reg         over_a;
     reg         over_b;
 
@@ -75,11 +81,11 @@ module tsr_cfg #(
     wire [25:0] side_sum      = load_side ? rate_sum_b : rate_sum_a;
     wire        side_negative = (side_sum > 26'd39062);
     wire [18:0] side_margin   = 19'd312500 - {side_sum[15:0], 3'd0};
-    wire [21:0] product_next  = {load_product[20:0], 1'b0} +
-                                (load_interval[15] ? {3'd0, load_margin} : 22'd0);
-    wire [21:0] product_cap   = (product_next > LOAD_CAP) ? LOAD_CAP : product_next;
-    wire        side_over     = load_negative |
-                                (load_psi_on & (load_product < 22'd1000000));
+    wire [18:0] addend        = load_interval[15] ? load_margin : 19'd0;
+    wire [11:0] low_sum       = {1'b0, load_product[9:0], 1'b0} + {1'b0, addend[10:0]};
+    wire [10:0] high_sum      = load_product[20:10] + {3'd0, addend[18:11]} + {10'd0, load_carry};
+    wire        product_big   = (load_product >= 22'd1000000);
+    wire        side_over     = load_negative | (load_psi_on & ~load_reached & ~product_big);
 
     // PARSE POSITION PER INPUT
     reg [31:0] upper [0:7];
@@ -135,10 +141,17 @@ module tsr_cfg #(
                                command[17], 4'd0, command[16:1], 4'd0};
 
     // RATE CHANGES OF A FINISHED FLOW COMMAND
-    reg         old_data;
-    reg         old_output;
-    reg  [15:0] old_rate;
-    reg         new_data;
+    // A signed step is added in two halves of 13 bits over two cycles.
+    reg         step_valid;
+    reg         step_output;
+    reg  [25:0] step_value;
+    reg         step_carry;
+
+    wire        step_low    = step_valid & ((state == SUB_LOW) | (state == ADD_LOW));
+    wire        step_high   = step_valid & ((state == SUB_HIGH) | (state == ADD_HIGH));
+    wire [25:0] step_sum    = step_output ? rate_sum_b : rate_sum_a;
+    wire [13:0] low_total   = {1'b0, step_sum[12:0]} + {1'b0, step_value[12:0]};
+    wire [12:0] high_total  = step_sum[25:13] + step_value[25:13] + {12'd0, step_carry};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,13 +179,28 @@ module tsr_cfg #(
             rate_sum_a     <= 26'd0;
             rate_sum_b     <= 26'd0;
             load_dirty     <= 1'b0;
-            old_data       <= 1'b0;
-            old_output     <= 1'b0;
-            old_rate       <= 16'd0;
-            new_data       <= 1'b0;
+            step_valid     <= 1'b0;
+            step_output    <= 1'b0;
+            step_value     <= 26'd0;
+            step_carry     <= 1'b0;
         end else begin
             budget_we <= 1'b0;
             fail      <= 1'b0;
+
+            if (step_low) begin
+                step_carry <= low_total[13];
+                if (step_output)
+                    rate_sum_b[12:0] <= low_total[12:0];
+                else
+                    rate_sum_a[12:0] <= low_total[12:0];
+            end
+
+            if (step_high) begin
+                if (step_output)
+                    rate_sum_b[25:13] <= high_total;
+                else
+                    rate_sum_a[25:13] <= high_total;
+            end
 
             if (fail)
                 status_cfg <= 1'b1;
@@ -255,36 +283,37 @@ module tsr_cfg #(
 
                 FLOW: begin
                     if (flow_done) begin
-                        flow_req   <= 1'b0;
-                        old_data   <= flow_old_valid & (flow_old_entry[26:25] == 2'd0);
-                        old_output <= flow_old_entry[33];
-                        old_rate   <= flow_old_entry[19:4];
-                        new_data   <= ~flow_delete & flow_ok & (flow_entry[26:25] == 2'd0);
+                        flow_req    <= 1'b0;
+                        step_valid  <= flow_old_valid & (flow_old_entry[26:25] == 2'd0);
+                        step_output <= flow_old_entry[33];
+                        step_value  <= 26'd0 - {10'd0, flow_old_entry[19:4]};
                         if (!flow_ok)
                             fail <= 1'b1;
-                        state <= SUBTRACT;
+                        state <= SUB_LOW;
                     end
                 end
 
-                SUBTRACT: begin
-                    if (old_data) begin
-                        if (old_output)
-                            rate_sum_b <= rate_sum_b - {10'd0, old_rate};
-                        else
-                            rate_sum_a <= rate_sum_a - {10'd0, old_rate};
+                SUB_LOW: begin
+                    state <= SUB_HIGH;
+                end
+
+                SUB_HIGH: begin
+                    step_valid  <= ~flow_delete & flow_ok & (flow_entry[26:25] == 2'd0);
+                    step_output <= flow_entry[33];
+                    step_value  <= {10'd0, flow_entry[19:4]};
+                    if (step_valid)
                         load_dirty <= 1'b1;
-                    end
-                    state <= ADD;
+                    state <= ADD_LOW;
+                end
+
+                ADD_LOW: begin
+                    state <= ADD_HIGH;
                 end
 
                 default: begin
-                    if (new_data) begin
-                        if (flow_entry[33])
-                            rate_sum_b <= rate_sum_b + {10'd0, flow_entry[19:4]};
-                        else
-                            rate_sum_a <= rate_sum_a + {10'd0, flow_entry[19:4]};
+                    step_valid <= 1'b0;
+                    if (step_valid)
                         load_dirty <= 1'b1;
-                    end
                     state <= IDLE;
                 end
             endcase
@@ -295,31 +324,32 @@ module tsr_cfg #(
         if (!rst_n) begin
             load_busy     <= 1'b0;
             load_side     <= 1'b0;
-            load_step     <= 5'd0;
+            load_step     <= 6'd0;
             load_margin   <= 19'd0;
             load_negative <= 1'b0;
             load_interval <= 16'd0;
             load_psi_on   <= 1'b0;
             load_product  <= 22'd0;
+            load_reached  <= 1'b0;
+            load_low      <= 11'd0;
+            load_carry    <= 1'b0;
             over_a        <= 1'b0;
             over_b        <= 1'b0;
         end else if (load_start) begin
             load_busy <= 1'b1;
             load_side <= 1'b0;
-            load_step <= 5'd0;
+            load_step <= 6'd0;
         end else if (load_busy) begin
-            load_step <= load_step + 5'd1;
-            if (load_step == 5'd0) begin
+            load_step <= load_step + 6'd1;
+            if (load_step == 6'd0) begin
                 load_margin   <= side_margin;
                 load_negative <= side_negative;
                 load_interval <= side_interval;
                 load_psi_on   <= (side_interval != 16'd0);
                 load_product  <= 22'd0;
-            end else if (load_step != 5'd17) begin
-                load_product  <= product_cap;
-                load_interval <= {load_interval[14:0], 1'b0};
-            end else begin
-                load_step <= 5'd0;
+                load_reached  <= 1'b0;
+            end else if (load_step == 6'd33) begin
+                load_step <= 6'd0;
                 load_side <= 1'b1;
                 if (load_side) begin
                     over_b    <= side_over;
@@ -327,6 +357,13 @@ module tsr_cfg #(
                 end else begin
                     over_a    <= side_over;
                 end
+            end else if (load_step[0]) begin
+                load_low   <= low_sum[10:0];
+                load_carry <= low_sum[11];
+            end else begin
+                load_product  <= {high_sum, load_low};
+                load_reached  <= load_reached | product_big;
+                load_interval <= {load_interval[14:0], 1'b0};
             end
         end
     end

@@ -6,6 +6,7 @@ module tsr_in_port (
     input  wire        in_sync,
     input  wire        chip_rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        soft_reset,
@@ -155,12 +156,28 @@ module tsr_in_port (
     end
 
     // FIFO STORAGE
-    reg [33:0] storage [0:15];
+    // Each word has its own clock gate, which saves a hold multiplexer per bit.
+    wire [33:0] storage [0:15];
 
-    always @(posedge in_clk) begin
-        if (fifo_write & ~soft_in)
-            storage[write_bin[3:0]] <= {word_type, word};
-    end
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : entry
+            wire       entry_clk;
+            reg [33:0] entry_word;
+
+            tsr_clock_gate u_gate (
+                .clk         (in_clk),
+                .enable      (fifo_write & ~soft_in & (write_bin[3:0] == i)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                entry_word <= {word_type, word};
+
+            assign storage[i] = entry_word;
+        end
+    endgenerate
 
     // CORE SIDE
     wire [4:0] write_gray_core;

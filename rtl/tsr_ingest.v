@@ -85,7 +85,8 @@ module tsr_ingest (
     reg        wr_last;
     reg        result_valid;
 
-    wire       lookup_busy = lookup_req | result_valid;
+    reg        apply_valid;
+    wire       lookup_busy = lookup_req | result_valid | apply_valid;
     wire       enq_busy    = enq_hold | enq_valid;
 
     reg  [7:0] eligible;
@@ -185,8 +186,24 @@ module tsr_ingest (
     reg [3:0]  result_cc;
 
     wire       under_quota = result_output ? (held_b < quota_b) : (held_a < quota_a);
-    wire       result_data = result_valid & result_hit & (result_kind == 2'd0);
-    wire       allocate    = result_data & any_free & under_quota;
+    wire       result_data = result_hit & (result_kind == 2'd0);
+
+    // The slot is chosen in the cycle after the result and taken in the next,
+    // which keeps the priority search and the map update in separate cycles.
+    reg        allocate;
+    reg [6:0]  allocate_slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_valid   <= 1'b0;
+            allocate      <= 1'b0;
+            allocate_slot <= 7'd0;
+        end else begin
+            apply_valid   <= result_valid;
+            allocate      <= result_valid & result_data & any_free & under_quota;
+            allocate_slot <= lowest_free;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -241,17 +258,31 @@ module tsr_ingest (
     wire [8:0]  s1_base  = {s1_slot, 2'b00} + {1'b0, s1_slot, 1'b0};
     wire        s1_abort = s1_valid & s1_pop & (s1_state == DATA) & (s1_type == 2'd3);
 
-    // Slot returns: abort word or soft reset, never both in one cycle
-    wire        return_any    = s1_abort | reset_slot;
-    wire [6:0]  return_slot   = s1_abort ? s1_slot : slot[reset_port];
-    wire        return_output = s1_abort ? output_b[s1_port] : output_b[reset_port];
+    // SLOT RETURNS
+    // A soft reset returns its slot one cycle after the context is cleared.
+    reg         reset_return;
+    reg  [6:0]  reset_return_slot;
+    reg         reset_return_output;
 
-    wire [6:0]  held_a_next = held_a + {6'd0, allocate & ~result_output}
-                                     - {6'd0, free_a_valid}
-                                     - {6'd0, return_any & ~return_output};
-    wire [6:0]  held_b_next = held_b + {6'd0, allocate & result_output}
-                                     - {6'd0, free_b_valid}
-                                     - {6'd0, return_any & return_output};
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_return        <= 1'b0;
+            reset_return_slot   <= 7'd0;
+            reset_return_output <= 1'b0;
+        end else begin
+            reset_return        <= reset_slot;
+            reset_return_slot   <= slot[reset_port];
+            reset_return_output <= output_b[reset_port];
+        end
+    end
+
+    wire        abort_output = output_b[s1_port];
+    wire [2:0]  delta_a      = {2'd0, allocate & ~result_output} - {2'd0, free_a_valid}
+                             - {2'd0, s1_abort & ~abort_output} - {2'd0, reset_return & ~reset_return_output};
+    wire [2:0]  delta_b      = {2'd0, allocate & result_output} - {2'd0, free_b_valid}
+                             - {2'd0, s1_abort & abort_output} - {2'd0, reset_return & reset_return_output};
+    wire [6:0]  held_a_next  = held_a + {{4{delta_a[2]}}, delta_a};
+    wire [6:0]  held_b_next  = held_b + {{4{delta_b[2]}}, delta_b};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -262,11 +293,12 @@ module tsr_ingest (
             held_a <= held_a_next;
             held_b <= held_b_next;
             for (k = 0; k < SLOTS; k = k + 1) begin
-                if (allocate && (lowest_free == k[6:0]))
+                if (allocate && (allocate_slot == k[6:0]))
                     free_map[k] <= 1'b0;
                 if ((free_a_valid && (free_a_slot == k[6:0])) ||
                     (free_b_valid && (free_b_slot == k[6:0])) ||
-                    (return_any && (return_slot == k[6:0])))
+                    (s1_abort && (s1_slot == k[6:0])) ||
+                    (reset_return && (reset_return_slot == k[6:0])))
                     free_map[k] <= 1'b1;
             end
         end
@@ -324,10 +356,10 @@ module tsr_ingest (
                 endcase
             end
 
-            if (result_valid) begin
+            if (apply_valid) begin
                 if (allocate) begin
                     state[lookup_port]    <= DATA_HEAD;
-                    slot[lookup_port]     <= lowest_free;
+                    slot[lookup_port]     <= allocate_slot;
                     output_b[lookup_port] <= result_output;
                     queue[lookup_port]    <= result_queue;
                     pcr[lookup_port]      <= result_pcr;

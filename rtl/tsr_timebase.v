@@ -31,8 +31,13 @@ module tsr_timebase (
     end
 
     // CORE COPY
+    // The conversion takes two registered steps: the XOR within each group of
+    // six bits, then across the groups above. The extra cycle falls equally on
+    // arrival and departure stamps.
     wire [23:0] gray_core;
+    wire [23:0] within_group;
     wire [23:0] binary;
+    reg  [23:0] within_group_reg;
 
     tsr_sync #(.WIDTH(24)) u_count_sync (
         .clk   (clk),
@@ -41,19 +46,27 @@ module tsr_timebase (
         .q     (gray_core)
     );
 
-    // Each bit is a reduction over the bits above it, so the depth stays at five XORs.
+    wire [3:0]  above = {1'b0,
+                         within_group_reg[18],
+                         within_group_reg[18] ^ within_group_reg[12],
+                         within_group_reg[18] ^ within_group_reg[12] ^ within_group_reg[6]};
+
     genvar i;
     generate
         for (i = 0; i < 24; i = i + 1) begin : gray_to_binary
-            assign binary[i] = ^gray_core[23:i];
+            assign within_group[i] = ^gray_core[(i / 6) * 6 + 5:i];
+            assign binary[i]       = within_group_reg[i] ^ above[i / 6];
         end
     endgenerate
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            now <= 24'd0;
-        else
-            now <= binary;
+        if (!rst_n) begin
+            within_group_reg <= 24'd0;
+            now              <= 24'd0;
+        end else begin
+            within_group_reg <= within_group;
+            now              <= binary;
+        end
     end
 
 endmodule
