@@ -299,7 +299,6 @@ module tsr_psi_build (
     reg [2:0]  pat_count;
     reg [31:0] pat_entry_data;
     reg        pat_entry_valid;
-    wire [3:0] entry_index = table_slot(target_output, entry_region);
     wire [15:0] tsid = target_output ? tsid_b : tsid_a;
     reg  [13:0] removal;
 
@@ -316,12 +315,18 @@ module tsr_psi_build (
     wire [11:0] pat_length = 12'd9 + {7'd0, pat_count, 2'd0};
 
     always @* begin
-        pat_count = 3'd0;
-        for (i = 1; i < 8; i = i + 1)
+        pat_count       = 3'd0;
+        pat_entry_valid = 1'b0;
+        pat_entry_data  = 32'd0;
+        for (i = 1; i < 8; i = i + 1) begin
             if (entry_valid[table_slot(target_output, i[2:0])])
                 pat_count = pat_count + 3'd1;
-        pat_entry_valid = entry_valid[entry_index];
-        pat_entry_data  = {entry_program[entry_index], 3'b111, entry_pid[entry_index]};
+            if (entry_region == i[2:0]) begin
+                pat_entry_valid = entry_valid[table_slot(target_output, i[2:0])];
+                pat_entry_data  = {entry_program[table_slot(target_output, i[2:0])], 3'b111,
+                                   entry_pid[table_slot(target_output, i[2:0])]};
+            end
+        end
     end
 
     // VERSION AND CRC PLACEMENT
