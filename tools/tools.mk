@@ -40,7 +40,9 @@ $(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder under build with its inputs copied one
 # level down. EQ_NETLIST may name a later netlist. EQ_SCAN=1 holds scan_en low
-# for one that carries the scan chains.
+# for one that carries the scan chains. Where the reference holds an unknown
+# value (a read past the end of an array, say), any value of the netlist is
+# accepted there, as the findings of the reference say it must be.
 EQ_NETLIST   ?= $(SYNTH_NET)
 EQ_STAGES    ?= $(SYNTH_DIR)/stages
 EQ_SCAN      ?= 0
@@ -64,7 +66,8 @@ eqcheck: $(EQ_NETLIST)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/findings.txt; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCK_PORTS))]"; \
 	  echo "control_rule: off"; \
