@@ -133,6 +133,8 @@ module tsr_psi_build (
     reg        overflow_pending;
     reg [2:0]  port;
     reg [9:0]  content_end;
+    reg [9:0]  pat_last_start;              // last byte where a 4-byte PAT entry fits
+    reg [9:0]  es_last_start;               // last byte where a 5-byte stream header fits
     reg [6:0]  last_word;
     reg        target_output;
     reg [2:0]  target_region;
@@ -240,6 +242,10 @@ module tsr_psi_build (
     wire write_grant  = builder_slot && write_valid && !blocked;
     wire read_grant   = builder_slot && !write_valid && crc_busy && crc_issue < crc_words;
 
+    // An entry that starts is known to fit, so only its first byte is compared.
+    wire pat_entry_fits = field_count != 3'd0 || in_pos <= pat_last_start;
+    wire es_entry_fits  = field_count != 3'd0 || in_pos <= es_last_start;
+
     // EMISSION
     reg        emit;
     reg [7:0]  emit_byte;
@@ -285,10 +291,10 @@ module tsr_psi_build (
                 consume = in_have;
             end
             PAT_SCAN: begin
-                consume = in_have && ({1'b0, in_pos} + 11'd4 - {8'd0, field_count} <= {1'b0, content_end});
+                consume = in_have && pat_entry_fits;
             end
             ES_HEAD: begin
-                consume = in_have && ({1'b0, in_pos} + 11'd5 - {8'd0, field_count} <= {1'b0, content_end});
+                consume = in_have && es_entry_fits;
             end
             default: begin
             end
@@ -358,6 +364,8 @@ module tsr_psi_build (
             overflow_pending <= 1'b0;
             port             <= 3'd0;
             content_end      <= 10'd0;
+            pat_last_start   <= 10'd0;
+            es_last_start    <= 10'd0;
             last_word        <= 7'd0;
             target_output    <= 1'b0;
             target_region    <= 3'd0;
@@ -444,6 +452,8 @@ module tsr_psi_build (
                         refresh          <= 1'b0;
                         port             <= sec_port;
                         content_end      <= sec_length - 10'd4;
+                        pat_last_start   <= sec_length - 10'd8;
+                        es_last_start    <= sec_length - 10'd9;
                         last_word        <= sec_length[9] ? 7'd127 : last_index;
                         overflow_pending <= 1'b0;
                         fetching         <= 1'b1;
@@ -549,7 +559,7 @@ module tsr_psi_build (
                     end
                 end
                 ES_HEAD: begin
-                    if ({1'b0, in_pos} + 11'd5 - {8'd0, field_count} > {1'b0, content_end}) begin
+                    if (!es_entry_fits) begin
                         step <= PMT_FLUSH;
                     end else if (in_have) begin
                         case (field_count)
@@ -637,7 +647,7 @@ module tsr_psi_build (
 
                 // PAT TABLE UPDATE
                 PAT_SCAN: begin
-                    if ({1'b0, in_pos} + 11'd4 - {8'd0, field_count} > {1'b0, content_end}) begin
+                    if (!pat_entry_fits) begin
                         fetching <= 1'b0;
                         step     <= PAT_REMOVE;
                     end else if (in_have) begin
