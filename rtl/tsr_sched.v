@@ -52,10 +52,11 @@ module tsr_sched #(
     localparam [1:0] KIND_PSI  = 2'd2;
 
     localparam [2:0] OP_IDLE  = 3'd0;
-    localparam [2:0] OP_LINK  = 3'd1;
-    localparam [2:0] OP_HEAD  = 3'd2;
-    localparam [2:0] OP_NEXT  = 3'd3;
-    localparam [2:0] OP_STAMP = 3'd4;
+    localparam [2:0] OP_FETCH = 3'd1;
+    localparam [2:0] OP_LINK  = 3'd2;
+    localparam [2:0] OP_HEAD  = 3'd3;
+    localparam [2:0] OP_NEXT  = 3'd4;
+    localparam [2:0] OP_STAMP = 3'd5;
 
     wire [1:0] grant;
     wire [5:0] best_queue_a;          // chosen queue of each output
@@ -212,20 +213,20 @@ module tsr_sched #(
     // DESCRIPTOR OPERATIONS
     // One operation at a time. A dequeue reads the head's descriptor for the
     // next slot and then the next slot's descriptor for its stamp. An
-    // enqueue writes the new descriptor and, behind a tail, links it.
+    // enqueue writes the new descriptor and, behind a tail, links it. The
+    // queue's count, head and tail are fetched into registers first, to keep
+    // the wide entry multiplexer off the update bus.
     reg  [2:0]  op_state;
     reg  [1:0]  op_wait;
+    reg         op_enqueue;
+    reg  [6:0]  op_count;
+    reg  [6:0]  op_head;
+    reg  [6:0]  op_tail;
     reg  [1:0]  dequeue_pending;
     reg  [5:0]  dequeue_queue_a;
     reg  [5:0]  dequeue_queue_b;
-    wire [6:0]  op_count;
-    wire [6:0]  op_head;
-    wire [6:0]  op_tail;
     wire        op_idle;
 
-    assign op_count  = count_read[7 * op_index +: 7];
-    assign op_head   = head_read[7 * op_index +: 7];
-    assign op_tail   = tail_read[7 * op_index +: 7];
     assign op_idle   = (op_state == OP_IDLE);
     assign enq_ready = op_idle & (dequeue_pending == 2'b00);
 
@@ -266,6 +267,10 @@ module tsr_sched #(
         if (!rst_n) begin
             op_state        <= OP_IDLE;
             op_wait         <= 2'd0;
+            op_enqueue      <= 1'b0;
+            op_count        <= 7'd0;
+            op_head         <= 7'd0;
+            op_tail         <= 7'd0;
             op_index        <= 7'd0;
             op_next         <= 7'd0;
             dequeue_pending <= 2'b00;
@@ -285,16 +290,25 @@ module tsr_sched #(
                     op_wait <= 2'd0;
                     if (dequeue_pending[0]) begin
                         dequeue_pending[0] <= 1'b0;
-                        op_index <= {1'b0, dequeue_queue_a};
-                        op_state <= OP_HEAD;
+                        op_enqueue <= 1'b0;
+                        op_index   <= {1'b0, dequeue_queue_a};
+                        op_state   <= OP_FETCH;
                     end else if (dequeue_pending[1]) begin
                         dequeue_pending[1] <= 1'b0;
-                        op_index <= {1'b0, dequeue_queue_b} + QUEUES_INDEX;
-                        op_state <= OP_HEAD;
+                        op_enqueue <= 1'b0;
+                        op_index   <= {1'b0, dequeue_queue_b} + QUEUES_INDEX;
+                        op_state   <= OP_FETCH;
                     end else if (enq_valid) begin
-                        op_index <= {1'b0, enq_queue} + (enq_output ? QUEUES_INDEX : 7'd0);
-                        op_state <= OP_LINK;
+                        op_enqueue <= 1'b1;
+                        op_index   <= {1'b0, enq_queue} + (enq_output ? QUEUES_INDEX : 7'd0);
+                        op_state   <= OP_FETCH;
                     end
+                end
+                OP_FETCH: begin
+                    op_count <= count_read[7 * op_index +: 7];
+                    op_head  <= head_read[7 * op_index +: 7];
+                    op_tail  <= tail_read[7 * op_index +: 7];
+                    op_state <= op_enqueue ? OP_LINK : OP_HEAD;
                 end
                 OP_LINK: begin
                     op_state <= OP_IDLE;
