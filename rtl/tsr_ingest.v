@@ -336,16 +336,8 @@ module tsr_ingest (
                                 state[s1_port] <= LOOKUP;
                         end
                     end
-                    CONFIG, PSI: begin
+                    CONFIG, PSI, DATA: begin
                         index[s1_port] <= s1_index + 6'd1;
-                        if (s1_type[1])
-                            state[s1_port] <= IDLE;
-                    end
-                    DATA: begin
-                        index[s1_port] <= s1_index + 6'd1;
-                        if (s1_index == 6'd1)
-                            pcr[s1_port] <= pcr[s1_port] & header[s1_port][5] &
-                                            (s1_data[31:24] >= 8'd7) & s1_data[20];
                         if (s1_type[1])
                             state[s1_port] <= IDLE;
                     end
