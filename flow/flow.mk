@@ -32,7 +32,7 @@ define run_if_changed
 	fi
 endef
 
-.PHONY: floorplan place layout-picture check-floorplan check-floorplan-test
+.PHONY: floorplan place layout-picture pads-doc check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_NETLIST)
 	$(call run_if_changed,$(FLOW_BUILD)/floorplan.sha,$(FLOORPLAN_INPUTS),\
@@ -52,10 +52,17 @@ layout-picture: place
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 && \
 	  cp $(FLOW_BUILD)/layout.png $(LAYOUT_PICTURE))
 
+pads-doc:
+	tclsh scripts/pads_doc.tcl flow/pads.csv doc/pads.rst
+
 # FLOORPLAN CHECK
+# The pad document must match the table that placed the pads.
 CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: place
+	@mkdir -p $(FLOW_BUILD)
+	tclsh scripts/pads_doc.tcl flow/pads.csv $(FLOW_BUILD)/pads.rst
+	@diff -q $(FLOW_BUILD)/pads.rst doc/pads.rst || { echo "doc/pads.rst is out of date: make pads-doc"; exit 1; }
 	PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  FLOW_CONFIG=flow/config.mk PAD_TABLE=flow/pads.csv \
 	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
