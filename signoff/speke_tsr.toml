@@ -82,7 +82,7 @@ reason = "Gray-coded FIFO read pointer, synchronized back into each input clock"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core/u_in*/storage*"]
+from = ["u_core/u_in*/entry*"]
 reason = "FIFO words are read only behind the synchronized write pointer, which shows a word after it is written"
 
 [[crossing]]
