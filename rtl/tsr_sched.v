@@ -45,7 +45,7 @@ module tsr_sched #(
     localparam [6:0] QUEUES_INDEX = QUEUES[6:0];
     localparam [6:0] LAST_INDEX   = QUEUES_INDEX - 7'd1;
     localparam [5:0] LAST_QUEUE   = LAST_INDEX[5:0];
-    localparam       SPARE        = 128 - ENTRIES;
+    localparam       SPARE        = 64 - QUEUES;
 
     localparam [1:0] KIND_NULL = 2'd0;
     localparam [1:0] KIND_DATA = 2'd1;
@@ -71,18 +71,23 @@ module tsr_sched #(
     wire [25*ENTRIES-1:0] stamp_all;         // head PCR bit and stamp, as in the descriptor
     wire [16*ENTRIES-1:0] budget_all;
 
-    // Reads by a 7-bit entry number see zero above the last entry.
+    // Reads by {output, queue} see zero above the last queue of an output.
     wire [7*128-1:0]  head_read;
     wire [7*128-1:0]  tail_read;
     wire [7*128-1:0]  count_read;
     wire [25*128-1:0] stamp_read;
     wire [16*128-1:0] budget_read;
 
-    assign head_read   = {{(7 * SPARE){1'b0}}, head_all};
-    assign tail_read   = {{(7 * SPARE){1'b0}}, tail_all};
-    assign count_read  = {{(7 * SPARE){1'b0}}, count_all};
-    assign stamp_read  = {{(25 * SPARE){1'b0}}, stamp_all};
-    assign budget_read = {{(16 * SPARE){1'b0}}, budget_all};
+    assign head_read   = {{(7 * SPARE){1'b0}}, head_all[7*ENTRIES-1:7*QUEUES],
+                          {(7 * SPARE){1'b0}}, head_all[7*QUEUES-1:0]};
+    assign tail_read   = {{(7 * SPARE){1'b0}}, tail_all[7*ENTRIES-1:7*QUEUES],
+                          {(7 * SPARE){1'b0}}, tail_all[7*QUEUES-1:0]};
+    assign count_read  = {{(7 * SPARE){1'b0}}, count_all[7*ENTRIES-1:7*QUEUES],
+                          {(7 * SPARE){1'b0}}, count_all[7*QUEUES-1:0]};
+    assign stamp_read  = {{(25 * SPARE){1'b0}}, stamp_all[25*ENTRIES-1:25*QUEUES],
+                          {(25 * SPARE){1'b0}}, stamp_all[25*QUEUES-1:0]};
+    assign budget_read = {{(16 * SPARE){1'b0}}, budget_all[16*ENTRIES-1:16*QUEUES],
+                          {(16 * SPARE){1'b0}}, budget_all[16*QUEUES-1:0]};
 
     // Queue update bus, driven by the descriptor operation below.
     reg         update_valid;
@@ -92,7 +97,8 @@ module tsr_sched #(
     reg  [6:0]  update_slot;
     reg  [23:0] update_stamp;
     reg         update_pcr;
-    reg  [6:0]  op_index;
+    reg         op_output;
+    reg  [5:0]  op_queue;
     reg  [6:0]  op_slot;
     reg  [6:0]  op_next;
 
@@ -117,7 +123,8 @@ module tsr_sched #(
             wire        tail_clock;
             wire        budget_clock;
 
-            assign entry_update = update_valid & (op_index == ENTRY_INDEX);
+            assign entry_update = update_valid & (op_output == ENTRY_OUTPUT) &
+                                  (op_queue == ENTRY_QUEUE);
             assign budget_write = budget_we & (budget_output == ENTRY_OUTPUT) &
                                   (budget_queue == ENTRY_QUEUE);
 
@@ -271,7 +278,8 @@ module tsr_sched #(
             op_count        <= 7'd0;
             op_head         <= 7'd0;
             op_tail         <= 7'd0;
-            op_index        <= 7'd0;
+            op_output       <= 1'b0;
+            op_queue        <= 6'd0;
             op_next         <= 7'd0;
             dequeue_pending <= 2'b00;
             dequeue_queue_a <= 6'd0;
@@ -291,23 +299,26 @@ module tsr_sched #(
                     if (dequeue_pending[0]) begin
                         dequeue_pending[0] <= 1'b0;
                         op_enqueue <= 1'b0;
-                        op_index   <= {1'b0, dequeue_queue_a};
+                        op_output  <= 1'b0;
+                        op_queue   <= dequeue_queue_a;
                         op_state   <= OP_FETCH;
                     end else if (dequeue_pending[1]) begin
                         dequeue_pending[1] <= 1'b0;
                         op_enqueue <= 1'b0;
-                        op_index   <= {1'b0, dequeue_queue_b} + QUEUES_INDEX;
+                        op_output  <= 1'b1;
+                        op_queue   <= dequeue_queue_b;
                         op_state   <= OP_FETCH;
                     end else if (enq_valid) begin
                         op_enqueue <= 1'b1;
-                        op_index   <= {1'b0, enq_queue} + (enq_output ? QUEUES_INDEX : 7'd0);
+                        op_output  <= enq_output;
+                        op_queue   <= enq_queue;
                         op_state   <= OP_FETCH;
                     end
                 end
                 OP_FETCH: begin
-                    op_count <= count_read[7 * op_index +: 7];
-                    op_head  <= head_read[7 * op_index +: 7];
-                    op_tail  <= tail_read[7 * op_index +: 7];
+                    op_count <= count_read[7 * {op_output, op_queue} +: 7];
+                    op_head  <= head_read[7 * {op_output, op_queue} +: 7];
+                    op_tail  <= tail_read[7 * {op_output, op_queue} +: 7];
                     op_state <= op_enqueue ? OP_LINK : OP_HEAD;
                 end
                 OP_LINK: begin
@@ -447,7 +458,7 @@ module tsr_sched #(
         for (port = 0; port < 2; port = port + 1) begin : outputs
             // Scan pipeline: sample a queue, add its budget, compare.
             reg  [5:0]  scan;
-            reg  [6:0]  scan_index;           // entry of the scanned queue
+
             reg         sample_valid;
             reg  [5:0]  sample_queue;
             reg  [6:0]  sample_head;
@@ -469,8 +480,8 @@ module tsr_sched #(
             reg         psi_choice;
             reg  [2:0]  psi_region;
             reg  [2:0]  last_region;
-            wire [6:0]  scan_base;
             wire        scan_changing;
+            wire        port_bit;
             wire [5:0]  pending_queue;
             wire        data_grant;
             wire        earlier;
@@ -481,9 +492,9 @@ module tsr_sched #(
             wire [2:0]  first_region;
             reg  [2:0]  ready_offset;
 
-            assign scan_base     = (port == 0) ? 7'd0 : QUEUES_INDEX;
             assign pending_queue = (port == 0) ? dequeue_queue_a : dequeue_queue_b;
-            assign scan_changing = (!op_idle && op_index == scan_index) ||
+            assign port_bit      = (port != 0);
+            assign scan_changing = (!op_idle && op_output == port_bit && op_queue == scan) ||
                                    (dequeue_pending[port] && pending_queue == scan);
             assign data_grant    = grant[port] & best & ~psi_choice;
 
@@ -497,7 +508,6 @@ module tsr_sched #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     scan           <= 6'd0;
-                    scan_index     <= scan_base;
                     sample_valid   <= 1'b0;
                     sample_queue   <= 6'd0;
                     sample_head    <= 7'd0;
@@ -517,20 +527,14 @@ module tsr_sched #(
                     best_pcr       <= 1'b0;
                     best_deadline  <= 24'd0;
                 end else begin
-                    if (scan == LAST_QUEUE) begin
-                        scan       <= 6'd0;
-                        scan_index <= scan_base;
-                    end else begin
-                        scan       <= scan + 6'd1;
-                        scan_index <= scan_index + 7'd1;
-                    end
+                    scan <= (scan == LAST_QUEUE) ? 6'd0 : scan + 6'd1;
 
                     sample_valid  <= ~data_grant & ~scan_changing &
-                                     (count_read[7 * scan_index +: 7] != 7'd0);
+                                     (count_read[7 * {port_bit, scan} +: 7] != 7'd0);
                     sample_queue  <= scan;
-                    sample_head   <= head_read[7 * scan_index +: 7];
-                    {sample_pcr, sample_stamp} <= stamp_read[25 * scan_index +: 25];
-                    sample_budget <= budget_read[16 * scan_index +: 16];
+                    sample_head   <= head_read[7 * {port_bit, scan} +: 7];
+                    {sample_pcr, sample_stamp} <= stamp_read[25 * {port_bit, scan} +: 25];
+                    sample_budget <= budget_read[16 * {port_bit, scan} +: 16];
 
                     deadline_valid <= sample_valid & ~data_grant;
                     deadline_queue <= sample_queue;
