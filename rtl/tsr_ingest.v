@@ -76,6 +76,13 @@ module tsr_ingest (
     reg [7:0]  cleared;                // soft reset work finished
 
     // ARBITER
+    // The choice is registered before the pop, so the FIFO read and the word
+    // multiplexer start from flops. An input is chosen again only after its
+    // action has been processed.
+    reg        s0_valid;
+    reg        s0_pop;
+    reg [2:0]  s0_port;
+    reg [7:0]  s0_grant;
     reg        s1_valid;
     reg        s1_pop;
     reg [2:0]  s1_port;
@@ -105,7 +112,7 @@ module tsr_ingest (
                 DATA_HEAD: eligible[k] = ~wr_valid;
                 default:   eligible[k] = 1'b0;
             endcase
-            eligible[k]   = eligible[k] & ~input_reset[k] & ~s1_valid;
+            eligible[k]   = eligible[k] & ~input_reset[k] & ~s0_valid & ~s1_valid;
             takes_word[k] = ~state[k][2];
         end
     end
@@ -123,25 +130,42 @@ module tsr_ingest (
     always @(*) begin
         grant_word = 34'd0;
         for (k = 0; k < 8; k = k + 1)
-            grant_word = grant_word | ({34{grant[k]}} & fifo_word[34 * k +: 34]);
+            grant_word = grant_word | ({34{s0_grant[k]}} & fifo_word[34 * k +: 34]);
     end
 
-    assign fifo_pop = grant & takes_word;
+    assign fifo_pop = (s0_valid & s0_pop) ? s0_grant : 8'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s1_valid  <= 1'b0;
-            s1_pop    <= 1'b0;
-            s1_port   <= 3'd0;
-            s1_word   <= 34'd0;
+            s0_valid  <= 1'b0;
+            s0_pop    <= 1'b0;
+            s0_port   <= 3'd0;
+            s0_grant  <= 8'd0;
             last_port <= 3'd7;
         end else begin
-            s1_valid <= (grant != 8'd0);
+            s0_valid <= (grant != 8'd0);
+            s0_grant <= grant;
             if (grant != 8'd0) begin
-                s1_pop    <= takes_word[grant_port];
-                s1_port   <= grant_port;
-                s1_word   <= grant_word;
+                s0_pop    <= takes_word[grant_port];
+                s0_port   <= grant_port;
                 last_port <= grant_port;
+            end
+        end
+    end
+
+    // A soft reset that empties the FIFO after the choice cancels the pop.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_pop   <= 1'b0;
+            s1_port  <= 3'd0;
+            s1_word  <= 34'd0;
+        end else begin
+            s1_valid <= s0_valid & (~s0_pop | fifo_valid[s0_port]);
+            if (s0_valid) begin
+                s1_pop  <= s0_pop;
+                s1_port <= s0_port;
+                s1_word <= grant_word;
             end
         end
     end
@@ -235,11 +259,13 @@ module tsr_ingest (
     always @(*) begin
         for (k = 0; k < 8; k = k + 1)
             reset_ready[k] = input_reset[k] & ~cleared[k] & (state[k] != WAIT) &
+                             ~(s0_valid & (s0_port == k[2:0])) &
+                             ~(s1_valid & (s1_port == k[2:0])) &
                              ~(psi_valid & (psi_port == k[2:0])) &
                              ~(cfg_valid & (cfg_port == k[2:0]));
     end
 
-    wire [7:0] reset_grant = s1_valid ? 8'd0 : (reset_ready & (~reset_ready + 8'd1));
+    wire [7:0] reset_grant = reset_ready & (~reset_ready + 8'd1);
     wire [2:0] reset_port  = {reset_grant[7] | reset_grant[6] | reset_grant[5] | reset_grant[4],
                               reset_grant[7] | reset_grant[6] | reset_grant[3] | reset_grant[2],
                               reset_grant[7] | reset_grant[5] | reset_grant[3] | reset_grant[1]};
