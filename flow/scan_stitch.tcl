@@ -294,6 +294,11 @@ proc output_net { block inst pin } {
 
 set ::scan_nets 0
 file mkdir [file dirname $::env(SCAN_CHAINS_FILE)]
+# The chain list names cells as the netlist writes them, without the
+# database's escapes.
+proc plain_name { inst } {
+  return [string map {\\ {}} [$inst getName]]
+}
 set record [open $::env(SCAN_CHAINS_FILE) w]
 set index 0
 set latches 0
@@ -336,12 +341,12 @@ foreach chain $stitched {
   }
   puts $record "chain $index $clock $head $tail_port [expr { [llength $members] + 1 }]"
   foreach inst $members {
-    puts $record "  flop [$inst getName]"
+    puts $record "  flop [plain_name $inst]"
   }
   if { $latch != "" } {
-    puts $record "  latch [$latch getName]"
+    puts $record "  latch [plain_name $latch]"
   }
-  puts $record "  flop [$tail getName]"
+  puts $record "  flop [plain_name $tail]"
   puts $record "end"
   incr index
 }

@@ -401,6 +401,9 @@ close $chain_file
 
 set scan_faults 0
 set in_chain {}
+foreach inst [$block getInsts] {
+  set by_plain_name([string map {\\ {}} [$inst getName]]) $inst
+}
 if { [llength $chains] == 0 || [llength $chains] > 16 } {
   fail scan "[llength $chains] chains, not 1 to 16"
   incr scan_faults
@@ -441,15 +444,16 @@ foreach chain $chains {
   set previous ""
   set previous_clock ""
   set position 0
+  unset -nocomplain first_divider
   foreach member $members {
     lassign $member kind name
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } {
+    if { ![info exists by_plain_name($name)] } {
       fail scan "$label names $name, which the layout lacks"
       incr scan_faults
       break
     }
-    lappend in_chain $name
+    set inst $by_plain_name($name)
+    set chained($inst) 1
     set input [$inst findITerm [expr { $kind == "latch" ? "D" : "SCD" }]]
     if { $input == "NULL" || $net == "NULL" || ![reaches $net $input] } {
       fail scan "$label is broken at $name"
@@ -469,10 +473,11 @@ foreach chain $chains {
       fail scan "$label hops from $previous_clock to $this_clock at $name without a lockup latch"
       incr scan_faults
     }
-    if { $position == 0 && $name in $dividers } {
+    if { $position == 0 && [$inst getName] in $dividers } {
       incr divider_heads
+      set first_divider 1
     }
-    if { $position == 1 && $name in $dividers && [lindex $members 0 1] in $dividers } {
+    if { $position == 1 && [$inst getName] in $dividers && [info exists first_divider] } {
       incr divider_heads
     }
     if { $previous != "" && [regexp {stage1(\\?\[\d+\\?\])?(\$.*)?$} [$previous getName]]
@@ -505,7 +510,7 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } {
     incr scan_flops
-    if { [lsearch -exact $in_chain [$inst getName]] < 0 } {
+    if { ![info exists chained($inst)] } {
       fail scan "[$inst getName] is in no chain"
       incr scan_faults
     }
