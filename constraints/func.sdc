@@ -48,6 +48,9 @@ set_load 10.0 [all_outputs]
 set input_ports [get_ports {in*_data in*_valid in*_sync rst_n scan_en test_mode}]
 set clock_ports [get_ports {core_clk ref_clk in*_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $input_ports
+# The clock pins get a fixed edge rate at the driver's input, because the
+# core_clk pad delays a falling edge more than a rising one, by an amount
+# that follows the edge rate and moves the output change point.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.2 -input_transition_fall 0.2 $clock_ports
 
 # SERIAL INPUTS
@@ -84,12 +87,14 @@ set_false_path -hold -from [get_ports rst_n]
 
 # INPUT FIFO CROSSINGS
 foreach k {0 1 2 3 4 5 6 7} {
-    # Gray write pointer, FIFO words and the arrival flag cross into core_clk
-    # through synchronizers, so the path keeps a bound of one core period.
+    # The Gray write pointer, the FIFO words and the arrival, lock and
+    # acknowledgement levels cross into core_clk through synchronizers, so the
+    # paths keep a bound of one core period.
     set_max_delay 8.51 -ignore_clock_latency -from [get_clocks in${k}_clk] -to [get_clocks core_clk]
     # The clocks are asynchronous, so no hold relation exists.
     set_false_path -hold -from [get_clocks in${k}_clk] -to [get_clocks core_clk]
-    # The Gray read pointer returns through a synchronizer in the input clock.
+    # The Gray read pointer, the soft reset request and the ready level cross
+    # back through synchronizers in the input clock.
     set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks in${k}_clk]
     # The clocks are asynchronous, so no hold relation exists.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks in${k}_clk]

@@ -19,6 +19,9 @@ set_load 10.0 [all_outputs]
 set input_ports [get_ports {in*_data in*_valid in*_sync rst_n scan_en test_mode}]
 set clock_ports [get_ports {core_clk ref_clk in*_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $input_ports
+# The clock pins get a fixed edge rate at the driver's input, because the
+# core_clk pad delays a falling edge more than a rising one, by an amount
+# that follows the edge rate and moves the output change point.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.2 -input_transition_fall 0.2 $clock_ports
 
 # SCAN INPUTS
