@@ -65,9 +65,9 @@ reason = "the 16 mA output pads drive the 10 pF board load, beyond their Liberty
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 stage = "layout"
-reason = "scan flops and chains are inserted in the layout flow after synthesis; functional mode holds scan_en and test_mode low"
+reason = "scan flops and chains are inserted in the layout flow after synthesis, and the netlists compare in functional mode with scan_en low"
 
 # CROSSINGS
 [[crossing]]
