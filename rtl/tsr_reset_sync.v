@@ -19,7 +19,14 @@ module tsr_reset_sync (
         end
     end
 
-    // Scan shift and capture take the reset straight from the pin.
-    assign rst_n_sync = test_mode ? rst_n : stage2;
+    // Scan shift and capture take the reset straight from the pin. A kit mux
+    // keeps the bypass as one cell, so with test_mode at 0 the pin reaches no
+    // flop but the two stages.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_n_sync)
+    );
 
 endmodule
