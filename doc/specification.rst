@@ -213,9 +213,10 @@ Packet buffer frame
 ``u_pbuf`` runs a free-running four-cycle frame, ``phase`` 0 to 3, on all four
 banks at once. In phase 0 output A may read one bank, in phase 1 output B may
 read one bank, and in phases 2 and 3 ingest may write one half word. Reads are
-never stalled, which keeps the grant-to-pad latency fixed. A read issued with
-the address in phase p returns its 64-bit word in the output's read data
-register three cycles later. Output section reads use the same phases on
+never stalled, which keeps the grant-to-pad latency fixed. A read issued in
+the output's phase returns its 64-bit word on ``a_rd_data`` (``b_rd_data``) in
+the third cycle after the request, from the bank's own read register, and only
+for that cycle, since the other output may read the same bank next. Output section reads use the same phases on
 ``u_psi_build/u_ram`` (0 for A, 1 for B, 2 and 3 for the builder).
 
 Units
@@ -245,9 +246,14 @@ tsr_in_port
     output        locked              // core domain
 
 FIFO word type: 0 middle word, 1 first word (header), 2 last word (word 46),
-3 abort (data unused). The FIFO holds 16 words, with Gray pointers through
-``tsr_sync``. ``core_ready`` and ``soft_reset`` are synchronized into the input
-domain. A packet is written only if it starts while the synchronized ready is
+3 abort (data unused). The FIFO holds 8 words, with Gray pointers through
+``tsr_sync``. An input at 80 Mbit/s writes one word in 47 core cycles, and
+ingest serves each input at least once in eight cycles unless a lookup, the
+parser or the reassembly unit holds it, so 8 words ride out a stall of 376
+core cycles. ``core_ready`` (a register in ``tsr_core``: erase done and no
+soft reset of that input) and ``soft_reset`` are synchronized into the input
+domain. A level that enters a synchronizer always comes from a register, since
+logic in front of the first stage could glitch. A packet is written only if it starts while the synchronized ready is
 high and no soft reset is active. An abort word is written for a packet that
 has written at least its first word and is abandoned. The input domain resets
 from ``tsr_reset_sync`` and clears synchronously on the soft reset.
@@ -576,8 +582,8 @@ fall in its own phase. The first frame starts within 1,000 cycles after reset.
      - byte n is loaded
    * - G + 28
      - byte 10 is loaded; the corrected PCR has been ready since G + 20 (byte 6)
-   * - G + 368
-     - next grant
+   * - G + 376
+     - next grant (frame cycle 368)
 
 Further words are read one per 16 cycles ahead of their bytes. The slot is
 returned after its last word has been read. The residence count is
