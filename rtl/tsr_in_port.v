@@ -56,9 +56,9 @@ module tsr_in_port (
     reg        ack_in;
     reg [10:0] bit_count;
     reg [30:0] shift;
-    reg [4:0]  write_bin;
-    reg [4:0]  write_gray;
-    wire [4:0] read_gray_in;
+    reg [3:0]  write_bin;
+    reg [3:0]  write_gray;
+    wire [3:0] read_gray_in;
 
     wire        bit_taken   = in_valid & ~in_sync & active;
     wire        start       = in_valid & in_sync;
@@ -68,7 +68,7 @@ module tsr_in_port (
     wire        header_bad  = header_end & (word[7:0] != 8'h47);
     wire        packet_end  = bit_taken & (bit_count == 11'd1503);
     wire        byte10_end  = bit_taken & accept & (bit_count == 11'd87);
-    wire        full        = (write_gray == {~read_gray_in[4:3], read_gray_in[2:0]});
+    wire        full        = (write_gray == {~read_gray_in[3:2], read_gray_in[1:0]});
     wire        word_write  = word_end & accept & ~abort_pending & ~full;
     wire        word_lost   = word_end & accept & (abort_pending | full);
     wire        abort_write = abort_pending & ~full;
@@ -79,7 +79,7 @@ module tsr_in_port (
     wire [1:0]  word_type   = abort_write ? 2'd3 :
                               (word_index == 6'd0) ? 2'd1 :
                               (word_index == 6'd46) ? 2'd2 : 2'd0;
-    wire [4:0]  write_next  = write_bin + 5'd1;
+    wire [3:0]  write_next  = write_bin + 4'd1;
 
     always @(posedge in_clk or negedge in_rst_n) begin
         if (!in_rst_n)
@@ -96,8 +96,8 @@ module tsr_in_port (
             abort_pending <= 1'b0;
             locked_in     <= 1'b0;
             bit_count     <= 11'd0;
-            write_bin     <= 5'd0;
-            write_gray    <= 5'd0;
+            write_bin     <= 4'd0;
+            write_gray    <= 4'd0;
             ack_in        <= 1'b0;
         end else if (soft_in) begin
             active        <= 1'b0;
@@ -106,8 +106,8 @@ module tsr_in_port (
             abort_pending <= 1'b0;
             locked_in     <= 1'b0;
             bit_count     <= 11'd0;
-            write_bin     <= 5'd0;
-            write_gray    <= 5'd0;
+            write_bin     <= 4'd0;
+            write_gray    <= 4'd0;
             ack_in        <= 1'b1;
         end else begin
             ack_in <= 1'b0;
@@ -142,7 +142,7 @@ module tsr_in_port (
 
             if (fifo_write) begin
                 write_bin  <= write_next;
-                write_gray <= write_next ^ {1'b0, write_next[4:1]};
+                write_gray <= write_next ^ {1'b0, write_next[3:1]};
             end
         end
     end
@@ -157,17 +157,17 @@ module tsr_in_port (
 
     // FIFO STORAGE
     // Each word has its own clock gate, which saves a hold multiplexer per bit.
-    wire [33:0] storage [0:15];
+    wire [33:0] storage [0:7];
 
     genvar i;
     generate
-        for (i = 0; i < 16; i = i + 1) begin : entry
+        for (i = 0; i < 8; i = i + 1) begin : entry
             wire       entry_clk;
             reg [33:0] entry_word;
 
             tsr_clock_gate u_gate (
                 .clk         (in_clk),
-                .enable      (fifo_write & ~soft_in & (write_bin[3:0] == i)),
+                .enable      (fifo_write & ~soft_in & (write_bin[2:0] == i)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -180,22 +180,22 @@ module tsr_in_port (
     endgenerate
 
     // CORE SIDE
-    wire [4:0] write_gray_core;
+    wire [3:0] write_gray_core;
     wire       ack_core;
     wire       toggle_core;
-    reg  [4:0] read_bin;
-    reg  [4:0] read_gray;
+    reg  [3:0] read_bin;
+    reg  [3:0] read_gray;
     reg        ack_core_done;
     reg        toggle_seen;
 
-    tsr_sync #(.WIDTH(5)) u_write_sync (
+    tsr_sync #(.WIDTH(4)) u_write_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (write_gray),
         .q     (write_gray_core)
     );
 
-    tsr_sync #(.WIDTH(5)) u_read_sync (
+    tsr_sync #(.WIDTH(4)) u_read_sync (
         .clk   (in_clk),
         .rst_n (in_rst_n),
         .d     (read_gray),
@@ -236,18 +236,18 @@ module tsr_in_port (
 
     wire       read_clear = soft_reset & reset_request & ack_core;
     wire       pop        = fifo_pop & fifo_valid;
-    wire [4:0] read_next  = read_bin + 5'd1;
+    wire [3:0] read_next  = read_bin + 4'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_bin  <= 5'd0;
-            read_gray <= 5'd0;
+            read_bin  <= 4'd0;
+            read_gray <= 4'd0;
         end else if (read_clear) begin
-            read_bin  <= 5'd0;
-            read_gray <= 5'd0;
+            read_bin  <= 4'd0;
+            read_gray <= 4'd0;
         end else if (pop) begin
             read_bin  <= read_next;
-            read_gray <= read_next ^ {1'b0, read_next[4:1]};
+            read_gray <= read_next ^ {1'b0, read_next[3:1]};
         end
     end
 
@@ -255,7 +255,7 @@ module tsr_in_port (
         if (!rst_n)
             ack_core_done <= 1'b0;
         else
-            ack_core_done <= read_clear & (read_bin == 5'd0) & (write_gray_core == 5'd0);
+            ack_core_done <= read_clear & (read_bin == 4'd0) & (write_gray_core == 4'd0);
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -267,7 +267,7 @@ module tsr_in_port (
 
     assign soft_reset_ack = ack_core_done & soft_reset;
     assign fifo_valid     = ~soft_reset & (write_gray_core != read_gray);
-    assign fifo_word      = storage[read_bin[3:0]];
+    assign fifo_word      = storage[read_bin[2:0]];
     assign byte10_seen    = toggle_core ^ toggle_seen;
 
 endmodule
