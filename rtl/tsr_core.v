@@ -37,13 +37,22 @@ module tsr_core #(
     // INPUT PORTS
     wire         clear_done;
     wire [7:0]   input_reset;
-    wire [7:0]   core_ready = {8{clear_done}} & ~input_reset;
+    reg  [7:0]   core_ready;
     wire [7:0]   port_reset_ack;
     wire [7:0]   fifo_pop;
     wire [7:0]   fifo_valid;
     wire [271:0] fifo_word;
     wire [7:0]   byte10_seen;
     wire [7:0]   locked;
+
+    // The ready level enters each input's synchronizer, so it comes from a
+    // register to keep logic glitches away from the first stage.
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            core_ready <= 8'd0;
+        else
+            core_ready <= {8{clear_done}} & ~input_reset;
+    end
 
     tsr_in_port u_in0 (
         .in_clk         (in_clk[0]),
