@@ -1,0 +1,7 @@
+// Supply pad, with nothing to simulate.
+module sg13g2_IOPadIOVss (iovdd, iovss, vdd, vss);
+  inout iovdd;
+  inout iovss;
+  inout vdd;
+  inout vss;
+endmodule

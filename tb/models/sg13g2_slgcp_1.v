@@ -1,0 +1,15 @@
+// Latch clock gate: the enable is caught while the clock is low.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule

@@ -1,0 +1,1872 @@
+`timescale 1ns/1ps
+module tsr_tb;
+  import tsr_ref_model::*;
+
+  // PINS
+  logic [7:0] in_clk = '0;
+  logic [7:0] in_data = '0;
+  logic [7:0] in_valid = '0;
+  logic [7:0] in_sync = '0;
+  logic       core_clk = 0;
+  logic       ref_clk = 0;
+  logic       rst_n = 1;
+  logic       scan_en = 0;
+  logic       test_mode = 0;
+  wire        outa_clk;
+  wire  [7:0] outa_data;
+  wire        outa_valid;
+  wire        outa_sync;
+  wire        status_lock;
+  wire        status_alarm;
+  wire        status_cfg;
+  wire        outb_clk;
+  wire  [7:0] outb_data;
+  wire        outb_valid;
+  wire        outb_sync;
+
+  speke_tsr dut (
+    .in0_clk (in_clk[0]), .in0_data (in_data[0]), .in0_valid (in_valid[0]), .in0_sync (in_sync[0]),
+    .in1_clk (in_clk[1]), .in1_data (in_data[1]), .in1_valid (in_valid[1]), .in1_sync (in_sync[1]),
+    .in2_clk (in_clk[2]), .in2_data (in_data[2]), .in2_valid (in_valid[2]), .in2_sync (in_sync[2]),
+    .in3_clk (in_clk[3]), .in3_data (in_data[3]), .in3_valid (in_valid[3]), .in3_sync (in_sync[3]),
+    .in4_clk (in_clk[4]), .in4_data (in_data[4]), .in4_valid (in_valid[4]), .in4_sync (in_sync[4]),
+    .in5_clk (in_clk[5]), .in5_data (in_data[5]), .in5_valid (in_valid[5]), .in5_sync (in_sync[5]),
+    .in6_clk (in_clk[6]), .in6_data (in_data[6]), .in6_valid (in_valid[6]), .in6_sync (in_sync[6]),
+    .in7_clk (in_clk[7]), .in7_data (in_data[7]), .in7_valid (in_valid[7]), .in7_sync (in_sync[7]),
+    .outa_clk (outa_clk), .outa_data (outa_data), .outa_valid (outa_valid), .outa_sync (outa_sync),
+    .status_lock (status_lock), .status_alarm (status_alarm), .status_cfg (status_cfg),
+    .outb_clk (outb_clk), .outb_data (outb_data), .outb_valid (outb_valid), .outb_sync (outb_sync),
+    .core_clk (core_clk), .ref_clk (ref_clk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode)
+  );
+
+  // RUN SETTINGS
+  string   test_name;
+  real     core_period = 8.51;
+  real     ref_period = 37.037;
+  real     in_period[8] = '{default: 0.0};
+  bit      in_running[8] = '{default: 0};
+  real     in_phase[8] = '{default: 0.0};
+  int      phase_groups = 1;      // inputs of one group share their clock phase, which saves simulation steps
+  bit      setup_done = 0;
+  int      errors = 0;
+  int      notes = 0;
+  tsr_model model;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("%0.1f ns ERROR %s", $realtime, message);
+    if (errors == 1)
+      $display("BENCH FAIL");
+    $error("%s", message);
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    $display("%0.1f ns note: %s", $realtime, message);
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    wait (setup_done);
+    #($urandom_range(999) * 0.01);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Edges are placed from the start time, since a half period of 18.5185 ns rounded to the
+  // 1 ps step would make the reference 27 ppm slow and show as PCR error on long residences.
+  initial begin : reference_clock
+    real start;
+    longint edges = 0;
+    wait (setup_done);
+    #($urandom_range(3700) * 0.01);
+    start = $realtime;
+    forever begin
+      edges++;
+      #(start + edges * ref_period / 2.0 - $realtime);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  // INPUT DRIVERS
+  packet_record tx_queue[8][$];
+  packet_record tx_item[8];
+  packet_record rx_current[8];
+  packet_record rx_last[8];
+  int           tx_bit[8] = '{default: 0};
+  int           next_id = 0;
+  bit [7:0]     float_valid = 0;
+  bit           float_reset = 0;    // leaves rst_n undriven after the first reset
+
+  for (genvar k = 0; k < 8; k++) begin : g_input
+    // One process makes the clock and drives each bit on its falling edge.
+    initial begin
+      wait (setup_done);
+      #(in_phase[k]);
+      forever begin
+        if (in_running[k]) begin
+          #(in_period[k] / 2.0);
+          in_clk[k] = 1'b1;
+          #(in_period[k] / 2.0);
+          in_clk[k] = 1'b0;
+          drive_bit(k);
+        end else
+          wait (in_running[k]);
+      end
+    end
+  end
+
+  function automatic void drive_quiet(int k, bit noise);
+    in_valid[k] = float_valid[k] ? 1'bz : 1'b0;
+    in_data[k] = noise ? 1'($urandom) : 1'b0;
+    in_sync[k] = noise ? 1'($urandom) : 1'b0;
+  endfunction
+
+  function automatic void drive_bit(int k);
+    packet_record item;
+    int           b;
+    real          taken = $realtime + in_period[k] / 2.0;
+    if (tx_item[k] == null && tx_queue[k].size() > 0) begin
+      tx_item[k] = tx_queue[k].pop_front();
+      tx_bit[k] = 0;
+    end
+    item = tx_item[k];
+    if (item == null) begin
+      drive_quiet(k, 0);
+      return;
+    end
+    if (item.kind == TX_IDLE) begin
+      drive_quiet(k, item.noise);
+      tx_bit[k]++;
+      if (tx_bit[k] >= item.bits)
+        tx_item[k] = null;
+      return;
+    end
+    if (item.gap_permille > 0 && $urandom_range(999) < item.gap_permille) begin
+      drive_quiet(k, item.noise);
+      return;
+    end
+    b = tx_bit[k];
+    in_valid[k] = float_valid[k] ? 1'bz : 1'b1;
+    in_data[k] = item.bytes[b / 8][7 - b % 8];
+    in_sync[k] = b == 0 && item.sync;
+    bit_taken(k, item, b == 0 && item.sync, taken);
+    tx_bit[k]++;
+    if (tx_bit[k] >= item.bits)
+      tx_item[k] = null;
+  endfunction
+
+  function automatic bit input_idle(int k);
+    return tx_queue[k].size() == 0 && tx_item[k] == null;
+  endfunction
+
+  task automatic wait_sent(int k);
+    while (!input_idle(k))
+      #(4.0 * in_period[k]);
+  endtask
+
+  task automatic wait_all_sent();
+    for (int k = 0; k < 8; k++)
+      if (in_running[k])
+        wait_sent(k);
+  endtask
+
+  // RECEIVER AS SEEN AT THE PINS
+  packet_record key_records[int][$];
+  packet_record by_tag[bit [31:0]];
+  packet_record forwarded[2][$];
+  packet_record all_records[$];
+  int           aborts = 0;
+  int           cuts = 0;
+  int           sync_losses = 0;
+
+  function automatic void bit_taken(int k, packet_record item, bit sync, real t);
+    packet_record p;
+    if (sync) begin
+      if (rx_current[k] != null)
+        packet_cut(k, rx_current[k], t);
+      packet_start(k, item, t);
+    end
+    p = rx_current[k];
+    if (p == null)
+      return;
+    if (p != item)
+      $fatal(1, "bench: bits of one item continue the packet of another");
+    p.taken++;
+    if (p.verdict == H_CONFIG && p.ready == READY && p.taken >= 96 && (p.taken - 96) % 64 == 0)
+      packet_command(k, p, (p.taken - 96) / 64, t);
+    if (p.taken == 8 && p.bytes[0] != 8'h47) begin
+      p.state = REC_SYNC_LOST;
+      sync_losses++;
+      rx_current[k] = null;
+      model.set_aligned(k, 0, t);
+    end else if (p.taken == 32)
+      packet_header(k, p, t);
+    else if (p.taken == 88)
+      p.byte10_ns = t;
+    else if (p.taken == PACKET_BITS)
+      packet_complete(k, p, t);
+  endfunction
+
+  function automatic void packet_start(int k, packet_record p, real t);
+    p.port = k;
+    p.start_ns = t;
+    p.taken = 0;
+    if (model.chip_in_reset) begin
+      p.state = REC_IGNORED;
+      return;
+    end
+    p.ready = model.readiness(k, t);
+    p.state = REC_RECEIVING;
+    rx_current[k] = p;
+    all_records.push_back(p);
+  endfunction
+
+  function automatic void packet_header(int k, packet_record p, real t);
+    octets     header = p.bytes[0:3];
+    bit        unsure;
+    bit [12:0] pid = {p.bytes[1][4:0], p.bytes[2]};
+    int        key = {k[2:0], pid};
+    p.header_ns = t;
+    if (p.ready == NOT_READY) begin
+      p.state = REC_IGNORED;
+      return;
+    end
+    p.verdict = model.handle(k, header, p.entry, unsure, t);
+    if (p.ready == UNSURE || unsure) begin
+      p.unsure = 1;
+      if (p.verdict == H_CONFIG || p.verdict == H_PAT || p.verdict == H_PMT)
+        $fatal(1, "bench: input %0d packet %0d at %0t may or may not be taken", k, p.id, $time);
+    end
+    if (p.ready == READY && !p.unsure && (p.verdict == H_PAT || p.verdict == H_PMT)) begin
+      if (p.gap_permille != 0)
+        $fatal(1, "bench: PSI packets are sent without gaps");
+      model.psi_packet(k, pid, p.bytes, p.start_ns, in_period[k]);
+    end
+    if (p.verdict == H_FORWARD) begin
+      p.forward = 1;
+      p.looked_up = 1;
+      p.out = p.entry.out;
+      p.queue = p.entry.queue;
+      p.budget = model.budget[p.out][p.queue];
+      p.quota = model.quota;
+      p.generation = model.generation(k[2:0], pid);
+      p.payload = p.bytes[3][4];
+      key_records[key].push_back(p);
+      by_tag[tag_of(p.bytes)] = p;
+    end
+  endfunction
+
+  function automatic void packet_command(int k, packet_record p, int index, real t);
+    bit [63:0] c;
+    if (p.nop_seen)
+      return;
+    for (int i = 0; i < 8; i++)
+      c = {c[55:0], p.bytes[4 + 8 * index + i]};
+    if (c[63:56] == 8'h00) begin
+      p.nop_seen = 1;
+      return;
+    end
+    void'(model.command(k, c, t));
+    if (c[63:56] == 8'h04)
+      for (int j = 0; j < 8; j++)
+        if (c[j])
+          soft_reset_hits(j, t);
+  endfunction
+
+  function automatic void soft_reset_hits(int j, real t);
+    packet_record p = rx_current[j];
+    real          limit = model.soft_reset_end(j);
+    if (p != null && !p.hit_by_soft_reset) begin
+      p.hit_by_soft_reset = 1;
+      p.soft_reset_end_ns = limit;
+      if (p.verdict == H_PAT || p.verdict == H_PMT)
+        model.psi_unsure++;
+    end
+    p = rx_last[j];
+    if (p != null && p.state == REC_COMPLETE && p.forward && !p.observed && p.end_ns > t - model.join_max_ns - 8.0 * in_period[j])
+      p.unsure = 1;
+  endfunction
+
+  function automatic void packet_complete(int k, packet_record p, real t);
+    bit [12:0] pid = {p.bytes[1][4:0], p.bytes[2]};
+    p.end_ns = t;
+    rx_current[k] = null;
+    if (p.state == REC_IGNORED) begin
+      model.set_aligned(k, 1, t, 1);
+      return;
+    end
+    p.state = REC_COMPLETE;
+    rx_last[k] = p;
+    if (p.hit_by_soft_reset) begin
+      if (t < p.soft_reset_end_ns)
+        p.unsure = 1;
+      else begin
+        p.state = REC_CUT;
+        if (p.looked_up) begin
+          p.aborted = 1;
+          aborts++;
+        end
+        return;
+      end
+    end
+    // A packet that ends while its input's soft reset is on its way leaves the input unaligned.
+    if (model.soft_reset_seen[k] && t >= model.soft_reset_ns[k] && t < model.soft_reset_end(k)) begin
+      if (model.soft_reset_end(k) > model.lock_unsure_until)
+        model.lock_unsure_until = model.soft_reset_end(k);
+    end else
+      model.set_aligned(k, 1, t, p.ready != READY);
+    if (p.forward)
+      forwarded[p.out].push_back(p);
+  endfunction
+
+  function automatic void packet_cut(int k, packet_record p, real t);
+    p.cut_ns = t;
+    p.state = REC_CUT;
+    rx_current[k] = null;
+    cuts++;
+    if (p.taken >= 8)
+      model.set_aligned(k, 0, t);
+    if (p.looked_up) begin
+      p.aborted = 1;
+      aborts++;
+    end
+    if (p.taken >= 32 && (p.verdict == H_PAT || p.verdict == H_PMT))
+      model.psi_unsure++;
+  endfunction
+
+  // STIMULUS
+  function automatic bit [31:0] tag_of(octets b);
+    return {b[12], b[13], b[14], b[15]};
+  endfunction
+
+  function automatic packet_record new_record(octets bytes);
+    packet_record p = new();
+    p.id = next_id++;
+    p.bytes = bytes;
+    return p;
+  endfunction
+
+  // Data packet with a unique tag in bytes 12 to 15. pcr_mode: 0 none, 1 adaptation field of 7 with PCR,
+  // 2 adaptation field of 7 without PCR_flag, 3 adaptation field of 1 with PCR_flag, 4 adaptation only with PCR.
+  function automatic packet_record data_packet(int k, bit [12:0] pid, int pcr_mode = 0, bit [1:0] afc = 2'b01);
+    octets     b;
+    bit [32:0] base = {$urandom, 1'($urandom)};
+    bit [8:0]  ext = 9'($urandom_range(299));
+    int        id = next_id;
+    if (pcr_mode == 4)
+      afc = 2'b10;
+    else if (pcr_mode != 0)
+      afc = 2'b11;
+    b.push_back(8'h47);
+    b.push_back({3'($urandom), pid[12:8]});
+    b.push_back(pid[7:0]);
+    b.push_back({2'($urandom), afc, 4'($urandom)});
+    for (int i = 4; i < PACKET_BYTES; i++)
+      b.push_back(8'($urandom));
+    if (afc[1]) begin
+      b[4] = pcr_mode == 4 ? 8'd183 : pcr_mode == 3 ? 8'd1 : 8'd7;
+      b[5] = pcr_mode == 2 ? 8'h00 : 8'h10;
+      b[6] = base[32:25];
+      b[7] = base[24:17];
+      b[8] = base[16:9];
+      b[9] = base[8:1];
+      b[10] = {base[0], 6'h3F, ext[8]};
+      b[11] = ext[7:0];
+    end
+    b[12] = 8'hA0 | 8'(k);
+    b[13] = 8'(id >> 16);
+    b[14] = 8'(id >> 8);
+    b[15] = 8'(id);
+    return new_record(b);
+  endfunction
+
+  function automatic packet_record config_packet(bit [63:0] commands[$], bit [1:0] afc = 2'b01);
+    octets b = '{8'h47, 8'h1F, 8'hFE, {2'b00, afc, 4'h0}};
+    if (commands.size() > 23)
+      $fatal(1, "bench: more than 23 commands in one packet");
+    foreach (commands[i])
+      for (int j = 7; j >= 0; j--)
+        b.push_back(commands[i][8 * j +: 8]);
+    while (b.size() < PACKET_BYTES)
+      b.push_back(8'h00);
+    return new_record(b);
+  endfunction
+
+  function automatic packet_record idle_item(int cycles, bit noise = 0);
+    packet_record p = new();
+    p.kind = TX_IDLE;
+    p.bits = cycles;
+    p.noise = noise;
+    return p;
+  endfunction
+
+  function automatic packet_record junk_item(int bits);
+    octets b;
+    packet_record p;
+    for (int i = 0; i < (bits + 7) / 8; i++)
+      b.push_back(8'($urandom));
+    p = new_record(b);
+    p.kind = TX_JUNK;
+    p.bits = bits;
+    p.sync = 0;
+    return p;
+  endfunction
+
+  // The packets that carry one section, with the continuity counter of the PID.
+  bit [3:0] psi_cc[int];
+
+  function automatic void psi_packets(int k, bit [12:0] pid, octets section, output packet_record packets[$]);
+    int position = 0;
+    int key = {k[2:0], pid};
+    packets.delete();
+    if (!psi_cc.exists(key))
+      psi_cc[key] = 0;
+    while (position < section.size()) begin
+      octets b = '{8'h47, {1'b0, position == 0, 1'b0, pid[12:8]}, pid[7:0], {4'h1, psi_cc[key]}};
+      psi_cc[key]++;
+      if (position == 0)
+        b.push_back(8'h00);
+      while (b.size() < PACKET_BYTES && position < section.size())
+        b.push_back(section[position++]);
+      while (b.size() < PACKET_BYTES)
+        b.push_back(8'hFF);
+      packets.push_back(new_record(b));
+    end
+  endfunction
+
+  task automatic send(int k, packet_record p);
+    tx_queue[k].push_back(p);
+  endtask
+
+  task automatic send_section(int k, bit [12:0] pid, octets section);
+    packet_record packets[$];
+    psi_packets(k, pid, section, packets);
+    foreach (packets[i])
+      send(k, packets[i]);
+  endtask
+
+  // Sends the commands from input k and waits until they have taken effect.
+  task automatic configure(int k, bit [63:0] commands[$]);
+    bit [63:0] part[$];
+    while (commands.size() > 0) begin
+      part.delete();
+      while (commands.size() > 0 && part.size() < 23)
+        part.push_back(commands.pop_front());
+      send(k, config_packet(part));
+    end
+    wait_sent(k);
+    #(model.command_max_ns + 8.0 * in_period[k]);
+  endtask
+
+  task automatic traffic(int k, bit [12:0] pids[$], int count, int pcr_every = 0);
+    for (int i = 0; i < count; i++)
+      send(k, data_packet(k, pids[i % pids.size()], (pcr_every != 0 && i % pcr_every == 0) ? 1 : 0));
+  endtask
+
+  task automatic wait_ns(real t);
+    #(t);
+  endtask
+
+  // Waits until both outputs send null packets again once every packet could have joined its queue,
+  // so that what has not come out by then was dropped.
+  real last_null_ns[2] = '{default: 0.0};
+
+  task automatic drain(real limit_ns);
+    real start = $realtime;
+    real quiet = $realtime + model.join_max_ns + 8.0 * model.max_bit_period() + (64.0 + 3.0 * 376.0) * core_period;
+    while (last_null_ns[0] < quiet || last_null_ns[1] < quiet) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("drain: output %s sent no null packet within %0.0f ns after the inputs went quiet",
+                       last_null_ns[0] < quiet ? "A" : "B", limit_ns));
+        break;
+      end
+      #(376.0 * core_period);
+    end
+  endtask
+
+  task automatic wait_bits(int k, packet_record p, int bits);
+    while (p.state <= REC_RECEIVING && p.taken < bits)
+      #(in_period[k]);
+  endtask
+
+  function automatic packet_record last_queued(int k);
+    return tx_queue[k][$];
+  endfunction
+
+  // RESET
+  real reset_fall_ns = 0.0;
+  real reset_rise_ns = 0.0;
+  bit  armed = 0;
+  int  resets = 0;
+
+  task automatic chip_reset(real cycles);
+    rst_n = 0;
+    reset_fall_ns = $realtime;
+    reset_event();
+    #(cycles * core_period);
+    rst_n = float_reset ? 1'bz : 1'b1;
+    reset_rise_ns = $realtime;
+    model.chip_reset_rise(reset_rise_ns);
+    armed = 1;
+    resets++;
+  endtask
+
+  function automatic void reset_event();
+    real t = $realtime;
+    for (int k = 0; k < 8; k++) begin
+      if (rx_current[k] != null)
+        rx_current[k].state = REC_LOST;
+      rx_current[k] = null;
+    end
+    for (int o = 0; o < 2; o++) begin
+      foreach (forwarded[o][i])
+        if (!forwarded[o][i].observed && !forwarded[o][i].dropped) begin
+          forwarded[o][i].lost = 1;
+          forwarded[o][i].lost_ns = t;
+        end
+      out_collecting[o] = 0;
+      seen_first[o] = 0;
+      psi_last_region[o] = -1;
+      for (int r = 0; r < 8; r++) begin
+        psi_count[o][r] = 0;
+        psi_index[o][r] = 0;
+      end
+    end
+    foreach (all_records[i])
+      if (all_records[i].forward && !all_records[i].observed && all_records[i].state != REC_COMPLETE &&
+          !all_records[i].lost) begin
+        all_records[i].lost = 1;
+        all_records[i].lost_ns = t;
+      end
+    model.chip_reset_fall(t);
+    psi_cc.delete();
+  endfunction
+
+  task automatic wait_ready();
+    #((model.ready_max_cycles + 20.0) * core_period + 8.0 * model.max_bit_period());
+  endtask
+
+  // OUTPUT CAPTURE
+  octets out_bytes[2];
+  bit    out_collecting[2] = '{default: 0};
+  real   out_sync_ns[2] = '{default: 0.0};
+  real   out_byte10_ns[2] = '{default: 0.0};
+  real   last_byte_clock[2] = '{default: 0.0};
+  bit    seen_first[2] = '{default: 0};
+  real   last_sync_ns[2] = '{default: 0.0};
+  int    out_packets[2] = '{default: 0};
+  int    null_packets[2] = '{default: 0};
+  int    data_packets[2] = '{default: 0};
+  int    psi_packets_seen[2] = '{default: 0};
+  real   window_first_ns[2] = '{default: 0.0};
+  real   window_last_ns[2] = '{default: 0.0};
+  int    window_packets[2] = '{default: 0};
+  bit    window_open = 0;
+  real   last_core_rise = 0.0;
+  int    byte_clock_edges = 0;
+  int    phase_changes = 0;
+
+  always @(posedge core_clk)
+    last_core_rise = $realtime;
+
+  always @(posedge outa_clk) sample_output(0, outa_data, outa_valid, outa_sync);
+  always @(posedge outb_clk) sample_output(1, outb_data, outb_valid, outb_sync);
+
+  function automatic void sample_output(int o, logic [7:0] d, logic v, logic s);
+    real now = $realtime;
+    string name = o ? "outb" : "outa";
+    if (!armed || rst_n !== 1'b1) begin
+      last_byte_clock[o] = now;
+      return;
+    end
+    byte_clock_edges++;
+    if (core_clk !== 1'b0 || now - last_core_rise < core_period / 2.0 - 0.01 || now - last_core_rise > core_period / 2.0 + 0.01)
+      fail($sformatf("%s_clk rises %0.3f ns after a core_clk rising edge, not on the falling edge", name, now - last_core_rise));
+    if (now - last_byte_clock[o] < 2.0 * core_period - 0.01 && now > reset_rise_ns + 4.0 * core_period)
+      fail($sformatf("%s_clk period %0.3f ns", name, now - last_byte_clock[o]));
+    last_byte_clock[o] = now;
+    if ($isunknown({d, v, s})) begin
+      fail($sformatf("%s data, valid or sync unknown after reset", name));
+      return;
+    end
+    if (s) begin
+      if (v !== 1'b1)
+        fail($sformatf("%s_sync without valid", name));
+      if (out_collecting[o])
+        fail($sformatf("%s_sync at byte %0d of a packet", name, out_bytes[o].size()));
+      if (!seen_first[o]) begin
+        if (now - reset_rise_ns > 1000.0 * core_period + 2.0 * core_period)
+          fail($sformatf("%s first packet %0.0f core cycles after rst_n rose", name, (now - reset_rise_ns) / core_period));
+      end else if (now - last_sync_ns[o] > 376.0 * core_period + 0.01 || now - last_sync_ns[o] < 376.0 * core_period - 0.01)
+        fail($sformatf("%s packets %0.1f core cycles apart, not 376", name, (now - last_sync_ns[o]) / core_period));
+      seen_first[o] = 1;
+      last_sync_ns[o] = now;
+      out_packets[o]++;
+      if (window_open) begin
+        if (window_packets[o] == 0)
+          window_first_ns[o] = now;
+        window_last_ns[o] = now;
+        window_packets[o]++;
+      end
+      out_collecting[o] = 1;
+      out_bytes[o].delete();
+      out_bytes[o].push_back(d);
+      out_sync_ns[o] = now;
+      return;
+    end
+    if (!out_collecting[o]) begin
+      if (seen_first[o])
+        fail($sformatf("%s: no packet start right after a packet", name));
+      else if (v)
+        fail($sformatf("%s_valid before the first packet", name));
+      return;
+    end
+    if (v !== 1'b1)
+      fail($sformatf("%s_valid low at byte %0d", name, out_bytes[o].size()));
+    out_bytes[o].push_back(d);
+    if (out_bytes[o].size() == 11)
+      out_byte10_ns[o] = now;
+    if (out_bytes[o].size() == PACKET_BYTES) begin
+      out_collecting[o] = 0;
+      check_output(o, out_bytes[o], out_sync_ns[o], out_byte10_ns[o]);
+    end
+  endfunction
+
+  // BYTE PHASE AT THE PINS
+  // Data, valid, sync and status may change only 1.05 to 5.41 ns after a byte clock rising edge.
+  always @(outa_data or outa_valid or outa_sync or status_lock or status_alarm or status_cfg)
+    phase_check(0);
+  always @(outb_data or outb_valid or outb_sync)
+    phase_check(1);
+
+  function automatic void phase_check(int o);
+    real delay = $realtime - last_byte_clock[o];
+    if (!armed || rst_n !== 1'b1 || $realtime == reset_rise_ns)
+      return;
+    phase_changes++;
+    if (delay < 1.05 || delay > 5.41)
+      fail($sformatf("%s pins changed %0.3f ns after the byte clock rising edge", o ? "outb" : "outa", delay));
+  endfunction
+
+  // In reset the byte clocks are low and every output is 0.
+  always @(posedge core_clk)
+    if (armed && rst_n === 1'b0 && $realtime > reset_fall_ns + 0.5)
+      if ({outa_clk, outb_clk, outa_data, outb_data, outa_valid, outb_valid, outa_sync, outb_sync,
+           status_lock, status_alarm, status_cfg} !== '0)
+        fail("outputs not 0 in reset");
+
+  // STATUS PINS
+  int status_checks = 0;
+
+  always @(posedge outa_clk)
+    if (armed && rst_n === 1'b1 && $realtime > reset_rise_ns + 1100.0 * core_period)
+      check_status();
+
+  function automatic void check_status();
+      real now = $realtime;
+      status_checks++;
+      if (now > model.cfg_unsure_until && status_cfg !== model.cfg_flag)
+        fail($sformatf("status_cfg is %b, expected %b", status_cfg, model.cfg_flag));
+      if (now > model.alarm_unsure_until && status_alarm !== model.expect_alarm)
+        fail($sformatf("status_alarm is %b, expected %b (loads %0.0f and %0.0f, section flag %b)",
+                       status_alarm, model.expect_alarm, model.load(0), model.load(1), model.section_flag));
+      if (now > model.lock_unsure_until && model.lock_sure() && status_lock !== model.expect_lock)
+        fail($sformatf("status_lock is %b, expected %b (aligned %b%b%b%b%b%b%b%b, mask %h)", status_lock, model.expect_lock,
+                       model.aligned[7], model.aligned[6], model.aligned[5], model.aligned[4],
+                       model.aligned[3], model.aligned[2], model.aligned[1], model.aligned[0], model.lock_mask));
+  endfunction
+
+  // OUTPUT PACKETS
+  real pcr_error_max = 0.0;
+  int  pcr_checked = 0;
+  int  psi_count[2][8];
+  int  psi_index[2][8];
+  int  psi_last_region[2] = '{default: 0};
+  real psi_last_ns[2] = '{default: 0.0};
+  int  psi_seen_version[2][8][$];
+
+  function automatic void check_output(int o, octets b, real sync_ns, real byte10_ns);
+    bit [12:0] pid = {b[1][4:0], b[2]};
+    real       grant_ns = sync_ns - 10.0 * core_period;
+    if (b[0] != 8'h47)
+      fail($sformatf("output %0d packet starts with %h", o, b[0]));
+    if (pid == 13'h1FFF) begin
+      check_null(o, b);
+      null_packets[o]++;
+      last_null_ns[o] = sync_ns - 10.0 * core_period;
+      check_waiting(o, null, grant_ns);
+      return;
+    end
+    if (psi_region(o, pid) >= 0) begin
+      check_psi(o, pid, b, sync_ns);
+      psi_packets_seen[o]++;
+      return;
+    end
+    check_data(o, b, sync_ns, byte10_ns);
+    data_packets[o]++;
+  endfunction
+
+  function automatic void check_null(int o, octets b);
+    octets wanted = '{8'h47, 8'h1F, 8'hFF, 8'h10};
+    while (wanted.size() < PACKET_BYTES)
+      wanted.push_back(8'hFF);
+    if (b != wanted)
+      fail($sformatf("output %0d null packet differs: %h %h %h %h", o, b[0], b[1], b[2], b[3]));
+  endfunction
+
+  // DATA PACKETS
+  function automatic void check_data(int o, octets b, real sync_ns, real byte10_ns);
+    bit [31:0]    tag = tag_of(b);
+    packet_record p;
+    octets        wanted;
+    bit           pcr;
+    if (!by_tag.exists(tag)) begin
+      fail($sformatf("output %0d sent an unknown packet, PID %h, tag %h", o, {b[1][4:0], b[2]}, tag));
+      return;
+    end
+    p = by_tag[tag];
+    if (p.observed) begin
+      fail($sformatf("output %0d sent packet %0d twice", o, p.id));
+      return;
+    end
+    if (!p.forward || p.aborted || p.lost || p.state != REC_COMPLETE) begin
+      fail($sformatf("output %0d sent packet %0d of input %0d, which was not to be forwarded (state %0d, aborted %b, lost %b)",
+                     o, p.id, p.port, p.state, p.aborted, p.lost));
+      return;
+    end
+    if (p.out != o) begin
+      fail($sformatf("packet %0d left on output %0d, not %0d", p.id, o, p.out));
+      return;
+    end
+    if (sync_ns < p.end_ns)
+      fail($sformatf("packet %0d left before its last bit arrived", p.id));
+    p.observed = 1;
+    p.out_start_ns = sync_ns;
+    p.out_end_ns = sync_ns + 2.0 * 187.0 * core_period;
+    p.cc_seen = b[3][3:0];
+    wanted = model.forwarded(p.bytes, p.entry);
+    pcr = model.pcr_applies(p.bytes, p.entry);
+    for (int i = 0; i < PACKET_BYTES; i++) begin
+      bit [7:0] mask = i == 3 ? 8'hF0 : pcr && (i >= 6 && i <= 11) ? (i == 10 ? 8'h7E : 8'h00) : 8'hFF;
+      if ((b[i] & mask) != (wanted[i] & mask)) begin
+        fail($sformatf("packet %0d of input %0d byte %0d on output %0d is %h, expected %h", p.id, p.port, i, o, b[i], wanted[i]));
+        break;
+      end
+    end
+    check_cc(p);
+    if (pcr)
+      check_pcr(p, b, byte10_ns);
+    check_order(o, p);
+    check_waiting(o, p, sync_ns - 10.0 * core_period);
+  endfunction
+
+  // The counter of a dropped or cut packet may or may not have moved.
+  function automatic void check_cc(packet_record p);
+    int key = {p.port[2:0], p.bytes[1][4:0], p.bytes[2]};
+    int base = 15;
+    int open = 0;
+    int step;
+    foreach (key_records[key][i]) begin
+      packet_record r = key_records[key][i];
+      if (r == p)
+        break;
+      if (r.generation != p.generation)
+        continue;
+      if (r.observed) begin
+        base = r.cc_seen;
+        open = 0;
+      end else if (r.payload)
+        open++;
+    end
+    step = (p.cc_seen - base - p.payload) & 15;
+    if (open < 15 && step > open)
+      fail($sformatf("packet %0d continuity counter %0d, expected %0d plus at most %0d", p.id, p.cc_seen, (base + p.payload) & 15, open));
+  endfunction
+
+  function automatic void check_pcr(packet_record p, octets b, real byte10_ns);
+    longint unsigned modulus = 64'd2576980377600;
+    longint unsigned pcr_in = ({p.bytes[6], p.bytes[7], p.bytes[8], p.bytes[9], p.bytes[10][7]} * 64'd300) + {p.bytes[10][0], p.bytes[11]};
+    longint unsigned pcr_out = ({b[6], b[7], b[8], b[9], b[10][7]} * 64'd300) + {b[10][0], b[11]};
+    longint unsigned residence = (pcr_out + modulus - pcr_in) % modulus;
+    real measured = (byte10_ns - p.byte10_ns) / ref_period;
+    real error = real'(residence) - measured;
+    pcr_checked++;
+    if ({b[10][0], b[11]} >= 300)
+      fail($sformatf("packet %0d PCR extension %0d", p.id, {b[10][0], b[11]}));
+    if (error < 0)
+      error = -error;
+    if (error > pcr_error_max)
+      pcr_error_max = error;
+    if (error > 2.0)
+      fail($sformatf("packet %0d PCR corrected by %0d ticks, residence measured %0.2f ticks", p.id, residence, measured));
+    else if (test_name == "slow")
+      $display("packet %0d PCR corrected by %0d ticks, residence measured %0.2f ticks", p.id, residence, measured);
+  endfunction
+
+  // Packets of one queue leave in their order of arrival, and one passed over is taken as dropped.
+  function automatic void check_order(int o, packet_record p);
+    real fuzz = model.join_max_ns + 8.0 * model.max_bit_period();
+    if (p.dropped) begin
+      fail($sformatf("packet %0d of queue %0d left after a later packet of its queue", p.id, p.queue));
+      p.dropped = 0;
+    end
+    foreach (forwarded[o][i]) begin
+      packet_record r = forwarded[o][i];
+      if (r != p && r.queue == p.queue && !r.observed && !r.dropped && !r.unsure && !r.lost && !r.aborted &&
+          r.end_ns < p.end_ns - fuzz)
+        r.dropped = 1;
+    end
+    while (forwarded[o].size() > 0 && (forwarded[o][0].observed || forwarded[o][0].dropped || forwarded[o][0].lost ||
+           forwarded[o][0].aborted) && forwarded[o][0].end_ns < p.end_ns - 1.0e6)
+      void'(forwarded[o].pop_front());
+  endfunction
+
+  // Deadline order: no queue head that surely waited at the boundary has a clearly earlier deadline.
+  function automatic real deadline(packet_record p);
+    return p.byte10_ns + 16.0 * p.budget * ref_period;
+  endfunction
+
+  function automatic void check_waiting(int o, packet_record sent, real grant_ns);
+    packet_record head[int];
+    foreach (forwarded[o][i]) begin
+      packet_record r = forwarded[o][i];
+      if (!r.observed && !r.dropped && !r.unsure && !r.lost && !r.aborted && r != sent)
+        if (!head.exists(r.queue) || r.end_ns < head[r.queue].end_ns)
+          head[r.queue] = r;
+    end
+    foreach (head[q]) begin
+      packet_record h = head[q];
+      if (sent != null && q == sent.queue)
+        continue;
+      if (h.end_ns + model.join_max_ns + 8.0 * in_period[h.port] + 64.0 * core_period > grant_ns)
+        continue;
+      if (sent != null && deadline(h) > deadline(sent) - 3.0 * ref_period)
+        continue;
+      if (!surely_kept(h))
+        continue;
+      if (sent == null)
+        fail($sformatf("output %0d sent a null packet while packet %0d of queue %0d waited", o, h.id, q));
+      else
+        fail($sformatf("output %0d sent packet %0d (deadline %0.0f ns) before packet %0d of queue %0d (deadline %0.0f ns)",
+                       o, sent.id, deadline(sent), h.id, q, deadline(h)));
+    end
+  endfunction
+
+  // SLOT ACCOUNTING AT THE PINS
+  // Upper bound of the slots held by output o, or by both, just after packet d's lookup.
+  function automatic real release_ns(packet_record r);
+    if (r.observed)
+      return r.out_end_ns;
+    if (r.aborted)
+      return (r.cut_ns > 0 ? r.cut_ns : r.end_ns) + model.soft_reset_max_ns + 16.0 * in_period[r.port];
+    if (r.lost)
+      return r.lost_ns;
+    return 1.0e18;
+  endfunction
+
+  function automatic void held_upper(packet_record d, output int own, output int both);
+    real limit = d.header_ns + model.lookup_max_ns + 8.0 * in_period[d.port];
+    own = 0;
+    both = 0;
+    foreach (all_records[i]) begin
+      packet_record r = all_records[i];
+      if (r == d || !r.looked_up || r.dropped || r.header_ns >= limit)
+        continue;
+      if (release_ns(r) <= d.header_ns)
+        continue;
+      both++;
+      if (r.out == d.out)
+        own++;
+    end
+  endfunction
+
+  function automatic bit surely_kept(packet_record d);
+    int own;
+    int both;
+    held_upper(d, own, both);
+    return own < d.quota[d.out] && both < SLOTS;
+  endfunction
+
+  int dropped_packets = 0;
+  int dropped_per_output[2] = '{default: 0};
+  int first_drop_held[2] = '{default: 0};
+
+  function automatic void finish_records();
+    for (int o = 0; o < 2; o++)
+      foreach (forwarded[o][i]) begin
+        packet_record r = forwarded[o][i];
+        if (!r.observed && !r.unsure && !r.lost && !r.aborted)
+          r.dropped = 1;
+      end
+    foreach (all_records[i]) begin
+      packet_record d = all_records[i];
+      int own;
+      int both;
+      if (!d.dropped || d.judged)
+        continue;
+      d.judged = 1;
+      dropped_packets++;
+      dropped_per_output[d.out]++;
+      held_upper(d, own, both);
+      if (first_drop_held[d.out] < 0)
+        first_drop_held[d.out] = own;
+      if (own < d.quota[d.out] && both < SLOTS)
+        fail($sformatf("packet %0d of input %0d for output %0d was dropped while at most %0d slots of the output (quota %0d) and %0d in all were held",
+                       d.id, d.port, d.out, own, d.quota[d.out], both));
+    end
+    check_held_lower();
+  endfunction
+
+  // Lower bound of the slots held at each lookup: never above the quota or the 85 slots.
+  function automatic void check_held_lower();
+    foreach (all_records[i]) begin
+      packet_record t = all_records[i];
+      int own[2];
+      int both = 0;
+      if (!t.looked_up)
+        continue;
+      own[0] = 0;
+      own[1] = 0;
+      foreach (all_records[j]) begin
+        packet_record r = all_records[j];
+        if (r.observed && !r.unsure && r.header_ns < t.header_ns - model.lookup_max_ns - 8.0 * in_period[r.port] &&
+            r.out_start_ns > t.header_ns) begin
+          own[r.out]++;
+          both++;
+        end
+      end
+      if (own[0] > t.quota[0] || own[1] > t.quota[1] || both > SLOTS) begin
+        fail($sformatf("at %0.0f ns outputs held at least %0d and %0d slots (quotas %0d and %0d)", t.header_ns, own[0], own[1],
+                       t.quota[0], t.quota[1]));
+        break;
+      end
+    end
+  endfunction
+
+  // PSI PACKETS
+  function automatic int psi_region(int o, bit [12:0] pid);
+    if (pid == 0)
+      return 0;
+    for (int r = 1; r < 8; r++)
+      foreach (model.history[o][r][i])
+        if (model.history[o][r][i].pid == pid)
+          return r;
+    return -1;
+  endfunction
+
+  function automatic void check_psi(int o, bit [12:0] pid, octets b, real sync_ns);
+    int    r = psi_region(o, pid);
+    int    length;
+    octets section;
+    int    found = -1;
+    string name = $sformatf("output %0d PSI packet of region %0d", o, r);
+    if (r > 0)
+      for (int q = r; q < 8; q++)
+        foreach (model.history[o][q][i])
+          if (model.history[o][q][i].pid == pid && q != r)
+            note($sformatf("PID %h names regions %0d and %0d", pid, r, q));
+    if ((b[1] & 8'h5F) != {3'b010, pid[12:8]} || (b[3] & 8'h3F) != {4'h1, 4'(psi_count[o][r])})
+      fail($sformatf("%s header %h %h %h %h, expected counter %0d", name, b[0], b[1], b[2], b[3], psi_count[o][r] % 16));
+    psi_count[o][r]++;
+    if (b[4] != 0)
+      fail($sformatf("%s pointer_field %0d", name, b[4]));
+    length = 3 + {b[6][3:0], b[7]};
+    if (length > PACKET_BYTES - 5 || length > REGION_BYTES) begin
+      fail($sformatf("%s section of %0d bytes", name, length));
+      return;
+    end
+    for (int i = 0; i < length; i++)
+      section.push_back(b[5 + i]);
+    for (int i = 5 + length; i < PACKET_BYTES; i++)
+      if (b[i] != 8'hFF) begin
+        fail($sformatf("%s byte %0d after the section is %h", name, i, b[i]));
+        break;
+      end
+    if (crc32(section) != 0)
+      fail($sformatf("%s section CRC_32 is wrong", name));
+    for (int i = psi_index[o][r]; i < model.history[o][r].size() && found < 0; i++)
+      if (model.history[o][r][i].built_ns < sync_ns && same_section(section, model.history[o][r][i]))
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("%s (version %0d, %0d bytes) matches no section rebuilt since the last one sent (%0d of %0d)",
+                     name, section[5][5:1], length, psi_index[o][r], model.history[o][r].size()));
+      for (int i = 0; i < model.history[o][r].size(); i++)
+        $display("  rebuilt %0d: version %0d, %0d bytes, at %0.0f ns", i, model.history[o][r][i].version,
+                 model.history[o][r][i].bytes.size(), model.history[o][r][i].built_ns);
+      $write("  sent:");
+      foreach (section[i]) $write(" %h", section[i]);
+      $write("\n");
+    end else begin
+      psi_index[o][r] = found;
+      psi_seen_version[o][r].push_back(model.history[o][r][found].version);
+    end
+    check_psi_turn(o, r, sync_ns);
+  endfunction
+
+  function automatic bit same_section(octets sent, psi_version v);
+    if (sent.size() != v.bytes.size())
+      return 0;
+    foreach (sent[i])
+      if ((sent[i] & v.mask[i]) != (v.bytes[i] & v.mask[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  // Regions go round in order 0 to 7, skipping those that are not ready.
+  function automatic void check_psi_turn(int o, int r, real sync_ns);
+    int  last = psi_last_region[o];
+    real settled = sync_ns - model.rebuild_max_ns - 400.0 * core_period;
+    if (last >= 0)
+      for (int q = (last + 1) % 8; q != r; q = (q + 1) % 8)
+        if (model.history[o][q].size() > 0 && model.history[o][q][0].built_ns < settled && !region_moving(o, q, sync_ns))
+          fail($sformatf("output %0d sent PSI region %0d after %0d, passing over ready region %0d", o, r, last, q));
+    psi_last_region[o] = r;
+    psi_last_ns[o] = sync_ns;
+  endfunction
+
+  function automatic bit region_moving(int o, int r, real now);
+    foreach (model.history[o][r][i])
+      if (model.history[o][r][i].built_ns > now - model.rebuild_max_ns - 400.0 * core_period)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic expect_region(int o, int r, int version, real limit_ns);
+    real start = $realtime;
+    while (1) begin
+      if (model.history[o][r].size() > 0 && psi_index[o][r] == model.history[o][r].size() - 1 &&
+          psi_seen_version[o][r].size() > 0 && psi_seen_version[o][r][$] == model.history[o][r][$].version)
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("output %0d region %0d: its last rebuilt section (%0d built) was not sent within %0.0f ns",
+                       o, r, model.history[o][r].size(), limit_ns));
+        return;
+      end
+      #(376.0 * core_period);
+    end
+    if (version >= 0 && model.history[o][r][$].version != version)
+      fail($sformatf("output %0d region %0d version %0d, expected %0d", o, r, model.history[o][r][$].version, version));
+  endtask
+
+  // WATCHDOG
+  real watchdog_ns = 20.0e6;
+
+  initial begin
+    wait (setup_done);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // TEST SEQUENCES
+  int packets_per_input = 24;
+
+  function automatic bit [12:0] pid_in_set(bit [2:0] port, bit [8:0] set, bit [3:0] high);
+    bit [12:0] pid;
+    pid[12:9] = high;
+    pid[8:6] = set[8:6] ^ port;
+    pid[5:2] = set[5:2] ^ high;
+    pid[1:0] = set[1:0];
+    return pid;
+  endfunction
+
+  function automatic bit [63:0] data_flow(int port, bit [12:0] pid, bit [12:0] new_pid, int out, int queue,
+                                          bit pcr = 1, bit [15:0] rate = 100);
+    return cmd_flow_write(port[2:0], pid, new_pid, out[0], queue[5:0], 2'(KIND_DATA), pcr, rate);
+  endfunction
+
+  function automatic bit [63:0] pmt_flow(int port, bit [12:0] pid, bit [12:0] new_pid, int out, int region,
+                                         bit [15:0] program_number);
+    return cmd_flow_write(port[2:0], pid, new_pid, out[0], region[5:0], 2'(KIND_PMT), 1'b0, program_number);
+  endfunction
+
+  task automatic stagger(int first, int last);
+    for (int k = first; k <= last; k++)
+      send(k, idle_item((k - first) * 188 + 1));
+  endtask
+
+  task automatic print_figures();
+    real mean[2];
+    for (int o = 0; o < 2; o++)
+      mean[o] = window_packets[o] > 1 ? (window_last_ns[o] - window_first_ns[o]) / (window_packets[o] - 1) / core_period : 0.0;
+    $display("packet starts: A %0d at %0.2f core cycles, B %0d at %0.2f core cycles", window_packets[0], mean[0],
+             window_packets[1], mean[1]);
+    if (window_packets[0] < 2 || window_packets[1] < 2)
+      fail("the throughput window holds too few packets");
+    $display("FIGURE out_packet_cycles %0.2f", mean[0] > mean[1] ? mean[0] : mean[1]);
+  endtask
+
+  // WORKLOAD
+  // All inputs at 80 Mbit/s, inputs 0 to 3 to output A and 4 to 7 to B, PSI on both outputs.
+  task automatic test_workload();
+    bit [63:0]    c[$];
+    octets        pat;
+    octets        pmt_a;
+    octets        pmt_b;
+    packet_record p[$];
+    wait_ready();
+    for (int k = 0; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k / 4, k % 4, 1, 16'd6650));
+    c.push_back(pmt_flow(1, 13'h030, 13'h031, 0, 1, 16'd11));
+    c.push_back(pmt_flow(1, 13'h032, 13'h033, 1, 2, 16'd12));
+    c.push_back(cmd_reg_write(8'h04, 32'h1111));
+    c.push_back(cmd_reg_write(8'h05, 32'h2222));
+    c.push_back(cmd_reg_write(8'h02, 32'd100));
+    c.push_back(cmd_reg_write(8'h03, 32'd100));
+    configure(0, c);
+    pat = model.pat_section(16'h0001, 5'd3, '{16'd1, 16'd2}, '{13'h030, 13'h032});
+    pmt_a = model.pmt_section(16'd1, 5'd0, 13'h101, 2, '{8'h1B, 8'h03}, '{13'h101, 13'h1F0}, '{2, 0});
+    pmt_b = model.pmt_section(16'd2, 5'd0, 13'h101, 0, '{8'h1B}, '{13'h101}, '{3});
+    window_open = 1;
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < packets_per_input; i++) begin
+        if (k == 1 && (i == 2 || i == 6 || i == 10)) begin
+          if (i == 2)
+            psi_packets(k, 13'h000, pat, p);
+          else if (i == 6)
+            psi_packets(k, 13'h030, pmt_a, p);
+          else
+            psi_packets(k, 13'h032, pmt_b, p);
+          send(k, p[0]);
+        end else
+          send(k, data_packet(k, 13'h100 + k, i % 4 == 0 ? 1 : 0));
+      end
+    wait_all_sent();
+    window_open = 0;
+    drain(200000.0);
+    expect_region(0, 0, 0, 600000.0);
+    expect_region(0, 1, 0, 600000.0);
+    expect_region(1, 0, 0, 600000.0);
+    expect_region(1, 2, 0, 600000.0);
+    if (model.psi_unsure != 0)
+      fail("bench: PSI stimulus left an open case");
+    print_figures();
+  endtask
+
+  task automatic figures_after();
+    $display("FIGURE dropped_packets %0d", dropped_packets);
+    $display("FIGURE pcr_error_ticks %0.2f", pcr_error_max);
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    bit [63:0] c1[$];
+    bit [63:0] c2[$];
+    bit [63:0] c[$];
+    bit [8:0]  set = flow_set(3'd6, 13'h155);
+    bit [12:0] pid_a = 13'h155;
+    bit [12:0] pid_b = pid_in_set(3'd7, set, 4'h3);
+    bit [12:0] pid_c = pid_in_set(3'd6, set, 4'h5);
+    bit [12:0] pid_d = pid_in_set(3'd6, set, 4'h9);
+    packet_record cut;
+    wait_ready();
+
+    // every input aligned
+    for (int k = 0; k < 8; k++)
+      send(k, data_packet(k, 13'h1FFF));
+    wait_all_sent();
+
+    // two inputs at once
+    for (int i = 0; i < 6; i++) begin
+      c1.push_back(data_flow(3, 13'h300 + i, 13'h730 + i, 0, i));
+      c2.push_back(data_flow(4, 13'h400 + i, 13'h740 + i, 1, i));
+    end
+    c1.push_back(cmd_reg_write(8'h04, 32'hAAAA));
+    c1.push_back(cmd_reg_write(8'h81, 32'd500));
+    c1.push_back(cmd_reg_write(8'h00, 32'd40));
+    c2.push_back(cmd_reg_write(8'h05, 32'hBBBB));
+    c2.push_back(cmd_reg_write(8'hC2, 32'd300));
+    c2.push_back(cmd_reg_write(8'h01, 32'd41));
+    c2.push_back(cmd_reg_write(8'h06, 32'hFF));
+    send(1, config_packet(c1));
+    send(2, config_packet(c2));
+    wait_sent(1);
+    wait_sent(2);
+    wait_ns(model.command_max_ns + 200.0);
+    stagger(3, 4);
+    traffic(3, '{13'h300, 13'h301, 13'h302, 13'h303, 13'h304, 13'h305}, 6);
+    traffic(4, '{13'h400, 13'h401, 13'h402, 13'h403, 13'h404, 13'h405}, 6);
+
+    // failing commands, each followed by one that must work
+    c = '{data_flow(6, pid_a, 13'h760, 0, 6),
+          data_flow(7, pid_b, 13'h761, 1, 6),
+          data_flow(6, pid_c, 13'h762, 0, 7),
+          data_flow(6, 13'h601, 13'h763, 0, 63),
+          pmt_flow(6, 13'h602, 13'h764, 0, 8, 16'd5),
+          {8'h05, 56'h0},
+          {8'hFF, 56'h0},
+          cmd_reg_write(8'h08, 32'd1),
+          cmd_reg_write(8'h7F, 32'd1),
+          cmd_reg_write(8'hBF, 32'd1),
+          cmd_reg_write(8'hFF, 32'd1),
+          data_flow(6, 13'h603, 13'h765, 1, 7),
+          cmd_flow_delete(3'd6, 13'h1777)};
+    send(5, config_packet(c));
+    wait_sent(5);
+    wait_ns(6000.0);
+    if (!model.cfg_flag)
+      fail("bench: the failing commands did not set the model's flag");
+    traffic(6, '{pid_a, pid_c, 13'h603, 13'h601, 13'h602}, 5);
+    traffic(7, '{pid_b}, 2);
+    wait_all_sent();
+
+    // CLEAR, then the way freed by a delete is taken
+    configure(5, '{cmd_reg_write(8'h07, 32'h0)});
+    wait_ns(6000.0);
+    configure(5, '{cmd_flow_delete(3'd6, pid_a), data_flow(6, pid_c, 13'h762, 0, 7)});
+    wait_ns(6000.0);
+    configure(5, '{data_flow(6, pid_d, 13'h766, 0, 8)});
+    wait_ns(6000.0);
+    configure(5, '{cmd_reg_write(8'h07, 32'h0)});
+
+    // NOP ends the list, a wrong adaptation_field_control is ignored, a cut packet keeps what it completed
+    send(5, config_packet('{data_flow(6, 13'h610, 13'h770, 0, 8), 64'h0, data_flow(6, 13'h611, 13'h771, 0, 9)}));
+    send(5, config_packet('{data_flow(6, 13'h612, 13'h772, 0, 9)}, 2'b11));
+    send(5, config_packet('{data_flow(6, 13'h612, 13'h772, 0, 9)}, 2'b10));
+    cut = config_packet('{data_flow(6, 13'h613, 13'h773, 1, 8), data_flow(6, 13'h614, 13'h774, 1, 9),
+                          data_flow(6, 13'h615, 13'h775, 1, 10)});
+    cut.bits = 160 + 24;
+    send(5, cut);
+    send(5, data_packet(5, 13'h1FFF));
+    // replace a flow: new PID, counter back to 15
+    send(5, config_packet('{data_flow(3, 13'h300, 13'h7F0, 0, 0), cmd_flow_write(3'd6, 13'h620, 13'h780, 1'b0, 6'd1, 2'd2, 1'b0, 16'd1),
+                            cmd_flow_write(3'd6, 13'h621, 13'h781, 1'b0, 6'd1, 2'd3, 1'b0, 16'd1)}));
+    wait_sent(5);
+    wait_ns(model.command_max_ns + 1000.0);
+    traffic(6, '{13'h610, 13'h611, 13'h612, 13'h613, 13'h614, 13'h615, pid_c, pid_d, 13'h620, 13'h621}, 10);
+    traffic(3, '{13'h300}, 3);
+
+    // LOCK_MASK against an input that lost sync
+    begin
+      packet_record bad = data_packet(7, 13'h1FFF);
+      bad.bytes[0] = 8'h46;
+      send(7, bad);
+    end
+    wait_all_sent();
+    wait_ns(8000.0);
+    configure(5, '{cmd_reg_write(8'h06, 32'h7F)});
+    wait_ns(8000.0);
+    configure(5, '{cmd_reg_write(8'h06, 32'hFF)});
+    send(7, data_packet(7, 13'h1FFF));
+    wait_all_sent();
+    wait_ns(8000.0);
+    drain(200000.0);
+  endtask
+
+  // PSI REBUILD
+  // Output A sends PSI at every boundary, so every version of a region is seen while it lasts.
+  localparam int PSI_SPACING = 2 * PACKET_BITS + 400;
+
+  task automatic test_psi();
+    bit [63:0]    c[$];
+    octets        pat1;
+    octets        pat2;
+    octets        pat3;
+    octets        pmt_a;
+    octets        pmt_a2;
+    octets        pmt_c;
+    octets        big_b;
+    octets        x;
+    octets        y;
+    octets        bad;
+    octets        long_a;
+    bit [7:0]     types[$];
+    bit [12:0]    pids[$];
+    int           infos[$];
+    packet_record px[$];
+    packet_record py[$];
+    packet_record pb[$];
+    packet_record pp[$];
+    packet_record mark;
+    wait_ready();
+    c = '{data_flow(2, 13'h200, 13'h600, 0, 0), data_flow(2, 13'h201, 13'h601, 0, 1), data_flow(2, 13'h202, 13'h602, 1, 0),
+          pmt_flow(2, 13'h040, 13'h041, 0, 1, 16'd100), pmt_flow(2, 13'h042, 13'h043, 1, 3, 16'd101),
+          pmt_flow(2, 13'h044, 13'h045, 0, 2, 16'd102), pmt_flow(2, 13'h046, 13'h047, 0, 4, 16'd103),
+          pmt_flow(3, 13'h040, 13'h041, 0, 1, 16'd100), pmt_flow(4, 13'h040, 13'h041, 0, 1, 16'd100),
+          pmt_flow(6, 13'h040, 13'h041, 0, 1, 16'd100), pmt_flow(7, 13'h040, 13'h041, 0, 1, 16'd100),
+          pmt_flow(5, 13'h054, 13'h055, 0, 5, 16'd104), pmt_flow(5, 13'h056, 13'h057, 1, 5, 16'd105),
+          data_flow(5, 13'h200, 13'h650, 0, 3), data_flow(5, 13'h202, 13'h652, 1, 3),
+          cmd_reg_write(8'h04, 32'h0A0A), cmd_reg_write(8'h05, 32'h0B0B),
+          cmd_reg_write(8'h02, 32'd4), cmd_reg_write(8'h03, 32'd20)};
+    for (int i = 0; i < 8; i++)
+      c.push_back(data_flow(2, 13'h210 + i, 13'h620 + i, 0, 2, 1'b0, 16'd10));
+    configure(0, c);
+
+    // INPUT 2: PAT, PMT and the version rule
+    pat1 = model.pat_section(16'h1234, 5'd0, '{16'd1, 16'd2, 16'd3, 16'd0, 16'd9}, '{13'h040, 13'h042, 13'h044, 13'h010, 13'h099});
+    pmt_a = model.pmt_section(16'd7, 5'd0, 13'h200, 3, '{8'h1B, 8'h03, 8'h06, 8'h0F}, '{13'h200, 13'h201, 13'h202, 13'h2FF}, '{2, 0, 1, 0});
+    pmt_a2 = model.pmt_section(16'd7, 5'd9, 13'h200, 3, '{8'h1B, 8'h03, 8'h06, 8'h0F}, '{13'h200, 13'h201, 13'h202, 13'h2FF}, '{2, 0, 1, 0});
+    pmt_c = model.pmt_section(16'd7, 5'd0, 13'h200, 7, '{8'h1B, 8'h03}, '{13'h200, 13'h201}, '{6, 0});
+    send_section(2, 13'h000, pat1);
+    send(2, idle_item(PSI_SPACING));
+    send_section(2, 13'h040, pmt_a);
+    send(2, idle_item(PSI_SPACING));
+    send_section(2, 13'h040, pmt_a2);
+    mark = last_queued(2);
+    send(2, idle_item(PSI_SPACING));
+    send_section(2, 13'h040, pmt_a);
+    send(2, idle_item(PSI_SPACING));
+    send_section(2, 13'h040, pmt_c);
+
+    // A PAT between the two packets of a PMT is refused, and the next start on PID 0 is taken.
+    types = '{8'h06};
+    pids = '{13'h202};
+    infos = '{0};
+    for (int i = 0; i < 40; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h280 + i);
+      infos.push_back(0);
+    end
+    big_b = model.pmt_section(16'd8, 5'd0, 13'h202, 0, types, pids, infos);
+    pat2 = model.pat_section(16'h1234, 5'd1, '{16'd1, 16'd2, 16'd5}, '{13'h040, 13'h042, 13'h046});
+    pat3 = model.pat_section(16'h1234, 5'd2, '{16'd1, 16'd2}, '{13'h040, 13'h042});
+    psi_packets(2, 13'h042, big_b, pb);
+    psi_packets(2, 13'h000, pat2, pp);
+    send(2, idle_item(PSI_SPACING));
+    send(2, pb[0]);
+    send(2, pp[0]);
+    send(2, pb[1]);
+    send(2, idle_item(PSI_SPACING));
+    send_section(2, 13'h000, pat3);
+
+    // A rebuilt section over 128 bytes is not stored and sets the alarm until CLEAR.
+    types.delete();
+    pids.delete();
+    infos.delete();
+    for (int i = 0; i < 8; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h210 + i);
+      infos.push_back(10);
+    end
+    long_a = model.pmt_section(16'd11, 5'd0, 13'h210, 0, types, pids, infos);
+    send(2, idle_item(PSI_SPACING));
+    send_section(2, 13'h044, long_a);
+    send(2, idle_item(PSI_SPACING));
+
+    // INPUT 5: interleaved PMTs X1 Y1 X2 Y2 are both rebuilt in turn.
+    types = '{8'h1B, 8'h03};
+    pids = '{13'h200, 13'h201};
+    infos = '{4, 2};
+    for (int i = 0; i < 40; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h2A0 + i);
+      infos.push_back(0);
+    end
+    x = model.pmt_section(16'd9, 5'd0, 13'h200, 1, types, pids, infos);
+    types[0] = 8'h02;
+    pids[0] = 13'h202;
+    infos[0] = 3;
+    y = model.pmt_section(16'd10, 5'd0, 13'h202, 2, types, pids, infos);
+    for (int round = 0; round < 2; round++) begin
+      psi_packets(5, 13'h054, x, px);
+      psi_packets(5, 13'h056, y, py);
+      send(5, px[0]);
+      send(5, py[0]);
+      send(5, px[1]);
+      send(5, py[1]);
+    end
+
+    // INPUTS 3, 4, 6 AND 7: sections that fail, none of which may reach region 1 of output A
+    for (int k = 3; k <= 7; k++) begin
+      if (k == 5)
+        continue;
+      bad = model.pmt_section(16'd7, 5'd0, 13'h200, 4 + k, '{8'h1B}, '{13'h200}, '{2});
+      if (k == 3)
+        bad[bad.size() - 1] ^= 8'h01;
+      else begin
+        repeat (4) void'(bad.pop_back());
+        if (k == 4)
+          bad[0] = 8'h03;
+        if (k == 6)
+          bad[5] = bad[5] & 8'hFE;
+        if (k == 7) begin
+          bad[6] = 8'h01;
+          bad[7] = 8'h01;
+        end
+        append_crc(bad);
+      end
+      send(k, idle_item(PACKET_BITS + 100 * k));
+      send_section(k, 13'h040, bad);
+    end
+
+    // The mapping of PID 0x201 changes between the second and third PMT of region 1.
+    while (mark.state != REC_COMPLETE)
+      #(1000.0);
+    wait_ns(15000.0);
+    configure(0, '{data_flow(2, 13'h201, 13'h611, 0, 1)});
+    wait_all_sent();
+    if (!model.section_flag)
+      fail("bench: the long section did not set the model's flag");
+    wait_ns(10000.0);
+    expect_region(0, 1, 2, 200000.0);
+    expect_region(0, 0, 1, 200000.0);
+    expect_region(1, 0, 0, 200000.0);
+    expect_region(1, 3, 0, 200000.0);
+    expect_region(0, 5, 0, 200000.0);
+    expect_region(1, 5, 0, 200000.0);
+    if (model.history[0][2].size() != 0)
+      fail("bench: the long section was stored in the model");
+    configure(0, '{cmd_reg_write(8'h07, 32'h0)});
+    wait_ns(10000.0);
+    if (model.psi_unsure != 0)
+      note($sformatf("PSI timing left %0d open cases (interleaved starts on input 5)", model.psi_unsure));
+  endtask
+
+  // RESETS
+  task automatic configure_all(int from, int out_of_even);
+    bit [63:0] c[$];
+    for (int k = 0; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, (k + out_of_even) % 2, k));
+    configure(from, c);
+  endtask
+
+  task automatic test_resets();
+    bit [63:0]    c[$];
+    packet_record p;
+    packet_record sec[$];
+    octets        pmt;
+    wait_ready();
+    configure_all(0, 0);
+    configure(0, '{pmt_flow(3, 13'h033, 13'h034, 0, 1, 16'd30), cmd_reg_write(8'h02, 32'd10), cmd_reg_write(8'h00, 32'd30)});
+
+    // SOFT_RESET of input 3 in the middle of a data packet, between the two packets of a section
+    pmt = model.pmt_section(16'd3, 5'd0, 13'h103, 0, '{8'h06, 8'h06, 8'h06, 8'h06, 8'h06, 8'h06, 8'h06, 8'h06},
+                            '{13'h103, 13'h2B1, 13'h2B2, 13'h2B3, 13'h2B4, 13'h2B5, 13'h2B6, 13'h2B7}, '{20, 20, 20, 20, 20, 20, 20, 20});
+    stagger(1, 7);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 2);
+    psi_packets(3, 13'h033, pmt, sec);
+    send(3, sec[0]);
+    send(3, data_packet(3, 13'h103));
+    p = last_queued(3);
+    wait_bits(3, p, 300);
+    send(0, config_packet('{cmd_soft_reset(8'h08)}));
+    wait_sent(0);
+    send(3, sec[1]);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 2);
+    wait_all_sent();
+    drain(100000.0);
+
+    // The packet right after an input's own soft reset may be ignored, the next one is taken.
+    for (int gap = 0; gap < 4; gap++) begin
+      c.delete();
+      for (int i = 0; i < 22; i++)
+        c.push_back(cmd_reg_write(8'h06, 32'hFF));
+      c.push_back(cmd_soft_reset(8'h40));
+      send(6, config_packet(c));
+      if (gap > 0)
+        send(6, idle_item(1 << (2 * gap + 1)));
+      send(6, data_packet(6, 13'h106));
+      send(6, data_packet(6, 13'h106));
+    end
+    wait_all_sent();
+    drain(100000.0);
+
+    // rst_n alone in mid-traffic, and a configuration packet in the first cycle after it
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 2);
+    p = last_queued(5);
+    wait_bits(5, p, 700);
+    chip_reset(4.0);
+    for (int k = 0; k < 8; k++)
+      tx_queue[k].delete();
+    send(1, config_packet('{data_flow(1, 13'h150, 13'h750, 0, 0)}));
+    wait_sent(1);
+    wait_ready();
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k, 13'h150}, 2);
+    wait_all_sent();
+    wait_ns(5000.0);
+    configure_all(0, 1);
+    stagger(1, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 1);
+    wait_all_sent();
+    drain(100000.0);
+
+    // SOFT_RESET and rst_n together, both at their shortest
+    stagger(1, 7);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 1);
+    p = last_queued(5);
+    wait_bits(5, p, 500);
+    send(0, config_packet('{cmd_soft_reset(8'h20)}));
+    p = last_queued(0);
+    wait_bits(0, p, 96);
+    wait_ns(150.0 + $urandom_range(300));
+    chip_reset(4.0);
+    for (int k = 0; k < 8; k++)
+      tx_queue[k].delete();
+    wait_ready();
+    configure_all(0, 0);
+    stagger(1, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 1);
+    wait_all_sent();
+    drain(100000.0);
+  endtask
+
+  // Reset edges swept across the crossing of one input FIFO word.
+  int sweep_steps = 8;
+
+  task automatic test_reset_sweep();
+    packet_record p;
+    wait_ready();
+    configure_all(1, 0);
+    for (int i = 0; i < sweep_steps; i++) begin
+      send(0, data_packet(0, 13'h100));
+      p = last_queued(0);
+      wait_bits(0, p, 190);
+      while (p.taken < 192)
+        #(0.5);
+      #(in_period[0] / 2.0 + i * core_period / 2.0 + $urandom_range(100) * 0.01);
+      chip_reset(4.0);
+      tx_queue[0].delete();
+      wait_ready();
+      configure_all(1, i);
+      for (int k = 0; k < 8; k++)
+        if (k != 1)
+          send(k, data_packet(k, 13'h100 + k));
+      wait_all_sent();
+      drain(60000.0);
+    end
+    for (int i = 0; i < sweep_steps; i++) begin
+      send(0, data_packet(0, 13'h100));
+      send(0, data_packet(0, 13'h100));
+      p = last_queued(0);
+      send(0, data_packet(0, 13'h100));
+      wait_bits(0, p, 192 + 4 * i);
+      send(1, config_packet('{cmd_soft_reset(8'h01)}));
+      wait_all_sent();
+      drain(60000.0);
+    end
+  endtask
+
+  // 200 ABORTS, THEN 85 SLOTS
+  int abort_target = 200;
+
+  task automatic test_aborts();
+    bit [63:0] c[$];
+    octets     pat;
+    octets     pmt;
+    wait_ready();
+    for (int k = 1; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, 0, k, 0));
+    c.push_back(pmt_flow(0, 13'h020, 13'h021, 0, 1, 16'd1));
+    c.push_back(pmt_flow(0, 13'h022, 13'h023, 1, 1, 16'd2));
+    c.push_back(cmd_reg_write(8'h00, 32'd85));
+    configure(0, c);
+    pat = model.pat_section(16'h0001, 5'd0, '{16'd1, 16'd2}, '{13'h020, 13'h022});
+    pmt = model.pmt_section(16'd1, 5'd0, 13'h101, 0, '{8'h1B}, '{13'h101}, '{0});
+    send_section(0, 13'h000, pat);
+    send(0, idle_item(4 * PACKET_BITS));
+    send_section(0, 13'h020, pmt);
+    send(0, idle_item(4 * PACKET_BITS));
+    wait_sent(0);
+
+    // short packets on inputs 1 to 7, soft resets of all seven from input 0
+    stagger(1, 7);
+    while (aborts < abort_target) begin
+      for (int k = 1; k < 8; k++)
+        if (tx_queue[k].size() < 2) begin
+          packet_record p = data_packet(k, 13'h100 + k);
+          p.bits = 8 * $urandom_range(8, 120);
+          send(k, p);
+        end
+      if (input_idle(0)) begin
+        c.delete();
+        for (int i = 0; i < 23; i++)
+          c.push_back(i % 6 == 0 ? cmd_soft_reset(8'hFE) : cmd_reg_write(8'h06, 32'hFF));
+        send(0, config_packet(c));
+      end
+      #(4.0 * in_period[1]);
+    end
+    for (int k = 1; k < 8; k++)
+      send(k, data_packet(k, 13'h1FFF));
+    wait_all_sent();
+    $display("aborts: %0d", aborts);
+
+    // Output A sends PSI at every boundary, so every data packet for it stays in the buffer.
+    configure(0, '{cmd_reg_write(8'h02, 32'd1)});
+    wait_ns(10000.0);
+    stagger(1, 7);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 16);
+    wait_all_sent();
+    configure(0, '{cmd_reg_write(8'h02, 32'd0)});
+    drain(400000.0);
+    finish_records();
+    if (first_drop_held[0] < 0)
+      fail("output A dropped nothing, so the 85 slots were not reached");
+    else
+      $display("first drop on output A with at most %0d slots held", first_drop_held[0]);
+  endtask
+
+  // OUTPUT A OVERLOADED, OUTPUT B UNTOUCHED
+  task automatic test_quota();
+    bit [63:0] c[$];
+    octets     pat;
+    octets     pmt;
+    wait_ready();
+    for (int k = 0; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k / 4, k % 4, 0));
+    c.push_back(pmt_flow(0, 13'h020, 13'h021, 0, 1, 16'd1));
+    c.push_back(pmt_flow(0, 13'h022, 13'h023, 1, 1, 16'd2));
+    configure(0, c);
+    pat = model.pat_section(16'h0001, 5'd0, '{16'd1, 16'd2}, '{13'h020, 13'h022});
+    send_section(0, 13'h000, pat);
+    send(0, idle_item(4 * PACKET_BITS));
+    wait_sent(0);
+    configure(0, '{cmd_reg_write(8'h02, 32'd1)});
+    wait_ns(10000.0);
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, packets_per_input);
+    wait_all_sent();
+    configure(1, '{cmd_reg_write(8'h02, 32'd0)});
+    drain(400000.0);
+    finish_records();
+    if (dropped_per_output[0] == 0)
+      fail("output A was not overloaded");
+    if (dropped_per_output[1] != 0)
+      fail($sformatf("output B dropped %0d packets while output A was overloaded", dropped_per_output[1]));
+  endtask
+
+  // RATE BOUND WITH PSI
+  // 8 x 39,060 + 10^6 / 50,000 = 312,500 exactly.
+  task automatic rate_step(bit [63:0] command, int wanted);
+    bit [63:0] c[$];
+    c.push_back(command);
+    configure(0, c);
+    wait_ns(6000.0);
+    if (model.expect_alarm != wanted)
+      fail($sformatf("bench: rate step expected alarm %0d, model has %0d", wanted, model.expect_alarm));
+    wait_ns(3000.0);
+  endtask
+
+  task automatic test_rate();
+    wait_ready();
+    rate_step(cmd_reg_write(8'h02, 32'd50000), 0);
+    rate_step(data_flow(1, 13'h101, 13'h701, 0, 0, 0, 16'd20000), 0);
+    rate_step(data_flow(2, 13'h102, 13'h702, 0, 1, 0, 16'd19000), 0);
+    rate_step(data_flow(3, 13'h103, 13'h703, 0, 2, 0, 16'd60), 0);
+    rate_step(data_flow(4, 13'h104, 13'h704, 0, 3, 0, 16'd1), 1);
+    rate_step(cmd_flow_delete(3'd4, 13'h104), 0);
+    rate_step(data_flow(3, 13'h103, 13'h703, 0, 2, 0, 16'd61), 1);
+    rate_step(data_flow(3, 13'h103, 13'h703, 0, 2, 0, 16'd60), 0);
+    rate_step(cmd_reg_write(8'h02, 32'd25000), 1);
+    rate_step(cmd_reg_write(8'h02, 32'd50000), 0);
+    rate_step(cmd_reg_write(8'h02, 32'd0), 0);
+    rate_step(pmt_flow(5, 13'h105, 13'h705, 0, 1, 16'hFFFF), 0);
+    rate_step(cmd_flow_write(3'd6, 13'h106, 13'h706, 1'b0, 6'd4, 2'd2, 1'b0, 16'hFFFF), 0);
+    rate_step(data_flow(7, 13'h107, 13'h707, 1, 0, 0, 16'd39063), 1);
+    rate_step(data_flow(7, 13'h107, 13'h707, 1, 0, 0, 16'd39062), 0);
+    rate_step(cmd_reg_write(8'h03, 32'd250000 / 1000), 1);
+    rate_step(cmd_reg_write(8'h03, 32'd0), 0);
+    stagger(1, 3);
+    for (int k = 1; k < 4; k++)
+      traffic(k, '{13'h100 + k}, 3);
+    wait_all_sent();
+    drain(100000.0);
+  endtask
+
+  // SLOWEST INPUT
+  // The configuring input stops its clock once done, which the pins allow and which leaves the
+  // core and the 1 MHz input as the only clocks to simulate.
+  task automatic test_slow();
+    wait_ready();
+    traffic(4, '{13'h104}, 1, 1);
+    configure(0, '{data_flow(4, 13'h104, 13'h704, 1, 0, 1)});
+    in_running[0] = 0;
+    wait_all_sent();
+    drain(100000.0);
+    if (pcr_checked < 1)
+      fail("the slow input gave no PCR check");
+    $display("FIGURE pcr_error_ticks %0.2f", pcr_error_max);
+  endtask
+
+  // INPUT FAULTS
+  task automatic test_input();
+    bit [63:0]    c[$];
+    packet_record p;
+    wait_ready();
+    for (int k = 0; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k % 2, k, k != 7));
+    c.push_back(cmd_flow_write(3'd4, 13'h1A4, 13'h7A4, 1'b0, 6'd4, 2'd2, 1'b1, 16'd1));
+    c.push_back(data_flow(6, 13'h1B6, 13'h7B6, 0, 9));
+    configure(0, c);
+    stagger(0, 7);
+    for (int i = 0; i < 6; i++) begin
+      // gaps anywhere, with noise on data and sync while valid is low
+      p = data_packet(0, 13'h100, i % 2);
+      p.gap_permille = 300;
+      p.noise = 1;
+      send(0, p);
+      send(0, idle_item(40, 1));
+      // sync losses
+      p = data_packet(1, 13'h101, 1);
+      p.bytes[0] = 8'h07;
+      send(1, p);
+      send(1, data_packet(1, 13'h101, 1));
+      // short packets of every length class
+      p = data_packet(2, 13'h102);
+      p.bits = i == 0 ? 5 : i == 1 ? 20 : i == 2 ? 40 : i == 3 ? 100 : i == 4 ? 800 : 1503;
+      send(2, p);
+      send(2, data_packet(2, 13'h102, 1));
+      // bits after a complete packet
+      send(3, data_packet(3, 13'h103));
+      send(3, junk_item(37 + 100 * i));
+      // flow misses, null packets and drop flows
+      send(4, data_packet(4, 13'h1C4 + i));
+      send(4, data_packet(4, 13'h1FFF));
+      send(4, data_packet(4, 13'h1A4, 1));
+      send(4, data_packet(4, 13'h104));
+      // every PCR case
+      send(5, data_packet(5, 13'h105, i == 5 ? 0 : i + 1));
+      // payload and adaptation-only packets for the continuity counter
+      send(6, data_packet(6, 13'h106, 0, 2'(i % 4)));
+      send(6, data_packet(6, 13'h1B6, 4));
+      // PCR of a flow without correction
+      send(7, data_packet(7, 13'h107, 1));
+    end
+    wait_all_sent();
+    drain(200000.0);
+  endtask
+
+  // FOUR-STATE CHECK
+  // No control output is unknown from the first reset on, checked on both core clock edges.
+  bit xcheck_on = 0;
+  int xcheck_cycles = 0;
+
+  always @(core_clk)
+    if (xcheck_on && resets > 0 || xcheck_on && rst_n === 1'b0 && $realtime > reset_fall_ns + 1.0) begin
+      xcheck_cycles++;
+      if ($isunknown({outa_clk, outb_clk, outa_valid, outb_valid, outa_sync, outb_sync, status_lock, status_alarm, status_cfg}))
+        fail($sformatf("control output unknown %0.1f core cycles after rst_n fell: clk %b%b valid %b%b sync %b%b status %b%b%b",
+                       ($realtime - reset_fall_ns) / core_period, outa_clk, outb_clk, outa_valid, outb_valid, outa_sync, outb_sync,
+                       status_lock, status_alarm, status_cfg));
+    end
+
+  task automatic test_xcheck();
+    for (int k = 0; k < 8; k++)
+      send(k, data_packet(k, 13'h1FFF));
+    #(6000.0 * core_period);
+    $display("four-state check: %0d core clock edges", xcheck_cycles);
+  endtask
+
+  task automatic setup_test();
+    string text;
+    if ($value$plusargs("packets=%d", packets_per_input)) ;
+    if ($value$plusargs("aborts=%d", abort_target)) ;
+    if ($value$plusargs("sweep=%d", sweep_steps)) ;
+    if ($value$plusargs("phase_groups=%d", phase_groups)) ;
+    model.trace_align = $test$plusargs("trace_align");
+    if (phase_groups < 1 || phase_groups > 8)
+      phase_groups = 8;
+    if ($value$plusargs("float=%s", text))
+      for (int k = 0; k < 8; k++)
+        if (text == $sformatf("in%0d_valid", k))
+          float_valid[k] = 1;
+    if (text == "rst_n")
+      float_reset = 1;
+    if (text == "test_mode")
+      test_mode = 1'bz;
+    case (test_name)
+      "slow": begin
+        for (int k = 1; k < 8; k++)
+          in_running[k] = k == 4;
+        in_period[4] = 1000.0;
+        model.bit_period[4] = 1000.0;
+        watchdog_ns = 5.0e6;
+      end
+      "xcheck": begin
+        watchdog_ns = 1.0e6;
+        xcheck_on = 1;
+      end
+      default: watchdog_ns = 3.0e6;
+    endcase
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "config": test_config();
+      "psi": test_psi();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "aborts": test_aborts();
+      "quota": test_quota();
+      "rate": test_rate();
+      "slow": test_slow();
+      "input": test_input();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    if (test_name == "workload") begin
+      finish_records();
+      figures_after();
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string text;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    model = new();
+    model.core_period = core_period;
+    for (int k = 0; k < 8; k++) begin
+      in_period[k] = 12.5;
+      in_running[k] = 1;
+      model.bit_period[k] = 12.5;
+    end
+    first_drop_held[0] = -1;
+    first_drop_held[1] = -1;
+    psi_last_region[0] = -1;
+    psi_last_region[1] = -1;
+    if (crc32('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) != 32'h0376E6E7)
+      fail("reference CRC-32 differs from the MPEG-2 check value");
+    setup_test();
+    begin
+      real group_phase[8];
+      foreach (group_phase[g])
+        group_phase[g] = $urandom_range(1249) * 0.01;
+      for (int k = 0; k < 8; k++)
+        in_phase[k] = group_phase[k % phase_groups];
+    end
+    setup_done = 1;
+
+    // Minimum reset from the random start state, at a random time.
+    #(100.0 + $urandom_range(2000) * 0.01);
+    chip_reset(4.0);
+
+    run_test();
+
+    wait_all_sent();
+    finish_records();
+    $display("phase check: %0d pin changes checked against %0d byte clock edges", phase_changes, byte_clock_edges);
+    $display("status checks: %0d; resets: %0d; aborts: %0d; cuts: %0d; sync losses: %0d",
+             status_checks, resets, aborts, cuts, sync_losses);
+    $display("outputs: A %0d packets (%0d data, %0d PSI, %0d null), B %0d packets (%0d data, %0d PSI, %0d null)",
+             out_packets[0], data_packets[0], psi_packets_seen[0], null_packets[0],
+             out_packets[1], data_packets[1], psi_packets_seen[1], null_packets[1]);
+    $display("commands: %0d executed, %0d failed; sections: %0d taken, %0d failed, %0d too long; PCR checked: %0d, largest error %0.2f ticks",
+             model.executed_commands, model.failed_commands, model.sections_taken, model.sections_failed,
+             model.sections_too_long, pcr_checked, pcr_error_max);
+    $display("dropped: %0d (A %0d, B %0d)", dropped_packets, dropped_per_output[0], dropped_per_output[1]);
+    if (phase_changes == 0)
+      fail("the byte phase check saw no pin change");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
