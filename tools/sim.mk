@@ -1,0 +1,77 @@
+# SIMULATION
+# The bench runs in Verilator, built as sign-off builds it, and in Poppy in four
+# states. Kit cells come from the models in tb/models, the SRAMs from the kit.
+VERILATOR    ?= verilator
+SIM_DIR      := $(BUILD)/tb
+SIM_JOBS     ?= $(THREADS)
+SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+CELL_MODELS  := $(shell cat tb/models/cells.f)
+BENCH_FILES  := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["bench"]["files"] for f in glob.glob(p))))')
+BENCH_TOP    := tsr_tb
+SIM_FILES    := $(CELL_MODELS) $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+PERIOD_ARG   := +period_ns=8.51
+
+# One line for each plusargs entry of the design description.
+BENCH_RUNS   := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                   -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
+POPPY_FLAGS  := --top $(BENCH_TOP) --timescale 1ns/1ps -notimingchecks --seed 1 --cache $(SIM_DIR)/poppy/cache
+
+.PHONY: bench bench-verilator bench-poppy xcheck
+
+$(SIM_DIR)/files.f: $(SIM_FILES) design.json tb/models/cells.f
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_FILES) > $@
+
+$(SIM_DIR)/verilator/bench: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/verilator
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator/obj -o ../bench \
+	    -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' -f $(SIM_DIR)/files.f > $(SIM_DIR)/verilator/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(SIM_DIR)/verilator/build.log; exit 1; }
+
+# Every run's last line must be BENCH PASS. The error limit lets a failing run list all its errors.
+bench-verilator: $(SIM_DIR)/verilator/bench
+	@fail=0; while read -r args; do \
+	    name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	    log=$(SIM_DIR)/verilator/run.$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(SIM_DIR)/verilator/bench +verilator+seed+1 +verilator+error+limit+1000 $$args $(PERIOD_ARG) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    last=$$(grep -v -E '^(- |FIGURE |\[|-Info)' $$log | grep -v '^ *$$' | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fail=1; fi; \
+	    printf 'verilator %-22s %s %6.1f s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done < <($(BENCH_RUNS)); exit $$fail
+
+bench-poppy: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/poppy
+	@fail=0; while read -r args; do \
+	    name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	    log=$(SIM_DIR)/poppy/run.$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) $$args $(PERIOD_ARG) > $$log 2>&1; code=$$?; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    last=$$(grep -v -E 'warning:|^ *$$' $$log | tail -1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fail=1; fi; \
+	    printf 'poppy     %-22s %s %6.1f s  %s\n' "$$name" "$$verdict" "$$seconds" "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done < <($(BENCH_RUNS)); exit $$fail
+
+bench:
+	@status=0; $(MAKE) --no-print-directory bench-verilator || status=1; \
+	$(MAKE) --no-print-directory bench-poppy || status=1; exit $$status
+
+# FOUR-STATE CHECK
+# No control output may be unknown after reset. The second run leaves the
+# test_mode pin undriven, and the check must catch it.
+xcheck: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/xcheck
+	@$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck $(PERIOD_ARG) > $(SIM_DIR)/xcheck/run.log 2>&1; code=$$?; \
+	grep -E '^four-state check' $(SIM_DIR)/xcheck/run.log; \
+	if [ $$code -ne 0 ] || [ "$$(grep -v -E 'warning:|^ *$$' $(SIM_DIR)/xcheck/run.log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "xcheck: FAIL, see $(SIM_DIR)/xcheck/run.log"; exit 1; fi; \
+	$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck +float=test_mode $(PERIOD_ARG) > $(SIM_DIR)/xcheck/float.log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] || ! grep -q 'control output unknown' $(SIM_DIR)/xcheck/float.log; then \
+	    echo "xcheck: the run with test_mode undriven was not caught, see $(SIM_DIR)/xcheck/float.log"; exit 1; fi; \
+	echo "xcheck: PASS (and the run with test_mode undriven fails: $$(grep -m1 -o 'control output unknown[^:]*' $(SIM_DIR)/xcheck/float.log))"
