@@ -89,8 +89,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=config",
+      "+test=psi",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=aborts",
+      "+test=quota",
+      "+test=rate",
+      "+test=slow",
+      "+test=input"
+    ],
+    "seconds": 34
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",
