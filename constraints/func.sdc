@@ -33,6 +33,11 @@ foreach port {outa outb} {
     set_clock_uncertainty -hold 0.05 [get_clocks ${port}_clk]
 }
 
+# PROPAGATED CLOCKS
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    set_propagated_clock [all_clocks]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -77,6 +82,20 @@ set_output_delay -clock outb_clk -min -1.0 $outputs_b
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks {outa_clk outb_clk}]
 # Hold returns to the forwarded edge before the launch, as for a single cycle.
 set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks {outa_clk outb_clk}]
+
+# SCAN CHAIN HEADS
+# Scan flops come in the layout flow, so synthesis sees no SCD pin.
+set scan_inputs [get_pins -quiet -hierarchical */SCD]
+if { [llength $scan_inputs] } {
+    # In shift the in{k}_valid pads carry the scan inputs of the ref and core
+    # chains into SCD pins of other clock domains. Functional mode holds
+    # scan_en low, so no SCD is selected and these paths are false here. They
+    # keep the bound of one input clock period, and shift times them against
+    # scan_clk.
+    set_max_delay 12.5 -ignore_clock_latency -from [get_ports in*_valid] -to $scan_inputs
+    # The heads cross clocks, so no hold relation exists in functional mode.
+    set_false_path -hold -from [get_ports in*_valid] -to $scan_inputs
+}
 
 # RESET
 # rst_n is asynchronous and is released through a synchronizer in each

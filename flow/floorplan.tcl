@@ -8,6 +8,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PAD REGISTER NETS
+# Each output pad register drives its pad directly, so that the port's launch
+# point is the register and its scan chain can end there. Repair would buffer
+# these nets while the byte clocks are still ideal, so they are held as they are.
+set held 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sg13g2_IOPadOut16mA" } {
+    set net [[$inst findITerm c2p] getNet]
+    if { $net != "NULL" } {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Held $held output pad nets"
+
 # OUTLINE FROM THE NETLIST
 # Flops are counted at the area of their scan twins, because the swap comes
 # right after this step and the 52% target is for the scanned design.

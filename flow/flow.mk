@@ -5,8 +5,10 @@ FLOW_BUILD     := $(CURDIR)/build/flow
 FLOW_RESULTS   := $(FLOW_BUILD)/results/ihp-sg13g2/speke_tsr/base
 FLOW_NETLIST   ?= build/synth/speke_tsr.v
 FLOW_SDC       ?= constraints/func.sdc
-FLOW_THREADS   ?= 8
+FLOW_THREADS   ?= 6
+GLOBAL_DEF     := $(FLOW_BUILD)/global_placed.def
 PLACED_DEF     := $(FLOW_BUILD)/placed.def
+CTS_DEF        := $(FLOW_BUILD)/cts.def
 FLOORPLAN_DEF  := $(FLOW_BUILD)/floorplan.def
 SCAN_CHAINS    := $(FLOW_BUILD)/scan_chains.txt
 LAYOUT_PICTURE := doc/layout.png
@@ -15,11 +17,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   SCAN_CHAINS_FILE=$(SCAN_CHAINS) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS)
+WRITE_DEF = $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/pads.csv \
   flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha
+CTS_INPUTS = $(FLOW_BUILD)/place.sha flow/config_cts.mk flow/cts_repair.tcl
 
 # run_if_changed STAMP, INPUTS, COMMANDS
 define run_if_changed
@@ -32,7 +37,7 @@ define run_if_changed
 	fi
 endef
 
-.PHONY: floorplan place layout-picture pads-doc check-floorplan check-floorplan-test
+.PHONY: floorplan global-place place cts layout-picture pads-doc check-floorplan check-floorplan-test
 
 floorplan: $(FLOW_NETLIST)
 	$(call run_if_changed,$(FLOW_BUILD)/floorplan.sha,$(FLOORPLAN_INPUTS),\
@@ -40,11 +45,23 @@ floorplan: $(FLOW_NETLIST)
 	  ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF) \
 	    $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_BUILD)/floorplan_def.log)
 
-place: floorplan
+global-place: floorplan
+	$(call run_if_changed,$(FLOW_BUILD)/global_place.sha,$(GLOBAL_PLACE_INPUTS),\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb DEF_FILE=$(GLOBAL_DEF) \
+	    $(WRITE_DEF) > $(FLOW_BUILD)/global_placed_def.log)
+
+place: global-place
 	$(call run_if_changed,$(FLOW_BUILD)/place.sha,$(PLACE_INPUTS),\
-	  $(ORFS) do-place && \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) \
-	    $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_BUILD)/placed_def.log)
+	    $(WRITE_DEF) > $(FLOW_BUILD)/placed_def.log)
+
+cts: place
+	$(call run_if_changed,$(FLOW_BUILD)/cts.sha,$(CTS_INPUTS),\
+	  $(ORFS) do-cts && \
+	  ODB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$(CTS_DEF) \
+	    $(WRITE_DEF) > $(FLOW_BUILD)/cts_def.log)
 
 layout-picture: place
 	$(call run_if_changed,$(FLOW_BUILD)/picture.sha,$(FLOW_BUILD)/place.sha scripts/layout_picture.tcl,\
@@ -87,3 +104,64 @@ check-floorplan-test: place
 	  grep -q "^FAIL $$group:" $(FLOW_BUILD)/bad/check.log || { echo "no failure in $$group"; missing=1; }; \
 	done < $(BAD_CASE)/expected; \
 	if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-floorplan failed the bad layout as expected"
+
+# TIMING REPORTS
+KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_LIB   = $(foreach m,512x64 512x32 256x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(1).lib)
+TIMING_SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(call SRAM_LIB,slow_1p08V_125C)
+TIMING_FAST_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(call SRAM_LIB,fast_1p32V_m55C)
+TIMING_DIR := $(FLOW_BUILD)/timing
+
+.PHONY: timing-place timing-cts
+
+timing-place: place
+	@mkdir -p $(TIMING_DIR)
+	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  REPORT=$(TIMING_DIR)/place.rpt $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/place.log 2>&1
+
+timing-cts: cts
+	@mkdir -p $(TIMING_DIR)
+	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts.rpt \
+	  $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/cts.log 2>&1
+
+# PLACED DESIGN CHECK
+# The globally placed design is held to its constraints in each mode, and its
+# macros and supplies to the layout rules.
+CHECK_PLACED = openroad -no_splash -exit scripts/check_placed.tcl
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+
+.PHONY: check-placed check-placed-test ci-flow ci-early
+
+check-placed: global-place
+	@status=0; for sdc in $(MODE_SDCS); do \
+	  log=$(FLOW_BUILD)/check_placed_$$(basename $$sdc .sdc).log; \
+	  PLACED_DEF=$(GLOBAL_DEF) SDC=$$sdc SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	    $(CHECK_PLACED) > $$log 2>&1 || status=1; \
+	  echo "$$sdc:"; grep -E '^(ok|FAIL) |failures$$' $$log || { echo "no result in $$log"; status=1; }; \
+	done; exit $$status
+
+# The check must fail on the damaged design and constraints of
+# tests/cases/placed_bad, in each of the groups that the case breaks.
+PLACED_BAD := tests/cases/placed_bad
+check-placed-test: global-place
+	@mkdir -p $(FLOW_BUILD)/placed_bad
+	DEF_IN=$(GLOBAL_DEF) DEF_OUT=$(FLOW_BUILD)/placed_bad/placed.def SDC_IN=$(FLOW_SDC) \
+	  SDC_OUT=$(FLOW_BUILD)/placed_bad/func.sdc \
+	  openroad -no_splash -exit $(PLACED_BAD)/damage.tcl > $(FLOW_BUILD)/placed_bad/damage.log 2>&1
+	PLACED_DEF=$(FLOW_BUILD)/placed_bad/placed.def SDC=$(FLOW_BUILD)/placed_bad/func.sdc \
+	  SLOW_LIBS="$(TIMING_SLOW_LIBS)" $(CHECK_PLACED) > $(FLOW_BUILD)/placed_bad/check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL) |failures$$' $(FLOW_BUILD)/placed_bad/check.log | head -30; \
+	  if [ $$status -eq 0 ]; then echo "check-placed passed a bad design"; exit 1; fi
+	@missing=0; while read -r group; do \
+	  grep -q "^FAIL $$group:" $(FLOW_BUILD)/placed_bad/check.log || { echo "no failure in $$group"; missing=1; }; \
+	done < $(PLACED_BAD)/expected; \
+	if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-placed failed the bad design as expected"
+
+ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test
+
+# EARLY SIGN-OFF
+ci-early: global-place
+	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed

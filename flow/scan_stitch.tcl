@@ -17,6 +17,17 @@ if { $unplaced > 0 } {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# HELD NETS
+# The output pad nets are held against repair, which also bars new loads on
+# them, so the hold is lifted while the chains are stitched.
+set held {}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+
 # NETS AT THE PADS
 proc pad_of_port { block port } {
   set bterm [$block findBTerm $port]
@@ -424,3 +435,7 @@ while { [llength $loads] > 8 } {
 }
 global_connect
 puts "Scan enable: $buffers buffers in $level levels"
+
+foreach net $held {
+  $net setDoNotTouch 1
+}

@@ -33,15 +33,25 @@ foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   set location [$inst getLocation]
   set connections {}
+  set held {}
   foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    set net [$iterm getNet]
+    if { $net != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      lappend connections [[$iterm getMTerm] getName] $net
+      # The output pad nets are held against repair, which also bars this swap.
+      if { [$net isDoNotTouch] } {
+        $net setDoNotTouch 0
+        lappend held $net
+      }
     }
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $inst_name]
   foreach {pin net} $connections {
     [$scan_flop findITerm $pin] connect $net
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
   }
   [$scan_flop findITerm SCE] connect $scan_enable
   incr swapped
