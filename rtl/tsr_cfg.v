@@ -139,6 +139,10 @@ module tsr_cfg #(
     wire        plain_addr  = (address[7:3] == 5'd0);
     wire [63:0] new_entry   = {1'b1, command[55:27], command[26], command[25:20], command[19:18],
                                command[17], 4'd0, command[16:1], 4'd0};
+    wire        flow_write  = (state == EXECUTE) & (opcode == OP_FLOW_WRITE) & ~queue_bad & ~region_bad;
+    wire        flow_erase  = (state == EXECUTE) & (opcode == OP_FLOW_DELETE);
+    wire        flow_finish = (state == FLOW) & flow_done;
+    wire        step_new    = (state == SUB_HIGH);
 
     // RATE CHANGES OF A FINISHED FLOW COMMAND
     // A signed step is added in two halves of 13 bits over two cycles.
@@ -227,20 +231,13 @@ module tsr_cfg #(
                     case (opcode)
                         OP_NOP: ;
                         OP_FLOW_WRITE: begin
-                            if (queue_bad | region_bad) begin
+                            if (queue_bad | region_bad)
                                 fail <= 1'b1;
-                            end else begin
-                                flow_req    <= 1'b1;
-                                flow_delete <= 1'b0;
-                                flow_entry  <= new_entry;
-                                state       <= FLOW;
-                            end
+                            else
+                                state <= FLOW;
                         end
                         OP_FLOW_DELETE: begin
-                            flow_req    <= 1'b1;
-                            flow_delete <= 1'b1;
-                            flow_entry  <= {1'b0, command[55:40], 47'd0};
-                            state       <= FLOW;
+                            state <= FLOW;
                         end
                         OP_REG_WRITE: begin
                             if (budget_addr) begin
@@ -283,10 +280,7 @@ module tsr_cfg #(
 
                 FLOW: begin
                     if (flow_done) begin
-                        flow_req    <= 1'b0;
                         step_valid  <= flow_old_valid & (flow_old_entry[26:25] == 2'd0);
-                        step_output <= flow_old_entry[33];
-                        step_value  <= 26'd0 - {10'd0, flow_old_entry[19:4]};
                         if (!flow_ok)
                             fail <= 1'b1;
                         state <= SUB_LOW;
@@ -299,8 +293,6 @@ module tsr_cfg #(
 
                 SUB_HIGH: begin
                     step_valid  <= ~flow_delete & flow_ok & (flow_entry[26:25] == 2'd0);
-                    step_output <= flow_entry[33];
-                    step_value  <= {10'd0, flow_entry[19:4]};
                     if (step_valid)
                         load_dirty <= 1'b1;
                     state <= ADD_LOW;
@@ -317,6 +309,21 @@ module tsr_cfg #(
                     state <= IDLE;
                 end
             endcase
+
+            if (flow_write | flow_erase) begin
+                flow_req    <= 1'b1;
+                flow_delete <= flow_erase;
+                flow_entry  <= flow_erase ? {1'b0, command[55:40], 47'd0} : new_entry;
+            end
+
+            if (flow_finish)
+                flow_req <= 1'b0;
+
+            // The old rate leaves the sum first, then the new one enters it.
+            if (flow_finish | step_new) begin
+                step_output <= flow_finish ? flow_old_entry[33] : flow_entry[33];
+                step_value  <= flow_finish ? 26'd0 - {10'd0, flow_old_entry[19:4]} : {10'd0, flow_entry[19:4]};
+            end
         end
     end
 
@@ -335,10 +342,6 @@ module tsr_cfg #(
             load_carry    <= 1'b0;
             over_a        <= 1'b0;
             over_b        <= 1'b0;
-        end else if (load_start) begin
-            load_busy <= 1'b1;
-            load_side <= 1'b0;
-            load_step <= 6'd0;
         end else if (load_busy) begin
             load_step <= load_step + 6'd1;
             if (load_step == 6'd0) begin
@@ -365,6 +368,10 @@ module tsr_cfg #(
                 load_reached  <= load_reached | product_big;
                 load_interval <= {load_interval[14:0], 1'b0};
             end
+        end else if (load_dirty) begin
+            load_busy <= 1'b1;
+            load_side <= 1'b0;
+            load_step <= 6'd0;
         end
     end
 

@@ -186,25 +186,26 @@ module tsr_flow (
             way0_en <= 1'b0;
             way1_en <= 1'b0;
             way_we  <= 1'b0;
-        end else if (state == ERASE) begin
-            way0_en   <= 1'b1;
-            way1_en   <= 1'b1;
-            way_we    <= 1'b1;
-            way_addr  <= erase_addr;
-            way_wdata <= 64'd0;
-        end else if (take_any) begin
-            way0_en  <= 1'b1;
-            way1_en  <= 1'b1;
-            way_we   <= 1'b0;
-            way_addr <= req_set;
-        end else if (state == FINISH) begin
-            way0_en   <= write0;
-            way1_en   <= write1;
-            way_we    <= 1'b1;
-            way_wdata <= (source == FROM_ING) ? advanced : cfg_delete ? 64'd0 : cfg_written;
         end else begin
-            way0_en <= 1'b0;
-            way1_en <= 1'b0;
+            way0_en <= (state == ERASE) | take_any | ((state == FINISH) & write0);
+            way1_en <= (state == ERASE) | take_any | ((state == FINISH) & write1);
+
+            // The three accesses come from different states.
+            if (state == ERASE) begin
+                way_we    <= 1'b1;
+                way_addr  <= erase_addr;
+                way_wdata <= 64'd0;
+            end
+
+            if (take_any) begin
+                way_we   <= 1'b0;
+                way_addr <= req_set;
+            end
+
+            if (state == FINISH) begin
+                way_we    <= 1'b1;
+                way_wdata <= (source == FROM_ING) ? advanced : cfg_delete ? 64'd0 : cfg_written;
+            end
         end
     end
 

@@ -119,7 +119,9 @@ module tsr_in_port (
                 bit_count <= 11'd1;
                 if (active)
                     locked_in <= 1'b0;
-            end else if (bit_taken) begin
+            end
+
+            if (bit_taken) begin
                 bit_count <= bit_count + 11'd1;
                 if (header_bad | packet_end) begin
                     active <= 1'b0;
@@ -242,12 +244,17 @@ module tsr_in_port (
         if (!rst_n) begin
             read_bin  <= 4'd0;
             read_gray <= 4'd0;
-        end else if (read_clear) begin
-            read_bin  <= 4'd0;
-            read_gray <= 4'd0;
-        end else if (pop) begin
-            read_bin  <= read_next;
-            read_gray <= read_next ^ {1'b0, read_next[3:1]};
+        end else begin
+            // read_clear needs soft_reset high and pop needs it low
+            if (read_clear) begin
+                read_bin  <= 4'd0;
+                read_gray <= 4'd0;
+            end
+
+            if (pop) begin
+                read_bin  <= read_next;
+                read_gray <= read_next ^ {1'b0, read_next[3:1]};
+            end
         end
     end
 

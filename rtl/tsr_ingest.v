@@ -190,7 +190,9 @@ module tsr_ingest (
         for (g = 10; g >= 0; g = g - 1)
             if (group_any[g])
                 first_group = g[3:0];
-        group_bits = free_padded[8 * first_group +: 8];
+        group_bits = 8'd0;
+        for (g = 0; g < 11; g = g + 1)
+            group_bits = group_bits | ({8{first_group == g[3:0]}} & free_padded[8 * g +: 8]);
         first_bit = 3'd0;
         for (g = 7; g >= 0; g = g - 1)
             if (group_bits[g])
@@ -283,6 +285,7 @@ module tsr_ingest (
     wire [6:0]  s1_slot  = slot[s1_port];
     wire [8:0]  s1_base  = {s1_slot, 2'b00} + {1'b0, s1_slot, 1'b0};
     wire        s1_abort = s1_valid & s1_pop & (s1_state == DATA) & (s1_type == 2'd3);
+    wire        s1_count = s1_valid & ~s1_state[2] & ((s1_state != IDLE) | (s1_type == 2'd1));
 
     // SLOT RETURNS
     // A soft reset returns its slot one cycle after the context is cleared.
@@ -331,6 +334,30 @@ module tsr_ingest (
     end
 
     // CONTEXT UPDATE
+    reg [2:0] s1_next;
+
+    always @(*) begin
+        case (s1_state)
+            IDLE: begin
+                if (s1_type != 2'd1)
+                    s1_next = IDLE;
+                else if (s1_pid == 13'h1FFF)
+                    s1_next = IDLE;
+                else if (s1_pid == 13'h1FFE)
+                    s1_next = (s1_data[5:4] == 2'b01) ? CONFIG : IDLE;
+                else if (s1_pid == 13'h0000)
+                    s1_next = PSI_HEAD;
+                else
+                    s1_next = LOOKUP;
+            end
+            CONFIG, PSI, DATA: s1_next = s1_type[1] ? IDLE : s1_state;
+            PSI_HEAD:          s1_next = PSI;
+            LOOKUP:            s1_next = WAIT;
+            DATA_HEAD:         s1_next = DATA;
+            default:           s1_next = s1_state;
+        endcase
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (k = 0; k < 8; k = k + 1) begin
@@ -346,33 +373,14 @@ module tsr_ingest (
         end else begin
             cleared <= cleared & input_reset;
 
-            if (s1_valid) begin
-                case (s1_state)
-                    IDLE: begin
-                        if (s1_type == 2'd1) begin
-                            header[s1_port] <= s1_data;
-                            index[s1_port]  <= 6'd1;
-                            if (s1_pid == 13'h1FFF)
-                                state[s1_port] <= IDLE;
-                            else if (s1_pid == 13'h1FFE)
-                                state[s1_port] <= (s1_data[5:4] == 2'b01) ? CONFIG : IDLE;
-                            else if (s1_pid == 13'h0000)
-                                state[s1_port] <= PSI_HEAD;
-                            else
-                                state[s1_port] <= LOOKUP;
-                        end
-                    end
-                    CONFIG, PSI, DATA: begin
-                        index[s1_port] <= s1_index + 6'd1;
-                        if (s1_type[1])
-                            state[s1_port] <= IDLE;
-                    end
-                    PSI_HEAD: state[s1_port] <= PSI;
-                    LOOKUP:   state[s1_port] <= WAIT;
-                    DATA_HEAD: state[s1_port] <= DATA;
-                    default: ;
-                endcase
-            end
+            if (s1_valid)
+                state[s1_port] <= s1_next;
+
+            if (s1_valid & (s1_state == IDLE) & (s1_type == 2'd1))
+                header[s1_port] <= s1_data;
+
+            if (s1_count)
+                index[s1_port] <= (s1_state == IDLE) ? 6'd1 : s1_index + 6'd1;
 
             if (apply_valid) begin
                 if (allocate) begin
@@ -448,6 +456,9 @@ module tsr_ingest (
     end
 
     // PSI WORDS
+    wire s1_psi_head = s1_valid & (s1_state == PSI_HEAD);
+    wire s1_psi_word = s1_valid & s1_pop & (s1_state == PSI);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             psi_valid <= 1'b0;
@@ -457,22 +468,14 @@ module tsr_ingest (
             psi_first <= 1'b0;
             psi_last  <= 1'b0;
             psi_abort <= 1'b0;
-        end else if (s1_valid && (s1_state == PSI_HEAD)) begin
+        end else if (s1_psi_head | s1_psi_word) begin
             psi_valid <= 1'b1;
             psi_port  <= s1_port;
             psi_pid   <= header[s1_port][20:8];
-            psi_word  <= header[s1_port];
-            psi_first <= 1'b1;
-            psi_last  <= 1'b0;
-            psi_abort <= 1'b0;
-        end else if (s1_valid && s1_pop && (s1_state == PSI)) begin
-            psi_valid <= 1'b1;
-            psi_port  <= s1_port;
-            psi_pid   <= header[s1_port][20:8];
-            psi_word  <= s1_data;
-            psi_first <= 1'b0;
-            psi_last  <= (s1_type == 2'd2);
-            psi_abort <= (s1_type == 2'd3);
+            psi_word  <= s1_psi_head ? header[s1_port] : s1_data;
+            psi_first <= s1_psi_head;
+            psi_last  <= s1_psi_word & (s1_type == 2'd2);
+            psi_abort <= s1_psi_word & (s1_type == 2'd3);
         end else if (psi_ready) begin
             psi_valid <= 1'b0;
         end

@@ -325,12 +325,12 @@ module tsr_psi_build (
         pat_entry_valid = 1'b0;
         pat_entry_data  = 32'd0;
         for (i = 1; i < 8; i = i + 1) begin
-            if (entry_valid[table_slot(target_output, i[2:0])])
+            if (target_output ? entry_valid[i + 6] : entry_valid[i - 1])
                 pat_count = pat_count + 3'd1;
             if (entry_region == i[2:0]) begin
-                pat_entry_valid = entry_valid[table_slot(target_output, i[2:0])];
-                pat_entry_data  = {entry_program[table_slot(target_output, i[2:0])], 3'b111,
-                                   entry_pid[table_slot(target_output, i[2:0])]};
+                pat_entry_valid = target_output ? entry_valid[i + 6] : entry_valid[i - 1];
+                pat_entry_data  = target_output ? {entry_program[i + 6], 3'b111, entry_pid[i + 6]}
+                                                : {entry_program[i - 1], 3'b111, entry_pid[i - 1]};
             end
         end
     end
@@ -446,377 +446,378 @@ module tsr_psi_build (
             if (consume)
                 in_pos <= in_pos + 10'd1;
 
-            case (step)
-                IDLE: begin
-                    if (sec_valid && !sec_taken) begin
-                        refresh          <= 1'b0;
-                        port             <= sec_port;
-                        content_end      <= sec_length - 10'd4;
-                        pat_last_start   <= sec_length - 10'd8;
-                        es_last_start    <= sec_length - 10'd9;
-                        last_word        <= sec_length[9] ? 7'd127 : last_index;
-                        overflow_pending <= 1'b0;
-                        fetching         <= 1'b1;
-                        dry_run          <= 1'b0;
-                        touched          <= 14'd0;
-                        if (sec_pid == 13'd0) begin
-                            pat_mode    <= 1'b1;
-                            in_pos      <= 10'd8;
-                            field_count <= 3'd0;
-                            step        <= PAT_SCAN;
-                        end else begin
-                            pat_mode <= 1'b0;
-                            in_pos   <= 10'd0;
-                            flow_req <= 1'b1;
-                            flow_pid <= sec_pid;
-                            step     <= PMT_FLOW;
-                        end
-                    end else if (refresh_a || refresh_b) begin
-                        refresh          <= 1'b1;
-                        pat_mode         <= 1'b1;
-                        overflow_pending <= 1'b0;
-                        target_output    <= !refresh_a;
-                        target_region    <= 3'd0;
-                        step             <= LOCK_CLEAR;
-                    end
-                end
-
-                // PMT REBUILD
-                PMT_FLOW: begin
-                    if (flow_done) begin
-                        flow_req      <= 1'b0;
-                        target_output <= entry_output;
-                        target_region <= entry_area;
-                        pmt_new_pid   <= entry_new_pid;
-                        pmt_program   <= entry_number;
-                        // Sections over 128 bytes are measured before the region is touched.
-                        dry_run       <= content_end > 10'd124;
-                        if (flow_hit && entry_kind == 2'd1 && entry_area != 3'd0)
-                            step <= PMT_HEAD;
-                        else
-                            step <= RELEASE;
-                    end
-                end
-                PMT_HEAD: begin
-                    if (in_have) begin
-                        case (in_pos[3:0])
-                            4'd1:    syntax_bits  <= in_byte[7:4];
-                            4'd5:    version_base <= in_byte & 8'hC1;
-                            4'd6:    byte6        <= in_byte;
-                            4'd7:    byte7        <= in_byte;
-                            4'd8:    begin
-                                         pcr_reserved  <= in_byte[7:5];
-                                         pcr_pid[12:8] <= in_byte[4:0];
-                                     end
-                            4'd9:    pcr_pid[7:0] <= in_byte;
-                            4'd10:   byte10       <= in_byte;
-                            4'd11:   byte11       <= in_byte;
-                            default: begin
-                            end
-                        endcase
-                        if (in_pos[3:0] == 4'd11) begin
-                            flow_req <= 1'b1;
-                            flow_pid <= pcr_pid;
-                            step     <= PMT_PCR;
-                        end
-                    end
-                end
-                PMT_PCR: begin
-                    if (flow_done) begin
-                        flow_req <= 1'b0;
-                        if (flow_hit && entry_kind == 2'd0 && entry_output == target_output)
-                            pcr_pid <= entry_new_pid;
-                        else
-                            pcr_pid <= 13'h1FFF;
-                        info_end <= info_sum > {3'd0, content_end} ? content_end : info_sum[9:0];
-                        in_pos   <= 10'd12;
-                        out_pos  <= 10'd12;
-                        step     <= dry_run ? PMT_INFO : LOCK_CLEAR;
-                    end
-                end
-                PMT_WORD1: begin
-                    if (!write_valid) begin
-                        write_valid <= 1'b1;
-                        write_word  <= 5'd1;
-                        write_data  <= {pmt_program[7:0], version_base, byte6, byte7};
-                        write_mask  <= 4'b1111;
-                        step        <= PMT_WORD2;
-                    end
-                end
-                PMT_WORD2: begin
-                    if (!write_valid) begin
-                        write_valid <= 1'b1;
-                        write_word  <= 5'd2;
-                        write_data  <= {pcr_reserved, pcr_pid, byte10, byte11};
-                        write_mask  <= 4'b1111;
-                        step        <= PMT_INFO;
-                    end
-                end
-                PMT_INFO: begin
-                    if (in_pos >= info_end) begin
+            // Each step is tested on its own rather than as a case item. A
+            // register that several steps load then keeps a plain enable and
+            // no undefined default in the equivalence reference.
+            if (step == IDLE) begin
+                if (sec_valid && !sec_taken) begin
+                    refresh          <= 1'b0;
+                    port             <= sec_port;
+                    content_end      <= sec_length - 10'd4;
+                    pat_last_start   <= sec_length - 10'd8;
+                    es_last_start    <= sec_length - 10'd9;
+                    last_word        <= sec_length[9] ? 7'd127 : last_index;
+                    overflow_pending <= 1'b0;
+                    fetching         <= 1'b1;
+                    dry_run          <= 1'b0;
+                    touched          <= 14'd0;
+                    if (sec_pid == 13'd0) begin
+                        pat_mode    <= 1'b1;
+                        in_pos      <= 10'd8;
                         field_count <= 3'd0;
-                        step        <= ES_HEAD;
-                    end
-                end
-                ES_HEAD: begin
-                    if (!es_entry_fits) begin
-                        step <= PMT_FLUSH;
-                    end else if (in_have) begin
-                        case (field_count)
-                            3'd0:    es_type        <= in_byte;
-                            3'd1:    es_pid_high    <= in_byte;
-                            3'd2:    es_pid_low     <= in_byte;
-                            3'd3:    es_length_high <= in_byte;
-                            default: es_length_low  <= in_byte;
-                        endcase
-                        field_count <= field_count + 3'd1;
-                        if (field_count == 3'd4) begin
-                            field_count <= 3'd0;
-                            flow_req    <= 1'b1;
-                            flow_pid    <= {es_pid_high[4:0], es_pid_low};
-                            step        <= ES_FLOW;
-                        end
-                    end
-                end
-                ES_FLOW: begin
-                    if (flow_done) begin
-                        flow_req   <= 1'b0;
-                        es_keep    <= flow_hit && entry_kind == 2'd0 && entry_output == target_output;
-                        es_new_pid <= entry_new_pid;
-                        desc_end   <= desc_sum > {3'd0, content_end} ? content_end : desc_sum[9:0];
-                        step       <= ES_EMIT;
-                    end
-                end
-                ES_EMIT: begin
-                    if (!es_keep) begin
-                        step <= ES_DESC;
-                    end else if (emit) begin
-                        field_count <= field_count + 3'd1;
-                        if (field_count == 3'd4) begin
-                            field_count <= 3'd0;
-                            step        <= ES_DESC;
-                        end
-                    end
-                end
-                ES_DESC: begin
-                    if (!es_keep) begin
-                        in_pos <= desc_end;
-                        step   <= ES_HEAD;
-                    end else if (in_pos >= desc_end) begin
-                        step <= ES_HEAD;
-                    end
-                end
-                PMT_FLUSH: begin
-                    if (out_pos[1:0] == 2'd0 || dry_run || out_pos[9:7] != 3'd0) begin
-                        step <= PMT_END;
-                    end else if (!write_valid) begin
-                        write_valid <= 1'b1;
-                        write_word  <= out_pos[6:2];
-                        write_data  <= out_word;
-                        write_mask  <= out_pos[1:0] == 2'd1 ? 4'b1000 :
-                                       out_pos[1:0] == 2'd2 ? 4'b1100 : 4'b1110;
-                        step        <= PMT_END;
-                    end
-                end
-                PMT_END: begin
-                    if (total_out > 10'd128) begin
-                        overflow_pending <= 1'b1;
-                        fetching         <= 1'b0;
-                        step             <= RELEASE;
-                    end else if (dry_run) begin
-                        dry_run <= 1'b0;
-                        in_pos  <= 10'd12;
-                        out_pos <= 10'd12;
-                        step    <= LOCK_CLEAR;
+                        step        <= PAT_SCAN;
                     end else begin
-                        fetching       <= 1'b0;
-                        content_length <= out_pos[6:0];
-                        step           <= PMT_WORD0;
+                        pat_mode <= 1'b0;
+                        in_pos   <= 10'd0;
+                        flow_req <= 1'b1;
+                        flow_pid <= sec_pid;
+                        step     <= PMT_FLOW;
+                    end
+                end else if (refresh_a || refresh_b) begin
+                    refresh          <= 1'b1;
+                    pat_mode         <= 1'b1;
+                    overflow_pending <= 1'b0;
+                    target_output    <= !refresh_a;
+                    target_region    <= 3'd0;
+                    step             <= LOCK_CLEAR;
+                end
+            end
+
+            // PMT REBUILD
+            if (step == PMT_FLOW) begin
+                if (flow_done) begin
+                    flow_req      <= 1'b0;
+                    target_output <= entry_output;
+                    target_region <= entry_area;
+                    pmt_new_pid   <= entry_new_pid;
+                    pmt_program   <= entry_number;
+                    // Sections over 128 bytes are measured before the region is touched.
+                    dry_run       <= content_end > 10'd124;
+                    if (flow_hit && entry_kind == 2'd1 && entry_area != 3'd0)
+                        step <= PMT_HEAD;
+                    else
+                        step <= RELEASE;
+                end
+            end
+            if (step == PMT_HEAD) begin
+                if (in_have) begin
+                    case (in_pos[3:0])
+                        4'd1:    syntax_bits  <= in_byte[7:4];
+                        4'd5:    version_base <= in_byte & 8'hC1;
+                        4'd6:    byte6        <= in_byte;
+                        4'd7:    byte7        <= in_byte;
+                        4'd8:    begin
+                                     pcr_reserved  <= in_byte[7:5];
+                                     pcr_pid[12:8] <= in_byte[4:0];
+                                 end
+                        4'd9:    pcr_pid[7:0] <= in_byte;
+                        4'd10:   byte10       <= in_byte;
+                        4'd11:   byte11       <= in_byte;
+                        default: begin
+                        end
+                    endcase
+                    if (in_pos[3:0] == 4'd11) begin
+                        flow_req <= 1'b1;
+                        flow_pid <= pcr_pid;
+                        step     <= PMT_PCR;
                     end
                 end
-                PMT_WORD0: begin
-                    if (!write_valid) begin
+            end
+            if (step == PMT_PCR) begin
+                if (flow_done) begin
+                    flow_req <= 1'b0;
+                    if (flow_hit && entry_kind == 2'd0 && entry_output == target_output)
+                        pcr_pid <= entry_new_pid;
+                    else
+                        pcr_pid <= 13'h1FFF;
+                    info_end <= info_sum > {3'd0, content_end} ? content_end : info_sum[9:0];
+                    in_pos   <= 10'd12;
+                    out_pos  <= 10'd12;
+                    step     <= dry_run ? PMT_INFO : LOCK_CLEAR;
+                end
+            end
+            if (step == PMT_WORD1) begin
+                if (!write_valid) begin
+                    write_valid <= 1'b1;
+                    write_word  <= 5'd1;
+                    write_data  <= {pmt_program[7:0], version_base, byte6, byte7};
+                    write_mask  <= 4'b1111;
+                    step        <= PMT_WORD2;
+                end
+            end
+            if (step == PMT_WORD2) begin
+                if (!write_valid) begin
+                    write_valid <= 1'b1;
+                    write_word  <= 5'd2;
+                    write_data  <= {pcr_reserved, pcr_pid, byte10, byte11};
+                    write_mask  <= 4'b1111;
+                    step        <= PMT_INFO;
+                end
+            end
+            if (step == PMT_INFO) begin
+                if (in_pos >= info_end) begin
+                    field_count <= 3'd0;
+                    step        <= ES_HEAD;
+                end
+            end
+            if (step == ES_HEAD) begin
+                if (!es_entry_fits) begin
+                    step <= PMT_FLUSH;
+                end else if (in_have) begin
+                    case (field_count)
+                        3'd0:    es_type        <= in_byte;
+                        3'd1:    es_pid_high    <= in_byte;
+                        3'd2:    es_pid_low     <= in_byte;
+                        3'd3:    es_length_high <= in_byte;
+                        default: es_length_low  <= in_byte;
+                    endcase
+                    field_count <= field_count + 3'd1;
+                    if (field_count == 3'd4) begin
+                        field_count <= 3'd0;
+                        flow_req    <= 1'b1;
+                        flow_pid    <= {es_pid_high[4:0], es_pid_low};
+                        step        <= ES_FLOW;
+                    end
+                end
+            end
+            if (step == ES_FLOW) begin
+                if (flow_done) begin
+                    flow_req   <= 1'b0;
+                    es_keep    <= flow_hit && entry_kind == 2'd0 && entry_output == target_output;
+                    es_new_pid <= entry_new_pid;
+                    desc_end   <= desc_sum > {3'd0, content_end} ? content_end : desc_sum[9:0];
+                    step       <= ES_EMIT;
+                end
+            end
+            if (step == ES_EMIT) begin
+                if (!es_keep) begin
+                    step <= ES_DESC;
+                end else if (emit) begin
+                    field_count <= field_count + 3'd1;
+                    if (field_count == 3'd4) begin
+                        field_count <= 3'd0;
+                        step        <= ES_DESC;
+                    end
+                end
+            end
+            if (step == ES_DESC) begin
+                if (!es_keep) begin
+                    in_pos <= desc_end;
+                    step   <= ES_HEAD;
+                end else if (in_pos >= desc_end) begin
+                    step <= ES_HEAD;
+                end
+            end
+            if (step == PMT_FLUSH) begin
+                if (out_pos[1:0] == 2'd0 || dry_run || out_pos[9:7] != 3'd0) begin
+                    step <= PMT_END;
+                end else if (!write_valid) begin
+                    write_valid <= 1'b1;
+                    write_word  <= out_pos[6:2];
+                    write_data  <= out_word;
+                    write_mask  <= out_pos[1:0] == 2'd1 ? 4'b1000 :
+                                   out_pos[1:0] == 2'd2 ? 4'b1100 : 4'b1110;
+                    step        <= PMT_END;
+                end
+            end
+            if (step == PMT_END) begin
+                if (total_out > 10'd128) begin
+                    overflow_pending <= 1'b1;
+                    fetching         <= 1'b0;
+                    step             <= RELEASE;
+                end else if (dry_run) begin
+                    dry_run <= 1'b0;
+                    in_pos  <= 10'd12;
+                    out_pos <= 10'd12;
+                    step    <= LOCK_CLEAR;
+                end else begin
+                    fetching       <= 1'b0;
+                    content_length <= out_pos[6:0];
+                    step           <= PMT_WORD0;
+                end
+            end
+            if (step == PMT_WORD0) begin
+                if (!write_valid) begin
+                    write_valid <= 1'b1;
+                    write_word  <= 5'd0;
+                    write_data  <= {8'h02, syntax_bits, pmt_length, pmt_program[15:8]};
+                    write_mask  <= 4'b1111;
+                    second_pass <= 1'b0;
+                    step        <= FINISH_DRAIN;
+                end
+            end
+
+            // PAT TABLE UPDATE
+            if (step == PAT_SCAN) begin
+                if (!pat_entry_fits) begin
+                    fetching <= 1'b0;
+                    step     <= PAT_REMOVE;
+                end else if (in_have) begin
+                    case (field_count)
+                        3'd0:    pat_program[15:8] <= in_byte;
+                        3'd1:    pat_program[7:0]  <= in_byte;
+                        3'd2:    flow_pid[12:8]    <= in_byte[4:0];
+                        default: flow_pid[7:0]     <= in_byte;
+                    endcase
+                    field_count <= field_count + 3'd1;
+                    if (field_count == 3'd3) begin
+                        field_count <= 3'd0;
+                        if (pat_program != 16'd0) begin
+                            flow_req <= 1'b1;
+                            step     <= PAT_FLOW;
+                        end
+                    end
+                end
+            end
+            if (step == PAT_FLOW) begin
+                if (flow_done) begin
+                    flow_req <= 1'b0;
+                    if (flow_hit && entry_kind == 2'd1 && entry_area != 3'd0) begin
+                        entry_valid[table_slot(entry_output, entry_area)]   <= 1'b1;
+                        entry_input[table_slot(entry_output, entry_area)]   <= port;
+                        entry_program[table_slot(entry_output, entry_area)] <= entry_number;
+                        entry_pid[table_slot(entry_output, entry_area)]     <= entry_new_pid;
+                        touched[table_slot(entry_output, entry_area)]       <= 1'b1;
+                        pat_stale[entry_output]                             <= 1'b1;
+                    end
+                    step <= PAT_SCAN;
+                end
+            end
+            if (step == PAT_REMOVE) begin
+                for (i = 0; i < 14; i = i + 1)
+                    if (removal[i])
+                        entry_valid[i] <= 1'b0;
+                pat_stale     <= pat_stale | {|removal[13:7], |removal[6:0]};
+                target_output <= !(need_a || |removal[6:0]);
+                target_region <= 3'd0;
+                if (need_a || |removal[6:0] || need_b || |removal[13:7])
+                    step <= LOCK_CLEAR;
+                else
+                    step <= RELEASE;
+            end
+            if (step == PAT_WORD0) begin
+                if (!write_valid) begin
+                    write_valid    <= 1'b1;
+                    write_word     <= 5'd0;
+                    write_data     <= {8'h00, 4'hB, pat_length, tsid[15:8]};
+                    pat_stale[target_output] <= 1'b0;
+                    if (target_output)
+                        tsid_used_b <= tsid_b;
+                    else
+                        tsid_used_a <= tsid_a;
+                    write_mask     <= 4'b1111;
+                    version_base   <= 8'hC1;
+                    content_length <= {2'd0, pat_count, 2'd0} + 7'd8;
+                    step           <= PAT_WORD1;
+                end
+            end
+            if (step == PAT_WORD1) begin
+                if (!write_valid) begin
+                    write_valid  <= 1'b1;
+                    write_word   <= 5'd1;
+                    write_data   <= {tsid[7:0], 8'hC1, 16'd0};
+                    write_mask   <= 4'b1111;
+                    entry_region <= 3'd1;
+                    entry_word   <= 5'd2;
+                    step         <= PAT_ENTRY;
+                end
+            end
+            if (step == PAT_ENTRY) begin
+                if (!pat_entry_valid || !write_valid) begin
+                    if (pat_entry_valid) begin
                         write_valid <= 1'b1;
-                        write_word  <= 5'd0;
-                        write_data  <= {8'h02, syntax_bits, pmt_length, pmt_program[15:8]};
+                        write_word  <= entry_word;
+                        write_data  <= pat_entry_data;
                         write_mask  <= 4'b1111;
+                        entry_word  <= entry_word + 5'd1;
+                    end
+                    entry_region <= entry_region + 3'd1;
+                    if (entry_region == 3'd7) begin
                         second_pass <= 1'b0;
                         step        <= FINISH_DRAIN;
                     end
                 end
+            end
 
-                // PAT TABLE UPDATE
-                PAT_SCAN: begin
-                    if (!pat_entry_fits) begin
-                        fetching <= 1'b0;
-                        step     <= PAT_REMOVE;
-                    end else if (in_have) begin
-                        case (field_count)
-                            3'd0:    pat_program[15:8] <= in_byte;
-                            3'd1:    pat_program[7:0]  <= in_byte;
-                            3'd2:    flow_pid[12:8]    <= in_byte[4:0];
-                            default: flow_pid[7:0]     <= in_byte;
-                        endcase
-                        field_count <= field_count + 3'd1;
-                        if (field_count == 3'd3) begin
-                            field_count <= 3'd0;
-                            if (pat_program != 16'd0) begin
-                                flow_req <= 1'b1;
-                                step     <= PAT_FLOW;
-                            end
-                        end
-                    end
+            // REGION LOCK
+            if (step == LOCK_CLEAR) begin
+                ready[region_index] <= 1'b0;
+                lock_count          <= LOCK_CYCLES;
+                step                <= LOCK_WAIT;
+            end
+            if (step == LOCK_WAIT) begin
+                if (lock_count != 5'd0)
+                    lock_count <= lock_count - 5'd1;
+                else if (!blocked)
+                    step <= pat_mode ? PAT_WORD0 : PMT_WORD1;
+            end
+
+            // VERSION AND CRC
+            if (step == FINISH_DRAIN) begin
+                if (!write_valid && !crc_busy)
+                    step <= FINISH_READ;
+            end
+            if (step == FINISH_READ) begin
+                if (!crc_busy && crc_return == crc_words && !crc_term_valid && crc_tail_count == 2'd0)
+                    step <= second_pass ? FINISH_CRC : FINISH_VERSION;
+            end
+            if (step == FINISH_VERSION) begin
+                if (!write_valid) begin
+                    write_valid                     <= 1'b1;
+                    write_word                      <= 5'd1;
+                    write_data                      <= {8'd0, version_base | {2'b00, new_version, 1'b0}, 16'd0};
+                    write_mask                      <= 4'b0100;
+                    version[region_index]           <= new_version;
+                    content_crc[region_index]       <= crc;
+                    stored[region_index]            <= 1'b1;
+                    second_pass                     <= 1'b1;
+                    step                            <= FINISH_DRAIN;
                 end
-                PAT_FLOW: begin
-                    if (flow_done) begin
-                        flow_req <= 1'b0;
-                        if (flow_hit && entry_kind == 2'd1 && entry_area != 3'd0) begin
-                            entry_valid[table_slot(entry_output, entry_area)]   <= 1'b1;
-                            entry_input[table_slot(entry_output, entry_area)]   <= port;
-                            entry_program[table_slot(entry_output, entry_area)] <= entry_number;
-                            entry_pid[table_slot(entry_output, entry_area)]     <= entry_new_pid;
-                            touched[table_slot(entry_output, entry_area)]       <= 1'b1;
-                            pat_stale[entry_output]                             <= 1'b1;
-                        end
-                        step <= PAT_SCAN;
-                    end
+            end
+            if (step == FINISH_CRC) begin
+                if (!write_valid) begin
+                    write_valid <= 1'b1;
+                    write_word  <= content_length[6:2];
+                    write_data  <= crc_rotated;
+                    write_mask  <= crc_mask_high;
+                    step        <= crc_shift == 2'd0 ? FINISH_DONE : FINISH_CRC_LOW;
                 end
-                PAT_REMOVE: begin
-                    for (i = 0; i < 14; i = i + 1)
-                        if (removal[i])
-                            entry_valid[i] <= 1'b0;
-                    pat_stale     <= pat_stale | {|removal[13:7], |removal[6:0]};
-                    target_output <= !(need_a || |removal[6:0]);
-                    target_region <= 3'd0;
-                    if (need_a || |removal[6:0] || need_b || |removal[13:7])
-                        step <= LOCK_CLEAR;
-                    else
+            end
+            if (step == FINISH_CRC_LOW) begin
+                if (!write_valid) begin
+                    write_valid <= 1'b1;
+                    write_word  <= content_length[6:2] + 5'd1;
+                    write_data  <= crc_rotated;
+                    write_mask  <= crc_mask_low;
+                    step        <= FINISH_DONE;
+                end
+            end
+            if (step == FINISH_DONE) begin
+                if (!write_valid) begin
+                    ready[region_index] <= 1'b1;
+                    if (!pat_mode && target_region != 3'd0)
+                        stored_pid[table_slot(target_output, target_region)] <= pmt_new_pid;
+                    if (pat_mode && !target_output && need_b) begin
+                        target_output <= 1'b1;
+                        step          <= LOCK_CLEAR;
+                    end else begin
                         step <= RELEASE;
-                end
-                PAT_WORD0: begin
-                    if (!write_valid) begin
-                        write_valid    <= 1'b1;
-                        write_word     <= 5'd0;
-                        write_data     <= {8'h00, 4'hB, pat_length, tsid[15:8]};
-                        pat_stale[target_output] <= 1'b0;
-                        if (target_output)
-                            tsid_used_b <= tsid_b;
-                        else
-                            tsid_used_a <= tsid_a;
-                        write_mask     <= 4'b1111;
-                        version_base   <= 8'hC1;
-                        content_length <= {2'd0, pat_count, 2'd0} + 7'd8;
-                        step           <= PAT_WORD1;
                     end
                 end
-                PAT_WORD1: begin
-                    if (!write_valid) begin
-                        write_valid  <= 1'b1;
-                        write_word   <= 5'd1;
-                        write_data   <= {tsid[7:0], 8'hC1, 16'd0};
-                        write_mask   <= 4'b1111;
-                        entry_region <= 3'd1;
-                        entry_word   <= 5'd2;
-                        step         <= PAT_ENTRY;
-                    end
-                end
-                PAT_ENTRY: begin
-                    if (!pat_entry_valid || !write_valid) begin
-                        if (pat_entry_valid) begin
-                            write_valid <= 1'b1;
-                            write_word  <= entry_word;
-                            write_data  <= pat_entry_data;
-                            write_mask  <= 4'b1111;
-                            entry_word  <= entry_word + 5'd1;
-                        end
-                        entry_region <= entry_region + 3'd1;
-                        if (entry_region == 3'd7) begin
-                            second_pass <= 1'b0;
-                            step        <= FINISH_DRAIN;
-                        end
-                    end
-                end
+            end
 
-                // REGION LOCK
-                LOCK_CLEAR: begin
-                    ready[region_index] <= 1'b0;
-                    lock_count          <= LOCK_CYCLES;
-                    step                <= LOCK_WAIT;
+            if (step == RELEASE) begin
+                fetching <= 1'b0;
+                if (!rd_req) begin
+                    sec_taken        <= !refresh;
+                    section_overflow <= overflow_pending;
+                    step             <= IDLE;
                 end
-                LOCK_WAIT: begin
-                    if (lock_count != 5'd0)
-                        lock_count <= lock_count - 5'd1;
-                    else if (!blocked)
-                        step <= pat_mode ? PAT_WORD0 : PMT_WORD1;
-                end
+            end
 
-                // VERSION AND CRC
-                FINISH_DRAIN: begin
-                    if (!write_valid && !crc_busy)
-                        step <= FINISH_READ;
-                end
-                FINISH_READ: begin
-                    if (!crc_busy && crc_return == crc_words && !crc_term_valid && crc_tail_count == 2'd0)
-                        step <= second_pass ? FINISH_CRC : FINISH_VERSION;
-                end
-                FINISH_VERSION: begin
-                    if (!write_valid) begin
-                        write_valid                     <= 1'b1;
-                        write_word                      <= 5'd1;
-                        write_data                      <= {8'd0, version_base | {2'b00, new_version, 1'b0}, 16'd0};
-                        write_mask                      <= 4'b0100;
-                        version[region_index]           <= new_version;
-                        content_crc[region_index]       <= crc;
-                        stored[region_index]            <= 1'b1;
-                        second_pass                     <= 1'b1;
-                        step                            <= FINISH_DRAIN;
-                    end
-                end
-                FINISH_CRC: begin
-                    if (!write_valid) begin
-                        write_valid <= 1'b1;
-                        write_word  <= content_length[6:2];
-                        write_data  <= crc_rotated;
-                        write_mask  <= crc_mask_high;
-                        step        <= crc_shift == 2'd0 ? FINISH_DONE : FINISH_CRC_LOW;
-                    end
-                end
-                FINISH_CRC_LOW: begin
-                    if (!write_valid) begin
-                        write_valid <= 1'b1;
-                        write_word  <= content_length[6:2] + 5'd1;
-                        write_data  <= crc_rotated;
-                        write_mask  <= crc_mask_low;
-                        step        <= FINISH_DONE;
-                    end
-                end
-                FINISH_DONE: begin
-                    if (!write_valid) begin
-                        ready[region_index] <= 1'b1;
-                        if (!pat_mode && target_region != 3'd0)
-                            stored_pid[table_slot(target_output, target_region)] <= pmt_new_pid;
-                        if (pat_mode && !target_output && need_b) begin
-                            target_output <= 1'b1;
-                            step          <= LOCK_CLEAR;
-                        end else begin
-                            step <= RELEASE;
-                        end
-                    end
-                end
-
-                RELEASE: begin
-                    fetching <= 1'b0;
-                    if (!rd_req) begin
-                        sec_taken        <= !refresh;
-                        section_overflow <= overflow_pending;
-                        step             <= IDLE;
-                    end
-                end
-
-                default: begin
-                    step <= IDLE;
-                end
-            endcase
+            if (step > RELEASE) begin
+                step <= IDLE;
+            end
         end
     end
 

@@ -548,11 +548,13 @@ module tsr_psi_rx (
             take_pending <= 1'b0;
             take_port    <= 3'd0;
         end else begin
-            if (offer_valid && sec_taken) begin
-                offer_valid  <= 1'b0;
-                take_pending <= 1'b1;
-                take_port    <= offer_port;
-            end else if (!offer_valid && !take_pending && ready_pick[3]) begin
+            if (offer_valid) begin
+                if (sec_taken) begin
+                    offer_valid  <= 1'b0;
+                    take_pending <= 1'b1;
+                    take_port    <= offer_port;
+                end
+            end else if (!take_pending && ready_pick[3]) begin
                 offer_valid  <= 1'b1;
                 offer_port   <= ready_pick[2:0];
                 offer_pid    <= section_pid[ready_pick[2:0]];

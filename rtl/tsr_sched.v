@@ -358,6 +358,8 @@ module tsr_sched #(
             op_pcr     <= 1'b0;
         end else begin
             desc_en <= 1'b0;
+
+            // Each access belongs to its own op_state.
             if (op_idle && dequeue_pending == 2'b00 && enq_valid) begin
                 desc_en    <= 1'b1;
                 desc_we    <= 1'b1;
@@ -367,17 +369,23 @@ module tsr_sched #(
                 op_slot    <= enq_slot;
                 op_stamp   <= enq_stamp;
                 op_pcr     <= enq_pcr;
-            end else if (op_state == OP_LINK && op_count != 7'd0) begin
+            end
+
+            if (op_state == OP_LINK && op_count != 7'd0) begin
                 desc_en    <= 1'b1;
                 desc_we    <= 1'b1;
                 desc_addr  <= op_tail;
                 desc_link  <= 1'b1;
                 desc_entry <= 1'b0;
-            end else if (op_state == OP_HEAD && op_count > 7'd1) begin
+            end
+
+            if (op_state == OP_HEAD && op_count > 7'd1) begin
                 desc_en   <= 1'b1;
                 desc_we   <= 1'b0;
                 desc_addr <= op_head;
-            end else if (op_state == OP_NEXT && op_wait == 2'd2) begin
+            end
+
+            if (op_state == OP_NEXT && op_wait == 2'd2) begin
                 desc_en   <= 1'b1;
                 desc_we   <= 1'b0;
                 desc_addr <= desc_rdata[31:25];
