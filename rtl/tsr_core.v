@@ -1,6 +1,6 @@
 // Remultiplexer core: eight input ports, ingest, flow table, PSI rebuild, scheduler and two outputs.
 module tsr_core #(
-    parameter QUEUES = 32
+    parameter QUEUES = 16
 ) (
     input  wire       core_clk,
     input  wire       ref_clk,
