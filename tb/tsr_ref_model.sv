@@ -110,6 +110,7 @@ package tsr_ref_model;
     flow_t      way[2][512];
     bit [6:0]   quota[2] = '{default: 0};
     bit [15:0]  psi_interval[2] = '{default: 0};
+    real        interval_changed_ns[2] = '{default: 0.0};
     bit [15:0]  tsid[2] = '{default: 0};
     bit [7:0]   lock_mask = 0;
     bit [15:0]  budget[2][64];
@@ -351,7 +352,11 @@ package tsr_ref_model;
         8'h00: ok = 1;
         8'h01: ok = flow_write(c, now);
         8'h02: flow_delete(c[55:53], c[52:40], now);
-        8'h03: ok = reg_write(c[55:48], c[31:0]);
+        8'h03: begin
+          ok = reg_write(c[55:48], c[31:0]);
+          if (c[55:48] == 8'h02 || c[55:48] == 8'h03)
+            interval_changed_ns[c[48]] = now;
+        end
         8'h04: begin
           for (int j = 0; j < 8; j++)
             if (c[j]) soft_reset(j, now);
@@ -710,8 +715,9 @@ package tsr_ref_model;
       v.bytes = body;
       v.bytes[5] = body[5] | (region_version[o][r] << 1);
       append_crc(v.bytes);
+      // Where bits are left out of the comparison the CRC_32 can differ too; the bench checks it over the sent bytes.
       v.mask = mask;
-      repeat (4) v.mask.push_back(8'hFF);
+      repeat (4) v.mask.push_back(mask.and() == 8'hFF ? 8'hFF : 8'h00);
       v.version = region_version[o][r];
       v.pid = pid;
       v.built_ns = now;

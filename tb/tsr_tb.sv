@@ -176,6 +176,7 @@ module tsr_tb;
   packet_record forwarded[2][$];
   packet_record all_records[$];
   int           aborts = 0;
+  int           soft_reset_aborts = 0;
   int           cuts = 0;
   int           sync_losses = 0;
 
@@ -279,6 +280,8 @@ module tsr_tb;
     if (p != null && !p.hit_by_soft_reset) begin
       p.hit_by_soft_reset = 1;
       p.soft_reset_end_ns = limit;
+      if (p.looked_up)
+        soft_reset_aborts++;
       if (p.verdict == H_PAT || p.verdict == H_PMT)
         model.psi_unsure++;
     end
@@ -526,6 +529,8 @@ module tsr_tb;
         end
       out_collecting[o] = 0;
       seen_first[o] = 0;
+      packets_since_reset[o] = 0;
+      psi_last_ns[o] = 0.0;
       psi_last_region[o] = -1;
       for (int r = 0; r < 8; r++) begin
         psi_count[o][r] = 0;
@@ -685,11 +690,16 @@ module tsr_tb;
   real psi_last_ns[2] = '{default: 0.0};
   int  psi_seen_version[2][8][$];
 
+  int packets_since_reset[2] = '{default: 0};
+
   function automatic void check_output(int o, octets b, real sync_ns, real byte10_ns);
     bit [12:0] pid = {b[1][4:0], b[2]};
     real       grant_ns = sync_ns - 10.0 * core_period;
     if (b[0] != 8'h47)
       fail($sformatf("output %0d packet starts with %h", o, b[0]));
+    if (packets_since_reset[o] == 0 && pid != 13'h1FFF)
+      fail($sformatf("output %0d: the first packet after reset has PID %h, not a null packet", o, pid));
+    packets_since_reset[o]++;
     if (pid == 13'h1FFF) begin
       check_null(o, b);
       null_packets[o]++;
@@ -984,12 +994,17 @@ module tsr_tb;
       end
     if (crc32(section) != 0)
       fail($sformatf("%s section CRC_32 is wrong", name));
-    for (int i = psi_index[o][r]; i < model.history[o][r].size() && found < 0; i++)
+    for (int i = psi_index[o][r]; i < model.history[o][r].size(); i++)
       if (model.history[o][r][i].built_ns < sync_ns && same_section(section, model.history[o][r][i]))
         found = i;
     if (found < 0) begin
-      fail($sformatf("%s (version %0d, %0d bytes) matches no section rebuilt since the last one sent (%0d of %0d)",
-                     name, section[5][5:1], length, psi_index[o][r], model.history[o][r].size()));
+      int other = -1;
+      foreach (model.history[1 - o][r][i])
+        if (model.history[1 - o][r][i].built_ns < sync_ns && same_section(section, model.history[1 - o][r][i]))
+          other = i;
+      fail($sformatf("%s (version %0d, %0d bytes) matches no section rebuilt since the last one sent (%0d of %0d)%s",
+                     name, section[5][5:1], length, psi_index[o][r], model.history[o][r].size(),
+                     other >= 0 ? $sformatf("; it is section %0d of output %0d's region %0d", other, 1 - o, r) : ""));
       for (int i = 0; i < model.history[o][r].size(); i++)
         $display("  rebuilt %0d: version %0d, %0d bytes, at %0.0f ns", i, model.history[o][r][i].version,
                  model.history[o][r][i].bytes.size(), model.history[o][r][i].built_ns);
@@ -1021,7 +1036,31 @@ module tsr_tb;
         if (model.history[o][q].size() > 0 && model.history[o][q][0].built_ns < settled && !region_moving(o, q, sync_ns))
           fail($sformatf("output %0d sent PSI region %0d after %0d, passing over ready region %0d", o, r, last, q));
     psi_last_region[o] = r;
+    check_psi_interval(o, sync_ns);
     psi_last_ns[o] = sync_ns;
+  endfunction
+
+  // PSI packets come one interval apart, give or take a packet boundary, while some region stays
+  // ready through both packets and the interval before, so that neither waited for a section.
+  int psi_interval_checks = 0;
+
+  function automatic void check_psi_interval(int o, real sync_ns);
+    real interval = model.psi_interval[o] * 1000.0;
+    real gap = sync_ns - psi_last_ns[o];
+    real slack = 376.0 * core_period + 4.0 * ref_period;
+    real from = psi_last_ns[o] - interval - slack;
+    bit  steady = 0;
+    if (psi_last_ns[o] == 0.0 || interval == 0.0 || model.interval_changed_ns[o] > from - interval)
+      return;
+    for (int r = 0; r < 8; r++)
+      if (model.history[o][r].size() > 0 && model.history[o][r][0].built_ns < from - model.rebuild_max_ns &&
+          !region_moving(o, r, sync_ns) && !region_moving(o, r, psi_last_ns[o]) && !region_moving(o, r, from))
+        steady = 1;
+    if (!steady)
+      return;
+    psi_interval_checks++;
+    if (gap < interval - slack || gap > (interval > 376.0 * core_period ? interval : 376.0 * core_period) + slack)
+      fail($sformatf("output %0d PSI packets %0.0f ns apart, against an interval of %0.0f ns with a region ready", o, gap, interval));
   endfunction
 
   function automatic bit region_moving(int o, int r, real now);
@@ -1588,7 +1627,7 @@ module tsr_tb;
     for (int k = 1; k < 8; k++)
       send(k, data_packet(k, 13'h1FFF));
     wait_all_sent();
-    $display("aborts: %0d", aborts);
+    $display("aborts: %0d, %0d of them by soft reset", aborts, soft_reset_aborts);
 
     // Output A sends PSI at every boundary, so every data packet for it stays in the buffer.
     configure(0, '{cmd_reg_write(8'h02, 32'd1)});
@@ -1859,7 +1898,8 @@ module tsr_tb;
     $display("commands: %0d executed, %0d failed; sections: %0d taken, %0d failed, %0d too long; PCR checked: %0d, largest error %0.2f ticks",
              model.executed_commands, model.failed_commands, model.sections_taken, model.sections_failed,
              model.sections_too_long, pcr_checked, pcr_error_max);
-    $display("dropped: %0d (A %0d, B %0d)", dropped_packets, dropped_per_output[0], dropped_per_output[1]);
+    $display("dropped: %0d (A %0d, B %0d); PSI intervals checked: %0d", dropped_packets, dropped_per_output[0],
+             dropped_per_output[1], psi_interval_checks);
     if (phase_changes == 0)
       fail("the byte phase check saw no pin change");
     if (errors == 0)
