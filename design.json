@@ -100,7 +100,7 @@
       "+test=slow",
       "+test=input"
     ],
-    "seconds": 34
+    "seconds": 35
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",
