@@ -223,21 +223,28 @@ module tsr_out #(
     assign busy        = {sec_active, packet_region};
 
     // PCR DIVIDER
-    // R / 300 by restoring division, two quotient bits a cycle in frame cycles
-    // 368 to 375, so quotient and remainder are ready with word 1. Every
-    // remainder is below 300, so the subtractions are done modulo 512.
+    // R is taken at the grant, its low half in that cycle and its high half
+    // as the divider loads. It is divided by 300 by restoring division, two
+    // quotient bits a cycle in frame cycles 369 to 375 and 0, so quotient and
+    // remainder are ready for the second load of word 1. Every remainder is
+    // below 300, so the subtractions are done modulo 512.
+    reg  [12:0] residence_low;         // with the carry into the high half
+    reg  [11:0] depart_high;
+    reg  [11:0] arrival_high;
+    wire [11:0] residence_high;
     reg  [8:0]  div_remainder;
     reg  [15:0] div_quotient;
-    wire [23:0] residence;
+    reg         div_load;
     wire [10:0] div_partial;
     reg  [1:0]  div_digit;
     reg  [8:0]  div_rest;
     wire        div_step;
 
-    assign residence   = now - stamp + DEPART_OFFSET;
-    assign div_partial = {div_remainder, div_quotient[15:14]};
-    assign div_step    = (next_byte == 8'd185) | (next_byte == 8'd186) |
-                         (next_byte == 8'd187) | (next_byte == 8'd0);
+    assign residence_high = depart_high + ~arrival_high + {11'd0, residence_low[12]};
+    assign div_partial    = {div_remainder, div_quotient[15:14]};
+    assign div_step    = (next_byte == 8'd185) ? byte_phase :
+                         (next_byte == 8'd1)   ? ~byte_phase :
+                         (next_byte == 8'd186) | (next_byte == 8'd187) | (next_byte == 8'd0);
 
     always @(*) begin
         if (div_partial >= 11'd900) begin
@@ -257,11 +264,28 @@ module tsr_out #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            residence_low <= 13'd0;
+            depart_high   <= 12'd0;
+            arrival_high  <= 12'd0;
+            div_load      <= 1'b0;
+        end else begin
+            div_load <= grant;
+            // now + ~stamp + 1 + DEPART_OFFSET is now - stamp + DEPART_OFFSET
+            if (grant) begin
+                residence_low <= {1'b0, now[11:0]} + {1'b0, ~stamp[11:0]} + {1'b0, DEPART_OFFSET[11:0]} + 13'd1;
+                depart_high   <= now[23:12];
+                arrival_high  <= stamp[23:12];
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             div_remainder <= 9'd0;
             div_quotient  <= 16'd0;
-        end else if (grant) begin
-            div_remainder <= {1'b0, residence[23:16]};
-            div_quotient  <= residence[15:0];
+        end else if (div_load) begin
+            div_remainder <= {1'b0, residence_high[11:4]};
+            div_quotient  <= {residence_high[3:0], residence_low[11:0]};
         end else if (div_step) begin
             div_remainder <= div_rest;
             div_quotient  <= {div_quotient[13:0], div_digit};
@@ -269,15 +293,18 @@ module tsr_out #(
     end
 
     // PCR CORRECTION
-    // ext' = ext + R mod 300 and base' = base + (ext + R) / 300, in three
-    // stages from frame cycle 0. The first stage is loaded only while word 1
-    // is new, because word 2 replaces word 0 in frame cycle 20. The new
-    // extension is below 300, so it is taken modulo 512.
+    // ext' = ext + R mod 300 and base' = base + (ext + R) / 300, in four
+    // stages from frame cycle 0, ready in frame cycle 5. The first stage is
+    // loaded only while word 1 is new, because word 2 replaces word 0 in
+    // frame cycle 20. The new extension is below 300, so it is taken modulo
+    // 512. The base is added in halves of 17 and 16 bits.
     reg         pcr_correct;
     reg  [9:0]  pcr_sum;
-    reg  [32:0] pcr_base_sum;
+    reg  [17:0] pcr_low_sum;
+    reg  [15:0] pcr_high;
     reg  [1:0]  pcr_carry;
     reg  [8:0]  pcr_ext;
+    reg         pcr_low_carry;
     reg  [32:0] pcr_base;
     wire        pcr_present;
 
@@ -286,17 +313,20 @@ module tsr_out #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pcr_correct  <= 1'b0;
-            pcr_sum      <= 10'd0;
-            pcr_base_sum <= 33'd0;
-            pcr_carry    <= 2'd0;
-            pcr_ext      <= 9'd0;
-            pcr_base     <= 33'd0;
+            pcr_correct   <= 1'b0;
+            pcr_sum       <= 10'd0;
+            pcr_low_sum   <= 18'd0;
+            pcr_high      <= 16'd0;
+            pcr_carry     <= 2'd0;
+            pcr_ext       <= 9'd0;
+            pcr_low_carry <= 1'b0;
+            pcr_base      <= 33'd0;
         end else begin
             if (next_byte == 8'd1) begin
-                pcr_correct  <= pcr_present;
-                pcr_sum      <= {1'b0, word_odd[40:32]} + {1'b0, div_remainder};
-                pcr_base_sum <= {word_even[15:0], word_odd[63:47]} + {17'd0, div_quotient};
+                pcr_correct <= pcr_present;
+                pcr_sum     <= {1'b0, word_odd[40:32]} + {1'b0, div_remainder};
+                pcr_low_sum <= {1'b0, word_odd[63:47]} + {2'd0, div_quotient};
+                pcr_high    <= word_even[15:0];
             end
             if (pcr_sum >= 10'd600) begin
                 pcr_carry <= 2'd2;
@@ -308,7 +338,8 @@ module tsr_out #(
                 pcr_carry <= 2'd0;
                 pcr_ext   <= pcr_sum[8:0];
             end
-            pcr_base <= pcr_base_sum + {31'd0, pcr_carry};
+            {pcr_low_carry, pcr_base[16:0]} <= {1'b0, pcr_low_sum[16:0]} + {16'd0, pcr_carry};
+            pcr_base[32:17] <= pcr_high + {15'd0, pcr_low_sum[17]} + {15'd0, pcr_low_carry};
         end
     end
 
