@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/pads.csv \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha
-CTS_INPUTS = $(FLOW_BUILD)/place.sha flow/config_cts.mk flow/cts_repair.tcl
+CTS_INPUTS = $(FLOW_BUILD)/place.sha flow/config_cts.mk flow/cts_sinks.tcl flow/cts_repair.tcl
 
 # run_if_changed STAMP, INPUTS, COMMANDS
 define run_if_changed
@@ -165,3 +165,43 @@ ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test
 # EARLY SIGN-OFF
 ci-early: global-place
 	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed
+
+# CLOCK TREE REPORTS
+# Clock arrivals per SRAM and flop group against the insertion and skew limits,
+# and the hold buffers' share of the standard-cell area.
+.PHONY: clock-report hold-area clock-checks-test
+
+clock-report: cts
+	@mkdir -p $(TIMING_DIR)
+	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  REPORT=$(TIMING_DIR)/clock_arrivals.rpt $(OPENROAD_EXE) -exit scripts/clock_report.tcl \
+	  > $(TIMING_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL) |failures$$' $(TIMING_DIR)/clock_report.log; exit $$status
+
+hold-area: cts
+	@mkdir -p $(TIMING_DIR)
+	LAYOUT=$(FLOW_RESULTS)/4_cts.odb REPORT=$(TIMING_DIR)/hold_area.rpt \
+	  $(OPENROAD_EXE) -exit scripts/hold_area.tcl > $(TIMING_DIR)/hold_area.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL) ' $(TIMING_DIR)/hold_area.log; exit $$status
+
+# Both checks must fail on the damaged tree of tests/cases/clock_bad.
+CLOCK_BAD := tests/cases/clock_bad
+clock-checks-test: cts
+	@mkdir -p $(FLOW_BUILD)/clock_bad
+	DB_IN=$(FLOW_RESULTS)/4_cts.odb DB_OUT=$(FLOW_BUILD)/clock_bad/4_cts.odb SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  $(OPENROAD_EXE) -exit $(CLOCK_BAD)/damage.tcl > $(FLOW_BUILD)/clock_bad/damage.log 2>&1
+	LAYOUT=$(FLOW_BUILD)/clock_bad/4_cts.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  REPORT=$(FLOW_BUILD)/clock_bad/clock_arrivals.rpt $(OPENROAD_EXE) -exit scripts/clock_report.tcl \
+	  > $(FLOW_BUILD)/clock_bad/clock_report.log 2>&1; \
+	  clock_status=$$?; \
+	  LAYOUT=$(FLOW_BUILD)/clock_bad/4_cts.odb REPORT=$(FLOW_BUILD)/clock_bad/hold_area.rpt \
+	  $(OPENROAD_EXE) -exit scripts/hold_area.tcl > $(FLOW_BUILD)/clock_bad/hold_area.log 2>&1; \
+	  hold_status=$$?; \
+	  cat $(FLOW_BUILD)/clock_bad/clock_report.log $(FLOW_BUILD)/clock_bad/hold_area.log | grep -E '^FAIL '; \
+	  if [ $$clock_status -eq 0 ]; then echo "clock report passed a bad tree"; exit 1; fi; \
+	  if [ $$hold_status -eq 0 ]; then echo "hold area check passed a bad layout"; exit 1; fi
+	@missing=0; while read -r group; do \
+	  cat $(FLOW_BUILD)/clock_bad/clock_report.log $(FLOW_BUILD)/clock_bad/hold_area.log | \
+	    grep -q "^FAIL $$group" || { echo "no failure in $$group"; missing=1; }; \
+	done < $(CLOCK_BAD)/expected; \
+	if [ $$missing -ne 0 ]; then exit 1; fi; echo "clock checks failed the bad tree as expected"

@@ -1,0 +1,59 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# OUTPUT PORT CELLS AT THEIR PADS
+# Each output port's pad registers, byte clock divider and clock mask gate are
+# moved into the rows beside their own pads before the tree is built, so that
+# the tree gives them one short leaf branch and the forwarded clock and its
+# data leave from the same place. Detailed placement after the tree makes
+# them legal.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set depth [expr { 12 * $dbu }]
+set moved 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sg13g2_IOPadOut16mA" } {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm c2p] getNet]]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set cells [list [$driver getInst]]
+
+  # The clock pad is driven by the mask gate, whose inputs come from the
+  # divider register.
+  set first [$driver getInst]
+  if { ![string match sg13g2_*df* [[$first getMaster] getName]] } {
+    foreach iterm [$first getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set source [driver_of [$iterm getNet]]
+        if { $source != "NULL" && [string match sg13g2_*df* [[[$source getInst] getMaster] getName]] } {
+          lappend cells [$source getInst]
+        }
+      }
+    }
+  }
+
+  # The target lies inside the core, in line with the pad's core-side pin.
+  set pin [[$inst findITerm c2p] getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set x [expr { min(max($x, [$core xMin] + $depth), [$core xMax] - $depth) }]
+  set y [expr { min(max($y, [$core yMin] + $depth), [$core yMax] - $depth) }]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "Moved $moved output port cells to their pads"
+detailed_placement
