@@ -49,13 +49,158 @@ proc ancestors { iterm } {
   return $found
 }
 
+# Mean rise arrival over a list of clock pins.
+proc mean_arrival { iterms } {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr { $sum + [rise_arrival $iterm] }]
+  }
+  return [expr { $sum / [llength $iterms] }]
+}
+
+# Feeds a new buffer from the tree net above it that brings the given pins
+# nearest the target arrival. The new stages' delay depends on the wire from
+# the source, so the source is chosen again with the delay as timed, up to
+# three times.
+proc feed_from_tree { buffer candidates pins target } {
+  lassign [lindex $candidates 0] source
+  [$buffer findITerm A] connect $source
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    estimate_parasitics -placement
+    set actual [mean_arrival $pins]
+    set delay [expr { $actual - [rise_arrival [driver_of $source]] }]
+    set choice $source
+    set choice_error [expr { abs($actual - $target) }]
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      set error [expr { abs($arrival + $delay - $target) }]
+      if { $error < $choice_error - 0.02 } {
+        set choice $net
+        set choice_error $error
+      }
+    }
+    if { $choice == $source } {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $choice
+    set source $choice
+  }
+  return [mean_arrival $pins]
+}
+
+proc new_buffer { master name x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc centre_of { insts } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  return [list [expr { $sum_x / [llength $insts] }] [expr { $sum_y / [llength $insts] }]]
+}
+
+# Drops leaf buffers that the moves left without a load.
+proc drop_idle_leaves { nets } {
+  foreach net [lsort -unique $nets] {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [llength [$net getITerms]] == 1 && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# OUTPUT PORT BRANCHES
+# The pad registers and byte clock divider of each output port leave the
+# tree's leaves for a branch of their own beside their pads: one buffer
+# feeds a leaf buffer for every eight of them, and the branch hangs from the
+# tree net that keeps their mean arrival where the tree put it. The divider
+# joins through the inverter that gives it the falling edge.
+array set port_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sg13g2_IOPadOut16mA" } {
+    continue
+  }
+  set port [[[$inst findITerm pad] getNet] getName]
+  set group [expr { [string match outb_* $port] ? "outb" : "outa" }]
+  set driver [[driver_of [[$inst findITerm c2p] getNet]] getInst]
+  if { [$driver findITerm CLK] != "NULL" } {
+    lappend port_pins($group) [$driver findITerm CLK]
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set source [driver_of [$iterm getNet]]
+    if { $source == "NULL" || [[$source getInst] findITerm CLK] == "NULL" } {
+      continue
+    }
+    set clock_net [[[$source getInst] findITerm CLK] getNet]
+    set inverter [[driver_of $clock_net] getInst]
+    if { [string match sg13g2_inv_* [[$inverter getMaster] getName]] && [llength [$clock_net getITerms]] == 2 } {
+      lappend port_pins($group) [$inverter findITerm A]
+    } else {
+      puts "Divider [[$source getInst] getName] stays on its leaf"
+    }
+  }
+}
+
+set old_nets {}
+foreach group [lsort [array names port_pins]] {
+  set pins $port_pins($group)
+  set target [mean_arrival $pins]
+  set candidates [lrange [ancestors [lindex $pins 0]] 1 end]
+  foreach pin $pins {
+    lappend old_nets [$pin getNet]
+  }
+
+  # Leaves of up to eight pins in order along the pads.
+  set keyed {}
+  foreach pin $pins {
+    lassign [centre_of [list [$pin getInst]]] x y
+    lappend keyed [list [expr { $group == "outa" ? $y : $x }] $pin]
+  }
+  set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+  set leaves {}
+  for { set first 0 } { $first < [llength $ordered] } { incr first 8 } {
+    set chunk [lrange $ordered $first [expr { $first + 7 }]]
+    set leaf [new_buffer sg13g2_buf_8 ${group}_port_leaf_[llength $leaves] \
+      {*}[centre_of [lmap pin $chunk { $pin getInst }]]]
+    foreach pin $chunk {
+      $pin disconnect
+      $pin connect [[$leaf findITerm X] getNet]
+    }
+    lappend leaves $leaf
+  }
+  set branch [new_buffer sg13g2_buf_16 ${group}_port_branch {*}[centre_of $leaves]]
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect [[$branch findITerm X] getNet]
+  }
+  set arrival [feed_from_tree $branch $candidates $pins $target]
+  puts [format "Port %s: %d pins on %d leaves, mean arrival %.3f ns (tree %.3f ns)" \
+    $group [llength $pins] [llength $leaves] $arrival $target]
+}
+drop_idle_leaves $old_nets
+
 # SRAM CLOCK LEAD
 # Each SRAM clock pin gets a buffer of its own, fed from the tree net whose
 # arrival brings the pin closest to 0.3 ns ahead of the mean flop arrival.
 # The early clock adds hold margin at the SRAM inputs and time on the read
 # path, while the flops' own spread stays inside the 0.6 ns skew target.
 set lead 0.3
-set stage_delay 0.1
 set sum 0.0
 set count 0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -83,69 +228,19 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set index 0
+set old_nets {}
 foreach inst $srams {
   set clock_pin [$inst findITerm A_CLK]
-  set now [rise_arrival $clock_pin]
-  set best ""
-  set best_error [expr { abs($now - $target) }]
-  foreach candidate [lrange [ancestors $clock_pin] 1 end] {
-    lassign $candidate net arrival
-    set error [expr { abs($arrival + $stage_delay - $target) }]
-    if { $error < $best_error } {
-      set best $net
-      set best_error $error
-    }
-  }
-  if { $best == "" } {
-    puts [format "SRAM %s stays at %.3f ns" [$inst getName] $now]
-    continue
-  }
-  set leaf_net [$clock_pin getNet]
-  set leaf [[driver_of $leaf_net] getInst]
-  set name sram_clock_$index
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
+  set candidates [lrange [ancestors $clock_pin] 1 end]
+  lappend old_nets [$clock_pin getNet]
+  set leaf [[driver_of [$clock_pin getNet]] getInst]
+  set name sram_clock_[llength $old_nets]
+  set buffer [new_buffer sg13g2_buf_8 $name {*}[centre_of [list $leaf]]]
   $clock_pin disconnect
-  $clock_pin connect $net
-  $buffer setLocation {*}[$leaf getLocation]
-  $buffer setPlacementStatus PLACED
-  # A leaf that drove the SRAM alone is left with no load.
-  if { [llength [$leaf_net getITerms]] == 1 } {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-
-  # The new stage's own delay depends on the wire from its source, so the
-  # source is chosen again with the delay as timed, up to three times.
-  set source $best
-  for { set pass 0 } { $pass < 3 } { incr pass } {
-    estimate_parasitics -placement
-    set actual [rise_arrival $clock_pin]
-    set delay [expr { $actual - [rise_arrival [driver_of $source]] }]
-    set choice $source
-    set choice_error [expr { abs($actual - $target) }]
-    foreach candidate [ancestors [$buffer findITerm A]] {
-      lassign $candidate net arrival
-      set error [expr { abs($arrival + $delay - $target) }]
-      if { $error < $choice_error - 0.02 } {
-        set choice $net
-        set choice_error $error
-      }
-    }
-    if { $choice == $source } {
-      break
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $choice
-    set source $choice
-  }
-  incr index
+  $clock_pin connect [[$buffer findITerm X] getNet]
+  feed_from_tree $buffer $candidates [list $clock_pin] $target
 }
+drop_idle_leaves $old_nets
 global_connect
 estimate_parasitics -placement
 foreach inst $srams {

@@ -106,11 +106,15 @@ check-floorplan-test: place
 	if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-floorplan failed the bad layout as expected"
 
 # TIMING REPORTS
+# The standard cells are timed with the flow platform's copy of their library,
+# as the flow and sign-off time them. The kit's own copy is a later revision
+# and reads up to 0.5 ns slower on the worst path.
 KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB   = $(foreach m,512x64 512x32 256x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(1).lib)
-TIMING_SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+TIMING_SLOW_LIBS := $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(call SRAM_LIB,slow_1p08V_125C)
-TIMING_FAST_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+TIMING_FAST_LIBS := $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(call SRAM_LIB,fast_1p32V_m55C)
 TIMING_DIR := $(FLOW_BUILD)/timing
 

@@ -436,6 +436,16 @@ while { [llength $loads] > 8 } {
 global_connect
 puts "Scan enable: $buffers buffers in $level levels"
 
+# Timing repair sees scan_en as a constant in functional mode and would take
+# the tree apart, so its nets and buffers are held.
+$scan_enable setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if { [string match scan_enable_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
+}
+
 foreach net $held {
   $net setDoNotTouch 1
 }

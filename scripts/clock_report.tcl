@@ -81,6 +81,30 @@ proc pad_output { port } {
   return ""
 }
 
+# The pad registers and byte clock divider of each output port form a group
+# of their own.
+array set port_group {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "sg13g2_IOPadOut16mA" } {
+    continue
+  }
+  set port [[[$inst findITerm pad] getNet] getName]
+  set group [expr { [string match outb_* $port] ? "outb" : "outa" }]
+  set driver [[driver_of [[$inst findITerm c2p] getNet]] getInst]
+  if { [$driver findITerm CLK] == "NULL" } {
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set source [driver_of [$iterm getNet]]
+        if { $source != "NULL" && [[$source getInst] findITerm CLK] != "NULL" } {
+          set port_group([$source getInst]) "$group port"
+        }
+      }
+    }
+  } else {
+    set port_group($driver) "$group port"
+  }
+}
+
 set sinks {}
 set unclocked {}
 foreach inst [$block getInsts] {
@@ -118,7 +142,9 @@ foreach inst [$block getInsts] {
   set arrival [expr { $arrival - $pad_arrival }]
   # Flops are grouped by their unit under the core, SRAMs stand alone.
   set parts [split $name /]
-  if { $kind == "sram" } {
+  if { [info exists port_group($inst)] } {
+    set group $port_group($inst)
+  } elseif { $kind == "sram" } {
     set group [join [lrange $parts 0 end-1] /]
   } elseif { [lindex $parts 0] == "u_core" && [llength $parts] > 2 } {
     set group "[lindex $parts 1] flops"
@@ -185,6 +211,19 @@ if { ![info exists domain(core_clk)] || ![info exists domain_kind(core_clk,sram)
     $sram_low $sram_high [expr { $flop_mean - $sram_high }] [expr { $flop_mean - $sram_low }] $flop_mean $sram_lead]
 }
 
+# OUTPUT PORTS
+# Each port's registers are judged against the mean flop arrival, as the
+# port budgets count from it.
+foreach port {outa outb} {
+  if { ![info exists members([list core_clk "$port port"])] } {
+    fail "$port has no pad registers on core_clk"
+    continue
+  }
+  lassign [stats $members([list core_clk "$port port"])] count low mean high
+  line [format "     %s port: %d registers from %.3f to %.3f ns, %.3f ns from the mean flop arrival at most" \
+    $port $count $low $high [expr { max($high - $flop_mean, $flop_mean - $low) }]]
+}
+
 # INPUT CLOCKS
 for { set k 0 } { $k < 8 } { incr k } {
   set clock in${k}_clk
@@ -200,6 +239,49 @@ for { set k 0 } { $k < 8 } { incr k } {
   } else {
     line "ok   $result"
   }
+}
+# SCAN ENABLE
+# Every scan enable pin, of flops and clock gates alike, reaches the scan_en
+# pad through buffers or pairs of inverters, with at most eight loads a net.
+set enable_pins 0
+set enable_faults {}
+set widest 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SCE]
+  if { $iterm == "NULL" } {
+    continue
+  }
+  incr enable_pins
+  set net [$iterm getNet]
+  set inverted 0
+  set reached ""
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    set widest [expr { max($widest, [llength [$net getITerms]] - 1) }]
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match PAD* [[$cell getMaster] getType]] } {
+      set reached [[[$cell findITerm pad] getNet] getName]
+      break
+    } elseif { [string match sg13g2_inv_* $master] } {
+      set inverted [expr { !$inverted }]
+    } elseif { ![string match sg13g2_buf_* $master] } {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if { $reached != "scan_en" || $inverted } {
+    lappend enable_faults [string map {\\ {}} [$inst getName]]
+  }
+}
+set result [format "scan enable: %d pins, widest net %d loads" $enable_pins $widest]
+if { $enable_pins == 0 || [llength $enable_faults] || $widest > 8 } {
+  fail "$result, [llength $enable_faults] not on a buffer tree from scan_en, first: [lrange $enable_faults 0 2]"
+} else {
+  line "ok   $result, all on a buffer tree from scan_en"
 }
 line "$failures failures"
 close $report

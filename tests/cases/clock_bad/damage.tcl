@@ -18,6 +18,19 @@ delay_pin u_core/u_pbuf/u_bank0/u_macro/A_CLK sram
 set flop [lindex [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*" u_core/u_in3/*] 0]
 delay_pin [get_full_name $flop]/CLK input
 
+# SCAN ENABLE
+# One scan flop takes its enable from a tie cell instead of the scan_en tree.
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] damage_enable_tie]
+set tie_net [odb::dbNet_create $block damage_enable_tie]
+[$tie findITerm L_LO] connect $tie_net
+set flop_inst [sta::sta_to_db_inst $flop]
+set enable [$flop_inst findITerm SCE]
+[$enable getNet] setDoNotTouch 0
+$enable disconnect
+$enable connect $tie_net
+$tie setLocation {*}[$flop_inst getLocation]
+$tie setPlacementStatus PLACED
+
 # HOLD CELLS
 # Delay cells named as hold repair names its own, with 10% of the
 # standard-cell area.
@@ -39,4 +52,4 @@ for { set i 0 } { $i < $count } { incr i } {
   $inst setPlacementStatus PLACED
 }
 write_db $::env(DB_OUT)
-puts "Damaged: twelve buffers ahead of u_bank0 and [get_full_name $flop], $count hold cells added"
+puts "Damaged: twelve buffers ahead of u_bank0 and [get_full_name $flop], its scan enable tied low, $count hold cells added"
