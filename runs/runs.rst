@@ -32,7 +32,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,777,073
-     - :doc:`place_scan_heads`
+     - Placement: scan chain heads and pad registers
    * - P1
      - 48,258
      - detailed placement
@@ -42,7 +42,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - not kept
-     - :doc:`place_scan_heads`
+     - Placement: scan chain heads and pad registers
    * - E1
      - 48,258
      - global placement, early sign-off
@@ -52,7 +52,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - not judged
-     - :doc:`place_scan_heads`
+     - Placement: scan chain heads and pad registers
    * - C1
      - about 48,100
      - clock tree and repair
@@ -62,7 +62,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,610,488
-     - :doc:`cts_output_cells`
+     - Clock tree: output port cells at their pads
    * - C2
      - about 48,100
      - clock tree and repair
@@ -72,7 +72,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,427,943
-     - :doc:`cts_output_cells`
+     - Clock tree: output port cells at their pads
    * - C3
      - 44,212
      - clock tree and repair
@@ -82,7 +82,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,426,952
-     - :doc:`cts_insertion`
+     - Clock tree: insertion delay and trunk buffer distance
    * - C4
      - 44,212
      - clock tree and repair
@@ -92,7 +92,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,422,902
-     - :doc:`cts_insertion`
+     - Clock tree: insertion delay and trunk buffer distance
    * - C5
      - 44,146
      - clock tree and repair
@@ -102,7 +102,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,422,022
-     - :doc:`cts_sram_lead`
+     - Clock tree: SRAM clock lead
    * - C6
      - 44,236
      - clock tree and repair
@@ -112,7 +112,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - not kept
-     - :doc:`cts_sram_lead`
+     - Clock tree: SRAM clock lead
    * - C7
      - 44,236
      - clock tree and repair
@@ -122,7 +122,7 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - not kept
-     - :doc:`cts_port_branches`
+     - Clock tree: output port branches, cell library and scan enable tree
    * - C8
      - 44,146
      - clock tree and repair
@@ -132,10 +132,11 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - not routed
      - 2,421,001
-     - :doc:`cts_port_branches`
+     - Clock tree: output port branches, cell library and scan enable tree
 
-Runs P0 to C6 timed the standard cells with the kit's own copy of their
-library; from C7 on the reports use the flow platform's copy, which the flow
-and sign-off read (see :doc:`cts_port_branches`). The RTL changed between
+The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
+our report with the kit's own copy of the cell library; from C7 on the report
+reads the flow platform's copy, which the flow and sign-off read, as the
+record of C7 and C8 explains. The RTL changed between
 several runs, as the netlist column shows, so figures of different netlists
 compare only roughly.
