@@ -11,6 +11,7 @@ all: place
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/route.mk
 
 # SIGN-OFF
 signoff-design:

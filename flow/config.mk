@@ -50,3 +50,4 @@ include $(FLOW_DIR)/config_cts.mk
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+include $(FLOW_DIR)/config_route.mk
