@@ -418,7 +418,8 @@ module tsr_tb;
   // The packets that carry one section, with the continuity counter of the PID.
   bit [3:0] psi_cc[int];
 
-  function automatic void psi_packets(int k, bit [12:0] pid, octets section, output packet_record packets[$]);
+  // The section starts after pointer bytes of filler in its first packet.
+  function automatic void psi_packets(int k, bit [12:0] pid, octets section, output packet_record packets[$], input int pointer = 0);
     int position = 0;
     int key = {k[2:0], pid};
     packets.delete();
@@ -427,8 +428,10 @@ module tsr_tb;
     while (position < section.size()) begin
       octets b = '{8'h47, {1'b0, position == 0, 1'b0, pid[12:8]}, pid[7:0], {4'h1, psi_cc[key]}};
       psi_cc[key]++;
-      if (position == 0)
-        b.push_back(8'h00);
+      if (position == 0) begin
+        b.push_back(8'(pointer));
+        repeat (pointer) b.push_back(8'h5A);
+      end
       while (b.size() < PACKET_BYTES && position < section.size())
         b.push_back(section[position++]);
       while (b.size() < PACKET_BYTES)
@@ -1326,6 +1329,7 @@ module tsr_tb;
           pmt_flow(3, 13'h040, 13'h041, 0, 1, 16'd100), pmt_flow(4, 13'h040, 13'h041, 0, 1, 16'd100),
           pmt_flow(6, 13'h040, 13'h041, 0, 1, 16'd100), pmt_flow(7, 13'h040, 13'h041, 0, 1, 16'd100),
           pmt_flow(5, 13'h054, 13'h055, 0, 5, 16'd104), pmt_flow(5, 13'h056, 13'h057, 1, 5, 16'd105),
+          pmt_flow(4, 13'h048, 13'h049, 0, 6, 16'd106), pmt_flow(6, 13'h048, 13'h04B, 0, 7, 16'd107),
           data_flow(5, 13'h200, 13'h650, 0, 3), data_flow(5, 13'h202, 13'h652, 1, 3),
           cmd_reg_write(8'h04, 32'h0A0A), cmd_reg_write(8'h05, 32'h0B0B),
           cmd_reg_write(8'h02, 32'd4), cmd_reg_write(8'h03, 32'd20)};
@@ -1430,6 +1434,27 @@ module tsr_tb;
       send_section(k, 13'h040, bad);
     end
 
+    // After those: a PMT behind a pointer_field of 9, one with adaptation_field_control 11 that is
+    // ignored, and a section of 600 bytes that is too long to be taken.
+    send(4, idle_item(PSI_SPACING));
+    psi_packets(4, 13'h048, model.pmt_section(16'd12, 5'd0, 13'h200, 2, '{8'h1B}, '{13'h200}, '{1}), pp, 9);
+    send(4, pp[0]);
+    send(6, idle_item(PSI_SPACING));
+    psi_packets(6, 13'h048, model.pmt_section(16'd13, 5'd0, 13'h200, 2, '{8'h1B}, '{13'h200}, '{1}), pp);
+    pp[0].bytes[3] = {pp[0].bytes[3][7:6], 2'b11, pp[0].bytes[3][3:0]};
+    send(6, pp[0]);
+    types.delete();
+    pids.delete();
+    infos.delete();
+    for (int i = 0; i < 4; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h2C0 + i);
+      infos.push_back(140);
+    end
+    bad = model.pmt_section(16'd14, 5'd0, 13'h200, 0, types, pids, infos);
+    send(7, idle_item(PSI_SPACING));
+    send_section(7, 13'h040, bad);
+
     // The mapping of PID 0x201 changes between the second and third PMT of region 1.
     while (mark.state != REC_COMPLETE)
       #(1000.0);
@@ -1445,6 +1470,9 @@ module tsr_tb;
     expect_region(1, 3, 0, 200000.0);
     expect_region(0, 5, 0, 200000.0);
     expect_region(1, 5, 0, 200000.0);
+    expect_region(0, 6, 0, 200000.0);
+    if (model.history[0][7].size() != 0)
+      fail("bench: the section with adaptation_field_control 11 was taken in the model");
     if (model.history[0][2].size() != 0)
       fail("bench: the long section was stored in the model");
     configure(0, '{cmd_reg_write(8'h07, 32'h0)});
