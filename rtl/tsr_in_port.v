@@ -185,6 +185,8 @@ module tsr_in_port (
     wire [3:0] write_gray_core;
     wire       ack_core;
     wire       toggle_core;
+    wire       live_core;
+    wire       locked_core;
     reg  [3:0] read_bin;
     reg  [3:0] read_gray;
     reg        ack_core_done;
@@ -222,7 +224,17 @@ module tsr_in_port (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (locked_in),
-        .q     (locked)
+        .q     (locked_core)
+    );
+
+    // The input side counts only once its own reset has been released. While
+    // its clock is stopped its registers have seen no edge, and after a start
+    // from a random state they may hold any value until the clock runs.
+    tsr_sync u_live_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (in_rst_n),
+        .q     (live_core)
     );
 
     // A new request waits for the last acknowledgement to fall, so a stale ack
@@ -273,8 +285,9 @@ module tsr_in_port (
     end
 
     assign soft_reset_ack = ack_core_done & soft_reset;
-    assign fifo_valid     = ~soft_reset & (write_gray_core != read_gray);
+    assign fifo_valid     = live_core & ~soft_reset & (write_gray_core != read_gray);
     assign fifo_word      = storage[read_bin[2:0]];
-    assign byte10_seen    = toggle_core ^ toggle_seen;
+    assign byte10_seen    = live_core & (toggle_core ^ toggle_seen);
+    assign locked         = live_core & locked_core;
 
 endmodule

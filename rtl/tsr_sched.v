@@ -129,31 +129,34 @@ module tsr_sched #(
                                   (budget_queue == ENTRY_QUEUE);
 
             // Each field group has its own clock gate, so the registers take
-            // the update bus without a hold multiplexer.
+            // the update bus without a hold multiplexer. The gates stay open
+            // while the reset is low, so these registers see clock edges in
+            // reset and start from their reset values even where the reset
+            // never had a falling edge (a simulation from a random state).
             tsr_clock_gate u_count_gate (
                 .clk         (clk),
-                .enable      (entry_update),
+                .enable      (entry_update | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (count_clock)
             );
 
             tsr_clock_gate u_head_gate (
                 .clk         (clk),
-                .enable      (entry_update & update_head),
+                .enable      ((entry_update & update_head) | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (head_clock)
             );
 
             tsr_clock_gate u_tail_gate (
                 .clk         (clk),
-                .enable      (entry_update & update_tail),
+                .enable      ((entry_update & update_tail) | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (tail_clock)
             );
 
             tsr_clock_gate u_budget_gate (
                 .clk         (clk),
-                .enable      (budget_write),
+                .enable      (budget_write | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (budget_clock)
             );
