@@ -16,7 +16,10 @@ module tsr_cfg #(
     input  wire        flow_done,
     input  wire        flow_ok,
     input  wire        flow_old_valid,
+    // Only the output, kind and rate fields of the old entry are used.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0] flow_old_entry,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [6:0]  quota_a,
     output reg  [6:0]  quota_b,
     output reg  [15:0] psi_interval_a,

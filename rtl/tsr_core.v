@@ -648,7 +648,9 @@ module tsr_core #(
         .pad_data_out   (outb_data),
         .pad_valid_out  (outb_valid),
         .pad_sync_out   (outb_sync),
+        /* verilator lint_off PINCONNECTEMPTY */
         .pad_status_out ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
 endmodule

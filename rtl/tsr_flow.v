@@ -18,7 +18,10 @@ module tsr_flow (
     output wire [63:0] psi_entry,
     input  wire        cfg_req,
     input  wire        cfg_delete,
+    // The counter field is not read, since a written flow starts at 15.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0] cfg_entry,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         cfg_done,
     output reg         cfg_ok,
     output wire        cfg_old_valid,

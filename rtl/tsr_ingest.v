@@ -15,7 +15,10 @@ module tsr_ingest (
     output reg          lookup_payload,
     input  wire         lookup_done,
     input  wire         lookup_hit,
+    // Only the new PID, output, queue, kind, PCR and counter fields are used.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0]  lookup_entry,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg          cfg_valid,
     output reg  [2:0]   cfg_port,
     output reg  [31:0]  cfg_word,
