@@ -20,7 +20,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-
                    -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
 POPPY_FLAGS  := --top $(BENCH_TOP) --timescale 1ns/1ps -notimingchecks --seed 1 --cache $(SIM_DIR)/poppy/cache
 
-.PHONY: bench bench-verilator bench-poppy xcheck
+.PHONY: bench bench-verilator bench-poppy bench-negative xcheck
 
 $(SIM_DIR)/files.f: $(SIM_FILES) design.json tb/models/cells.f
 	@mkdir -p $(SIM_DIR)
@@ -75,3 +75,13 @@ xcheck: $(SIM_DIR)/files.f
 	if [ $$code -eq 0 ] || ! grep -q 'control output unknown' $(SIM_DIR)/xcheck/float.log; then \
 	    echo "xcheck: the run with test_mode undriven was not caught, see $(SIM_DIR)/xcheck/float.log"; exit 1; fi; \
 	echo "xcheck: PASS (and the run with test_mode undriven fails: $$(grep -m1 -o 'control output unknown[^:]*' $(SIM_DIR)/xcheck/float.log))"
+
+# BYTE PHASE CHECK ON A BAD INPUT
+# At a 12 ns core period the pins change 6 ns after the byte clock edge, outside
+# the 1.05 to 5.41 ns window, and the bench must fail.
+bench-negative: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/negative
+	@$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck +period_ns=12 > $(SIM_DIR)/negative/phase.log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] || ! grep -q 'pins changed' $(SIM_DIR)/negative/phase.log; then \
+	    echo "bench-negative: the byte phase check missed the 12 ns period, see $(SIM_DIR)/negative/phase.log"; exit 1; fi; \
+	echo "bench-negative: PASS ($$(grep -m1 -o 'outa pins changed [0-9.]* ns after the byte clock rising edge' $(SIM_DIR)/negative/phase.log))"
