@@ -73,29 +73,47 @@ module tsr_psi_build (
     integer lane;
 
     // CRC-32 NEXT STATE
-    function [31:0] crc_word;
-        input [31:0] crc;
-        input [31:0] data;
+    // The CRC is linear, so each bit after 32 or 8 steps is the parity of the
+    // old CRC (with the data added at the top) under a constant mask. Written
+    // that way every bit is one balanced XOR tree.
+    function [1023:0] crc_matrix;
+        input [5:0] steps;
+        integer input_bit;
+        integer output_bit;
         integer n;
         reg [31:0] c;
         begin
-            c = crc;
-            for (n = 31; n >= 0; n = n - 1)
-                c = {c[30:0], 1'b0} ^ ((c[31] ^ data[n]) ? 32'h04C11DB7 : 32'h0);
-            crc_word = c;
+            crc_matrix = 1024'd0;
+            for (input_bit = 0; input_bit < 32; input_bit = input_bit + 1) begin
+                c = 32'd1 << input_bit;
+                for (n = 0; n < steps; n = n + 1)
+                    c = {c[30:0], 1'b0} ^ (c[31] ? 32'h04C11DB7 : 32'h0);
+                for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1)
+                    crc_matrix[32 * output_bit + input_bit] = c[output_bit];
+            end
+        end
+    endfunction
+
+    localparam [1023:0] CRC_WORD = crc_matrix(6'd32);
+    localparam [1023:0] CRC_BYTE = crc_matrix(6'd8);
+
+    function [31:0] crc_word;
+        input [31:0] crc;
+        input [31:0] data;
+        integer output_bit;
+        begin
+            for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1)
+                crc_word[output_bit] = ^((crc ^ data) & CRC_WORD[32 * output_bit +: 32]);
         end
     endfunction
 
     function [31:0] crc_byte;
         input [31:0] crc;
         input [7:0]  data;
-        integer n;
-        reg [31:0] c;
+        integer output_bit;
         begin
-            c = crc;
-            for (n = 7; n >= 0; n = n - 1)
-                c = {c[30:0], 1'b0} ^ ((c[31] ^ data[n]) ? 32'h04C11DB7 : 32'h0);
-            crc_byte = c;
+            for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1)
+                crc_byte[output_bit] = ^((crc ^ {data, 24'd0}) & CRC_BYTE[32 * output_bit +: 32]);
         end
     endfunction
 

@@ -43,29 +43,47 @@ module tsr_psi_rx (
     integer lane;
 
     // CRC-32 NEXT STATE
+    // The CRC is linear, so each bit after 32 or 8 steps is the parity of the
+    // old CRC (with the data added at the top) under a constant mask. Written
+    // that way every bit is one balanced XOR tree.
+    function [1023:0] crc_matrix;
+        input [5:0] steps;
+        integer input_bit;
+        integer output_bit;
+        integer n;
+        reg [31:0] c;
+        begin
+            crc_matrix = 1024'd0;
+            for (input_bit = 0; input_bit < 32; input_bit = input_bit + 1) begin
+                c = 32'd1 << input_bit;
+                for (n = 0; n < steps; n = n + 1)
+                    c = {c[30:0], 1'b0} ^ (c[31] ? 32'h04C11DB7 : 32'h0);
+                for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1)
+                    crc_matrix[32 * output_bit + input_bit] = c[output_bit];
+            end
+        end
+    endfunction
+
+    localparam [1023:0] CRC_WORD = crc_matrix(6'd32);
+    localparam [1023:0] CRC_BYTE = crc_matrix(6'd8);
+
     function [31:0] crc_word;
         input [31:0] crc;
         input [31:0] data;
-        integer i;
-        reg [31:0] c;
+        integer output_bit;
         begin
-            c = crc;
-            for (i = 31; i >= 0; i = i - 1)
-                c = {c[30:0], 1'b0} ^ ((c[31] ^ data[i]) ? 32'h04C11DB7 : 32'h0);
-            crc_word = c;
+            for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1)
+                crc_word[output_bit] = ^((crc ^ data) & CRC_WORD[32 * output_bit +: 32]);
         end
     endfunction
 
     function [31:0] crc_byte;
         input [31:0] crc;
         input [7:0]  data;
-        integer i;
-        reg [31:0] c;
+        integer output_bit;
         begin
-            c = crc;
-            for (i = 7; i >= 0; i = i - 1)
-                c = {c[30:0], 1'b0} ^ ((c[31] ^ data[i]) ? 32'h04C11DB7 : 32'h0);
-            crc_byte = c;
+            for (output_bit = 0; output_bit < 32; output_bit = output_bit + 1)
+                crc_byte[output_bit] = ^((crc ^ {data, 24'd0}) & CRC_BYTE[32 * output_bit +: 32]);
         end
     endfunction
 
@@ -164,6 +182,8 @@ module tsr_psi_rx (
     reg [7:0]  check_return;
     reg        check_header_ok;
     reg [31:0] check_crc;
+    reg [31:0] check_word;             // a full word on its way to the CRC
+    reg        check_word_valid;
     reg [31:0] check_term;
     reg        check_term_valid;
     reg [23:0] check_tail_word;
@@ -667,7 +687,7 @@ module tsr_psi_rx (
 
     // CRC CHECK
     wire [9:0] full_total = length_field[full_pick[2:0]][9:0] + 10'd3;
-    wire       check_done = check_busy && check_return == check_words &&
+    wire       check_done = check_busy && check_return == check_words && !check_word_valid &&
                             !check_term_valid && check_tail_count == 2'd0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -683,6 +703,8 @@ module tsr_psi_rx (
             check_return     <= 8'd0;
             check_header_ok  <= 1'b0;
             check_crc        <= 32'hFFFFFFFF;
+            check_word       <= 32'd0;
+            check_word_valid <= 1'b0;
             check_term       <= 32'd0;
             check_term_valid <= 1'b0;
             check_tail_word  <= 24'd0;
@@ -717,13 +739,17 @@ module tsr_psi_rx (
             if (check_grant)
                 check_issue <= check_issue + 8'd1;
 
-            check_term_valid <= 1'b0;
+            // A returned word is registered before its CRC term is formed.
+            check_word_valid <= 1'b0;
+            check_term_valid <= check_word_valid;
+            if (check_word_valid)
+                check_term <= crc_word(32'd0, check_word);
 
             if (check_data) begin
                 check_return <= check_return + 8'd1;
                 if (check_return < check_full_words) begin
-                    check_term       <= crc_word(32'd0, return_data);
-                    check_term_valid <= 1'b1;
+                    check_word       <= return_data;
+                    check_word_valid <= 1'b1;
                 end else begin
                     check_tail_word  <= return_data[31:8];
                     check_tail_count <= check_tail;
@@ -738,7 +764,7 @@ module tsr_psi_rx (
 
             if (check_term_valid) begin
                 check_crc <= crc_word(check_crc, 32'd0) ^ check_term;
-            end else if (check_tail_count != 2'd0) begin
+            end else if (check_tail_count != 2'd0 && !check_word_valid) begin
                 check_crc        <= crc_byte(check_crc, check_tail_word[23:16]);
                 check_tail_word  <= {check_tail_word[15:0], 8'd0};
                 check_tail_count <= check_tail_count - 2'd1;
