@@ -100,7 +100,7 @@
       "+test=slow",
       "+test=input"
     ],
-    "seconds": 35
+    "seconds": 21
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",
