@@ -129,6 +129,9 @@ module tsr_psi_rx (
     reg [12:0] next_pid     [0:7];
     reg [7:0]  next_valid;
     reg [7:0]  expired;
+    reg        restart_pending;        // engine timer restart, written a cycle late
+    reg [2:0]  restart_port;
+    reg [20:0] restart_time;
     reg [7:0]  reset_done;
     reg [20:0] timer_now;
 
@@ -223,7 +226,9 @@ module tsr_psi_rx (
     end
 
     wire [3:0] reset_pick  = lowest_pick(reset_request);
-    wire [3:0] expire_pick = lowest_pick(expired);
+    // An expiry seen in the cycle of a restart is not taken, as the restart clears it.
+    wire [7:0] restart_mask = {7'd0, restart_pending} << restart_port;
+    wire [3:0] expire_pick  = lowest_pick(expired & ~restart_mask);
     wire [3:0] full_pick   = lowest_pick(full_request);
     wire [3:0] ready_pick  = rotate_pick(ready_request, offer_port);
 
@@ -473,9 +478,24 @@ module tsr_psi_rx (
     end
 
     // CONTEXT UPDATES
+    // A timer restart of the engine is written one cycle late with the time
+    // of its own cycle, which takes the section checks off the timer load.
+    // Other events of that next cycle come after it and win.
     wire [2:0] reset_port  = reset_pick[2:0];
     wire [2:0] expire_port = expire_pick[2:0];
     wire       write_back  = engine == EXECUTE && !word_ignore;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_pending <= 1'b0;
+            restart_port    <= 3'd0;
+            restart_time    <= 21'd0;
+        end else begin
+            restart_pending <= write_back & restart_timer;
+            restart_port    <= word_port;
+            restart_time    <= timer_now;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -502,6 +522,11 @@ module tsr_psi_rx (
                     timer_now == timer_start[k])
                     expired[k] <= 1'b1;
 
+                if (restart_pending && restart_port == k[2:0]) begin
+                    timer_start[k] <= restart_time;
+                    expired[k]     <= 1'b0;
+                end
+
                 if (write_back && word_port == k[2:0]) begin
                     buffer_state[k] <= state_new;
                     packet_mode[k]  <= mode_new;
@@ -511,10 +536,6 @@ module tsr_psi_rx (
                     length_field[k] <= length_new;
                     next_valid[k]   <= next_valid_new;
                     next_pid[k]     <= next_pid_new;
-                    if (restart_timer) begin
-                        timer_start[k] <= timer_now;
-                        expired[k]     <= 1'b0;
-                    end
                 end
 
                 if (do_reset && reset_port == k[2:0]) begin
