@@ -5,6 +5,11 @@ create_clock -name scan_clk -period 40.0 [get_ports {core_clk ref_clk in*_clk}]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# PROPAGATED CLOCKS
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+    set_propagated_clock [all_clocks]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

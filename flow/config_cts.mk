@@ -17,9 +17,11 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_bu
 
 # REPAIR AFTER THE TREE
 # The port budgets follow the tree, so the constraints are read again once it
-# stands, and setup and hold are repaired in the hook at both corners.
+# stands, and setup and hold are repaired in the hook in both modes at both
+# corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
+export CLOCK_TREE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 # Hold into the SRAMs needs the extra margin.
 export HOLD_SLACK_MARGIN = 0.1

@@ -247,11 +247,43 @@ foreach inst $srams {
   puts [format "SRAM %s clock at %.3f ns" [$inst getName] [rise_arrival [$inst findITerm A_CLK]]]
 }
 
+# SHIFT MODE
+# Repair sees the shift constraints beside the functional ones, at both
+# corners, because one scan clock on every tree gives hold checks between the
+# trees and at the chain heads that functional mode does not have.
+read_sdc -mode func $::env(CLOCK_TREE_SDC)
+read_sdc -mode shift $::env(CLOCK_TREE_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+estimate_parasitics -placement
+
 # REPAIR
+# The clock trees are held while timing is repaired. Left free, repair slowed
+# the inverters behind one scheduler clock gate by 0.5 ns, which took the
+# core_clk skew to 0.85 ns.
+set held_tree {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver != "NULL" && ![[$driver getInst] isDoNotTouch]
+       && [string match CORE* [[[$driver getInst] getMaster] getType]] } {
+    [$driver getInst] setDoNotTouch 1
+    lappend held_tree [$driver getInst]
+  }
+}
+puts "Held [llength $held_tree] clock tree cells"
 repair_timing_helper -setup
 repair_timing_helper -hold
+foreach inst $held_tree {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+foreach scene {slow fast shift_slow shift_fast} {
+  puts [format "Scene %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}

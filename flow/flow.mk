@@ -24,7 +24,8 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/pads.csv \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha
-CTS_INPUTS = $(FLOW_BUILD)/place.sha flow/config_cts.mk flow/cts_sinks.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(FLOW_BUILD)/place.sha constraints/shift.sdc flow/config_cts.mk flow/cts_sinks.tcl \
+  flow/cts_repair.tcl
 
 # run_if_changed STAMP, INPUTS, COMMANDS
 define run_if_changed
@@ -130,6 +131,9 @@ timing-cts: cts
 	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
 	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts.rpt \
 	  $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/cts.log 2>&1
+	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=constraints/shift.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts_shift.rpt \
+	  $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/cts_shift.log 2>&1
 
 # PLACED DESIGN CHECK
 # The globally placed design is held to its constraints in each mode, and its

@@ -370,10 +370,38 @@ puts "Scan stitch: $index chains, $latches lockup latches, [llength $flops] flop
 set scan_enable [[[pad_of_port $block scan_en] findITerm p2c] getNet]
 set buffer_master [$db findMaster sg13g2_buf_4]
 set loads {}
+set divider_loads {}
+set other_loads 0
 foreach iterm [$scan_enable getITerms] {
-  if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SCE" } {
-    lappend loads $iterm
+  if { ![$iterm isInputSignal] } {
+    continue
   }
+  if { [$iterm getInst] in $dividers } {
+    lappend divider_loads $iterm
+  } elseif { [[$iterm getMTerm] getName] == "SCE" } {
+    lappend loads $iterm
+  } else {
+    incr other_loads
+  }
+}
+
+# The dividers take the falling edge, so in shift their enable has half a
+# period less than the others. They get a buffer of their own straight from
+# the pad's net, and the tree leaves a place for it there.
+set divider_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_enable_dividers]
+set divider_net [odb::dbNet_create $block scan_enable_dividers]
+[$divider_buffer findITerm X] connect $divider_net
+foreach iterm $divider_loads {
+  $iterm disconnect
+  $iterm connect $divider_net
+}
+lassign [centre [lindex $dividers 0]] x y
+$divider_buffer setLocation $x $y
+$divider_buffer setPlacementStatus PLACED
+[$divider_buffer findITerm A] connect $scan_enable
+set room [expr { 8 - $other_loads - 1 }]
+if { $room < 1 } {
+  utl::error FLW 944 "The scan_en pad already drives $other_loads other loads."
 }
 
 proc split_groups { items size } {
@@ -405,8 +433,8 @@ proc split_groups { items size } {
 }
 
 set level 0
-set buffers 0
-while { [llength $loads] > 8 } {
+set buffers 1
+while { [llength $loads] > $room } {
   set inputs {}
   set group_index 0
   foreach group [split_groups $loads 8] {
