@@ -6,7 +6,8 @@ the slow corner (``slow_1p08V_125C``) in functional mode with scan flops, clock
 gates, 5% OCV derates and the specification's uncertainties, from placement
 estimates of the wires. Before the clock tree the clocks are ideal, so output
 paths there are not meaningful and the placed figures leave them out. Hold is
-the worst of the slow and fast corners. Nothing has been routed yet, so there
+the worst of the slow and fast corners. From C9 on the repair also sees the
+shift mode, whose figures are in its record. Nothing has been routed yet, so there
 is no overflow or DRC count. Area is the design area that the flow reports
 (cells, macros and pads), at the end of placement or of the tree build.
 
@@ -133,6 +134,36 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - 2,421,001
      - Clock tree: output port branches, cell library and scan enable tree
+   * - C9
+     - 44,363
+     - clock tree and repair, both modes
+     - +0.13 (flow)
+     - 0.00
+     - +0.10 (flow)
+     - not routed
+     - not routed
+     - not kept
+     - Clock tree: repair in both modes
+   * - C10
+     - 44,363
+     - clock tree and repair, both modes
+     - +0.12
+     - 0.00
+     - +0.10
+     - not routed
+     - not routed
+     - not kept
+     - Clock tree: repair in both modes
+   * - C11
+     - 44,402
+     - clock tree and repair, both modes
+     - +0.31
+     - 0.00
+     - +0.10
+     - not routed
+     - not routed
+     - 2,442,391
+     - Clock tree: repair in both modes
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
