@@ -77,9 +77,9 @@ Figures
    * - scan_shift group (ns)
      - -7.79
      - +3.10
-   * - FIFO crossing to s1_word (ns)
-     - -0.17
-     - +1.13
+   * - bounded crossings, worst (ns)
+     - -0.17 (FIFO entry word to s1_word)
+     - +1.41
    * - early sign-off
      - not run
      - FAIL (E1), then PARTIAL
@@ -124,5 +124,9 @@ miss by more than 5% of the period at placement:
      - -0.96
      - 7
 
-After the tree and repair all of them meet (run C8). Not checked: routed
-and extracted timing, which may take back part of the 0.64 ns margin.
+After the tree and repair all of them meet (runs C8 and C11). A setup repair
+at placement alone, tried in a session of its own on the 44,402-cell netlist,
+took the worst placed slack from -2.55 to -0.94 ns and left only output A's
+``next_byte[*]`` to ``pad_data[*]`` paths failing (-0.94, -0.56 and
+-0.51 ns). Not checked: routed and extracted timing, which may take back part
+of the margin that the tree stage shows.
