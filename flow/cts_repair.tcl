@@ -4,7 +4,6 @@ read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
