@@ -77,6 +77,7 @@ module tsr_out #(
     reg  [12:0] packet_pid;
     reg  [3:0]  packet_cc;
     reg  [31:0] region_cc;             // 4 bits per region
+    integer     cc_region;
     reg  [1:0]  send_kind;             // kind of the packet at the pads
     reg         sending;
 
@@ -99,8 +100,10 @@ module tsr_out #(
                 packet_region <= region;
                 packet_pid    <= (region == 3'd0) ? 13'd0 : region_pid[13 * region +: 13];
                 packet_cc     <= region_cc[4 * region +: 4];
-                if (kind == KIND_PSI)
-                    region_cc[4 * region +: 4] <= region_cc[4 * region +: 4] + 4'd1;
+                for (cc_region = 0; cc_region < 8; cc_region = cc_region + 1) begin
+                    if (kind == KIND_PSI && region == cc_region)
+                        region_cc[4 * cc_region +: 4] <= region_cc[4 * cc_region +: 4] + 4'd1;
+                end
             end
             if (byte_phase && next_byte == 8'd0) begin
                 send_kind <= packet_kind;

@@ -453,7 +453,14 @@ module tsr_psi_build (
             // Output bytes fill a word, which goes to the write buffer when complete.
             if (emit) begin
                 out_pos <= out_pos + 10'd1;
-                out_word[31 - 8 * out_pos[1:0] -: 8] <= emit_byte;
+                if (out_pos[1:0] == 2'd0)
+                    out_word[31:24] <= emit_byte;
+                if (out_pos[1:0] == 2'd1)
+                    out_word[23:16] <= emit_byte;
+                if (out_pos[1:0] == 2'd2)
+                    out_word[15:8] <= emit_byte;
+                if (out_pos[1:0] == 2'd3)
+                    out_word[7:0] <= emit_byte;
                 if (out_pos[1:0] == 2'd3 && !dry_run && out_pos[9:7] == 3'd0) begin
                     write_valid <= 1'b1;
                     write_word  <= out_pos[6:2];
