@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/speke_tsr.v"
 def = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.gds"
+gds = "build/flow/speke_tsr.gds"
 
 # CORNERS
 # The pads' timing views go beside the kit's standard cells at each corner.
@@ -92,8 +92,13 @@ reason = "byte 10 arrival toggle, lock level and soft reset acknowledgement of e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_in*/reset_request", "u_core/u_cfg/input_reset*", "u_core/u_flow/clear_done"]
-reason = "soft reset request and core ready levels, each one bit into the input clock"
+from = ["u_core/u_in*/reset_request", "u_core/core_ready*"]
+reason = "soft reset request and the registered core ready level, each one bit into the input clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_in*/u_reset/stage2"]
+reason = "the input domain's reset release, one bit into core_clk, which keeps the input's FIFO and flags unseen until that domain has left reset"
 
 [[crossing]]
 scheme = "synchroniser"
