@@ -4,7 +4,7 @@ TOP          := speke_tsr
 BUILD        := build
 SIGNOFF_CFG  := signoff/$(TOP).toml
 
-.PHONY: all ci signoff signoff-early signoff-design
+.PHONY: all ci ci-signoff ci-eqcheck signoff-design
 
 all: place
 
@@ -17,3 +17,22 @@ all: place
 signoff-design:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-design
 
+# CI
+# The netlist of the globally placed design carries the scan chains, and is
+# proved equal to the RTL with scan_en held low.
+CI_NETLIST := $(BUILD)/flow/global_placed.v
+
+$(CI_NETLIST): global-place
+	ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$@ \
+	    $(OPENROAD_EXE) -exit scripts/write_netlist.tcl > $(BUILD)/flow/global_placed_v.log
+
+ci-eqcheck: $(CI_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=1
+
+ci-signoff:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+CI_STEPS := ci-signoff ci-flow ci-eqcheck ci-early xcheck
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
