@@ -19,7 +19,7 @@ SLOW_LIBS    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_PORTS  := core_clk ref_clk $(foreach k,0 1 2 3 4 5 6 7,in$(k)_clk)
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck eqcheck-scan
 
 # SYNTHESIS
 SYNTH_DIR    := $(BUILD)/synth
@@ -79,3 +79,40 @@ eqcheck: $(EQ_NETLIST)
 	  echo "log_file: eqcheck.log"; \
 	} > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# SCAN NETLIST EQUIVALENCE
+# With the scan chains in, scan_en must reach the flops as 0, so the pads are
+# read from their buffer models in both designs instead of as boxes, whose
+# outputs would be free. Supply pads are dropped and pad names lose their '/'.
+EQ_PAD_MODELS := $(sort $(wildcard tb/models/sg13g2_IOPad*.v))
+EQ_LOGIC_LIBS := $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+EQS_DIR       := $(BUILD)/eqcheck-scan
+
+eqcheck-scan: $(EQ_NETLIST)
+	rm -rf $(EQS_DIR)
+	mkdir -p $(EQS_DIR)/in/pads
+	python3 scripts/eq_prepare_netlist.py $(EQ_NETLIST) $(EQS_DIR)/in/netlist.v
+	cp $(EQ_PAD_MODELS) $(EQS_DIR)/in/pads/
+	$(GATESYN) ref --top $(TOP) --all-boxes $(foreach lib,$(EQ_LOGIC_LIBS),--lib $(lib)) \
+	    -o $(EQS_DIR)/in/reference.v --findings $(EQS_DIR)/findings.txt $(RTL_FILES) $(EQ_PAD_MODELS) \
+	    2> $(EQS_DIR)/reference.log
+	{ \
+	  echo "input_paths:"; \
+	  echo "  - ['in/reference.v']"; \
+	  echo "  - ['in/netlist.v', $(subst $(space),$(comma)$(space),$(foreach model,$(EQ_PAD_MODELS),'in/pads/$(notdir $(model))'))]"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQ_LOGIC_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQS_DIR)/findings.txt; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(CLOCK_PORTS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQS_DIR)/job.yaml
+	cd $$(realpath $(EQS_DIR)) && $(EQCHECK) --config job.yaml
