@@ -28,7 +28,7 @@ $(CI_NETLIST): global-place
 	    $(OPENROAD_EXE) -exit scripts/write_netlist.tcl > $(BUILD)/flow/global_placed_v.log
 
 ci-eqcheck: $(CI_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=1
+	$(MAKE) --no-print-directory eqcheck-scan EQ_NETLIST=$(CI_NETLIST)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-ci
