@@ -1,0 +1,83 @@
+Integration notes
+=================
+
+Speke-TSR is a complete die: the pad ring, the seal ring and the core in one
+layout, bonded into an 88-pin QFN that keeps the line card's footprint. These
+notes give what the board and the package need, in the order of bring-up.
+What the chip does at its pins is in the interface note (Speke-TSR interface),
+and the pads with their package pins in *Pads and package pins*.
+
+Supplies
+--------
+
+- Core supply VDD (1.2 V nominal, 1.08 V at the slow corner) enters through
+  seven ``sg13g2_IOPadVdd``/``sg13g2_IOPadVss`` pairs, two on each side but
+  the south, which has one.
+- Pad supply IOVDD (3.3 V) enters through six
+  ``sg13g2_IOPadIOVdd``/``sg13g2_IOPadIOVss`` pairs, with an I/O pair after at
+  most six switching outputs along the ring.
+- Every supply pin of the package must be connected. The core grid and the
+  SRAM straps are fed only from the core supply pads, and the static drop
+  target (3% per rail) counts on all seven pairs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - board requirement
+   * - ``core_clk``
+     - 117.5 MHz (8.51 ns)
+     - edge rate near 0.2 ns at the pad, because the pad's rise and fall delays differ and the output window depends on them
+   * - ``ref_clk``
+     - 27 MHz
+     - the studio reference that PCRs count in
+   * - ``in0_clk`` .. ``in7_clk``
+     - 1 to 80 MHz
+     - may stop; a stopped input is held in reset and taken as absent
+
+The four sources are asynchronous to each other. The forwarded byte clocks
+``outa_clk`` and ``outb_clk`` are ``core_clk`` / 2 and need no board clock.
+
+Board timing
+------------
+
+- Inputs are sampled on the rising edge of their own clock at the pin, with
+  5.0 ns of setup and 1.0 ns of hold available to the board.
+- Outputs change between 1.05 ns and 5.41 ns after the rising edge of their
+  forwarded clock at the pin, for a receiver that needs 11.1 ns of setup and
+  1.0 ns of hold, with up to 10 pF of load on each pin.
+
+Bring-up
+--------
+
+1. Hold ``rst_n`` low for at least 4 ``core_clk`` cycles with all clocks
+   running, ``test_mode`` = 0 and ``scan_en`` = 0.
+2. After ``rst_n`` rises, the chip erases its flow table for 512 ``core_clk``
+   cycles and starts sending null packets on both outputs.
+3. Send configuration packets (PID 0x1FFE) on any input: registers first
+   (quotas, PSI intervals, TSIDs, budgets), then the flows. ``status_cfg``
+   reports a command that failed, and ``status_alarm`` a load over an
+   output's rate bound.
+4. ``status_lock`` rises once every input named in ``LOCK_MASK`` is aligned.
+
+Test
+----
+
+Scan uses only functional pins. With ``test_mode`` = 1 the reset
+synchronizers pass ``rst_n`` straight through and the byte clocks are held
+low. With ``scan_en`` = 1 the tester shifts at 25 MHz, driving all ten clock
+pins with one waveform. Chains start at ``in{k}_data`` (the chain of input
+k's clock domain) and at ``in{k}_valid`` (``core_clk`` and ``ref_clk``
+chains), and end at ``outa_data[7:0]`` and ``outb_data[7:0]``. The chain list
+of a build is ``build/flow/scan_chains.txt``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, from the signed-off database, the views that chip
+integration takes: the GDS, an abstract LEF, Liberty at the three corners, the
+final netlist, the SPEF at each corner and the SDC of each mode.
