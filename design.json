@@ -98,9 +98,11 @@
       "+test=quota",
       "+test=rate",
       "+test=slow",
-      "+test=input"
+      "+test=input",
+      "+test=sections",
+      "+test=testmode"
     ],
-    "seconds": 21
+    "seconds": 19
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",

@@ -356,6 +356,9 @@ package tsr_ref_model;
           ok = reg_write(c[55:48], c[31:0]);
           if (c[55:48] == 8'h02 || c[55:48] == 8'h03)
             interval_changed_ns[c[48]] = now;
+          // A new TSID rewrites a stored PAT of that output without an input PAT.
+          if ((c[55:48] == 8'h04 || c[55:48] == 8'h05) && region_valid[c[48]][0])
+            store_pat(c[48], now);
         end
         8'h04: begin
           for (int j = 0; j < 8; j++)
@@ -665,29 +668,34 @@ package tsr_ref_model;
           if (pat_used[o][r] && pat_input[o][r] == k && !touched[o][r])
             pat_used[o][r] = 0;
       for (int o = 0; o < 2; o++) begin
-        octets body;
-        octets mask;
-        int    entries = 0;
-        body = '{8'h00, 8'h80, 8'h00, tsid[o][15:8], tsid[o][7:0], 8'h01, 8'h00, 8'h00};
-        mask = '{8'hFF, 8'h8F, 8'hFF, 8'hFF, 8'hFF, 8'h3F, 8'hFF, 8'hFF};
+        int entries = 0;
         for (int r = 1; r < 8; r++)
-          if (pat_used[o][r]) begin
-            body.push_back(pat_program[o][r][15:8]);
-            body.push_back(pat_program[o][r][7:0]);
-            body.push_back({3'b111, pat_pid[o][r][12:8]});
-            body.push_back(pat_pid[o][r][7:0]);
-            mask.push_back(8'hFF);
-            mask.push_back(8'hFF);
-            mask.push_back(8'h1F);
-            mask.push_back(8'hFF);
+          if (pat_used[o][r])
             entries++;
-          end
         // Whether an output with no entries gets a PAT at all is open.
         if (entries == 0 && !region_valid[o][0])
           psi_unsure++;
         else
-          store(o, 0, body, mask, 13'h0000, now);
+          store_pat(o, now);
       end
+    endfunction
+
+    // Output o's PAT from its table and TSID.
+    function void store_pat(int o, real now);
+      octets body = '{8'h00, 8'h80, 8'h00, tsid[o][15:8], tsid[o][7:0], 8'h01, 8'h00, 8'h00};
+      octets mask = '{8'hFF, 8'h8F, 8'hFF, 8'hFF, 8'hFF, 8'h3F, 8'hFF, 8'hFF};
+      for (int r = 1; r < 8; r++)
+        if (pat_used[o][r]) begin
+          body.push_back(pat_program[o][r][15:8]);
+          body.push_back(pat_program[o][r][7:0]);
+          body.push_back({3'b111, pat_pid[o][r][12:8]});
+          body.push_back(pat_pid[o][r][7:0]);
+          mask.push_back(8'hFF);
+          mask.push_back(8'hFF);
+          mask.push_back(8'h1F);
+          mask.push_back(8'hFF);
+        end
+      store(o, 0, body, mask, 13'h0000, now);
     endfunction
 
     // Stores a rebuilt section, body without CRC and with version 0, under the version rule.

@@ -500,6 +500,7 @@ module tsr_tb;
   endfunction
 
   // RESET
+  real test_mode_ns = 0.0;
   real reset_fall_ns = 0.0;
   real reset_rise_ns = 0.0;
   bit  armed = 0;
@@ -538,6 +539,7 @@ module tsr_tb;
       for (int r = 0; r < 8; r++) begin
         psi_count[o][r] = 0;
         psi_index[o][r] = 0;
+        psi_sent_ns[o][r] = 0.0;
       end
     end
     foreach (all_records[i])
@@ -649,7 +651,7 @@ module tsr_tb;
 
   function automatic void phase_check(int o);
     real delay = $realtime - last_byte_clock[o];
-    if (!armed || rst_n !== 1'b1 || $realtime == reset_rise_ns)
+    if (!armed || rst_n !== 1'b1 || $realtime == reset_rise_ns || test_mode !== 1'b0)
       return;
     phase_changes++;
     if (delay < 1.05 || delay > 5.41)
@@ -662,6 +664,16 @@ module tsr_tb;
       if ({outa_clk, outb_clk, outa_data, outb_data, outa_valid, outb_valid, outa_sync, outb_sync,
            status_lock, status_alarm, status_cfg} !== '0)
         fail("outputs not 0 in reset");
+
+  // In scan the byte clocks are held low.
+  int test_mode_checks = 0;
+
+  always @(core_clk)
+    if (test_mode === 1'b1 && $realtime > test_mode_ns + 1.0) begin
+      test_mode_checks++;
+      if (outa_clk !== 1'b0 || outb_clk !== 1'b0)
+        fail($sformatf("byte clocks %b%b in test mode, not held low", outa_clk, outb_clk));
+    end
 
   // STATUS PINS
   int status_checks = 0;
@@ -692,6 +704,7 @@ module tsr_tb;
   int  psi_last_region[2] = '{default: 0};
   real psi_last_ns[2] = '{default: 0.0};
   int  psi_seen_version[2][8][$];
+  real psi_sent_ns[2][8];
 
   int packets_since_reset[2] = '{default: 0};
 
@@ -1017,6 +1030,7 @@ module tsr_tb;
     end else begin
       psi_index[o][r] = found;
       psi_seen_version[o][r].push_back(model.history[o][r][found].version);
+      psi_sent_ns[o][r] = sync_ns;
     end
     check_psi_turn(o, r, sync_ns);
   endfunction
@@ -1088,6 +1102,18 @@ module tsr_tb;
     end
     if (version >= 0 && model.history[o][r][$].version != version)
       fail($sformatf("output %0d region %0d version %0d, expected %0d", o, r, model.history[o][r][$].version, version));
+  endtask
+
+  // A region that keeps its section is still sent after the given time.
+  task automatic expect_resent(int o, int r, real since_ns, real limit_ns);
+    real start = $realtime;
+    while (psi_sent_ns[o][r] <= since_ns || $realtime <= since_ns) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("output %0d region %0d was not sent after %0.0f ns", o, r, since_ns));
+        return;
+      end
+      #(376.0 * core_period);
+    end
   endtask
 
   // WATCHDOG
@@ -1272,12 +1298,17 @@ module tsr_tb;
     cut.bits = 160 + 24;
     send(5, cut);
     send(5, data_packet(5, 13'h1FFF));
+    // Cut after the first half of a failing command, which must not run.
+    cut = config_packet('{data_flow(6, 13'h616, 13'h776, 1, 11), {8'hFF, 56'h0}});
+    cut.bits = 32 + 64 + 32 + 24;
+    send(5, cut);
+    send(5, data_packet(5, 13'h1FFF));
     // replace a flow: new PID, counter back to 15
     send(5, config_packet('{data_flow(3, 13'h300, 13'h7F0, 0, 0), cmd_flow_write(3'd6, 13'h620, 13'h780, 1'b0, 6'd1, 2'd2, 1'b0, 16'd1),
                             cmd_flow_write(3'd6, 13'h621, 13'h781, 1'b0, 6'd1, 2'd3, 1'b0, 16'd1)}));
     wait_sent(5);
     wait_ns(model.command_max_ns + 1000.0);
-    traffic(6, '{13'h610, 13'h611, 13'h612, 13'h613, 13'h614, 13'h615, pid_c, pid_d, 13'h620, 13'h621}, 10);
+    traffic(6, '{13'h610, 13'h611, 13'h612, 13'h613, 13'h614, 13'h615, pid_c, pid_d, 13'h620, 13'h621, 13'h616}, 11);
     traffic(3, '{13'h300}, 3);
 
     // LOCK_MASK against an input that lost sync
@@ -1322,6 +1353,7 @@ module tsr_tb;
     packet_record pb[$];
     packet_record pp[$];
     packet_record mark;
+    packet_record long_six;
     wait_ready();
     c = '{data_flow(2, 13'h200, 13'h600, 0, 0), data_flow(2, 13'h201, 13'h601, 0, 1), data_flow(2, 13'h202, 13'h602, 1, 0),
           pmt_flow(2, 13'h040, 13'h041, 0, 1, 16'd100), pmt_flow(2, 13'h042, 13'h043, 1, 3, 16'd101),
@@ -1439,6 +1471,11 @@ module tsr_tb;
     send(4, idle_item(PSI_SPACING));
     psi_packets(4, 13'h048, model.pmt_section(16'd12, 5'd0, 13'h200, 2, '{8'h1B}, '{13'h200}, '{1}), pp, 9);
     send(4, pp[0]);
+    // Then a rebuilt section over 128 bytes for that region, which keeps its section.
+    send(4, idle_item(PSI_SPACING));
+    psi_packets(4, 13'h048, model.pmt_section(16'd15, 5'd0, 13'h200, 130, '{8'h1B}, '{13'h200}, '{1}), pp);
+    send(4, pp[0]);
+    long_six = pp[0];
     send(6, idle_item(PSI_SPACING));
     psi_packets(6, 13'h048, model.pmt_section(16'd13, 5'd0, 13'h200, 2, '{8'h1B}, '{13'h200}, '{1}), pp);
     pp[0].bytes[3] = {pp[0].bytes[3][7:6], 2'b11, pp[0].bytes[3][3:0]};
@@ -1475,8 +1512,36 @@ module tsr_tb;
       fail("bench: the section with adaptation_field_control 11 was taken in the model");
     if (model.history[0][2].size() != 0)
       fail("bench: the long section was stored in the model");
+    while (long_six.state != REC_COMPLETE)
+      #(1000.0);
+    expect_resent(0, 6, long_six.end_ns + model.rebuild_max_ns, 200000.0);
     configure(0, '{cmd_reg_write(8'h07, 32'h0)});
     wait_ns(10000.0);
+
+    // A new TSID alone rewrites the PAT of its output, which gets the next version.
+    configure(0, '{cmd_reg_write(8'h04, 32'h0C0C)});
+    expect_region(0, 0, 2, 200000.0);
+    configure(0, '{cmd_reg_write(8'h05, 32'h0D0D)});
+    expect_region(1, 0, 1, 200000.0);
+
+    // A section that completes while a new TSID rewrites the PAT is rebuilt after it. The TSID
+    // command ends 0 and 40 bits before the section on input 6, both on one clock phase.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      octets section = model.pmt_section(16'd30, 5'd0, 13'h200, 4 + attempt, '{8'h1B}, '{13'h200}, '{1});
+      int    lead = 40 + 8 * section.size() - 96 - 40 * attempt;
+      wait_sent(0);
+      wait_sent(6);
+      wait_ns(model.rebuild_max_ns);
+      send(0, idle_item(lead));
+      send(0, config_packet('{cmd_reg_write(8'h04, 32'h0E0E + attempt)}));
+      psi_packets(6, 13'h048, section, pp);
+      send(6, pp[0]);
+      wait_sent(0);
+      wait_sent(6);
+      wait_ns(model.command_max_ns);
+      expect_region(0, 0, 3 + attempt, 200000.0);
+      expect_region(0, 7, attempt, 200000.0);
+    end
     if (model.psi_unsure != 0)
       note($sformatf("PSI timing left %0d open cases (interleaved starts on input 5)", model.psi_unsure));
   endtask
@@ -1542,6 +1607,13 @@ module tsr_tb;
     for (int k = 0; k < 8; k++)
       tx_queue[k].delete();
     send(1, config_packet('{data_flow(1, 13'h150, 13'h750, 0, 0)}));
+    // Packets that start during the flow table erase are ignored whole, so none of these commands runs.
+    for (int k = 0; k < 8; k++)
+      if (k != 1) begin
+        tx_item[k] = null;
+        send(k, idle_item(20 + 30 * k));
+        send(k, config_packet('{data_flow(k, 13'h150, 13'h750, 0, 0), {8'hFF, 56'h0}}));
+      end
     wait_sent(1);
     wait_ready();
     for (int k = 0; k < 8; k++)
@@ -1765,6 +1837,7 @@ module tsr_tb;
       c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k % 2, k, k != 7));
     c.push_back(cmd_flow_write(3'd4, 13'h1A4, 13'h7A4, 1'b0, 6'd4, 2'd2, 1'b1, 16'd1));
     c.push_back(data_flow(6, 13'h1B6, 13'h7B6, 0, 9));
+    c.push_back(data_flow(6, 13'h1C6, 13'h7C6, 0, 10, 0));
     configure(0, c);
     stagger(0, 7);
     for (int i = 0; i < 6; i++) begin
@@ -1774,6 +1847,13 @@ module tsr_tb;
       p.noise = 1;
       send(0, p);
       send(0, idle_item(40, 1));
+      // a short packet that has written words, then a whole one
+      if (i == 2) begin
+        p = data_packet(0, 13'h100);
+        p.bits = 700;
+        send(0, p);
+        send(0, data_packet(0, 13'h100, 1));
+      end
       // sync losses
       p = data_packet(1, 13'h101, 1);
       p.bytes[0] = 8'h07;
@@ -1797,11 +1877,100 @@ module tsr_tb;
       // payload and adaptation-only packets for the continuity counter
       send(6, data_packet(6, 13'h106, 0, 2'(i % 4)));
       send(6, data_packet(6, 13'h1B6, 4));
-      // PCR of a flow without correction
+      // PCR of a flow without correction, on each output
       send(7, data_packet(7, 13'h107, 1));
+      send(6, data_packet(6, 13'h1C6, 1));
     end
     wait_all_sent();
     drain(200000.0);
+  endtask
+
+  // REGION REWRITES WHILE SENT
+  // Output B sends PSI at every boundary and has one region, so each rewrite of that region
+  // overlaps a boundary, where the region must not be sent until its CRC is written.
+  task automatic test_sections();
+    bit [7:0]     types[$];
+    bit [12:0]    pids[$];
+    int           infos[$];
+    packet_record pk[$];
+    packet_record long_one;
+    wait_ready();
+    configure(0, '{pmt_flow(4, 13'h04C, 13'h04D, 1, 6, 16'd108), cmd_reg_write(8'h03, 32'd1)});
+
+    // a section over two packets behind a pointer_field of 4, its streams unmapped
+    for (int i = 0; i < 20; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h300 + i);
+      infos.push_back(0);
+    end
+    psi_packets(4, 13'h04C, model.pmt_section(16'd20, 5'd0, 13'h200, 100, types, pids, infos), pk, 4);
+    foreach (pk[i])
+      send(4, pk[i]);
+
+    // three new contents of up to 119 bytes, then one over 128 bytes that is not stored
+    types.delete();
+    pids.delete();
+    infos.delete();
+    for (int v = 1; v <= 3; v++) begin
+      send(4, idle_item(PSI_SPACING));
+      send_section(4, 13'h04C, model.pmt_section(16'd20, 5'(v), 13'h200, 100 + v, types, pids, infos));
+    end
+    send(4, idle_item(PSI_SPACING));
+    psi_packets(4, 13'h04C, model.pmt_section(16'd20, 5'd4, 13'h200, 130, types, pids, infos), pk);
+    long_one = pk[0];
+    send(4, long_one);
+    wait_sent(4);
+    expect_region(1, 6, 3, 200000.0);
+    expect_resent(1, 6, long_one.end_ns + model.rebuild_max_ns, 200000.0);
+    if (model.history[1][6].size() != 4)
+      fail($sformatf("bench: %0d sections rebuilt for region 6 in the model, not 4", model.history[1][6].size()));
+    configure(0, '{cmd_reg_write(8'h03, 32'd0), cmd_reg_write(8'h07, 32'h0)});
+    wait_ns(10000.0);
+  endtask
+
+  // TEST MODE
+  // With test_mode = 1 the byte clocks stay low and rst_n acts on the core without its
+  // synchronizers, so every output is 0 while rst_n is low. Data pins are not judged in test
+  // mode, which has no byte clock. A functional reset then brings the chip back.
+  task automatic test_testmode();
+    wait_ready();
+    configure_all(0, 0);
+    stagger(1, 7);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 1);
+    wait_all_sent();
+    drain(100000.0);
+
+    #($urandom_range(851) * 0.01);
+    test_mode = 1'b1;
+    test_mode_ns = $realtime;
+    wait_ns(200.0 * core_period);
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    reset_event();
+    wait_ns(4.0 * core_period);
+    rst_n = 1'b1;
+    wait_ns(2000.0 * core_period);
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    reset_event();
+    wait_ns(4.0 * core_period);
+    test_mode = 1'b0;
+    wait_ns(4.0 * core_period);
+    rst_n = 1'b1;
+    reset_rise_ns = $realtime;
+    model.chip_reset_rise(reset_rise_ns);
+    resets++;
+
+    wait_ready();
+    configure_all(0, 1);
+    stagger(1, 7);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 1);
+    wait_all_sent();
+    drain(100000.0);
+    if (test_mode_checks == 0)
+      fail("the test mode check saw no core clock edge");
   endtask
 
   // FOUR-STATE CHECK
@@ -1870,6 +2039,8 @@ module tsr_tb;
       "rate": test_rate();
       "slow": test_slow();
       "input": test_input();
+      "sections": test_sections();
+      "testmode": test_testmode();
       "xcheck": test_xcheck();
       default: fail($sformatf("no test named %s", test_name));
     endcase
