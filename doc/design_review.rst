@@ -107,7 +107,7 @@ found rows D1 to D3.
      - A multi-packet section can be rewritten between its packets, so the receiver sees new bytes after old ones and a CRC error.
      - medium
      - Output sections fit one packet (128-byte regions), a region is never written while an output sends it, and a region being written is not ready for insertion.
-     - testbench: a section that must not be overwritten while being sent
+     - testbench: a section that must not be overwritten while being sent, and the sections run, in which every rewrite of the one region on output B meets a packet boundary
    * - D1
      - The departure count is sampled at the grant, 29.5 cycles before the receiver takes byte 10, and the arrival stamp lags the input edge by about 2.5 cycles. Without correction every PCR is 7 ticks short.
      - medium
@@ -117,9 +117,9 @@ found rows D1 to D3.
      - A rebuilt PMT can be longer than its region, since the input section may hold 512 bytes.
      - medium
      - Such a section is not stored, the region keeps its last section, and ``status_alarm`` is set until ``CLEAR``.
-     - testbench: a section too long for its region
+     - testbench: a section too long for its region, both for an empty region and for one that holds a section and must still be sent
    * - D3
      - A packet that starts while the flow table is still being erased would be looked up against a half-erased table.
      - medium
      - No input is ready until the erase is done. Packets that start earlier are ignored whole.
-     - testbench: an access in the first cycle after each reset
+     - testbench: an access in the first cycle after each reset, and configuration packets on all eight inputs that start during the erase
