@@ -31,7 +31,7 @@ ci-eqcheck: $(CI_NETLIST)
 	$(MAKE) --no-print-directory eqcheck-scan EQ_NETLIST=$(CI_NETLIST)
 
 ci-signoff:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 CI_STEPS := ci-signoff ci-flow ci-eqcheck ci-early xcheck
 
