@@ -6,13 +6,19 @@ ROUTE_BUILD    ?= $(FLOW_BUILD)
 ROUTE_AFTER    ?= cts
 ROUTE_THREADS  ?= 4
 ROUTE_RESULTS   = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/speke_tsr/base
+ROUTE_LOGS      = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/speke_tsr/base
 ROUTE_ORFS      = $(ORFS) WORK_HOME=$(abspath $(ROUTE_BUILD)) NUM_CORES=$(ROUTE_THREADS)
+FINAL_GDS       = $(ROUTE_BUILD)/speke_tsr.gds
+FILL_PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
 ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc flow/config.mk \
   flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl
 FINISH_INPUTS = $(ROUTE_BUILD)/route.sha
+GDS_INPUTS = $(ROUTE_BUILD)/finish.sha flow/finish_fill.py
 
-.PHONY: route finish
+.PHONY: route finish gds
 
 route: $(ROUTE_AFTER)
 	$(call run_if_changed,$(ROUTE_BUILD)/route.sha,$(ROUTE_INPUTS),\
@@ -21,3 +27,16 @@ route: $(ROUTE_AFTER)
 finish: route
 	$(call run_if_changed,$(ROUTE_BUILD)/finish.sha,$(FINISH_INPUTS),\
 	  $(ROUTE_ORFS) do-finish)
+
+# The flow's merge streams the routed DEF with the cells' layouts. The kit's
+# seal ring script then adds the ring to the top cell at the die's size, and
+# the fill goes into the same top cell.
+gds: finish
+	$(call run_if_changed,$(ROUTE_BUILD)/gds.sha,$(GDS_INPUTS),\
+	  $(ROUTE_ORFS) do-gds && \
+	  die=$$(awk '/^UNITS DISTANCE/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit " " $$8 / unit; exit }' \
+	    $(ROUTE_RESULTS)/6_final.def) && \
+	  $(SEALRING) -rd width=$${die% *} -rd height=$${die#* } -rd input=$(ROUTE_RESULTS)/6_final.gds \
+	    -rd output=$(ROUTE_BUILD)/sealed.gds > $(ROUTE_LOGS)/7_1_sealring.log 2>&1 && \
+	  $(FILL_PYTHON) flow/finish_fill.py --input $(ROUTE_BUILD)/sealed.gds --output $(FINAL_GDS) \
+	    --threads $(ROUTE_THREADS) > $(ROUTE_LOGS)/7_2_fill.log 2>&1)
