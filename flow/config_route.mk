@@ -1,6 +1,8 @@
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+export ROUTE_FUNC_SDC = $(SDC_FILE)
+export ROUTE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # The flow's own antenna repair after global routing keeps no margin, so it is
 # left to the hook, which repairs with a 30% margin below the allowed ratios.

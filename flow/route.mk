@@ -14,7 +14,7 @@ SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
 ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc flow/config.mk \
-  flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl
+  flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl $(FLOW_SDC) constraints/shift.sdc
 FINISH_INPUTS = $(ROUTE_BUILD)/route.sha
 GDS_INPUTS = $(ROUTE_BUILD)/finish.sha flow/finish_fill.py
 

@@ -22,3 +22,14 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 set_routing_layers -signal Metal2-Metal5
+
+# SHIFT MODE
+# The repairs after global routing time the shift constraints beside the
+# functional ones at both corners, as the repair after the tree does, so that
+# their buffers and sizes keep the hold checks between the clock trees.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(ROUTE_FUNC_SDC)
+read_sdc -mode shift $::env(ROUTE_SHIFT_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
