@@ -18,7 +18,7 @@ ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc flow/config
 FINISH_INPUTS = $(ROUTE_BUILD)/route.sha
 GDS_INPUTS = $(ROUTE_BUILD)/finish.sha flow/finish_fill.py
 
-.PHONY: route finish gds
+.PHONY: route finish gds signoff
 
 route: $(ROUTE_AFTER)
 	$(call run_if_changed,$(ROUTE_BUILD)/route.sha,$(ROUTE_INPUTS),\
@@ -40,3 +40,19 @@ gds: finish
 	    -rd output=$(ROUTE_BUILD)/sealed.gds > $(ROUTE_LOGS)/7_1_sealring.log 2>&1 && \
 	  $(FILL_PYTHON) flow/finish_fill.py --input $(ROUTE_BUILD)/sealed.gds --output $(FINAL_GDS) \
 	    --threads $(ROUTE_THREADS) > $(ROUTE_LOGS)/7_2_fill.log 2>&1)
+
+# SIGN-OFF
+# The sign-off command and the project's own checks all run on the rebuilt
+# layout, and the target fails if any of them failed. The sign-off command
+# stands on a line of its own, so that make -n lists it without running it.
+SIGNOFF_CORES  ?= 4
+SIGNOFF_FAILED  = $(BUILD)/signoff.failed
+SIGNOFF_CHECKS += check-floorplan clock-report hold-area scan-sim xcheck
+
+signoff: gds
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) || touch $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
+	done
+	@test ! -f $(SIGNOFF_FAILED)
