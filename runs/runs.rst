@@ -7,9 +7,10 @@ gates, 5% OCV derates and the specification's uncertainties, from placement
 estimates of the wires. Before the clock tree the clocks are ideal, so output
 paths there are not meaningful and the placed figures leave them out. Hold is
 the worst of the slow and fast corners. From C9 on the repair also sees the
-shift mode, whose figures are in its record. Nothing has been routed yet, so there
-is no overflow or DRC count. Area is the design area that the flow reports
-(cells, macros and pads), at the end of placement or of the tree build.
+shift mode, whose figures are in its record. The placement and clock tree
+runs were not routed, so they have no overflow or DRC count. Area is the
+design area that the flow reports (cells, macros and pads), at the end of
+placement, of the tree build or of routing.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +165,51 @@ is no overflow or DRC count. Area is the design area that the flow reports
      - not routed
      - 2,442,391
      - Clock tree: repair in both modes
+   * - R1
+     - 52,328
+     - GDS, stock tree
+     - -5.89 (flow)
+     - -5.89
+     - +0.04 (flow)
+     - 85 gcell edges, 95 tracks
+     - 0 router markers
+     - 2,817,672
+     - Routing: global route capacity, metal fill and first sign-off checks
+   * - R2
+     - 52,328
+     - GDS, stock tree
+     - -5.89 (flow)
+     - -5.89
+     - +0.09 (flow)
+     - 0
+     - 0 router markers, Metal2 density 30.3%
+     - 2,811,870
+     - Routing: global route capacity, metal fill and first sign-off checks
+   * - R3
+     - 44,146
+     - GDS from the C8 tree, sign-off slack
+     - +0.78
+     - 0.00
+     - -1.15 (shift)
+     - 1 gcell edge, 1 track
+     - 0 router markers
+     - 2,419,710
+     - Routing: global route capacity, metal fill and first sign-off checks
+   * - R4
+     - 44,402
+     - GDS from the C11 tree, sign-off slack and DRC
+     - +0.34
+     - 0.00
+     - +0.06
+     - 0
+     - 0 (router, main deck and density)
+     - 2,431,460
+     - Routing: global route capacity, metal fill and first sign-off checks
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
 reads the flow platform's copy, which the flow and sign-off read, as the
 record of C7 and C8 explains. The RTL changed between
 several runs, as the netlist column shows, so figures of different netlists
-compare only roughly.
+compare only roughly. R1 and R2 give the flow's report at global route, R3 and
+R4 the sign-off command's timing in both modes at every corner.
