@@ -12,6 +12,7 @@ all: place
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 -include tools/scan.mk
 
 # SIGN-OFF

@@ -78,6 +78,52 @@ of a build is ``build/flow/scan_chains.txt``.
 Hand-off views
 --------------
 
-``make handoff`` writes, from the signed-off database, the views that chip
-integration takes: the GDS, an abstract LEF, Liberty at the three corners, the
-final netlist, the SPEF at each corner and the SDC of each mode.
+``make handoff`` writes the views that chip integration takes into
+``build/handoff/``. They all come from one routed database, given as
+``HANDOFF_DB`` (by default the flow's own ``6_final.odb``), and the GDS is the
+sealed and filled one that the GDS step wrote beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``speke_tsr.gds``
+     - layout with seal ring and metal fill
+   * - ``speke_tsr.lef``
+     - abstract of the die, with the 62 signal pins on their bond pads, the
+       supplies ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``, and every routing
+       layer blocked elsewhere
+   * - ``speke_tsr.v``
+     - netlist
+   * - ``speke_tsr.pg.v``
+     - netlist with supply connections
+   * - ``speke_tsr_slow_1p08V_125C.lib``, ``speke_tsr_typ_1p20V_25C.lib``, ``speke_tsr_fast_1p32V_m40C.lib``
+     - timing model of the die at each corner
+   * - ``speke_tsr_slow_1p08V_125C.spef``, ``speke_tsr_typ_1p20V_25C.spef``, ``speke_tsr_fast_1p32V_m40C.spef``
+     - parasitics at each corner
+   * - ``speke_tsr_func.sdc``
+     - functional mode, a copy of ``constraints/func.sdc``
+   * - ``speke_tsr_shift.sdc``
+     - scan shift mode, a copy of ``constraints/shift.sdc``
+   * - ``README``
+     - the list of these files and the database that they came from
+
+- Each timing model is written in a session with its own corner alone, from
+  the functional constraints without their ``set_driving_cell`` lines. A model
+  would otherwise count the driving cell into every arc, and with several
+  corners loaded every model takes the slow corner's clock-to-output delays.
+- The fast corner uses the kit's SRAM views at -55 C, since the kit has none
+  at -40 C.
+- The parasitics come from one extraction with the platform's rules. The slow
+  corner takes the capacitance 12% higher and the fast corner 12% lower, as
+  the sign-off timing does.
+- The models have no arc to ``outa_clk`` and ``outb_clk``, because the timer
+  treats the forwarded byte clocks as generated clocks, not as data. The
+  window of the outputs against these clocks is given under Board timing.
+  ``scan_en`` and ``test_mode`` have no arc either, since the functional mode
+  holds them by case analysis.
+- The target fails when a file is missing or empty, when a netlist does not
+  link, when an SDC or SPEF file does not read onto the netlist, or when the
+  LEF or a Liberty file does not read back in a fresh session with the
+  netlist's ports (and each model with its corner's voltage).

@@ -1,0 +1,101 @@
+# HAND-OFF VIEWS
+# The views come from one routed database, by default the flow's own. The
+# GDS is the sealed and filled one that the GDS step wrote beside that run's
+# results folder.
+HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS     ?= $(abspath $(dir $(HANDOFF_DB))../../../..)/$(TOP).gds
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 2
+HANDOFF_TOOL   = $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit
+HANDOFF_RULES   := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# CORNER LIBRARIES
+# The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
+# -55 C, as the flow does.
+HANDOFF_LIBS_slow_1p08V_125C := $(TIMING_SLOW_LIBS)
+HANDOFF_LIBS_typ_1p20V_25C   := $(CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(call SRAM_LIB,typ_1p20V_25C)
+HANDOFF_LIBS_fast_1p32V_m40C := $(TIMING_FAST_LIBS)
+
+# CORNER PARASITICS
+# One extraction with the platform's rules gives the nominal wires. The slow
+# corner takes its capacitance 12% higher and the fast corner 12% lower, as
+# the sign-off timing does with the same rules.
+HANDOFF_CAP_slow_1p08V_125C := 1.12
+HANDOFF_CAP_typ_1p20V_25C   := 1
+HANDOFF_CAP_fast_1p32V_m40C := 0.88
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+HANDOFF_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lef/$(macro).lef)
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) README
+
+.PHONY: handoff handoff-check
+
+# The timing views are written from the functional constraints without their
+# driving cells, because a timing model counts a port's driving cell into
+# every arc. Each corner has a session of its own, since with several corners
+# loaded every view takes the slow corner's clock-to-output delays.
+define handoff_timing_view
+	CORNER=$(1) LIBS="$(HANDOFF_LIBS_$(1))" DATABASE=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/func_views.sdc \
+	  NOMINAL_SPEF=$(HANDOFF_WORK)/nominal.spef CAP_SCALE=$(HANDOFF_CAP_$(1)) \
+	  SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef LIBERTY=$(HANDOFF_DIR)/$(TOP)_$(1).lib \
+	  $(HANDOFF_TOOL) scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
+	@grep -E '^worst slack' $(HANDOFF_WORK)/timing_$(1).log | sed 's/^/$(1): /'
+
+endef
+
+handoff:
+	@test -s $(HANDOFF_DB) || { echo "handoff: no database at $(HANDOFF_DB)"; exit 1; }
+	@test -s $(HANDOFF_GDS) || { echo "handoff: no GDS at $(HANDOFF_GDS)"; exit 1; }
+	@test $(HANDOFF_GDS) -nt $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_GDS) is older than the database"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	DATABASE=$(HANDOFF_DB) RC_RULES=$(HANDOFF_RULES) OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) \
+	  $(HANDOFF_TOOL) scripts/handoff_design.tcl > $(HANDOFF_WORK)/design.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_WORK)/design.log; exit 1; }
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_WORK)/func_views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing_view,$(corner)))
+	@rm -f $(HANDOFF_WORK)/nominal.spef
+	@{ \
+	  echo "Speke-TSR hand-off views, from $(HANDOFF_DB)"; \
+	  echo ""; \
+	  printf '%-32s %s\n' $(TOP).gds "layout with seal ring and metal fill" \
+	    $(TOP).lef "abstract of the die" \
+	    $(TOP).v "netlist" \
+	    $(TOP).pg.v "netlist with supply connections" \
+	    $(TOP)_func.sdc "functional mode constraints (constraints/func.sdc)" \
+	    $(TOP)_shift.sdc "scan shift mode constraints (constraints/shift.sdc)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib "timing view at $(corner)" \
+	    $(TOP)_$(corner).spef "parasitics at $(corner)"); \
+	} > $(HANDOFF_DIR)/README
+	$(MAKE) --no-print-directory handoff-check
+
+# Every file must be there and not empty, the netlists must link, the SDC and
+# SPEF files must read onto the netlist, and the LEF and Liberty must read
+# back in a session of their own with the netlist's ports.
+handoff-check:
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $(HANDOFF_WORK)/ports.txt
+	@OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_typ_1p20V_25C)" \
+	  CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_TOOL) scripts/handoff_check_netlist.tcl \
+	  > $(HANDOFF_WORK)/check_netlist.log 2>&1; netlist_status=$$?; \
+	OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef \
+	  CORNERS="$(HANDOFF_CORNERS)" FILES="$(HANDOFF_FILES)" $(HANDOFF_TOOL) scripts/handoff_check_views.tcl \
+	  > $(HANDOFF_WORK)/check_views.log 2>&1; views_status=$$?; \
+	grep -hE '^(ok|FAIL|note) ' $(HANDOFF_WORK)/check_netlist.log $(HANDOFF_WORK)/check_views.log; \
+	unread=0; for log in check_netlist check_views; do \
+	  grep -qE '^[0-9]+ failures$$' $(HANDOFF_WORK)/$$log.log || \
+	    { echo "FAIL $$log: no result"; tail -n 5 $(HANDOFF_WORK)/$$log.log; unread=1; }; \
+	done; \
+	if [ $$netlist_status -ne 0 ] || [ $$views_status -ne 0 ] || [ $$unread -ne 0 ]; then \
+	  echo "handoff-check failed"; exit 1; fi; \
+	echo "handoff-check passed"

@@ -1,0 +1,114 @@
+set failures 0
+proc port_names {} {
+  set names {}
+  foreach port [get_ports *] {
+    lappend names [get_name $port]
+  }
+  return [lsort $names]
+}
+proc fail { group message } {
+  puts "FAIL $group: $message"
+  incr ::failures
+}
+proc pass { group message } {
+  puts "ok   $group: $message"
+}
+
+foreach name {OUT WORK LEFS LIBS CORNERS} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "FAIL inputs: $name is not given"
+    exit 1
+  }
+}
+set out $::env(OUT)
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+# NETLIST WITH SUPPLIES
+if { [catch { read_verilog $out/speke_tsr.pg.v; link_design speke_tsr } message] } {
+  fail netlist "speke_tsr.pg.v does not link: $message"
+  set supplied_ports {}
+} else {
+  set supplied_ports [port_names]
+  pass netlist "speke_tsr.pg.v links with [llength [get_cells *]] cells and [llength $supplied_ports] ports"
+}
+
+# NETLIST
+if { [catch { read_verilog $out/speke_tsr.v; link_design speke_tsr } message] } {
+  fail netlist "speke_tsr.v does not link: $message"
+  exit 1
+}
+set ports [port_names]
+pass netlist "speke_tsr.v links with [llength [get_cells *]] cells and [llength $ports] ports"
+set supplies {}
+foreach port $supplied_ports {
+  if { [lsearch -exact $ports $port] < 0 } {
+    lappend supplies $port
+  }
+}
+if { [llength $supplied_ports] != [llength $ports] + [llength $supplies] || ![llength $supplies] } {
+  fail netlist "the supply netlist's ports are not the signal ports plus supplies"
+} else {
+  pass netlist "the supply netlist adds the supplies $supplies"
+}
+set list [open $::env(WORK)/ports.txt w]
+puts $list [join $ports "\n"]
+close $list
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  if { [catch { read_sdc $out/speke_tsr_$mode.sdc } message] } {
+    fail sdc "speke_tsr_$mode.sdc does not read: $message"
+  } else {
+    pass sdc "speke_tsr_$mode.sdc reads with [llength [all_clocks]] clocks"
+  }
+}
+
+# PARASITICS
+# A driver may stay unannotated only where its net has no load, as on a
+# clock buffer that the tree left without sinks.
+foreach corner $::env(CORNERS) {
+  set spef $out/speke_tsr_$corner.spef
+  if { [catch { read_spef $spef } message] } {
+    fail spef "[file tail $spef] does not read: $message"
+    continue
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set missing 0
+  set unloaded 0
+  foreach line [split $report "\n"] {
+    set pin [string trim $line]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    if { [get_pins -quiet $pin] != "" } {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      set connected [expr { $net == "" ? 0 : [llength [get_pins -quiet -of_objects $net]] - 1 }]
+    } elseif { [get_ports -quiet $pin] != "" } {
+      set net [get_nets -quiet -of_objects [get_ports $pin]]
+      set connected [expr { $net == "" ? 0 : [llength [get_pins -quiet -of_objects $net]] }]
+    } else {
+      continue
+    }
+    if { $connected > 0 } {
+      incr missing
+    } else {
+      incr unloaded
+    }
+  }
+  if { $missing } {
+    fail spef "[file tail $spef] leaves $missing loaded drivers unannotated"
+  } else {
+    pass spef "[file tail $spef] annotates every loaded driver ($unloaded drivers without load)"
+  }
+}
+
+puts "$failures failures"
+exit [expr { $failures > 0 }]
