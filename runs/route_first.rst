@@ -194,10 +194,13 @@ the scan enable tree (R3: 1.521 ns and 553 fF, over the 512 fF limit too).
      - -0.587
      - met
 
+``signoff run --only lvs`` on R4 passed all 24 items in 26 minutes, with the
+kit's SRAMs and pad cells as black boxes.
+
 Not checked
 -----------
 
 The DRC runs left out the kit's extra rules (``extra_rules = false`` in a
 scratch copy of the configuration), which a whole sign-off run includes and
-which take over an hour on this die. LVS, power and IR drop, and the rest of
-the sign-off run, were not run on these layouts.
+which take over an hour on this die. Power, IR drop and the rest of the
+sign-off run were not run on these layouts.

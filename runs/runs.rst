@@ -197,7 +197,7 @@ placement, of the tree build or of routing.
      - Routing: global route capacity, metal fill and first sign-off checks
    * - R4
      - 44,402
-     - GDS from the C11 tree, sign-off slack and DRC
+     - GDS from the C11 tree, sign-off slack, DRC and LVS
      - +0.34
      - 0.00
      - +0.06
