@@ -88,10 +88,12 @@ proc feed_from_tree { buffer candidates pins target } {
   return [mean_arrival $pins]
 }
 
+# The output net takes a name of its own, because a netlist reader refuses a
+# cell and a wire of one name.
 proc new_buffer { master name x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]

@@ -329,7 +329,7 @@ foreach chain $stitched {
     set last [lindex $members end]
     set latch [odb::dbInst_create $block $latch_master scan_lockup_$index]
     set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$index]
-    set tie_net [odb::dbNet_create $block scan_lockup_tie_$index]
+    set tie_net [odb::dbNet_create $block scan_lockup_tie_${index}_high]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
     [$latch findITerm D] connect $net
@@ -389,7 +389,7 @@ foreach iterm [$scan_enable getITerms] {
 # period less than the others. They get a buffer of their own straight from
 # the pad's net, and the tree leaves a place for it there.
 set divider_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_enable_dividers]
-set divider_net [odb::dbNet_create $block scan_enable_dividers]
+set divider_net [odb::dbNet_create $block scan_enable_dividers_out]
 [$divider_buffer findITerm X] connect $divider_net
 foreach iterm $divider_loads {
   $iterm disconnect
@@ -440,7 +440,7 @@ while { [llength $loads] > $room } {
   foreach group [split_groups $loads 8] {
     set name scan_enable_${level}_$group_index
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
@@ -461,6 +461,30 @@ while { [llength $loads] > $room } {
   set loads $inputs
   incr level
 }
+# ROOT BUFFER
+# The pad drives one strong buffer at the nearest core edge, and that buffer
+# drives the tree, because the pad's own output cannot drive the top of the
+# tree across the die within its slew limit.
+set pad_inst [pad_of_port $block scan_en]
+set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root_out]
+[$root_buffer findITerm X] connect $root_net
+foreach iterm [$scan_enable getITerms] {
+  if { [$iterm getInst] == $pad_inst } {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $scan_enable
+set core [$block getCoreArea]
+lassign [centre $pad_inst] pad_x pad_y
+set root_x [expr { min(max($pad_x, [$core xMin]), [$core xMax] - 20 * $dbu) }]
+set root_y [expr { min(max($pad_y, [$core yMin]), [$core yMax] - 20 * $dbu) }]
+$root_buffer setLocation $root_x $root_y
+$root_buffer setPlacementStatus PLACED
+incr buffers
+
 global_connect
 puts "Scan enable: $buffers buffers in $level levels"
 
