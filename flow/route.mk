@@ -47,7 +47,7 @@ gds: finish
 # stands on a line of its own, so that make -n lists it without running it.
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
-SIGNOFF_CHECKS += check-floorplan clock-report hold-area scan-sim xcheck
+SIGNOFF_CHECKS += check-floorplan clock-report hold-area scan-sim xcheck check-layers-test
 
 signoff: gds
 	@rm -f $(SIGNOFF_FAILED)
@@ -56,3 +56,18 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
 	@test ! -f $(SIGNOFF_FAILED)
+
+# SIGNAL LAYERS
+# The project's own check that no signal wire runs above Metal5, and its test
+# on a copy with one wire moved to TopMetal1.
+FINAL_DEF = $(ROUTE_RESULTS)/6_final.def
+
+check-layers:
+	python3 scripts/check_signal_layers.py $(FINAL_DEF) Metal5
+
+check-layers-test: check-layers
+	@mkdir -p $(ROUTE_BUILD)/layers_bad
+	python3 tests/cases/layers_bad/damage.py $(FINAL_DEF) $(ROUTE_BUILD)/layers_bad/6_final.def
+	@if python3 scripts/check_signal_layers.py $(ROUTE_BUILD)/layers_bad/6_final.def Metal5; then \
+	  echo "check-layers passed a layout with a wire on TopMetal1"; exit 1; \
+	else echo "check-layers failed the damaged layout as expected"; fi
