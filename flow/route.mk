@@ -71,3 +71,10 @@ check-layers-test: check-layers
 	@if python3 scripts/check_signal_layers.py $(ROUTE_BUILD)/layers_bad/6_final.def Metal5; then \
 	  echo "check-layers passed a layout with a wire on TopMetal1"; exit 1; \
 	else echo "check-layers failed the damaged layout as expected"; fi
+
+# LAYOUT PICTURE
+# The committed picture is of the routed layout.
+layout-picture-final:
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$(ROUTE_BUILD)/layout.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(ROUTE_BUILD)/picture.log 2>&1
+	cp $(ROUTE_BUILD)/layout.png $(LAYOUT_PICTURE)
