@@ -92,9 +92,11 @@ if { [llength $scan_inputs] } {
     # scan_en low, so no SCD is selected and these paths are false here. They
     # keep the bound of one input clock period, and shift times them against
     # scan_clk.
-    set_max_delay 12.5 -ignore_clock_latency -from [get_ports in*_valid] -to $scan_inputs
+    # The bound starts at the pads' outputs, so the in{k}_valid ports keep
+    # their own clocks' input budgets and stay synchronous inputs.
+    set_max_delay 12.5 -ignore_clock_latency -through [get_pins u_pad_in*_valid/u_cell/p2c] -to $scan_inputs
     # The heads cross clocks, so no hold relation exists in functional mode.
-    set_false_path -hold -from [get_ports in*_valid] -to $scan_inputs
+    set_false_path -hold -through [get_pins u_pad_in*_valid/u_cell/p2c] -to $scan_inputs
 }
 
 # RESET
