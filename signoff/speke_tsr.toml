@@ -69,6 +69,12 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout flow after synthesis, and the netlists compare in functional mode with scan_en low"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan lockup latches hold the last bit of a chain that hops into another clock domain for half a cycle, and are transparent only while the launching clock is low"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
