@@ -213,3 +213,9 @@ clock-checks-test: cts
 	    grep -q "^FAIL $$group" || { echo "no failure in $$group"; missing=1; }; \
 	done < $(CLOCK_BAD)/expected; \
 	if [ $$missing -ne 0 ]; then exit 1; fi; echo "clock checks failed the bad tree as expected"
+
+# The placed layout with setup repair on placement estimates.
+timing-place-repair: place
+	@mkdir -p $(TIMING_DIR)
+	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" REPAIR_SETUP=1 \
+	  REPORT=$(TIMING_DIR)/place_repair.rpt $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/place_repair.log 2>&1

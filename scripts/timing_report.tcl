@@ -33,6 +33,15 @@ if { $tree_built } {
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
+# PLACEMENT REPAIR
+# On request the placed layout gets the setup repair that the flow runs after
+# the clock tree, on placement estimates and ideal clocks, to show whether the
+# logic depth leaves repair a reachable target.
+if { [info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP) } {
+  repair_timing -setup -setup_margin 0
+  estimate_parasitics -placement
+}
+
 # PATH GROUPS
 # Paths into scan data inputs count only in shift, since functional mode holds
 # scan_en low. They get a group of their own so that the functional figures
