@@ -413,7 +413,9 @@ its PAT and regions 1 to 7 hold PMTs. A PMT flow names its region.
   PMT flow (k, PID) gives that flow's output o and region r the entry
   (program M, PID N). Entries of input k in other regions are removed. Each
   output's PAT lists, in region order, the entries of its regions, with
-  ``TSID`` as transport_stream_id.
+  ``TSID`` as transport_stream_id. An output has no PAT until the first input
+  PAT after reset has been processed, and a write of its ``TSID`` rebuilds its
+  PAT at once, under the version rule below.
 - The version_number of each region starts at 0 with its first section after
   reset. A rebuilt section whose content, apart from version_number and
   CRC_32, differs from the region's last section gets the last version plus 1

@@ -258,7 +258,9 @@ high and no soft reset is active. An abort word is written for a packet that
 has written at least its first word and is abandoned. The input domain resets
 from ``tsr_reset_sync`` and clears synchronously on the soft reset.
 ``soft_reset_ack`` rises once the input side has been held in soft reset and
-the FIFO read side has been cleared. The byte 10 flag toggles on the edge that
+the FIFO read side has been cleared. The core side shows no FIFO word, lock or
+byte 10 flag of an input until that input's own reset release has been
+synchronized into the core, so an input whose clock is stopped stays absent. The byte 10 flag toggles on the edge that
 takes the last bit of byte 10, and a ``tsr_sync`` and an edge detector turn it
 into ``byte10_seen``.
 
@@ -503,7 +505,8 @@ tsr_sched
 ``QUEUES`` (parameter, 16 to 48) queues per output. Each queue keeps head,
 tail, count and the head's stamp and PCR bit in registers, and its budget.
 Each output has its own search, one queue a cycle, which keeps the earliest
-deadline. The choice outputs are always valid and are taken at ``a_grant``.
+deadline. The clock gates of the queue registers are held open while the reset
+is low, so every gated register takes its reset value on a clock edge too. The choice outputs are always valid and are taken at ``a_grant``.
 A grant dequeues the chosen head: the descriptor of the old head gives the next
 slot, and the descriptor of that slot gives the new head's stamp. Enqueue
 writes the new descriptor and links it behind the tail. One descriptor access
@@ -616,7 +619,9 @@ sits in the output data path. A hop into another domain's pad register passes a
 lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low). The
 two falling-edge dividers stand at the head of a chain. No chain ends on a
 synchronizer's first stage. Register banks with a common enable are gated
-through ``tsr_clock_gate``, whose test enable is ``scan_en``.
+through ``tsr_clock_gate``, whose test enable is ``scan_en``. A chain shifts
+in exactly as many cycles as it has flops, since a lockup latch is open while
+the launching clock is low and adds no cycle.
 
 Floorplan
 ---------
