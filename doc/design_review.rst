@@ -76,7 +76,7 @@ found rows D1 to D3.
    * - R12
      - With ``core_clk`` in the middle of the south side, output B's 11 pads and an I/O pair do not fit in the east half.
      - low
-     - Output B runs west from the south-east corner, and ``core_clk`` sits at about site 8 or 9.
+     - Output B runs west from the south-east corner. With an I/O pair after at most six switching outputs, output B and its pairs take south sites 8 to 22, so ``core_clk`` sits at site 7, next to them.
      - floorplan check of pad sides and order
    * - R13
      - The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 10 pF board load.
