@@ -23,18 +23,19 @@ core ring (40 um), and is never under 2,400 um, the length of 22 pads of
 80 um between two 180 um corners.
 
 =================================== ==============
-Figure (netlist of the current RTL) Value
+Figure (frozen RTL, commit e73af4a) Value
 =================================== ==============
-Standard cells, scan counted        1,495,256 um2
+Standard cells, scan counted        1,132,578 um2
 Macros (ten SRAMs)                  1,189,263 um2
-Core                                2,272 x 2,272 um
-Die                                 2,993 um
+Core                                2,113 x 2,113 um
+Die                                 2,834 um
 Starting utilization                52.0%
-Utilization after placement         53.8%
+Utilization after routing (flow)    54%
 =================================== ==============
 
-The plan's 2,720 um die assumed 0.86 mm2 of standard cells. The present
-netlist has 16,221 flops and needs 1.50 mm2, so the outline grows with it.
+These figures come from run F1 (floorplan log and the flow's final report).
+The plan's 2,720 um die assumed 0.86 mm2 of standard cells. The frozen
+netlist has 12,158 flops and needs 1.13 mm2, so the outline grows with it.
 
 Macros
 ------
