@@ -205,6 +205,36 @@ placement, of the tree build or of routing.
      - 0 (router, main deck and density)
      - 2,431,460
      - Routing: global route capacity, metal fill and first sign-off checks
+   * - S1
+     - 44,230
+     - whole sign-off from a clean checkout (commit 676190f)
+     - +0.320
+     - 0.00
+     - +0.061
+     - 0
+     - 0 (router, main and extra rules, density)
+     - 2,428,503
+     - Sign-off: first whole run and the fixes after it
+   * - F1
+     - 44,230
+     - GDS with the layout fixes, sign-off of the failed checks
+     - +0.212
+     - 0.00
+     - +0.019
+     - 0
+     - 0 router markers
+     - 2,430,568
+     - Sign-off: first whole run and the fixes after it
+   * - P2
+     - 44,230
+     - F1's placement with setup repair on estimates
+     - +0.564 (core)
+     - not kept
+     - ideal clocks
+     - not routed
+     - not routed
+     - not kept
+     - Sign-off: first whole run and the fixes after it
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
