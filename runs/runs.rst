@@ -243,3 +243,8 @@ record of C7 and C8 explains. The RTL changed between
 several runs, as the netlist column shows, so figures of different netlists
 compare only roughly. R1 and R2 give the flow's report at global route, R3 and
 R4 the sign-off command's timing in both modes at every corner.
+
+``runs/signoff.csv`` holds the figures that the sign-off check ``record``
+compares against. It is written by the sign-off command itself
+(``signoff run signoff/speke_tsr.toml --only placement,size,slack,clocks,power,ir --record``)
+on run S2's layout, and is not edited by hand.
