@@ -69,11 +69,6 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout flow after synthesis, and the netlists compare in functional mode with scan_en low"
 
-# REGISTER MATCHING
-[[retimed]]
-registers = ["u_core.u_psi_rx.check_term_valid"]
-reason = "its netlist next state is check_word_valid, the later of its two nonblocking assignments in the RTL, and the equivalence proof of synthesis shows the netlist equal to the RTL, while the sign-off register match reads it otherwise; what it feeds rests on the random runs"
-
 # LOCKUP LATCHES
 [[allow]]
 what = "latch"
