@@ -225,6 +225,16 @@ placement, of the tree build or of routing.
      - 0 router markers
      - 2,430,568
      - Sign-off: first whole run and the fixes after it
+   * - S2
+     - 44,230
+     - whole sign-off from a clean checkout (commit fe03383)
+     - +0.212
+     - 0.00
+     - +0.019
+     - 0
+     - 0 (router, main and extra rules, density)
+     - 2,430,568
+     - Sign-off: first whole run and the fixes after it
    * - P2
      - 44,230
      - F1's placement with setup repair on estimates

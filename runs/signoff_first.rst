@@ -67,7 +67,7 @@ the F1 layout and needs no new layout, since sign-off reads the SDC itself.
      - F1 (layout fixes, then the SDC and allow fixes)
    * - rtl, equiv
      - error, netlist unreadable
-     - RTL_RESULT; equiv 6 of 6
+     - rtl 5 of 6 (one register, below); equiv 6 of 6
    * - structure, crossings
      - error
      - 7 of 7, 13 of 13
@@ -133,9 +133,67 @@ The output groups are timed with ideal clocks before the tree, so the forwarded
 clocks' latency is missing and their figures mean nothing here. After the tree
 and routing they pass (F1: output setup in the ``slack`` check).
 
+The ``rtl`` check on F1 then failed on one register:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2333 s
+           fail registers: 1 of 12151 registers' next states differ from the RTL: u_core.u_psi_rx.check_term_valid
+
+The RTL loads that register twice in one block, and the later assignment
+(``check_term_valid <= check_word_valid``) wins. The synthesized netlist drives
+it from ``check_word_valid`` through one buffer, and the equivalence proof of
+synthesis passes. Listed under ``[[retimed]]``, the register stopped the check
+instead (``nothing behind [[retimed]] changed in the random cycles``), since
+its random runs never reach the section check. The item stands in
+``signoff/pending`` as a fault of the command, with the equivalence proof in
+its place.
+
+Run S2
+------
+
+S2 is a second whole ``make signoff`` from a clean checkout, of commit
+fe03383, which holds both layout fixes and the SDC and allow fixes but not the
+``[[retimed]]`` entry. Its flow took eight minutes and its sign-off about an
+hour. These lines are from its log:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  crossings    13 of 13 items passed, 109 s
+   PASS  placement    3 of 3 items passed, 189 s
+   PASS  grid         11 of 11 items passed, 271 s
+   PASS  antenna      1 of 1 items passed, 278 s
+   PASS  electrical   19 of 19 items passed, 307 s
+   PASS  parasitics   3 of 3 items passed, 309 s
+   PASS  corners      12 of 12 items passed, 311 s
+   PASS  slack        42 of 42 items passed, 312 s
+   PASS  equiv        6 of 6 items passed, 488 s
+   PASS  bench        24 of 24 items passed, 589 s
+   PASS  constrained  19 of 19 items passed, 609 s
+   PASS  clocks       34 of 34 items passed, 609 s
+   PASS  exceptions   3 of 3 items passed, 609 s
+   PASS  sdc          29 of 29 items passed, 609 s
+   PASS  power        12 of 12 items passed, 858 s
+   PASS  macros       15 of 15 items passed, 908 s
+   PASS  coverage     3 of 3 items passed, 926 s
+   OPEN  routing      5 of 6 items passed, 930 s
+   PASS  lvs          24 of 24 items passed, 2180 s
+   PASS  ir           2 of 2 items passed, 2254 s
+   PASS  gatesim      24 of 24 items passed, 2805 s
+   PASS  drc          3 of 3 items passed, 4267 s
+
 Not run
 -------
 
-No whole sign-off run has been made on the fixed layout, so the verdict of a
-single run over every check is still S1's. DRC and LVS were judged on S1's
-GDS only.
+When this record was written, S2's ``rtl``, ``mutants``, ``goals`` and
+``record`` checks were still running, so its verdict is not given here. Every
+check that had ended passed, but ``routing``, which is open as listed. S2's
+own checks after the command (floorplan, clock report, hold area, scan
+simulation, four-state, signal layers) had not run yet either, and the skew
+figure of the README is S1's.

@@ -19,7 +19,10 @@ in each row, all on the frozen RTL of commit e73af4a; the run records are in
 [runs/](runs/runs.rst). S1 is a whole `make signoff` from a clean checkout of
 commit 676190f. F1 is the same flow with the layout fixes that S1 called for
 (commit f1aff8a and later), judged by sign-off runs of the checks that S1 could
-not run or failed ([runs/signoff_first.rst](runs/signoff_first.rst)).
+not run or failed. S2 is a second whole `make signoff` from a clean checkout of
+commit fe03383, which holds those fixes; its layout equals F1's, and every
+check of it that had ended when this README was written passed, but the open
+items below ([runs/signoff_first.rst](runs/signoff_first.rst)).
 
 RTL freeze: the RTL is frozen at commit e73af4a. Later RTL changes need a
 reason from a report, a review or a failing test. The frozen netlist has
@@ -41,8 +44,9 @@ utilization gives a core of 2,113 x 2,113 um and a die of 2,834 um.
 | skew in each input domain | <= 0.5 ns | 0.195 ns worst | S1, `make clock-report` |
 | hold buffers | < 8% of cell area | 0.84% (723 cells) | S1, `make hold-area` |
 | static IR drop | <= 3% per rail | VDD 0.31%, VSS 0.25% | F1 |
-| DRC (main, extra rules, density), LVS | no marker | DRC 3 of 3, LVS 24 of 24 | S1 |
-| antennas, placement, grid, macros | pass | pass | S1 |
+| DRC (main, extra rules, density), LVS | no marker | DRC 3 of 3, LVS 24 of 24 | S1 and S2 |
+| antennas, placement, grid, macros, electrical, parasitics, gate-level runs | pass | pass | S2 |
+| power (workload) | none | 94.0 mW | F1 |
 | scan shift through every chain | 16 chains | 16 of 16 | `make scan-sim`, routed layout |
 | no unknown control output after reset | none | none (`make xcheck`) | four-state run |
 | coverage | 90% lines and branches | 97.5% lines, 96.2% branches | sign-off `coverage` |
@@ -55,6 +59,10 @@ Open items, each listed in [signoff/pending](signoff/pending):
 - `routing:top_layer`: a fault of the sign-off command, which counts the 62
   bond pad pins on TopMetal2 as signal nets above Metal5. No signal wire runs
   above Metal5, which `make check-layers` shows.
+- `rtl:registers`: a fault of the sign-off command, which reads the next state
+  of one reassembly register (`check_term_valid`) otherwise than the RTL's own
+  last assignment, which the netlist holds. The equivalence proof of synthesis
+  passes and stands in.
 - `clock_report`: the core_clk skew across flops and SRAMs is 0.718 ns on
   S1's tree, against 0.6 ns. Whole leaf groups of the configuration and ingest
   logic sit about 0.4 ns after the mean, and every path still meets timing.
