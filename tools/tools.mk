@@ -19,7 +19,7 @@ SLOW_LIBS    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_PORTS  := core_clk ref_clk $(foreach k,0 1 2 3 4 5 6 7,in$(k)_clk)
 
-.PHONY: synth eqcheck eqcheck-scan
+.PHONY: synth equiv equiv-scan
 
 # SYNTHESIS
 SYNTH_DIR    := $(BUILD)/synth
@@ -47,11 +47,11 @@ EQ_NETLIST   ?= $(SYNTH_NET)
 EQ_STAGES    ?= $(SYNTH_DIR)/stages
 EQ_SCAN      ?= 0
 EQ_WALL_S    ?= 3600
-EQ_DIR       := $(BUILD)/eqcheck
+EQ_DIR       := $(BUILD)/equiv
 comma        := ,
 space        := $(empty) $(empty)
 
-eqcheck: $(EQ_NETLIST)
+equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v
@@ -86,9 +86,9 @@ eqcheck: $(EQ_NETLIST)
 # outputs would be free. Supply pads are dropped and pad names lose their '/'.
 EQ_PAD_MODELS := $(sort $(wildcard tb/models/sg13g2_IOPad*.v))
 EQ_LOGIC_LIBS := $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
-EQS_DIR       := $(BUILD)/eqcheck-scan
+EQS_DIR       := $(BUILD)/equiv-scan
 
-eqcheck-scan: $(EQ_NETLIST)
+equiv-scan: $(EQ_NETLIST)
 	rm -rf $(EQS_DIR)
 	mkdir -p $(EQS_DIR)/in/pads
 	python3 scripts/eq_prepare_netlist.py $(EQ_NETLIST) $(EQS_DIR)/in/netlist.v
