@@ -4,7 +4,7 @@ TOP          := speke_tsr
 BUILD        := build
 SIGNOFF_CFG  := signoff/$(TOP).toml
 
-.PHONY: all ci ci-signoff ci-eqcheck signoff-design
+.PHONY: all ci ci-signoff ci-equiv signoff-design
 
 all: place
 
@@ -28,13 +28,13 @@ $(CI_NETLIST): global-place
 	ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb NETLIST=$@ \
 	    $(OPENROAD_EXE) -exit scripts/write_netlist.tcl > $(BUILD)/flow/global_placed_v.log
 
-ci-eqcheck: $(CI_NETLIST)
-	$(MAKE) --no-print-directory eqcheck-scan EQ_NETLIST=$(CI_NETLIST)
+ci-equiv: $(CI_NETLIST)
+	$(MAKE) --no-print-directory equiv-scan EQ_NETLIST=$(CI_NETLIST)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow ci-eqcheck ci-early xcheck
+CI_STEPS := ci-signoff ci-flow ci-equiv ci-early xcheck
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -95,7 +95,7 @@ changes.
 |---|---|
 | `make ci` | the landing checks that CI runs (the project's test command) |
 | `make bench` | every testbench run in both simulators |
-| `make synth`, `make eqcheck` | synthesis and its equivalence proof |
+| `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make place`, `make cts`, `make route`, `make gds` | the layout flow, stage by stage |
 | `make signoff` | rebuild to the filled GDS, then the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration |
