@@ -1,0 +1,3 @@
+module speke_tsr(core_clk);
+  input core_clk;
+endmodule
