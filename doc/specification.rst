@@ -664,3 +664,68 @@ the measured figures are kept in the run records.
   SRAM clock pins are clocked about 0.3 ns ahead of the mean flop arrival,
   which helps the read path and the SRAM input hold (1.05 to 1.38 ns at the
   slow corner). Each input domain keeps its skew under 0.5 ns.
+
+Size against the plan
+---------------------
+
+The frozen synthesis (commit e73af4a, ``QUEUES`` = 16) has 44,230 logic cells
+and 12,158 flops. The design description (Speke-TSR architecture, Data flow
+and units) gives about 31,000 cells for the whole chip at 32 queues per output,
+and no figure per unit. The table can therefore hold only the total against
+the plan, which we exceed by 13,230 cells (43%) with half the planned queues.
+
+The netlist is flat. Flops, clock gates and macros keep their hierarchical
+names, so their unit is exact. The other logic cells have generated names and
+are given the unit that most of their loads are in, which puts the output logic
+of a unit (a read multiplexer, say) in the unit that reads it. The column by
+inputs follows the inputs first, and the spread between the two columns is the
+uncertainty at the unit boundaries. ``make unit-cells`` writes the table from
+the netlist and summary in ``UNIT_SYNTH`` and stops if a unit matches no cell
+or the counts do not add up to the summary.
+
+.. include:: unit_cells.rst
+
+The flops set the size. The netlist has 3.6 logic cells per flop, and 6,972 of
+the 12,158 flops hold state that is kept once per input, per region or per
+queue. Each such array is written through a decoder and read through a
+multiplexer on the input, region or queue number, so its logic grows with it.
+
+- Section builder (``u_psi_build``, 9,228 cells, 2,001 flops). Each of the 16
+  regions keeps a ready and a stored bit, a 5-bit version and the 32-bit
+  content CRC that the version rule compares, and each of the 14 PMT regions
+  its 13-bit PID (806 flops). The PAT tables of both outputs hold 14 entries of
+  input, programme number, PID and valid bit (462 flops). The content CRCs
+  alone are 512 flops.
+- Ingest (``u_ingest``, 6,852 cells, or 5,309 by inputs, 1,052 flops). Each
+  input has a context of header word, arrival stamp, slot, queue, word index,
+  state, output and PCR bit (80 flops, 640 in all), and the 85-bit free map
+  has a lowest-free-slot search. Most of the spread between the two columns is
+  the round robin, which selects one of eight 34-bit FIFO words from the input
+  ports.
+- Scheduler (``u_sched``, 6,380 cells, 2,543 flops). Each of the 32 queues
+  holds head, tail and count (7 bits each), the head's stamp and PCR bit
+  (25 bits) and its 16-bit budget. That is 62 flops a queue and 1,984 in all,
+  behind 128 clock gates. The two searches hold 388 flops of pipeline. At the
+  planned 32 queues per output the queue registers alone would be 3,968 flops.
+- Section reassembly (``u_psi_rx``, 6,267 cells, 1,267 flops). Each input
+  keeps its section PID and next PID, byte count, length field, pointer skip
+  count, section timer start, buffer state and packet mode (81 flops, 648 in
+  all). The CRC check at 32 bits a cycle and the masked RAM write path add
+  about 250 flops.
+- Input ports (``u_in0`` to ``u_in7``, 657 to 669 cells and 370 flops each,
+  5,293 cells in all). The FIFO of eight 34-bit words is 272 flops of each
+  port. The serial shift register, the bit counter, the Gray pointers and the
+  synchronizers make up the rest.
+- Configuration (``u_cfg``, 2,934 cells, 691 flops). The parser keeps the
+  upper command word of every input (256 flops), so that commands of different
+  inputs interleave. The load check keeps a 26-bit rate sum for each output
+  and forms a 22-bit product in steps.
+- Outputs (``u_outa`` and ``u_outb``, about 2,400 cells and 443 flops each).
+  Each holds two 64-bit packet words (128 flops), the continuity counters of
+  its eight regions (32 flops) and the PCR correction with its division
+  by 300.
+
+The flow table, packet buffer and timebase stay below 1,600 cells each in both
+columns. Most flops of the first two are the read registers and write data of
+their SRAMs, and most of the timebase is the 24-bit tick count with its Gray
+crossing.
