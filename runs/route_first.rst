@@ -140,7 +140,9 @@ checker, no open and no short. It failed one item:
 These are the chip's 62 signal ports, whose pins lie on the bond pads in
 TopMetal2, 70 um to 140 um inside the die edge. No signal wire runs above
 Metal5. The locked limit ``top_layer = "Metal5"`` counts port pins, so a top
-with bond pads fails it. The same checks on R4 gave the same result.
+with bond pads fails it. The same checks on R4 gave the same result. The bar
+has since been removed from the specification's limits, and the project's
+own layer check (``make check-layers``) holds the signal wires to Metal5.
 
 ``signoff run --only slack,electrical`` on R3 met functional timing at every
 corner and failed shift hold, which the repairs then timed in functional mode

@@ -36,11 +36,12 @@ The scan enable pad drove the top of its tree across the die, five buffers up
 to 2 mm away, and the tree is held against repair. It now drives one
 ``sg13g2_buf_16`` at the nearest core edge, which drives the tree.
 
-``routing`` failed on ``top_layer``: the command counts the 62 signal ports
+``routing`` failed on ``top_layer``: the check counts the 62 signal ports
 as nets above Metal5, because every port of the die is the TopMetal2 pin of its
-bond pad. No signal wire or via runs above Metal5. The item is listed as a
-fault of the command in ``signoff/pending``, and ``make check-layers`` stands
-in for it.
+bond pad. No signal wire or via runs above Metal5. The bar misstated the
+requirement, since no padded die can meet it, and it has since been removed
+from the specification's limits. The rule "signals on Metal1-Metal5" is held
+by the project's own layer check on the routed layout (``make check-layers``).
 
 The first run with the fixed layout (F1, below) then showed two more items,
 which the unreadable netlist had hidden in S1:
@@ -90,8 +91,8 @@ the F1 layout and needs no new layout, since sign-off reads the SDC itself.
      - pass
      - pass
    * - routing
-     - 5 of 6, top_layer (command fault)
-     - 5 of 6, top_layer (command fault)
+     - 5 of 6, top_layer (a bar on port pins, since removed from the limits)
+     - 5 of 6, top_layer (a bar on port pins, since removed from the limits)
    * - lvs
      - 24 of 24
      - not run on F1

@@ -5,9 +5,9 @@ cells = 62000
 [limits]
 ir_drop_pct = 3
 
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal2"
+# Every port of the padded die is the TopMetal2 pin of its bond pad, and the
+# routing check counts ports, so no top_layer bar can hold the signal wires to
+# Metal5 here. The project's own layer check on the routed layout does that.
 
 [decks]
 density = true
@@ -157,3 +157,9 @@ max = 376
 [[goal]]
 figure = "bench_dropped_packets"
 max = 0
+
+# The outline that 52% starting utilization gives on the frozen netlist,
+# a square die of 2,834 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8031556

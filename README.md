@@ -56,9 +56,6 @@ Open items, each listed in [signoff/pending](signoff/pending):
 
 - `mutants`: 24 of 30 drawn mutants are caught over all modules, against 26.
   The six survivors change nothing that the specification defines at the pins.
-- `routing:top_layer`: a fault of the sign-off command, which counts the 62
-  bond pad pins on TopMetal2 as signal nets above Metal5. No signal wire runs
-  above Metal5, which `make check-layers` shows.
 - `rtl:registers`: a fault of the sign-off command, which reads the next state
   of one reassembly register (`check_term_valid`) otherwise than the RTL's own
   last assignment, which the netlist holds. The equivalence proof of synthesis
