@@ -744,7 +744,6 @@ module tsr_psi_rx (
                 check_return     <= 8'd0;
                 check_header_ok  <= 1'b1;
                 check_crc        <= 32'hFFFFFFFF;
-                check_term_valid <= 1'b0;
                 check_tail_count <= 2'd0;
                 // Shorter than a header and CRC fails without a read.
                 if (full_total < 10'd12) begin
