@@ -56,10 +56,6 @@ Open items, each listed in [signoff/pending](signoff/pending):
 
 - `mutants`: 24 of 30 drawn mutants are caught over all modules, against 26.
   The six survivors change nothing that the specification defines at the pins.
-- `rtl:registers`: a fault of the sign-off command, which reads the next state
-  of one reassembly register (`check_term_valid`) otherwise than the RTL's own
-  last assignment, which the netlist holds. The equivalence proof of synthesis
-  passes and stands in.
 - `clock_report`: the core_clk skew across flops and SRAMs is 0.718 ns on
   S1's tree, against 0.6 ns. Whole leaf groups of the configuration and ingest
   logic sit about 0.4 ns after the mean, and every path still meets timing.
