@@ -174,45 +174,117 @@ ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test
 ci-early: global-place
 	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed
 
-# CLOCK TREE REPORTS
-# Clock arrivals per SRAM and flop group against the insertion and skew limits,
-# and the hold buffers' share of the standard-cell area.
+# ROUTED PARASITICS
+# The routed database is extracted once with the hand-off's rules and corner
+# scales, and again only when its content changes.
+FINAL_DB       ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_RC_DIR   ?= $(FLOW_BUILD)/final_rc
+CLOCK_THREADS  ?= 4
+CLOCK_TOOL      = $(OPENROAD_EXE) -threads $(CLOCK_THREADS) -exit
+FINAL_CORNER_SCALES = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_CAP_$(corner)))
+
+.PHONY: final-parasitics
+
+final-parasitics:
+	@test -s $(FINAL_DB) || { echo "FAIL inputs: no routed database at $(FINAL_DB)"; exit 1; }
+	@mkdir -p $(FINAL_RC_DIR)
+	$(call run_if_changed,$(FINAL_RC_DIR)/extract.sha,$(FINAL_DB) $(HANDOFF_RULES) scripts/final_parasitics.tcl flow/handoff.mk,\
+	  DATABASE=$(FINAL_DB) RC_RULES=$(HANDOFF_RULES) SPEF_DIR=$(FINAL_RC_DIR) CORNERS="$(FINAL_CORNER_SCALES)" \
+	    $(CLOCK_TOOL) scripts/final_parasitics.tcl > $(FINAL_RC_DIR)/extract.log 2>&1 \
+	    || { tail -n 5 $(FINAL_RC_DIR)/extract.log; false; })
+
+# CLOCK ARRIVALS AND HOLD AREA
+# Clock arrivals per SRAM and flop group on the routed layout against the
+# insertion and skew limits, and the hold cells' share of the standard-cell
+# area. Each corner is timed in a session of its own, because with several
+# corners loaded the latency of a divided clock takes another corner's
+# delays. The slow corner runs last, reads the others' arrivals and is the
+# one judged.
+CLOCK_DIR    ?= $(FLOW_BUILD)/clock
+CLOCK_JUDGED := slow_1p08V_125C
+CLOCK_BESIDE  = $(filter-out $(CLOCK_JUDGED),$(HANDOFF_CORNERS))
+
+# clock_session DATABASE, SPEF_DIR, OUT_DIR, CORNER
+clock_session = LAYOUT=$(1) SDC=$(FLOW_SDC) CORNER=$(4) LIBS="$(HANDOFF_LIBS_$(4))" \
+  SPEF=$(2)/$(4).spef ARRIVALS=$(3)/arrivals_$(4).txt \
+  $(if $(filter $(4),$(CLOCK_JUDGED)),REPORT=$(3)/clock_arrivals.rpt \
+    BESIDE="$(foreach corner,$(CLOCK_BESIDE),$(3)/arrivals_$(corner).txt)") \
+  $(CLOCK_TOOL) scripts/clock_report.tcl > $(3)/clock_$(4).log 2>&1 || status=1;
+
+# clock_sessions DATABASE, SPEF_DIR, OUT_DIR leaves the shell's status at 1
+# if any session failed or the judged one gave no result.
+clock_sessions = mkdir -p $(3); rm -f $(3)/arrivals_*.txt $(3)/clock_*.log $(3)/clock_arrivals.rpt; \
+  status=0; \
+  $(foreach corner,$(CLOCK_BESIDE) $(CLOCK_JUDGED),$(call clock_session,$(1),$(2),$(3),$(corner))) \
+  for corner in $(CLOCK_BESIDE); do \
+    grep -E '^FAIL ' $(3)/clock_$$corner.log | sed "s/^/$$corner: /"; \
+  done; \
+  grep -E '^(ok|FAIL|    ) |failures$$' $(3)/clock_$(CLOCK_JUDGED).log; \
+  grep -qE '^[0-9]+ failures$$' $(3)/clock_$(CLOCK_JUDGED).log || { echo "FAIL clock report: no result"; status=1; };
+
 .PHONY: clock-report hold-area clock-checks-test
 
-clock-report: cts
-	@mkdir -p $(TIMING_DIR)
-	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
-	  REPORT=$(TIMING_DIR)/clock_arrivals.rpt $(OPENROAD_EXE) -exit scripts/clock_report.tcl \
-	  > $(TIMING_DIR)/clock_report.log 2>&1; status=$$?; \
-	  grep -E '^(ok|FAIL) |failures$$' $(TIMING_DIR)/clock_report.log; exit $$status
+clock-report: final-parasitics
+	@$(call clock_sessions,$(FINAL_DB),$(FINAL_RC_DIR),$(CLOCK_DIR)) exit $$status
 
-hold-area: cts
-	@mkdir -p $(TIMING_DIR)
-	LAYOUT=$(FLOW_RESULTS)/4_cts.odb REPORT=$(TIMING_DIR)/hold_area.rpt \
-	  $(OPENROAD_EXE) -exit scripts/hold_area.tcl > $(TIMING_DIR)/hold_area.log 2>&1; \
-	  status=$$?; grep -E '^(ok|FAIL) ' $(TIMING_DIR)/hold_area.log; exit $$status
+hold-area:
+	@mkdir -p $(CLOCK_DIR)
+	@LAYOUT=$(FINAL_DB) REPORT=$(CLOCK_DIR)/hold_area.rpt \
+	  $(CLOCK_TOOL) scripts/hold_area.tcl > $(CLOCK_DIR)/hold_area.log 2>&1; status=$$?; \
+	  grep -E '^(ok|FAIL|    ) ' $(CLOCK_DIR)/hold_area.log || { echo "FAIL hold area: no result"; status=1; }; \
+	  exit $$status
 
-# Both checks must fail on the damaged tree of tests/cases/clock_bad.
-CLOCK_BAD := tests/cases/clock_bad
-clock-checks-test: cts
-	@mkdir -p $(FLOW_BUILD)/clock_bad
-	DB_IN=$(FLOW_RESULTS)/4_cts.odb DB_OUT=$(FLOW_BUILD)/clock_bad/4_cts.odb SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
-	  $(OPENROAD_EXE) -exit $(CLOCK_BAD)/damage.tcl > $(FLOW_BUILD)/clock_bad/damage.log 2>&1
-	LAYOUT=$(FLOW_BUILD)/clock_bad/4_cts.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
-	  REPORT=$(FLOW_BUILD)/clock_bad/clock_arrivals.rpt $(OPENROAD_EXE) -exit scripts/clock_report.tcl \
-	  > $(FLOW_BUILD)/clock_bad/clock_report.log 2>&1; \
-	  clock_status=$$?; \
-	  LAYOUT=$(FLOW_BUILD)/clock_bad/4_cts.odb REPORT=$(FLOW_BUILD)/clock_bad/hold_area.rpt \
-	  $(OPENROAD_EXE) -exit scripts/hold_area.tcl > $(FLOW_BUILD)/clock_bad/hold_area.log 2>&1; \
-	  hold_status=$$?; \
-	  cat $(FLOW_BUILD)/clock_bad/clock_report.log $(FLOW_BUILD)/clock_bad/hold_area.log | grep -E '^FAIL '; \
-	  if [ $$clock_status -eq 0 ]; then echo "clock report passed a bad tree"; exit 1; fi; \
-	  if [ $$hold_status -eq 0 ]; then echo "hold area check passed a bad layout"; exit 1; fi
-	@missing=0; while read -r group; do \
-	  cat $(FLOW_BUILD)/clock_bad/clock_report.log $(FLOW_BUILD)/clock_bad/hold_area.log | \
-	    grep -q "^FAIL $$group" || { echo "no failure in $$group"; missing=1; }; \
+# Both checks must fail on the damaged routed layout of tests/cases/clock_bad,
+# read with the good layout's parasitics, in each group that the case breaks.
+# The clock report must also fail on the good layout when one corner's
+# parasitics are missing, and when a line of one corner's arrivals is broken.
+CLOCK_BAD      := tests/cases/clock_bad
+CLOCK_BAD_DIR   = $(CLOCK_DIR)/clock_bad
+CLOCK_NO_FAST   = $(CLOCK_BAD_DIR)/no_fast
+CLOCK_UNPARSED  = $(CLOCK_BAD_DIR)/unparsed
+
+clock-checks-test: final-parasitics
+	@mkdir -p $(CLOCK_BAD_DIR)
+	@rm -f $(CLOCK_BAD_DIR)/6_final.odb
+	DB_IN=$(FINAL_DB) DB_OUT=$(CLOCK_BAD_DIR)/6_final.odb SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	  $(CLOCK_TOOL) $(CLOCK_BAD)/damage.tcl > $(CLOCK_BAD_DIR)/damage.log 2>&1 \
+	  || { tail -n 5 $(CLOCK_BAD_DIR)/damage.log; exit 1; }
+	@grep '^Damaged' $(CLOCK_BAD_DIR)/damage.log
+	@{ $(call clock_sessions,$(CLOCK_BAD_DIR)/6_final.odb,$(FINAL_RC_DIR),$(CLOCK_BAD_DIR)) \
+	  echo $$status > $(CLOCK_BAD_DIR)/clock.status; } > $(CLOCK_BAD_DIR)/clock.out
+	@LAYOUT=$(CLOCK_BAD_DIR)/6_final.odb REPORT=$(CLOCK_BAD_DIR)/hold_area.rpt \
+	  $(CLOCK_TOOL) scripts/hold_area.tcl > $(CLOCK_BAD_DIR)/hold_area.log 2>&1; \
+	  echo $$? > $(CLOCK_BAD_DIR)/hold.status
+	@grep -hE '^FAIL ' $(CLOCK_BAD_DIR)/clock_*.log $(CLOCK_BAD_DIR)/hold_area.log | sort -u | cut -c1-160
+	@failed=0; \
+	[ "$$(cat $(CLOCK_BAD_DIR)/clock.status)" = 1 ] || { echo "clock report passed a bad layout"; failed=1; }; \
+	[ "$$(cat $(CLOCK_BAD_DIR)/hold.status)" = 1 ] || { echo "hold area check passed a bad layout"; failed=1; }; \
+	while read -r group; do \
+	  cat $(CLOCK_BAD_DIR)/clock_$(CLOCK_JUDGED).log $(CLOCK_BAD_DIR)/hold_area.log | \
+	    grep -q "^FAIL $$group" || { echo "no failure in $$group"; failed=1; }; \
 	done < $(CLOCK_BAD)/expected; \
-	if [ $$missing -ne 0 ]; then exit 1; fi; echo "clock checks failed the bad tree as expected"
+	exit $$failed
+	@mkdir -p $(CLOCK_NO_FAST)
+	@rm -f $(CLOCK_NO_FAST)/*.spef
+	@for corner in $(filter-out fast_1p32V_m40C,$(HANDOFF_CORNERS)); do \
+	  ln -s $(abspath $(FINAL_RC_DIR))/$$corner.spef $(CLOCK_NO_FAST)/$$corner.spef; done
+	@{ $(call clock_sessions,$(FINAL_DB),$(CLOCK_NO_FAST),$(CLOCK_NO_FAST)) \
+	  echo $$status > $(CLOCK_NO_FAST)/clock.status; } > $(CLOCK_NO_FAST)/clock.out
+	@grep -hE '^FAIL inputs' $(CLOCK_NO_FAST)/clock_*.log | cut -c1-160
+	@[ "$$(cat $(CLOCK_NO_FAST)/clock.status)" = 1 ] && \
+	  grep -q '^FAIL inputs' $(CLOCK_NO_FAST)/clock_fast_1p32V_m40C.log && \
+	  grep -q '^FAIL inputs' $(CLOCK_NO_FAST)/clock_$(CLOCK_JUDGED).log || \
+	  { echo "clock report passed without the fast corner's parasitics"; exit 1; }
+	@mkdir -p $(CLOCK_UNPARSED)
+	@rm -f $(CLOCK_UNPARSED)/*
+	@cp $(CLOCK_NO_FAST)/arrivals_typ_1p20V_25C.txt $(CLOCK_UNPARSED)/
+	@sed -e '1s/.*/corner fast_1p32V_m40C/' -e '5s/ [-0-9.]*$$/ 2.x/' $(CLOCK_NO_FAST)/arrivals_typ_1p20V_25C.txt \
+	  > $(CLOCK_UNPARSED)/arrivals_fast_1p32V_m40C.txt
+	@status=0; $(call clock_session,$(FINAL_DB),$(FINAL_RC_DIR),$(CLOCK_UNPARSED),$(CLOCK_JUDGED)) \
+	  grep -E '^FAIL inputs' $(CLOCK_UNPARSED)/clock_$(CLOCK_JUDGED).log | cut -c1-160; \
+	  [ $$status = 1 ] && grep -q '^FAIL inputs: unparsed line' $(CLOCK_UNPARSED)/clock_$(CLOCK_JUDGED).log || \
+	  { echo "clock report passed a broken line of the fast corner's arrivals"; exit 1; }
+	@echo "clock checks failed the bad layout, the missing corner and the broken line as expected"
 
 # The placed layout with setup repair on placement estimates.
 timing-place-repair: place

@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 # CLOCK PINS
 # A string of twelve small buffers goes ahead of one packet buffer SRAM's clock
 # pin and ahead of one register of input 3, which puts that SRAM past the core
-# skew limit and input 3 past its own.
+# skew limit and input 3 past its own. The new nets have no wires, so the
+# routed layout's parasitics no longer cover its clock paths.
 proc delay_pin { pin_name tag } {
   for { set i 0 } { $i < 12 } { incr i } {
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin_name] \
@@ -33,7 +34,7 @@ $tie setPlacementStatus PLACED
 
 # HOLD CELLS
 # Delay cells named as hold repair names its own, with 10% of the
-# standard-cell area.
+# standard-cell area, and one inverter under such a name.
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -51,5 +52,9 @@ for { set i 0 } { $i < $count } { incr i } {
   $inst setLocation [$core xMin] [$core yMin]
   $inst setPlacementStatus PLACED
 }
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] hold999999]
+$inverter setLocation [$core xMin] [$core yMin]
+$inverter setPlacementStatus PLACED
 write_db $::env(DB_OUT)
-puts "Damaged: twelve buffers ahead of u_bank0 and [get_full_name $flop], its scan enable tied low, $count hold cells added"
+puts "Damaged: twelve buffers ahead of u_bank0 and [get_full_name $flop], its scan enable tied low,\
+  $count hold cells and one hold-named inverter added"
