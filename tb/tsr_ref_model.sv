@@ -132,6 +132,7 @@ package tsr_ref_model;
 
     // RESETS
     bit  chip_in_reset = 0;
+    bit  bypass = 0;                        // test_mode: rst_n reaches every domain without its synchronizer
     real reset_rise_ns = 0.0;
     real soft_reset_ns[8] = '{default: 0.0};
     bit  soft_reset_seen[8] = '{default: 0};
@@ -210,9 +211,26 @@ package tsr_ref_model;
       refresh_status();
     endfunction
 
-    function void chip_reset_rise(real now);
+    function void chip_reset_rise(real now, bit test_mode = 0);
       chip_in_reset = 0;
+      bypass = test_mode;
       reset_rise_ns = now;
+    endfunction
+
+    // Clock edges after rst_n rises before a domain leaves reset. In test mode the reset
+    // synchronizers are bypassed, so the first edge already counts.
+    function int release_edges();
+      return bypass ? 0 : 2;
+    endfunction
+
+    // Whether a complete packet that began at start_ns surely aligned its input. Only a packet
+    // that came while its input was ready is sure in operation, since the first edges after a
+    // release may still find the input domain in reset. With the synchronizers bypassed every
+    // packet that began after rst_n rose is counted, until a soft reset of that input.
+    function bit alignment_sure(int k, real start_ns, int ready);
+      if (ready == READY)
+        return 1;
+      return bypass && start_ns > reset_rise_ns && !soft_reset_seen[k];
     endfunction
 
     function real max_bit_period();

@@ -295,7 +295,7 @@ module tsr_tb;
     p.end_ns = t;
     rx_current[k] = null;
     if (p.state == REC_IGNORED) begin
-      model.set_aligned(k, 1, t, 1);
+      model.set_aligned(k, 1, t, !model.alignment_sure(k, p.start_ns, p.ready));
       return;
     end
     p.state = REC_COMPLETE;
@@ -317,7 +317,7 @@ module tsr_tb;
       if (model.soft_reset_end(k) > model.lock_unsure_until)
         model.lock_unsure_until = model.soft_reset_end(k);
     end else
-      model.set_aligned(k, 1, t, p.ready != READY);
+      model.set_aligned(k, 1, t, !model.alignment_sure(k, p.start_ns, p.ready));
     if (p.forward)
       forwarded[p.out].push_back(p);
   endfunction
@@ -511,12 +511,25 @@ module tsr_tb;
     reset_fall_ns = $realtime;
     reset_event();
     #(cycles * core_period);
+    clear_core_edge();
     rst_n = float_reset ? 1'bz : 1'b1;
+    reset_released();
+  endtask
+
+  // A release in the same step as a core_clk edge would leave the count of edges after it open.
+  task automatic clear_core_edge();
+    if ($realtime - last_core_rise < 0.05 || last_core_rise + core_period - $realtime < 0.05)
+      #(0.1);
+  endtask
+
+  function automatic void reset_released();
     reset_rise_ns = $realtime;
-    model.chip_reset_rise(reset_rise_ns);
+    release_rises = core_rises;
+    awaiting_first = '{default: 1};
+    model.chip_reset_rise(reset_rise_ns, test_mode === 1'b1);
     armed = 1;
     resets++;
-  endtask
+  endfunction
 
   function automatic void reset_event();
     real t = $realtime;
@@ -533,6 +546,7 @@ module tsr_tb;
         end
       out_collecting[o] = 0;
       seen_first[o] = 0;
+      byte_parity[o] = -1;
       packets_since_reset[o] = 0;
       psi_last_ns[o] = 0.0;
       psi_last_region[o] = -1;
@@ -576,11 +590,39 @@ module tsr_tb;
   int    byte_clock_edges = 0;
   int    phase_changes = 0;
 
-  always @(posedge core_clk)
-    last_core_rise = $realtime;
+  int    core_rises = 0;
+  int    byte_parity[2] = '{default: -1};  // core_rises modulo 2 at byte clock rising edges
+  int    virtual_edges = 0;
 
-  always @(posedge outa_clk) sample_output(0, outa_data, outa_valid, outa_sync);
-  always @(posedge outb_clk) sample_output(1, outb_data, outb_valid, outb_sync);
+  always @(posedge core_clk) begin
+    last_core_rise = $realtime;
+    core_rises++;
+  end
+
+  always @(posedge outa_clk) byte_clock_edge(0);
+  always @(posedge outb_clk) byte_clock_edge(1);
+
+  // BYTE CLOCK IN TEST MODE
+  // test_mode holds the byte clock pins low while the pad registers go on loading in the byte
+  // phase. The receiver then takes the pins on the falling core_clk edges where the byte clock
+  // would rise, which the last byte clock edge or, after a reset, the first pin change gives.
+  always @(negedge core_clk)
+    if (test_mode === 1'b1)
+      for (int o = 0; o < 2; o++)
+        if (byte_parity[o] >= 0 && core_rises % 2 == byte_parity[o]) begin
+          virtual_edges++;
+          byte_clock_edge(o);
+        end
+
+  function automatic void byte_clock_edge(int o);
+    byte_parity[o] = core_rises % 2;
+    if (o == 0)
+      sample_output(0, outa_data, outa_valid, outa_sync);
+    else
+      sample_output(1, outb_data, outb_valid, outb_sync);
+    if (o == 0 && armed && rst_n === 1'b1 && $realtime > reset_rise_ns + 1100.0 * core_period)
+      check_status();
+  endfunction
 
   function automatic void sample_output(int o, logic [7:0] d, logic v, logic s);
     real now = $realtime;
@@ -629,6 +671,8 @@ module tsr_tb;
         fail($sformatf("%s: no packet start right after a packet", name));
       else if (v)
         fail($sformatf("%s_valid before the first packet", name));
+      else if (d !== 8'h00)
+        fail($sformatf("%s_data is %h while valid is low, not 0", name, d));
       return;
     end
     if (v !== 1'b1)
@@ -650,9 +694,17 @@ module tsr_tb;
     phase_check(1);
 
   function automatic void phase_check(int o);
-    real delay = $realtime - last_byte_clock[o];
-    if (!armed || rst_n !== 1'b1 || $realtime == reset_rise_ns || test_mode !== 1'b0)
+    real delay;
+    if (!armed || rst_n !== 1'b1 || $realtime == reset_rise_ns || $isunknown(test_mode))
       return;
+    if (test_mode === 1'b1 && byte_parity[o] < 0) begin
+      if ($realtime != last_core_rise)
+        fail($sformatf("%s pins changed %0.3f ns after a core_clk rising edge in test mode", o ? "outb" : "outa",
+                       $realtime - last_core_rise));
+      byte_parity[o] = (core_rises + 1) % 2;
+      last_byte_clock[o] = $realtime - core_period / 2.0;
+    end
+    delay = $realtime - last_byte_clock[o];
     phase_changes++;
     if (delay < 1.05 || delay > 5.41)
       fail($sformatf("%s pins changed %0.3f ns after the byte clock rising edge", o ? "outb" : "outa", delay));
@@ -664,6 +716,29 @@ module tsr_tb;
       if ({outa_clk, outb_clk, outa_data, outb_data, outa_valid, outb_valid, outa_sync, outb_sync,
            status_lock, status_alarm, status_cfg} !== '0)
         fail("outputs not 0 in reset");
+
+  // FIRST PACKET AFTER A RESET
+  // The core_clk edges from the rst_n release to the first sync at the pin, less those that the
+  // reset synchronizer takes, are the same after every reset.
+  int release_rises = 0;
+  bit awaiting_first[2] = '{default: 0};
+  int first_latency[2] = '{default: -1};
+  int latency_checks = 0;
+
+  always @(posedge outa_sync) first_sync(0);
+  always @(posedge outb_sync) first_sync(1);
+
+  function automatic void first_sync(int o);
+    int latency = core_rises - release_rises - model.release_edges();
+    if (!awaiting_first[o] || rst_n !== 1'b1)
+      return;
+    awaiting_first[o] = 0;
+    latency_checks++;
+    if (first_latency[o] >= 0 && latency != first_latency[o])
+      fail($sformatf("%s first sync %0d core cycles after its domain left reset%s, not %0d as before",
+                     o ? "outb" : "outa", latency, model.bypass ? " in test mode" : "", first_latency[o]));
+    first_latency[o] = latency;
+  endfunction
 
   // In scan the byte clocks are held low.
   int test_mode_checks = 0;
@@ -677,10 +752,6 @@ module tsr_tb;
 
   // STATUS PINS
   int status_checks = 0;
-
-  always @(posedge outa_clk)
-    if (armed && rst_n === 1'b1 && $realtime > reset_rise_ns + 1100.0 * core_period)
-      check_status();
 
   function automatic void check_status();
       real now = $realtime;
@@ -1929,10 +2000,96 @@ module tsr_tb;
   endtask
 
   // TEST MODE
-  // With test_mode = 1 the byte clocks stay low and rst_n acts on the core without its
-  // synchronizers, so every output is 0 while rst_n is low. Data pins are not judged in test
-  // mode, which has no byte clock. A functional reset then brings the chip back.
+  // Capture with test_mode = 1 and scan_en = 0: the chip runs on, its byte clocks held low, and
+  // rst_n reaches every domain without its synchronizer. The pins are taken on the edges where the
+  // byte clocks would rise.
+  task automatic reset_in_traffic();
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    reset_event();
+    for (int k = 0; k < 8; k++) begin
+      tx_queue[k].delete();
+      tx_item[k] = null;
+    end
+    wait_ns(4.0 * core_period);
+  endtask
+
+  // Released just before a falling edge of the input clocks, with a packet on every input whose
+  // first bit is taken on the first rising edge after the release. Only an input domain that
+  // leaves reset at once counts that packet and is aligned by it.
+  task automatic release_before_first_bit();
+    real lead = 1.0;
+    @(negedge in_clk[0]);
+    while (1) begin
+      real release_ns = $realtime + in_period[0] - lead;
+      real offset = release_ns - last_core_rise;
+      offset = offset - core_period * $floor(offset / core_period);
+      if (offset > 0.05 && offset < core_period - 0.05)
+        break;
+      lead += 0.5;
+    end
+    wait_ns(in_period[0] - lead);
+    for (int k = 0; k < 8; k++)
+      send(k, data_packet(k, 13'h1FFF));
+    rst_n = 1'b1;
+    reset_released();
+  endtask
+
   task automatic test_testmode();
+    packet_record p;
+    wait_ready();
+    configure_all(0, 0);
+    stagger(1, 7);
+    for (int k = 1; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 2);
+
+    // capture entered in mid-traffic
+    p = last_queued(4);
+    wait_bits(4, p, 600);
+    #($urandom_range(851) * 0.01);
+    test_mode = 1'b1;
+    test_mode_ns = $realtime;
+    wait_all_sent();
+    drain(100000.0);
+
+    // rst_n in mid-traffic, released directly
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 2);
+    p = last_queued(5);
+    wait_bits(5, p, 700);
+    reset_in_traffic();
+    release_before_first_bit();
+    wait_all_sent();
+    wait_ns(2000.0);
+    if (!model.lock_sure() || !model.expect_lock)
+      fail("bench: the model does not expect every input aligned after the release in test mode");
+    if (status_lock !== 1'b1)
+      fail($sformatf("status_lock is %b after a packet on every input that began on the first input clock edge after rst_n rose in test mode",
+                     status_lock));
+
+    // every input, input 5 among them, in capture
+    wait_ready();
+    configure_all(0, 1);
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 2, 2);
+    wait_all_sent();
+    drain(100000.0);
+
+    // test mode left in reset, then a reset in operation
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, 1);
+    p = last_queued(2);
+    wait_bits(2, p, 300);
+    reset_in_traffic();
+    test_mode = 1'b0;
+    wait_ns(4.0 * core_period);
+    clear_core_edge();
+    rst_n = 1'b1;
+    reset_released();
+
     wait_ready();
     configure_all(0, 0);
     stagger(1, 7);
@@ -1940,37 +2097,10 @@ module tsr_tb;
       traffic(k, '{13'h100 + k}, 1);
     wait_all_sent();
     drain(100000.0);
-
-    #($urandom_range(851) * 0.01);
-    test_mode = 1'b1;
-    test_mode_ns = $realtime;
-    wait_ns(200.0 * core_period);
-    rst_n = 1'b0;
-    reset_fall_ns = $realtime;
-    reset_event();
-    wait_ns(4.0 * core_period);
-    rst_n = 1'b1;
-    wait_ns(2000.0 * core_period);
-    rst_n = 1'b0;
-    reset_fall_ns = $realtime;
-    reset_event();
-    wait_ns(4.0 * core_period);
-    test_mode = 1'b0;
-    wait_ns(4.0 * core_period);
-    rst_n = 1'b1;
-    reset_rise_ns = $realtime;
-    model.chip_reset_rise(reset_rise_ns);
-    resets++;
-
-    wait_ready();
-    configure_all(0, 1);
-    stagger(1, 7);
-    for (int k = 1; k < 8; k++)
-      traffic(k, '{13'h100 + k}, 1);
-    wait_all_sent();
-    drain(100000.0);
-    if (test_mode_checks == 0)
-      fail("the test mode check saw no core clock edge");
+    if (test_mode_checks == 0 || virtual_edges == 0)
+      fail("the test mode checks saw no core clock edge");
+    if (latency_checks < 6)
+      fail($sformatf("only %0d first packets after a reset were timed", latency_checks));
   endtask
 
   // FOUR-STATE CHECK
