@@ -1,9 +1,13 @@
 # HAND-OFF VIEWS
 # The views come from one routed database, by default the flow's own. The
 # GDS is the sealed and filled one that the GDS step wrote beside that run's
-# results folder.
+# results folder, and the chain list is the one that its scan stitch wrote
+# there. The views are checked against the report of the whole sign-off run,
+# which make signoff writes to build/signoff/speke_tsr.
 HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS     ?= $(abspath $(dir $(HANDOFF_DB))../../../..)/$(TOP).gds
+HANDOFF_CHAINS  ?= $(abspath $(dir $(HANDOFF_DB))../../../..)/scan_chains.txt
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)/report.json
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 2
@@ -31,7 +35,8 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 HANDOFF_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
   $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lef/$(macro).lef)
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_func.sdc $(TOP)_shift.sdc \
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_scan.v $(TOP)_scan_chains.txt \
+  $(TOP)_func.sdc $(TOP)_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) README
 
 .PHONY: handoff handoff-check
@@ -54,9 +59,13 @@ handoff:
 	@test -s $(HANDOFF_DB) || { echo "handoff: no database at $(HANDOFF_DB)"; exit 1; }
 	@test -s $(HANDOFF_GDS) || { echo "handoff: no GDS at $(HANDOFF_GDS)"; exit 1; }
 	@test $(HANDOFF_GDS) -nt $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_GDS) is older than the database"; exit 1; }
+	@test -s $(HANDOFF_CHAINS) || { echo "handoff: no scan chain list at $(HANDOFF_CHAINS)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	ODB_FILE=$(HANDOFF_DB) NETLIST=$(HANDOFF_DIR)/$(TOP)_scan.v $(HANDOFF_TOOL) scripts/scan_netlist.tcl \
+	  > $(HANDOFF_WORK)/scan_netlist.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/scan_netlist.log; exit 1; }
 	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
 	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	DATABASE=$(HANDOFF_DB) RC_RULES=$(HANDOFF_RULES) OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) \
@@ -67,11 +76,14 @@ handoff:
 	@rm -f $(HANDOFF_WORK)/nominal.spef
 	@{ \
 	  echo "Speke-TSR hand-off views, from $(HANDOFF_DB)"; \
+	  echo "checked against the sign-off report $(HANDOFF_SIGNOFF)"; \
 	  echo ""; \
 	  printf '%-32s %s\n' $(TOP).gds "layout with seal ring and metal fill" \
 	    $(TOP).lef "abstract of the die" \
-	    $(TOP).v "netlist" \
-	    $(TOP).pg.v "netlist with supply connections" \
+	    $(TOP).v "functional netlist" \
+	    $(TOP).pg.v "functional netlist with supply connections" \
+	    $(TOP)_scan.v "scan netlist, without bond pads and cells that have no signal pin" \
+	    $(TOP)_scan_chains.txt "scan chains in shift order" \
 	    $(TOP)_func.sdc "functional mode constraints (constraints/func.sdc)" \
 	    $(TOP)_shift.sdc "scan shift mode constraints (constraints/shift.sdc)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib "timing view at $(corner)" \
@@ -80,22 +92,50 @@ handoff:
 	$(MAKE) --no-print-directory handoff-check
 
 # Every file must be there and not empty, the netlists must link, the SDC and
-# SPEF files must read onto the netlist, and the LEF and Liberty must read
-# back in a session of their own with the netlist's ports.
+# SPEF files must read onto the netlist, the LEF, Liberty and GDS must read
+# back in a session of their own with the netlist's ports, and the chain list
+# must name the scan netlist's cells. Die size, port count and clock periods
+# must equal the sign-off report's. HANDOFF_CHECK_DIR lets a copy be checked.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_WORK = $(HANDOFF_CHECK_DIR)/work
+HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
 handoff-check:
-	@mkdir -p $(HANDOFF_WORK)
-	@rm -f $(HANDOFF_WORK)/ports.txt
-	@OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_typ_1p20V_25C)" \
-	  CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_TOOL) scripts/handoff_check_netlist.tcl \
-	  > $(HANDOFF_WORK)/check_netlist.log 2>&1; netlist_status=$$?; \
-	OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef \
-	  CORNERS="$(HANDOFF_CORNERS)" FILES="$(HANDOFF_FILES)" $(HANDOFF_TOOL) scripts/handoff_check_views.tcl \
-	  > $(HANDOFF_WORK)/check_views.log 2>&1; views_status=$$?; \
-	grep -hE '^(ok|FAIL|note) ' $(HANDOFF_WORK)/check_netlist.log $(HANDOFF_WORK)/check_views.log; \
-	unread=0; for log in check_netlist check_views; do \
-	  grep -qE '^[0-9]+ failures$$' $(HANDOFF_WORK)/$$log.log || \
-	    { echo "FAIL $$log: no result"; tail -n 5 $(HANDOFF_WORK)/$$log.log; unread=1; }; \
+	@mkdir -p $(HANDOFF_CHECK_WORK)
+	@rm -f $(HANDOFF_CHECK_WORK)/ports.txt $(HANDOFF_CHECK_WORK)/signoff_figures.txt $(HANDOFF_CHECK_WORK)/summary.txt
+	@tclsh scripts/handoff_signoff.tcl $(HANDOFF_SIGNOFF) $(HANDOFF_CHECK_WORK)/signoff_figures.txt \
+	  > $(HANDOFF_CHECK_WORK)/check_signoff.log 2>&1; signoff_status=$$?; \
+	touch $(HANDOFF_CHECK_WORK)/signoff_figures.txt; \
+	OUT=$(HANDOFF_CHECK_DIR) WORK=$(HANDOFF_CHECK_WORK) LEFS="$(HANDOFF_LEFS)" LIBS="$(HANDOFF_LIBS_typ_1p20V_25C)" \
+	  CORNERS="$(HANDOFF_CORNERS)" FIGURES=$(HANDOFF_CHECK_WORK)/signoff_figures.txt \
+	  $(HANDOFF_TOOL) scripts/handoff_check_netlist.tcl > $(HANDOFF_CHECK_WORK)/check_netlist.log 2>&1; \
+	netlist_status=$$?; \
+	OUT=$(HANDOFF_CHECK_DIR) WORK=$(HANDOFF_CHECK_WORK) TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef \
+	  CORNERS="$(HANDOFF_CORNERS)" FILES="$(HANDOFF_FILES)" FIGURES=$(HANDOFF_CHECK_WORK)/signoff_figures.txt \
+	  $(HANDOFF_TOOL) scripts/handoff_check_views.tcl > $(HANDOFF_CHECK_WORK)/check_views.log 2>&1; \
+	views_status=$$?; \
+	touch $(HANDOFF_CHECK_WORK)/ports.txt; \
+	$(HANDOFF_PYTHON) scripts/handoff_check_gds.py $(HANDOFF_CHECK_DIR)/$(TOP).gds \
+	  $(HANDOFF_CHECK_WORK)/signoff_figures.txt $(HANDOFF_CHECK_WORK)/ports.txt \
+	  > $(HANDOFF_CHECK_WORK)/check_gds.log 2>&1; gds_status=$$?; \
+	tclsh scripts/scan_table.tcl $(HANDOFF_CHECK_DIR)/$(TOP)_scan_chains.txt $(HANDOFF_CHECK_DIR)/$(TOP)_scan.v \
+	  $(HANDOFF_CHECK_WORK)/chains.txt $(HANDOFF_CHECK_WORK)/scan_probes.svh > $(HANDOFF_CHECK_WORK)/check_chains.log 2>&1; \
+	chains_status=$$?; \
+	if [ $$chains_status -eq 0 ]; then \
+	  { echo "ok   scan: $$(grep -c . $(HANDOFF_CHECK_WORK)/chains.txt) chains with every cell in speke_tsr_scan.v"; \
+	    echo "0 failures"; } >> $(HANDOFF_CHECK_WORK)/check_chains.log; \
+	else \
+	  { echo "FAIL scan: $$(head -n 1 $(HANDOFF_CHECK_WORK)/check_chains.log)"; \
+	    echo "1 failures"; } >> $(HANDOFF_CHECK_WORK)/check_chains.log; \
+	fi; \
+	unread=0; for log in check_signoff check_netlist check_views check_gds check_chains; do \
+	  grep -hE '^(ok|FAIL|note) ' $(HANDOFF_CHECK_WORK)/$$log.log >> $(HANDOFF_CHECK_WORK)/summary.txt; \
+	  grep -qE '^[0-9]+ failures$$' $(HANDOFF_CHECK_WORK)/$$log.log || \
+	    { echo "FAIL $$log: no result" >> $(HANDOFF_CHECK_WORK)/summary.txt; \
+	      tail -n 5 $(HANDOFF_CHECK_WORK)/$$log.log >> $(HANDOFF_CHECK_WORK)/summary.txt; unread=1; }; \
 	done; \
-	if [ $$netlist_status -ne 0 ] || [ $$views_status -ne 0 ] || [ $$unread -ne 0 ]; then \
+	cat $(HANDOFF_CHECK_WORK)/summary.txt; \
+	if [ $$signoff_status -ne 0 ] || [ $$netlist_status -ne 0 ] || [ $$views_status -ne 0 ] || \
+	   [ $$gds_status -ne 0 ] || [ $$chains_status -ne 0 ] || [ $$unread -ne 0 ]; then \
 	  echo "handoff-check failed"; exit 1; fi; \
 	echo "handoff-check passed"

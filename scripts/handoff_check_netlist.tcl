@@ -14,13 +14,29 @@ proc pass { group message } {
   puts "ok   $group: $message"
 }
 
-foreach name {OUT WORK LEFS LIBS CORNERS} {
+foreach name {OUT WORK LEFS LIBS CORNERS FIGURES} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL inputs: $name is not given"
     exit 1
   }
 }
 set out $::env(OUT)
+
+# SIGN-OFF FIGURES
+set port_count ""
+set periods [dict create]
+if { [catch { set list [open $::env(FIGURES)] } message] } {
+  fail signoff "no sign-off figures: $message"
+} else {
+  while { [gets $list line] >= 0 } {
+    if { [regexp {^period (\S+) ([\d.]+)$} $line -> port period] } {
+      dict set periods $port $period
+    }
+    regexp {^ports (\d+)$} $line -> port_count
+  }
+  close $list
+}
+
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -34,7 +50,25 @@ if { [catch { read_verilog $out/speke_tsr.pg.v; link_design speke_tsr } message]
   set supplied_ports {}
 } else {
   set supplied_ports [port_names]
-  pass netlist "speke_tsr.pg.v links with [llength [get_cells *]] cells and [llength $supplied_ports] ports"
+  if { $port_count == "" } {
+    fail netlist "speke_tsr.pg.v has [llength $supplied_ports] ports, but no sign-off port count to compare"
+  } elseif { [llength $supplied_ports] != $port_count } {
+    fail netlist "speke_tsr.pg.v has [llength $supplied_ports] ports, sign-off counts $port_count"
+  } else {
+    pass netlist "speke_tsr.pg.v links with [llength [get_cells *]] cells and [llength $supplied_ports] ports as signed off"
+  }
+}
+
+# SCAN NETLIST
+if { [catch { read_verilog $out/speke_tsr_scan.v; link_design speke_tsr } message] } {
+  fail scan "speke_tsr_scan.v does not link: $message"
+} else {
+  set scan_flops [llength [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]]
+  if { !$scan_flops } {
+    fail scan "speke_tsr_scan.v has no scan flops"
+  } else {
+    pass scan "speke_tsr_scan.v links with [llength [get_cells *]] cells, $scan_flops scan flops"
+  }
 }
 
 # NETLIST
@@ -66,6 +100,27 @@ foreach mode {func shift} {
     fail sdc "speke_tsr_$mode.sdc does not read: $message"
   } else {
     pass sdc "speke_tsr_$mode.sdc reads with [llength [all_clocks]] clocks"
+  }
+
+  # The signed-off periods are those of the functional mode.
+  if { $mode == "func" } {
+    if { ![dict size $periods] } {
+      fail sdc "no sign-off clock periods to compare"
+    }
+    set period_faults 0
+    dict for {port period} $periods {
+      set clock [get_clocks -quiet $port]
+      if { $clock == "" } {
+        fail sdc "speke_tsr_func.sdc has no clock $port"
+        incr period_faults
+      } elseif { abs([get_property $clock period] - $period) > 0.0005 } {
+        fail sdc "speke_tsr_func.sdc sets $port to [get_property $clock period] ns, sign-off has $period ns"
+        incr period_faults
+      }
+    }
+    if { !$period_faults && [dict size $periods] } {
+      pass sdc "speke_tsr_func.sdc has the [dict size $periods] signed-off clock periods"
+    }
   }
 }
 

@@ -7,13 +7,46 @@ proc pass { group message } {
   puts "ok   $group: $message"
 }
 
-foreach name {OUT WORK TECH_LEF CORNERS FILES} {
+foreach name {OUT WORK TECH_LEF CORNERS FILES FIGURES} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL inputs: $name is not given"
     exit 1
   }
 }
 set out $::env(OUT)
+
+# SIGN-OFF FIGURES
+# Die size, port count and clock periods, as the sign-off report gives them.
+set signoff [dict create]
+set periods [dict create]
+if { [catch { set list [open $::env(FIGURES)] } message] } {
+  fail signoff "no sign-off figures: $message"
+} else {
+  while { [gets $list line] >= 0 } {
+    if { [regexp {^period (\S+) ([\d.]+)$} $line -> port period] } {
+      dict set periods $port $period
+    } elseif { [regexp {^(\w+) ([\d.]+)$} $line -> name value] } {
+      dict set signoff $name $value
+    } elseif { [string trim $line] != "" } {
+      fail signoff "unparsed line in $::env(FIGURES): $line"
+    }
+  }
+  close $list
+}
+# A figure that the report lacks is failed by its reader, and here by each
+# view that needs it.
+proc signoff_figure { name } {
+  if { ![dict exists $::signoff $name] } {
+    return ""
+  }
+  return [dict get $::signoff $name]
+}
+set die_width [signoff_figure die_width_um]
+set die_height [signoff_figure die_height_um]
+set port_count [signoff_figure ports]
+if { ![dict size $periods] } {
+  fail signoff "no sign-off clock periods"
+}
 
 # FILES
 foreach name $::env(FILES) {
@@ -55,15 +88,26 @@ if { [catch { read_lef $out/speke_tsr.lef } message] } {
       }
     }
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    set size "[expr { [$master getWidth] / $dbu }] x [expr { [$master getHeight] / $dbu }] um"
+    set width [expr { [$master getWidth] / double($dbu) }]
+    set height [expr { [$master getHeight] / double($dbu) }]
+    set size "$width x $height um"
+    set pin_count [expr { [llength $signals] + [llength $supplies] }]
     if { [$master getType] != "BLOCK" || [$master getWidth] <= 0 || [$master getHeight] <= 0 } {
       fail lef "macro speke_tsr is [$master getType] of $size"
     } elseif { [lsort $signals] != $ports } {
       fail lef "signal pins differ from the netlist's [llength $ports] ports"
     } elseif { ![llength $supplies] } {
       fail lef "no supply pins"
+    } elseif { $die_width == "" || $die_height == "" } {
+      fail lef "block of $size, but no sign-off die size to compare"
+    } elseif { abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001 } {
+      fail lef "block of $size, sign-off has $die_width x $die_height um"
+    } elseif { $port_count == "" } {
+      fail lef "$pin_count pins, but no sign-off port count to compare"
+    } elseif { $pin_count != $port_count } {
+      fail lef "$pin_count pins, sign-off counts $port_count ports"
     } else {
-      pass lef "block of $size, [llength $signals] signal pins as in the netlist, supplies [lsort $supplies]"
+      pass lef "block of $size and $pin_count pins as signed off, signal pins as in the netlist, supplies [lsort $supplies]"
     }
   }
 }
@@ -97,19 +141,54 @@ foreach corner $::env(CORNERS) {
     }
   }
   set file [open $out/$name]
-  set header [read $file 4000]
+  set text [read $file]
   close $file
   regexp {_(\d+)p(\d+)V_} $corner -> volts decimals
   set voltage $volts.$decimals
+  set supplies [regexp -all {pg_pin\s*\(\s*"?\w+"?\s*\)} $text]
   if { [lsort $pins] != $ports } {
     fail liberty "$name: pins differ from the netlist's [llength $ports] ports"
   } elseif { ![llength [$cell timing_arc_sets]] } {
     fail liberty "$name has no timing arcs"
-  } elseif { ![regexp {nom_voltage\s*:\s*([\d.]+)} $header -> nominal] || $nominal != $voltage } {
+  } elseif { ![regexp {nom_voltage\s*:\s*([\d.]+)} $text -> nominal] || $nominal != $voltage } {
     fail liberty "$name is not at $voltage V"
+  } elseif { $port_count == "" } {
+    fail liberty "$name: [llength $pins] pins and $supplies supplies, but no sign-off port count to compare"
+  } elseif { [llength $pins] + $supplies != $port_count } {
+    fail liberty "$name: [llength $pins] pins and $supplies supplies, sign-off counts $port_count ports"
   } else {
-    pass liberty "$name: [llength $pins] pins, [llength [$cell timing_arc_sets]] arc sets at $voltage V"
+    pass liberty "$name: [llength $pins] pins and $supplies supplies as signed off, [llength [$cell timing_arc_sets]] arc sets at $voltage V"
     puts "note liberty: $name: no arc at [join $untimed {, }]"
+  }
+
+  # Each signed-off clock must be a clock pin of the model whose minimum
+  # period fits in the sign-off period. The pin groups of this writer are
+  # flat, so a group runs up to the next pin group.
+  set starts [regexp -all -inline -indices {pin\s*\("([^"]+)"\)\s*\{} $text]
+  set groups [dict create]
+  for { set index 0 } { $index < [llength $starts] } { incr index 2 } {
+    set first [lindex $starts $index 0]
+    set next [lindex $starts [expr { $index + 2 }] 0]
+    set last [expr { $next == "" ? [string length $text] : $next - 1 }]
+    dict set groups [string range $text {*}[lindex $starts [expr { $index + 1 }]]] \
+      [string range $text $first $last]
+  }
+  set period_faults 0
+  dict for {port period} $periods {
+    if { ![dict exists $groups $port] || ![regexp {clock\s*:\s*true} [dict get $groups $port]] } {
+      fail liberty "$name: $port is not a clock pin"
+      incr period_faults
+    } elseif { ![regexp {timing_type\s*:\s*minimum_period\s*;[^\}]*\{\s*values\s*\(\s*"([\d.]+)"} \
+                  [dict get $groups $port] -> minimum] } {
+      fail liberty "$name: $port has no minimum period"
+      incr period_faults
+    } elseif { $minimum > $period } {
+      fail liberty "$name: $port needs a period of $minimum ns, sign-off has $period ns"
+      incr period_faults
+    }
+  }
+  if { !$period_faults && [dict size $periods] } {
+    pass liberty "$name: [dict size $periods] clock pins, each within its signed-off period"
   }
 }
 
