@@ -39,7 +39,7 @@ HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_scan.v $(TOP)
   $(TOP)_func.sdc $(TOP)_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) README
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-test
 
 # The timing views are written from the functional constraints without their
 # driving cells, because a timing model counts a port's driving cell into
@@ -95,7 +95,8 @@ handoff:
 # SPEF files must read onto the netlist, the LEF, Liberty and GDS must read
 # back in a session of their own with the netlist's ports, and the chain list
 # must name the scan netlist's cells. Die size, port count and clock periods
-# must equal the sign-off report's. HANDOFF_CHECK_DIR lets a copy be checked.
+# must equal the sign-off report's. HANDOFF_CHECK_DIR lets the damaged-view
+# test check a copy.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_WORK = $(HANDOFF_CHECK_DIR)/work
 HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -139,3 +140,35 @@ handoff-check:
 	   [ $$gds_status -ne 0 ] || [ $$chains_status -ne 0 ] || [ $$unread -ne 0 ]; then \
 	  echo "handoff-check failed"; exit 1; fi; \
 	echo "handoff-check passed"
+
+# DAMAGED VIEWS
+# Each case of tests/cases/handoff_bad is a copy of the views with one view
+# damaged, or without the sign-off report, and handoff-check must fail on it
+# with the case's own message. That message must be absent from the check of
+# the views as built, or the case would show nothing.
+HANDOFF_BAD     := tests/cases/handoff_bad
+HANDOFF_BAD_DIR := $(HANDOFF_DIR)-bad
+
+handoff-check-test:
+	@test -s $(HANDOFF_WORK)/summary.txt || { echo "handoff-check-test: no check of $(HANDOFF_DIR); run make handoff"; exit 1; }
+	rm -rf $(HANDOFF_BAD_DIR)
+	python3 $(HANDOFF_BAD)/damage.py $(HANDOFF_DIR) $(HANDOFF_SIGNOFF) $(HANDOFF_BAD)/expected $(HANDOFF_BAD_DIR)
+	@status=0; cases=0; \
+	while IFS='|' read -r case message; do \
+	  [ -n "$$case" ] || continue; cases=$$((cases + 1)); \
+	  log=$(HANDOFF_BAD_DIR)/$$case.log; \
+	  $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR)/$$case \
+	    HANDOFF_SIGNOFF=$(HANDOFF_BAD_DIR)/$$case/report.json < /dev/null > $$log 2>&1; code=$$?; \
+	  if grep -qE "^FAIL $$message" $(HANDOFF_WORK)/summary.txt; then \
+	    echo "FAIL $$case: the views as built fail with the same message"; status=1; \
+	  elif [ $$code -eq 0 ]; then \
+	    echo "FAIL $$case: handoff-check passed"; status=1; \
+	  elif ! grep -qE "^FAIL $$message" $$log; then \
+	    echo "FAIL $$case: handoff-check failed, but not with '$$message', see $$log"; status=1; \
+	  else \
+	    echo "ok   $$case: $$(grep -m 1 -E "^FAIL $$message" $$log)"; \
+	  fi; \
+	done < $(HANDOFF_BAD)/expected; \
+	if [ $$cases -eq 0 ]; then echo "handoff-check-test: no cases in $(HANDOFF_BAD)/expected"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "handoff-check-test failed"; exit 1; fi; \
+	echo "handoff-check-test passed: handoff-check failed each of the $$cases damaged cases"

@@ -1,0 +1,116 @@
+import os
+import re
+import sys
+
+if len(sys.argv) != 5:
+    sys.exit("usage: damage.py VIEWS REPORT EXPECTED OUT")
+views, report, expected, out = sys.argv[1:]
+
+
+def truncate_lef(path):
+    with open(path) as file:
+        text = file.read()
+    cut = text.index("PIN ", len(text) // 2)
+    return text[:cut]
+
+
+def resize_lef(path):
+    with open(path) as file:
+        text = file.read()
+    text, count = re.subn(r"SIZE\s+[\d.]+\s+BY", "SIZE 2800 BY", text, count=1)
+    assert count == 1, "no SIZE line"
+    return text
+
+
+def drop_lef_pin(path):
+    with open(path) as file:
+        text = file.read()
+    text, count = re.subn(r"\n\s*PIN status_cfg\n.*?\n\s*END status_cfg\n", "\n", text, count=1,
+                          flags=re.S)
+    assert count == 1, "no PIN status_cfg"
+    return text
+
+
+def liberty_group(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise AssertionError("unbalanced group")
+
+
+def slow_clock(path):
+    with open(path) as file:
+        text = file.read()
+    start = text.index('pin("core_clk")')
+    end = liberty_group(text, start)
+    group, count = re.subn(r'(minimum_period;\s*rise_constraint\(scalar\)\s*\{\s*values\(")[\d.]+',
+                           r"\g<1>9.2", text[start:end], count=1)
+    assert count == 1, "no minimum period at core_clk"
+    return text[:start] + group + text[end:]
+
+
+def drop_liberty_pin(path):
+    with open(path) as file:
+        text = file.read()
+    start = text.index('pin("status_cfg")')
+    return text[:start] + text[liberty_group(text, start):]
+
+
+def slow_sdc(path):
+    with open(path) as file:
+        text = file.read()
+    text, count = re.subn(r"(create_clock -name core_clk -period )[\d.]+", r"\g<1>9.2", text,
+                          count=1)
+    assert count == 1, "no core_clk"
+    return text
+
+
+def rename_flop(path):
+    with open(path) as file:
+        lines = file.readlines()
+    for index, line in enumerate(lines):
+        if line.startswith("  flop "):
+            lines[index] = line.rstrip("\n") + "_missing\n"
+            return "".join(lines)
+    raise AssertionError("no flop line")
+
+
+# Each case damages one file, or removes one, and links the rest.
+cases = {
+    "view_missing": ("speke_tsr_shift.sdc", None),
+    "lef_truncated": ("speke_tsr.lef", truncate_lef),
+    "lef_die": ("speke_tsr.lef", resize_lef),
+    "lef_pin": ("speke_tsr.lef", drop_lef_pin),
+    "liberty_period": ("speke_tsr_slow_1p08V_125C.lib", slow_clock),
+    "liberty_pin": ("speke_tsr_typ_1p20V_25C.lib", drop_liberty_pin),
+    "spef_empty": ("speke_tsr_fast_1p32V_m40C.spef", lambda path: ""),
+    "sdc_period": ("speke_tsr_func.sdc", slow_sdc),
+    "chains_bad": ("speke_tsr_scan_chains.txt", rename_flop),
+    "report_missing": ("report.json", None),
+}
+
+with open(expected) as file:
+    names = [line.split("|")[0] for line in file if line.strip()]
+for name in names:
+    if name not in cases:
+        sys.exit(f"no damage for case {name}")
+    target, damage = cases[name]
+    folder = os.path.join(out, name)
+    os.makedirs(folder)
+    files = {entry: os.path.join(views, entry) for entry in os.listdir(views) if entry != "work"}
+    files["report.json"] = report
+    for entry, source in files.items():
+        if entry == target:
+            continue
+        if os.path.exists(source):
+            os.symlink(os.path.abspath(source), os.path.join(folder, entry))
+    if damage is not None:
+        text = damage(files[target])
+        with open(os.path.join(folder, target), "w") as file:
+            file.write(text)
+    print(f"{name}: {target} {'damaged' if damage else 'removed'}")
