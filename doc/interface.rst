@@ -322,7 +322,12 @@ byte clock. At the pins this gives the receiver data from 1.05 ns after one
 rising edge of the byte clock to 5.41 ns after it (the window is derived in the
 specification, Output timing). In reset the byte clocks are low, and data,
 valid, sync and status are 0. In scan (``test_mode`` = 1) the byte clocks are
-held low.
+held low (Test mode).
+
+Between packets. Packets follow each other without a gap, so valid is high in
+every byte period from the first byte of the first packet after reset on. Until
+that byte, valid and sync are low and data is 0x00 in every byte period. No
+byte of a packet is shown while valid is low.
 
 Scheduling
 ----------
@@ -476,3 +481,48 @@ stopped stays in reset and its input is taken as absent.
 - A soft reset that arrives while the input's packet is being granted to an
   output does not touch that packet: only packets not yet in a queue belong to
   the input.
+
+Test mode
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - mode
+   * - 0
+     - 0
+     - operation
+   * - 1
+     - 1
+     - scan shift, as the specification gives it (Speke-TSR specification, Test)
+   * - 1
+     - 0
+     - capture
+
+In capture the chip runs as in operation, and the pins differ in three ways.
+
+- The byte clocks ``outa_clk`` and ``outb_clk`` are held low. The pad
+  registers still load in the byte phase, so data, valid, sync and status
+  change only on every second rising edge of ``core_clk`` and then hold for two
+  core cycles. They are taken on the falling edge of ``core_clk`` where the
+  byte clock would rise, 1.5 core cycles after each change, and carry the same
+  packets as in operation.
+- ``rst_n`` reaches every clock domain directly, without its reset
+  synchronizer. It asserts at once, as in operation, and every domain leaves
+  reset as ``rst_n`` rises, without waiting for edges of its own clock. A
+  domain whose clock is stopped leaves reset too.
+- The first rising edge of ``in{k}_clk`` after ``rst_n`` rises already takes a
+  bit, so a packet that starts on that edge aligns its input once it is
+  complete. The core takes its first edge two ``core_clk`` cycles earlier than
+  in operation. The time from the release of ``rst_n`` to each output's first
+  sync is a fixed number of ``core_clk`` cycles, and in capture it is exactly
+  two cycles shorter than in operation.
+
+The minimum length of ``rst_n``, the flow table erase and the ready rule of the
+inputs are the same as in operation (Resets), and every output is 0 while
+``rst_n`` is low. ``test_mode`` must fall only while ``rst_n`` is low, because
+a byte clock that its divider holds high would rise at that moment, out of its
+phase. A rise of ``test_mode`` only cuts short the byte clock pulse in
+progress.
