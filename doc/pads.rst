@@ -15,95 +15,99 @@ ring. Output B starts at the south-east corner and runs west, which puts
 core_clk at south site 7, the nearest site to the packet buffer's clock gap
 that this spacing leaves.
 
-=== ===== ==== ====================== ======================= =============
-Pin Side  Site Pad                    Cell                    Kind
-=== ===== ==== ====================== ======================= =============
-1   west  1    ``in0_clk``            ``sg13g2_IOPadIn``      input
-2   west  2    ``in0_data``           ``sg13g2_IOPadIn``      input
-3   west  3    ``in0_valid``          ``sg13g2_IOPadIn``      input
-4   west  4    ``in0_sync``           ``sg13g2_IOPadIn``      input
-5   west  5    ``u_pad_vdd_west0``    ``sg13g2_IOPadVdd``     core supply
-6   west  6    ``u_pad_vss_west0``    ``sg13g2_IOPadVss``     core ground
-7   west  7    ``in1_clk``            ``sg13g2_IOPadIn``      input
-8   west  8    ``in1_data``           ``sg13g2_IOPadIn``      input
-9   west  9    ``in1_valid``          ``sg13g2_IOPadIn``      input
-10  west  10   ``in1_sync``           ``sg13g2_IOPadIn``      input
-11  west  11   ``u_pad_iovdd_west0``  ``sg13g2_IOPadIOVdd``   I/O supply
-12  west  12   ``u_pad_iovss_west0``  ``sg13g2_IOPadIOVss``   I/O ground
-13  west  13   ``in2_clk``            ``sg13g2_IOPadIn``      input
-14  west  14   ``in2_data``           ``sg13g2_IOPadIn``      input
-15  west  15   ``in2_valid``          ``sg13g2_IOPadIn``      input
-16  west  16   ``in2_sync``           ``sg13g2_IOPadIn``      input
-17  west  17   ``u_pad_vdd_west1``    ``sg13g2_IOPadVdd``     core supply
-18  west  18   ``u_pad_vss_west1``    ``sg13g2_IOPadVss``     core ground
-19  west  19   ``in3_clk``            ``sg13g2_IOPadIn``      input
-20  west  20   ``in3_data``           ``sg13g2_IOPadIn``      input
-21  west  21   ``in3_valid``          ``sg13g2_IOPadIn``      input
-22  west  22   ``in3_sync``           ``sg13g2_IOPadIn``      input
-23  south 1    ``scan_en``            ``sg13g2_IOPadIn``      input
-24  south 2    ``test_mode``          ``sg13g2_IOPadIn``      input
-25  south 3    ``rst_n``              ``sg13g2_IOPadIn``      input
-26  south 4    ``ref_clk``            ``sg13g2_IOPadIn``      input
-27  south 5    ``u_pad_vdd_south0``   ``sg13g2_IOPadVdd``     core supply
-28  south 6    ``u_pad_vss_south0``   ``sg13g2_IOPadVss``     core ground
-29  south 7    ``core_clk``           ``sg13g2_IOPadIn``      input
-30  south 8    ``outb_sync``          ``sg13g2_IOPadOut16mA`` output, 16 mA
-31  south 9    ``outb_valid``         ``sg13g2_IOPadOut16mA`` output, 16 mA
-32  south 10   ``outb_data[7]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-33  south 11   ``outb_data[6]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-34  south 12   ``outb_data[5]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-35  south 13   ``u_pad_iovdd_south0`` ``sg13g2_IOPadIOVdd``   I/O supply
-36  south 14   ``u_pad_iovss_south0`` ``sg13g2_IOPadIOVss``   I/O ground
-37  south 15   ``outb_data[4]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-38  south 16   ``outb_data[3]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-39  south 17   ``outb_data[2]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-40  south 18   ``outb_data[1]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-41  south 19   ``outb_data[0]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-42  south 20   ``u_pad_iovdd_south1`` ``sg13g2_IOPadIOVdd``   I/O supply
-43  south 21   ``u_pad_iovss_south1`` ``sg13g2_IOPadIOVss``   I/O ground
-44  south 22   ``outb_clk``           ``sg13g2_IOPadOut16mA`` output, 16 mA
-45  east  1    ``outa_clk``           ``sg13g2_IOPadOut16mA`` output, 16 mA
-46  east  2    ``outa_data[0]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-47  east  3    ``outa_data[1]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-48  east  4    ``outa_data[2]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-49  east  5    ``u_pad_iovdd_east0``  ``sg13g2_IOPadIOVdd``   I/O supply
-50  east  6    ``u_pad_iovss_east0``  ``sg13g2_IOPadIOVss``   I/O ground
-51  east  7    ``outa_data[3]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-52  east  8    ``outa_data[4]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-53  east  9    ``outa_data[5]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-54  east  10   ``u_pad_vdd_east0``    ``sg13g2_IOPadVdd``     core supply
-55  east  11   ``u_pad_vss_east0``    ``sg13g2_IOPadVss``     core ground
-56  east  12   ``outa_data[6]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-57  east  13   ``outa_data[7]``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-58  east  14   ``u_pad_iovdd_east1``  ``sg13g2_IOPadIOVdd``   I/O supply
-59  east  15   ``u_pad_iovss_east1``  ``sg13g2_IOPadIOVss``   I/O ground
-60  east  16   ``outa_valid``         ``sg13g2_IOPadOut16mA`` output, 16 mA
-61  east  17   ``outa_sync``          ``sg13g2_IOPadOut16mA`` output, 16 mA
-62  east  18   ``status_lock``        ``sg13g2_IOPadOut16mA`` output, 16 mA
-63  east  19   ``u_pad_vdd_east1``    ``sg13g2_IOPadVdd``     core supply
-64  east  20   ``u_pad_vss_east1``    ``sg13g2_IOPadVss``     core ground
-65  east  21   ``status_alarm``       ``sg13g2_IOPadOut16mA`` output, 16 mA
-66  east  22   ``status_cfg``         ``sg13g2_IOPadOut16mA`` output, 16 mA
-67  north 1    ``in4_clk``            ``sg13g2_IOPadIn``      input
-68  north 2    ``in4_data``           ``sg13g2_IOPadIn``      input
-69  north 3    ``in4_valid``          ``sg13g2_IOPadIn``      input
-70  north 4    ``in4_sync``           ``sg13g2_IOPadIn``      input
-71  north 5    ``u_pad_vdd_north0``   ``sg13g2_IOPadVdd``     core supply
-72  north 6    ``u_pad_vss_north0``   ``sg13g2_IOPadVss``     core ground
-73  north 7    ``in5_clk``            ``sg13g2_IOPadIn``      input
-74  north 8    ``in5_data``           ``sg13g2_IOPadIn``      input
-75  north 9    ``in5_valid``          ``sg13g2_IOPadIn``      input
-76  north 10   ``in5_sync``           ``sg13g2_IOPadIn``      input
-77  north 11   ``u_pad_iovdd_north0`` ``sg13g2_IOPadIOVdd``   I/O supply
-78  north 12   ``u_pad_iovss_north0`` ``sg13g2_IOPadIOVss``   I/O ground
-79  north 13   ``in6_clk``            ``sg13g2_IOPadIn``      input
-80  north 14   ``in6_data``           ``sg13g2_IOPadIn``      input
-81  north 15   ``in6_valid``          ``sg13g2_IOPadIn``      input
-82  north 16   ``in6_sync``           ``sg13g2_IOPadIn``      input
-83  north 17   ``u_pad_vdd_north1``   ``sg13g2_IOPadVdd``     core supply
-84  north 18   ``u_pad_vss_north1``   ``sg13g2_IOPadVss``     core ground
-85  north 19   ``in7_clk``            ``sg13g2_IOPadIn``      input
-86  north 20   ``in7_data``           ``sg13g2_IOPadIn``      input
-87  north 21   ``in7_valid``          ``sg13g2_IOPadIn``      input
-88  north 22   ``in7_sync``           ``sg13g2_IOPadIn``      input
-=== ===== ==== ====================== ======================= =============
+Each supply pad is one of a pair, seven core pairs (VDD and VSS) and six
+I/O pairs (IOVDD and IOVSS), and its package pin carries the supply net.
+Every pin of a net must be connected on the board.
+
+=== ===== ==== ================ ============= ======================= ====================
+Pin Side  Site Signal           Direction     Pad cell                Supply pair
+=== ===== ==== ================ ============= ======================= ====================
+1   west  1    ``in0_clk``      input         ``sg13g2_IOPadIn``
+2   west  2    ``in0_data``     input         ``sg13g2_IOPadIn``
+3   west  3    ``in0_valid``    input         ``sg13g2_IOPadIn``
+4   west  4    ``in0_sync``     input         ``sg13g2_IOPadIn``
+5   west  5    ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 5 and 6
+6   west  6    ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 5 and 6
+7   west  7    ``in1_clk``      input         ``sg13g2_IOPadIn``
+8   west  8    ``in1_data``     input         ``sg13g2_IOPadIn``
+9   west  9    ``in1_valid``    input         ``sg13g2_IOPadIn``
+10  west  10   ``in1_sync``     input         ``sg13g2_IOPadIn``
+11  west  11   ``IOVDD``        power         ``sg13g2_IOPadIOVdd``   I/O, pins 11 and 12
+12  west  12   ``IOVSS``        ground        ``sg13g2_IOPadIOVss``   I/O, pins 11 and 12
+13  west  13   ``in2_clk``      input         ``sg13g2_IOPadIn``
+14  west  14   ``in2_data``     input         ``sg13g2_IOPadIn``
+15  west  15   ``in2_valid``    input         ``sg13g2_IOPadIn``
+16  west  16   ``in2_sync``     input         ``sg13g2_IOPadIn``
+17  west  17   ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 17 and 18
+18  west  18   ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 17 and 18
+19  west  19   ``in3_clk``      input         ``sg13g2_IOPadIn``
+20  west  20   ``in3_data``     input         ``sg13g2_IOPadIn``
+21  west  21   ``in3_valid``    input         ``sg13g2_IOPadIn``
+22  west  22   ``in3_sync``     input         ``sg13g2_IOPadIn``
+23  south 1    ``scan_en``      input         ``sg13g2_IOPadIn``
+24  south 2    ``test_mode``    input         ``sg13g2_IOPadIn``
+25  south 3    ``rst_n``        input         ``sg13g2_IOPadIn``
+26  south 4    ``ref_clk``      input         ``sg13g2_IOPadIn``
+27  south 5    ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 27 and 28
+28  south 6    ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 27 and 28
+29  south 7    ``core_clk``     input         ``sg13g2_IOPadIn``
+30  south 8    ``outb_sync``    output, 16 mA ``sg13g2_IOPadOut16mA``
+31  south 9    ``outb_valid``   output, 16 mA ``sg13g2_IOPadOut16mA``
+32  south 10   ``outb_data[7]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+33  south 11   ``outb_data[6]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+34  south 12   ``outb_data[5]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+35  south 13   ``IOVDD``        power         ``sg13g2_IOPadIOVdd``   I/O, pins 35 and 36
+36  south 14   ``IOVSS``        ground        ``sg13g2_IOPadIOVss``   I/O, pins 35 and 36
+37  south 15   ``outb_data[4]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+38  south 16   ``outb_data[3]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+39  south 17   ``outb_data[2]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+40  south 18   ``outb_data[1]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+41  south 19   ``outb_data[0]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+42  south 20   ``IOVDD``        power         ``sg13g2_IOPadIOVdd``   I/O, pins 42 and 43
+43  south 21   ``IOVSS``        ground        ``sg13g2_IOPadIOVss``   I/O, pins 42 and 43
+44  south 22   ``outb_clk``     output, 16 mA ``sg13g2_IOPadOut16mA``
+45  east  1    ``outa_clk``     output, 16 mA ``sg13g2_IOPadOut16mA``
+46  east  2    ``outa_data[0]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+47  east  3    ``outa_data[1]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+48  east  4    ``outa_data[2]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+49  east  5    ``IOVDD``        power         ``sg13g2_IOPadIOVdd``   I/O, pins 49 and 50
+50  east  6    ``IOVSS``        ground        ``sg13g2_IOPadIOVss``   I/O, pins 49 and 50
+51  east  7    ``outa_data[3]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+52  east  8    ``outa_data[4]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+53  east  9    ``outa_data[5]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+54  east  10   ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 54 and 55
+55  east  11   ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 54 and 55
+56  east  12   ``outa_data[6]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+57  east  13   ``outa_data[7]`` output, 16 mA ``sg13g2_IOPadOut16mA``
+58  east  14   ``IOVDD``        power         ``sg13g2_IOPadIOVdd``   I/O, pins 58 and 59
+59  east  15   ``IOVSS``        ground        ``sg13g2_IOPadIOVss``   I/O, pins 58 and 59
+60  east  16   ``outa_valid``   output, 16 mA ``sg13g2_IOPadOut16mA``
+61  east  17   ``outa_sync``    output, 16 mA ``sg13g2_IOPadOut16mA``
+62  east  18   ``status_lock``  output, 16 mA ``sg13g2_IOPadOut16mA``
+63  east  19   ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 63 and 64
+64  east  20   ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 63 and 64
+65  east  21   ``status_alarm`` output, 16 mA ``sg13g2_IOPadOut16mA``
+66  east  22   ``status_cfg``   output, 16 mA ``sg13g2_IOPadOut16mA``
+67  north 1    ``in4_clk``      input         ``sg13g2_IOPadIn``
+68  north 2    ``in4_data``     input         ``sg13g2_IOPadIn``
+69  north 3    ``in4_valid``    input         ``sg13g2_IOPadIn``
+70  north 4    ``in4_sync``     input         ``sg13g2_IOPadIn``
+71  north 5    ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 71 and 72
+72  north 6    ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 71 and 72
+73  north 7    ``in5_clk``      input         ``sg13g2_IOPadIn``
+74  north 8    ``in5_data``     input         ``sg13g2_IOPadIn``
+75  north 9    ``in5_valid``    input         ``sg13g2_IOPadIn``
+76  north 10   ``in5_sync``     input         ``sg13g2_IOPadIn``
+77  north 11   ``IOVDD``        power         ``sg13g2_IOPadIOVdd``   I/O, pins 77 and 78
+78  north 12   ``IOVSS``        ground        ``sg13g2_IOPadIOVss``   I/O, pins 77 and 78
+79  north 13   ``in6_clk``      input         ``sg13g2_IOPadIn``
+80  north 14   ``in6_data``     input         ``sg13g2_IOPadIn``
+81  north 15   ``in6_valid``    input         ``sg13g2_IOPadIn``
+82  north 16   ``in6_sync``     input         ``sg13g2_IOPadIn``
+83  north 17   ``VDD``          power         ``sg13g2_IOPadVdd``     core, pins 83 and 84
+84  north 18   ``VSS``          ground        ``sg13g2_IOPadVss``     core, pins 83 and 84
+85  north 19   ``in7_clk``      input         ``sg13g2_IOPadIn``
+86  north 20   ``in7_data``     input         ``sg13g2_IOPadIn``
+87  north 21   ``in7_valid``    input         ``sg13g2_IOPadIn``
+88  north 22   ``in7_sync``     input         ``sg13g2_IOPadIn``
+=== ===== ==== ================ ============= ======================= ====================

@@ -7,16 +7,39 @@ while { [gets $table line] >= 0 } {
 }
 close $table
 
-proc pad_kind { cell } {
+# Signal and direction of each pad. A supply pad carries its net, whose
+# name the package pin takes.
+proc pad_use { cell name } {
   switch $cell {
-    sg13g2_IOPadIn      { return "input" }
-    sg13g2_IOPadOut16mA { return "output, 16 mA" }
-    sg13g2_IOPadVdd     { return "core supply" }
-    sg13g2_IOPadVss     { return "core ground" }
-    sg13g2_IOPadIOVdd   { return "I/O supply" }
-    sg13g2_IOPadIOVss   { return "I/O ground" }
+    sg13g2_IOPadIn      { return [list $name input] }
+    sg13g2_IOPadOut16mA { return [list $name "output, 16 mA"] }
+    sg13g2_IOPadVdd     { return {VDD power} }
+    sg13g2_IOPadVss     { return {VSS ground} }
+    sg13g2_IOPadIOVdd   { return {IOVDD power} }
+    sg13g2_IOPadIOVss   { return {IOVSS ground} }
   }
   error "unknown pad cell $cell"
+}
+
+# SUPPLY PAIRS
+# The two pads of a pair share the name after their net (u_pad_vdd_west0 and
+# u_pad_vss_west0).
+set pins [dict create]
+foreach row $rows {
+  lassign $row pin side site name cell
+  dict set pins $name $pin
+}
+proc supply_pair { name } {
+  if { ![regexp {^u_pad_(vdd|vss|iovdd|iovss)_(\w+)$} $name -> net place] } {
+    return ""
+  }
+  set kind [expr { [string match io* $net] ? "I/O" : "core" }]
+  set partner u_pad_[string map {vdd vss vss vdd} $net]_$place
+  if { ![dict exists $::pins $partner] } {
+    error "supply pad $name has no partner $partner"
+  }
+  set pair [lsort -integer [list [dict get $::pins $name] [dict get $::pins $partner]]]
+  return "$kind, pins [join $pair { and }]"
 }
 
 set doc [open $doc_path w]
@@ -37,14 +60,19 @@ puts $doc "ring. Output B starts at the south-east corner and runs west, which p
 puts $doc "core_clk at south site 7, the nearest site to the packet buffer's clock gap"
 puts $doc "that this spacing leaves."
 puts $doc ""
-set header {Pin Side Site Pad Cell Kind}
+puts $doc "Each supply pad is one of a pair, seven core pairs (VDD and VSS) and six"
+puts $doc "I/O pairs (IOVDD and IOVSS), and its package pin carries the supply net."
+puts $doc "Every pin of a net must be connected on the board."
+puts $doc ""
+set header {Pin Side Site Signal Direction {Pad cell} {Supply pair}}
 set lines {}
 foreach row $rows {
   lassign $row pin side site name cell
-  lappend lines [list $pin $side $site "``$name``" "``$cell``" [pad_kind $cell]]
+  lassign [pad_use $cell $name] signal direction
+  lappend lines [list $pin $side $site "``$signal``" $direction "``$cell``" [supply_pair $name]]
 }
 set widths {}
-foreach column {0 1 2 3 4 5} {
+foreach column {0 1 2 3 4 5 6} {
   set width [string length [lindex $header $column]]
   foreach fields $lines {
     set width [expr { max($width, [string length [lindex $fields $column]]) }]
