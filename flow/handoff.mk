@@ -142,23 +142,27 @@ handoff-check:
 	echo "handoff-check passed"
 
 # DAMAGED VIEWS
-# Each case of tests/cases/handoff_bad is a copy of the views with one view
-# damaged, or without the sign-off report, and handoff-check must fail on it
-# with the case's own message. That message must be absent from the check of
-# the views as built, or the case would show nothing.
+# Each case of tests/cases/handoff_bad is a copy of the views with one file
+# damaged or removed, the sign-off report included, and handoff-check must
+# fail on it with each message that the case lists. No such message may come
+# from the check of the views as built, or the case would show nothing.
 HANDOFF_BAD     := tests/cases/handoff_bad
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)-bad
 
 handoff-check-test:
 	@test -s $(HANDOFF_WORK)/summary.txt || { echo "handoff-check-test: no check of $(HANDOFF_DIR); run make handoff"; exit 1; }
 	rm -rf $(HANDOFF_BAD_DIR)
-	python3 $(HANDOFF_BAD)/damage.py $(HANDOFF_DIR) $(HANDOFF_SIGNOFF) $(HANDOFF_BAD)/expected $(HANDOFF_BAD_DIR)
+	$(HANDOFF_PYTHON) $(HANDOFF_BAD)/damage.py $(HANDOFF_DIR) $(HANDOFF_SIGNOFF) $(HANDOFF_BAD)/expected $(HANDOFF_BAD_DIR)
 	@status=0; cases=0; \
 	while IFS='|' read -r case message; do \
 	  [ -n "$$case" ] || continue; cases=$$((cases + 1)); \
 	  log=$(HANDOFF_BAD_DIR)/$$case.log; \
-	  $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR)/$$case \
-	    HANDOFF_SIGNOFF=$(HANDOFF_BAD_DIR)/$$case/report.json < /dev/null > $$log 2>&1; code=$$?; \
+	  if [ ! -f $$log ]; then \
+	    $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR)/$$case \
+	      HANDOFF_SIGNOFF=$(HANDOFF_BAD_DIR)/$$case/report.json < /dev/null > $$log 2>&1; \
+	    echo $$? > $$log.code; \
+	  fi; \
+	  code=$$(cat $$log.code); \
 	  if grep -qE "^FAIL $$message" $(HANDOFF_WORK)/summary.txt; then \
 	    echo "FAIL $$case: the views as built fail with the same message"; status=1; \
 	  elif [ $$code -eq 0 ]; then \
@@ -171,4 +175,4 @@ handoff-check-test:
 	done < $(HANDOFF_BAD)/expected; \
 	if [ $$cases -eq 0 ]; then echo "handoff-check-test: no cases in $(HANDOFF_BAD)/expected"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "handoff-check-test failed"; exit 1; fi; \
-	echo "handoff-check-test passed: handoff-check failed each of the $$cases damaged cases"
+	echo "handoff-check-test passed: handoff-check failed the damaged views with each of the $$cases messages"

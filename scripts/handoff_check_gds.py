@@ -55,7 +55,8 @@ if tops != [TOP]:
 top = layout.top_cell()
 
 # DIE SIZE
-# The seal ring is drawn at the die edge, so the layout's box is the die.
+# The die boundary and the seal ring both reach the die edge, so the
+# layout's box is the die.
 box = top.dbbox()
 size = f"{box.width():.3f} x {box.height():.3f} um"
 if "die_width_um" not in figures or "die_height_um" not in figures:

@@ -80,6 +80,47 @@ def rename_flop(path):
     raise AssertionError("no flop line")
 
 
+def strip_gds(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    removed = set()
+    for instance in list(top.each_inst()):
+        if instance.cell.name == "sealring" or instance.cell.name.startswith("FILL_"):
+            removed.add(instance.cell_index)
+            instance.delete()
+    assert removed, "no seal ring or fill instance"
+
+    # Cells that lost their only parent would stand as top cells of their own.
+    for index in removed:
+        if layout.cell(index).parent_cells() == 0:
+            layout.prune_cell(index, -1)
+    return layout
+
+
+def grow_gds(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    boundary = layout.layer(189, 4)
+    layout.top_cell().shapes(boundary).insert(db.DBox(2834, 0, 2900, 10))
+    return layout
+
+
+# The report's LVS result counts one port fewer than the views hold.
+def fewer_ports(path):
+    import json
+    with open(path) as file:
+        report = json.load(file)
+    report.setdefault("checks", {})["lvs"] = {
+        "status": "pass",
+        "items": [{"name": "top/speke_tsr", "status": "pass",
+                   "text": "compared 0 instances, 0 nets and 65 ports"}],
+    }
+    return json.dumps(report)
+
+
 # Each case damages one file, or removes one, and links the rest.
 cases = {
     "view_missing": ("speke_tsr_shift.sdc", None),
@@ -91,11 +132,15 @@ cases = {
     "spef_empty": ("speke_tsr_fast_1p32V_m40C.spef", lambda path: ""),
     "sdc_period": ("speke_tsr_func.sdc", slow_sdc),
     "chains_bad": ("speke_tsr_scan_chains.txt", rename_flop),
+    "gds_bare": ("speke_tsr.gds", strip_gds),
+    "gds_die": ("speke_tsr.gds", grow_gds),
     "report_missing": ("report.json", None),
+    "report_ports": ("report.json", fewer_ports),
 }
 
+# A case may stand on several lines of the list, one for each message.
 with open(expected) as file:
-    names = [line.split("|")[0] for line in file if line.strip()]
+    names = dict.fromkeys(line.split("|")[0] for line in file if line.strip())
 for name in names:
     if name not in cases:
         sys.exit(f"no damage for case {name}")
@@ -110,7 +155,10 @@ for name in names:
         if os.path.exists(source):
             os.symlink(os.path.abspath(source), os.path.join(folder, entry))
     if damage is not None:
-        text = damage(files[target])
-        with open(os.path.join(folder, target), "w") as file:
-            file.write(text)
+        result = damage(files[target])
+        if isinstance(result, str):
+            with open(os.path.join(folder, target), "w") as file:
+                file.write(result)
+        else:
+            result.write(os.path.join(folder, target))
     print(f"{name}: {target} {'damaged' if damage else 'removed'}")
