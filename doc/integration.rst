@@ -342,12 +342,14 @@ The sign-off figures are read from the report of the whole sign-off run,
 periods. It has none for the ports, so the count is taken from its LVS result,
 and a run that left LVS out fails the check. A missing report fails it too.
 
-``make handoff-check-test`` checks ten damaged copies of the views from
+``make handoff-check-test`` checks 13 damaged copies of the views from
 ``tests/cases/handoff_bad`` and passes only if the check fails on each with
-the case's own message: a missing SDC, a truncated LEF, a LEF of the wrong die
-size, a LEF and a Liberty file without a pin, a slower clock in a Liberty file
-and in the functional SDC, an empty SPEF, a chain list with an unknown flop,
-and no sign-off report.
+the messages that the case lists, none of which the views as built may give:
+a missing SDC, a truncated LEF, a LEF of the wrong die size, a LEF and a
+Liberty file without a pin, a slower clock in a Liberty file and in the
+functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
+than the die, a chain list with an unknown flop, no sign-off report, and a
+report that counts one port fewer.
 
 The views were last built from S2's database. Against the report of an
 ``--only`` sign-off run on that layout, every check passed but the port count,
