@@ -9,9 +9,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_sinks.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 # The tree builder trades skew for setup slack unless a limit is given. The
-# SRAMs are moved ahead of the flops after the tree, so the flops keep half of
-# the 0.6 ns target.
-export CLOCK_MAX_SKEW = 0.3
+# SRAMs are moved 0.15 ns ahead of the flops after the tree, and routing
+# spreads the branches that the placement estimates balance, so the flops are
+# held to a quarter of the 0.6 ns target. At 0.3 the routed flops of run K1
+# (port registers aside) spread over 0.41 ns; at 0.15 those of run K2 spread
+# over 0.28 ns, for 0.02 ns of setup slack at the tree.
+export CLOCK_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -max_skew $(CLOCK_MAX_SKEW)
 

@@ -20,34 +20,6 @@ proc rise_arrival { iterm } {
   return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
-# Tree nets above a clock pin that carry its own polarity, nearest first, each
-# with the arrival at its driver.
-proc ancestors { iterm } {
-  set found {}
-  set inverted 0
-  set net [$iterm getNet]
-  while { $net != "NULL" } {
-    set driver [driver_of $net]
-    if { $driver == "NULL" } {
-      break
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if { [string match PAD* [[[$driver getInst] getMaster] getType]] } {
-      break
-    }
-    if { !$inverted } {
-      lappend found [list $net [rise_arrival $driver]]
-    }
-    if { [string match sg13g2_inv_* $master] } {
-      set inverted [expr { !$inverted }]
-    } elseif { ![string match sg13g2_buf_* $master] } {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $found
-}
-
 # Mean rise arrival over a list of clock pins.
 proc mean_arrival { iterms } {
   set sum 0.0
@@ -57,35 +29,29 @@ proc mean_arrival { iterms } {
   return [expr { $sum / [llength $iterms] }]
 }
 
-# Feeds a new buffer from the tree net above it that brings the given pins
-# nearest the target arrival. The new stages' delay depends on the wire from
-# the source, so the source is chosen again with the delay as timed, up to
-# three times.
-proc feed_from_tree { buffer candidates pins target } {
-  lassign [lindex $candidates 0] source
-  [$buffer findITerm A] connect $source
-  for { set pass 0 } { $pass < 3 } { incr pass } {
-    estimate_parasitics -placement
-    set actual [mean_arrival $pins]
-    set delay [expr { $actual - [rise_arrival [driver_of $source]] }]
-    set choice $source
-    set choice_error [expr { abs($actual - $target) }]
-    foreach candidate $candidates {
-      lassign $candidate net arrival
-      set error [expr { abs($arrival + $delay - $target) }]
-      if { $error < $choice_error - 0.02 } {
-        set choice $net
-        set choice_error $error
-      }
+# Only a net of the tree's strong cells (x8 and x16) may take a new branch.
+# The tree builder balances with weak cells as well, and the wire of a new
+# branch on one of those slows its whole subtree: in run S2 an SRAM's lead
+# buffer hung on a sg13g2_buf_1, which took that SRAM and 164 flops of the
+# configuration unit 0.5 ns late and the core_clk skew to 0.89 ns.
+proc strong_driver { net } {
+  set driver [driver_of $net]
+  return [expr { $driver != "NULL" && [regexp {_(8|16)$} [[[$driver getInst] getMaster] getName]] }]
+}
+
+# A new branch may delay the loads that its source net already drives by
+# this much at most.
+set ::branch_load_limit 0.05
+
+# The input pins on a net other than the given buffer's.
+proc other_loads { net buffer } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getInst] != $buffer } {
+      lappend loads $iterm
     }
-    if { $choice == $source } {
-      break
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $choice
-    set source $choice
   }
-  return [mean_arrival $pins]
+  return $loads
 }
 
 # The output net takes a name of its own, because a netlist reader refuses a
@@ -121,6 +87,111 @@ proc drop_idle_leaves { nets } {
       odb::dbNet_destroy $net
     }
   }
+}
+
+# Feeds a new clock buffer from the strong tree net of the clock's own
+# polarity near it, and with the buffer size, that bring the given pins'
+# mean arrival nearest the target. The ancestors of the pins' old leaf alone
+# lie 0.1 to 0.2 ns apart, too coarse, and a far source brings a long wire
+# whose estimate strays most from the routed delay. Each choice is timed; one
+# whose wire delays the source net's own loads by more than branch_load_limit
+# is not taken.
+proc feed_near { buffer pins target radius masters } {
+  set block [ord::get_db_block]
+  lassign [centre_of [list $buffer]] x y
+  estimate_parasitics -placement
+  set candidates {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || ![strong_driver $net] || [$net getName] == [[$buffer findITerm X] getNet] } {
+      continue
+    }
+    # The kit's fanout limit of 8 holds on clock nets too.
+    if { [llength [other_loads $net $buffer]] >= 8 } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { [lsearch [lmap clock [get_property [sta_pin $driver] clocks] { get_name $clock }] core_clk] < 0 } {
+      continue
+    }
+    set arrival [rise_arrival $driver]
+    # A net of the opposite polarity reaches its rising edge half a period on.
+    if { ![string is double -strict $arrival] || $arrival > 8.51 / 2 } {
+      continue
+    }
+    lassign [centre_of [list [$driver getInst]]] dx dy
+    set distance [expr { (abs($dx - $x) + abs($dy - $y)) / 1000.0 }]
+    if { $distance > $radius } {
+      continue
+    }
+    set loads [other_loads $net $buffer]
+    lappend candidates [list $net $arrival \
+      [expr { [llength $loads] ? [mean_arrival $loads] : 0.0 }] $distance]
+  }
+  if { ![llength $candidates] } {
+    error "no strong core_clk tree net within $radius um of [$buffer getName]"
+  }
+  # The stages from the buffer's input to the pins, timed once from the
+  # nearest source, and about 0.3 ps an um of wire to the source, rank the
+  # sources before each of the best is timed.
+  set nearest [lindex [lsort -real -index 3 $candidates] 0 0]
+  [$buffer findITerm A] connect $nearest
+  estimate_parasitics -placement
+  set stages [expr { [mean_arrival $pins] - [rise_arrival [$buffer findITerm A]] }]
+  [$buffer findITerm A] disconnect
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival baseline distance
+    set guess [expr { $arrival + 0.0003 * $distance + $stages }]
+    lappend ranked [list $net [expr { abs($guess - $target) }] $baseline $distance]
+  }
+  set candidates $ranked
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
+    lassign $candidate net guess baseline distance
+    [$buffer findITerm A] connect $net
+    foreach master $masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      # Of two sources that serve alike, the nearer.
+      set error [expr { abs([mean_arrival $pins] - $target) + 0.0001 * $distance }]
+      set loads [other_loads $net $buffer]
+      set shift [expr { [llength $loads] ? [mean_arrival $loads] - $baseline : 0.0 }]
+      if { $shift <= $::branch_load_limit && ($best == "" || $error < [lindex $best 2]) } {
+        set best [list $net $master $error]
+      }
+    }
+    [$buffer findITerm A] disconnect
+  }
+  if { $best == "" } {
+    error "every strong core_clk tree net near [$buffer getName] slows its own loads"
+  }
+  lassign $best net master
+  [$buffer findITerm A] connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  return [mean_arrival $pins]
+}
+
+# Mean rise arrival of the core_clk flops, whose rising edge they take.
+proc flop_mean_arrival { } {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if { ![string match sg13g2_*dfrbp* [get_property $cell ref_name]] } {
+      continue
+    }
+    if { [lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] core_clk] < 0 } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    # The byte clock dividers take the falling edge.
+    if { $arrival < 8.51 / 2 } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [list [expr { $sum / $count }] $count]
 }
 
 # OUTPUT PORT BRANCHES
@@ -159,11 +230,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+lassign [flop_mean_arrival] flop_mean flop_count
 set old_nets {}
 foreach group [lsort [array names port_pins]] {
   set pins $port_pins($group)
-  set target [mean_arrival $pins]
-  set candidates [lrange [ancestors [lindex $pins 0]] 1 end]
+  set tree_mean [mean_arrival $pins]
   foreach pin $pins {
     lappend old_nets [$pin getNet]
   }
@@ -190,36 +261,22 @@ foreach group [lsort [array names port_pins]] {
   foreach leaf $leaves {
     [$leaf findITerm A] connect [[$branch findITerm X] getNet]
   }
-  set arrival [feed_from_tree $branch $candidates $pins $target]
-  puts [format "Port %s: %d pins on %d leaves, mean arrival %.3f ns (tree %.3f ns)" \
-    $group [llength $pins] [llength $leaves] $arrival $target]
+  set arrival [feed_near $branch $pins $flop_mean 1000 {sg13g2_buf_8 sg13g2_buf_16}]
+  puts [format "Port %s: %d pins on %d leaves, mean arrival %.3f ns (tree %.3f ns, flops %.3f ns)" \
+    $group [llength $pins] [llength $leaves] $arrival $tree_mean $flop_mean]
 }
 drop_idle_leaves $old_nets
 
 # SRAM CLOCK LEAD
-# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose
-# arrival brings the pin closest to 0.3 ns ahead of the mean flop arrival.
-# The early clock adds hold margin at the SRAM inputs and time on the read
-# path, while the flops' own spread stays inside the 0.6 ns skew target.
-set lead 0.3
-set sum 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if { ![string match sg13g2_*dfrbp* [get_property $cell ref_name]] } {
-    continue
-  }
-  if { [lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] core_clk] < 0 } {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  # The byte clock dividers take the falling edge.
-  if { $arrival < 8.51 / 2 } {
-    set sum [expr { $sum + $arrival }]
-    incr count
-  }
-}
-set flop_mean [expr { $sum / $count }]
+# Each SRAM clock pin gets a buffer of its own, fed from the strong tree net
+# within 400 um, and with the buffer size, that bring the pin closest to
+# 0.15 ns ahead of the mean flop arrival. The early clock adds hold margin at
+# the SRAM inputs and time on the read path. The lead is what the 0.6 ns skew
+# target leaves once the routed flops' spread above their mean and the SRAMs'
+# own spread are counted (the specification's floorplan section derives it);
+# SRAM input hold beyond it is met by hold cells.
+set lead 0.15
+lassign [flop_mean_arrival] flop_mean count
 set target [expr { $flop_mean - $lead }]
 puts [format "Mean core_clk flop arrival %.3f ns over %d flops, SRAM target %.3f ns" $flop_mean $count $target]
 
@@ -232,21 +289,45 @@ foreach inst [$block getInsts] {
 set old_nets {}
 foreach inst $srams {
   set clock_pin [$inst findITerm A_CLK]
-  set candidates [lrange [ancestors $clock_pin] 1 end]
   lappend old_nets [$clock_pin getNet]
   set leaf [[driver_of [$clock_pin getNet]] getInst]
   set name sram_clock_[llength $old_nets]
   set buffer [new_buffer sg13g2_buf_8 $name {*}[centre_of [list $leaf]]]
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm X] getNet]
-  feed_from_tree $buffer $candidates [list $clock_pin] $target
+  feed_near $buffer [list $clock_pin] $target 400 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 }
 drop_idle_leaves $old_nets
 global_connect
 estimate_parasitics -placement
+set sram_arrivals {}
 foreach inst $srams {
-  puts [format "SRAM %s clock at %.3f ns" [$inst getName] [rise_arrival [$inst findITerm A_CLK]]]
+  set arrival [rise_arrival [$inst findITerm A_CLK]]
+  lappend sram_arrivals $arrival
+  puts [format "SRAM %s clock at %.3f ns" [$inst getName] $arrival]
 }
+
+# The spread that the tree leaves, from placement estimates, as the skew
+# target counts it: flops and SRAMs together.
+set flop_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if { ![string match sg13g2_*dfrbp* [get_property $cell ref_name]] } {
+    continue
+  }
+  if { [lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] core_clk] < 0 } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival < 8.51 / 2 } {
+    lappend flop_arrivals $arrival
+  }
+}
+set all_arrivals [concat $flop_arrivals $sram_arrivals]
+puts [format "core_clk tree: flops %.3f to %.3f ns, SRAMs %.3f to %.3f ns, spread %.3f ns" \
+  [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals] \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+  [expr { [tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals] }]]
 
 # SHIFT MODE
 # Repair sees the shift constraints beside the functional ones, at both

@@ -12,7 +12,7 @@ set judged [expr { [info exists ::env(REPORT)] && $::env(REPORT) != "" }]
 set max_insertion 3.5
 set max_core_skew 0.6
 set max_input_skew 0.5
-set sram_lead 0.3
+set sram_lead 0.15
 
 # REPORT LINES
 set failures 0
@@ -359,7 +359,7 @@ if { ![info exists domain_kind(core_clk,flop)] || ![info exists domain_kind(core
     } else {
       line "ok   $result"
     }
-    line [format "     SRAMs at %s: %.3f to %.3f ns, earliest %.3f ns and latest %.3f ns ahead of the mean flop arrival of %.3f ns (aim %.1f)" \
+    line [format "     SRAMs at %s: %.3f to %.3f ns, earliest %.3f ns and latest %.3f ns ahead of the mean flop arrival of %.3f ns (aim %.2f)" \
       $c $sram_low $sram_high [expr { $flop_mean($c) - $sram_low }] [expr { $flop_mean($c) - $sram_high }] \
       $flop_mean($c) $sram_lead]
   }
