@@ -660,10 +660,37 @@ the measured figures are kept in the run records.
   (horizontal), Metal1 rails, and Metal5 straps over every SRAM to its Metal4
   ``VDD!``, ``VDDARRAY!`` and ``VSS!``. Signals route on Metal2 to Metal5.
 - The ``core_clk`` tree runs from the south pad with at most 3.5 ns of
-  insertion to every flop and SRAM clock pin and 0.6 ns of skew across both.
-  SRAM clock pins are clocked about 0.3 ns ahead of the mean flop arrival,
-  which helps the read path and the SRAM input hold (1.05 to 1.38 ns at the
-  slow corner). Each input domain keeps its skew under 0.5 ns.
+  insertion to every flop and SRAM clock pin and 0.6 ns of skew across both,
+  at the slow corner. SRAM clock pins are clocked ahead of the mean flop
+  arrival, which helps the read path and the SRAM input hold (1.05 to 1.38 ns
+  at the slow corner). Each input domain keeps its skew under 0.5 ns.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Let the routed flops arrive between ``M - a`` and ``M + b`` about their mean
+``M``, and the SRAMs at ``M - L`` within ``s`` either way, where ``L`` is the
+SRAM lead. The skew across flops and SRAMs is then ``b + max(a, L + s)``, and
+the 0.6 ns target holds while
+
+.. code-block:: text
+
+   b + L + s <= 0.6 ns        (the SRAMs set the early end)
+   a + b     <= 0.6 ns        (the flops set it)
+
+The flops' spread is what the tree builder leaves within its skew bound, and
+routing widens it: the branches that placement estimates balance come out up
+to 0.1 ns apart once extracted. Run K2 (Layout runs, closure records) gave
+``a`` = 0.19 ns and ``b`` = 0.11 ns with a bound of 0.15 ns, and the SRAMs
+0.10 to 0.20 ns ahead of ``M`` for a lead of 0.15 ns set at the tree, so ``L
++ s`` = 0.20 ns. That leaves 0.29 ns of the target unspent. The lead is set
+at 0.15 ns and not more because the SRAMs' own spread after routing
+(``s`` up to 0.05 ns beside the routed offset of up to 0.05 ns) and a wider
+flop spread on a later netlist must still fit: with ``b`` = 0.2 ns the lead
+may reach 0.3 ns. SRAM input hold beyond what the lead gives is met by hold
+cells, which stay far below their 8% share of the cell area. Insertion stays
+under 3.5 ns because the trunk is buffered every 400 um (2.3 ns at the slow
+corner in K2).
 
 Size against the plan
 ---------------------
