@@ -46,12 +46,15 @@ gds: finish
 # layout, and the target fails if any of them failed. The sign-off command
 # stands on a line of its own, so that make -n lists it without running it.
 SIGNOFF_CORES  ?= 4
+# --record writes the run's figures to runs/signoff.csv, --release applies
+# the release bars.
+SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan clock-report hold-area scan-sim xcheck check-layers-test
 
 signoff: gds
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
