@@ -39,6 +39,33 @@ proc strong_driver { net } {
   return [expr { $driver != "NULL" && [regexp {_(8|16)$} [[[$driver getInst] getMaster] getName]] }]
 }
 
+# The cell that a clock net hangs from through buffers and inverters alone
+# (the clock pad, a clock gate or the byte clock mask), with the parity of
+# the inverters on the way. A new branch must hang from the same cell, with
+# the same parity, as the pins had: a net behind another gate carries
+# core_clk too, but gated. In run S3 an output port branch fed from a clock
+# gate's subtree clocked that port's pad registers and divider with the
+# gate's enable, which the sign-off equivalence check and the gate-level
+# workload run failed.
+proc clock_root { net } {
+  set inverted 0
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_inv_* $master] } {
+      set inverted [expr { !$inverted }]
+    } elseif { ![string match sg13g2_buf_* $master] } {
+      return [list [$inst getName] $inverted]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # A new branch may delay the loads that its source net already drives by
 # this much at most.
 set ::branch_load_limit 0.05
@@ -96,23 +123,26 @@ proc drop_idle_leaves { nets } {
 # whose estimate strays most from the routed delay. Each choice is timed; one
 # whose wire delays the source net's own loads by more than branch_load_limit
 # is not taken.
-proc feed_near { buffer pins target radius masters } {
+proc feed_near { buffer pins target radius masters root } {
+  if { $root == "" } {
+    error "the pins of [$buffer getName] hang from no clock cell"
+  }
   set block [ord::get_db_block]
   lassign [centre_of [list $buffer]] x y
   estimate_parasitics -placement
   set candidates {}
   foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" || ![strong_driver $net] || [$net getName] == [[$buffer findITerm X] getNet] } {
+    if { [$net getSigType] != "CLOCK" || ![strong_driver $net] || $net == [[$buffer findITerm X] getNet] } {
       continue
     }
     # The kit's fanout limit of 8 holds on clock nets too.
     if { [llength [other_loads $net $buffer]] >= 8 } {
       continue
     }
-    set driver [driver_of $net]
-    if { [lsearch [lmap clock [get_property [sta_pin $driver] clocks] { get_name $clock }] core_clk] < 0 } {
+    if { [clock_root $net] != $root } {
       continue
     }
+    set driver [driver_of $net]
     set arrival [rise_arrival $driver]
     # A net of the opposite polarity reaches its rising edge half a period on.
     if { ![string is double -strict $arrival] || $arrival > 8.51 / 2 } {
@@ -235,6 +265,12 @@ set old_nets {}
 foreach group [lsort [array names port_pins]] {
   set pins $port_pins($group)
   set tree_mean [mean_arrival $pins]
+  set root [clock_root [[lindex $pins 0] getNet]]
+  foreach pin $pins {
+    if { [clock_root [$pin getNet]] != $root } {
+      error "the pad registers of $group hang from different clock cells"
+    }
+  }
   foreach pin $pins {
     lappend old_nets [$pin getNet]
   }
@@ -261,7 +297,7 @@ foreach group [lsort [array names port_pins]] {
   foreach leaf $leaves {
     [$leaf findITerm A] connect [[$branch findITerm X] getNet]
   }
-  set arrival [feed_near $branch $pins $flop_mean 1000 {sg13g2_buf_8 sg13g2_buf_16}]
+  set arrival [feed_near $branch $pins $flop_mean 1000 {sg13g2_buf_8 sg13g2_buf_16} $root]
   puts [format "Port %s: %d pins on %d leaves, mean arrival %.3f ns (tree %.3f ns, flops %.3f ns)" \
     $group [llength $pins] [llength $leaves] $arrival $tree_mean $flop_mean]
 }
@@ -289,13 +325,14 @@ foreach inst [$block getInsts] {
 set old_nets {}
 foreach inst $srams {
   set clock_pin [$inst findITerm A_CLK]
+  set root [clock_root [$clock_pin getNet]]
   lappend old_nets [$clock_pin getNet]
   set leaf [[driver_of [$clock_pin getNet]] getInst]
   set name sram_clock_[llength $old_nets]
   set buffer [new_buffer sg13g2_buf_8 $name {*}[centre_of [list $leaf]]]
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm X] getNet]
-  feed_near $buffer [list $clock_pin] $target 400 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  feed_near $buffer [list $clock_pin] $target 400 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $root
 }
 drop_idle_leaves $old_nets
 global_connect
