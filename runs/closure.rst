@@ -117,6 +117,51 @@ Sign-off ``--only slack,electrical`` on K2's layout passed both (42 of 42 and
 The worst input domain is ``in2_clk`` at 0.206 ns (limit 0.5 ns), and
 ``ref_clk`` spreads over 0.042 ns.
 
+Run S3: the first whole run on the rebalanced tree
+---------------------------------------------------
+
+S3 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit a3a8ea1 (K2's tree). It was stopped once these had ended, and its
+folder was not kept beyond these lines of its log:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 648 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: 86311.3 ns ERROR outb pins changed 37584.415 ns after the byte clock rising edge
+   ERROR ir           0 of 1 items passed, 648 s
+   ERROR lvs          18 of 19 items passed, 955 s
+           error run: magic exited with -11: Switching to BOX tool.
+   FAIL  equiv        4 of 6 items passed, 982 s
+           fail registers: 10 of 12159 registers' next states differ from the synthesised netlist: u_core.u_outb.pad_data[0], ...
+           fail clocks: 1 of 12158 registers' clocks and edges differ from the synthesised netlist: u_core.u_outb.byte_clock_div
+
+Lock, design, size, structure, placement, crossings, antenna, parasitics,
+electrical, corners, slack, bench, coverage, grid, exceptions, constrained,
+sdc, clocks and routing had passed.
+
+Causes. The output port B branch hung from ``clknet_2_1_0__000883_``, a net of
+the subtree behind a clock gate (``_000883_`` is the gate's ``GCLK``). That
+net carries ``core_clk`` as well, and K2's source filter asked only for that,
+so the port's pad registers and divider took the gate's enable: the
+equivalence check and the gate-level workload, which power and IR drop need,
+failed on it. K2's ``--only slack,electrical`` could not show it. The LVS
+error was the run's own: it was started with ``HOME`` unset, and Magic
+crashes at start-up without it (seen again alone: exit 139 without ``HOME``,
+0 with an empty one). CI and the later runs start with an empty ``HOME``.
+
+Fix (commit f79c273, run K3). A new branch's source must hang from the same
+cell as the pins it replaces (the clock pad, a clock gate or the byte clock
+mask), through buffers and inverters alone and with the same parity, and a
+buffer's own branch is no longer among its sources.
+
+.. code-block:: text
+
+   ok   core_clk at slow_1p08V_125C: insertion 2.291 ns (limit 3.5), skew 0.309 ns over 9364 flops and 10 SRAMs (limit 0.6)
+        SRAMs at slow_1p08V_125C: 1.982 to 2.083 ns, earliest 0.192 ns and latest 0.091 ns ahead of the mean flop arrival of 2.174 ns (aim 0.15)
+
+``signoff run --only equiv,slack,electrical`` on K3's layout: equiv 6 of 6,
+slack 42 of 42 (setup +0.226 ns, hold +0.031 ns), electrical 19 of 19.
+
 Hold margin
 -----------
 

@@ -245,6 +245,46 @@ placement, of the tree build or of routing.
      - not routed
      - not kept
      - Sign-off: first whole run and the fixes after it
+   * - K1
+     - 44,230
+     - GDS, branches from strong tree cells, SRAM lead 0.3 ns
+     - not judged
+     - not judged
+     - not judged
+     - 2 gcell edges, 2 tracks
+     - 0 router markers
+     - 2,430,842
+     - Closure: register match, clock tree and the routed clock report
+   * - K2
+     - 44,230
+     - GDS, branches near their pins, SRAM lead 0.15 ns, skew bound 0.15 ns
+     - +0.150
+     - 0.00
+     - +0.039
+     - 2 gcell edges, 2 tracks
+     - 0 router markers
+     - 2,435,334
+     - Closure: register match, clock tree and the routed clock report
+   * - S3
+     - 44,230
+     - whole sign-off from a clean checkout (commit a3a8ea1), stopped
+     - slack passed, figures not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - Closure: register match, clock tree and the routed clock report
+   * - K3
+     - 44,230
+     - GDS, branch sources under the pins' own clock cell
+     - +0.226
+     - 0.00
+     - +0.031
+     - 5 gcell edges, 5 tracks
+     - 0 router markers
+     - 2,434,485
+     - Closure: register match, clock tree and the routed clock report
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
