@@ -66,7 +66,7 @@ found rows D1 to D3.
    * - R10
      - SRAMs clocked 0.5 ns early leave 0.1 ns of skew budget for the flops, and SRAM input hold is 1.05 to 1.38 ns at the slow corner.
      - medium
-     - SRAMs about 0.3 ns early, and about 0.4 ns of hold repair on the SRAM inputs.
+     - SRAMs 0.15 ns ahead of the mean flop arrival at the tree (0.09 to 0.19 ns once routed), hold cells on the SRAM inputs for the rest, and the lead derived from the skew budget in the specification (Floorplan, Clock tree budget).
      - clock arrival report per SRAM and flop group; hold-buffer area
    * - R11
      - 20 um halos around ten SRAMs failed global routing. With 40 um halos the four section macros fill the core width.

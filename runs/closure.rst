@@ -168,10 +168,12 @@ Hold margin
 The flow repairs hold to a margin of 0.1 ns (``HOLD_SLACK_MARGIN``) after the
 tree and again after global routing, in both modes at the slow and fast
 corners, on estimated wires. Sign-off, on extracted wires one corner at a
-time, then measured +0.039 ns at the fast corner in K2 (+0.019 ns in S2), the
-worst paths being SRAM data inputs in both. With the smaller SRAM lead the
-fast corner's SRAMs sit 0.04 to 0.08 ns ahead of the flop mean, and the hold
-cells make up the rest: 1,045 cells, 1.11% of the cell area.
+time, then measured +0.031 ns at the fast corner in S4 (K3's layout; +0.039 ns
+in K2, +0.019 ns in S2), the worst path being an SRAM data input in each (in
+S4 ``u_core/u_psi_rx/ram_data[13]`` to ``A_DIN[13]`` of ``u_ram0``). With the smaller SRAM lead the fast corner's SRAMs sit 0.04 to 0.08 ns
+ahead of the flop mean, and hold cells make up the rest: 1,014 cells, 1.08%
+of the cell area in S4. The margin was kept at 0.1 ns: about 0.07 ns of it
+goes between the flow's estimates and sign-off's extraction.
 
 Mutants
 -------

@@ -285,6 +285,16 @@ placement, of the tree build or of routing.
      - 0 router markers
      - 2,434,485
      - Closure: register match, clock tree and the routed clock report
+   * - S4
+     - 44,230
+     - whole sign-off from a clean checkout (commit f79c273)
+     - +0.226
+     - 0.00
+     - +0.031
+     - 5 gcell edges, 5 tracks
+     - 0 (router, main and extra rules, density)
+     - 2,434,485
+     - Sign-off: the closing whole run S4
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
@@ -295,6 +305,5 @@ compare only roughly. R1 and R2 give the flow's report at global route, R3 and
 R4 the sign-off command's timing in both modes at every corner.
 
 ``runs/signoff.csv`` holds the figures that the sign-off check ``record``
-compares against. It is written by the sign-off command itself
-(``signoff run signoff/speke_tsr.toml --only placement,size,slack,clocks,power,ir --record``)
-on run S2's layout, and is not edited by hand.
+compares against. It is written by the sign-off command itself, in the whole
+run S4 (``make signoff SIGNOFF_FLAGS=--record``), and is not edited by hand.
