@@ -14,52 +14,89 @@ chip is one flat layout with its 88-pad ring and ten SRAMs, for an 88-pin QFN.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the runs named
-in each row, all on the frozen RTL of commit e73af4a; the run records are in
-[runs/](runs/runs.rst). S1 is a whole `make signoff` from a clean checkout of
-commit 676190f. F1 is the same flow with the layout fixes that S1 called for
-(commit f1aff8a and later), judged by sign-off runs of the checks that S1 could
-not run or failed. S2 is a second whole `make signoff` from a clean checkout of
-commit fe03383, which holds those fixes; its layout equals F1's, and every
-check of it that had ended when this README was written passed, but the open
-items below ([runs/signoff_first.rst](runs/signoff_first.rst)).
+The design is **not signed off**. The closing run S4, one `make signoff` from
+a clean checkout of commit f79c273, ended **SIGNOFF OPEN**: 28 checks passed
+and one, `mutants`, is open as listed in [signoff/pending](signoff/pending).
+Every project check after the sign-off command passed. The figures below come
+from S4 unless a row names another run; the run records are in
+[runs/](runs/runs.rst), S4's in
+[runs/signoff_closing.rst](runs/signoff_closing.rst) and the closure runs
+before it in [runs/closure.rst](runs/closure.rst). The layout picture above is
+S4's routed layout.
 
-RTL freeze: the RTL is frozen at commit e73af4a. Later RTL changes need a
-reason from a report, a review or a failing test. The frozen netlist has
-44,230 logic cells (12,158 flops) with `QUEUES` = 16, and 52% starting
-utilization gives a core of 2,113 x 2,113 um and a die of 2,834 um.
+RTL freeze: the RTL is frozen at commit e73af4a. One dead assignment was
+removed later (commit e41beca, for the sign-off register match); the frozen
+netlist was proved equal to the changed RTL, and synthesis of it is byte for
+byte the same, 44,230 logic cells (12,158 flops) with `QUEUES` = 16. 52%
+starting utilization gives a core of 2,113 x 2,113 um and a die of 2,834 um.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, 117.5 MHz, both modes, slow/typ/fast, 5% OCV | slack >= 0 | func +0.212 / +0.972 / +1.112 ns, shift +2.052 / +2.436 / +2.633 ns | F1 |
-| hold, both modes, every corner | slack >= 0 | +0.019 ns worst (fast) | F1 |
-| input budgets 5.0 / 1.0 ns, output 11.1 / -1.0 ns at 10 pF | sign-off `sdc`, `slack` | pass | F1 |
-| throughput per output | 376 core cycles a packet | 376 (`bench_out_packet_cycles`) | bench, workload run |
-| packets lost at full input rate | 0 | 0 (`bench_dropped_packets`) | bench, workload run |
-| PCR error | 2 ticks | 1.45 ticks at 80 Mbit/s, 0.94 at 1 Mbit/s | bench, workload and slow runs |
-| cells | about 31,000 (limit 62,000) | 44,230 logic cells at `QUEUES` = 16 | synthesis of e73af4a |
-| starting utilization | 52% | 52.0% (floorplan check) | F1 |
-| core_clk insertion, pad to every flop and SRAM | <= 3.5 ns | 2.590 ns | S1, `make clock-report` |
-| core_clk skew, flops and SRAMs | <= 0.6 ns | **0.718 ns, missed** | S1, `make clock-report` |
-| skew in each input domain | <= 0.5 ns | 0.195 ns worst | S1, `make clock-report` |
-| hold buffers | < 8% of cell area | 0.84% (723 cells) | S1, `make hold-area` |
-| static IR drop | <= 3% per rail | VDD 0.31%, VSS 0.25% | F1 |
-| DRC (main, extra rules, density), LVS | no marker | DRC 3 of 3, LVS 24 of 24 | S1 and S2 |
-| antennas, placement, grid, macros, electrical, parasitics, gate-level runs | pass | pass | S2 |
-| power (workload) | none | 94.0 mW | F1 |
-| scan shift through every chain | 16 chains | 16 of 16 | `make scan-sim`, routed layout |
-| no unknown control output after reset | none | none (`make xcheck`) | four-state run |
-| coverage | 90% lines and branches | 97.5% lines, 96.2% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30, 16 of 20 | sign-off `mutants` |
+| setup, 117.5 MHz, both modes, slow/typ/fast, 5% OCV | slack >= 0 | func +0.226 / +1.068 / +1.153 ns, shift +2.104 / +2.455 / +2.612 ns | S4 |
+| hold, both modes, every corner | slack >= 0 | +0.031 ns worst (fast, an SRAM data input) | S4 |
+| input budgets 5.0 / 1.0 ns, output 11.1 / -1.0 ns at 10 pF | sign-off `sdc`, `slack` | pass; output setup +0.848 ns, hold +0.853 ns (slow) | S4 |
+| throughput per output | 376 core cycles a packet | 376 (`bench_out_packet_cycles`) | S4, workload run |
+| packets lost at full input rate | 0 | 0 (`bench_dropped_packets`) | S4, workload run |
+| PCR error | 2 ticks | 1.45 ticks at 80 Mbit/s, 0.94 at 1 Mbit/s | S4, workload and slow runs |
+| cells | about 31,000 (limit 62,000) | 44,230 logic cells at `QUEUES` = 16 | synthesis; per unit in the specification (Size against the plan) |
+| die area | at most 8,031,556 um2 | 8,031,556 um2 (2,834 um square) | S4, goal |
+| starting utilization | 52% | 52.0% (54.5% after routing) | S4, floorplan check |
+| core_clk insertion, pad to every flop and SRAM | <= 3.5 ns | 2.291 ns (slow), 1.445 (typ), 0.972 (fast) | S4, `make clock-report`, routed and extracted |
+| core_clk skew, flops and SRAMs | <= 0.6 ns | 0.309 ns (slow), 0.203 (typ), 0.135 (fast) | S4, `make clock-report` |
+| skew in each input domain | <= 0.5 ns | 0.204 ns worst (`in2_clk`, slow) | S4, `make clock-report` |
+| hold buffers | < 8% of cell area | 1.08% (1,014 cells) on the routed layout | S4, `make hold-area` |
+| static IR drop | <= 3% per rail | VDD 0.316%, VSS 0.254% | S4 |
+| DRC (main, extra rules, density), LVS | no marker | DRC 3 of 3, LVS 24 of 24 | S4 |
+| antennas, placement, grid, macros, electrical, parasitics, equivalence, register match, gate-level runs | pass | pass | S4 |
+| signals on Metal1 to Metal5 | no signal above Metal5 | 0 shapes above Metal5 on 60,790 nets (`make check-layers`) | S4 |
+| power (workload) | none | 94.9 mW at the typical corner | S4 |
+| scan shift through every chain | 16 chains | 16 of 16 | S4, `make scan-sim`, routed layout |
+| no unknown control output after reset | none | none (`make xcheck`) | S4, four-state run |
+| coverage | 90% lines and branches | 98.3% lines, 96.9% branches | S4, sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | **25 of 30, open**; 16 of 20 | S4, sign-off `mutants` |
 
-Open items, each listed in [signoff/pending](signoff/pending):
+The rule that signals stay on Metal1 to Metal5 is held by the project's own
+layer check on the routed layout (`make check-layers`, in `make signoff`), not
+by the sign-off command, whose limits have no routing layer bar.
 
-- `mutants`: 24 of 30 drawn mutants are caught over all modules, against 26.
-  The six survivors change nothing that the specification defines at the pins.
-- `clock_report`: the core_clk skew across flops and SRAMs is 0.718 ns on
-  S1's tree, against 0.6 ns. Whole leaf groups of the configuration and ingest
-  logic sit about 0.4 ns after the mean, and every path still meets timing.
+### Closed since the first whole runs
 
+- The sign-off register match (`rtl`): the dead clear of one reassembly
+  register is gone, and the check passes (7 of 7).
+- The core_clk skew: one SRAM clock branch had hung on a weak delay cell of
+  the tree, which made 164 flops 0.5 ns late. Branches now come only from
+  strong tree cells under the pins' own clock cell, near them, and the skew is
+  0.309 ns on the routed layout ([runs/closure.rst](runs/closure.rst)).
+- The clock arrival report and the hold cell share now read the final routed
+  layout with its extraction, at all three corners.
+
+### Open
+
+- `mutants`: 25 of the 30 mutants drawn over all modules are caught, against
+  26. The five survivors leave every pin as the design does in every bench
+  run (a register loaded before it is read, a bank select that follows one
+  cycle late but three cycles before its word is taken, and read registers
+  that reload an SRAM output that a write leaves unchanged). Three attempts
+  are recorded in [runs/closure.rst](runs/closure.rst) (Mutants). The control
+  draw passes, 16 of 20.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit f79c273, which run S4 built and judged.
+The commits after it change documents and run records only, so a clean
+checkout of the release commit rebuilds the same layout.
+
+- Verdict of S4: SIGNOFF OPEN, not signed off, with `mutants` open (25 of 30
+  against 26).
+- Verdict of `signoff run signoff/speke_tsr.toml --release` on S4's layout:
+  not recorded yet; with `mutants` open the release bars cannot pass.
+- Hand-off views (`make handoff`): built from S4's routed database after S4,
+  and read back by the hand-off check, which passed (die, 66 pins and the
+  clock periods as signed off); its damaged-view test
+  (`make handoff-check-test`) passed with all 17 messages. The integration
+  notes list each file.
+- Because an item is open, the chip is not signed off; integration may use
+  the views with the open item as stated.
 
 ## Documents
 
@@ -90,8 +127,11 @@ changes.
 | `make bench` | every testbench run in both simulators |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make place`, `make cts`, `make route`, `make gds` | the layout flow, stage by stage |
-| `make signoff` | rebuild to the filled GDS, then the sign-off command and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration |
+| `make signoff` | rebuild to the filled GDS, then the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make clock-report`, `make hold-area` | clock arrivals per SRAM and flop group, and the hold cell share, on the routed layout with its extraction (`make final-parasitics`) |
+| `make check-floorplan`, `make check-layers`, `make scan-sim`, `make xcheck` | the project's floorplan, signal layer, scan shift and four-state checks |
+| `make handoff`, `make handoff-check-test` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, read back against the sign-off report, and the check's damaged-view test |
+| `make unit-cells` | cells and flops per unit of the synthesis netlist against the plan |
 
 `make ci` runs the sign-off of lock, design, bench, coverage and mutants, the
 flow through global placement with the project's placement and floorplan
