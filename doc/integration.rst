@@ -8,10 +8,10 @@ does at its pins is in the interface note (Speke-TSR interface), and every
 pad with its package pin, signal, direction, cell and supply pair is in
 *Pads and package pins*.
 
-The design is not signed off yet, and the final routed database of release
-1.0 is still being closed. The figures below name the run that made them.
-F1 and S2 are the runs of the layout record (Layout runs, Sign-off: first
-whole run and the fixes after it). S2's layout equals F1's.
+The figures below come from run S4, the whole sign-off of commit f79c273
+from a clean clone (Sign-off: the closing whole run S4), unless another run
+is named. S4 gave the verdict SIGNOFF OPEN, so the chip is not signed off.
+The one open check is listed under *Open items*.
 
 Supplies
 --------
@@ -45,21 +45,23 @@ count on all seven core pairs.
      - value
      - run
    * - power, workload at the typical corner in functional mode
-     - 94.0 mW (internal 54.0, switching 40.0, leakage 0.02; clock tree 18.8,
-       pads 32.0)
-     - F1
+     - 94.92 mW (internal 55.0, switching 39.9 and leakage 0.02, of which
+       the clock tree takes 19.7 and the pads 32.0)
+     - S4
    * - static IR drop, ``VDD``
-     - 0.31% (3.75 mV), limit 3%
-     - F1
+     - 0.316% (3.79 mV), limit 3%
+     - S4
    * - static IR drop, ``VSS``
-     - 0.25% (3.04 mV), limit 3%
-     - F1
+     - 0.254% (3.04 mV), limit 3%
+     - S4
 
-The power comes from the testbench's workload run, whose activity was taken
-without cell delays, so glitch power is left out. The drop analysis feeds each
-core net at its pad pins and leaves out the pads' own current. ``IOVDD`` and
-``IOVSS`` feed no core cell and were not analysed. The closing run will
-replace these figures.
+The power comes from the testbench's workload run on the routed netlist
+(517 us of traffic, with activity on all 224,909 pins), whose activity was taken
+without cell delays, so glitch power is left out. The drop analysis feeds
+each core net at its seven pad pin shapes on TopMetal2 and leaves out the
+pads' own current. Both rails drop most at the same clock buffer
+(``clkbuf_17_6_0__000882_``, near the core centre). ``IOVDD`` and ``IOVSS``
+feed no core cell and were not analysed.
 
 Clocks
 ------
@@ -84,6 +86,185 @@ Clocks
 The four sources are asynchronous to each other. The forwarded byte clocks
 ``outa_clk`` and ``outb_clk`` are ``core_clk`` / 2 (17.02 ns) and need no board
 clock.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The clock arrival report reads the final routed layout with its own
+extraction, one session a corner. Insertion is a group's latest arrival,
+measured from the core side of the clock pad, and spread is its latest
+arrival less its earliest. The judged corner is the slow one. In S4 every
+limit was met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, figure
+     - slow
+     - typical
+     - fast
+     - limit
+   * - ``core_clk`` insertion, flops and SRAMs
+     - 2.291 ns
+     - 1.445 ns
+     - 0.972 ns
+     - 3.5 ns
+   * - ``core_clk`` skew, 9,364 flops and 10 SRAMs
+     - 0.309 ns
+     - 0.203 ns
+     - 0.135 ns
+     - 0.6 ns
+   * - worst input domain skew (``in2_clk``, 344 flops)
+     - 0.204 ns
+     - 0.135 ns
+     - 0.086 ns
+     - 0.5 ns
+   * - ``ref_clk`` skew, 51 flops
+     - 0.042 ns
+     - 0.027 ns
+     - 0.017 ns
+     - none
+
+The SRAM clock pins are clocked about 0.15 ns ahead of the mean flop arrival,
+which helps the read paths and the SRAM input hold (Speke-TSR specification,
+Clock tree budget). At the slow corner they sit 0.091 to 0.192 ns ahead of
+the mean flop arrival of 2.174 ns.
+
+An excerpt of S4's table, with every SRAM, the output port groups and the
+largest units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` group
+     - sinks
+     - slow insertion
+     - slow spread
+     - typical insertion
+     - fast insertion
+   * - ``u_core/u_flow/u_way0``
+     - 1
+     - 2.047
+     - 0.000
+     - 1.286
+     - 0.871
+   * - ``u_core/u_flow/u_way1``
+     - 1
+     - 2.015
+     - 0.000
+     - 1.267
+     - 0.859
+   * - ``u_core/u_pbuf/u_bank0``
+     - 1
+     - 1.982
+     - 0.000
+     - 1.250
+     - 0.847
+   * - ``u_core/u_pbuf/u_bank1``
+     - 1
+     - 2.030
+     - 0.000
+     - 1.276
+     - 0.864
+   * - ``u_core/u_pbuf/u_bank2``
+     - 1
+     - 2.083
+     - 0.000
+     - 1.312
+     - 0.889
+   * - ``u_core/u_pbuf/u_bank3``
+     - 1
+     - 2.032
+     - 0.000
+     - 1.277
+     - 0.864
+   * - ``u_core/u_psi_build/u_ram``
+     - 1
+     - 2.007
+     - 0.000
+     - 1.256
+     - 0.848
+   * - ``u_core/u_psi_rx/u_ram0``
+     - 1
+     - 2.017
+     - 0.000
+     - 1.271
+     - 0.866
+   * - ``u_core/u_psi_rx/u_ram1``
+     - 1
+     - 2.033
+     - 0.000
+     - 1.277
+     - 0.864
+   * - ``u_core/u_sched/u_desc``
+     - 1
+     - 2.034
+     - 0.000
+     - 1.285
+     - 0.867
+   * - outa pad registers
+     - 10
+     - 2.005
+     - 0.021
+     - 1.260
+     - 0.851
+   * - outa byte clock divider
+     - 1
+     - 2.082
+     - 0.000
+     - 1.312
+     - 0.878
+   * - outb pad registers
+     - 10
+     - 2.104
+     - 0.057
+     - 1.322
+     - 0.892
+   * - outb byte clock divider
+     - 1
+     - 2.140
+     - 0.000
+     - 1.352
+     - 0.909
+   * - status pad registers
+     - 3
+     - 1.986
+     - 0.004
+     - 1.246
+     - 0.841
+   * - ``u_ingest`` flops
+     - 1,052
+     - 2.242
+     - 0.134
+     - 1.407
+     - 0.950
+   * - ``u_psi_rx`` flops
+     - 1,267
+     - 2.221
+     - 0.101
+     - 1.397
+     - 0.949
+   * - ``u_psi_build`` flops
+     - 2,001
+     - 2.248
+     - 0.150
+     - 1.405
+     - 0.945
+   * - ``u_sched`` flops
+     - 2,543
+     - 2.291
+     - 0.287
+     - 1.445
+     - 0.972
+
+Figures are in ns. ``make clock-report`` writes the whole table, with every
+unit, each input domain and ``ref_clk``, to
+``build/flow/clock/clock_arrivals.rpt``.
+
+Hold repair added 1,014 cells (13,447 um2), which is 1.08% of the
+standard-cell area of 1,245,223 um2 against a limit of 8% (``make hold-area``
+in S4). The count takes the cells that hold repair names as its own. The 53
+delay cells that slew repair added are not counted.
 
 Board timing
 ------------
@@ -111,34 +292,60 @@ pin, and every output carries 10 pF.
 
 The output window is the byte period less the receiver's setup and hold, and
 less the clock uncertainty of the constraints (0.5106 ns for setup and 0.05 ns
-for hold). The sign-off timing met it at every corner:
+for hold). The sign-off timing of S4 met it in both modes at every corner,
+with extracted parasitics and 5% OCV:
 
 .. list-table::
    :header-rows: 1
 
-   * - slack (ns), F1
+   * - slack (ns), S4
      - slow
      - typical
      - fast
-   * - output setup
-     - +0.689
-     - +0.972
-     - +1.112
-   * - output hold
-     - +0.801
-     - +1.538
-     - +2.020
-   * - every path, setup
-     - +0.212
-     - +0.972
-     - +1.112
-   * - every path, hold
+   * - functional, output setup
+     - +0.848
+     - +1.068
+     - +1.153
+   * - functional, output hold
+     - +0.853
+     - +1.550
+     - +2.027
+   * - functional, every path, setup
+     - +0.226
+     - +1.068
+     - +1.153
+   * - functional, every path, hold
+     - +0.183
      - +0.095
-     - +0.051
-     - +0.019
+     - +0.031
+   * - shift, output setup
+     - +14.247
+     - +17.566
+     - +19.257
+   * - shift, output hold
+     - +5.584
+     - +2.889
+     - +1.591
+   * - shift, every path, setup
+     - +2.104
+     - +2.455
+     - +2.612
+   * - shift, every path, hold
+     - +0.183
+     - +0.095
+     - +0.031
 
-The input budgets are part of the same timing, and no input path is the worst
-of its corner.
+The worst functional output paths end at ``outa_sync`` for setup and at
+``outb_data[7]`` for hold, at every corner. At the typical and fast corners
+an output path is the worst setup path of the mode. The every-path rows are
+the sign-off figures of each mode and corner, and they count the recovery
+checks of asynchronous resets as well.
+
+The input budgets are part of the same timing. In functional mode no input
+path is the worst of its corner. In shift mode the worst setup-side path is
+the recovery of ``rst_n`` at the byte clock divider of output A, and the worst
+register path starts at ``scan_en`` (+2.794, +2.673 and +2.660 ns at the slow,
+typical and fast corners).
 
 The 16 mA output pads (``sg13g2_IOPadOut16mA``) drive the 10 pF board load
 beyond their Liberty limits of 2.1 pF and 1.2 ns, but inside their delay
@@ -197,7 +404,7 @@ Scan uses only functional pins. The chain list is handed over as
 tail pin and shift length, and its flops and lockup latches in shift order.
 It is the chain list that the layout's scan stitch wrote, and its cell names
 are those of the scan netlist ``speke_tsr_scan.v``. The table gives the chains
-of S2's layout.
+of S4's layout, whose scan shift simulation passed on all 16.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +463,9 @@ Hand-off views
 ``handoff`` folder of the build folder (``build/handoff/`` by default). They
 all come from one routed database, given as ``HANDOFF_DB`` (by default the
 flow's own ``6_final.odb``). The GDS and the chain list are the ones that the
-same layout run wrote beside its results.
+same layout run wrote beside its results. The views of this release were built
+by ``make handoff`` in S4's checkout after the run, from S4's routed database,
+and checked against S4's sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -309,11 +518,18 @@ same layout run wrote beside its results.
 - The parasitics come from one extraction with the platform's rules. The slow
   corner takes the capacitance 12% higher and the fast corner 12% lower, as
   the sign-off timing does.
-- The models have no arc to ``outa_clk`` and ``outb_clk``, because the timer
-  treats the forwarded byte clocks as generated clocks, not as data. The
-  window of the outputs against these clocks is given under Board timing.
-  ``scan_en`` and ``test_mode`` have no arc either, since the functional mode
-  holds them by case analysis.
+- The models have no arc at ``outa_clk``, ``outb_clk``, ``scan_en`` and
+  ``test_mode``, and the hand-off check prints a note saying so for each
+  corner. The timer treats the forwarded byte clocks as generated clocks, not
+  as data, and the functional mode holds ``scan_en`` and ``test_mode`` by case
+  analysis. The timing of the outputs against the forwarded clocks is
+  therefore given by the slack table under *Board timing*, not by the Liberty
+  views.
+- Each timing model session also times the design at its own corner without
+  the driving cells. In the hand-off build after S4 these sessions gave a
+  worst setup slack of +0.194, +1.017 and +1.091 ns and a worst hold slack of
+  +0.169, +0.092 and +0.031 ns at the slow, typical and fast corners. They are
+  not sign-off figures.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -351,32 +567,57 @@ functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
 than the die, a chain list with an unknown flop, no sign-off report, and a
 report that counts one port fewer.
 
-The views were last built from S2's database. Against the report of an
-``--only`` sign-off run on that layout, every check passed but the port count,
-which that run could not give because it had no LVS. The damaged-view test
-passed. Read against S1's whole report, whose die size, clock periods and 66
-ports are the same, every check passed. S1's layout is not the one of these
-views, so that run only shows the port count path at work. S2's whole run passed LVS, but left no report, so a whole run of the
-closing layout is needed before the views can pass.
+On S4's views and report every check passed (``handoff-check passed``). What
+it read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back
+   * - sign-off report
+     - die 2,834.0 x 2,834.0 um, the ten clock periods (``core_clk`` 8.51 ns,
+       ``ref_clk`` 37.037 ns, ``in0_clk`` to ``in7_clk`` 12.5 ns) and 66 ports
+       from its LVS result
+   * - ``speke_tsr.pg.v``, ``speke_tsr.v``
+     - both link with 180,473 cells, the first with 66 ports and the second
+       with 62, and the supply netlist adds ``IOVDD``, ``IOVSS``, ``VDD`` and
+       ``VSS``
+   * - ``speke_tsr_scan.v``
+     - links with 60,323 cells and 12,158 scan flops
+   * - ``speke_tsr_scan_chains.txt``
+     - 16 chains, every cell in the scan netlist
+   * - ``speke_tsr_func.sdc``, ``speke_tsr_shift.sdc``
+     - read with 14 and 5 clocks, the functional one with the ten signed-off
+       periods
+   * - the three SPEF files
+     - every loaded driver annotated
+   * - ``speke_tsr.lef``
+     - a block of 2,834.0 x 2,834.0 um with 66 pins, the signal pins as in the
+       netlist
+   * - the three Liberty files
+     - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
+       clock pins, each within its signed-off period
+   * - ``speke_tsr.gds``
+     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,628,542 metal fill
+       instances of 14 kinds and 66 pin labels with every netlist port among
+       them
+
+``make handoff-check-test`` then passed on the same views: the check failed
+each of the 13 damaged copies with all 17 messages that the cases list.
 
 Open items
 ----------
 
-The items below stand in the sign-off pending list and the README, each with
-its figure and cause.
+The chip is not signed off. S4 gave the verdict SIGNOFF OPEN on the layout of
+these views. Its other 28 checks passed, and the open one stands in the
+sign-off pending list with its figure and cause:
 
-- The design is not signed off, and no whole sign-off run has given its
-  verdict on the layout of these views.
-- ``mutants``: 24 of 30 mutants are caught, against 26. The six survivors
-  change nothing that the interface defines at the pins.
-- ``routing:top_layer``: a fault of the sign-off command, which counts the 62
-  bond pad pins on TopMetal2 as signal nets above Metal5. The project's own
-  layer check shows that no signal wire runs above Metal5.
-- ``rtl:registers``: a fault of the sign-off command on one reassembly
-  register (``check_term_valid``). The equivalence proof of synthesis passes
-  and stands in.
-- ``clock_report``: the ``core_clk`` skew across flops and SRAMs is 0.718 ns
-  on S1's tree, against 0.6 ns. Every path still meets timing.
-- Power and IR drop are F1's and will be updated by the closing run.
-- The parasitics of the slow and fast views are the nominal extraction
-  scaled, not an extraction at each corner.
+- ``mutants``: 25 of the 30 mutants drawn over all modules are caught, against
+  26 needed. The control logic part passes (16 of 20, 14 needed). The five
+  survivors leave every pin as the design does in every bench run
+  (Closure: register match, clock tree and the routed clock report, Mutants).
+
+Note also that the parasitics of the slow and fast views are the nominal
+extraction scaled, not an extraction at each corner. The sign-off timing uses
+the same scaling.
