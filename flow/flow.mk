@@ -168,7 +168,7 @@ check-placed-test: global-place
 	done < $(PLACED_BAD)/expected; \
 	if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-placed failed the bad design as expected"
 
-ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test
+ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test check-floorplan-final-test
 
 # EARLY SIGN-OFF
 ci-early: global-place

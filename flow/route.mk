@@ -50,7 +50,7 @@ SIGNOFF_CORES  ?= 4
 # the release bars.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
-SIGNOFF_CHECKS += check-floorplan clock-report hold-area scan-sim xcheck check-layers-test
+SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test
 
 signoff: gds
 	@rm -f $(SIGNOFF_FAILED)
@@ -59,6 +59,30 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
 	@test ! -f $(SIGNOFF_FAILED)
+
+# FLOORPLAN CHECK OF THE ROUTED LAYOUT
+# The final layout's pads, macros, keepouts and utilization are held to the
+# same rules as the placed one. Its scan chains are judged by the scan shift
+# simulation and its wires by the signal layer check below. The test runs the same groups on the damaged copy of
+# the floorplan check's test and must see the pad order fail.
+FINAL_GROUPS = utilization keepouts pads orientation
+
+check-floorplan-final: gds
+	@PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+	  FLOW_CONFIG=flow/config.mk PAD_TABLE=flow/pads.csv CHECK_GROUPS="$(FINAL_GROUPS)" \
+	  $(CHECK_FLOORPLAN) > $(ROUTE_BUILD)/check_floorplan_final.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL) |failures$$' $(ROUTE_BUILD)/check_floorplan_final.log; exit $$status
+
+check-floorplan-final-test: check-floorplan-test
+	@PLACED_DEF=$(FLOW_BUILD)/bad/placed.def FLOORPLAN_DEF=$(FLOW_BUILD)/bad/floorplan.def \
+	  SCAN_CHAINS=$(FLOW_BUILD)/bad/scan_chains.txt FLOW_CONFIG=$(FLOW_BUILD)/bad/config.mk \
+	  PAD_TABLE=flow/pads.csv CHECK_GROUPS="$(FINAL_GROUPS)" \
+	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/bad/check_final.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL pads:' $(FLOW_BUILD)/bad/check_final.log; then \
+	    echo "check-floorplan-final passed the damaged pad order"; exit 1; fi; \
+	  if grep -q '^FAIL scan:' $(FLOW_BUILD)/bad/check_final.log; then \
+	    echo "check-floorplan-final judged a group it was not given"; exit 1; fi; \
+	  echo "check-floorplan-final failed the damaged layout as expected"
 
 # SIGNAL LAYERS
 # The project's own check that no signal wire runs above Metal5, and its test

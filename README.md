@@ -129,7 +129,7 @@ changes.
 | `make place`, `make cts`, `make route`, `make gds` | the layout flow, stage by stage |
 | `make signoff` | rebuild to the filled GDS, then the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make clock-report`, `make hold-area` | clock arrivals per SRAM and flop group, and the hold cell share, on the routed layout with its extraction (`make final-parasitics`) |
-| `make check-floorplan`, `make check-layers`, `make scan-sim`, `make xcheck` | the project's floorplan, signal layer, scan shift and four-state checks |
+| `make check-floorplan`, `make check-floorplan-final`, `make check-layers`, `make scan-sim`, `make xcheck` | the project's floorplan checks (placed, and routed for pads, macros, keepouts and utilization), signal layer, scan shift and four-state checks |
 | `make handoff`, `make handoff-check-test` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, read back against the sign-off report, and the check's damaged-view test |
 | `make unit-cells` | cells and flops per unit of the synthesis netlist against the plan |
 
