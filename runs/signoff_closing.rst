@@ -60,7 +60,7 @@ Worst paths
    :header-rows: 1
 
    * - mode, corner
-     - worst setup (ns)
+     - worst setup between registers (ns)
      - worst hold (ns)
    * - func, slow
      - +0.226, ``u_core/u_ingest/s0_grant[4]`` to ``u_core/u_ingest/s1_word[13]``
@@ -82,9 +82,11 @@ Worst paths
      - +0.031, as in func
 
 The output paths at 10 pF: setup +0.848 ns (``outa_sync``) and hold +0.853 ns
-(``outb_data[7]``) at the slow corner, +1.153 and +2.027 ns at the fast one.
-The command's figure for functional setup at the fast corner (+1.153 ns) is
-that output path, the worst of the corner.
+(``outb_data[7]``) at the slow corner, +1.068 and +1.550 ns at the typical
+one, +1.153 and +2.027 ns at the fast one. At the typical and fast corners
+the output setup path to ``outa_sync`` is the worst setup path of the
+functional mode, and the command's figures for those corners (+1.068 and
++1.153 ns) are that path.
 
 Other figures
 -------------
