@@ -295,6 +295,16 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 2,434,485
      - Sign-off: the closing whole run S4
+   * - R1
+     - 44,230
+     - whole sign-off with the release bars from a clean checkout (commit c1cf3ec)
+     - +0.226
+     - 0.00
+     - +0.031
+     - 5 gcell edges, 5 tracks
+     - 0 (router, main and extra rules, density)
+     - 2,434,485
+     - Sign-off: the closing whole run S4
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report

@@ -157,3 +157,61 @@ port groups and the largest units.
 
 ``make clock-report`` writes the whole table to
 ``build/flow/clock/clock_arrivals.rpt``.
+
+Run R1: the release run
+-----------------------
+
+R1 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+c1cf3ec with an empty build folder and an empty ``HOME``, then ``make
+handoff`` and ``make handoff-check-test`` in the same checkout. Its flow
+rebuilt S4's layout (the same slack, power and die figures), and it took 54
+minutes, as nothing else ran beside it. The release bars leave no item open,
+so the listed ``mutants`` item fails:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  antenna      1 of 1 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  placement    3 of 3 items passed, 215 s
+   PASS  grid         11 of 11 items passed, 238 s
+   PASS  bench        24 of 24 items passed, 454 s
+   PASS  parasitics   3 of 3 items passed, 805 s
+   PASS  electrical   19 of 19 items passed, 808 s
+   PASS  corners      12 of 12 items passed, 848 s
+   PASS  slack        42 of 42 items passed, 849 s
+   PASS  crossings    13 of 13 items passed, 855 s
+   PASS  macros       15 of 15 items passed, 873 s
+   PASS  routing      4 of 4 items passed, 886 s
+   PASS  coverage     3 of 3 items passed, 899 s
+   PASS  power        12 of 12 items passed, 904 s
+   PASS  constrained  19 of 19 items passed, 946 s
+   PASS  exceptions   3 of 3 items passed, 946 s
+   PASS  clocks       34 of 34 items passed, 946 s
+   PASS  sdc          29 of 29 items passed, 946 s
+   PASS  drc          3 of 3 items passed, 1809 s
+   PASS  ir           2 of 2 items passed, 1867 s
+   PASS  rtl          7 of 7 items passed, 1964 s
+   PASS  gatesim      24 of 24 items passed, 2076 s
+   PASS  lvs          24 of 24 items passed, 2208 s
+   FAIL  mutants      1 of 2 items passed, 2802 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL speke_tsr (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared R1's figures with ``runs/signoff.csv`` (written by S4) and
+passed all 19. The project's own checks all passed after the command: the
+floorplan check of the placed and of the routed layout, the clock arrival
+report (skew 0.309 ns, insertion 2.291 ns), the hold cell share (1.08%), the
+scan shift simulation of all 16 chains, the four-state check and the signal
+layer check; ``make signoff`` then stopped with the command's failure. ``make
+handoff`` built every view from R1's routed database and the hand-off check
+passed (die 2,834 x 2,834 um, 66 pins and every clock period as signed off),
+and ``make handoff-check-test`` failed the damaged views with all 17 messages.

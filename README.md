@@ -82,21 +82,27 @@ by the sign-off command, whose limits have no routing layer bar.
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit f79c273, which run S4 built and judged.
-The commits after it change documents and run records only, so a clean
-checkout of the release commit rebuilds the same layout.
+Release 1.0 is this commit on main. Its layout is the one that runs S4
+(commit f79c273) and R1 (commit c1cf3ec) built and judged: the commits since
+f79c273 change documents, run records and checks after the layout, none of
+the flow's inputs, and R1 rebuilt the same layout from a clean checkout
+(setup +0.226 ns, hold +0.031 ns, 94.9 mW, as S4).
 
-- Verdict of S4: SIGNOFF OPEN, not signed off, with `mutants` open (25 of 30
-  against 26).
-- Verdict of `signoff run signoff/speke_tsr.toml --release` on S4's layout:
-  not recorded yet; with `mutants` open the release bars cannot pass.
-- Hand-off views (`make handoff`): built from S4's routed database after S4,
-  and read back by the hand-off check, which passed (die, 66 pins and the
-  clock periods as signed off); its damaged-view test
-  (`make handoff-check-test`) passed with all 17 messages. The integration
-  notes list each file.
-- Because an item is open, the chip is not signed off; integration may use
-  the views with the open item as stated.
+- S4, `make signoff SIGNOFF_FLAGS=--record`: **SIGNOFF OPEN**, 28 checks
+  passed, `mutants` open as listed.
+- R1, `make signoff SIGNOFF_FLAGS=--release`, that is `signoff run
+  signoff/speke_tsr.toml --release` and the project's own checks:
+  **SIGNOFF FAIL**, 29 checks passed, `mutants` failed (25 of 30 against 26),
+  since the release bars allow no open item. Every own check passed. Its
+  lines are in [runs/signoff_closing.rst](runs/signoff_closing.rst) (Run R1).
+- Hand-off views: `make handoff` after R1 in the same clean checkout built
+  them from R1's routed database, and the hand-off check passed (die, 66 pins
+  and clock periods as signed off); `make handoff-check-test` passed with all
+  17 messages. [doc/integration.rst](doc/integration.rst) lists each file, its
+  corner or mode and the step that makes it.
+- The chip is **not signed off**. The one open item is `mutants`, 25 of 30
+  over all modules against 26; its cause is above (Open) and in
+  [runs/closure.rst](runs/closure.rst).
 
 ## Documents
 
