@@ -86,7 +86,9 @@ Release 1.0 is this commit on main. Its layout is the one that runs S4
 (commit f79c273) and R1 (commit c1cf3ec) built and judged: the commits since
 f79c273 change documents, run records and checks after the layout, none of
 the flow's inputs, and R1 rebuilt the same layout from a clean checkout
-(setup +0.226 ns, hold +0.031 ns, 94.9 mW, as S4).
+(setup +0.226 ns, hold +0.031 ns, 94.9 mW, as S4). A clean checkout of
+commit c9ba71a over R1's build folder reran synthesis, which gave the same
+netlist, and found the inputs of every layout stage unchanged.
 
 - S4, `make signoff SIGNOFF_FLAGS=--record`: **SIGNOFF OPEN**, 28 checks
   passed, `mutants` open as listed.
