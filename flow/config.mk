@@ -40,6 +40,11 @@ export DONT_BUFFER_PORTS = 1
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE ?= $(PROJECT_ROOT)/build/flow/scan_chains.txt
+# Spare clusters on a 175 um grid, with every row point within 150 um of one
+# (Floorplan, Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH_UM = 175
+export SPARE_RADIUS_UM = 150
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

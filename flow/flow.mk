@@ -22,7 +22,7 @@ WRITE_DEF = $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/pads.csv \
   flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
-GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha
 CTS_INPUTS = $(FLOW_BUILD)/place.sha constraints/shift.sdc flow/config_cts.mk flow/cts_sinks.tcl \
   flow/cts_repair.tcl

@@ -14,7 +14,7 @@ SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
 ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc flow/config.mk \
-  flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl $(FLOW_SDC) constraints/shift.sdc
+  flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl flow/decap.tcl $(FLOW_SDC) constraints/shift.sdc
 FINISH_INPUTS = $(ROUTE_BUILD)/route.sha
 GDS_INPUTS = $(ROUTE_BUILD)/finish.sha flow/finish_fill.py
 
@@ -50,7 +50,8 @@ SIGNOFF_CORES  ?= 4
 # the release bars.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
-SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test
+SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
+  spare-check spare-check-test
 
 signoff: gds
 	@rm -f $(SIGNOFF_FAILED)
@@ -105,3 +106,43 @@ layout-picture-final:
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$(ROUTE_BUILD)/layout.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(ROUTE_BUILD)/picture.log 2>&1
 	cp $(ROUTE_BUILD)/layout.png $(LAYOUT_PICTURE)
+
+# SPARE TABLE
+# The committed table of spare cells is written from the routed database, and
+# the sign-off holds the layout to it. The test damages a copy of the layout
+# and the table and must see each fault reported.
+SPARE_TABLE := doc/spare_cells.csv
+SPARE_CHECK  = $(OPENROAD_EXE) -exit scripts/spare_table.tcl
+SPARE_BAD   := tests/cases/spares_bad
+
+.PHONY: spare-table spare-check spare-check-test
+
+spare-table: gds
+	MODE=write LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_table.log 2>&1; \
+	  status=$$?; grep -E '^(Wrote|FAIL)' $(ROUTE_BUILD)/spare_table.log; exit $$status
+
+spare-check: gds
+	@MODE=check LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL) ' $(ROUTE_BUILD)/spare_check.log || { echo "FAIL spares: no result"; status=1; }; \
+	  exit $$status
+
+spare-check-test: gds
+	@mkdir -p $(ROUTE_BUILD)/spares_bad
+	@DB_IN=$(FINAL_DB) DB_OUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE_IN=$(SPARE_TABLE) \
+	  TABLE_OUT=$(ROUTE_BUILD)/spares_bad/spare_cells.csv \
+	  $(OPENROAD_EXE) -exit $(SPARE_BAD)/damage.tcl > $(ROUTE_BUILD)/spares_bad/damage.log 2>&1 \
+	  || { tail -n 5 $(ROUTE_BUILD)/spares_bad/damage.log; exit 1; }
+	@MODE=check LAYOUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE=$(ROUTE_BUILD)/spares_bad/spare_cells.csv \
+	  $(SPARE_CHECK) > $(ROUTE_BUILD)/spares_bad/check.log 2>&1; status=$$?; \
+	  grep -E '^FAIL ' $(ROUTE_BUILD)/spares_bad/check.log; \
+	  if [ $$status -eq 0 ]; then echo "spare-check passed a damaged layout"; exit 1; fi; \
+	  missing=0; while read -r message; do \
+	    grep -q "^FAIL spares: .*$$message" $(ROUTE_BUILD)/spares_bad/check.log || { echo "not reported: $$message"; missing=1; }; \
+	  done < $(SPARE_BAD)/expected; \
+	  if [ $$missing -ne 0 ]; then exit 1; fi; echo "spare-check failed the damaged layout as expected"
+
+# DECAP CAPACITANCE
+# The capacitances that DECAP_CELLS gives the decap step.
+.PHONY: decap-capacitance
+decap-capacitance:
+	scripts/decap_capacitance.sh

@@ -39,6 +39,7 @@ foreach name {PLACED_DEF FLOORPLAN_DEF SCAN_CHAINS FLOW_CONFIG PAD_TABLE} {
 }
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 read_def $::env(PLACED_DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -80,21 +81,33 @@ while { [gets $floorplan line] >= 0 } {
 }
 close $floorplan
 set start [expr { 100.0 * $start_area / $core_area }]
-set placed_area 0.0
+# The layout's own figure counts macros and logic, and gives spares and decap
+# apart; fill cells are not counted.
+array set placed_area {logic 0.0 spare 0.0 decap 0.0}
 foreach inst [$block getInsts] {
-  set type [[$inst getMaster] getType]
-  if { $type == "BLOCK" || $type == "CORE" } {
-    set placed_area [expr { $placed_area + [area_of [$inst getMaster]] }]
+  set master [$inst getMaster]
+  set type [$master getType]
+  if { [string match sg13g2_decap* [$master getName]] } {
+    set kind decap
+  } elseif { [spare_name $inst] } {
+    set kind spare
+  } elseif { $type == "BLOCK" || $type == "CORE" } {
+    set kind logic
+  } else {
+    continue
   }
+  set placed_area($kind) [expr { $placed_area($kind) + [area_of $master] }]
 }
-set placed [expr { 100.0 * $placed_area / $core_area }]
+foreach kind {logic spare decap} {
+  set placed($kind) [expr { 100.0 * $placed_area($kind) / $core_area }]
+}
 if { $start_cells == 0 } {
   fail utilization "no cells in the floorplan DEF"
 } elseif { abs($start - $target) > $tolerance } {
   fail utilization [format "starting %.1f%%, not %.0f%% +/- %.0f" $start $target $tolerance]
 } else {
-  pass utilization [format "starting %.1f%% (placed %.1f%%) of a %.0f x %.0f um core" \
-    $start $placed [um [$core dx]] [um [$core dy]]]
+  pass utilization [format "starting %.1f%% of a %.0f x %.0f um core, in this layout %.1f%% logic and macros, %.2f%% spares, %.1f%% decap" \
+    $start [um [$core dx]] [um [$core dy]] $placed(logic) $placed(spare) $placed(decap)]
 }
 
 # KEEP-OUTS
@@ -528,8 +541,18 @@ if { $divider_heads != 2 } {
   incr scan_faults
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } {
+    if { [spare_name $inst] } {
+      set fault [spare_fault $inst]
+      if { $fault != "" } {
+        fail scan "spare flop [$inst getName] is in use ($fault) but in no chain"
+        incr scan_faults
+      }
+      incr spare_flops
+      continue
+    }
     incr scan_flops
     if { ![info exists chained($inst)] } {
       fail scan "[$inst getName] is in no chain"
@@ -548,7 +571,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $scan_faults == 0 } {
-  pass scan "[llength $chains] chains over $scan_flops flops, lockup latches on every domain change"
+  pass scan "[llength $chains] chains over $scan_flops flops, lockup latches on every domain change, $spare_flops unused spare flops outside them"
 }
 
 # ROUTING LAYERS

@@ -45,6 +45,7 @@ foreach path [concat $::env(LIBS) [list $::env(LAYOUT) $::env(SDC) $::env(SPEF)]
     finish
   }
 }
+source [file join [file dirname [info script]] spare_cells.tcl]
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -207,6 +208,8 @@ foreach inst [$block getInsts] {
     set group $port_group($inst)
   } elseif { $kind == "sram" } {
     set group [join [lrange $parts 0 end-1] /]
+  } elseif { [spare_name $inst] } {
+    set group "spare flops"
   } elseif { [lindex $parts 0] == "u_core" && [llength $parts] > 2 } {
     set group "[lindex $parts 1] flops"
   } else {
@@ -417,10 +420,16 @@ foreach clock {in0_clk in1_clk in2_clk in3_clk in4_clk in5_clk in6_clk in7_clk r
 # pad through buffers or pairs of inverters, with at most eight loads a net.
 set enable_pins 0
 set enable_faults {}
+set spare_enables 0
 set widest 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
   if { $iterm == "NULL" } {
+    continue
+  }
+  # An unused spare flop has its scan enable tied low until a change uses it.
+  if { [spare_name $inst] && [spare_fault $inst] == "" } {
+    incr spare_enables
     continue
   }
   incr enable_pins
@@ -453,6 +462,6 @@ set result [format "scan enable: %d pins, widest net %d loads" $enable_pins $wid
 if { $enable_pins == 0 || [llength $enable_faults] || $widest > 8 } {
   fail "$result, [llength $enable_faults] not on a buffer tree from scan_en, first: [lrange $enable_faults 0 2]"
 } else {
-  line "ok   $result, all on a buffer tree from scan_en"
+  line "ok   $result, all on a buffer tree from scan_en ($spare_enables unused spare flops tied low)"
 }
 finish

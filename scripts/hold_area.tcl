@@ -30,14 +30,20 @@ if { [catch {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # AREAS
-# Standard-cell area counts every core cell but fill, tap and decap cells.
+# Standard-cell area counts every core cell but fill, tap and decap cells,
+# and the unused spares with their tie cells, which belong to no logic and
+# would only lower the share.
 # Hold repair, after the tree and again after global routing, names every
 # cell that it adds hold followed by a number, and adds only buffers and
 # delay cells. A hold cell of any other master means the naming has changed.
 # Delay cells under other names come from slew repair and are not counted.
 set limit_pct 8.0
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set hold_area 0.0
 set hold_cells 0
 set unclassified {}
@@ -51,6 +57,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [spare_name $inst] && [spare_fault $inst] == "" } {
+    set spare_area [expr { $spare_area + $area }]
+    incr spare_cells
+    continue
+  }
   set cell_area [expr { $cell_area + $area }]
   set delay_master [regexp {^sg13g2_(buf|dlygate)} $master_name]
   if { [regexp {^hold[0-9]+$} [$inst getName]] } {
@@ -85,4 +96,5 @@ foreach master_name [lsort [array names hold_masters]] {
   lappend lines [format "     %-24s %6d hold cells" $master_name $hold_masters($master_name)]
 }
 lappend lines [format "     %d delay cells under other names, not counted" $other_delay_cells]
+lappend lines [format "     %d unused spare and tie cells, %.0f um2, not counted" $spare_cells $spare_area]
 finish $lines
