@@ -146,3 +146,14 @@ spare-check-test: gds
 .PHONY: decap-capacitance
 decap-capacitance:
 	scripts/decap_capacitance.sh
+
+# SPARE PICTURE
+# Spare clusters in red over the macros and pads, from the routed DEF.
+SPARE_PICTURE := doc/spares.png
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(foreach m,512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+
+.PHONY: spare-picture
+spare-picture: gds
+	$(FILL_PYTHON) scripts/spare_picture.py --def $(FINAL_DEF) --lef $(PICTURE_LEFS) --output $(SPARE_PICTURE)
