@@ -2238,4 +2238,57 @@ module tsr_tb;
     $finish;
   end
 
+  // PIN LOG
+  // With +pinlog=FILE each change of the output pins is written to FILE with its time in ns.
+  // A time step is written once, with the values that the pins settle at in it, so that the
+  // order of events within a step does not show in the log.
+  wire [24:0]  pin_values = {outa_clk, outa_data, outa_valid, outa_sync, status_lock, status_alarm, status_cfg,
+                             outb_clk, outb_data, outb_valid, outb_sync};
+  int          pin_log = 0;
+  real         pin_time = 0.0;
+  logic [24:0] pin_settled;
+  logic [24:0] pin_written;
+  bit          pin_pending = 0;
+  bit          pin_first = 1;
+
+  function automatic void pin_write();
+    if (pin_pending && (pin_first || pin_settled !== pin_written)) begin
+      $fdisplay(pin_log, "%0.3f %b %b %b %b %b %b %b %b %b %b %b", pin_time,
+                pin_settled[24], pin_settled[23:16], pin_settled[15], pin_settled[14], pin_settled[13],
+                pin_settled[12], pin_settled[11], pin_settled[10], pin_settled[9:2], pin_settled[1], pin_settled[0]);
+      pin_written = pin_settled;
+      pin_first = 0;
+    end
+    pin_pending = 0;
+  endfunction
+
+  initial begin
+    string path;
+    if ($value$plusargs("pinlog=%s", path)) begin
+      pin_log = $fopen(path, "w");
+      if (pin_log == 0)
+        $fatal(1, "bench: cannot write the pin log %s", path);
+      $fdisplay(pin_log, "# time_ns outa_clk outa_data outa_valid outa_sync status_lock status_alarm status_cfg %s",
+                "outb_clk outb_data outb_valid outb_sync");
+      pin_time = $realtime;
+      pin_settled = pin_values;
+      pin_pending = 1;
+    end
+  end
+
+  always @(pin_values)
+    if (pin_log != 0) begin
+      if ($realtime != pin_time)
+        pin_write();
+      pin_time = $realtime;
+      pin_settled = pin_values;
+      pin_pending = 1;
+    end
+
+  final
+    if (pin_log != 0) begin
+      pin_write();
+      $fclose(pin_log);
+    end
+
 endmodule
