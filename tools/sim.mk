@@ -85,3 +85,71 @@ bench-negative: $(SIM_DIR)/files.f
 	if [ $$code -eq 0 ] || ! grep -q 'pins changed' $(SIM_DIR)/negative/phase.log; then \
 	    echo "bench-negative: the byte phase check missed the 12 ns period, see $(SIM_DIR)/negative/phase.log"; exit 1; fi; \
 	echo "bench-negative: PASS ($$(grep -m1 -o 'outa pins changed [0-9.]* ns after the byte clock rising edge' $(SIM_DIR)/negative/phase.log))"
+
+# MUTANT PIN TRACES
+# Each patch named in tests/mutants/list makes one mutation in its own copy of
+# the RTL. Every bench run of every copy logs the output pins, and each log must
+# equal that of the same run of the unpatched copy. The simulator compiles each
+# copy at every run, so a run needs no build folder beyond its copy. The 72 runs
+# of mutant-pins took 88 s in Poppy, and the whole target 95 s.
+MUTANT_DIR   := $(BUILD)/mutant_pins
+MUTANT_LIST  := tests/mutants/list
+
+# A run keeps about 1.8 cores busy, so three at a time stay within six cores.
+# Runs take 2 to 6 s, and a run that passes its limit in seconds fails.
+MUTANT_JOBS  ?= 3
+MUTANT_LIMIT ?= 120
+MUTANT_FLAGS := $(filter-out --cache $(SIM_DIR)/poppy/cache,$(POPPY_FLAGS)) --threads 1 --build-threads 1
+MUTANT_RUNS  := $(shell $(BENCH_RUNS) | tr -d '+' | tr ' ' ',')
+
+.PHONY: mutant-pins mutant-pins-test
+
+# $(1) is -v for the mutants that survive the sign-off draw, empty for those under caught/.
+define mutant_pin_runs
+	@copies="design $$(grep $(1) '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//')"; \
+	for copy in $$copies; do \
+	    dir=$(MUTANT_DIR)/$$copy; \
+	    rm -rf $$dir; \
+	    mkdir -p $$dir; \
+	    cp --parents $(RTL_FILES) $$dir/; \
+	    if [ $$copy != design ] && ! patch -p1 -d $$dir --batch --forward --fuzz=0 < $(dir $(MUTANT_LIST))$$copy.patch > $$dir/patch.log 2>&1; then \
+	        echo "mutant pins: $(dir $(MUTANT_LIST))$$copy.patch does not apply, see $$dir/patch.log"; exit 1; fi; \
+	    printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(SRAM_MODELS) $(BENCH_FILES) > $$dir/files.f; \
+	done; \
+	build() { \
+	    $(SIMULATOR) elab -f $(MUTANT_DIR)/$$1/files.f $(MUTANT_FLAGS) > $(MUTANT_DIR)/$$1/build.log 2>&1 \
+	        || { echo "mutant pins: $$1 does not build, see $(MUTANT_DIR)/$$1/build.log"; return 1; }; \
+	}; \
+	run() { \
+	    dir=$(MUTANT_DIR)/$$1; \
+	    name=$$(echo $$2 | tr -d '+' | tr ' ' ','); \
+	    start=$$(date +%s.%N); \
+	    timeout $(MUTANT_LIMIT) $(SIMULATOR) sim -f $$dir/files.f $(MUTANT_FLAGS) $$2 $(PERIOD_ARG) +pinlog=$$dir/$$name.pins \
+	        > $$dir/$$name.log 2>&1; \
+	    code=$$?; \
+	    seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	    last=$$(grep -v -E 'warning:|^ *$$' $$dir/$$name.log | tail -1); \
+	    printf 'exit %s\nseconds %s\nlast %s\n' "$$code" "$$seconds" "$$last" > $$dir/$$name.status; \
+	}; \
+	export -f build run; \
+	start=$$(date +%s); \
+	printf '%s\n' $$copies | xargs -P $(MUTANT_JOBS) -n 1 bash -c 'build "$$1"' _ || exit 1; \
+	for args in $$($(BENCH_RUNS) | tr ' ' ','); do \
+	    for copy in $$copies; do printf '%s\n%s\n' $$copy "$$(echo $$args | tr ',' ' ')"; done; \
+	done | xargs -P $(MUTANT_JOBS) -d '\n' -n 2 bash -c 'run "$$1" "$$2"' _; \
+	echo "mutant pins: $$(echo $$copies | wc -w) copies built and run $(words $(MUTANT_RUNS)) times each in $$(( $$(date +%s) - start )) s, $(MUTANT_JOBS) at a time"
+endef
+
+MUTANT_COMPARE = python3 scripts/pin_trace_compare.py --folder $(MUTANT_DIR) --list $(MUTANT_LIST) --limit $(MUTANT_LIMIT) \
+                 --runs $(MUTANT_RUNS) --mutants
+
+mutant-pins:
+	$(call mutant_pin_runs,-v)
+	@$(MUTANT_COMPARE) $$(grep -v '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//')
+
+# The mutant under caught/ must differ or fail, and the design's own runs must pass.
+mutant-pins-test:
+	$(call mutant_pin_runs,)
+	@$(MUTANT_COMPARE) $$(grep '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//'); code=$$?; \
+	if [ $$code -ne 1 ]; then echo "mutant-pins-test: FAIL, the caught mutant was not told apart (exit $$code)"; exit 1; fi; \
+	echo "mutant-pins-test: PASS, the caught mutant differs from the design"
