@@ -34,7 +34,7 @@ ci-equiv: $(CI_NETLIST)
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow ci-equiv ci-early xcheck
+CI_STEPS := ci-signoff ci-flow ci-equiv ci-early xcheck mutant-pins mutant-pins-test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

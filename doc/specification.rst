@@ -698,8 +698,9 @@ Size against the plan
 The frozen synthesis (commit e73af4a, ``QUEUES`` = 16) has 44,230 logic cells
 and 12,158 flops. The design description (Speke-TSR architecture, Data flow
 and units) gives about 31,000 cells for the whole chip at 32 queues per output,
-and no figure per unit. The table can therefore hold only the total against
-the plan, which we exceed by 13,230 cells (43%) with half the planned queues.
+and no figure per unit. The table can therefore compare only the total. The
+netlist has 13,230 cells (43%) more than that estimate, with half the planned
+queues, and stays under the specification's ceiling of 62,000 logic cells.
 
 The netlist is flat. Flops, clock gates and macros keep their hierarchical
 names, so their unit is exact. The other logic cells have generated names and

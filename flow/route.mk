@@ -51,7 +51,7 @@ SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
-  spare-check spare-check-test
+  spare-check spare-check-test mutant-pins mutant-pins-test
 
 signoff: gds
 	@rm -f $(SIGNOFF_FAILED)

@@ -220,4 +220,58 @@ the design's own. The five change nothing at the pins:
 - On a write the SRAM leaves its output as the last read left it, so a read
   register that loads after a write takes the value it already holds.
 
-The item stays open in ``signoff/pending`` at 25 of 30.
+Attempt 4 (runs M1 and M2). The configuration now gives ``patience = 10``
+for a design of this size (about 47,600 cells with ten SRAMs), and the
+check ran alone: ``signoff run signoff/speke_tsr.toml --only mutants -j 8
+--out build/signoff-mut-p10`` (M1, 440 s), and once more from a scratch
+copy of the configuration with ``patience = 30`` (M2, 572 s). The seed, the
+RTL and the bench runs were left as they were. Both ended as before: 25 of
+30 over all modules and 16 of 20 in control logic, with mutant 29 proved
+equivalent and 92 in control logic too.
+
+================ ======================= ======================= =================
+Mutant           Before (S4, V1)         After (M1, M2)          Proof
+================ ======================= ======================= =================
+7 ``best_head``  survived                survived                stopped at 20 s
+12 ``b_select``  survived                survived                stopped at 20 s
+14 ``u_desc``    survived                survived                stopped at 20 s
+17 ``u_bank1``   survived                survived                stopped at 20 s
+25 ``byte10``    survived                survived                stopped at 20 s
+================ ======================= ======================= =================
+
+The command writes each proof's command line beside its log
+(``mutants/proofs/proofN.log.cmd``). For all five it is the same in S4, V1,
+M1 and M2: ``prlimit --cpu=20`` ahead of the proof, so each is stopped after
+20 s of CPU time whatever the patience, and its log stays empty. No mutant was
+settled, so none was replaced and no new mutant was drawn. Patience does not
+reach this proof, which makes the open item a fault of the command.
+``patience = 10`` stays in the configuration for the other tools.
+
+The item stays open in ``signoff/pending`` at 25 of 30, with a reason that
+starts with 'tool:'.
+
+Pin-trace comparison
+--------------------
+
+The project's own check stands in for the five survivors. Each mutation is
+a patch of its own in ``tests/mutants`` on a copy of the RTL, made in the
+drawn instance only (mutant 17 by a parameter set at ``u_pbuf.u_bank1``
+alone). ``make mutant-pins`` builds the design and the five copies, runs all
+twelve bench runs of each with every output pin change logged
+(``+pinlog``), and compares each mutant's log with the design's, run by run.
+It fails on a difference, a run that does not end within 120 s, a missing or
+empty log, a design run that does not end with BENCH PASS, or a patch that
+does not apply. The simulator starts every register unknown, so a register
+without its reset (7 and 25) would show as unknown pins if its value ever
+reached them.
+
+=================== ================================================= ========
+Run                 Result                                            Time
+=================== ================================================= ========
+``mutant-pins``     5 equal in all 12 runs (1,228,394 pin changes)    95 s
+``mutant-pins-test`` mutant 0 differs in workload, psi and sections   38 s
+=================== ================================================= ========
+
+In the workload run mutant 0 first differs at 221,543.815 ns, where
+``outa_data`` reads 11001000 in the design and unknown in the mutant. Both
+targets run in CI and in ``make signoff``.

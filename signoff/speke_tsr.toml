@@ -1,6 +1,11 @@
 include = "signoff/speke_tsr.limits.toml"
 design = "design.json"
 
+# PATIENCE
+# About 47,600 cells with ten SRAMs: each mutant's equivalence proof and every
+# other tool's time-out get ten times the command's default time.
+patience = 10
+
 [files]
 synth = "build/synth/speke_tsr.v"
 def = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.def"
