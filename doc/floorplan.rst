@@ -118,6 +118,112 @@ chain::
 Names are the netlist's cell names. ``SHIFT_CYCLES`` counts the flops of
 the chain, the tail included.
 
+Spare cells
+-----------
+
+One set of spare clusters serves a metal-only change anywhere in the core.
+The clusters stand on a square grid, placed after global placement and
+legalized with the logic, so that no unit is favoured. The mix follows the
+netlist's own cell use:
+
+============ ===================== ===== ======================================
+Kind         Master                Count Reason
+============ ===================== ===== ======================================
+NAND2        ``sg13g2_nand2_1``    1     any function, with the NOR2
+NOR2         ``sg13g2_nor2_1``     1     any function, with the NAND2
+Inverter     ``sg13g2_inv_1``      2     polarity fixes, the most used cell
+Buffer       ``sg13g2_buf_2``      1     the netlist's usual buffer, for a
+                                         longer change wire
+Multiplexer  ``sg13g2_mux2_1``     1     a select or a bypass in one cell
+AND-OR       ``sg13g2_a22oi_1``    1     the netlist's most used gate (9,779)
+XOR          ``sg13g2_xor2_1``     1     compare and parity bits
+Flop         ``sg13g2_sdfrbpq_1``  2     the scan twin of every flop, so that
+                                         an added register is reset and scanned
+============ ===================== ===== ======================================
+
+Each cluster's 24 inputs are tied low by three ``sg13g2_tielo`` cells of at
+most eight loads (the kit's fanout limit), and the outputs stay open. The
+flops are thereby held in reset and never toggle. Their clock pins hang on
+``core_clk`` at the pad, like every ungated flop, so the tree builder takes
+them into the tree and a change can use a spare flop without a new clock
+branch. Gates and tie cells are ``dont_touch``, so that repair neither uses
+nor removes them; the flops are left free, since the tree builder must
+connect them.
+
+The grid's pitch follows from a reach of 150 um from every row point to a
+cluster and a budget of 1.5 to 2% of the 44,230 logic cells (663 to 885
+spare cells, or 66 to 88 clusters of ten). A square grid of pitch p reaches
+every point within p/sqrt(2), so 212 um would do on open rows. About a third
+of the 2,113 um core is macros and halos, though, where a grid point gets no
+cluster, and rows beside a macro then lie too far from the next one. The
+hook therefore adds a cluster at the farthest row point until every point
+(sampled each 20 um along every fifth row) is within 150 um. On the global
+placement of release 1.0 a 212 um grid put 76 clusters on rows and needed 11
+more beside the macros; 200 um gave 90 and 9 more, 190 um 85 and 9, and
+175 um 85 and only 3. The layout uses 175 um: 88 clusters, 880 spare cells
+(1.99% of the logic cells) and 264 tie cells, with the farthest row point
+149.3 um from a cluster. At 150 um a change wire on Metal2 to Metal5 adds
+well under a buffer's delay, so a spare serves a fix without new buffering.
+
+``make spare-table`` writes ``doc/spare_cells.csv`` from the routed
+database: each cluster with its location and each cell with its name,
+master and place. ``make spare-check`` (part of ``make signoff``) fails if a
+listed spare is missing, of another master or in use, or if the layout has a
+spare that the table lacks; ``make spare-check-test`` damages a copy of the
+layout and the table and sees all four faults.
+
+The sign-off configuration says nothing about the spares. Its structure,
+equivalence and register match checks accept them as they are (run S5), since
+no output depends on them. The floorplan check and the clock report judge
+the scan chains and scan enables without the unused spare flops, and report a
+spare flop that is wired into the logic outside every chain.
+
+Decoupling capacitance
+----------------------
+
+Before detailed routing every gap of four sites or more in the rows gets
+decap (``sg13g2_decap_8``, then ``sg13g2_decap_4``), led by the IR drop map,
+and plain fill closes the narrower gaps after routing. Decap placed after
+routing, beside routed Metal1, breaks rule M1.b, so it must go in first.
+The rule is to fill all the row space that placement, the tree, hold repair
+and the spares leave. That space has no other use after routing, and the
+decap is the only charge at hand near each cell when the ``core_clk`` edges
+draw their current; the pads and bond wires lie 500 um and more away. A
+change after tape-out takes the spares, not the decap.
+
+The kit gives no capacitance for its decap cells. The figures below are the
+small-signal capacitance between the supplies of each cell's schematic, with
+the kit's typical MOS models at 1.2 V and 27 C
+(``scripts/decap_capacitance.sh``): 35.5 fF for ``sg13g2_decap_8`` (12.70
+um2) and 17.9 fF for ``sg13g2_decap_4`` (7.26 um2). They are estimates at
+one corner; the gate capacitance falls somewhat at the slow corner and
+as the supply droops.
+
+The capacitance switched in one core cycle is the power report's switching
+power over V^2 f. In release 1.0 (run S4) that was 39.9 mW, or 236 pF at
+1.2 V and 117.5 MHz. Of this, 28.1 mW charges the board loads of the output
+pads from the I/O supply; the core and the SRAMs switch 11.8 mW, or 70 pF.
+
+=================================== ============== ==========
+Figure (run S5)                     Value          Share
+=================================== ============== ==========
+``sg13g2_decap_8``                  89,021 cells
+``sg13g2_decap_4``                  10,657 cells
+Decap area                          1,207,964 um2  27.1% of the core
+Decap capacitance (estimated)       3,351 pF
+Ratio to all switched capacitance   14x            236 pF
+Ratio to the core's own             48x            70 pF
+=================================== ============== ==========
+
+With ten times the switched capacitance the supply would droop by under a
+tenth of VDD even if one cycle's whole charge came from the decap, which is
+the usual floor; the layout has more than that against all switching, and
+48 times against the core's own. The decap cells leak about 0.08 mW at the
+typical corner (0.79 nW for each ``sg13g2_decap_8``, from its Liberty).
+
+After routing (run S5, ``make check-floorplan-final``) the logic and macros
+take 54.7% of the core, the spares 0.45% and the decap 27.1%.
+
 Floorplan check
 ---------------
 

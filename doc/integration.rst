@@ -465,10 +465,10 @@ all come from one routed database, given as ``HANDOFF_DB`` (by default the
 flow's own ``6_final.odb``). The GDS and the chain list are the ones that the
 same layout run wrote beside its results. The views were first built by
 ``make handoff`` in S4's checkout after the run, from S4's routed database.
-The release run R1 (Sign-off: the closing whole run S4, Run R1) rebuilt the
+The release run V1 (Sign-off: the closing whole run S4, Run V1) rebuilt the
 same layout from a clean checkout of commit c1cf3ec, and ``make handoff``
-after it built the views again from R1's routed database and checked them
-against R1's sign-off report; that check and its damaged-view test passed.
+after it built the views again from V1's routed database and checked them
+against V1's sign-off report; that check and its damaged-view test passed.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +612,7 @@ each of the 13 damaged copies with all 17 messages that the cases list.
 Open items
 ----------
 
-The chip is not signed off. R1, the run with the release bars, gave SIGNOFF
+The chip is not signed off. V1, the run with the release bars, gave SIGNOFF
 FAIL on ``mutants`` alone. S4 gave the verdict SIGNOFF OPEN on the layout of
 these views. Its other 28 checks passed, and the open one stands in the
 sign-off pending list with its figure and cause:

@@ -1,5 +1,5 @@
 Closure: register match, clock tree and the routed clock report
-==============================================================
+===============================================================
 
 These runs took the layout of run S2 (commit fe03383) to the closing sign-off.
 Each part gives what failed, its cause, the fix and the figures before and
@@ -265,12 +265,12 @@ does not apply. The simulator starts every register unknown, so a register
 without its reset (7 and 25) would show as unknown pins if its value ever
 reached them.
 
-=================== ================================================= ========
-Run                 Result                                            Time
-=================== ================================================= ========
-``mutant-pins``     5 equal in all 12 runs (1,228,394 pin changes)    95 s
-``mutant-pins-test`` mutant 0 differs in workload, psi and sections   38 s
-=================== ================================================= ========
+===================== =============================================== =====
+Run                   Result                                          Time
+===================== =============================================== =====
+``mutant-pins``       5 equal in all 12 runs (1,228,394 pin changes)  95 s
+``mutant-pins-test``  mutant 0 differs in workload, psi and sections  38 s
+===================== =============================================== =====
 
 In the workload run mutant 0 first differs at 221,543.815 ns, where
 ``outa_data`` reads 11001000 in the design and unknown in the mutant. Both

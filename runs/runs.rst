@@ -295,7 +295,7 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 2,434,485
      - Sign-off: the closing whole run S4
-   * - R1
+   * - V1
      - 44,230
      - whole sign-off with the release bars from a clean checkout (commit c1cf3ec)
      - +0.226

@@ -158,10 +158,10 @@ port groups and the largest units.
 ``make clock-report`` writes the whole table to
 ``build/flow/clock/clock_arrivals.rpt``.
 
-Run R1: the release run
+Run V1: the release run
 -----------------------
 
-R1 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+V1 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
 c1cf3ec with an empty build folder and an empty ``HOME``, then ``make
 handoff`` and ``make handoff-check-test`` in the same checkout. Its flow
 rebuilt S4's layout (the same slack, power and die figures), and it took 54
@@ -206,12 +206,12 @@ so the listed ``mutants`` item fails:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL speke_tsr (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
-``record`` compared R1's figures with ``runs/signoff.csv`` (written by S4) and
+``record`` compared V1's figures with ``runs/signoff.csv`` (written by S4) and
 passed all 19. The project's own checks all passed after the command: the
 floorplan check of the placed and of the routed layout, the clock arrival
 report (skew 0.309 ns, insertion 2.291 ns), the hold cell share (1.08%), the
 scan shift simulation of all 16 chains, the four-state check and the signal
 layer check; ``make signoff`` then stopped with the command's failure. ``make
-handoff`` built every view from R1's routed database and the hand-off check
+handoff`` built every view from V1's routed database and the hand-off check
 passed (die 2,834 x 2,834 um, 66 pins and every clock period as signed off),
 and ``make handoff-check-test`` failed the damaged views with all 17 messages.

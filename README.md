@@ -83,22 +83,22 @@ by the sign-off command, whose limits have no routing layer bar.
 ## Release 1.0
 
 Release 1.0 is this commit on main. Its layout is the one that runs S4
-(commit f79c273) and R1 (commit c1cf3ec) built and judged: the commits since
+(commit f79c273) and V1 (commit c1cf3ec) built and judged: the commits since
 f79c273 change documents, run records and checks after the layout, none of
-the flow's inputs, and R1 rebuilt the same layout from a clean checkout
+the flow's inputs, and V1 rebuilt the same layout from a clean checkout
 (setup +0.226 ns, hold +0.031 ns, 94.9 mW, as S4). A clean checkout of
-commit c9ba71a over R1's build folder reran synthesis, which gave the same
+commit c9ba71a over V1's build folder reran synthesis, which gave the same
 netlist, and found the inputs of every layout stage unchanged.
 
 - S4, `make signoff SIGNOFF_FLAGS=--record`: **SIGNOFF OPEN**, 28 checks
   passed, `mutants` open as listed.
-- R1, `make signoff SIGNOFF_FLAGS=--release`, that is `signoff run
+- V1, `make signoff SIGNOFF_FLAGS=--release`, that is `signoff run
   signoff/speke_tsr.toml --release` and the project's own checks:
   **SIGNOFF FAIL**, 29 checks passed, `mutants` failed (25 of 30 against 26),
   since the release bars allow no open item. Every own check passed. Its
-  lines are in [runs/signoff_closing.rst](runs/signoff_closing.rst) (Run R1).
-- Hand-off views: `make handoff` after R1 in the same clean checkout built
-  them from R1's routed database, and the hand-off check passed (die, 66 pins
+  lines are in [runs/signoff_closing.rst](runs/signoff_closing.rst) (Run V1).
+- Hand-off views: `make handoff` after V1 in the same clean checkout built
+  them from V1's routed database, and the hand-off check passed (die, 66 pins
   and clock periods as signed off); `make handoff-check-test` passed with all
   17 messages. [doc/integration.rst](doc/integration.rst) lists each file, its
   corner or mode and the step that makes it.
