@@ -172,6 +172,13 @@ listed spare is missing, of another master or in use, or if the layout has a
 spare that the table lacks; ``make spare-check-test`` damages a copy of the
 layout and the table and sees all four faults.
 
+The clock report (``make clock-report``) counts the 176 spare flops among
+the ``core_clk`` flops, as a group of their own, in both insertion and skew:
+they hang on the tree, and a change may use any of them. Decap cells have no
+clock pin. The hold share (``make hold-area``) leaves the unused spares, their
+tie cells and the decap out of the standard-cell area, since they belong to no
+logic and would only lower the share; it lists the spares' area apart.
+
 The sign-off configuration says nothing about the spares. Its structure,
 equivalence and register match checks accept them as they are (run S5), since
 no output depends on them. The floorplan check and the clock report judge
@@ -196,30 +203,29 @@ small-signal capacitance between the supplies of each cell's schematic, with
 the kit's typical MOS models at 1.2 V and 27 C
 (``scripts/decap_capacitance.sh``): 35.5 fF for ``sg13g2_decap_8`` (12.70
 um2) and 17.9 fF for ``sg13g2_decap_4`` (7.26 um2). They are estimates at
-one corner; the gate capacitance falls somewhat at the slow corner and
-as the supply droops.
+the typical corner; the other corners were not simulated.
 
 The capacitance switched in one core cycle is the power report's switching
-power over V^2 f. In release 1.0 (run S4) that was 39.9 mW, or 236 pF at
-1.2 V and 117.5 MHz. Of this, 28.1 mW charges the board loads of the output
-pads from the I/O supply; the core and the SRAMs switch 11.8 mW, or 70 pF.
+power over V^2 f. In run S5 that was 40.3 mW, or 238 pF at 1.2 V and
+117.5 MHz. Of this, 28.1 mW charges the board loads of the output pads from
+the I/O supply; the core and the SRAMs switch 12.2 mW, or 72 pF.
 
-=================================== ============== ==========
-Figure (run S5)                     Value          Share
-=================================== ============== ==========
-``sg13g2_decap_8``                  89,021 cells
-``sg13g2_decap_4``                  10,657 cells
-Decap area                          1,207,964 um2  27.1% of the core
+=================================== ============== ==================
+Figure (run S5)                     Value          Share or reference
+=================================== ============== ==================
+``sg13g2_decap_8``                  89,020 cells
+``sg13g2_decap_4``                  10,655 cells
+Decap area                          1,207,955 um2  27.1% of the core
 Decap capacitance (estimated)       3,351 pF
-Ratio to all switched capacitance   14x            236 pF
-Ratio to the core's own             48x            70 pF
-=================================== ============== ==========
+Ratio to all switched capacitance   14 times       238 pF
+Ratio to the core's own             46 times       72 pF
+Decap leakage (typical corner)      0.075 mW       of 97.2 mW in all
+=================================== ============== ==================
 
 With ten times the switched capacitance the supply would droop by under a
 tenth of VDD even if one cycle's whole charge came from the decap, which is
-the usual floor; the layout has more than that against all switching, and
-48 times against the core's own. The decap cells leak about 0.08 mW at the
-typical corner (0.79 nW for each ``sg13g2_decap_8``, from its Liberty).
+the usual floor. The layout has 14 times that against all switching, and 46
+times against the core's own.
 
 After routing (run S5, ``make check-floorplan-final``) the logic and macros
 take 54.7% of the core, the spares 0.45% and the decap 27.1%.
