@@ -2239,12 +2239,12 @@ module tsr_tb;
   end
 
   // PIN LOG
-  // With +pinlog=FILE each change of the output pins is written to FILE with its time in ns.
-  // A time step is written once, with the values that the pins settle at in it, so that the
-  // order of events within a step does not show in the log.
+  // With +pinlog each change of the output pins is printed on a line that starts with PINS, with
+  // its time in ns. A time step is printed once, with the values that the pins settle at in it,
+  // so that the order of events within a step does not show.
   wire [24:0]  pin_values = {outa_clk, outa_data, outa_valid, outa_sync, status_lock, status_alarm, status_cfg,
                              outb_clk, outb_data, outb_valid, outb_sync};
-  int          pin_log = 0;
+  bit          pin_log = 0;
   real         pin_time = 0.0;
   logic [24:0] pin_settled;
   logic [24:0] pin_written;
@@ -2253,9 +2253,9 @@ module tsr_tb;
 
   function automatic void pin_write();
     if (pin_pending && (pin_first || pin_settled !== pin_written)) begin
-      $fdisplay(pin_log, "%0.3f %b %b %b %b %b %b %b %b %b %b %b", pin_time,
-                pin_settled[24], pin_settled[23:16], pin_settled[15], pin_settled[14], pin_settled[13],
-                pin_settled[12], pin_settled[11], pin_settled[10], pin_settled[9:2], pin_settled[1], pin_settled[0]);
+      $display("PINS %0.3f %b %b %b %b %b %b %b %b %b %b %b", pin_time,
+               pin_settled[24], pin_settled[23:16], pin_settled[15], pin_settled[14], pin_settled[13],
+               pin_settled[12], pin_settled[11], pin_settled[10], pin_settled[9:2], pin_settled[1], pin_settled[0]);
       pin_written = pin_settled;
       pin_first = 0;
     end
@@ -2263,13 +2263,10 @@ module tsr_tb;
   endfunction
 
   initial begin
-    string path;
-    if ($value$plusargs("pinlog=%s", path)) begin
-      pin_log = $fopen(path, "w");
-      if (pin_log == 0)
-        $fatal(1, "bench: cannot write the pin log %s", path);
-      $fdisplay(pin_log, "# time_ns outa_clk outa_data outa_valid outa_sync status_lock status_alarm status_cfg %s",
-                "outb_clk outb_data outb_valid outb_sync");
+    if ($test$plusargs("pinlog")) begin
+      pin_log = 1;
+      $display("PINS # time_ns outa_clk outa_data outa_valid outa_sync status_lock status_alarm status_cfg %s",
+               "outb_clk outb_data outb_valid outb_sync");
       pin_time = $realtime;
       pin_settled = pin_values;
       pin_pending = 1;
@@ -2277,7 +2274,7 @@ module tsr_tb;
   end
 
   always @(pin_values)
-    if (pin_log != 0) begin
+    if (pin_log) begin
       if ($realtime != pin_time)
         pin_write();
       pin_time = $realtime;
@@ -2286,9 +2283,7 @@ module tsr_tb;
     end
 
   final
-    if (pin_log != 0) begin
+    if (pin_log)
       pin_write();
-      $fclose(pin_log);
-    end
 
 endmodule
