@@ -124,11 +124,12 @@ define mutant_pin_runs
 	    dir=$(MUTANT_DIR)/$$1; \
 	    name=$$(echo $$2 | tr -d '+' | tr ' ' ','); \
 	    start=$$(date +%s.%N); \
-	    timeout $(MUTANT_LIMIT) $(SIMULATOR) sim -f $$dir/files.f $(MUTANT_FLAGS) $$2 $(PERIOD_ARG) +pinlog=$$dir/$$name.pins \
+	    timeout $(MUTANT_LIMIT) $(SIMULATOR) sim -f $$dir/files.f $(MUTANT_FLAGS) $$2 $(PERIOD_ARG) +pinlog \
 	        > $$dir/$$name.log 2>&1; \
 	    code=$$?; \
+	    sed -n 's/^PINS //p' $$dir/$$name.log > $$dir/$$name.pins; \
 	    seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-	    last=$$(grep -v -E 'warning:|^ *$$' $$dir/$$name.log | tail -1); \
+	    last=$$(grep -v -E 'warning:|^ *$$|^PINS ' $$dir/$$name.log | tail -1); \
 	    printf 'exit %s\nseconds %s\nlast %s\n' "$$code" "$$seconds" "$$last" > $$dir/$$name.status; \
 	}; \
 	export -f build run; \
