@@ -8,10 +8,14 @@ does at its pins is in the interface note (Speke-TSR interface), and every
 pad with its package pin, signal, direction, cell and supply pair is in
 *Pads and package pins*.
 
-The figures below come from run S4, the whole sign-off of commit f79c273
-from a clean clone (Sign-off: the closing whole run S4), unless another run
-is named. S4 gave the verdict SIGNOFF OPEN, so the chip is not signed off.
-The one open check is listed under *Open items*.
+Release 1.1 adds spare cells and decap to the layout of release 1.0. The
+netlist, the outline and the pads are unchanged. The figures below come from
+run V2, the release run of release 1.1, which was ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit ca630af (Layout: spare
+cells and decap, V2: the release run), unless another run is named. The chip
+is not signed off, because one sign-off check is open (*Open items*). The
+figures of release 1.0, from runs S4 and V1, are in Sign-off: the closing
+whole run S4.
 
 Supplies
 --------
@@ -45,23 +49,43 @@ count on all seven core pairs.
      - value
      - run
    * - power, workload at the typical corner in functional mode
-     - 94.92 mW (internal 55.0, switching 39.9 and leakage 0.02, of which
-       the clock tree takes 19.7 and the pads 32.0)
-     - S4
+     - 97.17 mW (internal 56.8, switching 40.3 and leakage 0.094, of which
+       the clock tree takes 21.0 and the pads 32.0)
+     - V2
    * - static IR drop, ``VDD``
-     - 0.316% (3.79 mV), limit 3%
-     - S4
+     - 0.3455% (4.15 mV), limit 3%
+     - V2
    * - static IR drop, ``VSS``
-     - 0.254% (3.04 mV), limit 3%
-     - S4
+     - 0.2483% (2.98 mV), limit 3%
+     - V2
+   * - decap
+     - 99,675 cells (89,020 ``sg13g2_decap_8`` and 10,655
+       ``sg13g2_decap_4``), 1.21 mm2, 27.1% of the core
+     - V2
+   * - decap capacitance, estimated
+     - about 3,351 pF, 14 times the 238 pF switched in one core cycle
+     - V2
 
 The power comes from the testbench's workload run on the routed netlist
-(517 us of traffic, with activity on all 224,909 pins), whose activity was taken
-without cell delays, so glitch power is left out. The drop analysis feeds
-each core net at its seven pad pin shapes on TopMetal2 and leaves out the
-pads' own current. Both rails drop most at the same clock buffer
-(``clkbuf_17_6_0__000882_``, near the core centre). ``IOVDD`` and ``IOVSS``
-feed no core cell and were not analysed.
+(517 us of traffic, with activity on all 228,499 pins), whose activity was
+taken without cell delays, so glitch power is left out. The decap leaks
+0.075 mW, most of the leakage figure. The drop analysis feeds each core net
+at its seven pad pin shapes on TopMetal2 and leaves out the pads' own
+current. ``VDD`` drops most at the clock buffer ``clkbuf_10_4_0__000882_``
+(1,960.6, 1,556.9 um) and ``VSS`` at ``clkbuf_20_4__f__000882_`` (1,410.2,
+1,863.8 um). ``IOVDD`` and ``IOVSS`` feed no core cell and were not analysed.
+
+Every gap of four sites or more in the core rows holds decap, which was
+placed before detailed routing in the row space that placement, the clock
+tree, hold repair and the spares left. It is the charge nearest to each cell
+when the ``core_clk`` edges draw their current, since the supply pads lie
+500 um and more away. The kit gives no capacitance for its decap cells, so
+the figure above is an estimate from the kit's typical MOS models at 1.2 V
+and 27 C. The switched capacitance is the workload's switching power over
+V^2 f at 1.2 V and 117.5 MHz. Against the 72 pF that the core and the SRAMs
+switch without the output pads, the decap is 46 times as large. The
+derivation is in the floorplan note (Floorplan, power grid and scan,
+Decoupling capacitance).
 
 Clocks
 ------
@@ -93,7 +117,7 @@ Clock arrivals
 The clock arrival report reads the final routed layout with its own
 extraction, one session a corner. Insertion is a group's latest arrival,
 measured from the core side of the clock pad, and spread is its latest
-arrival less its earliest. The judged corner is the slow one. In S4 every
+arrival less its earliest. The judged corner is the slow one. In V2 every
 limit was met:
 
 .. list-table::
@@ -105,33 +129,39 @@ limit was met:
      - fast
      - limit
    * - ``core_clk`` insertion, flops and SRAMs
-     - 2.291 ns
-     - 1.445 ns
-     - 0.972 ns
+     - 2.346 ns
+     - 1.478 ns
+     - 0.986 ns
      - 3.5 ns
-   * - ``core_clk`` skew, 9,364 flops and 10 SRAMs
-     - 0.309 ns
-     - 0.203 ns
-     - 0.135 ns
+   * - ``core_clk`` skew, 9,540 flops (176 spare flops among them) and 10
+       SRAMs
+     - 0.288 ns
+     - 0.183 ns
+     - 0.117 ns
      - 0.6 ns
-   * - worst input domain skew (``in2_clk``, 344 flops)
-     - 0.204 ns
-     - 0.135 ns
-     - 0.086 ns
+   * - worst input domain skew (``in7_clk``, 344 flops)
+     - 0.145 ns
+     - 0.092 ns
+     - 0.061 ns
      - 0.5 ns
    * - ``ref_clk`` skew, 51 flops
-     - 0.042 ns
-     - 0.027 ns
-     - 0.017 ns
+     - 0.068 ns
+     - 0.043 ns
+     - 0.028 ns
      - none
 
-The SRAM clock pins are clocked about 0.15 ns ahead of the mean flop arrival,
-which helps the read paths and the SRAM input hold (Speke-TSR specification,
-Clock tree budget). At the slow corner they sit 0.091 to 0.192 ns ahead of
-the mean flop arrival of 2.174 ns.
+The SRAM clock pins are meant to be clocked about 0.15 ns ahead of the mean
+flop arrival, which helps the read paths and the SRAM input hold (Speke-TSR
+specification, Clock tree budget). At the slow corner they sit 0.074 to
+0.180 ns ahead of the mean flop arrival of 2.250 ns.
 
-An excerpt of S4's table, with every SRAM, the output port groups and the
-largest units:
+The 176 spare flops hang on the ``core_clk`` tree, so that a change can use
+one without a new clock branch, and they count in the insertion and skew
+above. At the slow corner they arrive from 2.106 to
+2.322 ns.
+
+An excerpt of V2's table, with every SRAM, the output port groups, the spare
+flops and the largest units:
 
 .. list-table::
    :header-rows: 1
@@ -144,127 +174,135 @@ largest units:
      - fast insertion
    * - ``u_core/u_flow/u_way0``
      - 1
-     - 2.047
+     - 2.085
      - 0.000
-     - 1.286
-     - 0.871
+     - 1.308
+     - 0.883
    * - ``u_core/u_flow/u_way1``
      - 1
-     - 2.015
+     - 2.101
      - 0.000
-     - 1.267
-     - 0.859
+     - 1.315
+     - 0.885
    * - ``u_core/u_pbuf/u_bank0``
      - 1
-     - 1.982
+     - 2.070
      - 0.000
-     - 1.250
-     - 0.847
+     - 1.298
+     - 0.874
    * - ``u_core/u_pbuf/u_bank1``
      - 1
-     - 2.030
+     - 2.118
      - 0.000
-     - 1.276
-     - 0.864
+     - 1.330
+     - 0.892
    * - ``u_core/u_pbuf/u_bank2``
      - 1
-     - 2.083
+     - 2.175
      - 0.000
-     - 1.312
-     - 0.889
+     - 1.364
+     - 0.918
    * - ``u_core/u_pbuf/u_bank3``
      - 1
-     - 2.032
+     - 2.093
      - 0.000
-     - 1.277
-     - 0.864
+     - 1.306
+     - 0.871
    * - ``u_core/u_psi_build/u_ram``
      - 1
-     - 2.007
+     - 2.078
      - 0.000
-     - 1.256
-     - 0.848
+     - 1.300
+     - 0.879
    * - ``u_core/u_psi_rx/u_ram0``
      - 1
-     - 2.017
+     - 2.087
      - 0.000
-     - 1.271
-     - 0.866
+     - 1.317
+     - 0.896
    * - ``u_core/u_psi_rx/u_ram1``
      - 1
-     - 2.033
+     - 2.107
      - 0.000
-     - 1.277
-     - 0.864
+     - 1.325
+     - 0.895
    * - ``u_core/u_sched/u_desc``
      - 1
-     - 2.034
+     - 2.085
      - 0.000
-     - 1.285
-     - 0.867
+     - 1.316
+     - 0.888
    * - outa pad registers
      - 10
-     - 2.005
-     - 0.021
-     - 1.260
-     - 0.851
+     - 2.090
+     - 0.029
+     - 1.318
+     - 0.886
    * - outa byte clock divider
      - 1
-     - 2.082
+     - 2.197
      - 0.000
-     - 1.312
-     - 0.878
+     - 1.389
+     - 0.925
    * - outb pad registers
      - 10
-     - 2.104
-     - 0.057
-     - 1.322
-     - 0.892
+     - 2.221
+     - 0.063
+     - 1.398
+     - 0.932
    * - outb byte clock divider
      - 1
-     - 2.140
+     - 2.205
      - 0.000
-     - 1.352
-     - 0.909
+     - 1.385
+     - 0.928
    * - status pad registers
      - 3
-     - 1.986
+     - 2.063
      - 0.004
-     - 1.246
-     - 0.841
+     - 1.299
+     - 0.872
+   * - spare flops
+     - 176
+     - 2.322
+     - 0.216
+     - 1.451
+     - 0.978
    * - ``u_ingest`` flops
      - 1,052
-     - 2.242
-     - 0.134
-     - 1.407
-     - 0.950
+     - 2.320
+     - 0.165
+     - 1.450
+     - 0.967
    * - ``u_psi_rx`` flops
      - 1,267
-     - 2.221
-     - 0.101
-     - 1.397
-     - 0.949
+     - 2.267
+     - 0.105
+     - 1.425
+     - 0.967
    * - ``u_psi_build`` flops
      - 2,001
-     - 2.248
-     - 0.150
-     - 1.405
-     - 0.945
+     - 2.322
+     - 0.155
+     - 1.451
+     - 0.976
    * - ``u_sched`` flops
      - 2,543
-     - 2.291
-     - 0.287
-     - 1.445
-     - 0.972
+     - 2.346
+     - 0.227
+     - 1.478
+     - 0.986
 
 Figures are in ns. ``make clock-report`` writes the whole table, with every
 unit, each input domain and ``ref_clk``, to
 ``build/flow/clock/clock_arrivals.rpt``.
 
-Hold repair added 1,014 cells (13,447 um2), which is 1.08% of the
-standard-cell area of 1,245,223 um2 against a limit of 8% (``make hold-area``
-in S4). The count takes the cells that hold repair names as its own. The 53
-delay cells that slew repair added are not counted.
+Hold repair added 1,138 cells (14,942 um2), which is 1.19% of the
+standard-cell area of 1,252,208 um2 against a limit of 8% (``make hold-area``
+in V2). The count takes the cells that hold repair names as its own. The 50
+delay cells that slew repair added are not counted. The standard-cell area
+leaves out the 880 unused spare cells with their 264 tie cells (19,958 um2 in
+all) and the decap, since they belong to no logic.
 
 Board timing
 ------------
@@ -292,60 +330,60 @@ pin, and every output carries 10 pF.
 
 The output window is the byte period less the receiver's setup and hold, and
 less the clock uncertainty of the constraints (0.5106 ns for setup and 0.05 ns
-for hold). The sign-off timing of S4 met it in both modes at every corner,
+for hold). The sign-off timing of V2 met it in both modes at every corner,
 with extracted parasitics and 5% OCV:
 
 .. list-table::
    :header-rows: 1
 
-   * - slack (ns), S4
+   * - slack (ns), V2
      - slow
      - typical
      - fast
    * - functional, output setup
-     - +0.848
-     - +1.068
-     - +1.153
+     - +0.865
+     - +1.085
+     - +1.165
    * - functional, output hold
-     - +0.853
-     - +1.550
-     - +2.027
+     - +0.838
+     - +1.553
+     - +2.025
    * - functional, every path, setup
-     - +0.226
-     - +1.068
-     - +1.153
+     - +0.255
+     - +1.085
+     - +1.165
    * - functional, every path, hold
-     - +0.183
-     - +0.095
-     - +0.031
+     - +0.204
+     - +0.119
+     - +0.050
    * - shift, output setup
-     - +14.247
-     - +17.566
-     - +19.257
+     - +14.141
+     - +17.483
+     - +19.204
    * - shift, output hold
-     - +5.584
-     - +2.889
-     - +1.591
+     - +5.689
+     - +2.965
+     - +1.647
    * - shift, every path, setup
-     - +2.104
-     - +2.455
-     - +2.612
+     - +1.352
+     - +1.976
+     - +2.299
    * - shift, every path, hold
-     - +0.183
-     - +0.095
-     - +0.031
+     - +0.204
+     - +0.119
+     - +0.050
 
 The worst functional output paths end at ``outa_sync`` for setup and at
-``outb_data[7]`` for hold, at every corner. At the typical and fast corners
+``outb_data[6]`` for hold, at every corner. At the typical and fast corners
 an output path is the worst setup path of the mode. The every-path rows are
 the sign-off figures of each mode and corner, and they count the recovery
 checks of asynchronous resets as well.
 
 The input budgets are part of the same timing. In functional mode no input
 path is the worst of its corner. In shift mode the worst setup-side path is
-the recovery of ``rst_n`` at the byte clock divider of output A, and the worst
-register path starts at ``scan_en`` (+2.794, +2.673 and +2.660 ns at the slow,
-typical and fast corners).
+the recovery of ``rst_n`` at the byte clock divider of output B, and the worst
+register path runs from ``scan_en`` to the scan enable of the same divider
+(+2.979, +2.795 and +2.749 ns at the slow, typical and fast corners).
 
 The 16 mA output pads (``sg13g2_IOPadOut16mA``) drive the 10 pF board load
 beyond their Liberty limits of 2.1 pF and 1.2 ns, but inside their delay
@@ -404,7 +442,7 @@ Scan uses only functional pins. The chain list is handed over as
 tail pin and shift length, and its flops and lockup latches in shift order.
 It is the chain list that the layout's scan stitch wrote, and its cell names
 are those of the scan netlist ``speke_tsr_scan.v``. The table gives the chains
-of S4's layout, whose scan shift simulation passed on all 16.
+of V2's layout, whose scan shift simulation passed on all 16.
 
 .. list-table::
    :header-rows: 1
@@ -434,9 +472,11 @@ of S4's layout, whose scan shift simulation passed on all 16.
      - 1,320 to 1,356
      - none
 
-The 16 chains hold all 12,158 flops. The nine lockup latches
-(``scan_lockup_0`` to ``scan_lockup_8``, ``sg13g2_dllrq_1``) sit where an input
-or reference chain hops into a core clock pad register. Each is open while the
+The 16 chains hold all 12,158 flops of the logic. The 176 spare flops are in
+no chain. Their scan inputs, scan enables and resets are tied low, and they
+stay in reset in both modes. The nine lockup latches (``scan_lockup_0`` to
+``scan_lockup_8``, ``sg13g2_dllrq_1``) sit where an input or reference chain
+hops into a core clock pad register. Each is open while the
 launching clock is low, so it adds no shift cycle, and a chain shifts in
 exactly as many cycles as it has flops.
 
@@ -463,12 +503,16 @@ Hand-off views
 ``handoff`` folder of the build folder (``build/handoff/`` by default). They
 all come from one routed database, given as ``HANDOFF_DB`` (by default the
 flow's own ``6_final.odb``). The GDS and the chain list are the ones that the
-same layout run wrote beside its results. The views were first built by
-``make handoff`` in S4's checkout after the run, from S4's routed database.
-The release run V1 (Sign-off: the closing whole run S4, Run V1) rebuilt the
-same layout from a clean checkout of commit c1cf3ec, and ``make handoff``
-after it built the views again from V1's routed database and checked them
-against V1's sign-off report; that check and its damaged-view test passed.
+same layout run wrote beside its results. For release 1.1, ``make handoff``
+after V2, in the same checkout, built the views from V2's routed database and
+checked them against V2's sign-off report. That check and its damaged-view
+test passed. The views of release 1.0 were built in the same way after V1,
+from the layout without spares or decap (Sign-off: the closing whole run S4,
+Run V1).
+
+The netlists and the GDS hold every cell of the layout, the spare cells,
+their tie cells and the decap included. The scan netlist leaves out the
+decap with the other cells that have no signal pin.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +573,9 @@ against V1's sign-off report; that check and its damaged-view test passed.
   therefore given by the slack table under *Board timing*, not by the Liberty
   views.
 - Each timing model session also times the design at its own corner without
-  the driving cells. In the hand-off build after S4 these sessions gave a
-  worst setup slack of +0.194, +1.017 and +1.091 ns and a worst hold slack of
-  +0.169, +0.092 and +0.031 ns at the slow, typical and fast corners. They are
+  the driving cells. In the hand-off build of V2 these sessions gave a worst
+  setup slack of +0.220, +1.020 and +1.097 ns and a worst hold slack of
+  +0.206, +0.118 and +0.056 ns at the slow, typical and fast corners. They are
   not sign-off figures.
 
 Hand-off check
@@ -570,7 +614,7 @@ functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
 than the die, a chain list with an unknown flop, no sign-off report, and a
 report that counts one port fewer.
 
-On S4's views and report every check passed (``handoff-check passed``). What
+On V2's views and report every check passed (``handoff-check passed``). What
 it read back:
 
 .. list-table::
@@ -583,18 +627,20 @@ it read back:
        ``ref_clk`` 37.037 ns, ``in0_clk`` to ``in7_clk`` 12.5 ns) and 66 ports
        from its LVS result
    * - ``speke_tsr.pg.v``, ``speke_tsr.v``
-     - both link with 180,473 cells, the first with 66 ports and the second
+     - both link with 188,414 cells, the first with 66 ports and the second
        with 62, and the supply netlist adds ``IOVDD``, ``IOVSS``, ``VDD`` and
        ``VSS``
    * - ``speke_tsr_scan.v``
-     - links with 60,323 cells and 12,158 scan flops
+     - links with 61,985 cells and 12,334 scan flops (the 12,158 of the chains
+       and the 176 spare flops)
    * - ``speke_tsr_scan_chains.txt``
      - 16 chains, every cell in the scan netlist
    * - ``speke_tsr_func.sdc``, ``speke_tsr_shift.sdc``
      - read with 14 and 5 clocks, the functional one with the ten signed-off
        periods
    * - the three SPEF files
-     - every loaded driver annotated
+     - every loaded driver annotated, and 880 drivers without load, the open
+       outputs of the 880 spare cells
    * - ``speke_tsr.lef``
      - a block of 2,834.0 x 2,834.0 um with 66 pins, the signal pins as in the
        netlist
@@ -602,25 +648,59 @@ it read back:
      - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
        clock pins, each within its signed-off period
    * - ``speke_tsr.gds``
-     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,628,542 metal fill
+     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,590,571 metal fill
        instances of 14 kinds and 66 pin labels with every netlist port among
        them
 
 ``make handoff-check-test`` then passed on the same views: the check failed
 each of the 13 damaged copies with all 17 messages that the cases list.
 
+Spare cells
+-----------
+
+The core holds 88 spare clusters for a metal-only change, 85 on a 175 um
+grid and 3 beside the macros, so that every row point lies within 149.3 um
+of a cluster (V2). Each cluster has ten cells:
+
+- one NAND2 (``sg13g2_nand2_1``) and one NOR2 (``sg13g2_nor2_1``)
+- two inverters (``sg13g2_inv_1``) and one buffer (``sg13g2_buf_2``)
+- one 2:1 multiplexer (``sg13g2_mux2_1``), one AND-OR-invert
+  (``sg13g2_a22oi_1``) and one XOR (``sg13g2_xor2_1``)
+- two scan flops with reset (``sg13g2_sdfrbpq_1``)
+
+That makes 880 spare cells, 1.99% of the logic cells. Their inputs are tied
+low by 264 tie cells and their outputs are open. The gates and the tie cells
+are ``dont_touch``. The flops are clocked from the ``core_clk`` tree and held
+in reset. The reasons for the mix and the pitch are in the floorplan note
+(Floorplan, power grid and scan, Spare cells).
+
+``doc/spare_cells.csv`` lists every spare and tie cell of the routed layout
+with its cluster, master and place. It is written from the routed database
+by ``make spare-table``, and it is the list from which the next metal-only
+change takes its cells. ``make spare-check``, part of ``make signoff``, holds
+the layout to it and fails if a listed spare is missing, of another master or
+in use, or if the layout has a spare that the list lacks. A change that uses
+spares must therefore write the list again. A change after tape-out takes
+the spares, not the decap.
+
 Open items
 ----------
 
-The chip is not signed off. V1, the run with the release bars, gave SIGNOFF
-FAIL on ``mutants`` alone. S4 gave the verdict SIGNOFF OPEN on the layout of
-these views. Its other 28 checks passed, and the open one stands in the
-sign-off pending list with its figure and cause:
+The chip is not signed off. One sign-off check is open and stands in the
+sign-off pending list with its figure and cause. The release bars of V2 leave
+no item open, so it fails that run, as it failed V1:
 
-- ``mutants``: 25 of the 30 mutants drawn over all modules are caught, against
-  26 needed. The control logic part passes (16 of 20, 14 needed). The five
-  survivors leave every pin as the design does in every bench run
-  (Closure: register match, clock tree and the routed clock report, Mutants).
+- ``mutants`` ('tool:'): 25 of the 30 mutants drawn over all modules are
+  caught, against 26 needed. The control logic part passes (16 of 20, 14
+  needed). The command stops the equivalence proof of each of the five
+  survivors after 20 s of CPU time, whatever its patience, so none of them is
+  settled, and the pending row names the fault as the command's. The
+  project's pin-trace comparison stands in for it. ``make mutant-pins``
+  applies each of the five mutations to a copy of the RTL and finds every
+  output pin equal to the design's in all 12 bench runs, and its test sees
+  mutant 0, which the bench catches, differ. Both run in ``make signoff``
+  (Closure: register match, clock tree and the routed clock report, Mutants
+  and Pin-trace comparison).
 
 Note also that the parasitics of the slow and fast views are the nominal
 extraction scaled, not an extraction at each corner. The sign-off timing uses

@@ -305,6 +305,26 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 2,434,485
      - Sign-off: the closing whole run S4
+   * - S5
+     - 44,230
+     - GDS with spares and decap (L1), whole sign-off in the working area
+     - +0.255
+     - 0.00
+     - +0.050
+     - 1 gcell edge, 1 track
+     - 0 (router, main and extra rules, density)
+     - 2,461,430
+     - Layout: spare cells and decap
+   * - V2
+     - 44,230
+     - whole sign-off with the release bars from a clean checkout (commit ca630af)
+     - +0.255
+     - 0.00
+     - +0.050
+     - 1 gcell edge, 1 track
+     - 0 (router, main and extra rules, density)
+     - 2,461,430
+     - Layout: spare cells and decap
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
@@ -315,5 +335,7 @@ compare only roughly. R1 and R2 give the flow's report at global route, R3 and
 R4 the sign-off command's timing in both modes at every corner.
 
 ``runs/signoff.csv`` holds the figures that the sign-off check ``record``
-compares against. It is written by the sign-off command itself, in the whole
-run S4 (``make signoff SIGNOFF_FLAGS=--record``), and is not edited by hand.
+compares against. It is written by the sign-off command itself and is not
+edited by hand: in the whole run S4 (``make signoff SIGNOFF_FLAGS=--record``),
+and for the layout with spares and decap in run S6, which renewed the
+figures of the checks that S5 had moved (Layout: spare cells and decap).
