@@ -244,8 +244,9 @@ DEF, the floorplan DEF, the chain list and the flow settings, and fails on:
 - a macro whose pins do not face the plan's side, or whose read registers
   lie behind its pin edge
 - more than 16 chains, a wrong head or tail, a break in a chain, a clock
-  change without a lockup latch, a flop in no chain, or a scan enable that
-  does not come from ``scan_en`` through buffers
+  change without a lockup latch, a flop in no chain (unused spare flops
+  aside, while a spare flop in use is a fault), or a scan enable that does
+  not come from ``scan_en`` through buffers
 - signal routing outside Metal2 to Metal5, in the settings or the DEF
 
 ``make check-floorplan-test`` damages one item in each of these groups
