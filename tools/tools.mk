@@ -36,6 +36,20 @@ $(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
 	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/summary.txt
 
+# RELEASE 1.1 SYNTHESIS
+# The netlist that the layout is built from, with the same script.
+BASE_RTL_FILES  = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
+BASE_SYNTH_DIR := $(BASE_DIR)/synth
+BASE_SYNTH_NET := $(BASE_SYNTH_DIR)/$(TOP).v
+
+$(BASE_SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(BASE_RTL_STAMP) design.json
+	@mkdir -p $(BASE_SYNTH_DIR)
+	rm -rf $(BASE_SYNTH_DIR)/stages
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(BASE_SYNTH_DIR) $(SYNTH_SDC) $(BASE_RTL_FILES) \
+	    2> $(BASE_SYNTH_DIR)/synth.log
+	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(BASE_SYNTH_DIR)/synth.log || true
+	@cat $(BASE_SYNTH_DIR)/summary.txt
+
 # EQUIVALENCE
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder under build with its inputs copied one
