@@ -111,7 +111,12 @@ MSB first.
 Packet handling
 ---------------
 
-Every accepted packet is handled by its PID (bytes 1 and 2) as below.
+A packet whose ``transport_error_indicator`` (byte 1, bit 7) is set is
+dropped whole on its input, whatever its PID: it takes no buffer slot, reaches
+no output, does not advance its flow's continuity counter, feeds no PAT or PMT
+reassembly and writes no configuration (Speke-TSR specification, Changes after
+release 1.1, C1). Every other accepted packet is handled by its PID (bytes 1
+and 2) as below.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +401,12 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   last_section_number is not 1, 1, 0 and 0, if another start on its PID
   arrives before it is complete, or if it is incomplete 2^21 core cycles
   (17.8 ms) after its start.
+- A packet that is dropped for its transport error is not seen by the
+  reassembly. A section that spans packets and loses one of them so fails:
+  the next packets' bytes take the lost bytes' places and its CRC-32 fails,
+  or it stays incomplete until the next start on its PID or its time-out;
+  with its start lost, its other packets are ignored. The region keeps its
+  last rebuilt section.
 - The buffer is held by one PID from the section's start until the section
   fails or has been rebuilt. A start on another PID in that time is refused,
   and the first refused PID is kept as the next one. After the buffer is free,

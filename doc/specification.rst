@@ -338,6 +338,11 @@ after the lookup of a data flow. A slot is returned when an output frees it,
 or at once when its packet is abandoned (abort word, soft reset). The header
 word is written with the new PID and the counter from ``lookup_entry``.
 
+A header word whose ``transport_error_indicator`` (byte 1, bit 7, bit 23 of
+the word) is set is decoded as a middle word (requirement C1 below). The
+input's context stays idle and drops the packet's words up to the next header,
+as it drops the words of a packet that it did not see start.
+
 tsr_flow
 ~~~~~~~~
 
@@ -622,6 +627,57 @@ synchronizer's first stage. Register banks with a common enable are gated
 through ``tsr_clock_gate``, whose test enable is ``scan_en``. A chain shifts
 in exactly as many cycles as it has flops, since a lockup latch is open while
 the launching clock is low and adds no cycle.
+
+Changes after release 1.1
+-------------------------
+
+Release 1.2 changes the function by one requirement. Its layout is release
+1.1's with metal and via layers alone changed (Speke-TSR metal-only change).
+
+**C1. Packets with a transport error are dropped.** A packet whose
+``transport_error_indicator`` is set (the first bit after the sync byte: byte
+1, bit 7) is dropped whole on its input, whatever its PID. It takes no buffer
+slot, reaches no output, does not advance the continuity counter of its flow,
+feeds no PAT or PMT reassembly and writes no configuration. The outputs keep
+their rate: the frame slot that it would have used goes to another packet or
+to a null packet. No other packet is lost for it.
+
+Units. C1 is decided in ``tsr_ingest`` alone, in the first stage, where each
+FIFO word is first decoded: one term, ``s1_error = word[23] & ~word[33]``,
+turns a header word (type 1) with the indicator set into a middle word (type
+0), and changes no other word type. An idle context then stays idle until
+the next header, so every kind of packet (data flow, PAT, PMT, configuration,
+null, unknown PID) is covered by that one term. ``tsr_in_port`` writes the
+packet to the FIFO as before, so alignment, the byte 10 stamp and the FIFO
+timing are unchanged. ``tsr_flow`` sees no lookup for the packet, ``tsr_cfg``
+and ``tsr_psi_rx`` see none of its words. The input ports were the other
+place considered: there the term would be needed eight times, once in each
+input clock domain.
+
+Sections across a dropped packet. ``tsr_psi_rx`` is unchanged and never sees
+the dropped packet. A section that spans packets and loses one of them to C1
+is therefore not rebuilt, by the reassembly rules that stand (Speke-TSR
+interface, PSI rebuild):
+
+- If a packet after the first is lost, the bytes of the following packets of
+  the PID take its place. The section either completes with those bytes and
+  fails its CRC-32, or stays incomplete and fails at the next start on its
+  PID or at its time-out.
+- If the first packet (the start) is lost, no section is open on the PID, or
+  another PID holds the buffer, and the continuation packets are ignored.
+
+A failed section changes nothing in its output region: the region keeps its
+last rebuilt section, version and CRC, and outputs go on sending it. A damaged
+section could pass only by a CRC-32 collision of its substituted bytes, with a
+chance of 2^-32 per damaged section. Once a complete section of the PID
+arrives again, it is rebuilt as usual.
+
+Resets. A packet that is flagged arrives at ingest only if its input wrote
+it to the FIFO, so during a soft reset of its input or before the erase after
+``rst_n`` it is not written at all (Speke-TSR interface, Resets). A flagged
+packet as the first after a reset meets an idle context and is dropped like
+any other. Scan and test mode are untouched: the term is ordinary logic
+between two scan flops.
 
 Floorplan
 ---------

@@ -280,8 +280,13 @@ module tsr_ingest (
     assign input_reset_done = input_reset & cleared;
 
     // FIRST STAGE DECODE
+    // A header word whose transport_error_indicator (byte 1, bit 7) is set is
+    // decoded as a middle word. The context then stays IDLE, which drops the
+    // packet whole, whatever its PID: no lookup, slot, buffer write,
+    // configuration word or PSI word follows from it.
+    wire        s1_error = s1_word[23] & ~s1_word[33];
     wire [2:0]  s1_state = state[s1_port];
-    wire [1:0]  s1_type  = s1_word[33:32];
+    wire [1:0]  s1_type  = {s1_word[33], s1_word[32] & ~s1_error};
     wire [31:0] s1_data  = s1_word[31:0];
     wire [12:0] s1_pid   = s1_data[20:8];
     wire [5:0]  s1_index = index[s1_port];
