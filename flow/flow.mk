@@ -3,7 +3,7 @@
 # when that hash changes, whatever the files' dates.
 FLOW_BUILD     := $(CURDIR)/build/flow
 FLOW_RESULTS   := $(FLOW_BUILD)/results/ihp-sg13g2/speke_tsr/base
-FLOW_NETLIST   ?= build/synth/speke_tsr.v
+FLOW_NETLIST   ?= $(BASE_SYNTH_NET)
 FLOW_SDC       ?= constraints/func.sdc
 FLOW_THREADS   ?= 6
 GLOBAL_DEF     := $(FLOW_BUILD)/global_placed.def
@@ -177,7 +177,6 @@ ci-early: global-place
 # ROUTED PARASITICS
 # The routed database is extracted once with the hand-off's rules and corner
 # scales, and again only when its content changes.
-FINAL_DB       ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_RC_DIR   ?= $(FLOW_BUILD)/final_rc
 CLOCK_THREADS  ?= 4
 CLOCK_TOOL      = $(OPENROAD_EXE) -threads $(CLOCK_THREADS) -exit

@@ -4,8 +4,8 @@
 # results folder, and the chain list is the one that its scan stitch wrote
 # there. The views are checked against the report of the whole sign-off run,
 # which make signoff writes to build/signoff/speke_tsr.
-HANDOFF_DB      ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS     ?= $(abspath $(dir $(HANDOFF_DB))../../../..)/$(TOP).gds
+HANDOFF_DB      ?= $(FINAL_DB)
+HANDOFF_GDS     ?= $(abspath $(FINAL_GDS))
 HANDOFF_CHAINS  ?= $(abspath $(dir $(HANDOFF_DB))../../../..)/scan_chains.txt
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)/report.json
 HANDOFF_DIR     := $(BUILD)/handoff

@@ -8,7 +8,7 @@ ROUTE_THREADS  ?= 4
 ROUTE_RESULTS   = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/speke_tsr/base
 ROUTE_LOGS      = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/speke_tsr/base
 ROUTE_ORFS      = $(ORFS) WORK_HOME=$(abspath $(ROUTE_BUILD)) NUM_CORES=$(ROUTE_THREADS)
-FINAL_GDS       = $(ROUTE_BUILD)/speke_tsr.gds
+BASE_GDS        = $(ROUTE_BUILD)/speke_tsr.gds
 FILL_PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
@@ -38,8 +38,59 @@ gds: finish
 	    $(ROUTE_RESULTS)/6_final.def) && \
 	  $(SEALRING) -rd width=$${die% *} -rd height=$${die#* } -rd input=$(ROUTE_RESULTS)/6_final.gds \
 	    -rd output=$(ROUTE_BUILD)/sealed.gds > $(ROUTE_LOGS)/7_1_sealring.log 2>&1 && \
-	  $(FILL_PYTHON) flow/finish_fill.py --input $(ROUTE_BUILD)/sealed.gds --output $(FINAL_GDS) \
+	  $(FILL_PYTHON) flow/finish_fill.py --input $(ROUTE_BUILD)/sealed.gds --output $(BASE_GDS) \
 	    --threads $(ROUTE_THREADS) > $(ROUTE_LOGS)/7_2_fill.log 2>&1)
+
+# METAL-ONLY CHANGE
+# The routed DEF of the rebuilt release 1.1 layout must equal the release's
+# own before the change stage may start from it. The stage reconnects the
+# spare cells of the patch list and routes the touched nets, and the result
+# goes through the flow's final report and GDS merge as the layout variant
+# eco. Seal ring and fill are added as for the release.
+BASE_DEF_SHA  := flow/release-1.1/6_final.def.sha256
+ECO_BUILD      = $(ROUTE_BUILD)/eco
+ECO_RESULTS    = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/speke_tsr/eco
+ECO_LOGS       = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/speke_tsr/eco
+ECO_REPORTS    = $(abspath $(ROUTE_BUILD))/reports/ihp-sg13g2/speke_tsr/eco
+ECO_THREADS   ?= 4
+ECO_ORFS       = $(ROUTE_ORFS) FLOW_VARIANT=eco
+ECO_GDS        = $(ECO_BUILD)/speke_tsr.gds
+ECO_INPUTS     = $(ROUTE_BUILD)/base.sha flow/eco.tcl flow/eco_patch.csv
+ECO_GDS_INPUTS = $(ECO_BUILD)/eco.sha flow/finish_fill.py
+
+FINAL_DEF      = $(ECO_RESULTS)/6_final.def
+FINAL_DB       = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS      = $(ECO_GDS)
+SCAN_ODB      ?= $(FINAL_DB)
+
+.PHONY: base-check eco eco-gds
+
+base-check: gds
+	@want=$$(cut -d' ' -f1 $(BASE_DEF_SHA)); got=$$(sha256sum $(ROUTE_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$want" != "$$got" ]; then \
+	  echo "FAIL base: the rebuilt release 1.1 DEF has sha256 $$got, the release's is $$want"; \
+	  rm -f $(ROUTE_BUILD)/base.sha; exit 1; fi; \
+	echo "ok base: the rebuilt release 1.1 DEF equals the release's ($$got)"; \
+	echo $$got > $(ROUTE_BUILD)/base.sha
+
+eco: base-check
+	$(call run_if_changed,$(ECO_BUILD)/eco.sha,$(ECO_INPUTS),\
+	  rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && mkdir -p $(ECO_BUILD) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && \
+	  ECO_START=$(ROUTE_RESULTS)/6_final.odb ECO_PATCH=flow/eco_patch.csv ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
+	    $(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 && \
+	  grep -E '^(eco|FAIL)' $(ECO_LOGS)/6_0_eco.log && \
+	  cp $(ROUTE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(ECO_ORFS) do-6_report do-gds || { grep -E '^FAIL' $(ECO_LOGS)/6_0_eco.log; false; })
+
+eco-gds: eco
+	$(call run_if_changed,$(ECO_BUILD)/gds.sha,$(ECO_GDS_INPUTS),\
+	  die=$$(awk '/^UNITS DISTANCE/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit " " $$8 / unit; exit }' \
+	    $(ECO_RESULTS)/6_final.def) && \
+	  $(SEALRING) -rd width=$${die% *} -rd height=$${die#* } -rd input=$(ECO_RESULTS)/6_final.gds \
+	    -rd output=$(ECO_BUILD)/sealed.gds > $(ECO_LOGS)/7_1_sealring.log 2>&1 && \
+	  $(FILL_PYTHON) flow/finish_fill.py --input $(ECO_BUILD)/sealed.gds --output $(ECO_GDS) \
+	    --threads $(ROUTE_THREADS) > $(ECO_LOGS)/7_2_fill.log 2>&1)
 
 # SIGN-OFF
 # The sign-off command and the project's own checks all run on the rebuilt
@@ -53,7 +104,7 @@ SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
   spare-check spare-check-test mutant-pins mutant-pins-test
 
-signoff: gds
+signoff: eco-gds
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
@@ -68,7 +119,7 @@ signoff: gds
 # the floorplan check's test and must see the pad order fail.
 FINAL_GROUPS = utilization keepouts pads orientation
 
-check-floorplan-final: gds
+check-floorplan-final: eco-gds
 	@PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  FLOW_CONFIG=flow/config.mk PAD_TABLE=flow/pads.csv CHECK_GROUPS="$(FINAL_GROUPS)" \
 	  $(CHECK_FLOORPLAN) > $(ROUTE_BUILD)/check_floorplan_final.log 2>&1; \
@@ -88,7 +139,6 @@ check-floorplan-final-test: check-floorplan-test
 # SIGNAL LAYERS
 # The project's own check that no signal wire runs above Metal5, and its test
 # on a copy with one wire moved to TopMetal1.
-FINAL_DEF = $(ROUTE_RESULTS)/6_final.def
 
 check-layers:
 	python3 scripts/check_signal_layers.py $(FINAL_DEF) Metal5
@@ -117,16 +167,16 @@ SPARE_BAD   := tests/cases/spares_bad
 
 .PHONY: spare-table spare-check spare-check-test
 
-spare-table: gds
+spare-table: eco-gds
 	MODE=write LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_table.log 2>&1; \
 	  status=$$?; grep -E '^(Wrote|FAIL)' $(ROUTE_BUILD)/spare_table.log; exit $$status
 
-spare-check: gds
+spare-check: eco-gds
 	@MODE=check LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) ' $(ROUTE_BUILD)/spare_check.log || { echo "FAIL spares: no result"; status=1; }; \
 	  exit $$status
 
-spare-check-test: gds
+spare-check-test: eco-gds
 	@mkdir -p $(ROUTE_BUILD)/spares_bad
 	@DB_IN=$(FINAL_DB) DB_OUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE_IN=$(SPARE_TABLE) \
 	  TABLE_OUT=$(ROUTE_BUILD)/spares_bad/spare_cells.csv \
@@ -155,5 +205,5 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach m,512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 
 .PHONY: spare-picture
-spare-picture: gds
+spare-picture: eco-gds
 	$(FILL_PYTHON) scripts/spare_picture.py --def $(FINAL_DEF) --lef $(PICTURE_LEFS) --output $(SPARE_PICTURE)

@@ -2,14 +2,31 @@ include = "signoff/speke_tsr.limits.toml"
 design = "design.json"
 
 # PATIENCE
-# About 47,600 cells with ten SRAMs: each mutant's equivalence proof and every
-# other tool's time-out get ten times the command's default time.
+# About 47,600 cells with ten SRAMs: every tool's time-out gets ten times the
+# command's default time. The mutants' equivalence proofs are the exception:
+# the command stops each one at 20 s of CPU time whatever the patience.
 patience = 10
 
+# LAYOUT
+# Release 1.2 is release 1.1's layout with the metal-only change of the
+# layout variant eco. The synthesis is that of the present RTL, which the
+# patched netlist must equal.
 [files]
 synth = "build/synth/speke_tsr.v"
-def = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.def"
-gds = "build/flow/speke_tsr.gds"
+def = "build/flow/results/ihp-sg13g2/speke_tsr/eco/6_final.def"
+gds = "build/flow/eco/speke_tsr.gds"
+
+# METAL-ONLY CHANGE
+# The base layers, pins, outline, placement and clock tree stay those of the
+# release 1.1 layout that the change starts from. The power grid's top metals
+# and their vias stay as well, since the change routes on Metal2 to Metal5.
+# The start is the routed DEF, which the command's own reader takes; the
+# routed database is written in a newer schema than it reads.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/speke_tsr/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 adds requirement C1 in metal and via layers alone, from spare cells that release 1.1 placed"
 
 # CORNERS
 # The pads' timing views go beside the kit's standard cells at each corner.

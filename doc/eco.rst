@@ -1,0 +1,135 @@
+Speke-TSR metal-only change
+===========================
+
+Release 1.2 adds requirement C1 (Speke-TSR specification, Changes after
+release 1.1) to a chip whose base layers are fixed. The layout of release 1.1
+is rebuilt from its own sources and changed in metal and via layers alone:
+three spare gates of one spare cluster take the new term, and their wires and
+those of the nets they join are routed again. No cell is added, removed, moved
+or resized, fill and decap included.
+
+The logic change
+----------------
+
+C1 is one term in the first stage of ``u_ingest``, where a FIFO word is first
+decoded. Bit 32 of the stage register is bit 0 of the word type, and a header
+word (type 1) with its transport error indicator (bit 23) set is decoded as a
+middle word (type 0):
+
+::
+
+    s1_error    = s1_word[23] & ~s1_word[33]
+    s1_type[0]  = s1_word[32] & ~s1_error
+
+Types 0, 2 and 3 are unchanged by the term, and type 1 becomes type 0 only
+when bit 23 is set. An idle context then drops the packet's words up to the
+next header, for every kind of packet.
+
+In the netlist of release 1.1, the register output ``u_core/u_ingest/s1_word[32]``
+drives three gates that read the type and the scan input of the next flop of
+its chain. The patch moves the three functional loads onto a new net that
+carries ``s1_type[0]``, and leaves the scan connection on the register. Every
+register keeps its name, so the sign-off equivalence pairs the patched netlist
+with the synthesis of the new RTL one to one.
+
+The patch
+---------
+
+The list that the change stage reads is ``flow/eco_patch.csv``, one pin a line,
+with the net that the pin leaves and the net that it joins. Generated
+``eco_*`` nets are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - function
+     - pins after the change
+   * - ``spare_31_inv_0``
+     - ``sg13g2_inv_1``
+     - ``~s1_word[23]``
+     - A ``u_core/u_ingest/s1_word[23]``, Y ``eco_s1_error_n``
+   * - ``spare_31_nor2_0``
+     - ``sg13g2_nor2_1``
+     - ``s1_error``
+     - A ``eco_s1_error_n``, B ``u_core/u_ingest/s1_word[33]``, Y ``eco_s1_error``
+   * - ``spare_31_mux2_0``
+     - ``sg13g2_mux2_1``
+     - ``s1_type[0]``
+     - A0 ``u_core/u_ingest/s1_word[32]``, A1 ``spare_31_tie_1`` (low, as placed), S ``eco_s1_error``, X ``eco_s1_type0``
+
+The loads that move from ``u_core/u_ingest/s1_word[32]`` to ``eco_s1_type0`` are
+``_071324_/A`` (``sg13g2_nor3_1``), ``_039260_/B`` (``sg13g2_nand2_1``) and
+``_037437_/A`` (``sg13g2_inv_1``). The other spares of the cluster, both its
+spare flops and the other 85 clusters stay as placed, with their inputs tied.
+
+Choice of spares
+----------------
+
+The three gates must be in one cluster, and the cluster must sit where the
+three source nets already run. Positions are in um from the die's origin,
+slack is the release 1.1 layout's at the slow corner with its routed
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads today
+     - worst setup slack
+   * - ``s1_word[23]``
+     - flop at (1,120, 1,882)
+     - five gates between y = 1,319 and 1,765
+     - 3.75 ns
+   * - ``s1_word[32]``
+     - flop at (1,143, 1,856)
+     - three gates at (1,164 to 1,183, 1,395 to 1,448)
+     - 2.66 ns (to ``held_a[6]``)
+   * - ``s1_word[33]``
+     - flop at (1,196, 1,448)
+     - gates at y = 1,255 to 1,399
+     - 2.80 ns
+
+- ``spare_31`` (cluster centre at (1,172, 1,320)) lies 75 to 130 um from the
+  three loads of ``s1_word[32]``, 130 um from the ``s1_word[33]`` flop, and
+  within 45 um of a gate that ``s1_word[23]`` already reaches. Every source
+  net already runs to within about 130 um of it, so the patch adds short wires
+  only. We chose it.
+- ``spare_32`` (1,168, 1,841) lies beside the two other flops, but 400 um from
+  the loads and from ``s1_word[33]``, so the new type net would run 400 um
+  back south and ``s1_word[33]`` 400 um north.
+- The input ports were the other place for the term (Speke-TSR specification,
+  Changes after release 1.1). There it is needed once for each input, eight
+  times in eight clock domains, against three gates here.
+
+The mux adds one stage (A0 to X, about 0.2 ns at the slow corner) to the
+paths from ``s1_word[32]``, which have 2.66 ns of slack, and the term adds an
+inverter and a NOR gate on the paths from ``s1_word[23]`` and
+``s1_word[33]`` into the select, with 3.75 and 2.80 ns. Hold only gains, since
+each path gets longer. The spares are combinational, so the scan chains, the
+clock tree and the spare flops are unchanged.
+
+The change stage
+----------------
+
+``make eco`` (part of ``make gds`` and ``make signoff``) runs the stage:
+
+1. Release 1.1 is rebuilt from its own sources: its RTL is the present RTL
+   with ``flow/release-1.1/rtl.patch`` applied, synthesized and taken through
+   the layout flow as before. Its routed DEF must equal release 1.1's
+   (``flow/release-1.1/6_final.def.sha256``), or the stage stops.
+2. ``flow/eco.tcl`` reads the routed database, starts an incremental global
+   route, reconnects the pins of ``flow/eco_patch.csv`` (each must be on the
+   net that the list gives, or the stage stops), destroys the wires of every
+   touched net, ends the global route and routes the nets in detail. It
+   checks antennas, and fails if any rule is broken, because a diode would be
+   a new cell.
+3. The result is written as the filled database of the layout variant
+   ``eco``, and the flow's final report and GDS merge run on it. The seal ring
+   and the metal fill are then added as for release 1.1.
+
+The power grid is made of special nets, which the router leaves alone, and
+signals stay on Metal2 to Metal5, so TopMetal1, TopMetal2 and their vias do
+not change.
