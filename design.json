@@ -100,9 +100,10 @@
       "+test=slow",
       "+test=input",
       "+test=sections",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=errors"
     ],
-    "seconds": 19
+    "seconds": 23
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",

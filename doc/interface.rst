@@ -115,8 +115,9 @@ A packet whose ``transport_error_indicator`` (byte 1, bit 7) is set is
 dropped whole on its input, whatever its PID: it takes no buffer slot, reaches
 no output, does not advance its flow's continuity counter, feeds no PAT or PMT
 reassembly and writes no configuration (Speke-TSR specification, Changes after
-release 1.1, C1). Every other accepted packet is handled by its PID (bytes 1
-and 2) as below.
+release 1.1, C1). It is dropped after the input port has taken it, so it
+still counts for the input's alignment. Every other accepted packet is
+handled by its PID (bytes 1 and 2) as below.
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +405,10 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
 - A packet that is dropped for its transport error is not seen by the
   reassembly. A section that spans packets and loses one of them so fails:
   the next packets' bytes take the lost bytes' places and its CRC-32 fails,
-  or it stays incomplete until the next start on its PID or its time-out;
-  with its start lost, its other packets are ignored. The region keeps its
-  last rebuilt section.
+  or it stays incomplete until its time-out or the next start on its PID,
+  which fails it and begins a new section as any start on the locked PID
+  does. With its start lost, its other packets are ignored. The region keeps
+  its last rebuilt section.
 - The buffer is held by one PID from the section's start until the section
   fails or has been rebuilt. A start on another PID in that time is refused,
   and the first refused PID is kept as the next one. After the buffer is free,

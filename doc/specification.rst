@@ -661,8 +661,8 @@ interface, PSI rebuild):
 
 - If a packet after the first is lost, the bytes of the following packets of
   the PID take its place. The section either completes with those bytes and
-  fails its CRC-32, or stays incomplete and fails at the next start on its
-  PID or at its time-out.
+  fails its CRC-32, or stays incomplete and fails at its time-out or at the
+  next start on its PID, which then begins a new section.
 - If the first packet (the start) is lost, no section is open on the PID, or
   another PID holds the buffer, and the continuation packets are ignored.
 

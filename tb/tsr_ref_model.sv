@@ -36,6 +36,7 @@ package tsr_ref_model;
   localparam int H_PMT      = 4;
   localparam int H_FORWARD  = 5;
   localparam int H_DROP     = 6;
+  localparam int H_ERROR    = 7;  // transport_error_indicator set
 
   // Readiness of an input for a packet start
   localparam int READY      = 0;
@@ -480,6 +481,9 @@ package tsr_ref_model;
       bit [8:0]  set;
       entry = '0;
       unsure = 0;
+      // A transport error drops the packet whole before its PID counts.
+      if (header[1][7])
+        return H_ERROR;
       if (pid == 13'h1FFF)
         return H_NULL;
       if (pid == 13'h1FFE)
@@ -527,6 +531,8 @@ package tsr_ref_model;
       int  earlier;
       int  total;
       real end_ns;
+      if (bytes[1][7])
+        return;
       if (rx_held[k] && !rx_active[k]) begin
         if (start_ns >= rx_done_ns[k] + rebuild_max_ns)
           rx_held[k] = 0;

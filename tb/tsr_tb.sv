@@ -179,6 +179,11 @@ module tsr_tb;
   int           soft_reset_aborts = 0;
   int           cuts = 0;
   int           sync_losses = 0;
+  packet_record not_forwarded[bit [31:0]];  // tagged data packets that the model drops
+  packet_record flagged_records[int][$];    // flagged packets by input and PID
+  packet_record flagged_list[$];
+  int           flagged_writes[int];        // flows written only by a flagged configuration packet
+  int           flagged_kinds[4] = '{default: 0};
 
   function automatic void bit_taken(int k, packet_record item, bit sync, real t);
     packet_record p;
@@ -233,6 +238,10 @@ module tsr_tb;
       return;
     end
     p.verdict = model.handle(k, header, p.entry, unsure, t);
+    if (p.verdict == H_ERROR)
+      flagged_seen(k, p);
+    if (p.verdict != H_FORWARD && tag_of(p.bytes) == {8'hA0 | 8'(k), 24'(p.id)})
+      not_forwarded[tag_of(p.bytes)] = p;
     if (p.ready == UNSURE || unsure) begin
       p.unsure = 1;
       if (p.verdict == H_CONFIG || p.verdict == H_PAT || p.verdict == H_PMT)
@@ -274,16 +283,52 @@ module tsr_tb;
           soft_reset_hits(j, t);
   endfunction
 
+  // Kinds: 0 data flow, 1 PAT or PMT, 2 configuration, 3 null or unknown PID.
+  function automatic void flagged_seen(int k, packet_record p);
+    bit [12:0] pid = {p.bytes[1][4:0], p.bytes[2]};
+    flow_t     flow = model.flow_of(k[2:0], pid);
+    int        kind = 3;
+    flagged_records[{k[2:0], pid}].push_back(p);
+    flagged_list.push_back(p);
+    if (pid == 13'h1FFE) begin
+      kind = 2;
+      for (int i = 0; i < 23; i++) begin
+        bit [63:0] c;
+        for (int j = 0; j < 8; j++)
+          c = {c[55:0], p.bytes[4 + 8 * i + j]};
+        if (c[63:56] == 8'h01 && !model.flow_of(c[55:53], c[52:40]).valid)
+          flagged_writes[{c[55:53], c[52:40]}] = p.id;
+      end
+    end else if (pid == 13'h0000 || flow.valid && flow.kind == KIND_PMT)
+      kind = 1;
+    else if (flow.valid && flow.kind == KIND_DATA)
+      kind = 0;
+    if (p.ready == READY)
+      flagged_kinds[kind]++;
+  endfunction
+
+  function automatic string flagged_between(int key, real from_ns, real to_ns);
+    string text = "";
+    if (flagged_records.exists(key))
+      foreach (flagged_records[key][i])
+        if (flagged_records[key][i].header_ns > from_ns && flagged_records[key][i].header_ns < to_ns)
+          text = {text, $sformatf(" %0d", flagged_records[key][i].id)};
+    return text == "" ? "" : {"; flagged packets of the flow before it:", text};
+  endfunction
+
   function automatic void soft_reset_hits(int j, real t);
     packet_record p = rx_current[j];
     real          limit = model.soft_reset_end(j);
-    if (p != null && !p.hit_by_soft_reset) begin
-      p.hit_by_soft_reset = 1;
-      p.soft_reset_end_ns = limit;
-      if (p.looked_up)
-        soft_reset_aborts++;
-      if (p.verdict == H_PAT || p.verdict == H_PMT)
-        model.psi_unsure++;
+    // The null test stands alone because Verilator may evaluate both sides of a && of two bits.
+    if (p != null) begin
+      if (!p.hit_by_soft_reset) begin
+        p.hit_by_soft_reset = 1;
+        p.soft_reset_end_ns = limit;
+        if (p.looked_up)
+          soft_reset_aborts++;
+        if (p.verdict == H_PAT || p.verdict == H_PMT)
+          model.psi_unsure++;
+      end
     end
     p = rx_last[j];
     if (p != null && p.state == REC_COMPLETE && p.forward && !p.observed && p.end_ns > t - model.join_max_ns - 8.0 * in_period[j])
@@ -361,7 +406,8 @@ module tsr_tb;
     else if (pcr_mode != 0)
       afc = 2'b11;
     b.push_back(8'h47);
-    b.push_back({3'($urandom), pid[12:8]});
+    // The transport_error_indicator stays clear here, since a set one drops the packet.
+    b.push_back({1'b0, 2'($urandom), pid[12:8]});
     b.push_back(pid[7:0]);
     b.push_back({2'($urandom), afc, 4'($urandom)});
     for (int i = 4; i < PACKET_BYTES; i++)
@@ -817,6 +863,12 @@ module tsr_tb;
     packet_record p;
     octets        wanted;
     bit           pcr;
+    if (!by_tag.exists(tag) && not_forwarded.exists(tag)) begin
+      p = not_forwarded[tag];
+      fail($sformatf("output %0d sent packet %0d of input %0d, PID %h, %s", o, p.id, p.port, {p.bytes[1][4:0], p.bytes[2]},
+                     not_forwarded_reason(p)));
+      return;
+    end
     if (!by_tag.exists(tag)) begin
       fail($sformatf("output %0d sent an unknown packet, PID %h, tag %h", o, {b[1][4:0], b[2]}, tag));
       return;
@@ -857,12 +909,22 @@ module tsr_tb;
     check_waiting(o, p, sync_ns - 10.0 * core_period);
   endfunction
 
+  function automatic string not_forwarded_reason(packet_record p);
+    int key = {p.port[2:0], p.bytes[1][4:0], p.bytes[2]};
+    if (p.verdict == H_ERROR)
+      return "whose transport_error_indicator is set";
+    if (flagged_writes.exists(key))
+      return $sformatf("whose flow only flagged configuration packet %0d writes", flagged_writes[key]);
+    return $sformatf("which the model drops (verdict %0d)", p.verdict);
+  endfunction
+
   // The counter of a dropped or cut packet may or may not have moved.
   function automatic void check_cc(packet_record p);
     int key = {p.port[2:0], p.bytes[1][4:0], p.bytes[2]};
     int base = 15;
     int open = 0;
     int step;
+    real base_ns = 0.0;
     foreach (key_records[key][i]) begin
       packet_record r = key_records[key][i];
       if (r == p)
@@ -871,13 +933,15 @@ module tsr_tb;
         continue;
       if (r.observed) begin
         base = r.cc_seen;
+        base_ns = r.header_ns;
         open = 0;
       end else if (r.payload)
         open++;
     end
     step = (p.cc_seen - base - p.payload) & 15;
     if (open < 15 && step > open)
-      fail($sformatf("packet %0d continuity counter %0d, expected %0d plus at most %0d", p.id, p.cc_seen, (base + p.payload) & 15, open));
+      fail({$sformatf("packet %0d continuity counter %0d, expected %0d plus at most %0d", p.id, p.cc_seen, (base + p.payload) & 15, open),
+            flagged_between(key, base_ns, p.header_ns)});
   endfunction
 
   function automatic void check_pcr(packet_record p, octets b, real byte10_ns);
@@ -1089,9 +1153,10 @@ module tsr_tb;
       foreach (model.history[1 - o][r][i])
         if (model.history[1 - o][r][i].built_ns < sync_ns && same_section(section, model.history[1 - o][r][i]))
           other = i;
-      fail($sformatf("%s (version %0d, %0d bytes) matches no section rebuilt since the last one sent (%0d of %0d)%s",
-                     name, section[5][5:1], length, psi_index[o][r], model.history[o][r].size(),
-                     other >= 0 ? $sformatf("; it is section %0d of output %0d's region %0d", other, 1 - o, r) : ""));
+      fail({$sformatf("%s (version %0d, %0d bytes) matches no section rebuilt since the last one sent (%0d of %0d)%s",
+                      name, section[5][5:1], length, psi_index[o][r], model.history[o][r].size(),
+                      other >= 0 ? $sformatf("; it is section %0d of output %0d's region %0d", other, 1 - o, r) : ""),
+            flagged_for_region(o, r)});
       for (int i = 0; i < model.history[o][r].size(); i++)
         $display("  rebuilt %0d: version %0d, %0d bytes, at %0.0f ns", i, model.history[o][r][i].version,
                  model.history[o][r][i].bytes.size(), model.history[o][r][i].built_ns);
@@ -1104,6 +1169,29 @@ module tsr_tb;
       psi_sent_ns[o][r] = sync_ns;
     end
     check_psi_turn(o, r, sync_ns);
+  endfunction
+
+  // The last flagged packets that could have changed the region since it was last sent as
+  // expected: its PSI packets, and for a PAT the configuration packets too.
+  function automatic string flagged_for_region(int o, int r);
+    string names[$];
+    string text = "";
+    real   from_ns = psi_sent_ns[o][r] - model.rebuild_max_ns;
+    foreach (flagged_list[i]) begin
+      packet_record f = flagged_list[i];
+      bit [12:0]    pid = {f.bytes[1][4:0], f.bytes[2]};
+      flow_t        flow = model.flow_of(f.port[2:0], pid);
+      if (f.header_ns < from_ns)
+        continue;
+      if (r == 0 && (pid == 13'h0000 || pid == 13'h1FFE) ||
+          flow.valid && flow.kind == KIND_PMT && flow.out == o && flow.queue[2:0] == r)
+        names.push_back($sformatf(" %0d (input %0d, PID %h)", f.id, f.port, pid));
+    end
+    if (names.size() == 0)
+      return "";
+    for (int i = names.size() > 4 ? names.size() - 4 : 0; i < names.size(); i++)
+      text = {text, names[i]};
+    return $sformatf("; %0d flagged packets could have changed it since it was last sent, the last:%s", names.size(), text);
   endfunction
 
   function automatic bit same_section(octets sent, psi_version v);
@@ -2103,6 +2191,212 @@ module tsr_tb;
       fail($sformatf("only %0d first packets after a reset were timed", latency_checks));
   endtask
 
+  // TRANSPORT ERRORS
+  // Every input runs at 80 Mbit/s with flagged packets in its traffic. Input 1 also carries the
+  // PSI, section by section, and inputs 5 and 7 take soft resets around flagged packets.
+  bit [7:0]  feed_mask = 0;
+  int        fed[8] = '{default: 0};
+  bit [63:0] flagged_commands[$];
+
+  initial begin : error_feed
+    wait (setup_done);
+    forever begin
+      wait (feed_mask != 0);
+      for (int k = 0; k < 8; k++)
+        if (feed_mask[k] && tx_queue[k].size() < 2)
+          send(k, error_traffic(k, fed[k]++));
+      #(4.0 * in_period[0]);
+    end
+  end
+
+  function automatic packet_record flagged(packet_record p);
+    p.bytes[1] = p.bytes[1] | 8'h80;
+    return p;
+  endfunction
+
+  // Own flow with a PCR in every fourth packet, flagged packets of the flow, of null and unknown
+  // PIDs, flagged configuration packets, and packets of flows that only those write.
+  function automatic packet_record error_traffic(int k, int n);
+    bit [12:0] pid = 13'h100 + k;
+    if (k == 0 && n % 6 == 1)
+      return flagged(config_packet(flagged_commands));
+    if (k == 0 && n % 6 == 3 || k == 4 && n % 9 == 6)
+      return data_packet(k, 13'h1E0 + k);
+    if (n % 5 == 2)
+      return flagged(data_packet(k, pid, n % 10 == 7 ? 1 : 0));
+    if (n % 7 == 4)
+      return flagged(data_packet(k, k % 2 ? 13'h1C0 + k : 13'h1FFF));
+    return data_packet(k, pid, n % 4 == 0 ? 1 : 0);
+  endfunction
+
+  // Queues PSI packets on input 1 and returns once the last has arrived and a section could
+  // have been rebuilt from it.
+  task automatic psi_step(packet_record packets[$]);
+    foreach (packets[i])
+      send(1, packets[i]);
+    while (packets[$].state <= REC_RECEIVING)
+      #(1000.0);
+    wait_ns(model.rebuild_max_ns);
+  endtask
+
+  // The region is sent again after now, at the version that it had.
+  task automatic expect_kept(int o, int r, int version);
+    if (model.history[o][r].size() == 0 || model.history[o][r][$].version != version)
+      fail($sformatf("bench: output %0d region %0d moved in the model", o, r));
+    expect_resent(o, r, $realtime, 400000.0);
+    if (psi_seen_version[o][r].size() == 0 || psi_seen_version[o][r][$] != version)
+      fail($sformatf("output %0d region %0d was not kept at version %0d", o, r, version));
+  endtask
+
+  function automatic octets region_one_pmt(int info_bytes, int unmapped);
+    bit [7:0]  types[$] = '{8'h1B};
+    bit [12:0] pids[$] = '{13'h101};
+    int        infos[$] = '{0};
+    for (int i = 0; i < unmapped; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h2A0 + i);
+      infos.push_back(0);
+    end
+    return model.pmt_section(16'd1, 5'd0, 13'h101, info_bytes, types, pids, infos);
+  endfunction
+
+  // A continuation packet of 0xFF bytes on the PID.
+  function automatic packet_record psi_filler(int k, bit [12:0] pid);
+    octets b = '{8'h47, {3'b000, pid[12:8]}, pid[7:0], {4'h1, psi_cc[{k[2:0], pid}]}};
+    psi_cc[{k[2:0], pid}]++;
+    while (b.size() < PACKET_BYTES)
+      b.push_back(8'hFF);
+    return new_record(b);
+  endfunction
+
+  task automatic test_errors();
+    bit [63:0]    c[$];
+    octets        pat;
+    packet_record p[$];
+    packet_record single[$];
+    packet_record cut;
+    int           failed;
+    wait_ready();
+
+    // FIRST PACKETS AFTER RST_N
+    // A flagged configuration packet ahead of the real one, then a flagged packet on every other input.
+    flagged_commands = '{data_flow(0, 13'h1E0, 13'h7E0, 0, 5), data_flow(4, 13'h1E4, 13'h7E4, 1, 5),
+                         cmd_reg_write(8'h04, 32'hBAD0), cmd_reg_write(8'h05, 32'hBAD1)};
+    send(0, flagged(config_packet(flagged_commands)));
+    for (int k = 0; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k / 4, k % 4, 1, 16'd6650));
+    c.push_back(pmt_flow(1, 13'h030, 13'h031, 0, 1, 16'd11));
+    c.push_back(pmt_flow(1, 13'h032, 13'h033, 1, 2, 16'd12));
+    c.push_back(cmd_reg_write(8'h04, 32'h1111));
+    c.push_back(cmd_reg_write(8'h05, 32'h2222));
+    c.push_back(cmd_reg_write(8'h02, 32'd50));
+    c.push_back(cmd_reg_write(8'h03, 32'd50));
+    configure(0, c);
+    window_open = 1;
+    stagger(1, 7);
+    psi_packets(1, 13'h000, model.pat_section(16'h0001, 5'd7, '{16'd1}, '{13'h030}), p);
+    send(1, flagged(p[0]));
+    for (int k = 2; k < 8; k++)
+      send(k, flagged(data_packet(k, 13'h100 + k)));
+    feed_mask = 8'hFF;
+
+    // PSI BEFORE ANY LOSS
+    pat = model.pat_section(16'h0001, 5'd3, '{16'd1, 16'd2}, '{13'h030, 13'h032});
+    psi_packets(1, 13'h000, pat, p);
+    psi_step(p);
+    psi_packets(1, 13'h030, region_one_pmt(2, 0), p);
+    psi_step(p);
+    psi_packets(1, 13'h032, model.pmt_section(16'd2, 5'd0, 13'h101, 0, '{8'h1B}, '{13'h101}, '{3}), p);
+    psi_step(p);
+    expect_region(0, 0, 0, 400000.0);
+    expect_region(1, 0, 0, 400000.0);
+    expect_region(0, 1, 0, 400000.0);
+    expect_region(1, 2, 0, 400000.0);
+
+    // FLAGGED SECTIONS IN ONE PACKET
+    psi_packets(1, 13'h030, region_one_pmt(5, 0), p);
+    single.push_back(flagged(p[0]));
+    psi_packets(1, 13'h032, model.pmt_section(16'd2, 5'd1, 13'h101, 4, '{8'h1B}, '{13'h101}, '{3}), p);
+    single.push_back(flagged(p[0]));
+    psi_packets(1, 13'h000, model.pat_section(16'h0001, 5'd4, '{16'd1}, '{13'h030}), p);
+    single.push_back(flagged(p[0]));
+    psi_step(single);
+    expect_kept(0, 0, 0);
+    expect_kept(1, 0, 0);
+    expect_kept(0, 1, 0);
+    expect_kept(1, 2, 0);
+
+    // SOFT RESETS
+    // Input 7 is reset from input 0 in the middle of a flagged packet, and its first packet after
+    // that is flagged too. Input 5 resets itself and sends a flagged packet while the reset runs.
+    feed_mask[0] = 0;
+    wait_sent(0);
+    cut = flagged(data_packet(7, 13'h107));
+    send(7, cut);
+    send(7, flagged(data_packet(7, 13'h107, 1)));
+    while (cut.state < REC_RECEIVING)
+      #(in_period[7]);
+    send(0, config_packet('{cmd_soft_reset(8'h80)}));
+    feed_mask[0] = 1;
+    c.delete();
+    for (int i = 0; i < 22; i++)
+      c.push_back(cmd_reg_write(8'h06, 32'hFF));
+    c.push_back(cmd_soft_reset(8'h20));
+    send(5, config_packet(c));
+    send(5, flagged(data_packet(5, 13'h105)));
+    while (cut.state <= REC_RECEIVING)
+      #(1000.0);
+    if (!cut.hit_by_soft_reset)
+      fail("bench: the soft reset of input 7 missed its flagged packet");
+
+    // SECTION THAT LOSES A MIDDLE PACKET
+    // Three packets, the second flagged. The third and a filler packet take its place, and the CRC fails.
+    failed = model.sections_failed;
+    psi_packets(1, 13'h030, region_one_pmt(6, 80), p);
+    if (p.size() != 3)
+      fail($sformatf("bench: the long section takes %0d packets, not 3", p.size()));
+    p[1] = flagged(p[1]);
+    p.push_back(psi_filler(1, 13'h030));
+    psi_step(p);
+    if (model.sections_failed != failed + 1)
+      fail("bench: the section without its middle packet did not fail in the model");
+    expect_kept(0, 1, 0);
+    psi_packets(1, 13'h030, region_one_pmt(3, 80), p);
+    psi_step(p);
+    expect_region(0, 1, 1, 400000.0);
+
+    // SECTION THAT LOSES ITS FIRST PACKET
+    psi_packets(1, 13'h030, region_one_pmt(7, 40), p);
+    if (p.size() != 2)
+      fail($sformatf("bench: the section takes %0d packets, not 2", p.size()));
+    p[0] = flagged(p[0]);
+    psi_step(p);
+    expect_kept(0, 1, 1);
+    psi_packets(1, 13'h030, region_one_pmt(4, 40), p);
+    psi_step(p);
+    expect_region(0, 1, 2, 400000.0);
+
+    // CLOSE
+    feed_mask = 0;
+    wait_all_sent();
+    window_open = 0;
+    drain(200000.0);
+    finish_records();
+    $display("flagged packets taken: %0d of data flows, %0d PAT or PMT, %0d configuration, %0d null or unknown PID",
+             flagged_kinds[0], flagged_kinds[1], flagged_kinds[2], flagged_kinds[3]);
+    foreach (flagged_kinds[i])
+      if (flagged_kinds[i] == 0)
+        fail("bench: a kind of flagged packet was not sent");
+    if (dropped_packets != 0)
+      fail($sformatf("%0d packets that were to be forwarded were lost", dropped_packets));
+    if (pcr_checked == 0)
+      fail("no PCR was checked");
+    if (model.psi_unsure != 0)
+      fail("bench: PSI stimulus left an open case");
+    print_figures();
+    figures_after();
+  endtask
+
   // FOUR-STATE CHECK
   // No control output is unknown from the first reset on, checked on both core clock edges.
   bit xcheck_on = 0;
@@ -2149,6 +2443,7 @@ module tsr_tb;
         model.bit_period[4] = 1000.0;
         watchdog_ns = 5.0e6;
       end
+      "errors": watchdog_ns = 5.0e6;
       "xcheck": begin
         watchdog_ns = 1.0e6;
         xcheck_on = 1;
@@ -2171,6 +2466,7 @@ module tsr_tb;
       "input": test_input();
       "sections": test_sections();
       "testmode": test_testmode();
+      "errors": test_errors();
       "xcheck": test_xcheck();
       default: fail($sformatf("no test named %s", test_name));
     endcase
