@@ -4,7 +4,7 @@ Speke-TSR metal-only change
 Release 1.2 adds requirement C1 (Speke-TSR specification, Changes after
 release 1.1) to a chip whose base layers are fixed. The layout of release 1.1
 is rebuilt from its own sources and changed in metal and via layers alone:
-three spare gates of one spare cluster take the new term, and their wires and
+four spare gates of one spare cluster take the new term, and their wires and
 those of the nets they join are routed again. No cell is added, removed, moved
 or resized, fill and decap included.
 
@@ -26,11 +26,20 @@ when bit 23 is set. An idle context then drops the packet's words up to the
 next header, for every kind of packet.
 
 In the netlist of release 1.1, the register output ``u_core/u_ingest/s1_word[32]``
-drives three gates that read the type and the scan input of the next flop of
-its chain. The patch moves the three functional loads onto a new net that
-carries ``s1_type[0]``, and leaves the scan connection on the register. Every
-register keeps its name, so the sign-off equivalence pairs the patched netlist
-with the synthesis of the new RTL one to one.
+drives two gates that read the type, an inverter (``_037437_``) and the scan
+input of the next flop of its chain. The inverter's output ``_002243_`` feeds
+two more gates that read the type, and the register's own hold multiplexer
+(``_046759_``), which keeps the word while no new one is taken. The patch
+moves the four gates that read the type onto ``s1_type[0]`` and its
+complement, and leaves the inverter, the hold path and the scan connection on
+the register, whose next state is the RTL's unchanged one. Every register
+keeps its name, so the sign-off equivalence pairs the patched netlist with
+the synthesis of the new RTL one to one.
+
+A first patch list moved the inverter as well. The register then held
+``s1_type[0]`` instead of its own bit: the same at the outputs, since a held
+word keeps its bit 23 and 33, but a different next state, and the sign-off
+equivalence failed on ``s1_word[32]`` alone.
 
 The patch
 ---------
@@ -58,16 +67,22 @@ with the net that the pin leaves and the net that it joins. Generated
      - ``sg13g2_mux2_1``
      - ``s1_type[0]``
      - A0 ``u_core/u_ingest/s1_word[32]``, A1 ``spare_31_tie_1`` (low, as placed), S ``eco_s1_error``, X ``eco_s1_type0``
+   * - ``spare_31_inv_1``
+     - ``sg13g2_inv_1``
+     - ``~s1_type[0]``
+     - A ``eco_s1_type0``, Y ``eco_s1_type0_n``
 
-The loads that move from ``u_core/u_ingest/s1_word[32]`` to ``eco_s1_type0`` are
-``_071324_/A`` (``sg13g2_nor3_1``), ``_039260_/B`` (``sg13g2_nand2_1``) and
-``_037437_/A`` (``sg13g2_inv_1``). The other spares of the cluster, both its
-spare flops and the other 85 clusters stay as placed, with their inputs tied.
+The loads that move are ``_071324_/A`` (``sg13g2_nor3_1``) and ``_039260_/B``
+(``sg13g2_nand2_1``) from ``u_core/u_ingest/s1_word[32]`` to ``eco_s1_type0``,
+and ``_037438_/B`` (``sg13g2_and2_2``) and ``_038851_/A`` (``sg13g2_nor2_1``)
+from ``_002243_`` to ``eco_s1_type0_n``. The tie cell ``spare_31_tielo_1``
+keeps driving the multiplexer's A1. The other spares of the cluster, both its
+spare flops and the other 87 clusters stay as placed, with their inputs tied.
 
 Choice of spares
 ----------------
 
-The three gates must be in one cluster, and the cluster must sit where the
+The four gates must be in one cluster, and the cluster must sit where the
 three source nets already run. Positions are in um from the die's origin,
 slack is the release 1.1 layout's at the slow corner with its routed
 parasitics.
@@ -85,7 +100,7 @@ parasitics.
      - 3.75 ns
    * - ``s1_word[32]``
      - flop at (1,143, 1,856)
-     - three gates at (1,164 to 1,183, 1,395 to 1,448)
+     - three gates at (1,164 to 1,183, 1,395 to 1,448), one of them an inverter that feeds two more readers and the hold multiplexer
      - 2.66 ns (to ``held_a[6]``)
    * - ``s1_word[33]``
      - flop at (1,196, 1,448)
@@ -93,7 +108,7 @@ parasitics.
      - 2.80 ns
 
 - ``spare_31`` (cluster centre at (1,172, 1,320)) lies 75 to 130 um from the
-  three loads of ``s1_word[32]``, 130 um from the ``s1_word[33]`` flop, and
+  loads of ``s1_word[32]``, 130 um from the ``s1_word[33]`` flop, and
   within 45 um of a gate that ``s1_word[23]`` already reaches. Every source
   net already runs to within about 130 um of it, so the patch adds short wires
   only. We chose it.
@@ -102,10 +117,11 @@ parasitics.
   back south and ``s1_word[33]`` 400 um north.
 - The input ports were the other place for the term (Speke-TSR specification,
   Changes after release 1.1). There it is needed once for each input, eight
-  times in eight clock domains, against three gates here.
+  times in eight clock domains, against four gates here.
 
 The mux adds one stage (A0 to X, about 0.2 ns at the slow corner) to the
-paths from ``s1_word[32]``, which have 2.66 ns of slack, and the term adds an
+paths from ``s1_word[32]``, and the inverter a second on those that read the
+complement, which have 2.66 ns of slack, and the term adds an
 inverter and a NOR gate on the paths from ``s1_word[23]`` and
 ``s1_word[33]`` into the select, with 3.75 and 2.80 ns. Hold only gains, since
 each path gets longer. The spares are combinational, so the scan chains, the

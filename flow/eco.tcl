@@ -24,7 +24,7 @@ global_route -start_incremental
 # set again after it.
 set patch [open $::env(ECO_PATCH)]
 gets $patch header
-if { $header != "instance,pin,from_net,to_net" } {
+if { $header != "instance,pin,from_net,to_net,function" } {
   puts "FAIL eco: $::env(ECO_PATCH) does not start with the expected header"
   exit 1
 }

@@ -55,7 +55,8 @@ ECO_REPORTS    = $(abspath $(ROUTE_BUILD))/reports/ihp-sg13g2/speke_tsr/eco
 ECO_THREADS   ?= 4
 ECO_ORFS       = $(ROUTE_ORFS) FLOW_VARIANT=eco
 ECO_GDS        = $(ECO_BUILD)/speke_tsr.gds
-ECO_INPUTS     = $(ROUTE_BUILD)/base.sha flow/eco.tcl flow/eco_patch.csv
+ECO_PATCH     := flow/eco_patch.csv
+ECO_INPUTS     = $(ROUTE_BUILD)/base.sha flow/eco.tcl $(ECO_PATCH)
 ECO_GDS_INPUTS = $(ECO_BUILD)/eco.sha flow/finish_fill.py
 
 FINAL_DEF      = $(ECO_RESULTS)/6_final.def
@@ -76,7 +77,7 @@ base-check: gds
 eco: base-check
 	$(call run_if_changed,$(ECO_BUILD)/eco.sha,$(ECO_INPUTS),\
 	  rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && mkdir -p $(ECO_BUILD) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && \
-	  ECO_START=$(ROUTE_RESULTS)/6_final.odb ECO_PATCH=flow/eco_patch.csv ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_START=$(ROUTE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb \
 	    ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(ECO_THREADS) \
 	    $(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 && \
 	  grep -E '^(eco|FAIL)' $(ECO_LOGS)/6_0_eco.log && \
@@ -168,11 +169,11 @@ SPARE_BAD   := tests/cases/spares_bad
 .PHONY: spare-table spare-check spare-check-test
 
 spare-table: eco-gds
-	MODE=write LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_table.log 2>&1; \
+	MODE=write LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) PATCH=$(ECO_PATCH) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_table.log 2>&1; \
 	  status=$$?; grep -E '^(Wrote|FAIL)' $(ROUTE_BUILD)/spare_table.log; exit $$status
 
 spare-check: eco-gds
-	@MODE=check LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_check.log 2>&1; \
+	@MODE=check LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) PATCH=$(ECO_PATCH) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) ' $(ROUTE_BUILD)/spare_check.log || { echo "FAIL spares: no result"; status=1; }; \
 	  exit $$status
 
@@ -182,7 +183,7 @@ spare-check-test: eco-gds
 	  TABLE_OUT=$(ROUTE_BUILD)/spares_bad/spare_cells.csv \
 	  $(OPENROAD_EXE) -exit $(SPARE_BAD)/damage.tcl > $(ROUTE_BUILD)/spares_bad/damage.log 2>&1 \
 	  || { tail -n 5 $(ROUTE_BUILD)/spares_bad/damage.log; exit 1; }
-	@MODE=check LAYOUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE=$(ROUTE_BUILD)/spares_bad/spare_cells.csv \
+	@MODE=check LAYOUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE=$(ROUTE_BUILD)/spares_bad/spare_cells.csv PATCH=$(ECO_PATCH) \
 	  $(SPARE_CHECK) > $(ROUTE_BUILD)/spares_bad/check.log 2>&1; status=$$?; \
 	  grep -E '^FAIL ' $(ROUTE_BUILD)/spares_bad/check.log; \
 	  if [ $$status -eq 0 ]; then echo "spare-check passed a damaged layout"; exit 1; fi; \

@@ -1,5 +1,6 @@
 # Damaged copy of a routed layout and its spare table: one spare removed, one
-# wired to a logic net, one listed under another master, one left out.
+# wired to a logic net, one listed under another master, one left out, and
+# one used spare of the change put back on its tie.
 read_db $::env(DB_IN)
 set block [ord::get_db_block]
 foreach net [$block getNets] {
@@ -23,6 +24,11 @@ foreach inst [$block getInsts] {
 }
 [$used findITerm A] disconnect
 [$used findITerm A] connect $logic_net
+
+set miswired [$block findInst spare_31_nor2_0]
+$miswired setDoNotTouch 0
+[$miswired findITerm B] disconnect
+[$miswired findITerm B] connect [$block findNet spare_31_tie_0]
 write_db $::env(DB_OUT)
 
 set input [open $::env(TABLE_IN)]
