@@ -407,8 +407,11 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   the next packets' bytes take the lost bytes' places and its CRC-32 fails,
   or it stays incomplete until its time-out or the next start on its PID,
   which fails it and begins a new section as any start on the locked PID
-  does. With its start lost, its other packets are ignored. The region keeps
-  its last rebuilt section.
+  does. With its start lost, its other packets are ignored, or appended to
+  an earlier section of the PID that is still open, which then fails. The
+  region keeps its last rebuilt section. While such a section holds the
+  input's buffer, a start on another PID of that input is refused and kept
+  as the next one, by the buffer rule below.
 - The buffer is held by one PID from the section's start until the section
   fails or has been rebuilt. A start on another PID in that time is refused,
   and the first refused PID is kept as the next one. After the buffer is free,

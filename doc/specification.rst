@@ -640,7 +640,8 @@ Release 1.2 changes the function by one requirement. Its layout is release
 slot, reaches no output, does not advance the continuity counter of its flow,
 feeds no PAT or PMT reassembly and writes no configuration. The outputs keep
 their rate: the frame slot that it would have used goes to another packet or
-to a null packet. No other packet is lost for it.
+to a null packet. No other packet is dropped for it, and a PSI section of the
+same input can be delayed only as described below.
 
 Units. C1 is decided in ``tsr_ingest`` alone, in the first stage, where each
 FIFO word is first decoded: one term, ``s1_error = word[23] & ~word[33]``,
@@ -663,8 +664,16 @@ interface, PSI rebuild):
   the PID take its place. The section either completes with those bytes and
   fails its CRC-32, or stays incomplete and fails at its time-out or at the
   next start on its PID, which then begins a new section.
-- If the first packet (the start) is lost, no section is open on the PID, or
-  another PID holds the buffer, and the continuation packets are ignored.
+- If the first packet (the start) is lost, its continuation packets are
+  ignored when no section is open on the PID or another PID holds the
+  buffer. When an earlier section of the PID is still open (its tail was in
+  the lost packet, or it lost its own last packet), they are appended to that
+  section, which then fails its CRC-32 or its length.
+- If the last packet is lost, the section holds its input's buffer until the
+  next start on its PID or its time-out (2^21 core cycles). A start on
+  another PID of that input in that time is refused and kept as the next one,
+  as for any open section, so one repetition of that other section can be
+  lost to the flagged packet. No other kind of packet is affected.
 
 A failed section changes nothing in its output region: the region keeps its
 last rebuilt section, version and CRC, and outputs go on sending it. A damaged
