@@ -15,13 +15,14 @@ all: place
 # generated from the release's source commit by make release-patch.
 BASE_COMMIT    := ca630af
 BASE_DIR       := $(BUILD)/release-1.1
-BASE_RTL_PATCH := flow/release-1.1/rtl.patch
+BASE_RTL_PATCH := eco/release-1.1-rtl.patch
 BASE_RTL_STAMP := $(BASE_DIR)/rtl.done
 
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include eco/eco.mk
 -include flow/handoff.mk
 -include tools/scan.mk
 

@@ -44,7 +44,7 @@ equivalence failed on ``s1_word[32]`` alone.
 The patch
 ---------
 
-The list that the change stage reads is ``flow/eco_patch.csv``, one pin a line,
+The list that the change stage reads is ``eco/patch.csv``, one pin a line,
 with the net that the pin leaves and the net that it joins. Generated
 ``eco_*`` nets are new.
 
@@ -133,11 +133,11 @@ The change stage
 ``make eco`` (part of ``make gds`` and ``make signoff``) runs the stage:
 
 1. Release 1.1 is rebuilt from its own sources: its RTL is the present RTL
-   with ``flow/release-1.1/rtl.patch`` applied, synthesized and taken through
+   with ``eco/release-1.1-rtl.patch`` applied, synthesized and taken through
    the layout flow as before. Its routed DEF must equal release 1.1's
-   (``flow/release-1.1/6_final.def.sha256``), or the stage stops.
-2. ``flow/eco.tcl`` reads the routed database, starts an incremental global
-   route, reconnects the pins of ``flow/eco_patch.csv`` (each must be on the
+   (``eco/release-1.1-def.sha256``), or the stage stops.
+2. ``eco/eco.tcl`` reads the routed database, starts an incremental global
+   route, reconnects the pins of ``eco/patch.csv`` (each must be on the
    net that the list gives, or the stage stops), destroys the wires of every
    touched net, ends the global route and routes the nets in detail. It
    checks antennas, and fails if any rule is broken, because a diode would be

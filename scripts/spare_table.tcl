@@ -138,7 +138,7 @@ if { $mode == "write" } {
   puts $table "# (make spare-table) from the routed database. Positions are cell centres"
   puts $table "# in um from the die's origin; a cluster stands at the mean of its cells."
   puts $table "# A used spare is wired into the logic by the metal-only change of"
-  puts $table "# flow/eco_patch.csv, and its function is given."
+  puts $table "# eco/patch.csv, and its function is given."
   puts $table "cluster,cluster_x_um,cluster_y_um,instance,master,x_um,y_um,state,function"
   set cells 0
   set faults 0

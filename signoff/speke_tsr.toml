@@ -144,3 +144,21 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and rst_n is held inactive by the tester while the chains shift"
+
+# CHANGE TARGETS
+# A metal-only change adds, removes, resizes and moves no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
