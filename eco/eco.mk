@@ -49,3 +49,45 @@ eco-gds: eco
 	    -rd output=$(ECO_BUILD)/sealed.gds > $(ECO_LOGS)/7_1_sealring.log 2>&1 && \
 	  $(FILL_PYTHON) flow/finish_fill.py --input $(ECO_BUILD)/sealed.gds --output $(ECO_GDS) \
 	    --threads $(ROUTE_THREADS) > $(ECO_LOGS)/7_2_fill.log 2>&1)
+
+# CHANGED MASKS
+# Release 1.2 may differ from release 1.1 on Metal1 to Metal5 and Via1 to
+# Via4 only. The check compares the two GDS files layer by layer, and its
+# table lists every layer with its class and whether it changed. The test
+# damages a copy of the base and must see Activ and TopMetal2 fail and
+# Metal3 listed as changed, and no other layer reported.
+MASK_THREADS ?= 4
+MASK_CHECK    = $(FILL_PYTHON) scripts/check_masks.py --threads $(MASK_THREADS)
+MASK_TABLE    = $(ECO_BUILD)/masks.csv
+MASK_BAD     := tests/cases/masks_bad
+MASK_BAD_DIR  = $(ROUTE_BUILD)/masks_bad
+SIGNOFF_CHECKS += check-masks check-masks-test
+
+.PHONY: check-masks check-masks-test
+
+check-masks: eco-gds
+	@$(MASK_CHECK) --report $(MASK_TABLE) $(BASE_GDS) $(ECO_GDS) > $(ECO_BUILD)/check_masks.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|changed) ' $(ECO_BUILD)/check_masks.log || { echo "FAIL masks: no result"; status=1; }; \
+	  if [ $$status -eq 0 ] && ! grep -q '^ok   masks:' $(ECO_BUILD)/check_masks.log; then \
+	    echo "FAIL masks: no verdict"; status=1; fi; \
+	  exit $$status
+
+check-masks-test: gds
+	@mkdir -p $(MASK_BAD_DIR)
+	@$(FILL_PYTHON) $(MASK_BAD)/damage.py $(BASE_GDS) $(MASK_BAD_DIR)/speke_tsr.gds > $(MASK_BAD_DIR)/damage.log 2>&1 \
+	  || { tail -n 5 $(MASK_BAD_DIR)/damage.log; exit 1; }
+	@$(MASK_CHECK) --report $(MASK_BAD_DIR)/masks.csv $(BASE_GDS) $(MASK_BAD_DIR)/speke_tsr.gds \
+	  > $(MASK_BAD_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|changed) ' $(MASK_BAD_DIR)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check-masks passed a damaged layout"; exit 1; fi; \
+	  missing=0; while read -r line; do \
+	    grep -qF -- "$$line" $(MASK_BAD_DIR)/check.log || { echo "not reported: $$line"; missing=1; }; \
+	    case "$$line" in changed*) layer=$$(echo "$$line" | cut -d' ' -f2); \
+	      if grep -q "^FAIL masks: $$layer " $(MASK_BAD_DIR)/check.log; then echo "failed: $$layer"; missing=1; fi;; esac; \
+	  done < $(MASK_BAD)/expected; \
+	  expected=$$(wc -l < $(MASK_BAD)/expected); \
+	  reported=$$(grep -cE '^(changed|FAIL masks:) [^ ]+ [0-9]+/[0-9]+ ' $(MASK_BAD_DIR)/check.log); \
+	  tabled=$$(cat $(MASK_BAD_DIR)/masks.csv 2>/dev/null | grep -c ',yes$$'); \
+	  if [ $$reported -ne $$expected ] || [ $$tabled -ne $$expected ]; then \
+	    echo "$$reported layers reported and $$tabled changed in the table, $$expected expected"; missing=1; fi; \
+	  if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-masks failed the damaged layout as expected"
