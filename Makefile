@@ -57,7 +57,7 @@ release-patch:
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow ci-equiv ci-early xcheck mutant-pins mutant-pins-test
+CI_STEPS := ci-signoff ci-flow ci-equiv ci-early ci-eco xcheck mutant-pins mutant-pins-test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -91,3 +91,11 @@ check-masks-test: gds
 	  if [ $$reported -ne $$expected ] || [ $$tabled -ne $$expected ]; then \
 	    echo "$$reported layers reported and $$tabled changed in the table, $$expected expected"; missing=1; fi; \
 	  if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-masks failed the damaged layout as expected"
+
+# CI
+# The landing checks rebuild release 1.1 to its routed DEF, hold it to the
+# release's checksum, run the change and judge its masks, spares and frozen
+# layers.
+.PHONY: ci-eco
+ci-eco: check-masks check-masks-test spare-check spare-check-test
+	signoff run $(SIGNOFF_CFG) --only frozen --out $(BUILD)/signoff-frozen
