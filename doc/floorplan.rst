@@ -167,10 +167,17 @@ well under a buffer's delay, so a spare serves a fix without new buffering.
 
 ``make spare-table`` writes ``doc/spare_cells.csv`` from the routed
 database: each cluster with its location and each cell with its name,
-master and place. ``make spare-check`` (part of ``make signoff``) fails if a
-listed spare is missing, of another master or in use, or if the layout has a
-spare that the table lacks; ``make spare-check-test`` damages a copy of the
-layout and the table and sees all four faults.
+master, place, state and function. ``make spare-check`` (part of ``make
+signoff``) fails if a listed spare is missing, of another master or in use,
+or if the layout has a spare that the table lacks. A spare that the
+metal-only change of ``eco/patch.csv`` wires into the logic is listed as used,
+with its function, and must be wired exactly as the patch list gives; a tie
+cell counts as used while it drives a used spare. ``make spare-check-test``
+damages a copy of the layout and the table and sees all six faults.
+
+Release 1.2 uses four gates and one tie cell of ``spare_31`` (Speke-TSR
+metal-only change). The other 1,139 spare cells, the 176 spare flops among
+them, are unused.
 
 The clock report (``make clock-report``) counts the 176 spare flops among
 the ``core_clk`` flops, as a group of their own, in both insertion and skew:
