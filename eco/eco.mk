@@ -99,3 +99,13 @@ check-masks-test: gds
 .PHONY: ci-eco
 ci-eco: check-masks check-masks-test spare-check spare-check-test
 	signoff run $(SIGNOFF_CFG) --only frozen --out $(BUILD)/signoff-frozen
+
+# CHANGE PICTURE
+# The spares that release 1.2 uses and its rerouted nets, over release 1.1's
+# wires of the same nets.
+ECO_PICTURE := doc/eco_patch.png
+
+.PHONY: eco-picture
+eco-picture: eco-gds
+	$(FILL_PYTHON) scripts/eco_picture.py --def $(FINAL_DEF) --base-def $(ROUTE_RESULTS)/6_final.def \
+	  --patch $(ECO_PATCH) --lef $(PICTURE_LEFS) --output $(ECO_PICTURE)
