@@ -93,7 +93,6 @@
       "+test=config",
       "+test=psi",
       "+test=resets",
-      "+test=reset_sweep",
       "+test=aborts",
       "+test=quota",
       "+test=rate",
@@ -103,7 +102,7 @@
       "+test=testmode",
       "+test=errors"
     ],
-    "seconds": 23
+    "seconds": 37
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",

@@ -531,8 +531,6 @@ package tsr_ref_model;
       int  earlier;
       int  total;
       real end_ns;
-      if (bytes[1][7])
-        return;
       if (rx_held[k] && !rx_active[k]) begin
         if (start_ns >= rx_done_ns[k] + rebuild_max_ns)
           rx_held[k] = 0;
@@ -544,13 +542,12 @@ package tsr_ref_model;
         end
       end
       if (pusi) begin
+        // A start on the section's own PID fails it and frees the buffer, and is then taken
+        // like a start on a free buffer. A PID already kept as the next one goes first.
         if (rx_active[k] && rx_pid[k] == pid) begin
-          // A start on the section's own PID fails it; whether it starts anew is open.
           rx_active[k] = 0;
           rx_held[k] = 0;
           sections_failed++;
-          psi_unsure++;
-          return;
         end
         if (rx_held[k]) begin
           if (!rx_next_valid[k]) begin

@@ -2193,7 +2193,8 @@ module tsr_tb;
 
   // TRANSPORT ERRORS
   // Every input runs at 80 Mbit/s with flagged packets in its traffic. Input 1 also carries the
-  // PSI, section by section, and inputs 5 and 7 take soft resets around flagged packets.
+  // PSI, section by section, inputs 5 and 7 take soft resets around flagged packets, and inputs
+  // 2, 3 and 6 send them back to back, cut short and without payload.
   bit [7:0]  feed_mask = 0;
   int        fed[8] = '{default: 0};
   bit [63:0] flagged_commands[$];
@@ -2269,12 +2270,44 @@ module tsr_tb;
     return new_record(b);
   endfunction
 
+  // Two sections back to back on one PID. The packet that ends the first starts the second
+  // behind a pointer_field that covers the first one's tail.
+  function automatic void psi_packed(int k, bit [12:0] pid, octets first, octets second, output packet_record packets[$]);
+    octets stream = first;
+    int    position = 0;
+    int    key = {k[2:0], pid};
+    foreach (second[i])
+      stream.push_back(second[i]);
+    packets.delete();
+    if (!psi_cc.exists(key))
+      psi_cc[key] = 0;
+    while (position < stream.size()) begin
+      int    pointer = first.size() - position;
+      bit    start = position == 0 || pointer >= 0 && pointer < PACKET_BYTES - 5;
+      octets b = '{8'h47, {1'b0, start, 1'b0, pid[12:8]}, pid[7:0], {4'h1, psi_cc[key]}};
+      psi_cc[key]++;
+      if (start)
+        b.push_back(8'(position == 0 ? 0 : pointer));
+      while (b.size() < PACKET_BYTES && position < stream.size())
+        b.push_back(stream[position++]);
+      while (b.size() < PACKET_BYTES)
+        b.push_back(8'hFF);
+      packets.push_back(new_record(b));
+    end
+  endfunction
+
   task automatic test_errors();
     bit [63:0]    c[$];
     octets        pat;
     packet_record p[$];
     packet_record single[$];
+    packet_record next_section[$];
     packet_record cut;
+    packet_record cut_short[$];
+    packet_record sync_lost;
+    packet_record back_to_back[$];
+    packet_record adaptation_only;
+    packet_record item;
     int           failed;
     wait_ready();
 
@@ -2376,6 +2409,104 @@ module tsr_tb;
     psi_step(p);
     expect_region(0, 1, 2, 400000.0);
 
+    // FLAGGED PACKETS CUT SHORT
+    // Input 3 sends packets of its flow cut after 40, 700 and 1503 bits, the second cut by a
+    // packet that loses sync, and a configuration packet cut inside its second command. The flow
+    // that its first command would write gets a packet afterwards.
+    item = flagged(data_packet(3, 13'h103));
+    item.bits = 40;
+    cut_short.push_back(item);
+    item = flagged(data_packet(3, 13'h103, 1));
+    item.bits = 700;
+    cut_short.push_back(item);
+    item = flagged(data_packet(3, 13'h103));
+    item.bits = PACKET_BITS - 1;
+    cut_short.push_back(item);
+    item = flagged(config_packet('{data_flow(3, 13'h1E3, 13'h7E3, 0, 5), data_flow(3, 13'h1D3, 13'h7D3, 0, 5)}));
+    item.bits = 32 + 64 + 40;
+    cut_short.push_back(item);
+    sync_lost = data_packet(3, 13'h103);
+    sync_lost.bytes[0] = 8'h07;
+    send(3, cut_short[0]);
+    send(3, data_packet(3, 13'h103));
+    send(3, cut_short[1]);
+    send(3, sync_lost);
+    send(3, data_packet(3, 13'h103));
+    send(3, cut_short[2]);
+    send(3, cut_short[3]);
+    send(3, data_packet(3, 13'h103, 1));
+    send(3, data_packet(3, 13'h1E3));
+
+    // FLAGGED PACKETS BACK TO BACK
+    // Six on input 2 at full rate: three of its flow (payload, PCR, adaptation only), a null
+    // packet, an unknown PID and a configuration packet. A packet of the flow follows.
+    back_to_back.push_back(flagged(data_packet(2, 13'h102)));
+    back_to_back.push_back(flagged(data_packet(2, 13'h102, 1)));
+    back_to_back.push_back(flagged(data_packet(2, 13'h102, 4)));
+    back_to_back.push_back(flagged(data_packet(2, 13'h1FFF)));
+    back_to_back.push_back(flagged(data_packet(2, 13'h1C2)));
+    back_to_back.push_back(flagged(config_packet('{cmd_reg_write(8'h05, 32'hBAD3)})));
+    foreach (back_to_back[i])
+      send(2, back_to_back[i]);
+    send(2, data_packet(2, 13'h102));
+
+    // FLAGGED PACKET WITHOUT PAYLOAD
+    // Input 6 sends its flow with payload, flagged with adaptation_field_control 10, unflagged
+    // with 10, then with payload again. Only the last moves the continuity counter.
+    send(6, data_packet(6, 13'h106));
+    adaptation_only = flagged(data_packet(6, 13'h106, 4));
+    send(6, adaptation_only);
+    send(6, data_packet(6, 13'h106, 4));
+    send(6, data_packet(6, 13'h106));
+
+    // SECTION THAT LOSES ITS LAST PACKET
+    // The next start on the PID fails it and begins a section that is rebuilt.
+    failed = model.sections_failed;
+    psi_packets(1, 13'h030, region_one_pmt(8, 40), p);
+    if (p.size() != 2)
+      fail($sformatf("bench: the section takes %0d packets, not 2", p.size()));
+    p[1] = flagged(p[1]);
+    psi_packets(1, 13'h030, region_one_pmt(5, 0), next_section);
+    p.push_back(next_section[0]);
+    psi_step(p);
+    if (model.sections_failed != failed + 1)
+      fail("bench: the section without its last packet did not fail in the model");
+    expect_region(0, 1, 3, 400000.0);
+
+    // SECTIONS BACK TO BACK
+    // The flagged packet carries the tail of the first section and the start of the second. The
+    // second one's last packet then joins the first, whose CRC-32 fails.
+    failed = model.sections_failed;
+    psi_packed(1, 13'h030, region_one_pmt(29, 40), region_one_pmt(6, 20), p);
+    if (p.size() != 3 || !p[1].bytes[1][6] || p[1].bytes[4] == 0)
+      fail("bench: the packed sections do not share a middle packet");
+    p[1] = flagged(p[1]);
+    psi_step(p);
+    if (model.sections_failed != failed + 1)
+      fail("bench: the first of the packed sections did not fail in the model");
+    expect_kept(0, 1, 3);
+
+    // START ON ANOTHER PID WHILE A SECTION IS OPEN
+    // A section of PID 0x030 loses its last packet. The start on 0x032 after it is refused and
+    // kept as the next PID, so the next start on 0x030 fails the open section and is not taken.
+    // The second start on 0x032 is taken, and 0x030 is taken again after it.
+    failed = model.sections_failed;
+    psi_packets(1, 13'h030, region_one_pmt(9, 40), p);
+    p[1] = flagged(p[1]);
+    psi_packets(1, 13'h032, model.pmt_section(16'd2, 5'd0, 13'h101, 1, '{8'h1B}, '{13'h101}, '{3}), next_section);
+    p.push_back(next_section[0]);
+    psi_packets(1, 13'h030, region_one_pmt(10, 0), next_section);
+    p.push_back(next_section[0]);
+    psi_packets(1, 13'h032, model.pmt_section(16'd2, 5'd0, 13'h101, 2, '{8'h1B}, '{13'h101}, '{3}), next_section);
+    p.push_back(next_section[0]);
+    psi_step(p);
+    if (model.sections_failed != failed + 1)
+      fail("bench: the section without its last packet did not fail in the model");
+    psi_packets(1, 13'h030, region_one_pmt(11, 0), p);
+    psi_step(p);
+    expect_region(1, 2, 1, 400000.0);
+    expect_region(0, 1, 4, 400000.0);
+
     // CLOSE
     feed_mask = 0;
     wait_all_sent();
@@ -2387,6 +2518,21 @@ module tsr_tb;
     foreach (flagged_kinds[i])
       if (flagged_kinds[i] == 0)
         fail("bench: a kind of flagged packet was not sent");
+    foreach (cut_short[i])
+      if (cut_short[i].state != REC_CUT || cut_short[i].ready != READY || cut_short[i].verdict != H_ERROR)
+        fail($sformatf("bench: flagged packet %0d was not taken and cut after its header", cut_short[i].id));
+    if (sync_lost.state != REC_SYNC_LOST)
+      fail("bench: the packet after a cut flagged packet did not lose sync");
+    foreach (back_to_back[i])
+      if (back_to_back[i].ready != READY || back_to_back[i].verdict != H_ERROR)
+        fail($sformatf("bench: flagged packet %0d of input 2 was not taken", back_to_back[i].id));
+    for (int i = 1; i < back_to_back.size(); i++)
+      if (back_to_back[i].start_ns - back_to_back[i - 1].start_ns > PACKET_BITS * in_period[2] + 0.01)
+        fail($sformatf("bench: flagged packets %0d and %0d of input 2 were not back to back",
+                       back_to_back[i - 1].id, back_to_back[i].id));
+    if (adaptation_only.ready != READY || adaptation_only.verdict != H_ERROR)
+      fail("bench: the flagged adaptation-only packet was not taken");
+    $display("flagged packets cut short: %0d; back to back on input 2: %0d", cut_short.size(), back_to_back.size());
     if (dropped_packets != 0)
       fail($sformatf("%0d packets that were to be forwarded were lost", dropped_packets));
     if (pcr_checked == 0)
@@ -2443,7 +2589,7 @@ module tsr_tb;
         model.bit_period[4] = 1000.0;
         watchdog_ns = 5.0e6;
       end
-      "errors": watchdog_ns = 5.0e6;
+      "resets", "errors": watchdog_ns = 6.0e6;
       "xcheck": begin
         watchdog_ns = 1.0e6;
         xcheck_on = 1;
@@ -2457,8 +2603,15 @@ module tsr_tb;
       "workload": test_workload();
       "config": test_config();
       "psi": test_psi();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
+      // The sweep of reset times follows in the same run, since sign-off
+      // takes twelve runs at most.
+      "resets": begin
+        test_resets();
+        chip_reset(4.0);
+        for (int k = 0; k < 8; k++)
+          tx_queue[k].delete();
+        test_reset_sweep();
+      end
       "aborts": test_aborts();
       "quota": test_quota();
       "rate": test_rate();
