@@ -9,6 +9,13 @@ and the test or run that covers it. A second round took further cases from a
 reading of the plan (rows S1 to S5), and the specification's own derivation
 found rows D1 to D3.
 
+Requirement C1 of release 1.2 (Speke-TSR specification, Changes after
+release 1.1) was reviewed on its own against the specification, the model
+and the patch plan, in three groups: ordinary operation, errors with resets
+and scan, and timing. The review ran while the first patch list was tried in
+the change stage. Rows E1 to E7 are its findings, and rows T1 to T6 the
+cases that the ``errors`` run of the testbench covers.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -123,3 +130,68 @@ found rows D1 to D3.
      - medium
      - No input is ready until the erase is done. Packets that start earlier are ignored whole.
      - testbench: an access in the first cycle after each reset, and configuration packets on all eight inputs that start during the erase
+   * - E1
+     - The first patch list moved the inverter ``_037437_`` on ``s1_word[32]``, whose output also feeds the register's own hold multiplexer. The register then holds ``s1_type[0]`` in the cycle after a flagged header: equal at the pins, but a different next state.
+     - high
+     - The inverter and the hold path stay on the register. A fourth spare (``spare_31_inv_1``) gives the complement to the two other readers.
+     - sign-off ``equiv`` and ``rtl``, register by register (failed on the first list, passed on the second); all bench runs passed on both, so only the equivalence tells them apart
+   * - E2
+     - The patch plan said that hold only gains. Two readers of the complement now hang on a lightly loaded spare inverter instead of an inverter driving 460 um of wire, so their paths get shorter.
+     - low
+     - The plan gives the measured slack of the changed layout instead of the argument. A hold miss could be mended only with spare buffers.
+     - sign-off ``slack`` in both modes at every corner on the changed layout (Speke-TSR metal-only change)
+   * - E3
+     - With a section's start dropped, its continuation packets are not always ignored: an earlier section of the same PID that is still open takes them.
+     - low
+     - The specification and the interface note say so. The joined section fails its CRC-32 or its length.
+     - ``errors`` run: sections packed back to back, the flagged packet carrying one section's tail and the next one's start
+   * - E4
+     - A dropped last packet keeps the input's section buffer until the next start on its PID or the time-out, so a start on another PID of the input is refused once.
+     - low
+     - The specification and the interface note state it as the buffer rule's outcome.
+     - ``errors`` run: a start on a second PMT PID while the section that lost its last packet is open
+   * - E5
+     - The model took a start on the open section's PID as open, so a lost last packet could not be tested, and cut, back-to-back and adaptation-only flagged packets were not in the run.
+     - medium
+     - The model follows the restart rule of the interface note. The run covers the four cases.
+     - ``errors`` run, each case also seen to fail alone on the release 1.1 RTL
+   * - E6
+     - The choice of the ingest over the input ports was argued by gate count alone.
+     - low
+     - The patch plan gives slack and distance for both places: 8.6 to 9.9 ns and 31 to 131 um to the nearest cluster at the eight input ports, 2.66 ns and about 130 um at the ingest.
+     - Speke-TSR metal-only change, Choice of spares
+   * - E7
+     - The hand-off sheet's form of an ECO keeps the frozen RTL in place and applies the change as a patch to a copy. The project keeps the changed RTL in place and rebuilds release 1.1 from a reverse patch.
+     - medium
+     - Kept as built, because the present RTL is what the chip now does and every check of the RTL (bench, coverage, mutants, ``rtl``) then judges it directly. The release 1.1 layout is rebuilt unchanged and held to its checksum, and the change is a script on its database, as the sheet asks.
+     - ``make base-check``: the rebuilt release 1.1 DEF equals the release's
+   * - T1
+     - A flagged packet of each kind (data flow with and without payload, PCR, adaptation only, PAT, PMT, configuration, null, unknown PID) at full rate on all eight inputs.
+     - high
+     - Dropped whole in the ingest's first stage (C1).
+     - ``errors`` run: outputs against the model, 376 cycles a packet, no other packet dropped, PCR error within 2 ticks
+   * - T2
+     - A section across packets that loses its first, a middle or its last packet.
+     - high
+     - The reassembly fails it, and the region keeps its last section.
+     - ``errors`` run
+   * - T3
+     - A flagged packet during a soft reset of its input, and one on an input that resets itself.
+     - medium
+     - The input writes no packet while it is in soft reset, and ingest drops a flagged one after it.
+     - ``errors`` run
+   * - T4
+     - A flagged packet as the first packet after ``rst_n`` and after a soft reset.
+     - medium
+     - The context is idle after either reset, so the packet is dropped like any other.
+     - ``errors`` run
+   * - T5
+     - A flagged packet cut short, by a short packet or by lost sync, and a flagged configuration packet cut inside a command.
+     - medium
+     - The abort word keeps its type (the term needs bit 33 low), so the cut packet is dropped as before.
+     - ``errors`` run; the ``aborts`` and ``input`` runs fail on an RTL copy without the ``~s1_word[33]`` term
+   * - T6
+     - Scan shift and test mode through the changed logic.
+     - low
+     - The spares are combinational between scan flops, and every scan input stays on its register.
+     - ``make scan-sim`` on the changed layout; sign-off ``equiv`` with ``scan_en`` low

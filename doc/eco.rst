@@ -116,8 +116,51 @@ parasitics.
   the loads and from ``s1_word[33]``, so the new type net would run 400 um
   back south and ``s1_word[33]`` 400 um north.
 - The input ports were the other place for the term (Speke-TSR specification,
-  Changes after release 1.1). There it is needed once for each input, eight
-  times in eight clock domains, against four gates here.
+  Changes after release 1.1): the word type that each port writes into its
+  FIFO. There the paths have more slack and the spares lie close, as the table
+  below gives, but the term is needed once for each input, eight times in
+  eight clock domains and eight clusters, against four gates of one cluster
+  here. The 2.66 ns at the ingest is ample for two gate stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - type flops near (um)
+     - worst setup slack at their D pins
+     - nearest cluster
+   * - ``u_in0``
+     - (547, 1,840)
+     - 9.88 ns
+     - ``spare_14``, 78 um
+   * - ``u_in1``
+     - (779, 1,852)
+     - 9.43 ns
+     - ``spare_20``, 31 um
+   * - ``u_in2``
+     - (415, 1,888)
+     - 9.93 ns
+     - ``spare_06``, 57 um
+   * - ``u_in3``
+     - (504, 2,167)
+     - 9.06 ns
+     - ``spare_08``, 50 um
+   * - ``u_in4``
+     - (809, 2,276)
+     - 9.69 ns
+     - ``spare_21``, 91 um
+   * - ``u_in5``
+     - (1,245, 2,366)
+     - 9.36 ns
+     - ``spare_33``, 88 um
+   * - ``u_in6``
+     - (1,624, 2,345)
+     - 9.94 ns
+     - ``spare_53``, 63 um
+   * - ``u_in7``
+     - (1,262, 2,277)
+     - 8.61 ns
+     - ``spare_41``, 131 um
 
 The mux adds one stage (A0 to X, about 0.2 ns at the slow corner) to the
 paths from ``s1_word[32]``, and the inverter a second on those that read the

@@ -406,8 +406,7 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   reassembly. A section that spans packets and loses one of them so fails:
   the next packets' bytes take the lost bytes' places and its CRC-32 fails,
   or it stays incomplete until its time-out or the next start on its PID,
-  which fails it and begins a new section as any start on the locked PID
-  does. With its start lost, its other packets are ignored, or appended to
+  which fails it and is then taken as a start on a free buffer (below). With its start lost, its other packets are ignored, or appended to
   an earlier section of the PID that is still open, which then fails. The
   region keeps its last rebuilt section. While such a section holds the
   input's buffer, a start on another PID of that input is refused and kept

@@ -663,7 +663,9 @@ interface, PSI rebuild):
 - If a packet after the first is lost, the bytes of the following packets of
   the PID take its place. The section either completes with those bytes and
   fails its CRC-32, or stays incomplete and fails at its time-out or at the
-  next start on its PID, which then begins a new section.
+  next start on its PID. That start begins a new section unless a start on
+  another PID of the input is held as the next one, by the buffer rule of
+  the interface note.
 - If the first packet (the start) is lost, its continuation packets are
   ignored when no section is open on the PID or another PID holds the
   buffer. When an earlier section of the PID is still open (its tail was in
