@@ -162,18 +162,46 @@ parasitics.
      - 8.61 ns
      - ``spare_41``, 131 um
 
-The mux adds one stage (A0 to X, about 0.2 ns at the slow corner) to the
-paths from ``s1_word[32]``, and the inverter a second on those that read the
-complement, which have 2.66 ns of slack, and the term adds an
-inverter and a NOR gate on the paths from ``s1_word[23]`` and
-``s1_word[33]`` into the select, with 3.75 and 2.80 ns. Hold only gains, since
-each path gets longer. The spares are combinational, so the scan chains, the
-clock tree and the spare flops are unchanged.
+The mux adds one stage (A0 to X) to the paths from ``s1_word[32]``, and the
+spare inverter a second on those that read the complement. The two readers
+of the complement no longer hang on the inverter that drives 460 um of wire
+back to the hold multiplexer, so their paths get shorter, not longer. The
+worst slack of the pins on each touched net, from the project's timing of
+the changed layout (functional mode, the hand-off extraction, each corner in
+a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - setup, slow corner
+     - hold, fast corner
+   * - ``s1_word[23]``
+     - 2.823 ns
+     - 0.328 ns
+   * - ``s1_word[32]``
+     - 2.999 ns
+     - 0.310 ns
+   * - ``s1_word[33]``
+     - 2.654 ns
+     - 0.226 ns
+   * - ``eco_s1_error_n``, ``eco_s1_error``, ``eco_s1_type0``
+     - 2.823 ns
+     - 0.560 ns or more
+   * - ``eco_s1_type0_n``
+     - 2.823 ns
+     - 0.697 ns
+
+The sign-off run of the changed layout (run S7 of the change's record) gives
++0.231 ns of setup and +0.049 ns of hold over the chip, on paths that the
+change does not touch. A hold miss on a changed path could be mended only
+with spare buffers, and none arose. The spares are combinational, so the scan
+chains, the clock tree and the spare flops are unchanged.
 
 The change stage
 ----------------
 
-``make eco`` (part of ``make gds`` and ``make signoff``) runs the stage:
+``make eco-gds`` (part of ``make signoff``) runs the stage:
 
 1. Release 1.1 is rebuilt from its own sources: its RTL is the present RTL
    with ``eco/release-1.1-rtl.patch`` applied, synthesized and taken through
@@ -192,3 +220,19 @@ The change stage
 The power grid is made of special nets, which the router leaves alone, and
 signals stay on Metal2 to Metal5, so TopMetal1, TopMetal2 and their vias do
 not change.
+
+Changed masks
+-------------
+
+``make check-masks`` compares every layer of the two GDS files, both rebuilt
+in the same run, and fails if a layer other than Metal1 to Metal5 and Via1
+to Via4 differs. Eight masks change: Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4 and Metal5, with their metal fill. Metal1, every base layer
+(Activ to Cont), TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged.
+``make check-masks-test`` damages a copy of release 1.1's GDS on Activ,
+TopMetal2 and Metal3 and must see the first two fail and the third listed.
+The sign-off ``frozen`` check holds the database to the same rule: ports,
+pins, pin order, outline, placement, base layers and clock tree unchanged,
+and no wire, via or fill changed on TopVia1, TopMetal1, TopVia2 and
+TopMetal2.
+
