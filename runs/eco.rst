@@ -1,0 +1,97 @@
+Release 1.2: metal-only change
+==============================
+
+Release 1.2 adds requirement C1 (packets with a transport error are dropped)
+to the layout of release 1.1 in metal and via layers alone. The logic change,
+the spares chosen and the change stage are in the patch plan (Speke-TSR
+metal-only change). These runs built and judged it.
+
+Runs
+----
+
+=== ================================================================ ==========================
+Run What                                                             Result
+=== ================================================================ ==========================
+B1  ``make eco-gds`` in the working area: release 1.1 rebuilt from   DEF equal to release 1.1's
+    the reverse RTL patch, every layout stage unchanged
+X1  change stage with the first patch list (three spares), commit    routed, 0 markers;
+    9b7d174; sign-off ``--only frozen,equiv,rtl,...``                ``equiv`` failed
+X2  change stage with the second patch list (four spares), commit    routed, 0 markers;
+    7775b3a; sign-off ``--only frozen,equiv,rtl``                    all three passed
+M3  sign-off ``--only mutants`` on the release 1.2 RTL               25 of 30, the same draw
+S7  ``signoff run``, every check, on X2's layout                     see below
+V3  ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout   see below
+=== ================================================================ ==========================
+
+B1: release 1.1 rebuilt
+-----------------------
+
+The release 1.1 RTL is the present RTL with ``eco/release-1.1-rtl.patch``
+applied. Its synthesis from ``build/release-1.1/rtl`` is byte for byte the
+netlist of release 1.1 (44,230 logic cells), and every layout stage reported
+its inputs unchanged:
+
+::
+
+    floorplan: inputs unchanged
+    ...
+    gds: inputs unchanged
+    ok base: the rebuilt release 1.1 DEF equals the release's (3b90590cc5991f84a61ad30ffe11183341a003c1a7b206673c53d32d01fa2359)
+
+The synthesis of the release 1.2 RTL, which sign-off takes as
+``files.synth``, has 44,320 logic cells.
+
+X1: the first patch list
+------------------------
+
+The first list used three spares of ``spare_31`` (inverter, NOR2, mux2) and
+moved the three gates on ``u_core/u_ingest/s1_word[32]``, the inverter
+``_037437_`` among them. The router finished in seconds with no marker and
+no antenna violation, and ``frozen`` passed with no cell added, removed,
+resized or moved. ``equiv`` failed on one register:
+
+::
+
+    fail registers: 1 of 12158 registers' next states differ from the synthesised netlist: u_core.u_ingest.s1_word[32]
+
+``_037437_`` also feeds the hold multiplexer of ``s1_word[32]`` itself, so
+the register held ``s1_type[0]`` instead of its own bit while no word was
+taken. The pins cannot show it, since a held word keeps bits 23 and 33, and
+the review of the change found the same fault (design review, E1).
+
+X2: the second patch list
+-------------------------
+
+The second list leaves ``_037437_`` and the hold path on the register and
+adds ``spare_31_inv_1`` for the complement, which two other readers of the
+type take. ``equiv`` (6 of 6, 12,158 registers) and ``rtl`` (7 of 7) passed,
+and ``frozen`` passed with these figures:
+
+=================== =====
+figure              value
+=================== =====
+``cells_added``     0
+``cells_removed``   0
+``cells_resized``   0
+``cells_moved``     0
+``nets_rerouted``   15
+=================== =====
+
+The change touched ten nets, and the router moved five neighbouring ones
+while it cleared four first-pass shorts on Metal2 and Metal4. ``make
+check-masks`` found eight masks changed (Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4, Metal5, each with its metal fill) and no other layer, in 8 s.
+
+M3: mutants on the release 1.2 RTL
+----------------------------------
+
+The draw did not move: the 30 mutants over all modules and the 20 in control
+logic are the same as in M1 and M2, line for line in ``mutants.csv``, and so
+are the verdicts, with 25 of 30 and the five survivors 7, 12, 14, 17 and 25
+(none in ``tsr_ingest``). Signoff 1.6d still runs each proof under
+``prlimit --cpu=20``. ``make mutant-pins`` on the release 1.2 RTL and bench
+found all five equal at every output in all twelve runs (1,622,200 pin
+changes), and ``make mutant-pins-test`` saw mutant 0 differ in the workload,
+psi, sections and errors runs. M3 ran on the bench of commit bb2f954 (13
+runs); the bench of the release has the reset sweep inside the resets run and
+more cases in the errors run, and V3 judges the mutants with it.
