@@ -43,7 +43,8 @@ gds: finish
 
 # SIGN-OFF
 # The sign-off command and the project's own checks all run on the rebuilt
-# layout, and the target fails if any of them failed. The sign-off command
+# layout, and the target fails if any of them failed. The synthesis of the
+# present RTL is the netlist that the changed layout must equal. The sign-off command
 # stands on a line of its own, so that make -n lists it without running it.
 SIGNOFF_CORES  ?= 4
 # --record writes the run's figures to runs/signoff.csv, --release applies
@@ -53,7 +54,7 @@ SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
   spare-check spare-check-test mutant-pins mutant-pins-test
 
-signoff: eco-gds
+signoff: eco-gds synth
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
