@@ -768,6 +768,10 @@ and units) gives about 31,000 cells for the whole chip at 32 queues per output,
 and no figure per unit. The table can therefore compare only the total. The
 netlist has 13,230 cells (43%) more than that estimate, with half the planned
 queues, and stays under the specification's ceiling of 62,000 logic cells.
+The RTL of release 1.2 synthesizes to 44,320 logic cells with the same flops.
+Its layout, though, is release 1.1's netlist with four spare gates wired in
+(Speke-TSR metal-only change), and the table below is of the frozen
+synthesis.
 
 The netlist is flat. Flops, clock gates and macros keep their hierarchical
 names, so their unit is exact. The other logic cells have generated names and

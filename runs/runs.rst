@@ -325,6 +325,26 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 2,461,430
      - Layout: spare cells and decap
+   * - X2
+     - 44,230 (release 1.1) with 4 spare gates wired in
+     - metal-only change on V2's routed database, commit 7775b3a
+     - +0.231
+     - 0.00
+     - +0.049
+     - incremental, 0
+     - 0 (router); main and extra rules and density in S7
+     - 2,461,430
+     - Release 1.2: metal-only change
+   * - V3
+     - 44,230 (release 1.1) with 4 spare gates wired in
+     - whole sign-off with the release bars from a clean checkout (commit 30a3821)
+     - see record
+     - see record
+     - see record
+     - incremental, 0
+     - see record
+     - 2,461,430
+     - Release 1.2: metal-only change
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
