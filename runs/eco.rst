@@ -89,7 +89,20 @@ The draw did not move: the 30 mutants over all modules and the 20 in control
 logic are the same as in M1 and M2, line for line in ``mutants.csv``, and so
 are the verdicts, with 25 of 30 and the five survivors 7, 12, 14, 17 and 25
 (none in ``tsr_ingest``). Signoff 1.6d still runs each proof under
-``prlimit --cpu=20``. ``make mutant-pins`` on the release 1.2 RTL and bench
+``prlimit --cpu=20``.
+
+=== =========================================================== ============ ============
+no. mutation                                                    M1 (1.1 RTL) M3 (1.2 RTL)
+=== =========================================================== ============ ============
+7   ``tsr_sched.v:519``, ``best_head`` of output 0 never reset   survivor     survivor
+12  ``tsr_pbuf.v:136``, ``b_select`` load condition inverted     survivor     survivor
+14  ``tsr_sram_256x32.v:38``, ``~we`` stuck at 1 (descriptors)   survivor     survivor
+17  ``tsr_sram_512x64.v:38``, bank 0 ``we`` stuck at 0 in bank 1 survivor     survivor
+25  ``tsr_psi_build.v:377``, ``byte10`` never reset               survivor     survivor
+=== =========================================================== ============ ============
+
+The five patches of ``tests/mutants`` touch none of the changed lines and
+apply to the release 1.2 RTL as they stand. ``make mutant-pins`` on the release 1.2 RTL and bench
 found all five equal at every output in all twelve runs (1,622,200 pin
 changes), and ``make mutant-pins-test`` saw mutant 0 differ in the workload,
 psi, sections and errors runs. M3 ran on the bench of commit bb2f954 (13
