@@ -91,15 +91,15 @@ are the verdicts, with 25 of 30 and the five survivors 7, 12, 14, 17 and 25
 (none in ``tsr_ingest``). Signoff 1.6d still runs each proof under
 ``prlimit --cpu=20``.
 
-=== =========================================================== ============ ============
-no. mutation                                                    M1 (1.1 RTL) M3 (1.2 RTL)
-=== =========================================================== ============ ============
+=== ============================================================ ============ ============
+no. mutation                                                     M1 (1.1 RTL) M3 (1.2 RTL)
+=== ============================================================ ============ ============
 7   ``tsr_sched.v:519``, ``best_head`` of output 0 never reset   survivor     survivor
 12  ``tsr_pbuf.v:136``, ``b_select`` load condition inverted     survivor     survivor
 14  ``tsr_sram_256x32.v:38``, ``~we`` stuck at 1 (descriptors)   survivor     survivor
 17  ``tsr_sram_512x64.v:38``, bank 0 ``we`` stuck at 0 in bank 1 survivor     survivor
-25  ``tsr_psi_build.v:377``, ``byte10`` never reset               survivor     survivor
-=== =========================================================== ============ ============
+25  ``tsr_psi_build.v:377``, ``byte10`` never reset              survivor     survivor
+=== ============================================================ ============ ============
 
 The five patches of ``tests/mutants`` touch none of the changed lines and
 apply to the release 1.2 RTL as they stand. ``make mutant-pins`` on the release 1.2 RTL and bench
