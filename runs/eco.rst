@@ -19,8 +19,10 @@ X1  change stage with the first patch list (three spares), commit    routed, 0 m
 X2  change stage with the second patch list (four spares), commit    routed, 0 markers;
     7775b3a; sign-off ``--only frozen,equiv,rtl``                    all three passed
 M3  sign-off ``--only mutants`` on the release 1.2 RTL               25 of 30, the same draw
-S7  ``signoff run``, every check, on X2's layout                     see below
-V3  ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout   see below
+S7  ``signoff run``, every check, on X2's layout (stopped before     27 passed, ``design``
+    ``mutants``, ``goals`` and ``record`` had ended)                 failed (13 bench runs)
+V3  ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout   SIGNOFF FAIL, 30 passed,
+    of commit 30a3821 with an empty build folder and ``HOME``        ``mutants`` failed
 === ================================================================ ==========================
 
 B1: release 1.1 rebuilt
@@ -108,3 +110,68 @@ changes), and ``make mutant-pins-test`` saw mutant 0 differ in the workload,
 psi, sections and errors runs. M3 ran on the bench of commit bb2f954 (13
 runs); the bench of the release has the reset sweep inside the resets run and
 more cases in the errors run, and V3 judges the mutants with it.
+
+S7: sign-off of X2
+------------------
+
+Every check that ended passed but ``design``:
+
+::
+
+    fail bench/runs: 13 runs (at most 12)
+
+The bench had gained the ``errors`` run beside the twelve of release 1.1,
+and sign-off takes twelve at most. The reset sweep now runs inside the
+``resets`` run, after a chip reset, with all its checks, so the bench has
+twelve runs again. Timing gave +0.2305 ns of setup (slow, functional, from
+``s0_grant[3]`` to ``s1_word[0]``, a path that the router's neighbour moves
+touched; +0.255 ns in V2) and +0.049 ns of hold (fast), power 97.16 mW and
+IR drop 0.3455% and 0.248%. S7 was stopped while ``mutants``, ``goals`` and
+``record`` were still running, so that V3 could start; M3 and V3 cover them.
+
+V3: the release run
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+30a3821, with ``build/`` and ``HOME`` empty, took 75 minutes. It rebuilt
+release 1.1 and matched the checksum, ran the change, and judged the result:
+
+::
+
+    ok base: the rebuilt release 1.1 DEF equals the release's (3b90590c...)
+    PASS  frozen       11 of 11 items passed, 905 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  rtl          7 of 7 items passed, 2972 s
+    PASS  gatesim      24 of 24 items passed, 3066 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 3808 s
+    SIGNOFF FAIL speke_tsr (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+``mutants`` failed because the release bars allow no open item: 25 of 30
+over all modules (the same five survivors) and 17 of 20 in control logic.
+Every project check passed: floorplan (placed and routed), clock report, hold
+share, scan shift (16 of 16), four-state, signal layers and their test,
+spare check and its test, pin-trace comparison and its test, and the mask
+check (12 layers changed, all metal or via, in 7 s) and its test. The
+changed DEF equals the working area's byte for byte
+(sha256 894cdb70...). ``record`` passed against ``runs/signoff.csv``, so the
+file was not renewed.
+
+=============================== ============ ============
+figure                          V2 (1.1)     V3 (1.2)
+=============================== ============ ============
+setup slack, slow, functional   +0.255 ns    +0.2305 ns
+hold slack, fast                +0.050 ns    +0.049 ns
+power, workload, typical        97.17 mW     97.16 mW
+IR drop VDD / VSS               0.345/0.248% 0.3455/0.248%
+core_clk insertion / skew, slow 2.346/0.288  2.346/0.288 ns
+hold cell share                 1.19%        1.19%
+cells added/removed/moved       (none)       0 / 0 / 0
+nets rerouted                   (none)       15
+=============================== ============ ============
+
+The ``errors`` run passed at RTL and on both gate-level netlists (the
+synthesis of the release 1.2 RTL and the changed layout's), from three random
+starts and from all ones.
+

@@ -338,11 +338,11 @@ placement, of the tree build or of routing.
    * - V3
      - 44,230 (release 1.1) with 4 spare gates wired in
      - whole sign-off with the release bars from a clean checkout (commit 30a3821)
-     - see record
-     - see record
-     - see record
+     - +0.231
+     - 0.00
+     - +0.049
      - incremental, 0
-     - see record
+     - 0 (router, main and extra rules, density)
      - 2,461,430
      - Release 1.2: metal-only change
 
