@@ -8,14 +8,57 @@ does at its pins is in the interface note (Speke-TSR interface), and every
 pad with its package pin, signal, direction, cell and supply pair is in
 *Pads and package pins*.
 
-Release 1.1 adds spare cells and decap to the layout of release 1.0. The
-netlist, the outline and the pads are unchanged. The figures below come from
-run V2, the release run of release 1.1, which was ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone of commit ca630af (Layout: spare
-cells and decap, V2: the release run), unless another run is named. The chip
-is not signed off, because one sign-off check is open (*Open items*). The
-figures of release 1.0, from runs S4 and V1, are in Sign-off: the closing
-whole run S4.
+Release 1.2 is a metal-only change of release 1.1. The figures below come
+from run V3, the release run of release 1.2, which was ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 30a3821 (Release 1.2:
+metal-only change), unless another run is named. The chip is not signed off,
+because one sign-off check is open (*Open items*). The figures of release
+1.1, from run V2, are in Layout: spare cells and decap, V2: the release run,
+and those of release 1.0, from runs S4 and V1, in Sign-off: the closing whole
+run S4.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one function. A packet whose ``transport_error_indicator``
+(byte 1, bit 7) is set is dropped whole on its input, whatever its PID
+(Speke-TSR specification, Changes after release 1.1, requirement C1). It
+reaches no output, and the output slot that it would have used goes to
+another packet or to a null packet, so the output rate is unchanged. What
+this means for PSI sections that span a dropped packet is given in the same
+section of the specification, and the behaviour at the pins in the interface
+note (Speke-TSR interface, Packet handling).
+
+The term is carried by four spare gates and one tie cell of the spare cluster
+``spare_31``, and their wires and those of the nets they join were routed
+again. No cell was added, removed, moved or resized. The layout is otherwise
+that of release 1.1, and so are the outline, the pads and package pins, the
+scan chains, the constraints and the pins and arcs of the timing views. The
+board and the package need no change.
+
+Eight masks differ from release 1.1: Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4 and Metal5, with the metal fill of Metal2 to Metal5. The base
+layers, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. The
+patch and the choice of spares are in the patch plan (Speke-TSR metal-only
+change). The hand-off views of release 1.2 were built from V3's routed
+database and passed the hand-off check against V3's report (*Hand-off
+views*).
+
+In V3 the sign-off command passed 30 checks and failed ``mutants`` alone
+(*Open items*). Its ``frozen`` check found the ports, pins, pin order,
+outline, placement, base layers and clock tree of release 1.1 unchanged, and
+no change on TopVia1, TopMetal1, TopVia2 and TopMetal2. DRC counted no
+marker, and LVS compared 188,414 instances, 62,520 nets and 66 ports without
+a fault. As in V2, the kit's extra rules were not run, since the command
+skips them for a release of over 10,000 cells, and the 1,104 markers inside
+the pad cells, where a bond pad meets its I/O cell, were not counted.
+``make check-masks`` compared both GDS files, rebuilt in the same run, and
+found 12 of 58 layers changed (the eight masks and four fill layers), none of
+them outside Metal1 to Metal5 and Via1 to Via4. Every project check after the
+command passed. The worst functional setup slack at the slow corner fell
+from +0.255 ns in V2 to +0.231 ns, on the same path (``s0_grant[3]`` to
+``s1_word[0]`` in ``u_ingest``). Every other slack and clock arrival below
+is within 1 ps of V2's.
 
 Supplies
 --------
@@ -49,30 +92,30 @@ count on all seven core pairs.
      - value
      - run
    * - power, workload at the typical corner in functional mode
-     - 97.17 mW (internal 56.8, switching 40.3 and leakage 0.094, of which
-       the clock tree takes 21.0 and the pads 32.0)
-     - V2
+     - 97.16 mW (internal 56.8, switching 40.3 and leakage 0.094, of which
+       the clock tree takes 21.0 and the pads 31.9)
+     - V3
    * - static IR drop, ``VDD``
      - 0.3455% (4.15 mV), limit 3%
-     - V2
+     - V3
    * - static IR drop, ``VSS``
      - 0.2483% (2.98 mV), limit 3%
-     - V2
+     - V3
    * - decap
      - 99,675 cells (89,020 ``sg13g2_decap_8`` and 10,655
        ``sg13g2_decap_4``), 1.21 mm2, 27.1% of the core
-     - V2
+     - V3
    * - decap capacitance, estimated
      - about 3,351 pF, 14 times the 238 pF switched in one core cycle
-     - V2
+     - V3
 
 The power comes from the testbench's workload run on the routed netlist
-(517 us of traffic, with activity on all 228,499 pins), whose activity was
+(517 us of traffic, with activity on all 228,503 pins), whose activity was
 taken without cell delays, so glitch power is left out. The decap leaks
 0.075 mW, most of the leakage figure. The drop analysis feeds each core net
 at its seven pad pin shapes on TopMetal2 and leaves out the pads' own
 current. ``VDD`` drops most at the clock buffer ``clkbuf_10_4_0__000882_``
-(1,960.6, 1,556.9 um) and ``VSS`` at ``clkbuf_20_4__f__000882_`` (1,410.2,
+(1,960.6, 1,556.9 um) and ``VSS`` at the cell ``_042245_`` (1,414.0,
 1,863.8 um). ``IOVDD`` and ``IOVSS`` feed no core cell and were not analysed.
 
 Every gap of four sites or more in the core rows holds decap, which was
@@ -117,7 +160,7 @@ Clock arrivals
 The clock arrival report reads the final routed layout with its own
 extraction, one session a corner. Insertion is a group's latest arrival,
 measured from the core side of the clock pad, and spread is its latest
-arrival less its earliest. The judged corner is the slow one. In V2 every
+arrival less its earliest. The judged corner is the slow one. In V3 every
 limit was met:
 
 .. list-table::
@@ -152,7 +195,7 @@ limit was met:
 
 The SRAM clock pins are meant to be clocked about 0.15 ns ahead of the mean
 flop arrival, which helps the read paths and the SRAM input hold (Speke-TSR
-specification, Clock tree budget). At the slow corner they sit 0.074 to
+specification, Clock tree budget). At the slow corner they sit 0.075 to
 0.180 ns ahead of the mean flop arrival of 2.250 ns.
 
 The 176 spare flops hang on the ``core_clk`` tree, so that a change can use
@@ -160,7 +203,7 @@ one without a new clock branch, and they count in the insertion and skew
 above. At the slow corner they arrive from 2.106 to
 2.322 ns.
 
-An excerpt of V2's table, with every SRAM, the output port groups, the spare
+An excerpt of V3's table, with every SRAM, the output port groups, the spare
 flops and the largest units:
 
 .. list-table::
@@ -174,10 +217,10 @@ flops and the largest units:
      - fast insertion
    * - ``u_core/u_flow/u_way0``
      - 1
-     - 2.085
+     - 2.086
      - 0.000
      - 1.308
-     - 0.883
+     - 0.884
    * - ``u_core/u_flow/u_way1``
      - 1
      - 2.101
@@ -216,13 +259,13 @@ flops and the largest units:
      - 0.879
    * - ``u_core/u_psi_rx/u_ram0``
      - 1
-     - 2.087
+     - 2.088
      - 0.000
      - 1.317
      - 0.896
    * - ``u_core/u_psi_rx/u_ram1``
      - 1
-     - 2.107
+     - 2.108
      - 0.000
      - 1.325
      - 0.895
@@ -276,8 +319,8 @@ flops and the largest units:
      - 0.967
    * - ``u_psi_rx`` flops
      - 1,267
-     - 2.267
-     - 0.105
+     - 2.268
+     - 0.106
      - 1.425
      - 0.967
    * - ``u_psi_build`` flops
@@ -298,11 +341,12 @@ unit, each input domain and ``ref_clk``, to
 ``build/flow/clock/clock_arrivals.rpt``.
 
 Hold repair added 1,138 cells (14,942 um2), which is 1.19% of the
-standard-cell area of 1,252,208 um2 against a limit of 8% (``make hold-area``
-in V2). The count takes the cells that hold repair names as its own. The 50
+standard-cell area of 1,252,244 um2 against a limit of 8% (``make hold-area``
+in V3). The count takes the cells that hold repair names as its own. The 50
 delay cells that slew repair added are not counted. The standard-cell area
-leaves out the 880 unused spare cells with their 264 tie cells (19,958 um2 in
-all) and the decap, since they belong to no logic.
+leaves out the decap and 1,140 spare and tie cells (19,922 um2), since they
+belong to no logic. These are every spare and tie cell but the four spare
+gates that release 1.2 uses, which are counted.
 
 Board timing
 ------------
@@ -330,13 +374,13 @@ pin, and every output carries 10 pF.
 
 The output window is the byte period less the receiver's setup and hold, and
 less the clock uncertainty of the constraints (0.5106 ns for setup and 0.05 ns
-for hold). The sign-off timing of V2 met it in both modes at every corner,
+for hold). The sign-off timing of V3 met it in both modes at every corner,
 with extracted parasitics and 5% OCV:
 
 .. list-table::
    :header-rows: 1
 
-   * - slack (ns), V2
+   * - slack (ns), V3
      - slow
      - typical
      - fast
@@ -349,13 +393,13 @@ with extracted parasitics and 5% OCV:
      - +1.553
      - +2.025
    * - functional, every path, setup
-     - +0.255
+     - +0.231
      - +1.085
      - +1.165
    * - functional, every path, hold
      - +0.204
      - +0.119
-     - +0.050
+     - +0.049
    * - shift, output setup
      - +14.141
      - +17.483
@@ -371,7 +415,7 @@ with extracted parasitics and 5% OCV:
    * - shift, every path, hold
      - +0.204
      - +0.119
-     - +0.050
+     - +0.049
 
 The worst functional output paths end at ``outa_sync`` for setup and at
 ``outb_data[6]`` for hold, at every corner. At the typical and fast corners
@@ -427,7 +471,9 @@ Bring-up
    input. We write the registers first (``QUOTA_A``, ``QUOTA_B``,
    ``PSI_INTERVAL_*``, ``TSID_*``, ``LOCK_MASK``, ``BUDGET_*``) and then the
    flows with FLOW_WRITE. Commands are in the interface note (Speke-TSR
-   interface, Configuration and Registers).
+   interface, Configuration and Registers). From release 1.2 on, a
+   configuration packet whose ``transport_error_indicator`` is set is
+   dropped and writes nothing. The board must send them with the bit clear.
 4. ``status_cfg`` reports a command that failed since the last ``CLEAR``, and
    ``status_alarm`` a load over an output's rate bound or a rebuilt section
    that did not fit. A write to ``CLEAR`` (0x07) clears both flags.
@@ -442,7 +488,7 @@ Scan uses only functional pins. The chain list is handed over as
 tail pin and shift length, and its flops and lockup latches in shift order.
 It is the chain list that the layout's scan stitch wrote, and its cell names
 are those of the scan netlist ``speke_tsr_scan.v``. The table gives the chains
-of V2's layout, whose scan shift simulation passed on all 16.
+of V3's layout, whose scan shift simulation passed on all 16.
 
 .. list-table::
    :header-rows: 1
@@ -501,14 +547,15 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes into the
 ``handoff`` folder of the build folder (``build/handoff/`` by default). They
-all come from one routed database, given as ``HANDOFF_DB`` (by default the
-flow's own ``6_final.odb``). The GDS and the chain list are the ones that the
-same layout run wrote beside its results. For release 1.1, ``make handoff``
-after V2, in the same checkout, built the views from V2's routed database and
-checked them against V2's sign-off report. That check and its damaged-view
-test passed. The views of release 1.0 were built in the same way after V1,
-from the layout without spares or decap (Sign-off: the closing whole run S4,
-Run V1).
+all come from one routed database, given as ``HANDOFF_DB``. By default this
+is the changed layout of release 1.2 (the layout variant ``eco``), whose GDS
+is the one that the change stage sealed and filled. The chain list is the
+one that the scan stitch of release 1.1 wrote, which the change leaves as it
+is. The views of release 1.2 were built by ``make handoff`` after V3, in the
+same clean checkout, from V3's routed database, and checked against V3's
+report; the read-back figures under *Hand-off check* and the session slacks
+below are theirs. The views of releases 1.1 and 1.0 were built in the same
+way after V2 and V1.
 
 The netlists and the GDS hold every cell of the layout, the spare cells,
 their tie cells and the decap included. The scan netlist leaves out the
@@ -522,8 +569,8 @@ decap with the other cells that have no signal pin.
      - made by
    * - ``speke_tsr.gds``
      - all
-     - the GDS step (``make gds``): the flow's merge, the kit's seal ring and
-       metal fill in the top cell
+     - the GDS step (``make eco-gds`` for release 1.2, ``make gds`` before):
+       the flow's merge, the kit's seal ring and metal fill in the top cell
    * - ``speke_tsr.lef``
      - all
      - the abstract writer of the layout tool, with the 62 signal pins on
@@ -573,10 +620,10 @@ decap with the other cells that have no signal pin.
   therefore given by the slack table under *Board timing*, not by the Liberty
   views.
 - Each timing model session also times the design at its own corner without
-  the driving cells. In the hand-off build of V2 these sessions gave a worst
-  setup slack of +0.220, +1.020 and +1.097 ns and a worst hold slack of
-  +0.206, +0.118 and +0.056 ns at the slow, typical and fast corners. They are
-  not sign-off figures.
+  the driving cells. In the hand-off build of release 1.2 these sessions gave
+  a worst setup slack of +0.198, +1.020 and +1.097 ns and a worst hold slack
+  of +0.206, +0.118 and +0.056 ns at the slow, typical and fast corners. They
+  are not sign-off figures.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -614,8 +661,8 @@ functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
 than the die, a chain list with an unknown flop, no sign-off report, and a
 report that counts one port fewer.
 
-On V2's views and report every check passed (``handoff-check passed``). What
-it read back:
+On release 1.2's views and V3's report every check passed (``handoff-check
+passed``). What it read back:
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +686,8 @@ it read back:
      - read with 14 and 5 clocks, the functional one with the ten signed-off
        periods
    * - the three SPEF files
-     - every loaded driver annotated, and 880 drivers without load, the open
-       outputs of the 880 spare cells
+     - every loaded driver annotated, and 876 drivers without load, the open
+       outputs of the 876 unused spare gates and flops
    * - ``speke_tsr.lef``
      - a block of 2,834.0 x 2,834.0 um with 66 pins, the signal pins as in the
        netlist
@@ -648,7 +695,7 @@ it read back:
      - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
        clock pins, each within its signed-off period
    * - ``speke_tsr.gds``
-     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,590,571 metal fill
+     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,591,205 metal fill
        instances of 14 kinds and 66 pin labels with every netlist port among
        them
 
@@ -660,7 +707,8 @@ Spare cells
 
 The core holds 88 spare clusters for a metal-only change, 85 on a 175 um
 grid and 3 beside the macros, so that every row point lies within 149.3 um
-of a cluster (V2). Each cluster has ten cells:
+of a cluster (run L1 of release 1.1, whose placement V3 keeps). Each cluster
+has ten cells:
 
 - one NAND2 (``sg13g2_nand2_1``) and one NOR2 (``sg13g2_nor2_1``)
 - two inverters (``sg13g2_inv_1``) and one buffer (``sg13g2_buf_2``)
@@ -674,24 +722,49 @@ are ``dont_touch``. The flops are clocked from the ``core_clk`` tree and held
 in reset. The reasons for the mix and the pitch are in the floorplan note
 (Floorplan, power grid and scan, Spare cells).
 
+Release 1.2 uses four spare gates and one tie cell, all in ``spare_31``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function
+   * - ``spare_31_inv_0``
+     - ``~s1_word[23]``
+   * - ``spare_31_nor2_0``
+     - ``s1_error``
+   * - ``spare_31_mux2_0``
+     - ``s1_type[0]``
+   * - ``spare_31_inv_1``
+     - ``~s1_type[0]``
+   * - ``spare_31_tielo_1``
+     - the low input of the multiplexer, as placed
+
+The other 1,139 spare and tie cells, both spare flops of ``spare_31`` among
+them, stay unused, and the inputs of the spare gates and flops stay tied.
+
 ``doc/spare_cells.csv`` lists every spare and tie cell of the routed layout
-with its cluster, master and place. It is written from the routed database
-by ``make spare-table``, and it is the list from which the next metal-only
-change takes its cells. ``make spare-check``, part of ``make signoff``, holds
-the layout to it and fails if a listed spare is missing, of another master or
-in use, or if the layout has a spare that the list lacks. A change that uses
-spares must therefore write the list again. A change after tape-out takes
-the spares, not the decap.
+with its cluster, master, place and state, and the function of each used one.
+It is written from the routed database by ``make spare-table``, and it is the
+list from which the next metal-only change takes its cells. ``make
+spare-check``, part of ``make signoff``, holds the layout to it and to the
+patch list. It fails if a listed spare is missing or of another master, if a
+spare listed as unused is in use, if a used spare is not wired as the patch
+list gives, or if the layout has a spare that the list lacks. In V3 it found
+all 1,144 spare and tie cells of the 88 clusters present, 5 used as the
+patch list gives and 1,139 unused. A change that uses spares must therefore
+write the list again. A change after tape-out takes the spares, not the
+decap.
 
 Open items
 ----------
 
 The chip is not signed off. One sign-off check is open and stands in the
-sign-off pending list with its figure and cause. The release bars of V2 leave
-no item open, so it fails that run, as it failed V1:
+sign-off pending list with its figure and cause. The release bars of V3 leave
+no item open, so it fails that run, as it failed V1 and V2:
 
 - ``mutants`` ('tool:'): 25 of the 30 mutants drawn over all modules are
-  caught, against 26 needed. The control logic part passes (16 of 20, 14
+  caught, against 26 needed. The control logic part passes (17 of 20, 14
   needed). The command stops the equivalence proof of each of the five
   survivors after 20 s of CPU time, whatever its patience, so none of them is
   settled, and the pending row names the fault as the command's. The

@@ -302,7 +302,7 @@ placement, of the tree build or of routing.
      - 0.00
      - +0.031
      - 5 gcell edges, 5 tracks
-     - 0 (router, main and extra rules, density)
+     - 0 (router, main rules, density; the release run skips the extra rules)
      - 2,434,485
      - Sign-off: the closing whole run S4
    * - S5
@@ -322,7 +322,7 @@ placement, of the tree build or of routing.
      - 0.00
      - +0.050
      - 1 gcell edge, 1 track
-     - 0 (router, main and extra rules, density)
+     - 0 (router, main rules, density; the release run skips the extra rules)
      - 2,461,430
      - Layout: spare cells and decap
    * - X2
@@ -342,7 +342,7 @@ placement, of the tree build or of routing.
      - 0.00
      - +0.049
      - incremental, 0
-     - 0 (router, main and extra rules, density)
+     - 0 (router, main rules, density; the release run skips the extra rules)
      - 2,461,430
      - Release 1.2: metal-only change
 

@@ -57,7 +57,7 @@ changed layout equal to that synthesis and to the RTL, register by register.
 | skew in each input domain | <= 0.5 ns | 0.145 ns worst (`in7_clk`, slow) | V3, `make clock-report` |
 | hold buffers | < 8% of cell area | 1.19% (1,138 cells), unused spares and decap left out | V3, `make hold-area` |
 | static IR drop | <= 3% per rail | VDD 0.3455%, VSS 0.248% | V3 |
-| DRC (main, extra rules, density), LVS | no marker | DRC 3 of 3, LVS 24 of 24 | V3 |
+| DRC (main, extra rules, density), LVS | no marker | DRC 3 of 3 (main deck and density; the release run skips the kit's extra rules above 10,000 cells, which S7 ran on the same layout without a marker), LVS 24 of 24 | V3, S7 |
 | antennas, placement, grid, macros, electrical, parasitics, gate-level runs | pass | pass | V3 |
 | signals on Metal1 to Metal5 | no signal above Metal5 | none (`make check-layers`) | V3 |
 | spare cells | spread over the core | 88 clusters (1,144 cells with ties) on a 175 um grid, every row point within 149.3 um; 5 used by the change, the rest checked unused (`make spare-check`) | V3 |
@@ -148,7 +148,7 @@ run records only.
   19), so `runs/signoff.csv` needed no renewal.
 - Hand-off views: `make handoff` after V3 in the same clean checkout built
   them from the changed routed database, and the hand-off check passed
-  against V3's report; `make handoff-check-test` passed with all @HANDOFF@
+  against V3's report; `make handoff-check-test` passed with all 17
   messages. The pad list is unchanged.
 - The chip is **not signed off**: `mutants` is open, as above.
 
