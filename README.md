@@ -21,13 +21,16 @@ C1 of the specification, Changes after release 1.1). Four spare gates and one
 tie cell of the spare cluster `spare_31` carry the new term; no cell was
 added, removed, moved or resized. Its release run V3, one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of commit 30a3821, ended
-**SIGNOFF FAIL** on `mutants` alone: 30 checks passed, `frozen`, `equiv`, `rtl`, `goals` and `record` among them, and every project check passed, the mask check included. `mutants` is listed in [signoff/pending](signoff/pending) as
-a fault of the command ('tool:'), and the project's pin-trace comparison
+**SIGNOFF FAIL** on `mutants` alone: 30 checks passed, `frozen`, `equiv`,
+`rtl`, `goals` and `record` among them, and every project check passed, the
+mask check included. `mutants` is listed in [signoff/pending](signoff/pending)
+as a fault of the command ('tool:'), and the project's pin-trace comparison
 stands in for it (Open, below). The figures below come from V3 unless a row
 names another run; V3's record is in [runs/eco.rst](runs/eco.rst), and those
 of the earlier releases in [runs/spares_decap.rst](runs/spares_decap.rst)
 and [runs/signoff_closing.rst](runs/signoff_closing.rst). The layout picture
-above is V3's routed layout; [doc/eco_patch.png](doc/eco_patch.png) shows
+above is the changed routed layout of the working area, whose DEF V3 rebuilt
+byte for byte; [doc/eco_patch.png](doc/eco_patch.png) shows
 the spares used and their new wires, [doc/spares.png](doc/spares.png) all 88
 spare clusters.
 
