@@ -23,6 +23,8 @@ S7  ``signoff run``, every check, on X2's layout (stopped before     27 passed, 
     ``mutants``, ``goals`` and ``record`` had ended)                 failed (13 bench runs)
 V3  ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout   SIGNOFF FAIL, 30 passed,
     of commit 30a3821 with an empty build folder and ``HOME``        ``mutants`` failed
+M4  sign-off ``--only mutants`` again on commit e493130, the         25 of 30, the same draw;
+    'tool:' row tried again with signoff 1.6d                        the five proofs undecided
 === ================================================================ ==========================
 
 B1: release 1.1 rebuilt
@@ -175,3 +177,13 @@ The ``errors`` run passed at RTL and on both gate-level netlists (the
 synthesis of the release 1.2 RTL and the changed layout's), from three random
 starts and from all ones.
 
+M4: the mutants' 'tool:' row tried again
+----------------------------------------
+
+``signoff run --only mutants -j 8`` on commit e493130 (release 1.2, 11
+minutes) ended OPEN: 25 of 30 caught, mutant 29 proved equivalent, the five
+survivors 7, 12, 14, 17 and 25 as in M3 and V3, and the control draw 17 of
+20. The command is still signoff 1.6d: each proof command in
+``mutants/proofs/proofN.log.cmd`` runs under ``prlimit --cpu=20``, and the
+five survivors' proof logs are empty, so none is settled. The 'tool:' row in
+``signoff/pending`` stays, with M4 named in it.

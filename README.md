@@ -120,7 +120,8 @@ with the reasons for each spare is in [doc/eco.rst](doc/eco.rst).
   26; the control draw passes, 17 of 20. The draw and its verdicts did not
   move with the change. Signoff 1.6d still stops each survivor's equivalence
   proof after 20 s of CPU time, whatever the patience, and leaves it
-  undecided, so the row in `signoff/pending` starts with 'tool:'. The
+  undecided (tried again in run M4 on commit e493130, with the same
+  result), so the row in `signoff/pending` starts with 'tool:'. The
   project's pin-trace comparison stands in: `make mutant-pins` applies each
   of the five mutations to a copy of the RTL and finds every output pin equal
   to the design's in all twelve bench runs, and `make mutant-pins-test` sees
@@ -133,7 +134,8 @@ with the reasons for each spare is in [doc/eco.rst](doc/eco.rst).
 
 Release 1.2 is this commit on main. Its layout is the one that V3 built from
 a clean checkout of commit 30a3821; the commits since change documents and
-run records only.
+run records only. M4 tried the mutants' 'tool:' row again on commit e493130
+with the same result.
 
 - B1, X1, X2: release 1.1 rebuilt in the working area, then the change with
   the first patch list, which failed `equiv` on one register (its hold path
