@@ -10,7 +10,11 @@ CELL_MODELS  := $(shell cat tb/models/cells.f)
 BENCH_FILES  := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["bench"]["files"] for f in glob.glob(p))))')
 BENCH_TOP    := tsr_tb
 SIM_FILES    := $(CELL_MODELS) $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
-PERIOD_ARG   := +period_ns=8.51
+# The 125 MHz grade's core period unless PERIOD_NS names another. GRADES pairs
+# each sign-off configuration with its period, for the checks that run at both.
+PERIOD_NS    ?= 8.0
+PERIOD_ARG    = +period_ns=$(PERIOD_NS)
+GRADES       := speke_tsr_125:8.0 speke_tsr:8.51
 
 # One line for each plusargs entry of the design description.
 BENCH_RUNS   := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
@@ -20,7 +24,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-
                    -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
 POPPY_FLAGS  := --top $(BENCH_TOP) --timescale 1ns/1ps -notimingchecks --seed 1 --cache $(SIM_DIR)/poppy/cache
 
-.PHONY: bench bench-verilator bench-poppy bench-negative xcheck
+.PHONY: bench bench-verilator bench-poppy bench-negative xcheck xcheck-period
 
 $(SIM_DIR)/files.f: $(SIM_FILES) design.json tb/models/cells.f
 	@mkdir -p $(SIM_DIR)
@@ -65,16 +69,22 @@ bench:
 # FOUR-STATE CHECK
 # No control output may be unknown after reset. The second run leaves the
 # test_mode pin undriven, and the check must catch it.
-xcheck: $(SIM_DIR)/files.f
-	@mkdir -p $(SIM_DIR)/xcheck
-	@$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck $(PERIOD_ARG) > $(SIM_DIR)/xcheck/run.log 2>&1; code=$$?; \
-	grep -E '^four-state check' $(SIM_DIR)/xcheck/run.log; \
-	if [ $$code -ne 0 ] || [ "$$(grep -v -E 'warning:|^ *$$' $(SIM_DIR)/xcheck/run.log | tail -1)" != "BENCH PASS" ]; then \
-	    echo "xcheck: FAIL, see $(SIM_DIR)/xcheck/run.log"; exit 1; fi; \
-	$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck +float=test_mode $(PERIOD_ARG) > $(SIM_DIR)/xcheck/float.log 2>&1; code=$$?; \
-	if [ $$code -eq 0 ] || ! grep -q 'control output unknown' $(SIM_DIR)/xcheck/float.log; then \
-	    echo "xcheck: the run with test_mode undriven was not caught, see $(SIM_DIR)/xcheck/float.log"; exit 1; fi; \
-	echo "xcheck: PASS (and the run with test_mode undriven fails: $$(grep -m1 -o 'control output unknown[^:]*' $(SIM_DIR)/xcheck/float.log))"
+xcheck:
+	@for grade in $(GRADES); do \
+	  echo "xcheck under $${grade%:*} at $${grade#*:} ns"; \
+	  $(MAKE) --no-print-directory xcheck-period PERIOD_NS=$${grade#*:} || exit 1; \
+	done
+
+xcheck-period: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/xcheck/$(PERIOD_NS)
+	@$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck $(PERIOD_ARG) > $(SIM_DIR)/xcheck/$(PERIOD_NS)/run.log 2>&1; code=$$?; \
+	grep -E '^four-state check' $(SIM_DIR)/xcheck/$(PERIOD_NS)/run.log; \
+	if [ $$code -ne 0 ] || [ "$$(grep -v -E 'warning:|^ *$$' $(SIM_DIR)/xcheck/$(PERIOD_NS)/run.log | tail -1)" != "BENCH PASS" ]; then \
+	    echo "xcheck: FAIL, see $(SIM_DIR)/xcheck/$(PERIOD_NS)/run.log"; exit 1; fi; \
+	$(SIMULATOR) sim -f $(SIM_DIR)/files.f $(POPPY_FLAGS) +test=xcheck +float=test_mode $(PERIOD_ARG) > $(SIM_DIR)/xcheck/$(PERIOD_NS)/float.log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] || ! grep -q 'control output unknown' $(SIM_DIR)/xcheck/$(PERIOD_NS)/float.log; then \
+	    echo "xcheck: the run with test_mode undriven was not caught, see $(SIM_DIR)/xcheck/$(PERIOD_NS)/float.log"; exit 1; fi; \
+	echo "xcheck: PASS (and the run with test_mode undriven fails: $$(grep -m1 -o 'control output unknown[^:]*' $(SIM_DIR)/xcheck/$(PERIOD_NS)/float.log))"
 
 # BYTE PHASE CHECK ON A BAD INPUT
 # At a 12 ns core period the pins change 6 ns after the byte clock edge, outside
@@ -92,7 +102,7 @@ bench-negative: $(SIM_DIR)/files.f
 # equal that of the same run of the unpatched copy. The simulator compiles each
 # copy at every run, so a run needs no build folder beyond its copy. The 72 runs
 # of mutant-pins took 88 s in Poppy, and the whole target 95 s.
-MUTANT_DIR   := $(BUILD)/mutant_pins
+MUTANT_DIR    = $(BUILD)/mutant_pins/$(PERIOD_NS)
 MUTANT_LIST  := tests/mutants/list
 
 # A run keeps about 1.8 cores busy, so three at a time stay within six cores.
@@ -102,7 +112,7 @@ MUTANT_LIMIT ?= 120
 MUTANT_FLAGS := $(filter-out --cache $(SIM_DIR)/poppy/cache,$(POPPY_FLAGS)) --threads 1 --build-threads 1
 MUTANT_RUNS  := $(shell $(BENCH_RUNS) | tr -d '+' | tr ' ' ',')
 
-.PHONY: mutant-pins mutant-pins-test
+.PHONY: mutant-pins mutant-pins-period mutant-pins-test
 
 # $(1) is -v for the mutants that survive the sign-off draw, empty for those under caught/.
 define mutant_pin_runs
@@ -144,7 +154,14 @@ endef
 MUTANT_COMPARE = python3 scripts/pin_trace_compare.py --folder $(MUTANT_DIR) --list $(MUTANT_LIST) --limit $(MUTANT_LIMIT) \
                  --runs $(MUTANT_RUNS) --mutants
 
+# The survivors are compared at each grade's period.
 mutant-pins:
+	@for grade in $(GRADES); do \
+	  echo "mutant pins under $${grade%:*} at $${grade#*:} ns"; \
+	  $(MAKE) --no-print-directory mutant-pins-period PERIOD_NS=$${grade#*:} || exit 1; \
+	done
+
+mutant-pins-period:
 	$(call mutant_pin_runs,-v)
 	@$(MUTANT_COMPARE) $$(grep -v '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//')
 

@@ -22,8 +22,10 @@ CLOCK_PORTS  := core_clk ref_clk $(foreach k,0 1 2 3 4 5 6 7,in$(k)_clk)
 .PHONY: synth equiv equiv-scan
 
 # SYNTHESIS
-SYNTH_DIR    := $(BUILD)/synth
-SYNTH_SDC    := constraints/func.sdc
+# The layout's netlist is synthesized against the 125 MHz grade's
+# functional constraints, and both grades are signed off on it.
+SYNTH_DIR    := $(BUILD)/synth-125
+SYNTH_SDC    := constraints/func_125.sdc
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NET)
@@ -35,20 +37,6 @@ $(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
 	    2> $(SYNTH_DIR)/synth.log
 	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/summary.txt
-
-# RELEASE 1.1 SYNTHESIS
-# The netlist that the layout is built from, with the same script.
-BASE_RTL_FILES  = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL_FILES))
-BASE_SYNTH_DIR := $(BASE_DIR)/synth
-BASE_SYNTH_NET := $(BASE_SYNTH_DIR)/$(TOP).v
-
-$(BASE_SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(BASE_RTL_STAMP) design.json
-	@mkdir -p $(BASE_SYNTH_DIR)
-	rm -rf $(BASE_SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(BASE_SYNTH_DIR) $(SYNTH_SDC) $(BASE_RTL_FILES) \
-	    2> $(BASE_SYNTH_DIR)/synth.log
-	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(BASE_SYNTH_DIR)/synth.log || true
-	@cat $(BASE_SYNTH_DIR)/summary.txt
 
 # EQUIVALENCE
 # eqcheck refuses paths through a symbolic link and inputs in its working
