@@ -1,6 +1,11 @@
 Speke-TSR metal-only change
 ===========================
 
+This note records release 1.2. Its change stage, patch list, mask check and
+change picture are kept at the release's commit (96178ac), from which
+``make signoff`` rebuilds it. Release 2.0 carries requirement C1 in its RTL and
+is laid out from scratch, so none of them is part of the present build.
+
 Release 1.2 adds requirement C1 (Speke-TSR specification, Changes after
 release 1.1) to a chip whose base layers are fixed. The layout of release 1.1
 is rebuilt from its own sources and changed in metal and via layers alone:

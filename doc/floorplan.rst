@@ -37,6 +37,14 @@ These figures come from run F1 (floorplan log and the flow's final report).
 The plan's 2,720 um die assumed 0.86 mm2 of standard cells. The frozen
 netlist has 12,158 flops and needs 1.13 mm2, so the outline grows with it.
 
+Release 2.0 keeps this outline for both speed grades, since the die, pad ring
+and package stay those of release 1.2. The flow takes the core and die from
+``FLOORPLAN_OUTLINE`` (2112.96 x 2113.02 um core, 2,834 um die) instead of
+sizing them, and the floorplan check holds the layout to that outline and
+reports the starting utilization against 52% instead of holding it there. The
+netlist synthesized for 125 MHz (44,414 logic cells) starts at 52.0% in the
+flow's count and 51.9% in the check's (run G1).
+
 Macros
 ------
 
@@ -169,15 +177,17 @@ well under a buffer's delay, so a spare serves a fix without new buffering.
 database: each cluster with its location and each cell with its name,
 master, place, state and function. ``make spare-check`` (part of ``make
 signoff``) fails if a listed spare is missing, of another master or in use,
-or if the layout has a spare that the table lacks. A spare that the
-metal-only change of ``eco/patch.csv`` wires into the logic is listed as used,
-with its function, and must be wired exactly as the patch list gives; a tie
-cell counts as used while it drives a used spare. ``make spare-check-test``
-damages a copy of the layout and the table and sees all six faults.
+or if the layout has a spare that the table lacks. A spare that a metal-only
+change wires into the logic is named in the patch list, listed as used with
+its function, and must be wired exactly as the list gives; a tie cell counts
+as used while it drives a used spare. ``make spare-check-test`` damages a copy
+of the layout and the table, checks it against a test list that wires one
+spare, and sees all six faults.
 
-Release 1.2 uses four gates and one tie cell of ``spare_31`` (Speke-TSR
-metal-only change). The other 1,139 spare cells, the 176 spare flops among
-them, are unused.
+Release 1.2 used four gates and one tie cell of ``spare_31`` for its
+metal-only change (Speke-TSR metal-only change). Release 2.0 has that function
+in its RTL, so its patch list (``flow/spares_used.csv``) is empty and all
+1,144 spare cells, the 176 spare flops among them, are unused.
 
 The clock report (``make clock-report``) counts the 176 spare flops among
 the ``core_clk`` flops, as a group of their own, in both insertion and skew:

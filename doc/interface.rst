@@ -66,7 +66,7 @@ Pins
    * - ``core_clk``
      - in
      -
-     - core clock, 117.5 MHz (8.51 ns)
+     - core clock, 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the 125 MHz grade
    * - ``ref_clk``
      - in
      -
@@ -84,8 +84,11 @@ Pins
      -
      - 1 for scan, 0 in operation
 
-All four clock sources are mutually asynchronous. The pad list with package
-pins is in the pad list document (Pads and package).
+All four clock sources are mutually asynchronous. The chip comes in two speed
+grades from one layout, with ``core_clk`` at 117.5 MHz or at 125 MHz. Every
+figure in core cycles holds in both, and a time that follows the core period is
+given for each grade. The pad list with package pins is in the pad list
+document (Pads and package).
 
 Input streams
 -------------
@@ -325,7 +328,8 @@ comes on a falling edge of ``core_clk``. Data, valid, sync and status change
 only on the ``core_clk`` rising edge half a core cycle after a rising edge of
 the byte clock, and the receiver takes them on the next rising edge of the
 byte clock. At the pins this gives the receiver data from 1.05 ns after one
-rising edge of the byte clock to 5.41 ns after it (the window is derived in the
+rising edge of the byte clock to 5.41 ns after it in the 117.5 MHz part, and to
+5.12 ns after it in the 125 MHz grade (the window is derived in the
 specification, Output timing). In reset the byte clocks are low, and data,
 valid, sync and status are 0. In scan (``test_mode`` = 1) the byte clocks are
 held low (Test mode).
@@ -358,11 +362,13 @@ A packet past its deadline is still sent.
 Rate bound
 ----------
 
-An output carries at most 312,500 packets a second. Its configured load is
-8 x the sum of ``rate_or_program`` over its data flows, plus 10^6 /
-``PSI_INTERVAL`` when PSI is on. ``status_alarm`` is high while either
-output's load exceeds 312,500. The chip forwards packets whatever the load,
-and the alarm only reports the configuration.
+An output carries at most one packet in 376 core cycles, which is 312,500
+packets a second in the 117.5 MHz part and 332,447 in the 125 MHz grade. Its
+configured load is 8 x the sum of ``rate_or_program`` over its data flows,
+plus 10^6 / ``PSI_INTERVAL`` when PSI is on. ``status_alarm`` is high while
+either output's load exceeds 312,500, in both grades, so the 125 MHz grade
+raises the alarm with about 6% of its capacity unused. The chip forwards
+packets whatever the load, and the alarm only reports the configuration.
 
 PCR correction
 --------------
@@ -401,7 +407,7 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   section_syntax_indicator, current_next_indicator, section_number or
   last_section_number is not 1, 1, 0 and 0, if another start on its PID
   arrives before it is complete, or if it is incomplete 2^21 core cycles
-  (17.8 ms) after its start.
+  (17.8 ms at 117.5 MHz, 16.8 ms at 125 MHz) after its start.
 - A packet that is dropped for its transport error is not seen by the
   reassembly. A section that spans packets and loses one of them so fails:
   the next packets' bytes take the lost bytes' places and its CRC-32 fails,
@@ -469,7 +475,7 @@ Resets
      - minimum
      - clears
    * - ``rst_n`` low
-     - 4 cycles of ``core_clk`` (34 ns)
+     - 4 cycles of ``core_clk`` (34 ns at 117.5 MHz, 32 ns at 125 MHz)
      - the whole chip, and the flow table after release
    * - SOFT_RESET of input k
      - none (the chip times it)

@@ -18,38 +18,56 @@ a partition would only add boundary budgets and abstract views.
 Clocks and modes
 ----------------
 
+The chip comes in two speed grades from one layout, the 117.5 MHz part
+(``core_clk`` at 8.51 ns) and the 125 MHz grade (8.0 ns). The constraints of
+the 125 MHz grade are derived from the 117.5 MHz ones, and only the figures
+that follow the core period differ: the core and byte clock periods, their
+setup uncertainties, the output delay, and the one-period bounds on ``rst_n``
+and on the crossings into and out of ``core_clk`` (8.51 ns and 8.0 ns). Every
+latency in core cycles is the same in both grades, and this note gives both
+figures wherever a time follows the core period.
+
 .. list-table::
    :header-rows: 1
 
    * - clock
      - source
-     - period
+     - period, 117.5 MHz part
+     - period, 125 MHz grade
      - use
    * - ``core_clk``
      - south pad
      - 8.51 ns
+     - 8.0 ns
      - every core unit and the ten SRAMs
    * - ``ref_clk``
      - south pad
+     - 37.037 ns
      - 37.037 ns
      - the 27 MHz tick counter
    * - ``in0_clk`` .. ``in7_clk``
      - west and north pads
      - 12.5 ns
+     - 12.5 ns
      - one input receiver each
    * - ``outa_div``, ``outb_div``
      - falling-edge divider of ``core_clk``
      - 17.02 ns
+     - 16.0 ns
      - byte clock inside the core
    * - ``outa_clk``, ``outb_clk``
      - output ports
      - 17.02 ns
+     - 16.0 ns
      - forwarded byte clocks
 
 The four sources are mutually asynchronous. Setup uncertainty is 3% of each
-period (0.2553, 0.375, 1.1112, 0.5106 and, in shift, 1.2 ns) and hold
-uncertainty 50 ps, with 5% OCV derates at the slow corner (slow_1p08V_125C,
-maximum RC) and at the fast corner (fast_1p32V_m40C, minimum RC).
+period. That is 0.2553 ns on ``core_clk`` and 0.5106 ns on the byte clocks in
+the 117.5 MHz part, and 0.24 ns and 0.48 ns in the 125 MHz grade. In both
+grades it is 0.375 ns on the input clocks, 1.1112 ns on ``ref_clk`` and 1.2 ns
+in shift. Hold uncertainty is 50 ps, with 5% OCV derates at the slow corner
+(slow_1p08V_125C, maximum RC) and at the fast corner (fast_1p32V_m40C, minimum
+RC).
 
 There are two modes.
 
@@ -66,31 +84,65 @@ Each byte clock is a divide-by-two register (``byte_clock_div``) on the falling
 edge of ``core_clk``, passed through the clock mask cell (``u_byte_clock``),
 which holds it low while ``test_mode`` is 1. The constraints define
 ``outa_div`` on the mask cell's output with ``-edges {2 4 6}`` of ``core_clk``
-(waveform 4.255 / 12.765 ns) and ``outa_clk`` on the port from it. A plain
+(waveform 4.255 / 12.765 ns in the 117.5 MHz part and 4.0 / 12.0 ns in the
+125 MHz grade) and ``outa_clk`` on the port from it. A plain
 ``-divide_by 2`` would be timed from the rising edges and show a false hold miss
 of about 2.6 ns on every output.
 
 Output timing
 ~~~~~~~~~~~~~
 
-The receiver needs data from 11.1 ns before to 1.0 ns after a rising edge of
-the byte clock (17.02 ns). With the 0.5106 ns setup uncertainty and 50 ps of
-hold uncertainty, data may change at the pad only between 1.05 ns and
-17.02 - 11.1 - 0.51 = 5.41 ns after that edge.
+The receiver needs data from the output delay (65% of the byte period) before
+to 1.0 ns after a rising edge of the byte clock. With the byte clock's setup
+uncertainty and 50 ps of hold uncertainty, data may change at the pad only
+between 1.05 ns after that edge and the byte period less the output delay and
+the setup uncertainty.
+
+.. list-table:: Output window after the forwarded edge
+   :header-rows: 1
+
+   * - figure
+     - 117.5 MHz part
+     - 125 MHz grade
+   * - byte period
+     - 17.02 ns
+     - 16.0 ns
+   * - output delay
+     - 11.1 ns
+     - 10.4 ns
+   * - setup uncertainty
+     - 0.5106 ns
+     - 0.48 ns
+   * - earliest change
+     - 1.0 + 0.05 = 1.05 ns
+     - 1.0 + 0.05 = 1.05 ns
+   * - latest change
+     - 17.02 - 11.1 - 0.51 = 5.41 ns
+     - 16.0 - 10.4 - 0.48 = 5.12 ns
+   * - change point, half a core cycle
+     - 4.255 ns
+     - 4.0 ns
+   * - hold margin
+     - 4.255 - 1.05 = 3.2 ns
+     - 4.0 - 1.05 = 2.95 ns
+   * - setup margin
+     - 5.41 - 4.255 = 1.15 ns
+     - 5.12 - 4.0 = 1.12 ns
 
 Launching data and clock on the same core edge gives 0 ns and fails hold, and a
-whole core cycle gives 8.51 ns and fails setup. So the byte clock rises on a
-falling edge of ``core_clk``, and every output pad register (data, valid, sync
-and status) loads on the rising edge half a core cycle later, in alternate
-cycles (the byte phase). Data then changes 4.255 ns after the forwarded edge,
-which leaves 3.2 ns for hold and 1.15 ns for setup, before skew and the OCV of
-two 4.2 ns output pads (about 0.4 ns). The ``core_clk`` input pad passes a
-falling edge about 0.6 ns later than a rising one at the slow corner, which
-moves the change point toward the middle of the window, so the constraints set
-the input transition of the clock pins.
+whole core cycle gives 8.51 ns (8.0 ns in the 125 MHz grade) and fails setup.
+So the byte clock rises on a falling edge of ``core_clk``, and every output pad
+register (data, valid, sync and status) loads on the rising edge half a core
+cycle later, in alternate cycles (the byte phase). Data then changes at the
+change point of the table, which leaves the hold and setup margins shown there
+before skew and the OCV of two 4.2 ns output pads (about 0.4 ns). The
+``core_clk`` input pad passes a falling edge about 0.6 ns later than a rising
+one at the slow corner, which moves the change point toward the middle of the
+window, so the constraints set the input transition of the clock pins.
 
-The timer sees ``core_clk`` launch every 8.51 ns, so the output paths take a
-multicycle of 2 for setup and 1 for hold from ``core_clk`` to the byte clock.
+The timer sees ``core_clk`` launch every 8.51 ns (8.0 ns in the 125 MHz
+grade), so the output paths take a multicycle of 2 for setup and 1 for hold
+from ``core_clk`` to the byte clock.
 Its written reason is the testbench assertion at the pins that data, valid,
 sync and status change only in the byte phase.
 
@@ -144,14 +196,16 @@ register), ``tsr_clock_gate``, ``tsr_clock_mask``, ``tsr_sync``,
 Bandwidth
 ~~~~~~~~~
 
-With all eight inputs at 80 Mbit/s the core receives 0.68 bytes a cycle, 17% of
-a 32-bit word path. Ingest writes one 32-bit half word to the packet buffer
-about every six cycles, against two write phases in every four cycles. Each
-output sends 188 bytes at one byte in two cycles, one packet in 376 cycles, and
-reads one 64-bit word in 16 cycles from one read phase in four. An output
-carries 117.5 MHz / 376 = 312,500 packets a second. The workload splits the
-inputs four and four, so each output carries 4 x 53,191 = 212,766 packets a
-second of data.
+With all eight inputs at 80 Mbit/s the core receives 0.68 bytes a cycle at
+117.5 MHz and 0.64 bytes a cycle at 125 MHz, 17% and 16% of a 32-bit word
+path. Ingest writes one 32-bit half word to the packet buffer about every 5.9
+cycles (6.25 cycles at 125 MHz), against two write phases in every four
+cycles. Each output sends 188 bytes at one byte in two cycles, one packet in
+376 cycles, and reads one 64-bit word in 16 cycles from one read phase in
+four. An output carries 117.5 MHz / 376 = 312,500 packets a second in the
+117.5 MHz part and 125 MHz / 376 = 332,447 packets a second in the 125 MHz
+grade. The workload splits the inputs four and four, so each output carries
+4 x 53,191 = 212,766 packets a second of data in either grade.
 
 Memories
 --------
@@ -202,7 +256,8 @@ Reassembly address: input k, byte n of its section is in RAM k / 4, word
 
 Every SRAM output goes straight into its read register in the wrapper, with no
 logic between, because the read takes 6.42 to 6.56 ns at the slow corner (5.13
-ns for 256x32) against the 8.51 ns period. The inputs of each macro come from
+ns for 256x32) against a period of 8.51 ns (117.5 MHz part) or 8.0 ns (125 MHz
+grade). The inputs of each macro come from
 registers that have no asynchronous reset: their enables are cleared by the
 synchronized reset on a clock edge, so a reset in mid-traffic never changes a
 macro input between edges. ``A_DLY`` is tied to 1 and the BIST pins to 0.
@@ -247,10 +302,10 @@ tsr_in_port
 
 FIFO word type: 0 middle word, 1 first word (header), 2 last word (word 46),
 3 abort (data unused). The FIFO holds 8 words, with Gray pointers through
-``tsr_sync``. An input at 80 Mbit/s writes one word in 47 core cycles, and
-ingest serves each input at least once in eight cycles unless a lookup, the
-parser or the reassembly unit holds it, so 8 words ride out a stall of 376
-core cycles. ``core_ready`` (a register in ``tsr_core``: erase done and no
+``tsr_sync``. An input at 80 Mbit/s writes one word in 47 core cycles at
+117.5 MHz and 50 at 125 MHz, and ingest serves each input at least once in
+eight cycles unless a lookup, the parser or the reassembly unit holds it, so
+8 words ride out a stall of 376 core cycles (400 at 125 MHz). ``core_ready`` (a register in ``tsr_core``: erase done and no
 soft reset of that input) and ``soft_reset`` are synchronized into the input
 domain. A level that enters a synchronizer always comes from a register, since
 logic in front of the first stage could glitch. A packet is written only if it starts while the synchronized ready is
@@ -598,7 +653,13 @@ returned after its last word has been read. The residence count is
 ``R = (departure count - stamp + DEPART_OFFSET) mod 2^24``. DEPART_OFFSET
 (7 ticks) is the time from the grant edge to the receiver's byte clock edge for
 byte 10 (G + 29.5 cycles), plus the 2.5 cycles between the input edge and the
-arrival stamp, in ticks: 32 x 8.51 ns x 27 MHz = 7.35. The PCR is corrected as
+arrival stamp, in ticks: 32 x 8.51 ns x 27 MHz = 7.35 in the 117.5 MHz part
+and 32 x 8.0 ns x 27 MHz = 6.91 in the 125 MHz grade. Both round to 7, so one
+offset serves both grades, and the remainders (0.35 and 0.09 ticks) stay
+within the error bound of the interface note (PCR correction). In the
+testbench's workload run the PCR error is 1.45 ticks at 8.51 ns and 0.93 ticks
+at 8.0 ns, and the largest of the twelve runs at 8.0 ns is 1.07 ticks (the
+``errors`` run). The PCR is corrected as
 ``ext' = ext + R``, ``base' = base + ext' / 300``, ``ext' = ext' mod 300``,
 with the division by 300 pipelined over the cycles before byte 6.
 

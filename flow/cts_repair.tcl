@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
+# Arrivals past half the core period belong to the falling edge.
+set ::half_period [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
+
 set block [ord::get_db_block]
 
 proc driver_of { net } {
@@ -145,7 +148,7 @@ proc feed_near { buffer pins target radius masters root } {
     set driver [driver_of $net]
     set arrival [rise_arrival $driver]
     # A net of the opposite polarity reaches its rising edge half a period on.
-    if { ![string is double -strict $arrival] || $arrival > 8.51 / 2 } {
+    if { ![string is double -strict $arrival] || $arrival > $::half_period } {
       continue
     }
     lassign [centre_of [list [$driver getInst]]] dx dy
@@ -216,7 +219,7 @@ proc flop_mean_arrival { } {
     }
     set arrival [get_property $pin arrival_max_rise]
     # The byte clock dividers take the falling edge.
-    if { $arrival < 8.51 / 2 } {
+    if { $arrival < $::half_period } {
       set sum [expr { $sum + $arrival }]
       incr count
     }
@@ -356,7 +359,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if { $arrival < 8.51 / 2 } {
+  if { $arrival < $::half_period } {
     lappend flop_arrivals $arrival
   }
 }

@@ -69,15 +69,27 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set site_width 0.48
 set row_height 3.78
-set side [expr { sqrt(($cell_area + $macro_area) / $utilization) }]
-set core_width [expr { round($side / $site_width) * $site_width }]
-set core_height [expr { round($side / $row_height) * $row_height }]
+# FLOORPLAN_OUTLINE ("core width, core height, die" in um) holds an outline
+# that an earlier release fixed, and the netlist's share of it is reported
+# against the 52% target instead of setting it.
+if { [info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) != "" } {
+  lassign $::env(FLOORPLAN_OUTLINE) core_width core_height held_die
+  puts [format "Outline held: starting utilization %.1f%% against the 52%% target" \
+    [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+} else {
+  set side [expr { sqrt(($cell_area + $macro_area) / $utilization) }]
+  set core_width [expr { round($side / $site_width) * $site_width }]
+  set core_height [expr { round($side / $row_height) * $row_height }]
+}
 
 # The die is the core plus the pad ring, seal ring and core ring (360 um a
 # side), and never smaller than 22 pads of 80 um between two 180 um corners.
 set ring_margin 360
 set die_min 2400
 set die [expr { max(ceil(max($core_width, $core_height) + 2 * $ring_margin), $die_min) }]
+if { [info exists held_die] && $die != $held_die } {
+  error "the held outline's core gives a die of $die um, not $held_die um"
+}
 set core_x [expr { round(($die - $core_width) / 2.0 / $site_width) * $site_width }]
 set core_y [expr { round(($die - $core_height) / 2.0 / $row_height) * $row_height }]
 

@@ -1,11 +1,18 @@
 # LAYOUT FLOW
 # Each stage keeps the hash of its inputs in a stamp file and runs again only
-# when that hash changes, whatever the files' dates.
-FLOW_BUILD     := $(CURDIR)/build/flow
-FLOW_RESULTS   := $(FLOW_BUILD)/results/ihp-sg13g2/speke_tsr/base
-FLOW_NETLIST   ?= $(BASE_SYNTH_NET)
-FLOW_SDC       ?= constraints/func.sdc
-FLOW_THREADS   ?= 6
+# when that hash changes, whatever the files' dates. The layout is built with
+# the 125 MHz grade's constraints, in a folder and layout variant of its own,
+# inside the outline that release 1.2 fixed (core width and height, die, in
+# um). The thread counts are pinned, because the placer and router give the
+# same layout again only at the same count.
+FLOW_BUILD        := $(CURDIR)/build/flow-125
+FLOW_VARIANT      ?= grade125
+FLOW_RESULTS      := $(FLOW_BUILD)/results/ihp-sg13g2/speke_tsr/$(FLOW_VARIANT)
+FLOW_NETLIST      ?= $(SYNTH_NET)
+FLOW_SDC          ?= $(GRADE_SDC)
+FLOW_THREADS      ?= 8
+FLOORPLAN_OUTLINE ?= 2112.96 2113.02 2834
+export FLOORPLAN_OUTLINE
 GLOBAL_DEF     := $(FLOW_BUILD)/global_placed.def
 PLACED_DEF     := $(FLOW_BUILD)/placed.def
 CTS_DEF        := $(FLOW_BUILD)/cts.def
@@ -16,10 +23,11 @@ LAYOUT_PICTURE := doc/layout.png
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
-  SCAN_CHAINS_FILE=$(SCAN_CHAINS) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS)
+  SCAN_CHAINS_FILE=$(SCAN_CHAINS) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
+  FLOW_VARIANT=$(FLOW_VARIANT) $(if $(FLOORPLAN_OUTLINE),FLOORPLAN_OUTLINE="$(FLOORPLAN_OUTLINE)")
 WRITE_DEF = $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/pads.csv \
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt flow/config.mk flow/pads.csv \
   flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl flow/spares.tcl
@@ -40,7 +48,9 @@ endef
 
 .PHONY: floorplan global-place place cts layout-picture pads-doc check-floorplan check-floorplan-test
 
+# The held outline, if any, is an input of the floorplan like the files.
 floorplan: $(FLOW_NETLIST)
+	@mkdir -p $(FLOW_BUILD) && echo "$(FLOORPLAN_OUTLINE)" > $(FLOW_BUILD)/outline.txt
 	$(call run_if_changed,$(FLOW_BUILD)/floorplan.sha,$(FLOORPLAN_INPUTS),\
 	  $(ORFS) do-yosys do-1_synth do-floorplan && \
 	  ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF) \
@@ -87,8 +97,11 @@ check-floorplan: place
 	  status=$$?; grep -E '^(ok|FAIL) |failures$$' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # The check must fail on the damaged layout of tests/cases/floorplan_bad, in
-# each of the groups that the case breaks.
-BAD_CASE := tests/cases/floorplan_bad
+# each of the groups that the case breaks. With a held outline the starting
+# utilization is only reported, so the case is given an outline with another
+# die, which the utilization group must refuse.
+BAD_CASE    := tests/cases/floorplan_bad
+BAD_OUTLINE := 2112.96 2113.02 2900
 check-floorplan-test: place
 	@mkdir -p $(FLOW_BUILD)/bad
 	DEF_IN=$(PLACED_DEF) DEF_OUT=$(FLOW_BUILD)/bad/placed.def CHAINS_IN=$(SCAN_CHAINS) \
@@ -98,6 +111,7 @@ check-floorplan-test: place
 	  openroad -no_splash -exit $(BAD_CASE)/damage.tcl > $(FLOW_BUILD)/bad/damage.log 2>&1
 	PLACED_DEF=$(FLOW_BUILD)/bad/placed.def FLOORPLAN_DEF=$(FLOW_BUILD)/bad/floorplan.def \
 	  SCAN_CHAINS=$(FLOW_BUILD)/bad/scan_chains.txt FLOW_CONFIG=$(FLOW_BUILD)/bad/config.mk \
+	  $(if $(FLOORPLAN_OUTLINE),FLOORPLAN_OUTLINE="$(BAD_OUTLINE)") \
 	  PAD_TABLE=flow/pads.csv $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/bad/check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) |failures$$' $(FLOW_BUILD)/bad/check.log | sort -u | head -20; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan passed a bad layout"; exit 1; fi
@@ -172,6 +186,7 @@ ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test che
 
 # EARLY SIGN-OFF
 ci-early: global-place
+	signoff run $(GRADE_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed-125
 	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed
 
 # ROUTED PARASITICS
@@ -290,3 +305,22 @@ timing-place-repair: place
 	@mkdir -p $(TIMING_DIR)
 	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" REPAIR_SETUP=1 \
 	  REPORT=$(TIMING_DIR)/place_repair.rpt $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/place_repair.log 2>&1
+
+# PATH CLASSES
+# Setup endpoints below CLASS_SLACK ns at the slow corner, by path class, on
+# one stage's database: 3_place with ideal clocks and placement estimates,
+# 4_cts with the tree, or 6_final with CLASS_SPEF's routed parasitics.
+CLASS_STAGE ?= 6_final
+CLASS_SPEF  ?=
+CLASS_SLACK ?= 0
+CLASS_RUN   ?= $(CLASS_STAGE) in $(FLOW_BUILD)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(FLOW_BUILD)/classes
+	LAYOUT=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(FLOW_SDC) LIBS="$(TIMING_SLOW_LIBS)" SPEF=$(CLASS_SPEF) \
+	  CLOCK_TREE_BUILT=$(if $(filter 3_place,$(CLASS_STAGE)),0,1) SLACK_MAX=$(CLASS_SLACK) RUN="$(CLASS_RUN)" \
+	  REPORT=$(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).txt \
+	  $(OPENROAD_EXE) -exit scripts/path_classes.tcl > $(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).log 2>&1; \
+	  status=$$?; tail -n 1 $(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).log; \
+	  cat $(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).txt; exit $$status

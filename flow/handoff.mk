@@ -7,7 +7,7 @@
 HANDOFF_DB      ?= $(FINAL_DB)
 HANDOFF_GDS     ?= $(abspath $(FINAL_GDS))
 HANDOFF_CHAINS  ?= $(abspath $(dir $(HANDOFF_DB))../../../..)/scan_chains.txt
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)/report.json
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_125/report.json
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 2
@@ -36,7 +36,7 @@ HANDOFF_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.l
   $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
   $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lef/$(macro).lef)
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP)_scan.v $(TOP)_scan_chains.txt \
-  $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(TOP)_func.sdc $(TOP)_func_117.sdc $(TOP)_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) README
 
 .PHONY: handoff handoff-check handoff-check-test
@@ -66,12 +66,13 @@ handoff:
 	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	ODB_FILE=$(HANDOFF_DB) NETLIST=$(HANDOFF_DIR)/$(TOP)_scan.v $(HANDOFF_TOOL) scripts/scan_netlist.tcl \
 	  > $(HANDOFF_WORK)/scan_netlist.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/scan_netlist.log; exit 1; }
-	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp $(GRADE_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func_117.sdc
 	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	DATABASE=$(HANDOFF_DB) RC_RULES=$(HANDOFF_RULES) OUT=$(HANDOFF_DIR) WORK=$(HANDOFF_WORK) \
 	  $(HANDOFF_TOOL) scripts/handoff_design.tcl > $(HANDOFF_WORK)/design.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_WORK)/design.log; exit 1; }
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_WORK)/func_views.sdc
+	grep -v '^set_driving_cell' $(GRADE_SDC) > $(HANDOFF_WORK)/func_views.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing_view,$(corner)))
 	@rm -f $(HANDOFF_WORK)/nominal.spef
 	@{ \
@@ -84,7 +85,8 @@ handoff:
 	    $(TOP).pg.v "functional netlist with supply connections" \
 	    $(TOP)_scan.v "scan netlist, without bond pads and cells that have no signal pin" \
 	    $(TOP)_scan_chains.txt "scan chains in shift order" \
-	    $(TOP)_func.sdc "functional mode constraints (constraints/func.sdc)" \
+	    $(TOP)_func.sdc "functional mode constraints, 125 MHz grade ($(GRADE_SDC))" \
+	    $(TOP)_func_117.sdc "functional mode constraints, 117.5 MHz part (constraints/func.sdc)" \
 	    $(TOP)_shift.sdc "scan shift mode constraints (constraints/shift.sdc)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib "timing view at $(corner)" \
 	    $(TOP)_$(corner).spef "parasitics at $(corner)"); \

@@ -4,11 +4,14 @@
 # clock tree database there.
 ROUTE_BUILD    ?= $(FLOW_BUILD)
 ROUTE_AFTER    ?= cts
-ROUTE_THREADS  ?= 4
-ROUTE_RESULTS   = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/speke_tsr/base
-ROUTE_LOGS      = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/speke_tsr/base
+ROUTE_THREADS  ?= 8
+ROUTE_RESULTS   = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/speke_tsr/$(FLOW_VARIANT)
+ROUTE_LOGS      = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/speke_tsr/$(FLOW_VARIANT)
 ROUTE_ORFS      = $(ORFS) WORK_HOME=$(abspath $(ROUTE_BUILD)) NUM_CORES=$(ROUTE_THREADS)
-BASE_GDS        = $(ROUTE_BUILD)/speke_tsr.gds
+FINAL_GDS       = $(ROUTE_BUILD)/speke_tsr.gds
+FINAL_DEF       = $(ROUTE_RESULTS)/6_final.def
+FINAL_DB        = $(ROUTE_RESULTS)/6_final.odb
+SCAN_ODB       ?= $(FINAL_DB)
 FILL_PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
@@ -38,13 +41,13 @@ gds: finish
 	    $(ROUTE_RESULTS)/6_final.def) && \
 	  $(SEALRING) -rd width=$${die% *} -rd height=$${die#* } -rd input=$(ROUTE_RESULTS)/6_final.gds \
 	    -rd output=$(ROUTE_BUILD)/sealed.gds > $(ROUTE_LOGS)/7_1_sealring.log 2>&1 && \
-	  $(FILL_PYTHON) flow/finish_fill.py --input $(ROUTE_BUILD)/sealed.gds --output $(BASE_GDS) \
+	  $(FILL_PYTHON) flow/finish_fill.py --input $(ROUTE_BUILD)/sealed.gds --output $(FINAL_GDS) \
 	    --threads $(ROUTE_THREADS) > $(ROUTE_LOGS)/7_2_fill.log 2>&1)
 
 # SIGN-OFF
-# The sign-off command and the project's own checks all run on the rebuilt
-# layout, and the target fails if any of them failed. The synthesis of the
-# present RTL is the netlist that the changed layout must equal. The sign-off command
+# The layout is signed off under the 125 MHz grade's configuration and then
+# under the 117.5 MHz part's, one whole run at a time, and the project's own
+# checks follow. The target fails if any of them failed. Each sign-off command
 # stands on a line of its own, so that make -n lists it without running it.
 SIGNOFF_CORES  ?= 4
 # --record writes the run's figures to runs/signoff.csv, --release applies
@@ -54,8 +57,9 @@ SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
   spare-check spare-check-test mutant-pins mutant-pins-test
 
-signoff: eco-gds synth
+signoff: gds synth
 	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(GRADE_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
@@ -69,7 +73,7 @@ signoff: eco-gds synth
 # the floorplan check's test and must see the pad order fail.
 FINAL_GROUPS = utilization keepouts pads orientation
 
-check-floorplan-final: eco-gds
+check-floorplan-final: gds
 	@PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  FLOW_CONFIG=flow/config.mk PAD_TABLE=flow/pads.csv CHECK_GROUPS="$(FINAL_GROUPS)" \
 	  $(CHECK_FLOORPLAN) > $(ROUTE_BUILD)/check_floorplan_final.log 2>&1; \
@@ -114,25 +118,29 @@ layout-picture-final:
 SPARE_TABLE := doc/spare_cells.csv
 SPARE_CHECK  = $(OPENROAD_EXE) -exit scripts/spare_table.tcl
 SPARE_BAD   := tests/cases/spares_bad
+# Release 2.0 carries every function in its RTL, so its list of spares wired
+# into the logic is empty, and any spare in use is a fault. The test's own
+# list wires one spare, so that a wiring fault can be seen too.
+SPARE_PATCH := flow/spares_used.csv
 
 .PHONY: spare-table spare-check spare-check-test
 
-spare-table: eco-gds
-	MODE=write LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) PATCH=$(ECO_PATCH) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_table.log 2>&1; \
+spare-table: gds
+	MODE=write LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) PATCH=$(SPARE_PATCH) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_table.log 2>&1; \
 	  status=$$?; grep -E '^(Wrote|FAIL)' $(ROUTE_BUILD)/spare_table.log; exit $$status
 
-spare-check: eco-gds
-	@MODE=check LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) PATCH=$(ECO_PATCH) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_check.log 2>&1; \
+spare-check: gds
+	@MODE=check LAYOUT=$(FINAL_DB) TABLE=$(SPARE_TABLE) PATCH=$(SPARE_PATCH) $(SPARE_CHECK) > $(ROUTE_BUILD)/spare_check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) ' $(ROUTE_BUILD)/spare_check.log || { echo "FAIL spares: no result"; status=1; }; \
 	  exit $$status
 
-spare-check-test: eco-gds
+spare-check-test: gds
 	@mkdir -p $(ROUTE_BUILD)/spares_bad
 	@DB_IN=$(FINAL_DB) DB_OUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE_IN=$(SPARE_TABLE) \
 	  TABLE_OUT=$(ROUTE_BUILD)/spares_bad/spare_cells.csv \
 	  $(OPENROAD_EXE) -exit $(SPARE_BAD)/damage.tcl > $(ROUTE_BUILD)/spares_bad/damage.log 2>&1 \
 	  || { tail -n 5 $(ROUTE_BUILD)/spares_bad/damage.log; exit 1; }
-	@MODE=check LAYOUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE=$(ROUTE_BUILD)/spares_bad/spare_cells.csv PATCH=$(ECO_PATCH) \
+	@MODE=check LAYOUT=$(ROUTE_BUILD)/spares_bad/6_final.odb TABLE=$(ROUTE_BUILD)/spares_bad/spare_cells.csv PATCH=$(SPARE_BAD)/patch.csv \
 	  $(SPARE_CHECK) > $(ROUTE_BUILD)/spares_bad/check.log 2>&1; status=$$?; \
 	  grep -E '^FAIL ' $(ROUTE_BUILD)/spares_bad/check.log; \
 	  if [ $$status -eq 0 ]; then echo "spare-check passed a damaged layout"; exit 1; fi; \
@@ -155,5 +163,5 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach m,512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 
 .PHONY: spare-picture
-spare-picture: eco-gds
+spare-picture: gds
 	$(FILL_PYTHON) scripts/spare_picture.py --def $(FINAL_DEF) --lef $(PICTURE_LEFS) --output $(SPARE_PICTURE)

@@ -101,8 +101,30 @@ foreach inst [$block getInsts] {
 foreach kind {logic spare decap} {
   set placed($kind) [expr { 100.0 * $placed_area($kind) / $core_area }]
 }
+# With an outline held from an earlier release (FLOORPLAN_OUTLINE: core
+# width, core height and die in um), the core and die must be that outline,
+# and the starting utilization is reported against the target, not held to it.
+set held_outline [expr { [info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) != "" }]
+set outline_held 1
+if { $held_outline } {
+  lassign $::env(FLOORPLAN_OUTLINE) held_width held_height held_die
+  set die [$block getDieArea]
+  if { abs([um [$core dx]] - $held_width) > 0.001 || abs([um [$core dy]] - $held_height) > 0.001
+       || abs([um [$die dx]] - $held_die) > 0.001 || abs([um [$die dy]] - $held_die) > 0.001 } {
+    fail utilization [format "core %.2f x %.2f um and die %.0f x %.0f um, not the held outline %s" \
+      [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] $::env(FLOORPLAN_OUTLINE)]
+    set outline_held 0
+  }
+}
 if { $start_cells == 0 } {
   fail utilization "no cells in the floorplan DEF"
+} elseif { $held_outline && $outline_held } {
+  pass utilization [format "held outline %.2f x %.2f um core, %.0f um die; starting %.1f%% against the %.0f%% target (%s), in this layout %.1f%% logic and macros, %.2f%% spares, %.1f%% decap" \
+    [um [$core dx]] [um [$core dy]] $held_die $start $target \
+    [expr { abs($start - $target) > $tolerance ? "outside +/- [format %.0f $tolerance]" : "within +/- [format %.0f $tolerance]" }] \
+    $placed(logic) $placed(spare) $placed(decap)]
+} elseif { $held_outline } {
+  # The outline's failure above is the group's result.
 } elseif { abs($start - $target) > $tolerance } {
   fail utilization [format "starting %.1f%%, not %.0f%% +/- %.0f" $start $target $tolerance]
 } else {

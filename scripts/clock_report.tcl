@@ -418,6 +418,8 @@ foreach clock {in0_clk in1_clk in2_clk in3_clk in4_clk in5_clk in6_clk in7_clk r
 # SCAN ENABLE
 # Every scan enable pin, of flops and clock gates alike, reaches the scan_en
 # pad through buffers or pairs of inverters, with at most eight loads a net.
+# Hold repair in shift mode may put delay cells on the tree, and these count
+# as buffers.
 set enable_pins 0
 set enable_faults {}
 set spare_enables 0
@@ -449,7 +451,7 @@ foreach inst [$block getInsts] {
       break
     } elseif { [string match sg13g2_inv_* $master] } {
       set inverted [expr { !$inverted }]
-    } elseif { ![string match sg13g2_buf_* $master] } {
+    } elseif { ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] } {
       break
     }
     set net [[$cell findITerm A] getNet]

@@ -1,0 +1,199 @@
+125 MHz grade
+=============
+
+The grade runs core_clk at 8.0 ns (0.24 ns setup uncertainty) and the byte
+clocks at 16.0 ns, with the output window ending at 10.4 ns. Its functional
+constraints are ``constraints/func_125.sdc``, written by ``make grade-files``
+from the 117.5 MHz file. All figures below are setup slack at the slow corner
+(``slow_1p08V_125C``) in functional mode, with scan flops, clock gates, 5% OCV
+derates and the grade's uncertainties, unless a row says otherwise.
+
+Path classes
+------------
+
+``scripts/path_classes.tcl`` (``make path-classes``) gives every endpoint's
+worst path the first class whose rule matches its start and end, and counts
+any other path under the unit it ends in. The classes are those that the
+grade was expected to bind: SRAM reads (clock to ``A_DOUT`` into the read
+register), SRAM address, data and enable setup, the ingest arbiter
+(``s0_grant`` to ``s1_word``), the scheduler's deadline search, the CRC, the
+pad flops against their forwarded clock, and the crossing and ``rst_n``
+bounds.
+
+Run G0 is the release 1.2 layout (117.5 MHz netlist and repair) timed against
+the grade's constraints, with the project's own extraction of its routed
+wires. Run G1 is the present RTL synthesized and laid out with the grade's
+constraints, inside release 1.2's outline. Its placed row is before timing
+repair and with ideal clocks, so the output rows there are not meaningful.
+Its routed row uses sign-off's own parasitics (``signoff run
+signoff/speke_tsr_125.toml --only timing``).
+
+.. list-table:: Worst setup slack by class (ns), failing endpoints in brackets
+   :header-rows: 1
+
+   * - class
+     - G0 routed (release 1.2)
+     - G1 placed, before repair
+     - G1 after the tree
+     - G1 routed
+   * - ingest arbiter (``s0_grant`` to ``s1_word``)
+     - -0.297 (3)
+     - -1.331 (7)
+     - +0.054
+     - +0.124
+   * - SRAM read (``A_DOUT`` to read register)
+     - +0.119
+     - -0.335 (90)
+     - +0.060
+     - +0.169
+   * - SRAM address, data and enable setup
+     - over +3.0
+     - over +0.3
+     - over +0.3
+     - over +3.0
+   * - ingest, other (FIFO read to ``s1_word``)
+     - +0.451
+     - +0.129
+     - over +0.3
+     - +0.220
+   * - scheduler deadline search
+     - +0.987
+     - over +0.3
+     - over +0.3
+     - +1.893
+   * - CRC
+     - +1.089
+     - +0.290
+     - over +0.3
+     - +1.203
+   * - output pad flops to forwarded clock
+     - +0.783
+     - ideal clocks
+     - over +0.3
+     - +1.020
+   * - crossings and ``rst_n`` bounds
+     - +1.817
+     - over +0.3
+     - over +0.3
+     - +1.405
+   * - PSI builder (``u_psi_build``, other)
+     - +0.811
+     - -2.650 (85)
+     - over +0.3
+     - +1.125
+   * - PSI receiver (``u_psi_rx``)
+     - +0.767
+     - -2.347 (39)
+     - over +0.3
+     - +0.791
+   * - output units (``next_byte`` to ``pad_data``)
+     - +0.654
+     - -2.962 (8)
+     - over +0.3
+     - +0.378
+
+"over" means that the class has no endpoint below that slack in the run's
+table. The crossing rule was first placed after the ingest rules, so the
+FIFO words' crossings into ``s1_word`` counted as "ingest, other"; the rows
+above come from the tables run again with the crossing rule first. The table
+counts setup only: hold, shift and reset recovery are in sign-off's figures
+below. The tables are in ``build/classes`` of each run and are not
+committed. Excerpt of G1's routed table::
+
+  class                                      endpoints   worst ns  worst path
+  ingest arbiter (s0 to s1)                        30      0.124  u_core/u_ingest/s0_grant[0]$_DFF_PN0_/Q -> u_core/u_ingest/s1_word[27]$_DFFE_PN0P_/D
+  SRAM read (clock to A_DOUT)                     512      0.169  u_core/u_psi_build/u_ram/u_macro/A_DOUT[18] -> u_core/u_psi_build/u_ram/rdata[18]$_DFFE_PP_/D
+  ingest, other                                   669      0.220  u_core/u_in3/read_bin[2]$_DFFE_PN0P_/Q -> u_core/u_ingest/s1_word[13]$_DFFE_PN0P_/D
+  other, ending in u_outa                         130      0.378  u_core/u_outa/next_byte[0]$_DFFE_PN0P_/Q -> u_core/u_outa/pad_data[1]$_DFFE_PN0P_/D
+
+Causes and fixes
+----------------
+
+Only one class fails on the release 1.2 layout at 8.0 ns: the ingest
+arbiter, by 0.297 ns on three endpoints. Its path runs from a grant flop
+through the 8-way AND-OR select of the FIFO words into the first-stage
+register, and the FIFO words come from the eight input units on all four
+sides of the die. Release 1.2's synthesis and repair were aimed at 8.51 ns,
+so they left this select as it was built for that period.
+
+The SRAM reads already end in a read register beside each macro (one clock to
+``A_DOUT``, about 6.5 ns at the slow corner, and a short wire), and the SRAM
+clock pins lead the flops by 0.15 ns. They keep +0.119 ns on release 1.2's
+layout at 8.0 ns, so no SRAM output is used in the cycle it is read, and no
+RTL change is needed for them.
+
+Fix, run G1: the present RTL is synthesized against the grade's constraints,
+and the flow repairs against them, with no other change. Synthesis then
+builds the arbiter's select and the other deep cones for 8.0 ns, and the
+tree-stage repair closes what placement left (PSI builder, PSI receiver,
+output units and SRAM reads, all failing before repair). The floorplan holds
+release 1.2's outline, and the netlist starts at 52.0% of it. No RTL change
+was needed, so the specification's fixed latencies and the 376-cycle packet
+are unchanged, and DEPART_OFFSET stays 7 ticks for both grades.
+
+Sign-off timing of G1 (``--only timing``) passed 8 of 8 checks::
+
+  figures: period_ns=8 setup_slack_ns=0.1244 hold_slack_ns=0.046596 timed_endpoints=81733 exceptions=15 excepted_endpoints=972 max_delays_ns=20.5 multicycles=3
+  slack setup/func/slow_1p08V_125C pass 0.1244 ns (at least 0), u_core/u_ingest/s0_grant[0]$_DFF_PN0_/Q to u_core/u_ingest/s1_word[27]$_DFFE_PN0P_/D
+  slack output_setup/func/slow_1p08V_125C pass 1.077 ns (at least 0), u_core/u_outa/pad_status[2]$_DFFE_PN0P_/Q to status_lock
+  slack hold/func/fast_1p32V_m40C pass 0.046596 ns (at least 0), u_core/u_psi_rx/ram_data[24]$_DFF_P_/Q to u_core/u_psi_rx/u_ram0/u_macro/A_DIN[24]
+
+The flow's own final report reads worse (-0.29 ns on an SRAM read, -0.29 ns
+on a scan head bound). The scan head bound (``in4_valid`` through its pad to
+an ``SCD`` pin, 12.5 ns) reads -0.293 ns with the flow's parasitics and
++2.688 ns with sign-off's. The flow's extraction puts 1.62 pF on each of the
+62 nets between bond pad and pad cell, and sign-off leaves them without
+parasitics, so the input pad sees a slower edge in the flow. Which figure the
+board will give was not settled; sign-off's is the one judged. The path also
+carries four hold delay cells (2.7 ns at the slow corner) that shift-mode hold
+repair put in.
+
+The same layout timed at 8.51 ns (``signoff run signoff/speke_tsr.toml
+--only timing``) passed 8 of 8 with setup +0.619 ns and hold +0.0466 ns.
+
+The project's own checks of the routed layout passed on G1: the floorplan
+checks (start 51.9% in the check's count), the clock report (core_clk
+insertion 2.497 ns and skew 0.344 ns over 9,540 flops and 10 SRAMs, input
+domains 0.054 to 0.175 ns, all at the slow corner), the hold share (1,332
+cells, 1.38%), scan shift (16 of 16 chains), the four-state check at 8.0 and
+8.51 ns, the layer check, the spare check (1,144 spare cells, none used) and
+the pin-trace comparison of the five surviving mutants at both periods. The
+clock report's scan-enable rule first refused 120 clock gates whose enable
+passes a hold delay cell (``sg13g2_dlygate4sd3_1``) that shift-mode hold
+repair put on the tree. A delay cell is a buffer, so the rule now takes it
+as one; ``make clock-checks-test`` still sees its damaged enable fail.
+
+Mutants under the grade's configuration (``--only mutants``, run G2, 942 s):
+25 of 30 caught with the same draw, verdicts and survivors (7, 12, 14, 17
+and 25) as release 1.2's run M4, control 17 of 20. Each survivor's proof
+again ran under ``prlimit --cpu=20`` with an empty log.
+
+Checks of the grade's own files
+-------------------------------
+
+``scripts/grade_files.py`` stops on a source whose figures do not match its
+table: with one of the two ``-max 11.1`` output delays changed to 11.2, it
+failed with ``'-max 11\.1 ' matched 1 times, 2 expected``.
+``scripts/path_classes.tcl`` fails with ``FAIL inputs`` when an input is
+missing, and with ``FAIL limit`` when the endpoints read reach ``LIMIT``
+(seen with ``LIMIT=3`` on G1 at ``SLACK_MAX=0.2``, where 7 endpoints lie).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - G0
+     - release 1.2's routed layout, timed with the grade's constraints
+     - ingest arbiter -0.297 ns on 3 endpoints, all other classes met
+   * - G1
+     - present RTL, synthesis and flow at the grade's constraints, outline held
+     - 44,414 logic cells, start 52.0%, routed with 0 DRC markers, sign-off
+       timing 8 of 8, setup +0.1244 ns, hold +0.0466 ns
+   * - G2
+     - ``signoff run signoff/speke_tsr_125.toml --only mutants`` on G1's RTL
+     - 25 of 30 against 26, survivors 7, 12, 14, 17 and 25, control 17 of 20

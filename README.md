@@ -14,8 +14,16 @@ chip is one flat layout with its 88-pad ring and ten SRAMs, for an 88-pin QFN.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 adds one function to the
-taped-out release 1.1 in metal and via layers alone: a packet whose
+Release 2.0 is under way: a 125 MHz grade in the same die, pad ring and
+package, from one layout that must also meet the 117.5 MHz part. The layout
+G1, built from the unchanged RTL with the grade's constraints, passed
+sign-off's timing checks at 8.0 ns (setup +0.1244 ns, hold +0.0466 ns) and at
+8.51 ns (setup +0.619 ns), and the project's own checks of the routed layout
+([runs/grade_125.rst](runs/grade_125.rst)). Its whole sign-off runs are
+still to come, so the table below is still release 1.2's.
+
+Release 1.2 keeps release 1.1's base layers and adds one function in metal
+and via layers alone: a packet whose
 transport_error_indicator is set is dropped whole on its input (requirement
 C1 of the specification, Changes after release 1.1). Four spare gates and one
 tie cell of the spare cluster `spare_31` carry the new term; no cell was
@@ -26,13 +34,8 @@ SIGNOFF_FLAGS=--release` from a clean checkout of commit 30a3821, ended
 mask check included. `mutants` is listed in [signoff/pending](signoff/pending)
 as a fault of the command ('tool:'), and the project's pin-trace comparison
 stands in for it (Open, below). The figures below come from V3 unless a row
-names another run; V3's record is in [runs/eco.rst](runs/eco.rst), and those
-of the earlier releases in [runs/spares_decap.rst](runs/spares_decap.rst)
-and [runs/signoff_closing.rst](runs/signoff_closing.rst). The layout picture
-above is the changed routed layout of the working area, whose DEF V3 rebuilt
-byte for byte; [doc/eco_patch.png](doc/eco_patch.png) shows
-the spares used and their new wires, [doc/spares.png](doc/spares.png) all 88
-spare clusters.
+names another run; V3's record is in [runs/eco.rst](runs/eco.rst). Release
+1.2 is rebuilt by `make signoff` from a clean checkout of commit 96178ac.
 
 RTL: the RTL was frozen at commit e73af4a for release 1.0 (44,230 logic
 cells, 12,158 flops, `QUEUES` = 16). Release 1.2 changes `tsr_ingest` by one
