@@ -2,17 +2,34 @@ name,figure,value
 speke_tsr,bench_dropped_packets,0
 speke_tsr,bench_out_packet_cycles,376
 speke_tsr,bench_pcr_error_ticks,1.45
-speke_tsr,cell_area_um2,1.27217e+06
+speke_tsr,cell_area_um2,1.28338e+06
 speke_tsr,core_area_um2,4.46473e+06
 speke_tsr,die_area_um2,8.03156e+06
 speke_tsr,excepted_endpoints,972
 speke_tsr,exceptions,15
-speke_tsr,hold_slack_ns,0.049507
+speke_tsr,hold_slack_ns,0.046596
 speke_tsr,max_delays_ns,21.01
 speke_tsr,multicycles,3
 speke_tsr,period_ns,8.51
-speke_tsr,power_mw,97.1699
-speke_tsr,setup_slack_ns,0.255078
-speke_tsr,synth_cells,47609
+speke_tsr,power_mw,97.7276
+speke_tsr,setup_slack_ns,0.619105
+speke_tsr,synth_cells,47565
 speke_tsr,timed_endpoints,81733
-speke_tsr,wire_length_um,4.48602e+06
+speke_tsr,wire_length_um,4.56729e+06
+speke_tsr_125,bench_dropped_packets,0
+speke_tsr_125,bench_out_packet_cycles,376
+speke_tsr_125,bench_pcr_error_ticks,0.93
+speke_tsr_125,cell_area_um2,1.28338e+06
+speke_tsr_125,core_area_um2,4.46473e+06
+speke_tsr_125,die_area_um2,8.03156e+06
+speke_tsr_125,excepted_endpoints,972
+speke_tsr_125,exceptions,15
+speke_tsr_125,hold_slack_ns,0.046596
+speke_tsr_125,max_delays_ns,20.5
+speke_tsr_125,multicycles,3
+speke_tsr_125,period_ns,8
+speke_tsr_125,power_mw,102.327
+speke_tsr_125,setup_slack_ns,0.124404
+speke_tsr_125,synth_cells,47565
+speke_tsr_125,timed_endpoints,81733
+speke_tsr_125,wire_length_um,4.56729e+06
