@@ -207,12 +207,12 @@ G1 to G10 are its findings.
      - The plan has one layout signed off under both configurations, but on run G1 only sign-off timing has run: 8 of 8 checks at 8.0 ns (setup +0.124 ns, hold +0.047 ns) and at 8.51 ns (setup +0.619 ns, the same hold), beside the RTL testbench at 8.0 ns. Equivalence, the gate-level testbench, the scan shift and four-state simulations, the floorplan check, DRC, LVS, antennas, power and IR drop have not run on it. The 117.5 MHz configuration now names run G1's layout and no longer carries release 1.2's frozen table, so that part would move from its metal-only layout to a new one.
      - high
      - The grade counts as done only after a whole sign-off run under each configuration and the project's own checks on run G1's layout. The plan states that the 117.5 MHz part moves to that layout.
-     - not settled: whole sign-off runs of run G1 under both configurations, ``make scan-sim`` and ``make xcheck``
+     - whole sign-off runs W1 under both configurations (SIGNOFF OPEN on ``mutants`` alone, 28 checks passed each) and every own check of ``make signoff`` on G1's layout, ``make scan-sim`` and ``make xcheck`` at both periods among them
    * - G2
      - The worst setup path at 8.0 ns (``s0_grant[0]`` to ``s1_word[27]``, +0.124 ns in sign-off timing of run G1) carries four hold cells behind the select (``hold14609``, ``hold14610``, ``hold14611``, ``hold15749``, about 2.2 ns). They serve shift mode, where ``scan_clk`` times the FIFO words of the input trees (arrivals 1.0 to 1.5 ns) into ``s1_word`` on the core tree (about 2.4 ns). Hold at that pin is +0.319 ns at the fast corner in shift and +1.097 ns in functional mode. The FIFO word crossing into the same register carries about 2.0 ns of such cells too. The class table gives the depth of the select as the cause.
      - medium
      - No RTL change. The shift hold of ``s1_word`` is repaired on the input side of the select (the FIFO word outputs of each input port), which can return up to about 2 ns to the arbiter path. The run record names the cause.
-     - sign-off ``slack`` of the grade's layout in both modes at every corner; not settled until the repair changes
+     - sign-off ``slack`` of the grade's layout in both modes at every corner (W1, passed); the repair was not moved in release 2.0
    * - G3
      - SRAM reads keep +0.169 ns at 8.0 ns (``u_psi_build/u_ram``, ``A_DOUT[18]``, 6.75 ns clock to output, a buffer and two gates of the read register's enable), and SRAM input hold is +0.047 ns at the fast corner (``u_psi_rx/u_ram0``, ``A_DIN[24]``), both in sign-off timing of run G1. The 15 worst hold endpoints at the fast corner are SRAM inputs or scan hops within 0.083 ns. Both figures hang on the SRAM lead (0.09 to 0.21 ns in run G1) in opposite directions, so a longer lead cannot buy read margin.
      - low
@@ -221,35 +221,35 @@ G1 to G10 are its findings.
    * - G4
      - The class table misfiles or leaves out classes that can bind at 8.0 ns. The FIFO word crossing (``u_in5`` ``entry_word[28]`` to ``s1_word[28]``, +1.405 ns under the 8.0 ns bound in sign-off timing of run G1) falls under the ingest rule, which is matched first, so the row of crossings and ``rst_n`` bounds (over +3.0 ns) is not the crossings' figure. The table holds setup alone, with no row for hold (SRAM inputs at +0.047 ns, outputs at +0.153 ns, row G7), shift mode or reset recovery (+1.684 ns from ``u_core_reset/stage2`` to ``content_crc[3][6]``).
      - low
-     - The crossing rule is matched before the unit rules, and the run record gives hold, shift and recovery from the sign-off reports beside the setup classes.
+     - The crossing rule is now matched before the unit rules (crossings +1.405 ns on G1), and the run record gives hold and shift from the sign-off reports beside the setup classes.
      - sign-off ``slack`` in every path group and both modes
    * - G5
      - Read with the flow's own parasitics, run G1's scan head bound fails by 0.293 ns (``in4_valid`` to the ``SCD`` pin of ``u_flow/way_wdata[1]``), and with sign-off's parasitics it passes by 2.688 ns. The gap comes from the 62 signal pad nets. The flow's extraction puts 1.62 pF on each, 1.52 pF of it at the I/O cell's pad pin, so the input pad takes 2.39 ns instead of 0.90 ns, while sign-off's extraction leaves these nets unannotated (its warning of 62 nets without parasitics). The run record puts the gap down to the flow's single multi-corner session.
      - low
-     - The run record gives this cause. No function depends on it, because functional mode never selects the scan input (``scan_en`` low) and the data and clock pins of each input see the same pad net. Which capacitance is right was not settled.
+     - The run record now gives this cause. No function depends on it, because functional mode never selects the scan input (``scan_en`` low) and the data and clock pins of each input see the same pad net. Which capacitance is right was not settled, and the README lists it as open.
      - not settled
    * - G6
      - At 8.0 ns the one-period ``set_max_delay`` bounds on ``rst_n`` and the crossings shrink with the core period. That is the right bound for the FIFO words, which must settle before the synchronized pointer shows them, and only tighter than needed into the 12.5 ns input clocks. The scan head bound (12.5 ns), the output multicycles and the clock pins' input transition keep their meaning. The clock tree repair script (``flow/cts_repair.tcl``) still tells the falling-edge dividers from the other ``core_clk`` sinks by an arrival above 8.51 / 2 ns.
      - low
-     - None needed in the constraints. The script's threshold should follow the grade's period, though at 8.0 ns it still separates the same sinks, because every rising-edge sink of run G1 arrives within 2.58 ns and the dividers half a period later.
+     - None needed in the constraints. The script now takes half of the constraints' ``core_clk`` period. The tree stage ran again with it and the routed DEF came out byte for byte the same.
      - sign-off ``sdc``, ``constrained`` and ``exceptions`` of run G1 under both configurations (passed); clock arrival report
    * - G7
      - The specification puts the output change point half a core period after the forwarded edge and derives 2.95 ns of hold margin at 8.0 ns before skew and pad OCV. At the slow corner the forwarded clock also passes the slower falling edge of the ``core_clk`` pad (0.82 ns against 0.12 ns rising), the divider and the mask gate (1.64 ns) and the output pad's rise into 10 pF (4.85 ns against 3.86 ns falling). Sign-off timing of run G1 gives output hold of +0.153 ns at 8.0 ns (``outb_valid``) and +0.408 ns at 8.51 ns, and output setup of +1.077 ns and +1.111 ns (``status_lock``). The grade loses half of the 0.51 ns period step on hold, and the class table shows no output hold.
      - medium
      - No RTL change. The pad registers' leaf of each output port branch is clocked about 0.4 ns later against the divider, which would leave roughly 0.55 ns of hold and 0.68 ns of setup at the slow corner (an estimate from these paths). The specification's derivation names the clock path terms.
-     - sign-off output hold and setup at both corners under both configurations; not settled
+     - sign-off output hold and setup at every corner under both configurations (W1, passed); the leaf delay was not added in release 2.0
    * - G8
      - The integration notes (Clocks, Board timing, Reset) and the README's target table still give the 117.5 MHz figures alone: 17.02 ns, 11.1 ns, the 1.05 to 5.41 ns window, 0.5106 ns and 34 ns. A board designed for the grade from them would count on 0.29 ns of data window that the chip does not give (5.12 ns at 8.0 ns). The testbench's pin assertion also checks 1.05 to 5.41 ns, but in simulation the pins change exactly 4.0 ns after the byte clock edge, so it still proves the byte phase that the output multicycle rests on.
      - medium
      - The integration notes and the README give both grades, as the specification and the interface note now do. The testbench needs no change, and the 5.12 ns end is left to sign-off output setup.
-     - not settled for the documents; sign-off output setup at 8.0 ns
+     - the README and the integration notes give both grades; sign-off output setup at 8.0 ns (W1, +1.077 ns)
    * - G9
      - Ordinary operation at 8.0 ns keeps every latency in core cycles. The testbench under the grade's configuration passed all 12 runs: 376 cycles a packet, no drops, and a PCR error of 0.93 ticks in the workload and at most 1.07 ticks (``errors`` run) against 2, with DEPART_OFFSET at 7 ticks for a true 6.91. The release 1.2 record gives 1.45 ticks at 8.51 ns. The alarm stays at 312,500 packets a second in the RTL and the model while the grade carries 332,447, and the section time-out of 2^21 core cycles falls to 16.8 ms.
      - low
      - None needed. The alarm bound and the time-out are stated for both grades in the interface note.
-     - testbench at 8.0 ns (12 runs passed) and at 8.51 ns (release 1.2 record, not rerun here)
+     - testbench at 8.0 ns and 8.51 ns, each twelve runs in W1 (passed)
    * - G10
      - Resets, scan and test mode at 8.0 ns. The minimum ``rst_n`` of 4 core cycles is 32 ns, and the testbench applies exactly 4 cycles of its own period. The ``resets`` run with its sweep of release times, the ``testmode`` run and the ``errors`` run passed at 8.0 ns. Shift keeps 40 ns with unchanged constraints and passed timing on run G1 at every corner, but its chains have not been simulated. The synchronizers keep two stages with 0.51 ns less resolution time, and no failure rate was computed. On run G1 at the slow corner, read with sign-off's parasitics, ``core_clk`` arrives 2.23 to 2.58 ns after the pad (3.5 ns allowed) with 0.34 ns of skew (0.6 ns), input domains spread 0.06 to 0.19 ns (0.5 ns), hold cells are 1.38% of the standard-cell area (8%), and utilization grows from 52.0% at the start to 55.4% after repair.
      - low
      - None needed. The clock and hold area figures come from one session of the project's scripts at the slow corner, not from the make targets, which also time the typical and fast corners.
-     - testbench ``resets``, ``testmode`` and ``errors`` runs at 8.0 ns (passed); ``make scan-sim``, clock arrival report and hold area check of run G1 (not run as make targets)
+     - testbench ``resets``, ``testmode`` and ``errors`` runs at 8.0 ns (passed); ``make scan-sim``, ``make clock-report`` and ``make hold-area`` on G1 in W1 (passed: insertion 2.497 ns, skew 0.344 ns, hold cells 1.38%)

@@ -197,3 +197,36 @@ Runs
    * - G2
      - ``signoff run signoff/speke_tsr_125.toml --only mutants`` on G1's RTL
      - 25 of 30 against 26, survivors 7, 12, 14, 17 and 25, control 17 of 20
+   * - W1
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in the working
+       area on commit 25ba389, on G1 (stages unchanged)
+     - both configurations SIGNOFF OPEN, 28 passed, ``mutants`` open; every
+       own check passed; 147 minutes
+
+Whole runs W1
+-------------
+
+W1 ran the whole sign-off under ``signoff/speke_tsr_125.toml`` and then under
+``signoff/speke_tsr.toml`` on G1, with ``--record``, and then the project's
+own checks. Every layout stage found its inputs unchanged, and CI's clean
+clone of commit 25ba389 rebuilt G1's routed DEF byte for byte (sha256
+264ca50a...). The lines of the two verdicts::
+
+  figures: bench_out_packet_cycles=376 bench_dropped_packets=0 bench_pcr_error_ticks=0.93 synth_cells=47565 die_area_um2=8.0316e+06 core_area_um2=4.4647e+06 cell_area_um2=1.2834e+06 wire_length_um=4.5673e+06 power_mw=102.33 period_ns=8 setup_slack_ns=0.1244 hold_slack_ns=0.046596 timed_endpoints=81733 exceptions=15 excepted_endpoints=972 max_delays_ns=20.5 multicycles=3
+  SIGNOFF OPEN speke_tsr_125 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+  figures: bench_out_packet_cycles=376 bench_dropped_packets=0 bench_pcr_error_ticks=1.45 synth_cells=47565 die_area_um2=8.0316e+06 core_area_um2=4.4647e+06 cell_area_um2=1.2834e+06 wire_length_um=4.5673e+06 power_mw=97.728 period_ns=8.51 setup_slack_ns=0.61911 hold_slack_ns=0.046596 timed_endpoints=81733 exceptions=15 excepted_endpoints=972 max_delays_ns=21.01 multicycles=3
+  SIGNOFF OPEN speke_tsr (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The sign-off command wrote both configurations' figures to
+``runs/signoff.csv`` (``record`` is not compared in a run that records). DRC
+ran the main deck with the kit's extra rules and density, 863 rules, in
+4,470 s and 3,993 s. The mutants' draw and verdicts equal release 1.2's M4
+line for line under both configurations, and each survivor's proof again ran
+under ``prlimit --cpu=20`` with an empty log. The own checks' lines::
+
+  ok   core_clk at slow_1p08V_125C: insertion 2.497 ns (limit 3.5), skew 0.344 ns over 9540 flops and 10 SRAMs (limit 0.6)
+  ok   hold area: 1332 hold cells, 17373 um2 of 1263423 um2 standard-cell area, 1.38% (limit 8%)
+  scan-sim: 16 passed, 0 failed
+  xcheck: PASS (and the run with test_mode undriven fails: control output unknown 7.4 core cycles after rst_n fell)
+  ok   spares: 1144 spare cells in 88 clusters, all present and of their masters, 0 used as the patch list gives and 1144 unused
+  mutant pins: 5 equal, 0 failed

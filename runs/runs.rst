@@ -345,6 +345,26 @@ placement, of the tree build or of routing.
      - 0 (router, main rules, density; the release run skips the extra rules)
      - 2,461,430
      - Release 1.2: metal-only change
+   * - G1
+     - 44,414 (release 1.2 RTL, synthesized for 125 MHz)
+     - GDS of release 2.0, flow with the grade's constraints in release 1.2's outline, commit 25ba389
+     - +0.124 at 8.0 ns, +0.619 at 8.51 ns
+     - 0.00
+     - +0.047
+     - 14 gcell edges, 14 tracks
+     - 0 (router); main and extra rules and density in W1
+     - 2,472,644
+     - 125 MHz grade
+   * - W1
+     - 44,414
+     - whole sign-off under both configurations in the working area (commit 25ba389)
+     - +0.124 at 8.0 ns, +0.619 at 8.51 ns
+     - 0.00
+     - +0.047
+     - 14 gcell edges, 14 tracks
+     - 0 (router, main and extra rules, density)
+     - 2,472,644
+     - 125 MHz grade
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
