@@ -8,57 +8,127 @@ does at its pins is in the interface note (Speke-TSR interface), and every
 pad with its package pin, signal, direction, cell and supply pair is in
 *Pads and package pins*.
 
-Release 1.2 is a metal-only change of release 1.1. The figures below come
-from run V3, the release run of release 1.2, which was ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone of commit 30a3821 (Release 1.2:
-metal-only change), unless another run is named. The chip is not signed off,
-because one sign-off check is open (*Open items*). The figures of release
-1.1, from run V2, are in Layout: spare cells and decap, V2: the release run,
-and those of release 1.0, from runs S4 and V1, in Sign-off: the closing whole
-run S4.
+Release 2.0 is a new mask set, and one layout serves two speed grades. The
+figures below come from run W1 unless another run is named. The chip is not
+signed off, because one sign-off check is open under both grades'
+configurations (*Open items*). The figures of release 1.2, from its release
+run V3, are in Release 1.2: metal-only change. Those of release 1.1, from run
+V2, are in Layout: spare cells and decap, V2: the release run, and those of
+release 1.0, from runs S4 and V1, in Sign-off: the closing whole run S4.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds one function. A packet whose ``transport_error_indicator``
-(byte 1, bit 7) is set is dropped whole on its input, whatever its PID
-(Speke-TSR specification, Changes after release 1.1, requirement C1). It
-reaches no output, and the output slot that it would have used goes to
-another packet or to a null packet, so the output rate is unchanged. What
-this means for PSI sections that span a dropped packet is given in the same
-section of the specification, and the behaviour at the pins in the interface
-note (Speke-TSR interface, Packet handling).
+.. list-table::
+   :header-rows: 1
 
-The term is carried by four spare gates and one tie cell of the spare cluster
-``spare_31``, and their wires and those of the nets they join were routed
-again. No cell was added, removed, moved or resized. The layout is otherwise
-that of release 1.1, and so are the outline, the pads and package pins, the
-scan chains, the constraints and the pins and arcs of the timing views. The
-board and the package need no change.
+   * - grade
+     - ``core_clk``
+     - byte clocks
+     - sign-off configuration
+     - functional constraints
+   * - 125 MHz grade
+     - 8.0 ns
+     - 16.0 ns
+     - ``signoff/speke_tsr_125.toml``
+     - ``constraints/func_125.sdc``
+   * - 117.5 MHz part
+     - 8.51 ns
+     - 17.02 ns
+     - ``signoff/speke_tsr.toml``
+     - ``constraints/func.sdc``
 
-Eight masks differ from release 1.1: Via1, Metal2, Via2, Metal3, Via3,
-Metal4, Via4 and Metal5, with the metal fill of Metal2 to Metal5. The base
-layers, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. The
-patch and the choice of spares are in the patch plan (Speke-TSR metal-only
-change). The hand-off views of release 1.2 were built from V3's routed
-database and passed the hand-off check against V3's report (*Hand-off
-views*).
+Release 2.0 changes no RTL. Requirement C1, which release 1.2 added as a
+metal-only change, is part of the RTL itself (Speke-TSR specification,
+Changes after release 1.1). The chip was synthesized and laid out from
+scratch against the 125 MHz grade's constraints, so every mask is new, and
+the same layout is signed off at both grades. The constraints of the two
+grades differ only in the figures that follow the core period (Speke-TSR
+specification, Clocks and modes). The shift constraints are shared.
 
-In V3 the sign-off command passed 30 checks and failed ``mutants`` alone
-(*Open items*). Its ``frozen`` check found the ports, pins, pin order,
-outline, placement, base layers and clock tree of release 1.1 unchanged, and
-no change on TopVia1, TopMetal1, TopVia2 and TopMetal2. DRC counted no
-marker, and LVS compared 188,414 instances, 62,520 nets and 66 ports without
-a fault. As in V2, the kit's extra rules were not run, since the command
-skips them for a release of over 10,000 cells, and the 1,104 markers inside
-the pad cells, where a bond pad meets its I/O cell, were not counted.
-``make check-masks`` compared both GDS files, rebuilt in the same run, and
-found 12 of 58 layers changed (the eight masks and four fill layers), none of
-them outside Metal1 to Metal5 and Via1 to Via4. Every project check after the
-command passed. The worst functional setup slack at the slow corner fell
-from +0.255 ns in V2 to +0.231 ns, on the same path (``s0_grant[3]`` to
-``s1_word[0]`` in ``u_ingest``). Every other slack and clock arrival below
-is within 1 ps of V2's.
+The flow holds release 1.2's outline (2,834 um die, core 2112.96 x 2113.02
+um), and the pads, the package pins and the board stay as they were. Only
+the output window differs between the grades, since it follows the byte
+period (*Board timing*). The scan chains were stitched again and end on
+other output bits (*Test*), and no spare cell is in use (*Spare cells*).
+
+The layout is run G1, built in the working area at commit 25ba389 (layout
+variant ``grade125`` in ``build/flow-125``). A clean clone of the same commit
+rebuilt its routed DEF byte for byte (sha256
+264ca50ab6a0e52e73530dad1405045226f10b3016226984b3bce7e128ad5e8b). Run W1 was
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in the working area on
+the same commit. It signed off G1's layout under the 125 MHz grade's
+configuration, then under the 117.5 MHz part's, and then ran the project's
+own checks. W1 was not a release run. The release run of release 2.0, from a
+clean clone with the release bars, has not been made yet, and neither have
+the hand-off views of release 2.0 (*Hand-off views*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - W1
+     - 125 MHz grade
+     - 117.5 MHz part
+   * - sign-off command
+     - 28 checks passed, ``mutants`` open
+     - 28 checks passed, ``mutants`` open
+   * - worst setup slack (functional, slow corner)
+     - +0.124 ns
+     - +0.619 ns
+   * - worst hold slack (every mode and corner)
+     - +0.047 ns
+     - +0.047 ns
+   * - power (workload, typical corner)
+     - 102.3 mW
+     - 97.7 mW
+   * - DRC markers
+     - 0
+     - 0
+   * - LVS
+     - 188,413 instances, 63,131 nets and 66 ports without a fault
+     - the same
+   * - die and core
+     - 2,834 x 2,834 um, 2112.96 x 2113.02 um
+     - the same
+   * - utilization after routing (sign-off count)
+     - 55.4% of the core (cells 1.283 mm2, macros 1.189 mm2)
+     - the same
+
+In each configuration DRC ran 863 of the kit's rules, the extra rules
+included, and the density check, and counted no marker. A release run skips
+the extra rules for a design of over 10,000 cells, as V3 did. The 1,104
+markers inside the pad cells, where a bond pad meets its I/O cell, are not
+counted. The sign-off count of utilization takes the logic and spare cells
+and the macros, without decap and fill. The floorplan check counts 54.9% for
+the logic and macros, 0.45% for the spares and 26.8% for the decap, and a
+starting utilization of 51.9%.
+
+Every project check after the two sign-off runs passed in W1: the floorplan
+checks of the placed and the routed layout, the clock report, the hold share,
+the scan shift simulation (16 of 16 chains), the four-state check at 8.0 and
+8.51 ns, the layer check and the spare check, and the pin-trace comparison of
+the five surviving mutants at both periods. The layer check, the spare check
+and the pin-trace comparison each ran their damaged-copy tests as well.
+
+The worst functional setup path at the slow corner is the ingest arbiter in
+both grades (``s0_grant[0]`` to ``s1_word[27]`` in ``u_ingest``). How the
+layout was closed at 8.0 ns is in the run record 125 MHz grade.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 was a metal-only change of release 1.1 at 117.5 MHz. It added
+C1, by which a packet whose ``transport_error_indicator`` (byte 1, bit 7) is
+set is dropped whole on its input, whatever its PID. The output slot that it
+would have used goes to another packet or to a null packet, so the output
+rate is unchanged (Speke-TSR interface, Packet handling). Four spare gates
+and one tie cell of the spare cluster ``spare_31`` took the term of C1,
+their nets were routed again, and eight masks changed (Via1 to Via4 and
+Metal2 to Metal5, with their fill). The patch and the choice of spares are in
+the patch plan (Speke-TSR metal-only change). Its release run V3 was ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 30a3821. The
+change stage is not part of the present build. Release 1.2 is rebuilt by
+``make signoff`` from a checkout of commit 96178ac.
 
 Supplies
 --------
@@ -89,46 +159,53 @@ count on all seven core pairs.
    :header-rows: 1
 
    * - figure
-     - value
-     - run
+     - 125 MHz grade
+     - 117.5 MHz part
    * - power, workload at the typical corner in functional mode
-     - 97.16 mW (internal 56.8, switching 40.3 and leakage 0.094, of which
-       the clock tree takes 21.0 and the pads 31.9)
-     - V3
+     - 102.33 mW (internal 60.0, switching 42.2 and leakage 0.094, of which
+       the clock tree takes 22.7 and the pads 33.0)
+     - 97.73 mW (internal 57.0, switching 40.7 and leakage 0.094, of which
+       the clock tree takes 21.5 and the pads 31.9)
    * - static IR drop, ``VDD``
-     - 0.3455% (4.15 mV), limit 3%
-     - V3
+     - 0.3534% (4.24 mV), limit 3%
+     - 0.3349% (4.02 mV), limit 3%
    * - static IR drop, ``VSS``
-     - 0.2483% (2.98 mV), limit 3%
-     - V3
+     - 0.2587% (3.10 mV), limit 3%
+     - 0.2453% (2.94 mV), limit 3%
    * - decap
-     - 99,675 cells (89,020 ``sg13g2_decap_8`` and 10,655
-       ``sg13g2_decap_4``), 1.21 mm2, 27.1% of the core
-     - V3
+     - 98,954 cells (87,857 ``sg13g2_decap_8`` and 11,097
+       ``sg13g2_decap_4``), 1.20 mm2, 26.8% of the core
+     - the same
    * - decap capacitance, estimated
-     - about 3,351 pF, 14 times the 238 pF switched in one core cycle
-     - V3
+     - about 3,318 pF, 14 times the 235 pF switched in one core cycle
+     - about 3,318 pF, 14 times the 240 pF switched in one core cycle
 
-The power comes from the testbench's workload run on the routed netlist
-(517 us of traffic, with activity on all 228,503 pins), whose activity was
-taken without cell delays, so glitch power is left out. The decap leaks
-0.075 mW, most of the leakage figure. The drop analysis feeds each core net
-at its seven pad pin shapes on TopMetal2 and leaves out the pads' own
-current. ``VDD`` drops most at the clock buffer ``clkbuf_10_4_0__000882_``
-(1,960.6, 1,556.9 um) and ``VSS`` at the cell ``_042245_`` (1,414.0,
-1,863.8 um). ``IOVDD`` and ``IOVSS`` feed no core cell and were not analysed.
+The power comes from the testbench's workload run on the routed netlist at
+each grade's period (515 us of traffic at 8.0 ns and 517 us at 8.51 ns),
+with activity on all 229,839 pins. The activity was taken without cell
+delays, so glitch power is left out. The decap leaks 0.074 mW of the
+0.094 mW of leakage, by the sign-off's power table of each instance. The
+drop analysis feeds each core net at its seven pad pin shapes on TopMetal2
+and leaves out the pads' own current. ``VDD`` drops most at the cell
+``_042791_`` (1,222.9, 1,300.7 um) in both grades. ``VSS`` drops most at
+``_041486_`` (1,385.4, 1,304.4 um) at 8.0 ns and at ``_042465_`` (1,381.4,
+1,303.8 um) at 8.51 ns. ``IOVDD`` and ``IOVSS`` feed no core cell and were
+not analysed.
 
 Every gap of four sites or more in the core rows holds decap, which was
 placed before detailed routing in the row space that placement, the clock
-tree, hold repair and the spares left. It is the charge nearest to each cell
-when the ``core_clk`` edges draw their current, since the supply pads lie
-500 um and more away. The kit gives no capacitance for its decap cells, so
-the figure above is an estimate from the kit's typical MOS models at 1.2 V
-and 27 C. The switched capacitance is the workload's switching power over
-V^2 f at 1.2 V and 117.5 MHz. Against the 72 pF that the core and the SRAMs
-switch without the output pads, the decap is 46 times as large. The
-derivation is in the floorplan note (Floorplan, power grid and scan,
-Decoupling capacitance).
+tree, hold repair and the spares left. The counts are those of G1's decap
+step, and the share of the core is W1's floorplan check. The decap is the
+charge nearest to each cell when the ``core_clk`` edges draw their current,
+since the supply pads lie 500 um and more away. The kit gives no capacitance
+for its decap cells, so the figure above is an estimate from the kit's
+typical MOS models at 1.2 V and 27 C. The switched capacitance is the
+workload's switching power over V^2 f at 1.2 V and the grade's core
+frequency. The output pads take 29.0 mW of the switching power at 8.0 ns
+and 28.1 mW at 8.51 ns. Against the 73 pF and 74 pF that the core and the
+SRAMs switch without them, the decap is 45 times as large. The derivation is
+in the floorplan note (Floorplan, power grid and scan, Decoupling
+capacitance).
 
 Clocks
 ------
@@ -140,7 +217,8 @@ Clocks
      - frequency
      - board requirement
    * - ``core_clk``
-     - 117.5 MHz (8.51 ns)
+     - 125 MHz (8.0 ns) in the 125 MHz grade, 117.5 MHz (8.51 ns) in the
+       117.5 MHz part
      - edge rate near 0.2 ns at the pad, because the pad's rise and fall
        delays differ and the output window depends on them
    * - ``ref_clk``
@@ -148,20 +226,23 @@ Clocks
      - the studio reference that PCRs count in
    * - ``in0_clk`` .. ``in7_clk``
      - 1 to 80 MHz (12.5 ns at most)
-     - may stop; a stopped input is held in reset and taken as absent
+     - may stop, and a stopped input is held in reset and taken as absent
 
 The four sources are asynchronous to each other. The forwarded byte clocks
-``outa_clk`` and ``outb_clk`` are ``core_clk`` / 2 (17.02 ns) and need no board
-clock.
+``outa_clk`` and ``outb_clk`` are ``core_clk`` / 2 (16.0 ns in the 125 MHz
+grade, 17.02 ns in the 117.5 MHz part) and need no board clock.
 
 Clock arrivals
 ~~~~~~~~~~~~~~
 
-The clock arrival report reads the final routed layout with its own
-extraction, one session a corner. Insertion is a group's latest arrival,
-measured from the core side of the clock pad, and spread is its latest
-arrival less its earliest. The judged corner is the slow one. In V3 every
-limit was met:
+The clock report reads the final routed layout with its own extraction, one
+session a corner, and times it with the 125 MHz grade's constraints. The
+arrivals follow the layout and not the period, so they hold for both grades.
+The sign-off clock checks of the two configurations in W1 read the same
+arrivals in every clock domain and at every corner. Insertion is a group's
+latest arrival, measured from the core side of the clock pad, and spread is
+its latest arrival less its earliest. The judged corner is the slow one. In
+W1 every limit was met:
 
 .. list-table::
    :header-rows: 1
@@ -172,38 +253,37 @@ limit was met:
      - fast
      - limit
    * - ``core_clk`` insertion, flops and SRAMs
-     - 2.346 ns
-     - 1.478 ns
-     - 0.986 ns
+     - 2.497 ns
+     - 1.575 ns
+     - 1.062 ns
      - 3.5 ns
    * - ``core_clk`` skew, 9,540 flops (176 spare flops among them) and 10
        SRAMs
-     - 0.288 ns
-     - 0.183 ns
-     - 0.117 ns
+     - 0.344 ns
+     - 0.216 ns
+     - 0.147 ns
      - 0.6 ns
-   * - worst input domain skew (``in7_clk``, 344 flops)
-     - 0.145 ns
-     - 0.092 ns
-     - 0.061 ns
+   * - worst input domain skew (``in2_clk``, 344 flops)
+     - 0.175 ns
+     - 0.110 ns
+     - 0.076 ns
      - 0.5 ns
    * - ``ref_clk`` skew, 51 flops
-     - 0.068 ns
-     - 0.043 ns
-     - 0.028 ns
+     - 0.059 ns
+     - 0.037 ns
+     - 0.023 ns
      - none
 
 The SRAM clock pins are meant to be clocked about 0.15 ns ahead of the mean
 flop arrival, which helps the read paths and the SRAM input hold (Speke-TSR
-specification, Clock tree budget). At the slow corner they sit 0.075 to
-0.180 ns ahead of the mean flop arrival of 2.250 ns.
+specification, Clock tree budget). At the slow corner they sit 0.084 to
+0.205 ns ahead of the mean flop arrival of 2.358 ns.
 
 The 176 spare flops hang on the ``core_clk`` tree, so that a change can use
 one without a new clock branch, and they count in the insertion and skew
-above. At the slow corner they arrive from 2.106 to
-2.322 ns.
+above. At the slow corner they arrive from 2.230 to 2.447 ns.
 
-An excerpt of V3's table, with every SRAM, the output port groups, the spare
+An excerpt of W1's table, with every SRAM, the output port groups, the spare
 flops and the largest units:
 
 .. list-table::
@@ -217,143 +297,143 @@ flops and the largest units:
      - fast insertion
    * - ``u_core/u_flow/u_way0``
      - 1
-     - 2.086
+     - 2.217
      - 0.000
-     - 1.308
-     - 0.884
+     - 1.396
+     - 0.948
    * - ``u_core/u_flow/u_way1``
      - 1
-     - 2.101
+     - 2.191
      - 0.000
-     - 1.315
-     - 0.885
+     - 1.378
+     - 0.933
    * - ``u_core/u_pbuf/u_bank0``
      - 1
-     - 2.070
+     - 2.273
      - 0.000
-     - 1.298
-     - 0.874
+     - 1.431
+     - 0.967
    * - ``u_core/u_pbuf/u_bank1``
      - 1
-     - 2.118
+     - 2.196
      - 0.000
-     - 1.330
-     - 0.892
+     - 1.384
+     - 0.943
    * - ``u_core/u_pbuf/u_bank2``
      - 1
-     - 2.175
+     - 2.274
      - 0.000
-     - 1.364
-     - 0.918
+     - 1.431
+     - 0.967
    * - ``u_core/u_pbuf/u_bank3``
      - 1
-     - 2.093
+     - 2.153
      - 0.000
-     - 1.306
-     - 0.871
+     - 1.359
+     - 0.927
    * - ``u_core/u_psi_build/u_ram``
      - 1
-     - 2.078
+     - 2.196
      - 0.000
-     - 1.300
-     - 0.879
+     - 1.395
+     - 0.952
    * - ``u_core/u_psi_rx/u_ram0``
      - 1
-     - 2.088
+     - 2.177
      - 0.000
-     - 1.317
-     - 0.896
+     - 1.372
+     - 0.935
    * - ``u_core/u_psi_rx/u_ram1``
      - 1
-     - 2.108
+     - 2.201
      - 0.000
-     - 1.325
-     - 0.895
+     - 1.386
+     - 0.942
    * - ``u_core/u_sched/u_desc``
      - 1
-     - 2.085
+     - 2.203
      - 0.000
-     - 1.316
-     - 0.888
+     - 1.398
+     - 0.952
    * - outa pad registers
      - 10
-     - 2.090
-     - 0.029
-     - 1.318
-     - 0.886
+     - 2.195
+     - 0.036
+     - 1.387
+     - 0.934
    * - outa byte clock divider
      - 1
-     - 2.197
+     - 2.268
      - 0.000
-     - 1.389
-     - 0.925
+     - 1.426
+     - 0.959
    * - outb pad registers
      - 10
-     - 2.221
-     - 0.063
-     - 1.398
-     - 0.932
+     - 2.280
+     - 0.039
+     - 1.435
+     - 0.972
    * - outb byte clock divider
      - 1
-     - 2.205
+     - 2.359
      - 0.000
-     - 1.385
-     - 0.928
+     - 1.490
+     - 1.000
    * - status pad registers
      - 3
-     - 2.063
-     - 0.004
-     - 1.299
-     - 0.872
+     - 2.163
+     - 0.005
+     - 1.365
+     - 0.919
    * - spare flops
      - 176
-     - 2.322
-     - 0.216
-     - 1.451
-     - 0.978
+     - 2.447
+     - 0.217
+     - 1.539
+     - 1.039
    * - ``u_ingest`` flops
      - 1,052
-     - 2.320
-     - 0.165
-     - 1.450
-     - 0.967
+     - 2.441
+     - 0.115
+     - 1.535
+     - 1.039
    * - ``u_psi_rx`` flops
      - 1,267
-     - 2.268
-     - 0.106
-     - 1.425
-     - 0.967
+     - 2.403
+     - 0.091
+     - 1.522
+     - 1.039
    * - ``u_psi_build`` flops
      - 2,001
-     - 2.322
-     - 0.155
-     - 1.451
-     - 0.976
+     - 2.393
+     - 0.120
+     - 1.504
+     - 1.023
    * - ``u_sched`` flops
      - 2,543
-     - 2.346
-     - 0.227
-     - 1.478
-     - 0.986
+     - 2.497
+     - 0.267
+     - 1.575
+     - 1.062
 
 Figures are in ns. ``make clock-report`` writes the whole table, with every
 unit, each input domain and ``ref_clk``, to
-``build/flow/clock/clock_arrivals.rpt``.
+``build/flow-125/clock/clock_arrivals.rpt``.
 
-Hold repair added 1,138 cells (14,942 um2), which is 1.19% of the
-standard-cell area of 1,252,244 um2 against a limit of 8% (``make hold-area``
-in V3). The count takes the cells that hold repair names as its own. The 50
-delay cells that slew repair added are not counted. The standard-cell area
-leaves out the decap and 1,140 spare and tie cells (19,922 um2), since they
-belong to no logic. These are every spare and tie cell but the four spare
-gates that release 1.2 uses, which are counted.
+Hold repair added 1,332 cells (17,373 um2), which is 1.38% of the
+standard-cell area of 1,263,423 um2 against a limit of 8% (``make hold-area``
+in W1). The count takes the cells that hold repair names as its own, and the
+46 delay cells under other names are not counted. The standard-cell
+area leaves out the decap and the 1,144 spare and tie cells (19,958 um2),
+since they belong to no logic. Release 2.0 uses none of them.
 
 Board timing
 ------------
 
 Inputs are timed against their own clock at the pin, and outputs against the
 forwarded byte clock of their port at the pin. Every figure is at the package
-pin, and every output carries 10 pF.
+pin, and every output carries 10 pF. The input window is the same in both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -366,68 +446,118 @@ pin, and every output carries 10 pF.
      - the board may change them from 1.0 ns to 5.0 ns after the edge
    * - ``outa_data``, ``outa_valid``, ``outa_sync``, ``status_*``
      - rising ``outa_clk``
-     - the chip changes them between 1.05 ns and 5.41 ns after the edge, for a
-       receiver with 11.1 ns of setup and 1.0 ns of hold
+     - the chip changes them between 1.05 ns and 5.12 ns after the edge in
+       the 125 MHz grade, for a receiver with 10.4 ns of setup and 1.0 ns of
+       hold, and between 1.05 ns and 5.41 ns in the 117.5 MHz part, for
+       11.1 ns of setup and 1.0 ns of hold
    * - ``outb_data``, ``outb_valid``, ``outb_sync``
      - rising ``outb_clk``
      - the same
 
 The output window is the byte period less the receiver's setup and hold, and
-less the clock uncertainty of the constraints (0.5106 ns for setup and 0.05 ns
-for hold). The sign-off timing of V3 met it in both modes at every corner,
-with extracted parasitics and 5% OCV:
+less the clock uncertainty of the constraints (0.48 ns for setup in the
+125 MHz grade, 0.5106 ns in the 117.5 MHz part, and 0.05 ns for hold in
+both). The pad registers load half a core cycle after the forwarded edge
+(4.0 ns and 4.255 ns), which leaves these margins before skew and the OCV of
+the output pads (Speke-TSR specification, Output timing):
 
 .. list-table::
    :header-rows: 1
 
-   * - slack (ns), V3
+   * - margin
+     - 125 MHz grade
+     - 117.5 MHz part
+   * - hold, change point less 1.05 ns
+     - 2.95 ns
+     - 3.2 ns
+   * - setup, latest change less change point
+     - 1.12 ns
+     - 1.15 ns
+
+The sign-off timing of W1 met the window in both modes at every corner in
+both grades, with extracted parasitics and 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - functional mode, slack (ns), W1
      - slow
      - typical
      - fast
-   * - functional, output setup
-     - +0.865
-     - +1.085
-     - +1.165
-   * - functional, output hold
-     - +0.838
-     - +1.553
-     - +2.025
-   * - functional, every path, setup
-     - +0.231
-     - +1.085
-     - +1.165
-   * - functional, every path, hold
-     - +0.204
-     - +0.119
-     - +0.049
-   * - shift, output setup
-     - +14.141
-     - +17.483
-     - +19.204
-   * - shift, output hold
-     - +5.689
-     - +2.965
-     - +1.647
-   * - shift, every path, setup
-     - +1.352
-     - +1.976
-     - +2.299
-   * - shift, every path, hold
-     - +0.204
-     - +0.119
-     - +0.049
+   * - 125 MHz grade, output setup
+     - +1.077
+     - +1.162
+     - +1.181
+   * - 125 MHz grade, output hold
+     - +0.153
+     - +1.050
+     - +1.642
+   * - 125 MHz grade, every path, setup
+     - +0.124
+     - +1.162
+     - +1.181
+   * - 125 MHz grade, every path, hold
+     - +0.153
+     - +0.123
+     - +0.047
+   * - 117.5 MHz part, output setup
+     - +1.111
+     - +1.196
+     - +1.216
+   * - 117.5 MHz part, output hold
+     - +0.408
+     - +1.305
+     - +1.897
+   * - 117.5 MHz part, every path, setup
+     - +0.619
+     - +1.196
+     - +1.216
+   * - 117.5 MHz part, every path, hold
+     - +0.235
+     - +0.123
+     - +0.047
 
-The worst functional output paths end at ``outa_sync`` for setup and at
-``outb_data[6]`` for hold, at every corner. At the typical and fast corners
-an output path is the worst setup path of the mode. The every-path rows are
-the sign-off figures of each mode and corner, and they count the recovery
-checks of asynchronous resets as well.
+Shift mode has the same constraints in both configurations, and W1 gave the
+same slacks in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode, slack (ns), W1
+     - slow
+     - typical
+     - fast
+   * - output setup
+     - +13.921
+     - +17.327
+     - +19.096
+   * - output hold
+     - +5.787
+     - +3.022
+     - +1.679
+   * - every path, setup
+     - +0.622
+     - +1.526
+     - +1.994
+   * - every path, hold
+     - +0.235
+     - +0.123
+     - +0.047
+
+The worst functional output paths end at ``status_lock`` for setup and at
+``outb_valid`` for hold, at every corner in both grades. At the typical and
+fast corners an output path is the worst setup path of the functional mode.
+At the slow corner of the 125 MHz grade the output hold path is also the
+worst hold path of the mode. The every-path rows are the sign-off figures of
+each mode and corner, and they count the recovery and removal checks of
+asynchronous resets as well.
 
 The input budgets are part of the same timing. In functional mode no input
 path is the worst of its corner. In shift mode the worst setup-side path is
-the recovery of ``rst_n`` at the byte clock divider of output B, and the worst
-register path runs from ``scan_en`` to the scan enable of the same divider
-(+2.979, +2.795 and +2.749 ns at the slow, typical and fast corners).
+the recovery of ``rst_n`` at the byte clock divider of output A, and the
+worst register path runs from ``scan_en`` to the scan enable of the same
+divider (+3.359, +3.089 and +2.990 ns at the slow, typical and fast
+corners).
 
 The 16 mA output pads (``sg13g2_IOPadOut16mA``) drive the 10 pF board load
 beyond their Liberty limits of 2.1 pF and 1.2 ns, but inside their delay
@@ -445,8 +575,8 @@ Reset
      - minimum
      - what follows the release
    * - ``rst_n`` low
-     - 4 ``core_clk`` cycles (34 ns), with every clock that must leave
-       reset running
+     - 4 ``core_clk`` cycles (32 ns in the 125 MHz grade, 34 ns in the
+       117.5 MHz part), with every clock that must leave reset running
      - each domain leaves reset two cycles of its own clock later, the core
        erases the flow table in 512 cycles, and both outputs send their first
        null packet within 1,000 cycles
@@ -487,44 +617,125 @@ Scan uses only functional pins. The chain list is handed over as
 ``speke_tsr_scan_chains.txt``, one block a chain with its clock, head pin,
 tail pin and shift length, and its flops and lockup latches in shift order.
 It is the chain list that the layout's scan stitch wrote, and its cell names
-are those of the scan netlist ``speke_tsr_scan.v``. The table gives the chains
-of V3's layout, whose scan shift simulation passed on all 16.
+are those of the scan netlist ``speke_tsr_scan.v``. Release 2.0's chains
+differ from release 1.2's in their tails and in the lengths of the
+``core_clk`` chains, so the scan patterns of release 1.2 cannot be reused.
+The table gives the chains of G1's layout, whose scan shift simulation passed
+on all 16 in W1.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - clock
      - head
      - tail
      - flops
      - lockup latches
-   * - 0 to 7, one for each input k
-     - ``in{k}_clk``
-     - ``in{k}_data``
-     - one bit of ``outb_data`` each
-     - 344 each
-     - 1 each
+   * - 0
+     - ``in0_clk``
+     - ``in0_data``
+     - ``outa_data[3]``
+     - 344
+     - 1
+   * - 1
+     - ``in1_clk``
+     - ``in1_data``
+     - ``outa_data[7]``
+     - 344
+     - 1
+   * - 2
+     - ``in2_clk``
+     - ``in2_data``
+     - ``outb_data[7]``
+     - 344
+     - 1
+   * - 3
+     - ``in3_clk``
+     - ``in3_data``
+     - ``outb_data[5]``
+     - 344
+     - 1
+   * - 4
+     - ``in4_clk``
+     - ``in4_data``
+     - ``outa_data[6]``
+     - 344
+     - 1
+   * - 5
+     - ``in5_clk``
+     - ``in5_data``
+     - ``outa_data[5]``
+     - 344
+     - 1
+   * - 6
+     - ``in6_clk``
+     - ``in6_data``
+     - ``outa_data[4]``
+     - 344
+     - 1
+   * - 7
+     - ``in7_clk``
+     - ``in7_data``
+     - ``outa_data[2]``
+     - 344
+     - 1
    * - 8
      - ``ref_clk``
      - ``in5_valid``
-     - ``outa_data[6]``
+     - ``outa_data[0]``
      - 51
      - 1
-   * - 9 to 15
+   * - 9
      - ``core_clk``
-     - the other seven ``in{k}_valid``
-     - the other seven bits of ``outa_data``
-     - 1,320 to 1,356
+     - ``in6_valid``
+     - ``outa_data[1]``
+     - 1,331
+     - none
+   * - 10
+     - ``core_clk``
+     - ``in4_valid``
+     - ``outb_data[2]``
+     - 1,327
+     - none
+   * - 11
+     - ``core_clk``
+     - ``in1_valid``
+     - ``outb_data[0]``
+     - 1,345
+     - none
+   * - 12
+     - ``core_clk``
+     - ``in2_valid``
+     - ``outb_data[1]``
+     - 1,365
+     - none
+   * - 13
+     - ``core_clk``
+     - ``in3_valid``
+     - ``outb_data[3]``
+     - 1,332
+     - none
+   * - 14
+     - ``core_clk``
+     - ``in0_valid``
+     - ``outb_data[6]``
+     - 1,335
+     - none
+   * - 15
+     - ``core_clk``
+     - ``in7_valid``
+     - ``outb_data[4]``
+     - 1,320
      - none
 
 The 16 chains hold all 12,158 flops of the logic. The 176 spare flops are in
 no chain. Their scan inputs, scan enables and resets are tied low, and they
 stay in reset in both modes. The nine lockup latches (``scan_lockup_0`` to
 ``scan_lockup_8``, ``sg13g2_dllrq_1``) sit where an input or reference chain
-hops into a core clock pad register. Each is open while the
-launching clock is low, so it adds no shift cycle, and a chain shifts in
-exactly as many cycles as it has flops.
+hops into a core clock pad register. Each is open while the launching clock
+is low, so it adds no shift cycle, and a chain shifts in exactly as many
+cycles as it has flops.
 
 Shift procedure:
 
@@ -538,7 +749,7 @@ Shift procedure:
    settle it no later than 16 ns after it. The tails are stable from 24 ns
    after a rising edge until 1.0 ns after the next one. These are the input
    and output delays of the shift constraints (16 ns, 40% of the period).
-4. A full load or unload takes 1,356 cycles (54.2 us), the longest chain.
+4. A full load or unload takes 1,365 cycles (54.6 us), the longest chain.
 5. For capture, set ``scan_en`` = 0 with ``test_mode`` = 1 (Speke-TSR
    interface, Test mode).
 
@@ -548,14 +759,13 @@ Hand-off views
 ``make handoff`` writes the views that chip integration takes into the
 ``handoff`` folder of the build folder (``build/handoff/`` by default). They
 all come from one routed database, given as ``HANDOFF_DB``. By default this
-is the changed layout of release 1.2 (the layout variant ``eco``), whose GDS
-is the one that the change stage sealed and filled. The chain list is the
-one that the scan stitch of release 1.1 wrote, which the change leaves as it
-is. The views of release 1.2 were built by ``make handoff`` after V3, in the
-same clean checkout, from V3's routed database, and checked against V3's
-report; the read-back figures under *Hand-off check* and the session slacks
-below are theirs. The views of releases 1.1 and 1.0 were built in the same
-way after V2 and V1.
+is the flow's own routed layout (variant ``grade125`` in ``build/flow-125``),
+with the GDS that the GDS step sealed and filled beside it and the chain list
+that its scan stitch wrote. The views of release 2.0 have not been built yet.
+The read-back figures under *Hand-off check* and the session slacks below are
+those of release 1.2's views, which ``make handoff`` built after V3 in the
+same clean checkout from V3's routed database. The release build of release
+2.0 will renew them.
 
 The netlists and the GDS hold every cell of the layout, the spare cells,
 their tie cells and the decap included. The scan netlist leaves out the
@@ -569,8 +779,8 @@ decap with the other cells that have no signal pin.
      - made by
    * - ``speke_tsr.gds``
      - all
-     - the GDS step (``make eco-gds`` for release 1.2, ``make gds`` before):
-       the flow's merge, the kit's seal ring and metal fill in the top cell
+     - the GDS step (``make gds``): the flow's merge, the kit's seal ring and
+       metal fill in the top cell
    * - ``speke_tsr.lef``
      - all
      - the abstract writer of the layout tool, with the 62 signal pins on
@@ -590,23 +800,31 @@ decap with the other cells that have no signal pin.
      - the scan stitch of the layout flow, after the first global placement
    * - ``speke_tsr_slow_1p08V_125C.lib``, ``speke_tsr_typ_1p20V_25C.lib``,
        ``speke_tsr_fast_1p32V_m40C.lib``
-     - one corner each, functional
+     - one corner each, functional, 125 MHz grade
      - the timing model writer, one session a corner
    * - ``speke_tsr_slow_1p08V_125C.spef``, ``speke_tsr_typ_1p20V_25C.spef``,
        ``speke_tsr_fast_1p32V_m40C.spef``
      - one corner each
      - one extraction with the platform's rules, scaled for each corner
-   * - ``speke_tsr_func.sdc``, ``speke_tsr_shift.sdc``
-     - functional, shift
-     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - ``speke_tsr_func.sdc``
+     - functional, 125 MHz grade
+     - a copy of ``constraints/func_125.sdc``
+   * - ``speke_tsr_func_117.sdc``
+     - functional, 117.5 MHz part
+     - a copy of ``constraints/func.sdc``
+   * - ``speke_tsr_shift.sdc``
+     - shift, both grades
+     - a copy of ``constraints/shift.sdc``
    * - ``README``
      - all
      - the list of these files, the database and the sign-off report
 
 - Each timing model is written in a session with its own corner alone, from
-  the functional constraints without their ``set_driving_cell`` lines. A model
-  would otherwise count the driving cell into every arc, and with several
-  corners loaded every model takes the slow corner's clock-to-output delays.
+  the 125 MHz grade's functional constraints without their
+  ``set_driving_cell`` lines. A model would otherwise count the driving cell
+  into every arc, and with several corners loaded every model takes the slow
+  corner's clock-to-output delays. No timing model is written from the
+  117.5 MHz part's constraints.
 - The fast corner uses the kit's SRAM views at -55 C, since the kit has none
   at -40 C.
 - The parasitics come from one extraction with the platform's rules. The slow
@@ -617,13 +835,13 @@ decap with the other cells that have no signal pin.
   corner. The timer treats the forwarded byte clocks as generated clocks, not
   as data, and the functional mode holds ``scan_en`` and ``test_mode`` by case
   analysis. The timing of the outputs against the forwarded clocks is
-  therefore given by the slack table under *Board timing*, not by the Liberty
-  views.
+  therefore given by the slack tables under *Board timing*, not by the
+  Liberty views.
 - Each timing model session also times the design at its own corner without
-  the driving cells. In the hand-off build of release 1.2 these sessions gave
-  a worst setup slack of +0.198, +1.020 and +1.097 ns and a worst hold slack
-  of +0.206, +0.118 and +0.056 ns at the slow, typical and fast corners. They
-  are not sign-off figures.
+  the driving cells. In the hand-off build of release 1.2, at 8.51 ns, these
+  sessions gave a worst setup slack of +0.198, +1.020 and +1.097 ns and a
+  worst hold slack of +0.206, +0.118 and +0.056 ns at the slow, typical and
+  fast corners. They are not sign-off figures.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -642,15 +860,18 @@ and fails on any of these:
 - a chain list that names a cell the scan netlist does not hold as a scan
   flop or lockup latch, or whose lengths do not add up
 - a die size (LEF, GDS), port count (supply netlist, LEF, Liberty, GDS pin
-  labels) or clock period (functional SDC) that differs from the sign-off
-  report, or a Liberty clock pin whose minimum period exceeds the signed-off
-  period
+  labels) or clock period (``speke_tsr_func.sdc``) that differs from the
+  sign-off report, or a Liberty clock pin whose minimum period exceeds the
+  signed-off period
 
-The sign-off figures are read from the report of the whole sign-off run,
-``build/signoff/speke_tsr/report.json``, or the one given as
+The sign-off figures are read from the report of the 125 MHz grade's whole
+sign-off run, ``build/signoff/speke_tsr_125/report.json``, or the one given as
 ``HANDOFF_SIGNOFF``. The report has figures for the die size and the clock
 periods. It has none for the ports, so the count is taken from its LVS result,
 and a run that left LVS out fails the check. A missing report fails it too.
+The check reads ``speke_tsr_func.sdc`` and ``speke_tsr_shift.sdc`` onto the
+netlist, and holds ``speke_tsr_func_117.sdc`` only to be present and not
+empty.
 
 ``make handoff-check-test`` checks 13 damaged copies of the views from
 ``tests/cases/handoff_bad`` and passes only if the check fails on each with
@@ -661,14 +882,18 @@ functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
 than the die, a chain list with an unknown flop, no sign-off report, and a
 report that counts one port fewer.
 
-On release 1.2's views and V3's report every check passed (``handoff-check
-passed``). What it read back:
+The results below are those of release 1.2's views against V3's report,
+before ``speke_tsr_func_117.sdc`` was added, and every check passed
+(``handoff-check passed``). In release 2.0 the report's ``core_clk`` period
+is 8.0 ns, and W1's LVS compared 188,413 instances and 63,131 nets where V3's
+compared 188,414 and 62,520, so the read-back figures will change. What it
+read back:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - read back
+     - read back (release 1.2, V3)
    * - sign-off report
      - die 2,834.0 x 2,834.0 um, the ten clock periods (``core_clk`` 8.51 ns,
        ``ref_clk`` 37.037 ns, ``in0_clk`` to ``in7_clk`` 12.5 ns) and 66 ports
@@ -707,8 +932,7 @@ Spare cells
 
 The core holds 88 spare clusters for a metal-only change, 85 on a 175 um
 grid and 3 beside the macros, so that every row point lies within 149.3 um
-of a cluster (run L1 of release 1.1, whose placement V3 keeps). Each cluster
-has ten cells:
+of a cluster (G1's global placement). Each cluster has ten cells:
 
 - one NAND2 (``sg13g2_nand2_1``) and one NOR2 (``sg13g2_nor2_1``)
 - two inverters (``sg13g2_inv_1``) and one buffer (``sg13g2_buf_2``)
@@ -716,32 +940,15 @@ has ten cells:
   (``sg13g2_a22oi_1``) and one XOR (``sg13g2_xor2_1``)
 - two scan flops with reset (``sg13g2_sdfrbpq_1``)
 
-That makes 880 spare cells, 1.99% of the logic cells. Their inputs are tied
-low by 264 tie cells and their outputs are open. The gates and the tie cells
-are ``dont_touch``. The flops are clocked from the ``core_clk`` tree and held
-in reset. The reasons for the mix and the pitch are in the floorplan note
-(Floorplan, power grid and scan, Spare cells).
+That makes 880 spare cells, 1.98% of the 44,414 logic cells. Their inputs
+are tied low by 264 tie cells and their outputs are open. The gates and the
+tie cells are ``dont_touch``. The flops are clocked from the ``core_clk``
+tree and held in reset. The reasons for the mix and the pitch are in the
+floorplan note (Floorplan, power grid and scan, Spare cells).
 
-Release 1.2 uses four spare gates and one tie cell, all in ``spare_31``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - function
-   * - ``spare_31_inv_0``
-     - ``~s1_word[23]``
-   * - ``spare_31_nor2_0``
-     - ``s1_error``
-   * - ``spare_31_mux2_0``
-     - ``s1_type[0]``
-   * - ``spare_31_inv_1``
-     - ``~s1_type[0]``
-   * - ``spare_31_tielo_1``
-     - the low input of the multiplexer, as placed
-
-The other 1,139 spare and tie cells, both spare flops of ``spare_31`` among
-them, stay unused, and the inputs of the spare gates and flops stay tied.
+Release 2.0 uses no spare cell. Release 1.2 wired four gates and one tie cell
+of ``spare_31`` for C1, which release 2.0 has in its RTL, so its patch list
+(``flow/spares_used.csv``) is empty.
 
 ``doc/spare_cells.csv`` lists every spare and tie cell of the routed layout
 with its cluster, master, place and state, and the function of each used one.
@@ -750,30 +957,35 @@ list from which the next metal-only change takes its cells. ``make
 spare-check``, part of ``make signoff``, holds the layout to it and to the
 patch list. It fails if a listed spare is missing or of another master, if a
 spare listed as unused is in use, if a used spare is not wired as the patch
-list gives, or if the layout has a spare that the list lacks. In V3 it found
-all 1,144 spare and tie cells of the 88 clusters present, 5 used as the
-patch list gives and 1,139 unused. A change that uses spares must therefore
+list gives, or if the layout has a spare that the list lacks. In W1 it found
+all 1,144 spare and tie cells of the 88 clusters present and of their
+masters, and none of them in use. A change that uses spares must therefore
 write the list again. A change after tape-out takes the spares, not the
 decap.
 
 Open items
 ----------
 
-The chip is not signed off. One sign-off check is open and stands in the
-sign-off pending list with its figure and cause. The release bars of V3 leave
-no item open, so it fails that run, as it failed V1 and V2:
+The chip is not signed off. One sign-off check is open under both
+configurations and stands in the sign-off pending list with its figure and
+cause, once for each configuration. The release bars leave no item open, so
+it failed the release runs V1, V2 and V3, and the release run of release 2.0
+will fail on it too unless it is settled first:
 
 - ``mutants`` ('tool:'): 25 of the 30 mutants drawn over all modules are
-  caught, against 26 needed. The control logic part passes (17 of 20, 14
-  needed). The command stops the equivalence proof of each of the five
-  survivors after 20 s of CPU time, whatever its patience, so none of them is
-  settled, and the pending row names the fault as the command's. The
-  project's pin-trace comparison stands in for it. ``make mutant-pins``
-  applies each of the five mutations to a copy of the RTL and finds every
-  output pin equal to the design's in all 12 bench runs, and its test sees
-  mutant 0, which the bench catches, differ. Both run in ``make signoff``
-  (Closure: register match, clock tree and the routed clock report, Mutants
-  and Pin-trace comparison).
+  caught, against 26 needed, with the bench at 8.0 ns under the 125 MHz
+  grade's configuration and at 8.51 ns under the 117.5 MHz part's. The draw,
+  the verdicts and the survivors (7, 12, 14, 17 and 25) are the same in both
+  and the same as release 1.2's, since the RTL is the same. The control logic
+  part passes (17 of 20, 14 needed). The command stops the equivalence proof
+  of each of the five survivors after 20 s of CPU time, whatever its
+  patience, so none of them is settled, and the pending rows name the fault
+  as the command's. The project's pin-trace comparison stands in for it. In
+  W1 ``make mutant-pins`` applied each of the five mutations to a copy of the
+  RTL and found every output pin equal to the design's in all 12 bench runs
+  at both periods, and its test saw mutant 0, which the bench catches,
+  differ. Both run in ``make signoff`` (Closure: register match, clock tree
+  and the routed clock report, Mutants and Pin-trace comparison).
 
 Note also that the parasitics of the slow and fast views are the nominal
 extraction scaled, not an extraction at each corner. The sign-off timing uses
