@@ -59,9 +59,12 @@ rebuilt its routed DEF byte for byte (sha256
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in the working area on
 the same commit. It signed off G1's layout under the 125 MHz grade's
 configuration, then under the 117.5 MHz part's, and then ran the project's
-own checks. W1 was not a release run. The release run of release 2.0, from a
-clean clone with the release bars, has not been made yet, and neither have
-the hand-off views of release 2.0 (*Hand-off views*).
+own checks. W1 was not a release run. The release run V4, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit d349004 with an empty
+build folder, rebuilt the same DEF, and each configuration ended SIGNOFF FAIL
+on ``mutants`` alone with 29 checks passed, ``record`` among them. Every
+figure of W1 below came out the same in V4. The hand-off views were built
+after V4 in the same clean clone (*Hand-off views*).
 
 .. list-table::
    :header-rows: 1
@@ -761,11 +764,9 @@ Hand-off views
 all come from one routed database, given as ``HANDOFF_DB``. By default this
 is the flow's own routed layout (variant ``grade125`` in ``build/flow-125``),
 with the GDS that the GDS step sealed and filled beside it and the chain list
-that its scan stitch wrote. The views of release 2.0 have not been built yet.
-The read-back figures under *Hand-off check* and the session slacks below are
-those of release 1.2's views, which ``make handoff`` built after V3 in the
-same clean checkout from V3's routed database. The release build of release
-2.0 will renew them.
+that its scan stitch wrote. The views of release 2.0 were built by ``make
+handoff`` after V4 in the same clean clone, from V4's routed database, and
+checked against V4's report of the 125 MHz grade.
 
 The netlists and the GDS hold every cell of the layout, the spare cells,
 their tie cells and the decap included. The scan netlist leaves out the
@@ -838,9 +839,9 @@ decap with the other cells that have no signal pin.
   therefore given by the slack tables under *Board timing*, not by the
   Liberty views.
 - Each timing model session also times the design at its own corner without
-  the driving cells. In the hand-off build of release 1.2, at 8.51 ns, these
-  sessions gave a worst setup slack of +0.198, +1.020 and +1.097 ns and a
-  worst hold slack of +0.206, +0.118 and +0.056 ns at the slow, typical and
+  the driving cells. In the hand-off build of release 2.0, at 8.0 ns, these
+  sessions gave a worst setup slack of +0.084, +1.104 and +1.120 ns and a
+  worst hold slack of +0.234, +0.130 and +0.055 ns at the slow, typical and
   fast corners. They are not sign-off figures.
 
 Hand-off check
@@ -882,28 +883,24 @@ functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
 than the die, a chain list with an unknown flop, no sign-off report, and a
 report that counts one port fewer.
 
-The results below are those of release 1.2's views against V3's report,
-before ``speke_tsr_func_117.sdc`` was added, and every check passed
-(``handoff-check passed``). In release 2.0 the report's ``core_clk`` period
-is 8.0 ns, and W1's LVS compared 188,413 instances and 63,131 nets where V3's
-compared 188,414 and 62,520, so the read-back figures will change. What it
-read back:
+On release 2.0's views and V4's report of the 125 MHz grade every check
+passed (``handoff-check passed``). What it read back:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - read back (release 1.2, V3)
+     - read back (release 2.0, V4)
    * - sign-off report
-     - die 2,834.0 x 2,834.0 um, the ten clock periods (``core_clk`` 8.51 ns,
+     - die 2,834.0 x 2,834.0 um, the ten clock periods (``core_clk`` 8.0 ns,
        ``ref_clk`` 37.037 ns, ``in0_clk`` to ``in7_clk`` 12.5 ns) and 66 ports
        from its LVS result
    * - ``speke_tsr.pg.v``, ``speke_tsr.v``
-     - both link with 188,414 cells, the first with 66 ports and the second
+     - both link with 188,413 cells, the first with 66 ports and the second
        with 62, and the supply netlist adds ``IOVDD``, ``IOVSS``, ``VDD`` and
        ``VSS``
    * - ``speke_tsr_scan.v``
-     - links with 61,985 cells and 12,334 scan flops (the 12,158 of the chains
+     - links with 62,596 cells and 12,334 scan flops (the 12,158 of the chains
        and the 176 spare flops)
    * - ``speke_tsr_scan_chains.txt``
      - 16 chains, every cell in the scan netlist
@@ -911,8 +908,8 @@ read back:
      - read with 14 and 5 clocks, the functional one with the ten signed-off
        periods
    * - the three SPEF files
-     - every loaded driver annotated, and 876 drivers without load, the open
-       outputs of the 876 unused spare gates and flops
+     - every loaded driver annotated, and 880 drivers without load, the open
+       outputs of the 880 unused spare gates and flops
    * - ``speke_tsr.lef``
      - a block of 2,834.0 x 2,834.0 um with 66 pins, the signal pins as in the
        netlist
@@ -920,7 +917,7 @@ read back:
      - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
        clock pins, each within its signed-off period
    * - ``speke_tsr.gds``
-     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,591,205 metal fill
+     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,611,451 metal fill
        instances of 14 kinds and 66 pin labels with every netlist port among
        them
 
@@ -969,8 +966,7 @@ Open items
 The chip is not signed off. One sign-off check is open under both
 configurations and stands in the sign-off pending list with its figure and
 cause, once for each configuration. The release bars leave no item open, so
-it failed the release runs V1, V2 and V3, and the release run of release 2.0
-will fail on it too unless it is settled first:
+it failed the release runs V1, V2, V3 and V4:
 
 - ``mutants`` ('tool:'): 25 of the 30 mutants drawn over all modules are
   caught, against 26 needed, with the bench at 8.0 ns under the 125 MHz

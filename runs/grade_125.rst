@@ -202,6 +202,13 @@ Runs
        area on commit 25ba389, on G1 (stages unchanged)
      - both configurations SIGNOFF OPEN, 28 passed, ``mutants`` open; every
        own check passed; 147 minutes
+   * - V4
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` from a clean
+       clone of commit d349004, ``build/`` and ``HOME`` empty, then ``make
+       handoff`` and ``make handoff-check-test``
+     - same DEF as G1; both configurations SIGNOFF FAIL on ``mutants`` alone,
+       29 passed, ``record`` 19 of 19; every own check passed; hand-off check
+       passed; 89 minutes for the sign-off
 
 Whole runs W1
 -------------
@@ -230,3 +237,28 @@ under ``prlimit --cpu=20`` with an empty log. The own checks' lines::
   xcheck: PASS (and the run with test_mode undriven fails: control output unknown 7.4 core cycles after rst_n fell)
   ok   spares: 1144 spare cells in 88 clusters, all present and of their masters, 0 used as the patch list gives and 1144 unused
   mutant pins: 5 equal, 0 failed
+
+Release run V4
+--------------
+
+V4 rebuilt the layout from a clean clone of commit d349004 (the routed DEF's
+sha256 264ca50a..., as G1's) and ran the sign-off with the release bars under
+both configurations. The release bars count an open item as a failure, so
+each ended on ``mutants``::
+
+  SIGNOFF FAIL speke_tsr_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF FAIL speke_tsr (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Their figure lines equal W1's, and ``record`` passed 19 of 19 in both. The
+release run's DRC ran the main deck and density only (2,089 s and 2,096 s),
+as the command does in a release run above 10,000 cells; W1 ran the extra
+rules on the same layout without a marker. The own checks gave the same
+lines as in W1. The hand-off build after it wrote the timing models at
+125 MHz, and its check passed::
+
+  slow_1p08V_125C: worst slack max 0.084
+  fast_1p32V_m40C: worst slack min 0.055
+  ok   signoff: period core_clk 8.0
+  ok   gds: 66 pin labels, every netlist port among them, as signed off
+  handoff-check passed
+  handoff-check-test passed: handoff-check failed the damaged views with each of the 17 messages

@@ -365,6 +365,16 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 2,472,644
      - 125 MHz grade
+   * - V4
+     - 44,414
+     - whole sign-off under both configurations with the release bars from a clean checkout (commit d349004)
+     - +0.124 at 8.0 ns, +0.619 at 8.51 ns
+     - 0.00
+     - +0.047
+     - 14 gcell edges, 14 tracks
+     - 0 (router, main rules, density; the release run skips the extra rules)
+     - 2,472,644
+     - 125 MHz grade
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report

@@ -24,8 +24,11 @@ ring, pin order and package, and signed off on that one layout twice: under
 **SIGNOFF OPEN** with 28 checks passed and `mutants` open, and every own
 check passed. `mutants` is listed in [signoff/pending](signoff/pending) for
 both configurations as a fault of the command ('tool:'), and the project's
-pin-trace comparison stands in for it (Open, below). The release run with the
-release bars, from a clean checkout, is V4 (Release 2.0, below).
+pin-trace comparison stands in for it (Open, below). The release run V4, one `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit d349004,
+rebuilt the same layout and ended **SIGNOFF FAIL** under each configuration on
+`mutants` alone, with 29 checks passed, `record` among them, and every own
+check passed.
 
 The figures below come from run W1 (`make signoff SIGNOFF_FLAGS=--record`
 in the working area on commit 25ba389, both configurations and every own
@@ -160,7 +163,20 @@ Release 2.0 is the layout G1, built from commit 25ba389 and rebuilt byte for
 byte from a clean clone of it (DEF sha256 264ca50a...). W1, `make signoff
 SIGNOFF_FLAGS=--record` in the working area, took 147 minutes and ended
 SIGNOFF OPEN under both configurations with every own check passed; its
-figures are in `runs/signoff.csv` (commit d349004). @@V4@@
+figures are in `runs/signoff.csv` (commit d349004). V4, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of d349004 with `build/` and `HOME` empty, took 89
+minutes. It rebuilt G1's DEF byte for byte and ended **SIGNOFF FAIL** under
+`signoff/speke_tsr_125.toml` and under `signoff/speke_tsr.toml`, each with 29
+checks passed (`record` 19 of 19 among them) and `mutants` failed (25 of 30
+against 26), since the release bars allow no open item. Every figure equals
+W1's, and every own check passed. `make handoff` after V4 in the same clean
+checkout built the views from the routed database, with the timing models at
+125 MHz, and the hand-off check passed against V4's report of the 125 MHz
+grade; `make handoff-check-test` passed with all 17 messages. The commits
+after d349004 change documents and run records only.
+
+- The chip is **not signed off**: `mutants` is open under both
+  configurations, as above.
 
 ### Release 1.2
 
