@@ -17,3 +17,20 @@ sdc = ["constraints/func_125.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# POWER
+# Release 2.1 takes the core's share of the typical-corner power on the
+# workload to 0.85 of release 2.0's 69.34 mW (run P0), and keeps the workload
+# the same length, so both figures cover the same traffic.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 58.935
+
+[[goal]]
+figure = "workload_ns"
+min = 515054.01
+max = 515054.01
+
+[[goal]]
+figure = "workload_energy_nj"

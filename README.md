@@ -128,7 +128,11 @@ check and the pin traces.
 Release 1.2 is rebuilt from its own commit: `git checkout 96178ac && make
 signoff` from a clean checkout builds release 1.1 from the reverse patch,
 holds it to its checksum and applies the metal-only change, as that commit's
-README says. Main now builds release 2.0 only.
+README says. The lock that sign-off compares against now holds the 125 MHz
+grade's limits too, which that commit does not have, so its `lock` check
+fails there (`signoff lock` on a checkout of 96178ac: "1 of 15 locked files
+are missing or changed: signoff/speke_tsr_125.limits.toml"). Main now builds
+release 2.0 only.
 
 ### Open
 
