@@ -44,42 +44,117 @@ def run_problem(status, changes, limit):
     return None
 
 
-def first_difference(names, design, mutant):
-    """Return None when both logs are equal, else a description of the first difference."""
-    for index in range(max(len(design), len(mutant))):
-        if index >= len(design):
-            return "at %s ns the mutant changes after the design's last change" % mutant[index].split()[0]
-        if index >= len(mutant):
-            return "at %s ns the design changes after the mutant's last change" % design[index].split()[0]
-        if design[index] == mutant[index]:
+def bench_passed(status):
+    return status.get("exit") == "0" and status.get("last") == "BENCH PASS"
+
+
+def first_difference(names, reference, copy):
+    """Return None when both logs are equal, else the index and time of the first difference, the log
+    that ended before it (or None) and the pins that differ, as (name, reference value, copy value)."""
+    for index in range(max(len(reference), len(copy))):
+        if index >= len(reference):
+            return index, copy[index].split()[0], "reference", []
+        if index >= len(copy):
+            return index, reference[index].split()[0], "copy", []
+        if reference[index] == copy[index]:
             continue
-        design_time, *design_values = design[index].split()
-        mutant_time, *mutant_values = mutant[index].split()
+        reference_time, *reference_values = reference[index].split()
+        copy_time, *copy_values = copy[index].split()
         # The log that changes later still holds its previous values at the earlier time.
         unknown = ["-"] * len(names)
-        if float(design_time) < float(mutant_time):
-            time = design_time
-            mutant_values = mutant[index - 1].split()[1:] if index else unknown
-        elif float(mutant_time) < float(design_time):
-            time = mutant_time
-            design_values = design[index - 1].split()[1:] if index else unknown
+        if float(reference_time) < float(copy_time):
+            time = reference_time
+            copy_values = copy[index - 1].split()[1:] if index else unknown
+        elif float(copy_time) < float(reference_time):
+            time = copy_time
+            reference_values = reference[index - 1].split()[1:] if index else unknown
         else:
-            time = design_time
-        pins = ["%s design %s mutant %s" % (name, left, right)
-                for name, left, right in zip(names, design_values, mutant_values) if left != right]
-        return "at %s ns (change %d): %s" % (time, index + 1, ", ".join(pins))
+            time = reference_time
+        pins = [(name, left, right) for name, left, right in zip(names, reference_values, copy_values) if left != right]
+        return index, time, None, pins
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Compare the pin logs of mutated RTL copies with the design's.")
-    parser.add_argument("--folder", required=True, help="folder of the copies, with design/ in it")
-    parser.add_argument("--list", required=True, help="patch list: patch, mutant number, description")
-    parser.add_argument("--limit", required=True, help="seconds allowed to a run, for the messages")
-    parser.add_argument("--runs", required=True, nargs="+", help="run names")
-    parser.add_argument("--mutants", required=True, nargs="+", help="copies, named as their patches without .patch")
-    args = parser.parse_args()
+def describe(difference, reference_label, copy_label):
+    index, time, ended, pins = difference
+    if ended == "reference":
+        return "at %s ns the %s changes after the %s's last change" % (time, copy_label, reference_label)
+    if ended == "copy":
+        return "at %s ns the %s changes after the %s's last change" % (time, reference_label, copy_label)
+    listed = ["%s %s %s %s %s" % (name, reference_label, left, copy_label, right) for name, left, right in pins]
+    return "at %s ns (change %d): %s" % (time, index + 1, ", ".join(listed))
 
+
+def describe_line(difference, reference, reference_label, copy_label):
+    """Name the first differing line of the pin log, with its time, byte clock cycle and pins."""
+    index, time, ended, pins = difference
+    place = "at pin log line %d (%s ns, byte clock cycle %d)" % (index + 2, time, byte_clock_cycle(reference, time))
+    if ended == "reference":
+        return "%s: the %s log goes on after the %s log ends" % (place, copy_label, reference_label)
+    if ended == "copy":
+        return "%s: the %s log ends before the %s log" % (place, copy_label, reference_label)
+    listed = ["%s %s %s %s %s" % (name, reference_label, left, copy_label, right) for name, left, right in pins]
+    return "%s: %s" % (place, ", ".join(listed))
+
+
+def byte_clock_cycle(reference, time):
+    """Count the rising edges of outa_clk in the reference log up to the given time."""
+    cycles = 0
+    previous = None
+    for line in reference:
+        fields = line.split()
+        if float(fields[0]) > float(time):
+            break
+        if previous == "0" and fields[1] == "1":
+            cycles += 1
+        previous = fields[1]
+    return cycles
+
+
+def read_reference(folder, reference, runs, limit, label):
+    """Return the usable runs of the reference copy, printing one line for each, and the runs that are not."""
+    usable = {}
+    broken = []
+    for run in runs:
+        base = os.path.join(folder, reference, run)
+        status = read_status(base + ".status")
+        names, changes = read_pins(base + ".pins")
+        problem = run_problem(status, changes, limit)
+        if problem is None and not bench_passed(status):
+            problem = "does not end with BENCH PASS (exit %s, last line '%s')" % (status.get("exit"), status.get("last"))
+        if problem is None and not names:
+            problem = "pin log without its header line"
+        if problem:
+            broken.append(run)
+            print("%-9s %-20s FAIL: %s" % (label, run, problem))
+        else:
+            usable[run] = (names, changes, status)
+            print("%-9s %-20s BENCH PASS %7d changes %6s s" % (label, run, len(changes), status.get("seconds")))
+    return usable, broken
+
+
+def compare_run(folder, copy, run, names, reference_changes, limit):
+    """Return the problem of one run of a copy (or None), the copy's changes and status, the difference, and
+    whether the logs could be compared at all."""
+    base = os.path.join(folder, copy, run)
+    status = read_status(base + ".status")
+    copy_names, changes = read_pins(base + ".pins")
+    difference = None
+    checked = False
+    problem = run_problem(status, changes, limit)
+    if problem is None and copy_names != names:
+        problem = "pin log names other pins"
+    if problem is None:
+        checked = True
+        difference = first_difference(names, reference_changes, changes)
+        if difference:
+            problem = "differs"
+        elif not bench_passed(status):
+            problem = "pins equal, but the run fails (exit %s, last line '%s')" % (status.get("exit"), status.get("last"))
+    return problem, changes, status, difference, checked
+
+
+def compare_mutants(args):
     numbers = {}
     with open(args.list) as handle:
         for line in handle:
@@ -88,23 +163,7 @@ def main():
                 numbers[fields[0][:-len(".patch")]] = (fields[1], fields[2].strip())
 
     # DESIGN RUNS
-    design = {}
-    broken = []
-    for run in args.runs:
-        base = os.path.join(args.folder, "design", run)
-        status = read_status(base + ".status")
-        names, changes = read_pins(base + ".pins")
-        problem = run_problem(status, changes, args.limit)
-        if problem is None and (status.get("exit") != "0" or status.get("last") != "BENCH PASS"):
-            problem = "does not end with BENCH PASS (exit %s, last line '%s')" % (status.get("exit"), status.get("last"))
-        if problem is None and not names:
-            problem = "pin log without its header line"
-        if problem:
-            broken.append(run)
-            print("design    %-20s FAIL: %s" % (run, problem))
-        else:
-            design[run] = (names, changes, status)
-            print("design    %-20s BENCH PASS %7d changes %6s s" % (run, len(changes), status.get("seconds")))
+    design, broken = read_reference(args.folder, args.reference, args.runs, args.limit, "design")
     # Exit 2 tells a broken design run from a mutant that differs (exit 1).
     if broken:
         print("mutant pins: FAIL, the design's own runs %s are not usable" % " ".join(broken))
@@ -120,19 +179,10 @@ def main():
         compared = 0
         for run in args.runs:
             names, design_changes, design_status = design[run]
-            base = os.path.join(args.folder, copy, run)
-            status = read_status(base + ".status")
-            mutant_names, changes = read_pins(base + ".pins")
-            problem = run_problem(status, changes, args.limit)
-            if problem is None and mutant_names != names:
-                problem = "pin log names other pins"
-            if problem is None:
-                difference = first_difference(names, design_changes, changes)
-                if difference:
-                    problem = "differs " + difference
-                elif status.get("exit") != "0" or status.get("last") != "BENCH PASS":
-                    problem = "pins equal, but the run fails (exit %s, last line '%s')" % (
-                        status.get("exit"), status.get("last"))
+            problem, changes, status, difference, _ = compare_run(args.folder, copy, run, names, design_changes,
+                                                                  args.limit)
+            if difference:
+                problem = "differs " + describe(difference, "design", "mutant")
             if problem:
                 print("%s %-20s FAIL: %s" % (label, run, problem))
                 if first is None:
@@ -151,6 +201,68 @@ def main():
         print(line)
     print("mutant pins: %d equal, %d failed" % (len(args.mutants) - failed, failed))
     return 1 if failed else 0
+
+
+def compare_copies(args):
+    # REFERENCE RUNS
+    reference, broken = read_reference(args.folder, args.reference, args.runs, args.limit, args.reference)
+    if broken:
+        print("%s: FAIL, the runs %s of %s are not usable" % (args.summary, " ".join(broken), args.reference))
+        return 2
+
+    # COPIES AGAINST THE REFERENCE
+    failed = 0
+    for copy in args.copies:
+        compared = 0
+        lines = 0
+        passed = 0
+        problems = []
+        for run in args.runs:
+            names, reference_changes, reference_status = reference[run]
+            problem, changes, status, difference, checked = compare_run(args.folder, copy, run, names,
+                                                                        reference_changes, args.limit)
+            if status is not None and bench_passed(status):
+                passed += 1
+            if checked:
+                compared += 1
+                lines += difference[0] if difference else len(changes)
+            if difference:
+                problem = "differs %s, bench %s" % (describe_line(difference, reference_changes, args.reference, copy),
+                                                    "PASS" if bench_passed(status) else "FAIL")
+            if problem:
+                problems.append(run)
+                print("%-9s %-20s FAIL: %s" % (copy, run, problem))
+            else:
+                print("%-9s %-20s equal %7d changes %6s s" % (copy, run, len(changes), status.get("seconds")))
+        if problems:
+            failed += 1
+            result = "FAIL in %d runs (%s), bench passes in %d of %d runs" % (len(problems), " ".join(problems),
+                                                                              passed, len(args.runs))
+        else:
+            result = "PASS"
+        print("%s: %s against %s, %d runs compared, %d lines compared, %s" % (args.summary, copy, args.reference,
+                                                                              compared, lines, result))
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the pin logs of RTL copies with those of a reference copy.")
+    parser.add_argument("--folder", required=True, help="folder of the copies, with the reference in it")
+    parser.add_argument("--reference", default="design", help="copy that the others must equal")
+    parser.add_argument("--list", help="patch list of the mutants: patch, mutant number, description")
+    parser.add_argument("--limit", required=True, help="seconds allowed to a run, for the messages")
+    parser.add_argument("--runs", required=True, nargs="+", help="run names")
+    parser.add_argument("--summary", default="pin traces", help="start of the summary line of each copy")
+    copies = parser.add_mutually_exclusive_group(required=True)
+    copies.add_argument("--mutants", nargs="+", help="mutated copies, named as their patches without .patch")
+    copies.add_argument("--copies", nargs="+", help="copies compared with the reference")
+    args = parser.parse_args()
+
+    if args.mutants:
+        if not args.list:
+            parser.error("--mutants needs --list")
+        return compare_mutants(args)
+    return compare_copies(args)
 
 
 if __name__ == "__main__":
