@@ -114,24 +114,17 @@ MUTANT_RUNS  := $(shell $(BENCH_RUNS) | tr -d '+' | tr ' ' ',')
 
 .PHONY: mutant-pins mutant-pins-period mutant-pins-test
 
-# $(1) is -v for the mutants that survive the sign-off draw, empty for those under caught/.
-define mutant_pin_runs
-	@copies="design $$(grep $(1) '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//')"; \
-	for copy in $$copies; do \
-	    dir=$(MUTANT_DIR)/$$copy; \
-	    rm -rf $$dir; \
-	    mkdir -p $$dir; \
-	    cp --parents $(RTL_FILES) $$dir/; \
-	    if [ $$copy != design ] && ! patch -p1 -d $$dir --batch --forward --fuzz=0 < $(dir $(MUTANT_LIST))$$copy.patch > $$dir/patch.log 2>&1; then \
-	        echo "mutant pins: $(dir $(MUTANT_LIST))$$copy.patch does not apply, see $$dir/patch.log"; exit 1; fi; \
-	    printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(SRAM_MODELS) $(BENCH_FILES) > $$dir/files.f; \
-	done; \
-	build() { \
-	    $(SIMULATOR) elab -f $(MUTANT_DIR)/$$1/files.f $(MUTANT_FLAGS) > $(MUTANT_DIR)/$$1/build.log 2>&1 \
-	        || { echo "mutant pins: $$1 does not build, see $(MUTANT_DIR)/$$1/build.log"; return 1; }; \
+# Builds each copy named in the shell variable copies under the folder $(1), then
+# runs every bench run of every copy, $(MUTANT_JOBS) at a time. Each copy must
+# already hold its RTL and files.f. $(2) names the check in its messages, and
+# the shell variable start is left at the time the builds began.
+define pin_trace_runs
+build() { \
+	    $(SIMULATOR) elab -f $(1)/$$1/files.f $(MUTANT_FLAGS) > $(1)/$$1/build.log 2>&1 \
+	        || { echo "$(2): $$1 does not build, see $(1)/$$1/build.log"; return 1; }; \
 	}; \
 	run() { \
-	    dir=$(MUTANT_DIR)/$$1; \
+	    dir=$(1)/$$1; \
 	    name=$$(echo $$2 | tr -d '+' | tr ' ' ','); \
 	    start=$$(date +%s.%N); \
 	    timeout $(MUTANT_LIMIT) $(SIMULATOR) sim -f $$dir/files.f $(MUTANT_FLAGS) $$2 $(PERIOD_ARG) +pinlog \
@@ -147,7 +140,22 @@ define mutant_pin_runs
 	printf '%s\n' $$copies | xargs -P $(MUTANT_JOBS) -n 1 bash -c 'build "$$1"' _ || exit 1; \
 	for args in $$($(BENCH_RUNS) | tr ' ' ','); do \
 	    for copy in $$copies; do printf '%s\n%s\n' $$copy "$$(echo $$args | tr ',' ' ')"; done; \
-	done | xargs -P $(MUTANT_JOBS) -d '\n' -n 2 bash -c 'run "$$1" "$$2"' _; \
+	done | xargs -P $(MUTANT_JOBS) -d '\n' -n 2 bash -c 'run "$$1" "$$2"' _
+endef
+
+# $(1) is -v for the mutants that survive the sign-off draw, empty for those under caught/.
+define mutant_pin_runs
+	@copies="design $$(grep $(1) '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//')"; \
+	for copy in $$copies; do \
+	    dir=$(MUTANT_DIR)/$$copy; \
+	    rm -rf $$dir; \
+	    mkdir -p $$dir; \
+	    cp --parents $(RTL_FILES) $$dir/; \
+	    if [ $$copy != design ] && ! patch -p1 -d $$dir --batch --forward --fuzz=0 < $(dir $(MUTANT_LIST))$$copy.patch > $$dir/patch.log 2>&1; then \
+	        echo "mutant pins: $(dir $(MUTANT_LIST))$$copy.patch does not apply, see $$dir/patch.log"; exit 1; fi; \
+	    printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(SRAM_MODELS) $(BENCH_FILES) > $$dir/files.f; \
+	done; \
+	$(call pin_trace_runs,$(MUTANT_DIR),mutant pins); \
 	echo "mutant pins: $$(echo $$copies | wc -w) copies built and run $(words $(MUTANT_RUNS)) times each in $$(( $$(date +%s) - start )) s, $(MUTANT_JOBS) at a time"
 endef
 
@@ -171,3 +179,81 @@ mutant-pins-test:
 	@$(MUTANT_COMPARE) $$(grep '^caught/' $(MUTANT_LIST) | awk '{ print $$1 }' | sed 's/\.patch$$//'); code=$$?; \
 	if [ $$code -ne 1 ]; then echo "mutant-pins-test: FAIL, the caught mutant was not told apart (exit $$code)"; exit 1; fi; \
 	echo "mutant-pins-test: PASS, the caught mutant differs from the design"
+
+# RELEASE 2.0 PIN TRACES
+# Every bench run of the current RTL logs the output pins, and each log must
+# equal, line for line, that of the same run of release 2.0 at the same core
+# period. The release's RTL is taken from git as its own design description
+# lists it, so a file added or renamed since then does not break the check.
+# The 24 runs of one period took 22 s in Poppy, and pins-vs-2.0 took 49 s.
+PINS_DIR      = $(BUILD)/pins_vs_2.0/$(PERIOD_NS)
+PINS_SHIFT   := tests/cases/pins_shift/stamp_delay.patch
+
+# Release 2.0
+PINS_RELEASE := d349004
+
+.PHONY: pins-vs-2.0 pins-vs-2.0-period pins-vs-2.0-test pins-vs-2.0-test-period
+
+# $(1) is the copy of the current RTL held to the release, and $(2) a patch
+# applied to that copy, or empty.
+define pins_release_runs
+	@set -o pipefail; \
+	copies="release_2.0 $(1)"; \
+	for copy in $$copies; do \
+	    rm -rf $(PINS_DIR)/$$copy; \
+	    mkdir -p $(PINS_DIR)/$$copy; \
+	done; \
+	release=$(PINS_DIR)/release_2.0; \
+	if ! git cat-file -e '$(PINS_RELEASE)^{commit}' 2> /dev/null; then \
+	    echo "pins vs 2.0: FAIL, release 2.0 (commit $(PINS_RELEASE)) is not in this repository"; exit 1; fi; \
+	release_files=$$(git show $(PINS_RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); \
+	if [ $$? -ne 0 ] || [ -z "$$release_files" ]; then \
+	    echo "pins vs 2.0: FAIL, no RTL list in the design description of $(PINS_RELEASE)"; exit 1; fi; \
+	if ! git archive $(PINS_RELEASE) $$release_files | tar -x -C $$release; then \
+	    echo "pins vs 2.0: FAIL, the RTL of $(PINS_RELEASE) cannot be taken from git"; exit 1; fi; \
+	printf '%s\n' $(CELL_MODELS) $$(for file in $$release_files; do echo $$release/$$file; done) \
+	    $(SRAM_MODELS) $(BENCH_FILES) > $$release/files.f; \
+	dir=$(PINS_DIR)/$(1); \
+	if ! cp --parents $(RTL_FILES) $$dir/; then \
+	    echo "pins vs 2.0: FAIL, the current RTL cannot be copied"; exit 1; fi; \
+	patch_file='$(2)'; \
+	if [ -n "$$patch_file" ] && ! patch -p1 -d $$dir --batch --forward --fuzz=0 < $$patch_file > $$dir/patch.log 2>&1; then \
+	    echo "pins vs 2.0: FAIL, $$patch_file does not apply to the current RTL, see $$dir/patch.log"; exit 1; fi; \
+	printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(SRAM_MODELS) $(BENCH_FILES) > $$dir/files.f; \
+	$(call pin_trace_runs,$(PINS_DIR),pins vs 2.0); \
+	echo "pins vs 2.0: release_2.0 and $(1) built and run $(words $(MUTANT_RUNS)) times each in $$(( $$(date +%s) - start )) s, $(MUTANT_JOBS) at a time"
+endef
+
+PINS_COMPARE = python3 scripts/pin_trace_compare.py --folder $(PINS_DIR) --reference release_2.0 --limit $(MUTANT_LIMIT) \
+               --runs $(MUTANT_RUNS) --summary "pins vs 2.0 at $(PERIOD_NS) ns" --copies
+
+# Both periods are always run, so that one report covers both grades.
+pins-vs-2.0:
+	@status=0; for grade in $(GRADES); do \
+	  echo "pins vs 2.0 under $${grade%:*} at $${grade#*:} ns"; \
+	  $(MAKE) --no-print-directory pins-vs-2.0-period PERIOD_NS=$${grade#*:} || status=1; \
+	done; exit $$status
+
+pins-vs-2.0-period:
+	$(call pins_release_runs,current,)
+	@$(PINS_COMPARE) current
+
+# The patch delays every arrival stamp by one core cycle. That moves a PCR by
+# about 0.23 ticks at 8.51 ns, which the bench's bound of 2 ticks lets pass, so
+# the pins must show it at both periods. A run that fails without a difference
+# in its pins does not count.
+pins-vs-2.0-test:
+	@status=0; for grade in $(GRADES); do \
+	  echo "pins vs 2.0 test under $${grade%:*} at $${grade#*:} ns"; \
+	  $(MAKE) --no-print-directory pins-vs-2.0-test-period PERIOD_NS=$${grade#*:} || status=1; \
+	done; exit $$status
+
+pins-vs-2.0-test-period:
+	$(call pins_release_runs,pins_shift,$(PINS_SHIFT))
+	@$(PINS_COMPARE) pins_shift > $(PINS_DIR)/pins_shift.compare; code=$$?; \
+	cat $(PINS_DIR)/pins_shift.compare; \
+	differ=$$(grep -c '^pins_shift .* FAIL: differs' $(PINS_DIR)/pins_shift.compare); \
+	passed=$$(grep -l -x 'last BENCH PASS' $(PINS_DIR)/pins_shift/*.status | xargs -r grep -l -x 'exit 0' | wc -l); \
+	if [ $$code -ne 1 ] || [ $$differ -eq 0 ]; then \
+	    echo "pins-vs-2.0-test: FAIL at $(PERIOD_NS) ns, the shifted arrival stamp was not told apart (exit $$code)"; exit 1; fi; \
+	echo "pins-vs-2.0-test: PASS at $(PERIOD_NS) ns, the pins differ in $$differ of $(words $(MUTANT_RUNS)) runs, and the bench passes in $$passed of $(words $(MUTANT_RUNS)) runs under the shift"
