@@ -36,6 +36,7 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
 set classes {
   {"SRAM read (clock to A_DOUT)"          {^\S+/u_macro/A_(CLK|DOUT\S*) -> }}
   {"SRAM address, data and enable setup"  { -> \S+/u_macro/A_\S+$}}
+  {"clock gate enable"                    { -> \S+_gate/u_cell/GATE$}}
   {"output pad flops to forwarded clock"  { -> (outa|outb|status)_\S+$}}
   {"crossings and rst_n bounds"           {^(rst_n|u_core/u_in\d/\S*(write_gray|entry|byte10_toggle|locked_in|ack_in)|u_core/u_timebase/count_gray)}}
   {"ingest arbiter (s0 to s1)"            {^u_core/u_ingest/s0_\S+ -> u_core/u_ingest/s1_}}
