@@ -138,8 +138,9 @@ Sign-off timing of G1 (``--only timing``) passed 8 of 8 checks::
   slack output_setup/func/slow_1p08V_125C pass 1.077 ns (at least 0), u_core/u_outa/pad_status[2]$_DFFE_PN0P_/Q to status_lock
   slack hold/func/fast_1p32V_m40C pass 0.046596 ns (at least 0), u_core/u_psi_rx/ram_data[24]$_DFF_P_/Q to u_core/u_psi_rx/u_ram0/u_macro/A_DIN[24]
 
-The flow's own final report reads worse (-0.29 ns on an SRAM read, -0.29 ns
-on a scan head bound). The scan head bound (``in4_valid`` through its pad to
+The flow's own final report reads worse on a scan head bound (-0.29 ns). Its
+SRAM read is +0.183 ns, within 0.014 ns of sign-off's (run record "Final
+report against sign-off on the SRAM read"). The scan head bound (``in4_valid`` through its pad to
 an ``SCD`` pin, 12.5 ns) reads -0.293 ns with the flow's parasitics and
 +2.688 ns with sign-off's. The flow's extraction puts 1.62 pF on each of the
 62 nets between bond pad and pad cell, and sign-off leaves them without
