@@ -24,6 +24,7 @@ all: place
 -include flow/route.mk
 -include flow/handoff.mk
 -include tools/scan.mk
+-include tools/power.mk
 
 grade-files:
 	python3 scripts/grade_files.py constraints/func.sdc $(GRADE_SDC) design.json $(GRADE_DESIGN)

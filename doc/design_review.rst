@@ -24,6 +24,12 @@ under both configurations, ran the testbench at 8.0 ns under the grade's
 configuration, and timed run G1's routed layout in sessions of our own. Rows
 G1 to G10 are its findings.
 
+Release 2.1's power table and fix plan (Power recovery at 125 MHz, Where the
+power goes and Fix plan) were reviewed against the requirements, the
+specification, the interface note and the RTL of every unit that the plan
+touches, before any RTL change. The review read run E0's instance table and
+activity, and the first cut of the plan. Rows P1 to P18 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -253,3 +259,93 @@ G1 to G10 are its findings.
      - low
      - None needed. The clock and hold area figures come from one session of the project's scripts at the slow corner, not from the make targets, which also time the typical and fast corners.
      - testbench ``resets``, ``testmode`` and ``errors`` runs at 8.0 ns (passed); ``make scan-sim``, ``make clock-report`` and ``make hold-area`` on G1 in W1 (passed: insertion 2.497 ns, skew 0.344 ns, hold cells 1.38%)
+   * - P1
+     - The plan counted 9,230 ungated enable flops at 5.3 uW for 33.87 mW, which is more than all flops draw (43.4 mW). Run E0 has 6,810 such flops, 5.2 to 5.4 uW each in ``core_clk`` and 4.1 to 4.4 uW in the input domains.
+     - low
+     - The plan gives 6,810.
+     - re-sum of E0's ``power/instances.tsv`` (done)
+   * - P2
+     - The saving per gated flop used 0.7 uW for a gated flop and 1.1 uW of leaf share. The 1,984 scheduler flops behind gates draw 0.01 uW each, a gated flop whose data toggles still draws power (1.38 uW for the FIFO words at 0.35% duty), and the leaf share is 1.63 uW per ungated sink.
+     - low
+     - The plan uses (5.3 + 1.6)(1 - d) uW, less the data's toggling, and 1.7 uW for each gate.
+     - power breakdown of the group A layout (run E1)
+   * - P3
+     - F4's read registers were counted again inside F1, F2 and F7, and F1 to F3 took whole units' totals. Counted over banks of eight or more with few write conditions, group A is 18.2 mW of flop power (23.9 mW with leaves).
+     - medium
+     - The plan's table is the recount.
+     - sign-off power of the group A layout (run E1)
+   * - P4
+     - Keeping each bank's own enable under a wider gate is sound but keeps a hold mux on every gated flop (about 57,000 um2 for 3,500 flops) and makes every gate enable serve power alone, so a stuck-at-1 changes no pin. The mutants item is already at 25 of 30 against 26.
+     - fault
+     - Exact gating, as in the scheduler: the enable is release 2.0's load condition and the bank has no inner enable.
+     - pins against release 2.0 at both periods (pins-vs-2.0); sign-off ``mutants`` on the new RTL (run M5)
+   * - P5
+     - F4 touches the binding SRAM read class (+0.169 ns in run G1), whose clock lead also sets SRAM input hold (+0.047 ns).
+     - risk
+     - F4 is deferred.
+     - not needed while F4 is deferred
+   * - P6
+     - The plan had no timing class for gate enables. A latch-based gate's enable is checked at the gate's own clock, which arrives some stages before its flops'.
+     - fault
+     - ``make path-classes`` has a class ending on the gates' ``GATE`` pins.
+     - the class on the placed and routed group A layout (run E1); sign-off ``slack``
+   * - P7
+     - Moving about 3,500 flops behind 150 to 250 gates can raise ``core_clk`` skew (0.344 ns of 0.6 in run G1), and every gate output needs buffers for the fanout limit of 8.
+     - risk
+     - None before the layout.
+     - the project's clock report and sign-off ``clocks`` and ``electrical`` on run E1
+   * - P8
+     - The rule of eight flops admits the output pad registers (``pad_data``, eight flops on ``byte_phase``), whose clock arrival sets the output window.
+     - fault
+     - Pad registers and the byte clock divider are left ungated by name.
+     - output setup and hold in sign-off ``slack`` (run E1)
+   * - P9
+     - SRAM input registers (``way_wdata``, ``ram_data``) have no reset, hold the worst hold endpoints, and the flow table's erase is not covered by ``~rst_n``.
+     - risk
+     - SRAM input registers stay ungated.
+     - sign-off ``slack`` hold at the fast corner; gatesim from random starts
+   * - P10
+     - Registers written by soft resets and erase (``do_reset``, ``reset_any``, ``reset_return``, ``input_reset``) need every such term in their enable.
+     - risk
+     - They stay ungated unless every term is in the enable.
+     - testbench ``resets`` and ``aborts`` runs and pins-vs-2.0 at both periods
+   * - P11
+     - The gates' reset term must come from each unit's synchronized reset, and a register without reset loads while its gate is held open in reset.
+     - note
+     - Each gate takes the unit's own ``rst_n``. F4, the only bank without reset, is deferred.
+     - four-state check at both periods (``make xcheck``)
+   * - P12
+     - In shift each gate is opened by ``scan_en``, and chains hop between free and gated branches, which needs shift-mode hold repair.
+     - risk
+     - None before the layout.
+     - ``make scan-sim``, shift-mode hold in sign-off ``slack``, the clock report's scan enable rule (run E1)
+   * - P13
+     - Banks with several write sources or multi-cycle updates (``crc``, ``timer_start``, ``check_crc``, the rate sums, the divider) must keep the whole OR and release 2.0's priority, and several registers reset to non-zero values.
+     - risk
+     - Multi-source banks are gated only with the exact OR, and reset values stay.
+     - gatesim from random starts and all ones; pins-vs-2.0 at both periods
+   * - P14
+     - The plan left out the clock tree above the leaves (7.42 mW in ``core_clk``, which gating does not reach), the spare flops (0.92 mW), the packet buffer's address and data reloads (0.59 mW of the SRAMs' 0.60 mW) and repair's upsized cells (about 1.8 mW).
+     - low
+     - The table lists them with their figures, and they are not pursued in release 2.1.
+     - the power breakdown of run E0 (done)
+   * - P15
+     - The command's SRAM figure undercounts by 3.8 (2.26 mW by counts and Liberty energies against 0.60 mW), so an SRAM saving would barely move the goal.
+     - note
+     - No SRAM enable change is planned, and SRAM figures by counts are marked as estimates.
+     - the breakdown's SRAM table on each layout
+   * - P16
+     - The workload writes the gated banks rarely (3 sections taken, 14 commands, ``u_psi_rx/u_ram1`` never enabled), so a missing enable term may pass the testbench.
+     - risk
+     - Each enable is read against release 2.0's code line by line, and the terms that the bench does not reach are listed.
+     - pins-vs-2.0 in all twelve runs at both periods; sign-off ``equiv`` and ``coverage``
+   * - P17
+     - In F5, ``header`` and ``stamp`` are per input, ``s1_word`` is the binding setup endpoint (+0.124 ns), and ``stamp[k]`` must load exactly on ``stamp_due[k]`` to keep input edge to arrival stamp.
+     - note
+     - ``s1_word`` stays ungated, and ``stamp[k]`` is gated on ``stamp_due[k]`` alone.
+     - pins-vs-2.0 (a one-cycle stamp shift is seen there); sign-off ``slack`` (run E2)
+   * - P18
+     - The run name P0 was already taken by a placement run.
+     - note
+     - The baseline is run E0.
+     - done

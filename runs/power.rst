@@ -8,10 +8,10 @@ sign-off's power check at 125 MHz in functional mode, at the typical corner
 power is ``power_mw - pad_power_mw``, and its goal in
 ``signoff/speke_tsr_125.toml`` is 0.85 of release 2.0's figure.
 
-Baseline (run P0)
+Baseline (run E0)
 -----------------
 
-Run P0 is ``signoff run signoff/speke_tsr_125.toml --only power --out
+Run E0 is ``signoff run signoff/speke_tsr_125.toml --only power --out
 build/power-base`` on release 2.0's routed layout (DEF sha256 264ca50a..., the
 layout of run G1). Its figure lines:
 
@@ -30,7 +30,7 @@ layout of run G1). Its figure lines:
     workload_energy_nj=52703.70337775949
 
 The core power is 102.327 - 32.991 = 69.335 mW, so the goal is at most
-58.935 mW. The workload is held to 515,054.01 ns. Run P0g (``--only
+58.935 mW. The workload is held to 515,054.01 ns. Run E0g (``--only
 power,goals`` on the same layout) shows the new goal failing on release 2.0:
 
 ::
@@ -42,5 +42,142 @@ power,goals`` on the same layout) shows the new goal failing on release 2.0:
 
 The three other goals of the limits (``bench_out_packet_cycles``,
 ``bench_dropped_packets`` and ``die_area_um2``) have no figure in a run that
-leaves out the bench and the layout, so P0g lists them as errors. A whole run
+leaves out the bench and the layout, so E0g lists them as errors. A whole run
 measures them.
+
+Where the power goes
+--------------------
+
+``make power-breakdown`` on E0 gives the table in
+``runs/power_breakdown_e0.rst`` (generated, with the per-gate list in
+``runs/power_gates_e0.csv``). Its rows add up to the run's 102.33 mW. By kind:
+
+.. list-table:: Power by kind, run E0 (mW)
+   :header-rows: 1
+
+   * - kind
+     - power
+   * - flops and latches, clock pins included
+     - 42.47
+   * - clock buffers and inverters (3,332)
+     - 11.47
+   * - clock wire
+     - 10.94
+   * - clock gates (192)
+     - 0.32
+   * - combinational cells and data buffers
+     - 2.56
+   * - spare cells (176 flops on ``core_clk``)
+     - 0.92
+   * - SRAMs, by the command's weighting
+     - 0.60
+   * - pads and pad ring
+     - 32.92
+   * - decap, fill, antenna cells and clock input pads
+     - 0.11
+
+The core is flops and their clock. We read the causes from the table and
+from ``power/instances.tsv``:
+
+- 6,810 flops have a load enable that no clock gate serves (synthesis maps
+  them as ``$_DFFE_*``, a flop with a hold mux). They draw 33.87 mW, 5.2 to
+  5.4 uW each in ``core_clk`` and 4.1 to 4.4 uW in the 80 MHz input domains,
+  whatever their data does. The workload writes most of these banks in under
+  one cycle in 5,000.
+- The 1,984 scheduler flops behind its 128 gates draw 0.019 mW in all. A
+  gated flop whose D input toggles is not free: the input FIFO words, gated
+  at a duty of 0.35%, draw 1.38 uW each because their data toggles at
+  35 M/s.
+- Core leaf buffers draw 12.32 mW. The 370 leaves behind gates draw almost
+  nothing, so the rest falls on 7,566 ungated sinks, 1.63 uW each.
+- The tree above the leaves (7.42 mW of buffers in ``core_clk``, 20 to 24
+  stages) is not touched by gating banks.
+- The SRAMs are enabled in few cycles. From the breakdown's counts and the
+  Liberty's per-access energies they draw about 2.26 mW, 3.8 times the
+  command's 0.60 mW. The four packet buffer banks hold 0.59 mW of the
+  command's figure, because ``bank_addr`` and ``bank_wdata`` reload every
+  cycle.
+- Combinational power is 2.56 mW (glitches are not counted), and cells that
+  repair upsized are small: 109 ``sdfrbpq_2`` at 0.52 mW and about 1.3 mW of
+  data buffers. The 176 spare flops draw 0.92 mW.
+
+Ranked by what the function does not need: ungated enable flops
+(33.9 mW, with about 12 mW of leaf clock behind them), the spare flops'
+clock (0.9 mW), and the packet buffer's address and data reloads (a few
+tenths of a mW on the macro pins).
+
+Fix plan
+--------
+
+The plan gates register banks whose enable is idle in most cycles. A gated
+flop at enable duty d saves about (5.3 + 1.6)(1 - d) uW, less what its D
+input's toggling still costs, against about 1.7 uW for each gate's own clock
+pin (0.32 mW over 192 gates in E0) and its first buffer.
+
+.. list-table:: Fixes and expected savings from E0, banks of 8 flops or more with one or a few write conditions
+   :header-rows: 1
+
+   * - fix
+     - where
+     - flops
+     - flop power (mW)
+     - with leaf share (mW)
+     - group
+   * - F1: section tables, CRC and entry banks of the PSI builder
+     - ``tsr_psi_build``
+     - 1,486
+     - 7.79
+     - 10.21
+     - A
+   * - F2: per-input write-back context and word registers of the PSI receiver
+     - ``tsr_psi_rx``
+     - 906
+     - 4.71
+     - 6.18
+     - A
+   * - F3: command parser and configuration registers
+     - ``tsr_cfg``
+     - 614
+     - 3.29
+     - 4.29
+     - A
+   * - F5: per-input header, stamp and slot banks of the ingest unit
+     - ``tsr_ingest``
+     - 764
+     - 3.76
+     - 5.01
+     - B
+   * - F6: word, section and packet banks of the output units
+     - ``tsr_out``
+     - 622
+     - 2.83
+     - 3.85
+     - B
+
+Group A is 18.2 mW of flop power against the 10.40 mW needed, so it is
+expected to meet the goal alone. Group B adds margin. Each group is built and
+measured on a routed layout of its own.
+
+Deferred or not taken, with the reason:
+
+- F4, the SRAM read registers (512 flops, 2.37 mW). Their read path is the
+  binding class at 8.0 ns (+0.169 ns in run G1), their clock lead sets SRAM
+  input hold (+0.047 ns), and their gate enable would change no pin on its
+  own.
+- F7, the flow table's ``result_entry`` and ``key`` (123 flops, 0.61 mW),
+  for its size.
+- The spare flops and the packet buffer's pin reloads, for their size.
+
+Rules for every gate, after the design review of this plan (rows P1 to P18
+of the design review):
+
+- Each gate is a ``tsr_clock_gate`` with the scheduler's rule: enable
+  ``load | ~rst_n`` from the unit's own reset, and test enable ``scan_en``.
+- The enable is exactly release 2.0's load condition, and the bank's always
+  block has no inner enable, as in the scheduler. Where a bank has several
+  write sources, the enable is their OR and D keeps release 2.0's priority.
+- Registers keep their names, so that flops keep theirs through synthesis.
+- Left ungated: SRAM input and read registers, output pad registers and the
+  byte clock divider, soft-reset and erase registers, registers that load in
+  most cycles, the ingest unit's ``s1_word`` (the binding endpoint of the
+  chip at 8.0 ns), and banks of fewer than eight flops.

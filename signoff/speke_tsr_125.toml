@@ -20,7 +20,7 @@ sdc = ["constraints/shift.sdc"]
 
 # POWER
 # Release 2.1 takes the core's share of the typical-corner power on the
-# workload to 0.85 of release 2.0's 69.34 mW (run P0), and keeps the workload
+# workload to 0.85 of release 2.0's 69.34 mW (run E0), and keeps the workload
 # the same length, so both figures cover the same traffic.
 [[goal]]
 figure = "core_power_mw"
