@@ -65,7 +65,8 @@ ci-signoff:
 # layout that need no sign-off run.
 ci-layout: check-floorplan-final check-floorplan-final-test check-layers-test spare-check spare-check-test
 
-CI_STEPS := grade-files-check ci-signoff ci-flow ci-equiv ci-early ci-layout xcheck mutant-pins mutant-pins-test
+CI_STEPS := grade-files-check ci-signoff ci-flow ci-equiv ci-early ci-layout xcheck mutant-pins mutant-pins-test \
+            pins-vs-2.0 pins-vs-2.0-test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -18,7 +18,11 @@ SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
 
 ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc flow/config.mk \
   flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl flow/decap.tcl $(FLOW_SDC) constraints/shift.sdc
-FINISH_INPUTS = $(ROUTE_BUILD)/route.sha
+FINISH_INPUTS = $(ROUTE_BUILD)/route.sha flow/final_corners.tcl
+# The settings go on the command line, since the configuration files are inputs
+# of the earlier stages.
+FINAL_REPORT_CORNERS = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_corners.tcl \
+  FINAL_CAP_SCALES="slow $(HANDOFF_CAP_slow_1p08V_125C) fast $(HANDOFF_CAP_fast_1p32V_m40C)"
 GDS_INPUTS = $(ROUTE_BUILD)/finish.sha flow/finish_fill.py
 
 .PHONY: route finish gds signoff
@@ -29,7 +33,7 @@ route: $(ROUTE_AFTER)
 
 finish: route
 	$(call run_if_changed,$(ROUTE_BUILD)/finish.sha,$(FINISH_INPUTS),\
-	  $(ROUTE_ORFS) do-finish)
+	  $(ROUTE_ORFS) $(FINAL_REPORT_CORNERS) do-finish)
 
 # The flow's merge streams the routed DEF with the cells' layouts. The kit's
 # seal ring script then adds the ring to the top cell at the die's size, and
@@ -55,7 +59,7 @@ SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
-  spare-check spare-check-test mutant-pins mutant-pins-test
+  spare-check spare-check-test mutant-pins mutant-pins-test pins-vs-2.0 pins-vs-2.0-test
 
 signoff: gds synth
 	@rm -f $(SIGNOFF_FAILED)

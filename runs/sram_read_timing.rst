@@ -281,11 +281,18 @@ With the fix the flow's core_clk figures come within 0.040 ns of sign-off's,
 on the pessimistic side. The scan head bounds and the output hold move further
 from sign-off, because the flow annotates the pad nets and sign-off does not.
 
+The fix is in the flow: ``flow/final_corners.tcl`` is the final report's
+``PRE_FINAL_REPORT_TCL``, set on the finish stage's command line by
+``flow/route.mk``. Run T8 is ``make finish`` on G1's routed database with it.
+The routed DEF is byte for byte the same (sha256 264ca50a...), and the final
+report reads as T7 predicted::
+
+  tns max -1.67
+  wns max -0.73
+
 Not checked
 -----------
 
-- The hook ran only in the replay T7. The flow's own final report, its
-  ``6_finish.rpt`` and its metrics were not rebuilt.
 - Repair from corner-scaled estimates was not tried, so we do not know how
   the layout or its sign-off slack would change.
 - The output hold gap on ``outb_valid`` (-1.055 ns in the flow against
