@@ -4,6 +4,7 @@ module tsr_cfg #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        cfg_valid,
     input  wire        cfg_first,
     input  wire        cfg_abort,
@@ -53,8 +54,11 @@ module tsr_cfg #(
     localparam OP_REG_WRITE   = 8'h03;
     localparam OP_SOFT_RESET  = 8'h04;
 
+    // The two halves of each sum are written on separate gated clocks.
+    /* verilator lint_off MULTIDRIVEN */
     reg [25:0] rate_sum_a;
     reg [25:0] rate_sum_b;
+    /* verilator lint_on MULTIDRIVEN */
     reg        load_dirty;
 
     // LOAD CHECK
@@ -91,7 +95,10 @@ module tsr_cfg #(
     wire        side_over     = load_negative | (load_psi_on & ~load_reached & ~product_big);
 
     // PARSE POSITION PER INPUT
+    // The words of the eight inputs are written on separate gated clocks.
+    /* verilator lint_off MULTIDRIVEN */
     reg [31:0] upper [0:7];
+    /* verilator lint_on MULTIDRIVEN */
     reg [7:0]  upper_held;
     reg [7:0]  listening;              // packet open, no NOP yet
 
@@ -104,14 +111,11 @@ module tsr_cfg #(
 
     wire       take          = cfg_valid & cfg_ready;
     wire       command_end   = take & ~cfg_abort & ~cfg_first & listening[cfg_port] & upper_held[cfg_port];
-    integer    k;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             upper_held <= 8'd0;
             listening  <= 8'd0;
-            for (k = 0; k < 8; k = k + 1)
-                upper[k] <= 32'd0;
         end else begin
             if (take) begin
                 if (cfg_abort) begin
@@ -120,17 +124,44 @@ module tsr_cfg #(
                 end else if (cfg_first) begin
                     listening[cfg_port]  <= 1'b1;
                     upper_held[cfg_port] <= 1'b1;
-                    upper[cfg_port]      <= cfg_word;
                 end else if (listening[cfg_port]) begin
                     upper_held[cfg_port] <= ~upper_held[cfg_port];
-                    if (!upper_held[cfg_port])
-                        upper[cfg_port] <= cfg_word;
                 end
             end
             if ((state == EXECUTE) && (command[63:56] == OP_NOP))
                 listening[command_port] <= 1'b0;
         end
     end
+
+    // UPPER WORD PER INPUT
+    // The word is taken on the first payload word of a packet, and on every
+    // later word that starts a command of a packet still open.
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : ports
+            localparam [2:0] PORT_NUMBER = port[2:0];
+
+            wire upper_write;
+            wire upper_clock;
+
+            assign upper_write = take & ~cfg_abort & (cfg_port == PORT_NUMBER) &
+                                 (cfg_first | (listening[port] & ~upper_held[port]));
+
+            tsr_clock_gate u_upper_gate (
+                .clk         (clk),
+                .enable      (upper_write | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (upper_clock)
+            );
+
+            always @(posedge upper_clock or negedge rst_n) begin
+                if (!rst_n)
+                    upper[port] <= 32'd0;
+                else
+                    upper[port] <= cfg_word;
+            end
+        end
+    endgenerate
 
     // COMMAND DECODE
     wire [7:0]  opcode      = command[63:56];
@@ -162,52 +193,24 @@ module tsr_cfg #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state          <= IDLE;
-            command        <= 64'd0;
-            command_port   <= 3'd0;
-            flow_req       <= 1'b0;
-            flow_delete    <= 1'b0;
-            flow_entry     <= 64'd0;
-            quota_a        <= 7'd42;
-            quota_b        <= 7'd43;
-            psi_interval_a <= 16'd0;
-            psi_interval_b <= 16'd0;
-            tsid_a         <= 16'd0;
-            tsid_b         <= 16'd0;
-            lock_mask      <= 8'hFF;
-            budget_we      <= 1'b0;
-            budget_output  <= 1'b0;
-            budget_queue   <= 6'd0;
-            budget_value   <= 16'd0;
-            input_reset    <= 8'd0;
-            section_flag   <= 1'b0;
-            status_cfg     <= 1'b0;
-            fail           <= 1'b0;
-            rate_sum_a     <= 26'd0;
-            rate_sum_b     <= 26'd0;
-            load_dirty     <= 1'b0;
-            step_valid     <= 1'b0;
-            step_output    <= 1'b0;
-            step_value     <= 26'd0;
-            step_carry     <= 1'b0;
+            state        <= IDLE;
+            flow_req     <= 1'b0;
+            quota_a      <= 7'd42;
+            quota_b      <= 7'd43;
+            budget_we    <= 1'b0;
+            input_reset  <= 8'd0;
+            section_flag <= 1'b0;
+            status_cfg   <= 1'b0;
+            fail         <= 1'b0;
+            load_dirty   <= 1'b0;
+            step_valid   <= 1'b0;
+            step_carry   <= 1'b0;
         end else begin
             budget_we <= 1'b0;
             fail      <= 1'b0;
 
-            if (step_low) begin
+            if (step_low)
                 step_carry <= low_total[13];
-                if (step_output)
-                    rate_sum_b[12:0] <= low_total[12:0];
-                else
-                    rate_sum_a[12:0] <= low_total[12:0];
-            end
-
-            if (step_high) begin
-                if (step_output)
-                    rate_sum_b[25:13] <= high_total;
-                else
-                    rate_sum_a[25:13] <= high_total;
-            end
 
             if (fail)
                 status_cfg <= 1'b1;
@@ -222,11 +225,8 @@ module tsr_cfg #(
 
             case (state)
                 IDLE: begin
-                    if (command_end) begin
-                        command      <= {upper[cfg_port], cfg_word};
-                        command_port <= cfg_port;
-                        state        <= EXECUTE;
-                    end
+                    if (command_end)
+                        state <= EXECUTE;
                 end
 
                 EXECUTE: begin
@@ -244,29 +244,18 @@ module tsr_cfg #(
                         end
                         OP_REG_WRITE: begin
                             if (budget_addr) begin
-                                budget_we     <= 1'b1;
-                                budget_output <= address[6];
-                                budget_queue  <= address[5:0];
-                                budget_value  <= command[15:0];
+                                budget_we <= 1'b1;
                             end else if (plain_addr) begin
                                 case (address[2:0])
                                     3'd0: quota_a <= command[6:0];
                                     3'd1: quota_b <= command[6:0];
-                                    3'd2: begin
-                                        psi_interval_a <= command[15:0];
-                                        load_dirty     <= 1'b1;
-                                    end
-                                    3'd3: begin
-                                        psi_interval_b <= command[15:0];
-                                        load_dirty     <= 1'b1;
-                                    end
-                                    3'd4: tsid_a <= command[15:0];
-                                    3'd5: tsid_b <= command[15:0];
-                                    3'd6: lock_mask <= command[7:0];
-                                    default: begin
+                                    3'd2: load_dirty <= 1'b1;
+                                    3'd3: load_dirty <= 1'b1;
+                                    3'd7: begin
                                         status_cfg   <= 1'b0;
                                         section_flag <= section_overflow;
                                     end
+                                    default: ;
                                 endcase
                             end else begin
                                 fail <= 1'b1;
@@ -313,48 +302,247 @@ module tsr_cfg #(
                 end
             endcase
 
-            if (flow_write | flow_erase) begin
-                flow_req    <= 1'b1;
-                flow_delete <= flow_erase;
-                flow_entry  <= flow_erase ? {1'b0, command[55:40], 47'd0} : new_entry;
-            end
+            if (flow_write | flow_erase)
+                flow_req <= 1'b1;
 
             if (flow_finish)
                 flow_req <= 1'b0;
-
-            // The old rate leaves the sum first, then the new one enters it.
-            if (flow_finish | step_new) begin
-                step_output <= flow_finish ? flow_old_entry[33] : flow_entry[33];
-                step_value  <= flow_finish ? 26'd0 - {10'd0, flow_old_entry[19:4]} : {10'd0, flow_entry[19:4]};
-            end
         end
+    end
+
+    // COMMAND REGISTER
+    wire command_clock;
+
+    tsr_clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (command_end | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (command_clock)
+    );
+
+    always @(posedge command_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            command      <= 64'd0;
+            command_port <= 3'd0;
+        end else begin
+            command      <= {upper[cfg_port], cfg_word};
+            command_port <= cfg_port;
+        end
+    end
+
+    // REGISTER WRITES
+    wire register_write = (state == EXECUTE) & (opcode == OP_REG_WRITE);
+    wire budget_write   = register_write & budget_addr;
+    wire plain_write    = register_write & ~budget_addr & plain_addr;
+    wire budget_clock;
+    wire psi_interval_a_clock;
+    wire psi_interval_b_clock;
+    wire tsid_a_clock;
+    wire tsid_b_clock;
+    wire lock_mask_clock;
+
+    tsr_clock_gate u_budget_gate (
+        .clk         (clk),
+        .enable      (budget_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (budget_clock)
+    );
+
+    tsr_clock_gate u_psi_interval_a_gate (
+        .clk         (clk),
+        .enable      ((plain_write & (address[2:0] == 3'd2)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (psi_interval_a_clock)
+    );
+
+    tsr_clock_gate u_psi_interval_b_gate (
+        .clk         (clk),
+        .enable      ((plain_write & (address[2:0] == 3'd3)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (psi_interval_b_clock)
+    );
+
+    tsr_clock_gate u_tsid_a_gate (
+        .clk         (clk),
+        .enable      ((plain_write & (address[2:0] == 3'd4)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tsid_a_clock)
+    );
+
+    tsr_clock_gate u_tsid_b_gate (
+        .clk         (clk),
+        .enable      ((plain_write & (address[2:0] == 3'd5)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tsid_b_clock)
+    );
+
+    tsr_clock_gate u_lock_mask_gate (
+        .clk         (clk),
+        .enable      ((plain_write & (address[2:0] == 3'd6)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lock_mask_clock)
+    );
+
+    always @(posedge budget_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            budget_output <= 1'b0;
+            budget_queue  <= 6'd0;
+            budget_value  <= 16'd0;
+        end else begin
+            budget_output <= address[6];
+            budget_queue  <= address[5:0];
+            budget_value  <= command[15:0];
+        end
+    end
+
+    always @(posedge psi_interval_a_clock or negedge rst_n) begin
+        if (!rst_n)
+            psi_interval_a <= 16'd0;
+        else
+            psi_interval_a <= command[15:0];
+    end
+
+    always @(posedge psi_interval_b_clock or negedge rst_n) begin
+        if (!rst_n)
+            psi_interval_b <= 16'd0;
+        else
+            psi_interval_b <= command[15:0];
+    end
+
+    always @(posedge tsid_a_clock or negedge rst_n) begin
+        if (!rst_n)
+            tsid_a <= 16'd0;
+        else
+            tsid_a <= command[15:0];
+    end
+
+    always @(posedge tsid_b_clock or negedge rst_n) begin
+        if (!rst_n)
+            tsid_b <= 16'd0;
+        else
+            tsid_b <= command[15:0];
+    end
+
+    always @(posedge lock_mask_clock or negedge rst_n) begin
+        if (!rst_n)
+            lock_mask <= 8'hFF;
+        else
+            lock_mask <= command[7:0];
+    end
+
+    // FLOW REQUEST ENTRY
+    wire flow_entry_clock;
+
+    tsr_clock_gate u_flow_entry_gate (
+        .clk         (clk),
+        .enable      (flow_write | flow_erase | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flow_entry_clock)
+    );
+
+    always @(posedge flow_entry_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            flow_delete <= 1'b0;
+            flow_entry  <= 64'd0;
+        end else begin
+            flow_delete <= flow_erase;
+            flow_entry  <= flow_erase ? {1'b0, command[55:40], 47'd0} : new_entry;
+        end
+    end
+
+    // RATE STEP
+    wire step_clock;
+
+    tsr_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (flow_finish | step_new | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (step_clock)
+    );
+
+    // The old rate leaves the sum first, then the new one enters it.
+    always @(posedge step_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            step_output <= 1'b0;
+            step_value  <= 26'd0;
+        end else begin
+            step_output <= flow_finish ? flow_old_entry[33] : flow_entry[33];
+            step_value  <= flow_finish ? 26'd0 - {10'd0, flow_old_entry[19:4]} : {10'd0, flow_entry[19:4]};
+        end
+    end
+
+    // RATE SUM HALVES
+    wire rate_sum_a_low_clock;
+    wire rate_sum_a_high_clock;
+    wire rate_sum_b_low_clock;
+    wire rate_sum_b_high_clock;
+
+    tsr_clock_gate u_rate_sum_a_low_gate (
+        .clk         (clk),
+        .enable      ((step_low & ~step_output) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rate_sum_a_low_clock)
+    );
+
+    tsr_clock_gate u_rate_sum_a_high_gate (
+        .clk         (clk),
+        .enable      ((step_high & ~step_output) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rate_sum_a_high_clock)
+    );
+
+    tsr_clock_gate u_rate_sum_b_low_gate (
+        .clk         (clk),
+        .enable      ((step_low & step_output) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rate_sum_b_low_clock)
+    );
+
+    tsr_clock_gate u_rate_sum_b_high_gate (
+        .clk         (clk),
+        .enable      ((step_high & step_output) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rate_sum_b_high_clock)
+    );
+
+    always @(posedge rate_sum_a_low_clock or negedge rst_n) begin
+        if (!rst_n)
+            rate_sum_a[12:0] <= 13'd0;
+        else
+            rate_sum_a[12:0] <= low_total[12:0];
+    end
+
+    always @(posedge rate_sum_a_high_clock or negedge rst_n) begin
+        if (!rst_n)
+            rate_sum_a[25:13] <= 13'd0;
+        else
+            rate_sum_a[25:13] <= high_total;
+    end
+
+    always @(posedge rate_sum_b_low_clock or negedge rst_n) begin
+        if (!rst_n)
+            rate_sum_b[12:0] <= 13'd0;
+        else
+            rate_sum_b[12:0] <= low_total[12:0];
+    end
+
+    always @(posedge rate_sum_b_high_clock or negedge rst_n) begin
+        if (!rst_n)
+            rate_sum_b[25:13] <= 13'd0;
+        else
+            rate_sum_b[25:13] <= high_total;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            load_busy     <= 1'b0;
-            load_side     <= 1'b0;
-            load_step     <= 6'd0;
-            load_margin   <= 19'd0;
-            load_negative <= 1'b0;
-            load_interval <= 16'd0;
-            load_psi_on   <= 1'b0;
-            load_product  <= 22'd0;
-            load_reached  <= 1'b0;
-            load_low      <= 11'd0;
-            load_carry    <= 1'b0;
-            over_a        <= 1'b0;
-            over_b        <= 1'b0;
+            load_busy <= 1'b0;
+            load_side <= 1'b0;
+            load_step <= 6'd0;
+            over_a    <= 1'b0;
+            over_b    <= 1'b0;
         end else if (load_busy) begin
             load_step <= load_step + 6'd1;
-            if (load_step == 6'd0) begin
-                load_margin   <= side_margin;
-                load_negative <= side_negative;
-                load_interval <= side_interval;
-                load_psi_on   <= (side_interval != 16'd0);
-                load_product  <= 22'd0;
-                load_reached  <= 1'b0;
-            end else if (load_step == 6'd33) begin
+            if (load_step == 6'd33) begin
                 load_step <= 6'd0;
                 load_side <= 1'b1;
                 if (load_side) begin
@@ -363,18 +551,80 @@ module tsr_cfg #(
                 end else begin
                     over_a    <= side_over;
                 end
-            end else if (load_step[0]) begin
-                load_low   <= low_sum[10:0];
-                load_carry <= low_sum[11];
-            end else begin
-                load_product  <= {high_sum, load_low};
-                load_reached  <= load_reached | product_big;
-                load_interval <= {load_interval[14:0], 1'b0};
             end
         end else if (load_dirty) begin
             load_busy <= 1'b1;
             load_side <= 1'b0;
             load_step <= 6'd0;
+        end
+    end
+
+    // LOAD CHECK STEPS
+    // Step 33 is odd, so every even step of a busy check loads the product
+    // and the interval, step 0 with their start values.
+    wire load_setup = load_busy & (load_step == 6'd0);
+    wire load_even  = load_busy & ~load_step[0];
+    wire load_odd   = load_busy & load_step[0] & (load_step != 6'd33);
+    wire load_setup_clock;
+    wire load_even_clock;
+    wire load_odd_clock;
+
+    tsr_clock_gate u_load_setup_gate (
+        .clk         (clk),
+        .enable      (load_setup | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (load_setup_clock)
+    );
+
+    tsr_clock_gate u_load_even_gate (
+        .clk         (clk),
+        .enable      (load_even | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (load_even_clock)
+    );
+
+    tsr_clock_gate u_load_odd_gate (
+        .clk         (clk),
+        .enable      (load_odd | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (load_odd_clock)
+    );
+
+    always @(posedge load_setup_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            load_margin   <= 19'd0;
+            load_negative <= 1'b0;
+            load_psi_on   <= 1'b0;
+        end else begin
+            load_margin   <= side_margin;
+            load_negative <= side_negative;
+            load_psi_on   <= (side_interval != 16'd0);
+        end
+    end
+
+    always @(posedge load_even_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            load_interval <= 16'd0;
+            load_product  <= 22'd0;
+            load_reached  <= 1'b0;
+        end else if (load_step == 6'd0) begin
+            load_interval <= side_interval;
+            load_product  <= 22'd0;
+            load_reached  <= 1'b0;
+        end else begin
+            load_interval <= {load_interval[14:0], 1'b0};
+            load_product  <= {high_sum, load_low};
+            load_reached  <= load_reached | product_big;
+        end
+    end
+
+    always @(posedge load_odd_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            load_low   <= 11'd0;
+            load_carry <= 1'b0;
+        end else begin
+            load_low   <= low_sum[10:0];
+            load_carry <= low_sum[11];
         end
     end
 

@@ -280,6 +280,7 @@ module tsr_core #(
     tsr_ingest u_ingest (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .fifo_valid       (fifo_valid),
         .fifo_word        (fifo_word),
         .fifo_pop         (fifo_pop),
@@ -390,6 +391,7 @@ module tsr_core #(
     ) u_cfg (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .cfg_valid        (cfg_valid),
         .cfg_first        (cfg_first),
         .cfg_abort        (cfg_abort),
@@ -436,6 +438,7 @@ module tsr_core #(
     tsr_psi_rx u_psi_rx (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .psi_valid        (psi_valid),
         .psi_first        (psi_first),
         .psi_last         (psi_last),
@@ -473,6 +476,7 @@ module tsr_core #(
     tsr_psi_build u_psi_build (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .sec_valid        (sec_valid),
         .sec_port         (sec_port),
         .sec_pid          (sec_pid),
@@ -589,6 +593,7 @@ module tsr_core #(
     ) u_outa (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .test_mode      (test_mode),
         .phase          (phase),
         .grant          (a_grant),
@@ -623,6 +628,7 @@ module tsr_core #(
     ) u_outb (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .test_mode      (test_mode),
         .phase          (phase),
         .grant          (b_grant),

@@ -2,6 +2,7 @@
 module tsr_ingest (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [7:0]   fifo_valid,
     input  wire [271:0] fifo_word,
     output wire [7:0]   fifo_pop,

@@ -4,6 +4,7 @@ module tsr_out #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         test_mode,
     input  wire [1:0]   phase,
     output reg          grant,

@@ -2,6 +2,7 @@
 module tsr_psi_build (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         sec_valid,
     input  wire [2:0]   sec_port,
     input  wire [12:0]  sec_pid,
@@ -380,34 +381,13 @@ module tsr_psi_build (
             pat_mode         <= 1'b0;
             dry_run          <= 1'b0;
             overflow_pending <= 1'b0;
-            port             <= 3'd0;
-            content_end      <= 10'd0;
-            pat_last_start   <= 10'd0;
-            es_last_start    <= 10'd0;
-            last_word        <= 7'd0;
             target_output    <= 1'b0;
             target_region    <= 3'd0;
-            pmt_new_pid      <= 13'd0;
-            pmt_program      <= 16'd0;
             version_base     <= 8'd0;
             syntax_bits      <= 4'd0;
-            byte6            <= 8'd0;
-            byte7            <= 8'd0;
             pcr_reserved     <= 3'd0;
             pcr_pid          <= 13'd0;
-            byte10           <= 8'd0;
-            byte11           <= 8'd0;
-            info_end         <= 10'd0;
-            desc_end         <= 10'd0;
             field_count      <= 3'd0;
-            es_type          <= 8'd0;
-            es_pid_high      <= 8'd0;
-            es_pid_low       <= 8'd0;
-            es_length_high   <= 8'd0;
-            es_length_low    <= 8'd0;
-            es_keep          <= 1'b0;
-            es_new_pid       <= 13'd0;
-            pat_program      <= 16'd0;
             lock_count       <= 5'd0;
             entry_region     <= 3'd0;
             entry_word       <= 5'd0;
@@ -427,22 +407,11 @@ module tsr_psi_build (
             section_overflow <= 1'b0;
             touched          <= 14'd0;
             pat_stale        <= 2'd0;
-            tsid_used_a      <= 16'd0;
-            tsid_used_b      <= 16'd0;
             refresh          <= 1'b0;
-            for (i = 0; i < 16; i = i + 1) begin
-                ready[i]       <= 1'b0;
-                stored[i]      <= 1'b0;
-                version[i]     <= 5'd0;
-                content_crc[i] <= 32'd0;
-            end
-            for (i = 0; i < 14; i = i + 1) begin
-                stored_pid[i]    <= 13'd0;
-                entry_valid[i]   <= 1'b0;
-                entry_input[i]   <= 3'd0;
-                entry_program[i] <= 16'd0;
-                entry_pid[i]     <= 13'd0;
-            end
+            for (i = 0; i < 16; i = i + 1)
+                ready[i] <= 1'b0;
+            for (i = 0; i < 14; i = i + 1)
+                entry_valid[i] <= 1'b0;
         end else begin
             sec_taken        <= 1'b0;
             section_overflow <= 1'b0;
@@ -477,11 +446,6 @@ module tsr_psi_build (
             if (step == IDLE) begin
                 if (sec_valid && !sec_taken) begin
                     refresh          <= 1'b0;
-                    port             <= sec_port;
-                    content_end      <= sec_length - 10'd4;
-                    pat_last_start   <= sec_length - 10'd8;
-                    es_last_start    <= sec_length - 10'd9;
-                    last_word        <= sec_length[9] ? 7'd127 : last_index;
                     overflow_pending <= 1'b0;
                     fetching         <= 1'b1;
                     dry_run          <= 1'b0;
@@ -514,8 +478,6 @@ module tsr_psi_build (
                     flow_req      <= 1'b0;
                     target_output <= entry_output;
                     target_region <= entry_area;
-                    pmt_new_pid   <= entry_new_pid;
-                    pmt_program   <= entry_number;
                     // Sections over 128 bytes are measured before the region is touched.
                     dry_run       <= content_end > 10'd124;
                     if (flow_hit && entry_kind == 2'd1 && entry_area != 3'd0)
@@ -529,15 +491,11 @@ module tsr_psi_build (
                     case (in_pos[3:0])
                         4'd1:    syntax_bits  <= in_byte[7:4];
                         4'd5:    version_base <= in_byte & 8'hC1;
-                        4'd6:    byte6        <= in_byte;
-                        4'd7:    byte7        <= in_byte;
                         4'd8:    begin
                                      pcr_reserved  <= in_byte[7:5];
                                      pcr_pid[12:8] <= in_byte[4:0];
                                  end
                         4'd9:    pcr_pid[7:0] <= in_byte;
-                        4'd10:   byte10       <= in_byte;
-                        4'd11:   byte11       <= in_byte;
                         default: begin
                         end
                     endcase
@@ -555,7 +513,6 @@ module tsr_psi_build (
                         pcr_pid <= entry_new_pid;
                     else
                         pcr_pid <= 13'h1FFF;
-                    info_end <= info_sum > {3'd0, content_end} ? content_end : info_sum[9:0];
                     in_pos   <= 10'd12;
                     out_pos  <= 10'd12;
                     step     <= dry_run ? PMT_INFO : LOCK_CLEAR;
@@ -589,13 +546,6 @@ module tsr_psi_build (
                 if (!es_entry_fits) begin
                     step <= PMT_FLUSH;
                 end else if (in_have) begin
-                    case (field_count)
-                        3'd0:    es_type        <= in_byte;
-                        3'd1:    es_pid_high    <= in_byte;
-                        3'd2:    es_pid_low     <= in_byte;
-                        3'd3:    es_length_high <= in_byte;
-                        default: es_length_low  <= in_byte;
-                    endcase
                     field_count <= field_count + 3'd1;
                     if (field_count == 3'd4) begin
                         field_count <= 3'd0;
@@ -607,11 +557,8 @@ module tsr_psi_build (
             end
             if (step == ES_FLOW) begin
                 if (flow_done) begin
-                    flow_req   <= 1'b0;
-                    es_keep    <= flow_hit && entry_kind == 2'd0 && entry_output == target_output;
-                    es_new_pid <= entry_new_pid;
-                    desc_end   <= desc_sum > {3'd0, content_end} ? content_end : desc_sum[9:0];
-                    step       <= ES_EMIT;
+                    flow_req <= 1'b0;
+                    step     <= ES_EMIT;
                 end
             end
             if (step == ES_EMIT) begin
@@ -678,11 +625,12 @@ module tsr_psi_build (
                     fetching <= 1'b0;
                     step     <= PAT_REMOVE;
                 end else if (in_have) begin
+                    // Bytes 0 and 1 (the programme number) load on their own gated clocks.
                     case (field_count)
-                        3'd0:    pat_program[15:8] <= in_byte;
-                        3'd1:    pat_program[7:0]  <= in_byte;
-                        3'd2:    flow_pid[12:8]    <= in_byte[4:0];
-                        default: flow_pid[7:0]     <= in_byte;
+                        3'd0, 3'd1: begin
+                        end
+                        3'd2:    flow_pid[12:8] <= in_byte[4:0];
+                        default: flow_pid[7:0]  <= in_byte;
                     endcase
                     field_count <= field_count + 3'd1;
                     if (field_count == 3'd3) begin
@@ -698,12 +646,9 @@ module tsr_psi_build (
                 if (flow_done) begin
                     flow_req <= 1'b0;
                     if (flow_hit && entry_kind == 2'd1 && entry_area != 3'd0) begin
-                        entry_valid[table_slot(entry_output, entry_area)]   <= 1'b1;
-                        entry_input[table_slot(entry_output, entry_area)]   <= port;
-                        entry_program[table_slot(entry_output, entry_area)] <= entry_number;
-                        entry_pid[table_slot(entry_output, entry_area)]     <= entry_new_pid;
-                        touched[table_slot(entry_output, entry_area)]       <= 1'b1;
-                        pat_stale[entry_output]                             <= 1'b1;
+                        entry_valid[table_slot(entry_output, entry_area)] <= 1'b1;
+                        touched[table_slot(entry_output, entry_area)]     <= 1'b1;
+                        pat_stale[entry_output]                           <= 1'b1;
                     end
                     step <= PAT_SCAN;
                 end
@@ -726,10 +671,6 @@ module tsr_psi_build (
                     write_word     <= 5'd0;
                     write_data     <= {8'h00, 4'hB, pat_length, tsid[15:8]};
                     pat_stale[target_output] <= 1'b0;
-                    if (target_output)
-                        tsid_used_b <= tsid_b;
-                    else
-                        tsid_used_a <= tsid_a;
                     write_mask     <= 4'b1111;
                     version_base   <= 8'hC1;
                     content_length <= {2'd0, pat_count, 2'd0} + 7'd8;
@@ -788,15 +729,12 @@ module tsr_psi_build (
             end
             if (step == FINISH_VERSION) begin
                 if (!write_valid) begin
-                    write_valid                     <= 1'b1;
-                    write_word                      <= 5'd1;
-                    write_data                      <= {8'd0, version_base | {2'b00, new_version, 1'b0}, 16'd0};
-                    write_mask                      <= 4'b0100;
-                    version[region_index]           <= new_version;
-                    content_crc[region_index]       <= crc;
-                    stored[region_index]            <= 1'b1;
-                    second_pass                     <= 1'b1;
-                    step                            <= FINISH_DRAIN;
+                    write_valid <= 1'b1;
+                    write_word  <= 5'd1;
+                    write_data  <= {8'd0, version_base | {2'b00, new_version, 1'b0}, 16'd0};
+                    write_mask  <= 4'b0100;
+                    second_pass <= 1'b1;
+                    step        <= FINISH_DRAIN;
                 end
             end
             if (step == FINISH_CRC) begin
@@ -820,8 +758,6 @@ module tsr_psi_build (
             if (step == FINISH_DONE) begin
                 if (!write_valid) begin
                     ready[region_index] <= 1'b1;
-                    if (!pat_mode && target_region != 3'd0)
-                        stored_pid[table_slot(target_output, target_region)] <= pmt_new_pid;
                     if (pat_mode && !target_output && need_b) begin
                         target_output <= 1'b1;
                         step          <= LOCK_CLEAR;
@@ -846,6 +782,347 @@ module tsr_psi_build (
         end
     end
 
+    // SECTION FIELDS
+    // Every gate below is held open while rst_n is low, so its registers also
+    // take their reset values on a clock edge.
+    wire section_start = step == IDLE && sec_valid && !sec_taken;
+    wire pmt_flow_done = step == PMT_FLOW && flow_done;
+    wire pcr_flow_done = step == PMT_PCR && flow_done;
+    wire es_flow_done  = step == ES_FLOW && flow_done;
+    wire head_byte     = step == PMT_HEAD && in_have;
+    wire es_byte       = step == ES_HEAD && es_entry_fits && in_have;
+    wire pat_byte      = step == PAT_SCAN && pat_entry_fits && in_have;
+    wire tsid_write    = step == PAT_WORD0 && !write_valid;
+
+    wire section_clock;
+    wire pmt_flow_clock;
+    wire info_end_clock;
+    wire es_flow_clock;
+
+    tsr_clock_gate u_section_gate (
+        .clk         (clk),
+        .enable      (section_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (section_clock)
+    );
+
+    tsr_clock_gate u_pmt_flow_gate (
+        .clk         (clk),
+        .enable      (pmt_flow_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pmt_flow_clock)
+    );
+
+    tsr_clock_gate u_info_end_gate (
+        .clk         (clk),
+        .enable      (pcr_flow_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (info_end_clock)
+    );
+
+    tsr_clock_gate u_es_flow_gate (
+        .clk         (clk),
+        .enable      (es_flow_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (es_flow_clock)
+    );
+
+    always @(posedge section_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            port           <= 3'd0;
+            content_end    <= 10'd0;
+            pat_last_start <= 10'd0;
+            es_last_start  <= 10'd0;
+            last_word      <= 7'd0;
+        end else begin
+            port           <= sec_port;
+            content_end    <= sec_length - 10'd4;
+            pat_last_start <= sec_length - 10'd8;
+            es_last_start  <= sec_length - 10'd9;
+            last_word      <= sec_length[9] ? 7'd127 : last_index;
+        end
+    end
+
+    always @(posedge pmt_flow_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            pmt_new_pid <= 13'd0;
+            pmt_program <= 16'd0;
+        end else begin
+            pmt_new_pid <= entry_new_pid;
+            pmt_program <= entry_number;
+        end
+    end
+
+    always @(posedge info_end_clock or negedge rst_n) begin
+        if (!rst_n)
+            info_end <= 10'd0;
+        else
+            info_end <= info_sum > {3'd0, content_end} ? content_end : info_sum[9:0];
+    end
+
+    always @(posedge es_flow_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            es_keep    <= 1'b0;
+            es_new_pid <= 13'd0;
+            desc_end   <= 10'd0;
+        end else begin
+            es_keep    <= flow_hit && entry_kind == 2'd0 && entry_output == target_output;
+            es_new_pid <= entry_new_pid;
+            desc_end   <= desc_sum > {3'd0, content_end} ? content_end : desc_sum[9:0];
+        end
+    end
+
+    // PMT HEADER BYTES
+    wire byte6_clock;
+    wire byte7_clock;
+    wire byte10_clock;
+    wire byte11_clock;
+
+    tsr_clock_gate u_byte6_gate (
+        .clk         (clk),
+        .enable      ((head_byte & (in_pos[3:0] == 4'd6)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (byte6_clock)
+    );
+
+    tsr_clock_gate u_byte7_gate (
+        .clk         (clk),
+        .enable      ((head_byte & (in_pos[3:0] == 4'd7)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (byte7_clock)
+    );
+
+    tsr_clock_gate u_byte10_gate (
+        .clk         (clk),
+        .enable      ((head_byte & (in_pos[3:0] == 4'd10)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (byte10_clock)
+    );
+
+    tsr_clock_gate u_byte11_gate (
+        .clk         (clk),
+        .enable      ((head_byte & (in_pos[3:0] == 4'd11)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (byte11_clock)
+    );
+
+    always @(posedge byte6_clock or negedge rst_n) begin
+        if (!rst_n)
+            byte6 <= 8'd0;
+        else
+            byte6 <= in_byte;
+    end
+
+    always @(posedge byte7_clock or negedge rst_n) begin
+        if (!rst_n)
+            byte7 <= 8'd0;
+        else
+            byte7 <= in_byte;
+    end
+
+    always @(posedge byte10_clock or negedge rst_n) begin
+        if (!rst_n)
+            byte10 <= 8'd0;
+        else
+            byte10 <= in_byte;
+    end
+
+    always @(posedge byte11_clock or negedge rst_n) begin
+        if (!rst_n)
+            byte11 <= 8'd0;
+        else
+            byte11 <= in_byte;
+    end
+
+    // STREAM HEADER BYTES
+    wire es_type_clock;
+    wire es_pid_high_clock;
+    wire es_pid_low_clock;
+    wire es_length_high_clock;
+    wire es_length_low_clock;
+
+    tsr_clock_gate u_es_type_gate (
+        .clk         (clk),
+        .enable      ((es_byte & (field_count == 3'd0)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (es_type_clock)
+    );
+
+    tsr_clock_gate u_es_pid_high_gate (
+        .clk         (clk),
+        .enable      ((es_byte & (field_count == 3'd1)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (es_pid_high_clock)
+    );
+
+    tsr_clock_gate u_es_pid_low_gate (
+        .clk         (clk),
+        .enable      ((es_byte & (field_count == 3'd2)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (es_pid_low_clock)
+    );
+
+    tsr_clock_gate u_es_length_high_gate (
+        .clk         (clk),
+        .enable      ((es_byte & (field_count == 3'd3)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (es_length_high_clock)
+    );
+
+    tsr_clock_gate u_es_length_low_gate (
+        .clk         (clk),
+        .enable      ((es_byte & (field_count > 3'd3)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (es_length_low_clock)
+    );
+
+    always @(posedge es_type_clock or negedge rst_n) begin
+        if (!rst_n)
+            es_type <= 8'd0;
+        else
+            es_type <= in_byte;
+    end
+
+    always @(posedge es_pid_high_clock or negedge rst_n) begin
+        if (!rst_n)
+            es_pid_high <= 8'd0;
+        else
+            es_pid_high <= in_byte;
+    end
+
+    always @(posedge es_pid_low_clock or negedge rst_n) begin
+        if (!rst_n)
+            es_pid_low <= 8'd0;
+        else
+            es_pid_low <= in_byte;
+    end
+
+    always @(posedge es_length_high_clock or negedge rst_n) begin
+        if (!rst_n)
+            es_length_high <= 8'd0;
+        else
+            es_length_high <= in_byte;
+    end
+
+    always @(posedge es_length_low_clock or negedge rst_n) begin
+        if (!rst_n)
+            es_length_low <= 8'd0;
+        else
+            es_length_low <= in_byte;
+    end
+
+    // PAT PROGRAMME AND TSID
+    wire pat_program_high_clock;
+    wire pat_program_low_clock;
+    wire tsid_used_a_clock;
+    wire tsid_used_b_clock;
+
+    tsr_clock_gate u_pat_program_high_gate (
+        .clk         (clk),
+        .enable      ((pat_byte & (field_count == 3'd0)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pat_program_high_clock)
+    );
+
+    tsr_clock_gate u_pat_program_low_gate (
+        .clk         (clk),
+        .enable      ((pat_byte & (field_count == 3'd1)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pat_program_low_clock)
+    );
+
+    tsr_clock_gate u_tsid_used_a_gate (
+        .clk         (clk),
+        .enable      ((tsid_write & !target_output) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tsid_used_a_clock)
+    );
+
+    tsr_clock_gate u_tsid_used_b_gate (
+        .clk         (clk),
+        .enable      ((tsid_write & target_output) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (tsid_used_b_clock)
+    );
+
+    always @(posedge pat_program_high_clock or negedge rst_n) begin
+        if (!rst_n)
+            pat_program[15:8] <= 8'd0;
+        else
+            pat_program[15:8] <= in_byte;
+    end
+
+    always @(posedge pat_program_low_clock or negedge rst_n) begin
+        if (!rst_n)
+            pat_program[7:0] <= 8'd0;
+        else
+            pat_program[7:0] <= in_byte;
+    end
+
+    always @(posedge tsid_used_a_clock or negedge rst_n) begin
+        if (!rst_n)
+            tsid_used_a <= 16'd0;
+        else
+            tsid_used_a <= tsid_a;
+    end
+
+    always @(posedge tsid_used_b_clock or negedge rst_n) begin
+        if (!rst_n)
+            tsid_used_b <= 16'd0;
+        else
+            tsid_used_b <= tsid_b;
+    end
+
+    // PAT TABLE AND PMT PIDS
+    wire       table_write      = step == PAT_FLOW && flow_done && flow_hit && entry_kind == 2'd1 &&
+                                  entry_area != 3'd0;
+    wire [3:0] table_write_slot = table_slot(entry_output, entry_area);
+    wire       pid_write        = step == FINISH_DONE && !write_valid && !pat_mode && target_region != 3'd0;
+    wire [3:0] pid_write_slot   = table_slot(target_output, target_region);
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 14; slot = slot + 1) begin : table_slots
+            localparam [3:0] SLOT_NUMBER = slot[3:0];
+
+            wire entry_clock;
+            wire stored_pid_clock;
+
+            tsr_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      ((table_write & (table_write_slot == SLOT_NUMBER)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clock)
+            );
+
+            tsr_clock_gate u_stored_pid_gate (
+                .clk         (clk),
+                .enable      ((pid_write & (pid_write_slot == SLOT_NUMBER)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (stored_pid_clock)
+            );
+
+            always @(posedge entry_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry_input[slot]   <= 3'd0;
+                    entry_program[slot] <= 16'd0;
+                    entry_pid[slot]     <= 13'd0;
+                end else begin
+                    entry_input[slot]   <= port;
+                    entry_program[slot] <= entry_number;
+                    entry_pid[slot]     <= entry_new_pid;
+                end
+            end
+
+            always @(posedge stored_pid_clock or negedge rst_n) begin
+                if (!rst_n)
+                    stored_pid[slot] <= 13'd0;
+                else
+                    stored_pid[slot] <= pmt_new_pid;
+            end
+        end
+    endgenerate
+
     // FETCH
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -855,14 +1132,12 @@ module tsr_psi_build (
             for (i = 0; i < 2; i = i + 1) begin
                 slot_valid[i] <= 1'b0;
                 slot_index[i] <= 7'd0;
-                slot_data[i]  <= 32'd0;
             end
         end else begin
             if (rd_req) begin
                 if (rd_valid) begin
                     rd_req                 <= 1'b0;
                     slot_valid[fetch_slot] <= 1'b1;
-                    slot_data[fetch_slot]  <= rd_data;
                 end
             end else if (step == IDLE) begin
                 slot_valid[0] <= 1'b0;
@@ -883,6 +1158,32 @@ module tsr_psi_build (
         end
     end
 
+    // FETCH SLOT DATA
+    wire fetch_return = rd_req && rd_valid;
+
+    genvar fetch;
+    generate
+        for (fetch = 0; fetch < 2; fetch = fetch + 1) begin : fetch_slots
+            localparam [0:0] FETCH_NUMBER = fetch[0:0];
+
+            wire slot_data_clock;
+
+            tsr_clock_gate u_slot_data_gate (
+                .clk         (clk),
+                .enable      ((fetch_return & (fetch_slot == FETCH_NUMBER)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (slot_data_clock)
+            );
+
+            always @(posedge slot_data_clock or negedge rst_n) begin
+                if (!rst_n)
+                    slot_data[fetch] <= 32'd0;
+                else
+                    slot_data[fetch] <= rd_data;
+            end
+        end
+    endgenerate
+
     // READ-BACK CRC
     wire crc_start = step == FINISH_DRAIN && !write_valid && !crc_busy;
     wire own_data  = own_read[2];
@@ -892,11 +1193,7 @@ module tsr_psi_build (
             crc_busy       <= 1'b0;
             crc_issue      <= 6'd0;
             crc_return     <= 6'd0;
-            crc_words      <= 6'd0;
-            crc_full       <= 6'd0;
-            crc_tail       <= 2'd0;
             crc            <= 32'hFFFFFFFF;
-            crc_term       <= 32'd0;
             crc_term_valid <= 1'b0;
             crc_tail_word  <= 24'd0;
             crc_tail_count <= 2'd0;
@@ -905,9 +1202,6 @@ module tsr_psi_build (
                 crc_busy       <= 1'b1;
                 crc_issue      <= 6'd0;
                 crc_return     <= 6'd0;
-                crc_words      <= {1'b0, content_length[6:2]} + {5'd0, content_length[1:0] != 2'd0};
-                crc_full       <= {1'b0, content_length[6:2]};
-                crc_tail       <= content_length[1:0];
                 crc            <= 32'hFFFFFFFF;
             end
 
@@ -918,7 +1212,6 @@ module tsr_psi_build (
             if (own_data) begin
                 crc_return <= crc_return + 6'd1;
                 if (crc_return < crc_full) begin
-                    crc_term       <= crc_word(32'd0, ram_rdata);
                     crc_term_valid <= 1'b1;
                 end else begin
                     crc_tail_word  <= ram_rdata[31:8];
@@ -937,6 +1230,44 @@ module tsr_psi_build (
             if (crc_busy && crc_issue == crc_words && crc_return == crc_words)
                 crc_busy <= 1'b0;
         end
+    end
+
+    // CRC LENGTH AND TERM
+    wire crc_term_load = own_data && crc_return < crc_full;
+    wire crc_length_clock;
+    wire crc_term_clock;
+
+    tsr_clock_gate u_crc_length_gate (
+        .clk         (clk),
+        .enable      (crc_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (crc_length_clock)
+    );
+
+    tsr_clock_gate u_crc_term_gate (
+        .clk         (clk),
+        .enable      (crc_term_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (crc_term_clock)
+    );
+
+    always @(posedge crc_length_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_words <= 6'd0;
+            crc_full  <= 6'd0;
+            crc_tail  <= 2'd0;
+        end else begin
+            crc_words <= {1'b0, content_length[6:2]} + {5'd0, content_length[1:0] != 2'd0};
+            crc_full  <= {1'b0, content_length[6:2]};
+            crc_tail  <= content_length[1:0];
+        end
+    end
+
+    always @(posedge crc_term_clock or negedge rst_n) begin
+        if (!rst_n)
+            crc_term <= 32'd0;
+        else
+            crc_term <= crc_word(32'd0, ram_rdata);
     end
 
     // SECTION MEMORY
@@ -990,10 +1321,34 @@ module tsr_psi_build (
     assign a_rd_data = ram_rdata;
     assign b_rd_data = ram_rdata;
 
-    // REGION OUTPUTS
+    // REGION STATE AND OUTPUTS
     genvar region;
     generate
         for (region = 0; region < 16; region = region + 1) begin : regions
+            localparam [3:0] REGION_NUMBER = region[3:0];
+
+            wire version_write = step == FINISH_VERSION && !write_valid && region_index == REGION_NUMBER;
+            wire version_clock;
+
+            tsr_clock_gate u_version_gate (
+                .clk         (clk),
+                .enable      (version_write | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (version_clock)
+            );
+
+            always @(posedge version_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    stored[region]      <= 1'b0;
+                    version[region]     <= 5'd0;
+                    content_crc[region] <= 32'd0;
+                end else begin
+                    stored[region]      <= 1'b1;
+                    version[region]     <= new_version;
+                    content_crc[region] <= crc;
+                end
+            end
+
             assign region_ready[region] = ready[region];
             if (region % 8 == 0) begin : pat_region
                 assign region_pid[13 * region +: 13] = 13'd0;

@@ -2,6 +2,7 @@
 module tsr_psi_rx (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        psi_valid,
     input  wire        psi_first,
     input  wire        psi_last,
@@ -401,22 +402,103 @@ module tsr_psi_rx (
     // ENGINE SEQUENCE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            engine           <= IDLE;
-            word             <= 32'd0;
-            word_port        <= 3'd0;
-            word_pid         <= 13'd0;
-            word_first       <= 1'b0;
-            word_last        <= 1'b0;
-            word_abort       <= 1'b0;
-            word_ignore      <= 1'b0;
-            work_state       <= FREE;
-            work_mode        <= IGNORE;
-            work_skip        <= 8'd0;
-            work_pid         <= 13'd0;
-            work_count       <= 10'd0;
-            work_length      <= 12'd0;
-            work_next_valid  <= 1'b0;
-            work_next_pid    <= 13'd0;
+            engine <= IDLE;
+        end else begin
+            case (engine)
+                IDLE: begin
+                    if (accept)
+                        engine <= LOAD;
+                end
+                LOAD: begin
+                    engine <= PREPARE;
+                end
+                PREPARE: begin
+                    engine <= EXECUTE;
+                end
+                EXECUTE: begin
+                    engine <= prep_mask_second != 4'd0 ? SECOND : IDLE;
+                end
+                default: begin
+                    engine <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Accepted word
+    wire word_clock;
+
+    tsr_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (accept | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+    );
+
+    always @(posedge word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            word        <= 32'd0;
+            word_port   <= 3'd0;
+            word_pid    <= 13'd0;
+            word_first  <= 1'b0;
+            word_last   <= 1'b0;
+            word_abort  <= 1'b0;
+            word_ignore <= 1'b0;
+        end else begin
+            word        <= psi_word;
+            word_port   <= psi_port;
+            word_pid    <= psi_pid;
+            word_first  <= psi_first;
+            word_last   <= psi_last;
+            word_abort  <= psi_abort;
+            word_ignore <= input_reset[psi_port];
+        end
+    end
+
+    // Context of the word's input
+    wire work_clock;
+
+    tsr_clock_gate u_work_gate (
+        .clk         (clk),
+        .enable      ((engine == LOAD) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (work_clock)
+    );
+
+    always @(posedge work_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            work_state      <= FREE;
+            work_mode       <= IGNORE;
+            work_skip       <= 8'd0;
+            work_pid        <= 13'd0;
+            work_count      <= 10'd0;
+            work_length     <= 12'd0;
+            work_next_valid <= 1'b0;
+            work_next_pid   <= 13'd0;
+        end else begin
+            work_state      <= buffer_state[word_port];
+            work_mode       <= packet_mode[word_port];
+            work_skip       <= skip_count[word_port];
+            work_pid        <= section_pid[word_port];
+            work_count      <= byte_count[word_port];
+            work_length     <= length_field[word_port];
+            work_next_valid <= next_valid[word_port];
+            work_next_pid   <= next_pid[word_port];
+        end
+    end
+
+    // Prepared write
+    wire prep_clock;
+
+    tsr_clock_gate u_prep_gate (
+        .clk         (clk),
+        .enable      ((engine == PREPARE) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (prep_clock)
+    );
+
+    always @(posedge prep_clock or negedge rst_n) begin
+        if (!rst_n) begin
             prep_same        <= 1'b0;
             prep_next_same   <= 1'b0;
             prep_present     <= 1'b0;
@@ -429,51 +511,17 @@ module tsr_psi_rx (
             prep_mask_second <= 4'd0;
             prep_data        <= 32'd0;
         end else begin
-            case (engine)
-                IDLE: begin
-                    if (accept) begin
-                        word        <= psi_word;
-                        word_port   <= psi_port;
-                        word_pid    <= psi_pid;
-                        word_first  <= psi_first;
-                        word_last   <= psi_last;
-                        word_abort  <= psi_abort;
-                        word_ignore <= input_reset[psi_port];
-                        engine      <= LOAD;
-                    end
-                end
-                LOAD: begin
-                    work_state      <= buffer_state[word_port];
-                    work_mode       <= packet_mode[word_port];
-                    work_skip       <= skip_count[word_port];
-                    work_pid        <= section_pid[word_port];
-                    work_count      <= byte_count[word_port];
-                    work_length     <= length_field[word_port];
-                    work_next_valid <= next_valid[word_port];
-                    work_next_pid   <= next_pid[word_port];
-                    engine          <= PREPARE;
-                end
-                PREPARE: begin
-                    prep_same      <= word_pid == work_pid;
-                    prep_next_same <= word_pid == work_next_pid;
-                    prep_present   <= present;
-                    prep_mode      <= mode_after;
-                    prep_skip      <= skip_after;
-                    prep_index     <= base[8:2];
-                    prep_count     <= present ? base[9:0] + 10'd4 : work_count;
-                    prep_length    <= length_after;
-                    prep_data        <= rotated;
-                    prep_mask_first  <= mask_first;
-                    prep_mask_second <= mask_second;
-                    engine <= EXECUTE;
-                end
-                EXECUTE: begin
-                    engine <= prep_mask_second != 4'd0 ? SECOND : IDLE;
-                end
-                default: begin
-                    engine <= IDLE;
-                end
-            endcase
+            prep_same        <= word_pid == work_pid;
+            prep_next_same   <= word_pid == work_next_pid;
+            prep_present     <= present;
+            prep_mode        <= mode_after;
+            prep_skip        <= skip_after;
+            prep_index       <= base[8:2];
+            prep_count       <= present ? base[9:0] + 10'd4 : work_count;
+            prep_length      <= length_after;
+            prep_data        <= rotated;
+            prep_mask_first  <= mask_first;
+            prep_mask_second <= mask_second;
         end
     end
 
@@ -502,12 +550,6 @@ module tsr_psi_rx (
             for (k = 0; k < 8; k = k + 1) begin
                 buffer_state[k] <= FREE;
                 packet_mode[k]  <= IGNORE;
-                skip_count[k]   <= 8'd0;
-                section_pid[k]  <= 13'd0;
-                byte_count[k]   <= 10'd0;
-                length_field[k] <= 12'd0;
-                timer_start[k]  <= 21'd0;
-                next_pid[k]     <= 13'd0;
             end
             next_valid <= 8'd0;
             expired    <= 8'd0;
@@ -522,20 +564,13 @@ module tsr_psi_rx (
                     timer_now == timer_start[k])
                     expired[k] <= 1'b1;
 
-                if (restart_pending && restart_port == k[2:0]) begin
-                    timer_start[k] <= restart_time;
-                    expired[k]     <= 1'b0;
-                end
+                if (restart_pending && restart_port == k[2:0])
+                    expired[k] <= 1'b0;
 
                 if (write_back && word_port == k[2:0]) begin
                     buffer_state[k] <= state_new;
                     packet_mode[k]  <= mode_new;
-                    skip_count[k]   <= prep_skip;
-                    section_pid[k]  <= pid_new;
-                    byte_count[k]   <= count_new;
-                    length_field[k] <= length_new;
                     next_valid[k]   <= next_valid_new;
-                    next_pid[k]     <= next_pid_new;
                 end
 
                 if (do_reset && reset_port == k[2:0]) begin
@@ -548,18 +583,14 @@ module tsr_psi_rx (
 
                 if (do_result && check_port == k[2:0] && result_live && buffer_state[k] == FULL) begin
                     buffer_state[k] <= result_ok ? READY : FREE;
-                    if (!result_ok && next_valid[k]) begin
-                        timer_start[k] <= timer_now;
-                        expired[k]     <= 1'b0;
-                    end
+                    if (!result_ok && next_valid[k])
+                        expired[k] <= 1'b0;
                 end
 
                 if (do_take && take_port == k[2:0]) begin
                     buffer_state[k] <= FREE;
-                    if (next_valid[k]) begin
-                        timer_start[k] <= timer_now;
-                        expired[k]     <= 1'b0;
-                    end
+                    if (next_valid[k])
+                        expired[k] <= 1'b0;
                 end
 
                 if (do_expire && expire_port == k[2:0]) begin
@@ -567,8 +598,6 @@ module tsr_psi_rx (
                     if (buffer_state[k] == COLLECT) begin
                         buffer_state[k] <= FREE;
                         packet_mode[k]  <= IGNORE;
-                        if (next_valid[k])
-                            timer_start[k] <= timer_now;
                     end else if (buffer_state[k] == FREE) begin
                         next_valid[k] <= 1'b0;
                     end
@@ -579,13 +608,69 @@ module tsr_psi_rx (
 
     assign input_reset_done = reset_done & input_reset;
 
+    // CONTEXT CLOCK GATES
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : inputs
+            wire context_write;
+            wire timer_restart;
+            wire timer_reload;
+            wire context_clock;
+            wire timer_clock;
+
+            assign context_write = write_back && word_port == port;
+            assign timer_restart = restart_pending && restart_port == port;
+            assign timer_reload  = next_valid[port] &&
+                                   ((do_result && check_port == port && result_live &&
+                                     buffer_state[port] == FULL && !result_ok) ||
+                                    (do_take && take_port == port) ||
+                                    (do_expire && expire_port == port && buffer_state[port] == COLLECT));
+
+            tsr_clock_gate u_context_gate (
+                .clk         (clk),
+                .enable      (context_write | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (context_clock)
+            );
+
+            // Every reload writes timer_now and comes after the late restart,
+            // so the restart time is taken only in a cycle without a reload.
+            tsr_clock_gate u_timer_gate (
+                .clk         (clk),
+                .enable      (timer_restart | timer_reload | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (timer_clock)
+            );
+
+            always @(posedge context_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    skip_count[port]   <= 8'd0;
+                    section_pid[port]  <= 13'd0;
+                    byte_count[port]   <= 10'd0;
+                    length_field[port] <= 12'd0;
+                    next_pid[port]     <= 13'd0;
+                end else begin
+                    skip_count[port]   <= prep_skip;
+                    section_pid[port]  <= pid_new;
+                    byte_count[port]   <= count_new;
+                    length_field[port] <= length_new;
+                    next_pid[port]     <= next_pid_new;
+                end
+            end
+
+            always @(posedge timer_clock or negedge rst_n) begin
+                if (!rst_n)
+                    timer_start[port] <= 21'd0;
+                else
+                    timer_start[port] <= timer_reload ? timer_now : restart_time;
+            end
+        end
+    endgenerate
+
     // OFFER TO THE BUILDER
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             offer_valid  <= 1'b0;
-            offer_port   <= 3'd7;
-            offer_pid    <= 13'd0;
-            offer_length <= 10'd0;
             take_pending <= 1'b0;
             take_port    <= 3'd0;
         end else begin
@@ -597,12 +682,34 @@ module tsr_psi_rx (
                 end
             end else if (!take_pending && ready_pick[3]) begin
                 offer_valid  <= 1'b1;
-                offer_port   <= ready_pick[2:0];
-                offer_pid    <= section_pid[ready_pick[2:0]];
-                offer_length <= length_field[ready_pick[2:0]][9:0] + 10'd3;
             end
             if (do_take)
                 take_pending <= 1'b0;
+        end
+    end
+
+    // Offered section
+    // The found bit of the round robin is the OR of its requests. The enable
+    // takes the OR directly, so that it does not pass through the rotation.
+    wire offer_load = !offer_valid && !take_pending && ready_request != 8'd0;
+    wire offer_clock;
+
+    tsr_clock_gate u_offer_gate (
+        .clk         (clk),
+        .enable      (offer_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (offer_clock)
+    );
+
+    always @(posedge offer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            offer_port   <= 3'd7;
+            offer_pid    <= 13'd0;
+            offer_length <= 10'd0;
+        end else begin
+            offer_port   <= ready_pick[2:0];
+            offer_pid    <= section_pid[ready_pick[2:0]];
+            offer_length <= length_field[ready_pick[2:0]][9:0] + 10'd3;
         end
     end
 
@@ -707,26 +814,109 @@ module tsr_psi_rx (
     assign rd_data  = return_data;
 
     // CRC CHECK
-    wire [9:0] full_total = length_field[full_pick[2:0]][9:0] + 10'd3;
-    wire       check_done = check_busy && check_return == check_words && !check_word_valid &&
-                            !check_term_valid && check_tail_count == 2'd0;
+    wire [9:0] full_total  = length_field[full_pick[2:0]][9:0] + 10'd3;
+    wire       check_done  = check_busy && check_return == check_words && !check_word_valid &&
+                             !check_term_valid && check_tail_count == 2'd0;
+    wire       check_start = !check_busy && !result_valid && full_pick[3];
 
-    always @(posedge clk or negedge rst_n) begin
+    // Section under check
+    wire check_setup_clock;
+
+    tsr_clock_gate u_check_setup_gate (
+        .clk         (clk),
+        .enable      (check_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (check_setup_clock)
+    );
+
+    always @(posedge check_setup_clock or negedge rst_n) begin
         if (!rst_n) begin
-            check_busy       <= 1'b0;
-            check_live       <= 1'b0;
             check_port       <= 3'd0;
             check_pid_zero   <= 1'b0;
             check_full_words <= 8'd0;
             check_words      <= 8'd0;
             check_tail       <= 2'd0;
-            check_issue      <= 8'd0;
-            check_return     <= 8'd0;
+        end else begin
+            check_port       <= full_pick[2:0];
+            check_pid_zero   <= section_pid[full_pick[2:0]] == 13'd0;
+            check_full_words <= full_total[9:2];
+            check_words      <= full_total[9:2] + {7'd0, full_total[1:0] != 2'd0};
+            check_tail       <= full_total[1:0];
+        end
+    end
+
+    // Read counters
+    wire check_issue_clock;
+    wire check_return_clock;
+
+    tsr_clock_gate u_check_issue_gate (
+        .clk         (clk),
+        .enable      (check_start | check_grant | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (check_issue_clock)
+    );
+
+    tsr_clock_gate u_check_return_gate (
+        .clk         (clk),
+        .enable      (check_start | check_data | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (check_return_clock)
+    );
+
+    always @(posedge check_issue_clock or negedge rst_n) begin
+        if (!rst_n)
+            check_issue <= 8'd0;
+        else
+            check_issue <= check_grant ? check_issue + 8'd1 : 8'd0;
+    end
+
+    always @(posedge check_return_clock or negedge rst_n) begin
+        if (!rst_n)
+            check_return <= 8'd0;
+        else
+            check_return <= check_data ? check_return + 8'd1 : 8'd0;
+    end
+
+    // Word and CRC term
+    wire check_word_load = check_data && check_return < check_full_words;
+    wire check_word_clock;
+    wire check_term_clock;
+
+    tsr_clock_gate u_check_word_gate (
+        .clk         (clk),
+        .enable      (check_word_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (check_word_clock)
+    );
+
+    tsr_clock_gate u_check_term_gate (
+        .clk         (clk),
+        .enable      (check_word_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (check_term_clock)
+    );
+
+    always @(posedge check_word_clock or negedge rst_n) begin
+        if (!rst_n)
+            check_word <= 32'd0;
+        else
+            check_word <= return_data;
+    end
+
+    always @(posedge check_term_clock or negedge rst_n) begin
+        if (!rst_n)
+            check_term <= 32'd0;
+        else
+            check_term <= crc_word(32'd0, check_word);
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_busy       <= 1'b0;
+            check_live       <= 1'b0;
             check_header_ok  <= 1'b0;
             check_crc        <= 32'hFFFFFFFF;
-            check_word       <= 32'd0;
             check_word_valid <= 1'b0;
-            check_term       <= 32'd0;
             check_term_valid <= 1'b0;
             check_tail_word  <= 24'd0;
             check_tail_count <= 2'd0;
@@ -734,14 +924,7 @@ module tsr_psi_rx (
             result_live      <= 1'b0;
             result_ok        <= 1'b0;
         end else begin
-            if (!check_busy && !result_valid && full_pick[3]) begin
-                check_port       <= full_pick[2:0];
-                check_pid_zero   <= section_pid[full_pick[2:0]] == 13'd0;
-                check_full_words <= full_total[9:2];
-                check_words      <= full_total[9:2] + {7'd0, full_total[1:0] != 2'd0};
-                check_tail       <= full_total[1:0];
-                check_issue      <= 8'd0;
-                check_return     <= 8'd0;
+            if (check_start) begin
                 check_header_ok  <= 1'b1;
                 check_crc        <= 32'hFFFFFFFF;
                 check_tail_count <= 2'd0;
@@ -756,19 +939,12 @@ module tsr_psi_rx (
                 end
             end
 
-            if (check_grant)
-                check_issue <= check_issue + 8'd1;
-
             // A returned word is registered before its CRC term is formed.
             check_word_valid <= 1'b0;
             check_term_valid <= check_word_valid;
-            if (check_word_valid)
-                check_term <= crc_word(32'd0, check_word);
 
             if (check_data) begin
-                check_return <= check_return + 8'd1;
                 if (check_return < check_full_words) begin
-                    check_word       <= return_data;
                     check_word_valid <= 1'b1;
                 end else begin
                     check_tail_word  <= return_data[31:8];
