@@ -70,12 +70,15 @@ module tsr_ingest (
     // CONTEXT PER INPUT
     reg [2:0]  state   [0:7];
     reg [5:0]  index   [0:7];          // next FIFO word of the packet
+    // Each input's element of these arrays is written on its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     reg [31:0] header  [0:7];
     reg [6:0]  slot    [0:7];
     reg        output_b[0:7];
     reg [5:0]  queue   [0:7];
     reg        pcr     [0:7];
     reg [23:0] stamp   [0:7];
+    /* verilator lint_on MULTIDRIVEN */
     reg [7:0]  stamp_due;
     reg [7:0]  cleared;                // soft reset work finished
 
@@ -236,8 +239,24 @@ module tsr_ingest (
     end
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            result_valid <= 1'b0;
+        else
+            result_valid <= lookup_done;
+    end
+
+    // Result registers
+    wire result_clock;
+
+    tsr_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (lookup_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (result_clock)
+    );
+
+    always @(posedge result_clock or negedge rst_n) begin
         if (!rst_n) begin
-            result_valid  <= 1'b0;
             result_hit    <= 1'b0;
             result_kind   <= 2'd0;
             result_output <= 1'b0;
@@ -246,16 +265,13 @@ module tsr_ingest (
             result_pid    <= 13'd0;
             result_cc     <= 4'd0;
         end else begin
-            result_valid <= lookup_done;
-            if (lookup_done) begin
-                result_hit    <= lookup_hit;
-                result_kind   <= lookup_entry[26:25];
-                result_output <= lookup_entry[33];
-                result_queue  <= lookup_entry[32:27];
-                result_pcr    <= lookup_entry[24];
-                result_pid    <= lookup_entry[46:34];
-                result_cc     <= lookup_entry[23:20];
-            end
+            result_hit    <= lookup_hit;
+            result_kind   <= lookup_entry[26:25];
+            result_output <= lookup_entry[33];
+            result_queue  <= lookup_entry[32:27];
+            result_pcr    <= lookup_entry[24];
+            result_pid    <= lookup_entry[46:34];
+            result_cc     <= lookup_entry[23:20];
         end
     end
 
@@ -324,22 +340,47 @@ module tsr_ingest (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            free_map <= {SLOTS{1'b1}};
-            held_a   <= 7'd0;
-            held_b   <= 7'd0;
+            held_a <= 7'd0;
+            held_b <= 7'd0;
         end else begin
             held_a <= held_a_next;
             held_b <= held_b_next;
-            for (k = 0; k < SLOTS; k = k + 1) begin
-                if (allocate && (allocate_slot == k[6:0]))
-                    free_map[k] <= 1'b0;
-                if ((free_a_valid && (free_a_slot == k[6:0])) ||
-                    (free_b_valid && (free_b_slot == k[6:0])) ||
-                    (s1_abort && (s1_slot == k[6:0])) ||
-                    (reset_return && (reset_return_slot == k[6:0])))
-                    free_map[k] <= 1'b1;
-            end
         end
+    end
+
+    // Free map update
+    reg [SLOTS-1:0] free_map_next;
+
+    always @(*) begin
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            free_map_next[k] = free_map[k];
+            if (allocate && (allocate_slot == k[6:0]))
+                free_map_next[k] = 1'b0;
+            if ((free_a_valid && (free_a_slot == k[6:0])) ||
+                (free_b_valid && (free_b_slot == k[6:0])) ||
+                (s1_abort && (s1_slot == k[6:0])) ||
+                (reset_return && (reset_return_slot == k[6:0])))
+                free_map_next[k] = 1'b1;
+        end
+    end
+
+    // The gate opens for any set or clear term, so the map still keeps the
+    // bits that no term addresses.
+    wire free_map_write = allocate | free_a_valid | free_b_valid | s1_abort | reset_return;
+    wire free_map_clock;
+
+    tsr_clock_gate u_free_map_gate (
+        .clk         (clk),
+        .enable      (free_map_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (free_map_clock)
+    );
+
+    always @(posedge free_map_clock or negedge rst_n) begin
+        if (!rst_n)
+            free_map <= {SLOTS{1'b1}};
+        else
+            free_map <= free_map_next;
     end
 
     // CONTEXT UPDATE
@@ -370,13 +411,8 @@ module tsr_ingest (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (k = 0; k < 8; k = k + 1) begin
-                state[k]    <= IDLE;
-                index[k]    <= 6'd0;
-                header[k]   <= 32'd0;
-                slot[k]     <= 7'd0;
-                output_b[k] <= 1'b0;
-                queue[k]    <= 6'd0;
-                pcr[k]      <= 1'b0;
+                state[k] <= IDLE;
+                index[k] <= 6'd0;
             end
             cleared <= 8'd0;
         end else begin
@@ -385,21 +421,12 @@ module tsr_ingest (
             if (s1_valid)
                 state[s1_port] <= s1_next;
 
-            if (s1_valid & (s1_state == IDLE) & (s1_type == 2'd1))
-                header[s1_port] <= s1_data;
-
             if (s1_count)
                 index[s1_port] <= (s1_state == IDLE) ? 6'd1 : s1_index + 6'd1;
 
             if (apply_valid) begin
                 if (allocate) begin
-                    state[lookup_port]    <= DATA_HEAD;
-                    slot[lookup_port]     <= allocate_slot;
-                    output_b[lookup_port] <= result_output;
-                    queue[lookup_port]    <= result_queue;
-                    pcr[lookup_port]      <= result_pcr;
-                    header[lookup_port]   <= {header[lookup_port][31:21], result_pid,
-                                              header[lookup_port][7:4], result_cc};
+                    state[lookup_port] <= DATA_HEAD;
                 end else if (result_hit && (result_kind == 2'd1)) begin
                     state[lookup_port] <= PSI_HEAD;
                 end else begin
@@ -416,77 +443,191 @@ module tsr_ingest (
 
     // ARRIVAL STAMPS
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             stamp_due <= 8'd0;
-            for (k = 0; k < 8; k = k + 1)
-                stamp[k] <= 24'd0;
-        end else begin
+        else
             stamp_due <= byte10_seen;
-            for (k = 0; k < 8; k = k + 1)
-                if (stamp_due[k])
-                    stamp[k] <= now;
-        end
     end
 
+    // CONTEXT BANKS
+    // Header, allocation and stamp registers of each input load on every edge
+    // of their own gated clock. The gates stay open while the reset is low, so
+    // these registers also take their reset values on a clock edge.
+    wire s1_header      = s1_valid & (s1_type == 2'd1);
+    wire allocate_write = apply_valid & allocate;
+
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : inputs
+            localparam [2:0] PORT = port;
+
+            wire header_capture;
+            wire slot_write;
+            wire header_clock;
+            wire slot_clock;
+            wire stamp_clock;
+
+            // With s1_port equal to PORT, state[PORT] is s1_state, so the
+            // capture term needs no state multiplexer.
+            assign header_capture = s1_header & (s1_port == PORT) & (state[PORT] == IDLE);
+            assign slot_write     = allocate_write & (lookup_port == PORT);
+
+            tsr_clock_gate u_header_gate (
+                .clk         (clk),
+                .enable      (header_capture | slot_write | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (header_clock)
+            );
+
+            tsr_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (slot_write | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clock)
+            );
+
+            tsr_clock_gate u_stamp_gate (
+                .clk         (clk),
+                .enable      (stamp_due[port] | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (stamp_clock)
+            );
+
+            // The rewrite after an allocation takes precedence over a capture.
+            always @(posedge header_clock or negedge rst_n) begin
+                if (!rst_n)
+                    header[port] <= 32'd0;
+                else if (slot_write)
+                    header[port] <= {header[port][31:21], result_pid, header[port][7:4], result_cc};
+                else
+                    header[port] <= s1_data;
+            end
+
+            always @(posedge slot_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    slot[port]     <= 7'd0;
+                    output_b[port] <= 1'b0;
+                    queue[port]    <= 6'd0;
+                    pcr[port]      <= 1'b0;
+                end else begin
+                    slot[port]     <= allocate_slot;
+                    output_b[port] <= result_output;
+                    queue[port]    <= result_queue;
+                    pcr[port]      <= result_pcr;
+                end
+            end
+
+            always @(posedge stamp_clock or negedge rst_n) begin
+                if (!rst_n)
+                    stamp[port] <= 24'd0;
+                else
+                    stamp[port] <= now;
+            end
+        end
+    endgenerate
+
     // FLOW LOOKUP
+    wire s1_lookup = s1_valid & (s1_state == LOOKUP);
+    wire lookup_clock;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lookup_req <= 1'b0;
+        else if (s1_lookup)
+            lookup_req <= 1'b1;
+        else if (lookup_done)
+            lookup_req <= 1'b0;
+    end
+
+    tsr_clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (s1_lookup | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clock)
+    );
+
+    always @(posedge lookup_clock or negedge rst_n) begin
         if (!rst_n) begin
-            lookup_req     <= 1'b0;
             lookup_port    <= 3'd0;
             lookup_pid     <= 13'd0;
             lookup_payload <= 1'b0;
-        end else if (s1_valid && (s1_state == LOOKUP)) begin
-            lookup_req     <= 1'b1;
+        end else begin
             lookup_port    <= s1_port;
             lookup_pid     <= header[s1_port][20:8];
             lookup_payload <= header[s1_port][4];
-        end else if (lookup_done) begin
-            lookup_req <= 1'b0;
         end
     end
 
     // CONFIGURATION WORDS
+    wire s1_config = s1_valid & s1_pop & (s1_state == CONFIG);
+    wire cfg_clock;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cfg_valid <= 1'b0;
+        else if (s1_config)
+            cfg_valid <= 1'b1;
+        else if (cfg_ready)
+            cfg_valid <= 1'b0;
+    end
+
+    tsr_clock_gate u_cfg_gate (
+        .clk         (clk),
+        .enable      (s1_config | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clock)
+    );
+
+    always @(posedge cfg_clock or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_port  <= 3'd0;
             cfg_word  <= 32'd0;
             cfg_first <= 1'b0;
             cfg_abort <= 1'b0;
-        end else if (s1_valid && s1_pop && (s1_state == CONFIG)) begin
-            cfg_valid <= 1'b1;
+        end else begin
             cfg_port  <= s1_port;
             cfg_word  <= s1_data;
             cfg_first <= (s1_index == 6'd1);
             cfg_abort <= (s1_type == 2'd3);
-        end else if (cfg_ready) begin
-            cfg_valid <= 1'b0;
         end
     end
 
     // PSI WORDS
     wire s1_psi_head = s1_valid & (s1_state == PSI_HEAD);
     wire s1_psi_word = s1_valid & s1_pop & (s1_state == PSI);
+    wire psi_clock;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             psi_valid <= 1'b0;
+        else if (s1_psi_head | s1_psi_word)
+            psi_valid <= 1'b1;
+        else if (psi_ready)
+            psi_valid <= 1'b0;
+    end
+
+    tsr_clock_gate u_psi_gate (
+        .clk         (clk),
+        .enable      (s1_psi_head | s1_psi_word | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (psi_clock)
+    );
+
+    always @(posedge psi_clock or negedge rst_n) begin
+        if (!rst_n) begin
             psi_port  <= 3'd0;
             psi_pid   <= 13'd0;
             psi_word  <= 32'd0;
             psi_first <= 1'b0;
             psi_last  <= 1'b0;
             psi_abort <= 1'b0;
-        end else if (s1_psi_head | s1_psi_word) begin
-            psi_valid <= 1'b1;
+        end else begin
             psi_port  <= s1_port;
             psi_pid   <= header[s1_port][20:8];
             psi_word  <= s1_psi_head ? header[s1_port] : s1_data;
             psi_first <= s1_psi_head;
             psi_last  <= s1_psi_word & (s1_type == 2'd2);
             psi_abort <= s1_psi_word & (s1_type == 2'd3);
-        end else if (psi_ready) begin
-            psi_valid <= 1'b0;
         end
     end
 
@@ -494,50 +635,78 @@ module tsr_ingest (
     wire s1_head  = s1_valid & (s1_state == DATA_HEAD);
     wire s1_write = (s1_valid & s1_pop & (s1_state == DATA) & ~s1_type[0]) | s1_head;
     wire s1_end   = s1_valid & s1_pop & (s1_state == DATA) & (s1_type == 2'd2);
+    wire wr_clock;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             wr_valid <= 1'b0;
+        else if (s1_write)
+            wr_valid <= 1'b1;
+        else if (wr_ready)
+            wr_valid <= 1'b0;
+    end
+
+    tsr_clock_gate u_wr_gate (
+        .clk         (clk),
+        .enable      (s1_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (wr_clock)
+    );
+
+    always @(posedge wr_clock or negedge rst_n) begin
+        if (!rst_n) begin
             wr_bank  <= 2'd0;
             wr_addr  <= 9'd0;
             wr_lower <= 1'b0;
             wr_data  <= 32'd0;
             wr_last  <= 1'b0;
-        end else if (s1_write) begin
-            wr_valid <= 1'b1;
+        end else begin
             wr_bank  <= s1_head ? 2'd0 : s1_index[2:1];
             wr_addr  <= s1_base + (s1_head ? 9'd0 : {6'd0, s1_index[5:3]});
             wr_lower <= ~s1_head & s1_index[0];
             wr_data  <= s1_head ? header[s1_port] : s1_data;
             wr_last  <= s1_end;
-        end else if (wr_ready) begin
-            wr_valid <= 1'b0;
         end
     end
 
     // ENQUEUE
     // The descriptor goes out only after the packet's last half word has been taken.
+    wire enq_clock;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enq_valid  <= 1'b0;
-            enq_hold   <= 1'b0;
-            enq_slot   <= 7'd0;
-            enq_output <= 1'b0;
-            enq_queue  <= 6'd0;
-            enq_stamp  <= 24'd0;
-            enq_pcr    <= 1'b0;
+            enq_valid <= 1'b0;
+            enq_hold  <= 1'b0;
         end else if (s1_end) begin
-            enq_hold   <= 1'b1;
-            enq_slot   <= s1_slot;
-            enq_output <= output_b[s1_port];
-            enq_queue  <= queue[s1_port];
-            enq_stamp  <= stamp[s1_port];
-            enq_pcr    <= pcr[s1_port];
+            enq_hold <= 1'b1;
         end else if (enq_hold && wr_valid && wr_ready && wr_last) begin
             enq_hold  <= 1'b0;
             enq_valid <= 1'b1;
         end else if (enq_ready) begin
             enq_valid <= 1'b0;
+        end
+    end
+
+    tsr_clock_gate u_enq_gate (
+        .clk         (clk),
+        .enable      (s1_end | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (enq_clock)
+    );
+
+    always @(posedge enq_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            enq_slot   <= 7'd0;
+            enq_output <= 1'b0;
+            enq_queue  <= 6'd0;
+            enq_stamp  <= 24'd0;
+            enq_pcr    <= 1'b0;
+        end else begin
+            enq_slot   <= s1_slot;
+            enq_output <= output_b[s1_port];
+            enq_queue  <= queue[s1_port];
+            enq_stamp  <= stamp[s1_port];
+            enq_pcr    <= pcr[s1_port];
         end
     end
 

@@ -81,8 +81,17 @@ module tsr_out #(
     integer     cc_region;
     reg  [1:0]  send_kind;             // kind of the packet at the pads
     reg         sending;
+    wire        packet_clock;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Packet fields
+    tsr_clock_gate u_packet_gate (
+        .clk         (clk),
+        .enable      (grant | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (packet_clock)
+    );
+
+    always @(posedge packet_clock or negedge rst_n) begin
         if (!rst_n) begin
             packet_kind   <= 2'd0;
             packet_pcr    <= 1'b0;
@@ -90,17 +99,24 @@ module tsr_out #(
             packet_region <= 3'd0;
             packet_pid    <= 13'd0;
             packet_cc     <= 4'd0;
-            region_cc     <= 32'd0;
-            send_kind     <= 2'd0;
-            sending       <= 1'b0;
+        end else begin
+            packet_kind   <= kind;
+            packet_pcr    <= pcr;
+            packet_slot   <= slot;
+            packet_region <= region;
+            packet_pid    <= (region == 3'd0) ? 13'd0 : region_pid[13 * region +: 13];
+            packet_cc     <= region_cc[4 * region +: 4];
+        end
+    end
+
+    // Continuity counters and send state
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            region_cc <= 32'd0;
+            send_kind <= 2'd0;
+            sending   <= 1'b0;
         end else begin
             if (grant) begin
-                packet_kind   <= kind;
-                packet_pcr    <= pcr;
-                packet_slot   <= slot;
-                packet_region <= region;
-                packet_pid    <= (region == 3'd0) ? 13'd0 : region_pid[13 * region +: 13];
-                packet_cc     <= region_cc[4 * region +: 4];
                 for (cc_region = 0; cc_region < 8; cc_region = cc_region + 1) begin
                     if (kind == KIND_PSI && region == cc_region)
                         region_cc[4 * cc_region +: 4] <= region_cc[4 * cc_region +: 4] + 4'd1;
@@ -121,6 +137,8 @@ module tsr_out #(
     reg  [63:0] word_odd;
     wire        word1_time;
     wire        word_time;
+    wire        word_even_clock;
+    wire        word_odd_clock;
 
     assign word1_time = byte_phase & (next_byte == 8'd186);
     assign word_time  = byte_phase & (next_byte[2:0] == 3'd0) &
@@ -149,16 +167,33 @@ module tsr_out #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Word registers
+    tsr_clock_gate u_word_even_gate (
+        .clk         (clk),
+        .enable      ((rd_delay[2] & ~rd_bank[0]) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_even_clock)
+    );
+
+    tsr_clock_gate u_word_odd_gate (
+        .clk         (clk),
+        .enable      ((rd_delay[2] & rd_bank[0]) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_odd_clock)
+    );
+
+    always @(posedge word_even_clock or negedge rst_n) begin
+        if (!rst_n)
             word_even <= 64'd0;
-            word_odd  <= 64'd0;
-        end else if (rd_delay[2]) begin
-            if (rd_bank[0])
-                word_odd <= rd_data;
-            else
-                word_even <= rd_data;
-        end
+        else
+            word_even <= rd_data;
+    end
+
+    always @(posedge word_odd_clock or negedge rst_n) begin
+        if (!rst_n)
+            word_odd <= 64'd0;
+        else
+            word_odd <= rd_data;
     end
 
     // SLOT RETURN
@@ -186,6 +221,8 @@ module tsr_out #(
     wire [11:0] section_length;
     reg  [7:0]  section_size;
     wire [7:0]  section_bytes;
+    wire        sec_word_clock;
+    wire        section_clock;
 
     assign sec_time       = byte_phase & (next_byte[1:0] == 2'd2) & (next_byte <= 8'd130);
     assign sec_number     = next_byte[7:2];
@@ -194,13 +231,10 @@ module tsr_out #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sec_active  <= 1'b0;
-            sec_rd      <= 1'b0;
-            sec_index   <= 5'd0;
-            sec_delay   <= 3'd0;
-            sec_word    <= 32'd0;
-            section_end  <= 8'd0;
-            section_size <= 8'd0;
+            sec_active <= 1'b0;
+            sec_rd     <= 1'b0;
+            sec_index  <= 5'd0;
+            sec_delay  <= 3'd0;
         end else begin
             sec_delay <= {sec_delay[1:0], sec_rd};
             sec_rd    <= 1'b0;
@@ -214,12 +248,39 @@ module tsr_out #(
                     sec_active <= 1'b0;
                 end
             end
-            if (sec_delay[2])
-                sec_word <= sec_rd_data;
-            if (!byte_phase && next_byte == 8'd5) begin
-                section_size <= section_bytes;
-                section_end  <= section_bytes + 8'd5;
-            end
+        end
+    end
+
+    // Section word
+    tsr_clock_gate u_sec_word_gate (
+        .clk         (clk),
+        .enable      (sec_delay[2] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sec_word_clock)
+    );
+
+    always @(posedge sec_word_clock or negedge rst_n) begin
+        if (!rst_n)
+            sec_word <= 32'd0;
+        else
+            sec_word <= sec_rd_data;
+    end
+
+    // Section size and end
+    tsr_clock_gate u_section_gate (
+        .clk         (clk),
+        .enable      ((~byte_phase & (next_byte == 8'd5)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (section_clock)
+    );
+
+    always @(posedge section_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            section_end  <= 8'd0;
+            section_size <= 8'd0;
+        end else begin
+            section_size <= section_bytes;
+            section_end  <= section_bytes + 8'd5;
         end
     end
 
@@ -243,6 +304,8 @@ module tsr_out #(
     reg  [1:0]  div_digit;
     reg  [8:0]  div_rest;
     wire        div_step;
+    wire        residence_clock;
+    wire        div_clock;
 
     assign residence_high = depart_high + ~arrival_high + {11'd0, residence_low[12]};
     assign div_partial    = {div_remainder, div_quotient[15:14]};
@@ -267,30 +330,49 @@ module tsr_out #(
     end
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            div_load <= 1'b0;
+        else
+            div_load <= grant;
+    end
+
+    // Residence count
+    tsr_clock_gate u_residence_gate (
+        .clk         (clk),
+        .enable      (grant | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (residence_clock)
+    );
+
+    always @(posedge residence_clock or negedge rst_n) begin
         if (!rst_n) begin
             residence_low <= 13'd0;
             depart_high   <= 12'd0;
             arrival_high  <= 12'd0;
-            div_load      <= 1'b0;
         end else begin
-            div_load <= grant;
             // now + ~stamp + 1 + DEPART_OFFSET is now - stamp + DEPART_OFFSET
-            if (grant) begin
-                residence_low <= {1'b0, now[11:0]} + {1'b0, ~stamp[11:0]} + {1'b0, DEPART_OFFSET[11:0]} + 13'd1;
-                depart_high   <= now[23:12];
-                arrival_high  <= stamp[23:12];
-            end
+            residence_low <= {1'b0, now[11:0]} + {1'b0, ~stamp[11:0]} + {1'b0, DEPART_OFFSET[11:0]} + 13'd1;
+            depart_high   <= now[23:12];
+            arrival_high  <= stamp[23:12];
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Divider registers
+    tsr_clock_gate u_div_gate (
+        .clk         (clk),
+        .enable      (div_load | div_step | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (div_clock)
+    );
+
+    always @(posedge div_clock or negedge rst_n) begin
         if (!rst_n) begin
             div_remainder <= 9'd0;
             div_quotient  <= 16'd0;
         end else if (div_load) begin
             div_remainder <= {1'b0, residence_high[11:4]};
             div_quotient  <= {residence_high[3:0], residence_low[11:0]};
-        end else if (div_step) begin
+        end else begin
             div_remainder <= div_rest;
             div_quotient  <= {div_quotient[13:0], div_digit};
         end
@@ -311,27 +393,41 @@ module tsr_out #(
     reg         pcr_low_carry;
     reg  [32:0] pcr_base;
     wire        pcr_present;
+    wire        pcr_sum_clock;
 
     assign pcr_present = packet_pcr & (send_kind == KIND_DATA) &
                          word_even[37] & (word_even[31:24] >= 8'd7) & word_even[20];
 
+    // First stage
+    tsr_clock_gate u_pcr_sum_gate (
+        .clk         (clk),
+        .enable      ((next_byte == 8'd1) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pcr_sum_clock)
+    );
+
+    always @(posedge pcr_sum_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            pcr_correct <= 1'b0;
+            pcr_sum     <= 10'd0;
+            pcr_low_sum <= 18'd0;
+            pcr_high    <= 16'd0;
+        end else begin
+            pcr_correct <= pcr_present;
+            pcr_sum     <= {1'b0, word_odd[40:32]} + {1'b0, div_remainder};
+            pcr_low_sum <= {1'b0, word_odd[63:47]} + {2'd0, div_quotient};
+            pcr_high    <= word_even[15:0];
+        end
+    end
+
+    // Later stages
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pcr_correct   <= 1'b0;
-            pcr_sum       <= 10'd0;
-            pcr_low_sum   <= 18'd0;
-            pcr_high      <= 16'd0;
             pcr_carry     <= 2'd0;
             pcr_ext       <= 9'd0;
             pcr_low_carry <= 1'b0;
             pcr_base      <= 33'd0;
         end else begin
-            if (next_byte == 8'd1) begin
-                pcr_correct <= pcr_present;
-                pcr_sum     <= {1'b0, word_odd[40:32]} + {1'b0, div_remainder};
-                pcr_low_sum <= {1'b0, word_odd[63:47]} + {2'd0, div_quotient};
-                pcr_high    <= word_even[15:0];
-            end
             if (pcr_sum >= 10'd600) begin
                 pcr_carry <= 2'd2;
                 pcr_ext   <= pcr_sum[8:0] - 9'd88;
