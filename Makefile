@@ -25,6 +25,7 @@ all: place
 -include flow/handoff.mk
 -include tools/scan.mk
 -include tools/power.mk
+-include tests/gates/gates.mk
 
 grade-files:
 	python3 scripts/grade_files.py constraints/func.sdc $(GRADE_SDC) design.json $(GRADE_DESIGN)
