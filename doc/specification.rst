@@ -689,6 +689,73 @@ through ``tsr_clock_gate``, whose test enable is ``scan_en``. A chain shifts
 in exactly as many cycles as it has flops, since a lockup latch is open while
 the launching clock is low and adds no cycle.
 
+Clock gates
+-----------
+
+Register banks that load in few cycles sit behind a ``tsr_clock_gate`` of
+their own. Every gate follows one rule, the scheduler's:
+
+- The enable is ``load | ~rst_n``, where ``load`` is exactly the condition
+  under which the bank's registers take a new value, and ``rst_n`` is the
+  unit's own reset. A gated bank therefore takes its reset value on a clock
+  edge too, and a bank without an asynchronous reset is clocked throughout
+  reset.
+- The test enable is ``scan_en``, so scan shift reaches every gated flop.
+  In capture, with ``scan_en`` low, each gate passes the edges of its
+  functional enable, as in operation.
+- The bank's registers load their next value on every gated edge and keep no
+  enable of their own. Where a bank has several write sources, the enable is
+  their OR and the next value keeps their priority.
+
+Release 2.1 adds 161 gates to the 192 of release 2.0. The figures are per
+instance, from synthesis of the release 2.1 RTL.
+
+.. list-table:: Clock gated banks
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flops behind gates
+     - banks
+   * - ``tsr_in_port`` (each of 8)
+     - 8
+     - 272 of 370
+     - FIFO entries
+   * - ``tsr_sched``
+     - 128
+     - 1,984 of 2,543
+     - queue head, tail, count and budget
+   * - ``tsr_psi_build``
+     - 65
+     - 1,571 of 2,001
+     - region versions and CRCs, table entries and PIDs, slot data, section
+       context and header bytes
+   * - ``tsr_psi_rx``
+     - 25
+     - 939 of 1,267
+     - per-input section context and timers, word, work and prepare stages,
+       offer and CRC check
+   * - ``tsr_ingest``
+     - 31
+     - 870 of 1,052
+     - per-input header, stamp and slot, enqueue, configuration and PSI words,
+       write and lookup stages, free map
+   * - ``tsr_cfg``
+     - 24
+     - 630 of 691
+     - command parser words, command, flow entry, registers, rate sums, load
+       check
+   * - ``tsr_out`` (each of 2)
+     - 8
+     - 313 of 445
+     - words, section, packet, residence, divider and PCR sums
+
+Left on the free clock are the output pad registers and byte clock divider,
+the SRAM input and read registers, the ingest arbiter and ``s1_word``,
+registers written by soft resets or the flow table erase, registers that load
+in most cycles, and banks of fewer than eight flops. No gate changes the
+timing of any event: the pins are the same as release 2.0's in every cycle.
+
 Changes after release 1.1
 -------------------------
 
@@ -819,6 +886,17 @@ may reach 0.3 ns. SRAM input hold beyond what the lead gives is met by hold
 cells, which stay far below their 8% share of the cell area. Insertion stays
 under 3.5 ns because the trunk is buffered every 400 um (2.3 ns at the slow
 corner in K2).
+
+In shift one scan clock drives every tree, and every register must arrive
+within 1.2 ns (3% of the 40 ns shift period) of the mean over all of them.
+The gated ``core_clk`` branches sit one gate and a subtree deeper than the
+free ones, which moves the core mean later than the shallow trees of
+``ref_clk`` and the input clocks. Each of those trees therefore starts with
+one to three delay cells (``sg13g2_dlygate4sd3_1``) at its root, chosen
+after the tree is built so that the domain's mean arrival lies within 0.5 ns
+of the core flops'. A domain keeps its own skew, and its ports and crossings
+are timed with the later clock. The input ports' hold then needs hold cells
+on the data paths from the pads.
 
 Size against the plan
 ---------------------

@@ -26,5 +26,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export CLOCK_TREE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
-# Hold into the SRAMs needs the extra margin.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs needs the extra margin. At 0.1 ns the routed layout of
+# run E3 missed hold at an SRAM input by 0.010 ns at the fast corner and at a
+# scan enable pin by 0.003 ns in shift.
+export HOLD_SLACK_MARGIN = 0.15
+# Repair reads placement and route estimates at one nominal capacitance,
+# where sign-off reads the slow corner 12% higher, so it keeps margins: 0.2 ns
+# of setup slack and 20% off the slew and capacitance limits. Without them
+# run E2 missed setup on the ingest arbiter by 0.10 ns and slew at a clock
+# gate's enable by 0.06 ns.
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

@@ -347,6 +347,60 @@ foreach inst $srams {
   puts [format "SRAM %s clock at %.3f ns" [$inst getName] $arrival]
 }
 
+# EARLY DOMAINS IN SHIFT
+# In shift one scan clock drives every clock pin, and every register must lie
+# within 3% of its 40 ns period (1.2 ns) of the mean arrival over all of them.
+# The trees of ref_clk and of the input clocks are shallow beside core_clk's,
+# whose gated branches sit one gate and a subtree deeper. Delay cells at the
+# root of each such tree bring its mean to within 0.5 ns of the core flops'.
+# Each domain keeps its own skew, and functional timing of its ports follows
+# the later clock.
+set domain_gap 0.5
+proc pin_mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+set delay_master sg13g2_dlygate4sd3_1
+lassign [flop_mean_arrival] flop_mean count
+foreach port {ref_clk in0_clk in1_clk in2_clk in3_clk in4_clk in5_clk in6_clk in7_clk} {
+  set pad [$block findInst u_pad_${port}/u_cell]
+  set root [[$pad findITerm p2c] getNet]
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] $port] >= 0 } {
+      lappend pins $pin
+    }
+  }
+  set domain_mean [pin_mean_arrival $pins]
+  set added 0
+  while { $flop_mean - $domain_mean > $domain_gap && $added < 8 } {
+    lassign [centre_of [list [[lindex [other_loads $root NULL] 0] getInst]]] x y
+    set name ${port}_shift_delay_$added
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$cell findITerm X] connect $net
+    [$cell findITerm A] connect $root
+    $cell setLocation [expr { int($x) }] [expr { int($y) }]
+    $cell setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    incr added
+    set domain_mean [pin_mean_arrival $pins]
+  }
+  puts [format "Domain %s: %d registers at a mean of %.3f ns after %d delay cells, core flops %.3f ns" \
+    $port [llength $pins] $domain_mean $added $flop_mean]
+}
+
 # The spread that the tree leaves, from placement estimates, as the skew
 # target counts it: flops and SRAMs together.
 set flop_arrivals {}
@@ -397,6 +451,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Held [llength $held_tree] clock tree cells"
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 foreach inst $held_tree {

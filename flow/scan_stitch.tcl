@@ -368,6 +368,70 @@ puts "Scan stitch: $index chains, $latches lockup latches, [llength $flops] flop
 # Loads are split by location into groups of at most eight, the cell's
 # fan-out limit, and each group gets a buffer at its centre.
 set scan_enable [[[pad_of_port $block scan_en] findITerm p2c] getNet]
+
+# Timing repair ahead of the stitch buffers the enable's fan-out, with
+# buffers and inverter pairs. Those cells are taken out and their loads moved
+# back onto the pad's net, so that the tree below is built in one piece. A
+# load behind an odd number of inverters would change its polarity, so it
+# stops the flow.
+proc enable_loads { net parity } {
+  set leaves {}
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] } {
+      set output [$inst findITerm X]
+      set step 0
+    } elseif { [string match sg13g2_inv_* $master] } {
+      set output [$inst findITerm Y]
+      set step 1
+    } else {
+      lappend leaves [list $iterm $parity]
+      continue
+    }
+    lappend cells $inst
+    set output_net [$output getNet]
+    if { $output_net != "NULL" } {
+      lassign [enable_loads $output_net [expr { $parity ^ $step }]] below_leaves below_cells
+      lappend leaves {*}$below_leaves
+      lappend cells {*}$below_cells
+    }
+  }
+  return [list $leaves $cells]
+}
+
+lassign [enable_loads $scan_enable 0] enable_leaves repair_cells
+foreach leaf $enable_leaves {
+  lassign $leaf iterm parity
+  if { $parity } {
+    utl::error FLW 945 "[[$iterm getInst] getName] takes scan_en through an odd number of inverters."
+  }
+}
+foreach leaf $enable_leaves {
+  set iterm [lindex $leaf 0]
+  if { [$iterm getNet] != $scan_enable } {
+    $iterm disconnect
+    $iterm connect $scan_enable
+  }
+}
+foreach inst $repair_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$iterm isOutputSignal] } {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    } elseif { $net != "NULL" } {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts "Scan enable: [llength $repair_cells] cells of earlier repair taken out"
+
 set buffer_master [$db findMaster sg13g2_buf_4]
 set loads {}
 set divider_loads {}

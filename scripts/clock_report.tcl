@@ -97,7 +97,7 @@ proc trace_clock { iterm } {
     } elseif { [string match sg13g2_inv_* $master] } {
       set inverted [expr { !$inverted }]
       set net [[$inst findITerm A] getNet]
-    } elseif { [string match sg13g2_buf_* $master] } {
+    } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
       set net [[$inst findITerm A] getNet]
     } elseif { [string match sg13g2_*lgcp_* $master] } {
       set net [[$inst findITerm CLK] getNet]
