@@ -966,22 +966,21 @@ Open items
 The chip is not signed off. One sign-off check is open under both
 configurations and stands in the sign-off pending list with its figure and
 cause, once for each configuration. The release bars leave no item open, so
-it failed the release runs V1, V2, V3 and V4:
+it failed the release runs V1 to V4:
 
-- ``mutants`` ('tool:'): 25 of the 30 mutants drawn over all modules are
-  caught, against 26 needed, with the bench at 8.0 ns under the 125 MHz
-  grade's configuration and at 8.51 ns under the 117.5 MHz part's. The draw,
-  the verdicts and the survivors (7, 12, 14, 17 and 25) are the same in both
-  and the same as release 1.2's, since the RTL is the same. The control logic
-  part passes (17 of 20, 14 needed). The command stops the equivalence proof
-  of each of the five survivors after 20 s of CPU time, whatever its
-  patience, so none of them is settled, and the pending rows name the fault
-  as the command's. The project's pin-trace comparison stands in for it. In
-  W1 ``make mutant-pins`` applied each of the five mutations to a copy of the
-  RTL and found every output pin equal to the design's in all 12 bench runs
-  at both periods, and its test saw mutant 0, which the bench catches,
-  differ. Both run in ``make signoff`` (Closure: register match, clock tree
-  and the routed clock report, Mutants and Pin-trace comparison).
+- ``mutants`` ('tool:'): on release 2.1's RTL, 23 of the 30 mutants drawn
+  over all modules are caught, against 26 needed, with the bench at 8.0 ns
+  under the 125 MHz grade's configuration and at 8.51 ns under the 117.5 MHz
+  part's (run M5). The draw, the verdicts and the survivors (5, 6, 12, 13,
+  16, 23 and 26) are the same in both. The control logic part passes (17 of
+  20, 14 needed). The command stops the equivalence proof of each survivor
+  after 20 s of CPU time, whatever its patience, so none of them is settled,
+  and the pending rows name the fault as the command's. The project's
+  pin-trace comparison stands in for it: ``make mutant-pins`` applies each of
+  the seven mutations and the three control survivors to a copy of the RTL
+  and finds every output pin equal to the design's in all 12 bench runs at
+  both periods, and its test sees mutant 0, which the bench catches, differ.
+  Both run in ``make signoff``.
 
 Note also that the parasitics of the slow and fast views are the nominal
 extraction scaled, not an extraction at each corner. The sign-off timing uses
