@@ -100,8 +100,9 @@ bench-negative: $(SIM_DIR)/files.f
 # Each patch named in tests/mutants/list makes one mutation in its own copy of
 # the RTL. Every bench run of every copy logs the output pins, and each log must
 # equal that of the same run of the unpatched copy. The simulator compiles each
-# copy at every run, so a run needs no build folder beyond its copy. The 72 runs
-# of mutant-pins took 88 s in Poppy, and the whole target 95 s.
+# copy at every run, so a run needs no build folder beyond its copy. The 132
+# runs of mutant-pins at 8.0 ns took 251 s in Poppy, on a machine with most
+# cores busy.
 MUTANT_DIR    = $(BUILD)/mutant_pins/$(PERIOD_NS)
 MUTANT_LIST  := tests/mutants/list
 
