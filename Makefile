@@ -67,7 +67,7 @@ ci-signoff:
 ci-layout: check-floorplan-final check-floorplan-final-test check-layers-test spare-check spare-check-test
 
 CI_STEPS := grade-files-check ci-signoff ci-flow ci-equiv ci-early ci-layout xcheck mutant-pins mutant-pins-test \
-            pins-vs-2.0 pins-vs-2.0-test
+            pins-vs-2.0 pins-vs-2.0-test gates-vs-2.0 gates-vs-2.0-test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -59,7 +59,8 @@ SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED  = $(BUILD)/signoff.failed
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
-  spare-check spare-check-test mutant-pins mutant-pins-test pins-vs-2.0 pins-vs-2.0-test
+  spare-check spare-check-test mutant-pins mutant-pins-test pins-vs-2.0 pins-vs-2.0-test \
+  gates-vs-2.0 gates-vs-2.0-test
 
 signoff: gds synth
 	@rm -f $(SIGNOFF_FAILED)

@@ -181,3 +181,128 @@ of the design review):
   byte clock divider, soft-reset and erase registers, registers that load in
   most cycles, the ingest unit's ``s1_word`` (the binding endpoint of the
   chip at 8.0 ns), and banks of fewer than eight flops.
+
+Group A (run E1)
+----------------
+
+Run E1 is the RTL of commit 4b01adb (fixes F1 to F3), synthesized and laid
+out in a build folder of its own with the flow of that commit, and signed off
+with ``--only power,goals`` and ``--only slack,clocks,electrical``. Synthesis
+gave 38,587 logic cells (44,414 in release 2.0) and 306 clock gates, because
+the gated flops lose their hold muxes.
+
+::
+
+    figures: power_mw=80.279 core_power_mw=47.288
+    note: workload_energy_nj = 41348, with no bound
+    figures: period_ns=8 setup_slack_ns=0.066175 hold_slack_ns=0.006854
+    fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.4115 ns (at most 1.2),
+      u_core/u_timebase/count_gray[7]$_DFF_PN0_/CLK at 1.096, mean 2.508;
+      393 of 12158 port registers over
+
+Group A alone takes the core power from 69.34 to 47.29 mW, under the goal of
+58.94 mW. The one failure is new: in shift, where one scan clock drives every
+tree, the ``ref_clk`` tree and the ``in2_clk`` tree (50 and 343 registers)
+arrive more than 1.2 ns before the mean, which the gated ``core_clk``
+branches, one gate and a subtree deeper, have pulled later.
+
+Groups A and B (run E2)
+-----------------------
+
+Run E2 is the RTL of commit 4ab7404 (F1 to F3, F5 and F6) in the working
+area. Its first try stopped at the scan stitch: timing repair at the
+floorplan had put seven inverters on ``scan_en``, and the stitch allows only
+one load beside the tree it builds. The stitch now takes the buffers and
+inverter pairs of earlier repair out before it builds the tree (61 cells in
+E2), and stops on a load behind an odd number of inverters.
+
+::
+
+    figures: power_mw=71.379 core_power_mw=38.394
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst
+      u_core/u_psi_build/fetch_slots[0].u_slot_data_gate/u_cell/GATE 2.565 ns (at most 2.507)
+    fail setup/func/slow_1p08V_125C: -0.099291 ns (at least 0),
+      u_core/u_ingest/s0_grant[4]$_DFF_PN0_/Q to u_core/u_ingest/s1_word[9]$_DFFE_PN0P_/D;
+      12 of 25668 endpoints miss, by 0.5219 ns in all
+
+The core power is 38.39 mW, 55% of release 2.0's. The breakdown of E2
+(``runs/power_breakdown_e2.rst``) against E0:
+
+.. list-table:: Power by kind, E0 against E2 (mW)
+   :header-rows: 1
+
+   * - kind
+     - E0
+     - E2
+   * - flops and latches
+     - 42.47
+     - 19.33
+   * - clock buffers and inverters
+     - 11.47
+     - 7.39
+   * - clock wire
+     - 10.94
+     - 6.84
+   * - clock gates
+     - 0.32 (192)
+     - 0.62 (353)
+   * - combinational cells and data buffers
+     - 2.56
+     - 2.62
+   * - SRAMs, by the command's weighting
+     - 0.60
+     - 0.60
+   * - spare cells
+     - 0.92
+     - 0.93
+   * - core (run's ``power_mw - pad_power_mw``)
+     - 69.34
+     - 38.39
+
+.. list-table:: Power by unit, E0 against E2 (mW)
+   :header-rows: 1
+
+   * - unit
+     - E0
+     - E2
+     - flops behind a gate in E2
+     - flop-weighted duty in E2
+   * - ``u_psi_build``
+     - 10.38
+     - 2.15
+     - 1,571 of 2,001
+     - 0.012%
+   * - ``u_psi_rx``
+     - 6.63
+     - 1.85
+     - 939 of 1,267
+     - 0.071%
+   * - ``u_ingest``
+     - 5.55
+     - 1.51
+     - 870 of 1,052
+     - 0.860%
+   * - ``u_cfg``
+     - 3.70
+     - 0.33
+     - 630 of 691
+     - 0.060%
+   * - ``u_outa`` and ``u_outb``
+     - 4.64
+     - 2.02
+     - 626 of 887
+     - 1.06 and 1.08%
+   * - ``u_sched``, ``u_pbuf``, ``u_flow``, inputs, timebase
+     - 14.13
+     - 14.09
+     - unchanged
+     -
+   * - clock network
+     - 22.77
+     - 14.89
+     -
+     -
+
+Every SRAM's enabled, read and write cycles are the same in E0 and E2, as
+they must be for one function, so the SRAMs draw 2.26 mW by their counts in
+both and 0.60 mW by the command's weighting.
