@@ -40,6 +40,18 @@ power,goals`` on the same layout) shows the new goal failing on release 2.0:
     pass workload_ns/max: 5.1505e+05 (at most 5.1505e+05)
     note: workload_energy_nj = 52704, with no bound
 
+At 117.5 MHz the baseline is run E0s: release 2.0 rebuilt from a clean
+checkout of d349004 with an empty build folder (the routed DEF came out byte
+for byte, sha256 264ca50a...), then ``signoff run signoff/speke_tsr.toml
+--only power``::
+
+    power_mw=97.7276 pad_power_mw=31.9383 clock_power_mw=21.5115
+    sequential_power_mw=41.1104 combinational_power_mw=2.5607
+    macro_power_mw=0.6067 workload_ns=516726.81 workload_energy_nj=50498.4463
+
+Its core power is 65.789 mW. The 117.5 MHz configuration carries no power
+goal.
+
 The three other goals of the limits (``bench_out_packet_cycles``,
 ``bench_dropped_packets`` and ``die_area_um2``) have no figure in a run that
 leaves out the bench and the layout, so E0g lists them as errors. A whole run
@@ -306,3 +318,71 @@ The core power is 38.39 mW, 55% of release 2.0's. The breakdown of E2
 Every SRAM's enabled, read and write cycles are the same in E0 and E2, as
 they must be for one function, so the SRAMs draw 2.26 mW by their counts in
 both and 0.60 mW by the command's weighting.
+
+Closing the layout (runs E3 and E4)
+-----------------------------------
+
+E2's misses had two causes, and E1's port skew one:
+
+- Repair after the tree and at global route reads nominal capacitance, and
+  sign-off's slow corner reads 12% more (Final report against sign-off on
+  the SRAM read). With the margins at zero, the ingest arbiter and one clock
+  gate's enable net (``fetch_slots[0]``, 1 mm from its driver) came out short.
+  Repair now fixes slew and capacitance after the tree too, with 0.2 ns of
+  setup margin and 20% off the slew and capacitance limits.
+- The shallow trees of ``ref_clk`` and the input clocks arrive early in
+  shift against the core flops, whose mean the gated branches moved later.
+  After the tree, delay cells at the root of each such tree bring its mean
+  within 0.5 ns of the core flops' (one to three cells a domain).
+
+Run E3 had both changes and missed hold by 0.010 ns at an SRAM input at the
+fast corner (``u_pbuf/bank_wdata[11]`` to ``u_bank0`` ``A_DIN[43]``) and by
+0.003 ns at a scan enable pin in shift, with a hold margin of 0.1 ns. Run E4
+repairs hold with a margin of 0.15 ns.
+
+.. list-table:: Sign-off timing at 125 MHz, E1 to E4
+   :header-rows: 1
+
+   * - run
+     - setup (ns)
+     - hold (ns)
+     - failing items
+     - core power (mW)
+   * - E1 (group A)
+     - +0.066
+     - +0.007
+     - shift port skew 1.41 ns (1.2)
+     - 47.29
+   * - E2 (groups A and B)
+     - -0.099
+     - passed
+     - setup, slew at one gate enable
+     - 38.39
+   * - E3
+     - +0.037
+     - -0.010
+     - hold, func fast and shift
+     - 38.52
+   * - E4
+     - +0.049
+     - +0.041
+     - none
+     - 38.55
+
+On E4 the project's checks give core_clk insertion 2.778 ns and skew
+0.385 ns over 9,540 flops and 10 SRAMs at the slow corner (0.344 ns in
+release 2.0), every input domain under 0.27 ns, hold cells 3.53% of the
+standard-cell area (4,512 cells, most of them on the input ports' data paths
+behind the later input clocks), 16 chains shifting and the floorplan held.
+``make path-classes`` with sign-off's slow parasitics puts the SRAM reads
+lowest (+0.044 ns), then the output unit (+0.251 ns) and the ingest arbiter
+(+0.301 ns). The gate enables' class is at +0.916 ns (``u_ingest``
+``u_psi_gate``).
+
+The core power of E4 is 38.547 mW against the goal of 58.935 mW, and the
+workload is 515,054.01 ns as before::
+
+    pass core_power_mw 38.547 (at most 58.935)
+    pass workload_ns/min 5.1505e+05 (at least 5.1505e+05)
+    pass workload_ns/max 5.1505e+05 (at most 5.1505e+05)
+    figures: power_mw=71.518 ... workload_energy_nj=36835.573 core_power_mw=38.547

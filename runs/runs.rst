@@ -375,6 +375,46 @@ placement, of the tree build or of routing.
      - 0 (router, main rules, density; the release run skips the extra rules)
      - 2,472,644
      - 125 MHz grade
+   * - E1
+     - 38,587 (release 2.1 group A RTL)
+     - GDS, gates in the PSI builder, PSI receiver and configuration unit, commit 4b01adb in a build folder of its own
+     - +0.066 at 8.0 ns (sign-off)
+     - 0.00
+     - +0.007
+     - 0
+     - 0 (router)
+     - 2,419,106
+     - Power recovery at 125 MHz
+   * - E2
+     - 36,524 (release 2.1 RTL)
+     - GDS, groups A and B (commit 4ab7404) with the scan enable fix
+     - -0.099 at 8.0 ns (sign-off)
+     - -0.52
+     - passed
+     - not kept
+     - 0 (router)
+     - not kept
+     - Power recovery at 125 MHz
+   * - E3
+     - 36,524
+     - GDS, shift delay cells at the shallow domains' roots and repair margins
+     - +0.037 at 8.0 ns (sign-off)
+     - 0.00
+     - -0.010
+     - not kept
+     - 0 (router)
+     - not kept
+     - Power recovery at 125 MHz
+   * - E4
+     - 36,524
+     - GDS, hold margin 0.15 ns (commit 7d4401c)
+     - +0.049 at 8.0 ns (sign-off)
+     - 0.00
+     - +0.041
+     - 0
+     - 0 (router)
+     - 2,443,857
+     - Power recovery at 125 MHz
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
