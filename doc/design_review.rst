@@ -268,17 +268,17 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - The saving per gated flop used 0.7 uW for a gated flop and 1.1 uW of leaf share. The 1,984 scheduler flops behind gates draw 0.01 uW each, a gated flop whose data toggles still draws power (1.38 uW for the FIFO words at 0.35% duty), and the leaf share is 1.63 uW per ungated sink.
      - low
      - The plan uses (5.3 + 1.6)(1 - d) uW, less the data's toggling, and 1.7 uW for each gate.
-     - power breakdown of the group A layout (run E1)
+     - power breakdown of run E2 (done): gated scheduler flops 0.01 uW each, leaf and wire power of the clock network down from 22.77 to 14.89 mW
    * - P3
      - F4's read registers were counted again inside F1, F2 and F7, and F1 to F3 took whole units' totals. Counted over banks of eight or more with few write conditions, group A is 18.2 mW of flop power (23.9 mW with leaves).
      - medium
      - The plan's table is the recount.
-     - sign-off power of the group A layout (run E1)
+     - sign-off power of run E1 (done): core 47.29 mW from 69.34, against 18.2 mW of flop power in the plan
    * - P4
      - Keeping each bank's own enable under a wider gate is sound but keeps a hold mux on every gated flop (about 57,000 um2 for 3,500 flops) and makes every gate enable serve power alone, so a stuck-at-1 changes no pin. The mutants item is already at 25 of 30 against 26.
      - fault
      - Exact gating, as in the scheduler: the enable is release 2.0's load condition and the bank has no inner enable.
-     - pins against release 2.0 at both periods (pins-vs-2.0); sign-off ``mutants`` on the new RTL (run M5)
+     - pins-vs-2.0 at both periods and gates-vs-2.0 (passed); sign-off ``mutants`` on the new RTL (run M5: 23 of 30, listed, every survivor equal at the pins)
    * - P5
      - F4 touches the binding SRAM read class (+0.169 ns in run G1), whose clock lead also sets SRAM input hold (+0.047 ns).
      - risk
@@ -288,42 +288,42 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - The plan had no timing class for gate enables. A latch-based gate's enable is checked at the gate's own clock, which arrives some stages before its flops'.
      - fault
      - ``make path-classes`` has a class ending on the gates' ``GATE`` pins.
-     - the class on the placed and routed group A layout (run E1); sign-off ``slack``
+     - the clock gate enable class of ``make path-classes`` on run E4 with sign-off parasitics (+0.916 ns worst); sign-off ``slack`` in W2
    * - P7
      - Moving about 3,500 flops behind 150 to 250 gates can raise ``core_clk`` skew (0.344 ns of 0.6 in run G1), and every gate output needs buffers for the fanout limit of 8.
      - risk
      - None before the layout.
-     - the project's clock report and sign-off ``clocks`` and ``electrical`` on run E1
+     - sign-off ``clocks`` failed shift port skew on E1 (1.41 ns against 1.2), fixed by delay cells at the shallow trees' roots; on E4 ``clocks`` and ``electrical`` pass and the clock report gives skew 0.385 ns and insertion 2.778 ns
    * - P8
      - The rule of eight flops admits the output pad registers (``pad_data``, eight flops on ``byte_phase``), whose clock arrival sets the output window.
      - fault
      - Pad registers and the byte clock divider are left ungated by name.
-     - output setup and hold in sign-off ``slack`` (run E1)
+     - output setup and hold in sign-off ``slack`` on E4 and in W2 (passed)
    * - P9
      - SRAM input registers (``way_wdata``, ``ram_data``) have no reset, hold the worst hold endpoints, and the flow table's erase is not covered by ``~rst_n``.
      - risk
      - SRAM input registers stay ungated.
-     - sign-off ``slack`` hold at the fast corner; gatesim from random starts
+     - sign-off hold at the fast corner on E4 (+0.041 ns) and ``gatesim`` in W2
    * - P10
      - Registers written by soft resets and erase (``do_reset``, ``reset_any``, ``reset_return``, ``input_reset``) need every such term in their enable.
      - risk
      - They stay ungated unless every term is in the enable.
-     - testbench ``resets`` and ``aborts`` runs and pins-vs-2.0 at both periods
+     - testbench ``resets`` and ``aborts`` runs and pins-vs-2.0 at both periods (passed)
    * - P11
      - The gates' reset term must come from each unit's synchronized reset, and a register without reset loads while its gate is held open in reset.
      - note
      - Each gate takes the unit's own ``rst_n``. F4, the only bank without reset, is deferred.
-     - four-state check at both periods (``make xcheck``)
+     - four-state check at both periods (``make xcheck``, passed on every unit's change)
    * - P12
      - In shift each gate is opened by ``scan_en``, and chains hop between free and gated branches, which needs shift-mode hold repair.
      - risk
      - None before the layout.
-     - ``make scan-sim``, shift-mode hold in sign-off ``slack``, the clock report's scan enable rule (run E1)
+     - ``make scan-sim`` on E4 (16 of 16), shift-mode hold in sign-off ``slack`` (E3 missed by 0.003 ns, E4 passed), the clock report's scan enable rule (passed)
    * - P13
      - Banks with several write sources or multi-cycle updates (``crc``, ``timer_start``, ``check_crc``, the rate sums, the divider) must keep the whole OR and release 2.0's priority, and several registers reset to non-zero values.
      - risk
      - Multi-source banks are gated only with the exact OR, and reset values stay.
-     - gatesim from random starts and all ones; pins-vs-2.0 at both periods
+     - pins-vs-2.0 at both periods and gates-vs-2.0 (passed); ``gatesim`` in W2
    * - P14
      - The plan left out the clock tree above the leaves (7.42 mW in ``core_clk``, which gating does not reach), the spare flops (0.92 mW), the packet buffer's address and data reloads (0.59 mW of the SRAMs' 0.60 mW) and repair's upsized cells (about 1.8 mW).
      - low
@@ -333,17 +333,17 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - The command's SRAM figure undercounts by 3.8 (2.26 mW by counts and Liberty energies against 0.60 mW), so an SRAM saving would barely move the goal.
      - note
      - No SRAM enable change is planned, and SRAM figures by counts are marked as estimates.
-     - the breakdown's SRAM table on each layout
+     - the breakdown's SRAM table of E0 and E2 (the counts are equal)
    * - P16
      - The workload writes the gated banks rarely (3 sections taken, 14 commands, ``u_psi_rx/u_ram1`` never enabled), so a missing enable term may pass the testbench.
      - risk
      - Each enable is read against release 2.0's code line by line, and the terms that the bench does not reach are listed.
-     - pins-vs-2.0 in all twelve runs at both periods; sign-off ``equiv`` and ``coverage``
+     - gates-vs-2.0, which proves every gated unit equal to release 2.0's in every register and output (passed); pins-vs-2.0; sign-off ``equiv`` and ``coverage`` in W2
    * - P17
      - In F5, ``header`` and ``stamp`` are per input, ``s1_word`` is the binding setup endpoint (+0.124 ns), and ``stamp[k]`` must load exactly on ``stamp_due[k]`` to keep input edge to arrival stamp.
      - note
      - ``s1_word`` stays ungated, and ``stamp[k]`` is gated on ``stamp_due[k]`` alone.
-     - pins-vs-2.0 (a one-cycle stamp shift is seen there); sign-off ``slack`` (run E2)
+     - pins-vs-2.0 (passed; its test sees a one-cycle stamp shift); sign-off ``slack`` on E4 (ingest arbiter +0.301 ns in the class table)
    * - P18
      - The run name P0 was already taken by a placement run.
      - note

@@ -19,17 +19,18 @@ speke_tsr,wire_length_um,4.56729e+06
 speke_tsr_125,bench_dropped_packets,0
 speke_tsr_125,bench_out_packet_cycles,376
 speke_tsr_125,bench_pcr_error_ticks,0.93
-speke_tsr_125,cell_area_um2,1.28338e+06
+speke_tsr_125,cell_area_um2,1.25459e+06
 speke_tsr_125,core_area_um2,4.46473e+06
+speke_tsr_125,core_power_mw,38.5465
 speke_tsr_125,die_area_um2,8.03156e+06
 speke_tsr_125,excepted_endpoints,972
 speke_tsr_125,exceptions,15
-speke_tsr_125,hold_slack_ns,0.046596
+speke_tsr_125,hold_slack_ns,0.041006
 speke_tsr_125,max_delays_ns,20.5
 speke_tsr_125,multicycles,3
 speke_tsr_125,period_ns,8
-speke_tsr_125,power_mw,102.327
-speke_tsr_125,setup_slack_ns,0.124404
-speke_tsr_125,synth_cells,47565
-speke_tsr_125,timed_endpoints,81733
-speke_tsr_125,wire_length_um,4.56729e+06
+speke_tsr_125,power_mw,71.5179
+speke_tsr_125,setup_slack_ns,0.049224
+speke_tsr_125,synth_cells,38583
+speke_tsr_125,timed_endpoints,82166
+speke_tsr_125,wire_length_um,4.11528e+06
