@@ -386,3 +386,37 @@ workload is 515,054.01 ns as before::
     pass workload_ns/min 5.1505e+05 (at least 5.1505e+05)
     pass workload_ns/max 5.1505e+05 (at most 5.1505e+05)
     figures: power_mw=71.518 ... workload_energy_nj=36835.573 core_power_mw=38.547
+
+Whole run and hand-off trial (runs W2 and H1)
+---------------------------------------------
+
+Run W2 is ``make signoff SIGNOFF_FLAGS=--record`` started on commit 875d206
+with E4's layout (every flow stage's inputs unchanged). Its run under
+``signoff/speke_tsr_125.toml`` ended::
+
+    PASS  goals        6 of 6 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=71.518 period_ns=8 setup_slack_ns=0.049224
+      hold_slack_ns=0.041006 ... core_power_mw=38.547
+    SIGNOFF OPEN speke_tsr_125 (not signed off): 28 passed; open: mutants
+
+The 117.5 MHz configuration's run was restarted on its own with twelve jobs
+in place of four, since the make target's run would not have ended within the
+working session, and the make target's own checks after it were not run
+there. Those checks ran on the same layout by their targets (E4) and in CI.
+That run, W3, is ``signoff run signoff/speke_tsr.toml -j 12 --record`` on the
+same layout (66 minutes)::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=68.819 period_ns=8.51 setup_slack_ns=0.54392
+      hold_slack_ns=0.041006 ...
+    SIGNOFF OPEN speke_tsr (not signed off): 28 passed; open: mutants
+
+At 117.5 MHz the core power is 36.90 mW (65.79 mW in release 2.0, run
+E0s).
+
+Run H1 is ``make handoff`` on E4, checked against W2's report at 125 MHz:
+``handoff-check passed`` (66 ports, 16 chains, the timing views at each
+corner in a session of its own), and ``make handoff-check-test`` saw all 17
+messages. It is a trial: the hand-off of record is built from the release
+run's database.

@@ -415,6 +415,26 @@ placement, of the tree build or of routing.
      - 0 (router)
      - 2,443,857
      - Power recovery at 125 MHz
+   * - W2
+     - 36,524
+     - whole sign-off under the 125 MHz configuration with ``--record`` on E4 (started on commit 875d206)
+     - +0.049 at 8.0 ns
+     - 0.00
+     - +0.041
+     - 0
+     - 0 (router, main and extra rules, density)
+     - 2,443,857
+     - Power recovery at 125 MHz
+   * - W3
+     - 36,524
+     - whole sign-off under the 117.5 MHz configuration with ``--record`` on E4
+     - +0.544 at 8.51 ns
+     - 0.00
+     - +0.041
+     - 0
+     - 0 (router, main and extra rules, density)
+     - 2,443,857
+     - Power recovery at 125 MHz
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report

@@ -15,69 +15,213 @@ chip is one flat layout with its 88-pad ring and ten SRAMs, for an 88-pin QFN.
 
 ## Status
 
-The design is **not signed off**. Release 2.0 is a new full mask set: the
-release 1.2 RTL (requirement C1 included) synthesized and laid out again for a
-125 MHz core clock (8.0 ns, byte clocks at 16.0 ns), in the same die, pad
-ring, pin order and package, and signed off on that one layout twice: under
-`signoff/speke_tsr_125.toml` (the 125 MHz grade's locked limits) and under
-`signoff/speke_tsr.toml` (the 117.5 MHz part's). In W1, the whole run of each configuration ended
-**SIGNOFF OPEN** with 28 checks passed and `mutants` open, and every own
-check passed. `mutants` is listed in [signoff/pending](signoff/pending) for
-both configurations as a fault of the command ('tool:'), and the project's
-pin-trace comparison stands in for it (Open, below). The release run V4, one `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit d349004,
-rebuilt the same layout and ended **SIGNOFF FAIL** under each configuration on
-`mutants` alone, with 29 checks passed, `record` among them, and every own
-check passed.
+The design is **not signed off**. Release 2.1 takes the core power at
+125 MHz from 69.34 to 38.55 mW (44% less) with clock gates in five units, in
+release 2.0's die, pad ring, pin order and package, and with every pin equal
+to release 2.0's in every cycle of every testbench run at 8.0 and 8.51 ns. It
+is a new full mask set, signed off on one layout (run E4) under
+`signoff/speke_tsr_125.toml` and `signoff/speke_tsr.toml`.
 
-The figures below come from run W1 (`make signoff SIGNOFF_FLAGS=--record`
-in the working area on commit 25ba389, both configurations and every own
-check) unless a row names another run. The layout is G1, which a clean
-clone of 25ba389 rebuilt byte for byte in CI. The records are in
-[runs/grade_125.rst](runs/grade_125.rst). The picture above is G1's routed
-layout, and [doc/spares.png](doc/spares.png) shows its 88 spare clusters.
+- W2, the whole run of `signoff/speke_tsr_125.toml` with `--record` on E4
+  (started by `make signoff SIGNOFF_FLAGS=--record` on commit 875d206), ended
+  **SIGNOFF OPEN** with 28 checks passed, `goals` 6 of 6 among them, and
+  `mutants` open. W3, the whole run of `signoff/speke_tsr.toml` with `--record` on
+  the same layout, ended **SIGNOFF OPEN** in the same way (28 passed,
+  `mutants` open).
+- `mutants` is listed in [signoff/pending](signoff/pending) under both
+  configurations as a fault of the command ('tool:'): 23 of 30 caught against
+  26, and the command stops every survivor's proof at 20 s of CPU time. The
+  project's pin-trace comparison of the ten survivors stands in (Open, below).
+- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout, has **not** been run on release 2.1, and the hand-off views of record have
+  not been rebuilt from it. Release 2.0 is the last release run (V4).
 
-RTL: unchanged since release 1.2 (44,414 logic cells and 12,158 flops in the
-synthesis for 125 MHz). The die is 2,834 um with release 1.2's core of
-2112.96 x 2113.02 um, which the floorplan now holds instead of sizing it; the
-netlist starts at 52.0% of it.
+The project's own checks ran on E4 outside W2 on the same layout: floorplan,
+spares, clock report, hold share, scan shift (16 of 16), and at both periods
+the four-state check, the mutant pin traces, the pins against release 2.0 and
+the unit proofs against release 2.0. CI (`make ci`, 13 steps) passed on a
+clean clone of commit bccb325 with an empty HOME; the commits after it change
+records and documents only. Figures below come from W2 (125 MHz) and W3
+(117.5 MHz) unless a row names
+another run. The records are in [runs/power.rst](runs/power.rst).
 
-| target | limit (125 MHz / 117.5 MHz) | measured, 125 MHz grade | measured, 117.5 MHz part |
+### Release 2.1: where the power went
+
+The core power is sign-off's `power_mw - pad_power_mw` at the typical corner
+on the testbench's workload. Its goal, at most 0.85 of release 2.0's, is in
+`signoff/speke_tsr_125.toml` with the workload's length held to 515,054.01 ns.
+
+| | release 2.0, 125 MHz (E0) | release 2.1, 125 MHz (W2) | release 2.0, 117.5 MHz (E0s) | release 2.1, 117.5 MHz (W3) |
+|---|---|---|---|---|
+| core power (goal at 125 MHz: 58.935 mW) | 69.34 mW | **38.55 mW** | 65.79 mW | 36.90 mW |
+| total power with the pads | 102.33 mW | 71.52 mW | 97.73 mW | 68.82 mW |
+| workload energy | 52,704 nJ | 36,836 nJ | 50,498 nJ | 35,561 nJ |
+
+`make power-breakdown` splits a power run by kind and by unit (the
+specification's units, with the clock network and pads apart), from the
+instance table, the final netlist and the workload's run on it. At 125 MHz,
+E0 against the gated layout of run E2 (E4 differs from E2 by delay and hold
+cells, +0.15 mW):
+
+| kind | E0 | E2 |
+|---|---|---|
+| flops and latches, clock pins included | 42.47 mW | 19.33 mW |
+| clock buffers and inverters | 11.47 mW | 7.39 mW |
+| clock wire | 10.94 mW | 6.84 mW |
+| clock gates | 0.32 mW (192) | 0.62 mW (353) |
+| combinational cells and data buffers | 2.56 mW | 2.62 mW |
+| SRAMs, by the command's weighting | 0.60 mW | 0.60 mW |
+| spare cells | 0.92 mW | 0.93 mW |
+| pads | 32.92 mW | 32.92 mW |
+
+Most of a flop's power here is its clock pin, and 6,810 flops had a load
+enable that no gate served (5.2 to 5.4 uW each). Each fix gates the idle
+banks of one unit with the scheduler's rule: a `tsr_clock_gate` whose enable
+is exactly the bank's load condition or `~rst_n`, whose test enable is
+`scan_en`, and whose bank keeps no enable of its own.
+
+| fix | unit power E0 to E2 | gates, flops behind them | logic cells, each fix alone in synthesis |
 |---|---|---|---|
-| setup, both modes, slow/typ/fast, 5% OCV | slack >= 0 | func +0.124 / +1.162 / +1.181 ns, shift +0.622 / +1.526 / +1.994 ns | func +0.619 / +1.196 / +1.216 ns, shift the same as at 125 MHz |
-| hold, both modes, every corner, 50 ps uncertainty | slack >= 0 | +0.047 ns worst (fast, an SRAM input) | +0.047 ns worst (fast) |
-| outputs at 10 pF against the forwarded clock | [-1.0, 10.4] ns at 16.0 ns / [-1.0, 11.1] ns at 17.02 ns | setup +1.077 ns, hold +0.153 ns (slow) | setup +1.111 ns, hold +0.408 ns (slow) |
-| inputs 5.0 / 1.0 ns, crossing and `rst_n` bounds of one core period | sign-off `sdc`, `slack` | pass (bounds 8.0 ns) | pass (bounds 8.51 ns) |
-| throughput per output | 376 core cycles a packet | 376 | 376 |
-| packets lost at full input rate | 0 | 0 | 0 |
-| PCR error | 2 ticks | 0.93 ticks (workload), 1.07 worst run | 1.45 ticks (workload), 1.56 worst run |
-| cells | about 31,000 (limit 62,000) | 44,414 logic cells (`size`), 62,524 placed with buffers, ties, spares and hold cells | the same layout |
+| F1 PSI builder | 10.38 to 2.15 mW | 65, 1,571 of 2,001 | -3,037 |
+| F2 PSI receiver | 6.63 to 1.85 mW | 25, 939 of 1,267 | -1,445 |
+| F3 configuration | 3.70 to 0.33 mW | 24, 630 of 691 | -1,318 |
+| F5 ingest | 5.55 to 1.51 mW | 31, 870 of 1,052 | -1,073 |
+| F6 output units | 4.64 to 2.02 mW | 16, 626 of 887 | -1,098 |
+| clock network (all fixes) | 22.77 to 14.89 mW | | |
+
+The gates' enables are a setup class of their own, +0.916 ns at worst on
+E4 with sign-off's parasitics (`u_ingest` `u_psi_gate`).
+
+Group A (F1 to F3, run E1) took the core from 69.34 to 47.29 mW and group B
+(F5, F6, run E2) to 38.39 mW. The gated flops lose their hold muxes, so the
+netlist shrank to 36,524 logic cells (cell area 1,254,590 um2 routed, against
+1,283,380 in release 2.0). The layout paid in setup (+0.124 to +0.049 ns at
+8.0 ns, on an SRAM read), in clock insertion (2.497 to 2.778 ns) and skew
+(0.344 to 0.385 ns), and in hold cells (1.38% to 3.53%, most of them on the
+input ports behind the input trees' new delay cells).
+
+The SRAMs were left alone. By their enabled, read and write cycles on the
+workload (the same in E0 and E2) and the Liberty's energies, they draw
+2.26 mW, against the command's 0.60 mW, which weights access states by the
+product of pin duties. The four packet buffer banks are 0.50, 0.50, 0.50 and
+0.47 mW by counts (0.15 each by the command), the flow table ways 0.14 and
+0.11 mW (0.00), and the other four under 0.02 mW each. The spare flops'
+0.92 mW and the clock tree above the leaves (7.42 mW in release 2.0) were
+not pursued.
+
+### How release 2.1 is built and checked
+
+`make signoff` synthesizes the RTL against `constraints/func_125.sdc`, lays it
+out in `build/flow-125` (layout variant `grade125`) inside the held outline,
+at pinned thread counts, to the sealed and filled GDS, then runs the sign-off
+command under both configurations and the project's own checks. Beside
+release 2.0's checks, release 2.1 adds:
+
+- `make pins-vs-2.0`: every bench run of the RTL at 8.0 and 8.51 ns against
+  release 2.0's RTL (commit d349004, taken from git), line by line at the
+  pins. It passes, and its test sees a one-cycle shift of the arrival stamp,
+  which the bench itself passes, differ in 4 of 12 runs.
+- `make gates-vs-2.0`: a proof that each gated unit equals release 2.0's in
+  every register and output, with the gates read as ideal enables and
+  `scan_en` low (all seven proofs in 90 s). Its test sees three bad enables
+  refuted.
+- `make power-breakdown` and its test on 11 bad inputs.
+- `make path-classes` has a class for the gates' enables.
+
+The flow now takes out the scan enable buffers of earlier repair before it
+builds the scan enable tree, puts delay cells at the roots of the input and
+reference trees so that shift keeps every register within 1.2 ns of the
+mean, and repairs with margins for sign-off's slow-corner capacitance. Its
+final report times each corner at its own capacitance scale (Final report
+against sign-off on the SRAM read).
+
+Release 2.0 is rebuilt from its own commit: a clean checkout of d349004 with
+`make gds` gave its routed DEF byte for byte (sha256 264ca50a..., run E0s),
+and `make signoff` there signs it off. Release 1.2 is rebuilt from commit
+96178ac in the same way. The lock that sign-off compares against now holds
+the 125 MHz grade's limits too, which that commit does not have, so its
+`lock` check fails there (`signoff lock` on a checkout of 96178ac: "1 of 15
+locked files are missing or changed: signoff/speke_tsr_125.limits.toml").
+
+### Targets of release 2.1
+
+| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (W2) | 117.5 MHz part (W3) |
+|---|---|---|---|
+| setup, func, slow/typ/fast, 5% OCV | slack >= 0 | +0.049 / +2.441 / +2.942 ns | +0.544 / +2.680 / +3.182 ns |
+| setup, shift | slack >= 0 | +3.284 / +3.003 / +2.882 ns | +3.284 / +3.003 / +2.882 ns |
+| hold, both modes, every corner | slack >= 0 | +0.041 ns (fast) | +0.041 ns (fast) |
+| outputs at 10 pF against the forwarded clock | [-1.0, 10.4] ns / [-1.0, 11.1] ns | setup +1.033 ns, hold +0.234 ns (slow) | setup +1.068 ns, hold +0.489 ns (slow) |
+| throughput, loss, PCR error | 376 cycles, 0, 2 ticks | 376, 0, 0.93 ticks | 376, 0, 1.45 ticks |
+| core power | at most 58.935 mW at 125 MHz | 38.547 mW | 36.90 mW |
+| workload length | 515,054.01 ns at 125 MHz | 515,054.01 ns | n/a |
+| cells | limit 62,000 (about 31,000 planned) | 36,524 logic cells | the same |
 | equivalence, layout to synthesis and to RTL | register by register | `equiv` 6 of 6, `rtl` 7 of 7 (12,158 and 12,151 registers) | the same |
-| die area | at most 8,031,556 um2 | 8,031,556 um2 (2,834 um square) | the same |
-| starting utilization | 52%, in release 1.2's outline | 52.0% (flow), 51.9% (floorplan check); after routing 54.9% logic and macros, 0.45% spares, 26.8% decap | the same layout |
-| core_clk insertion, pad to every flop and SRAM | <= 3.5 ns | 2.497 ns (slow) | the same layout |
-| core_clk skew, flops and SRAMs | <= 0.6 ns | 0.344 ns (slow), 9,540 flops and 10 SRAMs | the same layout |
-| skew in each input domain | <= 0.5 ns | 0.175 ns worst (`in2_clk`, slow) | the same layout |
-| hold buffers | < 8% of cell area | 1.38% (1,332 cells) | the same layout |
-| static IR drop | <= 3% per rail | VDD 0.353%, VSS 0.259% | VDD 0.335%, VSS 0.245% |
-| power (workload, typical corner) | none | 102.3 mW | 97.7 mW |
-| DRC (main deck, extra rules, density), LVS, antennas | no marker | DRC 3 of 3 with 863 rules, LVS 24 of 24, antenna 1 of 1 | the same |
-| signals on Metal1 to Metal5 | no signal above Metal5 | none (`make check-layers`) | the same layout |
-| spare cells | spread, all unused | 88 clusters, 1,144 cells, none used (`make spare-check`) | the same layout |
-| decap | the row space left | 98,954 cells, 26.8% of the core, about 3,318 pF | the same layout |
-| scan shift through every chain | 16 chains | 16 of 16 (`make scan-sim`) | the same layout |
-| no unknown control output after reset | none | none (`make xcheck` at 8.0 ns) | none (at 8.51 ns) |
-| coverage | 90% lines and branches | 98.4% lines, 97.0% branches | the same |
-| mutants | 26 of 30, 14 of 20 control | **25 of 30, open ('tool:')**; 17 of 20 | **25 of 30, open ('tool:')**; 17 of 20 |
-| the five surviving mutants at the pins | no pin differs | equal in all 12 runs at 8.0 ns (`make mutant-pins`) | equal in all 12 runs at 8.51 ns |
+| die area and outline | 8,031,556 um2, release 1.2's core | held; start 50.4% against 52% | the same layout |
+| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 2.778 ns, 0.385 ns (E4, slow) | the same layout |
+| input domain skew | <= 0.5 ns | 0.27 ns worst (E4) | the same layout |
+| shift port skew | <= 1.2 ns | 0.564 ns | the same layout |
+| hold cells | < 8% of cell area | 3.53% (4,512 cells, E4) | the same layout |
+| IR drop | <= 3% per rail | VDD 0.229%, VSS 0.156% | VDD 0.217%, VSS 0.149% |
+| DRC, LVS, antennas | no marker | DRC 3 of 3 (863 rules, density), LVS 24 of 24, antenna 1 of 1 | the same |
+| spares and decap | all unused, the row space left | 88 clusters unused; decap 27.6% of the core (E4) | the same layout |
+| scan | 16 chains | 16 of 16 shift (`make scan-sim`, E4) | the same layout |
+| four-state check | no unknown control output | none (8.0 ns) | none (8.51 ns) |
+| coverage | 90% lines and branches | 98.6%, 97.5% | the same |
+| gatesim | every run from random starts | 24 of 24 | 24 of 24 |
+| mutants | 26 of 30, 14 of 20 control | **23 of 30, open ('tool:')**; 17 of 20 | **23 of 30, open ('tool:')**; 17 of 20 |
+| survivors at the pins | no pin differs | 10 of 10 equal in 12 runs at 8.0 ns | equal at 8.51 ns |
+| pins against release 2.0 | equal in every cycle | 12 of 12 runs (`make pins-vs-2.0`) | 12 of 12 runs |
 
 The rule that signals stay on Metal1 to Metal5 is held by the project's own
-layer check on the routed layout (`make check-layers`, in `make signoff`), not
-by the sign-off command, whose limits have no routing layer bar.
+layer check on the routed layout (`make check-layers`, in `make signoff`).
 
-### What limited 125 MHz and what fixed it
+### Open
 
-We timed release 1.2's routed layout against the grade's constraints (run
+- `mutants`, under both configurations ('tool:'): on the gated RTL's draw
+  (run M5), 23 of 30 are caught against 26, and the control draw passes
+  (17 of 20). The command stops each survivor's proof after 20 s of CPU time
+  and settles none. `make mutant-pins` applies each of the seven survivors
+  and the three control survivors to a copy of the RTL and finds every
+  output pin equal to the design's in all twelve bench runs at 8.0 and
+  8.51 ns. Two survivors are gate enables held high: one can move
+  `status_alarm` for about 70 cycles in a case no bench run makes, the other
+  changes no pin (specification, Clock gates).
+- The release run of release 2.1 and the hand-off views built from it.
+- The flow's repair still reads nominal capacitance; it keeps margins for
+  that instead (Final report against sign-off on the SRAM read, Not checked).
+- The scan head bound's pad-net parasitics, flow against sign-off (design
+  review G5), and the rate alarm's bound of 312,500 packets a second at
+  125 MHz (interface note, Rate bound), as in release 2.0.
+- The limits misstate the requirements in two places: `cells` = 62,000 is
+  only a ceiling (the plan's 31,000 is not reachable with 16 queues), and the
+  mutants bar of 26 of 30 cannot be met on this draw with the locked bench.
+
+## Releases
+
+### Release 2.0
+
+Release 2.0 is the layout G1, built from commit 25ba389 and rebuilt byte for
+byte from a clean clone of it (DEF sha256 264ca50a...). W1, `make signoff
+SIGNOFF_FLAGS=--record` in the working area, took 147 minutes and ended
+SIGNOFF OPEN under both configurations with every own check passed; its
+figures are in `runs/signoff.csv` (commit d349004). V4, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of d349004 with `build/` and `HOME` empty, took 89
+minutes. It rebuilt G1's DEF byte for byte and ended **SIGNOFF FAIL** under
+`signoff/speke_tsr_125.toml` and under `signoff/speke_tsr.toml`, each with 29
+checks passed (`record` 19 of 19 among them) and `mutants` failed (25 of 30
+against 26), since the release bars allow no open item. Every figure equals
+W1's, and every own check passed. `make handoff` after V4 in the same clean
+checkout built the views from the routed database, with the timing models at
+125 MHz, and the hand-off check passed against V4's report of the 125 MHz
+grade; `make handoff-check-test` passed with all 17 messages. The commits
+after d349004 change documents and run records only. Its figures (W1): setup
++0.124 ns at 8.0 ns and +0.619 ns at 8.51 ns, hold +0.047 ns, core_clk
+insertion 2.497 ns and skew 0.344 ns, hold cells 1.38%, IR drop 0.353% /
+0.259%, power 102.3 mW at 125 MHz and 97.7 mW at 117.5 MHz, 44,414 logic
+cells.
+
+Release 2.0 needed no RTL change for 125 MHz: synthesis and repair aimed at
+8.0 ns closed it. We timed release 1.2's routed layout against the grade's constraints (run
 G0), then synthesized and laid out the unchanged RTL against them (run G1),
 and read the worst setup paths by class at the slow corner with
 `make path-classes`. The whole table is in
@@ -108,79 +252,6 @@ The design review's rows G1 to G10 review the class table and the plan.
 Rows G2, G3 and G7 name ways to widen the arbiter, SRAM-input hold and output
 hold margins in the flow; they were not taken, since every figure passes at
 both periods.
-
-### How release 2.0 is built
-
-`make signoff` synthesizes the RTL against `constraints/func_125.sdc`, lays it
-out in `build/flow-125` (layout variant `grade125`) inside the held outline,
-at pinned thread counts, to the sealed and filled GDS, then runs the sign-off
-command under `signoff/speke_tsr_125.toml` and under `signoff/speke_tsr.toml`,
-one after the other, and the project's own checks (floorplan, clock report,
-hold share, scan shift, four-state check and pin traces at both periods,
-layers, spares). The grade's constraints and design description are derived
-from the 117.5 MHz files by `make grade-files`, and `make grade-files-check`
-holds the committed copies to them. CI (`make ci`) runs the lock, design and
-bench checks under both configurations, coverage and mutants under the
-grade's, the flow with its placement, floorplan and equivalence checks, the
-early sign-off under both, the routed layout's own checks, the four-state
-check and the pin traces.
-
-Release 1.2 is rebuilt from its own commit: `git checkout 96178ac && make
-signoff` from a clean checkout builds release 1.1 from the reverse patch,
-holds it to its checksum and applies the metal-only change, as that commit's
-README says. The lock that sign-off compares against now holds the 125 MHz
-grade's limits too, which that commit does not have, so its `lock` check
-fails there (`signoff lock` on a checkout of 96178ac: "1 of 15 locked files
-are missing or changed: signoff/speke_tsr_125.limits.toml"). Main now builds
-release 2.0 only.
-
-### Open
-
-- `mutants`, under both configurations: 25 of the 30 mutants drawn over all
-  modules are caught, against 26; the control draw passes, 17 of 20. The
-  draw, its verdicts and the survivors (7, 12, 14, 17, 25) are those of
-  release 1.2, since the RTL did not change, and are the same at 8.0 and
-  8.51 ns (W1). Signoff 1.6d still stops each survivor's equivalence proof
-  after 20 s of CPU time, whatever the patience, and leaves it undecided
-  (tried again in G2 and W1), so both rows in `signoff/pending` start with
-  'tool:'. The project's pin-trace comparison stands in: `make mutant-pins`
-  applies each of the five mutations to a copy of the RTL and finds every
-  output pin equal to the design's in all twelve bench runs, at 8.0 ns and at
-  8.51 ns, and `make mutant-pins-test` sees mutant 0, which the bench
-  catches, differ. Both run in CI and in `make signoff`.
-- The scan head bound (an input pad to a scan data pin, 12.5 ns) reads
-  -0.293 ns with the flow's own parasitics and +2.688 ns with sign-off's,
-  because the flow puts 1.62 pF on each pad net and sign-off none. Which the
-  board gives was not settled (design review G5).
-- The rate alarm keeps release 1.2's bound of 312,500 packets a second in
-  both grades, while the 125 MHz grade can carry 332,447 (interface note,
-  Rate bound).
-- The limits misstate the requirements in two places, as in release 1.2:
-  `cells` = 62,000 is only a ceiling (the plan's 31,000 is not reachable with
-  16 queues), and the mutants bar of 26 of 30 cannot be met on this draw.
-
-## Releases
-
-### Release 2.0
-
-Release 2.0 is the layout G1, built from commit 25ba389 and rebuilt byte for
-byte from a clean clone of it (DEF sha256 264ca50a...). W1, `make signoff
-SIGNOFF_FLAGS=--record` in the working area, took 147 minutes and ended
-SIGNOFF OPEN under both configurations with every own check passed; its
-figures are in `runs/signoff.csv` (commit d349004). V4, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of d349004 with `build/` and `HOME` empty, took 89
-minutes. It rebuilt G1's DEF byte for byte and ended **SIGNOFF FAIL** under
-`signoff/speke_tsr_125.toml` and under `signoff/speke_tsr.toml`, each with 29
-checks passed (`record` 19 of 19 among them) and `mutants` failed (25 of 30
-against 26), since the release bars allow no open item. Every figure equals
-W1's, and every own check passed. `make handoff` after V4 in the same clean
-checkout built the views from the routed database, with the timing models at
-125 MHz, and the hand-off check passed against V4's report of the 125 MHz
-grade; `make handoff-check-test` passed with all 17 messages. The commits
-after d349004 change documents and run records only.
-
-- The chip is **not signed off**: `mutants` is open under both
-  configurations, as above.
 
 ### Release 1.2
 
