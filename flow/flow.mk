@@ -27,7 +27,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=$(FLOW_VARIANT) $(if $(FLOORPLAN_OUTLINE),FLOORPLAN_OUTLINE="$(FLOORPLAN_OUTLINE)")
 WRITE_DEF = $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt flow/config.mk flow/pads.csv \
+# config.mk includes config_cts.mk and config_route.mk, whose margins reach the
+# repair of the floorplan and placement stages too, so all three are inputs
+# of the floorplan.
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt flow/config.mk \
+  flow/config_cts.mk flow/config_route.mk flow/pads.csv \
   flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl flow/spares.tcl
