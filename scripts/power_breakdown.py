@@ -60,6 +60,10 @@ def read_report(path):
 
 # INSTANCE POWER
 
+# The largest negative instance power part read as a rounding residue, in W.
+ROUNDING_W = 1e-15
+
+
 class Instance:
     __slots__ = ("cell", "internal", "switching", "leakage")
 
@@ -87,7 +91,10 @@ def read_instances(path):
             if len(fields) != 6 or not fields[0] or not fields[1]:
                 raise ValueError
             values = [float(field) for field in fields[2:]]
-            if not all(math.isfinite(value) and value >= 0 for value in values):
+            # The power check writes a part that is zero in exact arithmetic
+            # as a rounding residue of either sign (-3.6e-17 W at an antenna
+            # cell of run V5). A negative part beyond that is unparsed.
+            if not all(math.isfinite(value) and value >= -ROUNDING_W for value in values):
                 raise ValueError
         except ValueError:
             fail("%s line %d: unparsed row: %s" % (path, number, line[:100]))
