@@ -138,7 +138,7 @@ if { $mode == "write" } {
   puts $table "# (make spare-table) from the routed database. Positions are cell centres"
   puts $table "# in um from the die's origin; a cluster stands at the mean of its cells."
   puts $table "# A used spare is wired into the logic as the patch list gives, with its"
-  puts $table "# function. Release 2.0 uses none."
+  puts $table "# function. Releases 2.0 and 2.1 use none."
   puts $table "cluster,cluster_x_um,cluster_y_um,instance,master,x_um,y_um,state,function"
   set cells 0
   set faults 0
