@@ -420,3 +420,128 @@ Run H1 is ``make handoff`` on E4, checked against W2's report at 125 MHz:
 corner in a session of its own), and ``make handoff-check-test`` saw all 17
 messages. It is a trial: the hand-off of record is built from the release
 run's database.
+
+The clean build (layout E5)
+---------------------------
+
+The first start of the release run from a clean checkout of f5329ca built a
+layout that differed from E4 (DEF sha256 91c29bd9... against 873284b5...,
+183,531 components against 184,287), from the same synthesis netlist. The
+floorplan logs gave the cause: E4's floorplan had been repaired with setup
+margin 0 and hold margin 0.1 ns, the clean one with 0.2 and 0.15 ns.
+``flow/config.mk`` includes ``flow/config_cts.mk`` and
+``flow/config_route.mk``, and their margins reach the repair of the
+floorplan and placement stages too, but the floorplan's stamp did not hash
+those two files. When the margins changed for E3 and E4, the working area
+kept its floorplan and placement, so E4 and the whole runs W2 and W3 on it
+were made on a layout that the committed files no longer build. That start
+was stopped once the DEF was compared. Commit 58a3c7b makes both files inputs
+of the floorplan; the working area then rebuilt from the floorplan and gave
+the clean checkout's DEF byte for byte. That layout is E5.
+
+E5 was signed off with ``--only size,placement,routing,power,slack,clocks,
+electrical,constrained,exceptions,goals --record`` under both configurations,
+which renewed the layout figures of ``runs/signoff.csv`` (commit a5dc23b; the
+bench figures stay those of W2 and W3, on the same RTL). Against E4:
+
+.. list-table:: E4 against E5
+   :header-rows: 1
+
+   * - figure
+     - E4 (W2, W3)
+     - E5
+   * - setup at 8.0 ns, slow corner
+     - +0.049 ns
+     - +0.208 ns
+   * - setup at 8.51 ns, slow corner
+     - +0.544 ns
+     - +0.307 ns
+   * - hold, fast corner
+     - +0.041 ns
+     - +0.063 ns
+   * - core power at 125 MHz
+     - 38.547 mW
+     - 37.871 mW
+   * - standard-cell area
+     - 1,254,594 um2
+     - 1,241,492 um2
+   * - wire length
+     - 4,115,284 um
+     - 4,112,000 um
+
+The worst setup path under the 117.5 MHz configuration on E5 is in shift:
+the recovery check of ``rst_n`` at ``u_outb``'s falling-edge byte clock
+divider (+0.307 ns at the slow corner), which does not depend on the core
+period and is the same under both configurations. The functional paths have
++0.703 ns at 8.51 ns (E4: +0.544 ns).
+
+The release run (V5)
+--------------------
+
+Run V5 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` from a
+clean checkout of a5dc23b with ``build/`` and ``HOME`` empty (99 minutes).
+The flow rebuilt E5 (DEF sha256 91c29bd9...). Under
+``signoff/speke_tsr_125.toml``::
+
+    PASS  slack        42 of 42 items passed, 145 s
+    PASS  power        12 of 12 items passed, 503 s
+    PASS  ir           2 of 2 items passed, 921 s
+    FAIL  mutants      1 of 2 items passed, 1606 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1952 s
+    PASS  lvs          24 of 24 items passed, 2696 s
+    PASS  goals        6 of 6 items passed, 0 s
+            note: workload_energy_nj = 36490, with no bound
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=70.846 period_ns=8 setup_slack_ns=0.20833
+      hold_slack_ns=0.063415 ... core_power_mw=37.871
+    SIGNOFF FAIL speke_tsr_125 (not signed off): 29 passed; failed: mutants;
+      not applicable: frozen, rebuilt, levels, faults
+
+and under ``signoff/speke_tsr.toml``::
+
+    FAIL  mutants      1 of 2 items passed, 1640 s
+    figures: ... power_mw=68.172 period_ns=8.51 setup_slack_ns=0.30699
+      hold_slack_ns=0.063415 ...
+    SIGNOFF FAIL speke_tsr (not signed off): 29 passed; failed: mutants;
+      not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow no open item, so the listed ``mutants`` rows fail
+there. V5 tried them again: the command's proof of each of the ten
+survivors left an empty log after its 20 s of CPU time, as in M5, and its
+draw and verdicts were M5's. The core power at 117.5 MHz is 36.25 mW
+(power_mw 68.172, pad_power_mw 31.923, workload 516,726.81 ns,
+35,226 nJ).
+
+Every project check of ``make signoff`` passed on E5 in V5::
+
+    ok   utilization: held outline 2112.96 x 2113.02 um core, 2834 um die; starting 50.4% against the 52% target
+    ok   core_clk at slow_1p08V_125C: insertion 2.403 ns (limit 3.5), skew 0.487 ns over 9540 flops and 10 SRAMs (limit 0.6)
+    ok   in5_clk at slow_1p08V_125C: skew 0.137 ns over 344 flops (limit 0.5), insertion 2.123 ns
+    ok   hold area: 3897 hold cells, 36834 um2 of 1221534 um2 standard-cell area, 3.02% (limit 8%)
+    scan-sim: 16 passed, 0 failed
+    xcheck: PASS (and the run with test_mode undriven fails: control output unknown 7.4 core cycles after rst_n fell)
+    signal layers: 56482 nets, 56480 wired, 0 shapes above Metal5
+    ok   spares: 1144 spare cells in 88 clusters, all present and of their masters, 0 used as the patch list gives and 1144 unused
+    mutant pins: 10 equal, 0 failed                 (8.0 and 8.51 ns)
+    pins vs 2.0 at 8.0 ns: current against release_2.0, 12 runs compared, 1703026 lines compared, PASS
+    pins-vs-2.0-test: PASS at 8.0 ns, the pins differ in 4 of 12 runs, and the bench passes in 12 of 12 runs under the shift
+    gates-vs-2.0: PASS, 7 proofs against release 2.0 (d349004)
+    gates-vs-2.0-test: PASS, 3 bad gate enables refuted
+
+with the tests of the layer, spare, mutant-pin, pins-vs-2.0 and
+gates-vs-2.0 checks failing their damaged inputs as they must. ``make handoff`` in the
+same checkout built the views from V5's routed database with the timing
+models at 125 MHz (worst slack in the views' own timing: setup +0.186 ns
+slow, hold +0.057 ns fast, each corner in a session of its own) and its
+check passed against V5's report of the 125 MHz grade; ``make
+handoff-check-test`` saw all 17 messages.
+
+``make power-breakdown`` on V5's power run at 125 MHz is
+``runs/power_breakdown_v5.rst``; its gate list is ``runs/power_gates_v5.csv``.
+Its first try stopped on an instance row whose internal power the command
+wrote as -3.6e-17 W (an antenna cell), which the script had read as
+unparsed. The script now reads a part down to -1e-15 W as a rounding residue
+and fails beyond it (its test has a twelfth case, a row at -2 nW). The test's
+truncated, uncounted and total cases named cells and sums of the release 2.0
+layout; they now name only what every layout of this netlist has.

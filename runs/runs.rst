@@ -435,6 +435,26 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 2,443,857
      - Power recovery at 125 MHz
+   * - E5
+     - 36,524
+     - GDS, the clean build: floorplan and placement repaired with the margins of E4's tree and routing stages (commit 58a3c7b)
+     - +0.208 at 8.0 ns, +0.307 at 8.51 ns (sign-off)
+     - 0.00
+     - +0.063
+     - 3 tracks on 3 gcell edges
+     - 0 (router)
+     - 2,430,755
+     - Power recovery at 125 MHz
+   * - V5
+     - 36,524
+     - whole sign-off under both configurations with the release bars from a clean checkout (commit a5dc23b), on E5 rebuilt byte for byte
+     - +0.208 at 8.0 ns, +0.307 at 8.51 ns
+     - 0.00
+     - +0.063
+     - 3 tracks on 3 gcell edges
+     - 0 (router, main rules, density; the release run skips the extra rules)
+     - 2,430,755
+     - Power recovery at 125 MHz
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
@@ -449,3 +469,8 @@ compares against. It is written by the sign-off command itself and is not
 edited by hand: in the whole run S4 (``make signoff SIGNOFF_FLAGS=--record``),
 and for the layout with spares and decap in run S6, which renewed the
 figures of the checks that S5 had moved (Layout: spare cells and decap).
+For release 2.1 the whole runs W2 and W3 wrote it on E4, and the ``--only``
+runs on E5 renewed its layout figures (the size, placement, routing, power,
+slack, clock, constraint and exception checks, and the core power goal), since
+E4 is not what the committed files build (Power recovery at 125 MHz, The
+clean build).

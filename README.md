@@ -16,34 +16,41 @@ chip is one flat layout with its 88-pad ring and ten SRAMs, for an 88-pin QFN.
 ## Status
 
 The design is **not signed off**. Release 2.1 takes the core power at
-125 MHz from 69.34 to 38.55 mW (44% less) with clock gates in five units, in
+125 MHz from 69.34 to 37.87 mW (45% less) with clock gates in five units, in
 release 2.0's die, pad ring, pin order and package, and with every pin equal
 to release 2.0's in every cycle of every testbench run at 8.0 and 8.51 ns. It
-is a new full mask set, signed off on one layout (run E4) under
+is a new full mask set, one layout (E5) judged under
 `signoff/speke_tsr_125.toml` and `signoff/speke_tsr.toml`.
 
-- W2, the whole run of `signoff/speke_tsr_125.toml` with `--record` on E4
-  (started by `make signoff SIGNOFF_FLAGS=--record` on commit 875d206), ended
-  **SIGNOFF OPEN** with 28 checks passed, `goals` 6 of 6 among them, and
-  `mutants` open. W3, the whole run of `signoff/speke_tsr.toml` with `--record` on
-  the same layout, ended **SIGNOFF OPEN** in the same way (28 passed,
-  `mutants` open).
+- V5, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+  a5dc23b with `build/` and `HOME` empty, built E5 (routed DEF sha256
+  91c29bd9..., the same as the working area's) and ended **SIGNOFF FAIL**
+  under both configurations, each with 29 checks passed and `mutants` failed
+  alone, since the release bars allow no open item. `goals` passed 6 of 6 at
+  125 MHz and 3 of 3 at 117.5 MHz, and `record` 20 of 20 and 19 of 19. Every
+  project check in `make signoff` passed on the same layout. It took 99
+  minutes.
+- `make handoff` after V5 in the same checkout built the hand-off views from
+  its routed database with the timing models at 125 MHz, and the hand-off
+  check passed against V5's report of the 125 MHz grade; `make
+  handoff-check-test` passed with all 17 messages.
 - `mutants` is listed in [signoff/pending](signoff/pending) under both
   configurations as a fault of the command ('tool:'): 23 of 30 caught against
-  26, and the command stops every survivor's proof at 20 s of CPU time. The
-  project's pin-trace comparison of the ten survivors stands in (Open, below).
-- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, has **not** been run on release 2.1, and the hand-off views of record have
-  not been rebuilt from it. Release 2.0 is the last release run (V4).
+  26, and the command stops every survivor's proof at 20 s of CPU time. V5
+  tried the row again with signoff 1.6d and found the same: every survivor's
+  proof log is empty. The project's pin-trace comparison of the ten
+  survivors stands in (Open, below).
+- The earlier whole runs W2 and W3 (SIGNOFF OPEN, 28 passed, `mutants` open)
+  were made on layout E4, which the committed files no longer build: the
+  floorplan stage did not hash the tree and routing settings whose margins
+  its repair reads, so E4 kept a floorplan repaired with older margins
+  (commit 58a3c7b fixes the stamp; [runs/power.rst](runs/power.rst), The
+  clean build).
 
-The project's own checks ran on E4 outside W2 on the same layout: floorplan,
-spares, clock report, hold share, scan shift (16 of 16), and at both periods
-the four-state check, the mutant pin traces, the pins against release 2.0 and
-the unit proofs against release 2.0. CI (`make ci`, 13 steps) passed on a
-clean clone of commit bccb325 with an empty HOME; the commits after it change
-records and documents only. Figures below come from W2 (125 MHz) and W3
-(117.5 MHz) unless a row names
-another run. The records are in [runs/power.rst](runs/power.rst).
+Figures below come from V5 unless a row names another run; the project's
+own check figures are from `make signoff` in V5 on E5. CI (`make ci`, 13
+steps) passed on a clean clone of commit CICOMMIT with an empty HOME. The
+records are in [runs/power.rst](runs/power.rst).
 
 ### Release 2.1: where the power went
 
@@ -51,28 +58,29 @@ The core power is sign-off's `power_mw - pad_power_mw` at the typical corner
 on the testbench's workload. Its goal, at most 0.85 of release 2.0's, is in
 `signoff/speke_tsr_125.toml` with the workload's length held to 515,054.01 ns.
 
-| | release 2.0, 125 MHz (E0) | release 2.1, 125 MHz (W2) | release 2.0, 117.5 MHz (E0s) | release 2.1, 117.5 MHz (W3) |
+| | release 2.0, 125 MHz (E0) | release 2.1, 125 MHz (V5) | release 2.0, 117.5 MHz (E0s) | release 2.1, 117.5 MHz (V5) |
 |---|---|---|---|---|
-| core power (goal at 125 MHz: 58.935 mW) | 69.34 mW | **38.55 mW** | 65.79 mW | 36.90 mW |
-| total power with the pads | 102.33 mW | 71.52 mW | 97.73 mW | 68.82 mW |
-| workload energy | 52,704 nJ | 36,836 nJ | 50,498 nJ | 35,561 nJ |
+| core power (goal at 125 MHz: 58.935 mW) | 69.34 mW | **37.87 mW** | 65.79 mW | 36.25 mW |
+| total power with the pads | 102.33 mW | 70.85 mW | 97.73 mW | 68.17 mW |
+| workload energy | 52,704 nJ | 36,490 nJ | 50,498 nJ | 35,226 nJ |
 
 `make power-breakdown` splits a power run by kind and by unit (the
 specification's units, with the clock network and pads apart), from the
 instance table, the final netlist and the workload's run on it. At 125 MHz,
-E0 against the gated layout of run E2 (E4 differs from E2 by delay and hold
-cells, +0.15 mW):
+release 2.0 (E0) against the gated layout of run E2 and the release layout
+(V5 on E5), whose tables are in
+[runs/power_breakdown_v5.rst](runs/power_breakdown_v5.rst):
 
-| kind | E0 | E2 |
-|---|---|---|
-| flops and latches, clock pins included | 42.47 mW | 19.33 mW |
-| clock buffers and inverters | 11.47 mW | 7.39 mW |
-| clock wire | 10.94 mW | 6.84 mW |
-| clock gates | 0.32 mW (192) | 0.62 mW (353) |
-| combinational cells and data buffers | 2.56 mW | 2.62 mW |
-| SRAMs, by the command's weighting | 0.60 mW | 0.60 mW |
-| spare cells | 0.92 mW | 0.93 mW |
-| pads | 32.92 mW | 32.92 mW |
+| kind | E0 | E2 | V5 |
+|---|---|---|---|
+| flops and latches, clock pins included | 42.47 mW | 19.33 mW | 19.38 mW |
+| clock buffers and inverters | 11.47 mW | 7.39 mW | 7.25 mW |
+| clock wire | 10.94 mW | 6.84 mW | 6.40 mW |
+| clock gates | 0.32 mW (192) | 0.62 mW (353) | 0.62 mW (353) |
+| combinational cells and data buffers | 2.56 mW | 2.62 mW | 2.62 mW |
+| SRAMs, by the command's weighting | 0.60 mW | 0.60 mW | 0.60 mW |
+| spare cells | 0.92 mW | 0.93 mW | 0.93 mW |
+| pads | 32.92 mW | 32.92 mW | 32.93 mW |
 
 Most of a flop's power here is its clock pin, and 6,810 flops had a load
 enable that no gate served (5.2 to 5.4 uW each). Each fix gates the idle
@@ -80,25 +88,34 @@ banks of one unit with the scheduler's rule: a `tsr_clock_gate` whose enable
 is exactly the bank's load condition or `~rst_n`, whose test enable is
 `scan_en`, and whose bank keeps no enable of its own.
 
-| fix | unit power E0 to E2 | gates, flops behind them | logic cells, each fix alone in synthesis |
+| fix | unit power E0 to V5 | gates, flops behind them | logic cells, each fix alone in synthesis |
 |---|---|---|---|
 | F1 PSI builder | 10.38 to 2.15 mW | 65, 1,571 of 2,001 | -3,037 |
 | F2 PSI receiver | 6.63 to 1.85 mW | 25, 939 of 1,267 | -1,445 |
 | F3 configuration | 3.70 to 0.33 mW | 24, 630 of 691 | -1,318 |
-| F5 ingest | 5.55 to 1.51 mW | 31, 870 of 1,052 | -1,073 |
-| F6 output units | 4.64 to 2.02 mW | 16, 626 of 887 | -1,098 |
-| clock network (all fixes) | 22.77 to 14.89 mW | | |
+| F5 ingest | 5.55 to 1.49 mW | 31, 870 of 1,052 | -1,073 |
+| F6 output units | 4.64 to 1.99 mW | 16, 626 of 887 | -1,098 |
+| clock network (all fixes) | 22.77 to 14.32 mW | | |
 
-The gates' enables are a setup class of their own, +0.916 ns at worst on
-E4 with sign-off's parasitics (`u_ingest` `u_psi_gate`).
+The gates' enables are a setup class of their own, +1.365 ns at worst on
+the release layout E5 with V5's slow-corner parasitics (`u_outa`
+`u_pcr_sum_gate`, from the core reset; E4: +0.916 ns). `make path-classes`
+there puts the SRAM reads lowest (+0.204 ns), then the PSI builder
+(+0.683 ns).
 
 Group A (F1 to F3, run E1) took the core from 69.34 to 47.29 mW and group B
-(F5, F6, run E2) to 38.39 mW. The gated flops lose their hold muxes, so the
-netlist shrank to 36,524 logic cells (cell area 1,254,590 um2 routed, against
-1,283,380 in release 2.0). The layout paid in setup (+0.124 to +0.049 ns at
-8.0 ns, on an SRAM read), in clock insertion (2.497 to 2.778 ns) and skew
-(0.344 to 0.385 ns), and in hold cells (1.38% to 3.53%, most of them on the
-input ports behind the input trees' new delay cells).
+(F5, F6, run E2) to 38.39 mW; the release layout E5 draws 37.87 mW. The
+gated flops lose their hold muxes, so the netlist shrank to 36,524 logic
+cells (cell area 1,241,492 um2 routed in E5, against 1,283,380 in release
+2.0). In slack, group A's layout E1 had +0.066 ns of setup at 8.0 ns
+(release 2.0: +0.124 ns) and missed the shift port skew, and group B's
+layout E2 missed setup on the ingest arbiter by 0.099 ns and slew at one
+gate's enable; the flow's changes (How release 2.1 is built and checked)
+closed both, and E5 has +0.208 ns on an SRAM read. What stays is paid in
+the clock tree, whose skew over `core_clk`'s flops and SRAMs rose from 0.344
+to 0.487 ns (insertion 2.497 to 2.403 ns), and in hold cells, from 1.38% to
+3.02% of the cell area (in E4 most of them stood on the input ports' data
+paths behind the input trees' new delay cells).
 
 The SRAMs were left alone. By their enabled, read and write cycles on the
 workload (the same in E0 and E2) and the Liberty's energies, they draw
@@ -125,7 +142,7 @@ release 2.0's checks, release 2.1 adds:
   every register and output, with the gates read as ideal enables and
   `scan_en` low (all seven proofs in 90 s). Its test sees three bad enables
   refuted.
-- `make power-breakdown` and its test on 11 bad inputs.
+- `make power-breakdown` and its test on 12 bad inputs.
 - `make path-classes` has a class for the gates' enables.
 
 The flow now takes out the scan enable buffers of earlier repair before it
@@ -145,32 +162,33 @@ locked files are missing or changed: signoff/speke_tsr_125.limits.toml").
 
 ### Targets of release 2.1
 
-| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (W2) | 117.5 MHz part (W3) |
+| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (V5) | 117.5 MHz part (V5) |
 |---|---|---|---|
-| setup, func, slow/typ/fast, 5% OCV | slack >= 0 | +0.049 / +2.441 / +2.942 ns | +0.544 / +2.680 / +3.182 ns |
-| setup, shift | slack >= 0 | +3.284 / +3.003 / +2.882 ns | +3.284 / +3.003 / +2.882 ns |
-| hold, both modes, every corner | slack >= 0 | +0.041 ns (fast) | +0.041 ns (fast) |
-| outputs at 10 pF against the forwarded clock | [-1.0, 10.4] ns / [-1.0, 11.1] ns | setup +1.033 ns, hold +0.234 ns (slow) | setup +1.068 ns, hold +0.489 ns (slow) |
+| setup, func, register paths, slow/typ/fast, 5% OCV | slack >= 0 | +0.208 / +2.521 / +2.989 ns | +0.703 / +2.760 / +3.228 ns |
+| setup and recovery, shift, slow/typ/fast | slack >= 0 | setup +2.673 / +2.759 / +2.812 ns, `rst_n` recovery +0.307 / +1.340 / +1.894 ns | the same |
+| hold and removal, both modes, every corner | slack >= 0 | hold +0.063 ns (fast), removal +0.249 ns (fast) | the same |
+| outputs at 10 pF against the forwarded clock | [-1.0, 10.4] ns / [-1.0, 11.1] ns | setup +1.052 ns, hold +0.269 ns (slow) | setup +1.087 ns, hold +0.524 ns (slow) |
 | throughput, loss, PCR error | 376 cycles, 0, 2 ticks | 376, 0, 0.93 ticks | 376, 0, 1.45 ticks |
-| core power | at most 58.935 mW at 125 MHz | 38.547 mW | 36.90 mW |
-| workload length | 515,054.01 ns at 125 MHz | 515,054.01 ns | n/a |
+| core power | at most 58.935 mW at 125 MHz | 37.871 mW | 36.249 mW |
+| workload length | 515,054.01 ns at 125 MHz | 515,054.01 ns | n/a (516,726.81 ns) |
 | cells | limit 62,000 (about 31,000 planned) | 36,524 logic cells | the same |
 | equivalence, layout to synthesis and to RTL | register by register | `equiv` 6 of 6, `rtl` 7 of 7 (12,158 and 12,151 registers) | the same |
 | die area and outline | 8,031,556 um2, release 1.2's core | held; start 50.4% against 52% | the same layout |
-| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 2.778 ns, 0.385 ns (E4, slow) | the same layout |
-| input domain skew | <= 0.5 ns | 0.27 ns worst (E4) | the same layout |
-| shift port skew | <= 1.2 ns | 0.564 ns | the same layout |
-| hold cells | < 8% of cell area | 3.53% (4,512 cells, E4) | the same layout |
-| IR drop | <= 3% per rail | VDD 0.229%, VSS 0.156% | VDD 0.217%, VSS 0.149% |
-| DRC, LVS, antennas | no marker | DRC 3 of 3 (863 rules, density), LVS 24 of 24, antenna 1 of 1 | the same |
-| spares and decap | all unused, the row space left | 88 clusters unused; decap 27.6% of the core (E4) | the same layout |
-| scan | 16 chains | 16 of 16 shift (`make scan-sim`, E4) | the same layout |
+| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 2.403 ns, 0.487 ns (`make clock-report`, slow) | the same layout |
+| input domain skew | <= 0.5 ns | 0.137 ns worst (`in5_clk`, slow) | the same layout |
+| shift port skew | <= 1.2 ns | 0.621 ns | the same layout |
+| hold cells | < 8% of cell area | 3.02% (3,897 cells, `make hold-area`) | the same layout |
+| IR drop | <= 3% per rail | VDD 0.269%, VSS 0.158% | VDD 0.254%, VSS 0.150% |
+| DRC, LVS, antennas | no marker | DRC 3 of 3 (591 rules, density; the release run skips the extra rules), LVS 24 of 24, antenna 1 of 1 | the same |
+| spares and decap | all unused, the row space left | 88 clusters, 1,144 cells unused; decap 27.9% of the core | the same layout |
+| scan | 16 chains | 16 of 16 shift (`make scan-sim`) | the same layout |
 | four-state check | no unknown control output | none (8.0 ns) | none (8.51 ns) |
 | coverage | 90% lines and branches | 98.6%, 97.5% | the same |
 | gatesim | every run from random starts | 24 of 24 | 24 of 24 |
-| mutants | 26 of 30, 14 of 20 control | **23 of 30, open ('tool:')**; 17 of 20 | **23 of 30, open ('tool:')**; 17 of 20 |
-| survivors at the pins | no pin differs | 10 of 10 equal in 12 runs at 8.0 ns | equal at 8.51 ns |
+| mutants | 26 of 30, 14 of 20 control | **23 of 30, failed under the release bars (listed, 'tool:')**; 17 of 20 | **23 of 30, failed (listed, 'tool:')**; 17 of 20 |
+| survivors at the pins | no pin differs | 10 of 10 equal in 12 runs at 8.0 ns (`make mutant-pins`) | equal at 8.51 ns |
 | pins against release 2.0 | equal in every cycle | 12 of 12 runs (`make pins-vs-2.0`) | 12 of 12 runs |
+| unit proofs against release 2.0 | every register and output | 7 of 7 (`make gates-vs-2.0`) | the same RTL |
 
 The rule that signals stay on Metal1 to Metal5 is held by the project's own
 layer check on the routed layout (`make check-layers`, in `make signoff`).
@@ -185,8 +203,8 @@ layer check on the routed layout (`make check-layers`, in `make signoff`).
   output pin equal to the design's in all twelve bench runs at 8.0 and
   8.51 ns. Two survivors are gate enables held high: one can move
   `status_alarm` for about 70 cycles in a case no bench run makes, the other
-  changes no pin (specification, Clock gates).
-- The release run of release 2.1 and the hand-off views built from it.
+  changes no pin (specification, Clock gates). The release run V5 tried the
+  rows again and ended the same way, so the release is not signed off.
 - The flow's repair still reads nominal capacitance; it keeps margins for
   that instead (Final report against sign-off on the SRAM read, Not checked).
 - The scan head bound's pad-net parasitics, flow against sign-off (design
@@ -298,8 +316,8 @@ passed, `mutants` open); V1, the release run, ended SIGNOFF FAIL on
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [runs/runs.rst](runs/runs.rst) | table of layout runs and a record of each run that decided something |
 | [runs/grade_125.rst](runs/grade_125.rst) | the 125 MHz grade: path classes, causes, fixes and runs G0 to W1 |
-| [runs/power.rst](runs/power.rst) | release 2.1's power recovery: baseline, breakdown, fix plan, runs E0 to E4 |
-| [runs/power_breakdown_e0.rst](runs/power_breakdown_e0.rst), [runs/power_breakdown_e2.rst](runs/power_breakdown_e2.rst) | the power breakdowns of release 2.0 and of the gated layout (generated by `make power-breakdown`) |
+| [runs/power.rst](runs/power.rst) | release 2.1's power recovery: baseline, breakdown, fix plan, runs E0 to E5 and the release run V5 |
+| [runs/power_breakdown_e0.rst](runs/power_breakdown_e0.rst), [runs/power_breakdown_e2.rst](runs/power_breakdown_e2.rst), [runs/power_breakdown_v5.rst](runs/power_breakdown_v5.rst) | the power breakdowns of release 2.0, of the gated layout E2 and of the release run (generated by `make power-breakdown`) |
 | [runs/sram_read_timing.rst](runs/sram_read_timing.rst) | the flow's final report against sign-off on the SRAM read |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
@@ -331,7 +349,7 @@ changes.
 | `make mutant-pins`, `make mutant-pins-test` | the pin-trace comparison of the surviving mutants, and its test on a caught one |
 | `make pins-vs-2.0`, `make pins-vs-2.0-test` | every output pin in every bench run at 8.0 and 8.51 ns against release 2.0's RTL, and its test on a one-cycle stamp shift |
 | `make gates-vs-2.0`, `make gates-vs-2.0-test` | the proof that each clock-gated unit equals release 2.0's in every register and output, and its test on three bad enables |
-| `make power-breakdown`, `make power-breakdown-test` | power by unit and kind, gate duties and SRAM counts from a power run (`POWER_DIR`, `POWER_NETLIST`, `POWER_RUN`, `POWER_OUT`), and its test on 11 bad inputs |
+| `make power-breakdown`, `make power-breakdown-test` | power by unit and kind, gate duties and SRAM counts from a power run (`POWER_DIR`, `POWER_NETLIST`, `POWER_RUN`, `POWER_OUT`), and its test on 12 bad inputs |
 
 `make ci` runs the grade-files check, the sign-off of lock, design and bench
 under both configurations with coverage and mutants under the grade's, the
