@@ -288,22 +288,22 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - The plan had no timing class for gate enables. A latch-based gate's enable is checked at the gate's own clock, which arrives some stages before its flops'.
      - fault
      - ``make path-classes`` has a class ending on the gates' ``GATE`` pins.
-     - the clock gate enable class of ``make path-classes`` on run E4 with sign-off parasitics (+0.916 ns worst); sign-off ``slack`` in W2
+     - the clock gate enable class of ``make path-classes`` with sign-off parasitics on run E4 (+0.916 ns worst) and on the release layout E5 (+1.365 ns); sign-off ``slack`` in W2 and in the release run V5 (passed)
    * - P7
      - Moving about 3,500 flops behind 150 to 250 gates can raise ``core_clk`` skew (0.344 ns of 0.6 in run G1), and every gate output needs buffers for the fanout limit of 8.
      - risk
      - None before the layout.
-     - sign-off ``clocks`` failed shift port skew on E1 (1.41 ns against 1.2), fixed by delay cells at the shallow trees' roots; on E4 ``clocks`` and ``electrical`` pass and the clock report gives skew 0.385 ns and insertion 2.778 ns
+     - sign-off ``clocks`` failed shift port skew on E1 (1.41 ns against 1.2), fixed by delay cells at the shallow trees' roots; on E4 ``clocks`` and ``electrical`` pass and the clock report gives skew 0.385 ns and insertion 2.778 ns; on the release layout E5 in V5 they pass again, with skew 0.487 ns, insertion 2.403 ns and shift port skew 0.621 ns
    * - P8
      - The rule of eight flops admits the output pad registers (``pad_data``, eight flops on ``byte_phase``), whose clock arrival sets the output window.
      - fault
      - Pad registers and the byte clock divider are left ungated by name.
-     - output setup and hold in sign-off ``slack`` on E4 and in W2 (passed)
+     - output setup and hold in sign-off ``slack`` on E4 in W2 and on E5 in V5 (passed; +1.052 ns and +0.269 ns at 125 MHz in V5)
    * - P9
      - SRAM input registers (``way_wdata``, ``ram_data``) have no reset, hold the worst hold endpoints, and the flow table's erase is not covered by ``~rst_n``.
      - risk
      - SRAM input registers stay ungated.
-     - sign-off hold at the fast corner on E4 (+0.041 ns) and ``gatesim`` in W2
+     - sign-off hold at the fast corner on E4 (+0.041 ns) and on E5 (+0.063 ns, V5), and ``gatesim`` in W2 and V5
    * - P10
      - Registers written by soft resets and erase (``do_reset``, ``reset_any``, ``reset_return``, ``input_reset``) need every such term in their enable.
      - risk
@@ -318,12 +318,12 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - In shift each gate is opened by ``scan_en``, and chains hop between free and gated branches, which needs shift-mode hold repair.
      - risk
      - None before the layout.
-     - ``make scan-sim`` on E4 (16 of 16), shift-mode hold in sign-off ``slack`` (E3 missed by 0.003 ns, E4 passed), the clock report's scan enable rule (passed)
+     - ``make scan-sim`` on E4 and on E5 in V5 (16 of 16), shift-mode hold in sign-off ``slack`` (E3 missed by 0.003 ns, E4 and E5 passed), the clock report's scan enable rule (passed)
    * - P13
      - Banks with several write sources or multi-cycle updates (``crc``, ``timer_start``, ``check_crc``, the rate sums, the divider) must keep the whole OR and release 2.0's priority, and several registers reset to non-zero values.
      - risk
      - Multi-source banks are gated only with the exact OR, and reset values stay.
-     - pins-vs-2.0 at both periods and gates-vs-2.0 (passed); ``gatesim`` in W2
+     - pins-vs-2.0 at both periods and gates-vs-2.0 (passed); ``gatesim`` in W2 and V5
    * - P14
      - The plan left out the clock tree above the leaves (7.42 mW in ``core_clk``, which gating does not reach), the spare flops (0.92 mW), the packet buffer's address and data reloads (0.59 mW of the SRAMs' 0.60 mW) and repair's upsized cells (about 1.8 mW).
      - low
@@ -338,12 +338,12 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - The workload writes the gated banks rarely (3 sections taken, 14 commands, ``u_psi_rx/u_ram1`` never enabled), so a missing enable term may pass the testbench.
      - risk
      - Each enable is read against release 2.0's code line by line, and the terms that the bench does not reach are listed.
-     - gates-vs-2.0, which proves every gated unit equal to release 2.0's in every register and output (passed); pins-vs-2.0; sign-off ``equiv`` and ``coverage`` in W2
+     - gates-vs-2.0, which proves every gated unit equal to release 2.0's in every register and output (passed); pins-vs-2.0; sign-off ``equiv`` and ``coverage`` in W2 and V5
    * - P17
      - In F5, ``header`` and ``stamp`` are per input, ``s1_word`` is the binding setup endpoint (+0.124 ns), and ``stamp[k]`` must load exactly on ``stamp_due[k]`` to keep input edge to arrival stamp.
      - note
      - ``s1_word`` stays ungated, and ``stamp[k]`` is gated on ``stamp_due[k]`` alone.
-     - pins-vs-2.0 (passed; its test sees a one-cycle stamp shift); sign-off ``slack`` on E4 (ingest arbiter +0.301 ns in the class table)
+     - pins-vs-2.0 (passed; its test sees a one-cycle stamp shift); sign-off ``slack`` on E4 (ingest arbiter +0.301 ns in the class table) and on E5 in V5 (passed)
    * - P18
      - The run name P0 was already taken by a placement run.
      - note

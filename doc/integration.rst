@@ -8,13 +8,81 @@ does at its pins is in the interface note (Speke-TSR interface), and every
 pad with its package pin, signal, direction, cell and supply pair is in
 *Pads and package pins*.
 
-Release 2.0 is a new mask set, and one layout serves two speed grades. The
-figures below come from run W1 unless another run is named. The chip is not
-signed off, because one sign-off check is open under both grades'
-configurations (*Open items*). The figures of release 1.2, from its release
-run V3, are in Release 1.2: metal-only change. Those of release 1.1, from run
-V2, are in Layout: spare cells and decap, V2: the release run, and those of
-release 1.0, from runs S4 and V1, in Sign-off: the closing whole run S4.
+Release 2.1 is a new mask set in release 2.0's die, pad ring, pin order and
+package, and one layout serves both speed grades. It draws less power at the
+same pins: every output pin is the same as release 2.0's in every cycle of
+every testbench run at 8.0 and 8.51 ns. The figures below come from its
+release run V5 unless another run is named. The chip is not signed off,
+because one sign-off check is open under both grades' configurations (*Open
+items*). Release 2.0's figures, from runs W1 and V4, are kept under *Release
+2.0*. The figures of release 1.2, from its release run V3, are in Release
+1.2: metal-only change. Those of release 1.1, from run V2, are in Layout:
+spare cells and decap, V2: the release run, and those of release 1.0, from
+runs S4 and V1, in Sign-off: the closing whole run S4.
+
+Release 2.1
+-----------
+
+Release 2.1 puts 161 more clock gates in the PSI builder, the PSI receiver,
+the configuration unit, the ingest unit and the output units (353 in all).
+Each gate is open while ``rst_n`` is low and whenever ``scan_en`` is high, so
+resets, scan shift and test mode behave as in release 2.0 (Speke-TSR
+specification, Clock gates). Nothing changes at the board: the pads, the
+package pins, the board timing windows, the supplies and the constraints of
+both grades are release 2.0's. The scan chains were stitched again (16
+chains, *Test*), and no spare cell is in use.
+
+The layout is E5 (layout variant ``grade125`` in ``build/flow-125``). The
+release run V5, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+of commit a5dc23b with an empty build folder, built it (routed DEF sha256
+91c29bd99bf5d7756bcb1a57f8dd6c3bce5b4c793fed369caa52ed0c2a25dd1b), and each
+configuration ended SIGNOFF FAIL on ``mutants`` alone, with 29 checks passed,
+``record`` among them. The hand-off views were built after V5 in the same
+clean clone (*Hand-off views*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - V5
+     - 125 MHz grade
+     - 117.5 MHz part
+   * - sign-off command
+     - 29 checks passed, ``mutants`` failed (listed)
+     - 29 checks passed, ``mutants`` failed (listed)
+   * - worst setup slack (functional, slow corner)
+     - +0.208 ns (an SRAM read)
+     - +0.703 ns (an SRAM read)
+   * - worst hold slack (every mode and corner)
+     - +0.063 ns
+     - +0.063 ns
+   * - outputs against the forwarded clock (slow corner)
+     - setup +1.052 ns, hold +0.269 ns
+     - setup +1.087 ns, hold +0.524 ns
+   * - power (workload, typical corner)
+     - 70.85 mW, of which the pads 32.98 mW
+     - 68.17 mW, of which the pads 31.92 mW
+   * - IR drop, VDD and VSS
+     - 0.269%, 0.158%
+     - 0.254%, 0.150%
+   * - DRC markers
+     - 0
+     - 0
+   * - LVS
+     - 24 of 24 items without a fault
+     - the same
+   * - die and core
+     - 2,834 x 2,834 um, 2112.96 x 2113.02 um
+     - the same
+   * - utilization after routing (sign-off count)
+     - 54.4% of the core (cells 1.241 mm2, macros 1.189 mm2)
+     - the same
+
+Release 2.0 drew 102.3 and 97.7 mW in the same runs of the workload, so the
+core's share fell from 69.3 to 37.9 mW at 125 MHz and from 65.8 to 36.2 mW
+at 117.5 MHz. The pads' share is set by the board's 10 pF loads and did not
+change. On the routed layout the clock report gives ``core_clk`` an insertion
+delay of 2.403 ns and a skew of 0.487 ns over its flops and SRAMs at the slow
+corner, and hold cells take 3.02% of the standard-cell area.
 
 Release 2.0
 -----------
@@ -620,11 +688,12 @@ Scan uses only functional pins. The chain list is handed over as
 ``speke_tsr_scan_chains.txt``, one block a chain with its clock, head pin,
 tail pin and shift length, and its flops and lockup latches in shift order.
 It is the chain list that the layout's scan stitch wrote, and its cell names
-are those of the scan netlist ``speke_tsr_scan.v``. Release 2.0's chains
-differ from release 1.2's in their tails and in the lengths of the
-``core_clk`` chains, so the scan patterns of release 1.2 cannot be reused.
-The table gives the chains of G1's layout, whose scan shift simulation passed
-on all 16 in W1.
+are those of the scan netlist ``speke_tsr_scan.v``. Each release's chains
+differ from the one before in their tails and in the lengths of the
+``core_clk`` chains (release 2.0's from release 1.2's, release 2.1's from
+release 2.0's), so scan patterns cannot be carried from one release to the
+next. The table gives the chains of release 2.1's layout E5, whose scan
+shift simulation passed on all 16 in V5.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +707,7 @@ on all 16 in W1.
    * - 0
      - ``in0_clk``
      - ``in0_data``
-     - ``outa_data[3]``
+     - ``outa_data[6]``
      - 344
      - 1
    * - 1
@@ -650,86 +719,86 @@ on all 16 in W1.
    * - 2
      - ``in2_clk``
      - ``in2_data``
-     - ``outb_data[7]``
+     - ``outa_data[5]``
      - 344
      - 1
    * - 3
      - ``in3_clk``
      - ``in3_data``
-     - ``outb_data[5]``
+     - ``outa_data[4]``
      - 344
      - 1
    * - 4
      - ``in4_clk``
      - ``in4_data``
-     - ``outa_data[6]``
+     - ``outa_data[0]``
      - 344
      - 1
    * - 5
      - ``in5_clk``
      - ``in5_data``
-     - ``outa_data[5]``
+     - ``outa_data[1]``
      - 344
      - 1
    * - 6
      - ``in6_clk``
      - ``in6_data``
-     - ``outa_data[4]``
+     - ``outa_data[2]``
      - 344
      - 1
    * - 7
      - ``in7_clk``
      - ``in7_data``
-     - ``outa_data[2]``
+     - ``outa_data[3]``
      - 344
      - 1
    * - 8
      - ``ref_clk``
-     - ``in5_valid``
-     - ``outa_data[0]``
+     - ``in3_valid``
+     - ``outb_data[7]``
      - 51
      - 1
    * - 9
      - ``core_clk``
-     - ``in6_valid``
-     - ``outa_data[1]``
-     - 1,331
+     - ``in4_valid``
+     - ``outb_data[1]``
+     - 1,332
      - none
    * - 10
      - ``core_clk``
-     - ``in4_valid``
-     - ``outb_data[2]``
-     - 1,327
+     - ``in5_valid``
+     - ``outb_data[4]``
+     - 1,330
      - none
    * - 11
      - ``core_clk``
-     - ``in1_valid``
+     - ``in6_valid``
      - ``outb_data[0]``
-     - 1,345
+     - 1,330
      - none
    * - 12
      - ``core_clk``
-     - ``in2_valid``
-     - ``outb_data[1]``
-     - 1,365
+     - ``in1_valid``
+     - ``outb_data[2]``
+     - 1,330
      - none
    * - 13
      - ``core_clk``
-     - ``in3_valid``
+     - ``in2_valid``
      - ``outb_data[3]``
-     - 1,332
+     - 1,363
      - none
    * - 14
      - ``core_clk``
      - ``in0_valid``
      - ``outb_data[6]``
-     - 1,335
+     - 1,326
      - none
    * - 15
      - ``core_clk``
      - ``in7_valid``
-     - ``outb_data[4]``
-     - 1,320
+     - ``outb_data[5]``
+     - 1,344
      - none
 
 The 16 chains hold all 12,158 flops of the logic. The 176 spare flops are in
@@ -764,9 +833,10 @@ Hand-off views
 all come from one routed database, given as ``HANDOFF_DB``. By default this
 is the flow's own routed layout (variant ``grade125`` in ``build/flow-125``),
 with the GDS that the GDS step sealed and filled beside it and the chain list
-that its scan stitch wrote. The views of release 2.0 were built by ``make
-handoff`` after V4 in the same clean clone, from V4's routed database, and
-checked against V4's report of the 125 MHz grade.
+that its scan stitch wrote. The views of release 2.1 were built by ``make
+handoff`` after V5 in the same clean clone, from V5's routed database, and
+checked against V5's report of the 125 MHz grade; every check passed. The
+views of release 2.0 were built in the same way after V4.
 
 The netlists and the GDS hold every cell of the layout, the spare cells,
 their tie cells and the decap included. The scan netlist leaves out the
@@ -842,7 +912,9 @@ decap with the other cells that have no signal pin.
   the driving cells. In the hand-off build of release 2.0, at 8.0 ns, these
   sessions gave a worst setup slack of +0.084, +1.104 and +1.120 ns and a
   worst hold slack of +0.234, +0.130 and +0.055 ns at the slow, typical and
-  fast corners. They are not sign-off figures.
+  fast corners. In that of release 2.1 they gave +0.186, +1.109 and
+  +1.116 ns of setup and +0.277, +0.141 and +0.057 ns of hold. They are not
+  sign-off figures.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -966,7 +1038,7 @@ Open items
 The chip is not signed off. One sign-off check is open under both
 configurations and stands in the sign-off pending list with its figure and
 cause, once for each configuration. The release bars leave no item open, so
-it failed the release runs V1 to V4:
+it failed the release runs V1 to V5:
 
 - ``mutants`` ('tool:'): on release 2.1's RTL, 23 of the 30 mutants drawn
   over all modules are caught, against 26 needed, with the bench at 8.0 ns
