@@ -49,8 +49,9 @@ is a new full mask set, one layout (E5) judged under
 
 Figures below come from V5 unless a row names another run; the project's
 own check figures are from `make signoff` in V5 on E5. CI (`make ci`, 13
-steps) passed on a clean clone of commit CICOMMIT with an empty HOME. The
-records are in [runs/power.rst](runs/power.rst).
+steps) passed on a clean clone of commit d2b4982 with an empty HOME
+(31 minutes); the commits after it change documents only. The records are
+in [runs/power.rst](runs/power.rst).
 
 ### Release 2.1: where the power went
 
