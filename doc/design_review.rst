@@ -7,7 +7,7 @@ across the clock boundaries and corners, the clock and power plans, and the
 design's own hazards. Each row is a fault that the case showed, with its fix
 and the test or run that covers it. A second round took further cases from a
 reading of the plan (rows S1 to S5), and the specification's own derivation
-found rows D1 to D3.
+found rows S6 to S8.
 
 Requirement C1 of release 1.2 (Speke-TSR specification, Changes after
 release 1.1) was reviewed on its own against the specification, the model
@@ -29,6 +29,16 @@ power goes and Fix plan) were reviewed against the requirements, the
 specification, the interface note and the RTL of every unit that the plan
 touches, before any RTL change. The review read run E0's instance table and
 activity, and the first cut of the plan. Rows P1 to P18 are its findings.
+
+The Speke-TSR-2K plan (Speke-TSR specification, Speke-TSR-2K) was reviewed
+against the requirements, the specification, the interface note, the RTL, the
+draft limits and the kit's views of the 1024x64 and 256x48 macros. The cases
+covered ordinary operation, limits, errors, resets and mode changes, and the
+budgets. The macro and die areas, the 10-bit buffer addresses (at most 1,019),
+the 8-bit slot fields and the 33-bit descriptor in the 256x48 were found
+consistent. The 2K's limits equal the base's apart from the cell ceiling, the
+capacity goals and the die area goal, which waits for the trial's outline. Rows D1 to D4 are its findings. The 2K has not been
+built, so none of the runs that cover them has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -129,17 +139,17 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - medium
      - Output sections fit one packet (128-byte regions), a region is never written while an output sends it, and a region being written is not ready for insertion.
      - testbench: a section that must not be overwritten while being sent, and the sections run, in which every rewrite of the one region on output B meets a packet boundary
-   * - D1
+   * - S6
      - The departure count is sampled at the grant, 29.5 cycles before the receiver takes byte 10, and the arrival stamp lags the input edge by about 2.5 cycles. Without correction every PCR is 7 ticks short.
      - medium
      - DEPART_OFFSET of 7 ticks in the residence (specification, tsr_out).
      - testbench: ``pcr_error_ticks`` within 2
-   * - D2
+   * - S7
      - A rebuilt PMT can be longer than its region, since the input section may hold 512 bytes.
      - medium
      - Such a section is not stored, the region keeps its last section, and ``status_alarm`` is set until ``CLEAR``.
      - testbench: a section too long for its region, both for an empty region and for one that holds a section and must still be sent
-   * - D3
+   * - S8
      - A packet that starts while the flow table is still being erased would be looked up against a half-erased table.
      - medium
      - No input is ready until the erase is done. Packets that start earlier are ignored whole.
@@ -349,3 +359,23 @@ activity, and the first cut of the plan. Rows P1 to P18 are its findings.
      - note
      - The baseline is run E0.
      - done
+   * - D1
+     - The testbench may have twelve runs at most, and the base's twelve take about 37 s. Separate runs for flows, capacity and the rate sum give 15 runs in the 2K and 13 in the base, so the design check fails at all three levels. A run that forwards a packet on each of 2,048 flows also needs at least 4.8 ms of traffic, about nine workload runs.
+     - high
+     - The capacity cases join the ``config``, ``quota`` and ``rate`` runs. Flows are counted by successful writes, each set's fullness is shown by a refused third write, and a sample of the flows forwards packets. All runs of one part stay under 40 s together, timed run by run first.
+     - sign-off ``design`` and ``bench`` under all three configurations (not yet run)
+   * - D2
+     - The first 1024x64 budget left out the 5% OCV. Derated, the read takes 7.63 to 7.78 ns and leaves 0.11 to 0.26 ns at 8.51 ns before clock slew. The base's read path carries 0.435 ns after the macro (a buffer and the read register's enable mux), so the 2K's read would miss by 0.17 to 0.32 ns, and no split in the RTL can help it.
+     - high
+     - A bare read register at the macro's pins, loaded through a clock gate, and the SRAM clock lead as far as SRAM input hold allows. A trial placement with OCV and the tree's estimated skew must show the read at +0.1 ns or better before the floorplan is fixed, or else each 1024x64 becomes two 512x64 (16 SRAMs), decided before the layout (specification, Read budget of the 1024x64).
+     - the SRAM read class of ``make path-classes`` on the trial placement of the first synthesis; sign-off setup at the slow corner (not yet run)
+   * - D3
+     - The scheduler sends the earliest head at every boundary and budgets only order the queues, so no traffic fills the buffer to 170. The reset quotas (42 and 43) cap the chip at 85, and an output that always transmits leaves at most 169 packets with no byte sent. A capacity run built on a deliberate refusal also contradicted the goal of a run that loses nothing.
+     - medium
+     - In the ``quota`` run, output A's data is held back by PSI due at every boundary (``PSI_INTERVAL_A`` = 1, ``QUOTA_A`` = 170) while the inputs fill the buffer. The 171st data packet is dropped as the model says, then PSI is turned off and all 170 leave in order. FIGURE ``slots`` counts packets with no byte sent, with no loss against the model. The 2K's quotas reset to 85 and 85 in 8 bits.
+     - the ``quota`` run in both parts; the ``bench_max_slots`` goal (not yet run)
+   * - D4
+     - ``tsr_cfg`` sums configured rates in 26 bits, exactly 1,024 x 65,535. With 1,024 flows at 65,535 and one more at 1,025 on output A, the sum wraps to 1, and ``status_alarm`` stays low under a configured load of about 5.4 x 10^8 packets a second.
+     - medium
+     - The rate sums and their adder take their width from ``FLOW_SETS``, 27 bits in the 2K.
+     - the ``rate`` run of the 2K, with a rate sum that crosses 2^26 (not yet run)

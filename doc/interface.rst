@@ -66,7 +66,7 @@ Pins
    * - ``core_clk``
      - in
      -
-     - core clock, 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the 125 MHz grade
+     - core clock, 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the 125 MHz grade of Speke-TSR
    * - ``ref_clk``
      - in
      -
@@ -89,6 +89,10 @@ grades from one layout, with ``core_clk`` at 117.5 MHz or at 125 MHz. Every
 figure in core cycles holds in both, and a time that follows the core period is
 given for each grade. The pad list with package pins is in the pad list
 document (Pads and package).
+
+Speke-TSR-2K has the same pins and holds twice the flows and buffer slots, at
+117.5 MHz only. This note holds for both parts. Where a figure differs, the
+text gives Speke-TSR's, and the 2K's is in Speke-TSR-2K at the end.
 
 Input streams
 -------------
@@ -147,19 +151,21 @@ and carries the new value. Any other packet carries the current value. All
 other header bits and the payload leave unchanged, apart from the PCR.
 
 A forwarded packet is dropped when its output already holds its quota of
-buffer slots (``QUOTA_A``, ``QUOTA_B``), or when none of the 85 slots is free.
-Packets that are not dropped are never lost.
+buffer slots (``QUOTA_A``, ``QUOTA_B``), or when no slot is free (85 slots in
+Speke-TSR). Packets that are not dropped are never lost.
 
 Flows
 -----
 
-The flow table holds 1,024 flows, as two ways of 512 sets. A flow is keyed by
-its input port (0 to 7) and its PID. Its set is
+The flow table of Speke-TSR holds 1,024 flows, as two ways of 512 sets. A flow
+is keyed by its input port (0 to 7) and its PID. Its set is
 
 ``set[8:6] = PID[8:6] ^ port[2:0]``, ``set[5:2] = PID[5:2] ^ PID[12:9]``,
 ``set[1:0] = PID[1:0]``.
 
 Both ways of the set are searched at once. A set holds at most two flows.
+The 2K has twice the sets and takes one more set bit from the PID
+(Speke-TSR-2K).
 
 .. list-table:: Flow entry (64 bits)
    :header-rows: 1
@@ -313,6 +319,10 @@ Registers
      - 1000
      - the same for output B
 
+The widths and reset values of ``QUOTA_A`` and ``QUOTA_B`` are Speke-TSR's
+(Speke-TSR-2K gives the 2K's). A REG_WRITE to a register takes the data bits
+that the table lists and ignores the others.
+
 Addresses 0x80 + q and 0xC0 + q exist for q below ``QUEUES``. ``QUEUES`` is
 the number of queues of each output (see the specification, Scheduler).
 
@@ -367,8 +377,10 @@ packets a second in the 117.5 MHz part and 332,447 in the 125 MHz grade. Its
 configured load is 8 x the sum of ``rate_or_program`` over its data flows,
 plus 10^6 / ``PSI_INTERVAL`` when PSI is on. ``status_alarm`` is high while
 either output's load exceeds 312,500, in both grades, so the 125 MHz grade
-raises the alarm with about 6% of its capacity unused. The chip forwards
-packets whatever the load, and the alarm only reports the configuration.
+raises the alarm with about 6% of its capacity unused. The sum of
+``rate_or_program`` is kept exactly for every configuration, so it never wraps
+(its width is in Speke-TSR-2K). The chip forwards packets whatever the load,
+and the alarm only reports the configuration.
 
 PCR correction
 --------------
@@ -485,12 +497,13 @@ Resets
 its own clock, two cycles after ``rst_n`` rises, so a domain whose clock is
 stopped stays in reset and its input is taken as absent.
 
-- After ``rst_n`` rises, the core erases every flow (valid = 0 in all 512 sets
-  of both ways), which takes 512 core cycles, and resets every register to its
-  reset value. No input is ready before the erase is done, so packets that
-  start in that time are ignored.
+- After ``rst_n`` rises, the core erases every flow (valid = 0 in every set of
+  both ways), which takes one core cycle a set (512 cycles in Speke-TSR), and
+  resets every register to its reset value. No input is ready before the erase
+  is done, so packets that start in that time are ignored.
 - The outputs send their first packet (a null packet) at most 1,000 core
-  cycles after ``rst_n`` rises.
+  cycles after ``rst_n`` rises, in both parts, because the output frames do not
+  wait for the erase.
 - A SOFT_RESET of input k resets input k's receiver (in its own clock domain),
   its FIFO, the packet it was writing (whose buffer slot is returned at once)
   and its section buffer. Packets of input k that already wait in a queue are
@@ -547,3 +560,52 @@ inputs are the same as in operation (Resets), and every output is 0 while
 a byte clock that its divider holds high would rise at that moment, out of its
 phase. A rise of ``test_mode`` only cuts short the byte clock pulse in
 progress.
+
+Speke-TSR-2K
+------------
+
+Speke-TSR-2K has the pins, pad order, package, board timing and function of
+Speke-TSR at 117.5 MHz. There is no 125 MHz grade of it. Everything in this
+note holds for it, apart from the figures in the table.
+
+.. list-table:: What differs at the pins and registers
+   :header-rows: 1
+
+   * - item
+     - Speke-TSR
+     - Speke-TSR-2K
+   * - flows
+     - 1,024, two ways of 512 sets
+     - 2,048, two ways of 1,024 sets
+   * - set of a flow
+     - ``set[8:0]`` as in Flows
+     - ``set[9] = PID[9]``, ``set[8:0]`` as in Flows
+   * - buffer slots
+     - 85
+     - 170
+   * - ``QUOTA_A``: bits, reset
+     - 6:0, 42
+     - 7:0, 85
+   * - ``QUOTA_B``: bits, reset
+     - 6:0, 43
+     - 7:0, 85
+   * - configured-rate sum of each output
+     - 26 bits
+     - 27 bits
+   * - flow table erase after ``rst_n``
+     - 512 core cycles
+     - 1,024 core cycles
+   * - ``core_clk``
+     - 117.5 MHz, or 125 MHz in the 125 MHz grade
+     - 117.5 MHz
+
+Each part's rate sum holds all of its flows at the largest rate: 1,024 x
+65,535 fits 26 bits, and 2,048 x 65,535 needs 27.
+
+Reset to ready. Apart from the erase, the path from ``rst_n`` to a ready
+input is the same in both parts. The core leaves reset two core cycles after
+``rst_n`` rises, the erase follows, and the ready level then passes one core
+register and the two-stage synchronizer of the input's own clock. No input is
+therefore ready before 514 core cycles after ``rst_n`` rises in Speke-TSR, or
+before 1,026 in the 2K. The latest time adds the synchronizer's cycles of the
+input clock, and its figure for the 2K is left to the 2K's ``resets`` run.

@@ -15,17 +15,23 @@ The chip is one flat level, ``speke_tsr``, with the pad ring and the core in one
 layout. At about 31,000 cells the whole chip places and routes in minutes, and
 a partition would only add boundary budgets and abstract views.
 
+Speke-TSR-2K holds twice the flows and buffer slots behind the same pins. It is
+a second flat level, ``speke_tsr_2k``, built from the same RTL (Speke-TSR-2K).
+Where a figure below differs between the parts, it is the base's, and the 2K's
+is given there.
+
 Clocks and modes
 ----------------
 
-The chip comes in two speed grades from one layout, the 117.5 MHz part
-(``core_clk`` at 8.51 ns) and the 125 MHz grade (8.0 ns). The constraints of
-the 125 MHz grade are derived from the 117.5 MHz ones, and only the figures
-that follow the core period differ: the core and byte clock periods, their
-setup uncertainties, the output delay, and the one-period bounds on ``rst_n``
-and on the crossings into and out of ``core_clk`` (8.51 ns and 8.0 ns). Every
-latency in core cycles is the same in both grades, and this note gives both
-figures wherever a time follows the core period.
+The base comes in two speed grades from one layout, the 117.5 MHz part
+(``core_clk`` at 8.51 ns) and the 125 MHz grade (8.0 ns). Speke-TSR-2K is made
+at 117.5 MHz alone, with the clocks and constraints of the 117.5 MHz part. The
+constraints of the 125 MHz grade are derived from the 117.5 MHz ones, and only
+the figures that follow the core period differ: the core and byte clock
+periods, their setup uncertainties, the output delay, and the one-period bounds
+on ``rst_n`` and on the crossings into and out of ``core_clk`` (8.51 ns and 8.0
+ns). Every latency in core cycles is the same in both grades, and this note
+gives both figures wherever a time follows the core period.
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +194,11 @@ Data flow
 
 ``tsr_core`` (``u_core``) joins them and holds the reset synchronizers of
 ``core_clk`` (``u_core_reset``) and ``ref_clk``. The chip top ``speke_tsr``
-holds the pads and ``u_core``. Kit cells appear only inside wrappers:
-``tsr_sram_512x64``, ``tsr_sram_512x32``, ``tsr_sram_256x32`` (macro and read
-register), ``tsr_clock_gate``, ``tsr_clock_mask``, ``tsr_sync``,
-``tsr_reset_sync`` and the pad wrappers.
+(``speke_tsr_2k`` in the 2K) holds the pads and ``u_core``. Kit cells appear
+only inside wrappers: ``tsr_sram_512x64``, ``tsr_sram_512x32``,
+``tsr_sram_256x32`` (macro and read register), ``tsr_clock_gate``,
+``tsr_clock_mask``, ``tsr_sync``, ``tsr_reset_sync`` and the pad wrappers, and
+in the 2K the wrappers of its 1024x64 and 256x48 macros.
 
 Bandwidth
 ~~~~~~~~~
@@ -209,6 +216,9 @@ grade. The workload splits the inputs four and four, so each output carries
 
 Memories
 --------
+
+The table and the layouts below are the base's. The 2K's macros and descriptor
+word are given in Speke-TSR-2K (Parts).
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +251,9 @@ Memories
 Packet buffer layout. Byte b of a packet in slot s lies in 64-bit word
 i = b / 8, which is in bank i mod 4 at address 6 s + i / 4. Byte 8 i is bits
 63:56 of the word. Slot s therefore takes words 6 s to 6 s + 5 of every bank,
-and 85 slots take 510 of the 512 words. Ingest writes 32-bit halves with the bit
-mask: FIFO word j (bytes 4 j to 4 j + 3) is the upper half of 64-bit word j / 2
-when j is even and the lower half when j is odd.
+and the base's 85 slots take 510 of the 512 words. Ingest writes 32-bit halves
+with the bit mask: FIFO word j (bytes 4 j to 4 j + 3) is the upper half of
+64-bit word j / 2 when j is even and the lower half when j is odd.
 
 Descriptor word (address = slot): bits 31:25 next slot of the queue, bit 24 PCR
 correction, bits 23:0 arrival stamp.
@@ -255,10 +265,11 @@ Reassembly address: input k, byte n of its section is in RAM k / 4, word
 128 (k mod 4) + n / 4, with byte 0 in bits 31:24.
 
 Every SRAM output goes straight into its read register in the wrapper, with no
-logic between, because the read takes 6.42 to 6.56 ns at the slow corner (5.13
-ns for 256x32) against a period of 8.51 ns (117.5 MHz part) or 8.0 ns (125 MHz
-grade). The inputs of each macro come from
-registers that have no asynchronous reset: their enables are cleared by the
+logic between but the register's load enable, because the read takes 6.42 to
+6.56 ns at the slow corner (5.13 ns for 256x32) against a period of 8.51 ns
+(117.5 MHz part) or 8.0 ns (125 MHz grade). The 2K's 1024x64 leaves no room
+for that enable (Speke-TSR-2K, Read budget of the 1024x64). The inputs of each
+macro come from registers that have no asynchronous reset: their enables are cleared by the
 synchronized reset on a clock edge, so a reset in mid-traffic never changes a
 macro input between edges. ``A_DLY`` is tied to 1 and the BIST pins to 0.
 
@@ -278,7 +289,9 @@ Units
 -----
 
 Every core unit has ``clk`` (``core_clk``) and ``rst_n`` (the synchronized core
-reset). A ``*_valid``/``*_ready`` pair transfers in every cycle in which both
+reset). The port lists give the base's widths. In the 2K every slot number,
+quota, set index and packet buffer address is one bit wider (Speke-TSR-2K,
+Parts). A ``*_valid``/``*_ready`` pair transfers in every cycle in which both
 are high. A ``*_req``/``*_done`` pair holds the request until ``*_done`` pulses
 for one cycle with the result.
 
@@ -388,8 +401,8 @@ Ingest takes one word a cycle from the FIFOs in round robin. An input whose
 word cannot be taken (lookup pending, a stream not ready) is skipped, and the
 others go on. The arrival stamp of each input is ``now`` in the cycle after
 its ``byte10_seen``, and a packet takes the stamp held when its last word is
-taken. Slots are allocated from an 85-bit free map, lowest free slot first,
-after the lookup of a data flow. A slot is returned when an output frees it,
+taken. Slots are allocated from a free map of one bit a slot, lowest free slot
+first, after the lookup of a data flow. A slot is returned when an output frees it,
 or at once when its packet is abandoned (abort word, soft reset). The header
 word is written with the new PID and the counter from ``lookup_entry``.
 
@@ -751,9 +764,10 @@ instance, from synthesis of the release 2.1 RTL.
      - words, section, packet, residence, divider and PCR sums
 
 Left on the free clock are the output pad registers and byte clock divider,
-the SRAM input and read registers, the ingest arbiter and ``s1_word``,
-registers written by soft resets or the flow table erase, registers that load
-in most cycles, and banks of fewer than eight flops. No gate changes the
+the SRAM input and read registers (apart from the 2K's 1024x64 read
+registers), the ingest arbiter and ``s1_word``, registers written by soft
+resets or the flow table erase, registers that load in most cycles, and banks
+of fewer than eight flops. No gate changes the
 timing of any event: the pins are the same as release 2.0's in every cycle.
 
 A gate's enable carries function, since its bank has no enable of its own:
@@ -835,6 +849,8 @@ between two scan flops.
 
 Floorplan
 ---------
+
+This is the base's floorplan. The 2K's is given in Speke-TSR-2K.
 
 The die is about 2,720 um square, and the core about 2,000 um square, 360 um
 inside the die edge (seal ring, bond pads, 180 um I/O cells and the core ring).
@@ -982,3 +998,195 @@ The flow table, packet buffer and timebase stay below 1,600 cells each in both
 columns. Most flops of the first two are the read registers and write data of
 their SRAMs, and most of the timebase is the 24-bit tick count with its Gray
 crossing.
+
+Speke-TSR-2K
+------------
+
+Speke-TSR-2K is the part for larger headends. It holds 2,048 flows and 170
+packet slots in the same 88-pin QFN, with the ports, pads, pad order, board
+timing and function of the 117.5 MHz part. It is its own level with the top
+module ``speke_tsr_2k``, the sign-off configuration
+``signoff/speke_tsr_2k.toml``, its locked limits in
+``signoff/speke_tsr_2k.limits.toml`` and the design description
+``design_2k.json``. It runs at 117.5 MHz only, in the modes ``func`` and
+``shift``, with the clock names, periods and port budgets of the base. There is
+no 125 MHz grade of the 2K, and the base stays as released in both grades.
+
+Parts
+~~~~~
+
+One RTL serves both parts. ``tsr_core`` has two parameters, ``FLOW_SETS`` (512
+or 1024) and ``SLOTS`` (85 or 170), which each top sets. Every width in the
+table follows from them, and the memory wrappers are chosen by generate. The
+table holds what differs inside the core. What differs at the pins and
+registers (flows, set hash, slots, quotas, the rate sums and the erase after
+reset) is given once, in the interface note (Speke-TSR interface,
+Speke-TSR-2K).
+
+.. list-table:: What differs inside the core
+   :header-rows: 1
+
+   * - item
+     - Speke-TSR
+     - Speke-TSR-2K
+   * - flow table (``u_flow/u_way0``, ``u_way1``)
+     - 2 x RM_IHPSG13_1P_512x64_c2_bm_bist, 512 sets
+     - 2 x RM_IHPSG13_1P_1024x64_c2_bm_bist, 1,024 sets
+   * - set index
+     - 9 bits
+     - 10 bits
+   * - packet buffer (``u_pbuf/u_bank0`` .. ``u_bank3``)
+     - 4 x RM_IHPSG13_1P_512x64_c2_bm_bist, 85 slots in 510 of 512 words
+     - 4 x RM_IHPSG13_1P_1024x64_c2_bm_bist, 170 slots in 1,020 of 1,024 words
+   * - packet buffer word address
+     - 9 bits
+     - 10 bits (at most 1,019)
+   * - slot number, queue head, tail and count
+     - 7 bits
+     - 8 bits
+   * - free map (lowest free slot first)
+     - 85 bits
+     - 170 bits
+   * - descriptors (``u_sched/u_desc``)
+     - 1 x RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1 x RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - descriptor word
+     - 31:25 next slot, 24 PCR, 23:0 stamp
+     - 32:25 next slot, 24 PCR, 23:0 stamp, 47:33 written 0
+   * - section memories
+     - 3 x RM_IHPSG13_1P_512x32_c2_bm_bist
+     - the same
+   * - macro area
+     - 1.19 mm2
+     - 1.89 mm2
+
+The packet buffer keeps the base's layout (Memories), so slot s takes words
+6 s to 6 s + 5 of every bank in both parts.
+
+At the base parameters the RTL must stay release 2.1's. Each unit must be
+proved equal to release 2.1's in every register and output, and every output
+pin must equal release 2.1's in every cycle of every testbench run at 8.0 and
+8.51 ns.
+
+Read budget of the 1024x64
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's timing view gives the 1024x64 a read of 7.27 to 7.41 ns at the slow
+corner, against 6.42 to 6.56 ns for the 512x64. With the 5% late derate it
+takes 7.63 to 7.78 ns, and a clock slew of 0.2 to 0.35 ns at the macro adds
+0.06 to 0.10 ns. The read register is a scan flop with 0.36 ns of setup.
+
+.. list-table:: 1024x64 read at 8.51 ns, slow corner
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - period
+     - 8.51
+   * - setup uncertainty
+     - -0.2553
+   * - read register setup
+     - -0.36
+   * - time left for the read
+     - 7.89
+   * - read with the 5% late derate
+     - 7.63 to 7.78
+   * - margin before clock slew
+     - 0.11 to 0.26
+   * - clock slew at the macro
+     - 0.06 to 0.10
+   * - margin with clock slew
+     - 0.01 to 0.20
+
+The base's read path carries 0.435 ns after the macro (a buffer and the enable
+mux of the read register), so it would miss here by 0.17 to 0.32 ns before
+clock slew. No split in the RTL can help, because the path starts in the macro.
+Each 1024x64 output therefore drives a bare read register at its pins, with no
+buffer and no mux. The register loads through a ``tsr_clock_gate`` (test enable
+``scan_en``) instead of an enable mux. These are the only SRAM read registers
+behind a clock gate (Clock gates).
+
+The SRAM clock lead adds to the margin. It may grow from the base's 0.15 ns to
+0.3 ns, where SRAM input hold bounds it (Floorplan, Clock tree budget). A trial
+placement with OCV and the tree's estimated skew must show this read at
++0.1 ns or better before the floorplan is fixed. If it does not, each 1024x64
+becomes two 512x64 with their own read registers and a select after them (16
+SRAMs, 2.11 mm2 of macros and a die of about 3.2 mm), and the plan is changed
+before the layout goes on.
+
+The 256x48 reads in 5.26 to 5.40 ns and keeps the base's wrapper form. The
+170-bit lowest-free search and the wider queue fields are the other new long
+paths. They are timed at the first synthesis and split in the RTL if their
+slack comes within 5% of the period (0.43 ns).
+
+Floorplan of the 2K
+~~~~~~~~~~~~~~~~~~~
+
+The figures below are the plan's estimates. The outline of the 2K's trial run
+replaces them, and the die area becomes a locked goal once that outline is
+known. The core is sized as in the base, for 52% starting utilization, and the
+die adds the base's 360 um a side.
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+
+   * - figure
+     - estimate
+   * - standard cells after scan
+     - about 1.08 mm2
+   * - macros
+     - 1.89 mm2
+   * - core, (1.08 + 1.89) / 0.52
+     - about 5.7 mm2, about 2,390 um square
+   * - die, 2,390 + 2 x 360 um
+     - about 3,110 um square
+
+The arrangement follows the data flow as in the base:
+
+- The pad ring keeps 22 sites a side in the base's order, at a wider pitch.
+- The packet buffer is a 2 x 2 block whose pins face a shared read channel.
+  Its central gap lies over the ``core_clk`` trunk from the south pad.
+- The two flow ways sit on the path from ingest to the scheduler.
+- The section memories and the descriptor memory sit beside the PSI units and
+  the scheduler.
+- Output A runs along the east edge and output B along the south edge.
+- The 1024x64 macros block Metal1 to Metal4 over a larger area than the
+  512x64, so the channels are sized from the base's congestion map. Halos stay
+  40 um, and Metal5 straps cover every SRAM.
+- Spares and decap are placed as in the base, from the first layout on.
+
+The clock budget is the base's: at most 3.5 ns of ``core_clk`` insertion and
+0.6 ns of skew across flops and SRAMs, at the slow corner. The derivation of
+Clock tree budget holds as it stands. A lead of 0.3 ns for the 1024x64 reads
+fits while the flops' late spread ``b`` stays at 0.2 ns or less, and the SRAM
+input hold that the longer lead takes away is met by hold cells within their
+8% share. The core side grows from 2,113 um to about 2,390 um, so the tree
+spans about 280 um more than the base's, and its insertion is measured on the
+2K's first clock tree.
+
+Verification of the 2K
+~~~~~~~~~~~~~~~~~~~~~~
+
+One reference model and one testbench serve both parts. The bench define
+``TSR_2K`` in the design description chooses the part, because the testbench
+may not override the design's parameters. The sign-off command allows twelve
+testbench runs at most, and all runs of one part must stay under 40 s together,
+so the 2K's capacity cases join existing runs:
+
+- ``config`` writes both ways of every set (2,048 flows in about 90
+  configuration packets), shows each set full by a refused third write
+  (``status_cfg``, then ``CLEAR``), and forwards packets on a sample of the
+  flows.
+- ``quota`` holds output A's data back with PSI due at every boundary
+  (``PSI_INTERVAL_A`` = 1, ``QUOTA_A`` = 170) while the eight inputs fill the
+  buffer. The 171st data packet must be dropped as the model says. PSI is then
+  turned off, and all 170 packets must leave in order.
+- ``rate`` changes a rate during a load check and takes a rate sum of one
+  output across 2^26.
+
+The base runs the same cases at its own sizes. The testbench prints FIGURE
+``flows`` and FIGURE ``slots`` as the specification's limits of the 2K define
+them, with the goals ``bench_max_flows`` >= 2,048 and ``bench_max_slots``
+>= 170. Every other target is the base's at 117.5 MHz. The 2K is estimated at
+about 38,000 logic cells (release 2.1's 36,524 and about 1,500 for the wider
+fields and the free map), against the specification's ceiling of 76,000.
