@@ -5,7 +5,7 @@
 # netlist written already. By default the database is the furthest stage of
 # the layout flow that is newer than the chain list, so that both come from
 # one run.
-SCAN_DIR      := $(BUILD)/scan-sim
+SCAN_DIR      := $(BUILD)/scan-sim$(if $(PART),-$(PART))
 SCAN_CHAINS   ?= $(FLOW_BUILD)/scan_chains.txt
 SCAN_ODB      ?=
 SCAN_NETLIST  ?=
@@ -24,8 +24,11 @@ SCAN_WRITE    = ODB_FILE=$(1) NETLIST=$(2)/netlist.v $(OPENROAD_EXE) -exit scrip
 
 # scan_run DIR: the table, the probes and the simulation of DIR/netlist.v.
 # The run passes only when the simulator exits 0 and its count line has every
-# chain of the table and no failure.
+# chain of the table and no failure. The bench instantiates the chip as
+# speke_tsr, so another level's top, which has the same ports, is renamed in
+# the netlist's copy.
 define scan_run
+	$(if $(filter-out speke_tsr,$(TOP)),sed -i 's/^module $(TOP) /module speke_tsr /' $(1)/netlist.v)
 	tclsh scripts/scan_table.tcl $(1)/scan_chains.txt $(1)/netlist.v $(1)/chains.txt $(1)/scan_probes.svh
 	@printf '%s\n' $(SCAN_MODELS) $(1)/netlist.v $(SCAN_BENCH) > $(1)/files.f
 	@start=$$(date +%s); \

@@ -2,31 +2,40 @@
 # The bench runs in Verilator, built as sign-off builds it, and in Poppy in four
 # states. Kit cells come from the models in tb/models, the SRAMs from the kit.
 VERILATOR    ?= verilator
-SIM_DIR      := $(BUILD)/tb
+SIM_DIR      := $(BUILD)/tb$(if $(PART),-$(PART))
 SIM_JOBS     ?= $(THREADS)
 SRAM_MODELS  := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 CELL_MODELS  := $(shell cat tb/models/cells.f)
-BENCH_FILES  := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["bench"]["files"] for f in glob.glob(p))))')
+BENCH_FILES  := $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("$(DESIGN)"))["bench"]["files"] for f in glob.glob(p))))')
+# The level's bench defines choose the part (TSR_2K for the 2K).
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"].get("defines") or []))')
 BENCH_TOP    := tsr_tb
 SIM_FILES    := $(CELL_MODELS) $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 # The 125 MHz grade's core period unless PERIOD_NS names another. GRADES pairs
 # each sign-off configuration with its period, for the checks that run at both.
+# The 2K has no grade and runs at 8.51 ns only.
+ifeq ($(PART),2k)
+PERIOD_NS    ?= 8.51
+GRADES       := speke_tsr_2k:8.51
+else
 PERIOD_NS    ?= 8.0
-PERIOD_ARG    = +period_ns=$(PERIOD_NS)
 GRADES       := speke_tsr_125:8.0 speke_tsr:8.51
+endif
+PERIOD_ARG    = +period_ns=$(PERIOD_NS)
 
 # One line for each plusargs entry of the design description.
-BENCH_RUNS   := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_RUNS   := python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))'
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-                   -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS)
-POPPY_FLAGS  := --top $(BENCH_TOP) --timescale 1ns/1ps -notimingchecks --seed 1 --cache $(SIM_DIR)/poppy/cache
+                   -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(BENCH_DEFINES)) -j $(THREADS)
+POPPY_FLAGS  := --top $(BENCH_TOP) --timescale 1ns/1ps -notimingchecks --seed 1 --cache $(SIM_DIR)/poppy/cache \
+                $(addprefix -D,$(BENCH_DEFINES))
 
 .PHONY: bench bench-verilator bench-poppy bench-negative xcheck xcheck-period
 
-$(SIM_DIR)/files.f: $(SIM_FILES) design.json tb/models/cells.f
+$(SIM_DIR)/files.f: $(SIM_FILES) $(DESIGN) tb/models/cells.f
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_FILES) > $@
 
@@ -181,61 +190,68 @@ mutant-pins-test:
 	if [ $$code -ne 1 ]; then echo "mutant-pins-test: FAIL, the caught mutant was not told apart (exit $$code)"; exit 1; fi; \
 	echo "mutant-pins-test: PASS, the caught mutant differs from the design"
 
-# RELEASE 2.0 PIN TRACES
+# RELEASE PIN TRACES
 # Every bench run of the current RTL logs the output pins, and each log must
-# equal, line for line, that of the same run of release 2.0 at the same core
-# period. The release's RTL is taken from git as its own design description
-# lists it, so a file added or renamed since then does not break the check.
-# The 24 runs of one period took 22 s in Poppy, and pins-vs-2.0 took 49 s.
-PINS_DIR      = $(BUILD)/pins_vs_2.0/$(PERIOD_NS)
-PINS_SHIFT   := tests/cases/pins_shift/stamp_delay.patch
+# equal, line for line, that of the same run of a release at the same core
+# period: release 2.0 (make pins-vs-2.0) and release 2.1 (make pins-vs-2.1).
+# The release's RTL is taken from git as its own design description lists
+# it, so a file added or renamed since then does not break the check. Both
+# run the base part's bench. The 24 runs of one period took 22 s in the
+# simulator, and pins-vs-2.0 took 49 s.
+PINS_RELEASE_2.0 := d349004
+PINS_RELEASE_2.1 := a5dc23b
+PINS_SHIFT       := tests/cases/pins_shift/stamp_delay.patch
 
-# Release 2.0
-PINS_RELEASE := d349004
-
-.PHONY: pins-vs-2.0 pins-vs-2.0-period pins-vs-2.0-test pins-vs-2.0-test-period
+# The release (2.0 or 2.1) of the target being made
+PINS_OF       ?= 2.0
+PINS_DIR       = $(BUILD)/pins_vs_$(PINS_OF)/$(PERIOD_NS)
+PINS_RELEASE   = $(PINS_RELEASE_$(PINS_OF))
 
 # $(1) is the copy of the current RTL held to the release, and $(2) a patch
 # applied to that copy, or empty.
 define pins_release_runs
 	@set -o pipefail; \
-	copies="release_2.0 $(1)"; \
+	copies="release_$(PINS_OF) $(1)"; \
 	for copy in $$copies; do \
 	    rm -rf $(PINS_DIR)/$$copy; \
 	    mkdir -p $(PINS_DIR)/$$copy; \
 	done; \
-	release=$(PINS_DIR)/release_2.0; \
+	release=$(PINS_DIR)/release_$(PINS_OF); \
+	if [ -z '$(PINS_RELEASE)' ]; then \
+	    echo "pins vs $(PINS_OF): FAIL, no commit is named for release $(PINS_OF)"; exit 1; fi; \
 	if ! git cat-file -e '$(PINS_RELEASE)^{commit}' 2> /dev/null; then \
-	    echo "pins vs 2.0: FAIL, release 2.0 (commit $(PINS_RELEASE)) is not in this repository"; exit 1; fi; \
+	    echo "pins vs $(PINS_OF): FAIL, release $(PINS_OF) (commit $(PINS_RELEASE)) is not in this repository"; exit 1; fi; \
 	release_files=$$(git show $(PINS_RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); \
 	if [ $$? -ne 0 ] || [ -z "$$release_files" ]; then \
-	    echo "pins vs 2.0: FAIL, no RTL list in the design description of $(PINS_RELEASE)"; exit 1; fi; \
+	    echo "pins vs $(PINS_OF): FAIL, no RTL list in the design description of $(PINS_RELEASE)"; exit 1; fi; \
 	if ! git archive $(PINS_RELEASE) $$release_files | tar -x -C $$release; then \
-	    echo "pins vs 2.0: FAIL, the RTL of $(PINS_RELEASE) cannot be taken from git"; exit 1; fi; \
+	    echo "pins vs $(PINS_OF): FAIL, the RTL of $(PINS_RELEASE) cannot be taken from git"; exit 1; fi; \
 	printf '%s\n' $(CELL_MODELS) $$(for file in $$release_files; do echo $$release/$$file; done) \
 	    $(SRAM_MODELS) $(BENCH_FILES) > $$release/files.f; \
 	dir=$(PINS_DIR)/$(1); \
 	if ! cp --parents $(RTL_FILES) $$dir/; then \
-	    echo "pins vs 2.0: FAIL, the current RTL cannot be copied"; exit 1; fi; \
+	    echo "pins vs $(PINS_OF): FAIL, the current RTL cannot be copied"; exit 1; fi; \
 	patch_file='$(2)'; \
 	if [ -n "$$patch_file" ] && ! patch -p1 -d $$dir --batch --forward --fuzz=0 < $$patch_file > $$dir/patch.log 2>&1; then \
-	    echo "pins vs 2.0: FAIL, $$patch_file does not apply to the current RTL, see $$dir/patch.log"; exit 1; fi; \
+	    echo "pins vs $(PINS_OF): FAIL, $$patch_file does not apply to the current RTL, see $$dir/patch.log"; exit 1; fi; \
 	printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(SRAM_MODELS) $(BENCH_FILES) > $$dir/files.f; \
-	$(call pin_trace_runs,$(PINS_DIR),pins vs 2.0); \
-	echo "pins vs 2.0: release_2.0 and $(1) built and run $(words $(MUTANT_RUNS)) times each in $$(( $$(date +%s) - start )) s, $(MUTANT_JOBS) at a time"
+	$(call pin_trace_runs,$(PINS_DIR),pins vs $(PINS_OF)); \
+	echo "pins vs $(PINS_OF): release_$(PINS_OF) and $(1) built and run $(words $(MUTANT_RUNS)) times each in $$(( $$(date +%s) - start )) s, $(MUTANT_JOBS) at a time"
 endef
 
-PINS_COMPARE = python3 scripts/pin_trace_compare.py --folder $(PINS_DIR) --reference release_2.0 --limit $(MUTANT_LIMIT) \
-               --runs $(MUTANT_RUNS) --summary "pins vs 2.0 at $(PERIOD_NS) ns" --copies
+PINS_COMPARE = python3 scripts/pin_trace_compare.py --folder $(PINS_DIR) --reference release_$(PINS_OF) --limit $(MUTANT_LIMIT) \
+               --runs $(MUTANT_RUNS) --summary "pins vs $(PINS_OF) at $(PERIOD_NS) ns" --copies
+
+.PHONY: pins-vs-2.0 pins-vs-2.0-test pins-vs-2.1 pins-vs-2.1-test pins-vs-period pins-vs-test-period
 
 # Both periods are always run, so that one report covers both grades.
-pins-vs-2.0:
+pins-vs-2.0 pins-vs-2.1:
 	@status=0; for grade in $(GRADES); do \
-	  echo "pins vs 2.0 under $${grade%:*} at $${grade#*:} ns"; \
-	  $(MAKE) --no-print-directory pins-vs-2.0-period PERIOD_NS=$${grade#*:} || status=1; \
+	  echo "pins vs $(@:pins-vs-%=%) under $${grade%:*} at $${grade#*:} ns"; \
+	  $(MAKE) --no-print-directory pins-vs-period PINS_OF=$(@:pins-vs-%=%) PERIOD_NS=$${grade#*:} || status=1; \
 	done; exit $$status
 
-pins-vs-2.0-period:
+pins-vs-period:
 	$(call pins_release_runs,current,)
 	@$(PINS_COMPARE) current
 
@@ -243,18 +259,18 @@ pins-vs-2.0-period:
 # about 0.23 ticks at 8.51 ns, which the bench's bound of 2 ticks lets pass, so
 # the pins must show it at both periods. A run that fails without a difference
 # in its pins does not count.
-pins-vs-2.0-test:
+pins-vs-2.0-test pins-vs-2.1-test:
 	@status=0; for grade in $(GRADES); do \
-	  echo "pins vs 2.0 test under $${grade%:*} at $${grade#*:} ns"; \
-	  $(MAKE) --no-print-directory pins-vs-2.0-test-period PERIOD_NS=$${grade#*:} || status=1; \
+	  echo "pins vs $(@:pins-vs-%-test=%) test under $${grade%:*} at $${grade#*:} ns"; \
+	  $(MAKE) --no-print-directory pins-vs-test-period PINS_OF=$(@:pins-vs-%-test=%) PERIOD_NS=$${grade#*:} || status=1; \
 	done; exit $$status
 
-pins-vs-2.0-test-period:
+pins-vs-test-period:
 	$(call pins_release_runs,pins_shift,$(PINS_SHIFT))
 	@$(PINS_COMPARE) pins_shift > $(PINS_DIR)/pins_shift.compare; code=$$?; \
 	cat $(PINS_DIR)/pins_shift.compare; \
 	differ=$$(grep -c '^pins_shift .* FAIL: differs' $(PINS_DIR)/pins_shift.compare); \
 	passed=$$(grep -l -x 'last BENCH PASS' $(PINS_DIR)/pins_shift/*.status | xargs -r grep -l -x 'exit 0' | wc -l); \
 	if [ $$code -ne 1 ] || [ $$differ -eq 0 ]; then \
-	    echo "pins-vs-2.0-test: FAIL at $(PERIOD_NS) ns, the shifted arrival stamp was not told apart (exit $$code)"; exit 1; fi; \
-	echo "pins-vs-2.0-test: PASS at $(PERIOD_NS) ns, the pins differ in $$differ of $(words $(MUTANT_RUNS)) runs, and the bench passes in $$passed of $(words $(MUTANT_RUNS)) runs under the shift"
+	    echo "pins-vs-$(PINS_OF)-test: FAIL at $(PERIOD_NS) ns, the shifted arrival stamp was not told apart (exit $$code)"; exit 1; fi; \
+	echo "pins-vs-$(PINS_OF)-test: PASS at $(PERIOD_NS) ns, the pins differ in $$differ of $(words $(MUTANT_RUNS)) runs, and the bench passes in $$passed of $(words $(MUTANT_RUNS)) runs under the shift"

@@ -1,7 +1,8 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set top $::env(SYNTH_TOP)
+set macros $::env(SYNTH_MACROS)
 set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
 
 # LIBRARIES
@@ -36,7 +37,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top speke_tsr $rtl_files
+read_rtl -top $top $rtl_files
 read_sdc -read_dir [file dirname $sdc_file] $sdc_file
 
 # Synthesis times ideal clocks, so a forwarded byte clock would lose the
@@ -61,7 +62,7 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.txt
 report_design_area > $out_dir/area.txt
-write_netlist $out_dir/speke_tsr.v
+write_netlist $out_dir/$top.v
 
 # CELL COUNT
 # Logic cells leave out macros, pads, buffers and tie cells, as the sign-off

@@ -5,36 +5,44 @@ SIMULATOR    ?= poppy
 EQCHECK      ?= eqcheck
 export OPENROAD_EXE
 
-TOP          ?= speke_tsr
+# The level's top, macros and RTL list come from its design description.
+DESIGN       ?= design.json
 BUILD        ?= build
 THREADS      ?= 4
+design_list   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["$(1)"]))')
+TOP          := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_MACROS  := $(call design_list,macros)
 SLOW_LIBS    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                 $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# The RTL list and its order come from the design description.
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    ?= $(call design_list,files)
 CLOCK_PORTS  := core_clk ref_clk $(foreach k,0 1 2 3 4 5 6 7,in$(k)_clk)
 
 .PHONY: synth equiv equiv-scan
 
 # SYNTHESIS
-# The layout's netlist is synthesized against the 125 MHz grade's
-# functional constraints, and both grades are signed off on it.
+# The base's layout netlist is synthesized against the 125 MHz grade's
+# functional constraints, and both grades are signed off on it. The 2K has
+# no grade and takes the 117.5 MHz constraints.
+ifeq ($(PART),2k)
+SYNTH_DIR    := $(BUILD)/synth-2k
+SYNTH_SDC    := constraints/func.sdc
+else
 SYNTH_DIR    := $(BUILD)/synth-125
 SYNTH_SDC    := constraints/func_125.sdc
+endif
 SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NET)
 
-$(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) design.json
+$(SYNTH_NET): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(DESIGN)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
-	    2> $(SYNTH_DIR)/synth.log
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_MACROS="$(SRAM_MACROS)" \
+	    $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
 	@grep -E '^(ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/summary.txt
 
@@ -49,7 +57,7 @@ EQ_NETLIST   ?= $(SYNTH_NET)
 EQ_STAGES    ?= $(SYNTH_DIR)/stages
 EQ_SCAN      ?= 0
 EQ_WALL_S    ?= 3600
-EQ_DIR       := $(BUILD)/equiv
+EQ_DIR       := $(BUILD)/equiv$(if $(PART),-$(PART))
 comma        := ,
 space        := $(empty) $(empty)
 
@@ -88,7 +96,7 @@ equiv: $(EQ_NETLIST)
 # outputs would be free. Supply pads are dropped and pad names lose their '/'.
 EQ_PAD_MODELS := $(sort $(wildcard tb/models/sg13g2_IOPad*.v))
 EQ_LOGIC_LIBS := $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
-EQS_DIR       := $(BUILD)/equiv-scan
+EQS_DIR       := $(BUILD)/equiv-scan$(if $(PART),-$(PART))
 
 equiv-scan: $(EQ_NETLIST)
 	rm -rf $(EQS_DIR)
