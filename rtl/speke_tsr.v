@@ -50,6 +50,10 @@ module speke_tsr (
     input  wire test_mode
 );
 
+    // PART SIZE
+    localparam FLOW_SETS = 512;
+    localparam SLOTS     = 85;
+
     // CORE SIDE OF THE PADS
     wire [7:0] in_clk;
     wire [7:0] in_data;
@@ -180,7 +184,10 @@ module speke_tsr (
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south1 ();
 
     // CORE
-    tsr_core u_core (
+    tsr_core #(
+        .FLOW_SETS (FLOW_SETS),
+        .SLOTS     (SLOTS)
+    ) u_core (
         .core_clk    (core_core_clk),
         .ref_clk     (core_ref_clk),
         .rst_n       (core_rst_n),

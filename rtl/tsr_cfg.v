@@ -1,6 +1,9 @@
 // Configuration command parser, registers, soft resets, rate bound and status.
 module tsr_cfg #(
-    parameter QUEUES = 32
+    parameter  QUEUES    = 32,
+    parameter  FLOW_SETS = 512,
+    parameter  SLOTS     = 85,
+    localparam SLOT_BITS = $clog2(SLOTS + 1)
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -21,8 +24,8 @@ module tsr_cfg #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0] flow_old_entry,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg  [6:0]  quota_a,
-    output reg  [6:0]  quota_b,
+    output reg  [SLOT_BITS-1:0] quota_a,
+    output reg  [SLOT_BITS-1:0] quota_b,
     output reg  [15:0] psi_interval_a,
     output reg  [15:0] psi_interval_b,
     output reg  [15:0] tsid_a,
@@ -54,10 +57,16 @@ module tsr_cfg #(
     localparam OP_REG_WRITE   = 8'h03;
     localparam OP_SOFT_RESET  = 8'h04;
 
+    // A sum holds every flow of both ways at the highest rate of 65,535.
+    localparam SUM_BITS = $clog2(2 * FLOW_SETS) + 16;
+
+    localparam [SLOT_BITS-1:0] QUOTA_A_RESET = SLOTS / 2;
+    localparam [SLOT_BITS-1:0] QUOTA_B_RESET = SLOTS - SLOTS / 2;
+
     // The two halves of each sum are written on separate gated clocks.
     /* verilator lint_off MULTIDRIVEN */
-    reg [25:0] rate_sum_a;
-    reg [25:0] rate_sum_b;
+    reg [SUM_BITS-1:0] rate_sum_a;
+    reg [SUM_BITS-1:0] rate_sum_b;
     /* verilator lint_on MULTIDRIVEN */
     reg        load_dirty;
 
@@ -85,8 +94,8 @@ module tsr_cfg #(
 
     wire        load_start    = load_dirty & ~load_busy;
     wire [15:0] side_interval = load_side ? psi_interval_b : psi_interval_a;
-    wire [25:0] side_sum      = load_side ? rate_sum_b : rate_sum_a;
-    wire        side_negative = (side_sum > 26'd39062);
+    wire [SUM_BITS-1:0] side_sum = load_side ? rate_sum_b : rate_sum_a;
+    wire        side_negative = (side_sum > 39062);
     wire [18:0] side_margin   = 19'd312500 - {side_sum[15:0], 3'd0};
     wire [18:0] addend        = load_interval[15] ? load_margin : 19'd0;
     wire [11:0] low_sum       = {1'b0, load_product[9:0], 1'b0} + {1'b0, addend[10:0]};
@@ -179,24 +188,25 @@ module tsr_cfg #(
     wire        step_new    = (state == SUB_HIGH);
 
     // RATE CHANGES OF A FINISHED FLOW COMMAND
-    // A signed step is added in two halves of 13 bits over two cycles.
-    reg         step_valid;
-    reg         step_output;
-    reg  [25:0] step_value;
-    reg         step_carry;
+    // A signed step is added in two halves over two cycles, the low 13 bits
+    // first.
+    reg                step_valid;
+    reg                step_output;
+    reg [SUM_BITS-1:0] step_value;
+    reg                step_carry;
 
-    wire        step_low    = step_valid & ((state == SUB_LOW) | (state == ADD_LOW));
-    wire        step_high   = step_valid & ((state == SUB_HIGH) | (state == ADD_HIGH));
-    wire [25:0] step_sum    = step_output ? rate_sum_b : rate_sum_a;
-    wire [13:0] low_total   = {1'b0, step_sum[12:0]} + {1'b0, step_value[12:0]};
-    wire [12:0] high_total  = step_sum[25:13] + step_value[25:13] + {12'd0, step_carry};
+    wire                step_low   = step_valid & ((state == SUB_LOW) | (state == ADD_LOW));
+    wire                step_high  = step_valid & ((state == SUB_HIGH) | (state == ADD_HIGH));
+    wire [SUM_BITS-1:0] step_sum   = step_output ? rate_sum_b : rate_sum_a;
+    wire [13:0]         low_total  = {1'b0, step_sum[12:0]} + {1'b0, step_value[12:0]};
+    wire [SUM_BITS-14:0] high_total = step_sum[SUM_BITS-1:13] + step_value[SUM_BITS-1:13] + step_carry;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
             flow_req     <= 1'b0;
-            quota_a      <= 7'd42;
-            quota_b      <= 7'd43;
+            quota_a      <= QUOTA_A_RESET;
+            quota_b      <= QUOTA_B_RESET;
             budget_we    <= 1'b0;
             input_reset  <= 8'd0;
             section_flag <= 1'b0;
@@ -247,8 +257,8 @@ module tsr_cfg #(
                                 budget_we <= 1'b1;
                             end else if (plain_addr) begin
                                 case (address[2:0])
-                                    3'd0: quota_a <= command[6:0];
-                                    3'd1: quota_b <= command[6:0];
+                                    3'd0: quota_a <= command[SLOT_BITS-1:0];
+                                    3'd1: quota_b <= command[SLOT_BITS-1:0];
                                     3'd2: load_dirty <= 1'b1;
                                     3'd3: load_dirty <= 1'b1;
                                     3'd7: begin
@@ -464,10 +474,11 @@ module tsr_cfg #(
     always @(posedge step_clock or negedge rst_n) begin
         if (!rst_n) begin
             step_output <= 1'b0;
-            step_value  <= 26'd0;
+            step_value  <= {SUM_BITS{1'b0}};
         end else begin
             step_output <= flow_finish ? flow_old_entry[33] : flow_entry[33];
-            step_value  <= flow_finish ? 26'd0 - {10'd0, flow_old_entry[19:4]} : {10'd0, flow_entry[19:4]};
+            step_value  <= flow_finish ? {SUM_BITS{1'b0}} - {{(SUM_BITS - 16){1'b0}}, flow_old_entry[19:4]} :
+                                         {{(SUM_BITS - 16){1'b0}}, flow_entry[19:4]};
         end
     end
 
@@ -514,9 +525,9 @@ module tsr_cfg #(
 
     always @(posedge rate_sum_a_high_clock or negedge rst_n) begin
         if (!rst_n)
-            rate_sum_a[25:13] <= 13'd0;
+            rate_sum_a[SUM_BITS-1:13] <= {(SUM_BITS - 13){1'b0}};
         else
-            rate_sum_a[25:13] <= high_total;
+            rate_sum_a[SUM_BITS-1:13] <= high_total;
     end
 
     always @(posedge rate_sum_b_low_clock or negedge rst_n) begin
@@ -528,9 +539,9 @@ module tsr_cfg #(
 
     always @(posedge rate_sum_b_high_clock or negedge rst_n) begin
         if (!rst_n)
-            rate_sum_b[25:13] <= 13'd0;
+            rate_sum_b[SUM_BITS-1:13] <= {(SUM_BITS - 13){1'b0}};
         else
-            rate_sum_b[25:13] <= high_total;
+            rate_sum_b[SUM_BITS-1:13] <= high_total;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,8 @@
 // Remultiplexer core: eight input ports, ingest, flow table, PSI rebuild, scheduler and two outputs.
 module tsr_core #(
-    parameter QUEUES = 16
+    parameter QUEUES    = 16,
+    parameter FLOW_SETS = 512,
+    parameter SLOTS     = 85
 ) (
     input  wire       core_clk,
     input  wire       ref_clk,
@@ -23,6 +25,9 @@ module tsr_core #(
     output wire       status_alarm,
     output wire       status_cfg
 );
+
+    localparam SLOT_BITS   = $clog2(SLOTS + 1);
+    localparam BUFFER_BITS = $clog2(6 * SLOTS);
 
     // CORE RESET
     wire core_rst_n;
@@ -257,13 +262,13 @@ module tsr_core #(
 
     wire        wr_valid;
     wire [1:0]  wr_bank;
-    wire [8:0]  wr_addr;
+    wire [BUFFER_BITS-1:0] wr_addr;
     wire        wr_lower;
     wire [31:0] wr_data;
     wire        wr_ready;
 
     wire        enq_valid;
-    wire [6:0]  enq_slot;
+    wire [SLOT_BITS-1:0] enq_slot;
     wire        enq_output;
     wire [5:0]  enq_queue;
     wire [23:0] enq_stamp;
@@ -271,13 +276,15 @@ module tsr_core #(
     wire        enq_ready;
 
     wire        free_a_valid;
-    wire [6:0]  free_a_slot;
+    wire [SLOT_BITS-1:0] free_a_slot;
     wire        free_b_valid;
-    wire [6:0]  free_b_slot;
-    wire [6:0]  quota_a;
-    wire [6:0]  quota_b;
+    wire [SLOT_BITS-1:0] free_b_slot;
+    wire [SLOT_BITS-1:0] quota_a;
+    wire [SLOT_BITS-1:0] quota_b;
 
-    tsr_ingest u_ingest (
+    tsr_ingest #(
+        .SLOTS (SLOTS)
+    ) u_ingest (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
@@ -346,9 +353,12 @@ module tsr_core #(
     wire        flow_old_valid;
     wire [63:0] flow_old_entry;
 
-    tsr_flow u_flow (
+    tsr_flow #(
+        .FLOW_SETS (FLOW_SETS)
+    ) u_flow (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .clear_done    (clear_done),
         .ing_req       (lookup_req),
         .ing_port      (lookup_port),
@@ -387,7 +397,9 @@ module tsr_core #(
     wire        cfg_state;
 
     tsr_cfg #(
-        .QUEUES (QUEUES)
+        .QUEUES    (QUEUES),
+        .FLOW_SETS (FLOW_SETS),
+        .SLOTS     (SLOTS)
     ) u_cfg (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
@@ -511,19 +523,20 @@ module tsr_core #(
     // SCHEDULER
     wire        a_grant;
     wire [1:0]  a_kind;
-    wire [6:0]  a_slot;
+    wire [SLOT_BITS-1:0] a_slot;
     wire [23:0] a_stamp;
     wire        a_pcr;
     wire [2:0]  a_region;
     wire        b_grant;
     wire [1:0]  b_kind;
-    wire [6:0]  b_slot;
+    wire [SLOT_BITS-1:0] b_slot;
     wire [23:0] b_stamp;
     wire        b_pcr;
     wire [2:0]  b_region;
 
     tsr_sched #(
-        .QUEUES (QUEUES)
+        .QUEUES (QUEUES),
+        .SLOTS  (SLOTS)
     ) u_sched (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
@@ -560,16 +573,19 @@ module tsr_core #(
     // PACKET BUFFER
     wire        a_rd;
     wire [1:0]  a_rd_bank;
-    wire [8:0]  a_rd_addr;
+    wire [BUFFER_BITS-1:0] a_rd_addr;
     wire [63:0] a_rd_data;
     wire        b_rd;
     wire [1:0]  b_rd_bank;
-    wire [8:0]  b_rd_addr;
+    wire [BUFFER_BITS-1:0] b_rd_addr;
     wire [63:0] b_rd_data;
 
-    tsr_pbuf u_pbuf (
+    tsr_pbuf #(
+        .SLOTS (SLOTS)
+    ) u_pbuf (
         .clk       (core_clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .phase     (phase),
         .wr_valid  (wr_valid),
         .wr_bank   (wr_bank),
@@ -589,7 +605,8 @@ module tsr_core #(
 
     // OUTPUTS
     tsr_out #(
-        .OUTPUT (0)
+        .OUTPUT (0),
+        .SLOTS  (SLOTS)
     ) u_outa (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
@@ -624,7 +641,8 @@ module tsr_core #(
 
     // Output B has no status pins, so its status registers are left unconnected.
     tsr_out #(
-        .OUTPUT (1)
+        .OUTPUT (1),
+        .SLOTS  (SLOTS)
     ) u_outb (
         .clk            (core_clk),
         .rst_n          (core_rst_n),

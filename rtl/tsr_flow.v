@@ -1,7 +1,13 @@
 // Two-way flow table with lookups, counter update and configuration writes.
-module tsr_flow (
+module tsr_flow #(
+    parameter FLOW_SETS = 512
+) (
     input  wire        clk,
     input  wire        rst_n,
+    // Only the read registers of the 1024-set ways are clock gated.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        scan_en,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         clear_done,
     input  wire        ing_req,
     input  wire [2:0]  ing_port,
@@ -39,8 +45,11 @@ module tsr_flow (
     localparam FROM_ING = 2'd1;
     localparam FROM_PSI = 2'd2;
 
+    localparam                SET_BITS = $clog2(FLOW_SETS);
+    localparam [SET_BITS-1:0] LAST_SET = {SET_BITS{1'b1}};
+
     reg [2:0]  state;
-    reg [8:0]  erase_addr;
+    reg [SET_BITS-1:0] erase_addr;
     reg [1:0]  source;
     reg [15:0] key;                    // {port, pid}
     reg        match0;
@@ -53,31 +62,60 @@ module tsr_flow (
     reg        way0_en;
     reg        way1_en;
     reg        way_we;
-    reg [8:0]  way_addr;
+    reg [SET_BITS-1:0] way_addr;
     reg [63:0] way_wdata;
 
     wire [63:0] way0_rdata;
     wire [63:0] way1_rdata;
 
-    tsr_sram_512x64 u_way0 (
-        .clk   (clk),
-        .en    (way0_en),
-        .we    (way_we),
-        .addr  (way_addr),
-        .wdata (way_wdata),
-        .wmask ({64{1'b1}}),
-        .rdata (way0_rdata)
-    );
+    // Ways of 512 or 1,024 sets
+    generate
+        if (FLOW_SETS == 1024) begin : ways
+            tsr_sram_1024x64 u_way0 (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .scan_en (scan_en),
+                .en      (way0_en),
+                .we      (way_we),
+                .addr    (way_addr),
+                .wdata   (way_wdata),
+                .wmask   ({64{1'b1}}),
+                .rdata   (way0_rdata)
+            );
 
-    tsr_sram_512x64 u_way1 (
-        .clk   (clk),
-        .en    (way1_en),
-        .we    (way_we),
-        .addr  (way_addr),
-        .wdata (way_wdata),
-        .wmask ({64{1'b1}}),
-        .rdata (way1_rdata)
-    );
+            tsr_sram_1024x64 u_way1 (
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .scan_en (scan_en),
+                .en      (way1_en),
+                .we      (way_we),
+                .addr    (way_addr),
+                .wdata   (way_wdata),
+                .wmask   ({64{1'b1}}),
+                .rdata   (way1_rdata)
+            );
+        end else begin : ways
+            tsr_sram_512x64 u_way0 (
+                .clk   (clk),
+                .en    (way0_en),
+                .we    (way_we),
+                .addr  (way_addr),
+                .wdata (way_wdata),
+                .wmask ({64{1'b1}}),
+                .rdata (way0_rdata)
+            );
+
+            tsr_sram_512x64 u_way1 (
+                .clk   (clk),
+                .en    (way1_en),
+                .we    (way_we),
+                .addr  (way_addr),
+                .wdata (way_wdata),
+                .wmask ({64{1'b1}}),
+                .rdata (way1_rdata)
+            );
+        end
+    endgenerate
 
     // REQUEST CHOICE
     // A requester drops its request on the edge after its done pulse, so a
@@ -90,7 +128,13 @@ module tsr_flow (
     wire        take_any = (state == IDLE) & (cfg_new | ing_new | psi_new);
     wire [2:0]  req_port = take_cfg ? cfg_entry[62:60] : take_ing ? ing_port : psi_port;
     wire [12:0] req_pid  = take_cfg ? cfg_entry[59:47] : take_ing ? ing_pid : psi_pid;
-    wire [8:0]  req_set  = {req_pid[8:6] ^ req_port, req_pid[5:2] ^ req_pid[12:9], req_pid[1:0]};
+
+    // PID bit 9 becomes set bit 9 of a 1,024-set table, and is left over at
+    // 512 sets.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]  req_hash = {req_pid[9], req_pid[8:6] ^ req_port, req_pid[5:2] ^ req_pid[12:9], req_pid[1:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [SET_BITS-1:0] req_set = req_hash[SET_BITS-1:0];
 
     // ACTION ON THE READ SET
     wire        hit         = match0 | match1;
@@ -110,7 +154,7 @@ module tsr_flow (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= ERASE;
-            erase_addr   <= 9'd0;
+            erase_addr   <= {SET_BITS{1'b0}};
             clear_done   <= 1'b0;
             source       <= FROM_CFG;
             key          <= 16'd0;
@@ -129,8 +173,8 @@ module tsr_flow (
 
             case (state)
                 ERASE: begin
-                    erase_addr <= erase_addr + 9'd1;
-                    if (erase_addr == 9'd511) begin
+                    erase_addr <= erase_addr + 1'b1;
+                    if (erase_addr == LAST_SET) begin
                         clear_done <= 1'b1;
                         state      <= IDLE;
                     end

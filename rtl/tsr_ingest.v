@@ -1,5 +1,9 @@
 // Packet ingest: FIFO round robin, header handling, slot allocation and buffer writes.
-module tsr_ingest (
+module tsr_ingest #(
+    parameter  SLOTS       = 85,
+    localparam SLOT_BITS   = $clog2(SLOTS + 1),
+    localparam BUFFER_BITS = $clog2(6 * SLOTS)
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -36,23 +40,23 @@ module tsr_ingest (
     input  wire         psi_ready,
     output reg          wr_valid,
     output reg  [1:0]   wr_bank,
-    output reg  [8:0]   wr_addr,
+    output reg  [BUFFER_BITS-1:0] wr_addr,
     output reg          wr_lower,
     output reg  [31:0]  wr_data,
     input  wire         wr_ready,
     output reg          enq_valid,
-    output reg  [6:0]   enq_slot,
+    output reg  [SLOT_BITS-1:0] enq_slot,
     output reg          enq_output,
     output reg  [5:0]   enq_queue,
     output reg  [23:0]  enq_stamp,
     output reg          enq_pcr,
     input  wire         enq_ready,
     input  wire         free_a_valid,
-    input  wire [6:0]   free_a_slot,
+    input  wire [SLOT_BITS-1:0] free_a_slot,
     input  wire         free_b_valid,
-    input  wire [6:0]   free_b_slot,
-    input  wire [6:0]   quota_a,
-    input  wire [6:0]   quota_b
+    input  wire [SLOT_BITS-1:0] free_b_slot,
+    input  wire [SLOT_BITS-1:0] quota_a,
+    input  wire [SLOT_BITS-1:0] quota_b
 );
 
     // Context states. The last four act without taking a FIFO word.
@@ -65,15 +69,13 @@ module tsr_ingest (
     localparam WAIT      = 3'd6;
     localparam DATA_HEAD = 3'd7;
 
-    localparam SLOTS = 85;
-
     // CONTEXT PER INPUT
     reg [2:0]  state   [0:7];
     reg [5:0]  index   [0:7];          // next FIFO word of the packet
     // Each input's element of these arrays is written on its own gated clock.
     /* verilator lint_off MULTIDRIVEN */
     reg [31:0] header  [0:7];
-    reg [6:0]  slot    [0:7];
+    reg [SLOT_BITS-1:0] slot [0:7];
     reg        output_b[0:7];
     reg [5:0]  queue   [0:7];
     reg        pcr     [0:7];
@@ -178,36 +180,89 @@ module tsr_ingest (
     end
 
     // SLOT MAP
-    reg [SLOTS-1:0] free_map;
-    reg [6:0]       held_a;
-    reg [6:0]       held_b;
+    localparam GROUPS     = (SLOTS + 7) / 8;
+    localparam GROUP_BITS = SLOT_BITS - 3;
+    localparam BLOCKS     = (GROUPS + 7) / 8;
+    localparam PADDED     = (GROUPS <= 16) ? 8 * GROUPS : 64 * BLOCKS;
 
-    // Lowest free slot in groups of eight
-    wire [87:0] free_padded = {3'd0, free_map};
-    reg  [10:0] group_any;
-    reg  [3:0]  first_group;
-    reg  [7:0]  group_bits;
-    reg  [2:0]  first_bit;
-    integer     g;
+    reg [SLOTS-1:0]     free_map;
+    reg [SLOT_BITS-1:0] held_a;
+    reg [SLOT_BITS-1:0] held_b;
 
-    always @(*) begin
-        for (g = 0; g < 11; g = g + 1)
-            group_any[g] = |free_padded[8 * g +: 8];
-        first_group = 4'd0;
-        for (g = 10; g >= 0; g = g - 1)
-            if (group_any[g])
-                first_group = g[3:0];
-        group_bits = 8'd0;
-        for (g = 0; g < 11; g = g + 1)
-            group_bits = group_bits | ({8{first_group == g[3:0]}} & free_padded[8 * g +: 8]);
-        first_bit = 3'd0;
-        for (g = 7; g >= 0; g = g - 1)
-            if (group_bits[g])
-                first_bit = g[2:0];
-    end
+    wire [PADDED-1:0]    free_padded = {{(PADDED - SLOTS){1'b0}}, free_map};
+    wire [SLOT_BITS-1:0] lowest_free;
+    wire                 any_free;
 
-    wire [6:0] lowest_free = {first_group, first_bit};
-    wire       any_free    = |group_any;
+    // Lowest free slot in groups of eight. Above 16 groups the priority
+    // chain over the groups grows too long for the cycle, so the groups are
+    // searched in blocks of eight side by side and a block is chosen last.
+    generate
+        if (GROUPS <= 16) begin : search
+            reg  [GROUPS-1:0]     group_any;
+            reg  [GROUP_BITS-1:0] first_group;
+            reg  [7:0]            group_bits;
+            reg  [2:0]            first_bit;
+            integer               g;
+
+            always @(*) begin
+                for (g = 0; g < GROUPS; g = g + 1)
+                    group_any[g] = |free_padded[8 * g +: 8];
+                first_group = {GROUP_BITS{1'b0}};
+                for (g = GROUPS - 1; g >= 0; g = g - 1)
+                    if (group_any[g])
+                        first_group = g[GROUP_BITS-1:0];
+                group_bits = 8'd0;
+                for (g = 0; g < GROUPS; g = g + 1)
+                    group_bits = group_bits | ({8{first_group == g[GROUP_BITS-1:0]}} & free_padded[8 * g +: 8]);
+                first_bit = 3'd0;
+                for (g = 7; g >= 0; g = g - 1)
+                    if (group_bits[g])
+                        first_bit = g[2:0];
+            end
+
+            assign lowest_free = {first_group, first_bit};
+            assign any_free    = |group_any;
+        end else begin : search
+            localparam BLOCK_BITS = SLOT_BITS - 6;
+
+            reg  [BLOCKS-1:0]     block_any;
+            reg  [6*BLOCKS-1:0]   block_first;      // group and bit of each block's lowest free slot
+            reg  [BLOCK_BITS-1:0] first_block;
+            reg  [7:0]            group_any;
+            reg  [2:0]            first_group;
+            reg  [7:0]            group_bits;
+            reg  [2:0]            first_bit;
+            integer               b;
+            integer               g;
+
+            always @(*) begin
+                for (b = 0; b < BLOCKS; b = b + 1) begin
+                    for (g = 0; g < 8; g = g + 1)
+                        group_any[g] = |free_padded[64 * b + 8 * g +: 8];
+                    first_group = 3'd0;
+                    for (g = 7; g >= 0; g = g - 1)
+                        if (group_any[g])
+                            first_group = g[2:0];
+                    group_bits = 8'd0;
+                    for (g = 0; g < 8; g = g + 1)
+                        group_bits = group_bits | ({8{first_group == g[2:0]}} & free_padded[64 * b + 8 * g +: 8]);
+                    first_bit = 3'd0;
+                    for (g = 7; g >= 0; g = g - 1)
+                        if (group_bits[g])
+                            first_bit = g[2:0];
+                    block_any[b]            = |group_any;
+                    block_first[6 * b +: 6] = {first_group, first_bit};
+                end
+                first_block = {BLOCK_BITS{1'b0}};
+                for (b = BLOCKS - 1; b >= 0; b = b - 1)
+                    if (block_any[b])
+                        first_block = b[BLOCK_BITS-1:0];
+            end
+
+            assign lowest_free = {first_block, block_first[6 * first_block +: 6]};
+            assign any_free    = |block_any;
+        end
+    endgenerate
 
     // LOOKUP RESULT
     reg        result_hit;
@@ -224,13 +279,13 @@ module tsr_ingest (
     // The slot is chosen in the cycle after the result and taken in the next,
     // which keeps the priority search and the map update in separate cycles.
     reg        allocate;
-    reg [6:0]  allocate_slot;
+    reg [SLOT_BITS-1:0] allocate_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             apply_valid   <= 1'b0;
             allocate      <= 1'b0;
-            allocate_slot <= 7'd0;
+            allocate_slot <= {SLOT_BITS{1'b0}};
         end else begin
             apply_valid   <= result_valid;
             allocate      <= result_valid & result_data & any_free & under_quota;
@@ -307,21 +362,21 @@ module tsr_ingest (
     wire [31:0] s1_data  = s1_word[31:0];
     wire [12:0] s1_pid   = s1_data[20:8];
     wire [5:0]  s1_index = index[s1_port];
-    wire [6:0]  s1_slot  = slot[s1_port];
-    wire [8:0]  s1_base  = {s1_slot, 2'b00} + {1'b0, s1_slot, 1'b0};
+    wire [SLOT_BITS-1:0]   s1_slot = slot[s1_port];
+    wire [BUFFER_BITS-1:0] s1_base = {s1_slot, 2'b00} + {1'b0, s1_slot, 1'b0};
     wire        s1_abort = s1_valid & s1_pop & (s1_state == DATA) & (s1_type == 2'd3);
     wire        s1_count = s1_valid & ~s1_state[2] & ((s1_state != IDLE) | (s1_type == 2'd1));
 
     // SLOT RETURNS
     // A soft reset returns its slot one cycle after the context is cleared.
     reg         reset_return;
-    reg  [6:0]  reset_return_slot;
+    reg  [SLOT_BITS-1:0] reset_return_slot;
     reg         reset_return_output;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reset_return        <= 1'b0;
-            reset_return_slot   <= 7'd0;
+            reset_return_slot   <= {SLOT_BITS{1'b0}};
             reset_return_output <= 1'b0;
         end else begin
             reset_return        <= reset_slot;
@@ -335,13 +390,13 @@ module tsr_ingest (
                              - {2'd0, s1_abort & ~abort_output} - {2'd0, reset_return & ~reset_return_output};
     wire [2:0]  delta_b      = {2'd0, allocate & result_output} - {2'd0, free_b_valid}
                              - {2'd0, s1_abort & abort_output} - {2'd0, reset_return & reset_return_output};
-    wire [6:0]  held_a_next  = held_a + {{4{delta_a[2]}}, delta_a};
-    wire [6:0]  held_b_next  = held_b + {{4{delta_b[2]}}, delta_b};
+    wire [SLOT_BITS-1:0] held_a_next = held_a + {{(SLOT_BITS - 3){delta_a[2]}}, delta_a};
+    wire [SLOT_BITS-1:0] held_b_next = held_b + {{(SLOT_BITS - 3){delta_b[2]}}, delta_b};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_a <= 7'd0;
-            held_b <= 7'd0;
+            held_a <= {SLOT_BITS{1'b0}};
+            held_b <= {SLOT_BITS{1'b0}};
         end else begin
             held_a <= held_a_next;
             held_b <= held_b_next;
@@ -354,12 +409,12 @@ module tsr_ingest (
     always @(*) begin
         for (k = 0; k < SLOTS; k = k + 1) begin
             free_map_next[k] = free_map[k];
-            if (allocate && (allocate_slot == k[6:0]))
+            if (allocate && (allocate_slot == k[SLOT_BITS-1:0]))
                 free_map_next[k] = 1'b0;
-            if ((free_a_valid && (free_a_slot == k[6:0])) ||
-                (free_b_valid && (free_b_slot == k[6:0])) ||
-                (s1_abort && (s1_slot == k[6:0])) ||
-                (reset_return && (reset_return_slot == k[6:0])))
+            if ((free_a_valid && (free_a_slot == k[SLOT_BITS-1:0])) ||
+                (free_b_valid && (free_b_slot == k[SLOT_BITS-1:0])) ||
+                (s1_abort && (s1_slot == k[SLOT_BITS-1:0])) ||
+                (reset_return && (reset_return_slot == k[SLOT_BITS-1:0])))
                 free_map_next[k] = 1'b1;
         end
     end
@@ -505,7 +560,7 @@ module tsr_ingest (
 
             always @(posedge slot_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    slot[port]     <= 7'd0;
+                    slot[port]     <= {SLOT_BITS{1'b0}};
                     output_b[port] <= 1'b0;
                     queue[port]    <= 6'd0;
                     pcr[port]      <= 1'b0;
@@ -656,13 +711,13 @@ module tsr_ingest (
     always @(posedge wr_clock or negedge rst_n) begin
         if (!rst_n) begin
             wr_bank  <= 2'd0;
-            wr_addr  <= 9'd0;
+            wr_addr  <= {BUFFER_BITS{1'b0}};
             wr_lower <= 1'b0;
             wr_data  <= 32'd0;
             wr_last  <= 1'b0;
         end else begin
             wr_bank  <= s1_head ? 2'd0 : s1_index[2:1];
-            wr_addr  <= s1_base + (s1_head ? 9'd0 : {6'd0, s1_index[5:3]});
+            wr_addr  <= s1_base + (s1_head ? {BUFFER_BITS{1'b0}} : {{(BUFFER_BITS - 3){1'b0}}, s1_index[5:3]});
             wr_lower <= ~s1_head & s1_index[0];
             wr_data  <= s1_head ? header[s1_port] : s1_data;
             wr_last  <= s1_end;
@@ -696,7 +751,7 @@ module tsr_ingest (
 
     always @(posedge enq_clock or negedge rst_n) begin
         if (!rst_n) begin
-            enq_slot   <= 7'd0;
+            enq_slot   <= {SLOT_BITS{1'b0}};
             enq_output <= 1'b0;
             enq_queue  <= 6'd0;
             enq_stamp  <= 24'd0;

@@ -1,6 +1,9 @@
 // Output port: packet frame, PSI and null packets, PCR correction and pad registers.
 module tsr_out #(
-    parameter OUTPUT = 0
+    parameter  OUTPUT      = 0,
+    parameter  SLOTS       = 85,
+    localparam SLOT_BITS   = $clog2(SLOTS + 1),
+    localparam BUFFER_BITS = $clog2(6 * SLOTS)
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -9,7 +12,7 @@ module tsr_out #(
     input  wire [1:0]   phase,
     output reg          grant,
     input  wire [1:0]   kind,
-    input  wire [6:0]   slot,
+    input  wire [SLOT_BITS-1:0] slot,
     input  wire [23:0]  stamp,
     input  wire         pcr,
     input  wire [2:0]   region,
@@ -17,14 +20,14 @@ module tsr_out #(
     input  wire [103:0] region_pid,
     output reg          rd,
     output reg  [1:0]   rd_bank,
-    output reg  [8:0]   rd_addr,
+    output reg  [BUFFER_BITS-1:0] rd_addr,
     input  wire [63:0]  rd_data,
     output reg          sec_rd,
     output wire [7:0]   sec_rd_addr,
     input  wire [31:0]  sec_rd_data,
     output wire [3:0]   busy,
     output reg          free_valid,
-    output wire [6:0]   free_slot,
+    output wire [SLOT_BITS-1:0] free_slot,
     input  wire [2:0]   status_in,
     output wire         byte_clock,
     output wire [7:0]   pad_data_out,
@@ -73,7 +76,7 @@ module tsr_out #(
     // GRANTED PACKET
     reg  [1:0]  packet_kind;
     reg         packet_pcr;
-    reg  [6:0]  packet_slot;
+    reg  [SLOT_BITS-1:0] packet_slot;
     reg  [2:0]  packet_region;
     reg  [12:0] packet_pid;
     reg  [3:0]  packet_cc;
@@ -95,7 +98,7 @@ module tsr_out #(
         if (!rst_n) begin
             packet_kind   <= 2'd0;
             packet_pcr    <= 1'b0;
-            packet_slot   <= 7'd0;
+            packet_slot   <= {SLOT_BITS{1'b0}};
             packet_region <= 3'd0;
             packet_pid    <= 13'd0;
             packet_cc     <= 4'd0;
@@ -148,7 +151,7 @@ module tsr_out #(
         if (!rst_n) begin
             rd       <= 1'b0;
             rd_bank  <= 2'd0;
-            rd_addr  <= 9'd0;
+            rd_addr  <= {BUFFER_BITS{1'b0}};
             rd_delay <= 3'd0;
         end else begin
             rd_delay <= {rd_delay[1:0], rd};
@@ -160,7 +163,7 @@ module tsr_out #(
                 rd      <= word1_time ? (packet_kind == KIND_DATA) : (send_kind == KIND_DATA);
                 rd_bank <= rd_bank + 2'd1;
                 if (rd_bank == 2'd3)
-                    rd_addr <= rd_addr + 9'd1;
+                    rd_addr <= rd_addr + 1'b1;
             end else begin
                 rd <= 1'b0;
             end

@@ -1,6 +1,8 @@
 // Scheduler: per-output queues, earliest deadline search, PSI insertion and null fill.
 module tsr_sched #(
-    parameter QUEUES = 32
+    parameter  QUEUES    = 32,
+    parameter  SLOTS     = 85,
+    localparam SLOT_BITS = $clog2(SLOTS + 1)
 ) (
     input  wire        clk,
     // The descriptor input registers clear on rst_n synchronously, as SRAM inputs must.
@@ -9,7 +11,7 @@ module tsr_sched #(
     /* verilator lint_on SYNCASYNCNET */
     input  wire        scan_en,
     input  wire        enq_valid,
-    input  wire [6:0]  enq_slot,
+    input  wire [SLOT_BITS-1:0] enq_slot,
     input  wire        enq_output,
     input  wire [5:0]  enq_queue,
     input  wire [23:0] enq_stamp,
@@ -28,13 +30,13 @@ module tsr_sched #(
     input  wire [15:0] region_ready,
     input  wire        a_grant,
     output wire [1:0]  a_kind,
-    output wire [6:0]  a_slot,
+    output wire [SLOT_BITS-1:0] a_slot,
     output wire [23:0] a_stamp,
     output wire        a_pcr,
     output wire [2:0]  a_region,
     input  wire        b_grant,
     output wire [1:0]  b_kind,
-    output wire [6:0]  b_slot,
+    output wire [SLOT_BITS-1:0] b_slot,
     output wire [23:0] b_stamp,
     output wire        b_pcr,
     output wire [2:0]  b_region
@@ -65,25 +67,25 @@ module tsr_sched #(
     assign grant = {b_grant, a_grant};
 
     // QUEUE STATE
-    wire [7*ENTRIES-1:0]  head_all;
-    wire [7*ENTRIES-1:0]  tail_all;
-    wire [7*ENTRIES-1:0]  count_all;
+    wire [SLOT_BITS*ENTRIES-1:0]  head_all;
+    wire [SLOT_BITS*ENTRIES-1:0]  tail_all;
+    wire [SLOT_BITS*ENTRIES-1:0]  count_all;
     wire [25*ENTRIES-1:0] stamp_all;         // head PCR bit and stamp, as in the descriptor
     wire [16*ENTRIES-1:0] budget_all;
 
     // Reads by {output, queue} see zero above the last queue of an output.
-    wire [7*128-1:0]  head_read;
-    wire [7*128-1:0]  tail_read;
-    wire [7*128-1:0]  count_read;
+    wire [SLOT_BITS*128-1:0]  head_read;
+    wire [SLOT_BITS*128-1:0]  tail_read;
+    wire [SLOT_BITS*128-1:0]  count_read;
     wire [25*128-1:0] stamp_read;
     wire [16*128-1:0] budget_read;
 
-    assign head_read   = {{(7 * SPARE){1'b0}}, head_all[7*ENTRIES-1:7*QUEUES],
-                          {(7 * SPARE){1'b0}}, head_all[7*QUEUES-1:0]};
-    assign tail_read   = {{(7 * SPARE){1'b0}}, tail_all[7*ENTRIES-1:7*QUEUES],
-                          {(7 * SPARE){1'b0}}, tail_all[7*QUEUES-1:0]};
-    assign count_read  = {{(7 * SPARE){1'b0}}, count_all[7*ENTRIES-1:7*QUEUES],
-                          {(7 * SPARE){1'b0}}, count_all[7*QUEUES-1:0]};
+    assign head_read   = {{(SLOT_BITS * SPARE){1'b0}}, head_all[SLOT_BITS*ENTRIES-1:SLOT_BITS*QUEUES],
+                          {(SLOT_BITS * SPARE){1'b0}}, head_all[SLOT_BITS*QUEUES-1:0]};
+    assign tail_read   = {{(SLOT_BITS * SPARE){1'b0}}, tail_all[SLOT_BITS*ENTRIES-1:SLOT_BITS*QUEUES],
+                          {(SLOT_BITS * SPARE){1'b0}}, tail_all[SLOT_BITS*QUEUES-1:0]};
+    assign count_read  = {{(SLOT_BITS * SPARE){1'b0}}, count_all[SLOT_BITS*ENTRIES-1:SLOT_BITS*QUEUES],
+                          {(SLOT_BITS * SPARE){1'b0}}, count_all[SLOT_BITS*QUEUES-1:0]};
     assign stamp_read  = {{(25 * SPARE){1'b0}}, stamp_all[25*ENTRIES-1:25*QUEUES],
                           {(25 * SPARE){1'b0}}, stamp_all[25*QUEUES-1:0]};
     assign budget_read = {{(16 * SPARE){1'b0}}, budget_all[16*ENTRIES-1:16*QUEUES],
@@ -93,14 +95,14 @@ module tsr_sched #(
     reg         update_valid;
     reg         update_head;          // head, its stamp and PCR bit
     reg         update_tail;
-    reg  [6:0]  update_count;
-    reg  [6:0]  update_slot;
+    reg  [SLOT_BITS-1:0] update_count;
+    reg  [SLOT_BITS-1:0] update_slot;
     reg  [23:0] update_stamp;
     reg         update_pcr;
     reg         op_output;
     reg  [5:0]  op_queue;
-    reg  [6:0]  op_slot;
-    reg  [6:0]  op_next;
+    reg  [SLOT_BITS-1:0] op_slot;
+    reg  [SLOT_BITS-1:0] op_next;
 
     genvar entry;
     generate
@@ -111,9 +113,9 @@ module tsr_sched #(
             localparam [6:0] ENTRY_NUMBER = ENTRY_INDEX - ENTRY_OFFSET;
             localparam [5:0] ENTRY_QUEUE  = ENTRY_NUMBER[5:0];
 
-            reg  [6:0]  head;
-            reg  [6:0]  tail;
-            reg  [6:0]  count;
+            reg  [SLOT_BITS-1:0] head;
+            reg  [SLOT_BITS-1:0] tail;
+            reg  [SLOT_BITS-1:0] count;
             reg  [24:0] stamp;
             reg  [15:0] budget;
             wire        entry_update;
@@ -163,14 +165,14 @@ module tsr_sched #(
 
             always @(posedge count_clock or negedge rst_n) begin
                 if (!rst_n)
-                    count <= 7'd0;
+                    count <= {SLOT_BITS{1'b0}};
                 else
                     count <= update_count;
             end
 
             always @(posedge head_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    head  <= 7'd0;
+                    head  <= {SLOT_BITS{1'b0}};
                     stamp <= 25'd0;
                 end else begin
                     head  <= update_slot;
@@ -180,7 +182,7 @@ module tsr_sched #(
 
             always @(posedge tail_clock or negedge rst_n) begin
                 if (!rst_n)
-                    tail <= 7'd0;
+                    tail <= {SLOT_BITS{1'b0}};
                 else
                     tail <= op_slot;
             end
@@ -192,9 +194,9 @@ module tsr_sched #(
                     budget <= budget_value;
             end
 
-            assign head_all[7 * entry +: 7]     = head;
-            assign tail_all[7 * entry +: 7]     = tail;
-            assign count_all[7 * entry +: 7]    = count;
+            assign head_all[SLOT_BITS * entry +: SLOT_BITS]     = head;
+            assign tail_all[SLOT_BITS * entry +: SLOT_BITS]     = tail;
+            assign count_all[SLOT_BITS * entry +: SLOT_BITS]    = count;
             assign stamp_all[25 * entry +: 25]  = stamp;
             assign budget_all[16 * entry +: 16] = budget;
         end
@@ -203,22 +205,43 @@ module tsr_sched #(
     // DESCRIPTOR MEMORY
     reg         desc_en;
     reg         desc_we;
-    reg  [6:0]  desc_addr;
-    reg         desc_link;            // write bits 31:25 (next slot)
+    reg  [SLOT_BITS-1:0] desc_addr;
+    reg         desc_link;            // write the next slot
     reg         desc_entry;           // write bits 24:0 (PCR bit and stamp)
     reg  [23:0] op_stamp;
     reg         op_pcr;
-    wire [31:0] desc_rdata;
+    wire [24+SLOT_BITS:0] desc_rdata;          // next slot, PCR bit, stamp
 
-    tsr_sram_256x32 u_desc (
-        .clk   (clk),
-        .en    (desc_en),
-        .we    (desc_we),
-        .addr  ({1'b0, desc_addr}),
-        .wdata ({op_slot, op_pcr, op_stamp}),
-        .wmask ({{7{desc_link}}, {25{desc_entry}}}),
-        .rdata (desc_rdata)
-    );
+    generate
+        if (SLOT_BITS == 8) begin : descriptors
+            // Bits 47:33 are written as zero and never read.
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [47:0] desc_word;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            tsr_sram_256x48 u_desc (
+                .clk   (clk),
+                .en    (desc_en),
+                .we    (desc_we),
+                .addr  (desc_addr),
+                .wdata ({15'd0, op_slot, op_pcr, op_stamp}),
+                .wmask ({{15{1'b1}}, {8{desc_link}}, {25{desc_entry}}}),
+                .rdata (desc_word)
+            );
+
+            assign desc_rdata = desc_word[32:0];
+        end else begin : descriptors
+            tsr_sram_256x32 u_desc (
+                .clk   (clk),
+                .en    (desc_en),
+                .we    (desc_we),
+                .addr  ({1'b0, desc_addr}),
+                .wdata ({op_slot, op_pcr, op_stamp}),
+                .wmask ({{7{desc_link}}, {25{desc_entry}}}),
+                .rdata (desc_rdata)
+            );
+        end
+    endgenerate
 
     // DESCRIPTOR OPERATIONS
     // One operation at a time. A dequeue reads the head's descriptor for the
@@ -229,9 +252,9 @@ module tsr_sched #(
     reg  [2:0]  op_state;
     reg  [1:0]  op_wait;
     reg         op_enqueue;
-    reg  [6:0]  op_count;
-    reg  [6:0]  op_head;
-    reg  [6:0]  op_tail;
+    reg  [SLOT_BITS-1:0] op_count;
+    reg  [SLOT_BITS-1:0] op_head;
+    reg  [SLOT_BITS-1:0] op_tail;
     reg  [1:0]  dequeue_pending;
     reg  [5:0]  dequeue_queue_a;
     reg  [5:0]  dequeue_queue_b;
@@ -252,17 +275,17 @@ module tsr_sched #(
             OP_LINK: begin
                 update_valid = 1'b1;
                 update_tail  = 1'b1;
-                update_head  = (op_count == 7'd0);
-                update_count = op_count + 7'd1;
+                update_head  = (op_count == 0);
+                update_count = op_count + 1'b1;
             end
             OP_HEAD: begin
-                update_valid = (op_count <= 7'd1);
-                update_count = 7'd0;
+                update_valid = (op_count <= 1);
+                update_count = {SLOT_BITS{1'b0}};
             end
             OP_STAMP: begin
                 update_valid = (op_wait == 2'd2);
                 update_head  = 1'b1;
-                update_count = op_count - 7'd1;
+                update_count = op_count - 1'b1;
                 update_slot  = op_next;
                 update_stamp = desc_rdata[23:0];
                 update_pcr   = desc_rdata[24];
@@ -278,12 +301,12 @@ module tsr_sched #(
             op_state        <= OP_IDLE;
             op_wait         <= 2'd0;
             op_enqueue      <= 1'b0;
-            op_count        <= 7'd0;
-            op_head         <= 7'd0;
-            op_tail         <= 7'd0;
+            op_count        <= {SLOT_BITS{1'b0}};
+            op_head         <= {SLOT_BITS{1'b0}};
+            op_tail         <= {SLOT_BITS{1'b0}};
             op_output       <= 1'b0;
             op_queue        <= 6'd0;
-            op_next         <= 7'd0;
+            op_next         <= {SLOT_BITS{1'b0}};
             dequeue_pending <= 2'b00;
             dequeue_queue_a <= 6'd0;
             dequeue_queue_b <= 6'd0;
@@ -319,22 +342,22 @@ module tsr_sched #(
                     end
                 end
                 OP_FETCH: begin
-                    op_count <= count_read[7 * {op_output, op_queue} +: 7];
-                    op_head  <= head_read[7 * {op_output, op_queue} +: 7];
-                    op_tail  <= tail_read[7 * {op_output, op_queue} +: 7];
+                    op_count <= count_read[SLOT_BITS * {op_output, op_queue} +: SLOT_BITS];
+                    op_head  <= head_read[SLOT_BITS * {op_output, op_queue} +: SLOT_BITS];
+                    op_tail  <= tail_read[SLOT_BITS * {op_output, op_queue} +: SLOT_BITS];
                     op_state <= op_enqueue ? OP_LINK : OP_HEAD;
                 end
                 OP_LINK: begin
                     op_state <= OP_IDLE;
                 end
                 OP_HEAD: begin
-                    op_state <= (op_count <= 7'd1) ? OP_IDLE : OP_NEXT;
+                    op_state <= (op_count <= 1) ? OP_IDLE : OP_NEXT;
                 end
                 OP_NEXT: begin
                     op_wait <= op_wait + 2'd1;
                     if (op_wait == 2'd2) begin
                         op_wait  <= 2'd0;
-                        op_next  <= desc_rdata[31:25];
+                        op_next  <= desc_rdata[24+SLOT_BITS:25];
                         op_state <= OP_STAMP;
                     end
                 end
@@ -353,10 +376,10 @@ module tsr_sched #(
         if (!rst_n) begin
             desc_en    <= 1'b0;
             desc_we    <= 1'b0;
-            desc_addr  <= 7'd0;
+            desc_addr  <= {SLOT_BITS{1'b0}};
             desc_link  <= 1'b0;
             desc_entry <= 1'b0;
-            op_slot    <= 7'd0;
+            op_slot    <= {SLOT_BITS{1'b0}};
             op_stamp   <= 24'd0;
             op_pcr     <= 1'b0;
         end else begin
@@ -374,7 +397,7 @@ module tsr_sched #(
                 op_pcr     <= enq_pcr;
             end
 
-            if (op_state == OP_LINK && op_count != 7'd0) begin
+            if (op_state == OP_LINK && op_count != 0) begin
                 desc_en    <= 1'b1;
                 desc_we    <= 1'b1;
                 desc_addr  <= op_tail;
@@ -382,7 +405,7 @@ module tsr_sched #(
                 desc_entry <= 1'b0;
             end
 
-            if (op_state == OP_HEAD && op_count > 7'd1) begin
+            if (op_state == OP_HEAD && op_count > 1) begin
                 desc_en   <= 1'b1;
                 desc_we   <= 1'b0;
                 desc_addr <= op_head;
@@ -391,7 +414,7 @@ module tsr_sched #(
             if (op_state == OP_NEXT && op_wait == 2'd2) begin
                 desc_en   <= 1'b1;
                 desc_we   <= 1'b0;
-                desc_addr <= desc_rdata[31:25];
+                desc_addr <= desc_rdata[24+SLOT_BITS:25];
             end
         end
     end
@@ -454,7 +477,7 @@ module tsr_sched #(
 
     // EDF SEARCH AND CHOICE
     wire [11:0] best_queue_all;
-    wire [13:0] best_head_all;
+    wire [2*SLOT_BITS-1:0] best_head_all;
     wire [47:0] best_stamp_all;
     wire [1:0]  best_pcr_all;
     wire [1:0]  best_valid;
@@ -472,19 +495,19 @@ module tsr_sched #(
 
             reg         sample_valid;
             reg  [5:0]  sample_queue;
-            reg  [6:0]  sample_head;
+            reg  [SLOT_BITS-1:0] sample_head;
             reg  [23:0] sample_stamp;
             reg         sample_pcr;
             reg  [15:0] sample_budget;
             reg         deadline_valid;
             reg  [5:0]  deadline_queue;
-            reg  [6:0]  deadline_head;
+            reg  [SLOT_BITS-1:0] deadline_head;
             reg  [23:0] deadline_stamp;
             reg         deadline_pcr;
             reg  [23:0] deadline;
             reg         best;
             reg  [5:0]  best_queue;
-            reg  [6:0]  best_head;
+            reg  [SLOT_BITS-1:0] best_head;
             reg  [23:0] best_stamp;
             reg         best_pcr;
             reg  [23:0] best_deadline;
@@ -521,19 +544,19 @@ module tsr_sched #(
                     scan           <= 6'd0;
                     sample_valid   <= 1'b0;
                     sample_queue   <= 6'd0;
-                    sample_head    <= 7'd0;
+                    sample_head    <= {SLOT_BITS{1'b0}};
                     sample_stamp   <= 24'd0;
                     sample_pcr     <= 1'b0;
                     sample_budget  <= 16'd0;
                     deadline_valid <= 1'b0;
                     deadline_queue <= 6'd0;
-                    deadline_head  <= 7'd0;
+                    deadline_head  <= {SLOT_BITS{1'b0}};
                     deadline_stamp <= 24'd0;
                     deadline_pcr   <= 1'b0;
                     deadline       <= 24'd0;
                     best           <= 1'b0;
                     best_queue     <= 6'd0;
-                    best_head      <= 7'd0;
+                    best_head      <= {SLOT_BITS{1'b0}};
                     best_stamp     <= 24'd0;
                     best_pcr       <= 1'b0;
                     best_deadline  <= 24'd0;
@@ -541,9 +564,9 @@ module tsr_sched #(
                     scan <= (scan == LAST_QUEUE) ? 6'd0 : scan + 6'd1;
 
                     sample_valid  <= ~data_grant & ~scan_changing &
-                                     (count_read[7 * {port_bit, scan} +: 7] != 7'd0);
+                                     (count_read[SLOT_BITS * {port_bit, scan} +: SLOT_BITS] != 0);
                     sample_queue  <= scan;
-                    sample_head   <= head_read[7 * {port_bit, scan} +: 7];
+                    sample_head   <= head_read[SLOT_BITS * {port_bit, scan} +: SLOT_BITS];
                     {sample_pcr, sample_stamp} <= stamp_read[25 * {port_bit, scan} +: 25];
                     sample_budget <= budget_read[16 * {port_bit, scan} +: 16];
 
@@ -600,7 +623,7 @@ module tsr_sched #(
             end
 
             assign best_queue_all[6 * port +: 6]  = best_queue;
-            assign best_head_all[7 * port +: 7]   = best_head;
+            assign best_head_all[SLOT_BITS * port +: SLOT_BITS]   = best_head;
             assign best_stamp_all[24 * port +: 24] = best_stamp;
             assign best_pcr_all[port]             = best_pcr;
             assign best_valid[port]               = best;
@@ -610,12 +633,12 @@ module tsr_sched #(
     endgenerate
 
     assign a_kind   = psi_valid[0] ? KIND_PSI : (best_valid[0] ? KIND_DATA : KIND_NULL);
-    assign a_slot   = best_head_all[6:0];
+    assign a_slot   = best_head_all[SLOT_BITS-1:0];
     assign a_stamp  = best_stamp_all[23:0];
     assign a_pcr    = best_pcr_all[0];
     assign a_region = psi_region_all[2:0];
     assign b_kind   = psi_valid[1] ? KIND_PSI : (best_valid[1] ? KIND_DATA : KIND_NULL);
-    assign b_slot   = best_head_all[13:7];
+    assign b_slot   = best_head_all[2*SLOT_BITS-1:SLOT_BITS];
     assign b_stamp  = best_stamp_all[47:24];
     assign b_pcr    = best_pcr_all[1];
     assign b_region = psi_region_all[5:3];
