@@ -64,6 +64,9 @@ def main():
     parser.add_argument("--expect-gates", action="store_true")
     parser.add_argument("--registers", metavar="FILE")
     parser.add_argument("--wires", metavar="FILE")
+    parser.add_argument("--strip-scope", action="append", default=[], metavar="NAME",
+                        help="a generate block whose name is dropped from every path")
+    parser.add_argument("--box-suffix", default="", help="added to the names of boxed modules")
     args = parser.parse_args()
 
     with open(args.input) as stream:
@@ -71,6 +74,12 @@ def main():
     module = design["modules"].get(args.top)
     if module is None:
         fail(f"module {args.top} not found")
+    # Generate block scopes that the release did not have
+    if args.strip_scope:
+        def stripped(name):
+            return ".".join(part for part in name.split(".") if part not in args.strip_scope)
+        module["netnames"] = {stripped(name): net for name, net in module["netnames"].items()}
+        module["cells"] = {stripped(name): cell for name, cell in module["cells"].items()}
     cells = module["cells"]
 
     # Scan enable held low
@@ -142,7 +151,18 @@ def main():
                 del module["netnames"][net_name]
 
     with open(args.output, "w") as stream:
-        json.dump({"creator": design.get("creator", ""), "modules": {args.top: module}}, stream)
+        # Boxed units go along, so that their pins can be exposed. Kit cells
+        # and macros come from their Liberty files instead.
+        modules = {name: body for name, body in design["modules"].items()
+                   if name != args.top and not name.startswith(("sg13g2_", "RM_"))
+                   and str(body.get("attributes", {}).get("blackbox", "0")).strip("0")}
+        for name in list(modules):
+            modules[name + args.box_suffix] = modules.pop(name)
+        for cell in module["cells"].values():
+            if cell["type"] + args.box_suffix in modules:
+                cell["type"] += args.box_suffix
+        modules[args.top] = module
+        json.dump({"creator": design.get("creator", ""), "modules": modules}, stream)
 
     registers = register_names(module)
     if args.registers:

@@ -10,6 +10,11 @@ yosys rename $unit gate
 
 # Macros and kit cells are compared at their pins
 yosys expose -evert t:RM_* t:sg13g2_*
+if { [info exists ::env(GATES_BOXES)] } {
+    foreach box $::env(GATES_BOXES) {
+        yosys expose -evert "t:$box*" "t:\$paramod*\\$box*"
+    }
+}
 yosys async2sync
 
 # Signals paired by name

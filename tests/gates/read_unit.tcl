@@ -13,6 +13,13 @@ foreach setting $::env(GATES_PARAMS) {
 }
 yosys hierarchy -check -top $unit {*}$params
 
+# Units proved on their own stay boxes here, compared at their pins
+if { [info exists ::env(GATES_BOXES)] } {
+    foreach box $::env(GATES_BOXES) {
+        yosys blackbox "\$paramod*\\$box*" "$box"
+    }
+}
+
 # Elaborate without optimizing
 yosys proc
 yosys flatten -noscopeinfo

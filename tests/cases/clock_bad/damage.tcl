@@ -15,7 +15,8 @@ proc delay_pin { pin_name tag } {
       -buffer_name damage_${tag}_$i -net_name damage_${tag}_$i
   }
 }
-delay_pin u_core/u_pbuf/u_bank0/u_macro/A_CLK sram
+# The bank sits in the generate block that chooses its wrapper by size.
+delay_pin [get_full_name [lindex [get_pins -hierarchical u_core/u_pbuf/*u_bank0/u_macro/A_CLK] 0]] sram
 set flop [lindex [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*" u_core/u_in3/*] 0]
 delay_pin [get_full_name $flop]/CLK input
 
