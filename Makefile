@@ -1,16 +1,30 @@
 # Speke-TSR build. Tool commands live in the includes under tools/.
 SHELL        := /bin/bash
-TOP          := speke_tsr
 BUILD        := build
 
+# LEVELS
+# Plain make builds the base level, speke_tsr. PART=2k builds the
+# Speke-TSR-2K, speke_tsr_2k, a level of its own with its own design
+# description, constraints, folders and flow settings. The top, the RTL list
+# and the macros are read from the level's design description.
+PART         ?=
+ifeq ($(PART),)
+DESIGN       := design.json
+else ifeq ($(PART),2k)
+DESIGN       := design_2k.json
+else
+$(error PART=$(PART) is not a level: leave it unset for speke_tsr, or give 2k)
+endif
+
 # GRADES
-# One layout serves both speed grades. It is built with the 125 MHz grade's
-# constraints and signed off under each grade's configuration. The grade's
-# functional constraints and design description are derived from the
-# 117.5 MHz files by make grade-files, and grade-files-check fails when the
-# committed copies differ from what the script writes.
-SIGNOFF_CFG  := signoff/$(TOP).toml
-GRADE_CFG    := signoff/$(TOP)_125.toml
+# One layout of the base serves both speed grades. It is built with the
+# 125 MHz grade's constraints and signed off under each grade's
+# configuration. The grade's functional constraints and design description
+# are derived from the 117.5 MHz files by make grade-files, and
+# grade-files-check fails when the committed copies differ from what the
+# script writes. The 2K has no grade.
+SIGNOFF_CFG   = signoff/$(TOP).toml
+GRADE_CFG     = $(if $(PART),,signoff/$(TOP)_125.toml)
 GRADE_SDC    := constraints/func_125.sdc
 GRADE_DESIGN := design_125.json
 
@@ -39,10 +53,31 @@ grade-files-check:
 	diff -q $(BUILD)/grade-files/design_125.json $(GRADE_DESIGN)
 	@echo "grade-files-check: the grade's files match their sources"
 
+# PARTS
+# The 2K's chip top and design description are derived from the base's by
+# make part-files, and part-files-check fails when the committed copies differ
+# from what the script writes.
+PART_TOP     := rtl/speke_tsr_2k.v
+PART_DESIGN  := design_2k.json
+
+.PHONY: part-files part-files-check
+
+part-files:
+	python3 scripts/part_files.py rtl/speke_tsr.v $(PART_TOP) design.json $(PART_DESIGN)
+
+part-files-check:
+	@mkdir -p $(BUILD)/part-files
+	python3 scripts/part_files.py rtl/speke_tsr.v $(BUILD)/part-files/speke_tsr_2k.v \
+	  design.json $(BUILD)/part-files/design_2k.json
+	@sed -i 's|$(BUILD)/part-files/speke_tsr_2k.v|$(PART_TOP)|' $(BUILD)/part-files/design_2k.json
+	diff -q $(BUILD)/part-files/speke_tsr_2k.v $(PART_TOP)
+	diff -q $(BUILD)/part-files/design_2k.json $(PART_DESIGN)
+	@echo "part-files-check: the 2K's files match their sources"
+
 # SIGN-OFF
 signoff-design:
-	signoff run $(GRADE_CFG) --only lock,design,bench --out $(BUILD)/signoff-design-125
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-design
+	$(if $(GRADE_CFG),signoff run $(GRADE_CFG) --only lock$(comma)design$(comma)bench --out $(BUILD)/signoff-design-125)
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-design$(if $(PART),-$(PART))
 
 # CI
 # The netlist of the globally placed design carries the scan chains, and is
@@ -59,15 +94,25 @@ ci-equiv: $(CI_NETLIST)
 # The bench runs at each grade's period, and coverage and mutants at the
 # grade's.
 ci-signoff:
-	signoff run $(GRADE_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-125
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(if $(GRADE_CFG),signoff run $(GRADE_CFG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	  --out $(BUILD)/signoff-ci-125)
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench$(if $(PART),$(comma)coverage$(comma)mutants) \
+	  --out $(BUILD)/signoff-ci$(if $(PART),-$(PART))
 
 # The layout to its sealed and filled GDS, with the checks of the routed
 # layout that need no sign-off run.
+ifeq ($(PART),2k)
+ci-layout: check-floorplan-final check-layers spare-check
+else
 ci-layout: check-floorplan-final check-floorplan-final-test check-layers-test spare-check spare-check-test
+endif
 
-CI_STEPS := grade-files-check ci-signoff ci-flow ci-equiv ci-early ci-layout xcheck mutant-pins mutant-pins-test \
-            pins-vs-2.0 pins-vs-2.0-test gates-vs-2.0 gates-vs-2.0-test
+# A step named 2k:TARGET makes TARGET for the 2K. The base's checks against
+# release 2.0 run in make signoff; CI holds the RTL to release 2.1, which
+# they proved equal to release 2.0.
+CI_STEPS := grade-files-check part-files-check ci-signoff ci-flow ci-equiv ci-early ci-layout xcheck \
+            mutant-pins mutant-pins-test pins-vs-2.1 pins-vs-2.1-test base-vs-2.1 base-vs-2.1-test \
+            2k:ci-signoff 2k:ci-flow 2k:ci-equiv 2k:ci-early 2k:ci-layout 2k:xcheck
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -75,8 +120,10 @@ ci:
 # SIZE
 # Cells per unit from a flat synthesis netlist, against the plan's figures.
 # UNIT_SYNTH may name another synthesis folder, UNIT_RUN names it in the table.
+# Each level has its own estimates and table.
 UNIT_SYNTH   ?= $(BUILD)/synth
 UNIT_RUN     ?= synthesis in $(UNIT_SYNTH)
+UNIT_FILES   := $(if $(PART),_$(PART))
 UNIT_BAD     := tests/cases/unit_cells_bad
 UNIT_TEST    := $(BUILD)/unit_cells
 UNIT_CELLS   := python3 scripts/unit_cells.py
@@ -84,9 +131,9 @@ UNIT_CELLS   := python3 scripts/unit_cells.py
 .PHONY: unit-cells unit-cells-test
 
 unit-cells:
-	$(UNIT_CELLS) --estimates doc/unit_estimates.csv --netlist $(UNIT_SYNTH)/$(TOP).v \
-	    --summary $(UNIT_SYNTH)/summary.txt \
-	    --run "$(UNIT_RUN)" --out doc/unit_cells.rst
+	$(UNIT_CELLS) --estimates doc/unit_estimates$(UNIT_FILES).csv --netlist $(UNIT_SYNTH)/$(TOP).v \
+	    --summary $(UNIT_SYNTH)/summary.txt --top $(TOP) \
+	    --run "$(UNIT_RUN)" --out doc/unit_cells$(UNIT_FILES).rst
 
 # Each bad input must stop the count with its own message.
 unit-cells-test:

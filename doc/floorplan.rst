@@ -50,8 +50,8 @@ Macros
 
 Every SRAM has its pins on the bottom edge of its view, so R0 faces them
 south and MX faces them north. The script finds each macro by its instance
-path and places it on the site and row grid, which lies on the 5 nm
-manufacturing grid. From the south, the core holds these bands:
+path, with the names of generate blocks around a wrapper left out, and places
+it on the site and row grid, which lies on the 5 nm manufacturing grid. From the south, the core holds these bands:
 
 - clock root, output B, reference, reset and test logic (15% of the height
   left over by the macro rows and the channel)
@@ -247,6 +247,91 @@ times against the core's own.
 After routing (run S5, ``make check-floorplan-final``) the logic and macros
 take 54.7% of the core, the spares 0.45% and the decap 27.1%.
 
+Speke-TSR-2K
+------------
+
+The 2K is laid out by the same hooks with ``make PART=2k``. Its settings
+(``flow/config_2k.mk``) include the base's and change only the design name
+and the macros: six 1024x64 (784.48 x 336.46 um) for the flow ways and the
+packet buffer, the 256x48 (596.48 x 118.78 um) for the descriptors, and the
+base's three 512x32. Nothing holds its outline, so the floorplan hook sizes
+the core from the 2K's own netlist at 52%, and the floorplan check holds the
+starting utilization to 52% +/- 1 point.
+
+=================================== ==============
+Figure (run N2)                     Value
+=================================== ==============
+Standard cells, scan counted        1,075,248 um2
+Macros (ten SRAMs)                  1,893,687 um2
+Core                                2,389 x 2,389 um
+Die                                 3,110 um
+Starting utilization                52.0%
+Pad pitch                           112.3 um
+=================================== ==============
+
+The macros take the base's bands and orientations. The three 336 um rows,
+the 191 um section row and the 180 um channel leave 1,009 um of the core's
+height to the bands, against 1,168 um in the base, and the bands share it in
+the base's proportions. The core is 276 um wider, so the bands hold about the
+same area. The packet buffer's column gap lies 155 um east of the
+``core_clk`` pad, since the pads spread over the wider die.
+
+============================================ ============= =========================
+Instance                                     Macro         Lower left (um)
+============================================ ============= =========================
+``u_core/u_pbuf/u_bank0``, 1 (MX)            1024x64       (360, 510), (1265, 510)
+``u_core/u_pbuf/u_bank2``, 3 (R0)            1024x64       (360, 1028), (1265, 1028)
+``u_core/u_sched/u_desc`` (R0)               256x48        (2153, 1508)
+``u_core/u_psi_rx/u_ram0``, 1 (MX)           512x32        (501, 1705), (997, 1705)
+``u_core/u_psi_build/u_ram`` (R0)            512x32        (1494, 1705)
+``u_core/u_flow/u_way0``, 1 (R0)             1024x64       (731, 2189), (1595, 2189)
+============================================ ============= =========================
+
+Positions are in die coordinates, from the floorplan log of run N2.
+
+Read registers
+~~~~~~~~~~~~~~
+
+A 1024x64 read takes 7.63 to 7.78 ns at the slow corner with the 5% late
+derate, so the RTL gives every such output a bare read register with no
+logic in front of it. In run N1 the placer still put these registers up to a
+band away from their pins, because their outputs load logic elsewhere, and
+repair then added a buffer of 0.42 ns in front of each. The 2K's settings
+therefore run ``flow/read_registers.tcl`` before placement repair. It moves
+every flop that is the only load of an ``A_DOUT`` pin to just outside the
+halo, in line with its pin, and detailed placement makes the 384 flops
+legal. The base does not run this step.
+
+=================================== ========= ========= =========
+Worst 1024x64 read, slow corner     3_place   4_cts     routed
+=================================== ========= ========= =========
+Run N1, placer's positions          -0.469    not run   not run
+Run N2, registers at the pins       +0.231    +0.149    +0.214
+=================================== ========= ========= =========
+
+The 3_place figures use ideal clocks. The 4_cts figure has the built tree,
+its reconvergence credit, OCV and the setup uncertainty, and meets the
+plan's +0.1 ns bar for fixing the floorplan. The routed figure uses the
+project's extraction at the slow corner's capacitance scale
+(``make PART=2k final-parasitics``).
+
+Channels, spares and decap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We kept the base's 180 um packet buffer channel, its 120 um column gap and
+the 40 um halos. In run N2 the first global routes were over by 15,300
+tracks on 9,309 gcell edges, against 19,857 on 13,026 in the base's layout
+E5, and two extra iterations took the overflow to zero at 10.6% usage. The
+tightest spot, west of the descriptor SRAM's halo, is at 110%, and no part of
+the die is over 100%.
+
+The spare grid and its 150 um reach are the base's. On the larger core with
+its larger macros they give 131 clusters (128 on the grid and 3 added
+beside macros), 1,310 spare cells and 393 tie cells, 3.6% of the 36,646
+logic cells, and the farthest row point is 146.2 um from a cluster. Decap
+fills 29.5% of the core after routing, and logic and macros 55.0%
+(run N2). The 2K's spare table is ``doc/spare_cells_2k.csv``.
+
 Floorplan check
 ---------------
 
@@ -268,4 +353,5 @@ DEF, the floorplan DEF, the chain list and the flow settings, and fails on:
 
 ``make check-floorplan-test`` damages one item in each of these groups
 (``tests/cases/floorplan_bad``) and passes only if the check fails in every
-group.
+group. ``make PART=2k check-floorplan`` judges the 2K with its own settings
+file, which the check reads through its includes.

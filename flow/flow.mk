@@ -1,27 +1,38 @@
 # LAYOUT FLOW
 # Each stage keeps the hash of its inputs in a stamp file and runs again only
-# when that hash changes, whatever the files' dates. The layout is built with
-# the 125 MHz grade's constraints, in a folder and layout variant of its own,
-# inside the outline that release 1.2 fixed (core width and height, die, in
-# um). The thread counts are pinned, because the placer and router give the
-# same layout again only at the same count.
+# when that hash changes, whatever the files' dates. The base's layout is
+# built with the 125 MHz grade's constraints, in a folder and layout variant
+# of its own, inside the outline that release 1.2 fixed (core width and
+# height, die, in um). The 2K's layout has its own folder, variant and
+# settings, and its outline is sized from its netlist. The thread counts are
+# pinned, because the placer and router give the same layout again only at
+# the same count.
+ifeq ($(PART),2k)
+FLOW_BUILD        := $(CURDIR)/build/flow-2k
+FLOW_VARIANT      ?= part2k
+FLOW_CONFIG       := flow/config_2k.mk
+FLOW_SDC          ?= constraints/func.sdc
+FLOORPLAN_OUTLINE ?=
+else
 FLOW_BUILD        := $(CURDIR)/build/flow-125
 FLOW_VARIANT      ?= grade125
-FLOW_RESULTS      := $(FLOW_BUILD)/results/ihp-sg13g2/speke_tsr/$(FLOW_VARIANT)
-FLOW_NETLIST      ?= $(SYNTH_NET)
+FLOW_CONFIG       := flow/config.mk
 FLOW_SDC          ?= $(GRADE_SDC)
-FLOW_THREADS      ?= 8
 FLOORPLAN_OUTLINE ?= 2112.96 2113.02 2834
+endif
+FLOW_RESULTS      := $(FLOW_BUILD)/results/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
+FLOW_NETLIST      ?= $(SYNTH_NET)
+FLOW_THREADS      ?= 8
 export FLOORPLAN_OUTLINE
 GLOBAL_DEF     := $(FLOW_BUILD)/global_placed.def
 PLACED_DEF     := $(FLOW_BUILD)/placed.def
 CTS_DEF        := $(FLOW_BUILD)/cts.def
 FLOORPLAN_DEF  := $(FLOW_BUILD)/floorplan.def
 SCAN_CHAINS    := $(FLOW_BUILD)/scan_chains.txt
-LAYOUT_PICTURE := doc/layout.png
+LAYOUT_PICTURE := doc/layout$(if $(PART),_$(PART)).png
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   SCAN_CHAINS_FILE=$(SCAN_CHAINS) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   FLOW_VARIANT=$(FLOW_VARIANT) $(if $(FLOORPLAN_OUTLINE),FLOORPLAN_OUTLINE="$(FLOORPLAN_OUTLINE)")
@@ -29,13 +40,13 @@ WRITE_DEF = $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 # config.mk includes config_cts.mk and config_route.mk, whose margins reach the
 # repair of the floorplan and placement stages too, so all three are inputs
-# of the floorplan.
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt flow/config.mk \
-  flow/config_cts.mk flow/config_route.mk flow/pads.csv \
+# of the floorplan, and the 2K's settings include all of them.
+FLOW_CONFIGS = $(sort $(FLOW_CONFIG) flow/config.mk flow/config_cts.mk flow/config_route.mk)
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt $(FLOW_CONFIGS) flow/pads.csv \
   flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
   flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl flow/spares.tcl
-PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha
+PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha flow/read_registers.tcl
 CTS_INPUTS = $(FLOW_BUILD)/place.sha constraints/shift.sdc flow/config_cts.mk flow/cts_sinks.tcl \
   flow/cts_repair.tcl
 
@@ -96,7 +107,7 @@ check-floorplan: place
 	tclsh scripts/pads_doc.tcl flow/pads.csv $(FLOW_BUILD)/pads.rst
 	@diff -q $(FLOW_BUILD)/pads.rst doc/pads.rst || { echo "doc/pads.rst is out of date: make pads-doc"; exit 1; }
 	PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
-	  FLOW_CONFIG=flow/config.mk PAD_TABLE=flow/pads.csv \
+	  FLOW_CONFIG=$(FLOW_CONFIG) PAD_TABLE=flow/pads.csv \
 	  $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) |failures$$' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
@@ -130,7 +141,7 @@ check-floorplan-test: place
 # and reads up to 0.5 ns slower on the worst path.
 KIT_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_LIB   = $(foreach m,512x64 512x32 256x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(1).lib)
+SRAM_LIB   = $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_$(1).lib)
 TIMING_SLOW_LIBS := $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(call SRAM_LIB,slow_1p08V_125C)
 TIMING_FAST_LIBS := $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -186,12 +197,17 @@ check-placed-test: global-place
 	done < $(PLACED_BAD)/expected; \
 	if [ $$missing -ne 0 ]; then exit 1; fi; echo "check-placed failed the bad design as expected"
 
+# The checks' bad-input tests damage the base's layout and run with it alone.
+ifeq ($(PART),2k)
+ci-flow: check-placed check-floorplan
+else
 ci-flow: check-placed check-placed-test check-floorplan check-floorplan-test check-floorplan-final-test
+endif
 
 # EARLY SIGN-OFF
 ci-early: global-place
-	signoff run $(GRADE_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed-125
-	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed
+	$(if $(GRADE_CFG),signoff run $(GRADE_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed-125)
+	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DEF) --out $(BUILD)/signoff-early-placed$(if $(PART),-$(PART))
 
 # ROUTED PARASITICS
 # The routed database is extracted once with the hand-off's rules and corner

@@ -7,10 +7,11 @@ set core_width [expr { [$core dx] / double($dbu) }]
 set core_height [expr { [$core dy] / double($dbu) }]
 
 # MACROS BY INSTANCE PATH
+# The names of generate blocks around a wrapper (ways.u_way0) are dropped.
 proc find_macro { block path } {
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] == "BLOCK"
-         && [string map {\\ {} . /} [$inst getName]] == $path } {
+    set name [regsub -all {(^|/)[A-Za-z_][A-Za-z0-9_]*\.} [string map {\\ {}} [$inst getName]] {\1}]
+    if { [[$inst getMaster] getType] == "BLOCK" && [string map {. /} $name] == $path } {
       return $inst
     }
   }
@@ -40,13 +41,12 @@ lassign [macro_size $macro(desc)] desc_width desc_height
 # BANDS
 # From the south: clock root and output B, packet buffer with its channel,
 # scheduler, section row, ingest and flow lookup, flow table, input
-# front-ends 4-7. The four macro rows are equal in height, and the bands
-# between them share what is left.
+# front-ends 4-7. The bands between the four macro rows share what is left.
 set halo 40
 set channel 180
 set block_gap 120
 set west_strip 140
-set free [expr { $core_height - 4 * $wide_height - $channel }]
+set free [expr { $core_height - 3 * $wide_height - $narrow_height - $channel }]
 set south_band [expr { 0.15 * $free }]
 set scheduler_band [expr { 0.34 * $free }]
 set logic_band [expr { 0.29 * $free }]

@@ -5,10 +5,10 @@
 ROUTE_BUILD    ?= $(FLOW_BUILD)
 ROUTE_AFTER    ?= cts
 ROUTE_THREADS  ?= 8
-ROUTE_RESULTS   = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/speke_tsr/$(FLOW_VARIANT)
-ROUTE_LOGS      = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/speke_tsr/$(FLOW_VARIANT)
+ROUTE_RESULTS   = $(abspath $(ROUTE_BUILD))/results/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
+ROUTE_LOGS      = $(abspath $(ROUTE_BUILD))/logs/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
 ROUTE_ORFS      = $(ORFS) WORK_HOME=$(abspath $(ROUTE_BUILD)) NUM_CORES=$(ROUTE_THREADS)
-FINAL_GDS       = $(ROUTE_BUILD)/speke_tsr.gds
+FINAL_GDS       = $(ROUTE_BUILD)/$(TOP).gds
 FINAL_DEF       = $(ROUTE_RESULTS)/6_final.def
 FINAL_DB        = $(ROUTE_RESULTS)/6_final.odb
 SCAN_ODB       ?= $(FINAL_DB)
@@ -16,9 +16,9 @@ FILL_PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
-ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc flow/config.mk \
-  flow/config_route.mk flow/route_global.tcl flow/route_antennas.tcl flow/decap.tcl $(FLOW_SDC) constraints/shift.sdc
-FINISH_INPUTS = $(ROUTE_BUILD)/route.sha flow/final_corners.tcl
+ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc $(FLOW_CONFIGS) \
+  flow/fastroute.tcl flow/route_global.tcl flow/route_antennas.tcl flow/decap.tcl $(FLOW_SDC) constraints/shift.sdc
+FINISH_INPUTS = $(ROUTE_BUILD)/route.sha flow/final_corners.tcl flow/handoff.mk
 # The settings go on the command line, since the configuration files are inputs
 # of the earlier stages.
 FINAL_REPORT_CORNERS = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_corners.tcl \
@@ -49,22 +49,37 @@ gds: finish
 	    --threads $(ROUTE_THREADS) > $(ROUTE_LOGS)/7_2_fill.log 2>&1)
 
 # SIGN-OFF
-# The layout is signed off under the 125 MHz grade's configuration and then
-# under the 117.5 MHz part's, one whole run at a time, and the project's own
-# checks follow. The target fails if any of them failed. Each sign-off command
-# stands on a line of its own, so that make -n lists it without running it.
+# The base's layout is signed off under the 125 MHz grade's configuration and
+# then under the 117.5 MHz part's, one whole run at a time, and the 2K's under
+# its own. The project's own checks follow. The target fails if any of them
+# failed. Each sign-off command stands on a line of its own, so that make -n
+# lists it without running it.
 SIGNOFF_CORES  ?= 4
 # --record writes the run's figures to runs/signoff.csv, --release applies
 # the release bars.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_FAILED  = $(BUILD)/signoff.failed
+SIGNOFF_FAILED  = $(BUILD)/signoff$(if $(PART),-$(PART)).failed
+ifeq ($(PART),2k)
+SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers \
+  spare-check
+else
 SIGNOFF_CHECKS += check-floorplan check-floorplan-final clock-report hold-area scan-sim xcheck check-layers-test \
   spare-check spare-check-test mutant-pins mutant-pins-test pins-vs-2.0 pins-vs-2.0-test \
-  gates-vs-2.0 gates-vs-2.0-test
+  gates-vs-2.0 gates-vs-2.0-test pins-vs-2.1 pins-vs-2.1-test base-vs-2.1 base-vs-2.1-test
+endif
 
-signoff: gds synth
+.PHONY: signoff-level
+
+# Every level, the base first: a failure of one does not stop the other.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level PART= || status=1; \
+	$(MAKE) --no-print-directory signoff-level PART=2k || status=1; \
+	exit $$status
+
+signoff-level: gds synth
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(GRADE_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	$(if $(GRADE_CFG),signoff run $(GRADE_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED))
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(SIGNOFF_FAILED); }; \
@@ -80,7 +95,7 @@ FINAL_GROUPS = utilization keepouts pads orientation
 
 check-floorplan-final: gds
 	@PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
-	  FLOW_CONFIG=flow/config.mk PAD_TABLE=flow/pads.csv CHECK_GROUPS="$(FINAL_GROUPS)" \
+	  FLOW_CONFIG=$(FLOW_CONFIG) PAD_TABLE=flow/pads.csv CHECK_GROUPS="$(FINAL_GROUPS)" \
 	  $(CHECK_FLOORPLAN) > $(ROUTE_BUILD)/check_floorplan_final.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) |failures$$' $(ROUTE_BUILD)/check_floorplan_final.log; exit $$status
 
@@ -117,10 +132,10 @@ layout-picture-final:
 	cp $(ROUTE_BUILD)/layout.png $(LAYOUT_PICTURE)
 
 # SPARE TABLE
-# The committed table of spare cells is written from the routed database, and
-# the sign-off holds the layout to it. The test damages a copy of the layout
+# The committed table of spare cells is written from the routed database, one
+# for each level, and the sign-off holds the layout to it. The test damages a copy of the layout
 # and the table and must see each fault reported.
-SPARE_TABLE := doc/spare_cells.csv
+SPARE_TABLE := doc/spare_cells$(if $(PART),_$(PART)).csv
 SPARE_CHECK  = $(OPENROAD_EXE) -exit scripts/spare_table.tcl
 SPARE_BAD   := tests/cases/spares_bad
 # Release 2.0 carries every function in its RTL, so its list of spares wired
@@ -162,10 +177,10 @@ decap-capacitance:
 
 # SPARE PICTURE
 # Spare clusters in red over the macros and pads, from the routed DEF.
-SPARE_PICTURE := doc/spares.png
+SPARE_PICTURE := doc/spares$(if $(PART),_$(PART)).png
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
-  $(foreach m,512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 .PHONY: spare-picture
 spare-picture: gds

@@ -335,7 +335,9 @@ array set facing {
 }
 set orientation_faults 0
 foreach inst $macros {
-  set path [string map {\\ {} . /} [$inst getName]]
+  # Generate block names around a wrapper (ways.u_way0) are dropped.
+  set path [regsub -all {(^|/)[A-Za-z_][A-Za-z0-9_]*\.} [string map {\\ {}} [$inst getName]] {\1}]
+  set path [string map {. /} $path]
   if { ![info exists facing($path)] } {
     fail orientation "macro $path is not in the plan"
     incr orientation_faults
@@ -597,14 +599,22 @@ if { $scan_faults == 0 } {
 }
 
 # ROUTING LAYERS
-set config [open $::env(FLOW_CONFIG)]
-set settings {}
-while { [gets $config line] >= 0 } {
-  if { [regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(\S+)} $line -> key value] } {
-    dict set settings $key $value
+# A level's settings may include others from the project's flow folder, which
+# are read where the include stands, so that the last setting wins as in make.
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+proc read_settings { path settings } {
+  set config [open $path]
+  while { [gets $config line] >= 0 } {
+    if { [regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(\S+)} $line -> key value] } {
+      dict set settings $key $value
+    } elseif { [regexp {^\s*include\s+\$\(FLOW_DIR\)/(\S+)$} $line -> name] } {
+      set settings [read_settings [file join $::flow_dir $name] $settings]
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(FLOW_CONFIG) {}]
 set layer_faults 0
 if { [dict exists $settings MIN_ROUTING_LAYER] == 0 || [dict get $settings MIN_ROUTING_LAYER] != "Metal2"
      || [dict exists $settings MAX_ROUTING_LAYER] == 0 || [dict get $settings MAX_ROUTING_LAYER] != "Metal5" } {

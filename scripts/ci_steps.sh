@@ -8,9 +8,12 @@ failed=0
 failures=()
 
 for step in "$@"; do
-    log="build/ci/${step}.log"
+    target=${step#*:}
+    part=
+    [ "$target" = "$step" ] || part=${step%%:*}
+    log="build/ci/${step/:/-}.log"
     start=$(date +%s)
-    if make --no-print-directory "$step" > "$log" 2>&1; then
+    if make --no-print-directory PART="$part" "$target" > "$log" 2>&1; then
         status=pass
         passed=$((passed + 1))
     else

@@ -40,8 +40,10 @@ set classes {
   {"output pad flops to forwarded clock"  { -> (outa|outb|status)_\S+$}}
   {"crossings and rst_n bounds"           {^(rst_n|u_core/u_in\d/\S*(write_gray|entry|byte10_toggle|locked_in|ack_in)|u_core/u_timebase/count_gray)}}
   {"ingest arbiter (s0 to s1)"            {^u_core/u_ingest/s0_\S+ -> u_core/u_ingest/s1_}}
+  {"ingest free map and lowest free slot" {-> u_core/u_ingest/(allocate|allocate_slot|free_map)[\[$]}}
   {"ingest, other"                        {-> u_core/u_ingest/}}
   {"scheduler deadline search"            {-> u_core/u_sched/\S*(best|deadline)}}
+  {"scheduler queue and slot fields"      {-> u_core/u_sched/\S*(head|tail|count|op_next|op_slot|desc_addr)[\[$]}}
   {"CRC"                                  {-> \S*crc\S*$}}
 }
 
