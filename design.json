@@ -102,7 +102,7 @@
       "+test=testmode",
       "+test=errors"
     ],
-    "seconds": 37
+    "seconds": 44
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",

@@ -247,8 +247,14 @@ is bit 63 of the command word C.
   Failed commands have no effect, set ``status_cfg``, and the parse goes on
   with the next command.
 - Each input keeps its own parse position, so configuration packets on several
-  inputs at once are all executed whole. A command takes effect when its
-  eighth byte has been received. Commands from different inputs take effect in
+  inputs at once are all executed whole, up to the command rate below. A
+  command takes effect when its eighth byte has been received.
+- The core takes one command word in about 4 core cycles and then executes
+  the command, about 16 cycles for a FLOW_WRITE. That keeps up with
+  FLOW_WRITE packets sent back to back at 80 Mbit/s on five inputs at once.
+  On six or more, an input's FIFO can fill, and words that arrive while it is
+  full are lost, so configuration must not come at full rate on more than
+  five inputs at a time. Commands from different inputs take effect in
   the order in which their last bytes reach the core, and when two inputs
   write the same flow, the order is free.
 - A configuration packet that is cut short (short packet, sync loss, soft
@@ -354,8 +360,10 @@ Scheduling
 
 Each output has ``QUEUES`` queues. A forwarded packet joins its flow's queue
 once its last byte is in the buffer. Its deadline is its arrival time plus
-16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24). Deadline a comes before b when
-(a - b) modulo 2^24 is 2^23 or more.
+16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24), with the queue's ``BUDGET`` as
+it stands when the output compares the heads, so a REG_WRITE to ``BUDGET``
+moves the deadlines of the packets already waiting too. Deadline a comes
+before b when (a - b) modulo 2^24 is 2^23 or more.
 
 At every packet boundary the output sends, in this order of priority:
 

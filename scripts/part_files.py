@@ -31,6 +31,8 @@ WRAPPERS_AFTER = "rtl/tsr_sram_256x32.v"
 WRAPPERS = ["rtl/tsr_sram_1024x64.v", "rtl/tsr_sram_256x48.v"]
 FLOW_CONFIG = "flow/config_2k.mk"
 BENCH_DEFINES = ["TSR_2K"]
+# The 2K's twelve runs took 48.5 s in Verilator at 8.51 ns.
+BENCH_SECONDS = 49
 
 
 def fail(message):
@@ -72,6 +74,7 @@ def part_design(design, source, source_top, out_top):
     if design["bench"].get("defines"):
         fail(f"{source}: the base's bench has defines {design['bench']['defines']}, none expected")
     design["bench"]["defines"] = BENCH_DEFINES
+    design["bench"]["seconds"] = BENCH_SECONDS
     return design
 
 

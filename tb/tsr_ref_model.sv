@@ -2,6 +2,22 @@ package tsr_ref_model;
 
   typedef bit [7:0] octets[$];
 
+  // PART
+  // The bench define TSR_2K selects Speke-TSR-2K, otherwise the base part is built.
+`ifdef TSR_2K
+  localparam int FLOW_SETS     = 1024;
+  localparam int SLOTS         = 170;
+  localparam int QUOTA_BITS    = 8;
+  localparam int QUOTA_RESET_A = 85;
+  localparam int QUOTA_RESET_B = 85;
+`else
+  localparam int FLOW_SETS     = 512;
+  localparam int SLOTS         = 85;
+  localparam int QUOTA_BITS    = 7;
+  localparam int QUOTA_RESET_A = 42;
+  localparam int QUOTA_RESET_B = 43;
+`endif
+
   // FLOW ENTRY
   typedef struct packed {
     bit        valid;
@@ -23,7 +39,6 @@ package tsr_ref_model;
 
   localparam int PACKET_BYTES = 188;
   localparam int PACKET_BITS  = 1504;
-  localparam int SLOTS        = 85;
   localparam int REGION_BYTES = 128;
   localparam int SECTION_MAX  = 512;
   localparam real LOAD_MAX    = 312500.0;
@@ -43,8 +58,10 @@ package tsr_ref_model;
   localparam int NOT_READY  = 1;
   localparam int UNSURE     = 2;
 
-  function automatic bit [8:0] flow_set(bit [2:0] port, bit [12:0] pid);
-    return {pid[8:6] ^ port, pid[5:2] ^ pid[12:9], pid[1:0]};
+  // The 2K takes PID[9] as set bit 9.
+  function automatic int flow_set(bit [2:0] port, bit [12:0] pid);
+    bit [9:0] set = {pid[9], pid[8:6] ^ port, pid[5:2] ^ pid[12:9], pid[1:0]};
+    return set % FLOW_SETS;
   endfunction
 
   function automatic bit [31:0] crc32(octets data);
@@ -105,11 +122,12 @@ package tsr_ref_model;
     real join_max_ns      = 2000.0;  // last bit at the pin to its queue, plus 8 bit periods
     real rebuild_max_ns   = 40000.0; // section complete at the pin to its region written
     real soft_reset_max_ns = 3000.0; // command at the pin to the input ready again, plus 16 bit periods
-    real ready_max_cycles = 1000.0;  // rst_n release to every input ready, plus 8 bit periods
+    real ready_max_cycles = FLOW_SETS + 488.0;  // rst_n release to every input ready, plus 8 bit periods
 
     // FLOW TABLE AND REGISTERS
-    flow_t      way[2][512];
-    bit [6:0]   quota[2] = '{default: 0};
+    flow_t      way[2][FLOW_SETS];
+    real        rate_sum[2] = '{default: 0.0};
+    bit [QUOTA_BITS-1:0] quota[2] = '{default: 0};
     bit [15:0]  psi_interval[2] = '{default: 0};
     real        interval_changed_ns[2] = '{default: 0.0};
     bit [15:0]  tsid[2] = '{default: 0};
@@ -130,6 +148,14 @@ package tsr_ref_model;
     bit  expect_alarm = 0;
     int  failed_commands = 0;
     int  executed_commands = 0;
+
+    // RISES OF STATUS_CFG
+    // Flag changes closer together than cfg_spacing_ns may merge at the pin, and then the rises
+    // are not counted.
+    real cfg_spacing_ns = 120.0;
+    real cfg_change_ns = -1.0e9;
+    real cfg_rise_ns[$];
+    bit  cfg_rises_open = 0;
 
     // RESETS
     bit  chip_in_reset = 0;
@@ -172,8 +198,10 @@ package tsr_ref_model;
     // RESET
     function void clear_state();
       foreach (way[w, s]) way[w][s] = '0;
-      quota[0] = 42;
-      quota[1] = 43;
+      rate_sum[0] = 0.0;
+      rate_sum[1] = 0.0;
+      quota[0] = QUOTA_RESET_A;
+      quota[1] = QUOTA_RESET_B;
       psi_interval[0] = 0;
       psi_interval[1] = 0;
       tsid[0] = 0;
@@ -204,6 +232,8 @@ package tsr_ref_model;
     endfunction
 
     function void chip_reset_fall(real now);
+      if (now - cfg_change_ns < command_max_ns + 1000.0)
+        cfg_rises_open = 1;
       chip_in_reset = 1;
       clear_state();
       lock_unsure_until = now + 1000.0;
@@ -242,7 +272,7 @@ package tsr_ref_model;
 
     // Whether input k takes a packet whose first bit is taken at now.
     function int readiness(int k, real now);
-      real erase_end = reset_rise_ns + 514.0 * core_period;
+      real erase_end = reset_rise_ns + (FLOW_SETS + 2.0) * core_period;
       real ready_end = reset_rise_ns + ready_max_cycles * core_period + 8.0 * bit_period[k];
       if (chip_in_reset || now < erase_end)
         return NOT_READY;
@@ -259,7 +289,7 @@ package tsr_ref_model;
 
     // FLOW TABLE
     function int find_way(bit [2:0] port, bit [12:0] pid);
-      bit [8:0] set = flow_set(port, pid);
+      int set = flow_set(port, pid);
       for (int w = 0; w < 2; w++)
         if (way[w][set].valid && way[w][set].port == port && way[w][set].pid == pid)
           return w;
@@ -299,18 +329,66 @@ package tsr_ref_model;
     endfunction
 
     // RATE BOUND
+    // rate_sum holds the sum of rate_or_program over each output's data flows.
+    function bit over(real sum, bit [15:0] interval);
+      return 8.0 * sum + (interval != 0 ? 1.0e6 / interval : 0.0) > LOAD_MAX;
+    endfunction
+
     function real load(int o);
-      real sum = 0.0;
-      foreach (way[w, s])
-        if (way[w][s].valid && way[w][s].kind == KIND_DATA && way[w][s].out == o)
-          sum += 8.0 * way[w][s].rate;
-      if (psi_interval[o] != 0)
-        sum += 1.0e6 / psi_interval[o];
-      return sum;
+      return 8.0 * rate_sum[o] + (psi_interval[o] != 0 ? 1.0e6 / psi_interval[o] : 0.0);
     endfunction
 
     function bit alarm();
-      return (load(0) > LOAD_MAX) || (load(1) > LOAD_MAX) || section_flag;
+      return over(rate_sum[0], psi_interval[0]) || over(rate_sum[1], psi_interval[1]) || section_flag;
+    endfunction
+
+    function void count_rate(flow_t entry, real sign);
+      if (entry.valid && entry.kind == KIND_DATA)
+        rate_sum[entry.out] += sign * entry.rate;
+    endfunction
+
+    function int flows_held();
+      int count = 0;
+      foreach (way[w, s])
+        if (way[w][s].valid)
+          count++;
+      return count;
+    endfunction
+
+    // Whether status_alarm must hold its value through a command. A flow command may pass
+    // through the sum without the old rate or with both rates, and may show a sum whose 13-bit
+    // halves are updated one at a time, so every sum within 8,191 of those must stay on one side
+    // of the bound, under the interval before and after.
+    function bit alarm_held(real sum_before[2], bit [15:0] interval_before[2], flow_t old_entry, flow_t new_entry,
+                            bit section_before);
+      bit level[2][2];
+      if (section_flag != section_before)
+        return 0;
+      if (section_flag)
+        return 1;
+      if (!(old_entry.valid && old_entry.kind == KIND_DATA) && !(new_entry.valid && new_entry.kind == KIND_DATA) &&
+          interval_before[0] == psi_interval[0] && interval_before[1] == psi_interval[1])
+        return 1;
+      for (int o = 0; o < 2; o++) begin
+        real low = sum_before[o];
+        real high = sum_before[o];
+        real passed[$] = '{rate_sum[o]};
+        if (old_entry.valid && old_entry.kind == KIND_DATA && old_entry.out == o)
+          passed.push_back(sum_before[o] - old_entry.rate);
+        if (new_entry.valid && new_entry.kind == KIND_DATA && new_entry.out == o)
+          passed.push_back(sum_before[o] + new_entry.rate);
+        foreach (passed[i]) begin
+          if (passed[i] < low) low = passed[i];
+          if (passed[i] > high) high = passed[i];
+        end
+        low = low > 8191.0 ? low - 8191.0 : 0.0;
+        high += 8191.0;
+        level[o][0] = over(low, interval_before[o]) && over(low, psi_interval[o]);
+        level[o][1] = over(high, interval_before[o]) || over(high, psi_interval[o]);
+      end
+      if (level[0][0] || level[1][0])
+        return 1;
+      return !level[0][1] && !level[1][1];
     endfunction
 
     function bit lock();
@@ -354,9 +432,9 @@ package tsr_ref_model;
       end
     endfunction
 
-    function void status_moved(real now, int k);
+    function void status_moved(real now, int k, bit alarm_steady);
       real limit = now + command_max_ns + 8.0 * bit_period[k] + 1000.0;
-      if (limit > alarm_unsure_until) alarm_unsure_until = limit;
+      if (!alarm_steady && limit > alarm_unsure_until) alarm_unsure_until = limit;
       if (limit > cfg_unsure_until) cfg_unsure_until = limit;
       if (limit > lock_unsure_until) lock_unsure_until = limit;
     endfunction
@@ -365,8 +443,16 @@ package tsr_ref_model;
     // Applies one command whose eighth byte was taken at now on input k.
     // Returns 1 when the command succeeded.
     function bit command(int k, bit [63:0] c, real now);
-      bit ok = 1;
+      bit        ok = 1;
+      bit        flag_before = cfg_flag;
+      bit        section_before = section_flag;
+      real       sum_before[2] = rate_sum;
+      bit [15:0] interval_before[2] = psi_interval;
+      flow_t     old_entry = '0;
+      flow_t     new_entry = '0;
       executed_commands++;
+      if (c[63:56] == 8'h01 || c[63:56] == 8'h02)
+        old_entry = flow_of(c[55:53], c[52:40]);
       case (c[63:56])
         8'h00: ok = 1;
         8'h01: ok = flow_write(c, now);
@@ -389,14 +475,27 @@ package tsr_ref_model;
         failed_commands++;
         cfg_flag = 1;
       end
-      status_moved(now, k);
+      if (ok && c[63:56] == 8'h01)
+        new_entry = flow_of(c[55:53], c[52:40]);
+      if (cfg_flag != flag_before)
+        cfg_flag_moved(now);
+      status_moved(now, k, alarm_held(sum_before, interval_before, old_entry, new_entry, section_before));
       refresh_status();
       return ok;
     endfunction
 
+    // Every time the flag is set after a CLEAR, status_cfg must rise.
+    function void cfg_flag_moved(real now);
+      if (now - cfg_change_ns < cfg_spacing_ns)
+        cfg_rises_open = 1;
+      cfg_change_ns = now;
+      if (cfg_flag)
+        cfg_rise_ns.push_back(now);
+    endfunction
+
     function bit flow_write(bit [63:0] c, real now);
       flow_t entry;
-      bit [8:0] set;
+      int set;
       int w;
       entry.valid = 1;
       entry.port = c[55:53];
@@ -421,6 +520,8 @@ package tsr_ref_model;
         w = !way[0][set].valid ? 0 : !way[1][set].valid ? 1 : -1;
       if (w < 0)
         return 0;
+      count_rate(way[w][set], -1.0);
+      count_rate(entry, 1.0);
       way[w][set] = entry;
       touch_key(entry.port, entry.pid, now);
       return 1;
@@ -429,6 +530,7 @@ package tsr_ref_model;
     function void flow_delete(bit [2:0] port, bit [12:0] pid, real now);
       int w = find_way(port, pid);
       if (w >= 0) begin
+        count_rate(way[w][flow_set(port, pid)], -1.0);
         way[w][flow_set(port, pid)] = '0;
         touch_key(port, pid, now);
       end
@@ -446,8 +548,8 @@ package tsr_ref_model;
         return 1;
       end
       case (address)
-        8'h00: quota[0] = data[6:0];
-        8'h01: quota[1] = data[6:0];
+        8'h00: quota[0] = data[QUOTA_BITS-1:0];
+        8'h01: quota[1] = data[QUOTA_BITS-1:0];
         8'h02: psi_interval[0] = data[15:0];
         8'h03: psi_interval[1] = data[15:0];
         8'h04: tsid[0] = data[15:0];
@@ -478,7 +580,7 @@ package tsr_ref_model;
       bit [12:0] pid = {header[1][4:0], header[2]};
       bit [1:0]  afc = header[3][5:4];
       int        w;
-      bit [8:0]  set;
+      int        set;
       entry = '0;
       unsure = 0;
       // A transport error drops the packet whole before its PID counts.
@@ -846,7 +948,7 @@ package tsr_ref_model;
     int        out = 0;
     int        queue = 0;
     bit [15:0] budget = 0;
-    bit [6:0]  quota[2] = '{default: 0};
+    bit [QUOTA_BITS-1:0] quota[2] = '{default: 0};
     bit        aborted = 0;
     bit        observed = 0;
     bit        dropped = 0;

@@ -24,7 +24,11 @@ module tsr_tb;
   wire        outb_valid;
   wire        outb_sync;
 
+`ifdef TSR_2K
+  speke_tsr_2k dut (
+`else
   speke_tsr dut (
+`endif
     .in0_clk (in_clk[0]), .in0_data (in_data[0]), .in0_valid (in_valid[0]), .in0_sync (in_sync[0]),
     .in1_clk (in_clk[1]), .in1_data (in_data[1]), .in1_valid (in_valid[1]), .in1_sync (in_sync[1]),
     .in2_clk (in_clk[2]), .in2_data (in_data[2]), .in2_valid (in_valid[2]), .in2_sync (in_sync[2]),
@@ -591,6 +595,7 @@ module tsr_tb;
           forwarded[o][i].lost_ns = t;
         end
       out_collecting[o] = 0;
+      cfg_pin_last = 0;
       seen_first[o] = 0;
       byte_parity[o] = -1;
       packets_since_reset[o] = 0;
@@ -662,6 +667,11 @@ module tsr_tb;
 
   function automatic void byte_clock_edge(int o);
     byte_parity[o] = core_rises % 2;
+    if (o == 0 && armed && rst_n === 1'b1) begin
+      if (status_cfg === 1'b1 && !cfg_pin_last)
+        cfg_pin_rise_ns.push_back($realtime);
+      cfg_pin_last = status_cfg === 1'b1;
+    end
     if (o == 0)
       sample_output(0, outa_data, outa_valid, outa_sync);
     else
@@ -798,6 +808,37 @@ module tsr_tb;
 
   // STATUS PINS
   int status_checks = 0;
+
+  // Rises of status_cfg as the receiver takes them
+  bit  cfg_pin_last = 0;
+  real cfg_pin_rise_ns[$];
+
+  // The rises that the model expects from model_from on must be seen in order from pin_from on,
+  // each after its command and within the status delay. Rises still due at the end are left out.
+  // Returns the number matched, or -1 where flag changes came too close together to count.
+  function automatic int cfg_rises_seen(int model_from, int pin_from);
+    real delay = model.command_max_ns + 1000.0;
+    int  due = 0;
+    int  seen = cfg_pin_rise_ns.size() - pin_from;
+    if (model.cfg_rises_open)
+      return -1;
+    for (int j = model_from; j < model.cfg_rise_ns.size(); j++)
+      if (model.cfg_rise_ns[j] < $realtime - delay)
+        due++;
+    if (seen < due || seen > model.cfg_rise_ns.size() - model_from) begin
+      fail($sformatf("status_cfg rose %0d times, the model expects %0d rises", seen, due));
+      return 0;
+    end
+    for (int j = 0; j < due; j++) begin
+      real expected = model.cfg_rise_ns[model_from + j];
+      real taken = cfg_pin_rise_ns[pin_from + j];
+      if (taken < expected || taken > expected + delay) begin
+        fail($sformatf("status_cfg rise %0d at %0.1f ns, expected for the command that failed at %0.1f ns", j, taken, expected));
+        return j;
+      end
+    end
+    return due;
+  endfunction
 
   function automatic void check_status();
       real now = $realtime;
@@ -1041,6 +1082,22 @@ module tsr_tb;
     end
   endfunction
 
+  // Lower bound of the same: packets sent after the lookup window that took their slot before it.
+  function automatic void held_lower(packet_record d, output int own, output int both);
+    real limit = d.header_ns + model.lookup_max_ns + 8.0 * in_period[d.port];
+    own = 0;
+    both = 0;
+    foreach (all_records[i]) begin
+      packet_record r = all_records[i];
+      if (r == d || !r.observed || r.unsure || r.header_ns >= d.header_ns - model.lookup_max_ns - 8.0 * in_period[r.port] ||
+          r.out_start_ns <= limit)
+        continue;
+      both++;
+      if (r.out == d.out)
+        own++;
+    end
+  endfunction
+
   function automatic bit surely_kept(packet_record d);
     int own;
     int both;
@@ -1078,7 +1135,55 @@ module tsr_tb;
     check_held_lower();
   endfunction
 
-  // Lower bound of the slots held at each lookup: never above the quota or the 85 slots.
+  // Where both bounds agree, the slots held at a lookup are known, and the packet must be kept or
+  // dropped exactly as the quota and the slot count say. Returns the number of such packets.
+  function automatic int exact_slots(output int wrong);
+    int checked = 0;
+    wrong = 0;
+    foreach (all_records[i]) begin
+      packet_record d = all_records[i];
+      int own_high;
+      int both_high;
+      int own_low;
+      int both_low;
+      bit kept;
+      string outcome;
+      if (!d.looked_up || d.unsure || d.aborted || d.lost)
+        continue;
+      held_upper(d, own_high, both_high);
+      held_lower(d, own_low, both_low);
+      if (own_low != own_high || both_low != both_high)
+        continue;
+      checked++;
+      kept = own_high < d.quota[d.out] && both_high < SLOTS;
+      if (kept != d.observed) begin
+        wrong++;
+        outcome = d.observed ? "forwarded" : "dropped";
+        fail($sformatf("packet %0d of input %0d for output %0d was %s with %0d slots of the output (quota %0d) and %0d in all held",
+                       d.id, d.port, d.out, outcome, own_high, d.quota[d.out], both_high));
+      end
+    end
+    return checked;
+  endfunction
+
+  // The most data packets held at once: received whole at the input pins, no byte yet sent.
+  function automatic int most_held();
+    int most = 0;
+    foreach (all_records[i]) begin
+      packet_record p = all_records[i];
+      int held = 0;
+      if (!p.observed)
+        continue;
+      foreach (all_records[j])
+        if (all_records[j].observed && all_records[j].end_ns <= p.end_ns && all_records[j].out_start_ns > p.end_ns)
+          held++;
+      if (held > most)
+        most = held;
+    end
+    return most;
+  endfunction
+
+  // Lower bound of the slots held at each lookup: never above the quota or the slot count.
   function automatic void check_held_lower();
     foreach (all_records[i]) begin
       packet_record t = all_records[i];
@@ -1289,8 +1394,11 @@ module tsr_tb;
   // TEST SEQUENCES
   int packets_per_input = 24;
 
-  function automatic bit [12:0] pid_in_set(bit [2:0] port, bit [8:0] set, bit [3:0] high);
+  // In the 2K, bit 0 of high becomes set bit 9.
+  function automatic bit [12:0] pid_in_set(bit [2:0] port, int set, bit [3:0] high);
     bit [12:0] pid;
+    if (FLOW_SETS > 512)
+      high[0] = set[9];
     pid[12:9] = high;
     pid[8:6] = set[8:6] ^ port;
     pid[5:2] = set[5:2] ^ high;
@@ -1382,7 +1490,7 @@ module tsr_tb;
     bit [63:0] c1[$];
     bit [63:0] c2[$];
     bit [63:0] c[$];
-    bit [8:0]  set = flow_set(3'd6, 13'h155);
+    int        set = flow_set(3'd6, 13'h155);
     bit [12:0] pid_a = 13'h155;
     bit [12:0] pid_b = pid_in_set(3'd7, set, 4'h3);
     bit [12:0] pid_c = pid_in_set(3'd6, set, 4'h5);
@@ -1484,6 +1592,82 @@ module tsr_tb;
     send(7, data_packet(7, 13'h1FFF));
     wait_all_sent();
     wait_ns(8000.0);
+    drain(200000.0);
+  endtask
+
+  // FLOW TABLE CAPACITY
+  // Flow index 0 and 1 of a set take its two ways, index 2 is the refused third. Each is on
+  // port set + index, so that every input has flows in every part of the table.
+  function automatic bit [12:0] capacity_pid(int set, int index);
+    return pid_in_set(3'(set + index), set, 4'(2 * index + 2));
+  endfunction
+
+  function automatic bit [63:0] capacity_flow(int set, int index, int out, bit [15:0] rate);
+    return data_flow((set + index) % 8, capacity_pid(set, index), 13'h1000 + 13'(2 * set + index % 2), out, set % 8, 1'b0, rate);
+  endfunction
+
+  // Sends each input's commands in packets of 23, all inputs in step and input k 'spacing' k
+  // bits behind input 0, and waits until they have taken effect. Flow writes are spread over
+  // five inputs at most, because on eight at full rate the parser falls behind and the input
+  // FIFOs overflow, which cuts the packets.
+  task automatic configure_in_step(bit [63:0] commands[8][$], int spacing);
+    bit [63:0] part[$];
+    for (int k = 0; k < 8; k++) begin
+      if (commands[k].size() > 0)
+        send(k, idle_item(spacing * k + 1));
+      while (commands[k].size() > 0) begin
+        part.delete();
+        while (commands[k].size() > 0 && part.size() < 23)
+          part.push_back(commands[k].pop_front());
+        send(k, config_packet(part));
+      end
+    end
+    wait_all_sent();
+    wait_ns(model.command_max_ns + 2000.0);
+  endtask
+
+  // Inputs 0 to 4 write both ways of every set. Inputs 0, 2 and 4 then write a third flow to
+  // every set, each refused, and inputs 1, 3 and 5 send CLEAR 10 bits behind them, so that every
+  // refusal is a pulse of status_cfg of its own. The third flows have the highest rate on output
+  // A, so one taken by mistake would also raise status_alarm.
+  task automatic test_capacity();
+    int        model_from;
+    int        pin_from;
+    int        shown;
+    bit [63:0] c[8][$];
+    wait_ready();
+    for (int set = 0; set < FLOW_SETS; set++) begin
+      c[set % 5].push_back(capacity_flow(set, 0, set % 2, 16'd1));
+      c[set % 5].push_back(capacity_flow(set, 1, 1 - set % 2, 16'd1));
+    end
+    configure_in_step(c, 20);
+    foreach (c[k])
+      c[k].delete();
+    for (int set = 0; set < FLOW_SETS; set++) begin
+      c[2 * (set % 3)].push_back(capacity_flow(set, 2, 0, 16'hFFFF));
+      c[2 * (set % 3) + 1].push_back(cmd_reg_write(8'h07, 32'h0));
+    end
+    model_from = model.cfg_rise_ns.size();
+    pin_from = cfg_pin_rise_ns.size();
+    configure_in_step(c, 10);
+    if (model.flows_held() != 2 * FLOW_SETS || model.cfg_rise_ns.size() - model_from != FLOW_SETS || model.cfg_flag ||
+        model.expect_alarm)
+      fail($sformatf("bench: the model holds %0d flows after %0d refused writes", model.flows_held(),
+                     model.cfg_rise_ns.size() - model_from));
+    shown = cfg_rises_seen(model_from, pin_from);
+    if (shown < 0)
+      fail("bench: the refusals came too close together to be counted at status_cfg");
+    $display("flow table: %0d flows written, %0d sets shown full by a refused third write", model.flows_held(), shown);
+    $display("FIGURE flows %0d", shown == FLOW_SETS ? model.flows_held() : 0);
+
+    // a sample of the flows forwards packets, and a refused flow drops its packet
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++) begin
+      send(k, data_packet(k, capacity_pid(8 * ((k * 67) % (FLOW_SETS / 8)) + k, 0)));
+      send(k, data_packet(k, capacity_pid(8 * ((k * 37 + 5) % (FLOW_SETS / 8)) + (k + 7) % 8, 1)));
+      send(k, data_packet(k, capacity_pid(8 * ((k * 53 + 3) % (FLOW_SETS / 8)) + (k + 6) % 8, 2)));
+    end
+    wait_all_sent();
     drain(200000.0);
   endtask
 
@@ -1844,7 +2028,7 @@ module tsr_tb;
     end
   endtask
 
-  // 200 ABORTS, THEN 85 SLOTS
+  // 200 ABORTS, THEN EVERY SLOT
   int abort_target = 200;
 
   task automatic test_aborts();
@@ -1856,7 +2040,7 @@ module tsr_tb;
       c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, 0, k, 0));
     c.push_back(pmt_flow(0, 13'h020, 13'h021, 0, 1, 16'd1));
     c.push_back(pmt_flow(0, 13'h022, 13'h023, 1, 1, 16'd2));
-    c.push_back(cmd_reg_write(8'h00, 32'd85));
+    c.push_back(cmd_reg_write(8'h00, SLOTS));
     configure(0, c);
     pat = model.pat_section(16'h0001, 5'd0, '{16'd1, 16'd2}, '{13'h020, 13'h022});
     pmt = model.pmt_section(16'd1, 5'd0, 13'h101, 0, '{8'h1B}, '{13'h101}, '{0});
@@ -1893,22 +2077,31 @@ module tsr_tb;
     wait_ns(10000.0);
     stagger(1, 7);
     for (int k = 1; k < 8; k++)
-      traffic(k, '{13'h100 + k}, 16);
+      traffic(k, '{13'h100 + k}, (SLOTS + 33) / 7);
     wait_all_sent();
     configure(0, '{cmd_reg_write(8'h02, 32'd0)});
-    drain(400000.0);
+    drain(400000.0 * SLOTS / 85.0);
     finish_records();
     if (first_drop_held[0] < 0)
-      fail("output A dropped nothing, so the 85 slots were not reached");
+      fail($sformatf("output A dropped nothing, so the %0d slots were not reached", SLOTS));
     else
       $display("first drop on output A with at most %0d slots held", first_drop_held[0]);
   endtask
 
-  // OUTPUT A OVERLOADED, OUTPUT B UNTOUCHED
+  // OUTPUT A OVERLOADED, OUTPUT B UNTOUCHED, THEN EVERY SLOT HELD BY OUTPUT A
   task automatic test_quota();
-    bit [63:0] c[$];
-    octets     pat;
-    octets     pmt;
+    bit [63:0]    c[$];
+    octets        pat;
+    octets        pmt;
+    int           held;
+    int           count;
+    int           checked;
+    int           wrong;
+    int           errors_before;
+    real          quiet;
+    real          release_ns;
+    packet_record filled[$];
+    packet_record left[$];
     wait_ready();
     for (int k = 0; k < 8; k++)
       c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k / 4, k % 4, 0));
@@ -1925,13 +2118,68 @@ module tsr_tb;
     for (int k = 0; k < 8; k++)
       traffic(k, '{13'h100 + k}, packets_per_input);
     wait_all_sent();
+
+    // Output A's quota is raised to the slot count and inputs 4 to 7 move to output A, whose
+    // data PSI still holds back. Once output B is empty, the eight inputs send as many packets
+    // as there are slots left, and one more, which is dropped.
+    held = model.quota[0];
+    if (4 * packets_per_input <= held)
+      fail("bench: output A was given fewer packets than its quota");
+    quiet = $realtime + model.join_max_ns + 8.0 * model.max_bit_period() + (64.0 + 3.0 * 376.0) * core_period;
+    while (last_null_ns[1] < quiet)
+      #(376.0 * core_period);
+    c.delete();
+    c.push_back(cmd_reg_write(8'h00, SLOTS));
+    for (int k = 4; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, 0, k % 4, 0));
+    configure(0, c);
+    count = SLOTS + 1 - held;
+    stagger(0, 7);
+    for (int i = 0; i < count; i++) begin
+      send(i % 8, data_packet(i % 8, 13'h100 + i % 8));
+      filled.push_back(last_queued(i % 8));
+    end
+    wait_all_sent();
+    wait_ns(model.join_max_ns + 64.0 * core_period);
+
+    // PSI off, and every held packet leaves
+    release_ns = $realtime;
     configure(1, '{cmd_reg_write(8'h02, 32'd0)});
-    drain(400000.0);
+    drain((SLOTS + 10) * 376.0 * core_period + 100000.0);
+    errors_before = errors;
     finish_records();
     if (dropped_per_output[0] == 0)
       fail("output A was not overloaded");
     if (dropped_per_output[1] != 0)
       fail($sformatf("output B dropped %0d packets while output A was overloaded", dropped_per_output[1]));
+    checked = exact_slots(wrong);
+    foreach (filled[i])
+      if (filled[i].ready != READY || filled[i].unsure || filled[i].state != REC_COMPLETE)
+        fail($sformatf("bench: packet %0d that fills the slots was not taken whole", filled[i].id));
+    if (filled[$].observed)
+      fail($sformatf("packet %0d, the one after the last free slot, was forwarded", filled[$].id));
+    foreach (all_records[i])
+      if (all_records[i].observed && all_records[i].out == 0 && all_records[i].out_start_ns > release_ns)
+        left.push_back(all_records[i]);
+    if (left.size() != SLOTS)
+      fail($sformatf("%0d packets of output A left after PSI stopped, not %0d", left.size(), SLOTS));
+    foreach (left[i]) begin
+      int earlier_in = 0;
+      int earlier_out = 0;
+      foreach (left[j]) begin
+        if (left[j].end_ns < left[i].end_ns)
+          earlier_in++;
+        if (left[j].out_start_ns < left[i].out_start_ns)
+          earlier_out++;
+      end
+      if (earlier_in != earlier_out) begin
+        fail($sformatf("packet %0d left output A as number %0d of the held packets, but arrived as number %0d", left[i].id,
+                       earlier_out + 1, earlier_in + 1));
+        break;
+      end
+    end
+    $display("slots: output A held %0d packets and was sent %0d more, %0d lookups known exactly", held, count, checked);
+    $display("FIGURE slots %0d", errors == errors_before ? most_held() : 0);
   endtask
 
   // RATE BOUND WITH PSI
@@ -1946,8 +2194,58 @@ module tsr_tb;
     wait_ns(3000.0);
   endtask
 
+  // A RATE CHANGE DURING A LOAD CHECK
+  // Input 1 rewrites a data flow of output A 23 times while input 2, on a clock 4% slower, turns
+  // PSI of output A on and off. Each interval write comes about 32 ns later after its flow write
+  // than the one before, so the writes sweep across the load checks that the flow writes start.
+  // The load stays far below the bound, so status_alarm must not move.
+  task automatic rate_during_check();
+    bit [63:0] flows[$];
+    bit [63:0] intervals[$];
+    real       unsure_before = model.alarm_unsure_until;
+    for (int i = 0; i < 23; i++) begin
+      flows.push_back(data_flow(1, 13'h181, 13'h781, 0, 0, 0, i % 2 ? 16'd200 : 16'd100));
+      intervals.push_back(cmd_reg_write(8'h02, i % 2 ? 32'd0 : 32'd50000));
+    end
+    send(1, config_packet(flows));
+    send(2, config_packet(intervals));
+    wait_sent(1);
+    wait_sent(2);
+    wait_ns(model.command_max_ns + 2000.0);
+    if (model.alarm_unsure_until != unsure_before || model.expect_alarm)
+      fail("bench: the load check case did not hold the alarm low in the model");
+    configure(0, '{cmd_flow_delete(3'd1, 13'h181), cmd_reg_write(8'h02, 32'd0)});
+  endtask
+
+  // RATE SUM AT ITS WIDTH
+  // 1,024 flows at 65,535 on output A come to 2^26 - 1,024, which just fits 26 bits. One more
+  // flow at 1,025 follows them on input 0. The 2K takes it, across 2^26, and then moves it to
+  // output B. The base has no room for it, and moves one of the 1,024 to output B instead.
+  // After a reset a flow of output B at 39,062 must leave the alarm low, whatever the sum of
+  // output B held before.
+  task automatic rate_sum_width();
+    bit [63:0] c[8][$];
+    int        index = FLOW_SETS > 512 ? 1 : 2;
+    chip_reset(4.0);
+    wait_ready();
+    for (int i = 0; i < 1024; i++)
+      c[i % 5].push_back(capacity_flow(i % FLOW_SETS, i / FLOW_SETS, 0, 16'hFFFF));
+    c[0].push_back(capacity_flow(0, index, 0, 16'd1025));
+    configure_in_step(c, 20);
+    if (model.rate_sum[0] != (FLOW_SETS > 512 ? 67108865.0 : 67107840.0))
+      fail($sformatf("bench: output A's rate sum is %0.0f in the model", model.rate_sum[0]));
+    wait_ns(8000.0);
+    configure(0, '{FLOW_SETS > 512 ? capacity_flow(0, index, 1, 16'd1025) : capacity_flow(0, 0, 1, 16'hFFFF),
+                   cmd_reg_write(8'h07, 32'h0)});
+    wait_ns(8000.0);
+    chip_reset(4.0);
+    wait_ready();
+    rate_step(data_flow(7, 13'h107, 13'h707, 1, 0, 0, 16'd39062), 0);
+  endtask
+
   task automatic test_rate();
     wait_ready();
+    rate_during_check();
     rate_step(cmd_reg_write(8'h02, 32'd50000), 0);
     rate_step(data_flow(1, 13'h101, 13'h701, 0, 0, 0, 16'd20000), 0);
     rate_step(data_flow(2, 13'h102, 13'h702, 0, 1, 0, 16'd19000), 0);
@@ -1970,6 +2268,7 @@ module tsr_tb;
       traffic(k, '{13'h100 + k}, 3);
     wait_all_sent();
     drain(100000.0);
+    rate_sum_width();
   endtask
 
   // SLOWEST INPUT
@@ -2590,6 +2889,12 @@ module tsr_tb;
         watchdog_ns = 5.0e6;
       end
       "resets", "errors": watchdog_ns = 6.0e6;
+      // Input 2 runs 4% slow against input 1 for the load check case.
+      "rate": begin
+        in_period[2] = 13.0;
+        model.bit_period[2] = 13.0;
+        watchdog_ns = 3.0e6;
+      end
       "xcheck": begin
         watchdog_ns = 1.0e6;
         xcheck_on = 1;
@@ -2601,7 +2906,14 @@ module tsr_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
-      "config": test_config();
+      // The full table is erased by a reset before the configuration cases.
+      "config": begin
+        test_capacity();
+        chip_reset(4.0);
+        for (int k = 0; k < 8; k++)
+          tx_queue[k].delete();
+        test_config();
+      end
       "psi": test_psi();
       // The sweep of reset times follows in the same run, since sign-off
       // takes twelve runs at most.
@@ -2667,6 +2979,7 @@ module tsr_tb;
 
     wait_all_sent();
     finish_records();
+    $display("status_cfg rises: %0d seen, %0d matched to failed commands", cfg_pin_rise_ns.size(), cfg_rises_seen(0, 0));
     $display("phase check: %0d pin changes checked against %0d byte clock edges", phase_changes, byte_clock_edges);
     $display("status checks: %0d; resets: %0d; aborts: %0d; cuts: %0d; sync losses: %0d",
              status_checks, resets, aborts, cuts, sync_losses);
