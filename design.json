@@ -102,7 +102,7 @@
       "+test=testmode",
       "+test=errors"
     ],
-    "seconds": 44
+    "seconds": 47
   },
   "spec": "doc/specification.rst",
   "model": "tb/tsr_ref_model.sv",

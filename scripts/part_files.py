@@ -31,8 +31,8 @@ WRAPPERS_AFTER = "rtl/tsr_sram_256x32.v"
 WRAPPERS = ["rtl/tsr_sram_1024x64.v", "rtl/tsr_sram_256x48.v"]
 FLOW_CONFIG = "flow/config_2k.mk"
 BENCH_DEFINES = ["TSR_2K"]
-# The 2K's twelve runs took 48.5 s in Verilator at 8.51 ns.
-BENCH_SECONDS = 49
+# The 2K's twelve runs took 53 s in Verilator at 8.51 ns.
+BENCH_SECONDS = 56
 
 
 def fail(message):

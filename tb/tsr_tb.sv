@@ -2081,11 +2081,66 @@ module tsr_tb;
     wait_all_sent();
     configure(0, '{cmd_reg_write(8'h02, 32'd0)});
     drain(400000.0 * SLOTS / 85.0);
+    reset_returns();
     finish_records();
     if (first_drop_held[0] < 0)
       fail($sformatf("output A dropped nothing, so the %0d slots were not reached", SLOTS));
     else
       $display("first drop on output A with at most %0d slots held", first_drop_held[0]);
+  endtask
+
+  // SLOTS RETURNED BY SOFT RESETS
+  // Output A holds its packets again while inputs 1 to 7 fill the buffer, seven slots a round.
+  // After the whole packets of a round each input starts a short packet, which takes one of the
+  // next free slots and is ended by a soft reset of all seven. Slots are taken lowest first, so
+  // the resets return slots 7 to SLOTS - 2, and the fill before this one has freed every slot
+  // through output A. The packets that then fill the buffer must find all of them.
+  task automatic reset_returns();
+    packet_record short_packets[8];
+    packet_record p;
+    int           held = 0;
+    int           count;
+    configure(0, '{cmd_reg_write(8'h02, 32'd1)});
+    wait_ns(10000.0);
+    while (held + 14 <= SLOTS) begin
+      for (int k = 1; k < 8; k++)
+        send(k, data_packet(k, 13'h100 + k));
+      for (int k = 1; k < 8; k++) begin
+        short_packets[k] = data_packet(k, 13'h100 + k);
+        short_packets[k].bits = 96;
+        send(k, short_packets[k]);
+      end
+      for (int k = 1; k < 8; k++)
+        wait_bits(k, short_packets[k], 96);
+      wait_ns(model.lookup_max_ns);
+      send(0, config_packet('{cmd_soft_reset(8'hFE)}));
+      p = last_queued(0);
+      wait_bits(0, p, 96);
+      wait_ns(model.soft_reset_max_ns + 18.0 * model.max_bit_period());
+      held += 7;
+    end
+
+    // A null packet start on each input ends the record of its short packet, which the bench
+    // would otherwise count as holding a slot while the buffer fills.
+    for (int k = 1; k < 8; k++) begin
+      p = data_packet(k, 13'h1FFF);
+      p.bits = 32;
+      send(k, p);
+    end
+    wait_all_sent();
+    wait_ns(model.soft_reset_max_ns + 18.0 * model.max_bit_period());
+
+    count = SLOTS + 1 - held;
+    stagger(1, 7);
+    for (int i = 0; i < count; i++)
+      send(i % 7 + 1, data_packet(i % 7 + 1, 13'h100 + i % 7 + 1));
+    p = last_queued((count - 1) % 7 + 1);
+    wait_all_sent();
+    wait_ns(model.join_max_ns + 64.0 * core_period);
+    configure(0, '{cmd_reg_write(8'h02, 32'd0)});
+    drain(400000.0 * SLOTS / 85.0);
+    if (p.observed)
+      fail($sformatf("packet %0d, the one after the last free slot once the soft resets had returned theirs, was forwarded", p.id));
   endtask
 
   // OUTPUT A OVERLOADED, OUTPUT B UNTOUCHED, THEN EVERY SLOT HELD BY OUTPUT A
@@ -2888,7 +2943,7 @@ module tsr_tb;
         model.bit_period[4] = 1000.0;
         watchdog_ns = 5.0e6;
       end
-      "resets", "errors": watchdog_ns = 6.0e6;
+      "resets", "errors", "aborts": watchdog_ns = 6.0e6;
       // Input 2 runs 4% slow against input 1 for the load check case.
       "rate": begin
         in_period[2] = 13.0;
