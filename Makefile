@@ -107,12 +107,13 @@ else
 ci-layout: check-floorplan-final check-floorplan-final-test check-layers-test spare-check spare-check-test
 endif
 
-# A step named 2k:TARGET makes TARGET for the 2K. The base's checks against
-# release 2.0 run in make signoff; CI holds the RTL to release 2.1, which
-# they proved equal to release 2.0.
-CI_STEPS := grade-files-check part-files-check ci-signoff ci-flow ci-equiv ci-early ci-layout xcheck \
-            mutant-pins mutant-pins-test pins-vs-2.1 pins-vs-2.1-test base-vs-2.1 base-vs-2.1-test \
-            2k:ci-signoff 2k:ci-flow 2k:ci-equiv 2k:ci-early 2k:ci-layout 2k:xcheck
+# A step named 2k:TARGET makes TARGET for the 2K, and steps joined by + run
+# side by side (scripts/ci_steps.sh). The base's checks against release 2.0
+# run in make signoff; CI holds the RTL to release 2.1, which they proved
+# equal to release 2.0.
+CI_STEPS := grade-files-check+part-files-check ci-signoff+2k:ci-signoff ci-flow+2k:ci-flow \
+            ci-equiv+2k:ci-equiv ci-early+2k:ci-early ci-layout+2k:ci-layout xcheck+2k:xcheck \
+            mutant-pins+base-vs-2.1 mutant-pins-test+base-vs-2.1-test pins-vs-2.1 pins-vs-2.1-test
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
