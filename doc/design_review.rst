@@ -37,8 +37,9 @@ covered ordinary operation, limits, errors, resets and mode changes, and the
 budgets. The macro and die areas, the 10-bit buffer addresses (at most 1,019),
 the 8-bit slot fields and the 33-bit descriptor in the 256x48 were found
 consistent. The 2K's limits equal the base's apart from the cell ceiling, the
-capacity goals and the die area goal, which waits for the trial's outline. Rows D1 to D4 are its findings. The 2K has not been
-built, so none of the runs that cover them has run yet.
+capacity goals and the die area goal, which waits for the trial's outline. Rows D1 to D4 are its findings, and their last
+column gives the runs of the 2K's first full pass that cover them (runs N2,
+N3 and S1 in the run record Speke-TSR-2K: trial and first full pass).
 
 .. list-table::
    :header-rows: 1
@@ -363,19 +364,19 @@ built, so none of the runs that cover them has run yet.
      - The testbench may have twelve runs at most, and the base's twelve take about 37 s. Separate runs for flows, capacity and the rate sum give 15 runs in the 2K and 13 in the base, so the design check fails at all three levels. A run that forwards a packet on each of 2,048 flows also needs at least 4.8 ms of traffic, about nine workload runs.
      - high
      - The capacity cases join the ``config``, ``quota`` and ``rate`` runs. Flows are counted by successful writes, each set's fullness is shown by a refused third write, and a sample of the flows forwards packets. All runs of one part stay under 40 s together, timed run by run first.
-     - sign-off ``design`` and ``bench`` under all three configurations (not yet run)
+     - sign-off ``design`` and ``bench`` under all three configurations (passed, bench 24 of 24 in each; the twelve runs take 44.7 s in the base and 53 s in the 2K at 8.51 ns, over the 40 s aim, which stays open)
    * - D2
      - The first 1024x64 budget left out the 5% OCV. Derated, the read takes 7.63 to 7.78 ns and leaves 0.11 to 0.26 ns at 8.51 ns before clock slew. The base's read path carries 0.435 ns after the macro (a buffer and the read register's enable mux), so the 2K's read would miss by 0.17 to 0.32 ns, and no split in the RTL can help it.
      - high
      - A bare read register at the macro's pins, loaded through a clock gate, and the SRAM clock lead as far as SRAM input hold allows. A trial placement with OCV and the tree's estimated skew must show the read at +0.1 ns or better before the floorplan is fixed, or else each 1024x64 becomes two 512x64 (16 SRAMs), decided before the layout (specification, Read budget of the 1024x64).
-     - the SRAM read class of ``make path-classes`` on the trial placement of the first synthesis; sign-off setup at the slow corner (not yet run)
+     - the SRAM read class of ``make path-classes`` on the trial placement of the first synthesis (N2: +0.149 ns on the tree, so the floorplan was fixed; N3: -0.017 ns on the tree); sign-off setup at the slow corner (S1: +0.022 ns, passed)
    * - D3
      - The scheduler sends the earliest head at every boundary and budgets only order the queues, so no traffic fills the buffer to 170. The reset quotas (42 and 43) cap the chip at 85, and an output that always transmits leaves at most 169 packets with no byte sent. A capacity run built on a deliberate refusal also contradicted the goal of a run that loses nothing.
      - medium
      - In the ``quota`` run, output A's data is held back by PSI due at every boundary (``PSI_INTERVAL_A`` = 1, ``QUOTA_A`` = 170) while the inputs fill the buffer. The 171st data packet is dropped as the model says, then PSI is turned off and all 170 leave in order. FIGURE ``slots`` counts packets with no byte sent, with no loss against the model. The 2K's quotas reset to 85 and 85 in 8 bits.
-     - the ``quota`` run in both parts; the ``bench_max_slots`` goal (not yet run)
+     - the ``quota`` run in both parts (passed, ``FIGURE slots`` 85 and 170); the ``bench_max_slots`` goal (S1: passed)
    * - D4
      - ``tsr_cfg`` sums configured rates in 26 bits, exactly 1,024 x 65,535. With 1,024 flows at 65,535 and one more at 1,025 on output A, the sum wraps to 1, and ``status_alarm`` stays low under a configured load of about 5.4 x 10^8 packets a second.
      - medium
      - The rate sums and their adder take their width from ``FLOW_SETS``, 27 bits in the 2K.
-     - the ``rate`` run of the 2K, with a rate sum that crosses 2^26 (not yet run)
+     - the ``rate`` run of the 2K, with a rate sum that crosses 2^26 (passed; with the sum held to 26 bits it fails on ``status_alarm``)

@@ -8,13 +8,19 @@ does at its pins is in the interface note (Speke-TSR interface), and every
 pad with its package pin, signal, direction, cell and supply pair is in
 *Pads and package pins*.
 
+Speke-TSR-2K, with 2,048 flows and 170 packet slots, has the same pins, pad
+order, package and board timing at 117.5 MHz in a die of 3,110 um. These notes
+hold for it too, apart from the flow table erase after reset (1,024 cycles)
+and its figures, which are those of its first full pass (run S1 in the run
+record Speke-TSR-2K: trial and first full pass). It is not yet released, and
+it has no hand-off views yet.
+
 Release 2.1 is a new mask set in release 2.0's die, pad ring, pin order and
 package, and one layout serves both speed grades. It draws less power at the
 same pins: every output pin is the same as release 2.0's in every cycle of
 every testbench run at 8.0 and 8.51 ns. The figures below come from its
 release run V5 unless another run is named. The chip is not signed off,
-because one sign-off check is open under both grades' configurations (*Open
-items*). Release 2.0's figures, from runs W1 and V4, are kept under *Release
+because it failed its release runs on one sign-off check (*Open items*). Release 2.0's figures, from runs W1 and V4, are kept under *Release
 2.0*. The figures of release 1.2, from its release run V3, are in Release
 1.2: metal-only change. Those of release 1.1, from run V2, are in Layout:
 spare cells and decap, V2: the release run, and those of release 1.0, from
@@ -649,7 +655,7 @@ Reset
      - 4 ``core_clk`` cycles (32 ns in the 125 MHz grade, 34 ns in the
        117.5 MHz part), with every clock that must leave reset running
      - each domain leaves reset two cycles of its own clock later, the core
-       erases the flow table in 512 cycles, and both outputs send their first
+       erases the flow table in 512 cycles (1,024 in the 2K), and both outputs send their first
        null packet within 1,000 cycles
    * - SOFT_RESET of input k
      - none, the chip times it
@@ -1035,24 +1041,18 @@ decap.
 Open items
 ----------
 
-The chip is not signed off. One sign-off check is open under both
-configurations and stands in the sign-off pending list with its figure and
-cause, once for each configuration. The release bars leave no item open, so
-it failed the release runs V1 to V5:
-
-- ``mutants`` ('tool:'): on release 2.1's RTL, 23 of the 30 mutants drawn
-  over all modules are caught, against 26 needed, with the bench at 8.0 ns
-  under the 125 MHz grade's configuration and at 8.51 ns under the 117.5 MHz
-  part's (run M5). The draw, the verdicts and the survivors (5, 6, 12, 13,
-  16, 23 and 26) are the same in both. The control logic part passes (17 of
-  20, 14 needed). The command stops the equivalence proof of each survivor
-  after 20 s of CPU time, whatever its patience, so none of them is settled,
-  and the pending rows name the fault as the command's. The project's
-  pin-trace comparison stands in for it: ``make mutant-pins`` applies each of
-  the seven mutations and the three control survivors to a copy of the RTL
-  and finds every output pin equal to the design's in all 12 bench runs at
-  both periods, and its test sees mutant 0, which the bench catches, differ.
-  Both run in ``make signoff``.
+The chip is not signed off. Release 2.1 failed its release runs V1 to V5 on
+``mutants`` alone, under both configurations: 23 of the 30 mutants drawn over
+all modules were caught, against 26 needed, and the command's proofs of the
+survivors were stopped after 20 s of CPU time, so the pending list named the
+fault as the command's and ``make mutant-pins`` stood in. The parameterized
+RTL moved the draw, and a new soft reset case of the ``aborts`` run catches
+the two slot return mutants of the new draw: the command now catches 27 of
+30 under both configurations, and the control draw passes (run M8 at 8.0
+and 8.51 ns, 17 of 20). The three survivors and the three control survivors
+are listed in ``tests/mutants/list`` and found equal to the design at every
+output pin by ``make mutant-pins`` at both periods. The release runs have not
+been repeated on this RTL, which release 3.0 lays out again.
 
 Note also that the parasitics of the slow and fast views are the nominal
 extraction scaled, not an extraction at each corner. The sign-off timing uses

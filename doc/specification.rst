@@ -772,18 +772,19 @@ timing of any event: the pins are the same as release 2.0's in every cycle.
 
 A gate's enable carries function, since its bank has no enable of its own:
 an enable held high loads the bank in cycles where it would have held. Two
-such enables survive the testbench as mutants and are traced at the pins
-(``make mutant-pins``):
+such enables were drawn as mutants (runs M5 and M6):
 
 - The ``~soft_in`` term of an input FIFO entry gate (``tsr_in_port``). Held
   high, the entry can load a word in the first cycle of a soft reset. The
   write pointer restarts at 0, so the entry is written again before it is
-  next read, and no output pin can change.
+  next read, and no output pin can change. It survives the testbench and is
+  traced at the pins (``make mutant-pins``).
 - The step term of the configuration unit's load check setup gate
   (``u_load_setup_gate``). Held high, the setup registers reload in every
   step of a check, so a rate change in the middle of a check can move
   ``status_alarm`` for about 70 cycles, until the check that follows
-  restores it. No other pin can change.
+  restores it. No other pin can change. The ``rate`` run changes a rate
+  during a load check and catches it.
 
 Changes after release 1.1
 -------------------------

@@ -455,6 +455,46 @@ placement, of the tree build or of routing.
      - 0 (router, main rules, density; the release run skips the extra rules)
      - 2,430,755
      - Power recovery at 125 MHz
+   * - N1
+     - 36,646 (2K)
+     - detailed placement of the 2K's trial, read registers where the placer put them
+     - -0.469 (1024x64 read)
+     - not recorded
+     - ideal clocks
+     - not routed
+     - not routed
+     - not recorded
+     - Speke-TSR-2K: trial and first full pass
+   * - N2
+     - 36,646 (2K)
+     - GDS of the trial, read registers moved to their pins before repair
+     - +0.094 (project extraction)
+     - not recorded
+     - +0.036 (fast)
+     - 0 after two extra iterations (15,300 tracks at first)
+     - 0 (router)
+     - not recorded
+     - Speke-TSR-2K: trial and first full pass
+   * - N3
+     - 36,747 (2K)
+     - GDS from commit 92b7e93 (``make PART=2k gds``)
+     - +0.022 (sign-off, S1)
+     - 0.00
+     - -0.305 (shift, slow; 148.3 ns in all)
+     - 0
+     - 0 (router)
+     - 3,171,630
+     - Speke-TSR-2K: trial and first full pass
+   * - S1
+     - 36,747 (2K)
+     - whole sign-off of the 2K on N3 (SIGNOFF FAIL on ``slack``, ``mutants`` and ``record``)
+     - +0.022
+     - 0.00
+     - -0.305 (shift, slow)
+     - 0
+     - 0 (router, main and extra rules, density)
+     - 3,171,630
+     - Speke-TSR-2K: trial and first full pass
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report

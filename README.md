@@ -1,26 +1,231 @@
 # Speke-TSR
 
 Speke-TSR is an eight-input MPEG-2 transport stream remultiplexer on a
-complete IHP SG13G2 die, in two speed grades from one layout: 125 MHz and
-117.5 MHz. Eight serial inputs of up to 80 Mbit/s
-are aligned on 0x47, timestamped in 27 MHz ticks and crossed into the core
-clock. Every packet is looked up by input port and PID in a two-way flow table
-of 1,024 flows, buffered in 85 slots, and sent on one of two 8-bit parallel
-outputs by an earliest-deadline scheduler with null fill. PAT and PMT sections
-are rebuilt per output with new PIDs, programme numbers, versions and CRC-32,
-and the PCR of every forwarded packet is corrected by its residence time. The
-chip is one flat layout with its 88-pad ring and ten SRAMs, for an 88-pin QFN.
+complete IHP SG13G2 die. Eight serial inputs of up to 80 Mbit/s are aligned
+on 0x47, timestamped in 27 MHz ticks and crossed into the core clock. Every
+packet is looked up by input port and PID in a two-way flow table, buffered
+in packet slots, and sent on one of two 8-bit parallel outputs by an
+earliest-deadline scheduler with null fill. PAT and PMT sections are rebuilt
+per output with new PIDs, programme numbers, versions and CRC-32, and the PCR
+of every forwarded packet is corrected by its residence time. Each part is
+one flat layout with its 88-pad ring and ten SRAMs, for the same 88-pin QFN.
+
+| part | level | flows | slots | core clock | die |
+|---|---|---|---|---|---|
+| Speke-TSR | `speke_tsr` | 1,024 (2 x 512 sets) | 85 | 117.5 MHz, and 125 MHz in its faster grade, from one layout | 2,834 um square |
+| Speke-TSR-2K | `speke_tsr_2k` | 2,048 (2 x 1,024 sets) | 170 | 117.5 MHz | 3,110 um square |
+
+Both parts are built from one RTL, with `FLOW_SETS` and `SLOTS` set by each
+top, and one testbench.
 
 ![layout](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. Release 2.1 takes the core power at
-125 MHz from 69.34 to 37.87 mW (45% less) with clock gates in five units, in
-release 2.0's die, pad ring, pin order and package, and with every pin equal
-to release 2.0's in every cycle of every testbench run at 8.0 and 8.51 ns. It
-is a new full mask set, one layout (E5) judged under
-`signoff/speke_tsr_125.toml` and `signoff/speke_tsr.toml`.
+Neither part is signed off.
+
+- Speke-TSR is release 2.1, and its figures below are that release's
+  (run V5 on layout E5, commit a5dc23b). Its RTL is now parameterized. At the
+  base sizes every unit is proved equal to release 2.1's in every register
+  and output, and every output pin equals release 2.1's in every cycle of
+  every bench run at 8.0 and 8.51 ns. Only the instance paths of the seven
+  memory wrappers that a generate block chooses changed in its netlist
+  (`u_core/u_flow/ways.u_way0` for `u_core/u_flow/u_way0`, and the like), so
+  the base's layout is no longer E5 byte for byte, and release 3.0 will lay
+  it out again.
+- Speke-TSR-2K has its specification, RTL, bench, trial, floorplan and a
+  first full pass: layout N3 and the whole sign-off run S1 on it, SIGNOFF
+  FAIL on hold in shift at the slow corner (-0.305 ns), on the mutants bar with the bench it ran (25 of 30, met by the present bench) and on its missing record. Its RTL is frozen (RTL freeze, below).
+
+Figures of the 2K come from N3 and S1 on commit 92b7e93 unless a row names
+another run.
+
+## Speke-TSR-2K
+
+The 2K holds twice the flows and packet slots behind the same pins, pad
+order, package and board timing, at 117.5 MHz only. What differs at the pins
+and registers is in the interface note (Speke-TSR-2K); what differs inside
+the core, the 1024x64 read budget and the floorplan are in the specification
+(Speke-TSR-2K) and the floorplan note (Speke-TSR-2K). It is signed off under
+`signoff/speke_tsr_2k.toml` with its locked limits, and built with
+`make PART=2k` in `build/synth-2k` and `build/flow-2k`.
+
+![2K layout](doc/layout_2k.png)
+
+### Trial and floorplan
+
+A 1024x64 read takes 7.63 to 7.78 ns at the slow corner with the late
+derate, so every output of the six 1024x64 macros drives a bare read
+register at its pins, loaded through a clock gate. The trial placement
+first left those registers far from their macros (-0.469 ns, run N1); a
+hook before placement repair moves each beside its pin, and the read then
+met the plan's bar of +0.1 ns on the tree (+0.149 ns, N2), so the floorplan
+was fixed with one 1024x64 per way and bank. The record is
+[runs/part_2k.rst](runs/part_2k.rst).
+
+| figure | N3 |
+|---|---|
+| logic cells (limit 76,000, plan about 38,000) | 36,747, 12,378 flops (`doc/unit_cells_2k.rst`) |
+| core, die | 2,389.44 x 2,388.96 um, 3,110 um square (9,672,100 um2) |
+| starting utilization | 52.0% |
+| global route | no overflow, 10.65% usage |
+| detailed route | no violations |
+
+### First full pass (S1)
+
+S1 is the whole sign-off run on N3 (`signoff run signoff/speke_tsr_2k.toml
+-j 8` in the working area, 74 minutes). It ended **SIGNOFF FAIL** with 27
+checks passed and three failed:
+
+- `slack`: hold in `shift` at the slow corner, -0.305 ns, `scan_en` into
+  the FIFO words of input 5 (1,474 endpoints). The root of `in5_clk` carries
+  two delay cells (1.31 ns) that keep shift within 1.2 ns of the mean, so
+  the scan clock reaches those flops at 3.51 ns and the scan enable at
+  2.99 ns. The repair after the tree saw +0.051 ns on placement estimates.
+  Next fix: a hold repair in shift on the routed database with the sign-off
+  extraction, as a scripted ECO stage.
+- `mutants`: 25 of 30 on the bench of commit 92b7e93. On the present bench
+  the command's mutants alone (run M7) catch 26 of 30, and the control draw
+  passes.
+- `record`: `runs/signoff.csv` has no row for the 2K yet. S1's figures were
+  not recorded, since its hold fails.
+
+| target | limit | 2K (S1 on N3) |
+|---|---|---|
+| setup, func, slow/typ/fast, 5% OCV | slack >= 0 | +0.022 / +1.157 / +1.197 ns |
+| setup, shift, slow/typ/fast | slack >= 0 | +0.501 / +1.416 / +1.914 ns |
+| hold, func, slow/typ/fast | slack >= 0 | +0.273 / +0.164 / +0.080 ns |
+| hold, shift, slow/typ/fast | slack >= 0 | **-0.305** / +0.071 / +0.080 ns |
+| throughput, loss, PCR error | 376 cycles, 0, 2 ticks | 376, 0, 1.53 ticks |
+| capacity | 2,048 flows, 170 slots | `bench_max_flows` 2,048, `bench_max_slots` 170 |
+| cells | limit 76,000 (about 38,000 planned) | 36,747 logic cells |
+| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 3.076 ns, 0.410 ns (`make PART=2k clock-report`, slow) |
+| input domain skew | <= 0.5 ns | 0.179 ns worst (`in3_clk`, slow) |
+| hold cells | < 8% of cell area | 4.42% (5,317 cells, `make PART=2k hold-area`) |
+| IR drop | <= 3% per rail | 0.261% (3.13 mV) |
+| DRC, LVS, antennas | no marker | DRC 3 of 3 (density and the extra rules), LVS 25 of 25, antenna 1 of 1 |
+| power on the workload, typical corner | none | 68.33 mW (31.78 mW pads) |
+| spares and decap | all unused | 131 clusters, 1,703 cells unused; decap 29.4% of the core |
+| scan | 16 chains | 16 of 16 shift (`make PART=2k scan-sim`) |
+| four-state check | no unknown control output | none (8.51 ns) |
+| coverage | 90% lines and branches | 98.6%, 97.5% |
+| gatesim | every run from random starts | 24 of 24 |
+| mutants | 26 of 30, 14 of 20 control | 25 of 30 in S1 (**failed**); 26 of 30 and 17 of 20 on the present bench (M7) |
+
+The rule that signals stay on Metal1 to Metal5 is held by the project's
+layer check (`make PART=2k check-layers`: no shape above Metal5).
+
+### RTL freeze
+
+The 2K's RTL is frozen at commit 92b7e93, with the outline that run N3 set
+from it: a die of 3,110 um square (9,672,100 um2). The first full pass S1
+called for no RTL change: its failures are in the layout and the bench
+(above). A later RTL change needs a reason from a report, a review or a
+failing test. This outline is the one that the die area goal is to lock.
+
+### Testbench against release 2.1
+
+One model and bench serve both parts. The bench define `TSR_2K`, which
+`design_2k.json` gives, builds the 2K; the runs are the same twelve.
+
+- `TSR_2K` selects `speke_tsr_2k` as `dut` and the 2K's sizes in the
+  model: 1,024 sets with `set[9]` = PID[9], 170 slots, quotas 85 and 85 in
+  8 bits, a 1,024-cycle erase.
+- `config` starts with a capacity case: both ways of every set are written
+  on five inputs at once, a refused third write goes to every set (each
+  refusal its own `status_cfg` pulse, then CLEAR), a sample of flows
+  forwards packets, and the run prints `FIGURE flows`.
+- `quota` raises `QUOTA_A` to the slot count while PSI takes every boundary,
+  fills the buffer from all eight inputs, checks the drop after the last free
+  slot and the order in which every held packet leaves, and prints
+  `FIGURE slots`.
+- `rate` changes a rate during a load check and takes the rate sum to its
+  width (across 2^26 in the 2K).
+- `aborts` scales its slot part to the part's slot count.
+- `status_alarm` is checked with no settling window in every run, and every
+  `status_cfg` rise that the model expects must be seen at the pins.
+- `aborts` also ends a short packet of each of inputs 1 to 7 by a soft
+  reset, round after round, so that slots 7 to SLOTS - 2 return through the
+  reset path, and then needs every slot for a fill of SLOTS + 1 packets,
+  whose last must be dropped.
+
+The twelve runs take 43.4 s (base) and 48.5 s (2K) in Verilator at
+8.51 ns, against release 2.1's 38.1 s and an aim of 40 s. The new cases wait
+on the chip's own rates (configuration commands, one packet in 376 cycles),
+so the aim is not met (Open).
+
+### The base held to release 2.1
+
+- `make base-vs-2.1` proves each core unit at the base sizes equal to
+  release 2.1's (commit a5dc23b, taken from git) in every register and
+  output, with clock gates as ideal enables and `scan_en` low, and
+  `tsr_core` with its units as boxes, so that the wiring is proved too (12
+  proofs in 105 s). Its test sees a moved hash bit, two crossed free-slot
+  ports and two crossed bank enables in the base's branch refuted.
+- `make pins-vs-2.1` compares every bench run of both base configurations
+  at 8.0 and 8.51 ns with release 2.1's RTL, line by line at the pins, and
+  its test sees a one-cycle stamp shift differ in 4 of 12 runs while the
+  bench passes. Both run in CI and in `make signoff`.
+- The base's netlist keeps release 2.1's 36,524 logic cells and 12,158
+  flops and its cell list and paths; only the seven wrapper paths gain their
+  generate block's name. A clean build gives the base layout with DEF sha256
+  ccaffc06..., against E5's 91c29bd9..., since placement follows the
+  names. Its routed checks (floorplan, layers, spares, clock report's test)
+  pass in CI; its sign-off figures stay release 2.1's until release 3.0
+  lays it out again.
+- The command's mutants on the base (run M8, on the present bench) catch
+  27 of 30 under both configurations, and the control draw passes (17 of
+  20), so the base's `mutants` rows left the pending list. The survivors 6,
+  13 and 27 and the control survivors 104, 108 and 110 are traced at the
+  pins by `make mutant-pins`, all equal at 8.0 and 8.51 ns. Survivor 108
+  can change a pin, but only through a reassembly time-out of 2^21 cycles
+  (17.8 ms), which no bench run reaches in its time.
+
+The lock that sign-off compares against now holds the 2K's limits, so its
+`lock` check fails on a checkout of release 2.1 (a5dc23b) or 2.0 (d349004):
+`signoff lock` there gives "1 of 3 locked files are missing or changed:
+signoff/speke_tsr_2k.limits.toml". Release 1.2 fails the same way.
+
+### Open
+
+Closed here: the base's `mutants` item (27 of 30 on the present bench),
+and the 2K's specification, RTL, bench, trial, floorplan and first full
+pass. Open:
+
+- 2K, `slack`: hold in shift at the slow corner, -0.305 ns (S1), listed in
+  [signoff/pending](signoff/pending) with its cause and next fix.
+- 2K, `record`: no recorded figures yet, listed; the 2K is recorded in the
+  closing runs of release 3.0.
+- The twelve bench runs take 44.7 s (base) and 53 s (2K) in Verilator at
+  8.51 ns, over the 40 s aim. The capacity cases wait on the chip's own rates,
+  and no existing run was cut.
+- The configuration parser takes FLOW_WRITE commands at the rate of about
+  five inputs sending configuration packets back to back at 80 Mbit/s. On
+  six or more at once an input FIFO fills and words are lost. The bench found
+  it (release 2.1 does the same); the interface note now states the bound
+  (Configuration), and the bench keeps its flood to five inputs. A faster
+  parser or a stated loss rule is for release 3.0.
+- The base's layout is no longer release 2.1's byte for byte (the wrapper
+  paths changed). Its whole sign-off and the power breakdown's last test case
+  were not run on it here; its figures stay release 2.1's until release 3.0.
+- The 2K has no hand-off views yet, and its die area goal waits to be
+  locked with the outline that run N3 set.
+- Carried from release 2.1: the scan head bound's pad-net parasitics (design
+  review G5), the rate alarm bound at 125 MHz (interface note, Rate bound),
+  and the flow's repair on nominal capacitance with margins for it.
+- The limits misstate the requirements in one place: `cells` = 62,000 for
+  the base is only a ceiling (the plan's 31,000 is not reachable; 36,524
+  logic cells). The 2K's 76,000 is twice its estimate and holds.
+
+## Releases
+
+### Release 2.1
+
+Release 2.1 is the layout E5 of commit a5dc23b: core power at 125 MHz
+from 69.34 to 37.87 mW (45% less) with clock gates in five units, in release
+2.0's die, pad ring, pin order and package, with every pin equal to release
+2.0's in every cycle of every testbench run at 8.0 and 8.51 ns. It was
+judged under `signoff/speke_tsr_125.toml` and `signoff/speke_tsr.toml`.
 
 - V5, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
   a5dc23b with `build/` and `HOME` empty, built E5 (routed DEF sha256
@@ -34,12 +239,12 @@ is a new full mask set, one layout (E5) judged under
   its routed database with the timing models at 125 MHz, and the hand-off
   check passed against V5's report of the 125 MHz grade; `make
   handoff-check-test` passed with all 17 messages.
-- `mutants` is listed in [signoff/pending](signoff/pending) under both
-  configurations as a fault of the command ('tool:'): 23 of 30 caught against
-  26, and the command stops every survivor's proof at 20 s of CPU time. V5
-  tried the row again with signoff 1.6d and found the same: every survivor's
-  proof log is empty. The project's pin-trace comparison of the ten
-  survivors stands in (Open, below).
+- `mutants` was listed in the pending list under both configurations as a
+  fault of the command ('tool:'): 23 of 30 caught against 26, and the command
+  stopped every survivor's proof at 20 s of CPU time. V5 tried the row again
+  with signoff 1.6d and found the same: every survivor's proof log was
+  empty. The project's pin-trace comparison of the ten survivors stood in
+  (Open at release 2.1, below).
 - The earlier whole runs W2 and W3 (SIGNOFF OPEN, 28 passed, `mutants` open)
   were made on layout E4, which the committed files no longer build: the
   floorplan stage did not hash the tree and routing settings whose margins
@@ -53,7 +258,7 @@ steps) passed on a clean clone of commit d2b4982 with an empty HOME
 (31 minutes); the commits after it change documents only. The records are
 in [runs/power.rst](runs/power.rst).
 
-### Release 2.1: where the power went
+#### Where the power went
 
 The core power is sign-off's `power_mw - pad_power_mw` at the typical corner
 on the testbench's workload. Its goal, at most 0.85 of release 2.0's, is in
@@ -127,7 +332,7 @@ product of pin duties. The four packet buffer banks are 0.50, 0.50, 0.50 and
 0.92 mW and the clock tree above the leaves (7.42 mW in release 2.0) were
 not pursued.
 
-### How release 2.1 is built and checked
+#### How release 2.1 was built and checked
 
 `make signoff` synthesizes the RTL against `constraints/func_125.sdc`, lays it
 out in `build/flow-125` (layout variant `grade125`) inside the held outline,
@@ -161,7 +366,7 @@ the 125 MHz grade's limits too, which that commit does not have, so its
 `lock` check fails there (`signoff lock` on a checkout of 96178ac: "1 of 15
 locked files are missing or changed: signoff/speke_tsr_125.limits.toml").
 
-### Targets of release 2.1
+#### Targets of release 2.1
 
 | target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (V5) | 117.5 MHz part (V5) |
 |---|---|---|---|
@@ -194,7 +399,7 @@ locked files are missing or changed: signoff/speke_tsr_125.limits.toml").
 The rule that signals stay on Metal1 to Metal5 is held by the project's own
 layer check on the routed layout (`make check-layers`, in `make signoff`).
 
-### Open
+#### Open at release 2.1
 
 - `mutants`, under both configurations ('tool:'): on the gated RTL's draw
   (run M5), 23 of 30 are caught against 26, and the control draw passes
@@ -214,8 +419,6 @@ layer check on the routed layout (`make check-layers`, in `make signoff`).
 - The limits misstate the requirements in two places: `cells` = 62,000 is
   only a ceiling (the plan's 31,000 is not reachable with 16 queues), and the
   mutants bar of 26 of 30 cannot be met on this draw with the locked bench.
-
-## Releases
 
 ### Release 2.0
 
@@ -320,6 +523,8 @@ passed, `mutants` open); V1, the release run, ended SIGNOFF FAIL on
 | [runs/power.rst](runs/power.rst) | release 2.1's power recovery: baseline, breakdown, fix plan, runs E0 to E5 and the release run V5 |
 | [runs/power_breakdown_e0.rst](runs/power_breakdown_e0.rst), [runs/power_breakdown_e2.rst](runs/power_breakdown_e2.rst), [runs/power_breakdown_v5.rst](runs/power_breakdown_v5.rst) | the power breakdowns of release 2.0, of the gated layout E2 and of the release run (generated by `make power-breakdown`) |
 | [runs/sram_read_timing.rst](runs/sram_read_timing.rst) | the flow's final report against sign-off on the SRAM read |
+| [runs/part_2k.rst](runs/part_2k.rst) | the 2K's trial (N1, N2), its layout N3 and the first whole sign-off run S1, by class |
+| [doc/unit_cells_2k.rst](doc/unit_cells_2k.rst), [doc/spare_cells_2k.csv](doc/spare_cells_2k.csv) | the 2K's cells per unit and spare cells (generated by `make PART=2k unit-cells` and `make PART=2k spare-table`) |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
 ## Building
@@ -336,12 +541,16 @@ changes.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks that CI runs (the project's test command) |
+| `make PART=2k TARGET` | any target below for the 2K, in its own folders (`build/synth-2k`, `build/flow-2k`) |
+| `make part-files`, `make part-files-check` | the 2K's chip top and design description from the base's, and the check that the committed copies match |
+| `make base-vs-2.1`, `make base-vs-2.1-test` | the proof that each core unit at the base sizes equals release 2.1's in every register and output, and its test on three bad base changes |
+| `make pins-vs-2.1`, `make pins-vs-2.1-test` | every output pin in every bench run at 8.0 and 8.51 ns against release 2.1's RTL, and its test on a one-cycle stamp shift |
 | `make bench` | every testbench run in both simulators |
 | `make grade-files`, `make grade-files-check` | the 125 MHz grade's constraints and design description from the 117.5 MHz files, and the check that the committed copies match |
 | `make synth`, `make equiv` | synthesis against the grade's constraints and its equivalence proof |
 | `make place`, `make cts`, `make route`, `make gds` | the layout flow, stage by stage |
 | `make path-classes` | setup endpoints by path class on one layout stage (`CLASS_STAGE`, `CLASS_SPEF`, `CLASS_SLACK`) |
-| `make signoff` | rebuild to the filled GDS, then the sign-off command under both configurations and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt to its filled GDS, the base first, then the sign-off command under its configurations (both grades for the base) and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make clock-report`, `make hold-area` | clock arrivals per SRAM and flop group, and the hold cell share, on the routed layout with its extraction (`make final-parasitics`) |
 | `make check-floorplan`, `make check-floorplan-final`, `make check-layers`, `make scan-sim`, `make xcheck` | the project's floorplan checks (placed, and routed for pads, macros, keepouts and utilization), signal layer, scan shift and four-state checks |
 | `make handoff`, `make handoff-check-test` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration, read back against the sign-off report, and the check's damaged-view test |
@@ -352,12 +561,14 @@ changes.
 | `make gates-vs-2.0`, `make gates-vs-2.0-test` | the proof that each clock-gated unit equals release 2.0's in every register and output, and its test on three bad enables |
 | `make power-breakdown`, `make power-breakdown-test` | power by unit and kind, gate duties and SRAM counts from a power run (`POWER_DIR`, `POWER_NETLIST`, `POWER_RUN`, `POWER_OUT`), and its test on 12 bad inputs |
 
-`make ci` runs the grade-files check, the sign-off of lock, design and bench
-under both configurations with coverage and mutants under the grade's, the
-flow through global placement with the project's placement and floorplan
-checks, the equivalence proof of the placed scan netlist, the early sign-off
-of the placed layout under both configurations, the layout to its filled GDS
-with the routed layout's floorplan, layer and spare checks and their tests,
-the four-state check, the pin-trace comparison of the surviving mutants
-with its test, the pin traces and the unit proofs against release 2.0 with
-their tests, and ends with a count line.
+`make ci` runs, the base's and the 2K's steps side by side: the grade and
+part files checks; the sign-off of lock, design and bench under the three
+configurations, with coverage and mutants under the base's 125 MHz grade
+and the 2K; each layout flow through global placement with the project's
+placement and floorplan checks; the equivalence proof of each placed scan
+netlist; the early sign-off of each placed layout; each layout to its
+filled GDS with the routed layout's floorplan, layer and spare checks (and
+their tests on the base); the four-state checks; the pin-trace comparison
+of the base's surviving mutants with its test; the unit proofs and pin
+traces against release 2.1 with their tests; and ends with a count line.
+The checks against release 2.0 run in `make signoff`.
