@@ -7,18 +7,21 @@
 # settings, and its outline is sized from its netlist. The thread counts are
 # pinned, because the placer and router give the same layout again only at
 # the same count.
+# The outline is set, not defaulted, because it is exported: a make of the
+# 2K started from a make of the base (make ci, make signoff) would otherwise
+# take the base's outline from its environment.
 ifeq ($(PART),2k)
 FLOW_BUILD        := $(CURDIR)/build/flow-2k
 FLOW_VARIANT      ?= part2k
 FLOW_CONFIG       := flow/config_2k.mk
 FLOW_SDC          ?= constraints/func.sdc
-FLOORPLAN_OUTLINE ?=
+FLOORPLAN_OUTLINE :=
 else
 FLOW_BUILD        := $(CURDIR)/build/flow-125
 FLOW_VARIANT      ?= grade125
 FLOW_CONFIG       := flow/config.mk
 FLOW_SDC          ?= $(GRADE_SDC)
-FLOORPLAN_OUTLINE ?= 2112.96 2113.02 2834
+FLOORPLAN_OUTLINE := 2112.96 2113.02 2834
 endif
 FLOW_RESULTS      := $(FLOW_BUILD)/results/ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
 FLOW_NETLIST      ?= $(SYNTH_NET)
