@@ -35,7 +35,9 @@ Neither part is signed off.
   it out again.
 - Speke-TSR-2K has its specification, RTL, bench, trial, floorplan and a
   first full pass: layout N3 and the whole sign-off run S1 on it, SIGNOFF
-  FAIL on hold in shift at the slow corner (-0.305 ns), on the mutants bar with the bench it ran (25 of 30, met by the present bench) and on its missing record. Its RTL is frozen (RTL freeze, below).
+  FAIL on hold in shift at the slow corner (-0.305 ns), on the mutants bar
+  with the bench it ran (25 of 30, met by the present bench) and on its
+  missing record. Its RTL is frozen (RTL freeze, below).
 
 Figures of the 2K come from N3 and S1 on commit 92b7e93 unless a row names
 another run.
@@ -46,7 +48,7 @@ The 2K holds twice the flows and packet slots behind the same pins, pad
 order, package and board timing, at 117.5 MHz only. What differs at the pins
 and registers is in the interface note (Speke-TSR-2K); what differs inside
 the core, the 1024x64 read budget and the floorplan are in the specification
-(Speke-TSR-2K) and the floorplan note (Speke-TSR-2K). It is signed off under
+(Speke-TSR-2K) and the floorplan note (Speke-TSR-2K). It is judged under
 `signoff/speke_tsr_2k.toml` with its locked limits, and built with
 `make PART=2k` in `build/synth-2k` and `build/flow-2k`.
 
