@@ -77,7 +77,9 @@ further.
 Outline and route
 -----------------
 
-N3's floorplan hook sized the core from the netlist at 52%: 1,075,743 um2 of
+N3's routed DEF (sha256 861f371e...) was rebuilt byte for byte by the CI
+run on a clean clone of commit 69c84e0. Its floorplan hook sized the core
+from the netlist at 52%: 1,075,743 um2 of
 cells with scan twins and 1,893,686 um2 of macros give a 2,389.44 x 2,388.96
 um core in a die of 3,110 um (9,672,100 um2), the same as N2's. The macros
 keep the base's bands and orientations (the floorplan note, Speke-TSR-2K).

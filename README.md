@@ -40,7 +40,10 @@ Neither part is signed off.
   missing record. Its RTL is frozen (RTL freeze, below).
 
 Figures of the 2K come from N3 and S1 on commit 92b7e93 unless a row names
-another run.
+another run. CI (`make ci`, 20 steps in 12 groups, the two levels side by
+side) passed on a clean clone of commit 69c84e0 with an empty HOME in 29
+minutes, and rebuilt N3's routed DEF byte for byte (sha256 861f371e...);
+the commits after it change documents only.
 
 ## Speke-TSR-2K
 
@@ -143,16 +146,15 @@ One model and bench serve both parts. The bench define `TSR_2K`, which
   `FIGURE slots`.
 - `rate` changes a rate during a load check and takes the rate sum to its
   width (across 2^26 in the 2K).
-- `aborts` scales its slot part to the part's slot count.
 - `status_alarm` is checked with no settling window in every run, and every
   `status_cfg` rise that the model expects must be seen at the pins.
-- `aborts` also ends a short packet of each of inputs 1 to 7 by a soft
-  reset, round after round, so that slots 7 to SLOTS - 2 return through the
-  reset path, and then needs every slot for a fill of SLOTS + 1 packets,
-  whose last must be dropped.
+- `aborts` scales its slot part to the part's slot count, and ends a short
+  packet of each of inputs 1 to 7 by a soft reset, round after round, so
+  that slots 7 to SLOTS - 2 return through the reset path. It then needs
+  every slot for a fill of SLOTS + 1 packets, whose last must be dropped.
 
-The twelve runs take 43.4 s (base) and 48.5 s (2K) in Verilator at
-8.51 ns, against release 2.1's 38.1 s and an aim of 40 s. The new cases wait
+The twelve runs take 44.7 s (base) and 53 s (2K) in Verilator at 8.51 ns,
+against release 2.1's 38.1 s and an aim of 40 s. The new cases wait
 on the chip's own rates (configuration commands, one packet in 376 cycles),
 so the aim is not met (Open).
 
@@ -172,8 +174,8 @@ so the aim is not met (Open).
   flops and its cell list and paths; only the seven wrapper paths gain their
   generate block's name. A clean build gives the base layout with DEF sha256
   ccaffc06..., against E5's 91c29bd9..., since placement follows the
-  names. Its routed checks (floorplan, layers, spares, clock report's test)
-  pass in CI; its sign-off figures stay release 2.1's until release 3.0
+  names. Its routed floorplan, layer and spare checks pass in CI, and the
+  clock checks' test passed on it here; its sign-off figures stay release 2.1's until release 3.0
   lays it out again.
 - The command's mutants on the base (run M8, on the present bench) catch
   27 of 30 under both configurations, and the control draw passes (17 of
