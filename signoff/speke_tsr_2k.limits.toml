@@ -174,3 +174,9 @@ min = 2048
 [[goal]]
 figure = "bench_max_slots"
 min = 170
+
+# The outline that 52% starting utilization gives on the 2K's frozen netlist,
+# a square die of 3,110 um.
+[[goal]]
+figure = "die_area_um2"
+max = 9672100
