@@ -10,10 +10,9 @@ pad with its package pin, signal, direction, cell and supply pair is in
 
 Speke-TSR-2K, with 2,048 flows and 170 packet slots, has the same pins, pad
 order, package and board timing at 117.5 MHz in a die of 3,110 um. These notes
-hold for it too, apart from the flow table erase after reset (1,024 cycles)
-and its figures, which are those of its first full pass (run S1 in the run
-record Speke-TSR-2K: trial and first full pass). It is not yet released, and
-it has no hand-off views yet.
+hold for it too, apart from what *Speke-TSR-2K* below gives. Its figures are
+those of its first full pass (run S1 on layout N3 in the run record
+Speke-TSR-2K: trial and first full pass). It is not yet released.
 
 Release 2.1 is a new mask set in release 2.0's die, pad ring, pin order and
 package, and one layout serves both speed grades. It draws less power at the
@@ -945,7 +944,9 @@ and fails on any of these:
 
 The sign-off figures are read from the report of the 125 MHz grade's whole
 sign-off run, ``build/signoff/speke_tsr_125/report.json``, or the one given as
-``HANDOFF_SIGNOFF``. The report has figures for the die size and the clock
+``HANDOFF_SIGNOFF``. The views are read back whatever the report's verdict,
+so the check prints the verdict and every item that failed or stands open as
+notes beside its results. The report has figures for the die size and the clock
 periods. It has none for the ports, so the count is taken from its LVS result,
 and a run that left LVS out fails the check. A missing report fails it too.
 The check reads ``speke_tsr_func.sdc`` and ``speke_tsr_shift.sdc`` onto the
@@ -1037,6 +1038,284 @@ all 1,144 spare and tie cells of the 88 clusters present and of their
 masters, and none of them in use. A change that uses spares must therefore
 write the list again. A change after tape-out takes the spares, not the
 decap.
+
+Speke-TSR-2K
+------------
+
+Speke-TSR-2K is the base RTL with twice the flow sets and packet slots,
+laid out as a level of its own (``speke_tsr_2k``, built with ``make
+PART=2k``). At the board it is the 117.5 MHz part: the same 88-pin QFN,
+pins, pad order, supplies, board timing windows, reset and bring-up. What
+changes at the pins and registers is specified in the interface note
+(Speke-TSR interface, Speke-TSR-2K). The layout is N3, and its only whole
+sign-off run is S1, which ended SIGNOFF FAIL (*Open items of the 2K*).
+Figures in this section come from S1 on N3 unless another run is named.
+
+Pads
+~~~~
+
+The 2K places its pads from the base's table (``flow/pads.csv``), so every
+pad, pad cell, package pin and supply pair in *Pads and package pins* holds
+as it stands. The ring keeps 22 sites a side on the larger die, at a pitch
+of 112.3 um (run N2, whose outline N3 repeats), and ``core_clk`` stays at
+south site 7. The same seven core and six I/O supply pairs feed the die, and
+every supply pin must be connected as for the base. The floorplan check of
+the routed layout held N3's pads to the table's sides and order.
+
+Clocks
+~~~~~~
+
+The 2K has one grade. Its clock ports, domains and crossings are the
+base's, and its constraints are the 117.5 MHz part's ``constraints/func.sdc``
+and the shared ``constraints/shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+   * - ``core_clk``
+     - 117.5 MHz (8.51 ns) only
+   * - ``outa_clk``, ``outb_clk``
+     - ``core_clk`` / 2 (17.02 ns), forwarded
+   * - ``ref_clk``
+     - 27 MHz (37.037 ns)
+   * - ``in0_clk`` .. ``in7_clk``
+     - 1 to 80 MHz (12.5 ns at most)
+
+The board requirements of *Clocks* apply unchanged. On N3 the clock report
+(``make PART=2k clock-report``, slow corner) gives ``core_clk`` an insertion
+of 3.076 ns and a skew of 0.410 ns over 9,846 flops and 10 SRAMs, against
+3.5 and 0.6 ns, and the worst input domain skew is 0.179 ns (``in3_clk``),
+against 0.5 ns.
+
+The 1024x64 read
+~~~~~~~~~~~~~~~~
+
+The flow ways and the packet buffer use six 1024x64 SRAMs, whose read at the
+slow corner takes 7.63 to 7.78 ns with the 5% late derate. At 8.51 ns,
+after the setup uncertainty (0.2553 ns) and the read register's setup
+(0.36 ns), 7.89 ns are left, so the plan's margin is 0.01 to 0.20 ns once
+the clock slew at the macro is counted (Speke-TSR specification, Read budget
+of the 1024x64). Every 1024x64 output therefore drives a bare read register
+at its pins.
+
+The SRAMs take ``core_clk`` from the same tree as the flops, and no pin or
+board setting reaches their clock. On N3 the SRAM clock pins sit at 2.699 to
+3.076 ns at the slow corner. The plan aims them 0.15 ns ahead of the mean
+flop arrival (2.866 ns), but packet buffer banks 0 and 2 are clocked 0.21 ns
+after it, and their reads have the least margin. Timed as the slow timing
+view is made (hand-off build on N3), the read of bank 0 into ``rdata[49]``
+is the worst functional setup path at +0.025 ns, and the slow timing view
+gives ``core_clk`` a minimum period of 8.485 ns. S1's worst functional setup
+slack at the slow corner was +0.022 ns. Its path is not recorded here.
+
+For the board this means:
+
+- Only 8.51 ns is signed off for ``core_clk``, and the slow view leaves
+  0.025 ns of it, so a faster clock is not covered. Clock jitter is covered
+  only as far as the constraints' setup uncertainty of 3% of the period.
+- The margin is that of the slow corner (1.08 V, 125 C). At the typical and
+  fast corners S1 gave over 1.1 ns of functional setup slack.
+- In functional mode S1 passed hold at every corner, the SRAM inputs
+  included.
+
+What differs from the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Speke-TSR, 117.5 MHz part (V5 on E5)
+     - Speke-TSR-2K (S1 on N3)
+   * - die, core
+     - 2,834 um square, 2112.96 x 2113.02 um
+     - 3,110 um square, 2,389.44 x 2,388.96 um
+   * - flows
+     - 1,024, two ways of 512 sets
+     - 2,048, two ways of 1,024 sets, ``set[9]`` = PID[9]
+   * - packet slots
+     - 85
+     - 170
+   * - ``QUOTA_A``: bits, reset
+     - 6:0, 42
+     - 7:0, 85
+   * - ``QUOTA_B``: bits, reset
+     - 6:0, 43
+     - 7:0, 85
+   * - configured-rate sum of each output
+     - 26 bits
+     - 27 bits
+   * - flow table erase after ``rst_n``
+     - 512 core cycles
+     - 1,024 core cycles
+   * - grades
+     - 117.5 MHz, and 125 MHz from the same layout
+     - 117.5 MHz
+   * - SRAMs
+     - 6 x 512x64, 1 x 256x32, 3 x 512x32 (1.19 mm2)
+     - 6 x 1024x64, 1 x 256x48, 3 x 512x32 (1.89 mm2)
+   * - logic cells, flops
+     - 36,524, 12,158
+     - 36,747, 12,378
+   * - spare clusters, spare and tie cells
+     - 88, 1,144
+     - 131, 1,703
+   * - power on the workload, typical corner
+     - 68.17 mW, of which the pads 31.92 mW
+     - 68.33 mW, of which the pads 31.78 mW
+   * - static IR drop, ``VDD``
+     - 0.254%
+     - 0.261% (3.13 mV)
+   * - ``core_clk`` insertion and skew, slow corner
+     - 2.403 ns, 0.487 ns
+     - 3.076 ns, 0.410 ns
+   * - hold cells, share of cell area
+     - 3.02%
+     - 4.42%
+
+The register widths and the erase are specified in the interface note, and
+the rows here only repeat them. Because of the longer erase, no input is
+ready before 1,026 core cycles after ``rst_n`` rises (8.7 us), against 514
+in the base.
+
+Test
+~~~~
+
+The 2K has 16 chains on the base's clocks and head pins, with the base's
+shift procedure (*Test*). Not every tail, nor every head of a ``core_clk``
+chain, is the base's, so its patterns are its own. The chains hold all
+12,378 flops of the logic, with 9 lockup latches, and the 262 spare flops
+stay out of them. The longest chain has 1,387 flops, so a full load takes
+1,387 cycles (55.5 us at 25 MHz). The chain list of the views gives every
+head, tail and length. The scan shift simulation passed on all 16 chains of
+N3 (``make PART=2k scan-sim``).
+
+View files
+~~~~~~~~~~
+
+``make PART=2k handoff`` writes the 2K's views into ``build/handoff-2k/``
+from the level's routed database (variant ``part2k`` in
+``build/flow-2k``), its sealed and filled GDS and its chain list. Every rule
+of *Hand-off views* holds, with the 2K's names, and one set of constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner or mode
+     - made from
+   * - ``speke_tsr_2k.gds``
+     - all
+     - the GDS step (``make PART=2k gds``), with seal ring and metal fill
+   * - ``speke_tsr_2k.lef``
+     - all
+     - the abstract writer, a block of 3,110 um with 62 signal pins and 4
+       supplies
+   * - ``speke_tsr_2k.v``, ``speke_tsr_2k.pg.v``
+     - functional
+     - the netlist writer, the second with supply connections
+   * - ``speke_tsr_2k_scan.v``, ``speke_tsr_2k_scan_chains.txt``
+     - shift
+     - the netlist writer without bond pads and cells that have no signal
+       pin, and the layout's scan stitch
+   * - ``speke_tsr_2k_slow_1p08V_125C.lib``, ``speke_tsr_2k_typ_1p20V_25C.lib``,
+       ``speke_tsr_2k_fast_1p32V_m40C.lib``
+     - one corner each, functional, 117.5 MHz
+     - the timing model writer, one session a corner, from
+       ``constraints/func.sdc`` without its ``set_driving_cell`` lines
+   * - ``speke_tsr_2k_slow_1p08V_125C.spef``, ``speke_tsr_2k_typ_1p20V_25C.spef``,
+       ``speke_tsr_2k_fast_1p32V_m40C.spef``
+     - one corner each
+     - one extraction with the platform's rules, scaled for each corner
+   * - ``speke_tsr_2k_func.sdc``
+     - functional, 117.5 MHz
+     - a copy of ``constraints/func.sdc``
+   * - ``speke_tsr_2k_shift.sdc``
+     - shift
+     - a copy of ``constraints/shift.sdc``
+   * - ``README``
+     - all
+     - the list of these files, the database and the sign-off report
+
+There is no ``_func_117.sdc``, since the functional file is already the
+117.5 MHz one. The fast view uses the kit's SRAM views at -55 C, as the
+base's does. The models' sessions on N3 gave a worst setup slack of +0.025,
++1.097 and +1.130 ns and a worst hold slack of +0.278, +0.179 and +0.084 ns
+at the slow, typical and fast corners, without driving cells. They are not
+sign-off figures.
+
+``make PART=2k handoff-check`` reads the views back with the rules of
+*Hand-off check*, against ``build/signoff/speke_tsr_2k/report.json`` or the
+report given as ``HANDOFF_SIGNOFF``. It also fails unless the handed-off GDS
+is the file that the report judged, by the sha256 that the report lists
+among its inputs, so that the views of a rebuilt layout fail against the
+report of an earlier one. The views hold the functional mode alone, so a
+shift miss such as S1's does not fail the check, and the check prints it
+among the report's failed items. ``make PART=2k handoff-check-test`` runs
+the base's 13 damaged copies with the 2K's names and die and a fourteenth, a
+report that judged another GDS, and passes only if the check fails on each
+with all 18 messages in ``tests/cases/handoff_bad/expected_2k``.
+
+The GDS and the chain list must come from the same layout run as the
+database. The hand-off build on N3 took N3's chain list as
+``HANDOFF_CHAINS``, because a later placement had rewritten the list in
+``build/flow-2k``, and the flow folder's list failed the chain check, as it
+must. The build made every view, but the check has not yet passed against
+S1. The sign-off command empties its folder at every start, and a later
+start left no S1 report in ``build/signoff/speke_tsr_2k``, so ``make PART=2k
+handoff-check`` fails with "no sign-off report" until a whole run is made on
+the layout again. We read the views back against two other inputs:
+
+- the layout-only report of N2, whose outline, pins and periods are N3's:
+  every figure matched, and the check failed as it must on the GDS, which is
+  another file (sha256 14f27a5f28aa against N3's 00ae73c638db)
+- a copy of that report given N3's input hashes and S1's slack item, which
+  stands in for S1's report: the check passed, and ``make PART=2k
+  handoff-check-test`` failed each damaged copy with all 18 messages
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back (hand-off build on N3)
+   * - ``speke_tsr_2k.pg.v``, ``speke_tsr_2k.v``
+     - both link with 221,005 cells, the first with 66 ports and the second
+       with 62
+   * - ``speke_tsr_2k_scan.v``
+     - links with 58,588 cells and 12,640 scan flops (the 12,378 of the
+       chains and the 262 spare flops)
+   * - ``speke_tsr_2k_scan_chains.txt``
+     - 16 chains, every cell in the scan netlist
+   * - ``speke_tsr_2k_func.sdc``, ``speke_tsr_2k_shift.sdc``
+     - read with 14 and 5 clocks, the functional one with the ten periods of
+       the report (``core_clk`` 8.51 ns)
+   * - the three SPEF files
+     - every loaded driver annotated, 1,325 drivers without load
+   * - ``speke_tsr_2k.lef``
+     - a block of 3,110.0 x 3,110.0 um with 66 pins, the signal pins as in
+       the netlist
+   * - the three Liberty files
+     - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
+       clock pins within their periods (``core_clk`` 8.485 ns at the slow
+       corner)
+   * - ``speke_tsr_2k.gds``
+     - a die of 3,110.000 x 3,110.000 um, one seal ring, 1,875,083 metal fill
+       instances of 14 kinds and 66 pin labels with every netlist port among
+       them
+
+Open items of the 2K
+~~~~~~~~~~~~~~~~~~~~
+
+- Hold in shift at the slow corner failed in S1 by 0.305 ns, from
+  ``scan_en`` into the scan enables of input 5's FIFO words (1,474
+  endpoints). Shift passed at the typical and fast corners (+0.071 and
+  +0.080 ns), and functional hold passed at every corner. Scan shift is
+  therefore not signed off at 1.08 V and 125 C.
+- S1 also failed ``mutants`` (25 of 30 on the bench it ran) and
+  ``record``. Neither is a fault of the layout.
+- The hand-off check has not been passed against a report of N3.
 
 Open items
 ----------

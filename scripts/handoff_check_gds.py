@@ -1,8 +1,10 @@
+import hashlib
+import json
+import os
 import sys
 
 import klayout.db as db
 
-TOP = "speke_tsr"
 PIN_TEXT = (134, 25)  # TopMetal2 pin labels, one on each bond pad
 
 failures = 0
@@ -18,10 +20,11 @@ def passed(message):
     print(f"ok   gds: {message}")
 
 
-if len(sys.argv) != 4:
-    print("usage: handoff_check_gds.py GDS FIGURES PORTS", file=sys.stderr)
+if len(sys.argv) not in (5, 6):
+    print("usage: handoff_check_gds.py TOP GDS FIGURES PORTS [REPORT]", file=sys.stderr)
     sys.exit(2)
-gds_path, figures_path, ports_path = sys.argv[1:]
+top_name, gds_path, figures_path, ports_path = sys.argv[1:5]
+report_path = sys.argv[5] if len(sys.argv) == 6 else None
 
 # SIGN-OFF FIGURES
 figures = {}
@@ -39,6 +42,38 @@ with open(ports_path) as file:
 if not ports:
     fail(f"no ports in {ports_path}")
 
+# JUDGED LAYOUT
+# Given the report, the GDS must be the file that the report lists among its
+# inputs, by content, so that views of a later layout never pass against an
+# earlier run.
+def judged_layouts(path):
+    try:
+        with open(path) as file:
+            inputs = json.load(file).get("inputs", {})
+    except (OSError, ValueError) as error:
+        fail(f"no sign-off inputs to compare the GDS with: {error}")
+        return None
+    return {name: digest for name, digest in inputs.items() if name.endswith(".gds")}
+
+
+judged = judged_layouts(report_path) if report_path is not None else None
+if judged is not None and os.path.exists(gds_path):
+    name = os.path.basename(gds_path)
+    digest = hashlib.sha256()
+    with open(gds_path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    digest = digest.hexdigest()
+    matches = [path for path, other in judged.items() if other == digest]
+    if not judged:
+        fail(f"the sign-off report lists no GDS among its inputs to compare {name} with")
+    elif not matches:
+        path, other = next(iter(judged.items()))
+        fail(f"{name} (sha256 {digest[:12]}) is not the GDS that sign-off judged "
+             f"({path}, sha256 {other[:12]})")
+    else:
+        passed(f"{name} is the GDS that sign-off judged ({matches[0]}, sha256 {digest[:12]})")
+
 # LAYOUT
 layout = db.Layout()
 try:
@@ -48,8 +83,8 @@ except RuntimeError as error:
     print(f"{failures} failures")
     sys.exit(1)
 tops = [cell.name for cell in layout.top_cells()]
-if tops != [TOP]:
-    fail(f"top cells are {tops}, not {TOP} alone")
+if tops != [top_name]:
+    fail(f"top cells are {tops}, not {top_name} alone")
     print(f"{failures} failures")
     sys.exit(1)
 top = layout.top_cell()

@@ -14,13 +14,14 @@ proc pass { group message } {
   puts "ok   $group: $message"
 }
 
-foreach name {OUT WORK LEFS LIBS CORNERS FIGURES} {
+foreach name {TOP OUT WORK LEFS LIBS CORNERS FIGURES} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL inputs: $name is not given"
     exit 1
   }
 }
 set out $::env(OUT)
+set top $::env(TOP)
 
 # SIGN-OFF FIGURES
 set port_count ""
@@ -45,39 +46,39 @@ foreach lib $::env(LIBS) {
 }
 
 # NETLIST WITH SUPPLIES
-if { [catch { read_verilog $out/speke_tsr.pg.v; link_design speke_tsr } message] } {
-  fail netlist "speke_tsr.pg.v does not link: $message"
+if { [catch { read_verilog $out/$top.pg.v; link_design $top } message] } {
+  fail netlist "$top.pg.v does not link: $message"
   set supplied_ports {}
 } else {
   set supplied_ports [port_names]
   if { $port_count == "" } {
-    fail netlist "speke_tsr.pg.v has [llength $supplied_ports] ports, but no sign-off port count to compare"
+    fail netlist "$top.pg.v has [llength $supplied_ports] ports, but no sign-off port count to compare"
   } elseif { [llength $supplied_ports] != $port_count } {
-    fail netlist "speke_tsr.pg.v has [llength $supplied_ports] ports, sign-off counts $port_count"
+    fail netlist "$top.pg.v has [llength $supplied_ports] ports, sign-off counts $port_count"
   } else {
-    pass netlist "speke_tsr.pg.v links with [llength [get_cells *]] cells and [llength $supplied_ports] ports as signed off"
+    pass netlist "$top.pg.v links with [llength [get_cells *]] cells and [llength $supplied_ports] ports as signed off"
   }
 }
 
 # SCAN NETLIST
-if { [catch { read_verilog $out/speke_tsr_scan.v; link_design speke_tsr } message] } {
-  fail scan "speke_tsr_scan.v does not link: $message"
+if { [catch { read_verilog $out/${top}_scan.v; link_design $top } message] } {
+  fail scan "${top}_scan.v does not link: $message"
 } else {
   set scan_flops [llength [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]]
   if { !$scan_flops } {
-    fail scan "speke_tsr_scan.v has no scan flops"
+    fail scan "${top}_scan.v has no scan flops"
   } else {
-    pass scan "speke_tsr_scan.v links with [llength [get_cells *]] cells, $scan_flops scan flops"
+    pass scan "${top}_scan.v links with [llength [get_cells *]] cells, $scan_flops scan flops"
   }
 }
 
 # NETLIST
-if { [catch { read_verilog $out/speke_tsr.v; link_design speke_tsr } message] } {
-  fail netlist "speke_tsr.v does not link: $message"
+if { [catch { read_verilog $out/$top.v; link_design $top } message] } {
+  fail netlist "$top.v does not link: $message"
   exit 1
 }
 set ports [port_names]
-pass netlist "speke_tsr.v links with [llength [get_cells *]] cells and [llength $ports] ports"
+pass netlist "$top.v links with [llength [get_cells *]] cells and [llength $ports] ports"
 set supplies {}
 foreach port $supplied_ports {
   if { [lsearch -exact $ports $port] < 0 } {
@@ -96,10 +97,10 @@ close $list
 # CONSTRAINTS
 set ::clock_tree_built 1
 foreach mode {func shift} {
-  if { [catch { read_sdc $out/speke_tsr_$mode.sdc } message] } {
-    fail sdc "speke_tsr_$mode.sdc does not read: $message"
+  if { [catch { read_sdc $out/${top}_$mode.sdc } message] } {
+    fail sdc "${top}_$mode.sdc does not read: $message"
   } else {
-    pass sdc "speke_tsr_$mode.sdc reads with [llength [all_clocks]] clocks"
+    pass sdc "${top}_$mode.sdc reads with [llength [all_clocks]] clocks"
   }
 
   # The signed-off periods are those of the functional mode.
@@ -111,15 +112,15 @@ foreach mode {func shift} {
     dict for {port period} $periods {
       set clock [get_clocks -quiet $port]
       if { $clock == "" } {
-        fail sdc "speke_tsr_func.sdc has no clock $port"
+        fail sdc "${top}_func.sdc has no clock $port"
         incr period_faults
       } elseif { abs([get_property $clock period] - $period) > 0.0005 } {
-        fail sdc "speke_tsr_func.sdc sets $port to [get_property $clock period] ns, sign-off has $period ns"
+        fail sdc "${top}_func.sdc sets $port to [get_property $clock period] ns, sign-off has $period ns"
         incr period_faults
       }
     }
     if { !$period_faults && [dict size $periods] } {
-      pass sdc "speke_tsr_func.sdc has the [dict size $periods] signed-off clock periods"
+      pass sdc "${top}_func.sdc has the [dict size $periods] signed-off clock periods"
     }
   }
 }
@@ -128,7 +129,7 @@ foreach mode {func shift} {
 # A driver may stay unannotated only where its net has no load, as on a
 # clock buffer that the tree left without sinks.
 foreach corner $::env(CORNERS) {
-  set spef $out/speke_tsr_$corner.spef
+  set spef $out/${top}_$corner.spef
   if { [catch { read_spef $spef } message] } {
     fail spef "[file tail $spef] does not read: $message"
     continue

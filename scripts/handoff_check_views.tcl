@@ -7,13 +7,14 @@ proc pass { group message } {
   puts "ok   $group: $message"
 }
 
-foreach name {OUT WORK TECH_LEF CORNERS FILES FIGURES} {
+foreach name {TOP OUT WORK TECH_LEF CORNERS FILES FIGURES} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL inputs: $name is not given"
     exit 1
   }
 }
 set out $::env(OUT)
+set top $::env(TOP)
 
 # SIGN-OFF FIGURES
 # Die size, port count and clock periods, as the sign-off report gives them.
@@ -71,12 +72,12 @@ if { [catch { set list [open $::env(WORK)/ports.txt] } message] } {
 
 # ABSTRACT
 read_lef $::env(TECH_LEF)
-if { [catch { read_lef $out/speke_tsr.lef } message] } {
-  fail lef "speke_tsr.lef does not read: $message"
+if { [catch { read_lef $out/$top.lef } message] } {
+  fail lef "$top.lef does not read: $message"
 } else {
-  set master [[ord::get_db] findMaster speke_tsr]
+  set master [[ord::get_db] findMaster $top]
   if { $master == "NULL" || $master == "" } {
-    fail lef "speke_tsr.lef has no macro speke_tsr"
+    fail lef "$top.lef has no macro $top"
   } else {
     set signals {}
     set supplies {}
@@ -93,7 +94,7 @@ if { [catch { read_lef $out/speke_tsr.lef } message] } {
     set size "$width x $height um"
     set pin_count [expr { [llength $signals] + [llength $supplies] }]
     if { [$master getType] != "BLOCK" || [$master getWidth] <= 0 || [$master getHeight] <= 0 } {
-      fail lef "macro speke_tsr is [$master getType] of $size"
+      fail lef "macro $top is [$master getType] of $size"
     } elseif { [lsort $signals] != $ports } {
       fail lef "signal pins differ from the netlist's [llength $ports] ports"
     } elseif { ![llength $supplies] } {
@@ -116,14 +117,14 @@ if { [catch { read_lef $out/speke_tsr.lef } message] } {
 # The corner's voltage is in its name (1p08V is 1.08 V), and each view must
 # carry it, which shows that its session loaded that corner alone.
 foreach corner $::env(CORNERS) {
-  set name speke_tsr_$corner.lib
+  set name ${top}_$corner.lib
   if { [catch { read_liberty $out/$name } message] } {
     fail liberty "$name does not read: $message"
     continue
   }
-  set cell [get_lib_cells -quiet speke_tsr_$corner/speke_tsr]
+  set cell [get_lib_cells -quiet ${top}_$corner/$top]
   if { $cell == "" } {
-    fail liberty "$name has no cell speke_tsr in library speke_tsr_$corner"
+    fail liberty "$name has no cell $top in library ${top}_$corner"
     continue
   }
   set pins {}

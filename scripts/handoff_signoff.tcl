@@ -1,8 +1,8 @@
 package require json
 
-lassign $argv report_path figures_path
-if { [llength $argv] != 2 } {
-  puts stderr "usage: handoff_signoff.tcl REPORT FIGURES"
+lassign $argv report_path figures_path top
+if { [llength $argv] != 3 } {
+  puts stderr "usage: handoff_signoff.tcl REPORT FIGURES TOP"
   exit 2
 }
 set failures 0
@@ -61,13 +61,13 @@ if { !$periods } {
 set ports ""
 if { [dict exists $report checks lvs items] } {
   foreach item [dict get $report checks lvs items] {
-    if { [dict get $item name] eq "top/speke_tsr" } {
+    if { [dict get $item name] eq "top/$top" } {
       regexp {and (\d+) ports$} [dict get $item text] -> ports
     }
   }
 }
 if { $ports eq "" } {
-  fail "no port count in $report_path, whose run has no LVS result for speke_tsr"
+  fail "no port count in $report_path, whose run has no LVS result for $top"
 } else {
   lappend lines "ports $ports"
 }
@@ -78,5 +78,37 @@ close $file
 foreach line $lines {
   puts "ok   signoff: $line"
 }
+
+# VERDICT
+# The views are held to the report's figures whatever its verdict, so the
+# verdict and every item that failed or stands open are shown with them.
+if { [dict exists $report verdict] } {
+  set unmet [dict create]
+  set items {}
+  if { [dict exists $report checks] } {
+    dict for {check result} [dict get $report checks] {
+      if { ![dict exists $result status] || [dict get $result status] ni {fail error open} } {
+        continue
+      }
+      dict lappend unmet [dict get $result status] $check
+      if { [dict exists $result items] } {
+        foreach item [dict get $result items] {
+          if { [dict get $item status] in {fail error open} } {
+            lappend items "$check [dict get $item name]: [dict get $item text]"
+          }
+        }
+      }
+    }
+  }
+  set verdict "note signoff: verdict [dict get $report verdict]"
+  dict for {status checks} $unmet {
+    append verdict "; $status: [join $checks {, }]"
+  }
+  puts $verdict
+  foreach item $items {
+    puts "note signoff: $item"
+  }
+}
+
 puts "$failures failures"
 exit [expr { $failures > 0 }]

@@ -1,9 +1,10 @@
-foreach name {CORNER LIBS DATABASE SDC NOMINAL_SPEF CAP_SCALE SPEF LIBERTY} {
+foreach name {TOP CORNER LIBS DATABASE SDC NOMINAL_SPEF CAP_SCALE SPEF LIBERTY} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "Error: $name is not given"
     exit 1
   }
 }
+set top $::env(TOP)
 set corner $::env(CORNER)
 
 # CORNER PARASITICS
@@ -42,4 +43,4 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING VIEW
-write_timing_model -library_name speke_tsr_$corner -cell_name speke_tsr $::env(LIBERTY)
+write_timing_model -library_name ${top}_$corner -cell_name $top $::env(LIBERTY)

@@ -2,9 +2,9 @@ import os
 import re
 import sys
 
-if len(sys.argv) != 5:
-    sys.exit("usage: damage.py VIEWS REPORT EXPECTED OUT")
-views, report, expected, out = sys.argv[1:]
+if len(sys.argv) != 6:
+    sys.exit("usage: damage.py TOP VIEWS REPORT EXPECTED OUT")
+top, views, report, expected, out = sys.argv[1:]
 
 
 def truncate_lef(path):
@@ -99,12 +99,14 @@ def strip_gds(path):
     return layout
 
 
+# A boundary shape 66 um past the die's east edge.
 def grow_gds(path):
     import klayout.db as db
     layout = db.Layout()
     layout.read(path)
     boundary = layout.layer(189, 4)
-    layout.top_cell().shapes(boundary).insert(db.DBox(2834, 0, 2900, 10))
+    edge = layout.top_cell().dbbox().right
+    layout.top_cell().shapes(boundary).insert(db.DBox(edge, 0, edge + 66, 10))
     return layout
 
 
@@ -115,27 +117,40 @@ def fewer_ports(path):
         report = json.load(file)
     report.setdefault("checks", {})["lvs"] = {
         "status": "pass",
-        "items": [{"name": "top/speke_tsr", "status": "pass",
+        "items": [{"name": f"top/{top}", "status": "pass",
                    "text": "compared 0 instances, 0 nets and 65 ports"}],
     }
     return json.dumps(report)
 
 
+# The report judged a GDS with another content.
+def other_gds(path):
+    import json
+    with open(path) as file:
+        report = json.load(file)
+    layouts = [name for name in report.get("inputs", {}) if name.endswith(".gds")]
+    assert layouts, "no GDS among the report's inputs"
+    for name in layouts:
+        report["inputs"][name] = "0" * 64
+    return json.dumps(report)
+
+
 # Each case damages one file, or removes one, and links the rest.
 cases = {
-    "view_missing": ("speke_tsr_shift.sdc", None),
-    "lef_truncated": ("speke_tsr.lef", truncate_lef),
-    "lef_die": ("speke_tsr.lef", resize_lef),
-    "lef_pin": ("speke_tsr.lef", drop_lef_pin),
-    "liberty_period": ("speke_tsr_slow_1p08V_125C.lib", slow_clock),
-    "liberty_pin": ("speke_tsr_typ_1p20V_25C.lib", drop_liberty_pin),
-    "spef_empty": ("speke_tsr_fast_1p32V_m40C.spef", lambda path: ""),
-    "sdc_period": ("speke_tsr_func.sdc", slow_sdc),
-    "chains_bad": ("speke_tsr_scan_chains.txt", rename_flop),
-    "gds_bare": ("speke_tsr.gds", strip_gds),
-    "gds_die": ("speke_tsr.gds", grow_gds),
+    "view_missing": (f"{top}_shift.sdc", None),
+    "lef_truncated": (f"{top}.lef", truncate_lef),
+    "lef_die": (f"{top}.lef", resize_lef),
+    "lef_pin": (f"{top}.lef", drop_lef_pin),
+    "liberty_period": (f"{top}_slow_1p08V_125C.lib", slow_clock),
+    "liberty_pin": (f"{top}_typ_1p20V_25C.lib", drop_liberty_pin),
+    "spef_empty": (f"{top}_fast_1p32V_m40C.spef", lambda path: ""),
+    "sdc_period": (f"{top}_func.sdc", slow_sdc),
+    "chains_bad": (f"{top}_scan_chains.txt", rename_flop),
+    "gds_bare": (f"{top}.gds", strip_gds),
+    "gds_die": (f"{top}.gds", grow_gds),
     "report_missing": ("report.json", None),
     "report_ports": ("report.json", fewer_ports),
+    "report_gds": ("report.json", other_gds),
 }
 
 # A case may stand on several lines of the list, one for each message.
