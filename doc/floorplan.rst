@@ -111,8 +111,12 @@ placement the flops are stitched by location into 16 chains:
 A hop from an input or reference chain into its core pad register passes a
 lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high), open while the
 launching clock is low. A synchronizer's first stage is always followed by
-its own second stage. ``scan_en`` reaches the scan enables through a tree of
-buffers with at most eight loads each.
+its own second stage. The hop out of each byte clock divider passes a buffer
+of its own (``scan_divider_hop_*``), which moves with the divider to its pad
+before the tree is built. The divider's output is the source of its byte
+clock, a net that repair does not buffer, so without that buffer the hop
+between the two dividers could not be padded for hold (run N7 missed it by
+0.03 ps at the fast corner).
 
 The chain list is written to ``build/flow/scan_chains.txt``, one block per
 chain::
@@ -125,6 +129,56 @@ chain::
 
 Names are the netlist's cell names. ``SHIFT_CYCLES`` counts the flops of
 the chain, the tail included.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the scan enables through a tree of buffers with at most
+eight loads each. Every clock domain (``core_clk``, ``ref_clk`` and the
+eight input clocks) has a branch of its own, built by location up to one
+head buffer named after its clock port (``scan_enable_core_clk`` and so
+on), and the branch heads share a trunk from a strong buffer at the pad.
+The enable of a flop and of a clock gate belongs to the domain of its
+clock pin.
+
+In shift the tester changes ``scan_en`` 1 ns after a shift edge at the pins
+(``constraints/shift.sdc``), so each scan enable must see the change after
+its own register's clock edge, less the flop's hold time (-0.27 ns at the
+slow corner). Two things put the clocks after the enable:
+
+- the ``core_clk`` tree, 3.1 ns deep on the 2K's die against an enable tree
+  of about 1.6 ns from its pad (run N3)
+- the delay cells at the roots of the shallow domains (Clock tree budget in
+  the specification), which bring each domain within 0.5 ns of the core
+  flops in shift and add 0.6 to 1.9 ns to that domain's clock
+
+The tree stage therefore puts delay cells (``sg13g2_dlygate4sd3_1``) ahead
+of each branch head, after the root delay cells are in, until the worst hold
+slack at that domain's scan enables reaches the hold margin (0.15 ns) at
+both shift corners. Most branches need none or one, ``ref_clk`` two (runs N4
+to N9, B1 to B3). The enable tree's long nets route on Metal4 and Metal5,
+so the branches are timed with those two layers' wire values. The
+platform's single signal wire value put the enable 0.49 ns later than
+routing did on run N3, and hid its misses.
+
+We give each branch the arrival that its clock needs, rather than taking
+the root delay cells out or repairing hold in shift on the routed database,
+because the cause lies in the tree stage, which sets both the clock depth
+and the root delay cells, and a few delay cells at ten branch heads cure it
+there.
+
+- The root delay cells must stay. In shift every flop is a port register
+  through ``scan_en``, and without them the shallow trees broke the shift
+  port skew (1.41 ns against 1.2 on run E1). Nor were they the whole cause,
+  since 1,010 of the 1,474 misses of S1 were on ``core_clk`` flops, which
+  have no root delay cells, and 464 in the domains of ``in5_clk`` and
+  ``in0_clk``.
+- A hold repair in shift on the routed database would pad each enable
+  alone, since the enable nets are held against repair, with about 1,500
+  cells, and it would need a routing change stage of its own.
+
+The same rule builds the base's layout, where the worst enable hold in shift
+is +0.337 ns at the slow corner (run B3).
 
 Spare cells
 -----------
@@ -247,6 +301,44 @@ times against the core's own.
 After routing (run S5, ``make check-floorplan-final``) the logic and macros
 take 54.7% of the core, the spares 0.45% and the decap 27.1%.
 
+Wire estimates and repair margins
+---------------------------------
+
+Sign-off extracts the routed wires once with the platform's nominal rules
+and times the slow corner with that capacitance 12% higher and the fast
+corner 12% lower, as the hand-off views do. Every stage of the flow, and
+our timing and path class reports, estimates the wires the same way.
+``flow/corner_rc.tcl`` gives each corner, and each shift scene beside it,
+the platform's wire values with that corner's capacitance scale, and the
+routed layout is timed with ``make final-parasitics``' corner files. The
+scales come from the hand-off settings, so there is one copy of them.
+
+Repair therefore keeps no margin for the capacitance any more (runs N5 on):
+
+=================== ======= ======= ===================================================
+Margin              Before  Now     Reason
+=================== ======= ======= ===================================================
+Setup slack         0.2 ns  0       sign-off read at most 0.024 ns below the tree's and
+                                    global route's estimates on the 402 endpoints under
+                                    0.6 ns of run N4, nearly all of them SRAM reads
+Slew, capacitance   20%     0       sign-off's electrical check passed on N5 to N9 and
+                                    B1 to B3, with 0.32 ns of slew slack left on N9
+Hold slack          0.15 ns 0.15 ns kept, see below
+=================== ======= ======= ===================================================
+
+The hold margin stays for the estimates' own error, which no corner scale
+removes. They give a long net the platform's fitted wire resistance, about
+three times what such a net has once routed on Metal4 and Metal5, so a long
+data net arrives later in the estimate than on the die. On run N9 the hold
+at the SRAM inputs at the fast corner came out up to 0.16 ns below the
+tree stage's estimate and 0.11 ns below global route's, and the input pins'
+hold at the slow corner up to 0.25 ns and 0.20 ns below. The same error
+makes the logic's setup estimates spread: at global route the median logic
+endpoint of N9 under 2.5 ns read as at sign-off, and one in twenty read
+0.55 ns or more too high. The worst logic endpoint still has +0.45 ns
+at sign-off on the 2K and +0.81 ns on the base at 8.0 ns, so no setup margin
+is kept for it.
+
 Speke-TSR-2K
 ------------
 
@@ -254,9 +346,13 @@ The 2K is laid out by the same hooks with ``make PART=2k``. Its settings
 (``flow/config_2k.mk``) include the base's and change only the design name
 and the macros: six 1024x64 (784.48 x 336.46 um) for the flow ways and the
 packet buffer, the 256x48 (596.48 x 118.78 um) for the descriptors, and the
-base's three 512x32. Nothing holds its outline, so the floorplan hook sizes
-the core from the 2K's own netlist at 52%, and the floorplan check holds the
-starting utilization to 52% +/- 1 point.
+base's three 512x32. Its outline is the one that its frozen netlist gave
+at 52% starting utilization (runs N2 and N3), and its die area goal locks
+it, so the make flow holds it (``FLOORPLAN_OUTLINE`` of 2,389.44 x 2,388.96
+um and a 3,110 um die) as it holds the base's. The floorplan check reports
+the starting utilization against 52% +/- 1 point. The parser RTL that keeps
+configuration packets at full rate on eight inputs adds 1,279 logic cells
+and 571 flops, and starts at 52.8% in this outline (run N9).
 
 =================================== ==============
 Figure (run N2)                     Value
@@ -302,18 +398,38 @@ every flop that is the only load of an ``A_DOUT`` pin to just outside the
 halo, in line with its pin, and detailed placement makes the 384 flops
 legal. The base does not run this step.
 
-=================================== ========= ========= =========
-Worst 1024x64 read, slow corner     3_place   4_cts     routed
-=================================== ========= ========= =========
-Run N1, placer's positions          -0.469    not run   not run
-Run N2, registers at the pins       +0.231    +0.149    +0.214
-=================================== ========= ========= =========
+The read also rests on the SRAM clock lead, which the tree stage sets at
+0.15 ns ahead of the mean flop arrival (``SRAM_CLOCK_LEAD``). Each SRAM
+clock pin is fed from the tree net within 400 um that brings it nearest
+that target. In the channel between the packet buffer's western banks
+(``u_bank0`` and ``u_bank2``) every such net is a late leaf net, so in run
+N7 those two banks led by only 0.02 to 0.03 ns after routing, and their
+reads missed by up to 0.030 ns. A pin that ends more than 0.05 ns off its
+target is now fed again from within 1,000 um, by a buffer that stands
+beside its source and drives the long wire to the pin itself. The source
+then carries only a stub and the buffer's input, so a net of an x4 cell
+may serve too, still within 0.05 ns of its own loads' arrival. After
+routing the long wire is faster than its estimate, so those banks lead by
+0.26 to 0.29 ns (run N9), within the 0.3 ns that the clock tree budget
+allows.
 
-The 3_place figures use ideal clocks. The 4_cts figure has the built tree,
-its reconvergence credit, OCV and the setup uncertainty, and meets the
-plan's +0.1 ns bar for fixing the floorplan. The routed figure uses the
-project's extraction at the slow corner's capacitance scale
-(``make PART=2k final-parasitics``).
+===================================== ========= ========= ===================
+Worst 1024x64 read, slow corner       3_place   4_cts     routed
+===================================== ========= ========= ===================
+Run N1, placer's positions            -0.469    not run   not run
+Run N2, registers at the pins         +0.231    +0.149    +0.214
+Run N7, western banks' lead missed    not read  not kept  -0.030 (sign-off)
+Run N9, western banks fed from afar   not read  +0.106    +0.329 (sign-off)
+===================================== ========= ========= ===================
+
+The 3_place figures use ideal clocks. The 4_cts figures have the built tree,
+its reconvergence credit, OCV and the setup uncertainty, and N2's meets the
+plan's +0.1 ns bar for fixing the floorplan. N9's is 0.22 ns below its
+routed figure, because the tree stage's estimates give the far banks' long
+clock wires the platform's fitted wire resistance. N2's routed figure uses
+the project's extraction at the slow corner's capacitance scale
+(``make PART=2k final-parasitics``), and N7's and N9's are the sign-off
+command's.
 
 Channels, spares and decap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

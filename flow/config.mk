@@ -20,6 +20,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
+# WIRE VALUES
+# Estimates take the platform's wire values with each corner's capacitance
+# scale (CORNER_CAP_SCALES, from the make command line).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/corner_rc.tcl
+
 # Pads as buffers would be picked by repair, and the lockup latch is placed by
 # the scan script only.
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_dllrq_1

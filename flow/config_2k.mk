@@ -1,5 +1,5 @@
 # The 2K takes every setting of the base but its design and macros. Its
-# outline is sized from its own netlist by the floorplan hook.
+# outline is held by the make flow (FLOORPLAN_OUTLINE).
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/config.mk
 

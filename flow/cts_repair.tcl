@@ -37,9 +37,10 @@ proc mean_arrival { iterms } {
 # branch on one of those slows its whole subtree: in run S2 an SRAM's lead
 # buffer hung on a sg13g2_buf_1, which took that SRAM and 164 flops of the
 # configuration unit 0.5 ns late and the core_clk skew to 0.89 ns.
-proc strong_driver { net } {
+proc strong_driver { net { stub 0 } } {
   set driver [driver_of $net]
-  return [expr { $driver != "NULL" && [regexp {_(8|16)$} [[[$driver getInst] getMaster] getName]] }]
+  set sizes [expr { $stub ? {_(4|8|16)$} : {_(8|16)$} }]
+  return [expr { $driver != "NULL" && [regexp $sizes [[[$driver getInst] getMaster] getName]] }]
 }
 
 # The cell that a clock net hangs from through buffers and inverters alone
@@ -125,8 +126,10 @@ proc drop_idle_leaves { nets } {
 # lie 0.1 to 0.2 ns apart, too coarse, and a far source brings a long wire
 # whose estimate strays most from the routed delay. Each choice is timed; one
 # whose wire delays the source net's own loads by more than branch_load_limit
-# is not taken.
-proc feed_near { buffer pins target radius masters root } {
+# is not taken. With beside set, the buffer stands beside each source as it
+# is timed and drives the wire to the pins itself. A source then takes only a
+# stub and the buffer's input, so nets of x4 cells may serve as well.
+proc feed_near { buffer pins target radius masters root { beside 0 } } {
   if { $root == "" } {
     error "the pins of [$buffer getName] hang from no clock cell"
   }
@@ -135,7 +138,7 @@ proc feed_near { buffer pins target radius masters root } {
   estimate_parasitics -placement
   set candidates {}
   foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" || ![strong_driver $net] || $net == [[$buffer findITerm X] getNet] } {
+    if { [$net getSigType] != "CLOCK" || ![strong_driver $net $beside] || $net == [[$buffer findITerm X] getNet] } {
       continue
     }
     # The kit's fanout limit of 8 holds on clock nets too.
@@ -182,6 +185,10 @@ proc feed_near { buffer pins target radius masters root } {
   foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
     lassign $candidate net guess baseline distance
     [$buffer findITerm A] connect $net
+    if { $beside } {
+      lassign [centre_of [list [[driver_of $net] getInst]]] dx dy
+      $buffer setLocation [expr { int($dx) }] [expr { int($dy) }]
+    }
     foreach master $masters {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
@@ -190,7 +197,7 @@ proc feed_near { buffer pins target radius masters root } {
       set loads [other_loads $net $buffer]
       set shift [expr { [llength $loads] ? [mean_arrival $loads] - $baseline : 0.0 }]
       if { $shift <= $::branch_load_limit && ($best == "" || $error < [lindex $best 2]) } {
-        set best [list $net $master $error]
+        set best [list $net $master $error [$buffer getLocation]]
       }
     }
     [$buffer findITerm A] disconnect
@@ -198,9 +205,10 @@ proc feed_near { buffer pins target radius masters root } {
   if { $best == "" } {
     error "every strong core_clk tree net near [$buffer getName] slows its own loads"
   }
-  lassign $best net master
+  lassign $best net master error location
   [$buffer findITerm A] connect $net
   $buffer swapMaster [[ord::get_db] findMaster $master]
+  $buffer setLocation {*}$location
   estimate_parasitics -placement
   return [mean_arrival $pins]
 }
@@ -309,12 +317,12 @@ drop_idle_leaves $old_nets
 # SRAM CLOCK LEAD
 # Each SRAM clock pin gets a buffer of its own, fed from the strong tree net
 # within 400 um, and with the buffer size, that bring the pin closest to
-# 0.15 ns ahead of the mean flop arrival. The early clock adds hold margin at
-# the SRAM inputs and time on the read path. The lead is what the 0.6 ns skew
-# target leaves once the routed flops' spread above their mean and the SRAMs'
-# own spread are counted (the specification's floorplan section derives it);
-# SRAM input hold beyond it is met by hold cells.
-set lead 0.15
+# SRAM_CLOCK_LEAD ahead of the mean flop arrival. The early clock adds hold
+# margin at the SRAM inputs and time on the read path. The lead is what the
+# 0.6 ns skew target leaves once the routed flops' spread above their mean
+# and the SRAMs' own spread are counted (the specification's floorplan
+# section derives it); SRAM input hold beyond it is met by hold cells.
+set lead $::env(SRAM_CLOCK_LEAD)
 lassign [flop_mean_arrival] flop_mean count
 set target [expr { $flop_mean - $lead }]
 puts [format "Mean core_clk flop arrival %.3f ns over %d flops, SRAM target %.3f ns" $flop_mean $count $target]
@@ -335,7 +343,18 @@ foreach inst $srams {
   set buffer [new_buffer sg13g2_buf_8 $name {*}[centre_of [list $leaf]]]
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm X] getNet]
-  feed_near $buffer [list $clock_pin] $target 400 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $root
+  set arrival [feed_near $buffer [list $clock_pin] $target 400 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $root]
+
+  # In the channel between the packet buffer's western banks every strong net
+  # within 400 um is a late leaf net, and runs N5 and N7 left both banks 0.08
+  # to 0.17 ns short of their lead. A pin more than 0.05 ns off its target is
+  # fed again from within 1,000 um by a buffer beside its source.
+  if { abs($arrival - $target) > 0.05 } {
+    [$buffer findITerm A] disconnect
+    set arrival [feed_near $buffer [list $clock_pin] $target 1000 {sg13g2_buf_8 sg13g2_buf_16} $root 1]
+  }
+  puts [format "SRAM %s lead buffer %s on %s" [$inst getName] [[$buffer getMaster] getName] \
+    [[[$buffer findITerm A] getNet] getName]]
 }
 drop_idle_leaves $old_nets
 global_connect
@@ -431,6 +450,98 @@ read_sdc -mode func $::env(CLOCK_TREE_SDC)
 read_sdc -mode shift $::env(CLOCK_TREE_SHIFT_SDC)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+corner_wire_rc shift_slow slow
+corner_wire_rc shift_fast fast
+set_mode func
+estimate_parasitics -placement
+
+# SCAN ENABLE BRANCHES
+# The tester changes scan_en 1 ns after a shift edge at the pins, so every
+# scan enable must see the change after its own register's clock, less the
+# flop's hold time. The core tree and the delayed input roots reach their
+# registers after the enable tree does, so each domain's branch head gets
+# delay cells until the worst hold slack at its scan enables reaches the hold
+# margin at both shift corners. The enable tree's long nets route on Metal4
+# and Metal5, and the platform's signal wire value put the enable 0.49 ns
+# late on run N3, so the branches are timed with those two layers' values.
+proc enable_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match scan_enable_* [$inst getName]] } {
+      lappend sinks {*}[enable_sinks [[$inst findITerm X] getNet]]
+    } elseif { [[$iterm getMTerm] getName] == "SCE" } {
+      lappend sinks [sta_pin $iterm]
+    }
+  }
+  return $sinks
+}
+proc worst_hold { pins scenes } {
+  set worst ""
+  foreach scene $scenes {
+    foreach path_end [find_timing_paths -path_delay min -to $pins -scene $scene -group_path_count 1] {
+      set slack [get_property $path_end slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+proc hold_net { net held } {
+  $net setDoNotTouch $held
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch $held
+  }
+}
+set enable_scenes {shift_slow shift_fast}
+set_mode shift
+foreach scene $enable_scenes {
+  set_wire_rc -signal -layers {Metal4 Metal5} -corner $scene
+}
+estimate_parasitics -placement
+set heads {}
+foreach inst [$block getInsts] {
+  if { [regexp {^scan_enable_\w+_clk$} [$inst getName]] } {
+    lappend heads [$inst getName]
+  }
+}
+foreach head_name [lsort $heads] {
+  set head [$block findInst $head_name]
+  set pins [enable_sinks [[$head findITerm X] getNet]]
+  set before [worst_hold $pins $enable_scenes]
+  set slack $before
+  set added 0
+  while { $slack < $::env(HOLD_SLACK_MARGIN) && $added < 8 } {
+    set input [$head findITerm A]
+    set source [$input getNet]
+    set cell_name ${head_name}_delay_$added
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $cell_name]
+    set net [odb::dbNet_create $block ${cell_name}_out]
+    hold_net $source 0
+    $head setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    [$cell findITerm X] connect $net
+    [$cell findITerm A] connect $source
+    hold_net $source 1
+    hold_net $net 1
+    lassign [centre_of [list $head]] x y
+    $cell setLocation [expr { int($x) }] [expr { int($y) }]
+    $cell setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    incr added
+    set slack [worst_hold $pins $enable_scenes]
+  }
+  puts [format "Scan enable %s: %d pins, worst shift hold %.3f ns, %.3f ns after %d delay cells" \
+    $head_name [llength $pins] $before $slack $added]
+}
+corner_wire_rc shift_slow slow
+corner_wire_rc shift_fast fast
 set_mode func
 estimate_parasitics -placement
 

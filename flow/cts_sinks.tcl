@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
   set cells [list [$driver getInst]]
 
   # The clock pad is driven by the mask gate, whose inputs come from the
-  # divider register.
+  # divider register. The buffer that takes the divider's scan hop off the
+  # byte clock net goes with it, or that net would reach back to where the
+  # placer had the divider.
   set first [$driver getInst]
   if { ![string match sg13g2_*df* [[$first getMaster] getName]] } {
     foreach iterm [$first getITerms] {
@@ -38,6 +40,11 @@ foreach inst [$block getInsts] {
         set source [driver_of [$iterm getNet]]
         if { $source != "NULL" && [string match sg13g2_*df* [[[$source getInst] getMaster] getName]] } {
           lappend cells [$source getInst]
+          foreach load [[$source getNet] getITerms] {
+            if { [string match scan_divider_hop_* [[$load getInst] getName]] } {
+              lappend cells [$load getInst]
+            }
+          }
         }
       }
     }

@@ -4,7 +4,8 @@
 # built with the 125 MHz grade's constraints, in a folder and layout variant
 # of its own, inside the outline that release 1.2 fixed (core width and
 # height, die, in um). The 2K's layout has its own folder, variant and
-# settings, and its outline is sized from its netlist. The thread counts are
+# settings, inside the outline that its frozen netlist gave at 52% starting
+# utilization (run N3), which its die area goal locks. The thread counts are
 # pinned, because the placer and router give the same layout again only at
 # the same count.
 # The outline is set, not defaulted, because it is exported: a make of the
@@ -15,7 +16,7 @@ FLOW_BUILD        := $(CURDIR)/build/flow-2k
 FLOW_VARIANT      ?= part2k
 FLOW_CONFIG       := flow/config_2k.mk
 FLOW_SDC          ?= constraints/func.sdc
-FLOORPLAN_OUTLINE :=
+FLOORPLAN_OUTLINE := 2389.44 2388.96 3110
 else
 FLOW_BUILD        := $(CURDIR)/build/flow-125
 FLOW_VARIANT      ?= grade125
@@ -34,20 +35,25 @@ FLOORPLAN_DEF  := $(FLOW_BUILD)/floorplan.def
 SCAN_CHAINS    := $(FLOW_BUILD)/scan_chains.txt
 LAYOUT_PICTURE := doc/layout$(if $(PART),_$(PART)).png
 
+# Every stage estimates the wires with the capacitance scales that the routed
+# layout is timed with, the hand-off's.
+CORNER_CAP_SCALES = slow $(HANDOFF_CAP_slow_1p08V_125C) fast $(HANDOFF_CAP_fast_1p32V_m40C)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   SCAN_CHAINS_FILE=$(SCAN_CHAINS) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
-  FLOW_VARIANT=$(FLOW_VARIANT) $(if $(FLOORPLAN_OUTLINE),FLOORPLAN_OUTLINE="$(FLOORPLAN_OUTLINE)")
+  FLOW_VARIANT=$(FLOW_VARIANT) $(if $(FLOORPLAN_OUTLINE),FLOORPLAN_OUTLINE="$(FLOORPLAN_OUTLINE)") \
+  CORNER_CAP_SCALES="$(CORNER_CAP_SCALES)"
 WRITE_DEF = $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 # config.mk includes config_cts.mk and config_route.mk, whose margins reach the
 # repair of the floorplan and placement stages too, so all three are inputs
 # of the floorplan, and the 2K's settings include all of them.
 FLOW_CONFIGS = $(sort $(FLOW_CONFIG) flow/config.mk flow/config_cts.mk flow/config_route.mk)
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt $(FLOW_CONFIGS) flow/pads.csv \
-  flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
-  flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_BUILD)/outline.txt $(FLOW_BUILD)/corner_scales.txt \
+  $(FLOW_CONFIGS) flow/corner_rc.tcl flow/pads.csv flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/keepouts.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha flow/scan_stitch.tcl flow/spares.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/global_place.sha flow/read_registers.tcl
 CTS_INPUTS = $(FLOW_BUILD)/place.sha constraints/shift.sdc flow/config_cts.mk flow/cts_sinks.tcl \
@@ -66,9 +72,11 @@ endef
 
 .PHONY: floorplan global-place place cts layout-picture pads-doc check-floorplan check-floorplan-test
 
-# The held outline, if any, is an input of the floorplan like the files.
+# The held outline, if any, and the corner scales are inputs of the floorplan
+# like the files.
 floorplan: $(FLOW_NETLIST)
 	@mkdir -p $(FLOW_BUILD) && echo "$(FLOORPLAN_OUTLINE)" > $(FLOW_BUILD)/outline.txt
+	@echo "$(CORNER_CAP_SCALES)" > $(FLOW_BUILD)/corner_scales.txt
 	$(call run_if_changed,$(FLOW_BUILD)/floorplan.sha,$(FLOORPLAN_INPUTS),\
 	  $(ORFS) do-yosys do-1_synth do-floorplan && \
 	  ODB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF) \
@@ -150,21 +158,22 @@ TIMING_SLOW_LIBS := $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 TIMING_FAST_LIBS := $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(call SRAM_LIB,fast_1p32V_m55C)
 TIMING_DIR := $(FLOW_BUILD)/timing
+TIMING_WIRES = CORNER_CAP_SCALES="$(CORNER_CAP_SCALES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: timing-place timing-cts
 
 timing-place: place
 	@mkdir -p $(TIMING_DIR)
-	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
+	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" $(TIMING_WIRES) \
 	  REPORT=$(TIMING_DIR)/place.rpt $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/place.log 2>&1
 
 timing-cts: cts
 	@mkdir -p $(TIMING_DIR)
 	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=$(FLOW_SDC) CLOCK_TREE_BUILT=1 SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
-	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts.rpt \
+	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts.rpt $(TIMING_WIRES) \
 	  $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/cts.log 2>&1
 	LAYOUT=$(FLOW_RESULTS)/4_cts.odb SDC=constraints/shift.sdc CLOCK_TREE_BUILT=1 SLOW_LIBS="$(TIMING_SLOW_LIBS)" \
-	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts_shift.rpt \
+	  FAST_LIBS="$(TIMING_FAST_LIBS)" REPORT=$(TIMING_DIR)/cts_shift.rpt $(TIMING_WIRES) \
 	  $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/cts_shift.log 2>&1
 
 # PLACED DESIGN CHECK
@@ -326,24 +335,38 @@ clock-checks-test: final-parasitics
 # The placed layout with setup repair on placement estimates.
 timing-place-repair: place
 	@mkdir -p $(TIMING_DIR)
-	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" REPAIR_SETUP=1 \
+	LAYOUT=$(FLOW_RESULTS)/3_place.odb SDC=$(FLOW_SDC) SLOW_LIBS="$(TIMING_SLOW_LIBS)" REPAIR_SETUP=1 $(TIMING_WIRES) \
 	  REPORT=$(TIMING_DIR)/place_repair.rpt $(OPENROAD_EXE) -exit scripts/timing_report.tcl > $(TIMING_DIR)/place_repair.log 2>&1
 
 # PATH CLASSES
-# Setup endpoints below CLASS_SLACK ns at the slow corner, by path class, on
-# one stage's database: 3_place with ideal clocks and placement estimates,
-# 4_cts with the tree, or 6_final with CLASS_SPEF's routed parasitics.
-CLASS_STAGE ?= 6_final
-CLASS_SPEF  ?=
-CLASS_SLACK ?= 0
-CLASS_RUN   ?= $(CLASS_STAGE) in $(FLOW_BUILD)
+# Endpoints below CLASS_SLACK ns by path class, on one stage's database, at
+# one corner (CLASS_CORNER, slow or fast) and for setup (CLASS_DELAY max) or
+# hold (min) in the mode of CLASS_SDC: 3_place with ideal clocks and
+# placement estimates, 4_cts with the tree, 5_1_grt with global route
+# estimates, or 6_final with the routed extraction of that corner
+# (CLASS_SPEF, by default make final-parasitics'). CLASS_SIGNOFF names the
+# sign-off command's endpoint list of the same mode and corner
+# (timing/MODE/CORNER/sta.tsv), whose worst slack of each class is then
+# printed beside the flow's.
+CLASS_STAGE    ?= 6_final
+CLASS_CORNER   ?= slow
+CLASS_DELAY    ?= max
+CLASS_SDC      ?= $(FLOW_SDC)
+CLASS_SLACK    ?= 0
+CLASS_SIGNOFF  ?=
+CLASS_RUN      ?= $(CLASS_STAGE) in $(FLOW_BUILD)
+CLASS_LIBS      = $(if $(filter fast,$(CLASS_CORNER)),$(TIMING_FAST_LIBS),$(TIMING_SLOW_LIBS))
+CLASS_SPEF     ?= $(if $(filter 6_final,$(CLASS_STAGE)),$(FINAL_RC_DIR)/$(filter $(CLASS_CORNER)_%,$(HANDOFF_CORNERS)).spef)
+CLASS_ESTIMATE  = $(if $(filter 5_1_grt,$(CLASS_STAGE)),global_routing,placement)
+CLASS_NAME      = $(CLASS_STAGE)_$(basename $(notdir $(CLASS_SDC)))_$(CLASS_CORNER)_$(CLASS_DELAY)_$(CLASS_SLACK)
 
 .PHONY: path-classes
-path-classes:
+path-classes: $(if $(filter 6_final,$(CLASS_STAGE)),final-parasitics)
 	@mkdir -p $(FLOW_BUILD)/classes
-	LAYOUT=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(FLOW_SDC) LIBS="$(TIMING_SLOW_LIBS)" SPEF=$(CLASS_SPEF) \
-	  CLOCK_TREE_BUILT=$(if $(filter 3_place,$(CLASS_STAGE)),0,1) SLACK_MAX=$(CLASS_SLACK) RUN="$(CLASS_RUN)" \
-	  REPORT=$(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).txt \
-	  $(OPENROAD_EXE) -exit scripts/path_classes.tcl > $(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).log 2>&1; \
-	  status=$$?; tail -n 1 $(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).log; \
-	  cat $(FLOW_BUILD)/classes/$(CLASS_STAGE)_$(CLASS_SLACK).txt; exit $$status
+	LAYOUT=$(FLOW_RESULTS)/$(CLASS_STAGE).odb SDC=$(CLASS_SDC) LIBS="$(CLASS_LIBS)" SPEF=$(CLASS_SPEF) \
+	  CORNER=$(CLASS_CORNER) DELAY=$(CLASS_DELAY) ESTIMATE=$(CLASS_ESTIMATE) SIGNOFF=$(CLASS_SIGNOFF) \
+	  $(TIMING_WIRES) CLOCK_TREE_BUILT=$(if $(filter 3_place,$(CLASS_STAGE)),0,1) SLACK_MAX=$(CLASS_SLACK) RUN="$(CLASS_RUN)" \
+	  REPORT=$(FLOW_BUILD)/classes/$(CLASS_NAME).txt \
+	  $(OPENROAD_EXE) -exit scripts/path_classes.tcl > $(FLOW_BUILD)/classes/$(CLASS_NAME).log 2>&1; \
+	  status=$$?; tail -n 1 $(FLOW_BUILD)/classes/$(CLASS_NAME).log; \
+	  cat $(FLOW_BUILD)/classes/$(CLASS_NAME).txt; exit $$status

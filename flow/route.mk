@@ -16,13 +16,14 @@ FILL_PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SEALRING        = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
-ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc $(FLOW_CONFIGS) \
-  flow/fastroute.tcl flow/route_global.tcl flow/route_antennas.tcl flow/decap.tcl $(FLOW_SDC) constraints/shift.sdc
+ROUTE_INPUTS = $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc $(FLOW_CONFIGS) $(FLOW_BUILD)/corner_scales.txt \
+  flow/corner_rc.tcl flow/fastroute.tcl flow/route_global.tcl flow/route_antennas.tcl flow/decap.tcl $(FLOW_SDC) \
+  constraints/shift.sdc
 FINISH_INPUTS = $(ROUTE_BUILD)/route.sha flow/final_corners.tcl flow/handoff.mk
 # The settings go on the command line, since the configuration files are inputs
 # of the earlier stages.
 FINAL_REPORT_CORNERS = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_corners.tcl \
-  FINAL_CAP_SCALES="slow $(HANDOFF_CAP_slow_1p08V_125C) fast $(HANDOFF_CAP_fast_1p32V_m40C)"
+  FINAL_CAP_SCALES="$(CORNER_CAP_SCALES)"
 GDS_INPUTS = $(ROUTE_BUILD)/finish.sha flow/finish_fill.py
 
 .PHONY: route finish gds signoff

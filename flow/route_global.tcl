@@ -32,4 +32,6 @@ read_sdc -mode func $::env(ROUTE_FUNC_SDC)
 read_sdc -mode shift $::env(ROUTE_SHIFT_SDC)
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+corner_wire_rc shift_slow slow
+corner_wire_rc shift_fast fast
 set_mode func

@@ -304,6 +304,7 @@ proc output_net { block inst pin } {
 }
 
 set ::scan_nets 0
+set hops 0
 file mkdir [file dirname $::env(SCAN_CHAINS_FILE)]
 # The chain list names cells as the netlist writes them, without the
 # database's escapes.
@@ -320,6 +321,21 @@ foreach chain $stitched {
   foreach inst $members {
     [$inst findITerm SCD] connect $net
     set net [output_net $block $inst Q]
+
+    # A divider's output is the source of its byte clock, a net that repair
+    # does not buffer, so the hop to the next divider missed hold by 0.03 ps
+    # at the fast corner in run N7. The hop leaves that net through a buffer
+    # of its own, whose output hold repair can pad.
+    if { $inst in $dividers } {
+      set hop [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_divider_hop_$hops]
+      [$hop findITerm A] connect $net
+      set net [odb::dbNet_create $block scan_divider_hop_${hops}_out]
+      [$hop findITerm X] connect $net
+      lassign [centre $inst] x y
+      $hop setLocation $x $y
+      $hop setPlacementStatus PLACED
+      incr hops
+    }
   }
 
   # Lockup latch on the hop into the core's pad register, open while the
@@ -432,7 +448,6 @@ foreach inst $repair_cells {
 }
 puts "Scan enable: [llength $repair_cells] cells of earlier repair taken out"
 
-set buffer_master [$db findMaster sg13g2_buf_4]
 set loads {}
 set divider_loads {}
 set other_loads 0
@@ -496,35 +511,74 @@ proc split_groups { items size } {
     [split_groups [lrange $sorted $half end] $size]]
 }
 
-set level 0
+# A buffer at the centre of the given loads drives them, and its input waits
+# on the source net.
+proc enable_buffer { name loads source } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  return [$buffer findITerm A]
+}
+
+# DOMAIN BRANCHES
+# Each clock domain's scan enables hang from a branch of their own, which
+# ends in one head buffer named after the domain's clock port. The tree stage
+# puts delay cells ahead of a head where the domain's clock reaches its
+# registers after the enable.
+array set domain_loads {}
+foreach iterm $loads {
+  lassign [clock_domain $block [[$iterm getInst] findITerm CLK]] port edge
+  lappend domain_loads($port) $iterm
+}
 set buffers 1
+set heads {}
+foreach port [lsort [array names domain_loads]] {
+  set branch $domain_loads($port)
+  set level 0
+  while { [llength $branch] > 8 } {
+    set inputs {}
+    set group_index 0
+    foreach group [split_groups $branch 8] {
+      lappend inputs [enable_buffer scan_enable_${port}_${level}_$group_index $group $scan_enable]
+      incr group_index
+      incr buffers
+    }
+    set branch $inputs
+    incr level
+  }
+  lappend heads [enable_buffer scan_enable_$port $branch $scan_enable]
+  incr buffers
+  puts "Scan enable: branch $port with [llength $domain_loads($port)] loads in [expr { $level + 1 }] levels"
+}
+
+# TRUNK
+set loads $heads
+set level 0
 while { [llength $loads] > $room } {
   set inputs {}
   set group_index 0
   foreach group [split_groups $loads 8] {
-    set name scan_enable_${level}_$group_index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [centre [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $scan_enable
-    lappend inputs [$buffer findITerm A]
+    lappend inputs [enable_buffer scan_enable_${level}_$group_index $group $scan_enable]
     incr group_index
     incr buffers
   }
   set loads $inputs
   incr level
 }
+
 # ROOT BUFFER
 # The pad drives one strong buffer at the nearest core edge, and that buffer
 # drives the tree, because the pad's own output cannot drive the top of the
@@ -550,7 +604,7 @@ $root_buffer setPlacementStatus PLACED
 incr buffers
 
 global_connect
-puts "Scan enable: $buffers buffers in $level levels"
+puts "Scan enable: $buffers buffers, [llength $heads] domain branches, $level trunk levels"
 
 # Timing repair sees scan_en as a constant in functional mode and would take
 # the tree apart, so its nets and buffers are held.

@@ -217,3 +217,332 @@ clusters, 1,703 cells), the clock report (core_clk insertion 3.076 ns, skew
 0.410 ns over 9,846 flops and 10 SRAMs, input domains 0.041 to 0.179 ns),
 the hold area (4.42%), the scan shift simulation (16 of 16 chains) and the
 four-state check at 8.51 ns.
+
+Closing the 2K: runs N4 to N9
+-----------------------------
+
+Runs N4 to N9 lay out the 2K with the changes below, in a working area of
+their own at commit e488a7a with 8 threads. N7 to N9 take the parser RTL
+that keeps configuration packets at full rate on eight inputs (38,026 logic
+cells and 12,949 flops, against 36,747 and 12,378). B1 to B3 are the base's
+layouts from the same flow, B2 and B3 on the new RTL. Each run was timed by
+``signoff run signoff/speke_tsr_2k.toml --only timing`` (the base under both
+of its configurations) in a folder of its own. No whole sign-off was run.
+N9 and B3 are the layouts that the present files build, and a second build
+of each from its floorplan gave the same DEF again.
+
+Shift hold at the scan enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S1's 1,474 misses of hold in shift were not in input 5 alone. Traced to
+their clock pads, 1,010 were ``core_clk`` flops (ingest, the PSI units,
+configuration, flow lookup, scheduler and packet buffer), 335 were in the
+domain of ``in5_clk`` and 129 in that of ``in0_clk``. N3 timed again
+(``--only timing``) gives, at the slow corner:
+
+.. list-table:: Two of S1's misses (ns)
+   :header-rows: 1
+
+   * - scan enable
+     - enable arrives
+     - clock arrives
+     - hold slack
+   * - ``u_in5/entry[2].entry_word[24]``
+     - 2.992
+     - 3.515
+     - -0.305
+   * - ``u_ingest/header[7][30]``
+     - 3.039
+     - 3.434
+     - -0.183
+
+The enable tree takes about 1.6 ns from its pad to the flops, while the
+``core_clk`` tree takes 3.1 ns on the 2K's die and the two delay cells at
+the root of ``in5_clk`` add 1.31 ns to that domain. A scan flop's enable
+has -0.27 ns of hold time at the slow corner, so the enable may reach it at
+most that much before its clock. The tree stage did not see the misses,
+because its placement estimates priced the enable tree's long nets with the
+platform's single signal wire value. On N3's tree database they read:
+
+.. list-table:: Hold slack at the two enables above, N3 (ns)
+   :header-rows: 1
+
+   * - wires
+     - ``in5`` entry word
+     - ingest header
+   * - placement estimate, platform's signal wire value
+     - +0.127
+     - +0.287
+   * - placement estimate, Metal4 and Metal5 values
+     - -0.308
+     - -0.193
+   * - global route estimate
+     - -0.110
+     - -0.009
+   * - sign-off
+     - -0.305
+     - -0.183
+
+The fix is in the floorplan note (Scan, Scan enable). Each clock domain has
+a branch of the enable tree of its own, and the tree stage puts delay cells
+ahead of a branch head until the domain's worst enable hold, timed with the
+Metal4 and Metal5 values, reaches the hold margin at both shift corners.
+The tree stage of N9 reports it:
+
+::
+
+    Scan enable scan_enable_in5_clk: 351 pins, worst shift hold -0.076 ns, 0.461 ns after 1 delay cells
+    Scan enable scan_enable_ref_clk: 50 pins, worst shift hold -0.433 ns, 0.647 ns after 2 delay cells
+
+.. list-table:: Worst enable hold in shift at the slow corner, sign-off (ns)
+   :header-rows: 1
+
+   * - run
+     - enable hold
+     - delay cells at branch heads
+   * - N3 (S1)
+     - -0.305
+     - no branches
+   * - N4
+     - +0.490
+     - 1 (``ref_clk``)
+   * - N5, N6
+     - +0.335, +0.400
+     - 5
+   * - N7
+     - +0.160
+     - 3
+   * - N8, N9
+     - +0.298, +0.212
+     - 4
+   * - B1, B3 (base, 125 MHz configuration)
+     - +0.176, +0.337
+     - 7, 0
+
+At the fast corner the enables keep +0.69 ns (N9) and +0.67 ns (B3).
+
+Wire estimates at sign-off's scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From N4 on, every stage estimates each corner's wires with the capacitance
+scale that sign-off times it with (floorplan note, Wire estimates and repair
+margins), and ``make path-classes`` reads any stage at either corner with the
+same values, or the routed extraction of that corner, and prints sign-off's
+worst endpoint of each class beside the flow's (``CLASS_SIGNOFF``). N4 kept
+the old margins, and N5 dropped the setup, slew and capacitance ones.
+
+.. list-table:: N9, worst slack of four classes, flow and sign-off (ns)
+   :header-rows: 1
+
+   * - class
+     - tree (``4_cts``)
+     - global route (``5_1_grt``)
+     - routed, flow's extraction
+     - sign-off
+   * - 1024x64 read, setup, slow
+     - +0.106
+     - +0.310
+     - +0.336
+     - +0.329
+   * - free map and lowest free slot, setup, slow
+     - +1.642
+     - +1.938
+     - +1.376
+     - +1.385
+   * - output pad flops to forwarded clock, setup, slow
+     - +0.573
+     - +0.745
+     - +0.915
+     - +0.959
+   * - scan enable, hold in shift, slow
+     - over +1.0
+     - +0.385
+     - +0.126
+     - +0.212
+
+The commands were ``make PART=2k path-classes CLASS_STAGE=STAGE
+CLASS_SLACK=2.0 CLASS_SIGNOFF=.../func/slow_1p08V_125C/sta.tsv`` and the
+same with ``CLASS_DELAY=min CLASS_SDC=constraints/shift.sdc``. The tree
+stage's read is low because its estimates give the far banks' long clock
+wires the platform's resistance. The free map's path reads 0.55 ns too high
+at global route, because four of its nets have 37 to 100% more capacitance
+once routed. Over all N9's endpoints under 2.5 ns, global route's setup
+estimate of the median logic endpoint equals sign-off's and one in twenty
+is 0.55 ns or more too high, while the SRAM reads stay within 0.12 ns.
+The branch step of the tree stage read the worst enable at +0.178 ns
+against sign-off's +0.212 ns. The flow's own extraction of the routed layout reads the long
+enable nets up to 0.08 ns faster than sign-off's, which errs to the safe
+side for hold. Hold keeps its 0.15 ns margin for the estimates' error on
+long nets (floorplan note).
+
+The 1024x64 read
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst 1024x64 read, setup at the slow corner, sign-off (ns)
+   :header-rows: 1
+
+   * - run
+     - slack
+     - endpoint
+   * - N3 (S1)
+     - +0.022
+     - ``banks.u_bank0/rdata[49]``
+   * - N4
+     - +0.228
+     - ``banks.u_bank0/rdata[41]``
+   * - N5
+     - +0.099
+     - ``banks.u_bank2/rdata[31]``
+   * - N6
+     - +0.279
+     - ``banks.u_bank1/rdata[37]``
+   * - N7
+     - **-0.030** (32 endpoints, -0.781 ns in all)
+     - ``banks.u_bank0/rdata[30]``
+   * - N8
+     - +0.332
+     - ``ways.u_way1/rdata[8]``
+   * - N9
+     - +0.329
+     - ``ways.u_way0/rdata[12]``
+
+The read is the 2K's setup limit in every run, and it follows the SRAM
+clock lead. In N5 and N7 the western banks of the packet buffer did not get
+their lead, because every strong net within 400 um of their pins is a late
+leaf net. N7 routed them 0.02 and 0.03 ns ahead of the mean flop arrival,
+where the other SRAMs led by 0.06 to 0.19 ns. N6 fed them again from within
+800 um and N8 from within 1,000 um by a buffer beside its source (floorplan
+note, Read registers), which in N9 leaves banks 0 and 2 0.26 and 0.29 ns
+ahead and the ``core_clk`` skew at 0.466 ns. The lead setting stays at
+0.15 ns.
+
+The byte clock dividers' scan hop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+N7 also missed hold at the fast corner by 0.03 ps, on the scan hop from
+``u_outa/byte_clock_div`` to ``u_outb/byte_clock_div``. A divider's output
+drives its byte clock's mask gate, and repair does not buffer a clock net,
+so the tree stage had left that hop at +0.054 ns. From N8 on the hop leaves
+the divider through a buffer of its own. In B2 that buffer stayed where
+the placer had the divider while the divider moved to its pad, and the
+long net it left slowed the forwarded clock:
+
+::
+
+    fail output_hold/func/slow_1p08V_125C: -0.080679 ns (at least 0), u_core/u_outb/pad_data[2]$_DFFE_PN0P_/Q to outb_data[2]; 4 of 23 endpoints miss, by 0.1696 ns in all
+
+    Fanout       Cap      Slew     Delay      Time   Description
+         2  167.8324    1.0585    1.0478    8.3300 ^ u_core/u_outb/byte_clock_div$_DFF_NN0_/Q (sg13g2_sdfrbpq_1)
+
+The hop buffer now moves with its divider (``flow/cts_sinks.tcl``), and the
+output hold at the slow corner came back to +0.737 ns on B3 and +1.089 ns on
+N9.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off timing and the project's checks, N3 and N9
+   :header-rows: 1
+
+   * - figure
+     - N3 (S1)
+     - N9
+   * - logic cells, flops
+     - 36,747, 12,378
+     - 38,026, 12,949
+   * - setup, ``func``, slow / typ / fast (ns)
+     - +0.022 / +1.157 / +1.197
+     - +0.329 / +1.097 / +1.149
+   * - hold, ``func``, slow / typ / fast (ns)
+     - +0.273 / +0.164 / +0.080
+     - +0.050 / +0.123 / +0.079
+   * - setup, ``shift``, slow / typ / fast (ns)
+     - +0.501 / +1.416 / +1.914
+     - +2.597 / +2.767 / +2.837
+   * - hold, ``shift``, slow / typ / fast (ns)
+     - **-0.305** / +0.071 / +0.080
+     - +0.050 / +0.123 / +0.079
+   * - ``core_clk`` insertion and skew, slow (``make PART=2k clock-report``)
+     - 3.076, 0.410 ns
+     - 2.866, 0.466 ns
+   * - input domain skew, worst, slow
+     - 0.179 ns
+     - 0.386 ns (``in3_clk``)
+   * - hold cells (``make PART=2k hold-area``)
+     - 4.42%
+     - 3.91% (5,004 cells)
+   * - starting utilization, outline
+     - 52.0%, sized
+     - 52.8%, held at 3,110 um
+   * - design area (flow)
+     - 3,171,630 um2
+     - 3,225,988 um2
+   * - global route, detailed route
+     - no overflow, no violations
+     - no overflow, no violations
+   * - routed DEF sha256
+     - 861f371e...
+     - 1ed6eb47...
+
+The worst hold of N9 is an input pin at the slow corner (``in2_sync`` into
+``u_in2/write_gray[0]``, +0.050 ns), and at the fast corner an SRAM input
+(``bank_wdata[6]`` into ``u_bank1`` ``A_DIN[6]``, +0.079 ns).
+
+The project's own checks on N9 passed: the floorplan check placed and routed
+(starting utilization 52.8% in the held outline), the placed design checks
+in both modes, the layer check (no shape above Metal5), the spare check (131
+clusters, 1,703 cells), the clock report (insertion 2.866 ns, skew 0.466 ns
+over 10,417 flops and 10 SRAMs, input domains 0.063 to 0.386 ns, the scan
+enable tree), the hold area (3.91%), the scan shift simulation (16 of 16
+chains), the four-state check at 8.51 ns, the early sign-off of the placed
+layout and the equivalence proof of the placed scan netlist.
+
+The base's layouts B1 to B3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: The base under the same flow, sign-off timing (ns)
+   :header-rows: 1
+
+   * - run
+     - setup at 8.0 ns, slow
+     - setup at 8.51 ns, slow
+     - hold, worst
+     - result
+   * - B1, RTL before the parser change
+     - +0.176
+     - +0.670
+     - +0.065
+     - passed
+   * - B2, new RTL
+     - +0.150
+     - +0.645
+     - **-0.081** (output hold, 8.0 ns only)
+     - failed, hop buffer left behind
+   * - B3, new RTL
+     - +0.114
+     - +0.608
+     - +0.085
+     - passed
+
+B3's setup limit is the 512x64 read of ``ways.u_way0`` at 8.0 ns, and it
+starts at 51.4% in release 1.2's outline. Its own checks passed: both
+floorplan checks, the placed design checks, the layer check and its test,
+the spare check and its test, the clock report (insertion 2.468 ns, skew
+0.374 ns) and its test, the hold area (3.64%), the scan shift simulation
+(16 of 16), the four-state check at both periods, the early sign-off under
+both configurations, the equivalence proof of the placed scan netlist, and
+the tests of the placed design and floorplan checks.
+
+Not run or still open
+~~~~~~~~~~~~~~~~~~~~~
+
+- No whole sign-off was run on N9 or B3. Besides ``timing``, only the 2K's
+  layout checks named in runs/runs.rst were run on N9. Power, IR drop, DRC,
+  LVS, the bench on the netlists, mutants and ``record`` were not.
+- The pending row of hold in shift no longer has a miss under it, and
+  sign-off fails a row under which nothing fails, so it must go.
+- The layout pictures, spare tables, cell tables and hand-off views were not
+  written again from N9 and B3. The spare check passed against the committed
+  tables.
+- Hold keeps its 0.15 ns margin, and the two thinnest holds (+0.050 and
+  +0.079 ns on N9) are where the estimates are furthest off.

@@ -495,6 +495,96 @@ placement, of the tree build or of routing.
      - 0 (router, main and extra rules, density)
      - 3,171,630
      - Speke-TSR-2K: trial and first full pass
+   * - N4
+     - 36,747 (2K)
+     - GDS, estimates at sign-off's corner scales, scan enable branches, old margins
+     - +0.228 (sign-off)
+     - 0.00
+     - +0.049 (fast)
+     - 0
+     - 0 (router)
+     - 3,162,812
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - N5
+     - 36,747 (2K)
+     - GDS, no setup, slew or capacitance margin
+     - +0.099 (sign-off)
+     - 0.00
+     - +0.067 (fast)
+     - 0
+     - 0 (router)
+     - 3,171,929
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - N6
+     - 36,747 (2K)
+     - GDS, far SRAM leads fed from within 800 um
+     - +0.279 (sign-off)
+     - 0.00
+     - +0.046 (fast)
+     - 0
+     - 0 (router)
+     - 3,169,692
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - N7
+     - 38,026 (2K, full-rate parser)
+     - GDS in the held outline
+     - -0.030 (sign-off, 1024x64 read)
+     - -0.78
+     - -0.00003 (fast, divider scan hop)
+     - 0
+     - 0 (router)
+     - 3,217,453
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - N8
+     - 38,026 (2K)
+     - GDS, far SRAM leads beside their source, divider hop buffer
+     - +0.332 (sign-off)
+     - 0.00
+     - +0.023 (slow)
+     - 0
+     - 0 (router)
+     - 3,223,963
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - N9
+     - 38,026 (2K)
+     - GDS, hop buffer moved with its divider
+     - +0.329 (sign-off)
+     - 0.00
+     - +0.050 (slow)
+     - 0
+     - 0 (router)
+     - 3,225,988
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - B1
+     - 36,524 (base)
+     - GDS of the base with N6's flow
+     - +0.176 at 8.0 ns, +0.670 at 8.51 ns (sign-off)
+     - 0.00
+     - +0.065
+     - 0
+     - 0 (router)
+     - 2,440,161
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - B2
+     - 37,559 (base, full-rate parser)
+     - GDS of the base with N8's flow
+     - +0.150 at 8.0 ns, +0.645 at 8.51 ns (sign-off)
+     - 0.00
+     - -0.081 (output hold at 8.0 ns)
+     - 0
+     - 0 (router)
+     - 2,497,568
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - B3
+     - 37,559 (base)
+     - GDS of the base with N9's flow
+     - +0.114 at 8.0 ns, +0.608 at 8.51 ns (sign-off)
+     - 0.00
+     - +0.085
+     - 0
+     - 0 (router)
+     - 2,503,311
+     - Speke-TSR-2K: trial and first full pass (Closing the 2K)
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report

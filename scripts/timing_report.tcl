@@ -30,7 +30,8 @@ read_sdc $::env(SDC)
 if { $tree_built } {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(CORNERS) $corners
+source [file join [file dirname [info script]] .. flow corner_rc.tcl]
 estimate_parasitics -placement
 
 # PLACEMENT REPAIR
