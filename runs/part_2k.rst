@@ -536,9 +536,12 @@ the tests of the placed design and floorplan checks.
 Not run or still open
 ~~~~~~~~~~~~~~~~~~~~~
 
-- No whole sign-off was run on N9 or B3. Besides ``timing``, only the 2K's
-  layout checks named in runs/runs.rst were run on N9. Power, IR drop, DRC,
-  LVS, the bench on the netlists, mutants and ``record`` were not.
+- No whole sign-off was run on N9 or B3. Besides ``timing``, sign-off's
+  ``placement``, ``structure``, ``equiv``, ``crossings``, ``antenna``,
+  ``grid``, ``routing`` and ``macros`` were run on N9 and on B3 (under the
+  125 MHz configuration) and passed. Power, IR drop, DRC, LVS, the bench on
+  the netlists, coverage, mutants, ``goals`` and ``record`` were not run on
+  either.
 - The pending row of hold in shift no longer has a miss under it, and
   sign-off fails a row under which nothing fails, so it must go.
 - The layout pictures, spare tables, cell tables and hand-off views were not
