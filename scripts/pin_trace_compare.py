@@ -111,8 +111,9 @@ def byte_clock_cycle(reference, time):
     return cycles
 
 
-def read_reference(folder, reference, runs, limit, label):
-    """Return the usable runs of the reference copy, printing one line for each, and the runs that are not."""
+def read_reference(folder, reference, runs, limit, label, differs=None):
+    """Return the usable runs of the reference copy, printing one line for each, and the runs that are not.
+    A run listed as differing may fail the bench in the reference."""
     usable = {}
     broken = []
     for run in runs:
@@ -120,7 +121,7 @@ def read_reference(folder, reference, runs, limit, label):
         status = read_status(base + ".status")
         names, changes = read_pins(base + ".pins")
         problem = run_problem(status, changes, limit)
-        if problem is None and not bench_passed(status):
+        if problem is None and not bench_passed(status) and run not in (differs or {}):
             problem = "does not end with BENCH PASS (exit %s, last line '%s')" % (status.get("exit"), status.get("last"))
         if problem is None and not names:
             problem = "pin log without its header line"
@@ -152,6 +153,48 @@ def compare_run(folder, copy, run, names, reference_changes, limit):
         elif not bench_passed(status):
             problem = "pins equal, but the run fails (exit %s, last line '%s')" % (status.get("exit"), status.get("last"))
     return problem, changes, status, difference, checked
+
+
+def pin_histories(names, changes):
+    """Return each pin's changes as a list of (time, value), from the lines of changes."""
+    histories = {name: [] for name in names}
+    for line in changes:
+        time, *values = line.split()
+        for name, value in zip(names, values):
+            history = histories[name]
+            if not history or history[-1][1] != value:
+                history.append((time, value))
+    return histories
+
+
+def compare_listed_run(names, reference_changes, changes, allowed):
+    """For a run listed as differing, return the pins outside the list that differ, and the first difference of
+    each listed pin as (pin, change index, reference time, copy time)."""
+    reference = pin_histories(names, reference_changes)
+    copy = pin_histories(names, changes)
+    others = [name for name in names if name not in allowed and reference[name] != copy[name]]
+    listed = []
+    for name in names:
+        if name not in allowed or reference[name] == copy[name]:
+            continue
+        left, right = reference[name], copy[name]
+        for index in range(max(len(left), len(right))):
+            if index >= len(left) or index >= len(right) or left[index] != right[index]:
+                listed.append((name, index + 1, left[index][0] if index < len(left) else "end",
+                               right[index][0] if index < len(right) else "end"))
+                break
+    return others, listed
+
+
+def parse_differs(items, names_known=None):
+    """Read RUN=PIN,PIN or RUN=all items into a dictionary of run to pin set (None for all pins)."""
+    differs = {}
+    for item in items or []:
+        run, _, pins = item.rpartition("=")
+        if not run or not pins:
+            raise SystemExit("pin traces: FAIL, --differs %s is not RUN=PIN,PIN or RUN=all" % item)
+        differs[run] = None if pins == "all" else set(pins.split(","))
+    return differs
 
 
 def compare_mutants(args):
@@ -204,8 +247,14 @@ def compare_mutants(args):
 
 
 def compare_copies(args):
+    differs = parse_differs(args.differs)
+    unknown = [run for run in differs if run not in args.runs]
+    if unknown:
+        print("%s: FAIL, runs listed as differing are not run: %s" % (args.summary, " ".join(unknown)))
+        return 2
+
     # REFERENCE RUNS
-    reference, broken = read_reference(args.folder, args.reference, args.runs, args.limit, args.reference)
+    reference, broken = read_reference(args.folder, args.reference, args.runs, args.limit, args.reference, differs)
     if broken:
         print("%s: FAIL, the runs %s of %s are not usable" % (args.summary, " ".join(broken), args.reference))
         return 2
@@ -216,6 +265,7 @@ def compare_copies(args):
         compared = 0
         lines = 0
         passed = 0
+        listed = 0
         problems = []
         for run in args.runs:
             names, reference_changes, reference_status = reference[run]
@@ -226,7 +276,13 @@ def compare_copies(args):
             if checked:
                 compared += 1
                 lines += difference[0] if difference else len(changes)
-            if difference:
+            if run in differs and checked:
+                problem = listed_problem(run, differs[run], names, reference_changes, changes, status, difference,
+                                         args.reference, copy)
+                if problem is None:
+                    listed += 1
+                    continue
+            elif difference:
                 problem = "differs %s, bench %s" % (describe_line(difference, reference_changes, args.reference, copy),
                                                     "PASS" if bench_passed(status) else "FAIL")
             if problem:
@@ -240,9 +296,33 @@ def compare_copies(args):
                                                                               passed, len(args.runs))
         else:
             result = "PASS"
+        if listed:
+            result += ", %d listed runs differ as listed" % listed
         print("%s: %s against %s, %d runs compared, %d lines compared, %s" % (args.summary, copy, args.reference,
                                                                               compared, lines, result))
     return 1 if failed else 0
+
+
+def listed_problem(run, allowed, names, reference_changes, changes, status, difference, reference_label, copy):
+    """Judge a run that is listed as differing: it must differ, only in its listed pins, and pass the bench.
+    Print what differs and return None, or return the problem."""
+    if not difference:
+        return "listed as differing, but the pins are equal"
+    if not bench_passed(status):
+        return "listed as differing, and the run fails (exit %s, last line '%s')" % (status.get("exit"),
+                                                                                     status.get("last"))
+    first = describe_line(difference, reference_changes, reference_label, copy)
+    if allowed is None:
+        print("%-9s %-20s differs as listed (all pins): first %s" % (copy, run, first))
+        return None
+    others, listed = compare_listed_run(names, reference_changes, changes, allowed)
+    if others:
+        return "listed as differing in %s only, but %s differ too; first %s" % (",".join(sorted(allowed)),
+                                                                               ", ".join(others), first)
+    for name, index, left, right in listed:
+        print("%-9s %-20s differs as listed: %s from its change %d (%s %s ns, %s %s ns)" % (
+            copy, run, name, index, reference_label, left, copy, right))
+    return None
 
 
 def main():
@@ -253,6 +333,8 @@ def main():
     parser.add_argument("--limit", required=True, help="seconds allowed to a run, for the messages")
     parser.add_argument("--runs", required=True, nargs="+", help="run names")
     parser.add_argument("--summary", default="pin traces", help="start of the summary line of each copy")
+    parser.add_argument("--differs", action="append",
+                        help="RUN=PIN,PIN (or RUN=all): a run that must differ, and only in those pins")
     copies = parser.add_mutually_exclusive_group(required=True)
     copies.add_argument("--mutants", nargs="+", help="mutated copies, named as their patches without .patch")
     copies.add_argument("--copies", nargs="+", help="copies compared with the reference")
