@@ -202,6 +202,15 @@ PINS_RELEASE_2.0 := d349004
 PINS_RELEASE_2.1 := a5dc23b
 PINS_SHIFT       := tests/cases/pins_shift/stamp_delay.patch
 
+# RUNS THAT DIFFER FROM A RELEASE
+# Each entry RUN=PINS names a run whose pins must differ from the release's,
+# in the listed pins only (all: in any pin), while the run passes. Release 3.0's
+# parser no longer waits for the rate step of the command before, so a
+# refused write or a CLEAR that waited behind another input's command in the
+# releases now changes status_cfg a few cycles sooner. In the config run's
+# eight-input flood the releases lose configuration words.
+PINS_DIFFER      := test=config=all test=rate=status_cfg
+
 # The release (2.0 or 2.1) of the target being made
 PINS_OF       ?= 2.0
 PINS_DIR       = $(BUILD)/pins_vs_$(PINS_OF)/$(PERIOD_NS)
@@ -240,7 +249,8 @@ define pins_release_runs
 endef
 
 PINS_COMPARE = python3 scripts/pin_trace_compare.py --folder $(PINS_DIR) --reference release_$(PINS_OF) --limit $(MUTANT_LIMIT) \
-               --runs $(MUTANT_RUNS) --summary "pins vs $(PINS_OF) at $(PERIOD_NS) ns" --copies
+               --runs $(MUTANT_RUNS) --summary "pins vs $(PINS_OF) at $(PERIOD_NS) ns" \
+               $(addprefix --differs ,$(PINS_DIFFER)) --copies
 
 .PHONY: pins-vs-2.0 pins-vs-2.0-test pins-vs-2.1 pins-vs-2.1-test pins-vs-period pins-vs-test-period
 
