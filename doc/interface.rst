@@ -246,17 +246,29 @@ is bit 63 of the command word C.
 - Any other opcode, and a REG_WRITE to an address not listed below, fails.
   Failed commands have no effect, set ``status_cfg``, and the parse goes on
   with the next command.
-- Each input keeps its own parse position, so configuration packets on several
-  inputs at once are all executed whole, up to the command rate below. A
-  command takes effect when its eighth byte has been received.
-- The core takes one command word in about 4 core cycles and then executes
-  the command, about 16 cycles for a FLOW_WRITE. That keeps up with
-  FLOW_WRITE packets sent back to back at 80 Mbit/s on five inputs at once.
-  On six or more, an input's FIFO can fill, and words that arrive while it is
-  full are lost, so configuration must not come at full rate on more than
-  five inputs at a time. Commands from different inputs take effect in
-  the order in which their last bytes reach the core, and when two inputs
-  write the same flow, the order is free.
+- Each input keeps its own parse position, so configuration packets on
+  several inputs at once are all executed whole.
+- Every command is executed, whatever the arrival pattern: configuration and
+  data packets in any mix on all eight inputs at up to 80 Mbit/s, with any
+  number of lookups. No arrival pattern makes the core refuse or drop a
+  command, so ``status_cfg`` reports only the failures listed above.
+- The core takes one configuration word in 4 core cycles. A FLOW_WRITE or
+  FLOW_DELETE executes in at most 11 cycles, one lookup that was waiting for
+  the flow table included, and any other command in one. Eight inputs at
+  80 Mbit/s bring at most one command every 11.75 cycles at 117.5 MHz and
+  every 12.5 at 125 MHz. Commands that complete while another executes wait
+  in a queue of eight, which holds the commands of all eight inputs at once.
+- A command takes effect (flow table written, register loaded) at most 96
+  core cycles after the core takes its last word, and the configured-rate
+  sums and ``status_cfg`` follow 4 cycles later. A packet whose lookup starts
+  after that sees the new flow.
+- Commands of one input take effect in their order in the packet. Commands of
+  different inputs take effect in the order in which the core takes their
+  last words, which is free for last words that reach the core within 4 core
+  cycles of each other, and when two inputs write the same flow.
+- A NOP ends its packet's command list as soon as it is received. A
+  SOFT_RESET of input k also drops every command of input k that completed
+  after it and has not yet been executed.
 - A configuration packet that is cut short (short packet, sync loss, soft
   reset) keeps the commands completed before the cut.
 - A packet whose lookup starts after a FLOW_WRITE or FLOW_DELETE has taken

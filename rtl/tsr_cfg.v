@@ -43,13 +43,15 @@ module tsr_cfg #(
     output reg         status_cfg
 );
 
-    localparam IDLE     = 3'd0;
-    localparam EXECUTE  = 3'd1;
-    localparam FLOW     = 3'd2;
-    localparam SUB_LOW  = 3'd3;
-    localparam SUB_HIGH = 3'd4;
-    localparam ADD_LOW  = 3'd5;
-    localparam ADD_HIGH = 3'd6;
+    localparam IDLE    = 2'd0;
+    localparam EXECUTE = 2'd1;
+    localparam FLOW    = 2'd2;
+
+    // Rate step phases, in the four cycles after a flow command finishes
+    localparam SUB_LOW  = 2'd0;
+    localparam SUB_HIGH = 2'd1;
+    localparam ADD_LOW  = 2'd2;
+    localparam ADD_HIGH = 2'd3;
 
     localparam OP_NOP         = 8'h00;
     localparam OP_FLOW_WRITE  = 8'h01;
@@ -111,34 +113,53 @@ module tsr_cfg #(
     reg [7:0]  upper_held;
     reg [7:0]  listening;              // packet open, no NOP yet
 
-    reg [2:0]  state;
+    reg [1:0]  state;
     reg [63:0] command;
-    reg [2:0]  command_port;
     reg [7:0]  lock_mask;
     reg        section_flag;
     reg        fail;
 
-    wire       take          = cfg_valid & cfg_ready;
-    wire       command_end   = take & ~cfg_abort & ~cfg_first & listening[cfg_port] & upper_held[cfg_port];
+    // A word that completes a command waits only while the queue is full.
+    wire       completes     = ~cfg_abort & ~cfg_first & listening[cfg_port] & upper_held[cfg_port];
+    wire       queue_full;
+    wire       take          = cfg_valid & (~completes | ~queue_full);
+    wire [63:0] taken_command = {upper[cfg_port], cfg_word};
+
+    // A NOP closes its packet when it is taken and is not executed. A SOFT_RESET
+    // that executes drops the commands of the inputs that it resets, both
+    // those waiting and one completing in the same cycle.
+    wire       reset_execute = (state == EXECUTE) & (command[63:56] == OP_SOFT_RESET);
+    wire [7:0] reset_inputs  = reset_execute ? command[7:0] : 8'd0;
+    wire       command_end   = take & completes & (taken_command[63:56] != OP_NOP) & ~reset_inputs[cfg_port];
+
+    reg [7:0]  listening_next;
+    reg [7:0]  upper_held_next;
+
+    always @(*) begin
+        listening_next  = listening;
+        upper_held_next = upper_held;
+        if (take) begin
+            if (cfg_abort) begin
+                listening_next[cfg_port]  = 1'b0;
+                upper_held_next[cfg_port] = 1'b0;
+            end else if (cfg_first) begin
+                listening_next[cfg_port]  = 1'b1;
+                upper_held_next[cfg_port] = 1'b1;
+            end else if (listening[cfg_port]) begin
+                upper_held_next[cfg_port] = ~upper_held[cfg_port];
+                if (completes && (taken_command[63:56] == OP_NOP))
+                    listening_next[cfg_port] = 1'b0;
+            end
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             upper_held <= 8'd0;
             listening  <= 8'd0;
         end else begin
-            if (take) begin
-                if (cfg_abort) begin
-                    listening[cfg_port]  <= 1'b0;
-                    upper_held[cfg_port] <= 1'b0;
-                end else if (cfg_first) begin
-                    listening[cfg_port]  <= 1'b1;
-                    upper_held[cfg_port] <= 1'b1;
-                end else if (listening[cfg_port]) begin
-                    upper_held[cfg_port] <= ~upper_held[cfg_port];
-                end
-            end
-            if ((state == EXECUTE) && (command[63:56] == OP_NOP))
-                listening[command_port] <= 1'b0;
+            upper_held <= upper_held_next & ~reset_inputs;
+            listening  <= listening_next & ~reset_inputs;
         end
     end
 
@@ -185,18 +206,34 @@ module tsr_cfg #(
     wire        flow_write  = (state == EXECUTE) & (opcode == OP_FLOW_WRITE) & ~queue_bad & ~region_bad;
     wire        flow_erase  = (state == EXECUTE) & (opcode == OP_FLOW_DELETE);
     wire        flow_finish = (state == FLOW) & flow_done;
-    wire        step_new    = (state == SUB_HIGH);
+
+    // The parser is free for the next command after a command that needs no
+    // flow table access, and in the cycle in which the table finishes one.
+    wire        flow_command = (opcode == OP_FLOW_DELETE) | ((opcode == OP_FLOW_WRITE) & ~queue_bad & ~region_bad);
+    wire        free         = (state == IDLE) | ((state == EXECUTE) & ~flow_command) | flow_finish;
+    wire        queue_empty;
+    wire        queue_pop    = free & ~queue_empty;
+    wire        bypass       = free & queue_empty & command_end;
+    wire        queue_push   = command_end & ~bypass;
+    wire        load_command = queue_pop | bypass;
 
     // RATE CHANGES OF A FINISHED FLOW COMMAND
     // A signed step is added in two halves over two cycles, the low 13 bits
-    // first.
+    // first. Both steps are taken when the table finishes, since the next
+    // command can rewrite the request entry before the second step starts.
+    reg                step_busy;
+    reg  [1:0]         step_phase;
     reg                step_valid;
     reg                step_output;
     reg [SUM_BITS-1:0] step_value;
     reg                step_carry;
+    reg                add_valid;
+    reg                add_output;
+    reg [15:0]         add_rate;
 
-    wire                step_low   = step_valid & ((state == SUB_LOW) | (state == ADD_LOW));
-    wire                step_high  = step_valid & ((state == SUB_HIGH) | (state == ADD_HIGH));
+    wire                step_new   = step_busy & (step_phase == SUB_HIGH);
+    wire                step_low   = step_valid & step_busy & ((step_phase == SUB_LOW) | (step_phase == ADD_LOW));
+    wire                step_high  = step_valid & step_busy & ((step_phase == SUB_HIGH) | (step_phase == ADD_HIGH));
     wire [SUM_BITS-1:0] step_sum   = step_output ? rate_sum_b : rate_sum_a;
     wire [13:0]         low_total  = {1'b0, step_sum[12:0]} + {1'b0, step_value[12:0]};
     wire [SUM_BITS-14:0] high_total = step_sum[SUM_BITS-1:13] + step_value[SUM_BITS-1:13] + step_carry;
@@ -213,8 +250,11 @@ module tsr_cfg #(
             status_cfg   <= 1'b0;
             fail         <= 1'b0;
             load_dirty   <= 1'b0;
+            step_busy    <= 1'b0;
+            step_phase   <= SUB_LOW;
             step_valid   <= 1'b0;
             step_carry   <= 1'b0;
+            add_valid    <= 1'b0;
         end else begin
             budget_we <= 1'b0;
             fail      <= 1'b0;
@@ -234,11 +274,6 @@ module tsr_cfg #(
                 load_dirty <= 1'b0;
 
             case (state)
-                IDLE: begin
-                    if (command_end)
-                        state <= EXECUTE;
-                end
-
                 EXECUTE: begin
                     state <= IDLE;
                     case (opcode)
@@ -282,35 +317,38 @@ module tsr_cfg #(
 
                 FLOW: begin
                     if (flow_done) begin
-                        step_valid  <= flow_old_valid & (flow_old_entry[26:25] == 2'd0);
                         if (!flow_ok)
                             fail <= 1'b1;
-                        state <= SUB_LOW;
+                        state <= IDLE;
                     end
                 end
 
-                SUB_LOW: begin
-                    state <= SUB_HIGH;
-                end
+                default: ;
+            endcase
 
-                SUB_HIGH: begin
-                    step_valid  <= ~flow_delete & flow_ok & (flow_entry[26:25] == 2'd0);
+            if (load_command)
+                state <= EXECUTE;
+
+            // RATE STEP SEQUENCE
+            if (flow_finish) begin
+                step_busy  <= 1'b1;
+                step_phase <= SUB_LOW;
+                step_valid <= flow_old_valid & (flow_old_entry[26:25] == 2'd0);
+                add_valid  <= ~flow_delete & flow_ok & (flow_entry[26:25] == 2'd0);
+            end else if (step_busy) begin
+                step_phase <= step_phase + 2'd1;
+                if (step_phase == SUB_HIGH) begin
+                    step_valid <= add_valid;
                     if (step_valid)
                         load_dirty <= 1'b1;
-                    state <= ADD_LOW;
                 end
-
-                ADD_LOW: begin
-                    state <= ADD_HIGH;
-                end
-
-                default: begin
+                if (step_phase == ADD_HIGH) begin
+                    step_busy  <= 1'b0;
                     step_valid <= 1'b0;
                     if (step_valid)
                         load_dirty <= 1'b1;
-                    state <= IDLE;
                 end
-            endcase
+            end
 
             if (flow_write | flow_erase)
                 flow_req <= 1'b1;
@@ -320,24 +358,94 @@ module tsr_cfg #(
         end
     end
 
+    // COMMAND QUEUE
+    // Commands that complete while the parser is busy wait here in the order
+    // in which their last words were taken. An entry of an input that a
+    // SOFT_RESET resets is marked dropped and executes as a NOP.
+    localparam QUEUE_DEPTH = 8;
+
+    /* verilator lint_off MULTIDRIVEN */
+    reg [63:0] queue_command [0:QUEUE_DEPTH-1];
+    reg [2:0]  queue_port    [0:QUEUE_DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
+    reg [QUEUE_DEPTH-1:0] queue_dropped;
+    reg [2:0]  queue_head;
+    reg [2:0]  queue_tail;
+    reg [3:0]  queue_count;
+
+    assign queue_empty = (queue_count == 4'd0);
+    assign queue_full  = (queue_count == QUEUE_DEPTH);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head  <= 3'd0;
+            queue_tail  <= 3'd0;
+            queue_count <= 4'd0;
+        end else begin
+            if (queue_push)
+                queue_tail <= queue_tail + 3'd1;
+            if (queue_pop)
+                queue_head <= queue_head + 3'd1;
+            queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+        end
+    end
+
+    genvar place;
+    generate
+        for (place = 0; place < QUEUE_DEPTH; place = place + 1) begin : places
+            localparam [2:0] PLACE_NUMBER = place[2:0];
+
+            wire place_write = queue_push & (queue_tail == PLACE_NUMBER);
+            wire place_clock;
+
+            tsr_clock_gate u_place_gate (
+                .clk         (clk),
+                .enable      (place_write | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (place_clock)
+            );
+
+            always @(posedge place_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    queue_command[place] <= 64'd0;
+                    queue_port[place]    <= 3'd0;
+                end else begin
+                    queue_command[place] <= taken_command;
+                    queue_port[place]    <= cfg_port;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    queue_dropped[place] <= 1'b0;
+                else if (place_write)
+                    queue_dropped[place] <= 1'b0;
+                else if (reset_inputs[queue_port[place]])
+                    queue_dropped[place] <= 1'b1;
+            end
+        end
+    endgenerate
+
+    wire [63:0] head_command = queue_command[queue_head];
+    wire        head_dropped = queue_dropped[queue_head] | reset_inputs[queue_port[queue_head]];
+
     // COMMAND REGISTER
     wire command_clock;
 
     tsr_clock_gate u_command_gate (
         .clk         (clk),
-        .enable      (command_end | ~rst_n),
+        .enable      (load_command | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (command_clock)
     );
 
     always @(posedge command_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            command      <= 64'd0;
-            command_port <= 3'd0;
-        end else begin
-            command      <= {upper[cfg_port], cfg_word};
-            command_port <= cfg_port;
-        end
+        if (!rst_n)
+            command <= 64'd0;
+        else if (queue_pop)
+            command <= head_dropped ? {OP_NOP, head_command[55:0]} : head_command;
+        else
+            command <= taken_command;
     end
 
     // REGISTER WRITES
@@ -476,9 +584,28 @@ module tsr_cfg #(
             step_output <= 1'b0;
             step_value  <= {SUM_BITS{1'b0}};
         end else begin
-            step_output <= flow_finish ? flow_old_entry[33] : flow_entry[33];
+            step_output <= flow_finish ? flow_old_entry[33] : add_output;
             step_value  <= flow_finish ? {SUM_BITS{1'b0}} - {{(SUM_BITS - 16){1'b0}}, flow_old_entry[19:4]} :
-                                         {{(SUM_BITS - 16){1'b0}}, flow_entry[19:4]};
+                                         {{(SUM_BITS - 16){1'b0}}, add_rate};
+        end
+    end
+
+    wire add_clock;
+
+    tsr_clock_gate u_add_gate (
+        .clk         (clk),
+        .enable      (flow_finish | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (add_clock)
+    );
+
+    always @(posedge add_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            add_output <= 1'b0;
+            add_rate   <= 16'd0;
+        end else begin
+            add_output <= flow_entry[33];
+            add_rate   <= flow_entry[19:4];
         end
     end
 
@@ -650,6 +777,6 @@ module tsr_cfg #(
         end
     end
 
-    assign cfg_ready = (state == IDLE);
+    assign cfg_ready = ~completes | ~queue_full;
 
 endmodule

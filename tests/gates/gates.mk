@@ -8,14 +8,16 @@
 # Registers and ports are paired by name. The induction holds from any state
 # in which the paired signals are equal, and rst_n is free like every input.
 GATES_RELEASE  := d349004
-GATES_UNITS    := tsr_psi_rx tsr_out tsr_ingest tsr_cfg tsr_psi_build
+# The parser (tsr_cfg) left the list when it gained its command queue in
+# release 3.0, which changes when its commands execute, so it is no longer
+# equal to release 2.0. The testbench's config run holds it.
+GATES_UNITS    := tsr_psi_rx tsr_out tsr_ingest tsr_psi_build
 GATES_BUILD    := $(BUILD)/gates_vs_2.0
 GATES_LIMIT    := 1200  # seconds for each proof
 GATES_PARALLEL := 4
 
 # Parameter sets, one proof each
 GATES_PARAMS_tsr_out := OUTPUT=0 OUTPUT=1
-GATES_PARAMS_tsr_cfg := QUEUES=16 QUEUES=32  # the core's value and the default
 
 # The Liberty files give only the pin directions of the kit's cells and macros.
 GATES_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -74,8 +76,12 @@ gates-vs-2.0-test:
 # units have must be tied to a constant there.
 BASE_RELEASE    := a5dc23b
 BASE_SIZES      := FLOW_SETS=512,SLOTS=85
-BASE_UNITS      := tsr_in_port tsr_timebase tsr_ingest tsr_flow tsr_cfg tsr_psi_rx tsr_psi_build \
+# The parser (tsr_cfg) changed in release 3.0 (its command queue), so it is
+# not proved against release 2.1. It stays a box in the core's proof, since its
+# pins did not change.
+BASE_BOXES      := tsr_in_port tsr_timebase tsr_ingest tsr_flow tsr_cfg tsr_psi_rx tsr_psi_build \
                    tsr_sched tsr_pbuf tsr_out
+BASE_UNITS      := $(filter-out tsr_cfg,$(BASE_BOXES))
 BASE_BUILD      := $(BUILD)/base_vs_2.1
 BASE_LIMIT      := 1800  # seconds for each proof
 BASE_PARALLEL   := 4
@@ -85,12 +91,11 @@ BASE_PARALLEL   := 4
 BASE_SCOPES     := ways banks descriptors
 
 BASE_PARAMS_tsr_out := OUTPUT=0 OUTPUT=1
-BASE_PARAMS_tsr_cfg := QUEUES=16
 BASE_PARAMS_tsr_sched := QUEUES=16
 
 BASE_PROVE = python3 tests/gates/prove_units.py --release $(BASE_RELEASE) --name "release 2.1" --check base-vs-2.1 \
              --no-expect-gates --limit $(BASE_LIMIT) $(addprefix --lib ,$(GATES_LIBS)) --sizes $(BASE_SIZES) \
-             --boxes tsr_core=$(subst $(space),$(comma),$(strip $(BASE_UNITS))) \
+             --boxes tsr_core=$(subst $(space),$(comma),$(strip $(BASE_BOXES))) \
              $(addprefix --strip-scope ,$(BASE_SCOPES))
 
 base_jobs = $(call gates_jobs_of,$(1),BASE_PARAMS) tsr_core
