@@ -923,6 +923,7 @@ package tsr_ref_model;
     bit        sync = 1;
     int        gap_permille = 0;
     bit        noise = 0;
+    bit        feed_item = 0;   // background traffic that other packets may pass in the queue
 
     // reception, times of the taking in_clk edges
     int        state = REC_QUEUED;

@@ -48,7 +48,7 @@ module tsr_tb;
   real     core_period = 8.51;
   real     ref_period = 37.037;
   real     in_period[8] = '{default: 0.0};
-  bit      in_running[8] = '{default: 0};
+  bit [7:0] in_running = '0;
   real     in_phase[8] = '{default: 0.0};
   int      phase_groups = 1;      // inputs of one group share their clock phase, which saves simulation steps
   bit      setup_done = 0;
@@ -101,20 +101,34 @@ module tsr_tb;
   bit [7:0]     float_valid = 0;
   bit           float_reset = 0;    // leaves rst_n undriven after the first reset
 
+  // Inputs of one phase group that share a bit period are clocked by one process, the lowest
+  // numbered of them, because the simulator pays for every process that waits on a delay.
+  int in_driver[8] = '{default: 0};
+  event bits_driven;
+
   for (genvar k = 0; k < 8; k++) begin : g_input
-    // One process makes the clock and drives each bit on its falling edge.
     initial begin
+      bit [7:0] members;
+      bit [7:0] running;
       wait (setup_done);
-      #(in_phase[k]);
-      forever begin
-        if (in_running[k]) begin
-          #(in_period[k] / 2.0);
-          in_clk[k] = 1'b1;
-          #(in_period[k] / 2.0);
-          in_clk[k] = 1'b0;
-          drive_bit(k);
-        end else
-          wait (in_running[k]);
+      for (int j = 0; j < 8; j++)
+        members[j] = in_driver[j] == k;
+      if (members != 0) begin
+        #(in_phase[k]);
+        forever begin
+          running = members & in_running;
+          if (running != 0) begin
+            #(in_period[k] / 2.0);
+            in_clk = in_clk | running;
+            #(in_period[k] / 2.0);
+            in_clk = in_clk & ~running;
+            for (int j = 0; j < 8; j++)
+              if (running[j])
+                drive_bit(j);
+            -> bits_driven;
+          end else
+            wait ((members & in_running) != 0);
+        end
       end
     end
   end
@@ -501,17 +515,26 @@ module tsr_tb;
       send(k, packets[i]);
   endtask
 
-  // Sends the commands from input k and waits until they have taken effect.
-  task automatic configure(int k, bit [63:0] commands[$]);
-    bit [63:0] part[$];
+  // Sends the commands from input k and waits until they have taken effect, and until a packet that
+  // starts then is looked up after the flows that they wrote. The rest of the last packet is still
+  // being sent on return, unless whole is set.
+  task automatic configure(int k, bit [63:0] commands[$], bit whole = 0);
+    bit [63:0]    part[$];
+    packet_record last;
     while (commands.size() > 0) begin
       part.delete();
       while (commands.size() > 0 && part.size() < 23)
         part.push_back(commands.pop_front());
-      send(k, config_packet(part));
+      last = config_packet(part);
+      send(k, last);
     end
-    wait_sent(k);
-    #(model.command_max_ns + 8.0 * in_period[k]);
+    if (whole) begin
+      wait_sent(k);
+      #(model.command_max_ns + 8.0 * in_period[k]);
+    end else begin
+      wait_bits(k, last, 32 + 64 * part.size());
+      #(model.command_max_ns + model.lookup_max_ns + 16.0 * model.max_bit_period());
+    end
   endtask
 
   task automatic traffic(int k, bit [12:0] pids[$], int count, int pcr_every = 0);
@@ -523,26 +546,48 @@ module tsr_tb;
     #(t);
   endtask
 
-  // Waits until both outputs send null packets again once every packet could have joined its queue,
-  // so that what has not come out by then was dropped.
-  real last_null_ns[2] = '{default: 0.0};
+  // Waits until the status pins are due at the model's levels again, and then for as long as they
+  // are checked there.
+  task automatic settle(real checked_ns = 2000.0);
+    real due = model.alarm_unsure_until;
+    if (model.cfg_unsure_until > due)
+      due = model.cfg_unsure_until;
+    if (model.lock_unsure_until > due)
+      due = model.lock_unsure_until;
+    if (due > $realtime)
+      #(due - $realtime);
+    #(checked_ns);
+  endtask
 
-  task automatic drain(real limit_ns);
+  // Waits until both outputs start null packets again once every packet could have joined its
+  // queue, so that what has not come out by then was dropped. The workload keeps the drain that
+  // its length was set with for the power run: three boundaries of margin, null packets taken
+  // at their last byte, and a look once a boundary.
+  real last_null_ns[2] = '{default: 0.0};   // grant of the last null packet received whole
+  real null_start_ns[2] = '{default: 0.0};  // grant of the last null packet, from its PID
+
+  task automatic drain(real limit_ns, bit workload = 0);
     real start = $realtime;
-    real quiet = $realtime + model.join_max_ns + 8.0 * model.max_bit_period() + (64.0 + 3.0 * 376.0) * core_period;
-    while (last_null_ns[0] < quiet || last_null_ns[1] < quiet) begin
+    real quiet = $realtime + model.join_max_ns + 8.0 * model.max_bit_period() + (64.0 + (workload ? 3.0 : 1.0) * 376.0) * core_period;
+    real seen_a;
+    real seen_b;
+    while (1) begin
+      seen_a = workload ? last_null_ns[0] : null_start_ns[0];
+      seen_b = workload ? last_null_ns[1] : null_start_ns[1];
+      if (seen_a >= quiet && seen_b >= quiet)
+        break;
       if ($realtime - start > limit_ns) begin
         fail($sformatf("drain: output %s sent no null packet within %0.0f ns after the inputs went quiet",
-                       last_null_ns[0] < quiet ? "A" : "B", limit_ns));
+                       seen_a < quiet ? "A" : "B", limit_ns));
         break;
       end
-      #(376.0 * core_period);
+      #((workload ? 376.0 : 47.0) * core_period);
     end
   endtask
 
   task automatic wait_bits(int k, packet_record p, int bits);
     while (p.state <= REC_RECEIVING && p.taken < bits)
-      #(in_period[k]);
+      @(bits_driven);
   endtask
 
   function automatic packet_record last_queued(int k);
@@ -650,20 +695,31 @@ module tsr_tb;
     core_rises++;
   end
 
-  always @(posedge outa_clk) byte_clock_edge(0);
-  always @(posedge outb_clk) byte_clock_edge(1);
+  // The receiver runs in processes of its own and not in always blocks, since the simulator would
+  // build the queues of the packet checks anew at every edge.
+  initial forever begin
+    @(posedge outa_clk);
+    byte_clock_edge(0);
+  end
+
+  initial forever begin
+    @(posedge outb_clk);
+    byte_clock_edge(1);
+  end
 
   // BYTE CLOCK IN TEST MODE
   // test_mode holds the byte clock pins low while the pad registers go on loading in the byte
   // phase. The receiver then takes the pins on the falling core_clk edges where the byte clock
   // would rise, which the last byte clock edge or, after a reset, the first pin change gives.
-  always @(negedge core_clk)
+  initial forever begin
+    @(negedge core_clk);
     if (test_mode === 1'b1)
       for (int o = 0; o < 2; o++)
         if (byte_parity[o] >= 0 && core_rises % 2 == byte_parity[o]) begin
           virtual_edges++;
           byte_clock_edge(o);
         end
+  end
 
   function automatic void byte_clock_edge(int o);
     byte_parity[o] = core_rises % 2;
@@ -734,6 +790,8 @@ module tsr_tb;
     if (v !== 1'b1)
       fail($sformatf("%s_valid low at byte %0d", name, out_bytes[o].size()));
     out_bytes[o].push_back(d);
+    if (out_bytes[o].size() == 3 && {out_bytes[o][1][4:0], out_bytes[o][2]} == 13'h1FFF)
+      null_start_ns[o] = out_sync_ns[o] - 10.0 * core_period;
     if (out_bytes[o].size() == 11)
       out_byte10_ns[o] = now;
     if (out_bytes[o].size() == PACKET_BYTES) begin
@@ -1108,6 +1166,7 @@ module tsr_tb;
   int dropped_packets = 0;
   int dropped_per_output[2] = '{default: 0};
   int first_drop_held[2] = '{default: 0};
+  int first_drop_all = -1;
 
   function automatic void finish_records();
     for (int o = 0; o < 2; o++)
@@ -1128,6 +1187,8 @@ module tsr_tb;
       held_upper(d, own, both);
       if (first_drop_held[d.out] < 0)
         first_drop_held[d.out] = own;
+      if (first_drop_all < 0)
+        first_drop_all = both;
       if (own < d.quota[d.out] && both < SLOTS)
         fail($sformatf("packet %0d of input %0d for output %0d was dropped while at most %0d slots of the output (quota %0d) and %0d in all were held",
                        d.id, d.port, d.out, own, d.quota[d.out], both));
@@ -1449,7 +1510,8 @@ module tsr_tb;
     c.push_back(cmd_reg_write(8'h05, 32'h2222));
     c.push_back(cmd_reg_write(8'h02, 32'd100));
     c.push_back(cmd_reg_write(8'h03, 32'd100));
-    configure(0, c);
+    // The whole packet is waited for, as the power run's window is the workload's length.
+    configure(0, c, 1);
     pat = model.pat_section(16'h0001, 5'd3, '{16'd1, 16'd2}, '{13'h030, 13'h032});
     pmt_a = model.pmt_section(16'd1, 5'd0, 13'h101, 2, '{8'h1B, 8'h03}, '{13'h101, 13'h1F0}, '{2, 0});
     pmt_b = model.pmt_section(16'd2, 5'd0, 13'h101, 0, '{8'h1B}, '{13'h101}, '{3});
@@ -1470,7 +1532,7 @@ module tsr_tb;
       end
     wait_all_sent();
     window_open = 0;
-    drain(200000.0);
+    drain(200000.0, 1);
     expect_region(0, 0, 0, 600000.0);
     expect_region(0, 1, 0, 600000.0);
     expect_region(1, 0, 0, 600000.0);
@@ -1515,11 +1577,10 @@ module tsr_tb;
     c2.push_back(cmd_reg_write(8'hC2, 32'd300));
     c2.push_back(cmd_reg_write(8'h01, 32'd41));
     c2.push_back(cmd_reg_write(8'h06, 32'hFF));
-    send(1, config_packet(c1));
-    send(2, config_packet(c2));
-    wait_sent(1);
-    wait_sent(2);
-    wait_ns(model.command_max_ns + 200.0);
+    fork
+      configure(1, c1);
+      configure(2, c2);
+    join
     stagger(3, 4);
     traffic(3, '{13'h300, 13'h301, 13'h302, 13'h303, 13'h304, 13'h305}, 6);
     traffic(4, '{13'h400, 13'h401, 13'h402, 13'h403, 13'h404, 13'h405}, 6);
@@ -1538,44 +1599,49 @@ module tsr_tb;
           cmd_reg_write(8'hFF, 32'd1),
           data_flow(6, 13'h603, 13'h765, 1, 7),
           cmd_flow_delete(3'd6, 13'h1777)};
-    send(5, config_packet(c));
-    wait_sent(5);
-    wait_ns(6000.0);
+    configure(5, c);
     if (!model.cfg_flag)
       fail("bench: the failing commands did not set the model's flag");
+    settle();
     traffic(6, '{pid_a, pid_c, 13'h603, 13'h601, 13'h602}, 5);
     traffic(7, '{pid_b}, 2);
     wait_all_sent();
 
-    // CLEAR, then the way freed by a delete is taken
+    // CLEAR, then the way freed by a delete is taken. Each step comes from another input, so that
+    // it does not wait for the rest of the packet before it.
     configure(5, '{cmd_reg_write(8'h07, 32'h0)});
-    wait_ns(6000.0);
-    configure(5, '{cmd_flow_delete(3'd6, pid_a), data_flow(6, pid_c, 13'h762, 0, 7)});
-    wait_ns(6000.0);
-    configure(5, '{data_flow(6, pid_d, 13'h766, 0, 8)});
-    wait_ns(6000.0);
-    configure(5, '{cmd_reg_write(8'h07, 32'h0)});
+    settle();
+    configure(0, '{cmd_flow_delete(3'd6, pid_a), data_flow(6, pid_c, 13'h762, 0, 7)});
+    settle();
+    configure(1, '{data_flow(6, pid_d, 13'h766, 0, 8)});
+    settle();
+    configure(2, '{cmd_reg_write(8'h07, 32'h0)});
 
-    // NOP ends the list, a wrong adaptation_field_control is ignored, a cut packet keeps what it completed
-    send(5, config_packet('{data_flow(6, 13'h610, 13'h770, 0, 8), 64'h0, data_flow(6, 13'h611, 13'h771, 0, 9)}));
-    send(5, config_packet('{data_flow(6, 13'h612, 13'h772, 0, 9)}, 2'b11));
-    send(5, config_packet('{data_flow(6, 13'h612, 13'h772, 0, 9)}, 2'b10));
-    cut = config_packet('{data_flow(6, 13'h613, 13'h773, 1, 8), data_flow(6, 13'h614, 13'h774, 1, 9),
-                          data_flow(6, 13'h615, 13'h775, 1, 10)});
+    // NOP ends the list, a wrong adaptation_field_control is ignored, a cut packet keeps what it
+    // completed. The flows are spread over five ports, so that their packets come on five inputs.
+    send(0, config_packet('{data_flow(1, 13'h610, 13'h770, 0, 8), 64'h0, data_flow(1, 13'h611, 13'h771, 0, 9)}));
+    send(1, config_packet('{data_flow(1, 13'h612, 13'h772, 0, 9)}, 2'b11));
+    send(1, config_packet('{data_flow(1, 13'h612, 13'h772, 0, 9)}, 2'b10));
+    cut = config_packet('{data_flow(7, 13'h613, 13'h773, 1, 8), data_flow(7, 13'h614, 13'h774, 1, 9),
+                          data_flow(7, 13'h615, 13'h775, 1, 10)});
     cut.bits = 160 + 24;
     send(5, cut);
     send(5, data_packet(5, 13'h1FFF));
     // Cut after the first half of a failing command, which must not run.
-    cut = config_packet('{data_flow(6, 13'h616, 13'h776, 1, 11), {8'hFF, 56'h0}});
+    cut = config_packet('{data_flow(0, 13'h616, 13'h776, 1, 11), {8'hFF, 56'h0}});
     cut.bits = 32 + 64 + 32 + 24;
-    send(5, cut);
-    send(5, data_packet(5, 13'h1FFF));
+    send(4, cut);
+    send(4, data_packet(4, 13'h1FFF));
     // replace a flow: new PID, counter back to 15
-    send(5, config_packet('{data_flow(3, 13'h300, 13'h7F0, 0, 0), cmd_flow_write(3'd6, 13'h620, 13'h780, 1'b0, 6'd1, 2'd2, 1'b0, 16'd1),
-                            cmd_flow_write(3'd6, 13'h621, 13'h781, 1'b0, 6'd1, 2'd3, 1'b0, 16'd1)}));
-    wait_sent(5);
-    wait_ns(model.command_max_ns + 1000.0);
-    traffic(6, '{13'h610, 13'h611, 13'h612, 13'h613, 13'h614, 13'h615, pid_c, pid_d, 13'h620, 13'h621, 13'h616}, 11);
+    send(2, config_packet('{data_flow(3, 13'h300, 13'h7F0, 0, 0), cmd_flow_write(3'd4, 13'h620, 13'h780, 1'b0, 6'd1, 2'd2, 1'b0, 16'd1),
+                            cmd_flow_write(3'd4, 13'h621, 13'h781, 1'b0, 6'd1, 2'd3, 1'b0, 16'd1)}));
+    wait_all_sent();
+    wait_ns(model.command_max_ns + model.lookup_max_ns + 16.0 * model.max_bit_period());
+    traffic(1, '{13'h610, 13'h611, 13'h612}, 3);
+    traffic(7, '{13'h613, 13'h614, 13'h615}, 3);
+    traffic(0, '{13'h616}, 1);
+    traffic(6, '{pid_c, pid_d}, 2);
+    traffic(4, '{13'h620, 13'h621}, 2);
     traffic(3, '{13'h300}, 3);
 
     // LOCK_MASK against an input that lost sync
@@ -1585,13 +1651,13 @@ module tsr_tb;
       send(7, bad);
     end
     wait_all_sent();
-    wait_ns(8000.0);
+    settle();
     configure(5, '{cmd_reg_write(8'h06, 32'h7F)});
-    wait_ns(8000.0);
-    configure(5, '{cmd_reg_write(8'h06, 32'hFF)});
+    settle();
+    configure(0, '{cmd_reg_write(8'h06, 32'hFF)});
     send(7, data_packet(7, 13'h1FFF));
     wait_all_sent();
-    wait_ns(8000.0);
+    settle();
     drain(200000.0);
   endtask
 
@@ -1607,9 +1673,7 @@ module tsr_tb;
   endfunction
 
   // Sends each input's commands in packets of 23, all inputs in step and input k 'spacing' k
-  // bits behind input 0, and waits until they have taken effect. Flow writes are spread over
-  // five inputs at most, because on eight at full rate the parser falls behind and the input
-  // FIFOs overflow, which cuts the packets.
+  // bits behind input 0, and waits until they have taken effect.
   task automatic configure_in_step(bit [63:0] commands[8][$], int spacing);
     bit [63:0] part[$];
     for (int k = 0; k < 8; k++) begin
@@ -1626,23 +1690,134 @@ module tsr_tb;
     wait_ns(model.command_max_ns + 2000.0);
   endtask
 
-  // Inputs 0 to 4 write both ways of every set. Inputs 0, 2 and 4 then write a third flow to
+  // CONFIGURATION FLOOD
+  // All eight inputs send configuration packets back to back at 80 Mbit/s, input k 20 bits
+  // behind input k - 1, and input k writes both ways of the sets k, k + 8, k + 16 and so on.
+  // Among the writes:
+  // - the odd inputs take turns to send a third write to a set that they have filled, which is
+  //   refused, and a CLEAR two commands later, so that every refusal is a pulse of status_cfg
+  //   of its own;
+  // - every input deletes the first flow of two of its sets and later writes another flow
+  //   there, which would be refused had the delete been lost;
+  // - the second packet of every input ends in a NOP, behind which an unknown opcode must not
+  //   run;
+  // - input 0 sets PSI_INTERVAL_A to 3, which takes output A over the rate bound, and back to 0;
+  // - after their third configuration packet and every second one after it, the even inputs
+  //   send a data packet of a flow that they wrote in their first.
+  // The refused writes have the highest rate on output A, so one taken by mistake would also
+  // raise status_alarm.
+  localparam int FLOOD_NOP = 23 + 20;      // slot of the NOP in the second packet
+  localparam int FLOOD_CYCLE = 20;         // slots between refusals of one odd input
+
+  // The first slot from the given one on that holds no command yet and lies outside the NOP and
+  // the two commands behind it.
+  function automatic int flood_slot(int from, int taken[$]);
+    int slot = from;
+    while (slot >= FLOOD_NOP && slot <= FLOOD_NOP + 2 || slot inside {taken})
+      slot++;
+    return slot;
+  endfunction
+
+  task automatic flood();
+    int           model_from = model.cfg_rise_ns.size();
+    int           pin_from = cfg_pin_rise_ns.size();
+    int           refused = 0;
+    int           deleted = 0;
+    int           data = 0;
+    int           commands = 0;
+    int           shown;
+    for (int k = 0; k < 8; k++) begin
+      bit [63:0] stream[$];
+      bit [63:0] later[int];
+      int        taken[$];
+      bit [63:0] part[$];
+      int        sets = FLOW_SETS / 8;
+      int        written = 0;
+      int        done[$];                 // sets of this input with both ways written
+      int        slot = 0;
+      int        packets = 0;
+      int        next_set = 0;
+      int        at;
+      if (k == 0) begin
+        later[40] = cmd_reg_write(8'h02, 32'd3);
+        later[70] = cmd_reg_write(8'h02, 32'd0);
+        taken = '{40, 70};
+      end
+      while (written < 2 * sets || later.size() > 0) begin
+        int turn = (slot + FLOOD_CYCLE - 5 * (k / 2)) % FLOOD_CYCLE;
+        if (later.exists(slot)) begin
+          stream.push_back(later[slot]);
+          later.delete(slot);
+        end else if (slot >= FLOOD_NOP && slot <= FLOOD_NOP + 2)
+          stream.push_back(slot == FLOOD_NOP ? 64'h0 : {8'hFF, 56'h0});
+        else if (k % 2 == 1 && slot >= FLOOD_CYCLE && turn == 0 && flood_slot(slot + 2, taken) == slot + 2 &&
+                 written + 4 < 2 * sets && next_set < done.size()) begin
+          stream.push_back(capacity_flow(done[next_set], 2, 0, 16'hFFFF));
+          later[slot + 2] = cmd_reg_write(8'h07, 32'h0);
+          taken.push_back(slot + 2);
+          next_set++;
+          refused++;
+        end else if (written < 2 * sets) begin
+          int j = written / 2;
+          int set = k + 8 * j;
+          stream.push_back(capacity_flow(set, written % 2, written % 2 ? 1 - set % 2 : set % 2, 16'd1));
+          written++;
+          if (written % 2 == 0) begin
+            if (j == 29 || j == 49) begin
+              at = flood_slot(slot + 4, taken);
+              later[at] = cmd_flow_delete(3'(set), capacity_pid(set, 0));
+              taken.push_back(at);
+              at = flood_slot(at + 6, taken);
+              later[at] = capacity_flow(set, 3, set % 2, 16'd1);
+              taken.push_back(at);
+              deleted++;
+            end else if (j >= 4)
+              done.push_back(set);
+          end
+        end else
+          stream.push_back(cmd_reg_write(8'h06, 32'hFF));   // fills the slots before a late command
+        slot++;
+      end
+      commands += stream.size();
+
+      // packets, with the data packets of the even inputs between them
+      send(k, idle_item(20 * k + 1));
+      while (stream.size() > 0) begin
+        part.delete();
+        while (stream.size() > 0 && part.size() < 23)
+          part.push_back(stream.pop_front());
+        send(k, config_packet(part));
+        packets++;
+        if (k % 2 == 0 && packets >= 3 && packets % 2 == 1 && stream.size() > 0) begin
+          send(k, data_packet(k, capacity_pid(k + 8 * (packets / 2 - 1), 0)));
+          data++;
+        end
+      end
+    end
+    wait_all_sent();
+    wait_ns(model.command_max_ns + 2000.0);
+
+    if (model.cfg_rise_ns.size() - model_from != refused || model.flows_held() != 2 * FLOW_SETS || model.cfg_flag ||
+        model.expect_alarm)
+      fail($sformatf("bench: after the flood the model holds %0d flows and expects %0d status_cfg rises for %0d refused writes",
+                     model.flows_held(), model.cfg_rise_ns.size() - model_from, refused));
+    shown = cfg_rises_seen(model_from, pin_from);
+    if (shown < 0)
+      fail("bench: the refusals of the flood came too close together to be counted at status_cfg");
+    $display("flood: %0d command slots on eight inputs, %0d refused writes seen at status_cfg, %0d flows deleted and replaced, %0d data packets",
+             commands, shown, deleted, data);
+  endtask
+
+  // The flood writes both ways of every set. Inputs 0, 2 and 4 then write a third flow to
   // every set, each refused, and inputs 1, 3 and 5 send CLEAR 10 bits behind them, so that every
-  // refusal is a pulse of status_cfg of its own. The third flows have the highest rate on output
-  // A, so one taken by mistake would also raise status_alarm.
+  // refusal is a pulse of status_cfg of its own.
   task automatic test_capacity();
     int        model_from;
     int        pin_from;
     int        shown;
     bit [63:0] c[8][$];
     wait_ready();
-    for (int set = 0; set < FLOW_SETS; set++) begin
-      c[set % 5].push_back(capacity_flow(set, 0, set % 2, 16'd1));
-      c[set % 5].push_back(capacity_flow(set, 1, 1 - set % 2, 16'd1));
-    end
-    configure_in_step(c, 20);
-    foreach (c[k])
-      c[k].delete();
+    flood();
     for (int set = 0; set < FLOW_SETS; set++) begin
       c[2 * (set % 3)].push_back(capacity_flow(set, 2, 0, 16'hFFFF));
       c[2 * (set % 3) + 1].push_back(cmd_reg_write(8'h07, 32'h0));
@@ -1761,7 +1936,6 @@ module tsr_tb;
     long_a = model.pmt_section(16'd11, 5'd0, 13'h210, 0, types, pids, infos);
     send(2, idle_item(PSI_SPACING));
     send_section(2, 13'h044, long_a);
-    send(2, idle_item(PSI_SPACING));
 
     // INPUT 5: interleaved PMTs X1 Y1 X2 Y2 are both rebuilt in turn.
     types = '{8'h1B, 8'h03};
@@ -1843,7 +2017,6 @@ module tsr_tb;
     wait_all_sent();
     if (!model.section_flag)
       fail("bench: the long section did not set the model's flag");
-    wait_ns(10000.0);
     expect_region(0, 1, 2, 200000.0);
     expect_region(0, 0, 1, 200000.0);
     expect_region(1, 0, 0, 200000.0);
@@ -1859,7 +2032,7 @@ module tsr_tb;
       #(1000.0);
     expect_resent(0, 6, long_six.end_ns + model.rebuild_max_ns, 200000.0);
     configure(0, '{cmd_reg_write(8'h07, 32'h0)});
-    wait_ns(10000.0);
+    settle();
 
     // A new TSID alone rewrites the PAT of its output, which gets the next version.
     configure(0, '{cmd_reg_write(8'h04, 32'h0C0C)});
@@ -1926,16 +2099,18 @@ module tsr_tb;
     drain(100000.0);
 
     // The packet right after an input's own soft reset may be ignored, the next one is taken.
+    // Inputs 6 to 3 each take one gap after their reset, all at once.
     for (int gap = 0; gap < 4; gap++) begin
+      int k = 6 - gap;
       c.delete();
       for (int i = 0; i < 22; i++)
         c.push_back(cmd_reg_write(8'h06, 32'hFF));
-      c.push_back(cmd_soft_reset(8'h40));
-      send(6, config_packet(c));
+      c.push_back(cmd_soft_reset(8'(1 << k)));
+      send(k, config_packet(c));
       if (gap > 0)
-        send(6, idle_item(1 << (2 * gap + 1)));
-      send(6, data_packet(6, 13'h106));
-      send(6, data_packet(6, 13'h106));
+        send(k, idle_item(1 << (2 * gap + 1)));
+      send(k, data_packet(k, 13'h100 + k));
+      send(k, data_packet(k, 13'h100 + k));
     end
     wait_all_sent();
     drain(100000.0);
@@ -2036,11 +2211,16 @@ module tsr_tb;
     octets     pat;
     octets     pmt;
     wait_ready();
+    // Inputs 1 to 7 have a flow to either output, so that the rounds of the soft reset case
+    // fill both outputs alike.
+    for (int k = 0; k < 8; k++)
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k % 2, k, 0));
     for (int k = 1; k < 8; k++)
-      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, 0, k, 0));
+      c.push_back(data_flow(k, 13'h180 + k, 13'h780 + k, 1 - k % 2, k, 0));
     c.push_back(pmt_flow(0, 13'h020, 13'h021, 0, 1, 16'd1));
     c.push_back(pmt_flow(0, 13'h022, 13'h023, 1, 1, 16'd2));
     c.push_back(cmd_reg_write(8'h00, SLOTS));
+    c.push_back(cmd_reg_write(8'h01, SLOTS));
     configure(0, c);
     pat = model.pat_section(16'h0001, 5'd0, '{16'd1, 16'd2}, '{13'h020, 13'h022});
     pmt = model.pmt_section(16'd1, 5'd0, 13'h101, 0, '{8'h1B}, '{13'h101}, '{0});
@@ -2072,39 +2252,39 @@ module tsr_tb;
     wait_all_sent();
     $display("aborts: %0d, %0d of them by soft reset", aborts, soft_reset_aborts);
 
-    // Output A sends PSI at every boundary, so every data packet for it stays in the buffer.
-    configure(0, '{cmd_reg_write(8'h02, 32'd1)});
-    wait_ns(10000.0);
-    stagger(1, 7);
-    for (int k = 1; k < 8; k++)
-      traffic(k, '{13'h100 + k}, (SLOTS + 33) / 7);
+    // Both outputs send PSI at every boundary, so every data packet stays in the buffer. Each
+    // quota is the slot count, so the first drop comes when all slots are held. The buffer is
+    // then emptied through both outputs at once.
+    configure(0, '{cmd_reg_write(8'h02, 32'd1), cmd_reg_write(8'h03, 32'd1)});
+    stagger(0, 7);
+    for (int k = 0; k < 8; k++)
+      traffic(k, '{13'h100 + k}, (SLOTS + 8) / 8);
     wait_all_sent();
-    configure(0, '{cmd_reg_write(8'h02, 32'd0)});
+    configure(0, '{cmd_reg_write(8'h02, 32'd0), cmd_reg_write(8'h03, 32'd0)});
     drain(400000.0 * SLOTS / 85.0);
     reset_returns();
     finish_records();
-    if (first_drop_held[0] < 0)
-      fail($sformatf("output A dropped nothing, so the %0d slots were not reached", SLOTS));
+    if (first_drop_all < 0)
+      fail($sformatf("no packet was dropped, so the %0d slots were not reached", SLOTS));
     else
-      $display("first drop on output A with at most %0d slots held", first_drop_held[0]);
+      $display("first drop with at most %0d slots held", first_drop_all);
   endtask
 
   // SLOTS RETURNED BY SOFT RESETS
-  // Output A holds its packets again while inputs 1 to 7 fill the buffer, seven slots a round.
+  // The outputs hold their packets again while inputs 1 to 7 fill the buffer, seven slots a round.
   // After the whole packets of a round each input starts a short packet, which takes one of the
   // next free slots and is ended by a soft reset of all seven. Slots are taken lowest first, so
   // the resets return slots 7 to SLOTS - 2, and the fill before this one has freed every slot
-  // through output A. The packets that then fill the buffer must find all of them.
+  // through the outputs. The packets that then fill the buffer must find all of them.
   task automatic reset_returns();
     packet_record short_packets[8];
     packet_record p;
     int           held = 0;
     int           count;
-    configure(0, '{cmd_reg_write(8'h02, 32'd1)});
-    wait_ns(10000.0);
+    configure(0, '{cmd_reg_write(8'h02, 32'd1), cmd_reg_write(8'h03, 32'd1)});
     while (held + 14 <= SLOTS) begin
       for (int k = 1; k < 8; k++)
-        send(k, data_packet(k, 13'h100 + k));
+        send(k, data_packet(k, (held % 2 ? 13'h180 : 13'h100) + k));
       for (int k = 1; k < 8; k++) begin
         short_packets[k] = data_packet(k, 13'h100 + k);
         short_packets[k].bits = 96;
@@ -2133,11 +2313,11 @@ module tsr_tb;
     count = SLOTS + 1 - held;
     stagger(1, 7);
     for (int i = 0; i < count; i++)
-      send(i % 7 + 1, data_packet(i % 7 + 1, 13'h100 + i % 7 + 1));
+      send(i % 7 + 1, data_packet(i % 7 + 1, (i / 7 % 2 ? 13'h180 : 13'h100) + i % 7 + 1));
     p = last_queued((count - 1) % 7 + 1);
     wait_all_sent();
     wait_ns(model.join_max_ns + 64.0 * core_period);
-    configure(0, '{cmd_reg_write(8'h02, 32'd0)});
+    configure(0, '{cmd_reg_write(8'h02, 32'd0), cmd_reg_write(8'h03, 32'd0)});
     drain(400000.0 * SLOTS / 85.0);
     if (p.observed)
       fail($sformatf("packet %0d, the one after the last free slot once the soft resets had returned theirs, was forwarded", p.id));
@@ -2159,7 +2339,7 @@ module tsr_tb;
     packet_record left[$];
     wait_ready();
     for (int k = 0; k < 8; k++)
-      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k / 4, k % 4, 0));
+      c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k / 6, k % 4, 0));
     c.push_back(pmt_flow(0, 13'h020, 13'h021, 0, 1, 16'd1));
     c.push_back(pmt_flow(0, 13'h022, 13'h023, 1, 1, 16'd2));
     configure(0, c);
@@ -2167,27 +2347,29 @@ module tsr_tb;
     send_section(0, 13'h000, pat);
     send(0, idle_item(4 * PACKET_BITS));
     wait_sent(0);
+
+    // Inputs 0 to 5 send output A at least six packets more than its quota, while inputs 6 and 7
+    // send as many each to output B.
     configure(0, '{cmd_reg_write(8'h02, 32'd1)});
-    wait_ns(10000.0);
+    held = model.quota[0];
+    count = held / 6 + 2;
     stagger(0, 7);
     for (int k = 0; k < 8; k++)
-      traffic(k, '{13'h100 + k}, packets_per_input);
+      traffic(k, '{13'h100 + k}, count);
     wait_all_sent();
 
-    // Output A's quota is raised to the slot count and inputs 4 to 7 move to output A, whose
+    // Output A's quota is raised to the slot count and inputs 6 and 7 move to output A, whose
     // data PSI still holds back. Once output B is empty, the eight inputs send as many packets
     // as there are slots left, and one more, which is dropped.
-    held = model.quota[0];
-    if (4 * packets_per_input <= held)
-      fail("bench: output A was given fewer packets than its quota");
-    quiet = $realtime + model.join_max_ns + 8.0 * model.max_bit_period() + (64.0 + 3.0 * 376.0) * core_period;
-    while (last_null_ns[1] < quiet)
-      #(376.0 * core_period);
+    quiet = $realtime + model.join_max_ns + 8.0 * model.max_bit_period() + (64.0 + 376.0) * core_period;
+    while (null_start_ns[1] < quiet)
+      #(47.0 * core_period);
     c.delete();
     c.push_back(cmd_reg_write(8'h00, SLOTS));
-    for (int k = 4; k < 8; k++)
+    for (int k = 6; k < 8; k++)
       c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, 0, k % 4, 0));
-    configure(0, c);
+    // Input 0 must be idle again, so that the last packet queued is the last looked up.
+    configure(0, c, 1);
     count = SLOTS + 1 - held;
     stagger(0, 7);
     for (int i = 0; i < count; i++) begin
@@ -2238,15 +2420,19 @@ module tsr_tb;
   endtask
 
   // RATE BOUND WITH PSI
-  // 8 x 39,060 + 10^6 / 50,000 = 312,500 exactly.
+  // 8 x 39,060 + 10^6 / 50,000 = 312,500 exactly. The steps take turns on the five inputs that
+  // carry no data here, so that a step does not wait for the rest of the packet before it.
+  int rate_inputs[5] = '{4, 5, 6, 7, 0};
+  int rate_turn = 0;
+
   task automatic rate_step(bit [63:0] command, int wanted);
     bit [63:0] c[$];
     c.push_back(command);
-    configure(0, c);
-    wait_ns(6000.0);
+    configure(rate_inputs[rate_turn], c);
+    rate_turn = (rate_turn + 1) % 5;
     if (model.expect_alarm != wanted)
       fail($sformatf("bench: rate step expected alarm %0d, model has %0d", wanted, model.expect_alarm));
-    wait_ns(3000.0);
+    settle();
   endtask
 
   // A RATE CHANGE DURING A LOAD CHECK
@@ -2289,10 +2475,10 @@ module tsr_tb;
     configure_in_step(c, 20);
     if (model.rate_sum[0] != (FLOW_SETS > 512 ? 67108865.0 : 67107840.0))
       fail($sformatf("bench: output A's rate sum is %0.0f in the model", model.rate_sum[0]));
-    wait_ns(8000.0);
+    settle();
     configure(0, '{FLOW_SETS > 512 ? capacity_flow(0, index, 1, 16'd1025) : capacity_flow(0, 0, 1, 16'hFFFF),
                    cmd_reg_write(8'h07, 32'h0)});
-    wait_ns(8000.0);
+    settle();
     chip_reset(4.0);
     wait_ready();
     rate_step(data_flow(7, 13'h107, 13'h707, 1, 0, 0, 16'd39062), 0);
@@ -2332,7 +2518,7 @@ module tsr_tb;
   task automatic test_slow();
     wait_ready();
     traffic(4, '{13'h104}, 1, 1);
-    configure(0, '{data_flow(4, 13'h104, 13'h704, 1, 0, 1)});
+    configure(0, '{data_flow(4, 13'h104, 13'h704, 1, 0, 1)}, 1);
     in_running[0] = 0;
     wait_all_sent();
     drain(100000.0);
@@ -2350,7 +2536,7 @@ module tsr_tb;
       c.push_back(data_flow(k, 13'h100 + k, 13'h700 + k, k % 2, k, k != 7));
     c.push_back(cmd_flow_write(3'd4, 13'h1A4, 13'h7A4, 1'b0, 6'd4, 2'd2, 1'b1, 16'd1));
     c.push_back(data_flow(6, 13'h1B6, 13'h7B6, 0, 9));
-    c.push_back(data_flow(6, 13'h1C6, 13'h7C6, 0, 10, 0));
+    c.push_back(data_flow(7, 13'h1C7, 13'h7C7, 0, 10, 0));
     configure(0, c);
     stagger(0, 7);
     for (int i = 0; i < 6; i++) begin
@@ -2377,22 +2563,22 @@ module tsr_tb;
       p.bits = i == 0 ? 5 : i == 1 ? 20 : i == 2 ? 40 : i == 3 ? 100 : i == 4 ? 800 : 1503;
       send(2, p);
       send(2, data_packet(2, 13'h102, 1));
-      // bits after a complete packet
+      // bits after a complete packet, then a flow miss
       send(3, data_packet(3, 13'h103));
       send(3, junk_item(37 + 100 * i));
-      // flow misses, null packets and drop flows
-      send(4, data_packet(4, 13'h1C4 + i));
-      send(4, data_packet(4, 13'h1FFF));
+      send(3, data_packet(3, 13'h1C4 + i));
+      // drop flows
       send(4, data_packet(4, 13'h1A4, 1));
       send(4, data_packet(4, 13'h104));
-      // every PCR case
+      // every PCR case, and null packets
       send(5, data_packet(5, 13'h105, i == 5 ? 0 : i + 1));
+      send(5, data_packet(5, 13'h1FFF));
       // payload and adaptation-only packets for the continuity counter
       send(6, data_packet(6, 13'h106, 0, 2'(i % 4)));
       send(6, data_packet(6, 13'h1B6, 4));
       // PCR of a flow without correction, on each output
       send(7, data_packet(7, 13'h107, 1));
-      send(6, data_packet(6, 13'h1C6, 1));
+      send(7, data_packet(7, 13'h1C7, 1));
     end
     wait_all_sent();
     drain(200000.0);
@@ -2438,7 +2624,7 @@ module tsr_tb;
     if (model.history[1][6].size() != 4)
       fail($sformatf("bench: %0d sections rebuilt for region 6 in the model, not 4", model.history[1][6].size()));
     configure(0, '{cmd_reg_write(8'h03, 32'd0), cmd_reg_write(8'h07, 32'h0)});
-    wait_ns(10000.0);
+    settle();
   endtask
 
   // TEST MODE
@@ -2554,12 +2740,16 @@ module tsr_tb;
   bit [63:0] flagged_commands[$];
 
   initial begin : error_feed
+    packet_record p;
     wait (setup_done);
     forever begin
       wait (feed_mask != 0);
       for (int k = 0; k < 8; k++)
-        if (feed_mask[k] && tx_queue[k].size() < 2)
-          send(k, error_traffic(k, fed[k]++));
+        if (feed_mask[k] && tx_queue[k].size() < 2) begin
+          p = error_traffic(k, fed[k]++);
+          p.feed_item = 1;
+          send(k, p);
+        end
       #(4.0 * in_period[0]);
     end
   end
@@ -2585,10 +2775,14 @@ module tsr_tb;
   endfunction
 
   // Queues PSI packets on input 1 and returns once the last has arrived and a section could
-  // have been rebuilt from it.
+  // have been rebuilt from it. They go ahead of the packets that the feed has queued there.
   task automatic psi_step(packet_record packets[$]);
+    int at = tx_queue[1].size();
+    for (int i = tx_queue[1].size() - 1; i >= 0; i--)
+      if (tx_queue[1][i].feed_item)
+        at = i;
     foreach (packets[i])
-      send(1, packets[i]);
+      tx_queue[1].insert(at + i, packets[i]);
     while (packets[$].state <= REC_RECEIVING)
       #(1000.0);
     wait_ns(model.rebuild_max_ns);
@@ -2676,8 +2870,10 @@ module tsr_tb;
     c.push_back(pmt_flow(1, 13'h032, 13'h033, 1, 2, 16'd12));
     c.push_back(cmd_reg_write(8'h04, 32'h1111));
     c.push_back(cmd_reg_write(8'h05, 32'h2222));
-    c.push_back(cmd_reg_write(8'h02, 32'd50));
-    c.push_back(cmd_reg_write(8'h03, 32'd50));
+    // PSI every 20 us keeps a region that must stay as it was coming back soon, and leaves the
+    // load of each output below the alarm bound.
+    c.push_back(cmd_reg_write(8'h02, 32'd20));
+    c.push_back(cmd_reg_write(8'h03, 32'd20));
     configure(0, c);
     window_open = 1;
     stagger(1, 7);
@@ -3021,8 +3217,13 @@ module tsr_tb;
       real group_phase[8];
       foreach (group_phase[g])
         group_phase[g] = $urandom_range(1249) * 0.01;
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
         in_phase[k] = group_phase[k % phase_groups];
+        in_driver[k] = k;
+        for (int j = k - 1; j >= 0; j--)
+          if (j % phase_groups == k % phase_groups && in_period[j] == in_period[k])
+            in_driver[k] = j;
+      end
     end
     setup_done = 1;
 
