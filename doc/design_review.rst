@@ -41,6 +41,20 @@ capacity goals and the die area goal, which waits for the trial's outline. Rows 
 column gives the runs of the 2K's first full pass that cover them (runs N2,
 N3 and S1 in the run record Speke-TSR-2K: trial and first full pass).
 
+The configuration parser's change for release 3.0 (interface note,
+Configuration) was reviewed before any RTL was written, against the
+interface note, the specification and the RTL of the parser, the ingest, the
+flow table and the input FIFO. The cases were eight inputs' commands
+completing in the same cycle, a FLOW_WRITE to a set that a lookup reads in
+the same cycle, a refused third write in the middle of the flood, a soft
+reset of one input in the middle of a configuration packet (from another
+input and from its own), the first command after reset, and a NOP, a
+REG_WRITE, a short packet and a write with a delete of one flow from two
+inputs while another command executes. A unit model of the ingest, the flow
+table and the parser, with all eight inputs sending FLOW_WRITE packets back
+to back at both core periods, checked the arithmetic. Rows F1 to F8 are its
+findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -380,3 +394,43 @@ N3 and S1 in the run record Speke-TSR-2K: trial and first full pass).
      - medium
      - The rate sums and their adder take their width from ``FLOW_SETS``, 27 bits in the 2K.
      - the ``rate`` run of the 2K, with a rate sum that crosses 2^26 (passed; with the sum held to 26 bits it fails on ``status_alarm``)
+   * - F1
+     - The first cut only let the parser take words while it executed. A last word that waits for the parser still holds the one configuration word register, so no other input's word moves. With the inputs in phase a command costs 12 cycles, 16 with a lookup in front of it, against 11.75 at 117.5 MHz and 12.5 at 125 MHz, and the unit model lost words at both periods.
+     - high
+     - Every word is taken at once. A command that completes while another executes waits in a queue of eight in the parser, and a last word waits only while the queue is full.
+     - the ``config`` run's flood of configuration packets from all eight inputs at 80 Mbit/s with data packets looked up (passed in both parts at 8.51 ns and in the base at 8.0 ns; release 2.1's parser fails it in ``make pins-vs-2.1``); the unit model (no word lost, queue peak 5)
+   * - F2
+     - The parser passed through IDLE between two flow table accesses, so a lookup that arrived meanwhile delayed the next access by 2 to 4 cycles, up to 12 cycles a command.
+     - high
+     - The parser goes from the table's finish straight to the next waiting command. ``flow_req`` still drops for one cycle, so that one waiting lookup is served between two accesses and lookups never starve. A flow command then takes at most 11 cycles, one lookup included.
+     - the flood above, whose data packets are looked up between the writes. The directed case with a lookup one cycle before each ``flow_req`` was not written
+   * - F3
+     - With F2 the next command rewrites the request entry before the rate step reads its new rate.
+     - high
+     - Both steps are taken when the table finishes, and the step runs beside the parser in its old cycles.
+     - the flood above: its refused writes carry the highest rate on output A, so a step taken from the wrong entry raises ``status_alarm``. The sums are not compared with the model after every command
+   * - F4
+     - The first cut costed a release 2.1 FLOW_WRITE at 20 cycles of the shared path. It is 16, so release 2.1 keeps up with six inputs and loses words on seven.
+     - note
+     - The interface note gives the new figures.
+     - the unit model (six inputs kept up, seven lost words, with release 2.1's parser)
+   * - F5
+     - With a queue, commands of input k that complete after a SOFT_RESET of input k, but before it executes, would still execute.
+     - medium
+     - A SOFT_RESET that executes marks the waiting commands of the inputs it resets as dropped (they execute as NOPs), drops a command of those inputs completing in the same cycle, and clears their parse state.
+     - not covered yet: no bench run resets an input while its commands wait in the queue, and the mutant of the fourth entry's port bit survives for it (mutant 29 of the base's draw, 28 of the 2K's; listed open)
+   * - F6
+     - With a queue, a NOP that waits would leave its packet open, and the words after it would be parsed as commands.
+     - medium
+     - A NOP closes its packet when its last word is taken, and is not queued.
+     - the flood above: every input's second packet ends in a NOP followed by an unknown opcode, which must not raise ``status_cfg``
+   * - F7
+     - The order rule named the order of the last bytes at the pins, but the core takes last words in its round robin, so two inputs that complete within one word delivery may execute in either order.
+     - low
+     - The interface note states the order per input, and the order between inputs as the order in which the core takes the last words, free within 4 core cycles.
+     - the interface note (Configuration). The model keeps two inputs from writing the same flow in the flood, so the order between inputs is not checked
+   * - F8
+     - The queue's flops were not in the parser's size.
+     - low
+     - Counted in the cells per unit.
+     - synthesis of both parts: ``tsr_cfg`` from 691 to 1,262 flops and 1,726 to 2,974 logic cells in the base, 1,721 to 2,987 in the 2K
