@@ -1050,6 +1050,10 @@ changes at the pins and registers is specified in the interface note
 (Speke-TSR interface, Speke-TSR-2K). The layout is N3, and its only whole
 sign-off run is S1, which ended SIGNOFF FAIL (*Open items of the 2K*).
 Figures in this section come from S1 on N3 unless another run is named.
+The 2K has since been laid out again as N9 from the release 3.0 RTL, and
+its views are now built from N9 and pass the hand-off check against the
+whole run S2 (README, Closing run S2). The figures below are renewed from
+the release run.
 
 Pads
 ~~~~

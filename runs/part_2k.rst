@@ -536,16 +536,37 @@ the tests of the placed design and floorplan checks.
 Not run or still open
 ~~~~~~~~~~~~~~~~~~~~~
 
-- No whole sign-off was run on N9 or B3. Besides ``timing``, sign-off's
-  ``placement``, ``structure``, ``equiv``, ``crossings``, ``antenna``,
-  ``grid``, ``routing`` and ``macros`` were run on N9 and on B3 (under the
-  125 MHz configuration) and passed. Power, IR drop, DRC, LVS, the bench on
-  the netlists, coverage, mutants, ``goals`` and ``record`` were not run on
-  either.
+- The whole runs came after this record: S2 on N9 and S3 on B3 (below).
 - The pending row of hold in shift no longer has a miss under it, and
-  sign-off fails a row under which nothing fails, so it must go.
-- The layout pictures, spare tables, cell tables and hand-off views were not
-  written again from N9 and B3. The spare check passed against the committed
-  tables.
+  sign-off fails a row under which nothing fails, so it was removed.
 - Hold keeps its 0.15 ns margin, and the two thinnest holds (+0.050 and
   +0.079 ns on N9) are where the estimates are furthest off.
+
+Whole runs S2 and S3
+~~~~~~~~~~~~~~~~~~~~
+
+Both ran on the layouts rebuilt in the working area from the committed
+files (N9's DEF sha256 1ed6eb47..., B3's d0520532..., the same as above),
+with the bench as it stood before the eight-input flood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+     - failed
+     - figures
+   * - S2
+     - ``signoff/speke_tsr_2k.toml``, 70 minutes
+     - SIGNOFF FAIL, 28 passed
+     - ``mutants`` (25 of 30); ``record`` open (listed)
+     - setup +0.329 ns, hold +0.050 ns, DRC 3 of 3, LVS 25 of 25, IR 0.231%, power 69.03 mW, goals 5 of 5
+   * - S3
+     - ``signoff/speke_tsr_125.toml``, 65 minutes
+     - SIGNOFF FAIL, 29 passed
+     - ``record`` (release 2.1's figures; cells, power and wire length moved by the parser's queue)
+     - setup +0.114 ns, hold +0.085 ns, DRC 3 of 3, LVS 24 of 24, power 73.17 mW (core 40.20 mW), mutants 26 of 30, goals passed
+
+The hand-off views of the 2K, built from N9, passed their check against S2's
+report. The base was not run whole under ``signoff/speke_tsr.toml``.

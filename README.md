@@ -22,28 +22,30 @@ top, and one testbench.
 
 ## Status
 
-Neither part is signed off.
+Release 3.0 is in progress, and neither part is signed off yet.
 
-- Speke-TSR is release 2.1, and its figures below are that release's
-  (run V5 on layout E5, commit a5dc23b). Its RTL is now parameterized. At the
-  base sizes every unit is proved equal to release 2.1's in every register
-  and output, and every output pin equals release 2.1's in every cycle of
-  every bench run at 8.0 and 8.51 ns. Only the instance paths of the seven
-  memory wrappers that a generate block chooses changed in its netlist
-  (`u_core/u_flow/ways.u_way0` for `u_core/u_flow/u_way0`, and the like), so
-  the base's layout is no longer E5 byte for byte, and release 3.0 will lay
-  it out again.
-- Speke-TSR-2K has its specification, RTL, bench, trial, floorplan and a
-  first full pass: layout N3 and the whole sign-off run S1 on it, SIGNOFF
-  FAIL on hold in shift at the slow corner (-0.305 ns), on the mutants bar
-  with the bench it ran (25 of 30, met by the present bench) and on its
-  missing record. Its RTL is frozen (RTL freeze, below).
+- Speke-TSR-2K is laid out again as N9 from the release 3.0 RTL (commit
+  ab6d3d9's flow, DEF sha256 1ed6eb47...). The whole sign-off run S2 on it
+  passed 28 checks, every timing, physical and goal check among them, and
+  failed only `mutants` (25 of 30 against 26), with `record` listed. Its
+  hand-off views are built and pass their check against S2.
+- Speke-TSR is laid out again as B3 from the same RTL (DEF sha256
+  d0520532...). Its whole run S3 under the 125 MHz grade is in the record
+  below: SIGNOFF FAIL on `record` alone, whose row holds release 2.1's
+  figures. Its figures in the release table stay release 2.1's until the
+  release run.
+- The configuration parser now keeps up with configuration packets on all
+  eight inputs at 80 Mbit/s in both parts, and the bench floods it.
+- The release run (`make signoff` on a clean clone for every level and
+  configuration) has not been made.
 
-Figures of the 2K come from N3 and S1 on commit 92b7e93 unless a row names
-another run. CI (`make ci`, 20 steps in 12 groups, the two levels side by
-side) passed on a clean clone of commit 69c84e0 with an empty HOME in 29
-minutes, and rebuilt N3's routed DEF byte for byte (sha256 861f371e...);
-the commits after it change documents only.
+Figures come from the runs that the rows name: N9 and S2 for the 2K, B3 and
+S3 for the base, all from the release 3.0 RTL and the layout files of commit
+0a0120c. S2 and S3 ran the bench of that commit, before the eight-input
+flood; the present bench's 2K mutants, run on their own, gave the same 25 of
+30. CI (`make ci`)
+passed on a clean clone of commit 9069eeb with an empty HOME in
+25 minutes (20 steps); the commits after it change documents only.
 
 ## Speke-TSR-2K
 
@@ -120,105 +122,179 @@ checks passed and three failed:
 The rule that signals stay on Metal1 to Metal5 is held by the project's
 layer check (`make PART=2k check-layers`: no shape above Metal5).
 
-### RTL freeze
+### Closing run S2
 
-The 2K's RTL is frozen at commit 92b7e93, with the outline that run N3 set
-from it: a die of 3,110 um square (9,672,100 um2). The first full pass S1
-called for no RTL change: its failures are in the layout and the bench
-(above). A later RTL change needs a reason from a report, a review or a
-failing test. This outline is the one that the die area goal is to lock.
+Run S2 is the whole sign-off of layout N9 (`signoff run
+signoff/speke_tsr_2k.toml -j 10`, 70 minutes), from the release 3.0 RTL and
+the flow of commit ab6d3d9. It ended **SIGNOFF FAIL** with 28 checks
+passed, `mutants` failed and `record` open (listed). The record of runs N4 to
+N9 is in [runs/part_2k.rst](runs/part_2k.rst) (Closing the 2K).
 
-### Testbench against release 2.1
+- Shift hold, S1's only layout failure, was not the two root delay cells of
+  `in5_clk` alone: most misses were on `core_clk` flops, whose tree is about
+  3.1 ns deep against 1.6 ns for the scan enable tree, and the placement
+  estimate put `scan_en` 0.49 ns late. The scan enable tree is now built per
+  clock domain, and the tree stage delays each domain's branch until its
+  enable hold in shift meets the hold margin (floorplan note, Scan enable
+  branches). N9 holds +0.050 ns in shift at the slow corner.
+- The 1024x64 read stays the 2K's setup limit. Packet buffer banks 0 and 2
+  had lost their SRAM clock lead (run N7, -0.030 ns); a pin more than
+  0.05 ns off its lead is now fed again near its source, and those banks
+  lead by 0.26 to 0.29 ns, inside the 0.3 ns budget.
+- Every stage now estimates and reports each corner with sign-off's
+  capacitance scale (1.12 slow, 0.88 fast), so the setup, slew and
+  capacitance margins are gone. The 0.15 ns hold margin stays, since the
+  estimates give long nets about three times their routed resistance (run
+  record, Flow against sign-off).
+- `mutants`: 25 of 30. Survivor 28, a stuck port bit of the parser's fourth
+  queue entry, can change a pin, but only when a SOFT_RESET executes while a
+  command of the input it resets waits in that entry, which no bench run
+  does yet (listed, with the case that will catch it).
 
-One model and bench serve both parts. The bench define `TSR_2K`, which
-`design_2k.json` gives, builds the 2K; the runs are the same twelve.
+| target | limit | 2K (S2 on N9) |
+|---|---|---|
+| setup, func, slow/typ/fast, 5% OCV | slack >= 0 | +0.329 / +1.097 / +1.149 ns |
+| setup, shift, slow/typ/fast | slack >= 0 | +2.597 / +2.767 / +2.837 ns |
+| hold, func and shift, slow/typ/fast | slack >= 0 | +0.050 / +0.123 / +0.079 ns |
+| throughput, loss, PCR error | 376 cycles, 0, 2 ticks | 376, 0, 1.53 ticks |
+| capacity | 2,048 flows, 170 slots | `bench_max_flows` 2,048, `bench_max_slots` 170 |
+| die area | at most 9,672,100 um2 | 9,672,100 um2 (3,110 um square, the outline held from N3) |
+| cells | limit 76,000 (about 38,000 planned) | 38,026 logic cells, 12,949 flops |
+| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 2.866 ns, 0.466 ns (`make PART=2k clock-report`, slow) |
+| input domain skew | <= 0.5 ns | 0.386 ns worst (`in3_clk`) |
+| shift port skew | <= 1.2 ns | 0.556 ns |
+| hold cells | < 8% of cell area | 3.91% (`make PART=2k hold-area`) |
+| starting utilization in the held outline | 52% | 52.8% |
+| IR drop | <= 3% per rail | 0.231% (2.77 mV) |
+| DRC, LVS, antennas | no marker | DRC 3 of 3 (density and the extra rules), LVS 25 of 25, antenna 1 of 1 |
+| power on the workload, typical corner | none | 69.03 mW (31.78 mW pads) |
+| scan, four-state check, layers | 16 chains, no unknown output, Metal1 to Metal5 | 16 of 16 shift, none, no shape above Metal5 |
+| coverage | 90% lines and branches | 98.6%, 97.2% |
+| gatesim | every run from random starts | 24 of 24 |
+| mutants | 26 of 30, 14 of 20 control | **25 of 30, failed (listed)**; 17 of 20 |
 
-- `TSR_2K` selects `speke_tsr_2k` as `dut` and the 2K's sizes in the
-  model: 1,024 sets with `set[9]` = PID[9], 170 slots, quotas 85 and 85 in
-  8 bits, a 1,024-cycle erase.
-- `config` starts with a capacity case: both ways of every set are written
-  on five inputs at once, a refused third write goes to every set (each
-  refusal its own `status_cfg` pulse, then CLEAR), a sample of flows
-  forwards packets, and the run prints `FIGURE flows`.
-- `quota` raises `QUOTA_A` to the slot count while PSI takes every boundary,
-  fills the buffer from all eight inputs, checks the drop after the last free
-  slot and the order in which every held packet leaves, and prints
-  `FIGURE slots`.
-- `rate` changes a rate during a load check and takes the rate sum to its
-  width (across 2^26 in the 2K).
-- `status_alarm` is checked with no settling window in every run, and every
-  `status_cfg` rise that the model expects must be seen at the pins.
-- `aborts` scales its slot part to the part's slot count, and ends a short
-  packet of each of inputs 1 to 7 by a soft reset, round after round, so
-  that slots 7 to SLOTS - 2 return through the reset path. It then needs
-  every slot for a fill of SLOTS + 1 packets, whose last must be dropped.
+The project's checks on N9 were run by their make targets in the working
+area. The hand-off views (`make PART=2k handoff`) pass `make PART=2k
+handoff-check` against S2, the GDS being the one that S2 judged.
 
-The twelve runs take 44.7 s (base) and 53 s (2K) in Verilator at 8.51 ns,
-against release 2.1's 38.1 s and an aim of 40 s. The new cases wait
-on the chip's own rates (configuration commands, one packet in 376 cycles),
-so the aim is not met (Open).
+### RTL after the freeze
 
-### The base held to release 2.1
+The 2K's RTL was frozen at commit 92b7e93. It changed once since, for a
+reason that the bench found: the configuration parser lost words (Release
+3.0, below). The same change goes into both parts. The 2K's outline stays
+N3's, now held by the flow, since the locked die area goal is that outline.
 
-- `make base-vs-2.1` proves each core unit at the base sizes equal to
-  release 2.1's (commit a5dc23b, taken from git) in every register and
-  output, with clock gates as ideal enables and `scan_en` low, and
-  `tsr_core` with its units as boxes, so that the wiring is proved too (12
-  proofs in 105 s). Its test sees a moved hash bit, two crossed free-slot
-  ports and two crossed bank enables in the base's branch refuted.
-- `make pins-vs-2.1` compares every bench run of both base configurations
-  at 8.0 and 8.51 ns with release 2.1's RTL, line by line at the pins, and
-  its test sees a one-cycle stamp shift differ in 4 of 12 runs while the
-  bench passes. Both run in CI and in `make signoff`.
-- The base's netlist keeps release 2.1's 36,524 logic cells and 12,158
-  flops and its cell list and paths; only the seven wrapper paths gain their
-  generate block's name. A clean build gives the base layout with DEF sha256
-  ccaffc06..., against E5's 91c29bd9..., since placement follows the
-  names. Its routed floorplan, layer and spare checks pass in CI, and the
-  clock checks' test passed on it here; its sign-off figures stay release 2.1's until release 3.0
-  lays it out again.
-- The command's mutants on the base (run M8, on the present bench) catch
-  27 of 30 under both configurations, and the control draw passes (17 of
-  20), so the base's `mutants` rows left the pending list. The survivors 6,
-  13 and 27 and the control survivors 104, 108 and 110 are traced at the
-  pins by `make mutant-pins`, all equal at 8.0 and 8.51 ns. Survivor 108
-  can change a pin, but only through a reassembly time-out of 2^21 cycles
-  (17.8 ms), which no bench run reaches in its time.
+## Release 3.0 (in progress)
 
-The lock that sign-off compares against now holds the 2K's limits, so its
-`lock` check fails on a checkout of release 2.1 (a5dc23b) or 2.0 (d349004):
-`signoff lock` there gives "1 of 3 locked files are missing or changed:
-signoff/speke_tsr_2k.limits.toml". Release 1.2 fails the same way.
+### Configuration parser at full rate
+
+The bench found that FLOW_WRITE packets sent back to back on six or more
+inputs filled an input FIFO, and words were lost without a trace, in release
+2.1 as in the 2K. The parser took no word while a command executed, and a
+last word that waited for it held the one configuration word register
+shared by all inputs. A review before the RTL worked the cases through the
+first cut and found it short (design review, rows F1 to F8). In the change:
+
+- every word is taken at once, and a command that completes while another
+  executes waits in a queue of eight;
+- the flow table's next access follows the last without an idle cycle,
+  while one waiting lookup still gets in between;
+- the rate step runs beside the parser in its old cycles, with both steps
+  taken when the table finishes;
+- a NOP closes its packet when it arrives, and a SOFT_RESET drops the
+  waiting commands of the inputs it resets.
+
+A command whose last word finds the parser free takes effect in the same
+cycle as in release 2.1. The interface note (Configuration) gives the
+outcome for every arrival pattern: no command is lost or refused, a
+FLOW_WRITE executes in at most 11 cycles against the 11.75 that eight
+inputs bring at 117.5 MHz (12.5 at 125 MHz), and a command takes effect at
+most 96 cycles after its last word.
+
+| synthesis | `tsr_cfg` flops | `tsr_cfg` logic cells | part logic cells | part flops |
+|---|---|---|---|---|
+| base, release 2.1 RTL | 691 | 1,726 | 36,524 | 12,158 |
+| base, release 3.0 RTL | 1,262 | 2,974 | 37,559 | 12,729 |
+| 2K, frozen RTL | 696 | 1,721 | 36,747 | 12,378 |
+| 2K, release 3.0 RTL | 1,267 | 2,987 | 38,026 | 12,949 |
+
+The other units move by about 1% between the two syntheses, as flat
+synthesis does (`doc/unit_cells.rst`, `doc/unit_cells_2k.rst`).
+
+- `make base-vs-2.1` proves the ten unchanged units and the core's wiring,
+  with the parser as a box (11 proofs), and still refutes its three bad
+  changes. The parser left the proofs against releases 2.0 and 2.1.
+- `make pins-vs-2.1` is equal in 10 of 12 runs at each period. The two
+  others are listed in `tools/sim.mk` and must differ as listed:
+  - `config` differs in any pin from its flood on (first difference at
+    26,537 ns at 8.51 ns and 25,995 ns at 8.0 ns, `status_cfg`), because
+    release 2.1 loses configuration words there and fails the run;
+  - `rate` differs in `status_cfg` alone, from its third change (398,611 ns
+    against 398,662 ns at 8.51 ns, and 396,947 against 396,995 ns at
+    8.0 ns): a refused write that waited behind another input's command in
+    release 2.1 now executes six cycles sooner.
+  Its test still sees the one-cycle stamp shift differ in 4 and 3 runs.
+
+### Testbench
+
+- The `config` run floods the parser from all eight inputs at 80 Mbit/s,
+  each input 20 bits behind the one before: both ways of every set are
+  written, the odd inputs take turns to send a refused third write and a
+  CLEAR, every input deletes and rewrites flows, every second packet ends in
+  a NOP followed by an unknown opcode, PSI is taken over the rate bound and
+  back, and data packets are looked up meanwhile. The model predicts every
+  outcome, and release 2.1's parser fails the run.
+- Idle waits and per-cycle work in the checkers were cut, with no run or
+  check removed and the `workload` run unchanged. Run alone, four at a time,
+  the twelve runs took 28.5 s (base) and 34.4 s (2K) in Verilator at 8.51 ns,
+  against 44.7 and 53 s before. Sign-off's own count is higher on a loaded
+  machine: 67 s in S2, beside other jobs.
+- Not covered yet: a soft reset of an input while its commands wait in the
+  queue (review row F5), a directed lookup one cycle before each flow table
+  request (F2), and the order between inputs (F7).
+
+### The base laid out again
+
+B3 is the base's new layout from the release 3.0 RTL and flow, in release
+2.1's 2,834 um die and pad ring. Sign-off's timing checks on it pass
+at both grades: at 8.0 ns +0.114 ns setup and +0.085 ns hold, at 8.51 ns
++0.608 ns setup (run record, Closing the 2K, which records B1 to B3). The
+project's checks pass on it: insertion 2.468 ns and skew 0.374 ns, hold
+cells 3.64%, scan-sim 16 of 16, floorplan, layers and spares. A power run of
+B3 under the 125 MHz grade (`signoff run --only power`, folder
+`build/power-base`) gave 73.17 mW on the workload, 40.20 mW of it in the
+core against the goal of 58.935 mW (release 2.1: 37.87 mW), and the power
+breakdown's test rejected all 12 bad inputs on it, its last case included.
+
+S3 is the whole sign-off of B3 under the 125 MHz grade (`signoff run
+signoff/speke_tsr_125.toml -j 10`, 65 minutes), with the bench before its
+flood. It ended **SIGNOFF FAIL** with 29 checks passed, `mutants` (26 of 30,
+control 17 of 20) and `goals` (core power 40.196 mW) among them, and failed
+only `record`: `runs/signoff.csv` holds release 2.1's figures, and the
+parser's queue moves cells (39,690 against 38,583), power (73.17 against
+70.85 mW) and wire length beyond their bands, and the 2K's capacity figures
+were never recorded for the base. The release run records the base anew
+(listed). Setup +0.114 ns and hold +0.085 ns at 8.0 ns, PCR error 0.93 ticks,
+DRC, LVS, IR and antennas clean.
 
 ### Open
 
-Closed here: the base's `mutants` item (27 of 30 on the present bench),
-and the 2K's specification, RTL, bench, trial, floorplan and first full
-pass. Open:
-
-- 2K, `slack`: hold in shift at the slow corner, -0.305 ns (S1), listed in
-  [signoff/pending](signoff/pending) with its cause and next fix.
-- 2K, `record`: no recorded figures yet, listed; the 2K is recorded in the
-  closing runs of release 3.0.
-- The twelve bench runs take 44.7 s (base) and 53 s (2K) in Verilator at
-  8.51 ns, over the 40 s aim. The capacity cases wait on the chip's own rates,
-  and no existing run was cut.
-- The configuration parser takes FLOW_WRITE commands at the rate of about
-  five inputs sending configuration packets back to back at 80 Mbit/s. On
-  six or more at once an input FIFO fills and words are lost. The bench found
-  it (release 2.1 does the same); the interface note now states the bound
-  (Configuration), and the bench keeps its flood to five inputs. A faster
-  parser or a stated loss rule is for release 3.0.
-- The base's layout is no longer release 2.1's byte for byte (the wrapper
-  paths changed). Its whole sign-off and the power breakdown's last test case
-  were not run on it here; its figures stay release 2.1's until release 3.0.
-- The 2K has no hand-off views yet, and its die area goal waits to be
-  locked with the outline that run N3 set.
+- The release run: `make signoff` on a clean clone for `speke_tsr_125`,
+  `speke_tsr` and `speke_tsr_2k`, with the release table and `runs/signoff.csv`
+  rows from it. The base's whole run under `speke_tsr` was not made.
+- `mutants` of the 2K (25 of 30): survivor 28 waits for the soft reset case
+  of review row F5 (listed in [signoff/pending](signoff/pending)). In the
+  base the same mutant is 29, which the base's draw survives at 26 of 30.
+- `record` of the 2K: no row until a whole run passes; of the base under
+  both configurations: release 2.1's row no longer holds the release 3.0
+  figures (S3), and the release run records them (all listed).
+- Bench cases for review rows F2, F5 and F7 (above).
 - Carried from release 2.1: the scan head bound's pad-net parasitics (design
-  review G5), the rate alarm bound at 125 MHz (interface note, Rate bound),
-  and the flow's repair on nominal capacitance with margins for it.
+  review G5), and the rate alarm bound at 125 MHz (interface note, Rate
+  bound), which the one netlist of both grades keeps at 312,500 packets a
+  second.
 - The limits misstate the requirements in one place: `cells` = 62,000 for
-  the base is only a ceiling (the plan's 31,000 is not reachable; 36,524
+  the base is only a ceiling (the plan's 31,000 is not reachable; 37,559
   logic cells). The 2K's 76,000 is twice its estimate and holds.
 
 ## Releases
