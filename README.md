@@ -45,7 +45,7 @@ S3 for the base, all from the release 3.0 RTL and the layout files of commit
 flood; the present bench's 2K mutants, run on their own, gave the same 25 of
 30. CI (`make ci`)
 passed on a clean clone of commit 9069eeb with an empty HOME in
-25 minutes (20 steps); the commits after it change documents only.
+25 minutes (20 steps); the commits after it change documents and add two record rows to the pending list.
 
 ## Speke-TSR-2K
 
