@@ -938,7 +938,7 @@ package tsr_ref_model;
     flow_t     entry = '0;
     bit        unsure = 0;
     bit        looked_up = 0;
-    bit        nop_seen = 0;
+    bit        list_ended = 0;   // by a NOP, or by a SOFT_RESET of its own input
     int        generation = 0;
     bit        payload = 0;
     bit        hit_by_soft_reset = 0;

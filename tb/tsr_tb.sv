@@ -286,19 +286,22 @@ module tsr_tb;
 
   function automatic void packet_command(int k, packet_record p, int index, real t);
     bit [63:0] c;
-    if (p.nop_seen)
+    if (p.list_ended)
       return;
     for (int i = 0; i < 8; i++)
       c = {c[55:0], p.bytes[4 + 8 * index + i]};
     if (c[63:56] == 8'h00) begin
-      p.nop_seen = 1;
+      p.list_ended = 1;
       return;
     end
     void'(model.command(k, c, t));
-    if (c[63:56] == 8'h04)
+    if (c[63:56] == 8'h04) begin
       for (int j = 0; j < 8; j++)
         if (c[j])
-          soft_reset_hits(j, t);
+          soft_reset_hits(j, k, t);
+      if (c[k])
+        p.list_ended = 1;
+    end
   endfunction
 
   // Kinds: 0 data flow, 1 PAT or PMT, 2 configuration, 3 null or unknown PID.
@@ -334,7 +337,7 @@ module tsr_tb;
     return text == "" ? "" : {"; flagged packets of the flow before it:", text};
   endfunction
 
-  function automatic void soft_reset_hits(int j, real t);
+  function automatic void soft_reset_hits(int j, int from, real t);
     packet_record p = rx_current[j];
     real          limit = model.soft_reset_end(j);
     // The null test stands alone because Verilator may evaluate both sides of a && of two bits.
@@ -346,6 +349,14 @@ module tsr_tb;
           soft_reset_aborts++;
         if (p.verdict == H_PAT || p.verdict == H_PMT)
           model.psi_unsure++;
+      end
+      // The commands of a configuration packet that complete after a reset from another input are
+      // dropped. One that completes within 8 bits of it may or may not run.
+      if (j != from && p.verdict == H_CONFIG && p.taken >= 32 && !p.list_ended) begin
+        int since = (p.taken - 32) % 64;
+        if (since < 8 || since > 56)
+          $fatal(1, "bench: a command of input %0d completes %0d bits from a soft reset of its input", j, since < 8 ? since : 64 - since);
+        p.list_ended = 1;
       end
     end
     p = rx_last[j];
@@ -1796,6 +1807,47 @@ module tsr_tb;
     end
     wait_all_sent();
     wait_ns(model.command_max_ns + 2000.0);
+
+    // SOFT RESETS BEHIND A FULL QUEUE
+    // One more packet on every input: inputs 0, 2 and 4 first, input 1 4 bits later, input 5 8
+    // bits later and inputs 3, 6 and 7 12 bits later. The even inputs and input 5 raise the rates
+    // of 23 flows of output A each, to a rate sum of 39,063, so that the alarm rises only if none
+    // of these writes is lost. From slot 10 on, input 1 resets inputs 3 and 7 in every slot, while
+    // the flow writes of inputs 0, 2 and 4 keep the parser busy. The write of input 6 then waits
+    // behind the reset, and as five commands a slot wait, it takes every place of the queue in
+    // turn. The commands of inputs 3 and 7 from slot 10 on must be dropped. They rewrite the flow
+    // that the sample sends their input, with a new PID.
+    begin
+      int  raised = 5 * 23;
+      real remaining = 39063.0 - model.rate_sum[0];
+      for (int k = 0; k < 8; k++) begin
+        bit [63:0] burst[$];
+        int        set = 8 * ((k * 67) % (FLOW_SETS / 8)) + k;
+        for (int i = 0; i < 23; i++)
+          if (k % 2 == 0 || k == 5) begin
+            int rate = raised == 1 ? 1 + int'(remaining) : 1 + int'(remaining) / raised;
+            burst.push_back(capacity_flow(k + 8 * (i + 4), k % 2, 0, 16'(rate)));
+            remaining -= rate - 1;
+            raised--;
+          end else if (k == 1)
+            burst.push_back(i < 10 ? cmd_reg_write(8'h06, 32'hFF) : cmd_soft_reset(8'h88));
+          else
+            burst.push_back(i < 10 ? cmd_reg_write(8'h06, 32'hFF) :
+                            data_flow(k, capacity_pid(set, 0), 13'h1800 + 13'(k), set % 2, set % 8, 1'b0, 16'd1));
+        if (k % 2 || k == 6)
+          send(k, idle_item(k == 1 ? 4 : k == 5 ? 8 : 12));
+        send(k, config_packet(burst));
+      end
+      wait_all_sent();
+      wait_ns(model.soft_reset_max_ns + 16.0 * model.max_bit_period() + model.command_max_ns);
+      if (!model.expect_alarm)
+        fail($sformatf("bench: the model's rate sum of output A is %0.0f after the burst", model.rate_sum[0]));
+      settle();
+
+      // output A back below the bound
+      configure(6, '{capacity_flow(8 * 4, 0, 0, 16'd1)});
+      settle();
+    end
 
     if (model.cfg_rise_ns.size() - model_from != refused || model.flows_held() != 2 * FLOW_SETS || model.cfg_flag ||
         model.expect_alarm)
