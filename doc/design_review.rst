@@ -418,7 +418,7 @@ findings.
      - With a queue, commands of input k that complete after a SOFT_RESET of input k, but before it executes, would still execute.
      - medium
      - A SOFT_RESET that executes marks the waiting commands of the inputs it resets as dropped (they execute as NOPs), drops a command of those inputs completing in the same cycle, and clears their parse state.
-     - not covered yet: no bench run resets an input while its commands wait in the queue, and the mutant of the fourth entry's port bit survives for it (mutant 29 of the base's draw, 28 of the 2K's; listed open)
+     - the ``config`` run's burst of FLOW_WRITE packets on several inputs with a SOFT_RESET of some of them while their commands wait in the queue (passed in both parts at 8.0 and 8.51 ns). It catches a stuck port bit of the fourth queue entry, which the bench before it missed
    * - F6
      - With a queue, a NOP that waits would leave its packet open, and the words after it would be parsed as commands.
      - medium
