@@ -1,5 +1,8 @@
 # CORE CLOCK
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
+# The board holds the high time of core_clk between 45% and 55% of the
+# period. The falling edge stands at 45%, where setup of the byte clocks'
+# outputs is worst, and their hold uncertainty covers the rest of the range.
+create_clock -name core_clk -period 8.51 -waveform {0 3.8295} [get_ports core_clk]
 set_clock_uncertainty -setup 0.2553 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -17,7 +20,7 @@ foreach k {0 1 2 3 4 5 6 7} {
 
 # BYTE CLOCKS
 # The divider toggles on the falling edge of core_clk, so each byte clock
-# takes core_clk edges 2, 4 and 6 (waveform 4.255/12.765). A plain
+# takes core_clk edges 2, 4 and 6 (waveform 3.8295/12.3395). A plain
 # divide-by-two would be timed from the rising edges and show a false hold
 # miss on every output. The clocks sit on the mask gate after the divider
 # register, where the clock tree builder accepts them.
@@ -29,8 +32,13 @@ foreach port {outa outb} {
 
     create_generated_clock -name ${port}_clk -source [get_pins u_core/u_${port}/u_byte_clock/u_cell/Y] \
         -master_clock ${port}_div -divide_by 1 [get_ports ${port}_clk]
-    set_clock_uncertainty -setup 0.5106 [get_clocks ${port}_clk]
-    set_clock_uncertainty -hold 0.05 [get_clocks ${port}_clk]
+    # The forwarded edge follows the falling edge of core_clk at its pad, and
+    # its data the rising edge. Hold therefore adds the range of the high time
+    # (10% of the period, 0.851 ns) and 0.45 ns for the pad's slower fall at
+    # a 1.0 ns board edge, the most at any corner. Setup adds 0.08 ns for its
+    # faster fall at the sharpest edge of the pad's tables (0.12 ns).
+    set_clock_uncertainty -setup 0.5906 [get_clocks ${port}_clk]
+    set_clock_uncertainty -hold 1.351 [get_clocks ${port}_clk]
 }
 
 # PROPAGATED CLOCKS
@@ -55,7 +63,9 @@ set clock_ports [get_ports {core_clk ref_clk in*_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $input_ports
 # The clock pins get a fixed edge rate at the driver's input, because the
 # core_clk pad delays a falling edge more than a rising one, by an amount
-# that follows the edge rate and moves the output change point.
+# that follows the edge rate and moves the output change point. The driver
+# gives the pad about 0.4 ns at the slow corner, and the byte clocks'
+# uncertainty covers the board's range of edges.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.2 -input_transition_fall 0.2 $clock_ports
 
 # SERIAL INPUTS

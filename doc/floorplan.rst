@@ -116,7 +116,10 @@ of its own (``scan_divider_hop_*``), which moves with the divider to its pad
 before the tree is built. The divider's output is the source of its byte
 clock, a net that repair does not buffer, so without that buffer the hop
 between the two dividers could not be padded for hold (run N7 missed it by
-0.03 ps at the fast corner).
+0.03 ps at the fast corner). Each output pad register drives its pad alone,
+and its hop and any core loads pass a buffer beside it (``PORT_core_tap``),
+so that the pad's rising delay does not follow a long net (run record,
+Outputs at the duty-cycle and edge limits of core_clk).
 
 The chain list is written to ``build/flow/scan_chains.txt``, one block per
 chain::

@@ -295,8 +295,8 @@ Clocks
    * - ``core_clk``
      - 125 MHz (8.0 ns) in the 125 MHz grade, 117.5 MHz (8.51 ns) in the
        117.5 MHz part
-     - edge rate near 0.2 ns at the pad, because the pad's rise and fall
-       delays differ and the output window depends on them
+     - high time 45% to 55% of the period, rise and fall times of at most
+       1.0 ns (*Duty cycle and edges*)
    * - ``ref_clk``
      - 27 MHz (37.037 ns)
      - the studio reference that PCRs count in
@@ -307,6 +307,94 @@ Clocks
 The four sources are asynchronous to each other. The forwarded byte clocks
 ``outa_clk`` and ``outb_clk`` are ``core_clk`` / 2 (16.0 ns in the 125 MHz
 grade, 17.02 ns in the 117.5 MHz part) and need no board clock.
+
+Duty cycle and edges
+~~~~~~~~~~~~~~~~~~~~
+
+Each byte clock rises on a falling edge of ``core_clk``, and the output pad
+registers load on the next rising edge. The outputs therefore change one low
+time of ``core_clk`` after the forwarded edge, and the delay of the
+``core_clk`` pad on its falling edge moves that point as well. The pad's
+rising delay hardly depends on the edge at its input, but its falling delay
+grows by about half of any added edge time. The board must keep ``core_clk``
+within these limits, which an ordinary crystal oscillator meets:
+
+- a high time of 45% to 55% of the period, measured at half of IOVDD
+- rise and fall times of at most 1.0 ns, from 10% to 90% of IOVDD, at the pin
+
+A sharper edge needs no limit, because the constraints take the sharpest
+edge in the pad's timing tables (0.12 ns).
+
+The constraints time both limits. ``core_clk`` falls at 45% of its period,
+where output setup is worst, and the forwarded clocks' uncertainty adds the
+terms that move the change point toward the receiver's hold or setup limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - 125 MHz grade
+     - 117.5 MHz part
+   * - falling edge of ``core_clk``
+     - 3.6 ns
+     - 3.8295 ns
+   * - hold, range of the high time (10% of the period)
+     - 0.8 ns
+     - 0.851 ns
+   * - hold, slower fall of the pad at a 1.0 ns edge
+     - 0.45 ns
+     - 0.45 ns
+   * - hold uncertainty of ``outa_clk`` and ``outb_clk``, with 0.05 ns
+     - 1.30 ns
+     - 1.351 ns
+   * - setup, faster fall of the pad at a 0.12 ns edge
+     - 0.08 ns
+     - 0.08 ns
+   * - setup uncertainty of ``outa_clk`` and ``outb_clk``, with 3% of the
+       byte period
+     - 0.56 ns
+     - 0.5906 ns
+
+The edge terms were measured on the routed layout B7 with the sign-off
+extraction and 5% derates, one corner at a time (``make edge-terms``). Each
+case sets the edge at the pad pin and reads the worst output slack against
+the constraints' own edge, which the driving cell gives the pad pin (0.41 ns
+falling at the slow corner, 0.25 ns at the typical and 0.17 ns at the fast
+one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pad fall delay, own edge
+     - at 0.12 ns
+     - at 1.0 ns
+     - output hold lost at 1.0 ns
+     - output setup lost at 0.12 ns
+   * - slow
+     - 0.799 ns
+     - 0.693 ns
+     - 1.107 ns
+     - 0.315 ns
+     - 0.077 ns
+   * - typical
+     - 0.512 ns
+     - 0.460 ns
+     - 0.913 ns
+     - 0.403 ns
+     - 0.039 ns
+   * - fast
+     - 0.333 ns
+     - 0.307 ns
+     - 0.780 ns
+     - 0.448 ns
+     - 0.018 ns
+
+The delays are late values with the derate. The pad's rising delay changed
+by less than 1 ps over the same edges. One uncertainty serves every corner,
+so it takes the largest term of each kind, the fast corner's for hold and the
+slow corner's for setup. The other corners are timed with up to 0.13 ns of
+hold and 0.06 ns of setup in hand.
 
 Clock arrivals
 ~~~~~~~~~~~~~~
@@ -530,25 +618,56 @@ grades.
      - rising ``outb_clk``
      - the same
 
-The output window is the byte period less the receiver's setup and hold, and
-less the clock uncertainty of the constraints (0.48 ns for setup in the
-125 MHz grade, 0.5106 ns in the 117.5 MHz part, and 0.05 ns for hold in
-both). The pad registers load half a core cycle after the forwarded edge
-(4.0 ns and 4.255 ns), which leaves these margins before skew and the OCV of
-the output pads (Speke-TSR specification, Output timing):
+The output window is the byte period less the receiver's setup and hold,
+less 3% of the byte period for setup (0.48 ns in the 125 MHz grade, 0.5106 ns
+in the 117.5 MHz part) and less 0.05 ns for hold (Speke-TSR specification,
+Output timing). It holds over the whole range of duty cycle and edges in
+*Duty cycle and edges*, whose terms the constraints add on top. The outputs
+change one low time of ``core_clk`` after the forwarded edge, moved by the
+pad's falling delay. That leaves these margins before skew, the difference
+between the ``core_clk`` pad's own rising and falling delays, and the OCV of
+the output pads:
 
 .. list-table::
    :header-rows: 1
 
-   * - margin
+   * - figure
      - 125 MHz grade
      - 117.5 MHz part
-   * - hold, change point less 1.05 ns
-     - 2.95 ns
-     - 3.2 ns
-   * - setup, latest change less change point
-     - 1.12 ns
-     - 1.15 ns
+   * - earliest change, shortest low time less the slower fall
+     - 3.6 - 0.45 = 3.15 ns
+     - 3.83 - 0.45 = 3.38 ns
+   * - latest change, longest low time plus the faster fall
+     - 4.4 + 0.08 = 4.48 ns
+     - 4.68 + 0.08 = 4.76 ns
+   * - hold margin, earliest change less 1.05 ns
+     - 2.10 ns
+     - 2.33 ns
+   * - setup margin, end of the window less latest change
+     - 5.12 - 4.48 = 0.64 ns
+     - 5.41 - 4.76 = 0.65 ns
+
+W1 timed ``core_clk`` at a 50% duty cycle with the driving cell's edge, so
+its output figures below hold for such a clock alone. The present
+constraints time the limits, and the base's layout B7 and the 2K's layout
+from the same flow gave these functional slacks (sign-off timing, release
+3.0 RTL, not a release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output slack (ns), slow / typical / fast
+     - setup
+     - hold
+   * - 125 MHz grade (B7)
+     - +0.675 / +0.684 / +0.654
+     - +0.245 / +0.748 / +1.117
+   * - 117.5 MHz part (B7)
+     - +0.684 / +0.693 / +0.663
+     - +0.474 / +0.977 / +1.347
+   * - Speke-TSR-2K (N10)
+     - +0.667 / +0.684 / +0.649
+     - +0.467 / +0.990 / +1.364
 
 The sign-off timing of W1 met the window in both modes at every corner in
 both grades, with extracted parasitics and 5% OCV:
@@ -821,7 +940,9 @@ Shift procedure:
    must fall again only while ``rst_n`` is low.
 2. Set ``scan_en`` = 1 and drive all ten clock pins (``core_clk``,
    ``ref_clk``, ``in0_clk`` .. ``in7_clk``) with one 25 MHz waveform (40 ns
-   period). The byte clock pins ``outa_clk`` and ``outb_clk`` stay low.
+   period), high for 20 ns as the shift constraints time it. The limits of
+   *Duty cycle and edges* are the board's, for functional mode. The byte
+   clock pins ``outa_clk`` and ``outb_clk`` stay low.
 3. Change each chain's head no earlier than 1.0 ns after a rising edge, and
    settle it no later than 16 ns after it. The tails are stable from 24 ns
    after a rising edge until 1.0 ns after the next one. These are the input

@@ -353,14 +353,14 @@ PSI packet or a null packet (0x47 0x1F 0xFF 0x10, then 184 bytes of 0xFF).
 
 The byte clock ``outa_clk`` is ``core_clk`` divided by two. Its rising edge
 comes on a falling edge of ``core_clk``. Data, valid, sync and status change
-only on the ``core_clk`` rising edge half a core cycle after a rising edge of
-the byte clock, and the receiver takes them on the next rising edge of the
-byte clock. At the pins this gives the receiver data from 1.05 ns after one
-rising edge of the byte clock to 5.41 ns after it in the 117.5 MHz part, and to
-5.12 ns after it in the 125 MHz grade (the window is derived in the
-specification, Output timing). In reset the byte clocks are low, and data,
-valid, sync and status are 0. In scan (``test_mode`` = 1) the byte clocks are
-held low (Test mode).
+only on the next ``core_clk`` rising edge after a rising edge of the byte
+clock, one low time of ``core_clk`` later, and the receiver takes them on the
+next rising edge of the byte clock. At the pins this gives the receiver data
+from 1.05 ns after one rising edge of the byte clock to 5.41 ns after it in
+the 117.5 MHz part, and to 5.12 ns after it in the 125 MHz grade (the window
+is derived in the specification, Output timing). In reset the byte clocks are
+low, and data, valid, sync and status are 0. In scan (``test_mode`` = 1) the
+byte clocks are held low (Test mode).
 
 Between packets. Packets follow each other without a gap, so valid is high in
 every byte period from the first byte of the first packet after reset on. Until

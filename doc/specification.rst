@@ -28,10 +28,11 @@ The base comes in two speed grades from one layout, the 117.5 MHz part
 at 117.5 MHz alone, with the clocks and constraints of the 117.5 MHz part. The
 constraints of the 125 MHz grade are derived from the 117.5 MHz ones, and only
 the figures that follow the core period differ: the core and byte clock
-periods, their setup uncertainties, the output delay, and the one-period bounds
-on ``rst_n`` and on the crossings into and out of ``core_clk`` (8.51 ns and 8.0
-ns). Every latency in core cycles is the same in both grades, and this note
-gives both figures wherever a time follows the core period.
+periods, the falling edge of ``core_clk``, the byte clocks' uncertainties, the
+output delay, and the one-period bounds on ``rst_n`` and on the crossings into
+and out of ``core_clk`` (8.51 ns and 8.0 ns). Every latency in core cycles is
+the same in both grades, and this note gives both figures wherever a time
+follows the core period.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +74,11 @@ the 117.5 MHz part, and 0.24 ns and 0.48 ns in the 125 MHz grade. In both
 grades it is 0.375 ns on the input clocks, 1.1112 ns on ``ref_clk`` and 1.2 ns
 in shift. Hold uncertainty is 50 ps, with 5% OCV derates at the slow corner
 (slow_1p08V_125C, maximum RC) and at the fast corner (fast_1p32V_m40C, minimum
-RC).
+RC). ``core_clk`` falls at its shortest high time, and the forwarded clocks
+``outa_clk`` and ``outb_clk`` add the rest of the high time's range to their
+hold uncertainty and the terms of the ``core_clk`` pad's edge to both. The
+limits and the terms are given in the integration notes (Speke-TSR
+integration notes, Clocks).
 
 There are two modes.
 
@@ -90,19 +95,26 @@ Each byte clock is a divide-by-two register (``byte_clock_div``) on the falling
 edge of ``core_clk``, passed through the clock mask cell (``u_byte_clock``),
 which holds it low while ``test_mode`` is 1. The constraints define
 ``outa_div`` on the mask cell's output with ``-edges {2 4 6}`` of ``core_clk``
-(waveform 4.255 / 12.765 ns in the 117.5 MHz part and 4.0 / 12.0 ns in the
-125 MHz grade) and ``outa_clk`` on the port from it. A plain
+(waveform 3.8295 / 12.3395 ns in the 117.5 MHz part and 3.6 / 11.6 ns in the
+125 MHz grade, with the falling edge of ``core_clk`` at 45% of its period) and
+``outa_clk`` on the port from it. A plain
 ``-divide_by 2`` would be timed from the rising edges and show a false hold miss
 of about 2.6 ns on every output.
+
+The rising delay of a 16 mA output pad grows with the edge at its input, and
+both ends of the output window are rising edges at the pads. The layout
+therefore takes the mask cell at double strength (``sg13g2_nor2b_2``) and
+lets each pad register drive its pad alone. The divider is clocked from its
+port's branch, a leaf stage ahead of the pad registers, which moves the change
+point away from the receiver's hold limit.
 
 Output timing
 ~~~~~~~~~~~~~
 
 The receiver needs data from the output delay (65% of the byte period) before
-to 1.0 ns after a rising edge of the byte clock. With the byte clock's setup
-uncertainty and 50 ps of hold uncertainty, data may change at the pad only
-between 1.05 ns after that edge and the byte period less the output delay and
-the setup uncertainty.
+to 1.0 ns after a rising edge of the byte clock. With 3% of the byte period
+for setup and 50 ps for hold, data may change at the pad only between 1.05 ns
+after that edge and the byte period less the output delay and that 3%.
 
 .. list-table:: Output window after the forwarded edge
    :header-rows: 1
@@ -116,7 +128,7 @@ the setup uncertainty.
    * - output delay
      - 11.1 ns
      - 10.4 ns
-   * - setup uncertainty
+   * - 3% of the byte period
      - 0.5106 ns
      - 0.48 ns
    * - earliest change
@@ -125,26 +137,20 @@ the setup uncertainty.
    * - latest change
      - 17.02 - 11.1 - 0.51 = 5.41 ns
      - 16.0 - 10.4 - 0.48 = 5.12 ns
-   * - change point, half a core cycle
-     - 4.255 ns
-     - 4.0 ns
-   * - hold margin
-     - 4.255 - 1.05 = 3.2 ns
-     - 4.0 - 1.05 = 2.95 ns
-   * - setup margin
-     - 5.41 - 4.255 = 1.15 ns
-     - 5.12 - 4.0 = 1.12 ns
 
 Launching data and clock on the same core edge gives 0 ns and fails hold, and a
 whole core cycle gives 8.51 ns (8.0 ns in the 125 MHz grade) and fails setup.
 So the byte clock rises on a falling edge of ``core_clk``, and every output pad
-register (data, valid, sync and status) loads on the rising edge half a core
-cycle later, in alternate cycles (the byte phase). Data then changes at the
-change point of the table, which leaves the hold and setup margins shown there
-before skew and the OCV of two 4.2 ns output pads (about 0.4 ns). The
-``core_clk`` input pad passes a falling edge about 0.6 ns later than a rising
-one at the slow corner, which moves the change point toward the middle of the
-window, so the constraints set the input transition of the clock pins.
+register (data, valid, sync and status) loads on the next rising edge, in
+alternate cycles (the byte phase). Data then changes one low time of
+``core_clk`` after the forwarded edge, about half a core cycle, which leaves
+margins on both sides before skew and the OCV of two 4.2 ns output pads (about
+0.4 ns). The ``core_clk`` input pad passes a falling edge about 0.6 ns later
+than a rising one at the slow corner, which moves the change point toward the
+middle of the window, so the constraints set the input transition of the clock
+pins. The board's duty cycle and edge rate move the change point as well. The
+limits that the board must keep and the margins they leave are derived in the
+integration notes (Speke-TSR integration notes, Clocks and Board timing).
 
 The timer sees ``core_clk`` launch every 8.51 ns (8.0 ns in the 125 MHz
 grade), so the output paths take a multicycle of 2 for setup and 1 for hold

@@ -265,6 +265,7 @@ foreach inst [$block getInsts] {
     set inverter [[driver_of $clock_net] getInst]
     if { [string match sg13g2_inv_* [[$inverter getMaster] getName]] && [llength [$clock_net getITerms]] == 2 } {
       lappend port_pins($group) [$inverter findITerm A]
+      set port_divider($group) [$inverter findITerm A]
     } else {
       puts "Divider [[$source getInst] getName] stays on its leaf"
     }
@@ -286,9 +287,13 @@ foreach group [lsort [array names port_pins]] {
     lappend old_nets [$pin getNet]
   }
 
-  # Leaves of up to eight pins in order along the pads.
+  # Leaves of up to eight pad registers in order along the pads.
+  set divider [expr { [info exists port_divider($group)] ? $port_divider($group) : "" }]
   set keyed {}
   foreach pin $pins {
+    if { $pin == $divider } {
+      continue
+    }
     lassign [centre_of [list [$pin getInst]]] x y
     lappend keyed [list [expr { $group == "outa" ? $y : $x }] $pin]
   }
@@ -307,6 +312,15 @@ foreach group [lsort [array names port_pins]] {
   set branch [new_buffer sg13g2_buf_16 ${group}_port_branch {*}[centre_of $leaves]]
   foreach leaf $leaves {
     [$leaf findITerm A] connect [[$branch findITerm X] getNet]
+  }
+
+  # The divider hangs from the branch itself, a leaf stage ahead of the pad
+  # registers, so that the forwarded edge leaves about 0.15 ns earlier than
+  # from a leaf. Output hold at the longest high time of core_clk takes that
+  # from output setup, which had 0.84 ns in run B5.
+  if { $divider != "" } {
+    $divider disconnect
+    $divider connect [[$branch findITerm X] getNet]
   }
   set arrival [feed_near $branch $pins $flop_mean 1000 {sg13g2_buf_8 sg13g2_buf_16} $root]
   puts [format "Port %s: %d pins on %d leaves, mean arrival %.3f ns (tree %.3f ns, flops %.3f ns)" \

@@ -332,6 +332,39 @@ clock-checks-test: final-parasitics
 	  { echo "clock report passed a broken line of the fast corner's arrivals"; exit 1; }
 	@echo "clock checks failed the bad layout, the missing corner and the broken line as expected"
 
+# EDGE TERMS OF CORE_CLK
+# The output slack that each corner loses when the core_clk pad sees a 1.0 ns
+# falling edge (hold) or a 0.12 ns one (setup), against the driving cell's own
+# edge, with the rising edge at the other end of the range. The forwarded
+# clocks' uncertainty must carry the largest term of each kind (integration
+# notes, Duty cycle and edges). The terms follow the pad's own edge, which the
+# extraction of the clock port sets, so they are read from a sign-off run's
+# layout and parasitics (EDGE_SIGNOFF, a folder that signoff run wrote).
+EDGE_SIGNOFF ?= build/signoff/$(basename $(notdir $(or $(GRADE_CFG),$(SIGNOFF_CFG))))
+EDGE_DIR     ?= $(FLOW_BUILD)/edge_terms
+
+# edge_case CORNER, FALL, RISE, NAME
+edge_case = LAYOUT=$(EDGE_SIGNOFF)/layout/final.odb SDC=$(FLOW_SDC) CORNER=$(1) LIBS="$(HANDOFF_LIBS_$(1))" \
+  SPEF=$(EDGE_SIGNOFF)/parasitics/$(1).spef FALL=$(2) RISE=$(3) \
+  $(CLOCK_TOOL) scripts/edge_terms.tcl > $(EDGE_DIR)/$(1)_$(4).log 2>&1 \
+  || status=1;
+
+.PHONY: edge-terms
+
+edge-terms:
+	@mkdir -p $(EDGE_DIR)
+	@rm -f $(EDGE_DIR)/*.log
+	@status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call edge_case,$(corner),,,own) \
+	  $(call edge_case,$(corner),1.0,0.12,hold) $(call edge_case,$(corner),0.12,1.0,setup)) \
+	grep -h '^edge ' $(EDGE_DIR)/*.log > $(EDGE_DIR)/cases.txt; \
+	awk '{ hold[$$2, $$3] = $$5; setup[$$2, $$3] = $$7; corners[$$2] = 1 } \
+	  END { for (corner in corners) printf "%s: hold term %.3f ns, setup term %.3f ns\n", corner, \
+	    hold[corner, "own"] - hold[corner, "1.0"], setup[corner, "own"] - setup[corner, "0.12"] }' \
+	  $(EDGE_DIR)/cases.txt | sort | tee $(EDGE_DIR)/edge_terms.txt; \
+	[ $$(wc -l < $(EDGE_DIR)/cases.txt) -eq 9 ] || { echo "FAIL edge terms: $$(wc -l < $(EDGE_DIR)/cases.txt) of 9 cases"; status=1; }; \
+	exit $$status
+
 # The placed layout with setup repair on placement estimates.
 timing-place-repair: place
 	@mkdir -p $(TIMING_DIR)

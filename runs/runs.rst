@@ -585,6 +585,56 @@ placement, of the tree build or of routing.
      - 0 (router)
      - 2,503,311
      - Speke-TSR-2K: trial and first full pass (Closing the 2K)
+   * - B4
+     - 37,559 (base)
+     - GDS, constraints at the duty-cycle and edge limits
+     - +0.088 at 8.0 ns, +0.582 at 8.51 ns (sign-off)
+     - 0.00
+     - -0.163 (output hold at 8.0 ns)
+     - 0
+     - 0 (router)
+     - 2,502,186
+     - Outputs at the duty-cycle and edge limits of core_clk
+   * - B5
+     - 37,559 (base)
+     - GDS, pad registers with a core tap, masks at double strength
+     - +0.148 at 8.0 ns (sign-off)
+     - 0.00
+     - +0.058 (output hold at 8.0 ns)
+     - 0
+     - 0 (router)
+     - 2,502,988
+     - Outputs at the duty-cycle and edge limits of core_clk
+   * - B6
+     - 37,559 (base)
+     - GDS, dividers on their port branches
+     - +0.178 at 8.0 ns, +0.672 at 8.51 ns (sign-off)
+     - 0.00
+     - +0.035
+     - 0
+     - 0 (router)
+     - 2,502,050
+     - Outputs at the duty-cycle and edge limits of core_clk
+   * - B7
+     - 37,559 (base)
+     - GDS, setup edge term 0.08 ns
+     - +0.090 at 8.0 ns, +0.585 at 8.51 ns (sign-off)
+     - 0.00
+     - -0.004 (SRAM input, fast)
+     - 0
+     - 0 (router)
+     - 2,510,389
+     - Outputs at the duty-cycle and edge limits of core_clk
+   * - N10
+     - 38,026 (2K)
+     - GDS of the 2K with B7's flow
+     - +0.253 (sign-off)
+     - 0.00
+     - +0.015 (fast)
+     - 0
+     - 0 (router)
+     - 3,236,352
+     - Outputs at the duty-cycle and edge limits of core_clk
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report
