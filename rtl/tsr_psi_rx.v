@@ -29,10 +29,15 @@ module tsr_psi_rx (
     localparam FULL    = 2'd2;
     localparam READY   = 2'd3;
 
-    localparam IGNORE   = 2'd0;
-    localparam CONTINUE = 2'd1;
-    localparam POINTER  = 2'd2;
-    localparam SKIP     = 2'd3;
+    // Bit 2 marks the pointer bytes of a start on the open section's PID,
+    // which still belong to that section. Without it the mode starts the new
+    // section at the same byte.
+    localparam IGNORE       = 3'd0;
+    localparam CONTINUE     = 3'd1;
+    localparam POINTER      = 3'd2;
+    localparam SKIP         = 3'd3;
+    localparam TAIL_POINTER = 3'd6;
+    localparam TAIL         = 3'd7;
 
     localparam IDLE    = 3'd0;
     localparam LOAD    = 3'd1;
@@ -121,7 +126,7 @@ module tsr_psi_rx (
 
     // INPUT CONTEXTS
     reg [1:0]  buffer_state [0:7];
-    reg [1:0]  packet_mode  [0:7];
+    reg [2:0]  packet_mode  [0:7];
     reg [7:0]  skip_count   [0:7];
     reg [12:0] section_pid  [0:7];
     reg [9:0]  byte_count   [0:7];
@@ -147,7 +152,7 @@ module tsr_psi_rx (
     reg        word_ignore;
 
     reg [1:0]  work_state;
-    reg [1:0]  work_mode;
+    reg [2:0]  work_mode;
     reg [7:0]  work_skip;
     reg [12:0] work_pid;
     reg [9:0]  work_count;
@@ -158,7 +163,7 @@ module tsr_psi_rx (
     reg        prep_same;
     reg        prep_next_same;
     reg        prep_present;
-    reg [1:0]  prep_mode;
+    reg [2:0]  prep_mode;
     reg [7:0]  prep_skip;
     reg [6:0]  prep_index;
     reg [9:0]  prep_count;
@@ -246,7 +251,10 @@ module tsr_psi_rx (
     // PREPARE
     reg        present;
     reg [1:0]  start_lane;
-    reg [1:0]  mode_after;
+    reg [2:0]  word_bytes;             // lanes that carry bytes of the section
+    reg        starting;
+    reg [9:0]  count_after;
+    reg [2:0]  mode_after;
     reg [7:0]  skip_after;
     reg [10:0] base;
     reg [10:0] position;
@@ -265,17 +273,20 @@ module tsr_psi_rx (
     always @* begin
         present    = 1'b0;
         start_lane = 2'd0;
+        word_bytes = 3'd0;
         mode_after = work_mode;
         skip_after = work_skip;
         if (!word_first && !word_abort && !word_ignore) begin
             case (work_mode)
                 CONTINUE: begin
-                    present = 1'b1;
+                    present    = 1'b1;
+                    word_bytes = 3'd4;
                 end
                 POINTER: begin
                     if (word[31:24] <= 8'd2) begin
                         present    = 1'b1;
                         start_lane = word[25:24] + 2'd1;
+                        word_bytes = {1'b0, ~word[25:24]};
                         mode_after = CONTINUE;
                     end else begin
                         skip_after = word[31:24] - 8'd3;
@@ -288,7 +299,32 @@ module tsr_psi_rx (
                     end else begin
                         present    = 1'b1;
                         start_lane = work_skip[1:0];
+                        word_bytes = 3'd4 - {1'b0, work_skip[1:0]};
                         mode_after = CONTINUE;
+                    end
+                end
+                // The lanes after the tail are written too. They lie past the
+                // end of a complete section, and only word_bytes is counted.
+                TAIL_POINTER: begin
+                    present    = 1'b1;
+                    start_lane = 2'd1;
+                    if (word[31:24] <= 8'd2) begin
+                        word_bytes = {1'b0, word[25:24]};
+                        mode_after = POINTER;
+                    end else begin
+                        word_bytes = 3'd3;
+                        skip_after = word[31:24] - 8'd3;
+                        mode_after = TAIL;
+                    end
+                end
+                TAIL: begin
+                    present = 1'b1;
+                    if (work_skip >= 8'd4) begin
+                        word_bytes = 3'd4;
+                        skip_after = work_skip - 8'd4;
+                    end else begin
+                        word_bytes = {1'b0, work_skip[1:0]};
+                        mode_after = SKIP;
                     end
                 end
                 default: begin
@@ -296,10 +332,22 @@ module tsr_psi_rx (
             endcase
         end
 
-        if (work_mode == CONTINUE)
-            base = {1'b0, work_count} - {9'd0, start_lane};
+        // The base follows the mode alone, without the pointer compares, to
+        // keep the rotation select short. A word without section bytes writes
+        // nothing whatever its base. A section that starts in this word takes
+        // no count from the context, and its bytes 1 and 2 replace the old
+        // length before the count reaches 3.
+        starting = work_mode == POINTER || work_mode == SKIP;
+        if (work_mode == TAIL_POINTER)
+            base = {1'b0, work_count} - 11'd1;
+        else if (!starting)
+            base = {1'b0, work_count};
+        else if (work_mode == POINTER)
+            base = {9'h1FF, ~word[25:24]};
         else
-            base = 11'd0 - {9'd0, start_lane};
+            base = 11'd0 - {9'd0, work_skip[1:0]};
+
+        count_after = (starting ? 10'd0 : work_count) + {7'd0, word_bytes};
 
         // Bytes 1 and 2 of the section carry section_length.
         length_after = work_length;
@@ -328,15 +376,17 @@ module tsr_psi_rx (
 
     // EXECUTE
     reg [1:0]  state_new;
-    reg [1:0]  mode_new;
+    reg [2:0]  mode_new;
     reg [12:0] pid_new;
     reg [9:0]  count_new;
     reg [11:0] length_new;
     reg        next_valid_new;
     reg [12:0] next_pid_new;
     reg        restart_timer;
-    reg        free_now;
+    reg        retry;
     reg        known;
+    reg        too_long;
+    reg        complete;
 
     always @* begin
         state_new      = work_state;
@@ -347,8 +397,10 @@ module tsr_psi_rx (
         next_valid_new = work_next_valid;
         next_pid_new   = work_next_pid;
         restart_timer  = 1'b0;
-        free_now       = 1'b0;
+        retry          = 1'b0;
         known          = prep_count >= 10'd3;
+        too_long       = prep_present && known && prep_length > 12'd509;
+        complete       = prep_present && known && {2'b00, prep_count} >= prep_length + 12'd3;
 
         if (word_abort) begin
             mode_new = IGNORE;
@@ -360,30 +412,51 @@ module tsr_psi_rx (
                 if (!word[22]) begin
                     if (work_state == COLLECT && prep_same)
                         mode_new = CONTINUE;
-                end else begin
-                    // A start on the locked PID fails the open section.
-                    free_now = work_state == FREE || (work_state == COLLECT && prep_same);
-                    if (free_now && (!work_next_valid || prep_next_same)) begin
-                        state_new      = COLLECT;
-                        mode_new       = POINTER;
-                        pid_new        = word_pid;
-                        count_new      = 10'd0;
-                        length_new     = 12'd0;
-                        next_valid_new = 1'b0;
-                        restart_timer  = 1'b1;
-                    end else if (free_now) begin
-                        state_new = FREE;
-                    end else if (!work_next_valid) begin
-                        next_valid_new = 1'b1;
-                        next_pid_new   = word_pid;
-                    end
+                end else if (work_state == COLLECT && prep_same) begin
+                    mode_new      = TAIL_POINTER;
+                    restart_timer = 1'b1;
+                end else if (work_state == FREE && (!work_next_valid || prep_next_same)) begin
+                    state_new      = COLLECT;
+                    mode_new       = POINTER;
+                    pid_new        = word_pid;
+                    count_new      = 10'd0;
+                    length_new     = 12'd0;
+                    next_valid_new = 1'b0;
+                    restart_timer  = 1'b1;
+                end else if (!work_next_valid) begin
+                    next_valid_new = 1'b1;
+                    next_pid_new   = word_pid;
                 end
             end
-        end else begin
-            if (prep_present && known && prep_length > 12'd509) begin
+        end else if (work_mode[2]) begin
+            // Tail of the open section
+            // A section still open at the new start fails, and the word is
+            // prepared again as the start of the next one.
+            if (complete && !too_long) begin
+                state_new = FULL;
+                mode_new  = IGNORE;
+                if (!work_next_valid) begin
+                    next_valid_new = 1'b1;
+                    next_pid_new   = word_pid;
+                end
+            end else if (too_long || !prep_mode[2]) begin
+                if ((!work_next_valid || prep_next_same) && !(word_last && prep_mode[2])) begin
+                    mode_new       = {1'b0, prep_mode[1:0]};
+                    next_valid_new = 1'b0;
+                    retry          = !prep_mode[2];
+                end else begin
+                    state_new = FREE;
+                    mode_new  = IGNORE;
+                end
+            end else if (word_last) begin
                 state_new = FREE;
                 mode_new  = IGNORE;
-            end else if (prep_present && known && {2'b00, prep_count} >= prep_length + 12'd3) begin
+            end
+        end else begin
+            if (too_long) begin
+                state_new = FREE;
+                mode_new  = IGNORE;
+            end else if (complete) begin
                 state_new = FULL;
                 mode_new  = IGNORE;
             end
@@ -416,7 +489,12 @@ module tsr_psi_rx (
                     engine <= EXECUTE;
                 end
                 EXECUTE: begin
-                    engine <= prep_mask_second != 4'd0 ? SECOND : IDLE;
+                    if (retry)
+                        engine <= LOAD;
+                    else if (prep_mask_second != 4'd0)
+                        engine <= SECOND;
+                    else
+                        engine <= IDLE;
                 end
                 default: begin
                     engine <= IDLE;
@@ -517,7 +595,7 @@ module tsr_psi_rx (
             prep_mode        <= mode_after;
             prep_skip        <= skip_after;
             prep_index       <= base[8:2];
-            prep_count       <= present ? base[9:0] + 10'd4 : work_count;
+            prep_count       <= count_after;
             prep_length      <= length_after;
             prep_data        <= rotated;
             prep_mask_first  <= mask_first;
