@@ -71,6 +71,7 @@ module tsr_cfg #(
     reg [SUM_BITS-1:0] rate_sum_b;
     /* verilator lint_on MULTIDRIVEN */
     reg        load_dirty;
+    reg        step_busy;
 
     // LOAD CHECK
     // Load exceeds 312,500 when 8 x sum + 10^6 / T > 312,500. With
@@ -91,14 +92,20 @@ module tsr_cfg #(
     reg         load_reached;
     reg  [10:0] load_low;
     reg         load_carry;
+    reg         result_a;              // output A, held until B is done
     reg         over_a;
     reg         over_b;
+    reg  [15:0] held_sum_b;
+    reg         held_negative_b;
+    reg  [15:0] held_interval_b;
 
-    wire        load_start    = load_dirty & ~load_busy;
-    wire [15:0] side_interval = load_side ? psi_interval_b : psi_interval_a;
-    wire [SUM_BITS-1:0] side_sum = load_side ? rate_sum_b : rate_sum_a;
-    wire        side_negative = (side_sum > 39062);
-    wire [18:0] side_margin   = 19'd312500 - {side_sum[15:0], 3'd0};
+    // A check starts only between rate steps and takes the sums and intervals
+    // of both outputs in one cycle, so it never sees a command half applied.
+    wire        load_start    = load_dirty & ~load_busy & ~step_busy;
+    wire [15:0] side_interval = load_side ? held_interval_b : psi_interval_a;
+    wire [15:0] side_sum_low  = load_side ? held_sum_b : rate_sum_a[15:0];
+    wire        side_negative = load_side ? held_negative_b : (rate_sum_a > 39062);
+    wire [18:0] side_margin   = 19'd312500 - {side_sum_low, 3'd0};
     wire [18:0] addend        = load_interval[15] ? load_margin : 19'd0;
     wire [11:0] low_sum       = {1'b0, load_product[9:0], 1'b0} + {1'b0, addend[10:0]};
     wire [10:0] high_sum      = load_product[20:10] + {3'd0, addend[18:11]} + {10'd0, load_carry};
@@ -221,7 +228,6 @@ module tsr_cfg #(
     // A signed step is added in two halves over two cycles, the low 13 bits
     // first. Both steps are taken when the table finishes, since the next
     // command can rewrite the request entry before the second step starts.
-    reg                step_busy;
     reg  [1:0]         step_phase;
     reg                step_valid;
     reg                step_output;
@@ -676,6 +682,7 @@ module tsr_cfg #(
             load_busy <= 1'b0;
             load_side <= 1'b0;
             load_step <= 6'd0;
+            result_a  <= 1'b0;
             over_a    <= 1'b0;
             over_b    <= 1'b0;
         end else if (load_busy) begin
@@ -684,13 +691,16 @@ module tsr_cfg #(
                 load_step <= 6'd0;
                 load_side <= 1'b1;
                 if (load_side) begin
+                    // Both results change together, so load moved from one
+                    // output to the other never shows both under.
+                    over_a    <= result_a;
                     over_b    <= side_over;
                     load_busy <= 1'b0;
                 end else begin
-                    over_a    <= side_over;
+                    result_a  <= side_over;
                 end
             end
-        end else if (load_dirty) begin
+        end else if (load_start) begin
             load_busy <= 1'b1;
             load_side <= 1'b0;
             load_step <= 6'd0;
@@ -706,6 +716,7 @@ module tsr_cfg #(
     wire load_setup_clock;
     wire load_even_clock;
     wire load_odd_clock;
+    wire load_hold_clock;
 
     tsr_clock_gate u_load_setup_gate (
         .clk         (clk),
@@ -728,6 +739,13 @@ module tsr_cfg #(
         .gated_clk   (load_odd_clock)
     );
 
+    tsr_clock_gate u_load_hold_gate (
+        .clk         (clk),
+        .enable      ((load_setup & ~load_side) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (load_hold_clock)
+    );
+
     always @(posedge load_setup_clock or negedge rst_n) begin
         if (!rst_n) begin
             load_margin   <= 19'd0;
@@ -737,6 +755,19 @@ module tsr_cfg #(
             load_margin   <= side_margin;
             load_negative <= side_negative;
             load_psi_on   <= (side_interval != 16'd0);
+        end
+    end
+
+    // Output B at the check start
+    always @(posedge load_hold_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            held_sum_b      <= 16'd0;
+            held_negative_b <= 1'b0;
+            held_interval_b <= 16'd0;
+        end else begin
+            held_sum_b      <= rate_sum_b[15:0];
+            held_negative_b <= (rate_sum_b > 39062);
+            held_interval_b <= psi_interval_b;
         end
     end
 
