@@ -511,33 +511,53 @@ module tsr_sched #(
             reg  [23:0] best_stamp;
             reg         best_pcr;
             reg  [23:0] best_deadline;
+            reg         round_valid;          // earliest head of the scan round so far
+            reg  [5:0]  round_queue;
+            reg  [SLOT_BITS-1:0] round_head;
+            reg  [23:0] round_stamp;
+            reg         round_pcr;
+            reg  [23:0] round_deadline;
             reg         psi_choice;
             reg  [2:0]  psi_region;
             reg  [2:0]  last_region;
-            wire        scan_changing;
+            wire        scan_dequeuing;
             wire        port_bit;
             wire [5:0]  pending_queue;
             wire        data_grant;
             wire        earlier;
             wire        take;
+            wire        round_start;
+            wire        round_earlier;
+            wire        round_take;
+            wire        round_clock;
+            wire        best_clock;
             wire [7:0]  ready;
             wire [15:0] ready_twice;
             wire [7:0]  ready_rotated;
             wire [2:0]  first_region;
             reg  [2:0]  ready_offset;
 
-            assign pending_queue = (port == 0) ? dequeue_queue_a : dequeue_queue_b;
-            assign port_bit      = (port != 0);
-            assign scan_changing = (!op_idle && op_output == port_bit && op_queue == scan) ||
-                                   (dequeue_pending[port] && pending_queue == scan);
-            assign data_grant    = grant[port] & best & ~psi_choice;
+            // Only a queue that is being dequeued is left out of the search,
+            // because its registers still hold the granted head. A queue that
+            // is being enqueued keeps its head and takes part.
+            assign pending_queue  = (port == 0) ? dequeue_queue_a : dequeue_queue_b;
+            assign port_bit       = (port != 0);
+            assign scan_dequeuing = (!op_idle && !op_enqueue && op_output == port_bit && op_queue == scan) ||
+                                    (dequeue_pending[port] && pending_queue == scan);
+            assign data_grant     = grant[port] & best & ~psi_choice;
 
             // Bit 23 of deadline - best_deadline, the wrap-aware "before".
             assign earlier = (deadline[23] ^ best_deadline[23] ^
                               (deadline[22:0] < best_deadline[22:0])) ||
                              (deadline == best_deadline && deadline_queue < best_queue);
-            assign take    = deadline_valid &&
-                             (!best || deadline_queue == best_queue || earlier);
+            assign take    = deadline_valid && (!best || earlier);
+
+            // Same test against the round
+            assign round_earlier = (deadline[23] ^ round_deadline[23] ^
+                                    (deadline[22:0] < round_deadline[22:0])) ||
+                                   (deadline == round_deadline && deadline_queue < round_queue);
+            assign round_start   = (deadline_queue == 6'd0);
+            assign round_take    = deadline_valid && (round_start || !round_valid || round_earlier);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -555,15 +575,11 @@ module tsr_sched #(
                     deadline_pcr   <= 1'b0;
                     deadline       <= 24'd0;
                     best           <= 1'b0;
-                    best_queue     <= 6'd0;
-                    best_head      <= {SLOT_BITS{1'b0}};
-                    best_stamp     <= 24'd0;
-                    best_pcr       <= 1'b0;
-                    best_deadline  <= 24'd0;
+                    round_valid    <= 1'b0;
                 end else begin
                     scan <= (scan == LAST_QUEUE) ? 6'd0 : scan + 6'd1;
 
-                    sample_valid  <= ~data_grant & ~scan_changing &
+                    sample_valid  <= ~data_grant & ~scan_dequeuing &
                                      (count_read[SLOT_BITS * {port_bit, scan} +: SLOT_BITS] != 0);
                     sample_queue  <= scan;
                     sample_head   <= head_read[SLOT_BITS * {port_bit, scan} +: SLOT_BITS];
@@ -577,16 +593,77 @@ module tsr_sched #(
                     deadline_pcr   <= sample_pcr;
                     deadline       <= sample_stamp + {4'd0, sample_budget, 4'd0};
 
-                    if (data_grant) begin
+                    if (data_grant)
+                        round_valid <= 1'b0;
+                    else if (round_take)
+                        round_valid <= 1'b1;
+                    else if (round_start)
+                        round_valid <= 1'b0;
+
+                    if (data_grant)
                         best <= 1'b0;
-                    end else if (take) begin
-                        best          <= 1'b1;
-                        best_queue    <= deadline_queue;
-                        best_head     <= deadline_head;
-                        best_stamp    <= deadline_stamp;
-                        best_pcr      <= deadline_pcr;
-                        best_deadline <= deadline;
-                    end
+                    else if (take)
+                        best <= 1'b1;
+                    else if (round_start)
+                        best <= round_valid;
+                end
+            end
+
+            // The choice takes an earlier head at once and is reloaded with
+            // the earliest head of the last scan round as a new round starts.
+            // A later deadline of the chosen queue itself (a raised budget)
+            // waits for that reload, because queues compared before it would
+            // otherwise be passed over until the next round.
+            tsr_clock_gate u_best_gate (
+                .clk         (clk),
+                .enable      (take | round_start | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (best_clock)
+            );
+
+            always @(posedge best_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    best_queue    <= 6'd0;
+                    best_head     <= {SLOT_BITS{1'b0}};
+                    best_stamp    <= 24'd0;
+                    best_pcr      <= 1'b0;
+                    best_deadline <= 24'd0;
+                end else if (take) begin
+                    best_queue    <= deadline_queue;
+                    best_head     <= deadline_head;
+                    best_stamp    <= deadline_stamp;
+                    best_pcr      <= deadline_pcr;
+                    best_deadline <= deadline;
+                end else begin
+                    best_queue    <= round_queue;
+                    best_head     <= round_head;
+                    best_stamp    <= round_stamp;
+                    best_pcr      <= round_pcr;
+                    best_deadline <= round_deadline;
+                end
+            end
+
+            // Round minimum
+            tsr_clock_gate u_round_gate (
+                .clk         (clk),
+                .enable      (round_take | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (round_clock)
+            );
+
+            always @(posedge round_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    round_queue    <= 6'd0;
+                    round_head     <= {SLOT_BITS{1'b0}};
+                    round_stamp    <= 24'd0;
+                    round_pcr      <= 1'b0;
+                    round_deadline <= 24'd0;
+                end else begin
+                    round_queue    <= deadline_queue;
+                    round_head     <= deadline_head;
+                    round_stamp    <= deadline_stamp;
+                    round_pcr      <= deadline_pcr;
+                    round_deadline <= deadline;
                 end
             end
 
