@@ -372,9 +372,9 @@ Scheduling
 
 Each output has ``QUEUES`` queues. A forwarded packet joins its flow's queue
 once its last byte is in the buffer. Its deadline is its arrival time plus
-16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24), with the queue's ``BUDGET`` as
-it stands when the output compares the heads, so a REG_WRITE to ``BUDGET``
-moves the deadlines of the packets already waiting too. Deadline a comes
+16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24), with the queue's current
+``BUDGET``, so a REG_WRITE to ``BUDGET`` moves the deadlines of the packets
+already waiting too (below). Deadline a comes
 before b when (a - b) modulo 2^24 is 2^23 or more.
 
 At every packet boundary the output sends, in this order of priority:
@@ -389,6 +389,15 @@ its queue at least 64 core cycles before a packet boundary takes part in that
 boundary's choice. A packet that joined later may wait for the next boundary.
 A packet past its deadline is still sent.
 
+A REG_WRITE to ``BUDGET`` takes part in every packet boundary that comes 35
+or more core cycles after the write takes effect. At a boundary less than 35
+core cycles after such a write, every queue takes part with one value of its
+``BUDGET``, a value that the register held in the 35 core cycles before the
+boundary. With one ``BUDGET`` write of the output in that time, the output
+sends the earliest head under the budgets either before or after the write.
+With several, each written queue may take its value from before or after
+its write.
+
 Rate bound
 ----------
 
@@ -397,7 +406,19 @@ packets a second in the 117.5 MHz part and 332,447 in the 125 MHz grade. Its
 configured load is 8 x the sum of ``rate_or_program`` over its data flows,
 plus 10^6 / ``PSI_INTERVAL`` when PSI is on. ``status_alarm`` is high while
 either output's load exceeds 312,500, in both grades, so the 125 MHz grade
-raises the alarm with about 6% of its capacity unused. The sum of
+raises the alarm with about 6% of its capacity unused.
+
+``status_alarm`` follows the configuration with a delay. In every core cycle
+it equals the alarm of a configuration that was in effect at some time in
+the preceding 150 core cycles, where the configuration changes each time a
+command takes effect (at most 96 core cycles after the core takes its last
+word, Configuration). Both loads are taken from the same configuration, and a
+command is never seen half applied. So ``status_alarm`` stays high through a
+FLOW_WRITE that replaces a flow or moves it to the other output while the
+load exceeds 312,500 before and after it, and through any series of such
+commands from one input or several.
+
+The sum of
 ``rate_or_program`` is kept exactly for every configuration, so it never wraps
 (its width is in Speke-TSR-2K). The chip forwards packets whatever the load,
 and the alarm only reports the configuration.
@@ -433,12 +454,19 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   the byte after the pointer field plus ``pointer_field`` bytes. It continues
   in the following packets of the same PID. Only the first section that starts
   in a packet is taken, and bytes after its end are ignored.
+- The ``pointer_field`` bytes of a packet that starts a section on the PID of
+  the open section are the end of that section and are appended to it first.
+  A section that is then complete is checked and rebuilt as usual, and the
+  start is refused and kept as the next PID by the buffer rule below. A
+  section that is still incomplete fails, and the start is taken as a start
+  on a free buffer. A ``pointer_field`` beyond the payload gives all of it to
+  the open section.
 - PSI packets whose ``adaptation_field_control`` is not 01 are ignored.
 - A section fails if it is longer than 512 bytes, if its CRC-32 is wrong, if
   it is not table_id 0x00 on PID 0 or 0x02 on a PMT PID, if its
   section_syntax_indicator, current_next_indicator, section_number or
-  last_section_number is not 1, 1, 0 and 0, if another start on its PID
-  arrives before it is complete, or if it is incomplete 2^21 core cycles
+  last_section_number is not 1, 1, 0 and 0, if it is still incomplete at the
+  start of another section on its PID, or if it is incomplete 2^21 core cycles
   (17.8 ms at 117.5 MHz, 16.8 ms at 125 MHz) after its start.
 - A packet that is dropped for its transport error is not seen by the
   reassembly. A section that spans packets and loses one of them so fails:
@@ -451,7 +479,8 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   as the next one, by the buffer rule below.
 - The buffer is held by one PID from the section's start until the section
   fails or has been rebuilt. A start on another PID in that time is refused,
-  and the first refused PID is kept as the next one. After the buffer is free,
+  and the first refused PID is kept as the next one. A start on its own PID
+  that finds its section complete is refused in the same way. After the buffer is free,
   only a start on that next PID is taken, until it is taken or 2^21 core
   cycles pass. So interleaved PMTs and PATs of one input are all rebuilt in
   turn.

@@ -479,7 +479,9 @@ commands of different inputs interleave whole. A soft reset holds
 ``input_reset[k]`` until ``input_reset_done[k]``. The rate sums per output
 change with every FLOW_WRITE and FLOW_DELETE of a data flow (the old entry is
 taken from ``flow_old_entry``), and the load check is evaluated after every
-change of a sum or of ``PSI_INTERVAL``.
+change of a sum or of ``PSI_INTERVAL``. A check starts only between rate
+steps, takes both outputs' sums and intervals in one cycle, and writes both
+results together when it ends.
 
 tsr_psi_rx
 ~~~~~~~~~~
@@ -583,14 +585,18 @@ tsr_sched
 
 ``QUEUES`` (parameter, 16 to 48) queues per output. Each queue keeps head,
 tail, count and the head's stamp and PCR bit in registers, and its budget.
-Each output has its own search, one queue a cycle, which keeps the earliest
-deadline. The clock gates of the queue registers are held open while the reset
+Each output has its own search, one queue a cycle. It keeps the earliest
+deadline of the current round of the queues as its choice, and takes an
+earlier head at once. At the start of each round the choice is loaded with
+the earliest head of the round before, so that a raised ``BUDGET`` of the
+chosen queue never leaves a later head chosen over one compared before it. The clock gates of the queue registers are held open while the reset
 is low, so every gated register takes its reset value on a clock edge too. The choice outputs are always valid and are taken at ``a_grant``.
 A grant dequeues the chosen head: the descriptor of the old head gives the next
 slot, and the descriptor of that slot gives the new head's stamp. Enqueue
 writes the new descriptor and links it behind the tail. One descriptor access
-is made at a time, and the queue that is being changed is left out of the
-searches until it is settled.
+is made at a time. A queue that is being dequeued is left out of the searches
+until its new head is in place, and a queue that is being enqueued keeps its
+head and takes part.
 
 tsr_pbuf
 ~~~~~~~~
@@ -978,24 +984,24 @@ multiplexer on the input, region or queue number, so its logic grows with it.
   has a lowest-free-slot search. Most of the spread between the two columns is
   the round robin, which selects one of eight 34-bit FIFO words from the input
   ports.
-- Scheduler (``u_sched``, 6,380 cells, 2,543 flops). Each of the 32 queues
+- Scheduler (``u_sched``, 6,737 logic cells, 2,669 flops). Each of the 32 queues
   holds head, tail and count (7 bits each), the head's stamp and PCR bit
   (25 bits) and its 16-bit budget. That is 62 flops a queue and 1,984 in all,
-  behind 128 clock gates. The two searches hold 388 flops of pipeline. At the
+  behind 128 clock gates. The two searches hold 514 flops of pipeline, choice and round minimum. At the
   planned 32 queues per output the queue registers alone would be 3,968 flops.
-- Section reassembly (``u_psi_rx``, 6,267 cells, 1,267 flops). Each input
+- Section reassembly (``u_psi_rx``, 4,942 logic cells, 1,277 flops). Each input
   keeps its section PID and next PID, byte count, length field, pointer skip
-  count, section timer start, buffer state and packet mode (81 flops, 648 in
+  count, section timer start, buffer state and packet mode (82 flops, 656 in
   all). The CRC check at 32 bits a cycle and the masked RAM write path add
   about 250 flops.
 - Input ports (``u_in0`` to ``u_in7``, 657 to 669 cells and 370 flops each,
   5,293 cells in all). The FIFO of eight 34-bit words is 272 flops of each
   port. The serial shift register, the bit counter, the Gray pointers and the
   synchronizers make up the rest.
-- Configuration (``u_cfg``, 2,934 cells, 691 flops). The parser keeps the
+- Configuration (``u_cfg``, 3,031 logic cells, 1,296 flops). The parser keeps the
   upper command word of every input (256 flops), so that commands of different
-  inputs interleave. The load check keeps a 26-bit rate sum for each output
-  and forms a 22-bit product in steps.
+  inputs interleave, and a queue of eight completed commands. The load check
+  keeps a 26-bit rate sum for each output and forms a 22-bit product in steps.
 - Outputs (``u_outa`` and ``u_outb``, about 2,400 cells and 443 flops each).
   Each holds two 64-bit packet words (128 flops), the continuity counters of
   its eight regions (32 flops) and the PCR correction with its division
