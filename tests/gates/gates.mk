@@ -9,9 +9,10 @@
 # in which the paired signals are equal, and rst_n is free like every input.
 GATES_RELEASE  := d349004
 # The parser (tsr_cfg) left the list when it gained its command queue in
-# release 3.0, which changes when its commands execute, so it is no longer
-# equal to release 2.0. The testbench's config run holds it.
-GATES_UNITS    := tsr_psi_rx tsr_out tsr_ingest tsr_psi_build
+# release 3.0, and the section receiver (tsr_psi_rx) when it took the bytes
+# before a pointer_field start into the open section, so neither is equal to
+# release 2.0. The testbench's config and psi runs hold them.
+GATES_UNITS    := tsr_out tsr_ingest tsr_psi_build
 GATES_BUILD    := $(BUILD)/gates_vs_2.0
 GATES_LIMIT    := 1200  # seconds for each proof
 GATES_PARALLEL := 4
@@ -76,12 +77,15 @@ gates-vs-2.0-test:
 # units have must be tied to a constant there.
 BASE_RELEASE    := a5dc23b
 BASE_SIZES      := FLOW_SETS=512,SLOTS=85
-# The parser (tsr_cfg) changed in release 3.0 (its command queue), so it is
-# not proved against release 2.1. It stays a box in the core's proof, since its
-# pins did not change.
+# Three units changed in release 3.0, so they are not proved against release
+# 2.1: the parser (tsr_cfg, its command queue and load check), the section
+# receiver (tsr_psi_rx, the bytes before a pointer_field start) and the
+# scheduler (tsr_sched, its choice at a grant). They stay boxes in the core's
+# proof, since their pins did not change.
+BASE_CHANGED    := tsr_cfg tsr_psi_rx tsr_sched
 BASE_BOXES      := tsr_in_port tsr_timebase tsr_ingest tsr_flow tsr_cfg tsr_psi_rx tsr_psi_build \
                    tsr_sched tsr_pbuf tsr_out
-BASE_UNITS      := $(filter-out tsr_cfg,$(BASE_BOXES))
+BASE_UNITS      := $(filter-out $(BASE_CHANGED),$(BASE_BOXES))
 BASE_BUILD      := $(BUILD)/base_vs_2.1
 BASE_LIMIT      := 1800  # seconds for each proof
 BASE_PARALLEL   := 4
@@ -91,7 +95,6 @@ BASE_PARALLEL   := 4
 BASE_SCOPES     := ways banks descriptors
 
 BASE_PARAMS_tsr_out := OUTPUT=0 OUTPUT=1
-BASE_PARAMS_tsr_sched := QUEUES=16
 
 BASE_PROVE = python3 tests/gates/prove_units.py --release $(BASE_RELEASE) --name "release 2.1" --check base-vs-2.1 \
              --no-expect-gates --limit $(BASE_LIMIT) $(addprefix --lib ,$(GATES_LIBS)) --sizes $(BASE_SIZES) \
