@@ -42,6 +42,7 @@ package tsr_ref_model;
   localparam int REGION_BYTES = 128;
   localparam int SECTION_MAX  = 512;
   localparam real LOAD_MAX    = 312500.0;
+  localparam int BUDGET_RESET = 1000;
 
   // Packet handling verdicts
   localparam int H_NULL     = 0;
@@ -132,7 +133,8 @@ package tsr_ref_model;
     real        interval_changed_ns[2] = '{default: 0.0};
     bit [15:0]  tsid[2] = '{default: 0};
     bit [7:0]   lock_mask = 0;
-    bit [15:0]  budget[2][64];
+    real        budget_write_ns[2][64][$];
+    bit [15:0]  budget_write_value[2][64][$];
     real        key_changed[int];
     int         key_generation[int];
 
@@ -207,7 +209,11 @@ package tsr_ref_model;
       tsid[0] = 0;
       tsid[1] = 0;
       lock_mask = 8'hFF;
-      foreach (budget[o, q]) budget[o][q] = 1000;
+      foreach (budget_write_ns[o, q]) begin
+        budget_write_ns[o][q].delete();
+        budget_write_value[o][q].delete();
+      end
+      last_command_ns = -1.0e9;
       key_changed.delete();
       cfg_flag = 0;
       section_flag = 0;
@@ -355,40 +361,37 @@ package tsr_ref_model;
       return count;
     endfunction
 
-    // Whether status_alarm must hold its value through a command. A flow command may pass
-    // through the sum without the old rate or with both rates, and may show a sum whose 13-bit
-    // halves are updated one at a time, so every sum within 8,191 of those must stay on one side
-    // of the bound, under the interval before and after.
-    function bit alarm_held(real sum_before[2], bit [15:0] interval_before[2], flow_t old_entry, flow_t new_entry,
-                            bit section_before);
-      bit level[2][2];
+    // Whether status_alarm must hold its value through a command. A command moves the
+    // configuration from one state to the next with nothing in between, so the alarm keeps its
+    // level wherever both states are on the same side of the bound. Commands of two inputs whose
+    // last bytes come close together may run in either order, and the state with only the later
+    // one applied must then be on that side too.
+    real       order_open_ns = 500.0;
+    real       last_command_ns = -1.0e9;
+    int        last_command_input = -1;
+    real       previous_sum[2] = '{default: 0.0};           // before the last command
+    bit [15:0] previous_interval[2] = '{default: 0};
+
+    function bit load_over();
+      return over(rate_sum[0], psi_interval[0]) || over(rate_sum[1], psi_interval[1]);
+    endfunction
+
+    function bit alarm_held(bit over_before, bit section_before, bit order_open, real sum_before[2],
+                            bit [15:0] interval_before[2]);
+      bit alone = 0;
       if (section_flag != section_before)
         return 0;
       if (section_flag)
         return 1;
-      if (!(old_entry.valid && old_entry.kind == KIND_DATA) && !(new_entry.valid && new_entry.kind == KIND_DATA) &&
-          interval_before[0] == psi_interval[0] && interval_before[1] == psi_interval[1])
+      if (over_before != load_over())
+        return 0;
+      if (!order_open)
         return 1;
-      for (int o = 0; o < 2; o++) begin
-        real low = sum_before[o];
-        real high = sum_before[o];
-        real passed[$] = '{rate_sum[o]};
-        if (old_entry.valid && old_entry.kind == KIND_DATA && old_entry.out == o)
-          passed.push_back(sum_before[o] - old_entry.rate);
-        if (new_entry.valid && new_entry.kind == KIND_DATA && new_entry.out == o)
-          passed.push_back(sum_before[o] + new_entry.rate);
-        foreach (passed[i]) begin
-          if (passed[i] < low) low = passed[i];
-          if (passed[i] > high) high = passed[i];
-        end
-        low = low > 8191.0 ? low - 8191.0 : 0.0;
-        high += 8191.0;
-        level[o][0] = over(low, interval_before[o]) && over(low, psi_interval[o]);
-        level[o][1] = over(high, interval_before[o]) || over(high, psi_interval[o]);
-      end
-      if (level[0][0] || level[1][0])
-        return 1;
-      return !level[0][1] && !level[1][1];
+      for (int o = 0; o < 2; o++)
+        if (over(previous_sum[o] + rate_sum[o] - sum_before[o],
+                 psi_interval[o] != interval_before[o] ? psi_interval[o] : previous_interval[o]))
+          alone = 1;
+      return alone == over_before;
     endfunction
 
     function bit lock();
@@ -448,17 +451,15 @@ package tsr_ref_model;
       bit        section_before = section_flag;
       real       sum_before[2] = rate_sum;
       bit [15:0] interval_before[2] = psi_interval;
-      flow_t     old_entry = '0;
-      flow_t     new_entry = '0;
+      bit        over_before = load_over();
+      bit        order_open = k != last_command_input && now - last_command_ns < order_open_ns;
       executed_commands++;
-      if (c[63:56] == 8'h01 || c[63:56] == 8'h02)
-        old_entry = flow_of(c[55:53], c[52:40]);
       case (c[63:56])
         8'h00: ok = 1;
         8'h01: ok = flow_write(c, now);
         8'h02: flow_delete(c[55:53], c[52:40], now);
         8'h03: begin
-          ok = reg_write(c[55:48], c[31:0]);
+          ok = reg_write(c[55:48], c[31:0], now);
           if (c[55:48] == 8'h02 || c[55:48] == 8'h03)
             interval_changed_ns[c[48]] = now;
           // A new TSID rewrites a stored PAT of that output without an input PAT.
@@ -475,12 +476,14 @@ package tsr_ref_model;
         failed_commands++;
         cfg_flag = 1;
       end
-      if (ok && c[63:56] == 8'h01)
-        new_entry = flow_of(c[55:53], c[52:40]);
       if (cfg_flag != flag_before)
         cfg_flag_moved(now);
-      status_moved(now, k, alarm_held(sum_before, interval_before, old_entry, new_entry, section_before));
+      status_moved(now, k, alarm_held(over_before, section_before, order_open, sum_before, interval_before));
       refresh_status();
+      previous_sum = sum_before;
+      previous_interval = interval_before;
+      last_command_ns = now;
+      last_command_input = k;
       return ok;
     endfunction
 
@@ -536,7 +539,7 @@ package tsr_ref_model;
       end
     endfunction
 
-    function bit reg_write(bit [7:0] address, bit [31:0] data);
+    function bit reg_write(bit [7:0] address, bit [31:0] data, real now);
       if (address[7]) begin
         int o = address >= 8'hC0;
         int q = address[5:0];
@@ -544,7 +547,8 @@ package tsr_ref_model;
           return 0;
         if (q >= queues_known)
           $fatal(1, "bench: budget address %0h may or may not exist", address);
-        budget[o][q] = data[15:0];
+        budget_write_ns[o][q].push_back(now);
+        budget_write_value[o][q].push_back(data[15:0]);
         return 1;
       end
       case (address)
@@ -562,6 +566,27 @@ package tsr_ref_model;
         default: return 0;
       endcase
       return 1;
+    endfunction
+
+    // BUDGET AT A BOUNDARY
+    // A write takes effect within command_max_ns of its last byte at the pin. The heads of a
+    // boundary are taken as compared within the 64 core cycles before its grant, since a packet
+    // that joined 64 cycles before takes part. A write in that reach of the grant may or may not
+    // count, so its old and new values bound the budget.
+    function void budget_bounds(int o, int q, real grant_ns, output bit [15:0] low, output bit [15:0] high);
+      real from_ns = grant_ns - 64.0 * core_period - command_max_ns;
+      low = BUDGET_RESET;
+      foreach (budget_write_ns[o][q][i])
+        if (budget_write_ns[o][q][i] < from_ns)
+          low = budget_write_value[o][q][i];
+      high = low;
+      foreach (budget_write_ns[o][q][i])
+        if (budget_write_ns[o][q][i] >= from_ns && budget_write_ns[o][q][i] <= grant_ns) begin
+          if (budget_write_value[o][q][i] < low)
+            low = budget_write_value[o][q][i];
+          if (budget_write_value[o][q][i] > high)
+            high = budget_write_value[o][q][i];
+        end
     endfunction
 
     function void soft_reset(int k, real now);
@@ -628,11 +653,8 @@ package tsr_ref_model;
     // One PSI packet of input k, PID pid, taken whole from its header on. Bit j of the packet is
     // taken at start_ns + j bit_ns, so the section ends with the edge that takes its last byte.
     function void psi_packet(int k, bit [12:0] pid, octets bytes, real start_ns, real bit_ns);
-      bit  pusi = bytes[1][6];
-      int  first;
-      int  earlier;
-      int  total;
-      real end_ns;
+      bit pusi = bytes[1][6];
+      int first;
       if (rx_held[k] && !rx_active[k]) begin
         if (start_ns >= rx_done_ns[k] + rebuild_max_ns)
           rx_held[k] = 0;
@@ -644,9 +666,14 @@ package tsr_ref_model;
         end
       end
       if (pusi) begin
-        // A start on the section's own PID fails it and frees the buffer, and is then taken
-        // like a start on a free buffer. A PID already kept as the next one goes first.
-        if (rx_active[k] && rx_pid[k] == pid) begin
+        // The pointer_field bytes end the section open on this PID. One that is still
+        // incomplete after them fails and frees the buffer, and the start is then taken like a
+        // start on a free buffer. One that they complete holds the buffer until its rebuild, so
+        // the start is refused and kept as the next PID. A PID already kept goes first.
+        first = 5 + bytes[4];
+        if (first > PACKET_BYTES)
+          first = PACKET_BYTES;
+        if (rx_active[k] && rx_pid[k] == pid && section_bytes(k, pid, bytes, 5, first, start_ns, bit_ns)) begin
           rx_active[k] = 0;
           rx_held[k] = 0;
           sections_failed++;
@@ -665,26 +692,33 @@ package tsr_ref_model;
         rx_held[k] = 1;
         rx_pid[k] = pid;
         rx_data[k].delete();
-        first = 5 + bytes[4];
       end else begin
         if (!(rx_active[k] && rx_pid[k] == pid))
           return;
         first = 4;
       end
-      earlier = rx_data[k].size();
-      for (int i = first; i < PACKET_BYTES; i++)
+      void'(section_bytes(k, pid, bytes, first, PACKET_BYTES, start_ns, bit_ns));
+    endfunction
+
+    // Appends packet bytes first to last - 1 to the open section of input k, and ends the section
+    // once it is complete or too long. Returns 1 while it stays open.
+    function bit section_bytes(int k, bit [12:0] pid, octets bytes, int first, int last, real start_ns, real bit_ns);
+      int  earlier = rx_data[k].size();
+      int  total;
+      real end_ns;
+      for (int i = first; i < last; i++)
         rx_data[k].push_back(bytes[i]);
       if (rx_data[k].size() < 3)
-        return;
+        return 1;
       total = 3 + {rx_data[k][1][3:0], rx_data[k][2]};
       if (total > SECTION_MAX) begin
         rx_active[k] = 0;
         rx_held[k] = 0;
         sections_failed++;
-        return;
+        return 0;
       end
       if (rx_data[k].size() < total)
-        return;
+        return 1;
       while (rx_data[k].size() > total)
         void'(rx_data[k].pop_back());
       end_ns = start_ns + (8.0 * (first + total - 1 - earlier) + 7.0) * bit_ns;
@@ -693,13 +727,14 @@ package tsr_ref_model;
       if (!section_good(pid, rx_data[k])) begin
         sections_failed++;
         rx_held[k] = 0;
-        return;
+        return 0;
       end
       sections_taken++;
       if (pid == 0)
         rebuild_pat(k, rx_data[k], end_ns);
       else
         rebuild_pmt(k, pid, rx_data[k], end_ns);
+      return 0;
     endfunction
 
     function bit section_good(bit [12:0] pid, octets s);
@@ -948,7 +983,6 @@ package tsr_ref_model;
     bit        forward = 0;
     int        out = 0;
     int        queue = 0;
-    bit [15:0] budget = 0;
     bit [QUOTA_BITS-1:0] quota[2] = '{default: 0};
     bit        aborted = 0;
     bit        observed = 0;

@@ -275,7 +275,6 @@ module tsr_tb;
       p.looked_up = 1;
       p.out = p.entry.out;
       p.queue = p.entry.queue;
-      p.budget = model.budget[p.out][p.queue];
       p.quota = model.quota;
       p.generation = model.generation(k[2:0], pid);
       p.payload = p.bytes[3][4];
@@ -943,6 +942,10 @@ module tsr_tb;
     if (packets_since_reset[o] == 0 && pid != 13'h1FFF)
       fail($sformatf("output %0d: the first packet after reset has PID %h, not a null packet", o, pid));
     packets_since_reset[o]++;
+    if (o == 0 && sweep_log) begin
+      sweep_grant_ns.push_back(grant_ns);
+      sweep_pid.push_back(pid);
+    end
     if (pid == 13'h1FFF) begin
       check_null(o, b);
       null_packets[o]++;
@@ -1093,8 +1096,12 @@ module tsr_tb;
   endfunction
 
   // Deadline order: no queue head that surely waited at the boundary has a clearly earlier deadline.
-  function automatic real deadline(packet_record p);
-    return p.byte10_ns + 16.0 * p.budget * ref_period;
+  // A budget written near the grant gives the deadline a range, from the old value and the new.
+  function automatic real deadline(packet_record p, real grant_ns, bit latest);
+    bit [15:0] low;
+    bit [15:0] high;
+    model.budget_bounds(p.out, p.queue, grant_ns, low, high);
+    return p.byte10_ns + 16.0 * (latest ? high : low) * ref_period;
   endfunction
 
   function automatic void check_waiting(int o, packet_record sent, real grant_ns);
@@ -1111,7 +1118,7 @@ module tsr_tb;
         continue;
       if (h.end_ns + model.join_max_ns + 8.0 * in_period[h.port] + 64.0 * core_period > grant_ns)
         continue;
-      if (sent != null && deadline(h) > deadline(sent) - 3.0 * ref_period)
+      if (sent != null && deadline(h, grant_ns, 1) > deadline(sent, grant_ns, 0) - 3.0 * ref_period)
         continue;
       if (!surely_kept(h))
         continue;
@@ -1119,7 +1126,7 @@ module tsr_tb;
         fail($sformatf("output %0d sent a null packet while packet %0d of queue %0d waited", o, h.id, q));
       else
         fail($sformatf("output %0d sent packet %0d (deadline %0.0f ns) before packet %0d of queue %0d (deadline %0.0f ns)",
-                       o, sent.id, deadline(sent), h.id, q, deadline(h)));
+                       o, sent.id, deadline(sent, grant_ns, 0), h.id, q, deadline(h, grant_ns, 1)));
     end
   endfunction
 
@@ -2114,6 +2121,99 @@ module tsr_tb;
       note($sformatf("PSI timing left %0d open cases (interleaved starts on input 5)", model.psi_unsure));
   endtask
 
+  // SECTIONS PACKED BEHIND A POINTER_FIELD
+  // A long section ends in the packet that starts the next one on its PID, ahead of the start.
+  // Those bytes complete it, and it is rebuilt. The start behind them finds the buffer waiting for
+  // that rebuild and is kept as the next PID, so the short section is rebuilt from its next
+  // packet. The PMT comes first, then the PAT, on input 3 after a reset.
+  localparam int PACKED_INPUT = 3;
+
+  // A PMT whose program_info is descriptor 0x09 0x01 with the given byte. The unmapped streams
+  // come first, and stream 0x090 last, with six bytes of ES_info in a long section.
+  function automatic octets packed_pmt(bit [7:0] info, int unmapped);
+    bit [7:0]  types[$];
+    bit [12:0] pids[$];
+    int        infos[$];
+    octets     s;
+    for (int i = 0; i < unmapped; i++) begin
+      types.push_back(8'h06);
+      pids.push_back(13'h0A0 + i);
+      infos.push_back(0);
+    end
+    types.push_back(8'h1B);
+    pids.push_back(13'h090);
+    infos.push_back(unmapped > 0 ? 6 : 0);
+    s = model.pmt_section(16'd11, 5'd0, 13'h090, 3, types, pids, infos);
+    s[12] = 8'h09;
+    s[13] = 8'h01;
+    s[14] = info;
+    repeat (4) void'(s.pop_back());
+    append_crc(s);
+    return s;
+  endfunction
+
+  task automatic packed_step(bit [12:0] pid, octets first, octets second, int pointer);
+    packet_record packets[$];
+    psi_packed(PACKED_INPUT, pid, first, second, packets);
+    if (packets.size() != 2 || packets[1].bytes[4] != pointer)
+      fail($sformatf("bench: the packed sections on PID %h do not end the first behind a pointer_field of %0d", pid, pointer));
+    foreach (packets[i])
+      send(PACKED_INPUT, packets[i]);
+    send(PACKED_INPUT, idle_item(PSI_SPACING));
+    wait_sent(PACKED_INPUT);
+  endtask
+
+  task automatic single_step(bit [12:0] pid, octets section);
+    send_section(PACKED_INPUT, pid, section);
+    send(PACKED_INPUT, idle_item(PSI_SPACING));
+    wait_sent(PACKED_INPUT);
+  endtask
+
+  task automatic test_packed_sections();
+    int        k = PACKED_INPUT;
+    octets     long_pmt = packed_pmt(8'hA1, 40);
+    octets     short_pmt = packed_pmt(8'hB2, 0);
+    octets     short_pat = model.pat_section(16'd3, 5'd2, '{16'd11}, '{13'h080});
+    bit [15:0] programs[$] = '{16'd11};
+    bit [12:0] pids[$] = '{13'h080};
+    bit [7:0]  running;
+    wait_all_sent();
+    chip_reset(4.0);
+    wait_ready();
+    configure(0, '{cmd_reg_write(8'h02, 32'd9), pmt_flow(k, 13'h080, 13'h880, 0, 1, 16'd11),
+                   pmt_flow(k, 13'h081, 13'h881, 0, 2, 16'd12), data_flow(k, 13'h090, 13'h890, 0, 3)}, 1);
+    // Only input 3 runs on, which saves simulation time.
+    running = in_running;
+    in_running = 8'(1 << k);
+    send_section(k, 13'h000, model.pat_section(16'd3, 5'd0, '{16'd11}, '{13'h080}));
+    repeat (3) send(k, data_packet(k, 13'h1FFF));
+
+    // PMT of 230 bytes, its last 47 ahead of the start
+    if (long_pmt.size() != 230)
+      fail($sformatf("bench: the long PMT has %0d bytes", long_pmt.size()));
+    packed_step(13'h080, long_pmt, short_pmt, 47);
+    expect_region(0, 1, 0, 100000.0);
+    if (model.history[0][1].size() != 1 || model.history[0][1][0].bytes[14] != 8'hA1)
+      fail("bench: the model did not rebuild the long PMT");
+    single_step(13'h080, short_pmt);
+    expect_region(0, 1, 1, 100000.0);
+
+    // PAT of 216 bytes, its last 33 ahead of the start, with programme 12 among them
+    for (int i = 0; i < 49; i++) begin
+      programs.push_back(16'd100 + 16'(i));
+      pids.push_back(13'h100 + 13'(i));
+    end
+    programs.push_back(16'd12);
+    pids.push_back(13'h081);
+    packed_step(13'h000, model.pat_section(16'd3, 5'd1, programs, pids), short_pat, 33);
+    expect_region(0, 0, 1, 100000.0);
+    if (model.history[0][0].size() != 2 || model.history[0][0][1].bytes.size() != 20)
+      fail("bench: the model's PAT does not list programmes 11 and 12");
+    single_step(13'h000, short_pat);
+    expect_region(0, 0, 2, 100000.0);
+    in_running = running;
+  endtask
+
   // RESETS
   task automatic configure_all(int from, int out_of_even);
     bit [63:0] c[$];
@@ -2471,6 +2571,130 @@ module tsr_tb;
     $display("FIGURE slots %0d", errors == errors_before ? most_held() : 0);
   endtask
 
+  // BUDGET WRITE AROUND A BOUNDARY
+  // Each step sends one packet to each of queues 3, 4 and 7 of output A, all ending together 24
+  // core cycles after a boundary. None of them takes part in that boundary, and all three take
+  // part in the next one, B, with one arrival stamp s. BUDGET_A[3] = 2 and BUDGET_A[7] = 5 give
+  // deadlines s + 32 and s + 80. BUDGET_A[4] is written 0 well before B and 4,000 with its last
+  // bit at the pin a given offset from B's grant, which gives s or s + 64,000. Output A must send
+  // queues 4, 3, 7 (old budget at B) or 3, 7, 4 (new budget), and 4 first where the write ends
+  // after B's first byte is at the pins.
+  // The offsets run from -150 to +150 core cycles in steps of 4. Every one from -62 to +18 is
+  // taken, and every fifth of the rest, which keeps the run short; +budget_spread=1 takes all 76.
+  // Steps alternate between inputs 3, 4, 7 and 0, 1, 2 for the packets and between inputs 5 and
+  // 6 for the writes, so that a step starts every four boundaries.
+  int        budget_spread = 5;
+  bit        sweep_log = 0;
+  real       sweep_grant_ns[$];     // output A packets while the sweep runs
+  bit [12:0] sweep_pid[$];
+
+  localparam int BUDGET_WRITE_BIT = 32 + 5 * 64 - 1;   // last bit of the fifth command
+  localparam int SWEEP_LEAD = 376 - 24;                 // core cycles from the packets' end to B's grant
+
+  // Step n of an input from the falling edge at from_ns has its bit taken at from_ns + (n + 1.5) bit periods.
+  task automatic place(int k, packet_record item, int bit_index, real t, real from_ns, ref int cursor[8]);
+    int start = int'((t - from_ns) / in_period[k] - 1.5) - bit_index;
+    if (start - cursor[k] < 1)
+      $fatal(1, "bench: budget sweep items overlap on input %0d", k);
+    send(k, idle_item(start - cursor[k]));
+    send(k, item);
+    cursor[k] = start + item.bits;
+  endtask
+
+  function automatic bit [12:0] sweep_new_pid(int set, int queue);
+    return 13'h600 + 13'(16 * set + queue);
+  endfunction
+
+  // Queue of the output A packet granted at grant_ns, or -1 for any other packet.
+  function automatic int sent_queue(real grant_ns, int set);
+    foreach (sweep_grant_ns[i])
+      if (sweep_grant_ns[i] > grant_ns - core_period / 2.0 && sweep_grant_ns[i] < grant_ns + core_period / 2.0)
+        for (int q = 0; q < 16; q++)
+          if (sweep_pid[i] == sweep_new_pid(set, q))
+            return q;
+    return -1;
+  endfunction
+
+  task automatic test_budget_sweep();
+    int           inputs[2][3] = '{'{3, 4, 7}, '{0, 1, 2}};
+    int           queues[3] = '{3, 4, 7};
+    int           offsets[$];
+    int           cursor[8] = '{default: 0};
+    real          boundary = 376.0 * core_period;
+    real          first_grant;
+    real          from_ns;
+    real          grants[$];
+    packet_record writes[$];
+    bit [63:0]    c[$];
+    int           old_first = 0;
+    int           new_first = 0;
+    for (int n = 0; n < 76; n++)
+      if (n % budget_spread == 0 || -150 + 4 * n >= -62 && -150 + 4 * n <= 18)
+        offsets.push_back(-150 + 4 * n);
+    for (int k = 0; k < 8; k++)
+      if (in_driver[k] != in_driver[0] || in_period[k] != in_period[0])
+        $fatal(1, "bench: the budget sweep needs every input on one clock and phase");
+    if ((SWEEP_LEAD - 64) * core_period < model.join_max_ns + 8.0 * in_period[0])
+      $fatal(1, "bench: the budget sweep's packets may join their queues too late for B");
+    for (int set = 0; set < 2; set++)
+      for (int j = 0; j < 3; j++)
+        c.push_back(data_flow(inputs[set][j], 13'h500 + queues[j], sweep_new_pid(set, queues[j]), 0, queues[j], 0));
+    c.push_back(cmd_reg_write(8'h83, 32'd2));
+    c.push_back(cmd_reg_write(8'h87, 32'd5));
+    c.push_back(cmd_reg_write(8'h84, 32'd4000));
+    configure(0, c, 1);
+    wait_all_sent();
+
+    // SCHEDULE
+    // Every item is placed now on the bit grid, from the falling edge that drives the next bit.
+    @(bits_driven);
+    from_ns = $realtime;
+    first_grant = last_sync_ns[0] - 10.0 * core_period;
+    first_grant += boundary * $ceil((from_ns + SWEEP_LEAD * core_period + 1510.0 * in_period[0] - first_grant) / boundary);
+    foreach (offsets[i]) begin
+      int           set = i % 2;
+      real          grant = first_grant + 4.0 * i * boundary;
+      // Three writes of LOCK_MASK as it stands put the two budget writes 3.2 us apart.
+      packet_record write = config_packet('{cmd_reg_write(8'h84, 32'd0), cmd_reg_write(8'h06, 32'hFF),
+                                            cmd_reg_write(8'h06, 32'hFF), cmd_reg_write(8'h06, 32'hFF),
+                                            cmd_reg_write(8'h84, 32'd4000)});
+      for (int j = 0; j < 3; j++) begin
+        int k = inputs[set][j];
+        place(k, data_packet(k, 13'h500 + queues[j]), PACKET_BITS - 1, grant - SWEEP_LEAD * core_period, from_ns, cursor);
+      end
+      place(5 + set, write, BUDGET_WRITE_BIT, grant + offsets[i] * core_period, from_ns, cursor);
+      grants.push_back(grant);
+      writes.push_back(write);
+    end
+    sweep_log = 1;
+    wait_all_sent();
+    if (grants[$] + 4.0 * boundary > $realtime)
+      wait_ns(grants[$] + 4.0 * boundary - $realtime);
+    sweep_log = 0;
+
+    // OUTCOME AT THE PINS
+    foreach (grants[i]) begin
+      int  sent[3];
+      real write_ns = writes[i].start_ns + BUDGET_WRITE_BIT * in_period[5 + i % 2];
+      real offset = (write_ns - grants[i]) / core_period;
+      for (int j = 0; j < 3; j++)
+        sent[j] = sent_queue(grants[i] + j * boundary, i % 2);
+      if (sent[0] == 4 && sent[1] == 3 && sent[2] == 7)
+        old_first++;
+      else if (sent[0] == 3 && sent[1] == 7 && sent[2] == 4) begin
+        new_first++;
+        if (write_ns > grants[i] + 10.0 * core_period)
+          fail($sformatf("output A sent queue 3 first at %0.1f ns, though BUDGET_A[4] = 4,000 was written %0.1f core cycles after the grant",
+                         grants[i], offset));
+      end else
+        fail($sformatf("output A sent queues %0d, %0d, %0d from %0.1f ns, not 4, 3, 7 or 3, 7, 4, with BUDGET_A[4] = 4,000 written %0.1f core cycles from the grant%s",
+                       sent[0], sent[1], sent[2], grants[i], offset, sent[0] == 7 ? " (queue 7 first while queues 3 and 4 waited)" : ""));
+    end
+    $display("budget sweep: %0d offsets from %0d to %0d core cycles, old budget at %0d, new budget at %0d",
+             offsets.size(), offsets[0], offsets[$], old_first, new_first);
+    drain(100000.0);
+  endtask
+
   // RATE BOUND WITH PSI
   // 8 x 39,060 + 10^6 / 50,000 = 312,500 exactly. The steps take turns on the five inputs that
   // carry no data here, so that a step does not wait for the rest of the packet before it.
@@ -2536,6 +2760,57 @@ module tsr_tb;
     rate_step(data_flow(7, 13'h107, 13'h707, 1, 0, 0, 16'd39062), 0);
   endtask
 
+  // STATUS_ALARM THROUGH COMMANDS THAT KEEP THE LOAD OVER THE BOUND
+  // While alarm_hold is set, status_alarm is taken at every core_clk rising edge and must be high.
+  bit  alarm_hold = 0;
+  int  alarm_hold_cycles = 0;
+  int  alarm_low_cycles = 0;
+  real alarm_low_ns = 0.0;
+
+  always @(posedge core_clk)
+    if (alarm_hold)
+      alarm_hold_cycles++;
+
+  always @(posedge core_clk)
+    if (alarm_hold && status_alarm !== 1'b1) begin
+      if (alarm_low_cycles == 0)
+        alarm_low_ns = $realtime;
+      alarm_low_cycles++;
+    end else if (alarm_low_cycles > 0) begin
+      fail($sformatf("status_alarm low for %0d core cycles from %0.1f ns, while the load stayed over the bound",
+                     alarm_low_cycles, alarm_low_ns));
+      alarm_low_cycles = 0;
+    end
+
+  task automatic alarm_kept(bit [63:0] command);
+    real unsure_before = model.alarm_unsure_until;
+    rate_step(command, 1);
+    if (model.alarm_unsure_until != unsure_before)
+      fail("bench: the model let status_alarm move through a command that keeps the load over the bound");
+  endtask
+
+  // A flow of output A lowered, rewritten unchanged and moved to output B, all over the bound.
+  // Then output A at 12 us of PSI and 33,000 in two flows, 347,333 in all and 339,333 without
+  // the smaller flow, which is rewritten unchanged.
+  task automatic alarm_through_rewrites();
+    chip_reset(4.0);
+    wait_ready();
+    rate_step(data_flow(0, 13'h101, 13'h701, 0, 0, 0, 16'd65535), 1);
+    alarm_hold = 1;
+    alarm_kept(data_flow(0, 13'h101, 13'h701, 0, 0, 0, 16'd50000));
+    alarm_kept(data_flow(0, 13'h101, 13'h701, 0, 0, 0, 16'd50000));
+    alarm_kept(data_flow(0, 13'h101, 13'h701, 1, 0, 0, 16'd50000));
+    alarm_hold = 0;
+    rate_step(cmd_flow_delete(3'd0, 13'h101), 0);
+    rate_step(cmd_reg_write(8'h02, 32'd12), 0);
+    rate_step(data_flow(1, 13'h102, 13'h702, 0, 1, 0, 16'd32000), 1);
+    alarm_hold = 1;
+    alarm_kept(data_flow(2, 13'h103, 13'h703, 0, 2, 0, 16'd1000));
+    alarm_kept(data_flow(2, 13'h103, 13'h703, 0, 2, 0, 16'd1000));
+    alarm_hold = 0;
+    $display("status_alarm taken in %0d core cycles through five rewrites over the bound", alarm_hold_cycles);
+  endtask
+
   task automatic test_rate();
     wait_ready();
     rate_during_check();
@@ -2562,6 +2837,7 @@ module tsr_tb;
     wait_all_sent();
     drain(100000.0);
     rate_sum_width();
+    alarm_through_rewrites();
   endtask
 
   // SLOWEST INPUT
@@ -3171,6 +3447,7 @@ module tsr_tb;
     if ($value$plusargs("packets=%d", packets_per_input)) ;
     if ($value$plusargs("aborts=%d", abort_target)) ;
     if ($value$plusargs("sweep=%d", sweep_steps)) ;
+    if ($value$plusargs("budget_spread=%d", budget_spread)) ;
     if ($value$plusargs("phase_groups=%d", phase_groups)) ;
     model.trace_align = $test$plusargs("trace_align");
     if (phase_groups < 1 || phase_groups > 8)
@@ -3217,7 +3494,11 @@ module tsr_tb;
           tx_queue[k].delete();
         test_config();
       end
-      "psi": test_psi();
+      // The packed sections start from a reset in the same run.
+      "psi": begin
+        test_psi();
+        test_packed_sections();
+      end
       // The sweep of reset times follows in the same run, since sign-off
       // takes twelve runs at most.
       "resets": begin
@@ -3228,7 +3509,11 @@ module tsr_tb;
         test_reset_sweep();
       end
       "aborts": test_aborts();
-      "quota": test_quota();
+      // The budget sweep follows the slot cases in the same run.
+      "quota": begin
+        test_quota();
+        test_budget_sweep();
+      end
       "rate": test_rate();
       "slow": test_slow();
       "input": test_input();
