@@ -208,8 +208,13 @@ PINS_SHIFT       := tests/cases/pins_shift/stamp_delay.patch
 # parser no longer waits for the rate step of the command before, so a
 # refused write or a CLEAR that waited behind another input's command in the
 # releases now changes status_cfg a few cycles sooner. In the config run's
-# eight-input flood the releases lose configuration words.
-PINS_DIFFER      := test=config=all test=rate=status_cfg
+# eight-input flood the releases lose configuration words. The releases drop
+# the packed sections of the psi run and send a later deadline in the quota
+# run's BUDGET sweep, and fail both runs. The load check now starts only
+# between rate steps and writes both outputs together, so status_alarm
+# changes later after a command.
+PINS_DIFFER      := test=config=all test=rate=status_cfg,status_alarm test=psi=all test=quota=all \
+                    test=aborts=status_alarm
 
 # The release (2.0 or 2.1) of the target being made
 PINS_OF       ?= 2.0
