@@ -2811,6 +2811,44 @@ module tsr_tb;
     $display("status_alarm taken in %0d core cycles through five rewrites over the bound", alarm_hold_cycles);
   endtask
 
+  // A FLOW MOVE ACROSS A LOAD CHECK
+  // Output A holds 19,061 with PSI at 50,000 and output B holds 20,000. A flow of 20,000 moves
+  // between them 23 times from input 2 while input 1 rewrites PSI_INTERVAL_B, which starts a load
+  // check without a rate step. Input 2 runs 4% slow, so each move comes about 32 ns later after
+  // its interval write than the one before, and the moves cover about 90 core cycles of the check.
+  // The load is 312,508 on A or 320,000 on B wherever the flow is, so status_alarm must stay high.
+  task automatic move_during_check();
+    bit [63:0] moves[$];
+    bit [63:0] checks[$];
+    real       unsure_before;
+    int        cycles_before;
+    chip_reset(4.0);
+    wait_ready();
+    configure(0, '{cmd_reg_write(8'h02, 32'd50000), data_flow(0, 13'h111, 13'h711, 0, 0, 0, 16'd19061),
+                   data_flow(0, 13'h112, 13'h712, 1, 0, 0, 16'd20000), data_flow(0, 13'h113, 13'h713, 1, 1, 0, 16'd20000)});
+    if (!model.expect_alarm)
+      fail("bench: the move case starts with the alarm low in the model");
+    settle();
+
+    // SWEEP
+    for (int i = 0; i < 23; i++) begin
+      moves.push_back(data_flow(0, 13'h113, 13'h713, i % 2, 1, 0, 16'd20000));
+      checks.push_back(cmd_reg_write(8'h03, 32'd0));
+    end
+    unsure_before = model.alarm_unsure_until;
+    cycles_before = alarm_hold_cycles;
+    alarm_hold = 1;
+    send(1, config_packet(checks));
+    send(2, config_packet(moves));
+    wait_sent(1);
+    wait_sent(2);
+    wait_ns(model.command_max_ns + 2000.0);
+    alarm_hold = 0;
+    if (model.alarm_unsure_until != unsure_before || !model.expect_alarm)
+      fail("bench: the model let status_alarm move through a flow move that keeps the load over the bound");
+    $display("status_alarm taken in %0d core cycles through 23 moves across load checks", alarm_hold_cycles - cycles_before);
+  endtask
+
   task automatic test_rate();
     wait_ready();
     rate_during_check();
@@ -2838,6 +2876,7 @@ module tsr_tb;
     drain(100000.0);
     rate_sum_width();
     alarm_through_rewrites();
+    move_during_check();
   endtask
 
   // SLOWEST INPUT
