@@ -235,6 +235,27 @@ synthesis does (`doc/unit_cells.rst`, `doc/unit_cells_2k.rst`).
     release 2.1 now executes six cycles sooner.
   Its test still sees the one-cycle stamp shift differ in 4 and 3 runs.
 
+### Repairs found at the pins
+
+Tests at the pins of both parts found three faults in the release 3.0 RTL.
+Each is mended at its cause in both parts, and each has a bench case that
+fails on the RTL before the repair and passes after it (commit 320c5cb):
+
+| fault | cause and repair | bench case |
+|---|---|---|
+| A section whose last bytes come before the pointer_field start of the next section on its PID was dropped, so packed PMTs and PATs were never rebuilt. | `tsr_psi_rx` restarted the buffer at every start on the open section's PID. The bytes before the start now go to the open section first, and the section fails only if it is still incomplete after them. | `psi`: a 230-byte PMT and a 216-byte PAT packed before short sections |
+| `status_alarm` fell for 34 to 68 cycles on a command that left the load over the bound. | `tsr_cfg` started a load check in the middle of a rate step and took the two outputs 34 cycles apart. A check now starts only between steps, samples both outputs in one cycle and writes both results together. | `rate`: the alarm sampled in every cycle through rewrites and moves of a flow over the bound |
+| A BUDGET write just before a boundary made an output send a later deadline. | `tsr_sched` took its chosen queue again with a raised deadline, while an earlier queue scanned before it waited a round. The choice now takes only an earlier head and is reloaded with the last round's earliest head at each round's start. | `quota`: a BUDGET write swept across the grant at 33 offsets |
+
+The interface note states the rules that follow: the pointer_field rule of
+the reassembly, that `status_alarm` follows a configuration of the last 150
+core cycles, and that a BUDGET write takes part in every boundary 35 core
+cycles after it takes effect (PSI rebuild, Rate bound, Scheduling). The
+repairs add 170 flops to the base (12,899 flops, 38,115 logic cells) and 172
+to the 2K (13,121 flops, 38,404 logic cells). `tsr_psi_rx` and `tsr_sched`
+left the proofs against releases 2.0 and 2.1, as `tsr_cfg` did;
+`make base-vs-2.1` passes 9 proofs and `make gates-vs-2.0` 4.
+
 ### Testbench
 
 - The `config` run floods the parser from all eight inputs at 80 Mbit/s,
@@ -243,15 +264,17 @@ synthesis does (`doc/unit_cells.rst`, `doc/unit_cells_2k.rst`).
   CLEAR, every input deletes and rewrites flows, every second packet ends in
   a NOP followed by an unknown opcode, PSI is taken over the rate bound and
   back, and data packets are looked up meanwhile. The model predicts every
-  outcome, and release 2.1's parser fails the run.
+  outcome, and release 2.1's parser fails the run. A burst then soft-resets
+  inputs while their commands wait in the parser's queue (review row F5).
+- The `psi`, `rate` and `quota` runs hold the three repairs above (packed
+  sections, the alarm sampled in every cycle, the BUDGET sweep).
 - Idle waits and per-cycle work in the checkers were cut, with no run or
   check removed and the `workload` run unchanged. Run alone, four at a time,
   the twelve runs took 28.5 s (base) and 34.4 s (2K) in Verilator at 8.51 ns,
   against 44.7 and 53 s before. Sign-off's own count is higher on a loaded
   machine: 67 s in S2, beside other jobs.
-- Not covered yet: a soft reset of an input while its commands wait in the
-  queue (review row F5), a directed lookup one cycle before each flow table
-  request (F2), and the order between inputs (F7).
+- Not covered yet: a directed lookup one cycle before each flow table
+  request (review row F2), and the order between inputs (F7).
 
 ### The base laid out again
 
