@@ -34,3 +34,22 @@ speke_tsr_125,setup_slack_ns,0.208333
 speke_tsr_125,synth_cells,38583
 speke_tsr_125,timed_endpoints,82166
 speke_tsr_125,wire_length_um,4.112e+06
+speke_tsr_2k,bench_dropped_packets,0
+speke_tsr_2k,bench_flows,2048
+speke_tsr_2k,bench_out_packet_cycles,376
+speke_tsr_2k,bench_pcr_error_ticks,1.53
+speke_tsr_2k,bench_slots,170
+speke_tsr_2k,cell_area_um2,1.34594e+06
+speke_tsr_2k,core_area_um2,5.70828e+06
+speke_tsr_2k,die_area_um2,9.6721e+06
+speke_tsr_2k,excepted_endpoints,972
+speke_tsr_2k,exceptions,15
+speke_tsr_2k,hold_slack_ns,0.030754
+speke_tsr_2k,max_delays_ns,21.01
+speke_tsr_2k,multicycles,3
+speke_tsr_2k,period_ns,8.51
+speke_tsr_2k,power_mw,68.282
+speke_tsr_2k,setup_slack_ns,0.199121
+speke_tsr_2k,synth_cells,40558
+speke_tsr_2k,timed_endpoints,88975
+speke_tsr_2k,wire_length_um,4.46334e+06
