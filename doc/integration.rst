@@ -10,9 +10,9 @@ pad with its package pin, signal, direction, cell and supply pair is in
 
 Speke-TSR-2K, with 2,048 flows and 170 packet slots, has the same pins, pad
 order, package and board timing at 117.5 MHz in a die of 3,110 um. These notes
-hold for it too, apart from what *Speke-TSR-2K* below gives. Its figures are
-those of its first full pass (run S1 on layout N3 in the run record
-Speke-TSR-2K: trial and first full pass). It is not yet released.
+hold for it too, apart from what *Speke-TSR-2K* below gives. It is signed
+off on layout N11 by its whole sign-off run S4 (not the run S4 of release
+1.0).
 
 Release 2.1 is a new mask set in release 2.0's die, pad ring, pin order and
 package, and one layout serves both speed grades. It draws less power at the
@@ -649,9 +649,9 @@ the output pads:
 
 W1 timed ``core_clk`` at a 50% duty cycle with the driving cell's edge, so
 its output figures below hold for such a clock alone. The present
-constraints time the limits, and the base's layout B7 and the 2K's layout
-from the same flow gave these functional slacks (sign-off timing, release
-3.0 RTL, not a release run):
+constraints time the limits. The base's layout B7 (sign-off timing, release
+3.0 RTL, not a release run) and the 2K's whole run S4 on N11 gave these
+functional slacks:
 
 .. list-table::
    :header-rows: 1
@@ -665,9 +665,9 @@ from the same flow gave these functional slacks (sign-off timing, release
    * - 117.5 MHz part (B7)
      - +0.684 / +0.693 / +0.663
      - +0.474 / +0.977 / +1.347
-   * - Speke-TSR-2K (N10)
-     - +0.667 / +0.684 / +0.649
-     - +0.467 / +0.990 / +1.364
+   * - Speke-TSR-2K (S4 on N11)
+     - +0.660 / +0.672 / +0.650
+     - +0.627 / +1.092 / +1.415
 
 The sign-off timing of W1 met the window in both modes at every corner in
 both grades, with extracted parasitics and 5% OCV:
@@ -1168,13 +1168,12 @@ laid out as a level of its own (``speke_tsr_2k``, built with ``make
 PART=2k``). At the board it is the 117.5 MHz part: the same 88-pin QFN,
 pins, pad order, supplies, board timing windows, reset and bring-up. What
 changes at the pins and registers is specified in the interface note
-(Speke-TSR interface, Speke-TSR-2K). The layout is N3, and its only whole
-sign-off run is S1, which ended SIGNOFF FAIL (*Open items of the 2K*).
-Figures in this section come from S1 on N3 unless another run is named.
-The 2K has since been laid out again as N9 from the release 3.0 RTL, and
-its views are now built from N9 and pass the hand-off check against the
-whole run S2 (README, Closing run S2). The figures below are renewed from
-the release run.
+(Speke-TSR interface, Speke-TSR-2K). The layout is N11, built from the
+repaired release 3.0 RTL with the constraints that time the outputs at the
+duty-cycle and edge limits of ``core_clk`` (*Duty cycle and edges*). Its
+DEF has the sha256 7af25b30e84a, which the whole sign-off run S4 lists among
+its inputs. S4 ended SIGNOFF PASS with 29 checks passed. Figures in this
+section come from S4 on N11 unless another source is named.
 
 Pads
 ~~~~
@@ -1182,10 +1181,11 @@ Pads
 The 2K places its pads from the base's table (``flow/pads.csv``), so every
 pad, pad cell, package pin and supply pair in *Pads and package pins* holds
 as it stands. The ring keeps 22 sites a side on the larger die, at a pitch
-of 112.3 um (run N2, whose outline N3 repeats), and ``core_clk`` stays at
-south site 7. The same seven core and six I/O supply pairs feed the die, and
-every supply pin must be connected as for the base. The floorplan check of
-the routed layout held N3's pads to the table's sides and order.
+of 112.3 um (run N2, whose outline the flow holds for N11), and
+``core_clk`` stays at south site 7. The same seven core and six I/O supply
+pairs feed the die, and every supply pin must be connected as for the base.
+The floorplan check of the routed N11 found all 88 pads on their sides in
+the table's order.
 
 Clocks
 ~~~~~~
@@ -1208,10 +1208,10 @@ and the shared ``constraints/shift.sdc``.
    * - ``in0_clk`` .. ``in7_clk``
      - 1 to 80 MHz (12.5 ns at most)
 
-The board requirements of *Clocks* apply unchanged. On N3 the clock report
+The board requirements of *Clocks* apply unchanged. On N11 the clock report
 (``make PART=2k clock-report``, slow corner) gives ``core_clk`` an insertion
-of 3.076 ns and a skew of 0.410 ns over 9,846 flops and 10 SRAMs, against
-3.5 and 0.6 ns, and the worst input domain skew is 0.179 ns (``in3_clk``),
+of 2.722 ns and a skew of 0.487 ns over 10,589 flops and 10 SRAMs, against
+3.5 and 0.6 ns, and the worst input domain skew is 0.276 ns (``in3_clk``),
 against 0.5 ns.
 
 The 1024x64 read
@@ -1226,24 +1226,27 @@ of the 1024x64). Every 1024x64 output therefore drives a bare read register
 at its pins.
 
 The SRAMs take ``core_clk`` from the same tree as the flops, and no pin or
-board setting reaches their clock. On N3 the SRAM clock pins sit at 2.699 to
-3.076 ns at the slow corner. The plan aims them 0.15 ns ahead of the mean
-flop arrival (2.866 ns), but packet buffer banks 0 and 2 are clocked 0.21 ns
-after it, and their reads have the least margin. Timed as the slow timing
-view is made (hand-off build on N3), the read of bank 0 into ``rdata[49]``
-is the worst functional setup path at +0.025 ns, and the slow timing view
-gives ``core_clk`` a minimum period of 8.485 ns. S1's worst functional setup
-slack at the slow corner was +0.022 ns. Its path is not recorded here.
+board setting reaches their clock. The plan aims them 0.15 ns ahead of the
+mean flop arrival. On N11 the clock report puts the SRAM clock pins at 2.333
+to 2.493 ns at the slow corner, 0.103 to 0.263 ns ahead of the mean flop
+arrival (2.596 ns). In S4 the worst functional setup path at the slow
+corner is the read of flow way 0 into ``rdata[47]``, at +0.199 ns, with a
+read of 7.691 ns. The slow timing view (hand-off build on N11) gives a worst
+setup slack of +0.203 ns and ``core_clk`` a minimum period of 8.307 ns.
 
 For the board this means:
 
-- Only 8.51 ns is signed off for ``core_clk``, and the slow view leaves
-  0.025 ns of it, so a faster clock is not covered. Clock jitter is covered
-  only as far as the constraints' setup uncertainty of 3% of the period.
+- Only 8.51 ns is signed off for ``core_clk``, and S4 leaves 0.199 ns of
+  it at the slow corner, so a faster clock is not covered. The view's
+  minimum period is not a sign-off figure. Clock jitter is covered only as
+  far as the constraints' setup uncertainty of 3% of the period.
 - The margin is that of the slow corner (1.08 V, 125 C). At the typical and
-  fast corners S1 gave over 1.1 ns of functional setup slack.
-- In functional mode S1 passed hold at every corner, the SRAM inputs
-  included.
+  fast corners S4 gave +0.672 and +0.650 ns of functional setup slack, both
+  at the output ``outa_data[6]``, and 2.675 and 2.983 ns on the paths inside
+  the core.
+- S4 passed hold in both modes at every corner, the SRAM inputs included.
+  The least hold slack is +0.031 ns at the fast corner, into a data input of
+  packet buffer bank 3.
 
 What differs from the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1253,7 +1256,7 @@ What differs from the base
 
    * - item
      - Speke-TSR, 117.5 MHz part (V5 on E5)
-     - Speke-TSR-2K (S1 on N3)
+     - Speke-TSR-2K (S4 on N11)
    * - die, core
      - 2,834 um square, 2112.96 x 2113.02 um
      - 3,110 um square, 2,389.44 x 2,388.96 um
@@ -1283,25 +1286,27 @@ What differs from the base
      - 6 x 1024x64, 1 x 256x48, 3 x 512x32 (1.89 mm2)
    * - logic cells, flops
      - 36,524, 12,158
-     - 36,747, 12,378
+     - 38,404, 13,121
    * - spare clusters, spare and tie cells
      - 88, 1,144
      - 131, 1,703
    * - power on the workload, typical corner
      - 68.17 mW, of which the pads 31.92 mW
-     - 68.33 mW, of which the pads 31.78 mW
+     - 68.28 mW, of which the pads 31.77 mW
    * - static IR drop, ``VDD``
      - 0.254%
-     - 0.261% (3.13 mV)
+     - 0.272% (3.27 mV)
    * - ``core_clk`` insertion and skew, slow corner
      - 2.403 ns, 0.487 ns
-     - 3.076 ns, 0.410 ns
+     - 2.722 ns, 0.487 ns
    * - hold cells, share of cell area
      - 3.02%
-     - 4.42%
+     - 3.47%
 
-The register widths and the erase are specified in the interface note, and
-the rows here only repeat them. Because of the longer erase, no input is
+The 2K's spare, clock and hold cell rows come from the project's own checks
+on N11 (the spare check, ``make PART=2k clock-report`` and ``make PART=2k
+hold-area``). The register widths and the erase are specified in the
+interface note, and the rows here only repeat them. Because of the longer erase, no input is
 ready before 1,026 core cycles after ``rst_n`` rises (8.7 us), against 514
 in the base.
 
@@ -1311,11 +1316,11 @@ Test
 The 2K has 16 chains on the base's clocks and head pins, with the base's
 shift procedure (*Test*). Not every tail, nor every head of a ``core_clk``
 chain, is the base's, so its patterns are its own. The chains hold all
-12,378 flops of the logic, with 9 lockup latches, and the 262 spare flops
-stay out of them. The longest chain has 1,387 flops, so a full load takes
-1,387 cycles (55.5 us at 25 MHz). The chain list of the views gives every
+13,121 flops of the logic, with 9 lockup latches, and the 262 spare flops
+stay out of them. The longest chain has 1,488 flops, so a full load takes
+1,488 cycles (59.5 us at 25 MHz). The chain list of the views gives every
 head, tail and length. The scan shift simulation passed on all 16 chains of
-N3 (``make PART=2k scan-sim``).
+N11 (``make PART=2k scan-sim``).
 
 View files
 ~~~~~~~~~~
@@ -1366,10 +1371,10 @@ of *Hand-off views* holds, with the 2K's names, and one set of constraints.
 
 There is no ``_func_117.sdc``, since the functional file is already the
 117.5 MHz one. The fast view uses the kit's SRAM views at -55 C, as the
-base's does. The models' sessions on N3 gave a worst setup slack of +0.025,
-+1.097 and +1.130 ns and a worst hold slack of +0.278, +0.179 and +0.084 ns
-at the slow, typical and fast corners, without driving cells. They are not
-sign-off figures.
+base's does. The models' sessions on N11 gave a worst setup slack of
++0.203, +0.630 and +0.607 ns and a worst hold slack of +0.240, +0.097 and
++0.023 ns at the slow, typical and fast corners, without driving cells.
+They are not sign-off figures.
 
 ``make PART=2k handoff-check`` reads the views back with the rules of
 *Hand-off check*, against ``build/signoff/speke_tsr_2k/report.json`` or the
@@ -1377,39 +1382,27 @@ report given as ``HANDOFF_SIGNOFF``. It also fails unless the handed-off GDS
 is the file that the report judged, by the sha256 that the report lists
 among its inputs, so that the views of a rebuilt layout fail against the
 report of an earlier one. The views hold the functional mode alone, so a
-shift miss such as S1's does not fail the check, and the check prints it
-among the report's failed items. ``make PART=2k handoff-check-test`` runs
-the base's 13 damaged copies with the 2K's names and die and a fourteenth, a
-report that judged another GDS, and passes only if the check fails on each
-with all 18 messages in ``tests/cases/handoff_bad/expected_2k``.
+miss in shift would not fail the check, which prints it among the report's
+failed items. ``make PART=2k handoff-check-test`` runs the base's 13 damaged
+copies with the 2K's names and die and a fourteenth, a report that judged
+another GDS, and passes only if the check fails on each with all 18 messages
+in ``tests/cases/handoff_bad/expected_2k``.
 
 The GDS and the chain list must come from the same layout run as the
-database. The hand-off build on N3 took N3's chain list as
-``HANDOFF_CHAINS``, because a later placement had rewritten the list in
-``build/flow-2k``, and the flow folder's list failed the chain check, as it
-must. The build made every view, but the check has not yet passed against
-S1. The sign-off command empties its folder at every start, and a later
-start left no S1 report in ``build/signoff/speke_tsr_2k``, so ``make PART=2k
-handoff-check`` fails with "no sign-off report" until a whole run is made on
-the layout again. We read the views back against two other inputs:
-
-- the layout-only report of N2, whose outline, pins and periods are N3's:
-  every figure matched, and the check failed as it must on the GDS, which is
-  another file (sha256 14f27a5f28aa against N3's 00ae73c638db)
-- a copy of that report given N3's input hashes and S1's slack item, which
-  stands in for S1's report: the check passed, and ``make PART=2k
-  handoff-check-test`` failed each damaged copy with all 18 messages
+database. The hand-off build on N11 took both from ``build/flow-2k``, and
+``make PART=2k handoff-check`` passed against the report of S4, the GDS
+being the file that S4 judged (sha256 d5bd71ed382b).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - read back (hand-off build on N3)
+     - read back (hand-off build on N11)
    * - ``speke_tsr_2k.pg.v``, ``speke_tsr_2k.v``
-     - both link with 221,005 cells, the first with 66 ports and the second
+     - both link with 219,227 cells, the first with 66 ports and the second
        with 62
    * - ``speke_tsr_2k_scan.v``
-     - links with 58,588 cells and 12,640 scan flops (the 12,378 of the
+     - links with 61,121 cells and 13,383 scan flops (the 13,121 of the
        chains and the 262 spare flops)
    * - ``speke_tsr_2k_scan_chains.txt``
      - 16 chains, every cell in the scan netlist
@@ -1417,30 +1410,30 @@ the layout again. We read the views back against two other inputs:
      - read with 14 and 5 clocks, the functional one with the ten periods of
        the report (``core_clk`` 8.51 ns)
    * - the three SPEF files
-     - every loaded driver annotated, 1,325 drivers without load
+     - every loaded driver annotated, 1,327 drivers without load
    * - ``speke_tsr_2k.lef``
      - a block of 3,110.0 x 3,110.0 um with 66 pins, the signal pins as in
        the netlist
    * - the three Liberty files
      - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
-       clock pins within their periods (``core_clk`` 8.485 ns at the slow
+       clock pins within their periods (``core_clk`` 8.307 ns at the slow
        corner)
    * - ``speke_tsr_2k.gds``
-     - a die of 3,110.000 x 3,110.000 um, one seal ring, 1,875,083 metal fill
+     - a die of 3,110.000 x 3,110.000 um, one seal ring, 1,868,409 metal fill
        instances of 14 kinds and 66 pin labels with every netlist port among
        them
 
-Open items of the 2K
-~~~~~~~~~~~~~~~~~~~~
+What S4 does not cover
+~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold in shift at the slow corner failed in S1 by 0.305 ns, from
-  ``scan_en`` into the scan enables of input 5's FIFO words (1,474
-  endpoints). Shift passed at the typical and fast corners (+0.071 and
-  +0.080 ns), and functional hold passed at every corner. Scan shift is
-  therefore not signed off at 1.08 V and 125 C.
-- S1 also failed ``mutants`` (25 of 30 on the bench it ran) and
-  ``record``. Neither is a fault of the layout.
-- The hand-off check has not been passed against a report of N3.
+- Both equivalence checks hold ``scan_en`` at 0. Against the RTL, 3 of the
+  41,769 compare points (CRC terms of the PSI builder and receiver) rest on
+  64 random runs of 20,000 cycles, not on a proof.
+- The workload power leaves out glitch power, because its activity comes
+  from a run without cell delays.
+- The bench gained one case after S4 (a flow move across load checks in
+  the ``rate`` run), which the 2K passes. S4's bench, coverage and mutant
+  figures are from the bench before it.
 
 Open items
 ----------

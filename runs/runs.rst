@@ -635,6 +635,16 @@ placement, of the tree build or of routing.
      - 0 (router)
      - 3,236,352
      - Outputs at the duty-cycle and edge limits of core_clk
+   * - N11
+     - 38,404 (2K, repaired)
+     - GDS of the 2K with B7's flow, whole run S4
+     - +0.199 (sign-off)
+     - 0.00
+     - +0.031 (fast)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 3,239,630
+     - Three faults found at the pins
 
 The figures of P0 are the flow's own report. P1 and C1 to C6 were timed by
 our report with the kit's own copy of the cell library; from C7 on the report

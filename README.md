@@ -177,6 +177,45 @@ The project's checks on N9 were run by their make targets in the working
 area. The hand-off views (`make PART=2k handoff`) pass `make PART=2k
 handoff-check` against S2, the GDS being the one that S2 judged.
 
+### Signed off (S4)
+
+Run S4 is the whole sign-off of layout N11 (`signoff run
+signoff/speke_tsr_2k.toml -j 10 --record`, 97 minutes beside other jobs),
+from the repaired RTL of release 3.0 (below) with the flow and constraints of
+commit 321f2dc and the bench of commit 407c1b1. N11's DEF (sha256
+7af25b30...) was rebuilt byte for byte by a clean clone in CI. S4 ended
+**SIGNOFF PASS** with 29 checks passed (`frozen`, `rebuilt`, `levels` and
+`faults` not applicable, and `record` written, not compared), and its
+figures are the 2K's rows of `runs/signoff.csv`.
+
+| target | limit | 2K (S4 on N11) |
+|---|---|---|
+| setup, func, slow/typ/fast, 5% OCV | slack >= 0 | +0.199 / +0.672 / +0.650 ns |
+| setup, shift, slow/typ/fast | slack >= 0 | +0.515 / +1.476 / +1.968 ns |
+| hold, func and shift, slow/typ/fast | slack >= 0 | +0.251 / +0.104 / +0.031 ns |
+| output hold and setup at the `core_clk` duty-cycle and edge limits, slow | slack >= 0 | +0.627 ns, +0.660 ns |
+| throughput, loss, PCR error | 376 cycles, 0, 2 ticks | 376, 0, 1.53 ticks |
+| capacity | 2,048 flows, 170 slots | `bench_max_flows` 2,048, `bench_max_slots` 170 |
+| die area | at most 9,672,100 um2 | 9,672,100 um2 |
+| cells | limit 76,000 (about 38,000 planned) | 38,404 logic cells, 13,121 flops |
+| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 2.722 ns, 0.487 ns (`make PART=2k clock-report`, slow) |
+| shift port skew | <= 1.2 ns | 0.555 ns |
+| hold cells | < 8% of cell area | 3.47% (`make PART=2k hold-area`) |
+| IR drop | <= 3% per rail | 0.272% (3.27 mV) |
+| DRC, LVS, antennas | no marker | DRC 3 of 3, LVS 25 of 25, antenna 1 of 1 |
+| power on the workload, typical corner | none | 68.28 mW (31.77 mW pads) |
+| scan, four-state check, layers, spares | 16 chains, no unknown output, Metal1 to Metal5 | 16 of 16 shift, none, no shape above Metal5, 1,703 spare cells unused |
+| coverage | 90% lines and branches | 98.5%, 97.1% |
+| gatesim | every run from random starts | 24 of 24 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 |
+
+The project's checks on N11 (floorplan, placed and routed, clock report,
+hold area, scan shift, four-state, layers, spares) passed by their make
+targets in the working area. The bench gained one case after S4 (commit
+bd24256, a flow move across load checks in the `rate` run), which the 2K
+passes; S4's bench, coverage and mutants figures are from the bench before
+it.
+
 ### RTL after the freeze
 
 The 2K's RTL was frozen at commit 92b7e93. It changed once since, for a
