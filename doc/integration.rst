@@ -649,9 +649,9 @@ the output pads:
 
 W1 timed ``core_clk`` at a 50% duty cycle with the driving cell's edge, so
 its output figures below hold for such a clock alone. The present
-constraints time the limits. The base's layout B7 (sign-off timing, release
-3.0 RTL, not a release run) and the 2K's whole run S4 on N11 gave these
-functional slacks:
+constraints time the limits. The base's layout B8 of the repaired release
+3.0 RTL (runs S7 and S6, every check but ``drc``) and the 2K's whole run S4
+on N11 gave these functional slacks:
 
 .. list-table::
    :header-rows: 1
@@ -659,12 +659,12 @@ functional slacks:
    * - output slack (ns), slow / typical / fast
      - setup
      - hold
-   * - 125 MHz grade (B7)
-     - +0.675 / +0.684 / +0.654
-     - +0.245 / +0.748 / +1.117
-   * - 117.5 MHz part (B7)
-     - +0.684 / +0.693 / +0.663
-     - +0.474 / +0.977 / +1.347
+   * - 125 MHz grade (S7 on B8)
+     - +0.751 / +0.737 / +0.687
+     - +0.335 / +0.800 / +1.142
+   * - 117.5 MHz part (S6 on B8)
+     - +0.760 / +0.746 / +0.696
+     - +0.565 / +1.030 / +1.372
    * - Speke-TSR-2K (S4 on N11)
      - +0.660 / +0.672 / +0.650
      - +0.627 / +1.092 / +1.415

@@ -635,6 +635,16 @@ placement, of the tree build or of routing.
      - 0 (router)
      - 3,236,352
      - Outputs at the duty-cycle and edge limits of core_clk
+   * - B8
+     - 38,115 (base, repaired)
+     - GDS of the base with B7's flow, runs S7 and S6 (all but ``drc``)
+     - +0.207 at 8.0 ns, +0.551 at 8.51 ns (sign-off)
+     - 0.00
+     - +0.065 (fast)
+     - 0
+     - 0 (router), ``drc`` not completed
+     - 2,526,558
+     - Three faults found at the pins
    * - N11
      - 38,404 (2K, repaired)
      - GDS of the 2K with B7's flow, whole run S4

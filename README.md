@@ -22,30 +22,33 @@ top, and one testbench.
 
 ## Status
 
-Release 3.0 is in progress, and neither part is signed off yet.
+Release 3.0 with its repairs is laid out and signed off in part.
 
-- Speke-TSR-2K is laid out again as N9 from the release 3.0 RTL (commit
-  ab6d3d9's flow, DEF sha256 1ed6eb47...). The whole sign-off run S2 on it
-  passed 28 checks, every timing, physical and goal check among them, and
-  failed only `mutants` (25 of 30 against 26), with `record` listed. Its
-  hand-off views are built and pass their check against S2.
-- Speke-TSR is laid out again as B3 from the same RTL (DEF sha256
-  d0520532...). Its whole run S3 under the 125 MHz grade is in the record
-  below: SIGNOFF FAIL on `record` alone, whose row holds release 2.1's
-  figures. Its figures in the release table stay release 2.1's until the
-  release run.
-- The configuration parser now keeps up with configuration packets on all
-  eight inputs at 80 Mbit/s in both parts, and the bench floods it.
+- Speke-TSR-2K is **signed off**: the whole run S4 on layout N11 ended
+  SIGNOFF PASS (Speke-TSR-2K, Signed off), and its hand-off views pass
+  their check against S4.
+- Speke-TSR under the 125 MHz grade: every check but `drc` passed in run S7
+  (`--only` all other checks, `--record`, SIGNOFF PARTIAL). The whole run S5 was
+  stopped by the machine's out-of-memory killer after 25 minutes, while two
+  other sign-off runs shared the machine, and was not repeated for want of
+  time.
+- Speke-TSR at 117.5 MHz: every check but `drc` passed in run S6
+  (`signoff run signoff/speke_tsr.toml --only` all other checks `--record`,
+  SIGNOFF PARTIAL, 28 passed). `drc` on its own (S6d) had not finished
+  when the session ended, and was stopped.
+- Both layouts come from the repaired RTL (three faults found at the pins,
+  Release 3.0, Repairs found at the pins) and the constraints that time the
+  outputs at the `core_clk` duty-cycle and edge limits (45% to 55% high
+  time, edges up to 1.0 ns). A clean clone rebuilt both DEFs byte for byte
+  in CI: B8 (base, sha256 fb22fa07...) and N11 (2K, sha256 7af25b30...).
 - The release run (`make signoff` on a clean clone for every level and
   configuration) has not been made.
 
-Figures come from the runs that the rows name: N9 and S2 for the 2K, B3 and
-S3 for the base, all from the release 3.0 RTL and the layout files of commit
-0a0120c. S2 and S3 ran the bench of that commit, before the eight-input
-flood; the present bench's 2K mutants, run on their own, gave the same 25 of
-30. CI (`make ci`)
-passed on a clean clone of commit 9069eeb with an empty HOME in
-25 minutes (20 steps); the commits after it change documents and add two record rows to the pending list.
+Figures come from the runs that the rows name. Layouts B8 and N11 are built
+from the RTL, constraints and flow of commit 4290fbb, which no later commit
+changes. CI (`make ci`) passed on a clean clone of commit 26b7e5b with an
+empty HOME, 20 of 20 steps in 35 minutes beside the sign-off runs; the
+commits after it add run records, figures and documents.
 
 ## Speke-TSR-2K
 
@@ -260,18 +263,23 @@ most 96 cycles after its last word.
 The other units move by about 1% between the two syntheses, as flat
 synthesis does (`doc/unit_cells.rst`, `doc/unit_cells_2k.rst`).
 
-- `make base-vs-2.1` proves the ten unchanged units and the core's wiring,
-  with the parser as a box (11 proofs), and still refutes its three bad
-  changes. The parser left the proofs against releases 2.0 and 2.1.
-- `make pins-vs-2.1` is equal in 10 of 12 runs at each period. The two
+- `make base-vs-2.1` proves the seven unchanged units and the core's
+  wiring, with the parser, the section receiver and the scheduler as boxes
+  (9 proofs), and still refutes its three bad changes. Those three units
+  left the proofs against releases 2.0 and 2.1.
+- `make pins-vs-2.1` is equal in 7 of 12 runs at each period. The five
   others are listed in `tools/sim.mk` and must differ as listed:
   - `config` differs in any pin from its flood on (first difference at
-    26,537 ns at 8.51 ns and 25,995 ns at 8.0 ns, `status_cfg`), because
-    release 2.1 loses configuration words there and fails the run;
-  - `rate` differs in `status_cfg` alone, from its third change (398,611 ns
-    against 398,662 ns at 8.51 ns, and 396,947 against 396,995 ns at
-    8.0 ns): a refused write that waited behind another input's command in
-    release 2.1 now executes six cycles sooner.
+    26,537 ns at 8.51 ns and 25,987 ns at 8.0 ns, `status_cfg`);
+  - `psi` and `quota` differ in any pin, since release 2.1 drops the packed
+    sections and sends a later deadline in the BUDGET sweep, and fails both
+    runs;
+  - `rate` differs in `status_cfg`, from its third change (398,594 ns
+    against 398,645 ns at 8.51 ns): a refused write that waited behind
+    another input's command in release 2.1 now executes six cycles sooner;
+  - `rate` and `aborts` differ in `status_alarm`, which changes 34 core
+    cycles later after a command, since the load check waits for the rate
+    step and writes both outputs together.
   Its test still sees the one-cycle stamp shift differ in 4 and 3 runs.
 
 ### Repairs found at the pins
@@ -310,12 +318,14 @@ left the proofs against releases 2.0 and 2.1, as `tsr_cfg` did;
 - Idle waits and per-cycle work in the checkers were cut, with no run or
   check removed and the `workload` run unchanged. Run alone, four at a time,
   the twelve runs took 28.5 s (base) and 34.4 s (2K) in Verilator at 8.51 ns,
-  against 44.7 and 53 s before. Sign-off's own count is higher on a loaded
-  machine: 67 s in S2, beside other jobs.
+  against 44.7 and 53 s before. The cases added with the repairs lengthen
+  the runs' simulated time by about 10% (10.05 to 10.96 ms in the base,
+  11.84 to 12.79 ms in the 2K), and the runs were not timed again on an idle
+  machine. Sign-off counted 85 s in S4, beside other jobs.
 - Not covered yet: a directed lookup one cycle before each flow table
   request (review row F2), and the order between inputs (F7).
 
-### The base laid out again
+### The base laid out again (B3, before the repairs)
 
 B3 is the base's new layout from the release 3.0 RTL and flow, in release
 2.1's 2,834 um die and pad ring. Sign-off's timing checks on it pass
@@ -361,30 +371,85 @@ its pad registers. The record is
 | hold | +0.245 ns | +0.474 ns | +0.467 ns |
 | setup | +0.675 ns | +0.684 ns | +0.667 ns |
 
-B7 misses hold by 0.004 ns at one SRAM address input at the fast corner
+B7 missed hold by 0.004 ns at one SRAM address input at the fast corner
 (`u_pbuf/bank_addr[7]` into bank 1), where the routed clock of bank 1 lost
-its lead. N10's thinnest hold is +0.015 ns at the same bank. The SRAM lead and
-the hold margin are as they were, and only the `slack` and `clocks` checks
-were run on these layouts.
+its lead, and N10's thinnest hold was +0.015 ns at the same bank. Only the
+`slack` and `clocks` checks were run on B7 and N10. The layouts of the
+repaired RTL from the same flow, B8 (base) and N11 (2K), hold +0.065 ns and
++0.031 ns at the fast corner, and their output slacks are in the sign-off
+tables below and above.
+
+### The base signed off again (B8)
+
+B8 is the base's layout of the repaired RTL, in release 2.1's 2,834 um die
+and pad ring, built with the 125 MHz grade's constraints and signed off
+under each grade's configuration. Its whole run under the 125 MHz grade,
+S5, was stopped by the out-of-memory killer after 25 minutes (three
+sign-off runs shared the machine). Under each configuration every check
+but `drc` then ran in one `--only` run with `--record`: S7 under the
+125 MHz grade and S6 under the 117.5 MHz configuration. S6d runs `drc`
+alone on the same GDS, and had not finished when it was stopped. The runs
+were made in the working area beside other jobs, on the files of commit 4290fbb and the bench of commit bd24256.
+
+| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (S7) | 117.5 MHz part (S6) |
+|---|---|---|---|
+| setup, func, register paths, slow/typ/fast, 5% OCV | slack >= 0 | +0.207 / +1.945 / +2.495 ns | +0.702 / +2.159 / +2.709 ns |
+| setup and recovery, shift, slow | slack >= 0 | setup +3.359 ns, `rst_n` recovery +0.551 ns | setup +3.359 ns, `rst_n` recovery +0.551 ns |
+| hold and removal, both modes, every corner | slack >= 0 | hold +0.065 ns (fast), removal +0.252 ns (fast) | hold +0.065 ns (fast), removal +0.252 ns (fast) |
+| outputs at the `core_clk` duty-cycle and edge limits, slow | slack >= 0 | setup +0.751 ns, hold +0.335 ns | setup +0.760 ns, hold +0.565 ns |
+| throughput, loss, PCR error | 376 cycles, 0, 2 ticks | 376, 0, 0.93 ticks | 376, 0, 1.45 ticks |
+| capacity | 1,024 flows, 85 slots | 1,024 flows, 85 slots | 1,024 flows, 85 slots |
+| core power | at most 58.935 mW at 125 MHz | 39.16 mW (72.13 mW with 32.97 mW of pads) | 37.49 mW (69.41 mW with 31.92 mW of pads) |
+| cells | limit 62,000 (about 31,000 planned) | 38,115 logic cells, 12,899 flops | the same |
+| equivalence, layout to synthesis and to RTL | register by register | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 |
+| die area and outline | 8,031,556 um2, release 1.2's core | held; start 51.7% against 52% | the same layout |
+| core_clk insertion and skew (flops, gated branches and SRAMs) | <= 3.5 ns, <= 0.6 ns | 2.652 ns, 0.431 ns (`make clock-report`, slow) | the same layout |
+| input domain skew | <= 0.5 ns | 0.145 ns worst (`in2_clk`, slow) | the same layout |
+| shift port skew | <= 1.2 ns | 0.551 ns | 0.551 ns |
+| hold cells | < 8% of cell area | 3.41% (4,573 cells, `make hold-area`) | the same layout |
+| IR drop | <= 3% per rail | 0.247% (2.96 mV) | 0.234% (2.81 mV) |
+| DRC, LVS, antennas | no marker | `drc` not run by S7; LVS 24 of 24, antenna 1 of 1 | `drc` not completed (S6d); LVS 24 of 24, antenna 1 of 1 |
+| spares and decap | all unused | 88 clusters, 1,144 cells unused; decap 25.6% of the core | the same layout |
+| scan, four-state check, layers | 16 chains, no unknown output, Metal1 to Metal5 | 16 of 16 shift, none, no shape above Metal5 | the same layout, none at 8.51 ns |
+| coverage | 90% lines and branches | 98.5%, 97.1% | 98.5%, 97.1% |
+| gatesim | every run from random starts | 24 of 24 | 24 of 24 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| survivors at the pins | no pin differs | 5 of 5 equal in 12 runs at 8.0 ns (`make mutant-pins`) | equal at 8.51 ns |
+| pins against releases 2.0 and 2.1 | equal but for the listed runs | 7 of 12 equal, 5 differ as listed (`make pins-vs-2.0`, `pins-vs-2.1`) | the same at 8.51 ns |
+| unit proofs against releases 2.0 and 2.1 | every register and output of unchanged units | 4 of 4 (`gates-vs-2.0`), 9 of 9 (`base-vs-2.1`) | the same RTL |
+
+The project's checks on B8 (floorplan placed and routed, clock report, hold
+area, scan shift, four-state at both periods, the layer and spare checks
+with their tests, the pin traces and unit proofs with their tests) passed
+by their make targets in the working area.
 
 ### Open
 
 - The release run: `make signoff` on a clean clone for `speke_tsr_125`,
-  `speke_tsr` and `speke_tsr_2k`, with the release table and `runs/signoff.csv`
-  rows from it. The base's whole run under `speke_tsr` was not made.
-- `mutants` of the 2K (25 of 30): survivor 28 waits for the soft reset case
-  of review row F5 (listed in [signoff/pending](signoff/pending)). In the
-  base the same mutant is 29, which the base's draw survives at 26 of 30.
-- `record` of the 2K: no row until a whole run passes; of the base under
-  both configurations: release 2.1's row no longer holds the release 3.0
-  figures (S3), and the release run records them (all listed).
-- Bench cases for review rows F2, F5 and F7 (above).
+  `speke_tsr` and `speke_tsr_2k`, and the release table from it. The whole
+  runs of this release were made in the working area, one at a time.
+- The base has no completed whole sign-off run on B8, so neither of its
+  configurations has the verdict SIGNOFF PASS: S5 was stopped by the
+  out-of-memory killer, S7 and S6 ran every check but `drc` (above), and
+  `drc` of B8 alone (S6d) did not finish in the session. A whole run under
+  each configuration, one at a time and alone on the machine, is the next
+  step.
+- The base's hand-off views were last built for release 2.1 (V5); the
+  integration note's base figures are release 2.1's where it says so.
+- Bench cases for review rows F2 (a directed lookup one cycle before each
+  flow table request) and F7 (the order between inputs).
+- The bench's time against the 40 s of the sign-off manual was not measured
+  again on an idle machine after the repair cases (above).
+- Several BUDGET writes of one output within 35 core cycles of a boundary
+  can each take part with the value before or after its own write, a mix
+  that no single moment held (interface note, Scheduling). No bench case
+  drives them.
 - Carried from release 2.1: the scan head bound's pad-net parasitics (design
   review G5), and the rate alarm bound at 125 MHz (interface note, Rate
   bound), which the one netlist of both grades keeps at 312,500 packets a
   second.
 - The limits misstate the requirements in one place: `cells` = 62,000 for
-  the base is only a ceiling (the plan's 31,000 is not reachable; 37,559
+  the base is only a ceiling (the plan's 31,000 is not reachable; 38,115
   logic cells). The 2K's 76,000 is twice its estimate and holds.
 
 ## Releases
