@@ -106,12 +106,13 @@ MSB first.
 - If the first byte of a packet is not 0x47, the packet is discarded and the
   input waits for the next ``in{k}_sync`` (sync loss).
 - A packet is complete after its 1,504th bit. Bits taken after that without
-  ``in{k}_sync`` are ignored.
+  ``in{k}_sync`` are ignored. A packet whose last bit has been taken is
+  delivered even if its clock then stops.
 - An input is aligned after a complete packet, and no longer aligned after a
   sync loss, a short packet or a reset.
 - A packet is accepted only if its first bit arrives while the input is ready
   (see Resets). A packet that starts while the input is not ready is ignored
-  whole.
+  whole. Such a packet still counts for the input's alignment.
 - Rates from 1 to 80 Mbit/s are supported. Gaps (``in{k}_valid`` low) may occur
   anywhere.
 
@@ -144,11 +145,17 @@ handled by its PID (bytes 1 and 2) as below.
    * - flow of kind drop, or no flow
      - dropped
 
+The rows are in order of precedence, so a flow written for PID 0x0000, 0x1FFE
+or 0x1FFF never matches a packet.
+
 A forwarded packet leaves with the flow's new PID and the flow's own continuity
 counter. The counter is set to 15 when the flow is written. A packet whose
 ``adaptation_field_control`` has its payload bit set (01 or 11) increments it
-and carries the new value. Any other packet carries the current value. All
-other header bits and the payload leave unchanged, apart from the PCR.
+and carries the new value. Every such packet of the flow that is looked up
+advances it, also one that is then dropped for its quota or for want of a
+slot, or cut short, so a receiver sees the loss as a gap. Any other packet
+carries the current value. All other header bits and the payload leave
+unchanged, apart from the PCR.
 
 A forwarded packet is dropped when its output already holds its quota of
 buffer slots (``QUOTA_A``, ``QUOTA_B``), or when no slot is free (85 slots in
@@ -343,6 +350,7 @@ that the table lists and ignores the others.
 
 Addresses 0x80 + q and 0xC0 + q exist for q below ``QUEUES``. ``QUEUES`` is
 the number of queues of each output (see the specification, Scheduler).
+``QUEUES`` is 16 in both parts.
 
 Outputs
 -------
@@ -404,9 +412,10 @@ Rate bound
 An output carries at most one packet in 376 core cycles, which is 312,500
 packets a second in the 117.5 MHz part and 332,447 in the 125 MHz grade. Its
 configured load is 8 x the sum of ``rate_or_program`` over its data flows,
-plus 10^6 / ``PSI_INTERVAL`` when PSI is on. ``status_alarm`` is high while
-either output's load exceeds 312,500, in both grades, so the 125 MHz grade
-raises the alarm with about 6% of its capacity unused.
+plus 10^6 / ``PSI_INTERVAL`` (the exact quotient) when PSI is on.
+``status_alarm`` is high while either output's load exceeds 312,500, in both
+grades, so the 125 MHz grade raises the alarm with about 6% of its capacity
+unused.
 
 ``status_alarm`` follows the configuration with a delay. In every core cycle
 it equals the alarm of a configuration that was in effect at some time in
@@ -453,7 +462,8 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
 - A section starts in a packet with ``payload_unit_start_indicator`` set, at
   the byte after the pointer field plus ``pointer_field`` bytes. It continues
   in the following packets of the same PID. Only the first section that starts
-  in a packet is taken, and bytes after its end are ignored.
+  in a packet is taken, and bytes after its end are ignored. A section that
+  is complete before its packet is cut short is kept.
 - The ``pointer_field`` bytes of a packet that starts a section on the PID of
   the open section are the end of that section and are appended to it first.
   A section that is then complete is checked and rebuilt as usual, and the
@@ -462,8 +472,8 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   on a free buffer. A ``pointer_field`` beyond the payload gives all of it to
   the open section.
 - PSI packets whose ``adaptation_field_control`` is not 01 are ignored.
-- A section fails if it is longer than 512 bytes, if its CRC-32 is wrong, if
-  it is not table_id 0x00 on PID 0 or 0x02 on a PMT PID, if its
+- A section fails if it is longer than 512 bytes in all, if its CRC-32 is
+  wrong, if it is not table_id 0x00 on PID 0 or 0x02 on a PMT PID, if its
   section_syntax_indicator, current_next_indicator, section_number or
   last_section_number is not 1, 1, 0 and 0, if it is still incomplete at the
   start of another section on its PID, or if it is incomplete 2^21 core cycles
@@ -478,15 +488,17 @@ its PMT flows' PIDs, one section at a time, up to 512 bytes.
   input's buffer, a start on another PID of that input is refused and kept
   as the next one, by the buffer rule below.
 - The buffer is held by one PID from the section's start until the section
-  fails or has been rebuilt. A start on another PID in that time is refused,
-  and the first refused PID is kept as the next one. A start on its own PID
-  that finds its section complete is refused in the same way. After the buffer is free,
+  fails or has been rebuilt. A start on another PID, or on its own PID once
+  the section is complete, in that time is refused, and the first refused PID
+  is kept as the next one. After the buffer is free,
   only a start on that next PID is taken, until it is taken or 2^21 core
   cycles pass. So interleaved PMTs and PATs of one input are all rebuilt in
   turn.
 
 Output sections. Each output has eight regions of 128 bytes: region 0 holds
-its PAT and regions 1 to 7 hold PMTs. A PMT flow names its region.
+its PAT and regions 1 to 7 hold PMTs. A PMT flow names its region. A region
+must be named by one PMT flow at most. With two, which one the region and the
+PAT hold is free.
 
 - PMT on input k, PID P, flow (k, P) with output o, region r, new_pid N and
   program number M: the section is rebuilt into region r of output o with
@@ -502,23 +514,29 @@ its PAT and regions 1 to 7 hold PMTs. A PMT flow names its region.
   output's PAT lists, in region order, the entries of its regions, with
   ``TSID`` as transport_stream_id. An output has no PAT until the first input
   PAT after reset has been processed, and a write of its ``TSID`` rebuilds its
-  PAT at once, under the version rule below.
+  PAT at once, under the version rule below. From the first input PAT on,
+  both outputs have a PAT, empty where none of their regions has an entry. A
+  ``TSID`` write before it builds none.
 - The version_number of each region starts at 0 with its first section after
   reset. A rebuilt section whose content, apart from version_number and
   CRC_32, differs from the region's last section gets the last version plus 1
   (modulo 32). The chip compares contents by their CRC-32 with the version
   field set to 0, so two contents with the same CRC-32 count as equal.
+  Rebuilds of one region that overlap may be merged, and only the last is
+  stored.
 - A rebuilt section longer than 128 bytes is not stored. The region keeps its
   last section, and ``status_alarm`` is set until ``CLEAR``.
 
 PSI insertion. With ``PSI_INTERVAL`` = T microseconds, a PSI packet becomes due
 every T x 27 ticks of 27 MHz. At most one is due at a time. At the next packet
 boundary the output sends the next ready region after the last one sent, in
-the order 0 to 7 and round again. The packet has
-``payload_unit_start_indicator`` = 1, PID 0 for region 0 or the PMT's new_pid,
-``adaptation_field_control`` = 01, a continuity counter of its own for each
-region (0 for the first packet), pointer_field 0, the section, and 0xFF bytes
-to the end.
+the order 0 to 7 and round again. After reset the round starts at region 0.
+The phase of the interval after a write of ``PSI_INTERVAL`` is free. The packet
+has ``payload_unit_start_indicator`` = 1, PID 0 for region 0 or the new_pid of
+its flow when the section was rebuilt, ``adaptation_field_control`` = 01, a
+continuity counter of its own for each region (0 for the first packet), and
+every other header bit 0. Its payload is pointer_field 0, the section, and
+0xFF bytes to the end.
 
 - Every section fits in one packet, so a section is always sent whole.
 - A region is not written while an output is sending it. A rebuilt section for
