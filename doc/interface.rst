@@ -109,12 +109,22 @@ MSB first.
   ``in{k}_sync`` are ignored. A packet whose last bit has been taken is
   delivered even if its clock then stops.
 - An input is aligned after a complete packet, and no longer aligned after a
-  sync loss, a short packet or a reset.
+  sync loss, a short packet or a reset. ``status_lock`` shows a change at
+  most 6 core cycles after the ``in{k}_clk`` edge that makes it.
 - A packet is accepted only if its first bit arrives while the input is ready
   (see Resets). A packet that starts while the input is not ready is ignored
   whole. Such a packet still counts for the input's alignment.
 - Rates from 1 to 80 Mbit/s are supported. Gaps (``in{k}_valid`` low) may occur
   anywhere.
+- The core takes the inputs' 32-bit words through one ingest, which takes a
+  word or makes a step (a lookup, a header) for one input at a time, at most
+  one in 3 core cycles, going round the inputs in turn. A word waits for its
+  input's earlier words, and 3 core cycles (4 after a configuration word) for
+  each word or step of another input taken before it, at most one of each
+  other input in a turn. An input whose next word or step needs a unit that
+  is busy for another input (the configuration parser, the flow table, the
+  reassembly, the packet buffer or the scheduler) is passed over, and may wait
+  for the next turn. The bounds from the pin below leave out this wait.
 
 Packet handling
 ---------------
@@ -259,7 +269,9 @@ is bit 63 of the command word C.
   data packets in any mix on all eight inputs at up to 80 Mbit/s, with any
   number of lookups. No arrival pattern makes the core refuse or drop a
   command, so ``status_cfg`` reports only the failures listed above.
-- The core takes one configuration word in 4 core cycles. A FLOW_WRITE or
+- The core takes one configuration word in 4 core cycles, and a command's
+  last word at most 7 core cycles after the command's last bit at the pin
+  (Input streams gives the wait for other inputs). A FLOW_WRITE or
   FLOW_DELETE executes in at most 11 cycles, one lookup that was waiting for
   the flow table included, and any other command in one. Eight inputs at
   80 Mbit/s bring at most one command every 11.75 cycles at 117.5 MHz and
@@ -379,11 +391,12 @@ Scheduling
 ----------
 
 Each output has ``QUEUES`` queues. A forwarded packet joins its flow's queue
-once its last byte is in the buffer. Its deadline is its arrival time plus
-16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24), with the queue's current
-``BUDGET``, so a REG_WRITE to ``BUDGET`` moves the deadlines of the packets
-already waiting too (below). Deadline a comes
-before b when (a - b) modulo 2^24 is 2^23 or more.
+once its last byte is in the buffer, at most 30 core cycles after its last bit
+at the pin (Input streams gives the wait for other inputs). Its deadline is
+its arrival time plus 16 x ``BUDGET`` ticks of 27 MHz (modulo 2^24), with the
+queue's current ``BUDGET``, so a REG_WRITE to ``BUDGET`` moves the deadlines
+of the packets already waiting too (below). Deadline a comes before b when
+(a - b) modulo 2^24 is 2^23 or more.
 
 At every packet boundary the output sends, in this order of priority:
 
@@ -526,6 +539,13 @@ PAT hold is free.
   stored.
 - A rebuilt section longer than 128 bytes is not stored. The region keeps its
   last section, and ``status_alarm`` is set until ``CLEAR``.
+- A section that passes and fits is in its region at most 1,000 core cycles
+  plus 10 for each of its bytes after its last byte at the pin. Other work
+  adds to that: the builder takes one section at a time, other inputs'
+  sections in input order and the PAT of a ``TSID`` write; its flow lookups
+  wait for configuration commands and ingest, which take the flow table
+  first; and other inputs' PSI words take the section memory first (Input
+  streams gives the wait in ingest).
 
 PSI insertion. With ``PSI_INTERVAL`` = T microseconds, a PSI packet becomes due
 every T x 27 ticks of 27 MHz. At most one is due at a time. At the next packet
@@ -542,7 +562,10 @@ every other header bit 0. Its payload is pointer_field 0, the section, and
 - A region is not written while an output is sending it. A rebuilt section for
   that region waits in its input's buffer until the packet has been read.
 - A region that is being written is not ready, and is skipped by insertion
-  until its CRC has been written.
+  until its CRC has been written. A region is not ready for at most 600 core
+  cycles plus 5 for each byte of the section being rebuilt, and longer only
+  while the builder's flow lookups and reads wait for other work (Output
+  sections).
 
 Resets
 ------

@@ -323,7 +323,8 @@ FIFO word type: 0 middle word, 1 first word (header), 2 last word (word 46),
 3 abort (data unused). The FIFO holds 8 words, with Gray pointers through
 ``tsr_sync``. An input at 80 Mbit/s writes one word in 47 core cycles at
 117.5 MHz and 50 at 125 MHz, and ingest serves each input at least once in
-eight cycles unless a lookup, the parser or the reassembly unit holds it, so
+24 cycles (eight turns of 3) unless a lookup, the parser or the reassembly
+unit holds it, so
 8 words ride out a stall of 376 core cycles (400 at 125 MHz). ``core_ready`` (a register in ``tsr_core``: erase done and no
 soft reset of that input) and ``soft_reset`` are synchronized into the input
 domain. A level that enters a synchronizer always comes from a register, since
@@ -403,7 +404,8 @@ tsr_ingest
     input  [6:0]   free_b_slot
     input  [6:0]   quota_a, quota_b
 
-Ingest takes one word a cycle from the FIFOs in round robin. An input whose
+Ingest takes one word, or makes one step, in 3 cycles from the FIFOs in
+round robin. An input whose
 word cannot be taken (lookup pending, a stream not ready) is skipped, and the
 others go on. The arrival stamp of each input is ``now`` in the cycle after
 its ``byte10_seen``, and a packet takes the stamp held when its last word is
