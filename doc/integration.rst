@@ -959,10 +959,12 @@ Hand-off views
 all come from one routed database, given as ``HANDOFF_DB``. By default this
 is the flow's own routed layout (variant ``grade125`` in ``build/flow-125``),
 with the GDS that the GDS step sealed and filled beside it and the chain list
-that its scan stitch wrote. The views of release 2.1 were built by ``make
-handoff`` after V5 in the same clean clone, from V5's routed database, and
-checked against V5's report of the 125 MHz grade; every check passed. The
-views of release 2.0 were built in the same way after V4.
+that its scan stitch wrote. The views of release 3.0 were built by ``make
+handoff`` from the routed database of layout B8 in the working area, and
+checked against the report of B8's whole run S8 under the 125 MHz grade
+(SIGNOFF PASS); every check passed. The views of releases 2.1 and 2.0 were
+built in the same way after their release runs V5 and V4, each in its run's
+clean clone.
 
 The netlists and the GDS hold every cell of the layout, the spare cells,
 their tie cells and the decap included. The scan netlist leaves out the
@@ -1039,8 +1041,9 @@ decap with the other cells that have no signal pin.
   sessions gave a worst setup slack of +0.084, +1.104 and +1.120 ns and a
   worst hold slack of +0.234, +0.130 and +0.055 ns at the slow, typical and
   fast corners. In that of release 2.1 they gave +0.186, +1.109 and
-  +1.116 ns of setup and +0.277, +0.141 and +0.057 ns of hold. They are not
-  sign-off figures.
+  +1.116 ns of setup and +0.277, +0.141 and +0.057 ns of hold, and in that of
+  release 3.0 (B8) +0.197, +0.692 and +0.639 ns of setup and +0.260, +0.125
+  and +0.048 ns of hold. They are not sign-off figures.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -1083,24 +1086,24 @@ functional SDC, an empty SPEF, a GDS without seal ring and fill, a GDS larger
 than the die, a chain list with an unknown flop, no sign-off report, and a
 report that counts one port fewer.
 
-On release 2.0's views and V4's report of the 125 MHz grade every check
-passed (``handoff-check passed``). What it read back:
+On release 3.0's views of B8 and the report of S8 every check passed
+(``handoff-check passed``). What it read back:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - read back (release 2.0, V4)
+     - read back (release 3.0, B8 and S8)
    * - sign-off report
-     - die 2,834.0 x 2,834.0 um, the ten clock periods (``core_clk`` 8.0 ns,
-       ``ref_clk`` 37.037 ns, ``in0_clk`` to ``in7_clk`` 12.5 ns) and 66 ports
-       from its LVS result
+     - verdict PASS, die 2,834.0 x 2,834.0 um, the ten clock periods
+       (``core_clk`` 8.0 ns, ``ref_clk`` 37.037 ns, ``in0_clk`` to ``in7_clk``
+       12.5 ns) and 66 ports from its LVS result
    * - ``speke_tsr.pg.v``, ``speke_tsr.v``
-     - both link with 188,413 cells, the first with 66 ports and the second
+     - both link with 182,379 cells, the first with 66 ports and the second
        with 62, and the supply netlist adds ``IOVDD``, ``IOVSS``, ``VDD`` and
        ``VSS``
    * - ``speke_tsr_scan.v``
-     - links with 62,596 cells and 12,334 scan flops (the 12,158 of the chains
+     - links with 61,766 cells and 13,075 scan flops (the 12,899 of the chains
        and the 176 spare flops)
    * - ``speke_tsr_scan_chains.txt``
      - 16 chains, every cell in the scan netlist
@@ -1117,7 +1120,7 @@ passed (``handoff-check passed``). What it read back:
      - 62 pins and 4 supplies, 162 arc sets at 1.08, 1.20 and 1.32 V, and 10
        clock pins, each within its signed-off period
    * - ``speke_tsr.gds``
-     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,611,451 metal fill
+     - a die of 2,834.000 x 2,834.000 um, one seal ring, 1,608,264 metal fill
        instances of 14 kinds and 66 pin labels with every netlist port among
        them
 
