@@ -14,11 +14,17 @@ hold for it too, apart from what *Speke-TSR-2K* below gives. It is signed
 off on layout N11 by its whole sign-off run S4 (not the run S4 of release
 1.0).
 
+Release 3.0 of Speke-TSR, layout B8, keeps release 2.1's die, pad ring, pin
+order, package and board timing, and is signed off by its whole sign-off
+runs S8 (125 MHz grade) and S9 (117.5 MHz part), both SIGNOFF PASS. Its
+hand-off views (*Hand-off views*) and output slacks (*Board timing*) are
+B8's. Other figures below are release 2.1's unless a run of B8 is named.
+
 Release 2.1 is a new mask set in release 2.0's die, pad ring, pin order and
 package, and one layout serves both speed grades. It draws less power at the
 same pins: every output pin is the same as release 2.0's in every cycle of
 every testbench run at 8.0 and 8.51 ns. The figures below come from its
-release run V5 unless another run is named. The chip is not signed off,
+release run V5 unless another run is named. Release 2.1 is not signed off,
 because it failed its release runs on one sign-off check (*Open items*). Release 2.0's figures, from runs W1 and V4, are kept under *Release
 2.0*. The figures of release 1.2, from its release run V3, are in Release
 1.2: metal-only change. Those of release 1.1, from run V2, are in Layout:
@@ -650,8 +656,8 @@ the output pads:
 W1 timed ``core_clk`` at a 50% duty cycle with the driving cell's edge, so
 its output figures below hold for such a clock alone. The present
 constraints time the limits. The base's layout B8 of the repaired release
-3.0 RTL (runs S7 and S6, every check but ``drc``) and the 2K's whole run S4
-on N11 gave these functional slacks:
+3.0 RTL (whole runs S8 and S9) and the 2K's whole run S4 on N11 gave these
+functional slacks:
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +665,10 @@ on N11 gave these functional slacks:
    * - output slack (ns), slow / typical / fast
      - setup
      - hold
-   * - 125 MHz grade (S7 on B8)
+   * - 125 MHz grade (S8 on B8)
      - +0.751 / +0.737 / +0.687
      - +0.335 / +0.800 / +1.142
-   * - 117.5 MHz part (S6 on B8)
+   * - 117.5 MHz part (S9 on B8)
      - +0.760 / +0.746 / +0.696
      - +0.565 / +1.030 / +1.372
    * - Speke-TSR-2K (S4 on N11)

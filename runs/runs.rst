@@ -637,12 +637,12 @@ placement, of the tree build or of routing.
      - Outputs at the duty-cycle and edge limits of core_clk
    * - B8
      - 38,115 (base, repaired)
-     - GDS of the base with B7's flow, runs S7 and S6 (all but ``drc``)
+     - GDS of the base with B7's flow, whole runs S8 and S9 (and S7 and S6, all but ``drc``)
      - +0.207 at 8.0 ns, +0.551 at 8.51 ns (sign-off)
      - 0.00
      - +0.065 (fast)
      - 0
-     - 0 (router), ``drc`` not completed
+     - 0 (router), 0 (sign-off, S8 and S9)
      - 2,526,558
      - Three faults found at the pins
    * - N11
@@ -673,4 +673,8 @@ For release 2.1 the whole runs W2 and W3 wrote it on E4, and the ``--only``
 runs on E5 renewed its layout figures (the size, placement, routing, power,
 slack, clock, constraint and exception checks, and the core power goal), since
 E4 is not what the committed files build (Power recovery at 125 MHz, The
-clean build).
+clean build). For release 3.0 it was written by the 2K's whole run S4 on
+N11, the base's ``--only`` runs S7 and S6 on B8, and the base's whole runs S8
+and S9 on B8, which wrote the same figures as S7 and S6; the 2K's run S10
+(bench, coverage and mutants on the final bench) wrote the same bench
+figures as S4.

@@ -22,20 +22,19 @@ top, and one testbench.
 
 ## Status
 
-Release 3.0 with its repairs is laid out and signed off in part.
+Release 3.0 with its repairs is laid out and signed off under every
+configuration, each by a whole sign-off run in the working area.
 
 - Speke-TSR-2K is **signed off**: the whole run S4 on layout N11 ended
   SIGNOFF PASS (Speke-TSR-2K, Signed off), and its hand-off views pass
-  their check against S4.
-- Speke-TSR under the 125 MHz grade: every check but `drc` passed in run S7
-  (`--only` all other checks, `--record`, SIGNOFF PARTIAL). The whole run S5 was
-  stopped by the machine's out-of-memory killer after 25 minutes, while two
-  other sign-off runs shared the machine, and was not repeated for want of
-  time.
-- Speke-TSR at 117.5 MHz: every check but `drc` passed in run S6
-  (`signoff run signoff/speke_tsr.toml --only` all other checks `--record`,
-  SIGNOFF PARTIAL, 28 passed). `drc` on its own (S6d) had not finished
-  when the session ended, and was stopped.
+  their check against S4. Run S10 ran its bench, coverage and mutants again
+  with the final bench.
+- Speke-TSR under the 125 MHz grade is **signed off**: the whole run S8 on
+  layout B8 ended SIGNOFF PASS with 29 checks passed (The base signed off
+  again, B8). Its hand-off views were built from B8 and pass their check
+  against S8.
+- Speke-TSR at 117.5 MHz is **signed off**: the whole run S9 on the same
+  layout ended SIGNOFF PASS with 29 checks passed.
 - Both layouts come from the repaired RTL (three faults found at the pins,
   Release 3.0, Repairs found at the pins) and the constraints that time the
   outputs at the `core_clk` duty-cycle and edge limits (45% to 55% high
@@ -46,9 +45,12 @@ Release 3.0 with its repairs is laid out and signed off in part.
 
 Figures come from the runs that the rows name. Layouts B8 and N11 are built
 from the RTL, constraints and flow of commit 4290fbb, which no later commit
-changes. CI (`make ci`) passed on a clean clone of commit 26b7e5b with an
-empty HOME, 20 of 20 steps in 35 minutes beside the sign-off runs; the
-commits after it add run records, figures and documents.
+changes. S8 ran on commit e7f6146, and S9 and S10 on commit 79a4d07; both
+hold the RTL, constraints, flow, tests and bench of commit bd24256, which
+no later commit changes. CI (`make ci`) passed on a clean
+clone of commit 26b7e5b with an empty HOME, 20 of 20 steps in 35 minutes
+beside the sign-off runs; the commits after it add run records, figures and
+documents.
 
 ## Speke-TSR-2K
 
@@ -215,9 +217,12 @@ figures are the 2K's rows of `runs/signoff.csv`.
 The project's checks on N11 (floorplan, placed and routed, clock report,
 hold area, scan shift, four-state, layers, spares) passed by their make
 targets in the working area. The bench gained one case after S4 (commit
-bd24256, a flow move across load checks in the `rate` run), which the 2K
-passes; S4's bench, coverage and mutants figures are from the bench before
-it.
+bd24256, a flow move across load checks in the `rate` run). Run S10
+(`signoff run signoff/speke_tsr_2k.toml -j 4 --only bench,coverage,mutants
+--record`, 21 minutes beside S9) ran the bench with it on N11's RTL: 24 of
+24 bench items, coverage 98.5% of lines and 97.1% of branches, mutants 27
+of 30 and control 17 of 20, the same survivors as S4, and the same recorded
+figures.
 
 ### RTL after the freeze
 
@@ -383,15 +388,20 @@ tables below and above.
 
 B8 is the base's layout of the repaired RTL, in release 2.1's 2,834 um die
 and pad ring, built with the 125 MHz grade's constraints and signed off
-under each grade's configuration. Its whole run under the 125 MHz grade,
-S5, was stopped by the out-of-memory killer after 25 minutes (three
-sign-off runs shared the machine). Under each configuration every check
-but `drc` then ran in one `--only` run with `--record`: S7 under the
-125 MHz grade and S6 under the 117.5 MHz configuration. S6d runs `drc`
-alone on the same GDS, and had not finished when it was stopped. The runs
-were made in the working area beside other jobs, on the files of commit 4290fbb and the bench of commit bd24256.
+under each grade's configuration. S8 is its whole run under the 125 MHz
+grade (`signoff run signoff/speke_tsr_125.toml -j 10 --record`, 94
+minutes) and S9 under the 117.5 MHz configuration (`signoff run
+signoff/speke_tsr.toml -j 10 --record`, 97 minutes), made one after the
+other in the working area. Each ended **SIGNOFF PASS** with 29 checks
+passed (`frozen`, `rebuilt`, `levels` and `faults` not applicable, and
+`record` written, not compared). Their figures equal those of the earlier
+`--only` runs S7 and S6 on B8, which left out `drc`, and `drc` passed
+3 of 3 in both (the kit's main and extra rules and density, no marker).
+An earlier whole run, S5, had been stopped by the out-of-memory killer
+while three sign-off runs shared the machine. The check lines of S8, S9, S4 and S10 are
+in [runs/signoff_release3.rst](runs/signoff_release3.rst).
 
-| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (S7) | 117.5 MHz part (S6) |
+| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (S8) | 117.5 MHz part (S9) |
 |---|---|---|---|
 | setup, func, register paths, slow/typ/fast, 5% OCV | slack >= 0 | +0.207 / +1.945 / +2.495 ns | +0.702 / +2.159 / +2.709 ns |
 | setup and recovery, shift, slow | slack >= 0 | setup +3.359 ns, `rst_n` recovery +0.551 ns | setup +3.359 ns, `rst_n` recovery +0.551 ns |
@@ -408,7 +418,7 @@ were made in the working area beside other jobs, on the files of commit 4290fbb 
 | shift port skew | <= 1.2 ns | 0.551 ns | 0.551 ns |
 | hold cells | < 8% of cell area | 3.41% (4,573 cells, `make hold-area`) | the same layout |
 | IR drop | <= 3% per rail | 0.247% (2.96 mV) | 0.234% (2.81 mV) |
-| DRC, LVS, antennas | no marker | `drc` not run by S7; LVS 24 of 24, antenna 1 of 1 | `drc` not completed (S6d); LVS 24 of 24, antenna 1 of 1 |
+| DRC, LVS, antennas | no marker | DRC 3 of 3, LVS 24 of 24, antenna 1 of 1 | DRC 3 of 3, LVS 24 of 24, antenna 1 of 1 |
 | spares and decap | all unused | 88 clusters, 1,144 cells unused; decap 25.6% of the core | the same layout |
 | scan, four-state check, layers | 16 chains, no unknown output, Metal1 to Metal5 | 16 of 16 shift, none, no shape above Metal5 | the same layout, none at 8.51 ns |
 | coverage | 90% lines and branches | 98.5%, 97.1% | 98.5%, 97.1% |
@@ -421,21 +431,23 @@ were made in the working area beside other jobs, on the files of commit 4290fbb 
 The project's checks on B8 (floorplan placed and routed, clock report, hold
 area, scan shift, four-state at both periods, the layer and spare checks
 with their tests, the pin traces and unit proofs with their tests) passed
-by their make targets in the working area.
+by their make targets in the working area. The hand-off views built from B8
+(`make handoff`) pass `make handoff-check` against S8's report, and `make
+handoff-check-test` fails their 13 damaged copies with all 17 messages
+(integration notes, Hand-off views).
 
 ### Open
 
 - The release run: `make signoff` on a clean clone for `speke_tsr_125`,
   `speke_tsr` and `speke_tsr_2k`, and the release table from it. The whole
   runs of this release were made in the working area, one at a time.
-- The base has no completed whole sign-off run on B8, so neither of its
-  configurations has the verdict SIGNOFF PASS: S5 was stopped by the
-  out-of-memory killer, S7 and S6 ran every check but `drc` (above), and
-  `drc` of B8 alone (S6d) did not finish in the session. A whole run under
-  each configuration, one at a time and alone on the machine, is the next
-  step.
-- The base's hand-off views were last built for release 2.1 (V5); the
-  integration note's base figures are release 2.1's where it says so.
+- The integration note's base figures are release 2.1's where it says so,
+  apart from its hand-off views and output slacks, which are B8's.
+- The interface note gives each latency at the pins with no other input
+  competing, and the wait that other inputs add per word and per turn of
+  ingest's round robin; no single bound for every arrival pattern is
+  derived, since the round robin can pass over an input whose next step
+  waits for a unit that another input holds.
 - Bench cases for review rows F2 (a directed lookup one cycle before each
   flow table request) and F7 (the order between inputs).
 - The bench's time against the 40 s of the sign-off manual was not measured
@@ -759,6 +771,7 @@ passed, `mutants` open); V1, the release run, ended SIGNOFF FAIL on
 | [runs/power_breakdown_e0.rst](runs/power_breakdown_e0.rst), [runs/power_breakdown_e2.rst](runs/power_breakdown_e2.rst), [runs/power_breakdown_v5.rst](runs/power_breakdown_v5.rst) | the power breakdowns of release 2.0, of the gated layout E2 and of the release run (generated by `make power-breakdown`) |
 | [runs/sram_read_timing.rst](runs/sram_read_timing.rst) | the flow's final report against sign-off on the SRAM read |
 | [runs/output_duty_cycle.rst](runs/output_duty_cycle.rst) | the outputs at the duty-cycle and edge limits of `core_clk`: runs B4 to B7 and N10 |
+| [runs/signoff_release3.rst](runs/signoff_release3.rst) | the check lines and verdicts of release 3.0's sign-off runs S8, S9, S4 and S10 |
 | [runs/part_2k.rst](runs/part_2k.rst) | the 2K's trial (N1, N2), its layout N3 and the first whole sign-off run S1, by class |
 | [doc/unit_cells_2k.rst](doc/unit_cells_2k.rst), [doc/spare_cells_2k.csv](doc/spare_cells_2k.csv) | the 2K's cells per unit and spare cells (generated by `make PART=2k unit-cells` and `make PART=2k spare-table`) |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
