@@ -398,8 +398,8 @@ passed (`frozen`, `rebuilt`, `levels` and `faults` not applicable, and
 `--only` runs S7 and S6 on B8, which left out `drc`, and `drc` passed
 3 of 3 in both (the kit's main and extra rules and density, no marker).
 An earlier whole run, S5, had been stopped by the out-of-memory killer
-while three sign-off runs shared the machine. The check lines of S8, S9, S4 and S10 are
-in [runs/signoff_release3.rst](runs/signoff_release3.rst).
+while three sign-off runs shared the machine. The check lines of S8, S9,
+S4 and S10 are in [runs/signoff_release3.rst](runs/signoff_release3.rst).
 
 | target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (S8) | 117.5 MHz part (S9) |
 |---|---|---|---|
