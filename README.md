@@ -48,9 +48,9 @@ from the RTL, constraints and flow of commit 4290fbb, which no later commit
 changes. S8 ran on commit e7f6146, and S9 and S10 on commit 79a4d07; both
 hold the RTL, constraints, flow, tests and bench of commit bd24256, which
 no later commit changes. CI (`make ci`) passed on a clean
-clone of commit 26b7e5b with an empty HOME, 20 of 20 steps in 35 minutes
-beside the sign-off runs; the commits after it add run records, figures and
-documents.
+clone of commit 5d904a6 with an empty HOME, 20 of 20 steps in 41 minutes,
+and rebuilt both DEFs byte for byte; the commits after it add run records
+and documents.
 
 ## Speke-TSR-2K
 
