@@ -10,13 +10,15 @@ pad with its package pin, signal, direction, cell and supply pair is in
 
 Speke-TSR-2K, with 2,048 flows and 170 packet slots, has the same pins, pad
 order, package and board timing at 117.5 MHz in a die of 3,110 um. These notes
-hold for it too, apart from what *Speke-TSR-2K* below gives. It is signed
-off on layout N11 by its whole sign-off run S4 (not the run S4 of release
-1.0).
+hold for it too, apart from what *Speke-TSR-2K* below gives. Its layout
+N11 passed the whole sign-off run S4 in the working area (not the run S4 of
+release 1.0).
 
 Release 3.0 of Speke-TSR, layout B8, keeps release 2.1's die, pad ring, pin
-order, package and board timing, and is signed off by its whole sign-off
-runs S8 (125 MHz grade) and S9 (117.5 MHz part), both SIGNOFF PASS. Its
+order, package and board timing. B8 passed the whole sign-off runs S8 (125
+MHz grade) and S9 (117.5 MHz part) in the working area, both SIGNOFF PASS.
+Release 3.0 is not signed off: the requirements sign off by the release run
+from a clean checkout, which has not been made for it. The
 hand-off views (*Hand-off views*) and output slacks (*Board timing*) are
 B8's. Other figures below are release 2.1's unless a run of B8 is named.
 
@@ -1245,7 +1247,7 @@ setup slack of +0.203 ns and ``core_clk`` a minimum period of 8.307 ns.
 
 For the board this means:
 
-- Only 8.51 ns is signed off for ``core_clk``, and S4 leaves 0.199 ns of
+- Only 8.51 ns is judged by sign-off for ``core_clk``, and S4 leaves 0.199 ns of
   it at the slow corner, so a faster clock is not covered. The view's
   minimum period is not a sign-off figure. Clock jitter is covered only as
   far as the constraints' setup uncertainty of 3% of the period.

@@ -22,26 +22,26 @@ top, and one testbench.
 
 ## Status
 
-Release 3.0 with its repairs is laid out and signed off under every
-configuration, each by a whole sign-off run in the working area.
+Release 3.0 with its repairs is laid out, and each configuration has passed
+a whole sign-off run on the working area's layouts. Release 3.0 is **not
+signed off**: the requirements sign a design off by the release run (`make
+signoff` from a clean checkout, every level), which has not been made.
 
-- Speke-TSR-2K is **signed off**: the whole run S4 on layout N11 ended
-  SIGNOFF PASS (Speke-TSR-2K, Signed off), and its hand-off views pass
-  their check against S4. Run S10 ran its bench, coverage and mutants again
-  with the final bench.
-- Speke-TSR under the 125 MHz grade is **signed off**: the whole run S8 on
-  layout B8 ended SIGNOFF PASS with 29 checks passed (The base signed off
-  again, B8). Its hand-off views were built from B8 and pass their check
-  against S8.
-- Speke-TSR at 117.5 MHz is **signed off**: the whole run S9 on the same
-  layout ended SIGNOFF PASS with 29 checks passed.
+- Speke-TSR-2K: the whole sign-off run S4 on layout N11 in the working area
+  ended SIGNOFF PASS (Speke-TSR-2K, Whole run S4), and its hand-off views
+  pass their check against S4. Run S10 ran its bench, coverage and mutants
+  again with the final bench.
+- Speke-TSR under the 125 MHz grade: the whole sign-off run S8 on layout B8
+  in the working area ended SIGNOFF PASS with 29 checks passed (The base
+  laid out again, B8). Its hand-off views were built from B8 and pass their
+  check against S8.
+- Speke-TSR at 117.5 MHz: the whole sign-off run S9 on the same layout in
+  the working area ended SIGNOFF PASS with 29 checks passed.
 - Both layouts come from the repaired RTL (three faults found at the pins,
   Release 3.0, Repairs found at the pins) and the constraints that time the
   outputs at the `core_clk` duty-cycle and edge limits (45% to 55% high
   time, edges up to 1.0 ns). A clean clone rebuilt both DEFs byte for byte
   in CI: B8 (base, sha256 fb22fa07...) and N11 (2K, sha256 7af25b30...).
-- The release run (`make signoff` on a clean clone for every level and
-  configuration) has not been made.
 
 Figures come from the runs that the rows name. Layouts B8 and N11 are built
 from the RTL, constraints and flow of commit 4290fbb, which no later commit
@@ -182,7 +182,7 @@ The project's checks on N9 were run by their make targets in the working
 area. The hand-off views (`make PART=2k handoff`) pass `make PART=2k
 handoff-check` against S2, the GDS being the one that S2 judged.
 
-### Signed off (S4)
+### Whole run S4
 
 Run S4 is the whole sign-off of layout N11 (`signoff run
 signoff/speke_tsr_2k.toml -j 10 --record`, 97 minutes beside other jobs),
@@ -384,11 +384,11 @@ repaired RTL from the same flow, B8 (base) and N11 (2K), hold +0.065 ns and
 +0.031 ns at the fast corner, and their output slacks are in the sign-off
 tables below and above.
 
-### The base signed off again (B8)
+### The base laid out again (B8)
 
 B8 is the base's layout of the repaired RTL, in release 2.1's 2,834 um die
-and pad ring, built with the 125 MHz grade's constraints and signed off
-under each grade's configuration. S8 is its whole run under the 125 MHz
+and pad ring, built with the 125 MHz grade's constraints and judged under
+each grade's configuration. S8 is its whole run under the 125 MHz
 grade (`signoff run signoff/speke_tsr_125.toml -j 10 --record`, 94
 minutes) and S9 under the 117.5 MHz configuration (`signoff run
 signoff/speke_tsr.toml -j 10 --record`, 97 minutes), made one after the
