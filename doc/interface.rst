@@ -124,7 +124,11 @@ MSB first.
   other input in a turn. An input whose next word or step needs a unit that
   is busy for another input (the configuration parser, the flow table, the
   reassembly, the packet buffer or the scheduler) is passed over, and may wait
-  for the next turn. The bounds from the pin below leave out this wait.
+  for the next turn. The turns have no limit: other inputs' short packets can
+  bring lookups faster than ingest makes them, so this wait, and so the order
+  against the other inputs' events, is free. A word that arrives while its
+  input's FIFO holds 8 words is lost, and its packet is cut like a short
+  packet. The bounds from the pin below leave out this wait.
 
 Packet handling
 ---------------
@@ -169,7 +173,8 @@ unchanged, apart from the PCR.
 
 A forwarded packet is dropped when its output already holds its quota of
 buffer slots (``QUOTA_A``, ``QUOTA_B``), or when no slot is free (85 slots in
-Speke-TSR). Packets that are not dropped are never lost.
+Speke-TSR). Packets that are not dropped are lost only in a full input FIFO
+(Input streams).
 
 Flows
 -----
@@ -268,7 +273,8 @@ is bit 63 of the command word C.
 - Every command is executed, whatever the arrival pattern: configuration and
   data packets in any mix on all eight inputs at up to 80 Mbit/s, with any
   number of lookups. No arrival pattern makes the core refuse or drop a
-  command, so ``status_cfg`` reports only the failures listed above.
+  command, which is lost only with its packet in a full input FIFO (Input
+  streams), so ``status_cfg`` reports only the failures listed above.
 - The core takes one configuration word in 4 core cycles, and a command's
   last word at most 7 core cycles after the command's last bit at the pin
   (Input streams gives the wait for other inputs). A FLOW_WRITE or
@@ -280,7 +286,10 @@ is bit 63 of the command word C.
 - A command takes effect (flow table written, register loaded) at most 96
   core cycles after the core takes its last word, and the configured-rate
   sums and ``status_cfg`` follow 4 cycles later. A packet whose lookup starts
-  after that sees the new flow.
+  after that sees the new flow. A packet's lookup starts at most 10 core
+  cycles after the ``in{k}_clk`` edge that takes the last bit of its byte 3,
+  and at most 9 more while the flow table finishes a lookup of the PSI builder
+  and a command, with the wait in ingest on top (Input streams).
 - Commands of one input take effect in their order in the packet. Commands of
   different inputs take effect in the order in which the core takes their
   last words, which is free for last words that reach the core within 4 core
@@ -526,8 +535,10 @@ PAT hold is free.
   (program M, PID N). Entries of input k in other regions are removed. Each
   output's PAT lists, in region order, the entries of its regions, with
   ``TSID`` as transport_stream_id. An output has no PAT until the first input
-  PAT after reset has been processed, and a write of its ``TSID`` rebuilds its
-  PAT at once, under the version rule below. From the first input PAT on,
+  PAT after reset has been processed. A write of its ``TSID`` rebuilds its
+  PAT under the version rule below, and the PAT with the new
+  transport_stream_id is in region 0 at most 15,000 core cycles after the
+  write takes effect. From the first input PAT on,
   both outputs have a PAT, empty where none of their regions has an entry. A
   ``TSID`` write before it builds none.
 - The version_number of each region starts at 0 with its first section after
@@ -541,8 +552,9 @@ PAT hold is free.
   last section, and ``status_alarm`` is set until ``CLEAR``.
 - A section that passes and fits is in its region at most 1,000 core cycles
   plus 10 for each of its bytes after its last byte at the pin. Other work
-  adds to that: the builder takes one section at a time, other inputs'
-  sections in input order and the PAT of a ``TSID`` write; its flow lookups
+  adds at most 100,000 core cycles to that: the builder takes one section at a
+  time, at most one of each other input before it in turn, and the PATs of
+  ``TSID`` writes between them; its flow lookups
   wait for configuration commands and ingest, which take the flow table
   first; and other inputs' PSI words take the section memory first (Input
   streams gives the wait in ingest).
@@ -563,9 +575,9 @@ every other header bit 0. Its payload is pointer_field 0, the section, and
   that region waits in its input's buffer until the packet has been read.
 - A region that is being written is not ready, and is skipped by insertion
   until its CRC has been written. A region is not ready for at most 600 core
-  cycles plus 5 for each byte of the section being rebuilt, and longer only
-  while the builder's flow lookups and reads wait for other work (Output
-  sections).
+  cycles plus 5 for each byte of the section being rebuilt, and at most 5 a
+  byte more while the builder's flow lookups and reads wait for other work
+  (Output sections).
 
 Resets
 ------

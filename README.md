@@ -443,11 +443,16 @@ handoff-check-test` fails their 13 damaged copies with all 17 messages
   runs of this release were made in the working area, one at a time.
 - The integration note's base figures are release 2.1's where it says so,
   apart from its hand-off views and output slacks, which are B8's.
-- The interface note gives each latency at the pins with no other input
-  competing, and the wait that other inputs add per word and per turn of
-  ingest's round robin; no single bound for every arrival pattern is
-  derived, since the round robin can pass over an input whose next step
-  waits for a unit that another input holds.
+- Ingest's wait has no bound: other inputs' short packets can bring lookups
+  faster than ingest makes them, and an input that waits while its FIFO of 8
+  words fills loses the packet in progress, whole packets included. The
+  interface note states this (Input streams), and no bench case drives it.
+  A probe outside the tree (seven inputs sending 40-bit short packets at 80
+  Mbit/s with one whole packet in twenty, at 8.51 ns) lost 4 whole packets
+  on three inputs, which the bench's model counted as wrongly dropped.
+- The interface note's bounds for other work (the flow table, the PSI
+  builder and the PAT after a `TSID` write) are derived from the RTL's
+  steps, not proved.
 - Bench cases for review rows F2 (a directed lookup one cycle before each
   flow table request) and F7 (the order between inputs).
 - The bench's time against the 40 s of the sign-off manual was not measured
