@@ -124,11 +124,11 @@ MSB first.
   other input in a turn. An input whose next word or step needs a unit that
   is busy for another input (the configuration parser, the flow table, the
   reassembly, the packet buffer or the scheduler) is passed over, and may wait
-  for the next turn. The turns have no limit: other inputs' short packets can
-  bring lookups faster than ingest makes them, so this wait, and so the order
-  against the other inputs' events, is free. A word that arrives while its
-  input's FIFO holds 8 words is lost, and its packet is cut like a short
-  packet. The bounds from the pin below leave out this wait.
+  for the next turn. Other inputs' short packets can bring lookups faster
+  than ingest makes them, so the turns have no limit, and this wait, and so
+  the order against the other inputs' events, is free. A word that arrives
+  while its input's FIFO holds 8 words is lost, and its packet is cut like a
+  short packet. The bounds from the pin below leave out this wait.
 
 Packet handling
 ---------------
