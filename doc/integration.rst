@@ -11,14 +11,15 @@ pad with its package pin, signal, direction, cell and supply pair is in
 Speke-TSR-2K, with 2,048 flows and 170 packet slots, has the same pins, pad
 order, package and board timing at 117.5 MHz in a die of 3,110 um. These notes
 hold for it too, apart from what *Speke-TSR-2K* below gives. Its layout
-N11 passed the whole sign-off run S4 in the working area (not the run S4 of
+N11 is signed off by release 3.0's release run V6 below, and its figures
+come from the whole sign-off run S4, which V6 matched (not the run S4 of
 release 1.0).
 
 Release 3.0 of Speke-TSR, layout B8, keeps release 2.1's die, pad ring, pin
-order, package and board timing. B8 passed the whole sign-off runs S8 (125
-MHz grade) and S9 (117.5 MHz part) in the working area, both SIGNOFF PASS.
-Release 3.0 is not signed off: the requirements sign off by the release run
-from a clean checkout, which has not been made for it. The
+order, package and board timing. Release 3.0 is signed off by its release
+run V6, in which ``make signoff`` from a clean checkout rebuilt B8 and N11
+and ended SIGNOFF PASS under the 125 MHz grade, the 117.5 MHz part and the 2K, with
+the same figures as the whole runs S8, S9 and S4 in the working area. The
 hand-off views (*Hand-off views*) and output slacks (*Board timing*) are
 B8's. Other figures below are release 2.1's unless a run of B8 is named.
 

@@ -637,7 +637,7 @@ placement, of the tree build or of routing.
      - Outputs at the duty-cycle and edge limits of core_clk
    * - B8
      - 38,115 (base, repaired)
-     - GDS of the base with B7's flow, whole runs S8 and S9 (and S7 and S6, all but ``drc``)
+     - GDS of the base with B7's flow, whole runs S8 and S9 (and S7 and S6, all but ``drc``), release run V6
      - +0.207 at 8.0 ns, +0.551 at 8.51 ns (sign-off)
      - 0.00
      - +0.065 (fast)
@@ -647,7 +647,7 @@ placement, of the tree build or of routing.
      - Three faults found at the pins
    * - N11
      - 38,404 (2K, repaired)
-     - GDS of the 2K with B7's flow, whole run S4
+     - GDS of the 2K with B7's flow, whole run S4, release run V6
      - +0.199 (sign-off)
      - 0.00
      - +0.031 (fast)
@@ -677,4 +677,5 @@ clean build). For release 3.0 it was written by the 2K's whole run S4 on
 N11, the base's ``--only`` runs S7 and S6 on B8, and the base's whole runs S8
 and S9 on B8, which wrote the same figures as S7 and S6; the 2K's run S10
 (bench, coverage and mutants on the final bench) wrote the same bench
-figures as S4.
+figures as S4. The release run V6 compared its figures with the file under
+all three configurations, and ``record`` passed in each.

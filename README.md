@@ -22,35 +22,36 @@ top, and one testbench.
 
 ## Status
 
-Release 3.0 with its repairs is laid out, and each configuration has passed
-a whole sign-off run on the working area's layouts. Release 3.0 is **not
-signed off**: the requirements sign a design off by the release run (`make
-signoff` from a clean checkout, every level), which has not been made.
+Release 3.0 is **signed off**. Its release run V6 (`make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=12` from a clean clone of commit
+a43f317, with `build/` and `HOME` empty, 204 minutes) rebuilt both layouts
+from the committed files, ended SIGNOFF PASS under every configuration, and
+passed every project check that `make signoff` runs.
 
-- Speke-TSR-2K: the whole sign-off run S4 on layout N11 in the working area
-  ended SIGNOFF PASS (Speke-TSR-2K, Whole run S4), and its hand-off views
-  pass their check against S4. Run S10 ran its bench, coverage and mutants
-  again with the final bench.
-- Speke-TSR under the 125 MHz grade: the whole sign-off run S8 on layout B8
-  in the working area ended SIGNOFF PASS with 29 checks passed (The base
-  laid out again, B8). Its hand-off views were built from B8 and pass their
-  check against S8.
-- Speke-TSR at 117.5 MHz: the whole sign-off run S9 on the same layout in
-  the working area ended SIGNOFF PASS with 29 checks passed.
+- Speke-TSR under the 125 MHz grade: SIGNOFF PASS, 30 checks passed.
+- Speke-TSR at 117.5 MHz: SIGNOFF PASS, 30 checks passed.
+- Speke-TSR-2K: SIGNOFF PASS, 30 checks passed.
+- `record` passed in each, so V6's figures are those that the whole runs S8
+  and S9 (base, layout B8) and S4 (2K, layout N11) wrote to
+  `runs/signoff.csv` in the working area.
+- In a release of over 10,000 cells, sign-off runs the kit's main DRC rules
+  and density and leaves out the kit's extra rules. The extra rules passed
+  in S8, S9 and S4, on GDS files whose content equals V6's.
+- The hand-off views built in V6's checkout (`make handoff`, `make PART=2k
+  handoff`) pass their checks against V6's reports.
 - Both layouts come from the repaired RTL (three faults found at the pins,
   Release 3.0, Repairs found at the pins) and the constraints that time the
   outputs at the `core_clk` duty-cycle and edge limits (45% to 55% high
-  time, edges up to 1.0 ns). A clean clone rebuilt both DEFs byte for byte
-  in CI: B8 (base, sha256 fb22fa07...) and N11 (2K, sha256 7af25b30...).
+  time, edges up to 1.0 ns). V6 rebuilt both DEFs byte for byte: B8 (base,
+  sha256 fb22fa07...) and N11 (2K, sha256 7af25b30...).
 
 Figures come from the runs that the rows name. Layouts B8 and N11 are built
 from the RTL, constraints and flow of commit 4290fbb, which no later commit
-changes. S8 ran on commit e7f6146, and S9 and S10 on commit 79a4d07; both
-hold the RTL, constraints, flow, tests and bench of commit bd24256, which
-no later commit changes. CI (`make ci`) passed on a clean
-clone of commit 5d904a6 with an empty HOME, 20 of 20 steps in 41 minutes,
-and rebuilt both DEFs byte for byte; the commits after it add run records
-and documents.
+changes. V6 ran on commit a43f317, which holds the RTL, constraints, flow,
+tests and bench of commit bd24256, as did S8 (commit e7f6146) and S9 and S10
+(commit 79a4d07). The commits after a43f317 change documents and run
+records only. CI (`make ci`) passed on a clean clone of commit 745f2a5 with
+an empty HOME, 20 of 20 steps in 40 minutes.
 
 ## Speke-TSR-2K
 
@@ -191,9 +192,10 @@ commit 321f2dc and the bench of commit 407c1b1. N11's DEF (sha256
 7af25b30...) was rebuilt byte for byte by a clean clone in CI. S4 ended
 **SIGNOFF PASS** with 29 checks passed (`frozen`, `rebuilt`, `levels` and
 `faults` not applicable, and `record` written, not compared), and its
-figures are the 2K's rows of `runs/signoff.csv`.
+figures are the 2K's rows of `runs/signoff.csv`. The release run V6
+rebuilt N11 and gave the same figures, which the table below takes from it.
 
-| target | limit | 2K (S4 on N11) |
+| target | limit | 2K (V6 on N11) |
 |---|---|---|
 | setup, func, slow/typ/fast, 5% OCV | slack >= 0 | +0.199 / +0.672 / +0.650 ns |
 | setup, shift, slow/typ/fast | slack >= 0 | +0.515 / +1.476 / +1.968 ns |
@@ -207,7 +209,7 @@ figures are the 2K's rows of `runs/signoff.csv`.
 | shift port skew | <= 1.2 ns | 0.555 ns |
 | hold cells | < 8% of cell area | 3.47% (`make PART=2k hold-area`) |
 | IR drop | <= 3% per rail | 0.272% (3.27 mV) |
-| DRC, LVS, antennas | no marker | DRC 3 of 3, LVS 25 of 25, antenna 1 of 1 |
+| DRC, LVS, antennas | no marker | DRC 3 of 3 (main rules and density; the extra rules passed in S4), LVS 25 of 25, antenna 1 of 1 |
 | power on the workload, typical corner | none | 68.28 mW (31.77 mW pads) |
 | scan, four-state check, layers, spares | 16 chains, no unknown output, Metal1 to Metal5 | 16 of 16 shift, none, no shape above Metal5, 1,703 spare cells unused |
 | coverage | 90% lines and branches | 98.5%, 97.1% |
@@ -216,8 +218,9 @@ figures are the 2K's rows of `runs/signoff.csv`.
 
 The project's checks on N11 (floorplan, placed and routed, clock report,
 hold area, scan shift, four-state, layers, spares) passed by their make
-targets in the working area. The bench gained one case after S4 (commit
-bd24256, a flow move across load checks in the `rate` run). Run S10
+targets in the working area, and again in V6. The bench gained one case
+after S4 (commit bd24256, a flow move across load checks in the `rate`
+run). Run S10
 (`signoff run signoff/speke_tsr_2k.toml -j 4 --only bench,coverage,mutants
 --record`, 21 minutes beside S9) ran the bench with it on N11's RTL: 24 of
 24 bench items, coverage 98.5% of lines and 97.1% of branches, mutants 27
@@ -350,8 +353,8 @@ control 17 of 20) and `goals` (core power 40.196 mW) among them, and failed
 only `record`: `runs/signoff.csv` holds release 2.1's figures, and the
 parser's queue moves cells (39,690 against 38,583), power (73.17 against
 70.85 mW) and wire length beyond their bands, and the 2K's capacity figures
-were never recorded for the base. The release run records the base anew
-(listed). Setup +0.114 ns and hold +0.085 ns at 8.0 ns, PCR error 0.93 ticks,
+were never recorded for the base. The whole runs S8 and S9 on B8 recorded
+the base anew. Setup +0.114 ns and hold +0.085 ns at 8.0 ns, PCR error 0.93 ticks,
 DRC, LVS, IR and antennas clean.
 
 ### Duty cycle and edges of core_clk
@@ -399,9 +402,11 @@ passed (`frozen`, `rebuilt`, `levels` and `faults` not applicable, and
 3 of 3 in both (the kit's main and extra rules and density, no marker).
 An earlier whole run, S5, had been stopped by the out-of-memory killer
 while three sign-off runs shared the machine. The check lines of S8, S9,
-S4 and S10 are in [runs/signoff_release3.rst](runs/signoff_release3.rst).
+S4 and S10 are in [runs/signoff_release3.rst](runs/signoff_release3.rst),
+with those of the release run V6, which gave the same figures. The table
+takes them from V6.
 
-| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (S8) | 117.5 MHz part (S9) |
+| target | limit (125 MHz / 117.5 MHz) | 125 MHz grade (V6) | 117.5 MHz part (V6) |
 |---|---|---|---|
 | setup, func, register paths, slow/typ/fast, 5% OCV | slack >= 0 | +0.207 / +1.945 / +2.495 ns | +0.702 / +2.159 / +2.709 ns |
 | setup and recovery, shift, slow | slack >= 0 | setup +3.359 ns, `rst_n` recovery +0.551 ns | setup +3.359 ns, `rst_n` recovery +0.551 ns |
@@ -418,7 +423,7 @@ S4 and S10 are in [runs/signoff_release3.rst](runs/signoff_release3.rst).
 | shift port skew | <= 1.2 ns | 0.551 ns | 0.551 ns |
 | hold cells | < 8% of cell area | 3.41% (4,573 cells, `make hold-area`) | the same layout |
 | IR drop | <= 3% per rail | 0.247% (2.96 mV) | 0.234% (2.81 mV) |
-| DRC, LVS, antennas | no marker | DRC 3 of 3, LVS 24 of 24, antenna 1 of 1 | DRC 3 of 3, LVS 24 of 24, antenna 1 of 1 |
+| DRC, LVS, antennas | no marker | DRC 3 of 3 (main rules and density; the extra rules passed in S8), LVS 24 of 24, antenna 1 of 1 | DRC 3 of 3 (the same; extra rules in S9), LVS 24 of 24, antenna 1 of 1 |
 | spares and decap | all unused | 88 clusters, 1,144 cells unused; decap 25.6% of the core | the same layout |
 | scan, four-state check, layers | 16 chains, no unknown output, Metal1 to Metal5 | 16 of 16 shift, none, no shape above Metal5 | the same layout, none at 8.51 ns |
 | coverage | 90% lines and branches | 98.5%, 97.1% | 98.5%, 97.1% |
@@ -431,16 +436,13 @@ S4 and S10 are in [runs/signoff_release3.rst](runs/signoff_release3.rst).
 The project's checks on B8 (floorplan placed and routed, clock report, hold
 area, scan shift, four-state at both periods, the layer and spare checks
 with their tests, the pin traces and unit proofs with their tests) passed
-by their make targets in the working area. The hand-off views built from B8
-(`make handoff`) pass `make handoff-check` against S8's report, and `make
-handoff-check-test` fails their 13 damaged copies with all 17 messages
-(integration notes, Hand-off views).
+by their make targets in V6, as they had in the working area. The hand-off
+views built from B8 (`make handoff`) pass `make handoff-check` against S8's
+report and against V6's, and `make handoff-check-test` fails their 13
+damaged copies with all 17 messages (integration notes, Hand-off views).
 
 ### Open
 
-- The release run: `make signoff` on a clean clone for `speke_tsr_125`,
-  `speke_tsr` and `speke_tsr_2k`, and the release table from it. The whole
-  runs of this release were made in the working area, one at a time.
 - The integration note's base figures are release 2.1's where it says so,
   apart from its hand-off views and output slacks, which are B8's.
 - Ingest's wait has no bound: other inputs' short packets can bring lookups
@@ -777,7 +779,7 @@ passed, `mutants` open); V1, the release run, ended SIGNOFF FAIL on
 | [runs/power_breakdown_e0.rst](runs/power_breakdown_e0.rst), [runs/power_breakdown_e2.rst](runs/power_breakdown_e2.rst), [runs/power_breakdown_v5.rst](runs/power_breakdown_v5.rst) | the power breakdowns of release 2.0, of the gated layout E2 and of the release run (generated by `make power-breakdown`) |
 | [runs/sram_read_timing.rst](runs/sram_read_timing.rst) | the flow's final report against sign-off on the SRAM read |
 | [runs/output_duty_cycle.rst](runs/output_duty_cycle.rst) | the outputs at the duty-cycle and edge limits of `core_clk`: runs B4 to B7 and N10 |
-| [runs/signoff_release3.rst](runs/signoff_release3.rst) | the check lines and verdicts of release 3.0's sign-off runs S8, S9, S4 and S10 |
+| [runs/signoff_release3.rst](runs/signoff_release3.rst) | the check lines and verdicts of release 3.0's release run V6 and its sign-off runs S8, S9, S4 and S10 |
 | [runs/ingest_wait.rst](runs/ingest_wait.rst) | ingest under short packets on other inputs: probe runs I1 to I3 |
 | [runs/part_2k.rst](runs/part_2k.rst) | the 2K's trial (N1, N2), its layout N3 and the first whole sign-off run S1, by class |
 | [doc/unit_cells_2k.rst](doc/unit_cells_2k.rst), [doc/spare_cells_2k.csv](doc/spare_cells_2k.csv) | the 2K's cells per unit and spare cells (generated by `make PART=2k unit-cells` and `make PART=2k spare-table`) |
