@@ -328,8 +328,8 @@ left the proofs against releases 2.0 and 2.1, as `tsr_cfg` did;
   the twelve runs took 28.5 s (base) and 34.4 s (2K) in Verilator at 8.51 ns,
   against 44.7 and 53 s before. The cases added with the repairs lengthen
   the runs' simulated time by about 10% (10.05 to 10.96 ms in the base,
-  11.84 to 12.79 ms in the 2K), and the runs were not timed again on an idle
-  machine. Sign-off counted 85 s in S4, beside other jobs.
+  11.84 to 12.79 ms in the 2K). On an idle machine, sign-off's bench check
+  counted 76 s (base) and 84 s (2K) for the runs in all.
 - Not covered yet: a directed lookup one cycle before each flow table
   request (review row F2), and the order between inputs (F7).
 
@@ -458,8 +458,10 @@ damaged copies with all 17 messages (integration notes, Hand-off views).
   steps, not proved.
 - Bench cases for review rows F2 (a directed lookup one cycle before each
   flow table request) and F7 (the order between inputs).
-- The bench's time against the 40 s of the sign-off manual was not measured
-  again on an idle machine after the repair cases (above).
+- The bench's runs take 76 s (base, 125 MHz grade) and 84 s (2K) in all on
+  an idle machine (`signoff run ... --only bench` on commit b558b62), over
+  the 40 s beyond which the sign-off manual calls gatesim and mutants slow.
+  The runs have not been shortened.
 - Several BUDGET writes of one output within 35 core cycles of a boundary
   can each take part with the value before or after its own write, a mix
   that no single moment held (interface note, Scheduling). No bench case
